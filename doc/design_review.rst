@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL. In the first review, readers
+without a part in the plan took the requirements, the plan and the locked
+limits, and worked concrete cases through them in three areas (ordinary
+operation, limits and errors and mode changes, budgets). The second review was
+done by reading only, on the plan and the requirements. No flow was run for
+either. Every finding below held against the plan as it then stood, and the
+plan and the specification were changed as its fix says.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Scan shift resets. Every flop has an asynchronous reset, so a 0
+       shifted into the second stage of a reset synchronizer, or into a reset
+       bit of ``CONTROL``, clears a whole domain in mid-shift.
+     - high
+     - In shift mode every domain reset comes straight from the ``rst_n``
+       pad and the two reset bits are masked. The reset crossing has its own
+       entry for each mode.
+     - Scan shift simulation through every chain with all-zero, all-one and
+       alternating patterns. Sign-off ``crossings`` in ``func`` and
+       ``shift``.
+   * - 2
+     - SRAM contents after reset. The SRAMs have no clear. After ``rst_n``
+       the first scan reads unknown or random windows (a head from 0x3A1 to
+       0xC02 fires its valve for 2,146 lines), and after the pipeline reset
+       old windows keep firing.
+     - high
+     - After ``rst_n`` or the pipeline reset, ``u_win_queue`` writes the empty
+       word to all 256 addresses and the label pool is rebuilt, in 256 cycles,
+       with all-off frames and ``STATUS.pipe_clearing`` meanwhile.
+     - Four-state reset simulation (no unknown lane, latch or ``fault`` after
+       reset). Bench ``resets`` run (pipeline reset in mid-traffic, no stale
+       window fires).
+   * - 3
+     - Valve lanes on the divided clock. Lanes launched by ``clk_core`` with a
+       divide-by-4 enable fail the forwarded-clock check, because of four
+       launches per ``valve_clk`` period the one at 21 ns is compared with
+       the edge at 0 ns.
+     - high
+     - Lane and latch registers are clocked by ``valve_div`` and
+       ``valve_clk`` is forwarded from the same net.
+     - Sign-off ``timing`` of the valve ports in ``func``. Every bench run
+       samples the lanes on the falling edge of ``valve_clk``, as the board
+       does, the ``workload`` run among them.
+   * - 4
+     - Pixel FIFO overflow. 256 one-pixel runs packed two to a beat overflow a
+       16-beat FIFO after about 56 beats, and the link has no ready signal.
+     - high
+     - The specification derives the run-density envelope and the FIFO
+       depth. Beyond it, and past 256 runs, the excess is dropped and
+       counted, a sticky bit is set and ``fault`` asserted.
+     - Bench ``envelope`` run: lines at the envelope's edge (no loss) and
+       beyond it (count, flag, ``fault``, other objects intact).
+   * - 5
+     - Line-end schedule. A line is bound by the link at 732 cycles, not 512.
+       With a 256-entry close sweep and 16 objects of 16 columns closing
+       together, the line ends near cycle 1,513, past 1,428, and the last
+       object waits about 480 cycles.
+     - high
+     - Closes found by a continued-label register and a priority encoder,
+       each issued as the insert path frees. The 43 cycles count from issue,
+       the wait is reported apart. Busy cycles defined for ``line_cycles``.
+     - Bench ``workload`` and ``latency`` runs, which print
+       ``line_cycles``, ``close_to_window_cycles``, the close wait and the
+       elapsed line cycles.
+   * - 6
+     - Two accesses per record. On single-port RAMs an update is a read and a
+       write, and a union a find and a write. 256 continuing specks cost 512
+       accumulator accesses, and a line of bridging runs 767 parent-table
+       accesses with the sweep.
+     - medium
+     - Two accesses per label per line, merges folded in registers, finds of
+       one link with the line's unions in registers, records in flight
+       forwarded.
+     - Bench ``workload`` run: 256 continuing specks, then 255 bridging runs,
+       with ``line_cycles`` at or below 519.
+   * - 7
+     - Label exhaustion. Labels freed only at line end run out after a
+       256-object line, and two disjoint 256-run lines need 512.
+     - high
+     - Labels released during the overlap walk and reissued after the close
+       has read the record. With none free, the reserved label 255, which is
+       never ejected, a sticky bit, a counter and ``fault``.
+     - Bench ``labels`` run: a 256-object line followed by one new run, and
+       two disjoint 256-run lines.
+   * - 8
+     - Cell area and core box. The cell estimate implied 7 um2 a cell, less
+       than one nand2. At 10 um2 the first core box gave 50 to 54%, not 47%.
+     - medium
+     - Core box 2,170 x 1,600 um, notch x >= 1,447 and y < 533, to be
+       corrected by the first synthesis count.
+     - Floorplan check script (utilization of the placed design at RTL
+       freeze).
+   * - 9
+     - Rows that did not fit. Row B1 ran into the notch, ``u_queue_ram0``
+       crossed the core edge by 0.48 um, and the 40 um spine lay entirely
+       inside the halos.
+     - high
+     - ``u_parent_ram`` moved to the west column, every x taken from the LEF
+       widths, an 80 um spine.
+     - Sign-off ``macros`` check. Floorplan check script (notch keep-out,
+       macro positions and orientations).
+   * - 10
+     - Metal5 over the rows. The outline and queue words leave their pins on
+       Metal2, and over a macro neither Metal2 nor Metal4 leaves room for a
+       via, so the planned over-row segments would carry nothing.
+     - medium
+     - Both words run in their channels on Metal3 and Metal5 with
+       repeaters, with about 90 um of CQ and CO kept for them. Metal5 over a
+       row carries only through traffic, one SRAM length a stage at most.
+     - Routed bus report against the bus plan, with the global-route
+       congestion map.
+
+The first review also checked and found sound the pads per side (15, 14, 12
+and 12 of 16), and by estimate the SRAM read stage slack (about 0.9 ns), the
+ring clock-to-output (about 10.4 ns against 12) and the valve lane skew
+(about 0.7 ns against 3).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 36 26
+
+   * - #
+     - Case
+     - Settled
+     - Covered by
+   * - 1
+     - A label absorbed by a merge stops being a root, so the release rule
+       for roots never frees it and the pool drains after about 255 merges.
+       Treating it as closed would fire valves from its stale record, and
+       freeing it at the merge would let stored runs join the next object
+       that gets it.
+     - An absorbed label is never closed. It returns to the pool after the
+       next line's overlap walk, when no stored run refers to it.
+     - Bench ``labels`` run: a long series of merges with no exhaustion and
+       no close of an absorbed label.
+   * - 2
+     - Windows reach a queue out of time order when an object closes late,
+       and only the head is scanned, so a later window at the head hides an
+       earlier one until it has expired. A ninth window had no outcome.
+     - Windows are kept in order of start, and an insert merges every window
+       it overlaps or touches. A ninth window, the one with the latest start,
+       is dropped and counted.
+     - Bench ``queue`` run: an earlier window inserted behind a later one on
+       one valve, and a ninth window.
+   * - 3
+     - A FIFO overflow shifted every later pixel, because an entry held no
+       position and the read side counted beats. A 64-beat FIFO overflowed
+       on a packed 256-run line.
+     - Every entry holds its 9-bit beat index, so later pixels keep their
+       place, and the FIFO has 128 entries. The specification derives the
+       envelope this covers. A packed line of new runs peaks near 54
+       entries, while a packed line of 256 continuing runs lies beyond it and
+       loses beats, which are counted.
+     - Bench ``envelope`` run.
+   * - 4
+     - 16 columns of 8 pixels do not cover every 128-pixel object, since
+       pixels 4 to 131 touch 17 columns, and an object taller than 255 lines
+       wraps in 8-bit line numbers. Neither had a defined outcome.
+     - 16 columns guarantee 121 pixels at any alignment. An object whose
+       valve span passes 15 columns or whose height reaches 256 lines,
+       merges included, is flagged oversize and not ejected.
+     - Bench ``decide`` run: objects of 121 pixels at all eight alignments,
+       wider ones at their worst alignment, a 256-line object and one made
+       oversize by a merge.
+   * - 5
+     - A pixel reset left a firing valve open while held, and on release in
+       mid-line the cleared counter took pixel 1,200 as pixel 0. The
+       pipeline reset's clearing usually ends in mid-line too.
+     - After any reset reception waits for ``pix_sol``, and line numbers
+       come from ``sect_sync``, so a pixel reset moves nothing. Frames are
+       all-off while the pixel domain or the pipeline is in reset or
+       clearing, and a frame is still sent every line.
+     - Bench ``resets`` run: each reset alone in mid-line, and an access in
+       the first cycle after each.
+   * - 6
+     - 255 two-pixel slivers across valve borders, ending on one line, give
+       510 windows, which with the scan's 256 reads need 1,532 cycles of
+       1,428, and inserts before scan reads would leave about 52 valves
+       unscanned.
+     - At most 256 windows are accepted per line period. An object that
+       would pass it is dropped whole and counted. Inserts and scan then need
+       512 of the 714 read slots of a line, so every valve is scanned.
+     - Bench ``latency`` run (elapsed cycles of the sliver line, drop count)
+       and ``queue`` run (every valve scanned in every line under full
+       inserts).

@@ -1,0 +1,520 @@
+Apurimac-EJS interface
+======================
+
+The chip talks to the board on three links. Pixels of the camera section
+arrive on a source-synchronous link, the valve state leaves on eight serial
+lanes with a forwarded clock and a latch strobe, and software reaches the
+registers through a serial ring shared by all section chips. A line strobe,
+``sect_sync``, sets the line period. This document gives what you see at the
+pins and registers. Internal units, budgets and resets are derived in the
+specification (Apurimac-EJS specification).
+
+Ports
+-----
+
+Every signal port has its own pad cell. Inputs use ``sg13g2_IOPadIn`` and
+outputs ``sg13g2_IOPadOut16mA``. Input delays are at the pins relative to the
+named clock's rising edge at its pin. Board drivers are taken as
+``sg13g2_buf_4``, and every output drives 10 pF. Clock uncertainty is 0.2 ns
+for setup and 50 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 14 59
+
+   * - Port
+     - Dir
+     - Clock
+     - Function and timing
+   * - ``clk_core``
+     - in
+     - 
+     - Core clock, 6.998 ns. In shift mode it is ``scan_clk``, 40 ns.
+   * - ``rst_n``
+     - in
+     - async
+     - Chip reset, active low.
+   * - ``test_mode``
+     - in
+     - static
+     - 0 for ``func``, 1 for ``shift``.
+   * - ``scan_en``
+     - in
+     - ``scan_clk``
+     - Scan shift enable. Hold it at 0 in ``func``.
+   * - ``sect_sync``
+     - in
+     - async
+     - Line strobe, rising edge per line. Keep it high and low for at least
+       3 core cycles (21 ns) each.
+   * - ``pix_clk``
+     - in
+     - 
+     - Pixel link clock, 10 ns, running whenever ``rst_n`` is high.
+   * - ``pix_sol``
+     - in
+     - ``pix_clk``
+     - First beat of a line. Valid 0.5 to 4.5 ns after the edge.
+   * - ``pix_valid``
+     - in
+     - ``pix_clk``
+     - Beat strobe. Valid 0.5 to 4.5 ns after the edge.
+   * - ``pix_data[7:0]``
+     - in
+     - ``pix_clk``
+     - Four 2-bit class codes. Valid 0.5 to 4.5 ns after the edge. Bits
+       [3:0] are the scan inputs in shift mode.
+   * - ``ring_clk``
+     - in
+     - 
+     - Ring clock, 40 ns.
+   * - ``ring_rst_n``
+     - in
+     - async
+     - Ring reset, active low.
+   * - ``ring_in_frame``
+     - in
+     - ``ring_clk``
+     - Frame strobe from the previous chip. Valid 2 to 16 ns after the edge.
+   * - ``ring_in_data``
+     - in
+     - ``ring_clk``
+     - Frame bit. Valid 2 to 16 ns after the edge.
+   * - ``ring_out_frame``
+     - out
+     - ``ring_clk``
+     - Frame strobe to the next chip. Valid 12 ns after the launching edge.
+   * - ``ring_out_data``
+     - out
+     - ``ring_clk``
+     - Frame bit. Valid 12 ns after the launching edge.
+   * - ``valve_clk``
+     - out
+     - 
+     - Forwarded ``valve_div``, ``clk_core``/4, 27.992 ns.
+   * - ``valve_data[7:0]``
+     - out
+     - ``valve_clk``
+     - Valve lanes. Within +-3 ns of ``valve_clk`` at the pins. Bits [3:0]
+       are the scan outputs in shift mode.
+   * - ``valve_latch``
+     - out
+     - ``valve_clk``
+     - Latch strobe. Within +-3 ns of ``valve_clk`` at the pins.
+   * - ``fault``
+     - out
+     - ``clk_core``
+     - Fault summary, active high, registered. For asynchronous use.
+
+In shift mode the four scan inputs are sampled and the four scan outputs
+launched on ``scan_clk``. No board budget is set for them.
+
+Pixel link
+----------
+
+The chip samples ``pix_sol``, ``pix_valid`` and ``pix_data`` on rising edges
+of ``pix_clk``. A cycle with ``pix_valid`` = 1 is a beat. Beat *b* carries
+pixels 4 *b* to 4 *b* + 3, pixel 4 *b* + *i* in ``pix_data[2i+1:2i]``. A line
+has 512 beats, or 2,048 pixels, and pixel *x* lies under valve *x*>>3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class code
+     - Meaning
+   * - 0
+     - background
+   * - 1, 2, 3
+     - product classes 1 to 3
+
+``pix_sol`` = 1 marks beat 0 of a line and is looked at only in a beat. The
+chip numbers the beats from 0 at ``pix_sol``. It drops beats before the first
+``pix_sol`` after any reset, beats numbered above 511, and beats that find its
+128-entry FIFO full. A ``pix_sol`` in mid-line starts a new line, and the
+rest of the old line counts as lost. Gaps between beats are allowed, and a
+dropped beat reads as background without moving any later pixel.
+
+Each line must start after the ``sect_sync`` edge of its line period and end
+before the next edge. Send the first beat at least 50 ns after the edge,
+because the line takes its number from a line count that is updated up to
+4 core cycles (28 ns) after the edge. A line that starts late leaves less of
+its period for its closes: with the first beat within 300 ns of the edge,
+every close of the worst line falls within the line period.
+
+The chip keeps up with any line within the run-density envelope of the
+specification (section Pixel FIFO depth and the run-density envelope). A line
+with many runs packed into its start can overflow the FIFO, with the lost
+beats counted.
+
+Line strobe
+-----------
+
+Every rising edge of ``sect_sync`` starts a line period. The chip
+synchronizes it, increments its line count ``line_now`` (reset to 0 by
+``rst_n`` only, modulo 2,048) and starts the valve scan of the new line. The
+synchronizer resets to 1, so an edge seen during reset gives no line. A pixel
+line is numbered with ``line_now`` at the moment its first beat is accepted.
+
+Valve link
+----------
+
+Once per line period the chip sends one frame with the state of its 256
+valves, 1 for a firing valve.
+
+1. Lane *k* (``valve_data[k]``) carries valves 32 *k* + 31 down to 32 *k*,
+   one per ``valve_clk`` cycle, for 32 cycles.
+2. ``valve_latch`` is 1 for the following cycle, with the lanes at 0.
+3. Between frames, lanes and latch are 0.
+
+Lanes and latch change on the rising edge of ``valve_clk`` and you sample
+them on its falling edge, half a period (14 ns) later. A frame takes 33 cycles
+(924 ns). It follows the scan of the line, and its latch comes about 650 to
+1,160 core cycles (4.5 to 8.1 us) after the ``sect_sync`` edge, depending on
+the inserts that precede the scan (estimate). A new frame starts only after
+the previous one's latch. A frame is all-off while ``CONTROL.valve_enable`` is
+0, while the pipeline is in reset or clearing, and while
+``CONTROL.pix_reset`` is 1. In those states a frame is still sent every line
+period. ``valve_clk`` is low while the core is in reset and toggles from a few
+core cycles after ``rst_n`` rises.
+
+Register ring
+-------------
+
+Ring frames
+~~~~~~~~~~~
+
+A frame is exactly 48 bits, MSB first, one bit per ``ring_clk`` cycle, with
+the frame strobe at 1 on every bit. Any other length is discarded and not
+forwarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [47:44]
+     - hop
+   * - [43]
+     - write (1) or read (0)
+   * - [42]
+     - served
+   * - [41:40]
+     - 0
+   * - [39:32]
+     - register address
+   * - [31:0]
+     - data
+
+When hop is 0 and served is 0, the chip does the access and sets served. A
+write loads the register from the data field. A read replaces the data field
+by the register's value. Otherwise the chip decrements hop if it is not 0, and
+forwards the frame unchanged in all other fields. A frame leaves on
+``ring_out_frame`` and ``ring_out_data`` within 12 ``ring_clk`` cycles of its
+last bit. Between the last bit of a frame and the first bit of the next, leave
+at least 16 idle ``ring_clk`` cycles.
+
+Inside the chip the access crosses to the core clock by a four-phase request
+and acknowledge handshake with two-stage synchronizers each way. Address,
+data and direction are held while the request is up, and the read data while
+the acknowledge is up. One access is in flight at a time.
+
+While ``ring_rst_n`` or ``rst_n`` holds the ring domain in reset,
+``ring_out_frame`` is 0 and the inputs are ignored. A frame that began before
+the reset ended is ignored until ``ring_in_frame`` falls. An access in
+flight when the ring reset asserts may be done or not, and its frame is lost.
+To avoid an unknown write, do not assert ``ring_rst_n`` within 12 ``ring_clk``
+cycles after the last bit of a frame that writes this chip.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes, and
+unlisted bits read 0. The register file is reset by ``rst_n`` only, so the
+ring, pixel and pipeline resets keep every register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 13 11 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x454A5301
+     - chip identity
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x4
+     - [0] ``pix_reset``, [1] ``pipe_reset``, [2] ``valve_enable``
+   * - 0x02
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``pipe_clearing`` (RO). Sticky, write 1 to clear: [8]
+       ``beat_lost``, [9] ``run_overflow``, [10] ``label_exhausted``,
+       [11] ``window_overflow``, [12] ``oversize``, [13] ``late_window``
+   * - 0x03
+     - ``FAULT_MASK``
+     - RW
+     - 0x3F00
+     - [13:8] enables of ``STATUS[13:8]`` on ``fault``
+   * - 0x04
+     - ``EJECT_DELAY``
+     - RW
+     - 300
+     - [10:0] lines from object to window (use 256 to 770)
+   * - 0x05
+     - ``AREA_MIN``
+     - RW
+     - 1
+     - [15:0] pixels
+   * - 0x06
+     - ``AREA_MAX``
+     - RW
+     - 0xFFFF
+     - [15:0] pixels
+   * - 0x07
+     - ``ASPECT_MAX``
+     - RW
+     - 0
+     - [3:0], 0 disables the test
+   * - 0x08
+     - ``SHARE``
+     - RW
+     - 0
+     - [1:0] ``SHARE_CLASS`` (0 disables), [15:8] ``SHARE_MIN`` in 1/256
+   * - 0x10
+     - ``LINE_COUNT``
+     - RO
+     - 0
+     - [10:0] ``line_now``
+   * - 0x11
+     - ``OBJECTS_CLOSED``
+     - RO
+     - 0
+     - [15:0] closes, label 255 excluded
+   * - 0x12
+     - ``OBJECTS_EJECTED``
+     - RO
+     - 0
+     - [15:0] objects whose windows were sent
+   * - 0x13
+     - ``WINDOWS_WRITTEN``
+     - RO
+     - 0
+     - [15:0] windows written into a queue, merged ones included
+   * - 0x14
+     - ``BEATS_LOST``
+     - RO
+     - 0
+     - [15:0] beats
+   * - 0x15
+     - ``RUNS_DROPPED``
+     - RO
+     - 0
+     - [15:0] runs past 256 in a line
+   * - 0x16
+     - ``LABEL_EXHAUST``
+     - RO
+     - 0
+     - [15:0] runs given label 255
+   * - 0x17
+     - ``WINDOWS_DROPPED``
+     - RO
+     - 0
+     - [15:0] ninth windows and windows of budget-dropped objects
+   * - 0x18
+     - ``OVERSIZE_COUNT``
+     - RO
+     - 0
+     - [15:0] oversize objects
+   * - 0x19
+     - ``LATE_WINDOWS``
+     - RO
+     - 0
+     - [15:0] windows ending before ``line_now`` at insert
+   * - 0x20
+     - ``LINE_BUSY_MAX``
+     - RO, write clears 0x20 to 0x24
+     - 0
+     - [11:0] cycles
+   * - 0x21
+     - ``LINE_ELAPSED_MAX``
+     - RO
+     - 0
+     - [11:0] cycles
+   * - 0x22
+     - ``CLOSE_LATENCY_MAX``
+     - RO
+     - 0
+     - [7:0] cycles
+   * - 0x23
+     - ``CLOSE_WAIT_MAX``
+     - RO
+     - 0
+     - [11:0] cycles
+   * - 0x24
+     - ``QUEUE_RMW_MAX``
+     - RO
+     - 0
+     - [3:0] cycles
+
+Counters 0x11 to 0x19 are 16 bits and stop at 65,535. A write of any data to
+0x20 clears all five worst figures. ``fault`` is the OR of
+``STATUS[13:8] & FAULT_MASK[13:8]``, registered, so it follows a status
+change by one core cycle. In shift mode the two reset bits of ``CONTROL`` have
+no effect.
+
+The worst figures hold the largest value seen since they were cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Figure
+     - Measured
+   * - ``LINE_BUSY``
+     - From a line's first accepted beat until the labeler and the
+       accumulator have finished the line, less the cycles in which the
+       extractor waited for a beat with nothing else in the run pipeline
+       working
+   * - ``LINE_ELAPSED``
+     - From the ``line_tick`` of a line's period until the labeler has
+       finished the line and issued its last close, and the decision and
+       insert path is idle
+   * - ``CLOSE_LATENCY``
+     - From a close's issue until the write-back of its object's last window
+   * - ``CLOSE_WAIT``
+     - From the walk finding a close until its issue
+   * - ``QUEUE_RMW``
+     - From a queue operation's read to its write-back
+
+Decision and windows
+--------------------
+
+When an object closes, the chip computes, with the register values of that
+moment:
+
+* area = ``count1`` + ``count2`` + ``count3``
+* width = ``x_span`` + 1
+* height = ((``y_last`` mod 256) - ``y_first8``) mod 256 + 1
+* ``y_first`` = ``y_last`` - (height - 1)
+
+It ejects the object when every test passes:
+
+* the object does not hold label 255 and is not oversize,
+* ``AREA_MIN`` <= area <= ``AREA_MAX``,
+* ``ASPECT_MAX`` = 0, or width <= ``ASPECT_MAX`` x height and
+  height <= ``ASPECT_MAX`` x width,
+* ``SHARE_CLASS`` = 0, or count[``SHARE_CLASS``] x 256 >= ``SHARE_MIN`` x area.
+
+An ejected object gives one window per valve *v* from ``x_min``>>3 to
+(``x_min`` + ``x_span``)>>3, in increasing *v*:
+
+* start = ``y_first`` + ((``first8``\ (*v*) - ``y_first8``) mod 256) +
+  ``EJECT_DELAY``
+* end = ``y_first`` + ((``last8``\ (*v*) - ``y_first8``) mod 256) +
+  ``EJECT_DELAY``
+
+Line arithmetic is modulo 2,048. At most 256 windows are accepted between two
+line strobes. An object whose windows would pass that number is dropped whole.
+
+Valve queues
+------------
+
+Each valve holds up to eight windows, in order of start relative to
+``line_now``. Relative position is rel(*x*) = (*x* - ``line_now``) as a
+signed 11-bit number.
+
+* Insert of *W*: if rel(*W*.end) < 0, *W* is late and dropped. Otherwise
+  every queued *X* with rel(*X*.start) <= rel(*W*.end) + 1 and
+  rel(*W*.start) <= rel(*X*.end) + 1 merges into *W* (earliest start, latest
+  end). If nine windows remain, the one with the latest start is dropped.
+* Scan of line ``line_now``: the valve is on when the head is valid,
+  rel(head.start) <= 0 and rel(head.end) >= 0. A valid head with
+  rel(head.end) <= 0 is then popped.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests on one address or resource
+     - Outcome
+   * - Insert and scan on one valve
+     - The queue engine serves operations in the order of their reads, and
+       each sees the result of every earlier one, written or still in flight
+       (forwarding). If the insert's read comes before the scan's read of
+       that valve, the scan of the line sees the new window and fires the
+       valve on this line when the window covers it. Otherwise the window
+       takes effect from the next line's scan, and the scan's pop, if any, is
+       seen by the insert. Which of the two comes first is free.
+   * - Two inserts on one valve
+     - Served in window order, the second sees the first.
+   * - Insert whose window ends on the current line, after the scan passed
+       its valve
+     - The window is popped without firing at the next scan and is not
+       counted. ``EJECT_DELAY`` >= 256 rules it out.
+   * - Merge and update of one label
+     - The order is free and not visible. The surviving record is the fold
+       of both records and of every run of either label, whichever comes
+       first. A read of a record that is being written takes the new record.
+   * - Register written while in use
+     - Each object uses the register values at its decision, and all its
+       windows use one ``EJECT_DELAY``. Queued windows keep their lines.
+       ``valve_enable`` = 0 clears the valve state at once, so the next frame
+       is all-off. ``FAULT_MASK`` reaches ``fault`` one cycle after the write.
+   * - W1C write and a new event on the same ``STATUS`` bit in one cycle
+     - The event wins and the bit stays set. Other bits written with 1 clear.
+   * - Two increments of one counter in one cycle
+     - Both are added (for example a budget drop and a ninth window in
+       ``WINDOWS_DROPPED``), up to 65,535.
+   * - Write to 0x20 and a new figure in one cycle
+     - The new figure is kept.
+   * - Ring frame during ring reset
+     - Ignored and not forwarded.
+   * - Ring access during a pixel or pipeline reset
+     - Served normally.
+   * - Beat during a pixel reset or while the pipeline is not ready
+     - Dropped, without count.
+   * - Line strobe while the pipeline is not ready
+     - ``line_now`` counts, no scan runs, and an all-off frame is sent.
+   * - Scan done while the previous frame is still shifting
+     - The new frame waits for the previous latch.
+
+First cycle after a reset
+-------------------------
+
+The specification's reset section gives the internal state. At the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset ended
+     - At the pins
+   * - ``rst_n``
+     - Registers read their reset values, ``fault`` is 0, lanes and latch
+       are 0. A beat is accepted only from the next ``pix_sol`` and is
+       processed from the first beat 0 after the 256 clearing cycles. A
+       frame whose first bit comes in the first ``ring_clk`` cycle after the
+       ring domain leaves reset is served. The first valve frame follows the
+       first ``sect_sync`` edge and is all-off.
+   * - ``ring_rst_n``
+     - A frame whose first bit comes in the first ``ring_clk`` cycle after
+       release is served. Frames already under way are ignored to their end.
+   * - ``CONTROL.pix_reset``
+     - A beat in the first ``pix_clk`` cycle after release is kept only
+       with ``pix_sol``. Frames carry the valve state again from the next
+       line strobe.
+   * - ``CONTROL.pipe_reset``
+     - ``STATUS.pipe_clearing`` is 1 for 256 more cycles. Sticky bits,
+       counters and ``fault`` are unchanged. The first frame after clearing
+       is all-off because the queues are empty.

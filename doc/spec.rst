@@ -1,0 +1,766 @@
+Apurimac-EJS specification
+==========================
+
+Apurimac-EJS schedules the air valves of one 2,048-pixel section of a
+belt-type optical sorter. Each camera line reaches the chip as 512 beats of
+four 2-bit class codes. The chip cuts every line into runs of
+non-background pixels, joins runs of consecutive lines into objects, and keeps
+for each object its box, its class counts and an outline of first and last
+lines per valve column. When an object ends, the chip decides whether to eject
+it. An ejected object becomes one fire window (start line, end line) per valve
+that it covers, and the window is put into that valve's queue. Once per line
+the valve scan reads the head of all 256 queues and sends the resulting
+256-bit valve state to the board on eight lanes.
+
+The chip is one flat level, ``apurimac``, in IHP SG13G2, with its pad ring,
+seal ring and fill. Ports, link formats and registers are given in the
+interface description (Apurimac-EJS interface). Figures marked *estimate* rest on
+library data and not on a run.
+
+Units and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Instance
+     - Function
+     - Memories
+   * - ``u_pix_rx``
+     - Captures the pixel link on ``pix_clk``, numbers the beats and passes
+       them to the core clock through a 128-entry FIFO of
+       {beat index, data} with Gray pointers.
+     -
+   * - ``u_run_extract``
+     - Turns beats into run and line-end tokens, four pixels per cycle.
+       Detects lost beats and drops runs past 256.
+     -
+   * - ``u_run_labeler``
+     - Overlaps each run with the previous line's runs, merges labels by
+       union-find, allocates and releases labels, finds closes.
+     - ``u_run_ram0``, ``u_run_ram1`` (256x32, ping-pong),
+       ``u_parent_ram`` (256x16)
+   * - ``u_obj_accum``
+     - Keeps the stats record and outline of every label, folds merges,
+       reads the record of a closed label.
+     - ``u_stats_ram``, ``u_outline_ram0`` to ``u_outline_ram3`` (256x64)
+   * - ``u_obj_decide``
+     - Applies the size, aspect, class-share and oversize tests and turns
+       the outline into per-valve windows.
+     -
+   * - ``u_win_queue``
+     - Inserts windows into the per-valve queues with merge, serves the
+       valve scan, clears the queues after reset.
+     - ``u_queue_ram0`` to ``u_queue_ram2`` (256x64)
+   * - ``u_valve_scan``
+     - Keeps the line number, starts the scan on each ``sect_sync`` edge,
+       holds the valve state and shifts it out on ``valve_div``.
+     -
+   * - ``u_ring_if``, ``u_reg_file``
+     - Receive and forward register ring frames on ``ring_clk`` and carry
+       out accesses on the register file in the core clock.
+     -
+   * - ``u_clk_rst``
+     - Reset synchronizers, the divide-by-4 valve clock and the clock
+       selection for shift mode.
+     -
+
+Every SRAM is a ``RM_IHPSG13_1P_256xW_c2_bm_bist`` behind a wrapper
+(``sram_256x64``, ``sram_256x32``, ``sram_256x16``) with one access per
+cycle. A read requested in cycle *c* gives data from cycle *c* + 2 on, because
+the wrapper registers the SRAM output before any logic. Clock to output is
+5.15 to 5.3 ns at the slow corner (estimate), which leaves no room for logic
+in the same cycle at 6.998 ns.
+
+The outline has ``OUTLINE_COLUMNS`` slots of 16 bits, held in
+ceil(``OUTLINE_COLUMNS``/4) RAMs. The value is 16, so the chip has four
+outline RAMs and 11 SRAMs in all. The first synthesis may set it anywhere
+from 12 to 20 to bring the chip nearest 31,000 cells, and the outline RAM
+count follows.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - ``clk_core``
+     - pad ``clk_core``
+     - 6.998 ns (142.9 MHz)
+     - all not listed below
+   * - ``pix_clk``
+     - pad ``pix_clk``
+     - 10.0 ns
+     - pixel capture, FIFO write side
+   * - ``ring_clk``
+     - pad ``ring_clk``
+     - 40.0 ns
+     - ring receive, forward and handshake side
+   * - ``valve_div``
+     - ``clk_core``/4 at the output of ``u_clk_rst.u_valve_clk_mux``
+     - 27.992 ns
+     - valve lane and latch registers
+   * - ``valve_clk``
+     - ``valve_div`` forwarded on port ``valve_clk``
+     - 27.992 ns
+     - none (board reference)
+   * - ``scan_clk``
+     - pad ``clk_core`` in shift mode
+     - 40.0 ns
+     - every register
+
+The three input clocks are asynchronous to each other. Data crosses between
+them only through the pixel FIFO, the four-phase request and acknowledge
+handshake between ``u_ring_if`` and ``u_reg_file``, the ``sect_sync``
+synchronizer and the reset synchronizers. The lane and latch registers are
+clocked by ``valve_div`` and ``valve_clk`` leaves on the same net, so the
+board sees lanes and clock from one edge. The paths from ``clk_core`` into
+the ``valve_div`` registers are ordinary synchronous paths.
+
+A line of the sorter lasts 10 us, which is 1,428 core cycles. The link
+delivers the 512 beats of a line in 5,120 ns, or 732 core cycles, so a line
+is bound by the link and the core's own rate only decides how much of the line
+period its work takes.
+
+Resets and modes
+----------------
+
+All resets assert asynchronously and release synchronously in their own
+domain, through a ``sync_2ff`` with input 1. A domain leaves reset two to
+three of its own clock cycles after its source is released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Source
+     - Domain outputs
+     - What it does alone
+   * - pad ``rst_n``
+     - ``core_rst_n``, ``pix_rst_n``, ``pix_core_rst_n``, ``pipe_rst_n``,
+       ``ring_rst_n_sync``, ``valve_rst_n``
+     - Resets every register of the chip. Registers take their reset values,
+       ``line_now`` and ``cycle_now`` return to 0, the queues are cleared and
+       the label pool is rebuilt as described below.
+   * - pad ``ring_rst_n``
+     - ``ring_rst_n_sync``
+     - Resets the ring domain of ``u_ring_if`` alone. ``ring_out_frame`` is 0
+       and ``ring_in_frame`` is ignored while it is asserted. A frame still
+       arriving when the reset ends is ignored until ``ring_in_frame`` falls.
+   * - ``CONTROL.pix_reset``
+     - ``pix_rst_n``, ``pix_core_rst_n``
+     - Resets ``u_pix_rx`` alone. Both FIFO sides are flushed together and
+       no beat is taken. Valve frames are all-off while the bit is 1.
+   * - ``CONTROL.pipe_reset``
+     - ``pipe_rst_n``
+     - Resets ``u_run_extract``, ``u_run_labeler``, ``u_obj_accum``,
+       ``u_obj_decide``, ``u_win_queue`` and the scan control and valve state
+       of ``u_valve_scan``. Every open object and every queued window is
+       discarded. The register file, its counters and ``line_now`` are kept.
+
+The SRAMs have no clear. When ``pipe_rst_n`` is released (after ``rst_n`` or
+after ``CONTROL.pipe_reset``), ``u_win_queue`` writes the empty word to all 256
+queue addresses and ``u_run_labeler`` rebuilds its label pool, in parallel,
+in 256 cycles. ``pipe_ready`` is 0 from the assertion of the reset until both
+are done, and ``STATUS.pipe_clearing`` shows it. While ``pipe_ready`` is 0,
+``u_run_extract`` drops beats and then resumes at the next beat whose index is
+0, and every valve frame is all-off.
+
+After any reset the chip waits for a line start before it takes pixels:
+``u_pix_rx`` drops beats until ``pix_sol``, and ``u_run_extract`` waits for
+beat 0 once ``pipe_ready`` is 1. Line numbers come from ``line_now``, which
+counts ``sect_sync`` edges and is reset by ``rst_n`` only. A pixel reset or a
+pipeline reset therefore moves no pixel and no window in position or time.
+
+The first cycle after each reset behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset ended
+     - First cycle after release
+   * - ``rst_n``
+     - Registers read their reset values over the ring. ``pipe_ready`` is 0
+       for the 256 clearing cycles. The first line taken is the first whose
+       beat 0 reaches ``u_run_extract`` after ``pipe_ready`` has risen. The ``sect_sync`` synchronizer starts at 1, so a
+       line that began while the chip was in reset gives no ``line_tick``.
+       The first frame is sent at the first ``line_tick`` and is all-off.
+   * - ``ring_rst_n``
+     - A frame whose first bit arrives in the first ``ring_clk`` cycle after
+       release is received and served normally.
+   * - ``CONTROL.pix_reset``
+     - A beat in the first ``pix_clk`` cycle after release is kept only if
+       it carries ``pix_sol``. The line that was cut by the reset ends when
+       beat 0 of the next line reaches ``u_run_extract``, and its missing
+       beats count as lost.
+   * - ``CONTROL.pipe_reset``
+     - ``pipe_ready`` stays 0 for 256 cycles. Beats still in the FIFO from
+       the cut line are dropped without count. The first frame after
+       ``pipe_ready`` rises comes from empty queues and is all-off.
+
+Two modes exist, ``func`` and ``shift``. With ``test_mode`` = 1 the chip is in
+shift mode: ``clk_mux`` cells put ``clk_core`` on the ``pix_clk``,
+``ring_clk`` and ``valve_div`` trees, every domain reset comes straight from
+the ``rst_n`` pad past its synchronizer, and the two reset bits of
+``CONTROL`` are masked. Shifting data through a synchronizer or a reset bit
+then clears nothing. ``scan_en`` = 1 opens every clock gate. Four scan chains
+run from the pads ``pix_data[3:0]`` to the pads ``valve_data[3:0]`` at 25 MHz.
+The flow replaces the flops by scan flops and stitches the chains, so the RTL
+has no scan logic beyond ``test_mode`` and ``scan_en``.
+
+Pipeline
+--------
+
+Normal operation of one line runs as follows.
+
+1. A ``sect_sync`` rising edge gives ``line_tick``. ``line_now`` increments
+   and the valve scan of the new line starts.
+2. The board sends the line's 512 beats after that edge. The line takes the
+   value of ``line_now`` when ``u_run_extract`` accepts its first beat.
+3. ``u_run_extract`` emits one token per run and a line-end token, at most
+   one per cycle. A run carries its line, start, end and class counts.
+4. ``u_run_labeler`` walks the previous line's runs (read from one run RAM)
+   beside the incoming runs, stores the incoming runs in the other, and
+   labels each run. ``u_obj_accum`` updates the label's record.
+5. Labels of the previous line that were not continued are closed during the
+   walk. Each close is issued when the record read path and the decision
+   path are free, and ``u_obj_decide`` sends the windows of an ejected
+   object to ``u_win_queue`` at one per two cycles.
+6. The scan of the next line uses the updated queues.
+
+A run joins a run of the previous line when
+``prev.start <= cur.end + 1`` and ``cur.start <= prev.end + 1`` (8-connected)
+and the two line numbers are consecutive. A line whose number is not the
+previous line's + 1 starts with no previous runs, so every open object
+closes on it.
+
+Throughput
+~~~~~~~~~~
+
+A labeler step takes one cycle and advances either over an incoming run or
+over a previous-line run, so a 256-run line after a 256-run line takes at most
+512 steps. The stats and outline RAMs share one address and one access per
+cycle, and a label that continues costs one read and one write, so the
+accumulator absorbs one run per two cycles at worst. A run that opens a new
+object costs one write. ``u_run_labeler`` holds one waiting token, so
+``u_run_extract`` takes run-free beats while earlier runs are still worked on.
+
+The workload run measures ``LINE_BUSY`` for its worst line, 256 continuing
+specks one to a valve column, followed by a line of 255 bridging runs, and
+prints it as ``FIGURE line_cycles N``. The specification's limit is 519. The
+expected figure is 512 cycles of accumulator work plus the pipeline fill of
+about 7 cycles (FIFO read 1, extraction 2, labeler 2, accumulator read 2).
+A line whose runs crowd into part of the line can exceed 519, because the
+run-free beats queued behind the runs then add one cycle each.
+
+Per-line RAM accesses
+~~~~~~~~~~~~~~~~~~~~~
+
+Each RAM group takes one access per cycle, and a line period has 1,428
+cycles. The worst line of every group is the one that follows a full line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - RAM group
+     - Accesses in the worst line
+     - Total
+     - Spare cycles
+   * - run RAMs (each)
+     - 256 writes of the incoming runs to one RAM, 256 reads of the previous
+       runs from the other. The two roles swap at each line end.
+     - 256 per RAM
+     - 1,172
+   * - parent table
+     - One read per previous run (a stored label is never more than one link
+       from its root, the line's own unions being held in registers), at most
+       256. One write per label touched on the line (a root's link and its
+       run count, or an absorbed label's link to its root), at most 255.
+     - 511
+     - 917
+   * - stats and outline
+     - One read when a continued label first appears on the line, one write
+       when its last run is done, merges folded in registers. A new label
+       costs only the write. One read per issued close.
+     - 511
+     - 917
+   * - queue RAMs
+     - 2 per window inserted (at most 256 windows per line period), 256
+       scan reads, one write per popped head (at most 256).
+     - 1,024
+     - 404
+
+The stats and outline total follows from the label count. Let *K* labels
+continue, *N* be new and *C* close on the line. The accesses are
+2 *K* + *N* + *C* = (*K* + *N*) + (*K* + *C*), where *K* + *N* is at most 256
+runs and *K* + *C* is at most the 255 labels alive at the end of the previous
+line, which gives 511.
+
+The queue RAMs alternate reads and writes: reads on one cycle parity and
+writes on the other. This gives 714 read slots and 714 write slots per line.
+The inserts take at most 256 read slots and the scan needs 256, which is 512
+of 714. The writes are at most 256 insert write-backs and 256 pops. Because
+the window budget caps inserts at 256 per line period, the scan always gets
+its 256 reads within the period, even though inserts take precedence over scan
+reads. With the inserts first, the scan ends at most about 1,024 cycles after
+``line_tick``, and its frame of 33 ``valve_clk`` cycles (132 core cycles)
+ends by about cycle 1,160.
+
+Pixel FIFO depth and the run-density envelope
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link has no ready signal, so the FIFO must hold every beat that the run
+pipeline has not yet taken. Beats arrive every 10 ns, which is 1.429 core
+cycles. ``u_run_extract`` takes a beat in one cycle unless the run pipeline
+behind it is still busy, and the run pipeline needs two cycles for a run that
+continues an object and one for a run that opens one. A beat holds at most two
+runs (pixels 0 and 2, or 1 and 3), and a line holds at most 256 runs.
+
+Let the run pipeline start from idle at beat *i*. If it has work *W* cycles on
+the *n* beats from *i*, it takes beat *i* + *n* at about 3 + *W* cycles after
+beat *i* arrives (the read side sees a write about 3 core cycles late). By then
+(3 + *W*)/1.429 + 1 beats have arrived, so the FIFO holds
+
+    *B* = (3 + *W*)/1.429 + 1 - *n*
+
+beats. The writer sees the read pointer up to 3 ``pix_clk`` cycles late,
+during which up to 5 beats can leave, so 5 of the 128 entries are kept as
+margin and *B* must stay at or below 123. This gives the envelope:
+
+    for every stretch of *n* consecutive beats of a line, the run pipeline's
+    work on it must satisfy *W* <= 1.429 *n* + 171 cycles.
+
+Counting 2 cycles per continuing run, 1 per new run and 1 per run-free beat
+that waits behind runs, the service model gives these peaks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Line
+     - Peak beats
+     - Outcome with 128 entries
+   * - 256 new one-pixel runs packed into beats 0 to 127 (two per beat)
+     - 54
+     - no loss
+   * - 256 continuing runs, one per beat in beats 0 to 255
+     - 105
+     - no loss
+   * - 256 continuing runs, one every other beat
+     - 27
+     - no loss
+   * - 132 continuing runs packed into beats 0 to 65, then background
+     - 121
+     - edge of the envelope, no loss
+   * - 256 continuing runs packed into beats 0 to 127
+     - 233
+     - over 100 beats lost
+
+At the end of the packed stretch of the last line the FIFO holds only
+about 83 beats, but the background beats that follow keep arriving at 0.7 per
+cycle while the packed runs are still absorbed at 0.25 beats per cycle, so the
+backlog peaks when the last packed run is taken, about 511 cycles into the
+line. Such a line is outside the envelope. Its lost beats read as background,
+are counted in ``BEATS_LOST`` and set ``STATUS.beat_lost``. Because every
+FIFO entry carries its 9-bit beat index, the beats after the loss keep their
+positions, and only objects in the lost pixels are affected.
+
+The envelope run sends lines at the edge (no loss) and beyond it (loss
+counted and flagged, objects left and right of the lost pixels intact).
+
+Close to window schedule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the close's issue to the write of its last window, a 16-column object
+takes at most 43 cycles. Cycle 0 is the cycle in which the close is issued
+and the label's read is requested at the stats and outline RAMs
+(``close_issue_time``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Station
+   * - 0
+     - Close issued, read request at ``u_stats_ram`` and
+       ``u_outline_ram0..3``
+   * - 1
+     - SRAM access, wrapper output register loads
+   * - 2
+     - Bus station (stats word through the west column, outline word along
+       channel CO)
+   * - 3
+     - Close record register, ``close_valid`` to ``u_obj_decide``
+   * - 4
+     - Decision stage 1 (area, width, height, products)
+   * - 5
+     - Decision stage 2 (tests, first window)
+   * - 6 + 2 *k*
+     - Window *k* (0 to 15) transferred to ``u_win_queue``, its read requested
+   * - 36
+     - Last window transferred, read requested
+   * - 37 to 40
+     - RAM output register, read station, coalesce, write station
+   * - 41
+     - Write-back of the last window's valve
+   * - 42, 43
+     - Spare
+
+The latency run prints the worst figure as
+``FIGURE close_to_window_cycles N`` (limit 43). The time from the walk finding
+a close to its issue is counted apart, in ``CLOSE_WAIT``.
+
+Queue read to write-back
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every queue operation, insert or scan, is a read, a modification and a
+write-back of one valve's 192-bit word, 5 cycles from read to write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Station
+   * - *r*
+     - Address: read request at ``u_queue_ram0..2``
+   * - *r* + 1
+     - RAM output register loads
+   * - *r* + 2
+     - Read station (queue word along channel CQ to ``u_win_queue``)
+   * - *r* + 3
+     - Coalesce: merge, order, drop, or pop for the scan
+   * - *r* + 4
+     - Write station (word back along CQ)
+   * - *r* + 5
+     - Write request at the RAMs
+
+Reads fall on one parity and *r* + 5 on the other, so a write never takes a
+read slot. An operation whose read comes while an earlier operation on the
+same valve has not yet written takes the earlier operation's new word by
+forwarding at its coalesce step, without a stall. Each operation therefore
+sees the result of every operation whose read came before its own. The queue
+run prints the worst figure as ``FIGURE queue_rmw_cycles N`` (limit 5), with
+back-to-back inserts on one valve.
+
+Worst line
+~~~~~~~~~~
+
+Every close of a line must be issued and its windows queued within that
+line. ``LINE_ELAPSED`` counts from the line's ``line_tick`` until the labeler
+has finished the line, issued its last close and the decision and insert path
+is idle. Let *S* be the cycles from ``line_tick`` to the line's first beat.
+The two worst cases give (derived estimates, which the latency run measures):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - 16 objects of 16 columns close on a run-free line, behind a full scan
+     - 255 two-pixel slivers across valve borders close on a run-free line
+   * - Link 732, labeler tail 7: first close at *S* + 739
+     - Link 732, labeler tail 7: first close at *S* + 739
+   * - 15 objects at 32 cycles each: last issue at *S* + 1,219
+     - 128 objects at 4 cycles each use the 256-window budget: last
+       accepted issue at *S* + 1,247
+   * - Last object's 41 cycles: *S* + 1,260
+     - 127 objects dropped whole by the budget, one per cycle: *S* + 1,384
+
+The scan in both cases ends before the first close, about 515 cycles after
+``line_tick``. The sliver case leaves 44 - *S* cycles against the 1,428-cycle
+line, and needs ``u_obj_decide`` to take one close per cycle for an object
+that sends no window. If the board starts a line's beats late, the closes of a
+worst line spill into the next line period. They are still issued, and their
+windows count against the next period's budget.
+
+Labels
+------
+
+Labels 0 to 254 come from a pool. Label 255 is reserved.
+
+* A run that overlaps no previous run gets a new label from the pool.
+* A run that overlaps previous runs takes the root of one of them, and the
+  other roots it touches are merged into it. The absorbed label is never
+  closed. It returns to the pool after the next line's overlap walk, when no
+  stored run refers to it any longer.
+* A label whose object has no run on the current line is closed during the
+  walk, once the walk has passed its last previous-line run. The close is
+  issued by a priority encoder over a 256-bit register, one at a time, as
+  soon as the record read path and the decision path can take it. The label
+  returns to the pool after its record has been read.
+* When no label is free, the run gets label 255, ``LABEL_EXHAUST`` counts
+  and ``STATUS.label_exhausted`` sets. An object that includes a run of label
+  255 is never ejected. Its close is issued and its record discarded.
+
+The labels in use during a line are at most those of the previous line's runs
+plus the new objects of the line. A line of 256 separate objects therefore
+exhausts the pool by one, and its last new object gets label 255. Which label
+survives a merge, and the order of the pool, are internal and not fixed: they
+change only which objects of a line come first at the window budget.
+
+Object record and decision
+--------------------------
+
+The stats record holds ``x_min``, ``x_span`` (saturating at 127), the first
+line mod 256, the oversize flag and the three class counts (saturating at
+4,095). Outline slot *s* holds, for the valve column *v* with
+*v* mod ``OUTLINE_COLUMNS`` = *s*, the first and last line (mod 256) in which
+the object has a pixel in that column. A connected object touches every
+column between ``x_min``>>3 and ``x_max``>>3, so exactly those slots are
+valid. A merge folds both records by minimum and maximum in line order
+relative to the first line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits
+     - Stats word (``u_stats_ram``, and ``close_stats`` of the close record)
+   * - [10:0]
+     - ``x_min``
+   * - [17:11]
+     - ``x_span`` = ``x_max`` - ``x_min``, saturating at 127
+   * - [25:18]
+     - ``y_first8``, the first line mod 256
+   * - [26]
+     - oversize
+   * - [38:27], [50:39], [62:51]
+     - ``count1``, ``count2``, ``count3``, each saturating at 4,095
+   * - [63]
+     - 0
+   * - [16s+15:16s]
+     - Outline slot *s*: {``first8``, ``last8``}, ``first8`` in the high byte
+
+The close record also carries the full number of the object's last line, a
+flag for label 255 and the issue time (``cycle_now``, a free-running 16-bit
+count of core cycles).
+
+An object is oversize when its valve span (``x_max``>>3) - (``x_min``>>3)
+exceeds ``OUTLINE_COLUMNS`` - 1 or its height reaches 256 lines, also when the
+span or height comes from a merge. With 16 columns, an object up to 121 pixels
+wide fits at any alignment: the worst case starts on the last pixel of a
+column (8 *a* + 7) and may end on the last pixel 15 columns on (8 *a* + 127).
+Objects of 122 to 128 pixels fit only when aligned, and wider ones never. An
+oversize object is not ejected. It counts in ``OVERSIZE_COUNT`` and sets
+``STATUS.oversize``.
+
+The decision tests area, aspect and class share with the register values at
+the moment of the decision, and derives one window per covered valve, in
+increasing valve order, with start and end offset by ``EJECT_DELAY``. The
+formulas are in the interface description.
+
+The window of a valve ends at most 254 lines after the object's first line,
+and the object closes at most 255 lines after it. With ``EJECT_DELAY`` of at
+least 256, every window therefore ends after the line in which it is
+inserted. With ``EJECT_DELAY`` above 770, a window can lie more than 1,023
+lines ahead, beyond the reach of the signed 11-bit line comparison. Keep
+``EJECT_DELAY`` from 256 to 770 (reset value 300).
+
+Queues and the valve scan
+-------------------------
+
+Each valve has a queue of eight windows in one 192-bit word, packed from slot
+0 and kept in order of start line relative to ``line_now``. An inserted window
+is merged with every window it overlaps or touches, so windows that arrive out
+of time order (an object that closes late adding an earlier window) still
+reach the head in time. The scan reads every valve once per line. The head is
+on when the line lies within it, and it is popped once its end line has been
+reached.
+
+Floorplan
+---------
+
+The figures below are the first estimate. The cell count of the first
+synthesis corrects the core box and the channel widths.
+
+The core is an L: a box of 2,170 x 1,600 um with its lower-right third in
+each direction (x >= 1,447 um, y < 533 um) kept empty for the next revision's
+valve-current monitor. The notch holds no cell, macro, signal or clock wire,
+nor any grid strap. The L covers about 3,086,600 um2. The 11 SRAMs take 872,500 um2
+(eight 784.48 x 118.78, two 416.64 x 118.78 and one 236.80 x 118.78 um) and
+the cells about 580,000 um2 (estimate), so utilization is 47%. With 180 um I/O
+cells, 70 um bond pads, a 70 um seal-ring offset and 40 um for the core ring,
+the die is about 2,890 x 2,320 um.
+
+Every SRAM stands in orientation N (pins down) or FS (pins up) with a 20 um
+halo, and every x position comes from the LEF widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - row T1, top edge, N
+     - ``u_queue_ram1`` (x 500 to 1,284), ``u_queue_ram0`` (x 1,364 to 2,149)
+   * - channel CQ, below T1
+     - ``u_win_queue`` and ``u_valve_scan``, the shifter at the east end by
+       the valve pads
+   * - row T2, FS, facing CQ
+     - ``u_queue_ram2`` under ``u_queue_ram0``, CQ logic in the west half
+   * - row T3, N, back to back with T2
+     - ``u_outline_ram0``, ``u_outline_ram1``
+   * - channel CO
+     - outline logic of ``u_obj_accum``, ``u_obj_decide`` at the spine
+   * - row T4, FS, facing CO, above the notch
+     - ``u_outline_ram2``, ``u_outline_ram3``
+   * - left arm, channel CL
+     - ``u_run_labeler`` and the stats logic of ``u_obj_accum``.
+       ``u_stats_ram`` (N) back to back under T4. Row B1 at the bottom edge
+       (FS) with ``u_run_ram0`` and ``u_run_ram1`` from x 500, ending at
+       x 1,373 before the notch.
+   * - west column, x < 480
+     - ``u_pix_rx`` by the pixel pads, ``u_run_extract``, ``u_parent_ram``
+       (FS) at the bottom edge, ``u_ring_if`` and ``u_reg_file`` under the
+       ring pads, the links between CL, CO and CQ
+   * - spine, x 1,284 to 1,364
+     - the 80 um gap through T1 to T4, 40 um of it placeable between the
+       halos, for the window stream from CO to CQ
+
+Signals and clocks use Metal1 to Metal5. TopMetal1 (vertical) and TopMetal2
+(horizontal) carry the core ring, the grid and the pad ring. Metal5 straps
+over the SRAM rows join the SRAMs' Metal4 supply pins and take at most a
+quarter of the Metal5 tracks over a row. Static IR drop is limited to 3% per
+rail.
+
+The SRAMs block Metal1 to Metal4 and have all signal pins on Metal2 along one
+edge, so a wide word runs in its own channel on Metal3 and Metal5 with
+repeaters. About 90 um of CQ and of CO (about 430 tracks) is kept for the
+queue and outline words. Metal5 over a row carries only traffic whose two ends
+lie beyond that row, in stages of at most one SRAM length plus the halos,
+because no repeater can stand over an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - Ends
+     - Stations
+     - Route
+   * - outline word
+     - 256
+     - ``u_outline_ram0..3`` to ``u_obj_decide``
+     - 1
+     - along CO
+   * - stats word
+     - 64
+     - ``u_stats_ram`` to ``u_obj_decide``
+     - 1
+     - west column, then Metal5 over T4 or along CO
+   * - queue word, each way
+     - 192
+     - ``u_queue_ram0..2`` to ``u_win_queue``
+     - 1
+     - along CQ
+   * - run and label stream
+     - about 60
+     - ``u_run_labeler`` (CL) to the outline logic (CO)
+     - 1
+     - west column
+   * - window stream
+     - about 40
+     - ``u_obj_decide`` (CO) to ``u_win_queue`` (CQ)
+     - 0 or 1
+     - spine
+   * - valve state
+     - 256
+     - scan results to the shifter
+     - 0
+     - along CQ
+
+The lengths, layers and repeater spacing of each bus are fixed at RTL freeze
+and reported against the routed design.
+
+Pads
+----
+
+The package is a QFN-64 with 53 pads: 33 signal pads (``sg13g2_IOPadIn`` and
+``sg13g2_IOPadOut16mA``), six core supply pairs and four I/O supply pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 58 16
+
+   * - Side
+     - Pads in order
+     - Used of 16
+   * - left, top to bottom
+     - ``pix_sol``, ``pix_valid``, ``pix_data[7:4]``, ``pix_clk``,
+       ``pix_data[3:0]``, VDD/VSS, IOVDD/IOVSS
+     - 15
+   * - right, top to bottom
+     - ``valve_data[7:4]``, ``valve_clk``, ``valve_latch``,
+       ``valve_data[3:0]`` above the notch, then VDD/VSS and IOVDD/IOVSS
+       beside it
+     - 14
+   * - top, left to right
+     - VDD/VSS, ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``,
+       ``ring_in_data``, ``ring_out_frame``, ``ring_out_data``,
+       IOVDD/IOVSS, VDD/VSS
+     - 12
+   * - bottom, left to right
+     - VDD/VSS, ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``sect_sync``, ``fault``, IOVDD/IOVSS, VDD/VSS
+     - 12
+
+Overflow outcomes
+-----------------
+
+Every overflow drops work in a defined way, counts it, and sets a sticky
+``STATUS`` bit. ``fault`` is asserted for every such bit enabled in
+``FAULT_MASK`` (all by default). No other object is changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Event
+     - Outcome
+     - Count and flag
+   * - run past 256 in a line
+     - The run and every later run of the line are dropped. Their pixels act
+       as background for the next line.
+     - ``RUNS_DROPPED``, ``run_overflow``
+   * - lost beats (FIFO full, index gap, line cut short by the next line)
+     - The lost beats read as background. Later beats keep their position.
+     - ``BEATS_LOST`` (by the number of beats), ``beat_lost``
+   * - no free label
+     - The run takes label 255. Its object is never ejected.
+     - ``LABEL_EXHAUST``, ``label_exhausted``
+   * - ninth window of a valve
+     - After merging, the window with the latest start is dropped, whether
+       new or queued.
+     - ``WINDOWS_DROPPED``, ``window_overflow``
+   * - late window (end before ``line_now``)
+     - The window is dropped at insert.
+     - ``LATE_WINDOWS``, ``late_window``
+   * - window line budget (256 per line period)
+     - An object whose windows would pass the budget is dropped whole.
+     - ``WINDOWS_DROPPED`` (by its windows), ``window_overflow``
+   * - oversize by width or height
+     - The object is not ejected.
+     - ``OVERSIZE_COUNT``, ``oversize``
+
+A window whose end is the current line and that is inserted after this line's
+scan has read its valve is popped without firing at the next scan, and is not
+counted. ``EJECT_DELAY`` of 256 or more rules this out.
+
+Verification figures
+--------------------
+
+The testbench reads the performance registers over the ring and prints
+``FIGURE line_cycles N`` (worst 256-run line, ``LINE_BUSY``),
+``FIGURE close_to_window_cycles N`` (worst 16-column object, from its issue)
+and ``FIGURE queue_rmw_cycles N`` (back-to-back inserts on one valve). The
+limits are 519, 43 and 5. It also prints the worst ``LINE_ELAPSED`` and
+``CLOSE_WAIT``, which the run records report. No figure in this document
+comes from a run.
