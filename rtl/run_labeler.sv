@@ -1,0 +1,985 @@
+// Run labeler
+
+module run_labeler
+  import ejs_pkg::RESERVED_LABEL;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        tok_valid,
+  output logic        tok_ready,
+  input  logic        tok_kind,
+  input  logic [10:0] tok_line,
+  input  logic [10:0] tok_start,
+  input  logic [10:0] tok_end,
+  input  logic [11:0] tok_count1,
+  input  logic [11:0] tok_count2,
+  input  logic [11:0] tok_count3,
+  input  logic        line_tick,
+  input  logic [15:0] cycle_now,
+  input  logic        decide_idle,
+  input  logic        extract_active,
+  output logic        label_pool_ready,
+  output logic        op_valid,
+  input  logic        op_ready,
+  output logic [1:0]  op_kind,
+  output logic [7:0]  op_label,
+  output logic [7:0]  op_other,
+  output logic        op_new,
+  output logic [10:0] op_line,
+  output logic [10:0] op_start,
+  output logic [10:0] op_end,
+  output logic [11:0] op_count1,
+  output logic [11:0] op_count2,
+  output logic [11:0] op_count3,
+  output logic [15:0] op_time,
+  input  logic        accum_active,
+  input  logic        close_taken,
+  input  logic        release_valid,
+  input  logic [7:0]  release_label,
+  output logic        ev_label_exhausted,
+  output logic        perf_line_valid,
+  output logic [11:0] perf_line_busy,
+  output logic [11:0] perf_line_elapsed,
+  output logic        perf_close_wait_valid,
+  output logic [11:0] perf_close_wait
+);
+
+  localparam logic [1:0] OP_RUN = 2'd0;
+  localparam logic [1:0] OP_MERGE = 2'd1;
+  localparam logic [1:0] OP_CLOSE = 2'd2;
+  localparam int RAW_DEPTH = 4;
+  localparam int PREV_DEPTH = 3;
+
+  // Token buffer
+  logic [1:0]  token_count;
+  logic        token_read;
+  logic        token_write;
+  logic        token_kind   [2];
+  logic [10:0] token_line   [2];
+  logic [10:0] token_start  [2];
+  logic [10:0] token_end    [2];
+  logic [11:0] token_count1 [2];
+  logic [11:0] token_count2 [2];
+  logic [11:0] token_count3 [2];
+
+  // Current run (head of the token buffer)
+  logic        c_valid;
+  logic        c_is_end;
+  logic [10:0] c_line;
+  logic [10:0] c_start;
+  logic [10:0] c_end;
+  logic        c_has_label;
+  logic [7:0]  c_label;
+
+  // Line state
+  logic        line_open;
+  logic [10:0] cur_line;
+  logic [8:0]  cur_count;
+  logic        prev_valid;
+  logic [10:0] prev_line;
+  logic [10:0] expected_line;
+  logic [8:0]  prev_total;
+  logic [8:0]  prev_left;
+  logic        prev_bank;
+  logic        detected;
+  logic        line_start;
+  logic        line_gap;
+  logic [8:0]  prev_left_now;
+  logic        prev_done_now;
+
+  // Previous-line prefetch
+  logic [8:0]  read_left;
+  logic [7:0]  read_addr;
+  logic        read_issue;
+  logic        read_stage1;
+  logic        read_stage2;
+  logic [2:0]  raw_count;
+  logic [10:0] raw_start [RAW_DEPTH];
+  logic [10:0] raw_end   [RAW_DEPTH];
+  logic [7:0]  raw_label [RAW_DEPTH];
+  logic        raw_push;
+  logic        raw_pop;
+  logic [31:0] run_rdata0;
+  logic [31:0] run_rdata1;
+  logic [31:0] prev_word;
+  logic        flush;
+
+  // Find
+  logic        find_busy;
+  logic [7:0]  find_label;
+  logic        find_read;
+  logic        find_stage1;
+  logic        find_stage2;
+  logic        find_check;
+  logic        find_start;
+  logic        find_hold;
+  logic        raw_hold;
+  logic        queue_room;
+  logic [15:0] parent_rdata;
+  logic [7:0]  parent_spare_unused;
+  logic [1:0]  run_spare_unused;
+  logic        resolve_push;
+  logic [7:0]  resolve_root;
+
+  // Resolved previous runs
+  logic [1:0]  prev_count;
+  logic [10:0] p_start [PREV_DEPTH];
+  logic [10:0] p_end   [PREV_DEPTH];
+  logic [7:0]  p_root  [PREV_DEPTH];
+  logic [7:0]  p_root_now [PREV_DEPTH];
+  logic        p_pop;
+
+  // Label maps
+  logic [255:0] free_map;
+  logic [255:0] root_map;
+  logic [255:0] release_map;
+  logic [255:0] live_prev;
+  logic [255:0] live_cur;
+  logic [255:0] close_pending;
+  logic [255:0] close_queued;
+  logic [255:0] absorbed_cur;
+  logic         spare_valid;
+  logic [7:0]   spare_label;
+  logic         free_found;
+  logic [7:0]   free_index;
+  logic         spare_take;
+  logic         spare_load;
+
+  // Pool rebuild
+  logic        init_busy;
+  logic [7:0]  init_index;
+
+  // Close issue
+  logic        close_found;
+  logic [7:0]  close_index;
+  logic        close_next_valid;
+  logic [7:0]  close_next_label;
+  logic        close_outstanding;
+  logic [7:0]  close_outstanding_label;
+  logic        close_issue;
+  logic        close_detect;
+  logic        release_expected;
+  logic [10:0] close_line;
+  logic [15:0] close_found_time;
+  logic [10:0] queued_line;
+  logic [15:0] queued_found_time;
+  logic        pending_empty;
+  logic        queued_empty;
+  logic        close_promote;
+
+  // Walk step
+  logic        p_here;
+  logic        p_left_of_c;
+  logic        c_left_of_p;
+  logic        p_ends_first;
+  logic        p_ends_same;
+  logic        c_clear_of_next;
+  logic        step;
+  logic        step_stall;
+  logic        step_adv_p;
+  logic        step_final_c;
+  logic        step_overlap;
+  logic        step_line_end;
+  logic        step_first_label;
+  logic        step_merge;
+  logic        step_alloc;
+  logic        step_exhaust;
+  logic        reserved_new;
+  logic [7:0]  survivor;
+  logic [7:0]  absorbed;
+  logic [7:0]  final_label;
+  logic        walk_op;
+  logic        op_slot_free;
+  logic        next_op_valid;
+  logic [1:0]  next_op_kind;
+  logic [7:0]  next_op_label;
+  logic        next_op_new;
+  logic [10:0] next_op_line;
+  logic        merge_now;
+
+  // Parent table port
+  logic        parent_en;
+  logic        parent_we;
+  logic [7:0]  parent_addr;
+  logic [15:0] parent_wdata;
+
+  // Performance
+  logic        busy_counting;
+  logic [11:0] busy_count;
+  logic        busy_line_end;
+  logic        busy_result_valid;
+  logic [11:0] busy_result;
+  logic        report_pending;
+  logic [15:0] cycle_time;
+  logic [15:0] tick_time;
+  logic [15:0] line_tick_time;
+  logic [15:0] report_tick_time;
+  logic [15:0] elapsed_raw;
+  logic [15:0] close_wait_raw;
+  logic        close_wait_pending;
+  logic        report_now;
+  logic [11:0] report_busy;
+
+  // Run RAM ping-pong and parent table
+  logic        run_en0;
+  logic        run_we0;
+  logic [7:0]  run_addr0;
+  logic        run_en1;
+  logic        run_we1;
+  logic [7:0]  run_addr1;
+  logic [31:0] run_wdata;
+
+  sram_256x32 u_run_ram0 (
+    .clk   (clk),
+    .en    (run_en0),
+    .we    (run_we0),
+    .addr  (run_addr0),
+    .wdata (run_wdata),
+    .rdata (run_rdata0)
+  );
+
+  sram_256x32 u_run_ram1 (
+    .clk   (clk),
+    .en    (run_en1),
+    .we    (run_we1),
+    .addr  (run_addr1),
+    .wdata (run_wdata),
+    .rdata (run_rdata1)
+  );
+
+  sram_256x16 u_parent_ram (
+    .clk   (clk),
+    .en    (parent_en),
+    .we    (parent_we),
+    .addr  (parent_addr),
+    .wdata (parent_wdata),
+    .rdata (parent_rdata)
+  );
+
+  label_encoder u_free_encoder (
+    .bits  (free_map),
+    .found (free_found),
+    .index (free_index)
+  );
+
+  label_encoder u_close_encoder (
+    .bits  (close_pending),
+    .found (close_found),
+    .index (close_index)
+  );
+
+  // Select the current run
+  assign c_valid = token_count != 2'd0;
+  assign c_is_end = token_kind[0];
+  assign c_line = token_line[0];
+  assign c_start = token_start[0];
+  assign c_end = token_end[0];
+  assign tok_ready = label_pool_ready && (token_count != 2'd2);
+  assign token_write = tok_valid & tok_ready;
+
+  // Check line numbering at the first token of a line
+  assign line_gap = !prev_valid || (c_line != expected_line);
+  assign prev_left_now = line_open ? prev_left : (line_gap ? 9'd0 : prev_total);
+  assign prev_done_now = prev_left_now == 9'd0;
+  assign line_start = !line_open && c_valid && label_pool_ready;
+  assign flush = line_start && line_gap;
+
+  // Compare the current run with the head previous run
+  assign p_here = !prev_done_now;
+  assign p_left_of_c = ({1'b0, p_end[0]} + 12'd1) < {1'b0, c_start};
+  assign c_left_of_p = ({1'b0, c_end} + 12'd1) < {1'b0, p_start[0]};
+  assign p_ends_first = p_end[0] < c_end;
+  assign p_ends_same = p_end[0] == c_end;
+
+  // A run left of the next previous run can finish in the same step. When that step passes the last
+  // previous run and the run still needs a label, the run waits one step instead, so that it can stall
+  // for a label freed by the closes that the pass is about to find.
+  assign c_clear_of_next = ((prev_left_now == 9'd1) && (c_has_label || spare_valid))
+                           || ((prev_count >= 2'd2) && (({1'b0, c_end} + 12'd1) < {1'b0, p_start[1]}));
+
+  // Classify the walk step
+  always_comb begin
+    step_adv_p = 1'b0;
+    step_final_c = 1'b0;
+    step_overlap = 1'b0;
+    step_line_end = 1'b0;
+    if (c_is_end) begin
+      if (p_here) begin
+        step_adv_p = 1'b1;
+      end else begin
+        step_line_end = 1'b1;
+      end
+    end else if (p_here && p_left_of_c) begin
+      step_adv_p = 1'b1;
+      step_final_c = c_clear_of_next;
+    end else if (!p_here || c_left_of_p) begin
+      step_final_c = 1'b1;
+    end else begin
+      step_overlap = 1'b1;
+      if (p_ends_first) begin
+        step_adv_p = 1'b1;
+      end else if (p_ends_same) begin
+        step_adv_p = 1'b1;
+        step_final_c = 1'b1;
+      end else begin
+        step_final_c = 1'b1;
+      end
+    end
+  end
+
+  // Resolve labels for the step
+  assign step_first_label = step_overlap && !c_has_label;
+  assign step_merge = step_overlap && c_has_label && (c_label != p_root[0]);
+  assign survivor = (p_root[0] == RESERVED_LABEL) ? p_root[0] : c_label;
+  assign absorbed = (p_root[0] == RESERVED_LABEL) ? c_label : p_root[0];
+  assign step_alloc = step_final_c && !step_overlap && !c_has_label;
+  assign pending_empty = close_pending == 256'd0;
+  assign queued_empty = close_queued == 256'd0;
+  assign release_expected = !pending_empty || !queued_empty || close_outstanding || (!detected && prev_done_now);
+  assign step_exhaust = step_alloc && !spare_valid;
+  assign reserved_new = !(live_cur[RESERVED_LABEL] | live_prev[RESERVED_LABEL] | close_pending[RESERVED_LABEL]
+                          | close_queued[RESERVED_LABEL]);
+
+  always_comb begin
+    if (step_alloc) begin
+      final_label = spare_valid ? spare_label : RESERVED_LABEL;
+    end else if (step_first_label) begin
+      final_label = p_root[0];
+    end else if (step_merge) begin
+      final_label = survivor;
+    end else begin
+      final_label = c_label;
+    end
+  end
+
+  // Decide whether the step can run this cycle
+  assign walk_op = step_first_label || step_merge || step_alloc;
+  always_comb begin
+    step_stall = 1'b0;
+    if (!label_pool_ready || !c_valid || close_issue) begin
+      step_stall = 1'b1;
+    end else if (p_here && prev_count == 2'd0) begin
+      step_stall = 1'b1;
+    end else if (walk_op && !op_slot_free) begin
+      step_stall = 1'b1;
+    end else if (step_alloc && !spare_valid && release_expected) begin
+      step_stall = 1'b1;
+    end else if (step_line_end && (!line_open || !detected)) begin
+      step_stall = 1'b1;
+    end
+  end
+  assign step = !step_stall;
+  assign merge_now = step && step_merge;
+  assign p_pop = step && step_adv_p;
+  assign token_read = step && (step_final_c || step_line_end);
+
+  // Issue one close at a time from the pending map
+  assign close_issue = label_pool_ready && close_next_valid && !close_outstanding && op_slot_free
+                       && ((close_next_label != RESERVED_LABEL) || close_pending[RESERVED_LABEL]);
+
+  // Collect the closes of a line into the pending map, or behind it into the queued map
+  assign close_detect = line_open && (prev_left == 9'd0) && !detected && queued_empty && !(step && step_exhaust);
+  assign close_promote = pending_empty && !queued_empty;
+
+  // Form the operation towards the accumulator
+  always_comb begin
+    next_op_valid = 1'b0;
+    next_op_kind = OP_RUN;
+    next_op_label = final_label;
+    next_op_new = 1'b0;
+    next_op_line = line_open ? cur_line : c_line;
+    if (close_issue) begin
+      next_op_valid = 1'b1;
+      next_op_kind = OP_CLOSE;
+      next_op_label = close_next_label;
+      next_op_line = close_line;
+    end else if (step && walk_op) begin
+      next_op_valid = 1'b1;
+      if (step_merge) begin
+        next_op_kind = OP_MERGE;
+        next_op_label = survivor;
+      end else if (step_alloc) begin
+        next_op_new = spare_valid || reserved_new;
+      end
+    end
+  end
+
+  // Register the operation, which crosses the floorplan to the accumulator, and pass the time of the
+  // current cycle for close stamps
+  assign op_slot_free = !op_valid || op_ready;
+  assign op_time = cycle_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+      op_kind <= OP_RUN;
+      op_label <= 8'd0;
+      op_other <= 8'd0;
+      op_new <= 1'b0;
+      op_line <= 11'd0;
+      op_start <= 11'd0;
+      op_end <= 11'd0;
+      op_count1 <= 12'd0;
+      op_count2 <= 12'd0;
+      op_count3 <= 12'd0;
+    end else if (op_slot_free) begin
+      op_valid <= next_op_valid;
+      op_kind <= next_op_kind;
+      op_label <= next_op_label;
+      op_other <= absorbed;
+      op_new <= next_op_new;
+      op_line <= next_op_line;
+      op_start <= c_start;
+      op_end <= c_end;
+      op_count1 <= token_count1[0];
+      op_count2 <= token_count2[0];
+      op_count3 <= token_count3[0];
+    end
+  end
+
+  // Issue prefetch reads while the raw queue has room
+  assign read_issue = (read_left != 9'd0) && !flush
+                      && ({1'b0, raw_count} + {3'd0, read_stage1} + {3'd0, read_stage2} < 4'(RAW_DEPTH));
+  assign prev_word = prev_bank ? run_rdata1 : run_rdata0;
+  assign raw_push = read_stage2 && !flush;
+  assign run_spare_unused = prev_word[31:30];
+  assign parent_spare_unused = parent_rdata[15:8];
+
+  // Write the finished run into the current bank and read the previous one
+  assign run_wdata = {2'b00, final_label, c_end, c_start};
+  always_comb begin
+    run_en0 = 1'b0;
+    run_we0 = 1'b0;
+    run_addr0 = read_addr;
+    run_en1 = 1'b0;
+    run_we1 = 1'b0;
+    run_addr1 = read_addr;
+    if (step && step_final_c) begin
+      if (prev_bank) begin
+        run_en0 = 1'b1;
+        run_we0 = 1'b1;
+        run_addr0 = cur_count[7:0];
+      end else begin
+        run_en1 = 1'b1;
+        run_we1 = 1'b1;
+        run_addr1 = cur_count[7:0];
+      end
+    end
+    if (read_issue) begin
+      if (prev_bank) begin
+        run_en1 = 1'b1;
+      end else begin
+        run_en0 = 1'b1;
+      end
+    end
+  end
+
+  // Resolve the head raw run to its root. A label that the walk may absorb in this cycle waits one
+  // cycle, so the resolver never depends on whether the step stalls.
+  assign raw_hold = step_merge && (raw_label[0] == absorbed);
+  assign find_hold = step_merge && (find_label == absorbed);
+  assign queue_room = prev_count != 2'(PREV_DEPTH);
+
+  always_comb begin
+    resolve_push = 1'b0;
+    resolve_root = raw_label[0];
+    raw_pop = 1'b0;
+    find_read = 1'b0;
+    find_start = 1'b0;
+    if (find_busy) begin
+      resolve_root = find_label;
+      if (find_check && !find_hold) begin
+        if (root_map[find_label]) begin
+          resolve_push = 1'b1;
+          raw_pop = 1'b1;
+        end else if (!merge_now && !init_busy) begin
+          find_read = 1'b1;
+        end
+      end
+    end else if (raw_count != 3'd0 && queue_room && !raw_hold) begin
+      if (root_map[raw_label[0]]) begin
+        resolve_push = 1'b1;
+        raw_pop = 1'b1;
+      end else begin
+        find_start = 1'b1;
+      end
+    end
+  end
+
+  // Share the parent table between rebuild, unions and finds
+  always_comb begin
+    parent_en = 1'b0;
+    parent_we = 1'b0;
+    parent_addr = find_label;
+    parent_wdata = {8'd0, survivor};
+    if (init_busy) begin
+      parent_en = 1'b1;
+      parent_we = 1'b1;
+      parent_addr = init_index;
+      parent_wdata = {8'd0, init_index};
+    end else if (merge_now) begin
+      parent_en = 1'b1;
+      parent_we = 1'b1;
+      parent_addr = absorbed;
+    end else if (find_read) begin
+      parent_en = 1'b1;
+    end
+  end
+
+  // Follow merges that happen while previous runs wait
+  always_comb begin
+    for (int i = 0; i < PREV_DEPTH; i++) begin
+      p_root_now[i] = (merge_now && p_root[i] == absorbed) ? survivor : p_root[i];
+    end
+  end
+
+  // Treat a label as a root while it has runs on the previous or current line. Every label that a
+  // stored run or a parent link can reach is either such a root or was absorbed, which clears both.
+  assign root_map = live_prev | live_cur;
+
+  // Release at the line end the labels absorbed on the line before: taken, not live, not absorbed on
+  // this line, and not waiting to close or in the spare register
+  always_comb begin
+    release_map = ~free_map & ~live_prev & ~live_cur & ~absorbed_cur & ~close_pending & ~close_queued;
+    release_map[RESERVED_LABEL] = 1'b0;
+    if (spare_valid) begin
+      release_map[spare_label] = 1'b0;
+    end
+    if (close_outstanding) begin
+      release_map[close_outstanding_label] = 1'b0;
+    end
+  end
+
+  // Refill the spare label
+  assign spare_take = step && step_alloc && spare_valid;
+  assign spare_load = (!spare_valid || spare_take) && free_found && label_pool_ready;
+
+  // Token buffer registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_count <= 2'd0;
+      for (int i = 0; i < 2; i++) begin
+        token_kind[i] <= 1'b0;
+        token_line[i] <= 11'd0;
+        token_start[i] <= 11'd0;
+        token_end[i] <= 11'd0;
+        token_count1[i] <= 12'd0;
+        token_count2[i] <= 12'd0;
+        token_count3[i] <= 12'd0;
+      end
+    end else begin
+      if (token_read) begin
+        token_kind[0] <= token_kind[1];
+        token_line[0] <= token_line[1];
+        token_start[0] <= token_start[1];
+        token_end[0] <= token_end[1];
+        token_count1[0] <= token_count1[1];
+        token_count2[0] <= token_count2[1];
+        token_count3[0] <= token_count3[1];
+      end
+      if (token_write) begin
+        if (token_count == 2'd0 || (token_count == 2'd1 && token_read)) begin
+          token_kind[0] <= tok_kind;
+          token_line[0] <= tok_line;
+          token_start[0] <= tok_start;
+          token_end[0] <= tok_end;
+          token_count1[0] <= tok_count1;
+          token_count2[0] <= tok_count2;
+          token_count3[0] <= tok_count3;
+        end else begin
+          token_kind[1] <= tok_kind;
+          token_line[1] <= tok_line;
+          token_start[1] <= tok_start;
+          token_end[1] <= tok_end;
+          token_count1[1] <= tok_count1;
+          token_count2[1] <= tok_count2;
+          token_count3[1] <= tok_count3;
+        end
+      end
+      token_count <= token_count + {1'b0, token_write} - {1'b0, token_read};
+    end
+  end
+
+  // Prefetch and raw queue registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_left <= 9'd0;
+      read_addr <= 8'd0;
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+      raw_count <= 3'd0;
+      for (int i = 0; i < RAW_DEPTH; i++) begin
+        raw_start[i] <= 11'd0;
+        raw_end[i] <= 11'd0;
+        raw_label[i] <= 8'd0;
+      end
+    end else begin
+      read_stage1 <= read_issue;
+      read_stage2 <= read_stage1 && !flush;
+      if (flush) begin
+        read_stage1 <= 1'b0;
+        read_left <= 9'd0;
+      end else if (step && step_line_end) begin
+        read_left <= cur_count;
+        read_addr <= 8'd0;
+      end else if (read_issue) begin
+        read_left <= read_left - 9'd1;
+        read_addr <= read_addr + 8'd1;
+      end
+      if (flush) begin
+        raw_count <= 3'd0;
+      end else begin
+        for (int i = 0; i < RAW_DEPTH; i++) begin
+          if (raw_pop) begin
+            if (i < RAW_DEPTH - 1) begin
+              raw_start[i] <= raw_start[i+1];
+              raw_end[i] <= raw_end[i+1];
+              raw_label[i] <= raw_label[i+1];
+            end
+          end
+          if (raw_push && (32'(raw_count) - 32'(raw_pop) == i)) begin
+            raw_start[i] <= prev_word[10:0];
+            raw_end[i] <= prev_word[21:11];
+            raw_label[i] <= prev_word[29:22];
+          end
+        end
+        raw_count <= raw_count + {2'd0, raw_push} - {2'd0, raw_pop};
+      end
+    end
+  end
+
+  // Find registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      find_busy <= 1'b0;
+      find_check <= 1'b0;
+      find_label <= 8'd0;
+      find_stage1 <= 1'b0;
+      find_stage2 <= 1'b0;
+    end else begin
+      find_stage1 <= find_read && !flush;
+      find_stage2 <= find_stage1 && !flush;
+      if (flush) begin
+        find_busy <= 1'b0;
+        find_check <= 1'b0;
+      end else if (find_start) begin
+        find_busy <= 1'b1;
+        find_check <= 1'b1;
+        find_label <= raw_label[0];
+      end else if (find_busy) begin
+        if (resolve_push) begin
+          find_busy <= 1'b0;
+          find_check <= 1'b0;
+        end else if (find_read) begin
+          find_check <= 1'b0;
+        end else if (find_stage2) begin
+          find_check <= 1'b1;
+          find_label <= parent_rdata[7:0];
+        end
+      end
+    end
+  end
+
+  // Resolved queue registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_count <= 2'd0;
+      for (int i = 0; i < PREV_DEPTH; i++) begin
+        p_start[i] <= 11'd0;
+        p_end[i] <= 11'd0;
+        p_root[i] <= 8'd0;
+      end
+    end else if (flush) begin
+      prev_count <= 2'd0;
+    end else begin
+      for (int i = 0; i < PREV_DEPTH; i++) begin
+        p_root[i] <= p_root_now[i];
+        if (p_pop && i < PREV_DEPTH - 1) begin
+          p_start[i] <= p_start[i+1];
+          p_end[i] <= p_end[i+1];
+          p_root[i] <= p_root_now[i+1];
+        end
+        if (resolve_push && (32'(prev_count) - 32'(p_pop) == i)) begin
+          p_start[i] <= raw_start[0];
+          p_end[i] <= raw_end[0];
+          p_root[i] <= resolve_root;
+        end
+      end
+      prev_count <= prev_count + {1'b0, resolve_push} - {1'b0, p_pop};
+    end
+  end
+
+  // Walk and line registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_open <= 1'b0;
+      cur_line <= 11'd0;
+      cur_count <= 9'd0;
+      prev_valid <= 1'b0;
+      prev_line <= 11'd0;
+      expected_line <= 11'd0;
+      prev_total <= 9'd0;
+      prev_left <= 9'd0;
+      prev_bank <= 1'b0;
+      detected <= 1'b0;
+      c_has_label <= 1'b0;
+      c_label <= 8'd0;
+    end else begin
+      if (line_start) begin
+        line_open <= 1'b1;
+        cur_line <= c_line;
+      end
+      if (step || line_start) begin
+        prev_left <= prev_left_now - {8'd0, step && step_adv_p};
+      end
+      if (close_detect) begin
+        detected <= 1'b1;
+      end
+
+      // Track the label of the current run
+      if (step && step_final_c) begin
+        c_has_label <= 1'b0;
+        cur_count <= cur_count + 9'd1;
+      end else if (step && step_overlap) begin
+        c_has_label <= 1'b1;
+        c_label <= final_label;
+      end
+
+      // Swap banks at the line end
+      if (step && step_line_end) begin
+        line_open <= 1'b0;
+        detected <= 1'b0;
+        prev_valid <= 1'b1;
+        prev_line <= cur_line;
+        expected_line <= cur_line + 11'd1;
+        prev_total <= cur_count;
+        prev_left <= 9'd0;
+        cur_count <= 9'd0;
+        prev_bank <= ~prev_bank;
+      end
+    end
+  end
+
+  // Label map registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map <= {1'b0, {255{1'b1}}};
+      live_prev <= 256'd0;
+      live_cur <= 256'd0;
+      close_pending <= 256'd0;
+      close_queued <= 256'd0;
+      absorbed_cur <= 256'd0;
+      spare_valid <= 1'b0;
+      spare_label <= 8'd0;
+    end else begin
+
+      // Move a free label into the spare register
+      if (spare_load) begin
+        spare_valid <= 1'b1;
+        spare_label <= free_index;
+        free_map[free_index] <= 1'b0;
+      end else if (spare_take) begin
+        spare_valid <= 1'b0;
+      end
+
+      // Return closed labels once their record has been read
+      if (release_valid && release_label != RESERVED_LABEL) begin
+        free_map[release_label] <= 1'b1;
+      end
+
+      // Mark labels that continue on this line
+      if (step && (step_first_label || step_final_c)) begin
+        live_cur[final_label] <= 1'b1;
+      end
+
+      // Fold the absorbed root into the survivor
+      if (merge_now) begin
+        absorbed_cur[absorbed] <= 1'b1;
+        live_cur[absorbed] <= 1'b0;
+        live_prev[absorbed] <= 1'b0;
+        live_cur[survivor] <= 1'b1;
+      end
+
+      // Collect the closes once every previous run has been passed
+      if (close_promote) begin
+        close_pending <= close_queued;
+        close_queued <= 256'd0;
+      end
+      if (close_detect) begin
+        if (pending_empty) begin
+          close_pending <= live_prev & ~live_cur;
+        end else begin
+          close_queued <= live_prev & ~live_cur;
+        end
+      end
+      if (close_issue) begin
+        close_pending[close_next_label] <= 1'b0;
+        live_prev[close_next_label] <= 1'b0;
+      end
+
+      // Keep the reserved label open when a run takes it again before its close went out. This comes
+      // after the promotion above, which would otherwise bring the bit back.
+      if (step && step_exhaust) begin
+        close_pending[RESERVED_LABEL] <= 1'b0;
+        close_queued[RESERVED_LABEL] <= 1'b0;
+      end
+
+      // Release labels absorbed on the line before and start the next line
+      if (step && step_line_end) begin
+        free_map <= free_map | release_map;
+        if (spare_load) begin
+          free_map[free_index] <= 1'b0;
+        end
+        if (release_valid && release_label != RESERVED_LABEL) begin
+          free_map[release_label] <= 1'b1;
+        end
+        live_prev <= live_cur;
+        live_cur <= 256'd0;
+        absorbed_cur <= 256'd0;
+      end
+    end
+  end
+
+  // Pool rebuild and close issue registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_busy <= 1'b1;
+      init_index <= 8'd0;
+      label_pool_ready <= 1'b0;
+      close_next_valid <= 1'b0;
+      close_next_label <= 8'd0;
+      close_outstanding <= 1'b0;
+      close_outstanding_label <= 8'd0;
+      close_line <= 11'd0;
+      close_found_time <= 16'd0;
+      queued_line <= 11'd0;
+      queued_found_time <= 16'd0;
+    end else begin
+      if (init_busy) begin
+        init_index <= init_index + 8'd1;
+        if (init_index == 8'd255) begin
+          init_busy <= 1'b0;
+          label_pool_ready <= 1'b1;
+        end
+      end
+      close_next_valid <= close_found;
+      close_next_label <= close_index;
+      if (close_issue) begin
+        close_outstanding <= 1'b1;
+        close_outstanding_label <= close_next_label;
+      end else if (close_taken) begin
+        close_outstanding <= 1'b0;
+      end
+      if (close_promote) begin
+        close_line <= queued_line;
+        close_found_time <= queued_found_time;
+      end
+      if (close_detect && pending_empty) begin
+        close_line <= prev_line;
+        close_found_time <= cycle_time;
+      end else if (close_detect) begin
+        queued_line <= prev_line;
+        queued_found_time <= cycle_time;
+      end
+    end
+  end
+
+  // Events and performance figures. Every time stamp of the figures is taken from cycle_now one
+  // cycle late, which leaves the differences as they are and keeps the port off the subtractors.
+  // The differences are saturated one cycle after they are formed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_label_exhausted <= 1'b0;
+      cycle_time <= 16'd0;
+      close_wait_pending <= 1'b0;
+      close_wait_raw <= 16'd0;
+      perf_close_wait_valid <= 1'b0;
+      perf_close_wait <= 12'd0;
+      report_now <= 1'b0;
+      report_busy <= 12'd0;
+      elapsed_raw <= 16'd0;
+      perf_line_valid <= 1'b0;
+      perf_line_busy <= 12'd0;
+      perf_line_elapsed <= 12'd0;
+      busy_counting <= 1'b0;
+      busy_count <= 12'd0;
+      busy_line_end <= 1'b0;
+      busy_result_valid <= 1'b0;
+      busy_result <= 12'd0;
+      report_pending <= 1'b0;
+      tick_time <= 16'd0;
+      line_tick_time <= 16'd0;
+      report_tick_time <= 16'd0;
+    end else begin
+      ev_label_exhausted <= step && step_exhaust;
+      cycle_time <= cycle_now;
+
+      // Time each close from its detection
+      close_wait_pending <= close_issue;
+      if (close_issue) begin
+        close_wait_raw <= cycle_time - close_found_time;
+      end
+      perf_close_wait_valid <= close_wait_pending;
+      if (close_wait_pending) begin
+        perf_close_wait <= (close_wait_raw > 16'd4095) ? 12'hFFF : close_wait_raw[11:0];
+      end
+
+      // Stamp the line period
+      if (line_tick) begin
+        tick_time <= cycle_time;
+      end
+      if (line_start) begin
+        line_tick_time <= tick_time;
+      end
+
+      // Count busy cycles from the first beat until the pair has finished the line. The labeler works
+      // while it holds a token or an operation, so waiting for the extractor is not counted.
+      if (!busy_counting) begin
+        if (extract_active || c_valid) begin
+          busy_counting <= 1'b1;
+          busy_count <= 12'd1;
+          busy_line_end <= 1'b0;
+        end
+      end else begin
+        if ((extract_active || c_valid || op_valid || accum_active) && busy_count != 12'hFFF) begin
+          busy_count <= busy_count + 12'd1;
+        end
+        if (step && step_line_end) begin
+          busy_line_end <= 1'b1;
+        end
+        if (busy_line_end && !op_valid && !accum_active) begin
+          busy_counting <= 1'b0;
+          busy_result_valid <= 1'b1;
+          busy_result <= busy_count;
+        end
+      end
+
+      // Report once every close of the line is out and the decision side is idle, or at once when
+      // the next line ends first
+      report_now <= 1'b0;
+      if (step && step_line_end) begin
+        report_pending <= 1'b1;
+        report_tick_time <= line_tick_time;
+        if (report_pending) begin
+          busy_result_valid <= 1'b0;
+          report_now <= 1'b1;
+          report_busy <= busy_result;
+          elapsed_raw <= cycle_time - report_tick_time;
+        end
+      end else if (report_pending && busy_result_valid && !close_detect && pending_empty && queued_empty
+                   && !close_outstanding && decide_idle) begin
+        report_pending <= 1'b0;
+        busy_result_valid <= 1'b0;
+        report_now <= 1'b1;
+        report_busy <= busy_result;
+        elapsed_raw <= cycle_time - report_tick_time;
+      end
+      perf_line_valid <= report_now;
+      if (report_now) begin
+        perf_line_busy <= report_busy;
+        perf_line_elapsed <= (elapsed_raw > 16'd4095) ? 12'hFFF : elapsed_raw[11:0];
+      end
+    end
+  end
+
+endmodule
