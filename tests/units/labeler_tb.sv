@@ -1,0 +1,845 @@
+// Labeler and accumulator unit testbench
+
+`timescale 1ns/1ps
+
+module labeler_tb;
+  import ejs_pkg::OUTLINE_COLUMNS;
+  import ejs_pkg::OUTLINE_WIDTH;
+
+  localparam int OC = OUTLINE_COLUMNS;
+  localparam int WIDTH = 2048;
+  localparam int BUSY_LIMIT = 520;
+
+  // Clock, reset and time base
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [15:0] cycle_now = 16'd0;
+  longint cycle_count = 0;
+  always #3.499 clk = ~clk;
+  always @(posedge clk) begin
+    cycle_now <= cycle_now + 16'd1;
+    cycle_count <= cycle_count + 1;
+  end
+
+  // Token side
+  logic        tok_valid = 1'b0;
+  logic        tok_ready;
+  logic        tok_kind = 1'b0;
+  logic [10:0] tok_line = '0;
+  logic [10:0] tok_start = '0;
+  logic [10:0] tok_end = '0;
+  logic [11:0] tok_count1 = '0;
+  logic [11:0] tok_count2 = '0;
+  logic [11:0] tok_count3 = '0;
+  logic        line_tick = 1'b0;
+  logic        extract_active = 1'b0;
+  logic        decide_idle;
+  logic        label_pool_ready;
+
+  // Pair interface
+  logic        op_valid;
+  logic        op_ready;
+  logic [1:0]  op_kind;
+  logic [7:0]  op_label;
+  logic [7:0]  op_other;
+  logic        op_new;
+  logic [10:0] op_line;
+  logic [10:0] op_start;
+  logic [10:0] op_end;
+  logic [11:0] op_count1;
+  logic [11:0] op_count2;
+  logic [11:0] op_count3;
+  logic [15:0] op_time;
+  logic        accum_active;
+  logic        close_taken;
+  logic        release_valid;
+  logic [7:0]  release_label;
+
+  // Close side and figures
+  logic        close_valid;
+  logic        close_ready = 1'b1;
+  logic [63:0] close_stats;
+  logic [OUTLINE_WIDTH-1:0] close_outline;
+  logic [10:0] close_y_last;
+  logic        close_reserved;
+  logic [15:0] close_issue_time;
+  logic        ev_label_exhausted;
+  logic        perf_line_valid;
+  logic [11:0] perf_line_busy;
+  logic [11:0] perf_line_elapsed;
+  logic        perf_close_wait_valid;
+  logic [11:0] perf_close_wait;
+
+  assign decide_idle = !close_valid;
+
+  run_labeler u_run_labeler (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .tok_valid            (tok_valid),
+    .tok_ready            (tok_ready),
+    .tok_kind             (tok_kind),
+    .tok_line             (tok_line),
+    .tok_start            (tok_start),
+    .tok_end              (tok_end),
+    .tok_count1           (tok_count1),
+    .tok_count2           (tok_count2),
+    .tok_count3           (tok_count3),
+    .line_tick            (line_tick),
+    .cycle_now            (cycle_now),
+    .decide_idle          (decide_idle),
+    .extract_active       (extract_active),
+    .label_pool_ready     (label_pool_ready),
+    .op_valid             (op_valid),
+    .op_ready             (op_ready),
+    .op_kind              (op_kind),
+    .op_label             (op_label),
+    .op_other             (op_other),
+    .op_new               (op_new),
+    .op_line              (op_line),
+    .op_start             (op_start),
+    .op_end               (op_end),
+    .op_count1            (op_count1),
+    .op_count2            (op_count2),
+    .op_count3            (op_count3),
+    .op_time              (op_time),
+    .accum_active         (accum_active),
+    .close_taken          (close_taken),
+    .release_valid        (release_valid),
+    .release_label        (release_label),
+    .ev_label_exhausted   (ev_label_exhausted),
+    .perf_line_valid      (perf_line_valid),
+    .perf_line_busy       (perf_line_busy),
+    .perf_line_elapsed    (perf_line_elapsed),
+    .perf_close_wait_valid(perf_close_wait_valid),
+    .perf_close_wait      (perf_close_wait)
+  );
+
+  obj_accum u_obj_accum (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .op_valid        (op_valid),
+    .op_ready        (op_ready),
+    .op_kind         (op_kind),
+    .op_label        (op_label),
+    .op_other        (op_other),
+    .op_new          (op_new),
+    .op_line         (op_line),
+    .op_start        (op_start),
+    .op_end          (op_end),
+    .op_count1       (op_count1),
+    .op_count2       (op_count2),
+    .op_count3       (op_count3),
+    .op_time         (op_time),
+    .close_taken     (close_taken),
+    .release_valid   (release_valid),
+    .release_label   (release_label),
+    .close_valid     (close_valid),
+    .close_ready     (close_ready),
+    .close_stats     (close_stats),
+    .close_outline   (close_outline),
+    .close_y_last    (close_y_last),
+    .close_reserved  (close_reserved),
+    .close_issue_time(close_issue_time),
+    .accum_active    (accum_active)
+  );
+
+  // Test image: rows of class codes, each with its line number
+  typedef byte unsigned row_t [WIDTH];
+  row_t rows [$];
+  int   row_line [$];
+
+  // Expected close records
+  typedef struct {
+    int           y_last;
+    logic [63:0]  stats;
+    logic [OUTLINE_WIDTH-1:0] outline;
+    logic [OC-1:0] slot_valid;
+    bit           loose;
+  } expect_t;
+  expect_t expected [$];
+
+  // Tokens
+  typedef struct {
+    bit kind;
+    int line;
+    int start;
+    int stop;
+    int c1;
+    int c2;
+    int c3;
+    bit first;
+    int row;
+  } token_t;
+  token_t tokens [$];
+
+  // Run settings and results
+  int  errors = 0;
+  int  idle_percent = 0;
+  int  ready_percent = 100;
+  int  line_pause = 30;
+  int  reserved_seen = 0;
+  int  exhaust_count = 0;
+  int  closes_seen = 0;
+  int  closes_total = 0;
+  int  close_waits = 0;
+  int  busy_last = 0;
+  int  busy_history [$];
+  int  measured_history [$];
+  longint line_first_cycle = 0;
+  bit  line_end_sent = 1'b0;
+  bit  checking = 1'b1;
+  int  next_line_number = 0;
+
+  // Add one row of pixels on the next line number
+  task automatic add_row(input row_t r, input int gap = 0);
+    next_line_number = (next_line_number + gap) % 2048;
+    rows.push_back(r);
+    row_line.push_back(next_line_number);
+    next_line_number = (next_line_number + 1) % 2048;
+  endtask
+
+  // Clear a row
+  function automatic void clear_row(ref row_t r);
+    for (int x = 0; x < WIDTH; x++) r[x] = 8'd0;
+  endfunction
+
+  // Set pixels start..stop with random classes
+  function automatic void paint(ref row_t r, input int start, input int stop);
+    for (int x = start; x <= stop; x++) r[x] = 8'($urandom_range(3, 1));
+  endfunction
+
+  // Cut a row to the first 256 runs, as the extractor drops the rest
+  function automatic void limit_runs(ref row_t r);
+    int runs = 0;
+    for (int x = 0; x < WIDTH; x++) begin
+      if (r[x] != 0 && (x == 0 || r[x-1] == 0)) runs++;
+      if (runs > 256) r[x] = 8'd0;
+    end
+  endfunction
+
+  // Turn the rows into tokens
+  task automatic make_tokens();
+    for (int y = 0; y < rows.size(); y++) begin
+      token_t t;
+      int x;
+      bit first = 1'b1;
+      limit_runs(rows[y]);
+      x = 0;
+      while (x < WIDTH) begin
+        if (rows[y][x] != 0) begin
+          t.kind = 1'b0;
+          t.line = row_line[y];
+          t.start = x;
+          t.c1 = 0;
+          t.c2 = 0;
+          t.c3 = 0;
+          while (x < WIDTH && rows[y][x] != 0) begin
+            if (rows[y][x] == 1) t.c1++;
+            if (rows[y][x] == 2) t.c2++;
+            if (rows[y][x] == 3) t.c3++;
+            x++;
+          end
+          t.stop = x - 1;
+          t.first = first;
+          t.row = y;
+          first = 1'b0;
+          tokens.push_back(t);
+        end else begin
+          x++;
+        end
+      end
+      t.kind = 1'b1;
+      t.line = row_line[y];
+      t.start = 0;
+      t.stop = 0;
+      t.c1 = 0;
+      t.c2 = 0;
+      t.c3 = 0;
+      t.first = first;
+      t.row = y;
+      tokens.push_back(t);
+    end
+  endtask
+
+  // Reference: 8-connected flood fill over the rows, a row joining the next only on consecutive line numbers
+  task automatic make_expected();
+    int comp [][];
+    int queue_y [$];
+    int queue_x [$];
+    int first_row [256];
+    int last_row [256];
+    comp = new[rows.size()];
+    for (int y = 0; y < rows.size(); y++) begin
+      comp[y] = new[WIDTH];
+      for (int x = 0; x < WIDTH; x++) comp[y][x] = -1;
+    end
+    for (int y0 = 0; y0 < rows.size(); y0++) begin
+      for (int x0 = 0; x0 < WIDTH; x0++) begin
+        if (rows[y0][x0] != 0 && comp[y0][x0] < 0) begin
+          int x_min = x0;
+          int x_max = x0;
+          int y_min = y0;
+          int y_max = y0;
+          int c [4] = '{0, 0, 0, 0};
+          expect_t e;
+          int height;
+          bit oversize;
+          for (int v = 0; v < 256; v++) begin
+            first_row[v] = -1;
+            last_row[v] = -1;
+          end
+          comp[y0][x0] = 1;
+          queue_y.push_back(y0);
+          queue_x.push_back(x0);
+          while (queue_y.size() > 0) begin
+            int y = queue_y.pop_front();
+            int x = queue_x.pop_front();
+            int v = x / 8;
+            c[rows[y][x]]++;
+            if (x < x_min) x_min = x;
+            if (x > x_max) x_max = x;
+            if (y < y_min) y_min = y;
+            if (y > y_max) y_max = y;
+            if (first_row[v] < 0 || y < first_row[v]) first_row[v] = y;
+            if (y > last_row[v]) last_row[v] = y;
+            for (int dy = -1; dy <= 1; dy++) begin
+              for (int dx = -1; dx <= 1; dx++) begin
+                int ny = y + dy;
+                int nx = x + dx;
+                if (ny < 0 || ny >= rows.size() || nx < 0 || nx >= WIDTH) continue;
+                if (dy == 1 && row_line[ny] != (row_line[y] + 1) % 2048) continue;
+                if (dy == -1 && row_line[y] != (row_line[ny] + 1) % 2048) continue;
+                if (rows[ny][nx] != 0 && comp[ny][nx] < 0) begin
+                  comp[ny][nx] = 1;
+                  queue_y.push_back(ny);
+                  queue_x.push_back(nx);
+                end
+              end
+            end
+          end
+          height = y_max - y_min + 1;
+          oversize = ((x_max / 8) - (x_min / 8) > OC - 1) || (height >= 256);
+          e.y_last = row_line[y_max];
+          e.stats = {1'b0, 12'(c[3] > 4095 ? 4095 : c[3]), 12'(c[2] > 4095 ? 4095 : c[2]),
+                     12'(c[1] > 4095 ? 4095 : c[1]), oversize, 8'(row_line[y_min]),
+                     7'(x_max - x_min > 127 ? 127 : x_max - x_min), 11'(x_min)};
+          e.outline = '0;
+          e.slot_valid = '0;
+          e.loose = height >= 256;
+          if (!oversize) begin
+            for (int v = x_min / 8; v <= x_max / 8; v++) begin
+              e.outline[16 * (v % OC) +: 16] = {8'(row_line[first_row[v]]), 8'(row_line[last_row[v]])};
+              e.slot_valid[v % OC] = 1'b1;
+            end
+          end
+          expected.push_back(e);
+        end
+      end
+    end
+  endtask
+
+  // Match a close record against the expected ones
+  function automatic bit record_matches(input expect_t e);
+    logic [63:0] mask;
+    mask = e.loose ? 64'h7FFF_FFFF_FC03_FFFF : 64'hFFFF_FFFF_FFFF_FFFF;
+    if (close_y_last != 11'(e.y_last)) return 1'b0;
+    if ((close_stats & mask) != (e.stats & mask)) return 1'b0;
+    for (int s = 0; s < OC; s++) begin
+      if (e.slot_valid[s] && close_outline[16*s +: 16] != e.outline[16*s +: 16]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Check each close as it is taken
+  always @(posedge clk) begin
+    if (rst_n && checking && close_valid && close_ready) begin
+      closes_seen++;
+      closes_total++;
+      if (close_reserved) begin
+        reserved_seen++;
+      end else begin
+        int hit = -1;
+        for (int i = 0; i < expected.size(); i++) begin
+          if (record_matches(expected[i])) begin
+            hit = i;
+            break;
+          end
+        end
+        if (hit < 0) begin
+          errors++;
+          $display("ERROR unexpected close: y_last %0d x_min %0d span %0d y_first %0d oversize %0d counts %0d %0d %0d",
+                   close_y_last, close_stats[10:0], close_stats[17:11], close_stats[25:18], close_stats[26],
+                   close_stats[38:27], close_stats[50:39], close_stats[62:51]);
+          for (int i = 0; i < expected.size(); i++) begin
+            if (expected[i].stats[10:0] == close_stats[10:0] && expected[i].y_last == int'(close_y_last)) begin
+              $display("      nearest expected: span %0d y_first %0d oversize %0d counts %0d %0d %0d",
+                       expected[i].stats[17:11], expected[i].stats[25:18], expected[i].stats[26],
+                       expected[i].stats[38:27], expected[i].stats[50:39], expected[i].stats[62:51]);
+              for (int s = 0; s < OC; s++) begin
+                if (expected[i].slot_valid[s])
+                  $display("      slot %0d expected %04h got %04h", s, expected[i].outline[16*s +: 16],
+                           close_outline[16*s +: 16]);
+              end
+            end
+          end
+        end else begin
+          expected.delete(hit);
+        end
+      end
+    end
+  end
+
+  // Check that a close comes out three cycles after its issue
+  logic close_valid_before = 1'b0;
+  always @(posedge clk) begin
+    close_valid_before <= close_valid && !(close_valid && close_ready);
+    if (rst_n && checking && close_valid && !close_valid_before && 16'(cycle_now - close_issue_time) > 16'd3) begin
+      errors++;
+      $display("ERROR close issued at %0d appears at %0d", close_issue_time, cycle_now);
+    end
+  end
+
+  // Count events and figures
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (ev_label_exhausted) exhaust_count++;
+      if (perf_line_valid) begin
+        busy_last = int'(perf_line_busy);
+        busy_history.push_back(int'(perf_line_busy));
+        if (perf_line_elapsed < perf_line_busy) begin
+          errors++;
+          $display("ERROR line figures: elapsed %0d below busy %0d", perf_line_elapsed, perf_line_busy);
+        end
+      end
+      if (perf_close_wait_valid && checking) close_waits++;
+    end
+  end
+
+  // Time each line from its first token until the pair is idle after its line end
+  always @(posedge clk) begin
+    if (line_end_sent && !op_valid && !accum_active && !tok_valid) begin
+      measured_history.push_back(int'(cycle_count - line_first_cycle));
+      line_end_sent = 1'b0;
+    end
+  end
+
+  // Randomize the downstream ready
+  always @(posedge clk) begin
+    close_ready <= ($urandom_range(99) < ready_percent);
+  end
+
+  // Drive the tokens, with a line tick and a pause before each line
+  task automatic drive_tokens();
+    while (tokens.size() > 0) begin
+      token_t t = tokens.pop_front();
+      if (t.first) begin
+        repeat (line_pause) @(posedge clk);
+        line_tick <= 1'b1;
+        @(posedge clk);
+        line_tick <= 1'b0;
+        repeat (2) @(posedge clk);
+      end
+      while ($urandom_range(99) < idle_percent) begin
+        tok_valid <= 1'b0;
+        @(posedge clk);
+      end
+      extract_active <= 1'b1;
+      tok_valid <= 1'b1;
+      if (t.first) line_first_cycle = cycle_count;
+      tok_kind <= t.kind;
+      tok_line <= 11'(t.line);
+      tok_start <= 11'(t.start);
+      tok_end <= 11'(t.stop);
+      tok_count1 <= 12'(t.c1);
+      tok_count2 <= 12'(t.c2);
+      tok_count3 <= 12'(t.c3);
+      @(posedge clk);
+      while (!tok_ready) @(posedge clk);
+      tok_valid <= 1'b0;
+      if (t.kind) begin
+        extract_active <= 1'b0;
+        line_end_sent = 1'b1;
+      end
+    end
+  endtask
+
+  // Wait until the pair is quiet
+  task automatic settle();
+    int quiet = 0;
+    while (quiet < 400) begin
+      @(posedge clk);
+      if (accum_active || close_valid || tok_valid) quiet = 0;
+      else quiet++;
+    end
+  endtask
+
+  // Run the rows through the pair and check every close. Each run that took the reserved label
+  // leaves exactly one object unmatched, since none of the cases joins such a run to another object.
+  task automatic run_case(input string name);
+    int errors_before = errors;
+    int exhaust_before = exhaust_count;
+    int exhausted;
+    row_t empty;
+    clear_row(empty);
+
+    // Close every object at the end with a line after a gap
+    add_row(empty, 3);
+    foreach (rows[y]) limit_runs(rows[y]);
+    make_expected();
+    make_tokens();
+    reserved_seen = 0;
+    closes_seen = 0;
+    $display("[%0t] case %s: %0d rows, %0d tokens, %0d objects", $time, name, rows.size(), tokens.size(),
+             expected.size());
+    drive_tokens();
+    settle();
+    exhausted = exhaust_count - exhaust_before;
+    if (expected.size() != exhausted) begin
+      errors++;
+      $display("ERROR case %s: %0d expected closes never seen, %0d runs took the reserved label", name,
+               expected.size(), exhausted);
+      for (int i = 0; i < expected.size() && i < 5; i++) begin
+        $display("      missing: y_last %0d x_min %0d span %0d counts %0d %0d %0d", expected[i].y_last,
+                 expected[i].stats[10:0], expected[i].stats[17:11], expected[i].stats[38:27],
+                 expected[i].stats[50:39], expected[i].stats[62:51]);
+      end
+    end
+    if ((reserved_seen != 0) != (exhausted != 0)) begin
+      errors++;
+      $display("ERROR case %s: %0d reserved closes after %0d reserved runs", name, reserved_seen, exhausted);
+    end
+    $display("[%0t] case %s: %0d closes, %0d reserved, %0d runs took the reserved label, %s", $time, name,
+             closes_seen, reserved_seen, exhausted, (errors == errors_before) ? "ok" : "FAILED");
+    expected.delete();
+    rows.delete();
+    row_line.delete();
+  endtask
+
+  // Random image with blobs and noise
+  task automatic random_image(input int width, input int height, input int blobs, input int noise_percent);
+    row_t r;
+    int bx [$];
+    int by [$];
+    int bw [$];
+    int bh [$];
+    for (int b = 0; b < blobs; b++) begin
+      bx.push_back($urandom_range(width - 1));
+      by.push_back($urandom_range(height - 1));
+      bw.push_back($urandom_range(40, 1));
+      bh.push_back($urandom_range(20, 1));
+    end
+    for (int y = 0; y < height; y++) begin
+      clear_row(r);
+      for (int x = 0; x < width; x++) begin
+        if ($urandom_range(99) < noise_percent) r[x] = 8'($urandom_range(3, 1));
+      end
+      for (int b = 0; b < blobs; b++) begin
+        if (y >= by[b] && y < by[b] + bh[b]) begin
+          int wobble = $urandom_range(2);
+          for (int x = bx[b] + wobble; x < bx[b] + bw[b] && x < width; x++) r[x] = 8'($urandom_range(3, 1));
+        end
+      end
+      add_row(r);
+    end
+  endtask
+
+  // Specks: one pixel in every eighth column, as many lines as asked
+  task automatic specks(input int lines, input int offset, input int count = 256);
+    row_t r;
+    for (int y = 0; y < lines; y++) begin
+      clear_row(r);
+      for (int k = 0; k < count; k++) paint(r, 8 * k + offset, 8 * k + offset);
+      add_row(r);
+    end
+  endtask
+
+  // Check the busy figure of one row of the last case
+  task automatic check_busy(input string name, input int first_report, input int first_measured, input int row);
+    int busy;
+    int measured;
+    if (first_report + row >= busy_history.size() || first_measured + row >= measured_history.size()) begin
+      errors++;
+      $display("ERROR %s: no busy figure for row %0d", name, row);
+      return;
+    end
+    busy = busy_history[first_report + row];
+    measured = measured_history[first_measured + row];
+    $display("FIGURE %s_busy_cycles %0d (testbench count %0d)", name, busy, measured);
+    if (busy >= BUSY_LIMIT || busy == 0 || busy > measured + 2 || busy < measured - 2) begin
+      errors++;
+      $display("ERROR %s: busy %0d cycles, counted %0d, limit %0d", name, busy, measured, BUSY_LIMIT);
+    end
+  endtask
+
+  // Reset the pair and wait for the pool rebuild
+  task automatic reset_pair();
+    int wait_cycles = 0;
+    rst_n <= 1'b0;
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    while (!label_pool_ready) begin
+      @(posedge clk);
+      wait_cycles++;
+      if (tok_ready && !label_pool_ready) begin
+        errors++;
+        $display("ERROR token accepted during the pool rebuild at %0t, after %0d cycles", $time, wait_cycles);
+      end
+    end
+    $display("[%0t] pool rebuilt after %0d cycles", $time, wait_cycles);
+    if (wait_cycles < 256 || wait_cycles > 260) begin
+      errors++;
+      $display("ERROR pool rebuild took %0d cycles", wait_cycles);
+    end
+  endtask
+
+  // Test sequence
+  initial begin
+    row_t r;
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("[%0t] labeler unit test, seed %0d, %0d outline columns", $time, seed, OC);
+    reset_pair();
+
+    // Simple shapes: a U, a merge chain, a spiral
+    clear_row(r);
+    paint(r, 10, 12);
+    paint(r, 30, 32);
+    add_row(r);
+    add_row(r);
+    clear_row(r);
+    paint(r, 10, 32);
+    add_row(r);
+    run_case("u_shape");
+
+    for (int y = 0; y < 6; y++) begin
+      clear_row(r);
+      for (int k = 0; k < 20; k++) begin
+        if (y < 3) paint(r, 6 * k + 100, 6 * k + 101);
+      end
+      if (y == 3) paint(r, 100, 100 + 6 * 19 + 1);
+      if (y > 3) paint(r, 140, 150);
+      add_row(r);
+    end
+    run_case("comb_merge");
+
+    // Spiral: nested arms that join from the inside out
+    begin
+      string art [12];
+      art[0]  = "#########################....";
+      art[1]  = "#.......................#....";
+      art[2]  = "#.#################.....#....";
+      art[3]  = "#.#...............#.....#..##";
+      art[4]  = "#.#.#########.....#.....#..#.";
+      art[5]  = "#.#.#.......#.....#.....#..#.";
+      art[6]  = "#.#.#..###..#.....#.....#..#.";
+      art[7]  = "#.#.#..#.#..#.....#.....#..#.";
+      art[8]  = "#.#.#..#.####.....#.....####.";
+      art[9]  = "#.#.#..#..........#..........";
+      art[10] = "#.#.####..........#..........";
+      art[11] = "#.#################..........";
+      for (int flip = 0; flip < 2; flip++) begin
+        for (int y = 0; y < 12; y++) begin
+          clear_row(r);
+          for (int x = 0; x < art[y].len(); x++) begin
+            if (art[flip ? 11 - y : y][x] == "#") r[200 + x] = 8'($urandom_range(3, 1));
+          end
+          add_row(r);
+        end
+        run_case(flip ? "spiral_up" : "spiral_down");
+      end
+    end
+
+    // Many small random images with gaps in the line numbering
+    for (int n = 0; n < 40; n++) begin
+      idle_percent = (n % 3 == 0) ? 30 : 0;
+      ready_percent = (n % 4 == 0) ? 20 : 100;
+      random_image($urandom_range(300, 16), $urandom_range(30, 4), $urandom_range(12, 0), $urandom_range(45, 5));
+      if (n % 5 == 4) begin
+        clear_row(r);
+        paint(r, 3, 50);
+        add_row(r, 7);
+        add_row(r);
+      end
+      run_case($sformatf("random_%0d", n));
+    end
+    idle_percent = 0;
+    ready_percent = 100;
+
+    // Full width lines
+    for (int n = 0; n < 4; n++) begin
+      random_image(2048, 24, 80, 3);
+      run_case($sformatf("wide_%0d", n));
+    end
+
+    // Line numbers wrapping past 2047
+    next_line_number = 2040;
+    random_image(400, 20, 10, 20);
+    run_case("line_wrap");
+
+    // Wide and tall objects that set oversize
+    for (int y = 0; y < 300; y++) begin
+      clear_row(r);
+      paint(r, 50, 60);
+      if (y < 40) paint(r, 300, 300 + 8 * OC + 4);
+      if (y == 100) paint(r, 600, 700);
+      add_row(r);
+    end
+    run_case("oversize");
+
+    // Counts that saturate
+    for (int y = 0; y < 5; y++) begin
+      clear_row(r);
+      for (int x = 0; x < 2048; x++) r[x] = 8'd1;
+      add_row(r);
+    end
+    run_case("saturate");
+
+    // 256 distinct specks on three lines, then a comb of 256 specks under one bar with 255 bridging runs
+    line_pause = 700;
+    reset_pair();
+    begin
+      automatic int first_report = busy_history.size();
+      automatic int first_measured = measured_history.size();
+      specks(3, 0);
+      run_case("specks_256x3");
+      check_busy("specks_line2", first_report, first_measured, 1);
+      check_busy("specks_line3", first_report, first_measured, 2);
+    end
+    begin
+      automatic int first_report = busy_history.size();
+      automatic int first_measured = measured_history.size();
+      clear_row(r);
+      paint(r, 0, 2047);
+      add_row(r, 5);
+      specks(2, 0);
+      clear_row(r);
+      for (int k = 0; k < 255; k++) paint(r, 8 * k + 1, 8 * k + 7);
+      add_row(r);
+      run_case("comb_bridging");
+      check_busy("comb_specks", first_report, first_measured, 2);
+      check_busy("comb_bridging", first_report, first_measured, 3);
+    end
+    begin
+      automatic int first_report = busy_history.size();
+      automatic int first_measured = measured_history.size();
+      specks(2, 0, 255);
+      clear_row(r);
+      for (int k = 0; k < 254; k++) paint(r, 8 * k + 1, 8 * k + 7);
+      add_row(r, 0);
+      run_case("specks_bridging");
+      check_busy("bridging_255", first_report, first_measured, 2);
+    end
+
+    // Two disjoint 256-run lines
+    reset_pair();
+    specks(1, 0);
+    specks(1, 4);
+    begin
+      automatic int first_report = busy_history.size();
+      automatic int first_measured = measured_history.size();
+      run_case("disjoint");
+      check_busy("disjoint", first_report, first_measured, 1);
+    end
+
+    // A 256-object line followed by one new run
+    reset_pair();
+    specks(1, 0);
+    clear_row(r);
+    paint(r, 2046, 2047);
+    add_row(r);
+    begin
+      automatic int exhaust_before = exhaust_count;
+      run_case("objects_then_one");
+      if (exhaust_count - exhaust_before != 1) begin
+        errors++;
+        $display("ERROR objects_then_one: %0d exhaustions, expected 1 (the 256th object only)",
+                 exhaust_count - exhaust_before);
+      end
+    end
+
+    // Label exhaustion: 200 objects on the right, then 100 new ones on the left before the old ones close
+    reset_pair();
+    clear_row(r);
+    for (int k = 0; k < 200; k++) paint(r, 800 + 4 * k, 800 + 4 * k);
+    add_row(r);
+    clear_row(r);
+    for (int k = 0; k < 100; k++) paint(r, 4 * k, 4 * k + 1);
+    add_row(r);
+    add_row(r);
+
+    // Join a labelled bar to the first reserved bar on its right, which must leave the pair reserved
+    add_row(r);
+    paint(r, 216, 221);
+    add_row(r);
+    begin
+      automatic int exhaust_before = exhaust_count;
+      run_case("exhaustion");
+      $display("[%0t] exhaustion: %0d runs took the reserved label", $time, exhaust_count - exhaust_before);
+      if (exhaust_count - exhaust_before != 45 || reserved_seen != 1) begin
+        errors++;
+        $display("ERROR exhaustion: expected 45 reserved runs in one reserved close");
+      end
+    end
+
+    // Short lines that end while the closes of a full line are still going out, each with new objects
+    // that take the labels as they come back
+    reset_pair();
+    line_pause = 4;
+    specks(1, 0, 200);
+    clear_row(r);
+    add_row(r);
+    for (int n = 0; n < 24; n++) begin
+      clear_row(r);
+      for (int k = 0; k < 6; k++) paint(r, 40 * k + 8 * (n % 5) + 2, 40 * k + 8 * (n % 5) + 3);
+      add_row(r, 1);
+    end
+    run_case("release_race");
+    line_pause = 700;
+
+    // Pool still good after exhaustion
+    random_image(500, 20, 15, 20);
+    run_case("after_exhaustion");
+
+    // Reset in the middle of traffic
+    random_image(300, 10, 8, 20);
+    make_tokens();
+    checking = 1'b0;
+    fork
+      drive_tokens();
+      begin
+        repeat (200) @(posedge clk);
+        rst_n <= 1'b0;
+      end
+    join_any
+    disable fork;
+    tokens.delete();
+    rows.delete();
+    row_line.delete();
+    tok_valid <= 1'b0;
+    extract_active <= 1'b0;
+    reset_pair();
+    checking = 1'b1;
+    next_line_number = 100;
+    random_image(300, 15, 10, 20);
+    run_case("after_reset");
+
+    if (close_waits != closes_total) begin
+      errors++;
+      $display("ERROR %0d close wait figures for %0d closes", close_waits, closes_total);
+    end
+    if (errors == 0) begin
+      $display("PASS labeler");
+    end else begin
+      $fatal(1, "FAIL labeler: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #20ms;
+    $fatal(1, "FAIL labeler: watchdog");
+  end
+
+endmodule

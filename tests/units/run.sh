@@ -1,0 +1,39 @@
+#!/bin/sh
+# Unit testbenches
+# usage: tests/units/run.sh [WORK_DIR]
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${1:-$(mktemp -d)}
+mkdir -p "$work"
+rtl=$root/rtl
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+failed=0
+
+# Build and run one bench, which must end with its PASS line
+run_bench() {
+    name=$1
+    shift
+    echo "units: $name: building"
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+        --top-module "${name}_tb" -Mdir "$work/$name" -o sim "$@" \
+        "$root/tests/units/${name}_tb.sv" > "$work/$name.build.log" 2>&1; then
+        echo "units: $name: FAIL (build, see $work/$name.build.log)"
+        failed=1
+        return
+    fi
+    if "$work/$name/sim" > "$work/$name.log" 2>&1 && grep -q "^PASS" "$work/$name.log"; then
+        echo "units: $name: PASS"
+    else
+        tail -n 5 "$work/$name.log"
+        echo "units: $name: FAIL (see $work/$name.log)"
+        failed=1
+    fi
+}
+
+run_bench pix_rx "$rtl/ejs_pkg.sv" "$rtl/pix_rx.sv" "$rtl/sync_2ff.sv"
+run_bench run_extract "$rtl/run_extract.sv"
+run_bench clk_rst "$rtl/clk_rst.sv" "$rtl/clk_mux.sv" "$rtl/sync_2ff.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
+run_bench ring_if "$rtl/ejs_pkg.sv" "$rtl/ring_if.sv" "$rtl/reg_file.sv" "$rtl/sync_2ff.sv"
+
+exit $failed
