@@ -1,0 +1,29 @@
+# Tool commands
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Synthesize the chip into folder $(1)
+define synthesize
+	@mkdir -p $(1)
+	@echo "synthesis: $(1)/apurimac.v"
+	@$(SYNTH) tools/synth.tcl $(1) $(PDK_ROOT) > $(1)/synth.log 2>&1 \
+	    || { tail -20 $(1)/synth.log; echo "synthesis failed, see $(1)/synth.log" >&2; exit 1; }
+	@grep -E '^Note: \[FLOW-04[0-6]\]' $(1)/synth.log || true
+	@! grep -E '\[SDC-[0-9]+\]' $(1)/synth.log \
+	    || { echo "synthesis could not read every constraint, see $(1)/synth.log" >&2; rm -f $(1)/apurimac.v; exit 1; }
+endef
+
+# Run layout script $(1) with its log in $(2)
+layout = $(PNR) -exit -no_splash -threads 4 -log $(2) $(1)
+
+# Prove netlist $(1) against the RTL, guided by synthesis stages $(2), in folder $(3)
+define prove
+	@command -v $(EQUIV) > /dev/null || { echo "$(EQUIV) is not installed" >&2; exit 2; }
+	tools/eqcheck/run.sh $(1) $(2) $(3)
+endef
+
+# Run testbench top $(2) from files $(1) with seed $(3) and plusargs $(4)
+simulate = $(SIM) sim --top $(2) --timescale 1ns/1ps -nospecify --seed $(3) $(1) $(4)
