@@ -1,0 +1,52 @@
+# Placement
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/scan.tcl
+
+read_stage 2_floorplan
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+
+# Remove the buffers of synthesis
+remove_buffers
+
+# Place once to find the flops
+# The chains are stitched by location, so a first placement without timing
+# gives each flop its place before the chains exist.
+global_placement -skip_io -density $place_density
+stitch_scan_chains
+
+# Place again with the chains
+global_placement -skip_io -density $place_density -routability_driven -timing_driven
+
+# Repair slew, capacitance and fanout
+# This also builds the buffer tree of the scan enable.
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+write_stage 3_3_place_gp
+write_stage_netlist 3_3_place_gp
+
+# Improve the legal placement
+optimize_mirroring
+improve_placement
+detailed_placement
+check_placement -verbose
+
+# Report area, timing and design rules
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_design_area > $reports_dir/3_place_area.rpt
+report_worst_slack -max > $reports_dir/3_place_timing.rpt
+report_tns >> $reports_dir/3_place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} \
+    >> $reports_dir/3_place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/3_place_drv.rpt
+
+write_stage 3_place

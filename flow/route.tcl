@@ -1,0 +1,67 @@
+# Routing
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage 4_cts
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+
+# Route globally
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -allow_congestion -verbose
+write_guides $results_dir/5_1_grt.guide
+write_stage 5_1_grt
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repaired.rpt
+repair_antennas
+
+# Report the global route
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_worst_slack -max > $reports_dir/5_1_grt_timing.rpt
+report_worst_slack -min >> $reports_dir/5_1_grt_timing.rpt
+report_tns >> $reports_dir/5_1_grt_timing.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} >> $reports_dir/5_1_grt_timing.rpt
+write_stage 5_2_grt_repaired
+
+# Route in detail
+detailed_route -output_drc $reports_dir/5_route_drc.rpt -verbose 1
+
+# Repair timing on extracted wires
+# The estimates leave out the bond pads' own capacitance, which adds about
+# 2 ns at each input port against the board driver. The paths from rst_n miss
+# by about 1 ns once extracted, so they are repaired here and routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_route_unrepaired.spef
+read_spef $results_dir/5_route_unrepaired.spef
+report_worst_slack -max
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports_dir/5_route_drc.rpt -verbose 1
+
+# Fill the rows
+filler_placement $filler_cells
+global_connect
+check_placement
+
+write_stage 5_route

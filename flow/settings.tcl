@@ -1,0 +1,213 @@
+# Place-and-route settings
+
+# Paths
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set netlist_file [setting_from_env NETLIST $project_dir/build/synth/apurimac.v]
+set sdc_file [setting_from_env SDC_FILE $project_dir/constraints/func.sdc]
+set results_dir [setting_from_env PNR_RESULTS $project_dir/build/pnr]
+set thread_count 4
+
+# Libraries
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set io_lef $platform_dir/lef/sg13g2_io.lef
+set bondpad_lef $platform_dir/lef/bondpad_70x70.lef
+set sram_masters {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+}
+set slow_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set dont_use_cells {
+    sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_ebufn_* sg13g2_einvn_*
+}
+
+# Floorplan: die and core
+# The width is set by the west column, two 256x64 SRAMs and the spine. The
+# height gives 47% utilization on the L for the first full synthesis, whose
+# 51,753 cells placed in 1.00 mm2 with scan flops and repair buffers, beside
+# 0.87 mm2 of SRAM. The L is 8/9 of the box. The pad ring takes seal ring, bond pad and I/O cell depth from each
+# die edge, and the core ring sits in the gap between the pad cells and the core.
+set core_width 2170.0
+set core_height 2070.0
+set sealring_offset 70.0
+set bondpad_size 70.0
+set io_cell_depth 180.0
+set io_to_core 40.0
+set pad_ring_depth [expr {$sealring_offset + $bondpad_size + $io_cell_depth}]
+set core_origin [expr {$pad_ring_depth + $io_to_core}]
+
+# Floorplan: notch kept empty for the valve-current monitor (core coordinates)
+set notch_left [expr {$core_width * 2.0 / 3.0}]
+set notch_top [expr {$core_height / 3.0}]
+
+# Floorplan: macros
+# West column and spine widths set the left and right macro columns. The T2
+# and T3 rows stand back to back, as do T4 and the stats RAM below it.
+set macro_halo 20.0
+set west_column_width 480.0
+set spine_width 80.0
+set back_to_back_gap 10.0
+
+# Each macro: regular expression on the flat instance name, slot and
+# orientation. Slots are resolved in floorplan.tcl from the LEF sizes. The
+# outline RAMs come from a generate loop, so either naming is taken, with the
+# brackets escaped or not.
+set macro_slots {
+    {\.u_queue_ram1\.}                                          T1_left    N
+    {\.u_queue_ram0\.}                                          T1_right   N
+    {\.u_queue_ram2\.}                                          T2_right   FS
+    {\.(u_outline_ram0|g_outline\\?\[0\\?\]\.u_outline_ram)\.}  T3_left    N
+    {\.(u_outline_ram1|g_outline\\?\[1\\?\]\.u_outline_ram)\.}  T3_right   N
+    {\.(u_outline_ram2|g_outline\\?\[2\\?\]\.u_outline_ram)\.}  T4_left    FS
+    {\.(u_outline_ram3|g_outline\\?\[3\\?\]\.u_outline_ram)\.}  T4_right   FS
+    {\.u_stats_ram\.}                                           T5_left    N
+    {\.u_run_ram0\.}                                            B1_first   FS
+    {\.u_run_ram1\.}                                            B1_second  FS
+    {\.u_parent_ram\.}                                          W_bottom   FS
+}
+
+# Floorplan: pads
+# Ports by bit name and supply pads by kind. Left and right run top to bottom,
+# top and bottom left to right. On the right side the signal pads stay above
+# the notch and the supply pads beside it.
+set pads_left {
+    pix_sol pix_valid pix_data[7] pix_data[6] pix_data[5] pix_data[4] pix_clk
+    pix_data[3] pix_data[2] pix_data[1] pix_data[0] vdd vss iovdd iovss
+}
+set pads_right_above_notch {
+    valve_data[7] valve_data[6] valve_data[5] valve_data[4] valve_clk valve_latch
+    valve_data[3] valve_data[2] valve_data[1] valve_data[0]
+}
+set pads_right_beside_notch {vdd vss iovdd iovss}
+set pads_top {
+    vdd vss ring_clk ring_rst_n ring_in_frame ring_in_data ring_out_frame
+    ring_out_data iovdd iovss vdd vss
+}
+set pads_bottom {
+    vdd vss clk_core rst_n test_mode scan_en sect_sync fault iovdd iovss vdd vss
+}
+set supply_pad_masters {
+    vdd sg13g2_IOPadVdd vss sg13g2_IOPadVss iovdd sg13g2_IOPadIOVdd iovss sg13g2_IOPadIOVss
+}
+set io_filler_masters {
+    sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000
+    sg13g2_Filler400 sg13g2_Filler200
+}
+
+# Floorplan: routing
+set signal_layers Metal2-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# Scan
+set scan_flop_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chain_count 4
+set scan_in_ports {pix_data[0] pix_data[1] pix_data[2] pix_data[3]}
+set scan_out_ports {valve_data[0] valve_data[1] valve_data[2] valve_data[3]}
+set scan_enable_port scan_en
+set scan_select_port test_mode
+set scan_out_mux sg13g2_mux2_1
+set lockup_latch sg13g2_dllrq_1
+set tie_high_cell {sg13g2_tiehi L_HI}
+set synchronizer_first_stage *stage1_q*
+# Shift mode runs every domain on clk_core, but through its own clock mux, so
+# the chains are grouped by the source that clocks each flop: a clock port or
+# a clock mux instance. A chain passes the domains in this order.
+set scan_domains {
+    pix_clk   *u_pix_clk_mux*
+    ring_clk  *u_ring_clk_mux*
+    clk_core  clk_core
+    valve_div *u_valve_clk_mux*
+}
+set scan_column_width 40.0
+
+# Power grid
+set grid_strap_width 2.2
+set grid_strap_pitch 75.6
+set grid_strap_offset 13.6
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_core_offset 4.5
+set followpin_width 0.44
+# Metal5 straps over every SRAM: three pairs, placed so that power crosses
+# both the VDD! (periphery) and VDDARRAY! (array) pins in N and in FS.
+set sram_strap_width 3.0
+set sram_strap_pitch 39.0
+set sram_strap_offset 10.0
+
+# Placement
+set place_density 0.60
+set max_fanout 8
+
+# Clock tree
+# The libraries' fanout limit of 8 binds the tree's leaves as well.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set hold_margin 0.1
+
+# Routing
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Read libraries, LEFs and a stage's database
+proc read_libraries {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc read_lefs {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    read_lef $::io_lef
+    read_lef $::bondpad_lef
+    foreach master $::sram_masters {
+        read_lef $::sram_dir/lef/$master.lef
+    }
+}
+
+proc read_stage {stage} {
+    read_libraries
+    read_db $::results_dir/$stage.odb
+    read_sdc $::sdc_file
+    source $::platform_dir/setRC.tcl
+}
+
+proc write_stage {stage} {
+    file mkdir $::results_dir
+    write_db $::results_dir/$stage.odb
+    write_def $::results_dir/$stage.def
+    puts "stage $stage written to $::results_dir"
+}
+
+proc write_stage_netlist {stage} {
+    write_verilog $::results_dir/$stage.v
+}
+
+set_thread_count $thread_count

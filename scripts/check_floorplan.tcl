@@ -1,0 +1,590 @@
+# Floorplan and scan check on a placed DEF
+
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+source $flow_dir/scan.tcl
+
+set utilization_target 47.0
+set utilization_tolerance 2.0
+set channel_depth 40.0
+set allowed_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+set misses 0
+proc verdict {item ok detail} {
+    global misses
+    if {$ok} {
+        puts "check: PASS $item: $detail"
+    } else {
+        puts "check: MISS $item: $detail"
+        incr misses
+    }
+}
+
+# Read the layout
+set placed_def [setting_from_env PLACED_DEF [setting_from_env CHECK_DEF ""]]
+if {$placed_def eq "" || ![file exists $placed_def]} {
+    puts "check: MISS input: no placed DEF in PLACED_DEF"
+    exit 1
+}
+puts "check: reading $placed_def"
+read_lefs
+read_def $placed_def
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+    return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+# Find the core from the rows
+set core_x0 1e18
+set core_y0 1e18
+set core_x1 -1e18
+set core_y1 -1e18
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set core_x0 [expr {min($core_x0, [$box xMin])}]
+    set core_y0 [expr {min($core_y0, [$box yMin])}]
+    set core_x1 [expr {max($core_x1, [$box xMax])}]
+    set core_y1 [expr {max($core_y1, [$box yMax])}]
+}
+puts [format "check: core %.2f x %.2f um at (%.2f, %.2f)" [um [expr {$core_x1 - $core_x0}]] \
+    [um [expr {$core_y1 - $core_y0}]] [um $core_x0] [um $core_y0]]
+
+# Notch in database units
+set notch_x0 [expr {$core_x0 + round($notch_left * $dbu)}]
+set notch_y0 $core_y0
+set notch_x1 $core_x1
+set notch_y1 [expr {$core_y0 + round($notch_top * $dbu)}]
+
+# Check utilization on the L
+set cell_area 0.0
+set macro_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master isCover] || [$master isFiller]} {
+        continue
+    }
+    if {![$inst isPlaced]} {
+        incr unplaced
+        continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set l_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]] \
+    - [um [expr {$notch_x1 - $notch_x0}]] * [um [expr {$notch_y1 - $notch_y0}]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+verdict placed [expr {$unplaced == 0}] "$unplaced core cells unplaced"
+verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f%% on the L of %.0f um2 (cells %.0f, macros %.0f um2), target %.0f%% +-%.0f" \
+        $utilization $l_area $cell_area $macro_area $utilization_target $utilization_tolerance]
+
+# Check the notch
+set in_notch {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isPad] && ![[$inst getMaster] isCover]
+            && [overlaps [$inst getBBox] $notch_x0 $notch_y0 $notch_x1 $notch_y1]} {
+        lappend in_notch [$inst getName]
+    }
+}
+verdict notch_cells [expr {[llength $in_notch] == 0}] \
+    "[llength $in_notch] instances in the notch [lrange $in_notch 0 4]"
+
+set hard_blockage 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 && [$box xMin] <= $notch_x0
+            && [$box yMin] <= $notch_y0 && [$box xMax] >= $notch_x1 && [$box yMax] >= $notch_y1} {
+        set hard_blockage 1
+    }
+}
+verdict notch_placement_blockage $hard_blockage "hard placement blockage over the notch"
+
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $notch_x0 && [$box yMin] <= $notch_y0 && [$box xMax] >= $notch_x1
+            && [$box yMax] >= $notch_y1} {
+        lappend blocked_layers [[$box getTechLayer] getName]
+    }
+}
+set open_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked_layers} {
+        lappend open_layers [$layer getName]
+    }
+}
+verdict notch_routing_blockage [expr {[llength $open_layers] == 0}] \
+    "routing layers not blocked over the notch: [llength $open_layers] $open_layers"
+
+set notch_wires 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[overlaps $box $notch_x0 $notch_y0 $notch_x1 $notch_y1]} {
+                incr notch_wires
+            }
+        }
+    }
+}
+
+# Walk the signal wires once, for the notch and the layers
+# The routed segments are read from the DEF text, which every tool writes
+# alike: a layer after ROUTED or NEW, then points, where * repeats the last
+# coordinate. A RECT patch is relative to the last point and is skipped.
+set signal_layer_shapes [dict create]
+set routed_nets 0
+set def_channel [open $placed_def]
+set in_nets 0
+set layer {}
+set last {}
+while {[gets $def_channel line] >= 0} {
+    if {!$in_nets} {
+        set in_nets [regexp {^NETS } $line]
+        continue
+    }
+    if {[regexp {^END NETS} $line]} {
+        break
+    }
+    set tokens [regexp -all -inline {\S+} $line]
+    for {set index 0} {$index < [llength $tokens]} {incr index} {
+        set token [lindex $tokens $index]
+        if {$token in {ROUTED NEW FIXED COVER}} {
+            if {$token ne "NEW"} {
+                incr routed_nets
+            }
+            incr index
+            set layer [lindex $tokens $index]
+            dict incr signal_layer_shapes $layer
+            set last {}
+        } elseif {$token eq "RECT"} {
+            incr index 5
+        } elseif {$token eq "VIRTUAL"} {
+            set x [lindex $tokens [expr {$index + 2}]]
+            set y [lindex $tokens [expr {$index + 3}]]
+            if {$x eq "*"} { set x [lindex $last 0] }
+            if {$y eq "*"} { set y [lindex $last 1] }
+            set last [list $x $y]
+            incr index 4
+        } elseif {$token eq "(" && $layer ne {}} {
+            set x [lindex $tokens [expr {$index + 1}]]
+            set y [lindex $tokens [expr {$index + 2}]]
+            if {![string is integer -strict $x] && $x ne "*"} {
+                continue
+            }
+            if {$x eq "*"} { set x [lindex $last 0] }
+            if {$y eq "*"} { set y [lindex $last 1] }
+            if {$last ne {}} {
+                lassign $last x0 y0
+                if {min($x, $x0) < $notch_x1 && max($x, $x0) > $notch_x0
+                        && min($y, $y0) < $notch_y1 && max($y, $y0) > $notch_y0} {
+                    incr notch_wires
+                }
+            } elseif {$x > $notch_x0 && $x < $notch_x1 && $y > $notch_y0 && $y < $notch_y1} {
+                incr notch_wires
+            }
+            set last [list $x $y]
+            incr index 2
+        } elseif {$token eq ";"} {
+            set layer {}
+            set last {}
+        }
+    }
+}
+close $def_channel
+verdict notch_wires [expr {$notch_wires == 0}] "$notch_wires wire shapes in the notch"
+
+# Find a pad by port bit or by supply kind; supply pads are listed by side
+proc pad_of_port {port} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Check pad sides and order
+# Pads are read off each side in order, and must match the kind or port
+# listed at that place.
+set die [$block getDieArea]
+proc side_of {inst} {
+    set box [$inst getBBox]
+    set die $::die
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gaps [list \
+        left [expr {$x - [$die xMin]}] right [expr {[$die xMax] - $x}] \
+        bottom [expr {$y - [$die yMin]}] top [expr {[$die yMax] - $y}]]
+    set side {}
+    set nearest {}
+    foreach {name gap} $gaps {
+        if {$nearest eq {} || $gap < $nearest} {
+            set side $name
+            set nearest $gap
+        }
+    }
+    set depth [expr {round(($::sealring_offset + $::bondpad_size + $::io_cell_depth) * $::dbu)}]
+    return [expr {$nearest <= $depth ? $side : "core"}]
+}
+set pads_on {left {} right {} top {} bottom {}}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set side [side_of $inst]
+    if {$side eq "core"} {
+        verdict pad_side 0 "[$inst getName] is not in the pad ring"
+        continue
+    }
+    set box [$inst getBBox]
+    set along [expr {$side in {left right} ? -[$box yMin] : [$box xMin]}]
+    dict lappend pads_on $side [list $along $inst]
+}
+set expected [dict create left $pads_left right [concat $pads_right_above_notch $pads_right_beside_notch] \
+    top $pads_top bottom $pads_bottom]
+set kind_of_master {}
+dict for {kind master} $supply_pad_masters {
+    dict set kind_of_master $master $kind
+}
+dict for {side names} $expected {
+    set found {}
+    foreach item [lsort -integer -index 0 [dict get $pads_on $side]] {
+        set inst [lindex $item 1]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $kind_of_master $master]} {
+            lappend found [dict get $kind_of_master $master]
+        } else {
+            set port ?
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getName] eq "pad" && [$iterm getNet] ne "NULL"} {
+                    foreach bterm [[$iterm getNet] getBTerms] {
+                        set port [$bterm getName]
+                    }
+                }
+            }
+            lappend found $port
+        }
+    }
+    verdict pads_$side [expr {$found eq [lrange $names 0 end]}] "[llength $found] pads: [join $found]"
+}
+
+set low_signal {}
+foreach port $pads_right_above_notch {
+    set inst [pad_of_port $port]
+    if {$inst eq "NULL" || [[$inst getBBox] yMin] < $notch_y1} {
+        lappend low_signal $port
+    }
+}
+verdict pads_right_above_notch [expr {[llength $low_signal] == 0}] \
+    "signal pads reaching below the notch top: [llength $low_signal] $low_signal"
+
+# Check macro orientations and the channels their pins face
+# A macro's signal pins lie on its bottom edge, so N faces down and FS up.
+# The strip beyond the halo on that side must be core, clear of macros and
+# of the notch.
+set halo [expr {round($macro_halo * $dbu)}]
+set depth [expr {round($channel_depth * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set slotless {}
+foreach macro $macros {
+    set matched 0
+    foreach {pattern slot orient} $macro_slots {
+        if {[regexp -- $pattern [$macro getName]]} {
+            incr matched
+        }
+    }
+    if {$matched != 1} {
+        lappend slotless [$macro getName]
+    }
+}
+verdict macro_slots [expr {[llength $macros] > 0 && [llength $slotless] == 0}] \
+    "[llength $macros] macros, [llength $slotless] without exactly one slot in the floorplan table $slotless"
+foreach {pattern slot orient} $macro_slots {
+    set inst NULL
+    foreach macro $macros {
+        if {[regexp -- $pattern [$macro getName]]} {
+            set inst $macro
+        }
+    }
+    if {$inst eq "NULL"} {
+        puts "check: slot $slot is empty, no macro matches $pattern"
+        continue
+    }
+    set actual [dict get {R0 N MX FS R180 S MY FN R90 W R270 E MXR90 FW MYR90 FE} [$inst getOrient]]
+    set box [$inst getBBox]
+    if {$actual eq "N"} {
+        set strip [list [$box xMin] [expr {[$box yMin] - $halo - $depth}] [$box xMax] [expr {[$box yMin] - $halo}]]
+    } else {
+        set strip [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $halo + $depth}]]
+    }
+    lassign $strip x0 y0 x1 y1
+    set problems {}
+    if {$actual ni {N FS}} {
+        lappend problems "orientation $actual"
+    }
+    if {$actual ne $orient} {
+        lappend problems "orientation $actual, table says $orient"
+    }
+    if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+        lappend problems "pins face the core edge"
+    }
+    if {$x0 < $notch_x1 && $x1 > $notch_x0 && $y0 < $notch_y1 && $y1 > $notch_y0} {
+        lappend problems "pins face the notch"
+    }
+    foreach other $macros {
+        if {$other ne $inst && [overlaps [$other getBBox] $x0 $y0 $x1 $y1]} {
+            lappend problems "pins face [$other getName]"
+        }
+    }
+    if {[[$inst getBBox] xMin] < $core_x0 || [[$inst getBBox] yMin] < $core_y0
+            || [[$inst getBBox] xMax] > $core_x1 || [[$inst getBBox] yMax] > $core_y1} {
+        lappend problems "outside the core"
+    }
+    if {[overlaps $box $notch_x0 $notch_y0 $notch_x1 $notch_y1]} {
+        lappend problems "in the notch"
+    }
+    verdict macro_$slot [expr {[llength $problems] == 0}] [format "%s %s at (%.2f, %.2f) %s" \
+        [$inst getName] $actual [um [$box xMin]] [um [$box yMin]] [join $problems ", "]]
+}
+
+# Check signal routing layers
+regexp {^(\w+)-(\w+)$} $signal_layers -> low_layer high_layer
+verdict routing_layer_setting [expr {$low_layer in $allowed_signal_layers && $high_layer in $allowed_signal_layers}] \
+    "signal layers $signal_layers in the flow settings"
+set high_wires 0
+dict for {layer count} $signal_layer_shapes {
+    if {$layer ni $allowed_signal_layers} {
+        incr high_wires $count
+    }
+}
+verdict routing_layers [expr {$high_wires == 0}] \
+    "$high_wires signal wire shapes above Metal5 on $routed_nets routed nets, shapes by layer: $signal_layer_shapes"
+
+# Check the scan chains
+# Each chain is walked from its scan-in pad through SCD pins and lockup
+# latches to the scan-out mux ahead of its output pad.
+set scan_masters [dict values $scan_flop_twins]
+set plain_masters [dict keys $scan_flop_twins]
+set scan_count 0
+set plain_count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $scan_masters} {
+        incr scan_count
+    } elseif {$master in $plain_masters} {
+        incr plain_count
+    }
+}
+verdict scan_flops [expr {$scan_count > 0 && $plain_count == 0}] \
+    "$scan_count scan flops, $plain_count flops without scan"
+
+proc core_net_of_pad {port pin} {
+    set inst [pad_of_port $port]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    return [[$inst findITerm $pin] getNet]
+}
+
+# Find the next scan pin behind a net, through buffers, delay cells and pairs
+# of inverters. A scan input or lockup latch wins over a mux, and a mux counts
+# only as the scan-out mux when it drives an output pad.
+proc repeater_output {inst pin} {
+    set master [[$inst getMaster] getName]
+    if {$pin ne "A"} {
+        return {}
+    }
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        return [list [[$inst findITerm X] getNet] 0]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return [list [[$inst findITerm Y] getNet] 1]
+    }
+    return {}
+}
+
+proc next_scan_pin {net} {
+    set pending [list [list $net 0]]
+    set seen [dict create]
+    set found NULL
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net parity
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$parity == 0 && (($master in $::scan_masters && $pin eq "SCD")
+                    || ($master eq $::lockup_latch && $pin eq "D"))} {
+                return $iterm
+            }
+            if {$parity == 0 && [string match sg13g2_mux2_* $master] && $pin eq "A1"
+                    && [drives_pad [[$inst findITerm X] getNet]]} {
+                set found $iterm
+            }
+            set next [repeater_output $inst $pin]
+            if {[llength $next]} {
+                lappend pending [list [lindex $next 0] [expr {$parity ^ [lindex $next 1]}]]
+            }
+        }
+    }
+    return $found
+}
+
+# Tell whether a net reaches an output pad, through repeaters of either sense
+proc drives_pad {net} {
+    set pending [list [list $net 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net parity
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$parity == 0 && [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+                return 1
+            }
+            set next [repeater_output $inst [[$iterm getMTerm] getName]]
+            if {[llength $next]} {
+                lappend pending [list [lindex $next 0] [expr {$parity ^ [lindex $next 1]}]]
+            }
+        }
+    }
+    return 0
+}
+
+# Name the output pad that a net reaches
+proc pad_reached {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+                return [$inst getName]
+            }
+            set next [repeater_output $inst [[$iterm getMTerm] getName]]
+            if {[llength $next]} {
+                lappend pending [lindex $next 0]
+            }
+        }
+    }
+    return none
+}
+
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [core_net_of_pad [lindex $scan_in_ports $chain] p2c]
+    set length 0
+    set latches 0
+    set last NULL
+    set ending none
+    set visited [dict create]
+    set domain -1
+    set latched 0
+    set unlatched 0
+    while {$net ne "NULL"} {
+        set iterm [next_scan_pin $net]
+        set net NULL
+        if {$iterm eq "NULL"} {
+            break
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $visited [$inst getName]]} {
+            set ending "a loop at [$inst getName]"
+            break
+        }
+        dict set visited [$inst getName] 1
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_mux2_* $master]} {
+            set ending [pad_reached [[$inst findITerm X] getNet]]
+            break
+        }
+        if {$master eq $lockup_latch} {
+            incr latches
+            set latched 1
+        } else {
+            set next_domain [clock_domain [[$inst findITerm CLK] getNet]]
+            if {$domain >= 0 && $next_domain != $domain && !$latched} {
+                incr unlatched
+            }
+            set domain $next_domain
+            set latched 0
+            set last $inst
+            incr length
+        }
+        set net [[$inst findITerm Q] getNet]
+    }
+    set out_pad [pad_of_port [lindex $scan_out_ports $chain]]
+    set ends_right [expr {$out_pad ne "NULL" && $ending eq [$out_pad getName]}]
+    set first_stage [expr {$last ne "NULL" && [string match $synchronizer_first_stage [$last getName]]}]
+    lappend lengths $length
+    incr chained $length
+    verdict scan_chain_$chain [expr {$length > 0 && $ends_right && !$first_stage && !$unlatched}] \
+        [format "%s to %s: %d flops, %d lockup latches, %d domain changes without one, ends at %s%s" \
+            [lindex $scan_in_ports $chain] [lindex $scan_out_ports $chain] $length $latches $unlatched \
+            $ending [expr {$first_stage ? ", last flop is a synchronizer first stage" : ""}]]
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+verdict scan_balance [expr {$spread <= 1}] "chain lengths $lengths"
+verdict scan_coverage [expr {$chained == $scan_count}] "$chained of $scan_count scan flops on the chains"
+
+# Check the scan enable tree
+# Every SCE pin must trace back through buffers to the scan_en pad.
+set enable_net [core_net_of_pad $scan_enable_port p2c]
+set reached 0
+set worst_fanout 0
+set pending [list [list $enable_net 0]]
+while {[llength $pending]} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr fanout
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set next [repeater_output $inst [[$iterm getMTerm] getName]]
+        if {[llength $next]} {
+            lappend pending [list [lindex $next 0] [expr {$parity ^ [lindex $next 1]}]]
+        } elseif {$parity == 0 && [[$iterm getMTerm] getName] eq "SCE" && $master in $scan_masters} {
+            incr reached
+        }
+    }
+    set worst_fanout [expr {max($worst_fanout, $fanout)}]
+}
+verdict scan_enable [expr {$reached == $scan_count}] \
+    "$reached of $scan_count scan flops reached from $scan_enable_port, largest fanout $worst_fanout"
+verdict scan_enable_fanout [expr {$worst_fanout <= $max_fanout}] \
+    "largest fanout in the scan enable tree $worst_fanout, limit $max_fanout"
+
+if {$misses} {
+    puts "check: FAILED, $misses misses"
+    exit 1
+}
+puts "check: PASSED"
+exit 0
