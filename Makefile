@@ -1,0 +1,160 @@
+# Apurimac-EJS build
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SIGNOFF := signoff
+CONFIG := signoff/apurimac.toml
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan global-place place cts route finish eco signoff ci views bench equiv early check-floorplan clean FORCE
+
+# Stamp an input by its content
+# A stamp is rewritten only when the hash of its file changes, so a stage that
+# depends on stamps is redone when an input's content changes, not its date.
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+stamps = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+# Synthesis
+RTL := $(sort $(wildcard rtl/*.sv))
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/apurimac.v
+SYNTH_INPUTS := $(RTL) constraints/func.sdc tools/synth.tcl
+
+synth: $(NETLIST)
+
+$(NETLIST): $(call stamps,$(SYNTH_INPUTS))
+	$(call synthesize,$(SYNTH_DIR))
+
+# Layout stages
+# flow/flow.mk holds the rules for these files and may rename them. The stages
+# take the synthesized netlist through its stamp, NETLIST_STAMP.
+PNR_DIR := $(BUILD)/pnr
+NETLIST_STAMP := $(call stamps,$(NETLIST))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+FLOORPLAN_DEF := $(PNR_DIR)/2_floorplan.def
+GLOBAL_PLACE_DEF := $(PNR_DIR)/3_3_place_gp.def
+GLOBAL_PLACE_NETLIST := $(PNR_DIR)/3_3_place_gp.v
+PLACE_DEF := $(PNR_DIR)/3_place.def
+CTS_DEF := $(PNR_DIR)/4_cts.def
+ROUTE_DEF := $(PNR_DIR)/5_route.def
+FINAL_DEF := $(PNR_DIR)/6_final.def
+FINAL_GDS := $(PNR_DIR)/6_final.gds
+ECO_DEF := $(BUILD)/eco/6_final.def
+VIEWS_DIR := $(BUILD)/views
+VIEWS := $(addprefix $(VIEWS_DIR)/apurimac,.gds .lef .lib .v .spef) \
+         $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+$(FLOORPLAN_DEF) $(GLOBAL_PLACE_DEF) $(GLOBAL_PLACE_NETLIST) $(PLACE_DEF) $(CTS_DEF) $(ROUTE_DEF) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF):
+	@echo "flow/flow.mk is missing, so the layout stages have no rules" >&2
+	@exit 1
+endif
+
+floorplan: $(FLOORPLAN_DEF)
+global-place: $(GLOBAL_PLACE_DEF) $(GLOBAL_PLACE_NETLIST)
+place: $(PLACE_DEF)
+cts: $(CTS_DEF)
+route: $(ROUTE_DEF)
+finish: $(FINAL_DEF) $(FINAL_GDS)
+eco: $(ECO_DEF)
+
+# Hand-off views
+# The abstract and the timing model come from flow/views.tcl, which reads the
+# final database and writes both into VIEWS_DIR.
+views: $(VIEWS)
+
+$(VIEWS_DIR)/apurimac.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/apurimac.v $(VIEWS_DIR)/apurimac.spef: $(VIEWS_DIR)/apurimac.%: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/6_final.$* $@
+
+$(VIEWS_DIR)/apurimac.lef $(VIEWS_DIR)/apurimac.lib &: $(FINAL_DEF) flow/views.tcl $(call stamps,$(FUNC_SDC))
+	@mkdir -p $(VIEWS_DIR)
+	$(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(call layout,flow/views.tcl,$(VIEWS_DIR)/views.log)
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Equivalence of the last placed netlist with the RTL
+EQUIV_DIR := $(BUILD)/equivalence
+
+equiv: $(GLOBAL_PLACE_NETLIST) $(NETLIST)
+	$(call prove,$(GLOBAL_PLACE_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR))
+
+# Constraints and taps of the placed design
+early: $(GLOBAL_PLACE_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL_PLACE_DEF)
+
+# Floorplan and scan targets of the placed design
+# The check reads the DEF named in CHECK_DEF and fails by its exit code.
+FLOORPLAN_CHECK := $(firstword $(wildcard scripts/check_floorplan.*))
+FLOORPLAN_CHECK_DEF ?= $(GLOBAL_PLACE_DEF)
+
+check-floorplan: $(FLOORPLAN_CHECK_DEF)
+ifeq ($(FLOORPLAN_CHECK),)
+	@echo "scripts/check_floorplan.* is missing" >&2
+	@exit 1
+else ifeq ($(suffix $(FLOORPLAN_CHECK)),.tcl)
+	@mkdir -p $(PNR_DIR)
+	CHECK_DEF=$(FLOORPLAN_CHECK_DEF) $(call layout,$(FLOORPLAN_CHECK),$(PNR_DIR)/check_floorplan.log)
+else
+	CHECK_DEF=$(FLOORPLAN_CHECK_DEF) python3 $(FLOORPLAN_CHECK)
+endif
+
+# Testbench
+# Each run of design.json's bench goes through the simulator in turn, with the
+# kit's cell, pad and SRAM models.
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    -v $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+    -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach ram,256x64 256x32 256x16,-v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(ram)_c2_bm_bist.v)
+BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_SEED ?= 1
+
+bench:
+	@mkdir -p $(BUILD)/bench
+	@python3 -c "import json; print(chr(10).join(json.load(open('design.json'))['bench']['plusargs']))" | { \
+	    status=0; \
+	    while read -r plusargs; do \
+	        log=$(BUILD)/bench/$$(echo "$$plusargs" | sed 's/+//g; s/ /_/g').log; \
+	        if $(call simulate,$(SIM_MODELS) $(BENCH_FILES),$(BENCH_TOP),$(BENCH_SEED),$$plusargs) > $$log 2>&1 \
+	            && tail -1 $$log | grep -qx 'BENCH PASS'; then \
+	            echo "bench: $$plusargs: passed"; \
+	        else \
+	            echo "bench: $$plusargs: FAILED, see $$log"; status=1; \
+	        fi; \
+	    done; \
+	    exit $$status; }
+
+# Sign-off from a clean build
+signoff: finish
+	$(SIGNOFF) run $(CONFIG)
+
+FORCE:
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/eco $(VIEWS_DIR) $(EQUIV_DIR) $(BUILD)/bench $(STAMPS)
