@@ -12,6 +12,7 @@
     "rtl/obj_decide.sv",
     "rtl/pix_rx.sv",
     "rtl/reg_file.sv",
+    "rtl/reset_mux.sv",
     "rtl/ring_if.sv",
     "rtl/run_extract.sv",
     "rtl/run_labeler.sv",

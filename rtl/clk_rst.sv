@@ -119,11 +119,48 @@ module clk_rst (
   );
 
   // Bypass the synchronizers in shift mode
-  assign core_rst_n = test_mode ? rst_n : core_rst_sync;
-  assign pix_rst_n = test_mode ? rst_n : pix_rst_sync;
-  assign pix_core_rst_n = test_mode ? rst_n : pix_core_rst_sync;
-  assign pipe_rst_n = test_mode ? rst_n : pipe_rst_sync;
-  assign ring_rst_n_sync = test_mode ? rst_n : ring_rst_sync;
-  assign valve_rst_n = test_mode ? rst_n : valve_rst_sync;
+  // Each bypass is one mux cell, so that case analysis on test_mode cuts the raw rst_n
+  // out of every functional reset tree.
+  reset_mux u_core_rst_mux (
+    .functional_rst_n(core_rst_sync),
+    .test_rst_n(rst_n),
+    .select(test_mode),
+    .rst_n_out(core_rst_n)
+  );
+
+  reset_mux u_pix_rst_mux (
+    .functional_rst_n(pix_rst_sync),
+    .test_rst_n(rst_n),
+    .select(test_mode),
+    .rst_n_out(pix_rst_n)
+  );
+
+  reset_mux u_pix_core_rst_mux (
+    .functional_rst_n(pix_core_rst_sync),
+    .test_rst_n(rst_n),
+    .select(test_mode),
+    .rst_n_out(pix_core_rst_n)
+  );
+
+  reset_mux u_pipe_rst_mux (
+    .functional_rst_n(pipe_rst_sync),
+    .test_rst_n(rst_n),
+    .select(test_mode),
+    .rst_n_out(pipe_rst_n)
+  );
+
+  reset_mux u_ring_rst_mux (
+    .functional_rst_n(ring_rst_sync),
+    .test_rst_n(rst_n),
+    .select(test_mode),
+    .rst_n_out(ring_rst_n_sync)
+  );
+
+  reset_mux u_valve_rst_mux (
+    .functional_rst_n(valve_rst_sync),
+    .test_rst_n(rst_n),
+    .select(test_mode),
+    .rst_n_out(valve_rst_n)
+  );
 
 endmodule

@@ -33,7 +33,7 @@ run_bench() {
 
 run_bench pix_rx "$rtl/ejs_pkg.sv" "$rtl/pix_rx.sv" "$rtl/sync_2ff.sv"
 run_bench run_extract "$rtl/run_extract.sv"
-run_bench clk_rst "$rtl/clk_rst.sv" "$rtl/clk_mux.sv" "$rtl/sync_2ff.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
+run_bench clk_rst "$rtl/clk_rst.sv" "$rtl/clk_mux.sv" "$rtl/reset_mux.sv" "$rtl/sync_2ff.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
 run_bench ring_if "$rtl/ejs_pkg.sv" "$rtl/ring_if.sv" "$rtl/reg_file.sv" "$rtl/sync_2ff.sv"
 
 u=$root/tests/units
