@@ -211,6 +211,7 @@ module ejs_core (
     .line_tick(line_tick),
     .cycle_now(cycle_now),
     .decide_idle(decide_idle),
+    .close_allowed(decide_idle_part),
     .extract_active(extract_active),
     .label_pool_ready(label_pool_ready),
     .op_valid(op_valid),

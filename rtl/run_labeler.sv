@@ -17,6 +17,7 @@ module run_labeler
   input  logic        line_tick,
   input  logic [15:0] cycle_now,
   input  logic        decide_idle,
+  input  logic        close_allowed,
   input  logic        extract_active,
   output logic        label_pool_ready,
   output logic        op_valid,
@@ -374,7 +375,9 @@ module run_labeler
   assign token_read = step && (step_final_c || step_line_end);
 
   // Issue one close at a time from the pending map
-  assign close_issue = label_pool_ready && close_next_valid && !close_outstanding && op_slot_free
+  // Hold each close until obj_decide has sent every window of the one before, so that a close's
+  // latency from issue never contains a wait behind another object.
+  assign close_issue = label_pool_ready && close_next_valid && !close_outstanding && op_slot_free && close_allowed
                        && ((close_next_label != RESERVED_LABEL) || close_pending[RESERVED_LABEL]);
 
   // Collect the closes of a line into the pending map, or behind it into the queued map

@@ -87,6 +87,7 @@ module labeler_tb;
     .line_tick            (line_tick),
     .cycle_now            (cycle_now),
     .decide_idle          (decide_idle),
+    .close_allowed        (decide_idle),
     .extract_active       (extract_active),
     .label_pool_ready     (label_pool_ready),
     .op_valid             (op_valid),
