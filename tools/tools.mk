@@ -27,3 +27,14 @@ endef
 
 # Run testbench top $(2) from files $(1) with seed $(3) and plusargs $(4)
 simulate = $(SIM) sim --top $(2) --timescale 1ns/1ps -nospecify --seed $(3) $(1) $(4)
+
+# Shift patterns through the chains of netlist $(1), with models $(2), log $(3)
+define scan_shift
+	@mkdir -p $(dir $(3))
+	@echo "scan shift: $(1)"
+	@$(SIM) sim --top scan_shift_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL --seed 1 $(2) tests/scan/bondpad_70x70.v $(1) \
+	    tests/scan/scan_shift_tb.sv +flops=$$(grep -cE '^\s*sg13g2_sdfrbpq_[12] ' $(1)) > $(3) 2>&1 || true
+	@grep '^scan:' $(3) || true
+	@tail -1 $(3) | grep -qx 'SCAN PASS' || grep -q '^SCAN PASS' $(3) \
+	    || { echo "scan shift failed, see $(3)" >&2; exit 1; }
+endef
