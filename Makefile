@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global-place place cts route finish eco signoff ci views bench equiv early check-floorplan clean FORCE
+.PHONY: synth floorplan global-place place cts route finish eco signoff ci views bench equiv early check-floorplan scan-shift clean FORCE
 
 # Stamp an input by its content
 # A stamp is rewritten only when the hash of its file changes, so a stage that
@@ -53,7 +53,9 @@ FINAL_DEF := $(PNR_DIR)/6_final.def
 FINAL_GDS := $(PNR_DIR)/6_final.gds
 ECO_DEF := $(BUILD)/eco/6_final.def
 VIEWS_DIR := $(BUILD)/views
-VIEWS := $(addprefix $(VIEWS_DIR)/apurimac,.gds .lef .lib .v .spef) \
+VIEW_CORNERS := slow typ fast
+VIEWS := $(addprefix $(VIEWS_DIR)/apurimac,.gds .lef .v .spef) \
+         $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/apurimac_$(corner).lib) \
          $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
 
 ifneq ($(wildcard flow/flow.mk),)
@@ -73,8 +75,9 @@ finish: $(FINAL_DEF) $(FINAL_GDS)
 eco: $(ECO_DEF)
 
 # Hand-off views
-# The abstract and the timing model come from flow/views.tcl, which reads the
-# final database and writes both into VIEWS_DIR.
+# The abstract and the timing models come from flow/views.tcl, which reads the
+# final database and writes into VIEWS_DIR. Each corner's model is written in a
+# session of its own, since with several corners loaded a model mixes their delays.
 views: $(VIEWS)
 
 $(VIEWS_DIR)/apurimac.gds: $(FINAL_GDS)
@@ -85,9 +88,13 @@ $(VIEWS_DIR)/apurimac.v $(VIEWS_DIR)/apurimac.spef: $(VIEWS_DIR)/apurimac.%: $(F
 	@mkdir -p $(@D)
 	cp $(PNR_DIR)/6_final.$* $@
 
-$(VIEWS_DIR)/apurimac.lef $(VIEWS_DIR)/apurimac.lib &: $(FINAL_DEF) flow/views.tcl $(call stamps,$(FUNC_SDC))
+$(VIEWS_DIR)/apurimac.lef: $(FINAL_DEF) $(call stamps,flow/views.tcl)
 	@mkdir -p $(VIEWS_DIR)
-	$(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(call layout,flow/views.tcl,$(VIEWS_DIR)/views.log)
+	$(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW=abstract $(call layout,flow/views.tcl,$(VIEWS_DIR)/abstract.log)
+
+$(VIEWS_DIR)/apurimac_%.lib: $(FINAL_DEF) $(call stamps,flow/views.tcl $(FUNC_SDC))
+	@mkdir -p $(VIEWS_DIR)
+	$(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW=$* $(call layout,flow/views.tcl,$(VIEWS_DIR)/timing_$*.log)
 
 $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
@@ -146,6 +153,15 @@ bench:
 	        fi; \
 	    done; \
 	    exit $$status; }
+
+# Scan shift through every chain of the routed netlist
+FINAL_NETLIST := $(PNR_DIR)/6_final.v
+SCAN_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach ram,256x64 256x32 256x16,$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(ram)_c2_bm_bist.v)
+
+scan-shift: $(FINAL_DEF)
+	$(call scan_shift,$(FINAL_NETLIST),$(SCAN_MODELS),$(BUILD)/scan/shift.log)
 
 # Sign-off from a clean build
 signoff: finish

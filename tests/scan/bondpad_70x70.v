@@ -1,0 +1,4 @@
+// Bond pad, a metal shape with no logic
+module bondpad_70x70 (pad);
+  inout pad;
+endmodule
