@@ -38,3 +38,13 @@ define scan_shift
 	@tail -1 $(3) | grep -qx 'SCAN PASS' || grep -q '^SCAN PASS' $(3) \
 	    || { echo "scan shift failed, see $(3)" >&2; exit 1; }
 endef
+
+# Run the four-state reset check on design files $(1) with models $(2), log $(3)
+define xcheck
+	@mkdir -p $(dir $(3))
+	@echo "four-state reset check: $(3)"
+	@$(SIM) sim --top reset_x_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL --seed 1 $(2) $(1) \
+	    tests/xcheck/reset_x_tb.sv > $(3) 2>&1 || true
+	@grep '^xcheck:' $(3) || true
+	@grep -qx 'XCHECK PASS' $(3) || { echo "four-state reset check failed, see $(3)" >&2; exit 1; }
+endef
