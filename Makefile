@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global-place place cts route finish eco signoff ci views bench equiv early check-floorplan scan-shift clean FORCE
+.PHONY: synth floorplan global-place place cts route finish eco signoff ci views bench equiv early check-floorplan scan-shift xcheck clean FORCE
 
 # Stamp an input by its content
 # A stamp is rewritten only when the hash of its file changes, so a stage that
@@ -162,6 +162,16 @@ SCAN_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 
 scan-shift: $(FINAL_DEF)
 	$(call scan_shift,$(FINAL_NETLIST),$(SCAN_MODELS),$(BUILD)/scan/shift.log)
+
+# Four-state check that no output is unknown after reset, on the RTL and the routed netlist
+XCHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    -v $(KIT)/sg13g2_io/verilog/sg13g2_io.v -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach ram,256x64 256x32 256x16,-v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(ram)_c2_bm_bist.v)
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+xcheck: $(FINAL_DEF)
+	$(call xcheck,$(DESIGN_FILES),$(XCHECK_MODELS),$(BUILD)/xcheck/rtl.log)
+	$(call xcheck,tests/scan/bondpad_70x70.v $(FINAL_NETLIST),$(XCHECK_MODELS),$(BUILD)/xcheck/netlist.log)
 
 # Sign-off from a clean build
 signoff: finish
