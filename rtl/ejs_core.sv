@@ -345,6 +345,7 @@ module ejs_core (
     .scan_on(scan_on),
     .scan_done(scan_done),
     .frame_enable(frame_enable),
+    .pipe_ready(pipe_ready),
     .valve_lane(valve_lane),
     .valve_latch(valve_latch)
   );

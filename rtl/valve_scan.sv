@@ -15,6 +15,7 @@ module valve_scan (
   input  logic        scan_on,
   input  logic        scan_done,
   input  logic        frame_enable,
+  input  logic        pipe_ready,
   output logic [7:0]  valve_lane,
   output logic        valve_latch
 );
@@ -50,12 +51,12 @@ module valve_scan (
     end
   end
 
-  // Start the scan with the line
+  // Start the scan with the line, once the queues are cleared
   always_ff @(posedge clk or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin
       scan_start <= 1'b0;
     end else begin
-      scan_start <= sect_rise;
+      scan_start <= sect_rise & pipe_ready;
     end
   end
 
@@ -81,14 +82,33 @@ module valve_scan (
 
   assign frame_begin = frame_pending & ~frame_request & ~frame_ack;
 
+  // Time a stand-in scan while the pipeline is in reset or clearing
+  // No scan runs then, so the frame, which frame_enable keeps all-off, is sent
+  // after the 512 cycles that a scan of the 256 heads takes, and reaches the board
+  // at the usual point of the line.
+  logic [9:0] idle_count;
+  logic       idle_done;
+
+  assign idle_done = idle_count == 10'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= 10'd0;
+    end else if (sect_rise & ~pipe_ready) begin
+      idle_count <= 10'd512;
+    end else if (idle_count != 10'd0) begin
+      idle_count <= idle_count - 10'd1;
+    end
+  end
+
   // Request a frame and hold it until the link acknowledges. valve_div is divided
   // from clk_core, so request and acknowledge cross as timed paths, unsynchronized.
-  always_ff @(posedge clk or negedge pipe_rst_n) begin
-    if (!pipe_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_pending <= 1'b0;
       frame_request <= 1'b0;
     end else begin
-      frame_pending <= scan_done | (frame_pending & ~frame_begin);
+      frame_pending <= scan_done | idle_done | (frame_pending & ~frame_begin);
       if (frame_begin) begin
         frame_request <= 1'b1;
       end else if (frame_ack) begin
@@ -99,8 +119,8 @@ module valve_scan (
 
   // Frame register: held from the request until the link acknowledges,
   // so the lane registers on valve_div always sample settled data
-  always_ff @(posedge clk or negedge pipe_rst_n) begin
-    if (!pipe_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame <= '0;
     end else if (!frame_enable) begin
       frame <= '0;

@@ -18,6 +18,10 @@ module valve_scan_tb;
   logic        scan_on = 1'b0;
   logic        scan_done = 1'b0;
   logic        frame_enable = 1'b1;
+  logic        pipe_ready;
+
+  // The pipeline counts as ready whenever it is out of reset here
+  assign pipe_ready = pipe_rst_n;
   logic [7:0]  valve_lane;
   logic        valve_latch;
 
@@ -95,6 +99,7 @@ module valve_scan_tb;
     if (!pipe_rst_n || !frame_enable) state = '0;
     if (scan_valid && frame_enable && pipe_rst_n) state[scan_valve] = scan_on;
     if (scan_done && pipe_rst_n) frames_expected.push_back(frame_enable ? state : '0);
+    if (dut.idle_done) frames_expected.push_back(frame_enable ? state : '0);
   end
 
   initial begin
@@ -104,7 +109,8 @@ module valve_scan_tb;
         int count;
         count = scan_limit;
         repeat (5) @(negedge clk);
-        for (int v = 0; v < count; v++) begin
+        // Stop answering once the pipeline is reset, as the queue engine does
+        for (int v = 0; v < count && pipe_rst_n; v++) begin
           scan_valid = 1;
           scan_valve = v[7:0];
           scan_on = fixed_pattern ? v[0] ^ v[5] : 1'($urandom_range(0, 1));
@@ -112,7 +118,7 @@ module valve_scan_tb;
           scan_valid = 0;
           @(negedge clk);
         end
-        scan_done = 1;
+        scan_done = pipe_rst_n;
         @(negedge clk);
         scan_done = 0;
       end
