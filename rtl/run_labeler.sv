@@ -936,7 +936,8 @@ module run_labeler
       end
 
       // Count busy cycles from the first beat until the pair has finished the line. The labeler works
-      // while it holds a token or an operation, so waiting for the extractor is not counted.
+      // while it holds a token or a run or merge operation, so waiting for the extractor is not
+      // counted, and neither are closes, which wait on the decision side and count in the elapsed time.
       if (!busy_counting) begin
         if (extract_active || c_valid) begin
           busy_counting <= 1'b1;
@@ -944,13 +945,13 @@ module run_labeler
           busy_line_end <= 1'b0;
         end
       end else begin
-        if ((extract_active || c_valid || op_valid || accum_active) && busy_count != 12'hFFF) begin
+        if ((extract_active || c_valid || (op_valid && op_kind != OP_CLOSE) || accum_active) && busy_count != 12'hFFF) begin
           busy_count <= busy_count + 12'd1;
         end
         if (step && step_line_end) begin
           busy_line_end <= 1'b1;
         end
-        if (busy_line_end && !op_valid && !accum_active) begin
+        if (busy_line_end && !(op_valid && op_kind != OP_CLOSE) && !accum_active) begin
           busy_counting <= 1'b0;
           busy_result_valid <= 1'b1;
           busy_result <= busy_count;
