@@ -58,6 +58,7 @@ module ejs_core (
   logic [11:0] tok_count2;
   logic [11:0] tok_count3;
   logic        extract_active;
+  logic        extract_waiting;
   logic        accum_active;
 
   // Labeler to accumulator
@@ -190,6 +191,7 @@ module ejs_core (
     .tok_count2(tok_count2),
     .tok_count3(tok_count3),
     .extract_active(extract_active),
+    .extract_waiting(extract_waiting),
     .ev_beat_lost(ev_beat_lost),
     .beats_lost_add(beats_lost_add),
     .ev_run_dropped(ev_run_dropped)
@@ -213,6 +215,7 @@ module ejs_core (
     .decide_idle(decide_idle),
     .close_allowed(decide_idle_part),
     .extract_active(extract_active),
+    .extract_waiting(extract_waiting),
     .label_pool_ready(label_pool_ready),
     .op_valid(op_valid),
     .op_ready(op_ready),

@@ -19,6 +19,7 @@ module run_extract (
   output logic [11:0] tok_count2,
   output logic [11:0] tok_count3,
   output logic        extract_active,
+  output logic        extract_waiting,
   output logic        ev_beat_lost,
   output logic [9:0]  beats_lost_add,
   output logic        ev_run_dropped
@@ -401,5 +402,6 @@ module run_extract (
   end
 
   assign extract_active = tok_valid | (held_valid & ~dropping);
+  assign extract_waiting = beat_ready & ~beat_valid;
 
 endmodule

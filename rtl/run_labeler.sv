@@ -19,6 +19,7 @@ module run_labeler
   input  logic        decide_idle,
   input  logic        close_allowed,
   input  logic        extract_active,
+  input  logic        extract_waiting,
   output logic        label_pool_ready,
   output logic        op_valid,
   input  logic        op_ready,
@@ -206,6 +207,7 @@ module run_labeler
 
   // Performance
   logic        busy_counting;
+  logic        busy_work;
   logic [11:0] busy_count;
   logic        busy_line_end;
   logic        busy_result_valid;
@@ -373,6 +375,13 @@ module run_labeler
   assign merge_now = step && step_merge;
   assign p_pop = step && step_adv_p;
   assign token_read = step && (step_final_c || step_line_end);
+
+  // Mark the cycles that count as busy
+  // Until the line-end token arrives, every cycle counts but those in which the extractor waits for
+  // a beat: with the beats at hand, the accumulator's work of those cycles would overlap extraction.
+  // From the line end on, the walk and the accumulator's run and merge work count until done.
+  assign busy_work = busy_line_end ? ((op_valid && op_kind != OP_CLOSE) || accum_active)
+                                    : ((tok_valid && tok_kind) || (c_valid && c_is_end) || !extract_waiting);
 
   // Issue one close at a time from the pending map
   // Hold each close until obj_decide has sent every window of the one before, so that a close's
@@ -935,9 +944,8 @@ module run_labeler
         line_tick_time <= tick_time;
       end
 
-      // Count busy cycles from the first beat until the pair has finished the line. The labeler works
-      // while it holds a token or a run or merge operation, so waiting for the extractor is not
-      // counted, and neither are closes, which wait on the decision side and count in the elapsed time.
+      // Count busy cycles from the first beat until the pair has finished the line. Closes wait on
+      // the decision side and count in the elapsed time instead.
       if (!busy_counting) begin
         if (extract_active || c_valid) begin
           busy_counting <= 1'b1;
@@ -945,7 +953,7 @@ module run_labeler
           busy_line_end <= 1'b0;
         end
       end else begin
-        if ((extract_active || c_valid || (op_valid && op_kind != OP_CLOSE) || accum_active) && busy_count != 12'hFFF) begin
+        if (busy_work && busy_count != 12'hFFF) begin
           busy_count <= busy_count + 12'd1;
         end
         if (step && step_line_end) begin

@@ -89,6 +89,7 @@ module labeler_tb;
     .decide_idle          (decide_idle),
     .close_allowed        (decide_idle),
     .extract_active       (extract_active),
+    .extract_waiting      (!extract_active),
     .label_pool_ready     (label_pool_ready),
     .op_valid             (op_valid),
     .op_ready             (op_ready),
