@@ -73,7 +73,8 @@
       "+test=queue",
       "+test=wrap",
       "+test=ring +seed=2",
-      "+test=decide"
+      "+test=decide",
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -288,10 +288,8 @@ package ejs_model_pkg;
     close_t closes[$];
     int ambiguities;
     string ambiguity_note;
-    int verbose;
 
     function new();
-      verbose = 0;
       reset();
     endfunction
 
@@ -667,13 +665,6 @@ package ejs_model_pkg;
       previous_objects = run_objects;
       previous_index = line_index;
       previous_valid = 1;
-    endfunction
-
-    // objects still open, as roots
-    function int open_objects();
-      int ids[int];
-      foreach (previous_objects[i]) ids[previous_objects[i].root().id] = 1;
-      return ids.num();
     endfunction
   endclass
 

@@ -1,0 +1,1862 @@
+// Apurimac-EJS chip testbench
+
+`timescale 1ns/1ps
+
+module apurimac_tb;
+
+  import ejs_model_pkg::*;
+  import ejs_scene_pkg::*;
+
+  localparam int FRAME_CHECK = 0;
+  localparam int FRAME_ZERO = 1;
+  localparam int FRAME_ANY = 2;
+  localparam int FRAME_NONE = 3;
+
+  localparam realtime PIX_DRIVE_NS = 2.0;
+  localparam realtime RING_DRIVE_NS = 8.0;
+  localparam realtime SYNC_PULSE_NS = 100.0;
+
+  localparam int REPLY_WINDOW = 12;
+
+  // board side of the pads
+  logic clk_core = 0;
+  logic pix_clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic sect_sync = 0;
+  logic pix_sol = 0;
+  logic pix_valid = 0;
+  logic [7:0] pix_data = 0;
+  logic ring_in_frame = 0;
+  logic ring_in_data = 0;
+  wire [7:0] valve_data;
+  wire valve_clk;
+  wire valve_latch;
+  wire ring_out_frame;
+  wire ring_out_data;
+  wire fault;
+
+  apurimac dut (
+    .pix_clk(pix_clk),
+    .pix_sol(pix_sol),
+    .pix_valid(pix_valid),
+    .pix_data(pix_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_frame(ring_in_frame),
+    .ring_in_data(ring_in_data),
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .sect_sync(sect_sync),
+    .valve_data(valve_data),
+    .valve_clk(valve_clk),
+    .valve_latch(valve_latch),
+    .ring_out_frame(ring_out_frame),
+    .ring_out_data(ring_out_data),
+    .fault(fault)
+  );
+
+  // Clocks, the core period from +period_ns and the others at odd phases
+  real core_period_ns = 6.998;
+  bit shift_clocks = 0;
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+  initial begin
+    #3.3;
+    forever begin
+      #5.0;
+      if (!shift_clocks) pix_clk = ~pix_clk;
+    end
+  end
+  initial begin
+    #11.7;
+    forever begin
+      #20.0;
+      if (!shift_clocks) ring_clk = ~ring_clk;
+    end
+  end
+
+  // In shift mode the chip runs every domain on clk_core, so the bench's pixel and ring clocks follow it.
+  always @(clk_core) begin
+    if (shift_clocks) begin
+      pix_clk = clk_core;
+      ring_clk = clk_core;
+    end
+  end
+
+  ejs_model model;
+  ejs_random stimulus;
+  ejs_scene scene;
+  string test_name = "workload";
+  int seed = 1;
+  bit verbose = 0;
+  int errors = 0;
+  int checks = 0;
+
+  // Reporting
+
+  function automatic void fail(string text);
+    errors++;
+    $display("[%0.1f us] MISMATCH %s: %s", $realtime / 1000.0, test_name, text);
+    if (errors >= 40) begin
+      $display("BENCH FAIL (%0d mismatches, stopped)", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void expect_equal(string what, longint seen, longint expected);
+    checks++;
+    if (seen != expected) fail($sformatf("%s: expected 0x%0h, seen 0x%0h", what, expected, seen));
+  endfunction
+
+  function automatic void expect_true(string what, bit condition);
+    checks++;
+    if (!condition) fail(what);
+  endfunction
+
+  function automatic void progress(string text);
+    $display("[%0.1f us] %s: %s", $realtime / 1000.0, test_name, text);
+  endfunction
+
+  // Line engine
+
+  // Each line period starts with a sect_sync pulse, and the period's line follows 250 ns later.
+  // The model takes the line when its first beat goes out.
+
+  bit frame_seen[int];
+  bit [VALVES-1:0] frame_bits[int];
+  realtime frame_time[int];
+  bit valve_watch = 0;
+  bit [31:0] lane_shift[8];
+  bit [40:0] lane_busy;
+  int since_latch = 1000;
+  bit latch_before = 0;
+  realtime latency_min = 1.0e9;
+  realtime latency_max = 0.0;
+  int frames_checked = 0;
+  realtime frame_deadline_ns = 12000.0;
+  realtime frame_earliest_ns = 3000.0;
+  bit [VALVES-1:0] frame_mask = '1;
+  bit [7:0] lane_mask = 8'hFF;
+
+
+  ejs_line line_queue[$];
+  ejs_line blank_line;
+  bit scene_on = 0;
+  bit blank_on = 1;
+  bit lines_to_model = 1;
+  bit engine_on = 0;
+  bit chip_in_reset = 1;
+  realtime period_ns = 10000.0;
+  realtime beat_offset_ns = 250.0;
+  int default_mode = FRAME_CHECK;
+  int tick_id = 0;
+  realtime tick_time[int];
+  int tick_line[int];
+  int tick_sequence[int];
+  int tick_mode[int];
+  int unchecked_ticks[$];
+  event tick_event;
+
+  function automatic ejs_line choose_line();
+    if (line_queue.size() > 0) return line_queue.pop_front();
+    if (scene_on) return scene.next_line();
+    if (blank_on) return blank_line;
+    return null;
+  endfunction
+
+  task automatic send_line(ejs_line line);
+    int beat = 0;
+    while (beat < line.beats) begin
+      @(posedge pix_clk);
+      #(PIX_DRIVE_NS);
+      if (line.gap_percent > 0 && stimulus.chance(line.gap_percent)) begin
+        pix_valid = 0;
+        pix_sol = 0;
+        pix_data = 0;
+      end
+      else begin
+        pix_valid = 1;
+        pix_sol = (beat == 0);
+        pix_data = line.beat_data(beat);
+        beat++;
+      end
+    end
+    @(posedge pix_clk);
+    #(PIX_DRIVE_NS);
+    pix_valid = 0;
+    pix_sol = 0;
+    pix_data = 0;
+  endtask
+
+  task automatic line_engine();
+    forever begin
+      realtime start;
+      ejs_line line;
+      wait (engine_on);
+      start = $realtime;
+      tick_id++;
+      tick_time[tick_id] = start;
+      sect_sync = 1;
+      if (!chip_in_reset) begin
+        model.tick();
+        tick_sequence[tick_id] = model.line_index;
+        tick_line[tick_id] = model.line_now;
+        tick_mode[tick_id] = default_mode;
+      end
+      else begin
+        tick_sequence[tick_id] = -1;
+        tick_line[tick_id] = -1;
+        tick_mode[tick_id] = FRAME_NONE;
+      end
+      unchecked_ticks.push_back(tick_id);
+      ->tick_event;
+      check_due_frames(0);
+      #(SYNC_PULSE_NS);
+      sect_sync = 0;
+      #(beat_offset_ns - SYNC_PULSE_NS);
+      line = choose_line();
+      if (line != null) begin
+        if (line.seen && lines_to_model && !chip_in_reset) begin
+          int first_close = model.closes.size();
+          model.process_line(line);
+          if (verbose) report_closes(first_close);
+        end
+        send_line(line);
+      end
+      if ($realtime < start + period_ns) #(start + period_ns - $realtime);
+    end
+  endtask
+
+  initial line_engine();
+
+  function automatic void report_closes(int first);
+    for (int i = first; i < model.closes.size(); i++) begin
+      close_t c = model.closes[i];
+      $display("  [%0.2f us] line %0d close (delay %0d): object %0d x %0d..%0d lines %0d..%0d area %0d%s%s%s", $realtime / 1000.0, model.line_now, model.eject_delay, c.object_id,
+               c.x_min, c.x_max, wrap_line(c.y_first), wrap_line(c.y_last), c.area, c.reserved ? " reserved" : "",
+               c.oversize ? " oversize" : "", c.ejected ? $sformatf(" ejected, %0d windows from line %0d", c.windows, wrap_line(c.y_first + model.eject_delay)) : "");
+    end
+  endfunction
+
+  task automatic wait_ticks(int count);
+    repeat (count) @(tick_event);
+  endtask
+
+  // wait until a given time into the current line period
+  task automatic wait_offset(realtime offset);
+    realtime target = tick_time[tick_id] + offset;
+    if ($realtime < target) #(target - $realtime);
+  endtask
+
+  task automatic queue_lines(ejs_line lines[$]);
+    foreach (lines[i]) line_queue.push_back(lines[i]);
+  endtask
+
+  task automatic queue_blank(int count);
+    repeat (count) begin
+      ejs_line line = new;
+      line_queue.push_back(line);
+    end
+  endtask
+
+  // wait until every queued line has been sent and its period is over
+  task automatic drain_lines();
+    while (line_queue.size() > 0) @(tick_event);
+    @(tick_event);
+  endtask
+
+  // Valve frames, sampled on the falling edge of valve_clk
+
+  // A frame belongs to the last line strobe at least 3 us before its latch, because the latch
+  // follows its own strobe by 4.5 to 8.1 us.
+
+  task automatic forget_frames();
+    for (int t = tick_id - 2; t <= tick_id; t++) if (t > 0 && !frame_seen.exists(t)) tick_mode[t] = FRAME_NONE;
+    lane_busy = 0;
+    since_latch = 1000;
+    latch_before = 0;
+  endtask
+
+  int valve_edges = 0;
+  int latch_edges = 0;
+  always @(negedge valve_clk) begin
+    valve_edges++;
+    if (valve_latch === 1'b1) latch_edges++;
+    if (valve_watch && !chip_in_reset) begin
+      if ($isunknown(valve_latch) || $isunknown(valve_data & lane_mask)) fail("valve lane or latch unknown");
+      if (valve_latch === 1'b1) begin
+        bit [VALVES-1:0] bits;
+        if (latch_before) fail("valve_latch high for two cycles");
+        if (since_latch < 32) fail($sformatf("valve frame of %0d cycles", since_latch));
+        if ((valve_data & lane_mask) !== 8'h00) fail("lanes not 0 in the latch cycle");
+        for (int k = 0; k < 8; k++)
+          for (int i = 0; i < 32; i++) bits[32*k + i] = lane_shift[k][i];
+        lane_busy[31:0] = 0;
+        lane_busy = lane_busy << 1;
+        since_latch = 0;
+        begin
+          int tick;
+          realtime latency;
+          tick = tick_id;
+          while (tick > 0 && tick_time[tick] > $realtime - frame_earliest_ns) tick--;
+          latency = $realtime - tick_time[tick];
+          if (tick == 0 || tick_mode[tick] == FRAME_NONE) fail("valve frame without a line strobe");
+          else if (frame_seen.exists(tick)) fail($sformatf("second valve frame for line %0d, %0.2f us after its strobe", tick_line[tick], latency / 1000.0));
+          else begin
+            frame_seen[tick] = 1;
+            frame_bits[tick] = bits;
+            frame_time[tick] = $realtime;
+            if (latency < latency_min) latency_min = latency;
+            if (latency > latency_max) latency_max = latency;
+          end
+        end
+      end
+      else begin
+        for (int k = 0; k < 8; k++) lane_shift[k] = {lane_shift[k][30:0], valve_data[k] === 1'b1};
+        lane_busy = {lane_busy[39:0], (valve_data & lane_mask) !== 8'h00};
+        if (lane_busy[32]) begin
+          fail("valve lane active outside a frame");
+          lane_busy[32] = 0;
+        end
+        since_latch++;
+      end
+      latch_before = (valve_latch === 1'b1);
+    end
+  end
+
+  function automatic void check_frame(int tick);
+    int mode = tick_mode[tick];
+    int line_index = tick_sequence[tick];
+    bit [VALVES-1:0] expected;
+    bit [VALVES-1:0] unknown;
+    bit [VALVES-1:0] seen;
+    int shown = 0;
+    if (mode == FRAME_NONE) return;
+    checks++;
+    if (!frame_seen.exists(tick)) begin
+      fail($sformatf("no valve frame for line %0d (valve_clk edges %0d, latches %0d)", tick_line[tick], valve_edges, latch_edges));
+      return;
+    end
+    frames_checked++;
+    seen = frame_bits[tick];
+    if (mode == FRAME_ANY) return;
+    if (mode == FRAME_ZERO) begin
+      expected = 0;
+      unknown = 0;
+    end
+    else begin
+      expected = model.frames[line_index].bits;
+      unknown = model.frames[line_index].unknown;
+    end
+    if (verbose)
+      progress($sformatf("frame of line %0d: %0d valves on, %0d expected", tick_line[tick], $countones(seen & frame_mask),
+                         $countones(expected & frame_mask & ~unknown)));
+    for (int v = 0; v < VALVES; v++) begin
+      if (unknown[v] || !frame_mask[v] || seen[v] == expected[v]) continue;
+      if (shown < 6) fail($sformatf("line %0d valve %0d: expected %0d, seen %0d", tick_line[tick], v, expected[v], seen[v]));
+      shown++;
+    end
+    if (shown > 6)
+      fail($sformatf("line %0d: %0d valves wrong in all, %0d on where %0d expected", tick_line[tick], shown,
+                     $countones(seen & frame_mask), $countones(expected & frame_mask & ~unknown)));
+  endfunction
+
+  function automatic void check_due_frames(bit all);
+    while (unchecked_ticks.size() > 0) begin
+      int tick = unchecked_ticks[0];
+      if (!all && $realtime < tick_time[tick] + frame_deadline_ns) break;
+      void'(unchecked_ticks.pop_front());
+      check_frame(tick);
+    end
+  endfunction
+
+  function automatic void set_mode(int first_tick, int last_tick, int mode);
+    for (int t = first_tick; t <= last_tick; t++) if (tick_mode.exists(t) && tick_mode[t] != FRAME_NONE) tick_mode[t] = mode;
+  endfunction
+
+  // Register ring, with the bench as ring master and this chip at hop 0
+
+  typedef struct {
+    int length;
+    bit [63:0] bits;
+    int first_edge;
+  } ring_reply_t;
+
+  ring_reply_t ring_replies[$];
+  int ring_edge = 0;
+  bit ring_watch = 0;
+  bit [63:0] reply_shift;
+  int reply_length = 0;
+  int reply_first = 0;
+  semaphore ring_lock = new(1);
+
+  // Apply the model side of a write as soon as the frame's last bit is in, since the chip does the
+  // access before it forwards the frame.
+  localparam int ACTION_NONE = 0;
+  localparam int ACTION_REGISTER = 1;
+  localparam int ACTION_PIPE_RESET = 2;
+  localparam int ACTION_PIPE_RELEASE = 3;
+  int write_action = ACTION_NONE;
+  bit [7:0] write_address;
+  bit [31:0] write_data;
+
+  function automatic void apply_write_action();
+    if (write_action != ACTION_NONE) model.write_register(write_address, write_data);
+    if (write_action == ACTION_PIPE_RESET) begin
+      model.pipe_reset();
+      lines_to_model = 0;
+    end
+    if (write_action == ACTION_PIPE_RELEASE) lines_to_model = 1;
+    write_action = ACTION_NONE;
+  endfunction
+
+  always @(posedge ring_clk) ring_edge++;
+
+  always @(negedge ring_clk) begin
+    if (ring_watch) begin
+      if ((ring_rst_n === 1'b0 || rst_n === 1'b0) && ring_out_frame !== 1'b0) fail("ring_out_frame not 0 during ring reset");
+      if (ring_out_frame === 1'b1) begin
+        if (reply_length == 0) reply_first = ring_edge;
+        if ($isunknown(ring_out_data)) fail("ring_out_data unknown in a frame");
+        reply_shift = {reply_shift[62:0], ring_out_data === 1'b1};
+        reply_length++;
+      end
+      else begin
+        if (ring_out_frame !== 1'b0) fail("ring_out_frame unknown");
+        if (reply_length > 0) begin
+          ring_reply_t reply;
+          reply.length = reply_length;
+          reply.bits = reply_shift;
+          reply.first_edge = reply_first;
+          ring_replies.push_back(reply);
+        end
+        reply_length = 0;
+      end
+    end
+  end
+
+  // send bits MSB first
+  task automatic ring_send(bit [63:0] bits, int length, output int last_edge);
+    for (int i = length - 1; i >= 0; i--) begin
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+      ring_in_frame = 1;
+      ring_in_data = bits[i];
+    end
+    last_edge = ring_edge + 1;
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_in_frame = 0;
+    ring_in_data = 0;
+  endtask
+
+  task automatic ring_wait_reply(int last_edge, output bit got, output ring_reply_t reply);
+    got = 0;
+    while (ring_edge <= last_edge + REPLY_WINDOW + 50) begin
+      @(posedge ring_clk);
+      if (ring_replies.size() > 0 && reply_length == 0) begin
+        reply = ring_replies.pop_front();
+        got = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic ring_idle(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  // one access, reply checked
+  task automatic ring_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] result,
+                             input int hop = 0, input bit served = 0);
+    bit [47:0] frame;
+    bit [47:0] expected;
+    bit [47:0] mask;
+    int last_edge;
+    bit got;
+    ring_reply_t reply;
+    ring_lock.get(1);
+    frame = {hop[3:0], write, served, 2'b00, address, data};
+    ring_replies.delete();
+    ring_send({16'h0, frame}, 48, last_edge);
+    apply_write_action();
+    ring_wait_reply(last_edge, got, reply);
+    expected = frame;
+    mask = '1;
+    if (hop == 0 && !served) begin
+      expected[42] = 1;
+      if (!write) mask[31:0] = 0;
+    end
+    else if (hop != 0) begin
+      expected[47:44] = hop - 1;
+    end
+    checks++;
+    if (!got) begin
+      fail($sformatf("no ring reply to %s of 0x%02h (hop %0d)", write ? "write" : "read", address, hop));
+      result = 32'hDEAD_DEAD;
+    end
+    else begin
+      if (reply.length != 48) fail($sformatf("ring reply of %0d bits", reply.length));
+      if (reply.first_edge - last_edge > REPLY_WINDOW)
+        fail($sformatf("ring reply %0d cycles after the frame", reply.first_edge - last_edge));
+      if ((reply.bits[47:0] & mask) != (expected & mask))
+        fail($sformatf("ring reply 0x%012h to frame 0x%012h, expected 0x%012h", reply.bits[47:0], frame, expected));
+      result = reply.bits[31:0];
+    end
+    ring_idle(16);
+    ring_lock.put(1);
+  endtask
+
+  // send a frame that must be dropped: no reply
+  task automatic ring_expect_silence(bit [63:0] bits, int length, string what);
+    int last_edge;
+    bit got;
+    ring_reply_t reply;
+    ring_lock.get(1);
+    ring_replies.delete();
+    ring_send(bits, length, last_edge);
+    ring_wait_reply(last_edge, got, reply);
+    checks++;
+    if (got) fail($sformatf("%s was answered (%0d bits)", what, reply.length));
+    ring_idle(16);
+    ring_lock.put(1);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] value);
+    ring_access(0, address, 32'h0, value);
+  endtask
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] value, input int action = ACTION_REGISTER);
+    bit [31:0] unused;
+    write_action = action;
+    write_address = address;
+    write_data = value;
+    ring_access(1, address, value, unused);
+    if (verbose) progress($sformatf("wrote 0x%0h to register 0x%02h", value, address));
+  endtask
+
+  task automatic reg_expect(bit [7:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    expect_equal($sformatf("%s (0x%02h)", what, address), value, expected);
+  endtask
+
+  // Write after the current line's closes, so that no decision sees the change half way.
+  task automatic write_between_lines(bit [7:0] address, bit [31:0] value);
+    @(tick_event);
+    wait_offset(period_ns - 3700.0);
+    reg_write(address, value);
+  endtask
+
+  // Chip state checks
+
+  task automatic check_counters(string where);
+    bit [31:0] value;
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_read(REG_COUNTER_BASE + i, value);
+      checks++;
+      if (value < model.counter_min[i] || value > model.counter_max[i]) begin
+        if (model.counter_min[i] == model.counter_max[i])
+          fail($sformatf("%s %s: expected %0d, seen %0d", where, counter_name(i), model.counter_min[i], value));
+        else
+          fail($sformatf("%s %s: expected %0d to %0d, seen %0d", where, counter_name(i), model.counter_min[i], model.counter_max[i], value));
+      end
+    end
+  endtask
+
+  task automatic check_status(string where);
+    bit [31:0] value;
+    reg_read(REG_STATUS, value);
+    checks++;
+    for (int b = 8; b <= 13; b++) begin
+      if (model.sticky[b] && !value[b]) fail($sformatf("%s STATUS[%0d] clear, expected set", where, b));
+      if (!model.sticky[b] && !model.sticky_maybe[b] && value[b]) fail($sformatf("%s STATUS[%0d] set, expected clear", where, b));
+      if (!model.sticky[b] && model.sticky_maybe[b] && value[b]) model.sticky[b] = 1;
+    end
+    expect_equal({where, " STATUS.pipe_clearing"}, value[0], 0);
+    expect_equal({where, " STATUS unlisted bits"}, value & ~32'h3F01, 0);
+    check_fault(where);
+  endtask
+
+  task automatic check_fault(string where);
+    @(posedge clk_core);
+    @(posedge clk_core);
+    if (model.fault_known()) expect_equal({where, " fault pin"}, fault, model.fault_expected());
+  endtask
+
+  task automatic clear_status();
+    reg_write(REG_STATUS, 32'h3F00);
+  endtask
+
+  task automatic check_line_count(string where);
+    bit [31:0] value;
+    int expected;
+    @(tick_event);
+    wait_offset(1500.0);
+    expected = model.line_now;
+    reg_read(REG_LINE_COUNT, value);
+    expect_equal({where, " LINE_COUNT"}, value, expected);
+  endtask
+
+  // Chip start
+
+  task automatic power_up();
+    rst_n = 0;
+    ring_rst_n = 0;
+    chip_in_reset = 1;
+    model.reset();
+    #300.0;
+    @(posedge ring_clk);
+    #15.0;
+    ring_rst_n = 1;
+    rst_n = 1;
+    chip_in_reset = 0;
+    lane_busy = 0;
+    valve_watch = 1;
+    ring_watch = 1;
+    #(430.0 * core_period_ns);
+    engine_on = 1;
+    @(tick_event);
+  endtask
+
+  // Every close of a line is issued and queued within its line period, since beats start 250 ns after the strobe.
+  task automatic check_line_elapsed();
+    bit [31:0] elapsed;
+    bit [31:0] wait_cycles;
+    reg_read(REG_LINE_ELAPSED_MAX, elapsed);
+    reg_read(REG_CLOSE_WAIT_MAX, wait_cycles);
+    progress($sformatf("worst line elapsed %0d cycles, worst close wait %0d cycles", elapsed, wait_cycles));
+    expect_true($sformatf("worst line elapsed %0d cycles, within the 1,428-cycle line", elapsed), elapsed < 1428);
+  endtask
+
+  task automatic finish_run();
+    scene_on = 0;
+    line_queue.delete();
+    @(tick_event);
+    engine_on = 0;
+    #(frame_deadline_ns + 2 * period_ns);
+    check_due_frames(1);
+    check_line_elapsed();
+    if (model.ambiguities > 0) fail($sformatf("stimulus outside what the model decides (%0d cases, first: %s)", model.ambiguities, model.ambiguity_note));
+    progress($sformatf("%0d frames checked, frame latch %0.2f to %0.2f us after sect_sync", frames_checked, latency_min / 1000.0, latency_max / 1000.0));
+    if (errors == 0 && checks > 0) begin
+      $display("%s: %0d checks passed", test_name, checks);
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("%s: %0d mismatches in %0d checks", test_name, errors, checks);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Line builders
+
+  function automatic ejs_line specks(int first, int step, int count, int code = 1);
+    ejs_line line = new;
+    for (int i = 0; i < count; i++) line.fill(first + i * step, first + i * step, code);
+    return line;
+  endfunction
+
+  function automatic ejs_line runs_line(int first, int step, int count, int width, int code = 1);
+    ejs_line line = new;
+    for (int i = 0; i < count; i++) line.fill(first + i * step, first + i * step + width - 1, code);
+    return line;
+  endfunction
+
+  // Workload: random objects at line rate, then the worst 256-run lines
+
+  function automatic void worst_lines(ref ejs_line lines[$]);
+    ejs_line first = new;
+    ejs_line second = new;
+    ejs_line bridges = new;
+
+    // 255 objects: one run under the specks at 0 and 8, then one speck per valve column
+    first.fill(0, 8, 1);
+    for (int k = 2; k < 256; k++) first.fill(8 * k, 8 * k, 2);
+
+    // 256 specks, one per valve column, each continuing an object
+    for (int k = 0; k < 256; k++) second.fill(8 * k, 8 * k, 1 + k % 3);
+
+    // 255 runs, each bridging two specks
+    for (int k = 0; k < 255; k++) bridges.fill(8 * k + 1, 8 * k + 7, 3);
+
+    first.tag = "worst 255 runs";
+    second.tag = "worst 256 specks";
+    bridges.tag = "worst 255 bridges";
+    lines.push_back(first);
+    lines.push_back(second);
+    lines.push_back(bridges);
+  endfunction
+
+  task automatic read_figures(output int busy, output int elapsed, output int latency, output int wait_cycles, output int rmw);
+    bit [31:0] value;
+    reg_read(REG_LINE_BUSY_MAX, value);
+    busy = value;
+    expect_equal("LINE_BUSY_MAX unlisted bits", value >> 12, 0);
+    reg_read(REG_LINE_ELAPSED_MAX, value);
+    elapsed = value;
+    expect_equal("LINE_ELAPSED_MAX unlisted bits", value >> 12, 0);
+    reg_read(REG_CLOSE_LATENCY_MAX, value);
+    latency = value;
+    expect_equal("CLOSE_LATENCY_MAX unlisted bits", value >> 8, 0);
+    reg_read(REG_CLOSE_WAIT_MAX, value);
+    wait_cycles = value;
+    expect_equal("CLOSE_WAIT_MAX unlisted bits", value >> 12, 0);
+    reg_read(REG_QUEUE_RMW_MAX, value);
+    rmw = value;
+    expect_equal("QUEUE_RMW_MAX unlisted bits", value >> 4, 0);
+  endtask
+
+  task automatic test_workload();
+    ejs_line lines[$];
+    int busy;
+    int elapsed;
+    int latency;
+    int wait_cycles;
+    int rmw;
+    power_up();
+    progress("configure: EJECT_DELAY 6, AREA_MIN 3, ASPECT_MAX 8, SHARE class 1 from 24/256");
+    reg_write(REG_EJECT_DELAY, 6);
+    reg_write(REG_AREA_MIN, 3);
+    reg_write(REG_ASPECT_MAX, 8);
+    reg_write(REG_SHARE, 32'h0000_1801);
+
+    // random objects
+    scene.gap_percent = 3;
+    scene_on = 1;
+    progress("random objects, 24 lines");
+    wait_ticks(24);
+    check_line_count("mid-traffic");
+    progress("random objects, 24 more lines");
+    wait_ticks(20);
+
+    // worst lines after blank ones, so that every label is back in the pool
+    scene_on = 0;
+    scene.stop();
+    queue_blank(3);
+    drain_lines();
+    read_figures(busy, elapsed, latency, wait_cycles, rmw);
+    progress($sformatf("random lines: busy %0d, elapsed %0d, close to window %0d, close wait %0d, queue read to write-back %0d cycles",
+                       busy, elapsed, latency, wait_cycles, rmw));
+    reg_write(REG_LINE_BUSY_MAX, 0);
+    worst_lines(lines);
+    queue_lines(lines);
+    queue_blank(1);
+    progress("worst lines: 256 continuing specks, then 255 bridging runs");
+    wait (line_queue.size() == 3);
+
+    // The figure is the worst of the three lines. The run-free line after them walks the 255 bridges
+    // after its last beat, and is reported apart.
+    begin
+      int first_tick = tick_id;
+      for (int i = 0; i < 4; i++) begin
+        bit [31:0] value;
+        while (tick_id < first_tick + i) @(tick_event);
+        wait_offset(6300.0);
+        reg_read(REG_LINE_BUSY_MAX, value);
+        progress($sformatf("LINE_BUSY_MAX %0d after line %0d (%s)", value, tick_line[first_tick + i], i < 3 ? lines[i].tag : "run-free line after the bridges"));
+        if (i == 2) busy = value;
+      end
+    end
+    drain_lines();
+    begin
+      int last_busy;
+      read_figures(last_busy, elapsed, latency, wait_cycles, rmw);
+      $display("line busy cycles of the run-free line after the bridges %0d", last_busy);
+    end
+    $display("FIGURE line_cycles %0d", busy);
+    $display("line elapsed cycles %0d", elapsed);
+    $display("close wait cycles %0d", wait_cycles);
+    expect_true($sformatf("worst line busy %0d cycles, limit 519", busy), busy > 0 && busy <= 519);
+    expect_true($sformatf("worst line elapsed %0d cycles, within the 1,428-cycle line", elapsed), elapsed > 0 && elapsed < 1428);
+
+    // more random objects
+    scene_on = 1;
+    progress("random objects, 8 lines");
+    wait_ticks(8);
+    scene_on = 0;
+    scene.stop();
+    wait_ticks(4);
+
+    check_counters("workload");
+    check_status("workload");
+    clear_status();
+    check_status("after W1C");
+  endtask
+
+  // Latency: 16 objects of 16 columns closing on one line, and back-to-back inserts on one valve
+
+  function automatic void sixteen_objects(ref ejs_line lines[$], input bit early_closes);
+    ejs_line top = new;
+    ejs_line bottom = new;
+    ejs_line after = new;
+    for (int j = 0; j < 16; j++) begin
+      top.fill(128 * j + 1, 128 * j + 121, 1 + j % 3);
+      bottom.fill(128 * j + 3, 128 * j + 120, 2);
+      if (early_closes) after.fill(128 * j + 124, 128 * j + 124, 3);
+    end
+    lines.push_back(top);
+    lines.push_back(bottom);
+    lines.push_back(after);
+  endfunction
+
+  task automatic phase_figures(string phase, inout int latency_max, inout int rmw_max, inout int elapsed_max, inout int wait_max);
+    int busy;
+    int elapsed;
+    int latency;
+    int wait_cycles;
+    int rmw;
+    read_figures(busy, elapsed, latency, wait_cycles, rmw);
+    progress($sformatf("%s: close to window %0d, queue read to write-back %0d, close wait %0d, line elapsed %0d, line busy %0d cycles",
+                       phase, latency, rmw, wait_cycles, elapsed, busy));
+    if (latency > latency_max) latency_max = latency;
+    if (rmw > rmw_max) rmw_max = rmw;
+    if (elapsed > elapsed_max) elapsed_max = elapsed;
+    if (wait_cycles > wait_max) wait_max = wait_cycles;
+    reg_write(REG_LINE_BUSY_MAX, 0);
+  endtask
+
+  // 255 two-pixel slivers across valve borders close on one line: 510 windows against the budget
+  // of 256, so 127 of them are dropped whole. Which ones depends on label order.
+  task automatic sliver_line();
+    ejs_line line = new;
+    int first_tick;
+    int on;
+    bit [31:0] dropped_before;
+    bit [31:0] ejected_before;
+    bit [31:0] value;
+    int dropped;
+    int ejected;
+    progress("255 two-pixel slivers across valve borders close on one line");
+    reg_read(REG_COUNTER_BASE + CNT_WINDOWS_DROPPED, dropped_before);
+    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, ejected_before);
+    for (int k = 0; k < 255; k++) line.fill(8 * k + 7, 8 * k + 8, 1 + k % 3);
+    line.seen = 0;
+    line_queue.push_back(line);
+    queue_blank(6);
+    wait (line_queue.size() == 6);
+    first_tick = tick_id;
+    while (tick_id < first_tick + model.eject_delay) @(tick_event);
+    set_mode(tick_id, tick_id, FRAME_ANY);
+    drain_lines();
+    checks++;
+    if (!frame_seen.exists(first_tick + model.eject_delay)) begin
+      fail("no valve frame for the sliver windows");
+      return;
+    end
+    on = $countones(frame_bits[first_tick + model.eject_delay]);
+    reg_read(REG_COUNTER_BASE + CNT_WINDOWS_DROPPED, value);
+    dropped = value - dropped_before;
+    progress($sformatf("slivers: %0d valves on, %0d windows dropped", on, dropped));
+    expect_equal("WINDOWS_DROPPED by 127 slivers", dropped, 254);
+    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, value);
+    ejected = value - ejected_before;
+    expect_equal("OBJECTS_EJECTED by 128 slivers", ejected, 128);
+    expect_equal("every sliver ejected or dropped", ejected + dropped / 2, 255);
+    expect_true($sformatf("valves of 128 slivers on (%0d)", on), on >= 129 && on <= 256);
+
+    // the split was judged above; the later counter check takes it as seen
+    model.count(CNT_OBJECTS_CLOSED, 255);
+    model.count(CNT_OBJECTS_EJECTED, ejected);
+    model.count(CNT_WINDOWS_WRITTEN, 2 * ejected);
+    model.count(CNT_WINDOWS_DROPPED, dropped);
+    model.flag(ST_WINDOW_OVERFLOW);
+  endtask
+
+  task automatic test_latency();
+    ejs_line lines[$];
+    ejs_line stack;
+    int elapsed = 0;
+    int latency = 0;
+    int wait_cycles = 0;
+    int rmw = 0;
+    power_up();
+    reg_write(REG_EJECT_DELAY, 4);
+    reg_write(REG_LINE_BUSY_MAX, 0);
+
+    progress("16 objects of 16 columns close at the end of a run-free line");
+    sixteen_objects(lines, 0);
+    queue_lines(lines);
+    queue_blank(6);
+    drain_lines();
+    phase_figures("closes at line end", latency, rmw, elapsed, wait_cycles);
+
+    progress("16 objects of 16 columns close early in the line, beside the scan");
+    lines.delete();
+    sixteen_objects(lines, 1);
+    queue_lines(lines);
+    queue_blank(6);
+    drain_lines();
+    phase_figures("closes beside the scan", latency, rmw, elapsed, wait_cycles);
+
+    progress("back-to-back inserts on valves 5 and 9");
+    stack = new;
+    for (int i = 0; i < 4; i++) stack.fill(40 + 2 * i, 40 + 2 * i, 1);
+    for (int i = 0; i < 3; i++) stack.fill(72 + 2 * i, 72 + 2 * i, 2);
+    line_queue.push_back(stack);
+    queue_blank(6);
+    drain_lines();
+    phase_figures("back-to-back inserts", latency, rmw, elapsed, wait_cycles);
+
+    sliver_line();
+    phase_figures("sliver line", latency, rmw, elapsed, wait_cycles);
+
+    check_counters("latency");
+    $display("FIGURE close_to_window_cycles %0d", latency);
+    $display("FIGURE queue_rmw_cycles %0d", rmw);
+    $display("close wait cycles %0d", wait_cycles);
+    $display("line elapsed cycles %0d", elapsed);
+    expect_true($sformatf("close to window %0d cycles, limit 43", latency), latency > 0 && latency <= 43);
+    expect_true($sformatf("queue read to write-back %0d cycles, limit 5", rmw), rmw > 0 && rmw <= 5);
+    expect_true($sformatf("line elapsed %0d cycles, within the 1,428-cycle line", elapsed), elapsed > 0 && elapsed < 1428);
+  endtask
+
+  // Resets, each alone in mid-traffic, and an access right after each
+
+  // ring frame whose first bit is sampled at the given ring_clk edge after ring_rst_n or rst_n rose
+  task automatic ring_send_from_edge(bit [63:0] bits, int length, int first_edge_after, int release_edge, output int last_edge);
+    while (ring_edge < release_edge + first_edge_after - 2) begin
+      @(posedge ring_clk);
+      #1.0;
+    end
+    ring_send(bits, length, last_edge);
+  endtask
+
+  task automatic test_resets();
+    ejs_line lines[$];
+    ejs_line cut;
+    ejs_line first_after;
+    ejs_line reply_line;
+    bit [31:0] value;
+    int mark;
+    int release_edge;
+    int last_edge;
+    bit got;
+    ring_reply_t reply;
+    power_up();
+    reg_write(REG_EJECT_DELAY, 8);
+    scene.gap_percent = 2;
+    scene_on = 1;
+    wait_ticks(6);
+
+    // Pipeline reset. A bar closes just before it, so that a window is still queued.
+    progress("pipeline reset in mid-traffic");
+    scene_on = 0;
+    for (int i = 0; i < 4; i++) begin
+      ejs_line line = scene.next_line();
+      line.fill(1990, 2010, 2);
+      line_queue.push_back(line);
+    end
+    line_queue.push_back(scene.next_line());
+    wait (line_queue.size() == 0);
+    @(tick_event);
+    mark = tick_id;
+    wait_offset(6300.0);
+    default_mode = FRAME_ZERO;
+    set_mode(mark, mark, FRAME_ANY);
+    reg_write(REG_CONTROL, 32'h6, ACTION_PIPE_RESET);
+    progress($sformatf("CONTROL.pipe_reset set in line %0d", tick_line[mark]));
+    scene_on = 1;
+    reg_read(REG_STATUS, value);
+    expect_equal("STATUS.pipe_clearing while CONTROL.pipe_reset is 1", value[0], 1);
+    @(tick_event);
+    wait_offset(5300.0);
+    default_mode = FRAME_CHECK;
+    reg_write(REG_CONTROL, 32'h4, ACTION_PIPE_RELEASE);
+    progress("pipeline released; the next line carries objects");
+    wait_ticks(3);
+    reg_read(REG_STATUS, value);
+    expect_equal("STATUS.pipe_clearing after clearing", value[0], 0);
+    check_line_count("after pipeline reset");
+    wait_ticks(3);
+
+    // Pixel reset, cutting a line after its first quarter
+    progress("pixel reset in mid-line");
+    scene_on = 0;
+    cut = scene.next_line();
+    for (int x = 1024; x < LINE_PIXELS; x++) cut.pixel[x] = 0;
+    cut.lost_min = 1;
+    cut.lost_max = 255;
+    cut.tag = "cut by pixel reset";
+    line_queue.push_back(cut);
+    wait (line_queue.size() == 0);
+    mark = tick_id;
+    wait_offset(2200.0);
+    set_mode(mark, mark, FRAME_ANY);
+    default_mode = FRAME_ZERO;
+    reg_write(REG_CONTROL, 32'h5);
+    progress($sformatf("CONTROL.pix_reset set in line %0d", tick_line[mark]));
+
+    // the next period's line is sent while the pixel domain is in reset
+    reply_line = scene.next_line();
+    reply_line.seen = 0;
+    line_queue.push_back(reply_line);
+    @(tick_event);
+    wait_offset(5500.0);
+    default_mode = FRAME_CHECK;
+    ring_lock.get(1);
+    ring_replies.delete();
+    ring_send({16'h0, 4'h0, 1'b1, 1'b0, 2'b00, REG_CONTROL, 32'h4}, 48, last_edge);
+    while (reply_length == 0 && ring_edge < last_edge + REPLY_WINDOW + 2) @(negedge ring_clk);
+    expect_true("reply to the pixel reset release", reply_length > 0);
+    model.write_register(REG_CONTROL, 32'h4);
+
+    // a line with pix_sol right after the release, short, inside this line period
+    #200.0;
+    first_after = scene.next_line();
+    for (int x = 400; x < LINE_PIXELS; x++) first_after.pixel[x] = 0;
+    first_after.beats = 100;
+    first_after.lost_min = 412;
+    first_after.lost_max = 412;
+    model.process_line(first_after);
+    send_line(first_after);
+    ring_wait_reply(last_edge, got, reply);
+    checks++;
+    if (!got) fail("no reply to the pixel reset release");
+    else if (reply.bits[47:0] != {4'h0, 1'b1, 1'b1, 2'b00, REG_CONTROL, 32'h4}) fail("reply to the pixel reset release");
+    ring_idle(16);
+    ring_lock.put(1);
+    scene_on = 1;
+    wait_ticks(5);
+    check_line_count("after pixel reset");
+
+    // Ring reset during a frame: the frame is ignored to its end
+    progress("ring reset during a write frame");
+    ring_lock.get(1);
+    ring_replies.delete();
+    begin
+      bit [47:0] frame = {4'h0, 1'b1, 1'b0, 2'b00, REG_EJECT_DELAY, 32'd77};
+      for (int i = 47; i >= 0; i--) begin
+        @(posedge ring_clk);
+        #(RING_DRIVE_NS);
+        ring_in_frame = 1;
+        ring_in_data = frame[i];
+        if (i == 28) begin
+          #10.0;
+          ring_rst_n = 0;
+        end
+        if (i == 18) begin
+          #10.0;
+          ring_rst_n = 1;
+        end
+      end
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+      ring_in_frame = 0;
+      ring_in_data = 0;
+      last_edge = ring_edge;
+    end
+    ring_wait_reply(last_edge, got, reply);
+    expect_true("frame under way at ring reset is not answered", !got);
+    ring_lock.put(1);
+    reg_expect(REG_EJECT_DELAY, 8, "EJECT_DELAY after a frame cut by ring reset");
+
+    // a frame starting in the second cycle after release is still in reset
+    progress("ring frames right after ring reset");
+    ring_lock.get(1);
+    @(posedge ring_clk);
+    #10.0;
+    ring_rst_n = 0;
+    ring_idle(6);
+    #10.0;
+    ring_rst_n = 1;
+    release_edge = ring_edge;
+    ring_replies.delete();
+    ring_send_from_edge({16'h0, 4'h0, 1'b1, 1'b0, 2'b00, REG_EJECT_DELAY, 32'd99}, 48, 2, release_edge, last_edge);
+    ring_wait_reply(last_edge, got, reply);
+    expect_true("frame starting before the ring domain left reset is not answered", !got);
+    ring_idle(16);
+
+    // and one in the first cycle after the domain left reset is served
+    @(posedge ring_clk);
+    #10.0;
+    ring_rst_n = 0;
+    ring_idle(6);
+    #10.0;
+    ring_rst_n = 1;
+    release_edge = ring_edge;
+    ring_lock.put(1);
+    begin
+      bit [47:0] frame = {4'h0, 1'b0, 1'b0, 2'b00, REG_ID, 32'h0};
+      ring_lock.get(1);
+      ring_replies.delete();
+      ring_send_from_edge({16'h0, frame}, 48, 3, release_edge, last_edge);
+      ring_wait_reply(last_edge, got, reply);
+      checks++;
+      if (!got) fail("frame in the first cycle after ring reset is not answered");
+      else expect_equal("ID read in the first cycle after ring reset", reply.bits[47:0], {frame[47:43], 1'b1, frame[41:32], ID_VALUE});
+      ring_idle(16);
+      ring_lock.put(1);
+    end
+    reg_expect(REG_EJECT_DELAY, 8, "EJECT_DELAY after the frame started in ring reset");
+
+    // Chip reset in mid-line; objects stop first so that the counters are still while read
+    progress("rst_n in mid-line");
+    scene_on = 0;
+    scene.stop();
+    wait_ticks(2);
+    line_queue.push_back(scene.next_line());
+    @(tick_event);
+    wait_offset(3000.0);
+    ring_lock.get(1);
+    progress($sformatf("rst_n low in line %0d", model.line_now));
+    rst_n = 0;
+    chip_in_reset = 1;
+    forget_frames();
+    check_due_frames(1);
+    model.reset();
+    #1000.0;
+    @(posedge ring_clk);
+    #15.0;
+    wait_offset(7000.0);
+    @(posedge ring_clk);
+    #15.0;
+    rst_n = 1;
+    chip_in_reset = 0;
+    release_edge = ring_edge;
+    progress("rst_n released");
+    begin
+      bit [47:0] frame = {4'h0, 1'b0, 1'b0, 2'b00, REG_LINE_COUNT, 32'h0};
+      ring_replies.delete();
+      ring_send_from_edge({16'h0, frame}, 48, 3, release_edge, last_edge);
+      ring_wait_reply(last_edge, got, reply);
+      checks++;
+      if (!got) fail("frame in the first cycle after rst_n is not answered");
+      else expect_equal("LINE_COUNT read in the first cycle after rst_n", reply.bits[47:0], {frame[47:43], 1'b1, frame[41:32], 32'h0});
+      ring_idle(16);
+    end
+    ring_lock.put(1);
+    reg_expect(REG_ID, ID_VALUE, "ID after rst_n");
+    reg_expect(REG_CONTROL, 32'h4, "CONTROL after rst_n");
+    reg_expect(REG_EJECT_DELAY, 300, "EJECT_DELAY after rst_n");
+    check_counters("after rst_n");
+    check_fault("after rst_n");
+    write_between_lines(REG_EJECT_DELAY, 8);
+    scene_on = 1;
+    wait_ticks(8);
+    scene_on = 0;
+    scene.stop();
+    wait_ticks(3);
+    check_line_count("after rst_n");
+    check_counters("resets");
+    check_status("resets");
+  endtask
+
+  // Envelope: lines at the edge of the run-density envelope and past it
+
+  task automatic test_envelope();
+    ejs_line line;
+    ejs_line lines[$];
+    bit [31:0] value;
+    power_up();
+    reg_write(REG_EJECT_DELAY, 4);
+
+    progress("edge: 132 continuing runs packed into beats 0 to 65");
+    line_queue.push_back(specks(0, 2, 132, 1));
+    line_queue.push_back(specks(0, 2, 132, 2));
+    queue_blank(3);
+    drain_lines();
+
+    progress("edge: 256 continuing runs, one per beat");
+    line = specks(0, 4, 254, 3);
+    line.fill(1016, 1020, 3);
+    line_queue.push_back(line);
+    line_queue.push_back(specks(0, 4, 256, 1));
+    queue_blank(3);
+    drain_lines();
+    check_counters("envelope edge");
+
+    progress("256 new one-pixel runs packed into beats 0 to 127 (the last one gets label 255)");
+    line_queue.push_back(specks(0, 2, 256, 2));
+    queue_blank(3);
+    drain_lines();
+    check_counters("256 new runs");
+
+    progress("past the envelope: 200 continuing runs packed, then objects at the right");
+    line_queue.push_back(specks(0, 2, 200, 1));
+    line = specks(0, 2, 200, 1);
+    line.fill(1700, 1720, 2);
+    line.fill(1900, 1905, 3);
+    line.fill(2040, 2047, 1);
+    line.lost_min = 1;
+    line.lost_max = 200;
+    line_queue.push_back(line);
+    line = new;
+    line.fill(1702, 1712, 2);
+    line.fill(2047, 2047, 1);
+    line_queue.push_back(line);
+    queue_blank(3);
+    drain_lines();
+    check_counters("past the envelope");
+    reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, value);
+    progress($sformatf("beats lost so far: %0d", value));
+
+    progress("past the envelope: 256 continuing runs packed into beats 0 to 127");
+    line = specks(0, 2, 254, 3);
+    line.fill(508, 510, 3);
+    line_queue.push_back(line);
+    line = specks(0, 2, 256, 1);
+    line.lost_min = 1;
+    line.lost_max = 384;
+    line_queue.push_back(line);
+    queue_blank(3);
+    drain_lines();
+
+    progress("more than 256 runs: 293 specks, 37 dropped, their pixels background for the next line");
+    line = new;
+    for (int j = 0; j < 14; j++) line.fill(128 * j + 1, 128 * j + 126, 2);
+    line_queue.push_back(line);
+    line_queue.push_back(specks(0, 7, 293, 1));
+    line = new;
+    line.fill(1799, 1801, 3);
+    line.fill(1848, 1856, 3);
+    line.fill(2043, 2044, 1);
+    line_queue.push_back(line);
+    queue_blank(3);
+    drain_lines();
+
+    check_counters("envelope");
+    check_status("envelope");
+    reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, value);
+    progress($sformatf("beats lost: %0d", value));
+    clear_status();
+    model.sticky = 0;
+    model.sticky_maybe = 0;
+    check_status("after W1C");
+  endtask
+
+  // Labels: absorbed labels come back, exhaustion, label 255 never ejected
+
+  task automatic test_labels();
+    ejs_line line;
+    bit [31:0] value;
+    int exhaust_before;
+    int target_tick;
+    int labelled;
+    power_up();
+    reg_write(REG_EJECT_DELAY, 4);
+
+    progress("4 groups of 120 pairs that merge on their third line");
+    for (int group = 0; group < 4; group++) begin
+      ejs_line pairs = new;
+      ejs_line bridges = new;
+      for (int k = 0; k < 120; k++) begin
+        pairs.fill(16 * k, 16 * k, 1);
+        pairs.fill(16 * k + 4, 16 * k + 4, 2);
+        bridges.fill(16 * k, 16 * k + 4, 3);
+      end
+      line_queue.push_back(pairs);
+      line_queue.push_back(pairs);
+      line_queue.push_back(bridges);
+      queue_blank(1);
+    end
+    queue_blank(2);
+    drain_lines();
+
+    progress("32 combs, each absorbing a new label every other line for 16 lines");
+    for (int i = 0; i < 16; i++) begin
+      line = new;
+      for (int c = 0; c < 32; c++) begin
+        line.fill(64 * c, 64 * c + 1, 1);
+        if (i % 2 == 0) line.fill(64 * c + 10 + 3 * (i / 2), 64 * c + 10 + 3 * (i / 2), 2);
+        else line.fill(64 * c + 2, 64 * c + 10 + 3 * (i / 2), 3);
+      end
+      line_queue.push_back(line);
+    end
+    queue_blank(3);
+    drain_lines();
+    check_counters("merges");
+
+    progress("256 objects on one line, then a new run ahead of them, then one more");
+    line_queue.push_back(specks(4, 8, 256, 1));
+    line = new;
+    line.fill(0, 1, 2);
+    line_queue.push_back(line);
+    line = new;
+    line.fill(100, 102, 3);
+    line_queue.push_back(line);
+    queue_blank(3);
+    drain_lines();
+    check_counters("256 objects");
+    check_status("256 objects");
+
+    progress("two disjoint 256-run lines");
+    reg_read(REG_COUNTER_BASE + CNT_LABEL_EXHAUST, value);
+    exhaust_before = value;
+    line_queue.push_back(specks(0, 8, 256, 1));
+    line = specks(4, 8, 256, 2);
+    line.label_uncertain = 1;
+    line_queue.push_back(line);
+    queue_blank(2);
+    wait (line_queue.size() == 3);
+    target_tick = tick_id + 1 + model.eject_delay;
+    drain_lines();
+    wait_ticks(3);
+
+    // the second line's objects that found a label fire on their line + EJECT_DELAY
+    checks++;
+    if (!frame_seen.exists(target_tick) || !frame_seen.exists(target_tick - 1)) begin
+      fail("no valve frame for the disjoint lines' windows");
+      return;
+    end
+    labelled = $countones(frame_bits[target_tick]);
+    reg_read(REG_COUNTER_BASE + CNT_LABEL_EXHAUST, value);
+    progress($sformatf("second line: %0d of 256 objects labelled, LABEL_EXHAUST %0d to %0d", labelled, exhaust_before, value));
+    expect_equal("LABEL_EXHAUST counts the second line's runs without a label", value - exhaust_before, 1 + (256 - labelled));
+    expect_true("valve 255 off on the first line's window (its speck had label 255)", frame_bits[target_tick - 1][255] == 0);
+    model.counter_min[CNT_LABEL_EXHAUST] = value;
+    model.counter_max[CNT_LABEL_EXHAUST] = value;
+    model.counter_min[CNT_OBJECTS_CLOSED] += labelled;
+    model.counter_max[CNT_OBJECTS_CLOSED] = model.counter_min[CNT_OBJECTS_CLOSED];
+    model.counter_min[CNT_OBJECTS_EJECTED] += labelled;
+    model.counter_max[CNT_OBJECTS_EJECTED] = model.counter_min[CNT_OBJECTS_EJECTED];
+    model.counter_min[CNT_WINDOWS_WRITTEN] += labelled;
+    model.counter_max[CNT_WINDOWS_WRITTEN] = model.counter_min[CNT_WINDOWS_WRITTEN];
+    check_counters("disjoint lines");
+    check_status("disjoint lines");
+
+    progress("labels are back: a scene of random objects");
+    reg_write(REG_STATUS, 32'h3F00);
+    scene_on = 1;
+    wait_ticks(10);
+    scene_on = 0;
+    scene.stop();
+    wait_ticks(3);
+    check_counters("labels");
+    check_status("labels");
+  endtask
+
+  // Queues: order, merge, ninth window, late windows
+
+  task automatic closing_speck(int x, int code = 1);
+    ejs_line line = new;
+    line.fill(x, x, code);
+    line_queue.push_back(line);
+  endtask
+
+  task automatic test_queue();
+    ejs_line line;
+    int start_tick;
+    power_up();
+
+    progress("out of time order on valve 30: EJECT_DELAY 40, then 30");
+    reg_write(REG_EJECT_DELAY, 40);
+    closing_speck(241);
+    queue_blank(1);
+    wait (line_queue.size() == 0);
+    write_between_lines(REG_EJECT_DELAY, 30);
+    closing_speck(243);
+    queue_blank(1);
+    drain_lines();
+
+    progress("12 touching windows on valve 40 merge into one");
+    for (int i = 0; i < 12; i++) closing_speck(321 + 4 * (i % 2), 2);
+    queue_blank(2);
+    drain_lines();
+
+    progress("nine windows on valve 50, then a tenth ahead of them");
+    for (int i = 0; i < 9; i++) begin
+      closing_speck(401, 3);
+      queue_blank(1);
+    end
+    drain_lines();
+    check_counters("after nine windows");
+    write_between_lines(REG_EJECT_DELAY, 5);
+    closing_speck(403, 3);
+    queue_blank(1);
+    drain_lines();
+    check_counters("after the tenth window");
+
+    progress("late windows: EJECT_DELAY 0 and 1");
+    write_between_lines(REG_EJECT_DELAY, 0);
+    closing_speck(481, 1);
+    queue_blank(1);
+    line = new;
+    line.fill(488, 500, 1);
+    line_queue.push_back(line);
+    queue_blank(1);
+    drain_lines();
+    check_counters("after late windows");
+    write_between_lines(REG_EJECT_DELAY, 1);
+    closing_speck(497, 2);
+    queue_blank(2);
+    drain_lines();
+    check_counters("after a window ending on its insert line");
+
+    progress("windows reaching into the past: a tall object with EJECT_DELAY 2");
+    write_between_lines(REG_EJECT_DELAY, 2);
+    for (int i = 0; i < 6; i++) begin
+      line = new;
+      line.fill(560 + i, 570 + i, 1);
+      line_queue.push_back(line);
+    end
+    queue_blank(2);
+    drain_lines();
+
+    progress("random objects with EJECT_DELAY 7");
+    write_between_lines(REG_EJECT_DELAY, 7);
+    scene_on = 1;
+    wait_ticks(12);
+    scene_on = 0;
+    scene.stop();
+    wait_ticks(45);
+    check_counters("queue");
+    check_status("queue");
+    window_budget();
+  endtask
+
+  // 16 objects of 16 columns and one speck close on one line: 257 windows, so one object is
+  // dropped whole. Which one depends on label order, so the frames decide it.
+  task automatic window_budget();
+    ejs_line lines[$];
+    int first_tick;
+    int off;
+    int off_block;
+    bit block_ok;
+    bit [31:0] dropped_before;
+    bit [31:0] value;
+    progress("window budget: 257 windows closing on one line");
+    write_between_lines(REG_EJECT_DELAY, 4);
+    reg_read(REG_COUNTER_BASE + CNT_WINDOWS_DROPPED, dropped_before);
+    sixteen_objects(lines, 0);
+    lines[1].fill(508, 508, 3);
+    lines[0].seen = 0;
+    lines[1].seen = 0;
+    queue_lines(lines);
+    queue_blank(5);
+    wait (line_queue.size() == 7);
+    first_tick = tick_id;
+    for (int i = 4; i <= 5; i++) begin
+      while (tick_id < first_tick + i) @(tick_event);
+      set_mode(first_tick + i, first_tick + i, FRAME_ANY);
+    end
+    drain_lines();
+    wait_ticks(2);
+    checks++;
+    if (!frame_seen.exists(first_tick + 4) || !frame_seen.exists(first_tick + 5)) begin
+      fail("no valve frames for the window budget lines");
+      return;
+    end
+
+    // the first window line shows which object is missing: none of the big ones, or one block of 16
+    off = VALVES - $countones(frame_bits[first_tick + 4]);
+    off_block = -1;
+    block_ok = (off == 0);
+    if (off == 16) begin
+      for (int j = 0; j < 16; j++) if (frame_bits[first_tick + 4][16 * j +: 16] == 16'h0) off_block = j;
+      block_ok = (off_block >= 0);
+    end
+    progress($sformatf("window budget: %0d valves off on the first window line%s", off,
+                       off_block >= 0 ? $sformatf(", object %0d dropped", off_block) : ", the speck dropped"));
+    expect_true("window budget drops exactly one object whole", block_ok);
+    expect_true("the speck's valve fires on its line when the speck was kept",
+                off == 0 || frame_bits[first_tick + 5][63] == 1);
+    reg_read(REG_COUNTER_BASE + CNT_WINDOWS_DROPPED, value);
+    expect_equal("WINDOWS_DROPPED by the dropped object's windows", value - dropped_before, off == 0 ? 1 : 16);
+    model.count(CNT_OBJECTS_CLOSED, 17);
+    model.count(CNT_OBJECTS_EJECTED, 16);
+    model.count(CNT_WINDOWS_WRITTEN, off == 0 ? 256 : 241);
+    model.count(CNT_WINDOWS_DROPPED, off == 0 ? 1 : 16);
+    model.flag(ST_WINDOW_OVERFLOW);
+    check_counters("window budget");
+    check_status("window budget");
+  endtask
+
+  // Line number wrap at 2,048, with EJECT_DELAY in its recommended range
+
+  task automatic test_wrap();
+    ejs_line line;
+    power_up();
+    progress("fast line strobes without pixels up to line 1,730");
+    blank_on = 0;
+    period_ns = 5000.0;
+    while (model.line_now < 1730) @(tick_event);
+    check_line_count("before wrap");
+
+    progress("objects from line 1,740 with EJECT_DELAY 300 and 310");
+    period_ns = 10000.0;
+    blank_on = 1;
+    write_between_lines(REG_EJECT_DELAY, 305);
+    for (int i = 0; i < 6; i++) begin
+      line = new;
+      line.fill(16 + 8 * i, 40 + 8 * i, 1);
+      line.fill(1000, 1003, 2);
+      if (i == 3) line.fill(1500, 1600, 3);
+      line_queue.push_back(line);
+    end
+    queue_blank(2);
+    drain_lines();
+    write_between_lines(REG_EJECT_DELAY, 310);
+    closing_speck(1002, 1);
+    queue_blank(1);
+    closing_speck(1002, 1);
+    queue_blank(1);
+    drain_lines();
+
+    progress("fast line strobes through the wrap");
+    blank_on = 0;
+    period_ns = 5000.0;
+    while (model.line_now != 40) @(tick_event);
+    period_ns = 10000.0;
+    blank_on = 1;
+    wait_ticks(3);
+    check_line_count("after wrap");
+    check_counters("wrap");
+    check_status("wrap");
+  endtask
+
+  // Register ring: reset values, fields, W1C, fault mask, unlisted addresses, bad frames, hops
+
+  task automatic test_ring();
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit [7:0] unlisted[$] = '{8'h09, 8'h0F, 8'h1A, 8'h1F, 8'h25, 8'h30, 8'h7F, 8'h80, 8'hC4, 8'hFF};
+    blank_on = 0;
+    power_up();
+    engine_on = 0;
+
+    progress("reset values");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CONTROL, 32'h4, "CONTROL");
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    reg_expect(REG_FAULT_MASK, 32'h3F00, "FAULT_MASK");
+    reg_expect(REG_EJECT_DELAY, 300, "EJECT_DELAY");
+    reg_expect(REG_AREA_MIN, 1, "AREA_MIN");
+    reg_expect(REG_AREA_MAX, 32'hFFFF, "AREA_MAX");
+    reg_expect(REG_ASPECT_MAX, 0, "ASPECT_MAX");
+    reg_expect(REG_SHARE, 0, "SHARE");
+    reg_expect(REG_LINE_COUNT, 1, "LINE_COUNT after one line strobe");
+    for (int i = 0; i < COUNTERS; i++) reg_expect(REG_COUNTER_BASE + i, 0, counter_name(i));
+    for (int a = REG_LINE_BUSY_MAX; a <= REG_QUEUE_RMW_MAX; a++) reg_expect(a, 0, "worst figure");
+    check_fault("reset");
+
+    progress("unlisted addresses read 0 and ignore writes");
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      reg_expect(unlisted[i], 0, "unlisted address");
+    end
+
+    progress("fields of the read-write registers");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFC);
+    reg_expect(REG_CONTROL, 32'h4, "CONTROL with every other bit written");
+    reg_write(REG_FAULT_MASK, 32'hFFFF_FFFF);
+    reg_expect(REG_FAULT_MASK, 32'h3F00, "FAULT_MASK fields");
+    reg_write(REG_FAULT_MASK, 32'h0000_0A00);
+    reg_expect(REG_FAULT_MASK, 32'h0A00, "FAULT_MASK");
+    reg_write(REG_EJECT_DELAY, 32'hFFFF_FFFF);
+    reg_expect(REG_EJECT_DELAY, 32'h7FF, "EJECT_DELAY fields");
+    reg_write(REG_AREA_MIN, 32'h1234_5678);
+    reg_expect(REG_AREA_MIN, 32'h5678, "AREA_MIN fields");
+    reg_write(REG_AREA_MAX, 32'hFEDC_BA98);
+    reg_expect(REG_AREA_MAX, 32'hBA98, "AREA_MAX fields");
+    reg_write(REG_ASPECT_MAX, 32'hFFFF_FFF5);
+    reg_expect(REG_ASPECT_MAX, 32'h5, "ASPECT_MAX fields");
+    reg_write(REG_SHARE, 32'hFFFF_FFFF);
+    reg_expect(REG_SHARE, 32'hFF03, "SHARE fields");
+
+    progress("read-only registers ignore writes");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_LINE_COUNT, 32'h55);
+    reg_expect(REG_LINE_COUNT, 1, "LINE_COUNT after a write");
+    reg_write(REG_COUNTER_BASE + CNT_OBJECTS_CLOSED, 32'h77);
+    reg_expect(REG_COUNTER_BASE + CNT_OBJECTS_CLOSED, 0, "OBJECTS_CLOSED after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 0, "STATUS after writing ones");
+
+    progress("frames of the wrong length are dropped");
+    ring_expect_silence({24'h0, 4'h0, 1'b1, 1'b0, 2'b00, REG_EJECT_DELAY, 32'd123} >> 8, 40, "40-bit frame");
+    ring_expect_silence({24'h0, 4'h0, 1'b1, 1'b0, 2'b00, REG_EJECT_DELAY, 32'd124} >> 1, 47, "47-bit frame");
+    ring_expect_silence({15'h0, 4'h0, 1'b1, 1'b0, 2'b00, REG_EJECT_DELAY, 32'd125, 1'b1}, 49, "49-bit frame");
+    ring_expect_silence(64'h1, 1, "1-bit frame");
+    reg_expect(REG_EJECT_DELAY, 32'h7FF, "EJECT_DELAY after bad frames");
+
+    progress("frames for other chips pass with hop decremented");
+    ring_access(0, REG_ID, 32'hCAFE_F00D, value, 3, 0);
+    expect_equal("data of a frame for hop 3", value, 32'hCAFE_F00D);
+    ring_access(1, REG_EJECT_DELAY, 32'd5, value, 1, 0);
+    ring_access(1, REG_EJECT_DELAY, 32'd6, value, 15, 0);
+    ring_access(1, REG_EJECT_DELAY, 32'd7, value, 0, 1);
+    ring_access(0, REG_ID, 32'h1234_5678, value, 0, 1);
+    expect_equal("data of a served frame", value, 32'h1234_5678);
+    reg_expect(REG_EJECT_DELAY, 32'h7FF, "EJECT_DELAY after frames for other chips");
+
+    // back to defaults, then traffic
+    reg_write(REG_FAULT_MASK, 32'h3F00);
+    reg_write(REG_AREA_MIN, 1);
+    reg_write(REG_AREA_MAX, 32'hFFFF);
+    reg_write(REG_ASPECT_MAX, 0);
+    reg_write(REG_SHARE, 0);
+    reg_write(REG_EJECT_DELAY, 6);
+    blank_on = 1;
+    engine_on = 1;
+
+    progress("register access during traffic");
+    scene_on = 1;
+    wait_ticks(4);
+    check_line_count("traffic");
+    reg_expect(REG_ID, ID_VALUE, "ID during traffic");
+    write_between_lines(REG_EJECT_DELAY, 8);
+    write_between_lines(REG_AREA_MIN, 6);
+    wait_ticks(3);
+    reg_expect(REG_EJECT_DELAY, 8, "EJECT_DELAY during traffic");
+
+    progress("valve_enable off for three lines");
+    @(tick_event);
+    wait_offset(1000.0);
+    set_mode(tick_id, tick_id, FRAME_ANY);
+    default_mode = FRAME_ZERO;
+    reg_write(REG_CONTROL, 32'h0);
+    wait_ticks(3);
+    wait_offset(1000.0);
+    set_mode(tick_id, tick_id, FRAME_ANY);
+    default_mode = FRAME_CHECK;
+    reg_write(REG_CONTROL, 32'h4);
+    wait_ticks(4);
+
+    progress("fault mask and W1C with late windows");
+    write_between_lines(REG_EJECT_DELAY, 0);
+    wait_ticks(3);
+    scene_on = 0;
+    scene.stop();
+    wait_ticks(3);
+    check_status("late windows");
+    reg_write(REG_FAULT_MASK, 32'h0);
+    check_fault("fault masked");
+    expect_equal("fault with FAULT_MASK 0", fault, 0);
+    reg_write(REG_FAULT_MASK, 32'h2000);
+    check_fault("late_window enabled");
+    reg_write(REG_STATUS, 32'h2000);
+    check_status("late_window cleared");
+    reg_write(REG_FAULT_MASK, 32'h3F00);
+    check_status("mask restored");
+    clear_status();
+    check_status("all cleared");
+
+    progress("a write to 0x20 clears the worst figures");
+    blank_on = 0;
+    wait_ticks(2);
+    reg_write(REG_LINE_BUSY_MAX, 32'h0);
+    for (int a = REG_LINE_BUSY_MAX; a <= REG_QUEUE_RMW_MAX; a++) reg_expect(a, 0, "worst figure after clear");
+    blank_on = 1;
+    line_queue.push_back(specks(8, 16, 40, 2));
+    queue_blank(2);
+    drain_lines();
+    reg_read(REG_LINE_BUSY_MAX, value);
+    expect_true("LINE_BUSY_MAX counts again after clear", value > 0);
+    check_counters("ring");
+  endtask
+
+  // Decision: area, aspect, share, oversize by width and by height
+
+  task automatic test_decide();
+    ejs_line line;
+    ejs_line lines[$];
+    power_up();
+    reg_write(REG_EJECT_DELAY, 4);
+
+    progress("area from 5 to 9");
+    reg_write(REG_AREA_MIN, 5);
+    reg_write(REG_AREA_MAX, 9);
+    line = new;
+    line.fill(8, 11, 1);
+    line.fill(24, 28, 2);
+    line.fill(40, 48, 3);
+    line.fill(64, 73, 1);
+    line.fill(96, 96, 1);
+    line_queue.push_back(line);
+    queue_blank(1);
+    drain_lines();
+    write_between_lines(REG_AREA_MIN, 1);
+    write_between_lines(REG_AREA_MAX, 32'hFFFF);
+
+    progress("aspect at most 2");
+    write_between_lines(REG_ASPECT_MAX, 2);
+    for (int i = 0; i < 5; i++) begin
+      line = new;
+      if (i < 3) line.fill(200, 205, 1);
+      if (i < 3) line.fill(240, 246, 2);
+      if (i < 4) line.fill(280, 281, 3);
+      line.fill(320, 321, 1);
+      if (i == 0) line.fill(360, 360, 2);
+      line_queue.push_back(line);
+    end
+    queue_blank(2);
+    drain_lines();
+    write_between_lines(REG_ASPECT_MAX, 0);
+
+    progress("class share: class 2 from 128/256, then class 3 from 255/256");
+    write_between_lines(REG_SHARE, 32'h0000_8002);
+    line = new;
+    line.fill(400, 401, 2);
+    line.fill(402, 403, 1);
+    line.fill(440, 441, 2);
+    line.fill(442, 444, 3);
+    line.fill(480, 480, 1);
+    line_queue.push_back(line);
+    queue_blank(1);
+    drain_lines();
+    write_between_lines(REG_SHARE, 32'h0000_FF03);
+    line = new;
+    line.fill(520, 529, 3);
+    line.fill(560, 568, 3);
+    line.fill(569, 569, 1);
+    line_queue.push_back(line);
+    queue_blank(1);
+    drain_lines();
+    write_between_lines(REG_SHARE, 0);
+
+    progress("oversize by width: 16 columns pass, 17 do not, also through a merge");
+    line = new;
+    line.fill(0, 127, 1);
+    line.fill(200, 328, 2);
+    line.fill(519, 639, 3);
+    line.fill(775, 896, 1);
+    line.fill(1000, 1060, 2);
+    line.fill(1063, 1130, 2);
+    line_queue.push_back(line);
+    line = new;
+    line.fill(1055, 1070, 3);
+    line_queue.push_back(line);
+    queue_blank(2);
+    drain_lines();
+
+    progress("121-pixel objects at all eight alignments");
+    line = new;
+    for (int r = 0; r < 8; r++) line.fill(257 * r, 257 * r + 120, 1 + r % 3);
+    line_queue.push_back(line);
+    queue_blank(2);
+    drain_lines();
+
+    progress("oversize by height: 255 and 256 lines on short lines, counts saturating");
+    write_between_lines(REG_AREA_MIN, 4095);
+    write_between_lines(REG_AREA_MAX, 4095);
+    period_ns = 5500.0;
+    for (int i = 0; i < 258; i++) begin
+      line = new;
+      line.beats = 16;
+      line.lost_min = 511 - 15;
+      line.lost_max = 511 - 15;
+      if (i < 255) line.fill(8, 24, 1);
+      if (i < 256) line.fill(40, 56, 2);
+      line_queue.push_back(line);
+    end
+    drain_lines();
+    period_ns = 10000.0;
+    queue_blank(6);
+    drain_lines();
+    check_counters("decide");
+    check_status("decide");
+  endtask
+
+
+  // Shift mode with scan_en at 0: the reset bits of CONTROL have no effect
+
+  task automatic test_shift();
+    bit [31:0] value;
+    rst_n = 0;
+    test_mode = 1;
+    core_period_ns = 40.0;
+    shift_clocks = 1;
+    #400.0;
+
+    // valve_data[3:0] carry the scan outputs in this mode, so only lanes 4 to 7 are compared
+    lane_mask = 8'hF0;
+    frame_mask = {128'h0, {128{1'b1}}} << 128;
+    frame_earliest_ns = 430.0 * core_period_ns;
+    frame_deadline_ns = 1720.0 * core_period_ns;
+    period_ns = 60000.0;
+    power_up();
+    reg_write(REG_EJECT_DELAY, 3);
+    scene.spawn_max = 4;
+    scene_on = 1;
+    progress("shift mode: objects on clk_core at 40 ns");
+    wait_ticks(4);
+
+    // Frames follow the register bit itself (frame_enable includes pix_reset_bit), so they are not
+    // judged while it is 1. The lines taken meanwhile show in the counters and in later frames.
+    progress("CONTROL.pix_reset set: beats are still taken");
+    @(tick_event);
+    default_mode = FRAME_ANY;
+    wait_offset(period_ns - 3700.0);
+    reg_write(REG_CONTROL, 32'h5);
+    wait_ticks(3);
+    progress("CONTROL.pipe_reset set: objects and queued windows stay");
+    write_between_lines(REG_CONTROL, 32'h6);
+    set_mode(tick_id, tick_id, FRAME_ANY);
+    default_mode = FRAME_CHECK;
+    reg_read(REG_STATUS, value);
+    expect_equal("STATUS.pipe_clearing with CONTROL.pipe_reset in shift mode", value[0], 0);
+    wait_ticks(3);
+    write_between_lines(REG_CONTROL, 32'h4);
+    scene_on = 0;
+    scene.stop();
+    wait_ticks(3);
+    check_line_count("shift mode");
+    check_counters("shift mode");
+    check_status("shift mode");
+  endtask
+
+  // Run selection and watchdog
+
+  initial begin
+    realtime limit_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    model = new();
+    stimulus = new(seed);
+    scene = new(stimulus);
+    blank_line = new();
+    $display("apurimac_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+    case (test_name)
+      "workload": limit_ns = 1.5e6;
+      "latency": limit_ns = 0.6e6;
+      "resets": limit_ns = 1.2e6;
+      "envelope": limit_ns = 0.8e6;
+      "labels": limit_ns = 1.0e6;
+      "queue": limit_ns = 2.5e6;
+      "wrap": limit_ns = 12.0e6;
+      "ring": limit_ns = 1.0e6;
+      "decide": limit_ns = 2.5e6;
+      "shift": limit_ns = 2.0e6;
+      default: limit_ns = 1.0e6;
+    endcase
+    fork
+      begin
+        #(limit_ns);
+        $display("watchdog: %s still running at %0.1f us", test_name, $realtime / 1000.0);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "resets": test_resets();
+      "envelope": test_envelope();
+      "labels": test_labels();
+      "queue": test_queue();
+      "wrap": test_wrap();
+      "ring": test_ring();
+      "decide": test_decide();
+      "shift": test_shift();
+      default: begin
+        $display("unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
