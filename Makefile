@@ -126,6 +126,11 @@ else
 	CHECK_DEF=$(FLOORPLAN_CHECK_DEF) python3 $(FLOORPLAN_CHECK)
 endif
 
+# Long buses of the routed layout against the bus plan
+.PHONY: bus-report
+bus-report: $(FINAL_DEF)
+	BUS_DEF=$(abspath $(FINAL_DEF)) BUS_PLAN=doc/bus_plan.csv $(or $(OPENROAD),openroad) -exit -no_splash scripts/bus_report.tcl
+
 # Testbench
 # Each run of design.json's bench goes through the simulator in turn, with the
 # kit's cell, pad and SRAM models.
