@@ -99,4 +99,4 @@ report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path
     >> $reports_dir/4_cts_timing.rpt
 report_design_area
 
-write_stage 4_cts
+write_stage 4_1_cts

@@ -68,3 +68,14 @@ name = ["valve_*", "ring_out_*", "fault"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 load_ff = 10000
+
+# Layout decks
+# The extra rules are left out as a release of this size leaves them out; the
+# main rules and the density rules run in full.
+[decks]
+extra_rules = false
+
+# Output pads into the board's load
+[[timing.macro_pin]]
+name = ["u_pad_valve_*/pad", "u_pad_ring_out_*/pad", "u_pad_fault/pad"]
+reason = "the board's 10 pF lies above the output pad's Liberty limits (2.1 pF, 1.2 ns), which sit below any board load, but inside its delay tables, which reach 15 pF"
