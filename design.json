@@ -67,6 +67,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency",
+      "+test=slivers",
       "+test=resets +seed=3",
       "+test=envelope",
       "+test=labels",

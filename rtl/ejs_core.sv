@@ -29,6 +29,8 @@ module ejs_core (
 
   import ejs_pkg::OUTLINE_COLUMNS;
 
+  localparam logic [5:0] CLOSE_LEAD = 6'd7;
+
   // Shared timing
   logic [15:0] cycle_now;
   logic        pipe_ready;
@@ -36,6 +38,8 @@ module ejs_core (
   logic        queue_ready;
   logic        decide_idle;
   logic        decide_idle_part;
+  logic [5:0]  decide_wait;
+  logic        close_allowed;
   logic        insert_idle;
   logic        line_tick;
   logic [10:0] line_now;
@@ -155,6 +159,11 @@ module ejs_core (
   // Combine readiness
   assign pipe_ready = label_pool_ready & queue_ready;
   assign decide_idle = decide_idle_part & insert_idle;
+
+  // Issue a close once the decision side can commit it on arrival
+  // A close takes at least six cycles from its issue in the labeler to the decision, and the labeler
+  // registers the permission, so a close may go out while the object before still needs seven cycles.
+  assign close_allowed = decide_wait <= CLOSE_LEAD;
   assign frame_enable = valve_enable & pipe_ready & ~pix_reset_bit;
 
   // Pixel link and runs
@@ -213,7 +222,7 @@ module ejs_core (
     .line_tick(line_tick),
     .cycle_now(cycle_now),
     .decide_idle(decide_idle),
-    .close_allowed(decide_idle_part),
+    .close_allowed(close_allowed),
     .extract_active(extract_active),
     .extract_waiting(extract_waiting),
     .label_pool_ready(label_pool_ready),
@@ -263,6 +272,7 @@ module ejs_core (
     .release_label(release_label),
     .close_valid(close_valid),
     .close_ready(close_ready),
+    .decide_wait(decide_wait),
     .close_stats(close_stats),
     .close_outline(close_outline),
     .close_y_last(close_y_last),
@@ -297,6 +307,7 @@ module ejs_core (
     .win_last(win_last),
     .win_issue_time(win_issue_time),
     .decide_idle_part(decide_idle_part),
+    .decide_wait(decide_wait),
     .ev_object_closed(ev_object_closed),
     .ev_object_ejected(ev_object_ejected),
     .ev_oversize(ev_oversize),

@@ -26,6 +26,7 @@ module obj_accum
   output logic [7:0]               release_label,
   output logic                     close_valid,
   input  logic                     close_ready,
+  input  logic [5:0]               decide_wait,
   output logic [63:0]              close_stats,
   output logic [OUTLINE_WIDTH-1:0] close_outline,
   output logic [10:0]              close_y_last,
@@ -278,6 +279,9 @@ module obj_accum
   logic        other_is_cur;
   logic        read_blocked;
   logic        close_waits;
+  logic        close_held;
+  logic        close_light;
+  logic        close_light_next;
   logic        read_last;
   logic        cur_known;
   logic        cur_dirty_next;
@@ -378,8 +382,9 @@ module obj_accum
   // Split the head operation into steps of at most one RAM read each. A step reads at issue and
   // combines three cycles later, taking the record of the step just before from cur. cur is written
   // back only when a step moves it to another label, in the combine cycle of that step, so no read
-  // issues in that cycle and none reads the evicted label before it. Reads keep one cycle apart, so
-  // that the wrapper holds each word through the combine.
+  // issues in that cycle and none reads the evicted label before it. A read after a step that
+  // combines waits one cycle, so that the wrapper holds the word through the combine. A close takes
+  // its word a cycle earlier, so a read may follow it at once.
   assign head_is_cur = cur_known && (head.label == cur_label_next);
   assign other_is_cur = cur_known && (head.other == cur_label_next);
 
@@ -432,7 +437,26 @@ module obj_accum
                         || (stage2.valid && stage2.evict && issue_read_label == stage2.evict_label)
                         || (stage1.valid && stage1.evict && issue_read_label == stage1.evict_label);
   assign close_waits = (head.kind == OP_CLOSE) && head_is_cur && stage1.valid && (stage1.step != STEP_CLOSE);
-  assign issue = (queue_count != 2'd0) && !(issue_read && read_blocked) && !close_waits;
+
+  // Hold a close until the close register is free when its record arrives and obj_decide can commit
+  // it the cycle after. The record reaches obj_decide three cycles after the read, so a close may go
+  // out behind one other close only when that one sends at most one window and is taken on arrival.
+  // The close register is never overwritten because obj_decide reports a wait of two or less, in a
+  // cycle without a take, only when it will be ready within the next two cycles.
+  always_comb begin
+    if (stage1.valid && stage1.step == STEP_CLOSE) begin
+      close_held = 1'b1;
+    end else if (stage2.valid && stage2.step == STEP_CLOSE) begin
+      close_held = close_valid || !close_light_next || (decide_wait > 6'd2);
+    end else if (close_valid) begin
+      close_held = !(close_ready && close_light && decide_wait <= 6'd1);
+    end else begin
+      close_held = decide_wait > 6'd4;
+    end
+    close_held = close_held && (head.kind == OP_CLOSE);
+  end
+
+  assign issue = (queue_count != 2'd0) && !(issue_read && read_blocked) && !close_waits && !close_held;
   assign queue_pop = issue && issue_pop;
 
   // Fill the stage word of the issued step
@@ -501,7 +525,7 @@ module obj_accum
       ram_right <= 12'd0;
       ram_slots <= '0;
     end else begin
-      read_last <= issue && issue_read;
+      read_last <= issue && issue_read && issue_step != STEP_CLOSE;
       stage1 <= issue ? issue_stage : '0;
       stage2 <= stage1;
       stage2.run <= make_run(stage1.run.start, stage1.run.stop, stage1.run.count1, stage1.run.count2,
@@ -523,6 +547,11 @@ module obj_accum
   // Read a closing record straight from the RAM word, or from cur when the step that wrote it has
   // finished, which the issue rule for closes makes sure of
   assign close_record = stage2.other_cur ? cur.record : ram_record;
+
+  // Mark a record that sends at most one window
+  assign close_light_next = (stage2.label == RESERVED_LABEL) || close_record.oversize
+                            || ((close_record.x_span[6:3] == 4'd0)
+                                && ({1'b0, close_record.x_min[2:0]} + {1'b0, close_record.x_span[2:0]} < 4'd8));
 
   // Combine the records. A merge always joins cur with the RAM word, and gives the same record either
   // way round, so it needs no select. A run is folded into both and the select comes last, to keep
@@ -552,6 +581,7 @@ module obj_accum
       close_y_last <= 11'd0;
       close_reserved <= 1'b0;
       close_issue_time <= 16'd0;
+      close_light <= 1'b0;
       release_valid <= 1'b0;
       release_label <= 8'd0;
     end else begin
@@ -571,6 +601,7 @@ module obj_accum
         close_y_last <= stage2.line;
         close_reserved <= stage2.label == RESERVED_LABEL;
         close_issue_time <= stage2.time_stamp;
+        close_light <= close_light_next;
         release_valid <= 1'b1;
         release_label <= stage2.label;
       end

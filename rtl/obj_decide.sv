@@ -27,6 +27,7 @@ module obj_decide
   output logic                        win_last,
   output logic [15:0]                 win_issue_time,
   output logic                        decide_idle_part,
+  output logic [5:0]                  decide_wait,
   output logic                        ev_object_closed,
   output logic                        ev_object_ejected,
   output logic                        ev_oversize,
@@ -309,5 +310,26 @@ module obj_decide
   end
 
   assign decide_idle_part = ~busy & ~generating & ~win_valid;
+
+  // Count the cycles until the window output is free for the next object
+  // A held object is counted as if it ejects, because its decision is too deep for this count and for
+  // the close issue. A rejected object therefore leaves a count that is too long, which only delays
+  // the next close. An object that the line's window budget drops is known early and counts as none,
+  // so that the closes past the budget go at the accumulator's pace.
+  logic [5:0] free_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_wait <= 6'd0;
+    end else if (busy & fits & ~win_valid & ~generating) begin
+      free_wait <= {held_windows, 1'b0} - 6'd1;
+    end else if (~(win_valid & ~win_ready) && free_wait != 6'd0) begin
+      free_wait <= free_wait - 6'd1;
+    end
+  end
+
+  // Add a cycle while the queue takes a window, because an object committed four cycles on would have
+  // its first window wait a cycle for the queue's next read slot
+  assign decide_wait = free_wait + ((busy & fits) ? {held_windows, win_ready} : {5'd0, win_ready});
 
 endmodule

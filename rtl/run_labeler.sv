@@ -105,6 +105,7 @@ module run_labeler
   logic [31:0] run_rdata1;
   logic [31:0] prev_word;
   logic        flush;
+  logic        tail_skip;
 
   // Find
   logic        find_busy;
@@ -157,7 +158,10 @@ module run_labeler
   logic        close_next_valid;
   logic [7:0]  close_next_label;
   logic        close_outstanding;
-  logic [7:0]  close_outstanding_label;
+  logic [1:0]  close_count;
+  logic [7:0]  close_labels [3];
+  logic        close_recent;
+  logic        close_allowed_q;
   logic        close_issue;
   logic        close_detect;
   logic        release_expected;
@@ -211,6 +215,8 @@ module run_labeler
   logic [11:0] busy_count;
   logic        busy_line_end;
   logic        busy_result_valid;
+  logic        busy_reported;
+  logic        busy_done;
   logic [11:0] busy_result;
   logic        report_pending;
   logic [15:0] cycle_time;
@@ -285,7 +291,7 @@ module run_labeler
   assign prev_left_now = line_open ? prev_left : (line_gap ? 9'd0 : prev_total);
   assign prev_done_now = prev_left_now == 9'd0;
   assign line_start = !line_open && c_valid && label_pool_ready;
-  assign flush = line_start && line_gap;
+  assign flush = (line_start && line_gap) || tail_skip;
 
   // Compare the current run with the head previous run
   assign p_here = !prev_done_now;
@@ -355,11 +361,18 @@ module run_labeler
     end
   end
 
+  // Pass every previous run left at the line end in one cycle
+  // No run of the line can touch them any more, so the walk drops the prefetch instead of stepping
+  // through them, and the closes of the line are found at once.
+  assign tail_skip = label_pool_ready && line_open && c_valid && c_is_end && p_here && !close_issue;
+
   // Decide whether the step can run this cycle
   assign walk_op = step_first_label || step_merge || step_alloc;
   always_comb begin
     step_stall = 1'b0;
     if (!label_pool_ready || !c_valid || close_issue) begin
+      step_stall = 1'b1;
+    end else if (line_open && c_is_end && p_here) begin
       step_stall = 1'b1;
     end else if (p_here && prev_count == 2'd0) begin
       step_stall = 1'b1;
@@ -383,10 +396,15 @@ module run_labeler
   assign busy_work = busy_line_end ? ((op_valid && op_kind != OP_CLOSE) || accum_active)
                                     : ((tok_valid && tok_kind) || (c_valid && c_is_end) || !extract_waiting);
 
-  // Issue one close at a time from the pending map
-  // Hold each close until obj_decide has sent every window of the one before, so that a close's
-  // latency from issue never contains a wait behind another object.
-  assign close_issue = label_pool_ready && close_next_valid && !close_outstanding && op_slot_free && close_allowed
+  // Finish the busy count once the pair has done the line's run work
+  assign busy_done = busy_counting && busy_line_end && !(op_valid && op_kind != OP_CLOSE) && !accum_active;
+
+  // Issue closes from the pending map, three at most on the way to obj_decide
+  // The encoder output lags the pending map by one cycle, so no close goes out in the cycle after
+  // another. obj_accum holds each close until obj_decide can commit it on arrival.
+  assign close_outstanding = close_count != 2'd0;
+  assign close_issue = label_pool_ready && close_next_valid && (close_count != 2'd3) && !close_recent
+                       && op_slot_free && close_allowed_q
                        && ((close_next_label != RESERVED_LABEL) || close_pending[RESERVED_LABEL]);
 
   // Collect the closes of a line into the pending map, or behind it into the queued map
@@ -557,8 +575,10 @@ module run_labeler
     if (spare_valid) begin
       release_map[spare_label] = 1'b0;
     end
-    if (close_outstanding) begin
-      release_map[close_outstanding_label] = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      if (close_count > 2'(i)) begin
+        release_map[close_labels[i]] = 1'b0;
+      end
     end
   end
 
@@ -744,6 +764,9 @@ module run_labeler
       if (step || line_start) begin
         prev_left <= prev_left_now - {8'd0, step && step_adv_p};
       end
+      if (tail_skip) begin
+        prev_left <= 9'd0;
+      end
       if (close_detect) begin
         detected <= 1'b1;
       end
@@ -860,8 +883,12 @@ module run_labeler
       label_pool_ready <= 1'b0;
       close_next_valid <= 1'b0;
       close_next_label <= 8'd0;
-      close_outstanding <= 1'b0;
-      close_outstanding_label <= 8'd0;
+      close_count <= 2'd0;
+      for (int i = 0; i < 3; i++) begin
+        close_labels[i] <= 8'd0;
+      end
+      close_recent <= 1'b0;
+      close_allowed_q <= 1'b0;
       close_line <= 11'd0;
       close_found_time <= 16'd0;
       queued_line <= 11'd0;
@@ -876,11 +903,18 @@ module run_labeler
       end
       close_next_valid <= close_found;
       close_next_label <= close_index;
-      if (close_issue) begin
-        close_outstanding <= 1'b1;
-        close_outstanding_label <= close_next_label;
-      end else if (close_taken) begin
-        close_outstanding <= 1'b0;
+
+      // Track the labels of the closes not yet taken, oldest first
+      close_recent <= close_issue;
+      close_allowed_q <= close_allowed;
+      close_count <= close_count + {1'b0, close_issue} - {1'b0, close_taken};
+      for (int i = 0; i < 3; i++) begin
+        if (close_taken && i < 2) begin
+          close_labels[i] <= close_labels[i+1];
+        end
+        if (close_issue && (32'(close_count) - 32'(close_taken) == i)) begin
+          close_labels[i] <= close_next_label;
+        end
       end
       if (close_promote) begin
         close_line <= queued_line;
@@ -917,6 +951,7 @@ module run_labeler
       busy_count <= 12'd0;
       busy_line_end <= 1'b0;
       busy_result_valid <= 1'b0;
+      busy_reported <= 1'b0;
       busy_result <= 12'd0;
       report_pending <= 1'b0;
       tick_time <= 16'd0;
@@ -959,15 +994,17 @@ module run_labeler
         if (step && step_line_end) begin
           busy_line_end <= 1'b1;
         end
-        if (busy_line_end && !(op_valid && op_kind != OP_CLOSE) && !accum_active) begin
+        if (busy_done) begin
           busy_counting <= 1'b0;
-          busy_result_valid <= 1'b1;
+          busy_result_valid <= !busy_reported;
+          busy_reported <= 1'b0;
           busy_result <= busy_count;
         end
       end
 
       // Report once every close of the line is out and the decision side is idle, or at once when
-      // the next line ends first
+      // the next line ends first. A busy count still running is then reported as it stands, and its
+      // final value is dropped.
       report_now <= 1'b0;
       if (step && step_line_end) begin
         report_pending <= 1'b1;
@@ -975,7 +1012,10 @@ module run_labeler
         if (report_pending) begin
           busy_result_valid <= 1'b0;
           report_now <= 1'b1;
-          report_busy <= busy_result;
+          report_busy <= busy_result_valid ? busy_result : busy_count;
+          if (busy_counting && !busy_done) begin
+            busy_reported <= 1'b1;
+          end
           elapsed_raw <= cycle_time - report_tick_time;
         end
       end else if (report_pending && busy_result_valid && !close_detect && pending_empty && queued_empty

@@ -907,9 +907,6 @@ module apurimac_tb;
     drain_lines();
     phase_figures("back-to-back inserts", latency, rmw, elapsed, wait_cycles);
 
-    sliver_line();
-    phase_figures("sliver line", latency, rmw, elapsed, wait_cycles);
-
     check_counters("latency");
     $display("FIGURE close_to_window_cycles %0d", latency);
     $display("FIGURE queue_rmw_cycles %0d", rmw);
@@ -917,6 +914,24 @@ module apurimac_tb;
     $display("line elapsed cycles %0d", elapsed);
     expect_true($sformatf("close to window %0d cycles, limit 43", latency), latency > 0 && latency <= 43);
     expect_true($sformatf("queue read to write-back %0d cycles, limit 5", rmw), rmw > 0 && rmw <= 5);
+    expect_true($sformatf("line elapsed %0d cycles, within the 1,428-cycle line", elapsed), elapsed > 0 && elapsed < 1428);
+  endtask
+
+  // Slivers: many small objects closing on one line, against the window budget
+
+  task automatic test_slivers();
+    int elapsed = 0;
+    int latency = 0;
+    int wait_cycles = 0;
+    int rmw = 0;
+    power_up();
+    reg_write(REG_EJECT_DELAY, 4);
+    reg_write(REG_LINE_BUSY_MAX, 0);
+    sliver_line();
+    phase_figures("sliver line", latency, rmw, elapsed, wait_cycles);
+    check_counters("slivers");
+    $display("close wait cycles %0d", wait_cycles);
+    $display("line elapsed cycles %0d", elapsed);
     expect_true($sformatf("line elapsed %0d cycles, within the 1,428-cycle line", elapsed), elapsed > 0 && elapsed < 1428);
   endtask
 
@@ -1821,6 +1836,7 @@ module apurimac_tb;
     case (test_name)
       "workload": limit_ns = 1.5e6;
       "latency": limit_ns = 0.6e6;
+      "slivers": limit_ns = 0.4e6;
       "resets": limit_ns = 1.2e6;
       "envelope": limit_ns = 0.8e6;
       "labels": limit_ns = 1.0e6;
@@ -1842,6 +1858,7 @@ module apurimac_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
+      "slivers": test_slivers();
       "resets": test_resets();
       "envelope": test_envelope();
       "labels": test_labels();

@@ -70,7 +70,23 @@ module labeler_tb;
   logic        perf_close_wait_valid;
   logic [11:0] perf_close_wait;
 
-  assign decide_idle = !close_valid;
+  // Decision side: busy for decide_hold cycles after it takes a close, and never ready in the cycle
+  // after a take. Its ready is drawn two cycles ahead, so that the wait it reports can promise a ready
+  // within the next two cycles, as obj_decide's does.
+  int   decide_hold = 0;
+  int   decide_left = 0;
+  logic close_allowed;
+  logic [5:0] decide_wait;
+  logic ready_next1 = 1'b1;
+  logic ready_next2 = 1'b1;
+
+  always @(posedge clk) begin
+    if (close_valid && close_ready) decide_left <= decide_hold;
+    else if (decide_left > 0) decide_left <= decide_left - 1;
+  end
+  assign close_allowed = decide_wait <= 6'd7;
+  assign decide_wait = (!ready_next1 && !ready_next2) ? 6'd63 : (decide_left > 63) ? 6'd63 : 6'(decide_left);
+  assign decide_idle = !close_valid && close_allowed;
 
   run_labeler u_run_labeler (
     .clk                  (clk),
@@ -87,7 +103,7 @@ module labeler_tb;
     .line_tick            (line_tick),
     .cycle_now            (cycle_now),
     .decide_idle          (decide_idle),
-    .close_allowed        (decide_idle),
+    .close_allowed        (close_allowed),
     .extract_active       (extract_active),
     .extract_waiting      (!extract_active),
     .label_pool_ready     (label_pool_ready),
@@ -137,6 +153,7 @@ module labeler_tb;
     .release_label   (release_label),
     .close_valid     (close_valid),
     .close_ready     (close_ready),
+    .decide_wait     (decide_wait),
     .close_stats     (close_stats),
     .close_outline   (close_outline),
     .close_y_last    (close_y_last),
@@ -191,6 +208,10 @@ module labeler_tb;
   bit  line_end_sent = 1'b0;
   bit  checking = 1'b1;
   int  next_line_number = 0;
+  int  line_period = 0;
+  longint next_tick_cycle = 0;
+  longint tick_cycle = 0;
+  localparam int LINK_CYCLES = 739;
 
   // Add one row of pixels on the next line number
   task automatic add_row(input row_t r, input int gap = 0);
@@ -401,6 +422,15 @@ module labeler_tb;
     end
   end
 
+  // Check that the closes of a line are all issued within its line period
+  always @(posedge clk) begin
+    if (rst_n && checking && line_period > 0 && line_tick
+        && (u_run_labeler.close_pending != '0 || u_run_labeler.close_queued != '0)) begin
+      errors++;
+      $display("ERROR closes of the line before still waiting at the line tick at %0t", $time);
+    end
+  end
+
   // Count events and figures
   always @(posedge clk) begin
     if (rst_n) begin
@@ -427,7 +457,9 @@ module labeler_tb;
 
   // Randomize the downstream ready
   always @(posedge clk) begin
-    close_ready <= ($urandom_range(99) < ready_percent);
+    close_ready <= ready_next1 && !(close_valid && close_ready);
+    ready_next1 <= ready_next2;
+    ready_next2 <= ($urandom_range(99) < ready_percent);
   end
 
   // Drive the tokens, with a line tick and a pause before each line
@@ -435,12 +467,24 @@ module labeler_tb;
     while (tokens.size() > 0) begin
       token_t t = tokens.pop_front();
       if (t.first) begin
-        repeat (line_pause) @(posedge clk);
+        if (line_period > 0) begin
+          while (cycle_count < next_tick_cycle) @(posedge clk);
+          next_tick_cycle = cycle_count + line_period;
+          tick_cycle = cycle_count;
+        end else begin
+          repeat (line_pause) @(posedge clk);
+        end
         line_tick <= 1'b1;
         @(posedge clk);
         line_tick <= 1'b0;
         repeat (2) @(posedge clk);
       end
+
+      // Hold the line end until the link would have delivered the whole line
+      if (line_period > 0 && t.kind) begin
+        while (cycle_count < tick_cycle + LINK_CYCLES) @(posedge clk);
+      end
+
       while ($urandom_range(99) < idle_percent) begin
         tok_valid <= 1'b0;
         @(posedge clk);
@@ -797,6 +841,38 @@ module labeler_tb;
       add_row(r, 1);
     end
     run_case("release_race");
+    line_pause = 700;
+
+    // Groups of 120 pairs that join on their third line, a blank line apart, at the line rate. Every
+    // object sends one window, which keeps the decision side busy for three cycles, and the closes of
+    // each blank line must all go out before the next line tick.
+    reset_pair();
+    decide_hold = 3;
+    idle_percent = 60;
+    line_period = 1428;
+    next_tick_cycle = cycle_count;
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int group = 0; group < 4; group++) begin
+        for (int y = 0; y < 3; y++) begin
+          clear_row(r);
+          for (int k = 0; k < 120; k++) begin
+            if (y < 2) begin
+              paint(r, 16 * k, 16 * k);
+              paint(r, 16 * k + 4, 16 * k + 4);
+            end else begin
+              paint(r, 16 * k, 16 * k + 4);
+            end
+          end
+          add_row(r);
+        end
+        clear_row(r);
+        add_row(r);
+      end
+      run_case($sformatf("group_closes_%0d", pass));
+    end
+    line_period = 0;
+    decide_hold = 0;
+    idle_percent = 0;
     line_pause = 700;
 
     // Pool still good after exhaustion

@@ -35,6 +35,8 @@ module obj_accum_tb;
   logic [7:0]  release_label;
   logic        close_valid;
   logic        close_ready = 1'b1;
+  logic [5:0]  decide_wait;
+  int          wait_percent = 0;
   logic [63:0] close_stats;
   logic [OUTLINE_WIDTH-1:0] close_outline;
   logic [10:0] close_y_last;
@@ -63,6 +65,7 @@ module obj_accum_tb;
     .release_label   (release_label),
     .close_valid     (close_valid),
     .close_ready     (close_ready),
+    .decide_wait     (decide_wait),
     .close_stats     (close_stats),
     .close_outline   (close_outline),
     .close_y_last    (close_y_last),
@@ -102,8 +105,11 @@ module obj_accum_tb;
   int releases = 0;
   int ready_percent = 100;
   int idle_percent = 0;
-  bit close_pending = 1'b0;
-  int closing_index = -1;
+  int closes_in_flight = 0;
+  int close_limit = 1;
+  int close_percent = 12;
+  int new_width = 20;
+  bit closing [LABELS];
 
   // Label number of a reference slot, the last slot standing for the reserved label
   function automatic logic [7:0] label_of(input int index);
@@ -212,13 +218,13 @@ module obj_accum_tb;
     if (rst_n && close_valid && close_ready) begin
       expect_t e;
       bit good;
-      close_pending = 1'b0;
-      closing_index = -1;
+      closes_in_flight--;
       if (expected.size() == 0) begin
         errors++;
         $display("ERROR close without a close operation");
       end else begin
         e = expected.pop_front();
+        closing[e.label] = 1'b0;
         good = (close_stats == e.stats) && (close_y_last == 11'(e.y_last))
                && (close_reserved == (label_of(e.label) == 8'd255));
         for (int s = 0; s < OC; s++) begin
@@ -238,8 +244,19 @@ module obj_accum_tb;
     end
   end
 
-  // Randomize the downstream ready
-  always @(posedge clk) close_ready <= ($urandom_range(99) < ready_percent);
+  // Randomize the downstream ready two cycles ahead, and the decision side's wait. As in obj_decide, a
+  // taken close makes the next cycle not ready, and a wait of two or less in a cycle without a take
+  // promises a ready within the next two cycles.
+  logic ready_next1 = 1'b1;
+  logic ready_next2 = 1'b1;
+  logic [5:0] wait_drawn = 6'd0;
+  always @(posedge clk) begin
+    close_ready <= ready_next1 && !(close_valid && close_ready);
+    ready_next1 <= ready_next2;
+    ready_next2 <= ($urandom_range(99) < ready_percent);
+    wait_drawn <= ($urandom_range(99) < wait_percent) ? 6'($urandom_range(40)) : 6'd0;
+  end
+  assign decide_wait = (!ready_next1 && !ready_next2 && wait_drawn <= 6'd2) ? 6'd3 : wait_drawn;
 
   // Random operations on a few labels
   task automatic random_operations(input int count);
@@ -253,10 +270,11 @@ module obj_accum_tb;
       if ($urandom_range(99) < 15) line++;
 
       // Close an object that grew old or at random
-      if (objects[index].live && !close_pending && (choice < 12 || line - objects[index].y_first > 200)) begin
+      if (objects[index].live && closes_in_flight < close_limit
+          && (choice < close_percent || line - objects[index].y_first > 200)) begin
         expected.push_back(expect_close(index));
-        close_pending = 1'b1;
-        closing_index = index;
+        closes_in_flight++;
+        closing[index] = 1'b1;
         send(2'd2, index, 0, 1'b0, objects[index].y_last, 0, 0, '{0, 0, 0});
         objects[index].live = 1'b0;
         continue;
@@ -289,9 +307,9 @@ module obj_accum_tb;
         send(2'd0, index, 0, 1'b0, line, start, stop, c);
         runs_sent++;
         fold(index, start, stop, c, 1'b0);
-      end else if (index != closing_index) begin
+      end else if (!closing[index]) begin
         int start = $urandom_range(300);
-        int stop = start + $urandom_range(20);
+        int stop = start + $urandom_range(new_width);
         send(2'd0, index, 0, 1'b1, line, start, stop, c);
         fold(index, start, stop, c, 1'b1);
       end
@@ -301,7 +319,7 @@ module obj_accum_tb;
   // Wait until every close is out
   task automatic drain();
     int quiet = 0;
-    while (quiet < 50 || close_pending) begin
+    while (quiet < 50 || closes_in_flight != 0) begin
       @(posedge clk);
       quiet = (accum_active || close_valid) ? 0 : quiet + 1;
     end
@@ -323,7 +341,17 @@ module obj_accum_tb;
     $display("obj_accum: operations with gaps and a slow consumer");
     idle_percent = 40;
     ready_percent = 30;
+    wait_percent = 50;
     random_operations(OPERATIONS / 4);
+    drain();
+    $display("obj_accum: up to three closes on the way, with a slow consumer");
+    close_limit = 3;
+    close_percent = 60;
+    new_width = 3;
+    idle_percent = 0;
+    ready_percent = 60;
+    wait_percent = 30;
+    random_operations(OPERATIONS / 2);
     drain();
     $display("obj_accum: %0d runs, %0d merges, %0d closes checked, %0d releases", runs_sent, merges, closes_checked,
              releases);

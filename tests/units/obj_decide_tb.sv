@@ -30,6 +30,7 @@ module obj_decide_tb;
   logic                    win_last;
   logic [15:0]             win_issue_time;
   logic                    decide_idle_part;
+  logic [5:0]              decide_wait;
   logic                    ev_object_closed;
   logic                    ev_object_ejected;
   logic                    ev_oversize;
