@@ -38,19 +38,21 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
+# Budgets count from the clock edge at the pins
+# Every port is a pad, and the board sees the chip at its pins, so the
+# budgets are set against the clock port itself and not against the clock
+# arrival at the registers.
 
 # Pixel link
 set pixel_inputs [get_ports {pix_sol pix_valid pix_data[*]}]
-set outside [at_mean_arrival pix_clk]
+set outside [list -clock pix_clk]
 set_input_delay {*}$outside -min 0.5 $pixel_inputs
 set_input_delay {*}$outside -max 4.5 $pixel_inputs
 
 # Register ring
 set ring_inputs [get_ports {ring_in_frame ring_in_data}]
 set ring_outputs [get_ports {ring_out_frame ring_out_data}]
-set outside [at_mean_arrival ring_clk]
+set outside [list -clock ring_clk]
 set_input_delay {*}$outside -min 2.0 $ring_inputs
 set_input_delay {*}$outside -max 16.0 $ring_inputs
 set_output_delay {*}$outside -min 0.0 $ring_outputs

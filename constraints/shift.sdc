@@ -22,8 +22,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
+# Budgets count from the clock edge at the pins
+# Every port is a pad, and the board sees the chip at its pins, so the
+# budgets are set against the clock port itself and not against the clock
+# arrival at the registers.
 
 # Tester inputs and outputs
 # The tester drives and strobes every pin a quarter of a scan period from the
@@ -31,7 +33,7 @@ source /opt/signoff/sdc.tcl
 # scan_clk itself in this mode and is strobed like the other outputs.
 set tester_inputs [get_ports {pix_sol pix_valid pix_data[*] ring_in_frame ring_in_data}]
 set tester_outputs [get_ports {valve_data[*] valve_clk valve_latch ring_out_frame ring_out_data fault}]
-set outside [at_mean_arrival scan_clk]
+set outside [list -clock scan_clk]
 set_input_delay {*}$outside -min 0.5 $tester_inputs
 set_input_delay {*}$outside -max 10.0 $tester_inputs
 set_output_delay {*}$outside -min 0.0 $tester_outputs
