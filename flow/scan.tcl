@@ -212,20 +212,30 @@ proc stitch_scan_chains {} {
             lappend order [list [lindex $item 3] [lindex $item 0]]
         }
 
-        # Keep a synchronizer's first stage off the end of the chain
+        # Keep a synchronizer's first stage off the end of the chain and off a domain change
+        # Its output may feed only the second stage, so it must never be the flop that drives a
+        # lockup latch or the scan-out mux. Such a flop trades places with the nearest earlier
+        # flop of its domain that is no first stage.
         set end [expr {[llength $order] - 1}]
         for {set index $end} {$index >= 0} {incr index -1} {
-            if {![string match $::synchronizer_first_stage [[lindex $order $index 0] getName]]} {
-                break
+            lassign [lindex $order $index] inst domain
+            if {![string match $::synchronizer_first_stage [$inst getName]]} {
+                continue
             }
-        }
-        if {$index < 0} {
-            error "scan: chain $chain holds only synchronizer first stages"
-        }
-        if {$index != $end} {
-            set moved [lindex $order $index]
-            set order [lreplace $order $index $index]
-            lappend order $moved
+            if {$index < $end && [lindex $order [expr {$index + 1}] 1] == $domain} {
+                continue
+            }
+            set other [expr {$index - 1}]
+            while {$other >= 0 && ([lindex $order $other 1] != $domain
+                    || [string match $::synchronizer_first_stage [[lindex $order $other 0] getName]])} {
+                incr other -1
+            }
+            if {$other < 0} {
+                error "scan: chain $chain has no place for [$inst getName] behind a flop of its domain"
+            }
+            set moved [lindex $order $other]
+            lset order $other [lindex $order $index]
+            lset order $index $moved
         }
 
         # Link the flops

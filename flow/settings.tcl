@@ -34,6 +34,12 @@ set slow_libs [list \
 foreach master $sram_masters {
     lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
+set fast_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+    lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
 set dont_use_cells {
     sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_ebufn_* sg13g2_einvn_*
@@ -176,9 +182,15 @@ set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Read libraries, LEFs and a stage's database
+# Timing repair sees the slow and the fast corner, so that hold is repaired
+# where it is tightest; the fast SRAM views are the kit's -55 C ones.
 proc read_libraries {} {
+    define_corners slow fast
     foreach lib $::slow_libs {
-        read_liberty $lib
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
     }
 }
 
