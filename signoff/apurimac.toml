@@ -7,6 +7,14 @@ synth = "build/synth/apurimac.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 
+# Cell, pad and bond-pad views of the layout
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
 # Corners with the pad library
 [[corner]]
 name = "slow_1p08V_125C"
@@ -79,3 +87,64 @@ extra_rules = false
 [[timing.macro_pin]]
 name = ["u_pad_valve_*/pad", "u_pad_ring_out_*/pad", "u_pad_fault/pad"]
 reason = "the board's 10 pF lies above the output pad's Liberty limits (2.1 pF, 1.2 ns), which sit below any board load, but inside its delay tables, which reach 15 pF"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the pad reset asserts every domain at once and is released through one two-stage synchronizer per domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the test muxes take every domain's reset straight from the pad, past the synchronizers, and the tester holds it high while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset pad resets the ring domain alone, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_reg_file.pix_reset_bit"]
+modes = ["func"]
+reason = "CONTROL.pix_reset asserts the pixel domain's reset and is released through the pixel-clock synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sect_sync"]
+reason = "the sorter's line strobe, an outside pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pix_rx.read_gray", "u_core.u_pix_rx.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring_if.access_req", "u_core.u_ring_if.access_ack"]
+reason = "four-phase request and acknowledge between the ring and the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pix_rx.entry"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_if.send_shift"]
+reason = "address, data and direction of an access, held while the request is up and taken behind its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_if.read_data_hold"]
+reason = "read data, held while the acknowledge is up and taken behind its synchronizer"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands wherever a scan chain passes from one clock tree to another, and is open only while its launching clock is low"
