@@ -23,8 +23,12 @@ $(GLOBAL_PLACE_DEF) $(GLOBAL_PLACE_NETLIST) $(PLACE_DEF) &: $(FLOORPLAN_DEF) \
 	$(LAYOUT_ENV) $(call layout,flow/place.tcl,$(PNR_DIR)/3_place.log)
 
 # Clock tree
-$(CTS_DEF): $(PLACE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/cts.tcl)
-	$(LAYOUT_ENV) $(call layout,flow/cts.tcl,$(PNR_DIR)/4_cts.log)
+$(PNR_DIR)/4_1_cts.odb: $(PLACE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/cts.tcl)
+	$(LAYOUT_ENV) $(call layout,flow/cts.tcl,$(PNR_DIR)/4_1_cts.log)
+
+# Hold repair of the shift mode
+$(CTS_DEF): $(PNR_DIR)/4_1_cts.odb $(call stamps,$(SHIFT_SDC) $(LAYOUT_COMMON) flow/shift_hold.tcl)
+	$(LAYOUT_ENV) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) $(call layout,flow/shift_hold.tcl,$(PNR_DIR)/4_cts.log)
 
 # Routing
 $(ROUTE_DEF): $(CTS_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/route.tcl)
@@ -36,8 +40,29 @@ $(FINAL_DEF): $(ROUTE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/finis
 
 # Layout stream
 PYTHON_EXE ?= python3
-$(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
+STREAM_GDS := $(PNR_DIR)/6_1_stream.gds
+SEALRING_GDS := $(PNR_DIR)/6_2_sealring.gds
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(STREAM_GDS): $(FINAL_DEF) $(call stamps,scripts/def_to_gds.py)
 	$(PYTHON_EXE) scripts/def_to_gds.py $< $@
+
+# Seal ring from the kit's script, run in place
+# The script hands its width to the ring's y side, so the die's height goes in
+# as width and its width as height.
+$(SEALRING_GDS): $(FINAL_DEF)
+	rm -f $@
+	set -- $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$3 / unit, $$4 / unit, ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' $<); \
+	echo "seal ring: die $$3 x $$4 um at $$1 $$2"; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$4 -rd height=$$3 -rd offset_x=$$1 -rd offset_y=$$2 -rd output=$(abspath $@) > $(PNR_DIR)/6_2_sealring.log 2>&1
+	test -s $@
+
+# Seal ring and fill into the top cell
+$(FINAL_GDS): $(STREAM_GDS) $(SEALRING_GDS) $(FINAL_DEF) $(call stamps,scripts/fill.py)
+	$(PYTHON_EXE) scripts/fill.py $(STREAM_GDS) $(SEALRING_GDS) $(FINAL_DEF) $@ > $(PNR_DIR)/6_3_fill.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/6_3_fill.log; exit 1; }
+	tail -12 $(PNR_DIR)/6_3_fill.log
 
 # Pictures of a stage, with its cells or with its power grid
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def scripts/layout_picture.tcl
