@@ -7,7 +7,10 @@ limits, and worked concrete cases through them in three areas (ordinary
 operation, limits and errors and mode changes, budgets). The second review was
 done by reading only, on the plan and the requirements. No flow was run for
 either. Every finding below held against the plan as it then stood, and the
-plan and the specification were changed as its fix says.
+plan and the specification were changed as its fix says. The second table
+also gives how each case stands on the current RTL: fixed (the RTL was changed
+after its run failed), handled (the RTL met it as planned) or open (an open
+item of the sign-off).
 
 First review
 ------------
@@ -93,9 +96,14 @@ First review
      - high
      - Labels released during the overlap walk and reissued after the close
        has read the record. With none free, the reserved label 255, which is
-       never ejected, a sticky bit, a counter and ``fault``.
+       never ejected, a sticky bit, a counter and ``fault``. Known limit of
+       the RTL: a closed label returns only once the walk has passed every
+       previous run, so release during the walk is not met for dense lines.
+       On two disjoint 256-run lines, 255 of the second line's objects get
+       label 255 (specification, section Labels).
      - Bench ``labels`` run: a 256-object line followed by one new run, and
-       two disjoint 256-run lines.
+       two disjoint 256-run lines, with every exhausted run counted and no
+       valve fired by label 255.
    * - 8
      - Cell area and core box. The cell estimate implied 7 um2 a cell, less
        than one nand2. At 10 um2 the first core box gave 50 to 54%, not 47%.
@@ -134,11 +142,12 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 36 26
+   :widths: 4 30 32 10 24
 
    * - #
      - Case
      - Settled
+     - Now
      - Covered by
    * - 1
      - A label absorbed by a merge stops being a root, so the release rule
@@ -146,8 +155,9 @@ Second review
        Treating it as closed would fire valves from its stale record, and
        freeing it at the merge would let stored runs join the next object
        that gets it.
-     - An absorbed label is never closed. It returns to the pool after the
-       next line's overlap walk, when no stored run refers to it.
+     - An absorbed label is never closed. It returns to the pool at the line
+       end of the next line, when no stored run refers to it.
+     - handled
      - Bench ``labels`` run: a long series of merges with no exhaustion and
        no close of an absorbed label.
    * - 2
@@ -157,6 +167,7 @@ Second review
      - Windows are kept in order of start, and an insert merges every window
        it overlaps or touches. A ninth window, the one with the latest start,
        is dropped and counted.
+     - handled
      - Bench ``queue`` run: an earlier window inserted behind a later one on
        one valve, and a ninth window.
    * - 3
@@ -168,6 +179,7 @@ Second review
        envelope this covers. A packed line of new runs peaks near 54
        entries, while a packed line of 256 continuing runs lies beyond it and
        loses beats, which are counted.
+     - handled
      - Bench ``envelope`` run.
    * - 4
      - 16 columns of 8 pixels do not cover every 128-pixel object, since
@@ -176,6 +188,7 @@ Second review
      - 16 columns guarantee 121 pixels at any alignment. An object whose
        valve span passes 15 columns or whose height reaches 256 lines,
        merges included, is flagged oversize and not ejected.
+     - handled
      - Bench ``decide`` run: objects of 121 pixels at all eight alignments,
        wider ones at their worst alignment, a 256-line object and one made
        oversize by a merge.
@@ -187,6 +200,9 @@ Second review
        come from ``sect_sync``, so a pixel reset moves nothing. Frames are
        all-off while the pixel domain or the pipeline is in reset or
        clearing, and a frame is still sent every line.
+     - fixed. With the pipeline reset held no frame was sent, so the board
+       kept the last valve state. A 512-cycle stand-in for the scan now sends
+       the all-off frame at the usual point of the line.
      - Bench ``resets`` run: each reset alone in mid-line, and an access in
        the first cycle after each.
    * - 6
@@ -197,6 +213,9 @@ Second review
      - At most 256 windows are accepted per line period. An object that
        would pass it is dropped whole and counted. Inserts and scan then need
        512 of the 714 read slots of a line, so every valve is scanned.
-     - Bench ``latency`` run (elapsed cycles of the sliver line, drop count)
-       and ``queue`` run (every valve scanned in every line under full
-       inserts).
+     - open. Every valve is scanned, but a close that the budget drops still
+       takes about four cycles, so the sliver line needs 1,809 cycles and
+       spills into the next line period.
+     - Bench ``slivers`` run (elapsed cycles of the sliver line, drop
+       count), which fails and is listed as open, and ``queue`` run (every
+       valve scanned in every line under full inserts).

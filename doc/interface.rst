@@ -13,10 +13,15 @@ Ports
 -----
 
 Every signal port has its own pad cell. Inputs use ``sg13g2_IOPadIn`` and
-outputs ``sg13g2_IOPadOut16mA``. Input delays are at the pins relative to the
-named clock's rising edge at its pin. Board drivers are taken as
+outputs ``sg13g2_IOPadOut16mA``. Every budget below holds at the pins: input
+and output delays count from the named clock's rising edge at its own pin,
+not from the clock's arrival at the registers. Board drivers are taken as
 ``sg13g2_buf_4``, and every output drives 10 pF. Clock uncertainty is 0.2 ns
 for setup and 50 ps for hold.
+
+The output pads drive the board's 10 pF within their delay tables, and their
+timing is taken from those tables. The slew and capacitance limits in the
+pads' Liberty lie below any board load, so they are not applied to the pads.
 
 .. list-table::
    :header-rows: 1
@@ -83,11 +88,12 @@ for setup and 50 ps for hold.
    * - ``ring_out_frame``
      - out
      - ``ring_clk``
-     - Frame strobe to the next chip. Valid 12 ns after the launching edge.
+     - Frame strobe to the next chip. Valid 12 ns after the ``ring_clk``
+       edge at the pins.
    * - ``ring_out_data``
      - out
      - ``ring_clk``
-     - Frame bit. Valid 12 ns after the launching edge.
+     - Frame bit. Valid 12 ns after the ``ring_clk`` edge at the pins.
    * - ``valve_clk``
      - out
      - 
@@ -139,7 +145,10 @@ before the next edge. Send the first beat at least 50 ns after the edge,
 because the line takes its number from a line count that is updated up to
 4 core cycles (28 ns) after the edge. A line that starts late leaves less of
 its period for its closes: with the first beat within 300 ns of the edge,
-every close of the worst line falls within the line period.
+every close of a line of 16 objects of 16 columns falls within the line
+period. A line on which 255 small objects close does not fit at present, and
+its last closes fall into the next period (specification, section Worst
+line).
 
 The chip keeps up with any line within the run-density envelope of the
 specification (section Pixel FIFO depth and the run-density envelope). A line
@@ -152,8 +161,12 @@ Line strobe
 Every rising edge of ``sect_sync`` starts a line period. The chip
 synchronizes it, increments its line count ``line_now`` (reset to 0 by
 ``rst_n`` only, modulo 2,048) and starts the valve scan of the new line. The
-synchronizer resets to 1, so an edge seen during reset gives no line. A pixel
-line is numbered with ``line_now`` at the moment its first beat is accepted.
+synchronizer and its edge register reset to 0. If ``sect_sync`` is high when
+``rst_n`` is released, the chip takes it as a rising edge a few core cycles
+later: ``line_now`` becomes 1 and a line period starts, whose frame is all-off
+because the pipeline is still clearing. To avoid that extra line, keep
+``sect_sync`` low while you release ``rst_n``. A pixel line is numbered with
+``line_now`` at the moment its first beat is accepted.
 
 Valve link
 ----------
@@ -174,7 +187,9 @@ the inserts that precede the scan (estimate). A new frame starts only after
 the previous one's latch. A frame is all-off while ``CONTROL.valve_enable`` is
 0, while the pipeline is in reset or clearing, and while
 ``CONTROL.pix_reset`` is 1. In those states a frame is still sent every line
-period. ``valve_clk`` is low while the core is in reset and toggles from a few
+period. While the pipeline is in reset or clearing no scan runs, and the
+frame is sent 512 core cycles after the line strobe, at the usual point of
+the line. ``valve_clk`` is low while the core is in reset and toggles from a few
 core cycles after ``rst_n`` rises.
 
 Register ring
@@ -367,8 +382,8 @@ ring, pixel and pipeline resets keep every register.
 Counters 0x11 to 0x19 are 16 bits and stop at 65,535. A write of any data to
 0x20 clears all five worst figures. ``fault`` is the OR of
 ``STATUS[13:8] & FAULT_MASK[13:8]``, registered, so it follows a status
-change by one core cycle. In shift mode the two reset bits of ``CONTROL`` have
-no effect.
+change by one core cycle. In shift mode the two reset bits of ``CONTROL``
+reset nothing, but ``pix_reset`` = 1 still makes every valve frame all-off.
 
 The worst figures hold the largest value seen since they were cleared.
 
@@ -380,17 +395,18 @@ The worst figures hold the largest value seen since they were cleared.
      - Measured
    * - ``LINE_BUSY``
      - From a line's first accepted beat until the labeler and the
-       accumulator have finished the line, less the cycles in which the
-       extractor waited for a beat with nothing else in the run pipeline
-       working
+       accumulator have finished its runs and merges, less the cycles before
+       the line-end token in which the extractor waited for a beat. Closes
+       are not counted.
    * - ``LINE_ELAPSED``
      - From the ``line_tick`` of a line's period until the labeler has
        finished the line and issued its last close, and the decision and
        insert path is idle
    * - ``CLOSE_LATENCY``
-     - From a close's issue until the write-back of its object's last window
+     - From the read of a closing object's record until the write-back of
+       its last window
    * - ``CLOSE_WAIT``
-     - From the walk finding a close until its issue
+     - From the walk finding a close until the labeler issues it
    * - ``QUEUE_RMW``
      - From a queue operation's read to its write-back
 
@@ -485,7 +501,9 @@ Where requests meet
    * - Beat during a pixel reset or while the pipeline is not ready
      - Dropped, without count.
    * - Line strobe while the pipeline is not ready
-     - ``line_now`` counts, no scan runs, and an all-off frame is sent.
+     - ``line_now`` counts, no scan runs, and an all-off frame is sent 512
+       core cycles after the strobe. A scan runs again from the first strobe
+       after the clearing has ended.
    * - Scan done while the previous frame is still shifting
      - The new frame waits for the previous latch.
 
@@ -506,7 +524,8 @@ The specification's reset section gives the internal state. At the pins:
        processed from the first beat 0 after the 256 clearing cycles. A
        frame whose first bit comes in the first ``ring_clk`` cycle after the
        ring domain leaves reset is served. The first valve frame follows the
-       first ``sect_sync`` edge and is all-off.
+       first ``sect_sync`` edge and is all-off. A ``sect_sync`` held high
+       through the release counts as that first edge (section Line strobe).
    * - ``ring_rst_n``
      - A frame whose first bit comes in the first ``ring_clk`` cycle after
        release is served. Frames already under way are ignored to their end.

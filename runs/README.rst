@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one run of the flow, with the RTL and flow commit it came from.
+Slack is at the slow corner after extraction unless the stage column says
+otherwise; hold is the worst of the timed corners. Overflow is global-route
+overflow after repair, DRC the router's markers after detailed routing, and
+utilization is cells and macros over the L-shaped core after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 15 9 9 9 9 8 8 8
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Util.
+     - Std-cell area (um2)
+   * - R1
+     - RTL before its first commit, first flow scripts
+     - routed, no fill
+     - +0.03
+     - 0
+     - +0.19
+     - 0
+     - 0
+     - 48.7%
+     - about 1.0 mm2
+   * - R2
+     - RTL of 76c2885 with one labeler edit, flow before 2d487b5
+     - whole sign-off, FAIL
+     - +0.88 (sign-off)
+     - 0
+     - -0.58 (shift)
+     - 0
+     - 0
+     - 48.7%
+     - not recorded
+   * - R3
+     - RTL a953b64, flow b23e6b5
+     - routed, filled GDS
+     - +0.37 (flow), +0.23 (sign-off)
+     - 0
+     - +0.12 (sign-off)
+     - 0
+     - 0
+     - 48.7%
+     - 1,073,742
+
+R1 was the first pass of the layout scripts, taken from a netlist of the RTL
+as it stood before its first commit. Its figures are the flow's own, and no
+sign-off check ran on it.
+
+The records below describe the runs that decided something:
+
+- ``synthesis_outline_columns.rst``: the cell count for each outline width.
+- ``first_signoff.rst``: the first whole sign-off run (R2) and the fixes it led to.
+- ``bus_report.rst``: the routed long buses against the bus plan.
