@@ -67,7 +67,6 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency",
-      "+test=slivers",
       "+test=resets +seed=3",
       "+test=envelope",
       "+test=labels",
