@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global-place place cts route finish eco signoff ci views bench equiv early check-floorplan scan-shift xcheck slivers clean FORCE
+.PHONY: synth floorplan global-place place cts route finish eco signoff ci views bench equiv early check-floorplan scan-shift xcheck slivers em clean FORCE
 
 # Stamp an input by its content
 # A stamp is rewritten only when the hash of its file changes, so a stage that
@@ -191,8 +191,19 @@ slivers:
 	fi
 
 # Sign-off from a clean build
+# The sign-off command judges the layout; the project's own checks then cover
+# what it does not: scan shift, unknowns after reset, the long buses, current
+# density of the grid and the floorplan targets of the placed design.
+SIGNOFF_OUT := $(BUILD)/signoff/apurimac
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
 signoff: finish
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
+	$(MAKE) em scan-shift xcheck bus-report check-floorplan
+
+# Current density of the power grid, from the sign-off run's drop analysis
+em:
+	python3 scripts/check_em.py $(TECH_LEF) $(FINAL_DEF) $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
 
 FORCE:
 
