@@ -74,7 +74,8 @@
       "+test=wrap",
       "+test=ring +seed=2",
       "+test=decide",
-      "+test=shift"
+      "+test=shift",
+      "+test=slivers"
     ]
   },
   "spec": "doc/spec.rst",

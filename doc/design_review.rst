@@ -213,9 +213,11 @@ Second review
      - At most 256 windows are accepted per line period. An object that
        would pass it is dropped whole and counted. Inserts and scan then need
        512 of the 714 read slots of a line, so every valve is scanned.
-     - open. Every valve is scanned, but a close that the budget drops still
-       takes about four cycles, so the sliver line needs 1,809 cycles and
-       spills into the next line period.
+     - fixed. Every valve is scanned. A close that the budget drops took
+       about four cycles, so the sliver line needed 1,809 cycles and spilled
+       into the next line period. Such closes are now marked as sending no
+       window and go at one a cycle once the budget is spent, and the sliver
+       line takes 1,424 cycles.
      - Bench ``slivers`` run (elapsed cycles of the sliver line, drop
-       count), which fails and is listed as open, and ``queue`` run (every
-       valve scanned in every line under full inserts).
+       count) and ``queue`` run (every valve scanned in every line under
+       full inserts).

@@ -301,16 +301,32 @@ The closes of a line are found in one step, once the walk has passed every
 previous-line run. A label of the previous line that no run of the line has
 continued is then set in a 256-bit pending register. If the closes of the line
 before are still pending, the new set waits in a second register behind them.
-A priority encoder over the pending register feeds the issue. Its output lags
-the register by one cycle, so no close goes out in the cycle after another.
+A priority encoder over the pending register feeds the issue. The label being
+issued is masked at the encoder input, so closes can go out in consecutive
+cycles. While a token waits for the walk, a close leaves the next cycle to
+the walk.
 
-The labeler keeps up to three closes in flight between its issue and the
-decision. ``u_obj_decide`` reports in ``decide_wait`` the number of cycles
-until its window output is free for the next object, counting a held object
-as if it ejects. The labeler issues a close while ``decide_wait`` is at most
-7, and ``u_obj_accum`` reads a close's record only when ``u_obj_decide`` can
-commit the object on its arrival, three cycles after the read. A close thus
-never waits inside ``u_obj_decide``, and the window output sets the pace.
+Between its issue and ``u_obj_decide``, a close passes the operation
+register, the accumulator's two-entry queue, two read stages and the close
+register, so at most six closes are in flight. ``u_obj_decide`` reports in
+``decide_wait`` the number of cycles until its window output is free for the
+next object, counting a held object as if it ejects. The labeler issues a
+close while ``decide_wait`` is at most 7, and ``u_obj_accum`` reads a close's
+record only when ``u_obj_decide`` can commit the object on its arrival, three
+cycles after the read. An object with windows thus never waits inside
+``u_obj_decide``, and the window output sets the pace.
+
+An object that will send no window is marked (``close_no_window``) by
+``u_obj_accum`` when its record arrives: the record of label 255, an
+oversize object, or an object with more windows than the budget has left.
+``u_obj_decide`` exports the budget left in the line period
+(``decide_budget``). A close that is read while the budget is spent is
+marked at the read, before its record arrives. ``u_obj_decide`` decides a
+marked object in the cycle after it takes it and stays ready meanwhile, so
+``u_obj_accum`` reads the next close at once when every close ahead of it is
+marked. A marked object is dropped even when a ``line_tick`` renews the
+budget before its decision. This can happen only within a few cycles of the
+tick, and it keeps the close behind it from waiting on the window output.
 
 .. list-table::
    :header-rows: 1
@@ -324,14 +340,16 @@ never waits inside ``u_obj_decide``, and the window output sets the pace.
      - 4
    * - ejected, 16 windows
      - 32
-   * - dropped whole by the window budget
-     - about 4
+   * - dropped whole by the window budget, read while the budget is spent
+     - 1
+   * - dropped whole by the window budget, other, label 255 or oversize
+     - 2
+   * - rejected by area, aspect or class share
+     - 2 to 4
 
-An object that the budget drops sends no window, and ``u_obj_decide`` counts
-it as none, but its close still takes about four cycles through the labeler
-and the accumulator. The sliver case of the worst line needs one cycle, so
-the line time is not met where many small objects close on one line (section
-Worst line).
+Rejects by area, aspect or class share are paced as if they eject, because
+that decision is too deep for the read and issue path. The sliver case of the
+worst line (section Worst line) drops 127 closes at one a cycle.
 
 Per-line RAM accesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -555,17 +573,14 @@ the first case and the slivers run the second.
 
 The scan in both cases ends before the first close, about 515 cycles after
 ``line_tick``. The sliver case leaves 44 - *S* cycles against the 1,428-cycle
-line, and needs one cycle per close for an object that sends no window. If
-the board starts a line's beats late, the closes of a worst line spill into
-the next line period. They are still issued, and their windows count against
-the next period's budget.
+line. If the board starts a line's beats late, the closes of a worst line
+spill into the next line period. They are still issued, and their windows
+count against the next period's budget.
 
-The RTL does not meet the sliver case. A close that the budget drops still
-takes about four cycles (section Close issue and rate), and the slivers run
-measures a ``LINE_ELAPSED`` of 1,809 cycles. The closes past the line end
-spill into the next line period, whose budget then accepts 93 more slivers,
-so 68 windows are dropped instead of 254. This is an open item of the
-sign-off, and the slivers run stays in as a listed failure.
+The slivers run measures a ``LINE_ELAPSED`` of 1,424 cycles with *S* of about
+38 cycles. Its first close is issued 777 cycles after ``line_tick``, the
+128th accepted object is committed at 1,292, and the 127 dropped objects are
+decided from 1,296 to 1,423 at one a cycle, which leaves 3 cycles of margin.
 
 Labels
 ------
@@ -886,6 +901,6 @@ three figures below. It also prints the worst ``LINE_ELAPSED`` and
      - 5
      - 5
 
-The slivers run fails its line time (``LINE_ELAPSED`` 1,809 cycles against
-the 1,428-cycle line) and is an open item (section Worst line). The other
-figures of this document are derived estimates unless a run is named.
+The slivers run measures its line time (``LINE_ELAPSED`` 1,424 cycles
+against the 1,428-cycle line, section Worst line). The other figures of this
+document are derived estimates unless a run is named.

@@ -39,6 +39,7 @@ module ejs_core (
   logic        decide_idle;
   logic        decide_idle_part;
   logic [5:0]  decide_wait;
+  logic [8:0]  decide_budget;
   logic        close_allowed;
   logic        insert_idle;
   logic        line_tick;
@@ -91,6 +92,7 @@ module ejs_core (
   logic [10:0]                  close_y_last;
   logic                         close_reserved;
   logic [15:0]                  close_issue_time;
+  logic                         close_no_window;
 
   // Window stream
   logic        win_valid;
@@ -273,11 +275,13 @@ module ejs_core (
     .close_valid(close_valid),
     .close_ready(close_ready),
     .decide_wait(decide_wait),
+    .decide_budget(decide_budget),
     .close_stats(close_stats),
     .close_outline(close_outline),
     .close_y_last(close_y_last),
     .close_reserved(close_reserved),
     .close_issue_time(close_issue_time),
+    .close_no_window(close_no_window),
     .accum_active(accum_active)
   );
 
@@ -292,6 +296,7 @@ module ejs_core (
     .close_y_last(close_y_last),
     .close_reserved(close_reserved),
     .close_issue_time(close_issue_time),
+    .close_no_window(close_no_window),
     .line_tick(line_tick),
     .eject_delay(eject_delay),
     .area_min(area_min),
@@ -308,6 +313,7 @@ module ejs_core (
     .win_issue_time(win_issue_time),
     .decide_idle_part(decide_idle_part),
     .decide_wait(decide_wait),
+    .decide_budget(decide_budget),
     .ev_object_closed(ev_object_closed),
     .ev_object_ejected(ev_object_ejected),
     .ev_oversize(ev_oversize),

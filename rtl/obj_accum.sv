@@ -27,11 +27,13 @@ module obj_accum
   output logic                     close_valid,
   input  logic                     close_ready,
   input  logic [5:0]               decide_wait,
+  input  logic [8:0]               decide_budget,
   output logic [63:0]              close_stats,
   output logic [OUTLINE_WIDTH-1:0] close_outline,
   output logic [10:0]              close_y_last,
   output logic                     close_reserved,
   output logic [15:0]              close_issue_time,
+  output logic                     close_no_window,
   output logic                     accum_active
 );
 
@@ -282,6 +284,13 @@ module obj_accum
   logic        close_held;
   logic        close_light;
   logic        close_light_next;
+  logic        close_no_window_next;
+  logic        close_carry;
+  logic [4:0]  close_columns;
+  logic        close_over_budget;
+  logic        budget_spent;
+  logic        closes_pass;
+  logic        close_fast;
   logic        read_last;
   logic        cur_known;
   logic        cur_dirty_next;
@@ -298,6 +307,7 @@ module obj_accum
     logic        other_cur;
     logic        evict;
     logic [7:0]  evict_label;
+    logic        no_window;
     logic [10:0] line;
     logic [7:0]  line_next;
     logic [15:0] time_stamp;
@@ -316,7 +326,7 @@ module obj_accum
   held_t       ram_held;
   logic [11:0] ram_right;
   logic [OC-1:0] ram_slots;
-  logic [25:0] stage3_unused;
+  logic [26:0] stage3_unused;
   held_t       merged;
   held_t       folded_cur;
   held_t       folded_ram;
@@ -443,6 +453,17 @@ module obj_accum
   // out behind one other close only when that one sends at most one window and is taken on arrival.
   // The close register is never overwritten because obj_decide reports a wait of two or less, in a
   // cycle without a take, only when it will be ready within the next two cycles.
+  //
+  // Closes that send no window stream at one a cycle. obj_decide stays ready while it holds nothing
+  // or an object without windows, so a close may follow others at once while obj_decide is ready and
+  // every close ahead is known to send none. A close read while the budget is spent sends none, which
+  // is known before its record arrives, so it need not wait for the window output either.
+  assign budget_spent = decide_budget == 9'd0;
+  assign closes_pass = close_ready && (!(stage1.valid && stage1.step == STEP_CLOSE) || stage1.no_window)
+                       && (!(stage2.valid && stage2.step == STEP_CLOSE) || close_no_window_next)
+                       && (!close_valid || close_no_window);
+  assign close_fast = closes_pass && (budget_spent || decide_wait <= 6'd4);
+
   always_comb begin
     if (stage1.valid && stage1.step == STEP_CLOSE) begin
       close_held = 1'b1;
@@ -453,7 +474,7 @@ module obj_accum
     end else begin
       close_held = decide_wait > 6'd4;
     end
-    close_held = close_held && (head.kind == OP_CLOSE);
+    close_held = close_held && !close_fast && (head.kind == OP_CLOSE);
   end
 
   assign issue = (queue_count != 2'd0) && !(issue_read && read_blocked) && !close_waits && !close_held;
@@ -469,6 +490,7 @@ module obj_accum
     issue_stage.other_cur = issue_other_cur;
     issue_stage.evict = issue_evict;
     issue_stage.evict_label = cur_label_next;
+    issue_stage.no_window = budget_spent;
     issue_stage.line = head.line;
     issue_stage.line_next = head.line[7:0] + 8'd1;
     issue_stage.time_stamp = op_time;
@@ -509,7 +531,7 @@ module obj_accum
     ram_record.outline = outline_rdata[OUTLINE_WIDTH-1:0];
   end
   assign stats_spare_unused = stats_rdata[63];
-  assign stage3_unused = {stage3.base_cur, stage3.other_cur, stage3.evict_label, stage3.time_stamp};
+  assign stage3_unused = {stage3.base_cur, stage3.other_cur, stage3.evict_label, stage3.time_stamp, stage3.no_window};
 
   // Step registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -553,6 +575,17 @@ module obj_accum
                             || ((close_record.x_span[6:3] == 4'd0)
                                 && ({1'b0, close_record.x_min[2:0]} + {1'b0, close_record.x_span[2:0]} < 4'd8));
 
+  // Mark a record that will send no window: reserved, oversize, or more windows than the budget has left.
+  // Both sums of the window count are compared at once and the carry picks one, to keep the adder off
+  // the issue path.
+  assign close_carry = ({1'b0, close_record.x_min[2:0]} + {1'b0, close_record.x_span[2:0]}) > 4'd7;
+  assign close_columns = {1'b0, close_record.x_span[6:3]};
+  assign close_over_budget = (decide_budget[8:5] == 4'd0)
+                             && (close_carry ? (close_columns + 5'd1 >= decide_budget[4:0])
+                                             : (close_columns >= decide_budget[4:0]));
+  assign close_no_window_next = stage2.no_window || (stage2.label == RESERVED_LABEL) || close_record.oversize
+                                || close_over_budget;
+
   // Combine the records. A merge always joins cur with the RAM word, and gives the same record either
   // way round, so it needs no select. A run is folded into both and the select comes last, to keep
   // it off the adders.
@@ -582,6 +615,7 @@ module obj_accum
       close_reserved <= 1'b0;
       close_issue_time <= 16'd0;
       close_light <= 1'b0;
+      close_no_window <= 1'b0;
       release_valid <= 1'b0;
       release_label <= 8'd0;
     end else begin
@@ -602,6 +636,7 @@ module obj_accum
         close_reserved <= stage2.label == RESERVED_LABEL;
         close_issue_time <= stage2.time_stamp;
         close_light <= close_light_next;
+        close_no_window <= close_no_window_next;
         release_valid <= 1'b1;
         release_label <= stage2.label;
       end

@@ -12,6 +12,7 @@ module obj_decide
   input  logic [10:0]                 close_y_last,
   input  logic                        close_reserved,
   input  logic [15:0]                 close_issue_time,
+  input  logic                        close_no_window,
   input  logic                        line_tick,
   input  logic [10:0]                 eject_delay,
   input  logic [15:0]                 area_min,
@@ -28,6 +29,7 @@ module obj_decide
   output logic [15:0]                 win_issue_time,
   output logic                        decide_idle_part,
   output logic [5:0]                  decide_wait,
+  output logic [8:0]                  decide_budget,
   output logic                        ev_object_closed,
   output logic                        ev_object_ejected,
   output logic                        ev_oversize,
@@ -92,10 +94,12 @@ module obj_decide
   logic [7:0]                    held_y_first8;
   logic [16*OUTLINE_COLUMNS-1:0] held_outline;
   logic [15:0]                   held_issue;
+  logic                          held_no_window;
   logic                          load;
 
-  assign close_ready = ~busy;
-  assign load = close_valid & ~busy;
+  // Take the next close while a held object that sends no window is decided
+  assign close_ready = ~busy | held_no_window;
+  assign load = close_valid & close_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,6 +117,7 @@ module obj_decide
       held_y_first8 <= 8'd0;
       held_outline <= '0;
       held_issue <= 16'd0;
+      held_no_window <= 1'b0;
     end else if (load) begin
       held_reserved <= close_reserved;
       held_oversize <= oversize;
@@ -128,6 +133,7 @@ module obj_decide
       held_y_first8 <= y_first8;
       held_outline <= close_outline;
       held_issue <= close_issue_time;
+      held_no_window <= close_no_window;
     end
   end
 
@@ -151,14 +157,15 @@ module obj_decide
   assign eject = ~held_reserved & ~held_oversize & area_ok & aspect_ok & share_ok;
 
   // Hold the windows of a line period to 256
-  logic [8:0] line_windows;
-  logic [8:0] line_windows_base;
-  logic [9:0] line_windows_sum;
+  // An object that obj_accum marked as sending no window is dropped even when a line_tick has renewed
+  // the budget since its record was read, because the close behind it may already be on its way.
+  logic [8:0] budget_left;
+  logic [8:0] budget_base;
   logic       fits;
 
-  assign line_windows_base = line_tick ? 9'd0 : line_windows;
-  assign line_windows_sum = {1'b0, line_windows_base} + {5'd0, held_windows};
-  assign fits = line_windows_sum <= 10'd256;
+  assign budget_base = line_tick ? 9'd256 : budget_left;
+  assign fits = ({4'd0, held_windows} <= budget_base) & ~held_no_window;
+  assign decide_budget = budget_left;
 
   // Window generator: follows the holding registers while idle and keeps the
   // object from its decision on, so the next close can be taken meanwhile
@@ -253,9 +260,9 @@ module obj_decide
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_windows <= 9'd0;
+      budget_left <= 9'd256;
     end else begin
-      line_windows <= commit ? line_windows_sum[8:0] : line_windows_base;
+      budget_left <= commit ? budget_base - {4'd0, held_windows} : budget_base;
     end
   end
 

@@ -140,6 +140,8 @@ module run_labeler
   logic [255:0] live_cur;
   logic [255:0] close_pending;
   logic [255:0] close_queued;
+  logic [255:0] close_flight;
+  logic [255:0] close_search;
   logic [255:0] absorbed_cur;
   logic         spare_valid;
   logic [7:0]   spare_label;
@@ -158,8 +160,7 @@ module run_labeler
   logic        close_next_valid;
   logic [7:0]  close_next_label;
   logic        close_outstanding;
-  logic [1:0]  close_count;
-  logic [7:0]  close_labels [3];
+  logic [2:0]  close_count;
   logic        close_recent;
   logic        close_allowed_q;
   logic        close_issue;
@@ -271,8 +272,16 @@ module run_labeler
     .index (free_index)
   );
 
+  // Leave the label being issued out of the next search, so that closes can go in consecutive cycles
+  always_comb begin
+    close_search = close_pending;
+    if (close_issue) begin
+      close_search[close_next_label] = 1'b0;
+    end
+  end
+
   label_encoder u_close_encoder (
-    .bits  (close_pending),
+    .bits  (close_search),
     .found (close_found),
     .index (close_index)
   );
@@ -399,11 +408,12 @@ module run_labeler
   // Finish the busy count once the pair has done the line's run work
   assign busy_done = busy_counting && busy_line_end && !(op_valid && op_kind != OP_CLOSE) && !accum_active;
 
-  // Issue closes from the pending map, three at most on the way to obj_decide
-  // The encoder output lags the pending map by one cycle, so no close goes out in the cycle after
-  // another. obj_accum holds each close until obj_decide can commit it on arrival.
-  assign close_outstanding = close_count != 2'd0;
-  assign close_issue = label_pool_ready && close_next_valid && (close_count != 2'd3) && !close_recent
+  // Issue closes from the pending map
+  // obj_accum holds each close until obj_decide can take it, and the operation path holds at most six
+  // closes between the issue and the take. While a token waits, closes leave every other cycle to
+  // the walk.
+  assign close_outstanding = close_count != 3'd0;
+  assign close_issue = label_pool_ready && close_next_valid && (close_count != 3'd6) && !(close_recent && c_valid)
                        && op_slot_free && close_allowed_q
                        && ((close_next_label != RESERVED_LABEL) || close_pending[RESERVED_LABEL]);
 
@@ -568,17 +578,13 @@ module run_labeler
   assign root_map = live_prev | live_cur;
 
   // Release at the line end the labels absorbed on the line before: taken, not live, not absorbed on
-  // this line, and not waiting to close or in the spare register
+  // this line, and not waiting to close, in flight to obj_accum or in the spare register
   always_comb begin
-    release_map = ~free_map & ~live_prev & ~live_cur & ~absorbed_cur & ~close_pending & ~close_queued;
+    release_map = ~free_map & ~live_prev & ~live_cur & ~absorbed_cur & ~close_pending & ~close_queued
+                  & ~close_flight;
     release_map[RESERVED_LABEL] = 1'b0;
     if (spare_valid) begin
       release_map[spare_label] = 1'b0;
-    end
-    for (int i = 0; i < 3; i++) begin
-      if (close_count > 2'(i)) begin
-        release_map[close_labels[i]] = 1'b0;
-      end
     end
   end
 
@@ -803,6 +809,7 @@ module run_labeler
       live_cur <= 256'd0;
       close_pending <= 256'd0;
       close_queued <= 256'd0;
+      close_flight <= 256'd0;
       absorbed_cur <= 256'd0;
       spare_valid <= 1'b0;
       spare_label <= 8'd0;
@@ -820,6 +827,9 @@ module run_labeler
       // Return closed labels once their record has been read
       if (release_valid && release_label != RESERVED_LABEL) begin
         free_map[release_label] <= 1'b1;
+      end
+      if (release_valid) begin
+        close_flight[release_label] <= 1'b0;
       end
 
       // Mark labels that continue on this line
@@ -849,6 +859,7 @@ module run_labeler
       end
       if (close_issue) begin
         close_pending[close_next_label] <= 1'b0;
+        close_flight[close_next_label] <= 1'b1;
         live_prev[close_next_label] <= 1'b0;
       end
 
@@ -883,10 +894,7 @@ module run_labeler
       label_pool_ready <= 1'b0;
       close_next_valid <= 1'b0;
       close_next_label <= 8'd0;
-      close_count <= 2'd0;
-      for (int i = 0; i < 3; i++) begin
-        close_labels[i] <= 8'd0;
-      end
+      close_count <= 3'd0;
       close_recent <= 1'b0;
       close_allowed_q <= 1'b0;
       close_line <= 11'd0;
@@ -904,18 +912,10 @@ module run_labeler
       close_next_valid <= close_found;
       close_next_label <= close_index;
 
-      // Track the labels of the closes not yet taken, oldest first
+      // Count the closes not yet taken
       close_recent <= close_issue;
       close_allowed_q <= close_allowed;
-      close_count <= close_count + {1'b0, close_issue} - {1'b0, close_taken};
-      for (int i = 0; i < 3; i++) begin
-        if (close_taken && i < 2) begin
-          close_labels[i] <= close_labels[i+1];
-        end
-        if (close_issue && (32'(close_count) - 32'(close_taken) == i)) begin
-          close_labels[i] <= close_next_label;
-        end
-      end
+      close_count <= close_count + {2'd0, close_issue} - {2'd0, close_taken};
       if (close_promote) begin
         close_line <= queued_line;
         close_found_time <= queued_found_time;

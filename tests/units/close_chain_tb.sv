@@ -50,7 +50,7 @@ module close_chain_tb;
 
   obj_decide u_obj_decide (
     .clk, .rst_n, .close_valid, .close_ready, .close_stats, .close_outline, .close_y_last, .close_reserved,
-    .close_issue_time, .line_tick, .eject_delay(11'd300), .area_min(16'd1), .area_max(16'hFFFF),
+    .close_issue_time, .close_no_window(1'b0), .line_tick, .eject_delay(11'd300), .area_min(16'd1), .area_max(16'hFFFF),
     .aspect_max(4'd0), .share_class(2'd0), .share_min(8'd0), .win_valid, .win_ready, .win_valve, .win_start,
     .win_end, .win_last, .win_issue_time, .decide_idle_part, .ev_object_closed, .ev_object_ejected, .ev_oversize,
     .ev_window_dropped(ev_decide_dropped), .windows_dropped_add

@@ -63,6 +63,8 @@ module labeler_tb;
   logic [10:0] close_y_last;
   logic        close_reserved;
   logic [15:0] close_issue_time;
+  logic        close_no_window;
+  logic [8:0]  decide_budget = 9'd256;
   logic        ev_label_exhausted;
   logic        perf_line_valid;
   logic [11:0] perf_line_busy;
@@ -70,9 +72,10 @@ module labeler_tb;
   logic        perf_close_wait_valid;
   logic [11:0] perf_close_wait;
 
-  // Decision side: busy for decide_hold cycles after it takes a close, and never ready in the cycle
-  // after a take. Its ready is drawn two cycles ahead, so that the wait it reports can promise a ready
-  // within the next two cycles, as obj_decide's does.
+  // Decision side: busy for decide_hold cycles after it takes a close with windows, and never ready
+  // in the cycle after such a take. Its ready is drawn two cycles ahead, so that the wait it reports
+  // can promise a ready within the next two cycles, as obj_decide's does. A close without windows
+  // leaves it ready.
   int   decide_hold = 0;
   int   decide_left = 0;
   logic close_allowed;
@@ -81,7 +84,7 @@ module labeler_tb;
   logic ready_next2 = 1'b1;
 
   always @(posedge clk) begin
-    if (close_valid && close_ready) decide_left <= decide_hold;
+    if (close_valid && close_ready) decide_left <= close_no_window ? 0 : decide_hold;
     else if (decide_left > 0) decide_left <= decide_left - 1;
   end
   assign close_allowed = decide_wait <= 6'd7;
@@ -154,11 +157,13 @@ module labeler_tb;
     .close_valid     (close_valid),
     .close_ready     (close_ready),
     .decide_wait     (decide_wait),
+    .decide_budget   (decide_budget),
     .close_stats     (close_stats),
     .close_outline   (close_outline),
     .close_y_last    (close_y_last),
     .close_reserved  (close_reserved),
     .close_issue_time(close_issue_time),
+    .close_no_window (close_no_window),
     .accum_active    (accum_active)
   );
 
@@ -447,9 +452,10 @@ module labeler_tb;
     end
   end
 
-  // Time each line from its first token until the pair is idle after its line end
+  // Time each line from its first token until the pair is idle after its line end, leaving out closes
+  // as the figure does
   always @(posedge clk) begin
-    if (line_end_sent && !op_valid && !accum_active && !tok_valid) begin
+    if (line_end_sent && !(op_valid && op_kind != 2'd2) && !accum_active && !tok_valid) begin
       measured_history.push_back(int'(cycle_count - line_first_cycle));
       line_end_sent = 1'b0;
     end
@@ -457,7 +463,8 @@ module labeler_tb;
 
   // Randomize the downstream ready
   always @(posedge clk) begin
-    close_ready <= ready_next1 && !(close_valid && close_ready);
+    if (close_valid && close_ready) close_ready <= close_no_window;
+    else close_ready <= close_ready || ready_next1;
     ready_next1 <= ready_next2;
     ready_next2 <= ($urandom_range(99) < ready_percent);
   end
@@ -874,6 +881,30 @@ module labeler_tb;
     decide_hold = 0;
     idle_percent = 0;
     line_pause = 700;
+
+    // The same groups with the window budget spent, so that every close goes without windows
+    reset_pair();
+    decide_hold = 3;
+    decide_budget = 9'd0;
+    for (int group = 0; group < 4; group++) begin
+      for (int y = 0; y < 3; y++) begin
+        clear_row(r);
+        for (int k = 0; k < 120; k++) begin
+          if (y < 2) begin
+            paint(r, 16 * k, 16 * k);
+            paint(r, 16 * k + 4, 16 * k + 4);
+          end else begin
+            paint(r, 16 * k, 16 * k + 4);
+          end
+        end
+        add_row(r);
+      end
+      clear_row(r);
+      add_row(r);
+    end
+    run_case("group_closes_spent");
+    decide_budget = 9'd256;
+    decide_hold = 0;
 
     // Pool still good after exhaustion
     random_image(500, 20, 15, 20);

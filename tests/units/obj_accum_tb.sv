@@ -42,6 +42,8 @@ module obj_accum_tb;
   logic [10:0] close_y_last;
   logic        close_reserved;
   logic [15:0] close_issue_time;
+  logic        close_no_window;
+  logic [8:0]  decide_budget = 9'd256;
   logic        accum_active;
 
   obj_accum u_obj_accum (
@@ -66,11 +68,13 @@ module obj_accum_tb;
     .close_valid     (close_valid),
     .close_ready     (close_ready),
     .decide_wait     (decide_wait),
+    .decide_budget   (decide_budget),
     .close_stats     (close_stats),
     .close_outline   (close_outline),
     .close_y_last    (close_y_last),
     .close_reserved  (close_reserved),
     .close_issue_time(close_issue_time),
+    .close_no_window (close_no_window),
     .accum_active    (accum_active)
   );
 
@@ -214,6 +218,11 @@ module obj_accum_tb;
       errors++;
       $display("ERROR close issued at %0d appears at %0d", close_issue_time, cycle_now);
     end
+    if (rst_n && close_valid && !close_valid_before && close_no_window != no_window_expected()) begin
+      errors++;
+      $display("ERROR close issued at %0d: no-window mark %b, expected %b", close_issue_time, close_no_window,
+               no_window_expected());
+    end
     if (rst_n && release_valid) releases++;
     if (rst_n && close_valid && close_ready) begin
       expect_t e;
@@ -244,14 +253,46 @@ module obj_accum_tb;
     end
   end
 
+  // Keep the budget of recent cycles, and mark a close as obj_accum must: reserved, oversize, read
+  // while the budget was spent, or with more windows than the budget left two cycles after the read
+  logic [8:0] budget_at [64];
+  always @(posedge clk) budget_at[cycle_now[5:0]] <= decide_budget;
+
+  function automatic logic no_window_expected();
+    int windows;
+    logic [8:0] at_read;
+    logic [8:0] at_record;
+    windows = ((int'(close_stats[2:0]) + int'(close_stats[17:11])) >> 3) + 1;
+    at_read = budget_at[close_issue_time[5:0]];
+    at_record = budget_at[6'(close_issue_time[5:0] + 6'd2)];
+    return (close_reserved || close_stats[26] || at_read == 9'd0 || windows > int'(at_record));
+  endfunction
+
+  // Count closes taken in consecutive cycles
+  int back_to_back = 0;
+  logic took_close = 1'b0;
+  always @(posedge clk) begin
+    took_close <= close_valid && close_ready;
+    if (rst_n && close_valid && close_ready && took_close) back_to_back++;
+  end
+
+  // Draw the budget each cycle: mostly untouched, now and then spent or nearly so
+  int budget_percent = 30;
+  always @(posedge clk) begin
+    if ($urandom_range(99) < budget_percent) decide_budget <= ($urandom_range(3) == 0) ? 9'd0 : 9'($urandom_range(20));
+    else decide_budget <= 9'd256;
+  end
+
   // Randomize the downstream ready two cycles ahead, and the decision side's wait. As in obj_decide, a
-  // taken close makes the next cycle not ready, and a wait of two or less in a cycle without a take
-  // promises a ready within the next two cycles.
+  // taken close with windows makes the next cycle not ready, a ready decision side stays ready
+  // otherwise, and a wait of two or less in a cycle without a take promises a ready within the next
+  // two cycles.
   logic ready_next1 = 1'b1;
   logic ready_next2 = 1'b1;
   logic [5:0] wait_drawn = 6'd0;
   always @(posedge clk) begin
-    close_ready <= ready_next1 && !(close_valid && close_ready);
+    if (close_valid && close_ready) close_ready <= close_no_window;
+    else close_ready <= close_ready || ready_next1;
     ready_next1 <= ready_next2;
     ready_next2 <= ($urandom_range(99) < ready_percent);
     wait_drawn <= ($urandom_range(99) < wait_percent) ? 6'($urandom_range(40)) : 6'd0;
@@ -353,8 +394,12 @@ module obj_accum_tb;
     wait_percent = 30;
     random_operations(OPERATIONS / 2);
     drain();
-    $display("obj_accum: %0d runs, %0d merges, %0d closes checked, %0d releases", runs_sent, merges, closes_checked,
-             releases);
+    $display("obj_accum: %0d runs, %0d merges, %0d closes checked, %0d releases, %0d closes back to back", runs_sent,
+             merges, closes_checked, releases, back_to_back);
+    if (back_to_back < 50) begin
+      errors++;
+      $display("ERROR only %0d closes taken back to back", back_to_back);
+    end
     if (closes_checked < 1000 || releases != closes_checked || expected.size() != 0) begin
       errors++;
       $display("ERROR %0d closes checked, %0d releases, %0d closes missing", closes_checked, releases, expected.size());

@@ -15,6 +15,7 @@ module obj_decide_tb;
   logic [10:0]             close_y_last = '0;
   logic                    close_reserved = 1'b0;
   logic [15:0]             close_issue_time = '0;
+  logic                    close_no_window = 1'b0;
   logic                    line_tick = 1'b0;
   logic [10:0]             eject_delay = 11'd300;
   logic [15:0]             area_min = 16'd1;
@@ -31,6 +32,7 @@ module obj_decide_tb;
   logic [15:0]             win_issue_time;
   logic                    decide_idle_part;
   logic [5:0]              decide_wait;
+  logic [8:0]              decide_budget;
   logic                    ev_object_closed;
   logic                    ev_object_ejected;
   logic                    ev_oversize;
@@ -111,17 +113,21 @@ module obj_decide_tb;
   endfunction
 
   // Build the close record and the expected outcome
-  task automatic close(input object_t o, input bit [15:0] issue);
+  task automatic close(input object_t o, input bit [15:0] issue, input bit force_no_window = 1'b0);
     bit [7:0]  y_first8;
     int        y_first;
     int        first_valve;
     int        last_valve;
     bit        eject;
+    bit        no_window;
     y_first8 = 8'((o.y_last - (o.height - 1)) & 255);
     y_first = (o.y_last - (o.height - 1)) & 2047;
     first_valve = o.x_min >> 3;
     last_valve = (o.x_min + o.x_span) >> 3;
     eject = decide(o);
+
+    // Mark the close as obj_accum does, from the budget that is left now
+    no_window = force_no_window || o.reserved || o.oversize || (last_valve - first_valve + 1 > int'(decide_budget));
     if (!o.reserved) begin
       expected_closed++;
       if (o.oversize) expected_oversize++;
@@ -129,7 +135,7 @@ module obj_decide_tb;
     if (eject) begin
       int n;
       n = last_valve - first_valve + 1;
-      if (line_windows + n > 256) begin
+      if (no_window || line_windows + n > 256) begin
         expected_drop_events++;
         expected_dropped += n;
       end else begin
@@ -158,6 +164,7 @@ module obj_decide_tb;
     close_y_last = 11'(o.y_last);
     close_reserved = o.reserved;
     close_issue_time = issue;
+    close_no_window = no_window;
     do @(posedge clk); while (!close_ready);
     transfer_cycle = cycle;
     @(negedge clk);
@@ -219,8 +226,13 @@ module obj_decide_tb;
       seen_drop_events += ev_window_dropped;
       seen_dropped += ev_window_dropped ? windows_dropped_add : 0;
       if (!ev_window_dropped && windows_dropped_add != 0) fail("windows_dropped_add without the event");
+      if (took_no_window && !close_ready) fail("not ready in the cycle after taking a close without windows");
     end
   end
+
+  // Note a close without windows as it is taken
+  logic took_no_window = 1'b0;
+  always @(posedge clk) took_no_window <= close_valid && close_ready && close_no_window;
 
   task automatic settle(input string where);
     repeat (4) @(posedge clk);
@@ -233,6 +245,7 @@ module obj_decide_tb;
     if (seen_oversize != expected_oversize) fail($sformatf("%s: oversize %0d, expected %0d", where, seen_oversize, expected_oversize));
     if (seen_drop_events != expected_drop_events) fail($sformatf("%s: drop events %0d, expected %0d", where, seen_drop_events, expected_drop_events));
     if (seen_dropped != expected_dropped) fail($sformatf("%s: windows dropped %0d, expected %0d", where, seen_dropped, expected_dropped));
+    if (int'(decide_budget) != 256 - line_windows) fail($sformatf("%s: budget %0d, expected %0d", where, decide_budget, 256 - line_windows));
     $display("cycle %0d: %s checked (closed %0d, ejected %0d, rejected %0d, oversize %0d, windows %0d, dropped %0d)",
              cycle, where, seen_closed, seen_ejected, rejected, seen_oversize, windows_seen, seen_dropped);
   endtask
@@ -345,6 +358,22 @@ module obj_decide_tb;
     o = make_object(64, 127 - 7, 20);
     close(o, 16'(cycle));
     settle("budget after line_tick");
+
+    // A close read while the budget was spent is dropped after a line_tick too
+    tick();
+    o = make_object(64, 15, 20);
+    close(o, 16'(cycle), 1'b1);
+    settle("close without windows after line_tick");
+    checks++;
+    if (seen_drop_events != expected_drop_events || expected_drop_events == 0) fail("close without windows not dropped");
+
+    // Reserved closes in a row, each taken with obj_decide ready in the next cycle
+    for (int k = 0; k < 8; k++) begin
+      o = make_object(8 * k, 8, 20);
+      o.reserved = 1;
+      close(o, 16'(cycle));
+    end
+    settle("closes without windows");
 
     // Close to last window of a 16-column object, window output always ready
     begin
