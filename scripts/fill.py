@@ -42,6 +42,9 @@ FILL_SPACE = {"Activ": 0.6, "GatPoly": 0.8, "Metal": 0.6, "TopMetal": 3.0}
 # the top metals have only global rules, which pass without the notch.
 NOTCH_FILL = {"Activ", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 
+# Layers filled over the SRAMs, which draw nothing on them
+OVER_SRAM_FILL = {"Metal5", "TopMetal1", "TopMetal2"}
+
 # Fill patterns: shape boxes on one tile, tile pitch in x and y (um)
 # Activ and GatPoly share a tile and never overlap, so no fill transistor
 # forms and GFil.j (end cap over Activ fill) does not arise.
@@ -199,6 +202,7 @@ def main():
     # every component but the core's standard cells.
     cells = db.Region()
     macros = db.Region()
+    pads = db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
         if name.startswith("VIA_"):
@@ -208,8 +212,11 @@ def main():
             name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Filler") or name == "sg13g2_Corner")
         if not standard_cell:
             macros.insert(instance.bbox())
+            if not name.startswith("RM_IHPSG13"):
+                pads.insert(instance.bbox())
     cells.merge()
     macros.merge()
+    pads.merge()
     trans = flat_region(layout, top, *TRANS)
     no_metal_fill = flat_region(layout, top, *NO_METAL_FILL)
 
@@ -243,11 +250,15 @@ def main():
         print(f"fill: {name}: {dropped} shapes dropped for spacing")
 
     # Fill the metals off wires, pins and macros
+    # The SRAMs hold no Metal5 or top metal, so those layers are filled over them
+    # too, off the grid's straps. Without it an 800 um window over the T4 row and
+    # the stats RAM held 24.9% of Metal5 against the 25% of M5Fil.h.
     for name, layer in METALS.items():
         margin = WIRE_MARGIN.get(name, METAL_MARGIN)
         wires = flat_region(layout, top, layer, 0) + flat_region(layout, top, layer, PIN_DATATYPE)
         drawn = wires.merged().area()
-        region = (inside - wires.sized(um(margin)) - macros.sized(um(max(margin, MACRO_MARGIN)))
+        blocked = pads if name in OVER_SRAM_FILL else macros
+        region = (inside - wires.sized(um(margin)) - blocked.sized(um(max(margin, MACRO_MARGIN)))
                   - trans.sized(um(1.0)) - no_metal_fill
                   - flat_region(layout, top, layer, NOFILL_DATATYPE).sized(um(margin)))
         if name not in notch_layers:
