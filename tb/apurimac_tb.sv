@@ -635,6 +635,7 @@ module apurimac_tb;
     reg_read(REG_CLOSE_WAIT_MAX, wait_cycles);
     progress($sformatf("worst line elapsed %0d cycles, worst close wait %0d cycles", elapsed, wait_cycles));
     expect_true($sformatf("worst line elapsed %0d cycles, within the 1,428-cycle line", elapsed), elapsed < 1428);
+    expect_true($sformatf("worst close wait %0d cycles, within the 1,428-cycle line", wait_cycles), wait_cycles < 1428);
   endtask
 
   task automatic finish_run();
@@ -765,6 +766,11 @@ module apurimac_tb;
         reg_read(REG_LINE_BUSY_MAX, value);
         progress($sformatf("LINE_BUSY_MAX %0d after line %0d (%s)", value, tick_line[first_tick + i], i < 3 ? lines[i].tag : "run-free line after the bridges"));
         if (i == 2) busy = value;
+
+        // Each line has 512 beats and the extractor takes at most one a cycle, so no full line
+        // counts fewer than 512 busy cycles.
+        expect_true($sformatf("LINE_BUSY_MAX %0d after a full line, at least 512", value), value >= 512);
+        if (i < 3) expect_true($sformatf("LINE_BUSY_MAX %0d after the worst lines, limit 519", value), value <= 519);
       end
     end
     drain_lines();
@@ -820,6 +826,10 @@ module apurimac_tb;
                        phase, latency, rmw, wait_cycles, elapsed, busy));
     if (latency > latency_max) latency_max = latency;
     if (rmw > rmw_max) rmw_max = rmw;
+
+    // check the phase against its own line
+    expect_true($sformatf("%s: close wait %0d cycles within the line elapsed %0d", phase, wait_cycles, elapsed), wait_cycles <= elapsed);
+    expect_equal($sformatf("%s: queue read to write-back", phase), rmw, 5);
     if (elapsed > elapsed_max) elapsed_max = elapsed;
     if (wait_cycles > wait_max) wait_max = wait_cycles;
     reg_write(REG_LINE_BUSY_MAX, 0);
@@ -913,7 +923,7 @@ module apurimac_tb;
     $display("close wait cycles %0d", wait_cycles);
     $display("line elapsed cycles %0d", elapsed);
     expect_true($sformatf("close to window %0d cycles, limit 43", latency), latency > 0 && latency <= 43);
-    expect_true($sformatf("queue read to write-back %0d cycles, limit 5", rmw), rmw > 0 && rmw <= 5);
+    expect_true($sformatf("queue read to write-back %0d cycles, exactly 5", rmw), rmw == 5);
     expect_true($sformatf("line elapsed %0d cycles, within the 1,428-cycle line", elapsed), elapsed > 0 && elapsed < 1428);
   endtask
 
@@ -1239,6 +1249,8 @@ module apurimac_tb;
     queue_blank(3);
     drain_lines();
 
+    short_line();
+
     check_counters("envelope");
     check_status("envelope");
     reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, value);
@@ -1247,6 +1259,43 @@ module apurimac_tb;
     model.sticky = 0;
     model.sticky_maybe = 0;
     check_status("after W1C");
+  endtask
+
+  // A 300-beat line ends at the next line's beat 0. Its 212 missing beats count as lost, and the
+  // next line keeps every pixel in place, beat 0 included.
+  task automatic short_line();
+    ejs_line line;
+    bit [31:0] lost_before;
+    bit [31:0] value;
+    progress("a line of 300 beats, then a full line with objects in beat 0 and at the right");
+    check_line_elapsed();
+    reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, lost_before);
+    line = new;
+    line.fill(0, 2, 3);
+    line.fill(600, 611, 2);
+    line.fill(1190, 1199, 1);
+    line.beats = 300;
+    line.lost_min = 212;
+    line.lost_max = 212;
+    line_queue.push_back(line);
+    line = new;
+    line.fill(0, 3, 1);
+    line.fill(1196, 1203, 2);
+    line.fill(1500, 1509, 3);
+    line.fill(2040, 2047, 2);
+    line_queue.push_back(line);
+    line = new;
+    line.fill(1500, 1505, 3);
+    line_queue.push_back(line);
+    queue_blank(3);
+    drain_lines();
+    reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, value);
+    expect_equal("BEATS_LOST by the 212 beats of the short line", value - lost_before, 212);
+
+    // The short line finishes only at the next line's beat 0, so its elapsed time runs past its
+    // period. Clear the worst figures, which were checked above, so that the run's own check
+    // still judges the lines after it.
+    reg_write(REG_LINE_BUSY_MAX, 0);
   endtask
 
   // Labels: absorbed labels come back, exhaustion, label 255 never ejected
@@ -1290,6 +1339,8 @@ module apurimac_tb;
     queue_blank(3);
     drain_lines();
     check_counters("merges");
+
+    outline_merge();
 
     progress("256 objects on one line, then a new run ahead of them, then one more");
     line_queue.push_back(specks(4, 8, 256, 1));
@@ -1348,6 +1399,33 @@ module apurimac_tb;
     wait_ticks(3);
     check_counters("labels");
     check_status("labels");
+  endtask
+
+  // Two objects share valve column 2 (and 253 in the mirror), and a bridge far from it merges
+  // them on line 7. The object with the later last line in that column is the left one in the
+  // first pair and the right one in the mirror, so either label may survive the merge.
+  task automatic outline_merge();
+    ejs_line lines[$];
+    progress("merged outlines keep the later last line of a shared column");
+    for (int i = 0; i < 9; i++) begin
+      ejs_line line = new;
+      lines.push_back(line);
+    end
+    for (int i = 0; i <= 4; i++) lines[i].fill(16, 16, 1);
+    lines[4].fill(16, 40, 1);
+    for (int i = 5; i <= 6; i++) lines[i].fill(40, 40, 1);
+    for (int i = 0; i <= 1; i++) lines[i].fill(20, 20, 2);
+    lines[2].fill(20, 64, 2);
+    for (int i = 3; i <= 6; i++) lines[i].fill(64, 64, 2);
+    lines[7].fill(40, 64, 3);
+
+    // mirror about the line centre, so that pixel x goes to 2,047 - x
+    foreach (lines[i])
+      for (int x = 16; x <= 64; x++)
+        if (lines[i].pixel[x] != 0) lines[i].pixel[LINE_PIXELS - 1 - x] = lines[i].pixel[x];
+    queue_lines(lines);
+    queue_blank(2);
+    drain_lines();
   endtask
 
   // Queues: order, merge, ninth window, late windows
@@ -1839,7 +1917,7 @@ module apurimac_tb;
       "slivers": limit_ns = 0.4e6;
       "resets": limit_ns = 1.2e6;
       "envelope": limit_ns = 0.8e6;
-      "labels": limit_ns = 1.0e6;
+      "labels": limit_ns = 1.3e6;
       "queue": limit_ns = 2.5e6;
       "wrap": limit_ns = 12.0e6;
       "ring": limit_ns = 1.0e6;
