@@ -22,7 +22,7 @@ write_stage 5_1_grt
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
@@ -53,7 +53,7 @@ write_spef $results_dir/5_route_unrepaired.spef
 read_spef $results_dir/5_route_unrepaired.spef
 report_worst_slack -max
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

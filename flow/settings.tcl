@@ -176,6 +176,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set hold_margin 0.1
+# Repair setup 0.25 ns short of the period: the flow's extraction read +0.17 ns
+# on a layout where sign-off's read -0.05 ns on two labeler paths.
+set setup_margin 0.25
 
 # Routing
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
