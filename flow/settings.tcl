@@ -47,12 +47,12 @@ set dont_use_cells {
 
 # Floorplan: die and core
 # The width is set by the west column, two 256x64 SRAMs and the spine. The
-# height gives 47% utilization on the L for the first full synthesis, whose
-# 51,753 cells placed in 1.00 mm2 with scan flops and repair buffers, beside
-# 0.87 mm2 of SRAM. The L is 8/9 of the box. The pad ring takes seal ring, bond pad and I/O cell depth from each
+# height gives 47% utilization on the L at RTL freeze, whose 53,863 cells
+# placed in 1.09 mm2 with scan flops and repair buffers, beside 0.87 mm2 of
+# SRAM. The L is 8/9 of the box. The pad ring takes seal ring, bond pad and I/O cell depth from each
 # die edge, and the core ring sits in the gap between the pad cells and the core.
 set core_width 2170.0
-set core_height 2070.0
+set core_height 2165.0
 set sealring_offset 70.0
 set bondpad_size 70.0
 set io_cell_depth 180.0
@@ -179,6 +179,10 @@ set hold_margin 0.1
 # Repair setup 0.25 ns short of the period: the flow's extraction read +0.17 ns
 # on a layout where sign-off's read -0.05 ns on two labeler paths.
 set setup_margin 0.25
+# Keep every signal net's slew under 1 ns while repairing: the paths that
+# sign-off found short ran through weak gates at 0.8 to 1.35 ns of slew, which
+# the flow's repair left in place.
+set repair_max_slew 1.0
 
 # Routing
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
