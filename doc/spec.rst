@@ -696,6 +696,20 @@ Floorplan
 The figures below are the first estimate. The cell count of the first
 synthesis corrects the core box and the channel widths.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 3fd8a2d. Its synthesis gives 53,651 standard
+cells (50,305 without buffers and ties, 9,851 registers), and after global
+placement with scan flops the cells take 1,091,280 um2 beside the SRAMs'
+872,548 um2. The core keeps the 2,169.6 um width that the west column, two
+256x64 rows and the spine need, and 2,165.9 um of height gives 47.0% on the L
+of 4,177,507 um2, the L being 8/9 of the box. With the pad ring the die is
+2,889.6 x 2,891.7 um. The notch is x >= 1,446.4 um and y < 722.0 um in core
+coordinates. The long buses at freeze are listed in the bus plan (Apurimac-EJS
+bus plan). A later change to the RTL needs a reason from a report, a review or
+a failing test.
+
 The core is an L: a box of 2,170 x 1,600 um with its lower-right third in
 each direction (x >= 1,447 um, y < 533 um) kept empty for the next revision's
 valve-current monitor. The notch holds no cell, macro, signal or clock wire,
