@@ -52,6 +52,47 @@ utilization is cells and macros over the L-shaped core after placement.
      - 48.7%
      - 1,073,742
 
+   * - R4
+     - RTL a953b64, flow b23e6b5, sign-off configuration 60be21c
+     - whole sign-off, FAIL
+     - +0.23 (sign-off)
+     - 0
+     - +0.12 (sign-off)
+     - 0
+     - 0
+     - 48.7%
+     - 1,112,851
+   * - R5
+     - RTL 3fd8a2d, flow 12a0034
+     - sign-off stopped after timing
+     - -0.05 (sign-off)
+     - -0.10
+     - +0.12
+     - 0
+     - 0
+     - 49.1%
+     - not recorded
+   * - R6
+     - RTL 3fd8a2d, flow c10f289 (0.25 ns setup margin)
+     - sign-off stopped after timing
+     - -0.09 (sign-off)
+     - -0.30
+     - +0.13
+     - 0
+     - 0
+     - 49.1%
+     - not recorded
+   * - R7
+     - RTL 3fd8a2d, flow 5a8b440 (core 2,166 um high, repair slew 1 ns)
+     - whole sign-off
+     - +0.52 (sign-off)
+     - 0
+     - +0.13 (sign-off)
+     - 0
+     - 0
+     - 47.0%
+     - 1,130,273
+
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
 sign-off check ran on it.
@@ -61,3 +102,5 @@ The records below describe the runs that decided something:
 - ``synthesis_outline_columns.rst``: the cell count for each outline width.
 - ``first_signoff.rst``: the first whole sign-off run (R2) and the fixes it led to.
 - ``bus_report.rst``: the routed long buses against the bus plan.
+- ``closing_timing.rst``: the setup misses of R5 and R6 and the fix that R7 carries.
+- ``reports/``: the sign-off command's console output of R4 to R7.

@@ -48,5 +48,5 @@ makes the core 2,166 um high, which brings the L back to 47.0%.
      - +0.129
      - 47.0%
 
-The R7 figures of sign-off are from a timing-only run on the layout before
-the whole R7 run, whose own figures the runs table gives.
+The R7 figures of sign-off came first from a timing-only run on the same layout;
+the whole R7 run read the same setup and hold slack.

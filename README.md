@@ -10,12 +10,52 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 
 ![Placed chip](doc/layout.png)
 
-**Not signed off.** The figures below come from the runs named in the last
-column. The open items are listed in `signoff/pending`.
+**Not signed off.** The last whole run of the sign-off command, R7, ended
+SIGNOFF OPEN: every check passed or is on the open list. Its open items, each with its figure, are in `signoff/pending`. The
+figures below come from R7 on commit 5a8b440 (RTL frozen at 3fd8a2d) unless
+the run column names another.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| FIGURES_TABLE | | | |
+| Core clock at the slow corner (1.08 V, 125 C) | 6.998 ns | setup slack +0.52 ns, hold slack +0.13 ns over every mode and corner, extracted, 5% OCV | R7 |
+| Pixel link, ring and valve link clocks | 10, 40 and 27.992 ns | met in func; shift at 40 ns met | R7 |
+| Pixel input delay at the pins | 0.5 to 4.5 ns | constrained as given; sdc check passes | R7 |
+| Ring inputs, ring clock-to-out | 2 to 16 ns, 12 ns | constrained as given; sdc check passes | R7 |
+| Valve lanes against valve_clk at the pins, 10 pF | within 3 ns | met, port skew 0.82 ns | R7 |
+| Line throughput, worst 256-run line | 519 busy cycles | 517 | R7, bench run workload |
+| Close to last window written, 16-column object | 43 cycles | 41 | R7, bench run latency |
+| Queue read to write-back, back-to-back inserts | 5 cycles | 5 | R7, bench run latency |
+| Every close of a line queued within it (255 slivers) | 1,428 cycles | 1,424 | R7, bench run slivers |
+| Cells | about 31,000 | 53,684 at synthesis (50,305 logic cells) | R7; open |
+| SRAMs | 11 | 11 | R7 |
+| Utilization on the L at RTL freeze | 47% | 47.0% | floorplan check of R7's layout |
+| Lower-right third of the core empty | no cell, wire or grid | empty | floorplan check of R7's layout |
+| Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5; the 33 ports are bond pads on TopMetal2 | R7; open, see below |
+| Static IR drop per rail | 3% | 0.86% | R7 |
+| DC electromigration of the grid | technology LEF | worst 0.38 of 1 mA/um on Metal1, 0.94 of 10 mA a cut on TopVia2 | R7, `make em` |
+| DRC with density, and LVS | clean | DRC clean (the kit's bond-pad Pad.fR markers aside, which the sign-off notes and does not count), LVS clean | R7 |
+| Scan: four chains through every flop, shift clears nothing | pass | chains of 2,462 to 2,463 flops, four patterns through | R7's layout, `make scan-shift` |
+| No unknown output after reset (four-state) | none | none on the RTL and the routed netlist | R7's layout, `make xcheck` |
+| Long buses within their stations | plan | 10 buses within plan, all with positive slack | R7's layout, `make bus-report` |
+| Coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | R7 |
+| Mutants | 85% of 30, 70% of 20 | 70% and 75% | R7; open |
+| Workload power | | 87.7 mW | R7 |
+
+Open items, from `signoff/pending`:
+
+- The chip has 53,684 cells against about 31,000. No outline width
+  brings it near (`runs/synthesis_outline_columns.rst`); the registers are
+  almost twice the plan's estimate. The locked planned size of 62,000 cells
+  misstates the requirement's figure.
+- The locked top layer of Metal5 counts the 33 signal ports, which are the
+  bond pads of the pad ring on TopMetal2. No signal wire lies above Metal5.
+- The mutant score over all modules: 21 of 30 caught, 26
+  needed. Five of the survivors change nothing that the ports show.
+- On two disjoint 256-run lines the second line's objects run out of labels
+  and take the reserved label, which is never ejected.
+
+The hold and setup figures of R5 and R6, the first whole run R4 and what each
+led to are in `runs/`.
 
 ## Using the repository
 
@@ -29,21 +69,22 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It runs the sign-off command's lock, design and bench checks, the flow through
-global placement, the equivalence proof of the placed netlist against the RTL,
-the early sign-off of the placed design, and the floorplan check.
-
-Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the flow through global placement, the equivalence proof of the
+placed netlist against the RTL, the early sign-off of the placed design, and
+the floorplan check.
 
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make finish` | routed layout, DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views/` |
-| `make signoff` | the whole sign-off run on a fresh build |
-| `make scan-shift` | shift patterns through the four scan chains of the routed netlist |
+| `make signoff` | the whole sign-off run, then the project's own checks below |
+| `make em` | current density of the power grid against the technology LEF |
+| `make scan-shift` | patterns shifted through the four scan chains of the routed netlist |
 | `make xcheck` | four-state check that no output is unknown after reset |
 | `make bus-report` | the routed long buses against the bus plan |
+| `make check-floorplan` | utilization, notch, pads, macros, layers and scan chains of the placed design |
 | `bash tests/units/run.sh` | unit testbenches |
 
 Make `build/` a link to a folder of your own under `/var/cache` before the
@@ -51,8 +92,8 @@ first run; it is not part of the repository.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with floorplan, clocking, budgets and
-  the outcome of every overflow.
+- `doc/spec.rst`: the specification, with floorplan, clocking, budgets, the
+  RTL freeze and the outcome of every overflow.
 - `doc/interface.rst`: ports, link formats and registers.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/bus_plan.rst`: the long-bus plan and its routed report.
