@@ -102,3 +102,8 @@ max = 43
 [[goal]]
 figure = "bench_queue_rmw_cycles"
 max = 5
+
+# Outline at RTL freeze: the L-shaped core at 47% utilization in its pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 8356000
