@@ -51,7 +51,7 @@ CTS_DEF := $(PNR_DIR)/4_cts.def
 ROUTE_DEF := $(PNR_DIR)/5_route.def
 FINAL_DEF := $(PNR_DIR)/6_final.def
 FINAL_GDS := $(PNR_DIR)/6_final.gds
-ECO_DEF := $(BUILD)/eco/6_final.def
+ECO_DEF := $(PNR_DIR)/5_3_eco.def
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEWS := $(addprefix $(VIEWS_DIR)/apurimac,.gds .lef .v .spef) \
@@ -199,4 +199,4 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/eco $(VIEWS_DIR) $(EQUIV_DIR) $(BUILD)/bench $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(BUILD)/bench $(STAMPS)

@@ -34,8 +34,13 @@ $(CTS_DEF): $(PNR_DIR)/4_1_cts.odb $(call stamps,$(SHIFT_SDC) $(LAYOUT_COMMON) f
 $(ROUTE_DEF): $(CTS_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/route.tcl)
 	$(LAYOUT_ENV) $(call layout,flow/route.tcl,$(PNR_DIR)/5_route.log)
 
+# Timing ECO on the extracted routed wires
+$(ECO_DEF): $(ROUTE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/eco.tcl)
+	$(LAYOUT_ENV) $(call layout,flow/eco.tcl,$(PNR_DIR)/5_3_eco.log)
+	@grep '^eco' $(PNR_DIR)/5_3_eco.log
+
 # Extraction and final views
-$(FINAL_DEF): $(ROUTE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/finish.tcl)
+$(FINAL_DEF): $(ECO_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/finish.tcl)
 	$(LAYOUT_ENV) $(call layout,flow/finish.tcl,$(PNR_DIR)/6_final.log)
 
 # Layout stream

@@ -1,0 +1,140 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage 5_route
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+
+# Time the routed wires at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_3_eco_before.spef
+read_spef -corner slow $results_dir/5_3_eco_before.spef
+read_spef -corner fast $results_dir/5_3_eco_before.spef
+
+# Count the slew and capacitance misses inside the core
+# The pad pins and ports face the board, whose loads lie outside the pad
+# cells' Liberty limits by design, so they are left out of the count.
+proc core_drv_misses {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set misses 0
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        set pin [lindex $line 0]
+        if {[string first / $pin] < 0 || [string match u_pad_* $pin]} {
+            continue
+        }
+        incr misses
+    }
+    close $stream
+    return $misses
+}
+
+proc eco_figures {label} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set drv [core_drv_misses $::reports_dir/5_3_eco_${label}_drv.rpt]
+    puts [format "eco %s: setup %.3f ns, hold %.3f ns, slew and capacitance misses in the core %d" \
+        $label $setup $hold $drv]
+    return [list $setup $hold $drv]
+}
+lassign [eco_figures before] setup_before hold_before drv_before
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} > $reports_dir/5_3_eco_before.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+    >> $reports_dir/5_3_eco_before.rpt
+
+# Keep the routed database when nothing is short
+# The margins are the flow's own, so that the sign-off extraction, which is
+# not this one, still finds the paths met.
+set setup_short [expr {$setup_before < $setup_margin}]
+set hold_short [expr {$hold_before < $hold_margin}]
+if {!$setup_short && !$hold_short && $drv_before == 0} {
+    puts "eco: no repair needed, the routed database is kept"
+    write_stage 5_3_eco
+    return
+}
+
+# Note the cells and nets before the repair
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair on the extracted wires
+# Only new and resized cells may move in the legalization, so that the rest
+# of the routing stays as it is.
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+global_route -start_incremental
+if {$drv_before > 0} {
+    repair_design
+}
+if {$setup_short} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Find the cells that the repair added or resized
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells added or resized"
+detailed_placement
+
+# Destroy the wires of every net on a changed cell, then route them again
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_congestion.rpt
+detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
+filler_placement $filler_cells
+global_connect
+
+# Time the result
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_3_eco_after.spef
+read_spef -corner slow $results_dir/5_3_eco_after.spef
+read_spef -corner fast $results_dir/5_3_eco_after.spef
+eco_figures after
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} > $reports_dir/5_3_eco_after.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+    >> $reports_dir/5_3_eco_after.rpt
+
+write_stage 5_3_eco
