@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global-place place cts route finish eco signoff ci views bench equiv early check-floorplan scan-shift xcheck em clean FORCE
+.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench equiv early check-floorplan scan-shift xcheck em clean FORCE
 
 # Stamp an input by its content
 # A stamp is rewritten only when the hash of its file changes, so a stage that
@@ -155,6 +155,27 @@ bench:
 	            echo "bench: $$plusargs: passed"; \
 	        else \
 	            echo "bench: $$plusargs: FAILED, see $$log"; status=1; \
+	        fi; \
+	    done; \
+	    exit $$status; }
+
+# Output traces of every bench run
+# Each run writes every change of the chip's outputs with its time, so that two
+# trees whose behaviour must not differ (a change of clocking or structure, say)
+# can be compared run by run with diff -r on their trace folders.
+TRACE_DIR := $(BUILD)/trace
+
+trace:
+	@mkdir -p $(TRACE_DIR)
+	@python3 -c "import json; print(chr(10).join(json.load(open('design.json'))['bench']['plusargs']))" | { \
+	    status=0; \
+	    while read -r plusargs; do \
+	        name=$$(echo "$$plusargs" | sed 's/+//g; s/ /_/g'); \
+	        if $(call simulate,$(SIM_MODELS) $(BENCH_FILES) tests/trace/output_trace.sv,$(BENCH_TOP),$(BENCH_SEED),$$plusargs +trace=$(TRACE_DIR)/$$name.trace) \
+	            > $(TRACE_DIR)/$$name.log 2>&1 && tail -1 $(TRACE_DIR)/$$name.log | grep -qx 'BENCH PASS'; then \
+	            echo "trace: $$plusargs: $$(wc -l < $(TRACE_DIR)/$$name.trace) output changes"; \
+	        else \
+	            echo "trace: $$plusargs: FAILED, see $(TRACE_DIR)/$$name.log"; status=1; \
 	        fi; \
 	    done; \
 	    exit $$status; }
