@@ -75,7 +75,8 @@
       "+test=ring +seed=2",
       "+test=decide",
       "+test=shift",
-      "+test=slivers"
+      "+test=slivers",
+      "+test=collide"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1899,6 +1899,433 @@ module apurimac_tb;
     check_status("shift mode");
   endtask
 
+  // Collisions: ring accesses and hardware events that meet in one core cycle
+
+  // Probes are sampled at the falling edge of clk_core, in the middle of the cycle, so that they read
+  // the register values of that cycle in either simulator. An access occupies the cycle in which
+  // reg_req_valid is high, and its effect shows in the next one.
+  typedef struct {
+    int cycle;
+    bit write;
+    bit [7:0] address;
+    bit [31:0] data;
+    bit run_dropped;
+    bit label_exhausted;
+    bit line_open;
+    bit scan_active;
+    bit [15:0] runs_before;
+    bit [15:0] runs_after;
+    bit [5:0] sticky_before;
+    bit [5:0] sticky_after;
+  } access_probe_t;
+
+  typedef struct {
+    int cycle;
+    int valve;
+  } decision_probe_t;
+
+  int core_cycle = 0;
+  access_probe_t access_seen[$];
+  access_probe_t access_open;
+  bit access_waiting = 0;
+  decision_probe_t decisions[$];
+  int drop_first = -1;
+  int drop_last = -1;
+  int double_drops = 0;
+  int double_misses = 0;
+  bit double_pending = 0;
+  int double_expected = 0;
+
+  always @(negedge clk_core) begin
+    core_cycle++;
+
+    // finish the access of the previous cycle
+    if (access_waiting) begin
+      access_open.runs_after = dut.u_core.u_reg_file.runs_dropped;
+      access_open.sticky_after = dut.u_core.u_reg_file.status_sticky;
+      access_seen.push_back(access_open);
+      access_waiting = 0;
+    end
+    if (dut.u_core.u_reg_file.reg_req_valid === 1'b1) begin
+      access_open.cycle = core_cycle;
+      access_open.write = dut.u_core.u_reg_file.reg_write;
+      access_open.address = dut.u_core.u_reg_file.reg_addr;
+      access_open.data = dut.u_core.u_reg_file.reg_wdata;
+      access_open.run_dropped = dut.u_core.u_reg_file.ev_run_dropped;
+      access_open.label_exhausted = dut.u_core.u_reg_file.ev_label_exhausted;
+      access_open.line_open = dut.u_core.u_run_extract.line_open;
+      access_open.scan_active = dut.u_core.u_win_queue.scan_active;
+      access_open.runs_before = dut.u_core.u_reg_file.runs_dropped;
+      access_open.sticky_before = dut.u_core.u_reg_file.status_sticky;
+      access_waiting = 1;
+    end
+
+    // track the stretch of dropped runs
+    if (dut.u_core.u_reg_file.ev_run_dropped === 1'b1) begin
+      if (drop_first < 0) drop_first = core_cycle;
+      drop_last = core_cycle;
+    end
+
+    // log every decision with the first valve of its object
+    if (dut.u_core.u_obj_decide.decided === 1'b1) begin
+      decision_probe_t decision;
+      decision.cycle = core_cycle;
+      decision.valve = dut.u_core.u_obj_decide.held_first_valve;
+      decisions.push_back(decision);
+    end
+
+    // check the count of a cycle with a budget drop and a ninth window together
+    if (double_pending) begin
+      if (dut.u_core.u_reg_file.windows_dropped != double_expected) double_misses++;
+      double_pending = 0;
+    end
+    if (dut.u_core.u_reg_file.ev_window_dropped === 1'b1 && dut.u_core.u_reg_file.ev_queue_window_dropped === 1'b1) begin
+      double_drops++;
+      double_expected = dut.u_core.u_reg_file.windows_dropped + dut.u_core.u_reg_file.windows_dropped_add + 1;
+      if (double_expected > 65535) double_expected = 65535;
+      double_pending = 1;
+    end
+  end
+
+  // 256 one-pixel runs in beats 0 to 255, then two runs in every later beat. The later runs pass
+  // the 256-run limit and take two extractor cycles per beat, so RUNS_DROPPED counts up in every
+  // core cycle for about 512 cycles.
+  function automatic ejs_line drop_line();
+    ejs_line line = new;
+    for (int b = 0; b < 256; b++) line.fill(4 * b + 1, 4 * b + 1, 1);
+    for (int b = 256; b < LINE_BEATS; b++) begin
+      line.fill(4 * b, 4 * b, 2);
+      line.fill(4 * b + 2, 4 * b + 2, 2);
+    end
+    line.tag = "512 dropped runs";
+    return line;
+  endfunction
+
+  // Send one access in the drop stretch of a line, trying later lines until it meets a dropped run
+  task automatic drop_collision(string what, bit write, bit [7:0] address, bit [31:0] data,
+                                output access_probe_t probe, output bit [31:0] result);
+    realtime offset = 2300.0;
+    bit hit = 0;
+    for (int attempt = 1; attempt <= 3 && !hit; attempt++) begin
+      line_queue.push_back(drop_line());
+      queue_blank(2);
+      wait (line_queue.size() == 2);
+      drop_first = -1;
+      drop_last = -1;
+      wait_offset(offset);
+      access_seen.delete();
+      if (write) reg_write(address, data);
+      else reg_read(address, result);
+      checks++;
+      if (access_seen.size() != 1) begin
+        fail($sformatf("%s: %0d accesses seen inside the chip, expected 1", what, access_seen.size()));
+        return;
+      end
+      probe = access_seen[0];
+      hit = probe.run_dropped;
+      drain_lines();
+      progress($sformatf("%s, try %0d: access in cycle %0d of a drop stretch of %0d cycles, %s", what, attempt,
+                         probe.cycle - drop_first, drop_last - drop_first + 1, hit ? "met a dropped run" : "missed"));
+      offset += 300.0;
+    end
+    expect_true({what, ": the access met a dropped run in its cycle"}, hit);
+  endtask
+
+  // Ring writes and reads of RUNS_DROPPED and STATUS while the runs are being dropped
+  task automatic collide_counters();
+    access_probe_t probe;
+    bit [31:0] value;
+    bit [31:0] line_first;
+    bit [31:0] line_last;
+
+    progress("write to RUNS_DROPPED in a cycle that counts a dropped run");
+    drop_collision("write to RUNS_DROPPED", 1, REG_COUNTER_BASE + CNT_RUNS_DROPPED, 32'h0, probe, value);
+    expect_equal("RUNS_DROPPED after the write cycle (increment kept, data ignored)", probe.runs_after, probe.runs_before + 1);
+    check_counters("write to a counter");
+
+    progress("W1C of STATUS in a cycle that sets run_overflow");
+    drop_collision("W1C of STATUS", 1, REG_STATUS, 32'h3F00, probe, value);
+    expect_true("label_exhausted set before the W1C", probe.sticky_before[ST_LABEL_EXHAUSTED - 8]);
+    expect_true("no label_exhausted event in the W1C cycle", !probe.label_exhausted);
+    expect_equal("run_overflow after the W1C cycle (event wins)", probe.sticky_after[ST_RUN_OVERFLOW - 8], 1);
+    expect_equal("label_exhausted after the W1C cycle (cleared)", probe.sticky_after[ST_LABEL_EXHAUSTED - 8], 0);
+
+    // the rest of the line keeps setting run_overflow, and the objects close on the next line
+    model.flag(ST_RUN_OVERFLOW);
+    check_status("W1C with an event");
+
+    progress("read of RUNS_DROPPED while it counts up in every cycle");
+    reg_read(REG_COUNTER_BASE + CNT_RUNS_DROPPED, line_first);
+    drop_collision("read of RUNS_DROPPED", 0, REG_COUNTER_BASE + CNT_RUNS_DROPPED, 32'h0, probe, value);
+    reg_read(REG_COUNTER_BASE + CNT_RUNS_DROPPED, line_last);
+    progress($sformatf("RUNS_DROPPED %0d before the line, %0d read in the stretch, %0d after", line_first, value, line_last));
+    expect_equal("read value is the count of the access cycle", value, probe.runs_before);
+    expect_equal("count of the cycle after the read", probe.runs_after, probe.runs_before + 1);
+    expect_true("read value lies inside the line's count", value > line_first && value < line_last);
+    check_counters("read while counting");
+    check_status("read while counting");
+  endtask
+
+  // AREA_MIN written while the closes of 16 objects of 16 columns are being decided. Every object
+  // decided up to the write's cycle is judged with the old value and ejected whole, and every later
+  // one with the new value and rejected.
+  task automatic collide_config();
+    realtime offset = 4400.0;
+    realtime beat_offset_default = beat_offset_ns;
+    int next_decision;
+    bit hit = 0;
+    progress("AREA_MIN written while the closes of 16 objects are decided");
+    write_between_lines(REG_EJECT_DELAY, 4);
+    for (int attempt = 1; attempt <= 6 && !hit; attempt++) begin
+      config_write_once(attempt, offset, next_decision);
+      hit = (next_decision == 0 || next_decision == 1);
+
+      // Move the write later by whole ring cycles and the line earlier by pixel cycles, so that
+      // the next decision falls half a cycle after the write.
+      if (!hit && next_decision > 0) begin
+        real shift = next_decision - 0.5;
+        int ring_cycles = int'($floor(shift * core_period_ns / 40.0));
+        int pixel_cycles = int'((shift * core_period_ns - ring_cycles * 40.0) / 10.0 + 0.5);
+        offset += ring_cycles * 40.0;
+        beat_offset_ns -= pixel_cycles * 10.0;
+
+        // keep the first beat well after the strobe by moving both by a ring cycle
+        while (beat_offset_ns < 130.0) begin
+          beat_offset_ns += 40.0;
+          offset += 40.0;
+        end
+      end
+    end
+    beat_offset_ns = beat_offset_default;
+    expect_true("a decision fell in the cycle of the AREA_MIN write or the next", hit);
+  endtask
+
+  task automatic config_write_once(int attempt, realtime offset, output int next_decision);
+    ejs_line lines[$];
+    int first_tick;
+    int write_cycle = -1;
+    int early = 0;
+    int late = 0;
+    bit [VALVES-1:0] expected = 0;
+    bit [31:0] ejected_before;
+    bit [31:0] value;
+
+    write_between_lines(REG_AREA_MIN, 1);
+    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, ejected_before);
+    sixteen_objects(lines, 0);
+    foreach (lines[i]) lines[i].seen = 0;
+    queue_lines(lines);
+    queue_blank(5);
+    wait (line_queue.size() == 7);
+    first_tick = tick_id;
+    while (tick_id < first_tick + 2) @(tick_event);
+    decisions.delete();
+    wait_offset(offset);
+    access_seen.delete();
+    reg_write(REG_AREA_MIN, 32'hFFFF);
+    foreach (access_seen[i]) if (access_seen[i].write && access_seen[i].address == REG_AREA_MIN) write_cycle = access_seen[i].cycle;
+    for (int i = 4; i <= 5; i++) begin
+      while (tick_id < first_tick + i) @(tick_event);
+      set_mode(first_tick + i, first_tick + i, FRAME_ANY);
+    end
+    drain_lines();
+    wait_ticks(2);
+
+    // objects decided up to the write cycle keep the old limit
+    next_decision = -1;
+    foreach (decisions[i]) begin
+      if (decisions[i].cycle >= write_cycle && next_decision < 0) next_decision = decisions[i].cycle - write_cycle;
+      if (decisions[i].cycle <= write_cycle) begin
+        early++;
+        for (int v = decisions[i].valve; v < decisions[i].valve + 16; v++) expected[v] = 1;
+      end
+      else late++;
+    end
+    progress($sformatf("AREA_MIN write, try %0d, beats from %0.0f ns: %0d objects decided up to its cycle, %0d after, the next %0d cycles on",
+                       attempt, beat_offset_ns, early, late, next_decision));
+    expect_true("the write lands between the decisions of the line", write_cycle > 0 && early > 0 && late > 0);
+    expect_equal("decisions of the 16 objects", early + late, 16);
+    checks++;
+    if (!frame_seen.exists(first_tick + 4) || !frame_seen.exists(first_tick + 5)) fail("no valve frames for the window lines");
+    else begin
+      for (int i = 4; i <= 5; i++)
+        expect_true($sformatf("valves of window line %0d: %0d on, %0d of them expected, %0d expected", i - 3,
+                              $countones(frame_bits[first_tick + i]), $countones(frame_bits[first_tick + i] & expected),
+                              $countones(expected)), frame_bits[first_tick + i] == expected);
+    end
+    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, value);
+    expect_equal("OBJECTS_EJECTED by the objects decided before the write", value - ejected_before, early);
+    model.write_register(REG_AREA_MIN, 32'hFFFF);
+    model.count(CNT_OBJECTS_CLOSED, 16);
+    model.count(CNT_OBJECTS_EJECTED, early);
+    model.count(CNT_WINDOWS_WRITTEN, 16 * early);
+    check_counters("config write");
+  endtask
+
+  // Two drops on WINDOWS_DROPPED in one cycle: every queue is filled with eight windows, then 255
+  // slivers close on one line. The window budget drops 127 of them, and each of the other 128
+  // sends two ninth windows, so budget drops and ninth windows meet while the last kept ones are
+  // being inserted.
+  task automatic collide_double();
+    ejs_line line;
+    bit [31:0] dropped_before;
+    bit [31:0] ejected_before;
+    bit [31:0] written_before;
+    bit [31:0] value;
+
+    progress("eight windows on every valve, then 255 slivers over full queues");
+    write_between_lines(REG_AREA_MIN, 1);
+    write_between_lines(REG_EJECT_DELAY, 20);
+    for (int i = 0; i < 8; i++) begin
+      ejs_line lines[$];
+      sixteen_objects(lines, 0);
+      line_queue.push_back(lines[0]);
+      queue_blank(1);
+    end
+
+    // one more blank line, so that the last closes are done before the counts are read
+    queue_blank(1);
+    line = new;
+    for (int k = 0; k < 255; k++) line.fill(8 * k + 7, 8 * k + 8, 1 + k % 3);
+    line.seen = 0;
+    line_queue.push_back(line);
+    queue_blank(1);
+    wait (line_queue.size() == 2);
+    reg_read(REG_COUNTER_BASE + CNT_WINDOWS_DROPPED, dropped_before);
+    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, ejected_before);
+    reg_read(REG_COUNTER_BASE + CNT_WINDOWS_WRITTEN, written_before);
+    double_drops = 0;
+    double_misses = 0;
+    drain_lines();
+    wait_ticks(8);
+    progress($sformatf("%0d cycles with a budget drop and a ninth window together", double_drops));
+    expect_true("a budget drop and a ninth window met in one cycle", double_drops > 0);
+    expect_equal("cycles whose WINDOWS_DROPPED did not add both drops", double_misses, 0);
+    reg_read(REG_COUNTER_BASE + CNT_WINDOWS_DROPPED, value);
+    expect_equal("WINDOWS_DROPPED by 127 dropped slivers and 256 ninth windows", value - dropped_before, 254 + 256);
+    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, value);
+    expect_equal("OBJECTS_EJECTED by the slivers within the budget", value - ejected_before, 128);
+    reg_read(REG_COUNTER_BASE + CNT_WINDOWS_WRITTEN, value);
+    expect_equal("WINDOWS_WRITTEN by the slivers", value - written_before, 0);
+    model.count(CNT_OBJECTS_CLOSED, 255);
+    model.count(CNT_OBJECTS_EJECTED, 128);
+    model.count(CNT_WINDOWS_DROPPED, 510);
+    model.flag(ST_WINDOW_OVERFLOW);
+    check_counters("double drops");
+    check_status("double drops");
+  endtask
+
+  // A frame sent while rst_n holds the chip in reset is neither served nor forwarded
+  task automatic collide_chip_reset();
+    ring_watch = 1;
+    #200.0;
+    progress("write frame to EJECT_DELAY while rst_n is low");
+    ring_expect_silence({16'h0, 4'h0, 1'b1, 1'b0, 2'b00, REG_EJECT_DELAY, 32'd77}, 48, "frame during rst_n");
+  endtask
+
+  // CONTROL.pix_reset written while a line is in flight. The chip counts the missing tail of the
+  // cut line, from the last beat that reached the extractor, when the next line's beat 0 arrives.
+  task automatic collide_pixel_reset();
+    ejs_line cut;
+    bit [31:0] lost_before;
+    bit [31:0] value;
+    int last_beat;
+    access_probe_t probe;
+
+    progress("CONTROL.pix_reset written while a line is in flight");
+    reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, lost_before);
+    cut = new;
+    cut.lost_min = 1;
+    cut.lost_max = 511;
+    cut.tag = "cut by pixel reset";
+    line_queue.push_back(cut);
+    queue_blank(2);
+    wait (line_queue.size() == 2);
+    wait_offset(1500.0);
+    access_seen.delete();
+    reg_write(REG_CONTROL, 32'h5);
+    probe = access_seen[0];
+    expect_true("pixel reset lands while the line is open", probe.line_open);
+
+    // served while the pixel domain is in reset
+    reg_expect(REG_COUNTER_BASE + CNT_BEATS_LOST, lost_before, "BEATS_LOST during the pixel reset");
+    reg_write(REG_AREA_MAX, 32'h7FFF);
+    reg_expect(REG_AREA_MAX, 32'h7FFF, "AREA_MAX written during the pixel reset");
+    reg_write(REG_AREA_MAX, 32'hFFFF);
+    last_beat = dut.u_core.u_run_extract.last_index;
+    progress($sformatf("last beat of the cut line taken: %0d", last_beat));
+    expect_true("the pixel reset cut the line", last_beat > 0 && last_beat < 511);
+
+    // release after the next line, so that it is dropped whole
+    @(tick_event);
+    wait_offset(5500.0);
+    reg_write(REG_CONTROL, 32'h4);
+    drain_lines();
+    reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, value);
+    expect_equal("BEATS_LOST by the tail of the cut line", value - lost_before, 511 - last_beat);
+    model.counter_min[CNT_BEATS_LOST] = value;
+    model.counter_max[CNT_BEATS_LOST] = value;
+    check_counters("pixel reset");
+  endtask
+
+  // CONTROL.pipe_reset written while a line of new objects is in flight: the objects are lost
+  // without a count, and the pipeline takes lines again from the first beat 0 after clearing.
+  task automatic collide_pipe_reset();
+    ejs_line line;
+    bit [31:0] value;
+    int mark;
+    access_probe_t probe;
+
+    progress("CONTROL.pipe_reset written while a line is in flight");
+    write_between_lines(REG_EJECT_DELAY, 4);
+    line = runs_line(40, 160, 12, 20, 2);
+    line_queue.push_back(line);
+    line_queue.push_back(runs_line(40, 160, 12, 20, 3));
+    wait (line_queue.size() == 1);
+    mark = tick_id;
+    wait_offset(500.0);
+    set_mode(mark, mark, FRAME_NONE);
+    default_mode = FRAME_ZERO;
+    access_seen.delete();
+    reg_write(REG_CONTROL, 32'h6, ACTION_PIPE_RESET);
+    probe = access_seen[0];
+    expect_true("pipeline reset lands while the line is open", probe.line_open);
+    expect_true("pipeline reset lands while the valve scan runs", probe.scan_active);
+    reg_read(REG_STATUS, value);
+    expect_equal("STATUS.pipe_clearing read during the pipeline reset", value[0], 1);
+    @(tick_event);
+    wait_offset(5500.0);
+    default_mode = FRAME_CHECK;
+    reg_write(REG_CONTROL, 32'h4, ACTION_PIPE_RELEASE);
+
+    // the next object is taken and ejected on its line + 4
+    line = runs_line(40, 160, 12, 20, 1);
+    line_queue.push_back(line);
+    queue_blank(7);
+    drain_lines();
+    reg_read(REG_STATUS, value);
+    expect_equal("STATUS.pipe_clearing after clearing", value[0], 0);
+    expect_true("no valve frame in the line period of the cut scan", !frame_seen.exists(mark));
+    check_counters("pipeline reset");
+  endtask
+
+  task automatic test_collide();
+    rst_n = 0;
+    ring_rst_n = 1;
+    collide_chip_reset();
+    power_up();
+    reg_expect(REG_EJECT_DELAY, 300, "EJECT_DELAY after a frame during rst_n");
+    reg_write(REG_EJECT_DELAY, 4);
+    reg_write(REG_AREA_MIN, 100);
+    collide_counters();
+    write_between_lines(REG_AREA_MIN, 1);
+    collide_config();
+    collide_double();
+    collide_pixel_reset();
+    collide_pipe_reset();
+    check_status("collide");
+  endtask
+
   // Run selection and watchdog
 
   initial begin
@@ -1923,6 +2350,7 @@ module apurimac_tb;
       "ring": limit_ns = 1.0e6;
       "decide": limit_ns = 2.5e6;
       "shift": limit_ns = 2.0e6;
+      "collide": limit_ns = 3.0e6;
       default: limit_ns = 1.0e6;
     endcase
     fork
@@ -1945,6 +2373,7 @@ module apurimac_tb;
       "ring": test_ring();
       "decide": test_decide();
       "shift": test_shift();
+      "collide": test_collide();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
