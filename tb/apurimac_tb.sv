@@ -1917,6 +1917,9 @@ module apurimac_tb;
     bit [15:0] runs_after;
     bit [5:0] sticky_before;
     bit [5:0] sticky_after;
+    bit [4:0] figure_valid;
+    bit [11:0] figure_sample[5];
+    bit [11:0] figure_after[5];
   } access_probe_t;
 
   typedef struct {
@@ -1943,6 +1946,11 @@ module apurimac_tb;
     if (access_waiting) begin
       access_open.runs_after = dut.u_core.u_reg_file.runs_dropped;
       access_open.sticky_after = dut.u_core.u_reg_file.status_sticky;
+      access_open.figure_after[0] = dut.u_core.u_reg_file.line_busy_max;
+      access_open.figure_after[1] = dut.u_core.u_reg_file.line_elapsed_max;
+      access_open.figure_after[2] = dut.u_core.u_reg_file.close_latency_max;
+      access_open.figure_after[3] = dut.u_core.u_reg_file.close_wait_max;
+      access_open.figure_after[4] = dut.u_core.u_reg_file.queue_rmw_max;
       access_seen.push_back(access_open);
       access_waiting = 0;
     end
@@ -1957,6 +1965,14 @@ module apurimac_tb;
       access_open.scan_active = dut.u_core.u_win_queue.scan_active;
       access_open.runs_before = dut.u_core.u_reg_file.runs_dropped;
       access_open.sticky_before = dut.u_core.u_reg_file.status_sticky;
+      access_open.figure_valid = {dut.u_core.u_reg_file.perf_rmw_valid, dut.u_core.u_reg_file.perf_close_wait_valid,
+                                  dut.u_core.u_reg_file.perf_close_valid, dut.u_core.u_reg_file.perf_line_valid,
+                                  dut.u_core.u_reg_file.perf_line_valid};
+      access_open.figure_sample[0] = dut.u_core.u_reg_file.perf_line_busy;
+      access_open.figure_sample[1] = dut.u_core.u_reg_file.perf_line_elapsed;
+      access_open.figure_sample[2] = dut.u_core.u_reg_file.perf_close_cycles;
+      access_open.figure_sample[3] = dut.u_core.u_reg_file.perf_close_wait;
+      access_open.figure_sample[4] = dut.u_core.u_reg_file.perf_rmw_cycles;
       access_waiting = 1;
     end
 
@@ -2172,10 +2188,12 @@ module apurimac_tb;
     bit [31:0] ejected_before;
     bit [31:0] written_before;
     bit [31:0] value;
+    int prefill_tick;
 
     progress("eight windows on every valve, then 255 slivers over full queues");
     write_between_lines(REG_AREA_MIN, 1);
     write_between_lines(REG_EJECT_DELAY, 20);
+    line_queue.delete();
     for (int i = 0; i < 8; i++) begin
       ejs_line lines[$];
       sixteen_objects(lines, 0);
@@ -2190,6 +2208,8 @@ module apurimac_tb;
     line.seen = 0;
     line_queue.push_back(line);
     queue_blank(1);
+    wait (line_queue.size() == 18);
+    prefill_tick = tick_id;
     wait (line_queue.size() == 2);
     reg_read(REG_COUNTER_BASE + CNT_WINDOWS_DROPPED, dropped_before);
     reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, ejected_before);
@@ -2197,7 +2217,10 @@ module apurimac_tb;
     double_drops = 0;
     double_misses = 0;
     drain_lines();
-    wait_ticks(8);
+    collide_maxima(prefill_tick);
+
+    // let the last prefill windows fire before the counts are read
+    while (tick_id < prefill_tick + 20 + 2 * 7 + 1) @(tick_event);
     progress($sformatf("%0d cycles with a budget drop and a ninth window together", double_drops));
     expect_true("a budget drop and a ninth window met in one cycle", double_drops > 0);
     expect_equal("cycles whose WINDOWS_DROPPED did not add both drops", double_misses, 0);
@@ -2213,6 +2236,31 @@ module apurimac_tb;
     model.flag(ST_WINDOW_OVERFLOW);
     check_counters("double drops");
     check_status("double drops");
+  endtask
+
+  // A write to 0x20 in a cycle with a new queue figure. The scan of each window line pops all 256
+  // heads, one every other cycle, so the write is moved by a ring cycle per line until it meets one.
+  task automatic collide_maxima(int prefill_tick);
+    realtime offset = 0.0;
+    access_probe_t probe;
+    bit hit = 0;
+    progress("write to 0x20 while the scan pops every queue head");
+    for (int i = 0; i < 8 && !hit; i++) begin
+      while (tick_id < prefill_tick + 20 + 2 * i) @(tick_event);
+      wait_offset(offset);
+      access_seen.delete();
+      reg_write(REG_LINE_BUSY_MAX, 32'h0);
+      probe = access_seen[0];
+      hit = probe.figure_valid[4];
+      progress($sformatf("write to 0x20 in the scan of line %0d: %s", tick_line[tick_id],
+                         hit ? $sformatf("met a queue figure of %0d cycles", probe.figure_sample[4]) : "missed"));
+      offset += 40.0;
+    end
+    expect_true("the write to 0x20 met a new queue figure in its cycle", hit);
+    for (int f = 0; f < 5; f++)
+      expect_equal($sformatf("worst figure 0x%02h after the clearing cycle", REG_LINE_BUSY_MAX + f), probe.figure_after[f],
+                   probe.figure_valid[f] ? probe.figure_sample[f] : 0);
+    expect_true("the new queue figure is not 0", probe.figure_after[4] != 0);
   endtask
 
   // A frame sent while rst_n holds the chip in reset is neither served nor forwarded
