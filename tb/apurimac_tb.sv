@@ -1932,6 +1932,7 @@ module apurimac_tb;
   access_probe_t access_open;
   bit access_waiting = 0;
   decision_probe_t decisions[$];
+  decision_probe_t loads[$];
   int drop_first = -1;
   int drop_last = -1;
   int double_drops = 0;
@@ -1988,6 +1989,12 @@ module apurimac_tb;
       decision.cycle = core_cycle;
       decision.valve = dut.u_core.u_obj_decide.held_first_valve;
       decisions.push_back(decision);
+    end
+    if (dut.u_core.u_obj_decide.load === 1'b1) begin
+      decision_probe_t record;
+      record.cycle = core_cycle;
+      record.valve = dut.u_core.u_obj_decide.first_valve;
+      loads.push_back(record);
     end
 
     // check the count of a cycle with a budget drop and a ninth window together
@@ -2082,27 +2089,32 @@ module apurimac_tb;
     check_status("read while counting");
   endtask
 
-  // AREA_MIN written while the closes of 16 objects of 16 columns are being decided. Every object
-  // decided up to the write's cycle is judged with the old value and ejected whole, and every later
-  // one with the new value and rejected.
-  task automatic collide_config();
+  // Configuration written while the closes of 16 objects of 16 columns are being decided. Every
+  // object decided up to the write's cycle is judged with the old AREA_MIN and ejected whole, and
+  // every later one with the new value and rejected. EJECT_DELAY is taken when the decision loads
+  // the close record, and each object sends all its windows with the value of that cycle.
+  localparam int FIELD_AREA_MIN = 0;
+  localparam int FIELD_EJECT_DELAY = 1;
+
+  task automatic collide_config(int field);
     realtime offset = 4400.0;
     realtime beat_offset_default = beat_offset_ns;
-    int next_decision;
+    int last_event;
+    int next_event;
     bit hit = 0;
-    progress("AREA_MIN written while the closes of 16 objects are decided");
-    write_between_lines(REG_EJECT_DELAY, 4);
+    string name = (field == FIELD_AREA_MIN) ? "AREA_MIN" : "EJECT_DELAY";
+    string event_name = (field == FIELD_AREA_MIN) ? "decision" : "record load";
+    progress($sformatf("%s written while the closes of 16 objects are decided", name));
     for (int attempt = 1; attempt <= 6 && !hit; attempt++) begin
-      config_write_once(attempt, offset, next_decision);
-      hit = (next_decision == 0 || next_decision == 1);
+      config_write_once(field, attempt, offset, last_event, next_event);
+      hit = (last_event == 0 || next_event == 1);
 
-      // Move the write later by whole ring cycles and the line earlier by pixel cycles, so that
-      // the next decision falls half a cycle after the write.
-      if (!hit && next_decision > 0) begin
-        real shift = next_decision - 0.5;
-        int ring_cycles = int'($floor(shift * core_period_ns / 40.0));
-        int pixel_cycles = int'((shift * core_period_ns - ring_cycles * 40.0) / 10.0 + 0.5);
-        offset += ring_cycles * 40.0;
+      // The events before the write do not depend on it, so move the write onto the last of them:
+      // earlier by whole ring cycles, and the line earlier by pixel cycles for the rest.
+      if (!hit && last_event > 0) begin
+        int ring_cycles = int'($ceil(last_event * core_period_ns / 40.0));
+        int pixel_cycles = int'((ring_cycles * 40.0 - last_event * core_period_ns) / 10.0 + 0.5);
+        offset -= ring_cycles * 40.0;
         beat_offset_ns -= pixel_cycles * 10.0;
 
         // keep the first beat well after the strobe by moving both by a ring cycle
@@ -2113,20 +2125,25 @@ module apurimac_tb;
       end
     end
     beat_offset_ns = beat_offset_default;
-    expect_true("a decision fell in the cycle of the AREA_MIN write or the next", hit);
+    expect_true($sformatf("a %s fell in the cycle of the %s write or the next", event_name, name), hit);
   endtask
 
-  task automatic config_write_once(int attempt, realtime offset, output int next_decision);
+  task automatic config_write_once(int field, int attempt, realtime offset, output int last_event, output int next_event);
     ejs_line lines[$];
+    decision_probe_t events[$];
     int first_tick;
+    int last_window_line = (field == FIELD_AREA_MIN) ? 5 : 7;
     int write_cycle = -1;
     int early = 0;
     int late = 0;
-    bit [VALVES-1:0] expected = 0;
+    bit [VALVES-1:0] expected[4:7];
     bit [31:0] ejected_before;
     bit [31:0] value;
+    string name = (field == FIELD_AREA_MIN) ? "AREA_MIN" : "EJECT_DELAY";
+    string taken = (field == FIELD_AREA_MIN) ? "decided" : "loaded";
 
     write_between_lines(REG_AREA_MIN, 1);
+    write_between_lines(REG_EJECT_DELAY, 4);
     reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, ejected_before);
     sixteen_objects(lines, 0);
     foreach (lines[i]) lines[i].seen = 0;
@@ -2136,45 +2153,62 @@ module apurimac_tb;
     first_tick = tick_id;
     while (tick_id < first_tick + 2) @(tick_event);
     decisions.delete();
+    loads.delete();
     wait_offset(offset);
     access_seen.delete();
-    reg_write(REG_AREA_MIN, 32'hFFFF);
-    foreach (access_seen[i]) if (access_seen[i].write && access_seen[i].address == REG_AREA_MIN) write_cycle = access_seen[i].cycle;
-    for (int i = 4; i <= 5; i++) begin
+    if (field == FIELD_AREA_MIN) reg_write(REG_AREA_MIN, 32'hFFFF);
+    else reg_write(REG_EJECT_DELAY, 6);
+    foreach (access_seen[i]) if (access_seen[i].write) write_cycle = access_seen[i].cycle;
+    for (int i = 4; i <= last_window_line; i++) begin
       while (tick_id < first_tick + i) @(tick_event);
       set_mode(first_tick + i, first_tick + i, FRAME_ANY);
     end
     drain_lines();
     wait_ticks(2);
 
-    // objects decided up to the write cycle keep the old limit
-    next_decision = -1;
-    foreach (decisions[i]) begin
-      if (decisions[i].cycle >= write_cycle && next_decision < 0) next_decision = decisions[i].cycle - write_cycle;
-      if (decisions[i].cycle <= write_cycle) begin
-        early++;
-        for (int v = decisions[i].valve; v < decisions[i].valve + 16; v++) expected[v] = 1;
-      end
+    // objects up to the write cycle keep the old value
+    events = (field == FIELD_AREA_MIN) ? decisions : loads;
+    foreach (expected[i]) expected[i] = 0;
+    last_event = -1;
+    next_event = -1;
+    foreach (events[i]) begin
+      int first = (events[i].cycle <= write_cycle || field == FIELD_AREA_MIN) ? 4 : 6;
+      if (events[i].cycle <= write_cycle) last_event = write_cycle - events[i].cycle;
+      if (events[i].cycle >= write_cycle && next_event < 0) next_event = events[i].cycle - write_cycle;
+      if (events[i].cycle <= write_cycle) early++;
       else late++;
+      if (events[i].cycle <= write_cycle || field == FIELD_EJECT_DELAY)
+        for (int v = events[i].valve; v < events[i].valve + 16; v++) begin
+          expected[first][v] = 1;
+          expected[first + 1][v] = 1;
+        end
     end
-    progress($sformatf("AREA_MIN write, try %0d, beats from %0.0f ns: %0d objects decided up to its cycle, %0d after, the next %0d cycles on",
-                       attempt, beat_offset_ns, early, late, next_decision));
-    expect_true("the write lands between the decisions of the line", write_cycle > 0 && early > 0 && late > 0);
-    expect_equal("decisions of the 16 objects", early + late, 16);
+    progress($sformatf("%s write, try %0d, beats from %0.0f ns: %0d objects %s up to its cycle, the last %0d cycles before, %0d after, the next %0d cycles on",
+                       name, attempt, beat_offset_ns, early, taken, last_event, late, next_event));
+    expect_true("the write lands among the objects of the line", write_cycle > 0 && early > 0 && late > 0);
+    expect_equal("objects of the line", early + late, 16);
     checks++;
-    if (!frame_seen.exists(first_tick + 4) || !frame_seen.exists(first_tick + 5)) fail("no valve frames for the window lines");
-    else begin
-      for (int i = 4; i <= 5; i++)
+    for (int i = 4; i <= last_window_line; i++) begin
+      if (!frame_seen.exists(first_tick + i)) fail($sformatf("no valve frame for window line %0d", i - 3));
+      else
         expect_true($sformatf("valves of window line %0d: %0d on, %0d of them expected, %0d expected", i - 3,
-                              $countones(frame_bits[first_tick + i]), $countones(frame_bits[first_tick + i] & expected),
-                              $countones(expected)), frame_bits[first_tick + i] == expected);
+                              $countones(frame_bits[first_tick + i]), $countones(frame_bits[first_tick + i] & expected[i]),
+                              $countones(expected[i])), frame_bits[first_tick + i] == expected[i]);
     end
     reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, value);
-    expect_equal("OBJECTS_EJECTED by the objects decided before the write", value - ejected_before, early);
-    model.write_register(REG_AREA_MIN, 32'hFFFF);
+    if (field == FIELD_AREA_MIN) begin
+      expect_equal("OBJECTS_EJECTED by the objects decided before the write", value - ejected_before, early);
+      model.write_register(REG_AREA_MIN, 32'hFFFF);
+      model.count(CNT_OBJECTS_EJECTED, early);
+      model.count(CNT_WINDOWS_WRITTEN, 16 * early);
+    end
+    else begin
+      expect_equal("OBJECTS_EJECTED with either EJECT_DELAY", value - ejected_before, 16);
+      model.write_register(REG_EJECT_DELAY, 6);
+      model.count(CNT_OBJECTS_EJECTED, 16);
+      model.count(CNT_WINDOWS_WRITTEN, 256);
+    end
     model.count(CNT_OBJECTS_CLOSED, 16);
-    model.count(CNT_OBJECTS_EJECTED, early);
-    model.count(CNT_WINDOWS_WRITTEN, 16 * early);
     check_counters("config write");
   endtask
 
@@ -2193,7 +2227,6 @@ module apurimac_tb;
     progress("eight windows on every valve, then 255 slivers over full queues");
     write_between_lines(REG_AREA_MIN, 1);
     write_between_lines(REG_EJECT_DELAY, 20);
-    line_queue.delete();
     for (int i = 0; i < 8; i++) begin
       ejs_line lines[$];
       sixteen_objects(lines, 0);
@@ -2366,8 +2399,8 @@ module apurimac_tb;
     reg_write(REG_EJECT_DELAY, 4);
     reg_write(REG_AREA_MIN, 100);
     collide_counters();
-    write_between_lines(REG_AREA_MIN, 1);
-    collide_config();
+    collide_config(FIELD_AREA_MIN);
+    collide_config(FIELD_EJECT_DELAY);
     collide_double();
     collide_pixel_reset();
     collide_pipe_reset();
