@@ -189,8 +189,11 @@ the previous one's latch. A frame is all-off while ``CONTROL.valve_enable`` is
 ``CONTROL.pix_reset`` is 1. In those states a frame is still sent every line
 period. While the pipeline is in reset or clearing no scan runs, and the
 frame is sent 512 core cycles after the line strobe, at the usual point of
-the line. ``valve_clk`` is low while the core is in reset and toggles from a few
-core cycles after ``rst_n`` rises.
+the line. The one exception is a pipeline reset that asserts while the scan
+of a line is running. The scan is then cut, and that line period has no
+frame and no latch (section Simultaneous requests). ``valve_clk`` is low
+while the core is in reset and toggles from a few core cycles after
+``rst_n`` rises.
 
 Register ring
 -------------
@@ -455,15 +458,103 @@ signed 11-bit number.
   rel(head.start) <= 0 and rel(head.end) >= 0. A valid head with
   rel(head.end) <= 0 is then popped.
 
-Where requests meet
--------------------
+Simultaneous requests
+---------------------
+
+Every register, counter and queue word is updated at most once per core
+cycle, so requests that meet on it are resolved in a fixed way. A ring
+access occupies one core cycle in the register file. A write takes effect
+from the next cycle, and a read returns the value that the register holds in
+the access cycle. The table gives the outcome of each case and the testbench
+run (``+test=`` name) that shows it. Where the run is marked "cycle", a
+probe in the testbench confirms that the two requests met in one core cycle,
+and the result is checked against exact values or the model. The other runs
+exercise the case without such a probe.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 28 52 20
 
-   * - Requests on one address or resource
+   * - Case
      - Outcome
+     - Testbench run
+   * - Ring write to a counter (0x11 to 0x19) in the cycle of its increment
+     - The counters are read-only. The write is ignored and the increment
+       is kept.
+     - ``collide``, cycle
+   * - W1C write to ``STATUS`` and an event on the same bit in one cycle
+     - The event wins and the bit stays set. Other bits written with 1 are
+       cleared.
+     - ``collide``, cycle
+   * - Ring read of a counter in a cycle in which it counts
+     - The read returns the count before that cycle's increment. All 16 bits
+       are taken from one register in one core cycle, so a read is never
+       torn.
+     - ``collide``, cycle
+   * - Two increments of one counter in one cycle
+     - Both are added, up to 65,535. Only ``WINDOWS_DROPPED`` has two
+       sources: a budget drop of *n* windows and a ninth window in one
+       cycle add *n* + 1.
+     - ``collide``, cycle
+   * - Write to 0x20 and a new figure in one cycle
+     - A figure with a new sample in that cycle keeps the sample as its
+       maximum, and the other figures are cleared to 0.
+     - ``collide``, cycle
+   * - Write to ``AREA_MIN``, ``AREA_MAX``, ``ASPECT_MAX`` or ``SHARE``
+       while the objects of a line are decided
+     - Each object is judged with the values of its decision cycle, so an
+       object decided in the access cycle still uses the old values. Every
+       window of an object follows the one decision.
+     - ``collide``, cycle
+   * - Write to ``EJECT_DELAY`` while the objects of a line are decided
+     - Each object takes ``EJECT_DELAY`` once, in the cycle in which the
+       decision loads its close record, and all its windows use that value.
+       The record is loaded as soon as the object before it is decided,
+       which can be up to 2 cycles per window of that object ahead of its
+       own decision, so an object can combine the old ``EJECT_DELAY`` with
+       new limits. Queued windows keep their lines.
+     - ``collide``, cycle
+   * - Write to ``CONTROL.valve_enable`` or ``FAULT_MASK``
+     - ``valve_enable`` = 0 clears the valve state at once, so the next frame
+       is all-off. ``FAULT_MASK`` reaches ``fault`` one cycle after the
+       write.
+     - ``ring``
+   * - Ring frame while ``rst_n`` is low
+     - ``rst_n`` also resets the ring domain, so the frame is neither served
+       nor forwarded and ``ring_out_frame`` stays 0. When ``rst_n`` rises,
+       the core leaves reset after 2 core cycles and the ring domain after
+       2 ``ring_clk`` cycles, so no access reaches a core in reset.
+     - ``collide``
+   * - Ring frame during a ring reset
+     - Ignored and not forwarded.
+     - ``resets``
+   * - Ring access during a pixel or pipeline reset
+     - Served normally. ``STATUS.pipe_clearing`` reads 1 during a pipeline
+       reset.
+     - ``collide``, ``resets``
+   * - ``CONTROL.pix_reset`` written while a line is in flight
+     - The beats in the FIFO and the rest of the line are dropped, and every
+       line sent while the bit is 1 is dropped without count. The cut line
+       stays open in the pipeline until the first beat 0 after the release.
+       That beat ends it and counts its missing tail (511 less the last beat
+       taken) in ``BEATS_LOST``, and only then do its objects close.
+     - ``collide``, cycle, and ``resets``
+   * - ``CONTROL.pipe_reset`` written while a line is in flight
+     - The line's objects and every queued window are lost without count.
+       Counters, sticky bits and ``line_now`` keep their values. Beats are
+       taken again from the first beat 0 after the 256 clearing cycles. If
+       the valve scan of the line is still running (up to about 512 core
+       cycles after the line strobe), it is cut and no frame is sent in that
+       line period.
+     - ``collide``, cycle
+   * - Beat while the pipeline is not ready
+     - Dropped, without count.
+     - ``resets``
+   * - Line strobe while the pipeline is not ready
+     - ``line_now`` counts, no scan runs, and an all-off frame is sent 512
+       core cycles after the strobe. A scan runs again from the first strobe
+       after the clearing has ended.
+     - ``resets``
    * - Insert and scan on one valve
      - The queue engine serves operations in the order of their reads, and
        each sees the result of every earlier one, written or still in flight
@@ -472,40 +563,23 @@ Where requests meet
        valve on this line when the window covers it. Otherwise the window
        takes effect from the next line's scan, and the scan's pop, if any, is
        seen by the insert. Which of the two comes first is free.
+     - ``latency``
    * - Two inserts on one valve
      - Served in window order, the second sees the first.
+     - ``latency``, ``queue``
    * - Insert whose window ends on the current line, after the scan passed
        its valve
      - The window is popped without firing at the next scan and is not
        counted. ``EJECT_DELAY`` >= 256 rules it out.
+     - ``queue``
    * - Merge and update of one label
      - The order is free and not visible. The surviving record is the fold
        of both records and of every run of either label, whichever comes
        first. A read of a record that is being written takes the new record.
-   * - Register written while in use
-     - Each object uses the register values at its decision, and all its
-       windows use one ``EJECT_DELAY``. Queued windows keep their lines.
-       ``valve_enable`` = 0 clears the valve state at once, so the next frame
-       is all-off. ``FAULT_MASK`` reaches ``fault`` one cycle after the write.
-   * - W1C write and a new event on the same ``STATUS`` bit in one cycle
-     - The event wins and the bit stays set. Other bits written with 1 clear.
-   * - Two increments of one counter in one cycle
-     - Both are added (for example a budget drop and a ninth window in
-       ``WINDOWS_DROPPED``), up to 65,535.
-   * - Write to 0x20 and a new figure in one cycle
-     - The new figure is kept.
-   * - Ring frame during ring reset
-     - Ignored and not forwarded.
-   * - Ring access during a pixel or pipeline reset
-     - Served normally.
-   * - Beat during a pixel reset or while the pipeline is not ready
-     - Dropped, without count.
-   * - Line strobe while the pipeline is not ready
-     - ``line_now`` counts, no scan runs, and an all-off frame is sent 512
-       core cycles after the strobe. A scan runs again from the first strobe
-       after the clearing has ended.
+     - ``labels``
    * - Scan done while the previous frame is still shifting
      - The new frame waits for the previous latch.
+     - none
 
 First cycle after a reset
 -------------------------
