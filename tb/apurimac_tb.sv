@@ -1920,6 +1920,9 @@ module apurimac_tb;
     bit [4:0] figure_valid;
     bit [11:0] figure_sample[5];
     bit [11:0] figure_after[5];
+    bit line_rise;
+    bit [10:0] line_before;
+    bit [10:0] line_after;
   } access_probe_t;
 
   typedef struct {
@@ -1933,6 +1936,7 @@ module apurimac_tb;
   bit access_waiting = 0;
   decision_probe_t decisions[$];
   decision_probe_t loads[$];
+  int rise_cycle = -1;
   int drop_first = -1;
   int drop_last = -1;
   int double_drops = 0;
@@ -1952,6 +1956,7 @@ module apurimac_tb;
       access_open.figure_after[2] = dut.u_core.u_reg_file.close_latency_max;
       access_open.figure_after[3] = dut.u_core.u_reg_file.close_wait_max;
       access_open.figure_after[4] = dut.u_core.u_reg_file.queue_rmw_max;
+      access_open.line_after = dut.u_core.u_reg_file.line_now;
       access_seen.push_back(access_open);
       access_waiting = 0;
     end
@@ -1974,8 +1979,13 @@ module apurimac_tb;
       access_open.figure_sample[2] = dut.u_core.u_reg_file.perf_close_cycles;
       access_open.figure_sample[3] = dut.u_core.u_reg_file.perf_close_wait;
       access_open.figure_sample[4] = dut.u_core.u_reg_file.perf_rmw_cycles;
+      access_open.line_rise = dut.u_core.u_valve_scan.sect_rise;
+      access_open.line_before = dut.u_core.u_reg_file.line_now;
       access_waiting = 1;
     end
+
+    // note the cycle of each synchronized line strobe
+    if (dut.u_core.u_valve_scan.sect_rise === 1'b1) rise_cycle = core_cycle;
 
     // track the stretch of dropped runs
     if (dut.u_core.u_reg_file.ev_run_dropped === 1'b1) begin
@@ -2087,6 +2097,39 @@ module apurimac_tb;
     expect_true("read value lies inside the line's count", value > line_first && value < line_last);
     check_counters("read while counting");
     check_status("read while counting");
+  endtask
+
+  // A read of LINE_COUNT in the cycle in which line_now counts. The ring keeps its phase to the
+  // 10 us line period, so one period is stretched to move the strobe by whole core periods, and the
+  // next one shortened to bring the ring back to its phase.
+  task automatic collide_line_count();
+    realtime shift = 0.0;
+    access_probe_t probe;
+    bit [31:0] value;
+    int expected;
+    int distance;
+    bit hit = 0;
+    progress("read of LINE_COUNT in the cycle of the line strobe");
+    for (int attempt = 1; attempt <= 4 && !hit; attempt++) begin
+      @(tick_event);
+      period_ns = 10000.0 + shift;
+      expected = model.line_now;
+      wait_offset(10000.0 - 2100.0);
+      access_seen.delete();
+      reg_read(REG_LINE_COUNT, value);
+      period_ns = 10000.0 - shift;
+      @(tick_event);
+      period_ns = 10000.0;
+      probe = access_seen[0];
+      distance = rise_cycle - probe.cycle;
+      hit = probe.line_rise;
+      progress($sformatf("LINE_COUNT read, try %0d: line strobe %0d cycles after the access, %0d read", attempt, distance, value));
+      shift -= distance * core_period_ns;
+    end
+    expect_true("the read met the line strobe in its cycle", hit);
+    expect_equal("LINE_COUNT read in the strobe cycle (the count before it)", value, expected);
+    expect_equal("line_now in the cycle after the read", probe.line_after, (expected + 1) % 2048);
+    check_line_count("after the strobe read");
   endtask
 
   // Configuration written while the closes of 16 objects of 16 columns are being decided. Every
@@ -2399,6 +2442,7 @@ module apurimac_tb;
     reg_write(REG_EJECT_DELAY, 4);
     reg_write(REG_AREA_MIN, 100);
     collide_counters();
+    collide_line_count();
     collide_config(FIELD_AREA_MIN);
     collide_config(FIELD_EJECT_DELAY);
     collide_double();
