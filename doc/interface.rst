@@ -486,9 +486,10 @@ exercise the case without such a probe.
      - The event wins and the bit stays set. Other bits written with 1 are
        cleared.
      - ``collide``, cycle
-   * - Ring read of a counter in a cycle in which it counts
-     - The read returns the count before that cycle's increment. All 16 bits
-       are taken from one register in one core cycle, so a read is never
+   * - Ring read of a counter or ``LINE_COUNT`` in a cycle in which it
+       counts
+     - The read returns the count before that cycle's increment. Every bit
+       is taken from one register in one core cycle, so a read is never
        torn.
      - ``collide``, cycle
    * - Two increments of one counter in one cycle
