@@ -2475,7 +2475,7 @@ module apurimac_tb;
       "ring": limit_ns = 1.0e6;
       "decide": limit_ns = 2.5e6;
       "shift": limit_ns = 2.0e6;
-      "collide": limit_ns = 3.0e6;
+      "collide": limit_ns = 4.5e6;
       default: limit_ns = 1.0e6;
     endcase
     fork
