@@ -52,89 +52,90 @@ report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
     >> $reports_dir/5_3_eco_before.rpt
 
-# Keep the routed database when nothing is short
+# Repair only what is short
 # The margins are the flow's own, so that the sign-off extraction, which is
 # not this one, still finds the paths met.
 set setup_short [expr {$setup_before < $setup_margin}]
 set hold_short [expr {$hold_before < $hold_margin}]
-if {!$setup_short && !$hold_short && $drv_before == 0} {
+set repair_needed [expr {$setup_short || $hold_short || $drv_before > 0}]
+if {!$repair_needed} {
     puts "eco: no repair needed, the routed database is kept"
-    write_stage 5_3_eco
-    return
 }
 
-# Note the cells and nets before the repair
-set block [ord::get_db_block]
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# Repair on the extracted wires
-# Only new and resized cells may move in the legalization, so that the rest
-# of the routing stays as it is.
-remove_fillers
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+if {$repair_needed} {
+    # Note the cells and nets before the repair
+    set block [ord::get_db_block]
+    set cells_before {}
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [[$inst getMaster] getName]
     }
-}
-global_route -start_incremental
-if {$drv_before > 0} {
-    repair_design
-}
-if {$setup_short} {
-    repair_timing -setup -setup_margin $setup_margin
-}
-repair_timing -hold -hold_margin $hold_margin
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
-        $inst setPlacementStatus PLACED
-    }
-}
 
-# Find the cells that the repair added or resized
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
-}
-puts "eco: [llength $changed] cells added or resized"
-detailed_placement
-
-# Destroy the wires of every net on a changed cell, then route them again
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    # Repair on the extracted wires
+    # Only new and resized cells may move in the legalization, so that the rest
+    # of the routing stays as it is.
+    remove_fillers
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
         }
     }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    global_route -start_incremental
+    if {$drv_before > 0} {
+        repair_design
     }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_congestion.rpt
-detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
-filler_placement $filler_cells
-global_connect
+    if {$setup_short} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
 
-# Time the result
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_3_eco_after.spef
-read_spef -corner slow $results_dir/5_3_eco_after.spef
-read_spef -corner fast $results_dir/5_3_eco_after.spef
-eco_figures after
-report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew cap fanout} > $reports_dir/5_3_eco_after.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
-    >> $reports_dir/5_3_eco_after.rpt
+    # Find the cells that the repair added or resized
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    puts "eco: [llength $changed] cells added or resized"
+    detailed_placement
+
+    # Destroy the wires of every net on a changed cell, then route them again
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_congestion.rpt
+    detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
+    filler_placement $filler_cells
+    global_connect
+
+    # Time the result
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $results_dir/5_3_eco_after.spef
+    read_spef -corner slow $results_dir/5_3_eco_after.spef
+    read_spef -corner fast $results_dir/5_3_eco_after.spef
+    eco_figures after
+    report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew cap fanout} > $reports_dir/5_3_eco_after.rpt
+    report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+        >> $reports_dir/5_3_eco_after.rpt
+}
 
 write_stage 5_3_eco
