@@ -54,8 +54,8 @@ FINAL_GDS := $(PNR_DIR)/6_final.gds
 ECO_DEF := $(BUILD)/eco/6_final.def
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-VIEWS := $(addprefix $(VIEWS_DIR)/apurimac,.gds .lef .v .spef) \
-         $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/apurimac_$(corner).lib) \
+VIEWS := $(addprefix $(VIEWS_DIR)/apurimac,.gds .lef .v _physical.v) \
+         $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/apurimac_$(corner).spef $(VIEWS_DIR)/apurimac_$(corner).lib) \
          $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
 
 ifneq ($(wildcard flow/flow.mk),)
@@ -75,30 +75,79 @@ finish: $(FINAL_DEF) $(FINAL_GDS)
 eco: $(ECO_DEF)
 
 # Hand-off views
-# The abstract and the timing models come from flow/views.tcl, which reads the
-# final database and writes into VIEWS_DIR. Each corner's model is written in a
-# session of its own, since with several corners loaded a model mixes their delays.
+# The abstract, the netlists and the timing models come from flow/views.tcl,
+# which reads the final database and writes into VIEWS_DIR. Each corner's model
+# is written in a session of its own, since with several corners loaded a
+# model mixes their delays. Every view is read back at once by the tool that
+# consumes it, and a view that does not read back is deleted.
+VIEW_SCRIPTS := flow/views.tcl flow/corners.tcl
+READ_SCRIPTS := scripts/read_views.tcl flow/corners.tcl
+
+# Read back view $(2) of kind $(1) with tool $(3), corner $(4), log in VIEWS_DIR
+define read_view
+	@echo "read back: $(2)"
+	@VIEWS_DIR=$(abspath $(VIEWS_DIR)) READ_VIEW=$(1) READ_FILE=$(abspath $(2)) READ_CORNER=$(4) \
+	    $(3) -no_splash -exit scripts/read_views.tcl > $(2).read.log 2>&1; \
+	    status=$$?; grep '^read:' $(2).read.log; \
+	    [ $$status -eq 0 ] || echo "read back of $(2) failed with exit $$status, see $(2).read.log" >&2; \
+	    exit $$status
+endef
+
 views: $(VIEWS)
 
-$(VIEWS_DIR)/apurimac.gds: $(FINAL_GDS)
+# Stream with seal ring and fill, opened by KLayout
+$(VIEWS_DIR)/apurimac.gds: $(FINAL_GDS) $(call stamps,scripts/read_gds.py)
 	@mkdir -p $(@D)
 	cp $< $@
+	@echo "read back: $@"
+	@klayout -b -r scripts/read_gds.py -rd gds=$(abspath $@) > $@.read.log 2>&1; \
+	    status=$$?; grep '^read:' $@.read.log; exit $$status
 
-$(VIEWS_DIR)/apurimac.v $(VIEWS_DIR)/apurimac.spef: $(VIEWS_DIR)/apurimac.%: $(FINAL_DEF)
+$(VIEWS_DIR)/apurimac.lef: $(FINAL_DEF) $(VIEWS_DIR)/apurimac.v $(call stamps,$(VIEW_SCRIPTS) $(READ_SCRIPTS))
 	@mkdir -p $(@D)
-	cp $(PNR_DIR)/6_final.$* $@
-
-$(VIEWS_DIR)/apurimac.lef: $(FINAL_DEF) $(call stamps,flow/views.tcl)
-	@mkdir -p $(VIEWS_DIR)
 	$(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW=abstract $(call layout,flow/views.tcl,$(VIEWS_DIR)/abstract.log)
+	$(call read_view,lef,$@,$(OPENROAD),slow)
 
-$(VIEWS_DIR)/apurimac_%.lib: $(FINAL_DEF) $(call stamps,flow/views.tcl $(FUNC_SDC))
+# Netlists with and without the physical cells
+$(VIEWS_DIR)/apurimac.v $(VIEWS_DIR)/apurimac_physical.v &: $(FINAL_DEF) $(call stamps,$(VIEW_SCRIPTS) $(READ_SCRIPTS))
 	@mkdir -p $(VIEWS_DIR)
-	$(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW=$* $(call layout,flow/views.tcl,$(VIEWS_DIR)/timing_$*.log)
+	$(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW=netlist $(call layout,flow/views.tcl,$(VIEWS_DIR)/netlist.log)
+	$(call read_view,netlist,$(VIEWS_DIR)/apurimac.v,$(OPENROAD),slow)
+	$(call read_view,netlist,$(VIEWS_DIR)/apurimac_physical.v,$(OPENROAD),slow)
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+# Parasitics at the sign-off's extraction corners
+# The open extractor gives the nominal corner (flow/views.tcl says why). The
+# slow and fast corners scale every capacitance by 1.12 and 0.88 through the
+# SPEF unit, as the sign-off's max and min RC corners do, and the resistances
+# stay nominal.
+NOMINAL_SPEF := $(VIEWS_DIR)/apurimac_nominal.spef
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1
+SPEF_SCALE_fast := 0.88
+
+$(NOMINAL_SPEF): $(FINAL_DEF) $(call stamps,$(VIEW_SCRIPTS))
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW=parasitics \
+	    $(OPENROAD) -exit -no_splash -threads 4 -log $(VIEWS_DIR)/parasitics.log flow/views.tcl > /dev/null
+	@grep -E '^\[INFO RCX-0045\]|^views:' $(VIEWS_DIR)/parasitics.log
+
+$(VIEWS_DIR)/apurimac_%.spef: $(NOMINAL_SPEF) $(VIEWS_DIR)/apurimac.v $(call stamps,$(READ_SCRIPTS))
+	head -40 $< | grep -qx '\*C_UNIT 1 PF' || { echo "$< has no C_UNIT of 1 PF to scale" >&2; exit 1; }
+	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+	$(call read_view,spef,$@,sta,$*)
+
+# Timing models, each from its own corner's parasitics
+$(VIEWS_DIR)/apurimac_%.lib: $(VIEWS_DIR)/apurimac_%.spef $(VIEWS_DIR)/apurimac.v \
+        $(call stamps,$(VIEW_SCRIPTS) $(READ_SCRIPTS) $(FUNC_SDC))
+	$(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW=$* $(call layout,flow/views.tcl,$(VIEWS_DIR)/timing_$*.log)
+	$(call read_view,liberty,$@,sta,$*)
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_DIR)/apurimac.v $(call stamps,$(READ_SCRIPTS))
 	@mkdir -p $(@D)
 	cp $< $@
+	$(call read_view,sdc,$@,sta,slow)
+
+.PRECIOUS: $(VIEWS_DIR)/apurimac_%.spef
 
 # Equivalence of the last placed netlist with the RTL
 EQUIV_DIR := $(BUILD)/equivalence

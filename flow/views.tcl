@@ -17,20 +17,46 @@ if {$view eq "abstract"} {
     exit
 }
 
+# Write the netlists
+# The logical netlist leaves out the cells that carry no signal: row fill,
+# taps, decap and the pad ring's fillers. Corners, bond pads and antenna
+# diodes stay, since the pad ring and LVS need them.
+if {$view eq "netlist"} {
+    read_lefs
+    read_db $results_dir/6_final.odb
+    write_verilog $views_dir/apurimac_physical.v
+    set physical_masters {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp {^sg13g2_(fill_|decap_|tap|Filler)} [$master getName]]} {
+                lappend physical_masters [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical_masters $views_dir/apurimac.v
+    puts "views: wrote $views_dir/apurimac_physical.v and $views_dir/apurimac.v without [join $physical_masters {, }]"
+    exit
+}
+
+# Extract the parasitics
+# The open extractor runs here with the kit's rules. The flow's own
+# extraction put 1.85 pF on each bond-pad net where this one puts 0.23 pF,
+# which moved the reset paths by 3.4 ns against the sign-off's timing. The
+# open tool reads the routed DEF, since the flow's database is of a newer
+# revision than it takes.
+if {$view eq "parasitics"} {
+    read_lefs
+    read_def $results_dir/6_final.def
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $views_dir/apurimac_nominal.spef
+    puts "views: wrote $views_dir/apurimac_nominal.spef"
+    exit
+}
+
 # Libraries of the corner
-set corner_names {
-    slow {1p08V_125C 1p08V_3p0V_125C 1p08V_125C}
-    typ  {1p20V_25C  1p2V_3p3V_25C   1p20V_25C}
-    fast {1p32V_m40C 1p32V_3p6V_m40C 1p32V_m55C}
-}
-if {![dict exists $corner_names $view]} {
-    error "unknown view $view, expected abstract, slow, typ or fast"
-}
-lassign [dict get $corner_names $view] cell_corner io_corner sram_corner
-read_liberty $platform_dir/lib/sg13g2_stdcell_${view}_${cell_corner}.lib
-read_liberty $platform_dir/lib/sg13g2_io_${view}_${io_corner}.lib
-foreach master $sram_masters {
-    read_liberty $sram_dir/lib/${master}_${view}_${sram_corner}.lib
+source $flow_dir/corners.tcl
+foreach library [corner_libraries $view] {
+    read_liberty $library
 }
 read_db $results_dir/6_final.odb
 
@@ -49,7 +75,7 @@ close $source_stream
 close $copy_stream
 read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
-read_spef $results_dir/6_final.spef
+read_spef $views_dir/apurimac_$view.spef
 
 # Write the timing model
 report_worst_slack -max

@@ -78,7 +78,7 @@ the floorplan check.
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make finish` | routed layout, DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
-| `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views/` |
+| `make views` | hand-off views in `build/views/`, each read back by the tool that takes it (see `doc/integration.rst`) |
 | `make signoff` | the whole sign-off run, then the project's own checks below |
 | `make em` | current density of the power grid against the technology LEF |
 | `make scan-shift` | patterns shifted through the four scan chains of the routed netlist |
