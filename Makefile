@@ -175,6 +175,23 @@ else
 	CHECK_DEF=$(FLOORPLAN_CHECK_DEF) python3 $(FLOORPLAN_CHECK)
 endif
 
+# Run and commit of the layout that a document or report is made from
+# LAYOUT_RUN must be named on the command line (make pad-list LAYOUT_RUN=R8).
+# LAYOUT_COMMIT is the checkout's unless given.
+LAYOUT_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+LAYOUT_RUN ?=
+LAYOUT_SOURCE = commit $(LAYOUT_COMMIT) (run $(LAYOUT_RUN))
+need_run = @test -n "$(LAYOUT_RUN)" || { echo "name the run of the layout, e.g. make $@ LAYOUT_RUN=R8" >&2; exit 1; }
+
+# Pad list of the package from the routed layout and the sign-off timing
+.PHONY: pad-list
+pad-list: $(FINAL_DEF)
+	$(need_run)
+	python3 scripts/pad_list.py --def $(FINAL_DEF) --bondpad-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+	    --io-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+	    --pad-lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib --signoff $(SIGNOFF_OUT) \
+	    --source "$(LAYOUT_SOURCE)" --rst doc/pad_list.rst --csv doc/pad_list.csv
+
 # Long buses of the routed layout against the bus plan
 .PHONY: bus-report
 bus-report: $(FINAL_DEF)
