@@ -34,6 +34,29 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
+# Split a CSV line, with double quotes around fields that hold commas
+proc csv_fields {line} {
+    set fields {}
+    set field ""
+    set quoted 0
+    foreach char [split $line ""] {
+        if {$char eq "\""} {
+            set quoted [expr {!$quoted}]
+        } elseif {$char eq "," && !$quoted} {
+            lappend fields $field
+            set field ""
+        } else {
+            append field $char
+        }
+    }
+    lappend fields $field
+    return $fields
+}
+
+proc box_centre_um {box} {
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+
 proc overlaps {box x0 y0 x1 y1} {
     return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
@@ -290,6 +313,88 @@ foreach port $pads_right_above_notch {
 }
 verdict pads_right_above_notch [expr {[llength $low_signal] == 0}] \
     "signal pads reaching below the notch top: [llength $low_signal] $low_signal"
+
+# Check the pads against the pad list
+# Every pad must stand where doc/pad_list.csv puts it: same cell, side, signal
+# and bond-pad centre to a nanometre, and the list must name every pad.
+set pad_list [setting_from_env PAD_LIST $project_dir/doc/pad_list.csv]
+set listed [dict create]
+if {![file exists $pad_list]} {
+    verdict pad_list 0 "no pad list at $pad_list"
+} else {
+    set stream [open $pad_list]
+    set header {}
+    while {[gets $stream line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        set fields [csv_fields $line]
+        if {$header eq ""} {
+            set header $fields
+            continue
+        }
+        set row [dict create]
+        foreach key $header value $fields {
+            dict set row $key $value
+        }
+        if {[dict get $row pad] ne ""} {
+            dict set listed [dict get $row pad] $row
+        }
+    }
+    close $stream
+    set moved {}
+    set checked 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_IOPad* $master]} {
+            continue
+        }
+        set name [$inst getName]
+        if {![dict exists $listed $name]} {
+            lappend moved "$name is not in the list"
+            continue
+        }
+        set row [dict get $listed $name]
+        dict unset listed $name
+        set bond [$block findInst IO_BOND_$name]
+        if {$bond eq "NULL"} {
+            lappend moved "$name has no bond pad"
+            continue
+        }
+        incr checked
+        lassign [box_centre_um [$bond getBBox]] x y
+        lassign [box_centre_um [$inst getBBox]] cell_x cell_y
+        set problems {}
+        if {$master ne [dict get $row cell]} {
+            lappend problems "cell $master, listed [dict get $row cell]"
+        }
+        if {[side_of $inst] ne [dict get $row side]} {
+            lappend problems "side [side_of $inst], listed [dict get $row side]"
+        }
+        if {abs($x - [dict get $row bond_x_um]) > 0.001 || abs($y - [dict get $row bond_y_um]) > 0.001} {
+            lappend problems [format "bond pad at (%.3f, %.3f), listed (%s, %s)" $x $y \
+                [dict get $row bond_x_um] [dict get $row bond_y_um]]
+        }
+        if {abs($cell_x - [dict get $row cell_x_um]) > 0.001 || abs($cell_y - [dict get $row cell_y_um]) > 0.001} {
+            lappend problems [format "pad cell at (%.3f, %.3f), listed (%s, %s)" $cell_x $cell_y \
+                [dict get $row cell_x_um] [dict get $row cell_y_um]]
+        }
+        if {[dict get $row direction] ne "supply"} {
+            set port [$block findBTerm [dict get $row signal]]
+            if {$port eq "NULL" || [pad_of_port [dict get $row signal]] ne $inst} {
+                lappend problems "does not carry [dict get $row signal]"
+            }
+        }
+        if {[llength $problems]} {
+            lappend moved "$name: [join $problems {, }]"
+        }
+    }
+    dict for {name row} $listed {
+        lappend moved "$name is listed on pin [dict get $row pin] but not in the layout"
+    }
+    verdict pad_list [expr {[llength $moved] == 0}] \
+        "$checked pads compared with [file tail $pad_list], [llength $moved] differ [lrange $moved 0 4]"
+}
 
 # Check macro orientations and the channels their pins face
 # A macro's signal pins lie on its bottom edge, so N faces down and FS up.
