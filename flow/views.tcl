@@ -39,11 +39,12 @@ if {$view eq "netlist"} {
 }
 
 # Extract the parasitics
-# The open extractor runs here with the kit's rules. The flow's own
-# extraction put 1.85 pF on each bond-pad net where this one puts 0.23 pF,
-# which moved the reset paths by 3.4 ns against the sign-off's timing. The
-# open tool reads the routed DEF, since the flow's database is of a newer
-# revision than it takes.
+# The open extractor runs here with the kit's rules, as the sign-off's does.
+# The flow's own extraction puts 1.62 pF of wire on each bond-pad net, which
+# the open extractor leaves to the pad's pin capacitance (0.22 pF), and that
+# moved the reset paths by 3.4 ns against the sign-off's timing. The open tool
+# reads the routed DEF, since the flow's database is of a newer revision than
+# it takes.
 if {$view eq "parasitics"} {
     read_lefs
     read_def $results_dir/6_final.def
