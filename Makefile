@@ -194,8 +194,13 @@ pad-list: $(FINAL_DEF)
 
 # Long buses of the routed layout against the bus plan
 .PHONY: bus-report
-bus-report: $(FINAL_DEF)
-	BUS_DEF=$(abspath $(FINAL_DEF)) BUS_PLAN=doc/bus_plan.csv $(or $(OPENROAD),openroad) -exit -no_splash scripts/bus_report.tcl
+# The timing reads the slow corner's SPEF view and the committed constraints,
+# as the sign-off does.
+bus-report: $(FINAL_DEF) $(VIEWS_DIR)/apurimac_slow.spef
+	$(need_run)
+	BUS_DEF=$(abspath $(FINAL_DEF)) BUS_SPEF=$(abspath $(VIEWS_DIR)/apurimac_slow.spef) BUS_SDC=$(abspath $(FUNC_SDC)) \
+	    BUS_PLAN=doc/bus_plan.csv BUS_RUN="$(LAYOUT_RUN)" BUS_COMMIT="$(LAYOUT_COMMIT)" \
+	    $(or $(OPENROAD),openroad) -exit -no_splash scripts/bus_report.tcl
 
 # Testbench
 # Each run of design.json's bench goes through the simulator in turn, with the

@@ -235,27 +235,47 @@ by the wires, which is why each read word is registered at its SRAM.
 Routed report
 -------------
 
-``make bus-report`` runs ``scripts/bus_report.tcl`` on the routed DEF
-(``build/pnr/6_final.def``) with the kit's LEFs, the slow-corner Liberty of
-cells, pads and SRAMs, the SPEF and the SDC beside it. You can point it at
-other files with ``BUS_DEF``, ``BUS_SPEF``, ``BUS_SDC`` and ``BUS_PLAN``.
+``make bus-report LAYOUT_RUN=R8`` runs ``scripts/bus_report.tcl`` on the
+routed DEF (``build/pnr/6_final.def``) with the kit's LEFs, the Liberty of
+cells, pads and SRAMs, the slow-corner SPEF view (``make views``) and
+``constraints/func.sdc``, so that its slack is the sign-off's. The run is
+named by ``LAYOUT_RUN`` and the commit by ``LAYOUT_COMMIT`` (``git describe``
+of the checkout unless given), and the report prints both on its first and
+last lines and above its table. You can point it at other files with
+``BUS_DEF``, ``BUS_SPEF``, ``BUS_SDC`` and ``BUS_PLAN``.
 
 The plan is read from ``doc/bus_plan.csv``, which is written by hand from the
 table above with one row per stage. Each row selects its nets by a regular
-expression on the net name (``net:``) or on an instance pin (``pin:``). A bit
-is followed through every buffer and inverter on its net, and its routed
-length is the length along the DEF wires from the driver to the farthest
-sink. The report gives for each bus the number of nets, the mean length (the
-sum of the stage means, compared with the planned length, which is a centre to
-centre figure), the longest net, the layers, the repeaters and the worst setup
-slack of the paths through its nets at the slow corner.
+expression on the net name (``net:``) or on an instance pin (``pin:``), and
+gives the planned layers, the longest run between repeaters (800 um, from
+section Repeater spacing) and, for the outline word and both queue words, the
+layer on which the word crosses the SRAM rows (``over_sram``). A bit is
+followed through every buffer and inverter on its net, and its routed length
+is the length along the DEF wires from the driver to the farthest sink.
+
+For each bus the report gives the number of nets, the mean length (the sum of
+the stage means, compared with the planned length, which is a centre to
+centre figure), the longest net, the longest run between two repeaters, the
+repeaters, the worst setup slack of each stage and of the bus at the slow
+corner, and the centres of its drivers and of its final sinks as its ends. A
+second table gives the layers found on each bus against the planned ones, and
+the wire that lies over an SRAM, by layer. The SRAM's box is taken in by 5 um
+on each side, so that the Metal2 stubs to its pins do not count. The report
+also prints the signal wire over the SRAMs on the whole layout.
 
 The report fails when any of the following holds:
 
-- a stage matches no net, or no timed path runs through a bus,
+- a stage matches no net, or no timed path runs through a stage,
 - a bus has negative slack,
 - the mean routed length of a bus exceeds its planned length by more than 25%,
 - the number of register-driven station stages differs from the planned
   station count,
+- a run between repeaters is longer than the planned spacing,
+- a word with an ``over_sram`` layer has no wire over the SRAMs on that layer,
+  or any wire over them on another layer,
 - a named group of eight or more nets outside the plan has at least half of
   its bits spanning more than a quarter of the core.
+
+Layers outside the plan are reported and do not fail the report, because the
+router is given no layer per bus. The report is not committed. It is made on
+the release layout, and its result on each run is recorded under ``runs/``.

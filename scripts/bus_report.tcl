@@ -11,6 +11,8 @@ set spef_file [setting_from_env BUS_SPEF [file rootname $def_file].spef]
 set sdc_file [setting_from_env BUS_SDC [file rootname $def_file].sdc]
 set plan_file [setting_from_env BUS_PLAN $project_dir/doc/bus_plan.csv]
 set length_margin 1.25
+set layout_run [setting_from_env BUS_RUN ""]
+set layout_commit [setting_from_env BUS_COMMIT ""]
 set bus_min_bits 8
 
 set misses {}
@@ -53,10 +55,12 @@ while {[gets $channel line] >= 0} {
     if {![dict exists $plan $bus]} {
         lappend bus_order $bus
         dict set plan $bus [dict create width [dict get $row width] stations [dict get $row stations] \
-            length [dict get $row length_um] stages {}]
+            length [dict get $row length_um] layers [dict get $row layers] spacing [dict get $row spacing_um] \
+            over_sram [dict get $row over_sram] stages {}]
     }
-    foreach key {width stations} {
-        if {[dict get $plan $bus $key] ne [dict get $row $key]} {
+    foreach key {width stations layers spacing over_sram} {
+        set column [dict get {width width stations stations layers layers spacing spacing_um over_sram over_sram} $key]
+        if {[dict get $plan $bus $key] ne [dict get $row $column]} {
             puts "bus: MISS plan: $bus has two values of $key"
             exit 1
         }
@@ -75,6 +79,11 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 puts "bus: plan $plan_file, [llength $bus_order] buses"
+if {$layout_run eq "" || $layout_commit eq ""} {
+    puts "bus: MISS input: BUS_RUN and BUS_COMMIT must name the run and commit of the layout"
+    exit 1
+}
+puts "bus: layout of commit $layout_commit (run $layout_run)"
 
 # Read the layout, libraries and parasitics
 puts "bus: reading $def_file"
@@ -91,6 +100,17 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
+set sram_pin_margin [expr {round(5.0 * $dbu)}]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend sram_boxes [list [expr {[$box xMin] + $sram_pin_margin}] [expr {[$box yMin] + $sram_pin_margin}] \
+            [expr {[$box xMax] - $sram_pin_margin}] [expr {[$box yMax] - $sram_pin_margin}]]
+    }
+}
+puts "bus: [llength $sram_boxes] SRAMs"
+
 proc plain {name} {
     return [string map {\\ {}} $name]
 }
@@ -117,9 +137,10 @@ set repeater_masters [dict create]
 proc is_repeater {master} {
     set name [$master getName]
     if {![dict exists $::repeater_masters $name]} {
-        set cell [get_lib_cells -quiet $name]
+        # Each corner's library gives a cell of the name, and any of them serves
+        set cell [lindex [get_lib_cells -quiet $name] 0]
         set flag 0
-        if {[llength $cell] == 1} {
+        if {$cell ne ""} {
             set flag [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
         }
         dict set ::repeater_masters $name $flag
@@ -151,11 +172,12 @@ proc wire_graph {net} {
     set layers {}
     set points [dict create]
     if {$wire eq "NULL"} {
-        return [list {} 0 {}]
+        return [list {} 0 {} {}]
     }
     set decoder $::wire_decoder
     $decoder begin $wire
     set last {}
+    set last_layer {}
     while {1} {
         set opcode [$decoder next]
         if {$opcode == 12} {
@@ -163,17 +185,18 @@ proc wire_graph {net} {
         }
         if {$opcode in {0 1 2}} {
             set last {}
-            set layer [[$decoder getLayer] getName]
-            if {$layer ni $layers} {
-                lappend layers $layer
-            }
         } elseif {$opcode in {4 5}} {
+            set layer [[$decoder getLayer] getName]
             set point [lrange [$decoder getPoint] 0 1]
             dict set points $point 1
-            if {$last ne "" && $last ne $point} {
-                lappend segments [list {*}$last {*}$point]
+            if {$last ne "" && $last ne $point && $layer eq $last_layer} {
+                lappend segments [list {*}$last {*}$point $layer]
+                if {$layer ni $layers} {
+                    lappend layers $layer
+                }
             }
             set last $point
+            set last_layer $layer
         }
     }
 
@@ -201,11 +224,39 @@ proc wire_graph {net} {
         }
     }
     set total 0
+    set over_sram [dict create]
     foreach segment $segments {
-        lassign $segment x0 y0 x1 y1
+        lassign $segment x0 y0 x1 y1 layer
         incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set over [over_sram_length $x0 $y0 $x1 $y1]
+        if {$over > 0} {
+            dict incr over_sram $layer $over
+        }
     }
-    return [list $graph $total $layers]
+    return [list $graph $total $layers $over_sram]
+}
+
+# Length of a straight segment that lies over an SRAM
+# The SRAM's box is taken in by sram_pin_margin on every side, so that the
+# Metal2 stubs to its pins, which lie inside the macro's edge, do not count.
+proc over_sram_length {x0 y0 x1 y1} {
+    set length 0
+    foreach box $::sram_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$y0 == $y1 && $y0 > $by0 && $y0 < $by1} {
+            incr length [expr {max(0, min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0))}]
+        } elseif {$x0 == $x1 && $x0 > $bx0 && $x0 < $bx1} {
+            incr length [expr {max(0, min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0))}]
+        }
+    }
+    return $length
+}
+
+proc add_lengths {total more} {
+    dict for {key value} $more {
+        dict incr total $key $value
+    }
+    return $total
 }
 
 # Node of the graph nearest to a pin
@@ -246,9 +297,11 @@ proc wire_distances {graph start} {
 
 # Follow one bit from its driver through its repeaters
 # Returns the routed path to the farthest sink, the wire in all its nets, the
-# repeater count, the layers, and the box of its driver and final sinks.
+# repeater count, the layers, the box of its driver and final sinks, the wire
+# over SRAMs by layer, the longest run between repeaters and the centres of
+# the driver and of the final sinks.
 proc trace_bit {net} {
-    lassign [wire_graph $net] graph wire layers
+    lassign [wire_graph $net] graph wire layers over_sram
     set driver [driver_of $net]
     set distances {}
     if {$driver ne "NULL" && [dict size $graph] > 0} {
@@ -256,11 +309,15 @@ proc trace_bit {net} {
         set distances [wire_distances $graph $start]
     }
     set farthest 0
+    set local_run 0
+    set longest_run 0
     set repeaters 0
     set box {}
+    set driver_centre {}
+    set sink_centres {}
     if {$driver ne "NULL"} {
-        set box [box_centre [$driver getBBox]]
-        lappend box {*}$box
+        set driver_centre [box_centre [$driver getBBox]]
+        set box [list {*}$driver_centre {*}$driver_centre]
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
@@ -273,6 +330,7 @@ proc trace_bit {net} {
                 set reach [dict get $distances $node]
             }
         }
+        set local_run [expr {max($local_run, $reach)}]
         set inst [$iterm getInst]
         set onward_net NULL
         if {[is_repeater [$inst getMaster]]} {
@@ -283,7 +341,8 @@ proc trace_bit {net} {
             }
         }
         if {$onward_net ne "NULL"} {
-            lassign [trace_bit $onward_net] onward_path onward_wire onward_repeaters onward_layers onward_box
+            lassign [trace_bit $onward_net] onward_path onward_wire onward_repeaters onward_layers onward_box \
+                onward_over onward_run onward_driver onward_sinks
             set reach [expr {$reach + $onward_path}]
             set wire [expr {$wire + $onward_wire}]
             set repeaters [expr {$repeaters + 1 + $onward_repeaters}]
@@ -292,8 +351,12 @@ proc trace_bit {net} {
                     lappend layers $layer
                 }
             }
+            set over_sram [add_lengths $over_sram $onward_over]
+            set longest_run [expr {max($longest_run, $onward_run)}]
+            lappend sink_centres {*}$onward_sinks
             set corners [list [lrange $onward_box 0 1] [lrange $onward_box 2 3]]
         } else {
+            lappend sink_centres [box_centre [$iterm getBBox]]
             set corners [list [box_centre [$iterm getBBox]]]
         }
         foreach corner $corners {
@@ -306,7 +369,28 @@ proc trace_bit {net} {
         }
         set farthest [expr {max($farthest, $reach)}]
     }
-    return [list $farthest $wire $repeaters $layers $box]
+    set longest_run [expr {max($longest_run, $local_run)}]
+    return [list $farthest $wire $repeaters $layers $box $over_sram $longest_run $driver_centre $sink_centres]
+}
+
+proc centroid {points} {
+    if {[llength $points] == 0} {
+        return {}
+    }
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc point_text {point} {
+    if {$point eq ""} {
+        return "?"
+    }
+    return [format "(%.0f, %.0f)" [um [lindex $point 0]] [um [lindex $point 1]]]
 }
 
 # Find the nets of a stage by net name or by instance pin
@@ -361,17 +445,29 @@ proc worst_slack {nets} {
 }
 
 # Measure every planned bus
+set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+proc layer_sort {layers} {
+    return [lsort -command [list apply {{order a b} {expr {[lsearch $order $a] - [lsearch $order $b]}}} \
+        $::layer_order] $layers]
+}
+
 set planned_nets [dict create]
 set results {}
+set layer_results {}
 foreach bus $bus_order {
     set entry [dict get $plan $bus]
     set bus_nets {}
     set mean_sum 0.0
     set longest 0.0
+    set longest_run 0.0
     set repeaters 0
     set layers {}
+    set over_sram [dict create]
     set stations_found 0
     set empty_stage 0
+    set source_end {}
+    set sink_end {}
+    set stage_slacks {}
     foreach stage [dict get $entry stages] {
         lassign $stage role select
         set nets [stage_nets $select]
@@ -384,12 +480,15 @@ foreach bus $bus_order {
         set wire_sum 0.0
         set stage_longest 0.0
         set registered 1
+        set drivers {}
+        set sinks {}
         foreach net $nets {
             dict set planned_nets [$net getId] $bus
-            lassign [trace_bit $net] path wire count net_layers
+            lassign [trace_bit $net] path wire count net_layers box net_over run driver_centre sink_centres
             set path [um $path]
             set path_sum [expr {$path_sum + $path}]
             set stage_longest [expr {max($stage_longest, $path)}]
+            set longest_run [expr {max($longest_run, [um $run])}]
             set wire_sum [expr {$wire_sum + [um $wire]}]
             incr repeaters $count
             foreach layer $net_layers {
@@ -397,33 +496,68 @@ foreach bus $bus_order {
                     lappend layers $layer
                 }
             }
+            set over_sram [add_lengths $over_sram $net_over]
+            if {$driver_centre ne ""} {
+                lappend drivers $driver_centre
+            }
+            lappend sinks {*}$sink_centres
             set driver [driver_of $net]
             if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
                 set registered 0
             }
         }
+        if {$source_end eq ""} {
+            set source_end [centroid $drivers]
+        }
+        set sink_end [centroid $sinks]
         if {$role eq "station" && $registered} {
             incr stations_found
         }
+        set stage_slack [worst_slack $nets]
+        lappend stage_slacks $stage_slack
         set mean_sum [expr {$mean_sum + $path_sum / [llength $nets]}]
         set longest [expr {max($longest, $stage_longest)}]
         lappend bus_nets {*}$nets
-        puts [format "bus: %-22s %-7s %4d nets, mean %7.1f um, longest %7.1f um, wire %7.1f um a net  %s" $bus \
-            $role [llength $nets] [expr {$path_sum / [llength $nets]}] $stage_longest \
-            [expr {$wire_sum / [llength $nets]}] $select]
+        puts [format "bus: %-22s %-7s %4d nets, mean %7.1f um, longest %7.1f um, wire %7.1f um a net, slack %s ns  %s" \
+            $bus $role [llength $nets] [expr {$path_sum / [llength $nets]}] $stage_longest \
+            [expr {$wire_sum / [llength $nets]}] [expr {$stage_slack eq "" ? "-" : [format %.3f $stage_slack]}] $select]
     }
+    set layers [layer_sort $layers]
+    set planned_layers [layer_sort [split [dict get $entry layers]]]
+    set unplanned {}
+    set unused {}
+    foreach layer $layers {
+        if {$layer ni $planned_layers} {
+            lappend unplanned $layer
+        }
+    }
+    foreach layer $planned_layers {
+        if {$layer ni $layers} {
+            lappend unused $layer
+        }
+    }
+    set over_text {}
+    foreach layer [layer_sort [dict keys $over_sram]] {
+        lappend over_text [format "%s %.0f" $layer [um [dict get $over_sram $layer]]]
+    }
+    lappend layer_results [list $bus $planned_layers $layers $unplanned $unused $over_text]
     if {[llength $bus_nets] == 0} {
         lappend results [list $bus 0 [dict get $entry width] [dict get $entry stations] 0 0.0 \
-            [dict get $entry length] 0.0 {} 0 "" "not found"]
+            [dict get $entry length] 0.0 {} 0 "" "not found" 0.0 [dict get $entry spacing] ? ?]
         continue
     }
-    set slack [worst_slack $bus_nets]
+    set slack {}
+    foreach stage_slack $stage_slacks {
+        if {$stage_slack ne "" && ($slack eq "" || $stage_slack < $slack)} {
+            set slack $stage_slack
+        }
+    }
     set verdict ok
     if {$empty_stage} {
         set verdict "stage not found"
-    } elseif {$slack eq ""} {
+    } elseif {$slack eq "" || "" in $stage_slacks} {
         set verdict "no timed path"
-        miss "$bus: no timed path runs through its nets"
+        miss "$bus: no timed path runs through the nets of a stage"
     } elseif {$slack < 0} {
         set verdict "negative slack"
         miss [format "%s: worst stage slack %.3f ns" $bus $slack]
@@ -437,10 +571,33 @@ foreach bus $bus_order {
         set verdict "stations"
         miss "$bus: $stations_found register stations found, [dict get $entry stations] planned"
     }
-    set order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
-    set layers [lsort -command [list apply {{order a b} {expr {[lsearch $order $a] - [lsearch $order $b]}}} $order] $layers]
+    if {$longest_run > [dict get $entry spacing]} {
+        set verdict "spacing"
+        miss [format "%s: %.0f um of wire between repeaters, the plan allows %s um" $bus $longest_run \
+            [dict get $entry spacing]]
+    }
+
+    # Check that a word meant to cross the SRAM rows does so on its planned layer
+    # Metal1 to Metal4 are blocked over the SRAMs, so any other layer there
+    # means a broken obstruction, and no wire at all means the word went round.
+    set strip_layer [dict get $entry over_sram]
+    if {$strip_layer ne ""} {
+        set on_layer [expr {[dict exists $over_sram $strip_layer] ? [dict get $over_sram $strip_layer] : 0}]
+        set elsewhere 0
+        dict for {layer length} $over_sram {
+            if {$layer ne $strip_layer} {
+                incr elsewhere $length
+            }
+        }
+        if {$on_layer == 0 || $elsewhere > 0} {
+            set verdict "SRAM crossing"
+            miss [format "%s: %.0f um over the SRAMs on %s and %.0f um on other layers, the plan crosses them on %s" \
+                $bus [um $on_layer] $strip_layer [um $elsewhere] $strip_layer]
+        }
+    }
     lappend results [list $bus [llength $bus_nets] [dict get $entry width] [dict get $entry stations] $stations_found \
-        $mean_sum [dict get $entry length] $longest $layers $repeaters $slack $verdict]
+        $mean_sum [dict get $entry length] $longest $layers $repeaters $slack $verdict $longest_run \
+        [dict get $entry spacing] [point_text $source_end] [point_text $sink_end]]
 }
 
 # Look for long buses that the plan leaves out
@@ -500,17 +657,64 @@ dict for {base nets} $groups {
     }
 }
 
-# Print the table
-set columns {bus nets width stations found mean_um plan_um longest_um layers repeaters slack_ns verdict}
-set line [format "%-22s %5s %5s %8s %5s %8s %7s %10s %-34s %9s %8s %s" {*}$columns]
+# Measure the signal wire over the SRAMs on the whole layout
+# This gives the planned crossings their context: how much of any net runs
+# over the rows, and on which layers.
+set all_over [dict create]
+set crossing_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    $wire_decoder begin [$net getWire]
+    set last {}
+    set last_layer {}
+    set net_over 0
+    while {1} {
+        set opcode [$wire_decoder next]
+        if {$opcode == 12} {
+            break
+        }
+        if {$opcode in {0 1 2}} {
+            set last {}
+        } elseif {$opcode in {4 5}} {
+            set layer [[$wire_decoder getLayer] getName]
+            set point [lrange [$wire_decoder getPoint] 0 1]
+            if {$last ne "" && $layer eq $last_layer} {
+                set over [over_sram_length {*}$last {*}$point]
+                if {$over > 0} {
+                    dict incr all_over $layer $over
+                    incr net_over $over
+                }
+            }
+            set last $point
+            set last_layer $layer
+        }
+    }
+    if {$net_over > 0} {
+        incr crossing_nets
+    }
+}
+set all_over_text {}
+foreach layer [layer_sort [dict keys $all_over]] {
+    lappend all_over_text [format "%s %.0f um" $layer [um [dict get $all_over $layer]]]
+}
+puts "bus: signal wire over the SRAMs on the whole layout: [expr {[llength $all_over_text] ? [join $all_over_text {, }] : {none}}]\
+    in $crossing_nets nets"
+
+# Print the tables
 puts ""
+puts "Long buses of the layout of commit $layout_commit (run $layout_run), $def_file"
+set columns {bus nets width stations found mean_um plan_um longest_um run_um spacing_um repeaters slack_ns source sink verdict}
+set line [format "%-22s %5s %5s %8s %5s %8s %7s %10s %7s %10s %9s %8s %-12s %-12s %s" {*}$columns]
 puts $line
 puts [string repeat - [string length $line]]
 foreach result $results {
-    lassign $result bus count width stations found mean planned longest layers repeaters slack verdict
+    lassign $result bus count width stations found mean planned longest layers repeaters slack verdict run spacing \
+        source sink
     set slack_text [expr {$slack eq "" ? "-" : [format %.3f $slack]}]
-    puts [format "%-22s %5d %5s %8s %5d %8.1f %7s %10.1f %-34s %9d %8s %s" $bus $count $width $stations $found \
-        $mean $planned $longest [join $layers ,] $repeaters $slack_text $verdict]
+    puts [format "%-22s %5d %5s %8s %5d %8.1f %7s %10.1f %7.0f %10s %9d %8s %-12s %-12s %s" $bus $count $width \
+        $stations $found $mean $planned $longest $run $spacing $repeaters $slack_text $source $sink $verdict]
 }
 foreach group $unplanned {
     lassign $group base count long span_x span_y
@@ -518,9 +722,19 @@ foreach group $unplanned {
         [lindex [split $base .] end] $count $long $span_x $span_y]
 }
 puts ""
+set line [format "%-22s %-16s %-34s %-22s %-14s %s" bus planned_layers found_layers unplanned unused over_sram_um]
+puts $line
+puts [string repeat - [string length $line]]
+foreach result $layer_results {
+    lassign $result bus planned found unplanned unused over
+    puts [format "%-22s %-16s %-34s %-22s %-14s %s" $bus [join $planned ,] [join $found ,] \
+        [expr {[llength $unplanned] ? [join $unplanned ,] : "-"}] [expr {[llength $unused] ? [join $unused ,] : "-"}] \
+        [expr {[llength $over] ? [join $over {, }] : "none"}]]
+}
+puts ""
 
 if {[llength $misses] > 0} {
-    puts "bus: FAIL, [llength $misses] misses"
+    puts "bus: FAIL, [llength $misses] misses, layout of commit $layout_commit (run $layout_run)"
     exit 1
 }
-puts "bus: PASS, [llength $results] buses within the plan"
+puts "bus: PASS, [llength $results] buses within the plan, layout of commit $layout_commit (run $layout_run)"
