@@ -122,14 +122,18 @@ verdict notch_cells [expr {[llength $in_notch] == 0}] \
     "[llength $in_notch] instances in the notch [lrange $in_notch 0 4]"
 
 set hard_blockage 0
+set keep_box [list $notch_x0 $notch_y0 $notch_x1 $notch_y1]
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 && [$box xMin] <= $notch_x0
             && [$box yMin] <= $notch_y0 && [$box xMax] >= $notch_x1 && [$box yMax] >= $notch_y1} {
         set hard_blockage 1
+        set keep_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-verdict notch_placement_blockage $hard_blockage "hard placement blockage over the notch"
+lassign $keep_box keep_x0 keep_y0 keep_x1 keep_y1
+verdict notch_placement_blockage $hard_blockage [format "hard placement blockage over the notch, (%.2f, %.2f) to (%.2f, %.2f) um" \
+    [um $keep_x0] [um $keep_y0] [um $keep_x1] [um $keep_y1]]
 
 set blocked_layers {}
 foreach obstruction [$block getObstructions] {
@@ -224,6 +228,66 @@ while {[gets $def_channel line] >= 0} {
 }
 close $def_channel
 verdict notch_wires [expr {$notch_wires == 0}] "$notch_wires wire shapes in the notch"
+puts [format "check: notch by the settings (%.2f, %.2f) to (%.2f, %.2f) um, kept out by the blockage (%.2f, %.2f) to (%.2f, %.2f) um" \
+    [um $notch_x0] [um $notch_y0] [um $notch_x1] [um $notch_y1] [um $keep_x0] [um $keep_y0] [um $keep_x1] [um $keep_y1]]
+
+# Find how the supplies reach the notch
+# The monitor of the next revision takes its supplies from the core ring,
+# which must run along the notch's bottom and right edges, and from the ends
+# of the grid straps at its top and left edges.
+set reach_misses 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} || [llength [$net getSWires]] == 0} {
+        continue
+    }
+    set ring_below {}
+    set ring_right {}
+    set strap_left {}
+    set strap_top {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {[$box yMax] <= $keep_y0 && [$box xMin] <= $keep_x0 && [$box xMax] >= $keep_x1} {
+                lappend ring_below [list $layer [um [$box yMin]] [um [$box yMax]]]
+            }
+            if {[$box xMin] >= $keep_x1 && [$box yMin] <= $keep_y0 && [$box yMax] >= $keep_y1} {
+                lappend ring_right [list $layer [um [$box xMin]] [um [$box xMax]]]
+            }
+            set wide [expr {[$box xMax] - [$box xMin] > [$box yMax] - [$box yMin]}]
+            set top_metal [expr {$layer in {TopMetal1 TopMetal2}}]
+            if {$top_metal && $wide && [$box xMax] <= $keep_x0 && [$box yMin] > $keep_y0 && [$box yMax] < $keep_y1} {
+                lappend strap_left [um [$box xMax]]
+            }
+            if {$top_metal && !$wide && [$box yMin] >= $keep_y1 && [$box xMin] > $keep_x0 && [$box xMax] < $keep_x1} {
+                lappend strap_top [um [$box yMin]]
+            }
+        }
+    }
+    set name [$net getName]
+    set described {}
+    foreach {side list} [list below $ring_below right $ring_right] {
+        if {[llength $list]} {
+            lassign [lindex $list 0] layer low high
+            lappend described [format "ring %s on %s at %.2f to %.2f um" $side $layer $low $high]
+        } else {
+            lappend described "no ring $side"
+            incr reach_misses
+        }
+    }
+    if {[llength $strap_left]} {
+        lappend described [format "%d straps end %.2f um left of it" [llength $strap_left] \
+            [expr {[um $keep_x0] - [tcl::mathfunc::max {*}$strap_left]}]]
+    }
+    if {[llength $strap_top]} {
+        lappend described [format "%d straps end %.2f um above it" [llength $strap_top] \
+            [expr {[tcl::mathfunc::min {*}$strap_top] - [um $keep_y1]}]]
+    }
+    puts "check: notch supply $name: [join $described {, }]"
+}
+verdict notch_supply_reach [expr {$reach_misses == 0}] "$reach_misses ring sides missing along the notch"
 
 # Find a pad by port bit or by supply kind; supply pads are listed by side
 proc pad_of_port {port} {

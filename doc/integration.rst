@@ -1,0 +1,437 @@
+Apurimac-EJS integration guide
+==============================
+
+Apurimac-EJS is the ejector scheduler of one 2,048-pixel section of a
+belt-type optical sorter, in IHP SG13G2 and a QFN-64. It takes the camera's
+pixel link, labels the objects, decides which to eject and sends the 256-bit
+valve state to the valve drivers once per line. This guide is for you if you
+place the chip on a board or build the next revision around it. Ports, link
+formats and registers are in the interface description (Apurimac-EJS
+interface), the package pins with their pads, bond-pad centres and board
+timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
+here in the specification (Apurimac-EJS specification).
+
+Figures taken from the layout come from the layout of commit 5a8b440 (run R7),
+and each names the command that prints it. They will be taken again on the
+release layout.
+
+Supplies
+--------
+
+The chip has two supplies, each brought in on its own pads around the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 20 30
+
+   * - Supply
+     - Pads
+     - Range
+     - Pad cell
+     - Feeds
+   * - VDD / VSS
+     - 6 pairs
+     - 1.08 to 1.32 V (1.2 V typical)
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - the core ring, the grid, the cells and the SRAMs
+   * - IOVDD / IOVSS
+     - 4 pairs
+     - 3.0 to 3.6 V (3.3 V typical)
+     - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - the output drivers and input receivers of the pad ring
+
+The ranges are the corners at which the chip is timed and signed off (slow,
+typical and fast, from 1.08 V and 3.0 V at 125 C to 1.32 V and 3.6 V at
+-40 C). Every side has at least one pair of each core supply, and the left,
+bottom, right and top sides each have one I/O pair. The pins are listed in
+the pad list, section Pins. Connect every supply pin. The static drop of
+0.86% per rail (run R7) was computed with the grid fed over all its top
+straps, not from the pads, so it does not show what a missing pad would cost.
+
+Decouple each VDD/VSS pair and each IOVDD/IOVSS pair at its pins. The chip
+holds no decap cells, so the board and the package carry all decoupling.
+
+Power-up, clocks and reset
+--------------------------
+
+The design sets no order between VDD and IOVDD, and none was analysed for the
+pad ring. Bring both up with ``rst_n`` held low, ``test_mode`` and ``scan_en``
+held low and ``sect_sync`` low. Then follow this order.
+
+1. Start ``clk_core`` (6.998 ns), ``pix_clk`` (10 ns) and ``ring_clk``
+   (40 ns). All three are asynchronous to each other.
+2. Keep ``rst_n`` low until all three clocks run, because each domain's
+   reset is released through a synchronizer on its own clock.
+3. Release ``rst_n``. Each domain leaves reset two to three of its own clock
+   cycles later. ``valve_clk`` starts a few core cycles after the release.
+4. Wait for ``STATUS.pipe_clearing`` to fall (256 core cycles, about
+   1.8 us), while the queues and the label pool are cleared.
+5. Set the registers over the ring and start ``sect_sync``. Note that
+   ``CONTROL.valve_enable`` is 1 from reset (``CONTROL`` resets to 0x4), so
+   clear it first if the valves must stay off until the registers are set.
+
+If ``sect_sync`` is high when ``rst_n`` is released, the chip counts an extra
+line (interface, section Line strobe). Send a line's first beat at least
+50 ns after its ``sect_sync`` edge (interface, section Pixel link).
+
+Every domain can also be reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Source
+     - Effect
+   * - pad ``rst_n``
+     - Resets the whole chip, including ``line_now``.
+   * - pad ``ring_rst_n``
+     - Resets the ring domain of ``u_ring_if`` alone. ``ring_out_frame`` stays
+       0 and incoming frames are ignored while it is low.
+   * - ``CONTROL.pix_reset``
+     - Resets the pixel receiver and flushes its FIFO. Valve frames are
+       all-off while the bit is 1.
+   * - ``CONTROL.pipe_reset``
+     - Resets the run, label, object, decision and queue pipeline. Open
+       objects and queued windows are discarded, and the queues are cleared
+       again for 256 cycles. The registers and ``line_now`` are kept.
+
+Every reset asserts at once and is released through a two-stage synchronizer
+in its own domain. The first cycle after each release is described in the
+specification, section Resets and modes.
+
+Modes
+-----
+
+The chip has a functional mode and a scan shift mode, selected by two static
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Behaviour
+   * - func
+     - 0
+     - 0
+     - Normal operation. Tie both pins low on the board.
+   * - shift
+     - 1
+     - 1
+     - ``clk_core`` clocks every register as ``scan_clk`` (40 ns). Every
+       domain's reset comes straight from ``rst_n``, past its synchronizer,
+       and ``ring_rst_n`` and the two reset bits of ``CONTROL`` are masked.
+       Every clock gate is open and the flops shift through their scan
+       inputs. ``valve_data[3:0]`` carry the chain outputs.
+
+``test_mode`` selects the clocks through plain multiplexer cells
+(``sg13g2_mux2_2`` in ``clk_mux``), which do not guard against glitches. To
+enter or leave shift mode, stop ``clk_core``, ``pix_clk`` and ``ring_clk``
+low, change ``test_mode``, then set ``scan_en`` and start ``clk_core`` again.
+Hold ``rst_n`` high while the chains shift, because in shift mode it clears
+every register directly. ``test_mode`` at 1 with ``scan_en`` at 0 captures
+the functional inputs of every flop in one ``scan_clk`` cycle, but no
+capture mode is constrained or signed off, so treat such patterns as
+untimed.
+
+Scan chains
+-----------
+
+The layout flow replaces every flop by its scan twin and stitches four
+chains (``flow/scan.tcl``). The flops are split into four bands by their
+height on the die, one band a chain, and each chain runs through the clock
+domains in the order ``pix_clk``, ``ring_clk``, ``clk_core`` and
+``valve_div``. In shift mode each of these domains is clocked by
+``clk_core`` through its own multiplexer and clock tree, so a lockup latch
+(``sg13g2_dllrq_1``, named ``scan_lockup_C_N``) stands wherever a chain
+passes from one tree to the next. The latch is transparent while the clock
+of the flop before it is low, which adds half a cycle of hold margin against
+the skew between the trees. No chain ends on the first stage of a
+synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
+``test_mode``) puts the chain's last flop ahead of its output pad.
+
+The lengths below are printed by ``make check-floorplan`` on the placed
+layout of commit 5a8b440 (run R7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Lockup latches
+   * - 0
+     - ``pix_data[0]`` (pin 11)
+     - ``valve_data[0]`` (pin 37)
+     - 2,462
+     - 1
+   * - 1
+     - ``pix_data[1]`` (pin 10)
+     - ``valve_data[1]`` (pin 38)
+     - 2,463
+     - 1
+   * - 2
+     - ``pix_data[2]`` (pin 9)
+     - ``valve_data[2]`` (pin 39)
+     - 2,463
+     - 1
+   * - 3
+     - ``pix_data[3]`` (pin 8)
+     - ``valve_data[3]`` (pin 40)
+     - 2,463
+     - 3
+
+All 9,851 scan flops are on the chains. A latch passes its data on without a
+shift cycle of its own, so a chain of *N* flops needs *N* shift cycles, and
+2,463 cycles at 40 ns take 98.5 us to load or unload. ``make scan-shift``
+shifts four patterns through every chain of the routed netlist in the
+simulator and checks that each comes out whole.
+
+Tester budgets in shift mode
+----------------------------
+
+The specification sets no budget for the scan pins, so the shift mode's
+constraints (``constraints/shift.sdc``) give the tester a quarter of the
+40 ns period on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pins
+     - Budget against ``clk_core`` (``scan_clk``) at the pins
+   * - ``pix_sol``, ``pix_valid``, ``pix_data[7:0]``, ``ring_in_frame``,
+       ``ring_in_data``
+     - driven 0.5 to 10 ns after the rising edge
+   * - ``valve_data[7:0]``, ``valve_clk``, ``valve_latch``,
+       ``ring_out_frame``, ``ring_out_data``, ``fault``
+     - valid 30 ns after the rising edge (output delay 10 ns), into 10 pF,
+       and held to the next edge (output delay 0 ns)
+   * - ``rst_n``, ``ring_rst_n``, ``sect_sync``
+     - asynchronous, paths bounded by one scan period
+   * - ``test_mode``, ``scan_en``
+     - held at 1
+
+The sign-off holds the constraints to these budgets (the shift entries under
+``timing.port`` in ``signoff/apurimac.toml``) and times the shift mode at
+every corner. The slack of each pin is in the pad list.
+
+Reserved notch for the valve-current monitor
+--------------------------------------------
+
+The core is an L. Its lower-right third in each direction is kept empty for
+the next revision's valve-current monitor (specification, section
+Floorplan). ``make check-floorplan`` prints the notch as the placement
+blockage of the DEF keeps it and how the supplies reach it. On the placed
+layout of commit 5a8b440 (run R7) it reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Value (die coordinates, um)
+   * - core box
+     - (360.00, 362.88) to (2,529.60, 2,528.82), 2,169.60 x 2,165.94
+   * - notch
+     - (1,806.24, 362.88) to (2,529.60, 1,084.86), 723.36 x 721.98
+   * - core ring below the notch, TopMetal2
+     - VSS at y 353.38 to 358.38, VDD at y 346.38 to 351.38
+   * - core ring right of the notch, TopMetal1
+     - VSS at x 2,534.10 to 2,539.10, VDD at x 2,541.10 to 2,546.10
+   * - TopMetal2 straps that end at the notch's left edge
+     - 22 of VDD, 32.94 um short of it, and 24 of VSS, 25.28 um short
+   * - TopMetal1 straps that end at the notch's top edge
+     - 10 of VDD, 8.72 um short of it, and 10 of VSS, 31.18 um short
+
+The notch holds no cell, macro, signal or clock wire and no grid strap. The
+layout keeps it so with a hard placement blockage and a routing blockage on
+every layer from Metal1 to TopMetal2 over the whole notch, and the grid
+script stops its straps short of it. The floorplan check fails on any
+instance, wire or strap inside the notch and on a missing blockage.
+
+The monitor can reach the chip as follows.
+
+- Supply. The core ring runs along the notch's bottom and right edges, so
+  the monitor's own ring can join it there. The TopMetal2 straps that end at
+  the notch's left edge and the TopMetal1 straps that end at its top edge can
+  be extended into it.
+- Pads. The four supply pads on the right side (IOVSS, IOVDD, VSS and VDD,
+  pins 33 to 36) stand beside the notch, and every signal pad of the right
+  side stands above it. The pads beside the notch are 80 um wide and stand
+  about 190 um apart with I/O fillers between them, so a monitor pad can take
+  the place of fillers there without moving a pad. Pins 47 and 48 at the top
+  of the right side and 29 to 32 at the right end of the bottom side are not
+  bonded and can carry such pads.
+- Signals. Signals into the monitor cross the notch's top or left edge once
+  its routing blockage is taken out. ``u_outline_ram3`` (row T4) stands right
+  above the notch and blocks Metal1 to Metal4, so a signal from above reaches
+  the notch on Metal5 over that SRAM or past the end of the row. The channel
+  CL with ``u_run_labeler`` lies along the notch's left edge.
+
+Hand-off views
+--------------
+
+``make views`` writes every view that integration takes into
+``build/views/``, from the routed layout and the installed tools alone, and
+reads each back at once with the tool that consumes it. A view that does not
+read back is deleted and make stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - File
+     - Content
+     - Read back by
+   * - ``apurimac.gds``
+     - the chip with seal ring and metal fill
+     - KLayout (``scripts/read_gds.py``): one top cell ``apurimac``, its
+       layer count and size
+   * - ``apurimac.lef``
+     - abstract of the chip, every used layer blocked over the die
+     - OpenROAD: ``read_lef``, a board netlist with one instance,
+       ``read_verilog``, ``link_design``, pin count against the netlist
+   * - ``apurimac.v``
+     - gate-level netlist without fill, pad fillers, taps or decap
+     - OpenROAD: ``read_verilog`` and ``link_design`` on the kit's LEFs
+   * - ``apurimac_physical.v``
+     - gate-level netlist with every cell of the layout
+     - as above
+   * - ``apurimac_slow.spef``, ``_typ``, ``_fast``
+     - parasitics at the sign-off's RC corners
+     - OpenSTA: the corner's libraries, ``apurimac.v``, ``func.sdc``,
+       ``read_spef`` without a warning, every loaded net annotated,
+       ``report_checks``
+   * - ``apurimac_slow.lib``, ``_typ``, ``_fast``
+     - timing model of the functional mode, one corner each
+     - OpenSTA: ``read_liberty`` without a warning, a board netlist with
+       one instance, ``report_checks`` through the model
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of each mode
+     - OpenSTA: ``read_sdc`` on ``apurimac.v`` without a warning,
+       ``report_checks``
+
+Each read-back is ``scripts/read_views.tcl`` (or ``scripts/read_gds.py``),
+with its log beside the view as ``VIEW.read.log``. You can run it on any
+copy of a view:
+
+.. code-block:: sh
+
+   VIEWS_DIR=build/views READ_VIEW=liberty READ_FILE=build/views/apurimac_slow.lib \
+       READ_CORNER=slow sta -no_splash -exit scripts/read_views.tcl
+
+The parasitics come from the open extractor (OpenROAD's ``extract_parasitics``
+with the kit's rules), because the flow's own extraction puts 1.62 pF of wire
+on each bond-pad net, which the open extractor and the sign-off leave to the
+pad's own pin capacitance (0.22 pF). The nominal extraction is the typical
+corner. The slow and fast corners scale every capacitance by 1.12 and
+0.88 through the SPEF unit, as the sign-off's max and min RC corners do, and
+keep the resistances. Read back on the layout of run R7, the SPEF views give
+the sign-off's worst slacks exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Worst setup (ns)
+     - Worst hold (ns)
+   * - ``apurimac_slow.spef``
+     - 0.520
+     - 0.378
+   * - ``apurimac_typ.spef``
+     - 1.875
+     - 0.230
+   * - ``apurimac_fast.spef``
+     - 2.176
+     - 0.132
+
+Each timing model is written in an OpenROAD session of its own corner,
+because with several corners loaded a model mixes their delays. It is written
+from a copy of the functional constraints without their ``set_driving_cell``
+lines, since a driver on a clock port would be counted into every arc. The
+model leaves out path exceptions with ``-through`` or ``-to``, so it can be
+tighter than the chip. No model of the shift mode is written.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Limit
+     - Specification section
+   * - On two disjoint lines of 256 runs each, the second line's objects run
+       out of labels, take label 255 and are never ejected.
+     - Labels
+   * - A line whose runs are packed into its start beyond the run-density
+       envelope loses beats in the pixel FIFO, counted in ``BEATS_LOST``.
+     - Pixel FIFO depth and the run-density envelope
+   * - A line that starts late leaves its closes less of the period. Those
+       that do not fit are issued in the next period and count against its
+       window budget.
+     - Worst line
+   * - An object wider than 121 pixels fits its outline only when aligned,
+       and one wider than 128 pixels never. An oversize object is not
+       ejected.
+     - Object record and decision
+   * - ``EJECT_DELAY`` must stay from 256 to 770 lines.
+     - Object record and decision
+   * - Each valve queues eight windows.
+     - Queues and the valve scan
+
+Every overflow drops work in a defined way, counts it and sets a sticky
+``STATUS`` bit, and ``fault`` rises for every such bit that ``FAULT_MASK``
+enables (all by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Event
+     - Outcome
+     - Count and flag
+   * - run past 256 in a line
+     - that run and the rest of the line are dropped
+     - ``RUNS_DROPPED``, ``run_overflow``
+   * - lost beats
+     - the beats read as background, later beats keep their place
+     - ``BEATS_LOST``, ``beat_lost``
+   * - no free label
+     - the run takes label 255, its object is never ejected
+     - ``LABEL_EXHAUST``, ``label_exhausted``
+   * - ninth window of a valve
+     - the window with the latest start is dropped
+     - ``WINDOWS_DROPPED``, ``window_overflow``
+   * - late window
+     - dropped at insert
+     - ``LATE_WINDOWS``, ``late_window``
+   * - window budget of 256 per line period
+     - the object is dropped whole
+     - ``WINDOWS_DROPPED``, ``window_overflow``
+   * - oversize object
+     - not ejected
+     - ``OVERSIZE_COUNT``, ``oversize``
+
+The table follows the specification, section Overflow outcomes, which also
+covers the window that ends on the current line.
+
+What was not checked
+--------------------
+
+- No power-up order between VDD and IOVDD was analysed, and the pad ring's
+  behaviour while one supply is missing is unknown.
+- The static drop was computed with the grid fed over its top straps, not
+  from the supply pads.
+- No capture mode (``test_mode`` 1, ``scan_en`` 0) is constrained or timed,
+  and no test patterns beyond the shift check exist.
+- The timing models cover the functional mode only, and were read back
+  under a board netlist with zero input and output delays, which proves that
+  they load and time, not that their figures match the chip's.
+- The read-back of each SPEF view reproduces the sign-off's slacks only for
+  the layout that was signed off. It does not compare the files with the
+  sign-off's own extraction.
