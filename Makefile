@@ -147,8 +147,6 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_DIR)/apurimac.v $(call stamps,$(RE
 	cp $< $@
 	$(call read_view,sdc,$@,sta,slow)
 
-.PRECIOUS: $(VIEWS_DIR)/apurimac_%.spef
-
 # Equivalence of the last placed netlist with the RTL
 EQUIV_DIR := $(BUILD)/equivalence
 

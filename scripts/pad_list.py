@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pad list of the QFN-64 from a routed DEF, the constraints and the sign-off timing."""
+"""Pad list of the package"""
 
 import argparse
 import csv

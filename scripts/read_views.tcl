@@ -24,15 +24,14 @@ proc report {text} {
     puts "read: $::kind [file tail $::view_file]: $text"
 }
 
-foreach path [list $view_file] {
-    if {$path eq "" || ![file exists $path] || [file size $path] == 0} {
-        fail "no view at '$path'"
-    }
+# Check that the view exists
+if {$view_file eq "" || ![file exists $view_file] || [file size $view_file] == 0} {
+    fail "no view at '$view_file'"
 }
 
 # Run a read and fail on any warning or error it prints
-# The reader's own messages are caught, because a SDC or SPEF line that names
-# a missing object only warns and would otherwise pass.
+# The reader's own messages are caught, because an SDC or SPEF line that
+# names a missing object only warns and would otherwise pass.
 proc strict {what script} {
     sta::redirect_string_begin
     set failed [catch {uplevel 1 $script} message]
