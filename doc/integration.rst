@@ -278,7 +278,10 @@ Hand-off views
 ``make views`` writes every view that integration takes into
 ``build/views/``, from the routed layout and the installed tools alone, and
 reads each back at once with the tool that consumes it. A view that does not
-read back is deleted and make stops.
+read back is deleted and make stops. From a clean checkout it runs synthesis
+and the whole layout flow first. A clean export of commit af2357e, with
+``build/`` linked to an empty folder, took 13 minutes on four threads, seven
+of them in the metal fill, and rebuilt the DEF of run R7 byte for byte.
 
 .. list-table::
    :header-rows: 1

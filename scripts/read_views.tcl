@@ -286,7 +286,7 @@ switch $kind {
             lappend clocks [format "%s %.3f ns" [get_name $clock] [expr {[get_property $clock period] * 1.0}]]
         }
         set groups [llength [find_timing_paths -path_delay max -group_path_count 100]]
-        report "[llength $clocks] clocks ([join $clocks {, }]), report_checks found $groups paths"
+        report "clocks [join $clocks {, }], report_checks found $groups paths"
         if {[llength $clocks] == 0 || $groups == 0} {
             fail "no clock or no timed path"
         }
