@@ -34,6 +34,29 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
+# Split a CSV line, with double quotes around fields that hold commas
+proc csv_fields {line} {
+    set fields {}
+    set field ""
+    set quoted 0
+    foreach char [split $line ""] {
+        if {$char eq "\""} {
+            set quoted [expr {!$quoted}]
+        } elseif {$char eq "," && !$quoted} {
+            lappend fields $field
+            set field ""
+        } else {
+            append field $char
+        }
+    }
+    lappend fields $field
+    return $fields
+}
+
+proc box_centre_um {box} {
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+
 proc overlaps {box x0 y0 x1 y1} {
     return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
@@ -99,14 +122,18 @@ verdict notch_cells [expr {[llength $in_notch] == 0}] \
     "[llength $in_notch] instances in the notch [lrange $in_notch 0 4]"
 
 set hard_blockage 0
+set keep_box [list $notch_x0 $notch_y0 $notch_x1 $notch_y1]
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 && [$box xMin] <= $notch_x0
             && [$box yMin] <= $notch_y0 && [$box xMax] >= $notch_x1 && [$box yMax] >= $notch_y1} {
         set hard_blockage 1
+        set keep_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-verdict notch_placement_blockage $hard_blockage "hard placement blockage over the notch"
+lassign $keep_box keep_x0 keep_y0 keep_x1 keep_y1
+verdict notch_placement_blockage $hard_blockage [format "hard placement blockage over the notch, (%.2f, %.2f) to (%.2f, %.2f) um" \
+    [um $keep_x0] [um $keep_y0] [um $keep_x1] [um $keep_y1]]
 
 set blocked_layers {}
 foreach obstruction [$block getObstructions] {
@@ -201,6 +228,66 @@ while {[gets $def_channel line] >= 0} {
 }
 close $def_channel
 verdict notch_wires [expr {$notch_wires == 0}] "$notch_wires wire shapes in the notch"
+puts [format "check: notch by the settings (%.2f, %.2f) to (%.2f, %.2f) um, kept out by the blockage (%.2f, %.2f) to (%.2f, %.2f) um" \
+    [um $notch_x0] [um $notch_y0] [um $notch_x1] [um $notch_y1] [um $keep_x0] [um $keep_y0] [um $keep_x1] [um $keep_y1]]
+
+# Find how the supplies reach the notch
+# The monitor of the next revision takes its supplies from the core ring,
+# which must run along the notch's bottom and right edges, and from the ends
+# of the grid straps at its top and left edges.
+set reach_misses 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} || [llength [$net getSWires]] == 0} {
+        continue
+    }
+    set ring_below {}
+    set ring_right {}
+    set strap_left {}
+    set strap_top {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {[$box yMax] <= $keep_y0 && [$box xMin] <= $keep_x0 && [$box xMax] >= $keep_x1} {
+                lappend ring_below [list $layer [um [$box yMin]] [um [$box yMax]]]
+            }
+            if {[$box xMin] >= $keep_x1 && [$box yMin] <= $keep_y0 && [$box yMax] >= $keep_y1} {
+                lappend ring_right [list $layer [um [$box xMin]] [um [$box xMax]]]
+            }
+            set wide [expr {[$box xMax] - [$box xMin] > [$box yMax] - [$box yMin]}]
+            set top_metal [expr {$layer in {TopMetal1 TopMetal2}}]
+            if {$top_metal && $wide && [$box xMax] <= $keep_x0 && [$box yMin] > $keep_y0 && [$box yMax] < $keep_y1} {
+                lappend strap_left [um [$box xMax]]
+            }
+            if {$top_metal && !$wide && [$box yMin] >= $keep_y1 && [$box xMin] > $keep_x0 && [$box xMax] < $keep_x1} {
+                lappend strap_top [um [$box yMin]]
+            }
+        }
+    }
+    set name [$net getName]
+    set described {}
+    foreach {side list} [list below $ring_below right $ring_right] {
+        if {[llength $list]} {
+            lassign [lindex $list 0] layer low high
+            lappend described [format "ring %s on %s at %.2f to %.2f um" $side $layer $low $high]
+        } else {
+            lappend described "no ring $side"
+            incr reach_misses
+        }
+    }
+    if {[llength $strap_left]} {
+        lappend described [format "%d straps end %.2f um left of it" [llength $strap_left] \
+            [expr {[um $keep_x0] - [tcl::mathfunc::max {*}$strap_left]}]]
+    }
+    if {[llength $strap_top]} {
+        lappend described [format "%d straps end %.2f um above it" [llength $strap_top] \
+            [expr {[tcl::mathfunc::min {*}$strap_top] - [um $keep_y1]}]]
+    }
+    puts "check: notch supply $name: [join $described {, }]"
+}
+verdict notch_supply_reach [expr {$reach_misses == 0}] "$reach_misses ring sides missing along the notch"
 
 # Find a pad by port bit or by supply kind; supply pads are listed by side
 proc pad_of_port {port} {
@@ -290,6 +377,88 @@ foreach port $pads_right_above_notch {
 }
 verdict pads_right_above_notch [expr {[llength $low_signal] == 0}] \
     "signal pads reaching below the notch top: [llength $low_signal] $low_signal"
+
+# Check the pads against the pad list
+# Every pad must stand where doc/pad_list.csv puts it: same cell, side, signal
+# and bond-pad centre to a nanometre, and the list must name every pad.
+set pad_list [setting_from_env PAD_LIST $project_dir/doc/pad_list.csv]
+set listed [dict create]
+if {![file exists $pad_list]} {
+    verdict pad_list 0 "no pad list at $pad_list"
+} else {
+    set stream [open $pad_list]
+    set header {}
+    while {[gets $stream line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        set fields [csv_fields $line]
+        if {$header eq ""} {
+            set header $fields
+            continue
+        }
+        set row [dict create]
+        foreach key $header value $fields {
+            dict set row $key $value
+        }
+        if {[dict get $row pad] ne ""} {
+            dict set listed [dict get $row pad] $row
+        }
+    }
+    close $stream
+    set moved {}
+    set checked 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_IOPad* $master]} {
+            continue
+        }
+        set name [$inst getName]
+        if {![dict exists $listed $name]} {
+            lappend moved "$name is not in the list"
+            continue
+        }
+        set row [dict get $listed $name]
+        dict unset listed $name
+        set bond [$block findInst IO_BOND_$name]
+        if {$bond eq "NULL"} {
+            lappend moved "$name has no bond pad"
+            continue
+        }
+        incr checked
+        lassign [box_centre_um [$bond getBBox]] x y
+        lassign [box_centre_um [$inst getBBox]] cell_x cell_y
+        set problems {}
+        if {$master ne [dict get $row cell]} {
+            lappend problems "cell $master, listed [dict get $row cell]"
+        }
+        if {[side_of $inst] ne [dict get $row side]} {
+            lappend problems "side [side_of $inst], listed [dict get $row side]"
+        }
+        if {abs($x - [dict get $row bond_x_um]) > 0.001 || abs($y - [dict get $row bond_y_um]) > 0.001} {
+            lappend problems [format "bond pad at (%.3f, %.3f), listed (%s, %s)" $x $y \
+                [dict get $row bond_x_um] [dict get $row bond_y_um]]
+        }
+        if {abs($cell_x - [dict get $row cell_x_um]) > 0.001 || abs($cell_y - [dict get $row cell_y_um]) > 0.001} {
+            lappend problems [format "pad cell at (%.3f, %.3f), listed (%s, %s)" $cell_x $cell_y \
+                [dict get $row cell_x_um] [dict get $row cell_y_um]]
+        }
+        if {[dict get $row direction] ne "supply"} {
+            set port [$block findBTerm [dict get $row signal]]
+            if {$port eq "NULL" || [pad_of_port [dict get $row signal]] ne $inst} {
+                lappend problems "does not carry [dict get $row signal]"
+            }
+        }
+        if {[llength $problems]} {
+            lappend moved "$name: [join $problems {, }]"
+        }
+    }
+    dict for {name row} $listed {
+        lappend moved "$name is listed on pin [dict get $row pin] but not in the layout"
+    }
+    verdict pad_list [expr {[llength $moved] == 0}] \
+        "$checked pads compared with [file tail $pad_list], [llength $moved] differ [lrange $moved 0 4]"
+}
 
 # Check macro orientations and the channels their pins face
 # A macro's signal pins lie on its bottom edge, so N faces down and FS up.
