@@ -174,12 +174,13 @@ else
 endif
 
 # Run and commit of the layout that a document or report is made from
-# LAYOUT_RUN must be named on the command line (make pad-list LAYOUT_RUN=R8).
+# LAYOUT_RUN names the run on the command line (make pad-list LAYOUT_RUN=R8),
+# which the committed pad list needs; a report left in build/ may go unnamed.
 # LAYOUT_COMMIT is the checkout's unless given.
 LAYOUT_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null || echo unknown)
-LAYOUT_RUN ?=
+LAYOUT_RUN ?= unnamed
 LAYOUT_SOURCE = commit $(LAYOUT_COMMIT) (run $(LAYOUT_RUN))
-need_run = @test -n "$(LAYOUT_RUN)" || { echo "name the run of the layout, e.g. make $@ LAYOUT_RUN=R8" >&2; exit 1; }
+need_run = @test "$(LAYOUT_RUN)" != unnamed || { echo "name the run of the layout, e.g. make $@ LAYOUT_RUN=R8" >&2; exit 1; }
 
 # Pad list of the package from the routed layout and the sign-off timing
 .PHONY: pad-list
@@ -195,7 +196,6 @@ pad-list: $(FINAL_DEF)
 # The timing reads the slow corner's SPEF view and the committed constraints,
 # as the sign-off does.
 bus-report: $(FINAL_DEF) $(VIEWS_DIR)/apurimac_slow.spef
-	$(need_run)
 	BUS_DEF=$(abspath $(FINAL_DEF)) BUS_SPEF=$(abspath $(VIEWS_DIR)/apurimac_slow.spef) BUS_SDC=$(abspath $(FUNC_SDC)) \
 	    BUS_PLAN=doc/bus_plan.csv BUS_RUN="$(LAYOUT_RUN)" BUS_COMMIT="$(LAYOUT_COMMIT)" \
 	    $(or $(OPENROAD),openroad) -exit -no_splash scripts/bus_report.tcl
