@@ -249,8 +249,8 @@ Normal operation of one line runs as follows.
 4. ``u_run_labeler`` walks the previous line's runs (read from one run RAM)
    beside the incoming runs, stores the incoming runs in the other, and
    labels each run. ``u_obj_accum`` updates the label's record.
-5. Labels of the previous line that were not continued close once the walk
-   has passed every previous-line run. The closes are issued one by one,
+5. A label of the previous line that no run of the line continues closes as
+   the walk passes its last previous-line run. The closes are issued one by one,
    ``u_obj_accum`` reads each record when ``u_obj_decide`` can take it, and
    ``u_obj_decide`` sends the windows of an ejected object to
    ``u_win_queue`` at one per two cycles.
@@ -267,7 +267,12 @@ Throughput
 
 A labeler step takes one cycle and advances either over an incoming run or
 over a previous-line run, so a 256-run line after a 256-run line takes at most
-512 steps. The stats and outline RAMs share one address and one access per
+512 steps. A run that needs a new label while the spare register is empty
+and a previous run lies left of it takes two steps, one that passes the
+previous run alone and one that gives the label (section Labels). The 512
+steps are reached exactly on the interleaved disjoint lines of the labels
+run, where every run of the second line takes the label of the previous run
+passed just before it. The stats and outline RAMs share one address and one access per
 cycle, and a label that continues costs one read and one write, so the
 accumulator absorbs one run per two cycles at worst. A run that opens a new
 object costs one write. ``u_run_labeler`` holds one waiting token, so
@@ -297,14 +302,26 @@ cycle each.
 Close issue and rate
 ~~~~~~~~~~~~~~~~~~~~
 
-The closes of a line are found in one step, once the walk has passed every
-previous-line run. A label of the previous line that no run of the line has
-continued is then set in a 256-bit pending register. If the closes of the line
-before are still pending, the new set waits in a second register behind them.
-A priority encoder over the pending register feeds the issue. The label being
-issued is masked at the encoder input, so closes can go out in consecutive
-cycles. While a token waits for the walk, a close leaves the next cycle to
-the walk.
+Most closes of a line are found during the walk, when it passes the last
+previous-line run of a root that no run of the line has continued (section
+Labels). A close found at a step that sends no operation of its own goes
+straight to the operation register if the issue rules below allow it. Every
+other close is set in a 256-bit close map. The rest of the closes are found
+in one step once the walk has passed every previous-line run (the walk-end
+detection). They are the roots whose last run the tail skip dropped, label
+255, and every root after a line gap, and they are set in a close map too.
+
+There are two maps, pending and queued, each with the line number of its
+closes and the time its first close was set. A close of the current walk
+goes into pending when pending is empty or already holds the current walk,
+else into queued under the same rule. If neither can take it, the step
+waits. The walk-end detection needs no room when it finds nothing. When
+pending is empty, queued moves into it. A priority encoder over pending
+feeds the issue. The label being issued is masked at the encoder input, so
+closes can go out in consecutive cycles. While a token waits for the walk, a
+close from the map leaves the next cycle to the walk. A close goes straight
+to the operation register only while no close of an earlier walk waits in a
+map, so closes reach ``u_obj_decide`` in walk order.
 
 Between its issue and ``u_obj_decide``, a close passes the operation
 register, the accumulator's two-entry queue, two read stages and the close
@@ -585,41 +602,223 @@ decided from 1,296 to 1,423 at one a cycle, which leaves 3 cycles of margin.
 Labels
 ------
 
-Labels 0 to 254 come from a pool. Label 255 is reserved.
+Labels 0 to 254 come from a pool, and label 255 is reserved. A label is held
+while a stored run or a parent link can still reach it. The labeler returns
+it as the walk passes the last previous-line run that refers to it, so the
+labels of a dense line are back in the pool in time for the dense line that
+follows it.
 
-* A run that overlaps no previous run gets a new label from the pool,
-  through a spare register that a priority encoder refills.
-* A run that overlaps previous runs takes the root of one of them, and the
-  other roots it touches are merged into it. The absorbed label is never
-  closed. It returns to the pool at the line end of the next line, when no
-  stored run refers to it any longer.
-* A label whose object has no run on the current line closes once the walk
-  has passed every previous-line run (section Close issue and rate). It
-  returns to the pool when ``u_obj_accum`` reads its record.
-* The line-end release leaves out every label that is live on the previous
-  or current line, was absorbed on the current line, waits to close, has a
-  close in flight or sits in the spare register.
-* When no label is free and none is about to return (no close pending or in
-  flight, and the closes of the line not about to be found), the run gets
-  label 255, ``LABEL_EXHAUST`` counts and ``STATUS.label_exhausted`` sets.
-  Otherwise the run waits for the next release. An object that includes a
-  run of label 255 is never ejected. Its close is issued and its record
-  discarded.
+A run that overlaps no previous run gets a new label through the spare
+register, which a priority encoder over the free map refills. A run that
+overlaps previous runs takes the root of the first one, and every other root
+that it touches is merged into it. Label 255 survives every merge it takes
+part in, so the real label is the one absorbed.
 
-The labels in use during a line are at most those of the previous line's runs
-plus the new objects of the line. A line of 256 separate objects therefore
-exhausts the pool by one, and its last new object gets label 255. Which label
-survives a merge, and the order of the pool, are internal and not fixed: they
-change only which objects of a line come first at the window budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
 
-Known limit. The labels of the previous line's objects that end on the
-current line return only after the walk has passed every previous run, not as
-the walk passes each one. A dense line after a dense line therefore finds the
-pool empty. On two disjoint 256-run lines, 255 of the second line's objects
-get label 255 and are not ejected, and only one gets a label of its own. The
-labels run checks that every such run is counted in ``LABEL_EXHAUST`` and
-that label 255 never fires a valve. Release during the walk, which the design
-review's fix for label exhaustion set out, is not met for such lines.
+   * - Register
+     - Bits
+     - Content
+   * - ``free_map``
+     - 256
+     - labels in the pool
+   * - ``spare_label``
+     - 8 and valid
+     - the next label to give out
+   * - ``live_prev``, ``live_cur``
+     - 256 each
+     - roots with runs on the previous and the current line
+   * - ``absorbed_cur``
+     - 256
+     - labels absorbed on the current line
+   * - ``has_run``
+     - 256
+     - labels with a run stored on the current line
+   * - ``pinned_cur``
+     - 256
+     - labels absorbed into label 255 on the current line
+   * - ``absorbed_prev``
+     - 256
+     - labels absorbed on the previous line whose last stored run the walk
+       has not yet passed
+   * - ``last_index``
+     - 255 x 8
+     - index in its line of the last run stored with each label
+   * - ``close_pending``, ``close_queued``
+     - 256 each
+     - closes waiting for issue (section Close issue and rate)
+   * - ``close_flight``
+     - 256
+     - closes issued and not yet read by ``u_obj_accum``
+
+Last run of a label
+~~~~~~~~~~~~~~~~~~~
+
+When a run is stored with label *L*, ``last_index[L]`` takes the run's index
+in the next cycle. A merge is always made by a run that carries the survivor
+and is stored after every run of the absorbed label. At the end of a line,
+the entry of each root is therefore the last run of the line that resolves
+to it, and the entry of an absorbed label is its last stored run, after
+which no run links to it. During the next line a label is written only while
+it is live on that line, and its old entry is needed only while it is
+neither continued nor closed, so one table serves both lines.
+
+The raw queue carries each previous run's index. When its head is resolved,
+the labeler compares ``last_index`` of the stored label with the index, and
+reads ``absorbed_prev`` of the stored label. Both reads take registers only.
+The resolved queue carries the stored label, the last-run flag and the
+absorbed flag. Label 255 is never flagged.
+
+Release at the pass
+~~~~~~~~~~~~~~~~~~~
+
+When the walk passes a previous run flagged as last, one of these holds:
+
+* The stored label is in ``absorbed_prev``. It returns to the pool in that
+  cycle, and its bit clears.
+* The run's root equals its stored label, the root is not live on the
+  current line and the step does not overlap the run. The object closes now,
+  and ``live_prev`` of the root clears, so that the walk-end detection does
+  not find it again.
+* Otherwise the label is continued or was absorbed on the current line, and
+  nothing is released.
+
+A closed label returns to the pool in the cycle its close is issued, into the
+spare register when that is empty and otherwise into the free map. This
+needs the operation path to keep its order (section Release hazards).
+``release_valid`` from ``u_obj_accum`` then only clears ``close_flight``.
+
+When the current run needs a new label, no spare label is valid and the head
+previous run lies left of the run, the step passes the previous run alone and
+the run waits. When a run takes a label, every previous run left of it has
+therefore been passed and its label returned or its close recorded.
+
+At a line end the labels absorbed on the line go three ways:
+
+* Without a run stored on the line and not pinned, a label has no reference
+  left and returns at once.
+* With a stored run and not pinned, it moves to ``absorbed_prev`` and
+  returns when the next walk passes its last stored run.
+* A pinned label returns at the end of the next line.
+
+A real label absorbed into label 255 is pinned because the run that absorbed
+it may have merged another label into it a step before. The runs of that
+other label can lie after the pinned label's last stored run, and the
+parent chain from them passes through it. The line-end release returns every
+label that is not free, live on the previous or the current line, absorbed on
+the current line with a stored run or pinned, waiting to close, in flight or
+in the spare register. This covers the pinned labels of the line before and
+the labels of ``absorbed_prev`` whose last run the tail skip dropped.
+
+Exhaustion
+~~~~~~~~~~
+
+A run that needs a new label gets label 255 when no label is free, the spare
+register is empty, no close waits in either map and the walk-end detection is
+not due. Otherwise it waits for the next return. ``LABEL_EXHAUST`` counts the
+run and ``STATUS.label_exhausted`` sets. An object that includes a run of
+label 255 is never ejected. Its close is issued and its record discarded.
+
+Because of the step split, the outcome depends on walk order alone. At a
+run *r* of line *N* that needs a new label, a label is free unless all 255
+are held. These labels are held:
+
+* the roots of line *N* - 1 that an earlier run of line *N* continued, or
+  that have a run not left of *r*,
+* the labels absorbed on line *N* - 1 whose last stored run is not left of
+  *r*,
+* the labels pinned on line *N* - 1,
+* every label given out on line *N* so far, absorbed ones included.
+
+A previous run *p* is left of *r* when *p*.end + 1 < *r*.start. After a line
+gap the labels absorbed on the line before are held to the end of the line.
+The testbench model applies this rule and predicts every run of label 255.
+A line of 256 separate objects exhausts the pool by one, and its last new
+object gets label 255. These cases of the labels run show the outcome:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Lines, one-pixel runs
+     - Runs of label 255
+   * - 256 at *x* = 8 *k*, then 256 at *x* = 8 *k* + 4
+     - 2, the last run of each line
+   * - the same, then 256 at *x* = 8 *k* again
+     - 3, the last of the first two lines and the first of the third
+   * - 256 at *x* = 4 *k*, 255 runs from 4 *k* + 1 to 4 *k* + 3 that join
+       them, then 256 from *x* = 1,026 at a pitch of 4
+     - 3, the last speck and the last two runs of the third line
+   * - 256 at 8 *k*, then 255 at 8 *k* + 4
+     - 1
+   * - 255 at 8 *k*, then 256 at 8 *k* + 4
+     - 1
+
+In the third case the joining runs merge every speck into the object of
+the last speck, which has label 255. The real label absorbed into it is
+pinned through the third line, and the 254 labels absorbed without a stored
+run return at the line end.
+
+Which label survives a merge, and the order of the pool, are internal and not
+fixed. They change only which objects of a line come first at the window
+budget.
+
+Release hazards
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Settlement
+   * - A close of label *X* followed at once by a new run of *X*
+     - The operation path is in order, so the close reaches ``u_obj_accum``
+       before every operation of the new object. The close reads the record
+       from the RAM, or from ``cur`` when ``cur`` holds *X*, and a close
+       that takes ``cur`` waits until the step before it has combined. A
+       close that takes ``cur`` clears its dirty flag, so the old record of
+       *X* is never written back after it. A read waits for a write-back of
+       the same label in flight. The new object's run needs no read and
+       builds its record in ``cur``, which reaches the RAM only when a later
+       step moves ``cur`` away, after the close has read. No newer record of
+       *X* can reach the close.
+   * - An early close and the walk-end detection
+     - Recording a close clears ``live_prev`` of the root, and the detection
+       takes ``live_prev`` and not ``live_cur``, so no label closes twice.
+       The close line of a map is the previous line of the walk that filled
+       it. A walk never adds to a map that holds an earlier walk, and waits
+       when both maps do.
+   * - An absorbed label released while a find or a raw entry holds it
+     - By the merge order above, every run that links to a label lies before
+       the label's last stored run, so no raw entry, find or resolved entry
+       behind the head can hold it. An assertion in the labeler checks the
+       raw entries, the find and the resolved entries at every release.
+   * - The reserved label
+     - Label 255 has no ``last_index`` entry, is never flagged, released or
+       pinned, and closes at the walk-end detection as before.
+   * - A pipeline reset in mid-line
+     - Every map, the last-run table and the queues reset, and the pool is
+       rebuilt, so no label state survives the reset.
+   * - The tail skip
+     - The dropped runs are not flagged. Their roots close at the walk-end
+       detection and their absorbed labels return at the line end.
+   * - ``CLOSE_WAIT`` and ``LINE_ELAPSED``
+     - ``CLOSE_WAIT`` counts from the time a map took its first close to the
+       issue of each close from it, an upper bound for the closes set later.
+       A close sent straight from the walk waits no cycle and is not
+       counted. ``LINE_ELAPSED`` of a line ends once the closes found by its
+       walk have been issued and taken by ``u_obj_decide`` and the decision
+       and insert path is idle. The closes of the next walk are not waited
+       for. Because closes reach ``u_obj_decide`` in walk order, a count of
+       the earlier walk's closes in flight is exact.
+
+The assertions of the labeler, which the simulator checks and synthesis
+leaves out, also check that a label given to a new run is not free in the
+map, has no close waiting and no stored run ahead in the walk, and that no
+label is released twice.
 
 Object record and decision
 --------------------------

@@ -1298,14 +1298,58 @@ module apurimac_tb;
     reg_write(REG_LINE_BUSY_MAX, 0);
   endtask
 
+  // Send a group of lines and compare labels, closes and ejects with the model. The line numbered
+  // measured has its busy and elapsed cycles printed, read before the next line reports.
+  task automatic label_case(string what, ejs_line lines[$], int measured);
+    bit [31:0] lost_before;
+    bit [31:0] exhaust_before;
+    bit [31:0] ejected_before;
+    bit [31:0] value;
+    int exhaust_expected;
+    int ejected_expected;
+    int first_tick;
+    progress(what);
+    reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, lost_before);
+    reg_read(REG_COUNTER_BASE + CNT_LABEL_EXHAUST, exhaust_before);
+    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, ejected_before);
+    exhaust_expected = model.counter_min[CNT_LABEL_EXHAUST];
+    ejected_expected = model.counter_min[CNT_OBJECTS_EJECTED];
+    queue_lines(lines);
+    queue_blank(3);
+    wait (line_queue.size() == lines.size() + 2);
+    first_tick = tick_id;
+    if (measured >= 0) begin
+      bit [31:0] busy;
+      bit [31:0] elapsed;
+      while (tick_id < first_tick + measured - 1) @(tick_event);
+      wait_offset(6300.0);
+      reg_write(REG_LINE_BUSY_MAX, 0);
+      while (tick_id < first_tick + measured + 1) @(tick_event);
+      wait_offset(300.0);
+      reg_read(REG_LINE_BUSY_MAX, busy);
+      reg_read(REG_LINE_ELAPSED_MAX, elapsed);
+      progress($sformatf("line %0d of the group: busy %0d cycles, LINE_ELAPSED %0d cycles", measured + 1, busy, elapsed));
+      expect_true($sformatf("%s: line elapsed %0d cycles, within the 1,428-cycle line", what, elapsed), elapsed > 0 && elapsed < 1428);
+    end
+    drain_lines();
+    wait_ticks(2);
+    exhaust_expected = model.counter_min[CNT_LABEL_EXHAUST] - exhaust_expected;
+    ejected_expected = model.counter_min[CNT_OBJECTS_EJECTED] - ejected_expected;
+    reg_read(REG_COUNTER_BASE + CNT_LABEL_EXHAUST, value);
+    progress($sformatf("%0d runs took label 255 (model %0d)", value - exhaust_before, exhaust_expected));
+    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, value);
+    progress($sformatf("%0d objects ejected (model %0d)", value - ejected_before, ejected_expected));
+    reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, value);
+    expect_equal({what, ": BEATS_LOST"}, value, lost_before);
+    check_counters(what);
+    check_status(what);
+    clear_status();
+  endtask
+
   // Labels: absorbed labels come back, exhaustion, label 255 never ejected
 
   task automatic test_labels();
     ejs_line line;
-    bit [31:0] value;
-    int exhaust_before;
-    int target_tick;
-    int labelled;
     power_up();
     reg_write(REG_EJECT_DELAY, 4);
 
@@ -1355,40 +1399,21 @@ module apurimac_tb;
     check_counters("256 objects");
     check_status("256 objects");
 
-    progress("two disjoint 256-run lines");
-    reg_read(REG_COUNTER_BASE + CNT_LABEL_EXHAUST, value);
-    exhaust_before = value;
-    line_queue.push_back(specks(0, 8, 256, 1));
-    line = specks(4, 8, 256, 2);
-    line.label_uncertain = 1;
-    line_queue.push_back(line);
-    queue_blank(2);
-    wait (line_queue.size() == 3);
-    target_tick = tick_id + 1 + model.eject_delay;
-    drain_lines();
-    wait_ticks(3);
-
-    // the second line's objects that found a label fire on their line + EJECT_DELAY
-    checks++;
-    if (!frame_seen.exists(target_tick) || !frame_seen.exists(target_tick - 1)) begin
-      fail("no valve frame for the disjoint lines' windows");
-      return;
+    // Each run of a line after an interleaved line takes the label of the run that the walk has
+    // just passed, so only a line of 256 separate objects runs out, by one
+    begin
+      ejs_line lines[$];
+      lines = '{specks(0, 8, 256, 1), specks(4, 8, 256, 2)};
+      label_case("two disjoint 256-run lines", lines, 1);
+      lines = '{specks(0, 8, 256, 1), specks(4, 8, 256, 2), specks(0, 8, 256, 3)};
+      label_case("three disjoint 256-run lines", lines, -1);
+      lines = '{specks(0, 4, 256, 1), runs_line(1, 4, 255, 3, 2), specks(1026, 4, 256, 3)};
+      label_case("256 specks, 255 bridging runs, then 256 separate runs", lines, -1);
+      lines = '{specks(0, 8, 256, 1), specks(4, 8, 255, 2)};
+      label_case("a 256-object line, then a 255-object line", lines, -1);
+      lines = '{specks(0, 8, 255, 1), specks(4, 8, 256, 2)};
+      label_case("a 255-object line, then a 256-object line", lines, -1);
     end
-    labelled = $countones(frame_bits[target_tick]);
-    reg_read(REG_COUNTER_BASE + CNT_LABEL_EXHAUST, value);
-    progress($sformatf("second line: %0d of 256 objects labelled, LABEL_EXHAUST %0d to %0d", labelled, exhaust_before, value));
-    expect_equal("LABEL_EXHAUST counts the second line's runs without a label", value - exhaust_before, 1 + (256 - labelled));
-    expect_true("valve 255 off on the first line's window (its speck had label 255)", frame_bits[target_tick - 1][255] == 0);
-    model.counter_min[CNT_LABEL_EXHAUST] = value;
-    model.counter_max[CNT_LABEL_EXHAUST] = value;
-    model.counter_min[CNT_OBJECTS_CLOSED] += labelled;
-    model.counter_max[CNT_OBJECTS_CLOSED] = model.counter_min[CNT_OBJECTS_CLOSED];
-    model.counter_min[CNT_OBJECTS_EJECTED] += labelled;
-    model.counter_max[CNT_OBJECTS_EJECTED] = model.counter_min[CNT_OBJECTS_EJECTED];
-    model.counter_min[CNT_WINDOWS_WRITTEN] += labelled;
-    model.counter_max[CNT_WINDOWS_WRITTEN] = model.counter_min[CNT_WINDOWS_WRITTEN];
-    check_counters("disjoint lines");
-    check_status("disjoint lines");
 
     progress("labels are back: a scene of random objects");
     reg_write(REG_STATUS, 32'h3F00);

@@ -122,7 +122,6 @@ package ejs_model_pkg;
     int lost_max = 0;
     int dropped_min = -1;
     int dropped_max = -1;
-    bit label_uncertain = 0;
 
     function void fill(int first, int last, int class_code);
       for (int x = first; x <= last; x++)
@@ -154,8 +153,9 @@ package ejs_model_pkg;
     int id;
     bit reserved;
     bit mixed;
-    bit uncertain;
     ejs_object absorbed_by;
+    int stored_line = -1;
+    int stored_end = -1;
     int x_min;
     int x_max;
     int count[4];
@@ -204,7 +204,6 @@ package ejs_model_pkg;
       if (other.reserved != reserved) mixed = 1;
       mixed |= other.mixed;
       reserved |= other.reserved;
-      uncertain |= other.uncertain;
       other.absorbed_by = this;
     endfunction
 
@@ -217,12 +216,6 @@ package ejs_model_pkg;
     int start;
     int stop;
   } window_t;
-
-  typedef struct {
-    int valve;
-    int start;
-    int stop;
-  } valve_window_t;
 
   typedef struct {
     int object_id;
@@ -265,13 +258,12 @@ package ejs_model_pkg;
     ejs_object previous_objects[$];
     int previous_index;
     bit previous_valid;
-    int free_labels;
-    int absorbed_pending;
+    ejs_object walk_absorbed[$];
+    int line_end_held;
     int next_object_id;
 
     // queues: per valve, windows in start order
     window_t queue[VALVES][$];
-    valve_window_t maybe_windows[$];
     int period_windows;
     int period_inserts[int];
 
@@ -321,11 +313,10 @@ package ejs_model_pkg;
       previous_objects.delete();
       previous_valid = 0;
       previous_index = 0;
-      free_labels = POOL_LABELS;
-      absorbed_pending = 0;
+      walk_absorbed.delete();
+      line_end_held = 0;
       next_object_id = 0;
       for (int v = 0; v < VALVES; v++) queue[v].delete();
-      maybe_windows.delete();
       period_windows = 0;
       period_inserts.delete();
     endfunction
@@ -389,10 +380,6 @@ package ejs_model_pkg;
           if (rel_line(head.stop, line_now) <= 0) void'(queue[v].pop_front());
         end
       end
-      for (int i = maybe_windows.size() - 1; i >= 0; i--) begin
-        if (rel_line(maybe_windows[i].stop, line_now) < 0) maybe_windows.delete(i);
-        else if (rel_line(maybe_windows[i].start, line_now) <= 0) frame.unknown[maybe_windows[i].valve] = 1;
-      end
       frames[line_index] = frame;
       period_windows = 0;
       period_inserts.delete();
@@ -450,7 +437,6 @@ package ejs_model_pkg;
       int windows;
       bit aspect_ok;
       bit share_ok;
-      bit sure;
       result.object_id = record.id;
       result.reserved = record.reserved;
       result.x_min = record.x_min;
@@ -466,7 +452,7 @@ package ejs_model_pkg;
 
       // label 255 alone, or folded into a real label: never ejected, and the close count is open
       // when the surviving label is internal
-      if (record.reserved && !record.uncertain) begin
+      if (record.reserved) begin
         if (record.mixed) count(CNT_OBJECTS_CLOSED, 0, 1);
         count(CNT_OVERSIZE, 0, 1);
         flag(ST_OVERSIZE, 0);
@@ -474,12 +460,10 @@ package ejs_model_pkg;
         return;
       end
 
-      // an uncertain object holds a label or label 255, depending on close timing
-      sure = !record.uncertain;
-      count(CNT_OBJECTS_CLOSED, sure, 1);
+      count(CNT_OBJECTS_CLOSED, 1);
       if (result.oversize) begin
-        count(CNT_OVERSIZE, sure, 1);
-        flag(ST_OVERSIZE, sure);
+        count(CNT_OVERSIZE, 1);
+        flag(ST_OVERSIZE);
         closes.push_back(result);
         return;
       end
@@ -499,24 +483,10 @@ package ejs_model_pkg;
         return;
       end
       period_windows += windows;
-      result.ejected = sure;
-      count(CNT_OBJECTS_EJECTED, sure, 1);
-      for (int v = record.x_min >> 3; v <= record.x_max >> 3; v++) begin
-        int start = wrap_line(record.valve_first[v] + eject_delay);
-        int stop = wrap_line(record.valve_last[v] + eject_delay);
-        if (sure) begin
-          insert(v, start, stop);
-        end
-        else begin
-          valve_window_t maybe;
-          maybe.valve = v;
-          maybe.start = start;
-          maybe.stop = stop;
-          count(CNT_WINDOWS_WRITTEN, 0, 1);
-          if (rel_line(start, line_now) <= 0 && rel_line(stop, line_now) >= 0) frames[line_index].unknown[v] = 1;
-          maybe_windows.push_back(maybe);
-        end
-      end
+      result.ejected = 1;
+      count(CNT_OBJECTS_EJECTED, 1);
+      for (int v = record.x_min >> 3; v <= record.x_max >> 3; v++)
+        insert(v, wrap_line(record.valve_first[v] + eject_delay), wrap_line(record.valve_last[v] + eject_delay));
       closes.push_back(result);
     endfunction
 
@@ -545,15 +515,27 @@ package ejs_model_pkg;
     endfunction
 
     // A pixel line whose first beat was taken in the current line period
+    //
+    // Labels are followed in walk order. A run that needs a new label finds one unless all 255 are
+    // held. Held are the roots of the previous line that an earlier run continued or that still have a
+    // run not left of the new run, the labels absorbed on the previous line whose last stored run is
+    // not left of it, the labels pinned on the previous line, and every label given out on this line.
+    // A label absorbed into label 255 is pinned until the end of the next line, and one absorbed
+    // without a stored run on its line is free at that line's end.
     function void process_line(ejs_line line);
       run_t runs[$];
       ejs_object run_objects[$];
-      ejs_object roots[$];
       bit touched[$];
       bit continued[int];
       int last_end[int];
       ejs_object closing[$];
-      int absorbed_now = 0;
+      ejs_object held_roots[$];
+      int held_root_end[$];
+      bit held_root_continued[$];
+      int run_held_root[$];
+      ejs_object absorbed_now[$];
+      bit absorbed_pinned[$];
+      int new_labels = 0;
       int dropped;
       bit consecutive;
 
@@ -576,7 +558,8 @@ package ejs_model_pkg;
 
       consecutive = previous_valid && (line_index == previous_index + 1);
       if (!consecutive) begin
-        // a line that is not the next one starts with no previous runs
+        // a line that is not the next one starts with no previous runs, and the absorbed labels
+        // that the walk would have passed come back at its end
         foreach (previous_objects[i]) begin
           ejs_object root = previous_objects[i].root();
           if (!last_end.exists(root.id)) closing.push_back(root);
@@ -584,6 +567,8 @@ package ejs_model_pkg;
         end
         previous_runs.delete();
         previous_objects.delete();
+        line_end_held += walk_absorbed.size();
+        walk_absorbed.delete();
       end
 
       // find the previous runs that each run touches
@@ -605,6 +590,23 @@ package ejs_model_pkg;
         if (!listed) closing.push_back(root);
       end
 
+      // roots of the previous line that hold a label, with the end of their last run
+      foreach (previous_runs[p]) begin
+        ejs_object root = previous_objects[p].root();
+        int index = -1;
+        if (!root.reserved) begin
+          foreach (held_roots[i]) if (held_roots[i] == root) index = i;
+          if (index < 0) begin
+            index = held_roots.size();
+            held_roots.push_back(root);
+            held_root_end.push_back(0);
+            held_root_continued.push_back(0);
+          end
+          held_root_end[index] = previous_runs[p].stop;
+        end
+        run_held_root.push_back(index);
+      end
+
       // walk the runs in order: continue, merge or allocate
       foreach (runs[r]) begin
         ejs_object found[$];
@@ -617,49 +619,59 @@ package ejs_model_pkg;
             if (!listed) found.push_back(root);
           end
         if (found.size() == 0) begin
-          if (free_labels > 0) begin
-            free_labels--;
+          int held = line_end_held + new_labels;
+          foreach (held_roots[i])
+            if (held_root_continued[i] || held_root_end[i] + 1 >= runs[r].start) held++;
+          foreach (walk_absorbed[i])
+            if (walk_absorbed[i].stored_end + 1 >= runs[r].start) held++;
+          if (held < POOL_LABELS) begin
+            new_labels++;
             target = new(next_object_id++, 0);
           end
           else begin
-            bit early_close = 0;
-            foreach (closing[i])
-              if (!closing[i].reserved && last_end[closing[i].id] + 1 < runs[r].start) early_close = 1;
             target = new(next_object_id++, 1);
-            if (early_close && line.label_uncertain) begin
-              // a close passed earlier in the walk may or may not have freed its label yet
-              target.uncertain = 1;
-              count(CNT_LABEL_EXHAUST, 0, 1);
-              flag(ST_LABEL_EXHAUSTED, 0);
-            end
-            else begin
-              if (early_close)
-                note_ambiguity($sformatf("label pool empty at x %0d in line %0d after a close", runs[r].start, line_now));
-              count(CNT_LABEL_EXHAUST, 1);
-              flag(ST_LABEL_EXHAUSTED);
-            end
+            count(CNT_LABEL_EXHAUST, 1);
+            flag(ST_LABEL_EXHAUSTED);
           end
         end
         else begin
+          // label 255 survives every merge it takes part in, so a real label merged with it is
+          // the one absorbed
           target = found[0];
           for (int i = 1; i < found.size(); i++) begin
-            if (found[i].uncertain || target.uncertain)
-              note_ambiguity($sformatf("run at x %0d in line %0d joins an object of open label", runs[r].start, line_now));
-            if (!found[i].reserved && !target.reserved) absorbed_now++;
+            if (!found[i].reserved) begin
+              absorbed_now.push_back(found[i]);
+              absorbed_pinned.push_back(0);
+            end
+            else if (!target.reserved) begin
+              absorbed_now.push_back(target);
+              absorbed_pinned.push_back(1);
+            end
             target.absorb(found[i]);
           end
         end
+        foreach (previous_runs[p])
+          if (run_held_root[p] >= 0 && previous_runs[p].start <= runs[r].stop + 1 && runs[r].start <= previous_runs[p].stop + 1)
+            held_root_continued[run_held_root[p]] = 1;
         target.add_run(runs[r], line_index);
+        if (!target.reserved) begin
+          target.stored_line = line_index;
+          target.stored_end = runs[r].stop;
+        end
         run_objects.push_back(target);
       end
 
       // closes, in walk order
       foreach (closing[i]) close_object(closing[i]);
 
-      // labels come back: closed ones now, absorbed ones one walk later
-      foreach (closing[i]) if (!closing[i].reserved || closing[i].mixed) free_labels++;
-      free_labels += absorbed_pending;
-      absorbed_pending = absorbed_now;
+      // labels held into the next line: absorbed ones with a stored run on this line until the
+      // walk passes it, pinned ones until the next line ends
+      walk_absorbed.delete();
+      line_end_held = 0;
+      foreach (absorbed_now[i]) begin
+        if (absorbed_pinned[i]) line_end_held++;
+        else if (absorbed_now[i].stored_line == line_index) walk_absorbed.push_back(absorbed_now[i]);
+      end
 
       previous_runs = runs;
       previous_objects = run_objects;
