@@ -748,8 +748,8 @@ object gets label 255. These cases of the labels run show the outcome:
      - 2, the last run of each line
    * - the same, then 256 at *x* = 8 *k* again
      - 3, the last of the first two lines and the first of the third
-   * - 256 at *x* = 4 *k*, 255 runs from 4 *k* + 1 to 4 *k* + 3 that join
-       them, then 256 from *x* = 1,026 at a pitch of 4
+   * - 256 at *x* = 1,024 + 4 *k*, 255 runs from 1,025 + 4 *k* to
+       1,027 + 4 *k* that join them, then 256 at *x* = 4 *k*
      - 3, the last speck and the last two runs of the third line
    * - 256 at 8 *k*, then 255 at 8 *k* + 4
      - 1

@@ -18,6 +18,7 @@ module ejs_core (
   input  logic       ring_in_data,
   input  logic       sect_sync,
   input  logic       test_mode,
+  input  logic       scan_en,
   output logic [7:0] valve_lane,
   output logic       valve_latch,
   output logic       ring_out_frame,
@@ -212,6 +213,7 @@ module ejs_core (
   run_labeler u_run_labeler (
     .clk(clk_core),
     .rst_n(pipe_rst_n),
+    .test_enable(scan_en),
     .tok_valid(tok_valid),
     .tok_ready(tok_ready),
     .tok_kind(tok_kind),

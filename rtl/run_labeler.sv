@@ -5,6 +5,7 @@ module run_labeler
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        tok_valid,
   output logic        tok_ready,
   input  logic        tok_kind,
@@ -51,6 +52,7 @@ module run_labeler
   localparam logic [1:0] OP_CLOSE = 2'd2;
   localparam int RAW_DEPTH = 4;
   localparam int PREV_DEPTH = 3;
+  localparam int POOL_LABELS = 255;
 
   // Token buffer
   logic [1:0]  token_count;
@@ -99,6 +101,8 @@ module run_labeler
   logic [10:0] raw_start [RAW_DEPTH];
   logic [10:0] raw_end   [RAW_DEPTH];
   logic [7:0]  raw_label [RAW_DEPTH];
+  logic [7:0]  raw_index [RAW_DEPTH];
+  logic [7:0]  raw_next_index;
   logic        raw_push;
   logic        raw_pop;
   logic [31:0] run_rdata0;
@@ -129,8 +133,18 @@ module run_labeler
   logic [10:0] p_start [PREV_DEPTH];
   logic [10:0] p_end   [PREV_DEPTH];
   logic [7:0]  p_root  [PREV_DEPTH];
+  logic [7:0]  p_stored [PREV_DEPTH];
+  logic        p_last  [PREV_DEPTH];
+  logic        p_absorbed [PREV_DEPTH];
   logic [7:0]  p_root_now [PREV_DEPTH];
   logic        p_pop;
+
+  // Last run of each label
+  logic [7:0]  last_index [POOL_LABELS];
+  logic        index_write;
+  logic [7:0]  index_label;
+  logic [7:0]  index_value;
+  logic        resolve_last;
 
   // Label maps
   logic [255:0] free_map;
@@ -143,12 +157,23 @@ module run_labeler
   logic [255:0] close_flight;
   logic [255:0] close_search;
   logic [255:0] absorbed_cur;
+  logic [255:0] absorbed_prev;
+  logic [255:0] has_run;
+  logic [255:0] pinned_cur;
+  logic [255:0] detect_set;
+  logic [255:0] record_set;
+  logic [255:0] pending_next;
+  logic [255:0] queued_next;
   logic         spare_valid;
   logic [7:0]   spare_label;
   logic         free_found;
   logic [7:0]   free_index;
   logic         spare_take;
+  logic         spare_open;
   logic         spare_load;
+  logic         spare_return;
+  logic         return_valid;
+  logic [7:0]   return_label;
 
   // Pool rebuild
   logic        init_busy;
@@ -159,7 +184,6 @@ module run_labeler
   logic [7:0]  close_index;
   logic        close_next_valid;
   logic [7:0]  close_next_label;
-  logic        close_outstanding;
   logic [2:0]  close_count;
   logic        close_recent;
   logic        close_allowed_q;
@@ -173,6 +197,15 @@ module run_labeler
   logic        pending_empty;
   logic        queued_empty;
   logic        close_promote;
+  logic        pending_current;
+  logic        queued_current;
+  logic        old_waiting;
+  logic [2:0]  old_flight;
+  logic        take_pending;
+  logic        take_queued;
+  logic        record_room;
+  logic        record_any;
+  logic        detect_found;
 
   // Walk step
   logic        p_here;
@@ -191,6 +224,11 @@ module run_labeler
   logic        step_merge;
   logic        step_alloc;
   logic        step_exhaust;
+  logic        pass_last;
+  logic        release_absorbed;
+  logic        close_early;
+  logic        close_direct;
+  logic        close_record;
   logic        reserved_new;
   logic [7:0]  survivor;
   logic [7:0]  absorbed;
@@ -309,11 +347,12 @@ module run_labeler
   assign p_ends_first = p_end[0] < c_end;
   assign p_ends_same = p_end[0] == c_end;
 
-  // A run left of the next previous run can finish in the same step. When that step passes the last
-  // previous run and the run still needs a label, the run waits one step instead, so that it can stall
-  // for a label freed by the closes that the pass is about to find.
-  assign c_clear_of_next = ((prev_left_now == 9'd1) && (c_has_label || spare_valid))
-                           || ((prev_count >= 2'd2) && (({1'b0, c_end} + 12'd1) < {1'b0, p_start[1]}));
+  // A run left of the next previous run can finish in the same step. A run that still needs a label
+  // and finds no spare lets the step pass the previous run alone, so that it can take the label that
+  // the pass returns. Every previous run left of a run has then been passed when it allocates.
+  assign c_clear_of_next = (c_has_label || spare_valid)
+                           && ((prev_left_now == 9'd1)
+                               || ((prev_count >= 2'd2) && (({1'b0, c_end} + 12'd1) < {1'b0, p_start[1]})));
 
   // Classify the walk step
   always_comb begin
@@ -353,8 +392,19 @@ module run_labeler
   assign step_alloc = step_final_c && !step_overlap && !c_has_label;
   assign pending_empty = close_pending == 256'd0;
   assign queued_empty = close_queued == 256'd0;
-  assign release_expected = !pending_empty || !queued_empty || close_outstanding || (!detected && prev_done_now);
+  assign release_expected = free_found || !pending_empty || !queued_empty || (!detected && prev_done_now);
   assign step_exhaust = step_alloc && !spare_valid;
+
+  // Release at the pass of the last run of a label. An absorbed label comes back at once. A root that
+  // no run of this line continues closes, straight to the operation register when the step has no
+  // operation of its own and no close of an earlier walk waits, else through a close map.
+  assign pass_last = step_adv_p && p_last[0];
+  assign release_absorbed = pass_last && p_absorbed[0];
+  assign close_early = pass_last && !p_absorbed[0] && (p_root[0] == p_stored[0]) && !live_cur[p_root[0]]
+                       && !step_overlap;
+  assign close_direct = close_early && !walk_op && op_slot_free && close_allowed_q && (close_count != 3'd6)
+                        && !old_waiting;
+  assign close_record = close_early && !close_direct;
   assign reserved_new = !(live_cur[RESERVED_LABEL] | live_prev[RESERVED_LABEL] | close_pending[RESERVED_LABEL]
                           | close_queued[RESERVED_LABEL]);
 
@@ -387,6 +437,8 @@ module run_labeler
       step_stall = 1'b1;
     end else if (walk_op && !op_slot_free) begin
       step_stall = 1'b1;
+    end else if (close_record && !record_room) begin
+      step_stall = 1'b1;
     end else if (step_alloc && !spare_valid && release_expected) begin
       step_stall = 1'b1;
     end else if (step_line_end && (!line_open || !detected)) begin
@@ -412,14 +464,53 @@ module run_labeler
   // obj_accum holds each close until obj_decide can take it, and the operation path holds at most six
   // closes between the issue and the take. While a token waits, closes leave every other cycle to
   // the walk.
-  assign close_outstanding = close_count != 3'd0;
   assign close_issue = label_pool_ready && close_next_valid && (close_count != 3'd6) && !(close_recent && c_valid)
                        && op_slot_free && close_allowed_q
                        && ((close_next_label != RESERVED_LABEL) || close_pending[RESERVED_LABEL]);
 
-  // Collect the closes of a line into the pending map, or behind it into the queued map
-  assign close_detect = line_open && (prev_left == 9'd0) && !detected && queued_empty && !(step && step_exhaust);
+  // Collect the closes of the walk into the pending map, or behind it into the queued map. A map takes
+  // closes of the current walk only while it is empty or already holds that walk, so closes of an
+  // earlier walk always go out first.
   assign close_promote = pending_empty && !queued_empty;
+  assign old_waiting = (!pending_empty && !pending_current) || (!queued_empty && !queued_current);
+  assign take_pending = close_promote ? queued_current : (pending_empty || pending_current);
+  assign take_queued = !take_pending && (close_promote || queued_empty || queued_current);
+  assign record_room = take_pending || take_queued;
+
+  // Find the closes that the walk has not yet found once every previous run has been passed
+  assign detect_set = live_prev & ~live_cur;
+  assign detect_found = detect_set != 256'd0;
+  assign close_detect = line_open && (prev_left == 9'd0) && !detected && (record_room || !detect_found)
+                        && !(step && step_exhaust);
+
+  always_comb begin
+    record_set = close_detect ? detect_set : 256'd0;
+    if (step && close_record) begin
+      record_set[p_root[0]] = 1'b1;
+    end
+    record_any = (close_detect && detect_found) || (step && close_record);
+    pending_next = close_promote ? close_queued : close_pending;
+    queued_next = close_promote ? 256'd0 : close_queued;
+    if (take_pending) begin
+      pending_next = pending_next | record_set;
+    end else begin
+      queued_next = queued_next | record_set;
+    end
+    if (close_issue) begin
+      pending_next[close_next_label] = 1'b0;
+    end
+
+    // Keep the reserved label open when a run takes it again before its close went out
+    if (step && step_exhaust) begin
+      pending_next[RESERVED_LABEL] = 1'b0;
+      queued_next[RESERVED_LABEL] = 1'b0;
+    end
+  end
+
+  // Return a label at its close issue or at the pass of its last absorbed run
+  assign return_valid = (close_issue && (close_next_label != RESERVED_LABEL))
+                        || (step && (close_direct || release_absorbed));
+  assign return_label = close_issue ? close_next_label : p_stored[0];
 
   // Form the operation towards the accumulator
   always_comb begin
@@ -433,6 +524,11 @@ module run_labeler
       next_op_kind = OP_CLOSE;
       next_op_label = close_next_label;
       next_op_line = close_line;
+    end else if (step && close_direct) begin
+      next_op_valid = 1'b1;
+      next_op_kind = OP_CLOSE;
+      next_op_label = p_root[0];
+      next_op_line = prev_line;
     end else if (step && walk_op) begin
       next_op_valid = 1'b1;
       if (step_merge) begin
@@ -573,24 +669,55 @@ module run_labeler
     end
   end
 
+  // Flag the last run of its stored label as the head raw run resolves
+  assign resolve_last = (raw_label[0] != RESERVED_LABEL) && (last_index[raw_label[0]] == raw_index[0]);
+
+  // Write the index of each stored run into the table a cycle later. Only labels live on the current
+  // line are written, and the walk reads them for previous runs only, so the delay is never seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_write <= 1'b0;
+      index_label <= 8'd0;
+      index_value <= 8'd0;
+    end else begin
+      index_write <= step && step_final_c && (final_label != RESERVED_LABEL);
+      index_label <= final_label;
+      index_value <= cur_count[7:0];
+    end
+  end
+
+  for (genvar l = 0; l < POOL_LABELS; l++) begin : g_last_index
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_index[l] <= 8'd0;
+      end else if (index_write && index_label == 8'(l)) begin
+        last_index[l] <= index_value;
+      end
+    end
+  end
+
   // Treat a label as a root while it has runs on the previous or current line. Every label that a
   // stored run or a parent link can reach is either such a root or was absorbed, which clears both.
   assign root_map = live_prev | live_cur;
 
-  // Release at the line end the labels absorbed on the line before: taken, not live, not absorbed on
-  // this line, and not waiting to close, in flight to obj_accum or in the spare register
+  // Release at the line end every label taken but not live, not kept from this line's merges, not
+  // waiting to close, not in flight to obj_accum and not in the spare register. These are the labels
+  // absorbed on this line without a stored run, the pinned labels of the line before, and its absorbed
+  // labels whose last run the tail skip dropped.
   always_comb begin
-    release_map = ~free_map & ~live_prev & ~live_cur & ~absorbed_cur & ~close_pending & ~close_queued
-                  & ~close_flight;
+    release_map = ~free_map & ~live_prev & ~live_cur & ~(absorbed_cur & (has_run | pinned_cur)) & ~close_pending
+                  & ~close_queued & ~close_flight;
     release_map[RESERVED_LABEL] = 1'b0;
     if (spare_valid) begin
       release_map[spare_label] = 1'b0;
     end
   end
 
-  // Refill the spare label
+  // Refill the spare label, from a returning label first
   assign spare_take = step && step_alloc && spare_valid;
-  assign spare_load = (!spare_valid || spare_take) && free_found && label_pool_ready;
+  assign spare_open = (!spare_valid || spare_take) && label_pool_ready;
+  assign spare_return = spare_open && return_valid;
+  assign spare_load = spare_open && !return_valid && free_found;
 
   // Token buffer registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -646,10 +773,12 @@ module run_labeler
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
       raw_count <= 3'd0;
+      raw_next_index <= 8'd0;
       for (int i = 0; i < RAW_DEPTH; i++) begin
         raw_start[i] <= 11'd0;
         raw_end[i] <= 11'd0;
         raw_label[i] <= 8'd0;
+        raw_index[i] <= 8'd0;
       end
     end else begin
       read_stage1 <= read_issue;
@@ -664,6 +793,11 @@ module run_labeler
         read_left <= read_left - 9'd1;
         read_addr <= read_addr + 8'd1;
       end
+      if (flush || (step && step_line_end)) begin
+        raw_next_index <= 8'd0;
+      end else if (raw_push) begin
+        raw_next_index <= raw_next_index + 8'd1;
+      end
       if (flush) begin
         raw_count <= 3'd0;
       end else begin
@@ -673,12 +807,14 @@ module run_labeler
               raw_start[i] <= raw_start[i+1];
               raw_end[i] <= raw_end[i+1];
               raw_label[i] <= raw_label[i+1];
+              raw_index[i] <= raw_index[i+1];
             end
           end
           if (raw_push && (32'(raw_count) - 32'(raw_pop) == i)) begin
             raw_start[i] <= prev_word[10:0];
             raw_end[i] <= prev_word[21:11];
             raw_label[i] <= prev_word[29:22];
+            raw_index[i] <= raw_next_index;
           end
         end
         raw_count <= raw_count + {2'd0, raw_push} - {2'd0, raw_pop};
@@ -726,6 +862,9 @@ module run_labeler
         p_start[i] <= 11'd0;
         p_end[i] <= 11'd0;
         p_root[i] <= 8'd0;
+        p_stored[i] <= 8'd0;
+        p_last[i] <= 1'b0;
+        p_absorbed[i] <= 1'b0;
       end
     end else if (flush) begin
       prev_count <= 2'd0;
@@ -736,11 +875,17 @@ module run_labeler
           p_start[i] <= p_start[i+1];
           p_end[i] <= p_end[i+1];
           p_root[i] <= p_root_now[i+1];
+          p_stored[i] <= p_stored[i+1];
+          p_last[i] <= p_last[i+1];
+          p_absorbed[i] <= p_absorbed[i+1];
         end
         if (resolve_push && (32'(prev_count) - 32'(p_pop) == i)) begin
           p_start[i] <= raw_start[0];
           p_end[i] <= raw_end[0];
           p_root[i] <= resolve_root;
+          p_stored[i] <= raw_label[0];
+          p_last[i] <= resolve_last;
+          p_absorbed[i] <= absorbed_prev[raw_label[0]];
         end
       end
       prev_count <= prev_count + {1'b0, resolve_push} - {1'b0, p_pop};
@@ -811,77 +956,81 @@ module run_labeler
       close_queued <= 256'd0;
       close_flight <= 256'd0;
       absorbed_cur <= 256'd0;
+      absorbed_prev <= 256'd0;
+      has_run <= 256'd0;
+      pinned_cur <= 256'd0;
       spare_valid <= 1'b0;
       spare_label <= 8'd0;
     end else begin
 
-      // Move a free label into the spare register
-      if (spare_load) begin
+      // Move a returning or free label into the spare register
+      if (spare_return) begin
+        spare_valid <= 1'b1;
+        spare_label <= return_label;
+      end else if (spare_load) begin
         spare_valid <= 1'b1;
         spare_label <= free_index;
         free_map[free_index] <= 1'b0;
       end else if (spare_take) begin
         spare_valid <= 1'b0;
       end
-
-      // Return closed labels once their record has been read
-      if (release_valid && release_label != RESERVED_LABEL) begin
-        free_map[release_label] <= 1'b1;
+      if (return_valid && !spare_return) begin
+        free_map[return_label] <= 1'b1;
       end
       if (release_valid) begin
         close_flight[release_label] <= 1'b0;
       end
 
-      // Mark labels that continue on this line
+      // Mark labels that continue on this line, and those stored with a run
       if (step && (step_first_label || step_final_c)) begin
         live_cur[final_label] <= 1'b1;
       end
+      if (step && step_final_c) begin
+        has_run[final_label] <= 1'b1;
+      end
 
-      // Fold the absorbed root into the survivor
+      // Fold the absorbed root into the survivor, and pin a label absorbed into label 255
       if (merge_now) begin
         absorbed_cur[absorbed] <= 1'b1;
         live_cur[absorbed] <= 1'b0;
         live_prev[absorbed] <= 1'b0;
         live_cur[survivor] <= 1'b1;
-      end
-
-      // Collect the closes once every previous run has been passed
-      if (close_promote) begin
-        close_pending <= close_queued;
-        close_queued <= 256'd0;
-      end
-      if (close_detect) begin
-        if (pending_empty) begin
-          close_pending <= live_prev & ~live_cur;
-        end else begin
-          close_queued <= live_prev & ~live_cur;
+        if (survivor == RESERVED_LABEL) begin
+          pinned_cur[absorbed] <= 1'b1;
         end
       end
+
+      // Release at the pass of a last run
+      if (step && release_absorbed) begin
+        absorbed_prev[p_stored[0]] <= 1'b0;
+      end
+      if (step && close_early) begin
+        live_prev[p_root[0]] <= 1'b0;
+      end
+
+      // Collect and issue closes
+      close_pending <= pending_next;
+      close_queued <= queued_next;
       if (close_issue) begin
-        close_pending[close_next_label] <= 1'b0;
         close_flight[close_next_label] <= 1'b1;
         live_prev[close_next_label] <= 1'b0;
       end
-
-      // Keep the reserved label open when a run takes it again before its close went out. This comes
-      // after the promotion above, which would otherwise bring the bit back.
-      if (step && step_exhaust) begin
-        close_pending[RESERVED_LABEL] <= 1'b0;
-        close_queued[RESERVED_LABEL] <= 1'b0;
+      if (step && close_direct) begin
+        close_flight[p_root[0]] <= 1'b1;
       end
 
-      // Release labels absorbed on the line before and start the next line
+      // Release labels left over from the line before and start the next line
       if (step && step_line_end) begin
         free_map <= free_map | release_map;
         if (spare_load) begin
           free_map[free_index] <= 1'b0;
         end
-        if (release_valid && release_label != RESERVED_LABEL) begin
-          free_map[release_label] <= 1'b1;
-        end
         live_prev <= live_cur;
         live_cur <= 256'd0;
+        absorbed_prev <= absorbed_cur & has_run & ~pinned_cur;
         absorbed_cur <= 256'd0;
+        has_run <= 256'd0;
+        pinned_cur <= 256'd0;
       end
     end
   end
@@ -901,6 +1050,9 @@ module run_labeler
       close_found_time <= 16'd0;
       queued_line <= 11'd0;
       queued_found_time <= 16'd0;
+      pending_current <= 1'b0;
+      queued_current <= 1'b0;
+      old_flight <= 3'd0;
     end else begin
       if (init_busy) begin
         init_index <= init_index + 8'd1;
@@ -912,20 +1064,41 @@ module run_labeler
       close_next_valid <= close_found;
       close_next_label <= close_index;
 
-      // Count the closes not yet taken
+      // Count the closes not yet taken, and those of walks before the current one. Closes are taken
+      // in issue order, and every close of an earlier walk is issued before any of the current walk.
       close_recent <= close_issue;
       close_allowed_q <= close_allowed;
-      close_count <= close_count + {2'd0, close_issue} - {2'd0, close_taken};
+      close_count <= close_count + {2'd0, close_issue || (step && close_direct)} - {2'd0, close_taken};
+      if (step && step_line_end) begin
+        old_flight <= close_count - {2'd0, close_taken};
+      end else begin
+        old_flight <= old_flight + {2'd0, close_issue && !pending_current}
+                      - {2'd0, close_taken && (old_flight != 3'd0)};
+      end
+
+      // Follow which walk each map holds, with its close line and the time of its first close
       if (close_promote) begin
         close_line <= queued_line;
         close_found_time <= queued_found_time;
+        pending_current <= queued_current;
+        queued_current <= 1'b0;
       end
-      if (close_detect && pending_empty) begin
-        close_line <= prev_line;
-        close_found_time <= cycle_time;
-      end else if (close_detect) begin
-        queued_line <= prev_line;
-        queued_found_time <= cycle_time;
+      if (record_any && take_pending) begin
+        pending_current <= 1'b1;
+        if (!close_promote && pending_empty) begin
+          close_line <= prev_line;
+          close_found_time <= cycle_time;
+        end
+      end else if (record_any) begin
+        queued_current <= 1'b1;
+        if (close_promote || queued_empty) begin
+          queued_line <= prev_line;
+          queued_found_time <= cycle_time;
+        end
+      end
+      if (step && step_line_end) begin
+        pending_current <= 1'b0;
+        queued_current <= 1'b0;
       end
     end
   end
@@ -1018,8 +1191,7 @@ module run_labeler
           end
           elapsed_raw <= cycle_time - report_tick_time;
         end
-      end else if (report_pending && busy_result_valid && !close_detect && pending_empty && queued_empty
-                   && !close_outstanding && decide_idle) begin
+      end else if (report_pending && busy_result_valid && !old_waiting && (old_flight == 3'd0) && decide_idle) begin
         report_pending <= 1'b0;
         busy_result_valid <= 1'b0;
         report_now <= 1'b1;
@@ -1033,5 +1205,51 @@ module run_labeler
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Check the release invariants
+  logic release_now;
+  logic release_linked;
+  logic spare_ahead;
+
+  assign release_now = step && (close_early || release_absorbed);
+  always_comb begin
+    release_linked = find_busy && (find_label == p_stored[0]);
+    spare_ahead = find_busy && (find_label == spare_label);
+    for (int i = 0; i < RAW_DEPTH; i++) begin
+      if (3'(i) < raw_count && raw_label[i] == p_stored[0]) begin
+        release_linked = 1'b1;
+      end
+      if (3'(i) < raw_count && raw_label[i] == spare_label) begin
+        spare_ahead = 1'b1;
+      end
+    end
+    for (int i = 0; i < PREV_DEPTH; i++) begin
+      if (i > 0 && 2'(i) < prev_count && (p_root[i] == p_stored[0] || p_stored[i] == p_stored[0])) begin
+        release_linked = 1'b1;
+      end
+      if (2'(i) < prev_count && (p_root[i] == spare_label || p_stored[i] == spare_label)) begin
+        spare_ahead = 1'b1;
+      end
+    end
+  end
+
+  // No raw entry, find or later resolved run refers to a label released at the pass
+  a_release_unlinked: assert property (@(posedge clk) disable iff (!rst_n) release_now |-> !release_linked);
+
+  // A label given to a new run is taken, has no close waiting and no stored run ahead in the walk
+  a_new_label_clear: assert property (@(posedge clk) disable iff (!rst_n)
+    spare_take |-> !free_map[spare_label] && !close_pending[spare_label] && !close_queued[spare_label]
+                   && !live_prev[spare_label] && !live_cur[spare_label] && !absorbed_prev[spare_label]
+                   && !absorbed_cur[spare_label] && (spare_label != RESERVED_LABEL) && !spare_ahead);
+
+  // No label returns twice
+  a_return_once: assert property (@(posedge clk) disable iff (!rst_n)
+    return_valid |-> !free_map[return_label] && !(spare_valid && spare_label == return_label)
+                     && (return_label != RESERVED_LABEL));
+
+  // Closes of earlier walks are a part of those in flight
+  a_old_flight: assert property (@(posedge clk) disable iff (!rst_n) old_flight <= close_count);
+`endif
 
 endmodule
