@@ -657,7 +657,10 @@ Last run of a label
 ~~~~~~~~~~~~~~~~~~~
 
 When a run is stored with label *L*, ``last_index[L]`` takes the run's index
-in the next cycle. A merge is always made by a run that carries the survivor
+in the next cycle. Each 8-bit entry sits on a clock gate of its own that only
+its write opens, and ``scan_en`` opens all of them. The token buffer entries,
+the operation register and the raw and resolved queue entries of the labeler
+are gated in the same way, one gate per entry. A merge is always made by a run that carries the survivor
 and is stored after every run of the absorbed label. At the end of a line,
 the entry of each root is therefore the last run of the line that resolves
 to it, and the entry of an absorbed label is its last stored run, after

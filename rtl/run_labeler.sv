@@ -56,6 +56,9 @@ module run_labeler
 
   // Token buffer
   logic [1:0]  token_count;
+  logic        token_first;
+  logic [1:0]  token_load;
+  logic [1:0]  token_clk;
   logic        token_read;
   logic        token_write;
   logic        token_kind   [2];
@@ -103,6 +106,8 @@ module run_labeler
   logic [7:0]  raw_label [RAW_DEPTH];
   logic [7:0]  raw_index [RAW_DEPTH];
   logic [7:0]  raw_next_index;
+  logic [RAW_DEPTH-1:0] raw_load;
+  logic [RAW_DEPTH-1:0] raw_clk;
   logic        raw_push;
   logic        raw_pop;
   logic [31:0] run_rdata0;
@@ -137,10 +142,13 @@ module run_labeler
   logic        p_last  [PREV_DEPTH];
   logic        p_absorbed [PREV_DEPTH];
   logic [7:0]  p_root_now [PREV_DEPTH];
+  logic [PREV_DEPTH-1:0] p_load;
+  logic [PREV_DEPTH-1:0] p_clk;
   logic        p_pop;
 
   // Last run of each label
   logic [7:0]  last_index [POOL_LABELS];
+  logic [POOL_LABELS-1:0] index_clk;
   logic        index_write;
   logic [7:0]  index_label;
   logic [7:0]  index_value;
@@ -235,6 +243,7 @@ module run_labeler
   logic [7:0]  final_label;
   logic        walk_op;
   logic        op_slot_free;
+  logic        op_clk;
   logic        next_op_valid;
   logic [1:0]  next_op_kind;
   logic [7:0]  next_op_label;
@@ -545,7 +554,14 @@ module run_labeler
   assign op_slot_free = !op_valid || op_ready;
   assign op_time = cycle_now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_op_gate (
+    .clk         (clk),
+    .enable      (op_slot_free),
+    .test_enable (test_enable),
+    .gated_clk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
       op_kind <= OP_RUN;
@@ -558,7 +574,7 @@ module run_labeler
       op_count1 <= 12'd0;
       op_count2 <= 12'd0;
       op_count3 <= 12'd0;
-    end else if (op_slot_free) begin
+    end else begin
       op_valid <= next_op_valid;
       op_kind <= next_op_kind;
       op_label <= next_op_label;
@@ -687,10 +703,17 @@ module run_labeler
   end
 
   for (genvar l = 0; l < POOL_LABELS; l++) begin : g_last_index
-    always_ff @(posedge clk or negedge rst_n) begin
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (index_write && index_label == 8'(l)),
+      .test_enable (test_enable),
+      .gated_clk   (index_clk[l])
+    );
+
+    always_ff @(posedge index_clk[l] or negedge rst_n) begin
       if (!rst_n) begin
         last_index[l] <= 8'd0;
-      end else if (index_write && index_label == 8'(l)) begin
+      end else begin
         last_index[l] <= index_value;
       end
     end
@@ -719,11 +742,34 @@ module run_labeler
   assign spare_return = spare_open && return_valid;
   assign spare_load = spare_open && !return_valid && free_found;
 
-  // Token buffer registers
+  // Token buffer registers, each entry on a clock gated by its load
+  assign token_first = (token_count == 2'd0) || ((token_count == 2'd1) && token_read);
+  assign token_load[0] = token_read || (token_write && token_first);
+  assign token_load[1] = token_write && !token_first;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_count <= 2'd0;
-      for (int i = 0; i < 2; i++) begin
+    end else begin
+      token_count <= token_count + {1'b0, token_write} - {1'b0, token_read};
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_token
+    logic from_input;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (token_load[i]),
+      .test_enable (test_enable),
+      .gated_clk   (token_clk[i])
+    );
+
+    // Take the new token, or move the second entry up
+    assign from_input = (i == 1) || (token_write && token_first);
+
+    always_ff @(posedge token_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
         token_kind[i] <= 1'b0;
         token_line[i] <= 11'd0;
         token_start[i] <= 11'd0;
@@ -731,37 +777,15 @@ module run_labeler
         token_count1[i] <= 12'd0;
         token_count2[i] <= 12'd0;
         token_count3[i] <= 12'd0;
+      end else begin
+        token_kind[i] <= from_input ? tok_kind : token_kind[1];
+        token_line[i] <= from_input ? tok_line : token_line[1];
+        token_start[i] <= from_input ? tok_start : token_start[1];
+        token_end[i] <= from_input ? tok_end : token_end[1];
+        token_count1[i] <= from_input ? tok_count1 : token_count1[1];
+        token_count2[i] <= from_input ? tok_count2 : token_count2[1];
+        token_count3[i] <= from_input ? tok_count3 : token_count3[1];
       end
-    end else begin
-      if (token_read) begin
-        token_kind[0] <= token_kind[1];
-        token_line[0] <= token_line[1];
-        token_start[0] <= token_start[1];
-        token_end[0] <= token_end[1];
-        token_count1[0] <= token_count1[1];
-        token_count2[0] <= token_count2[1];
-        token_count3[0] <= token_count3[1];
-      end
-      if (token_write) begin
-        if (token_count == 2'd0 || (token_count == 2'd1 && token_read)) begin
-          token_kind[0] <= tok_kind;
-          token_line[0] <= tok_line;
-          token_start[0] <= tok_start;
-          token_end[0] <= tok_end;
-          token_count1[0] <= tok_count1;
-          token_count2[0] <= tok_count2;
-          token_count3[0] <= tok_count3;
-        end else begin
-          token_kind[1] <= tok_kind;
-          token_line[1] <= tok_line;
-          token_start[1] <= tok_start;
-          token_end[1] <= tok_end;
-          token_count1[1] <= tok_count1;
-          token_count2[1] <= tok_count2;
-          token_count3[1] <= tok_count3;
-        end
-      end
-      token_count <= token_count + {1'b0, token_write} - {1'b0, token_read};
     end
   end
 
@@ -774,12 +798,6 @@ module run_labeler
       read_stage2 <= 1'b0;
       raw_count <= 3'd0;
       raw_next_index <= 8'd0;
-      for (int i = 0; i < RAW_DEPTH; i++) begin
-        raw_start[i] <= 11'd0;
-        raw_end[i] <= 11'd0;
-        raw_label[i] <= 8'd0;
-        raw_index[i] <= 8'd0;
-      end
     end else begin
       read_stage1 <= read_issue;
       read_stage2 <= read_stage1 && !flush;
@@ -801,23 +819,41 @@ module run_labeler
       if (flush) begin
         raw_count <= 3'd0;
       end else begin
-        for (int i = 0; i < RAW_DEPTH; i++) begin
-          if (raw_pop) begin
-            if (i < RAW_DEPTH - 1) begin
-              raw_start[i] <= raw_start[i+1];
-              raw_end[i] <= raw_end[i+1];
-              raw_label[i] <= raw_label[i+1];
-              raw_index[i] <= raw_index[i+1];
-            end
-          end
-          if (raw_push && (32'(raw_count) - 32'(raw_pop) == i)) begin
-            raw_start[i] <= prev_word[10:0];
-            raw_end[i] <= prev_word[21:11];
-            raw_label[i] <= prev_word[29:22];
-            raw_index[i] <= raw_next_index;
-          end
-        end
         raw_count <= raw_count + {2'd0, raw_push} - {2'd0, raw_pop};
+      end
+    end
+  end
+
+  // Raw queue entries, each on a clock gated by its load
+  for (genvar i = 0; i < RAW_DEPTH; i++) begin : g_raw
+    logic from_read;
+
+    assign from_read = raw_push && (32'(raw_count) - 32'(raw_pop) == i);
+    assign raw_load[i] = !flush && (from_read || (raw_pop && i < RAW_DEPTH - 1));
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (raw_load[i]),
+      .test_enable (test_enable),
+      .gated_clk   (raw_clk[i])
+    );
+
+    always_ff @(posedge raw_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        raw_start[i] <= 11'd0;
+        raw_end[i] <= 11'd0;
+        raw_label[i] <= 8'd0;
+        raw_index[i] <= 8'd0;
+      end else if (from_read) begin
+        raw_start[i] <= prev_word[10:0];
+        raw_end[i] <= prev_word[21:11];
+        raw_label[i] <= prev_word[29:22];
+        raw_index[i] <= raw_next_index;
+      end else begin
+        raw_start[i] <= raw_start[(i + 1) % RAW_DEPTH];
+        raw_end[i] <= raw_end[(i + 1) % RAW_DEPTH];
+        raw_label[i] <= raw_label[(i + 1) % RAW_DEPTH];
+        raw_index[i] <= raw_index[(i + 1) % RAW_DEPTH];
       end
     end
   end
@@ -854,41 +890,58 @@ module run_labeler
     end
   end
 
-  // Resolved queue registers
+  // Resolved queue registers, each entry on a clock gated by its load. An entry also loads when a merge
+  // moves its root.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prev_count <= 2'd0;
-      for (int i = 0; i < PREV_DEPTH; i++) begin
+    end else if (flush) begin
+      prev_count <= 2'd0;
+    end else begin
+      prev_count <= prev_count + {1'b0, resolve_push} - {1'b0, p_pop};
+    end
+  end
+
+  for (genvar i = 0; i < PREV_DEPTH; i++) begin : g_prev
+    logic from_resolve;
+    logic from_next;
+
+    assign from_resolve = resolve_push && (32'(prev_count) - 32'(p_pop) == i);
+    assign from_next = p_pop && (i < PREV_DEPTH - 1);
+    assign p_load[i] = !flush && (from_resolve || from_next || (merge_now && p_root[i] == absorbed));
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (p_load[i]),
+      .test_enable (test_enable),
+      .gated_clk   (p_clk[i])
+    );
+
+    always_ff @(posedge p_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
         p_start[i] <= 11'd0;
         p_end[i] <= 11'd0;
         p_root[i] <= 8'd0;
         p_stored[i] <= 8'd0;
         p_last[i] <= 1'b0;
         p_absorbed[i] <= 1'b0;
-      end
-    end else if (flush) begin
-      prev_count <= 2'd0;
-    end else begin
-      for (int i = 0; i < PREV_DEPTH; i++) begin
+      end else if (from_resolve) begin
+        p_start[i] <= raw_start[0];
+        p_end[i] <= raw_end[0];
+        p_root[i] <= resolve_root;
+        p_stored[i] <= raw_label[0];
+        p_last[i] <= resolve_last;
+        p_absorbed[i] <= absorbed_prev[raw_label[0]];
+      end else if (from_next) begin
+        p_start[i] <= p_start[(i + 1) % PREV_DEPTH];
+        p_end[i] <= p_end[(i + 1) % PREV_DEPTH];
+        p_root[i] <= p_root_now[(i + 1) % PREV_DEPTH];
+        p_stored[i] <= p_stored[(i + 1) % PREV_DEPTH];
+        p_last[i] <= p_last[(i + 1) % PREV_DEPTH];
+        p_absorbed[i] <= p_absorbed[(i + 1) % PREV_DEPTH];
+      end else begin
         p_root[i] <= p_root_now[i];
-        if (p_pop && i < PREV_DEPTH - 1) begin
-          p_start[i] <= p_start[i+1];
-          p_end[i] <= p_end[i+1];
-          p_root[i] <= p_root_now[i+1];
-          p_stored[i] <= p_stored[i+1];
-          p_last[i] <= p_last[i+1];
-          p_absorbed[i] <= p_absorbed[i+1];
-        end
-        if (resolve_push && (32'(prev_count) - 32'(p_pop) == i)) begin
-          p_start[i] <= raw_start[0];
-          p_end[i] <= raw_end[0];
-          p_root[i] <= resolve_root;
-          p_stored[i] <= raw_label[0];
-          p_last[i] <= resolve_last;
-          p_absorbed[i] <= absorbed_prev[raw_label[0]];
-        end
       end
-      prev_count <= prev_count + {1'b0, resolve_push} - {1'b0, p_pop};
     end
   end
 
