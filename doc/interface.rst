@@ -400,13 +400,16 @@ The worst figures hold the largest value seen since they were cleared.
        are not counted.
    * - ``LINE_ELAPSED``
      - From the ``line_tick`` of a line's period until the labeler has
-       finished the line and issued its last close, and the decision and
-       insert path is idle
+       finished the line, the closes that its walk found have been taken by
+       the decision, and the decision and insert path is idle or already
+       works on closes of the next line's walk
    * - ``CLOSE_LATENCY``
      - From the read of a closing object's record until the write-back of
        its last window
    * - ``CLOSE_WAIT``
-     - From the walk finding a close until the labeler issues it
+     - From the walk finding a close until the labeler issues it, counted
+       for closes that wait in a close map from the first close the map
+       took for that walk
    * - ``QUEUE_RMW``
      - From a queue operation's read to its write-back
 

@@ -814,9 +814,12 @@ Release hazards
        A close sent straight from the walk waits no cycle and is not
        counted. ``LINE_ELAPSED`` of a line ends once the closes found by its
        walk have been issued and taken by ``u_obj_decide`` and the decision
-       and insert path is idle. The closes of the next walk are not waited
-       for. Because closes reach ``u_obj_decide`` in walk order, a count of
-       the earlier walk's closes in flight is exact.
+       and insert path is idle. Because closes reach ``u_obj_decide`` in
+       walk order, a count of the earlier walk's closes in flight is exact.
+       When closes of the next walk are already in flight, the decision side
+       does not idle between the two walks, and the figure ends when the
+       last close of the line's walk has been taken. The windows of that
+       close then follow within the close-to-window figure.
 
 The assertions of the labeler, which the simulator checks and synthesis
 leaves out, also check that a label given to a new run is not free in the

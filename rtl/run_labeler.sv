@@ -1228,9 +1228,11 @@ module run_labeler
         end
       end
 
-      // Report once every close of the line is out and the decision side is idle, or at once when
-      // the next line ends first. A busy count still running is then reported as it stands, and its
-      // final value is dropped.
+      // Report once every close that the line's walk found has been taken and the decision side is
+      // idle, or at once when the next line ends first. A busy count still running is then reported
+      // as it stands, and its final value is dropped. Once closes of the next walk are in flight the
+      // decision side no longer idles between lines, so the report then comes when the last close of
+      // this walk has been taken.
       report_now <= 1'b0;
       if (step && step_line_end) begin
         report_pending <= 1'b1;
@@ -1244,7 +1246,8 @@ module run_labeler
           end
           elapsed_raw <= cycle_time - report_tick_time;
         end
-      end else if (report_pending && busy_result_valid && !old_waiting && (old_flight == 3'd0) && decide_idle) begin
+      end else if (report_pending && busy_result_valid && !old_waiting && (old_flight == 3'd0)
+                   && (decide_idle || (close_count != 3'd0))) begin
         report_pending <= 1'b0;
         busy_result_valid <= 1'b0;
         report_now <= 1'b1;

@@ -1298,6 +1298,21 @@ module apurimac_tb;
     reg_write(REG_LINE_BUSY_MAX, 0);
   endtask
 
+  // Up to 256 runs from pixel first on, mostly of 1 to 3 pixels with gaps of 2 to 5
+  function automatic ejs_line dense_line(int first);
+    ejs_line line = new;
+    int x = first + stimulus.range(0, 3);
+    int runs = 0;
+    while (runs < 256) begin
+      int width = stimulus.chance(5) ? stimulus.range(4, 10) : stimulus.range(1, 3);
+      if (x + width > LINE_PIXELS) break;
+      line.fill(x, x + width - 1, stimulus.range(1, 3));
+      runs++;
+      x += width + stimulus.range(2, 5);
+    end
+    return line;
+  endfunction
+
   // Send a group of lines and compare labels, closes and ejects with the model. The line numbered
   // measured has its busy and elapsed cycles printed, read before the next line reports.
   task automatic label_case(string what, ejs_line lines[$], int measured);
@@ -1413,6 +1428,17 @@ module apurimac_tb;
       label_case("a 256-object line, then a 255-object line", lines, -1);
       lines = '{specks(0, 8, 255, 1), specks(4, 8, 256, 2)};
       label_case("a 255-object line, then a 256-object line", lines, -1);
+
+      // Dense random lines bring merges, closes and new objects on every line, in a band that moves
+      // so that the pool comes near its end
+      lines.delete();
+      for (int i = 0; i < 16; i++) lines.push_back(dense_line(64 * i));
+
+      // Close the band in two halves, so that no line period passes the window budget
+      line = new;
+      for (int x = 0; x < 1536; x++) line.pixel[x] = lines[15].pixel[x];
+      lines.push_back(line);
+      label_case("16 dense random lines", lines, -1);
     end
 
     progress("labels are back: a scene of random objects");
@@ -1942,7 +1968,7 @@ module apurimac_tb;
       "slivers": limit_ns = 0.4e6;
       "resets": limit_ns = 1.2e6;
       "envelope": limit_ns = 0.8e6;
-      "labels": limit_ns = 2.2e6;
+      "labels": limit_ns = 2.6e6;
       "queue": limit_ns = 2.5e6;
       "wrap": limit_ns = 12.0e6;
       "ring": limit_ns = 1.0e6;
