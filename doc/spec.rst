@@ -636,9 +636,6 @@ part in, so the real label is the one absorbed.
    * - ``has_run``
      - 256
      - labels with a run stored on the current line
-   * - ``pinned_cur``
-     - 256
-     - labels absorbed into label 255 on the current line
    * - ``absorbed_prev``
      - 256
      - labels absorbed on the previous line whose last stored run the walk
@@ -698,22 +695,13 @@ previous run lies left of the run, the step passes the previous run alone and
 the run waits. When a run takes a label, every previous run left of it has
 therefore been passed and its label returned or its close recorded.
 
-At a line end the labels absorbed on the line go three ways:
-
-* Without a run stored on the line and not pinned, a label has no reference
-  left and returns at once.
-* With a stored run and not pinned, it moves to ``absorbed_prev`` and
-  returns when the next walk passes its last stored run.
-* A pinned label returns at the end of the next line.
-
-A real label absorbed into label 255 is pinned because the run that absorbed
-it may have merged another label into it a step before. The runs of that
-other label can lie after the pinned label's last stored run, and the
-parent chain from them passes through it. The line-end release returns every
-label that is not free, live on the previous or the current line, absorbed on
-the current line with a stored run or pinned, waiting to close, in flight or
-in the spare register. This covers the pinned labels of the line before and
-the labels of ``absorbed_prev`` whose last run the tail skip dropped.
+At a line end a label absorbed on the line without a run stored on it has
+no reference left and returns at once. One with a stored run moves to
+``absorbed_prev`` and returns when the next walk passes its last stored run.
+The line-end release returns every label that is not free, live on the
+previous or the current line, absorbed on the current line with a stored
+run, waiting to close, in flight or in the spare register. This covers the
+labels of ``absorbed_prev`` whose last run the tail skip dropped.
 
 Exhaustion
 ~~~~~~~~~~
@@ -732,7 +720,6 @@ are held. These labels are held:
   that have a run not left of *r*,
 * the labels absorbed on line *N* - 1 whose last stored run is not left of
   *r*,
-* the labels pinned on line *N* - 1,
 * every label given out on line *N* so far, absorbed ones included.
 
 A previous run *p* is left of *r* when *p*.end + 1 < *r*.start. After a line
@@ -760,9 +747,11 @@ object gets label 255. These cases of the labels run show the outcome:
      - 1
 
 In the third case the joining runs merge every speck into the object of
-the last speck, which has label 255. The real label absorbed into it is
-pinned through the third line, and the 254 labels absorbed without a stored
-run return at the line end.
+the last speck, which has label 255. The 254 labels absorbed without a
+stored run return at the end of the joining line. The label that the joining
+runs carried until the last one merged it into label 255 has stored runs,
+and the third line's runs all lie left of them, so it is held through the
+third line.
 
 Which label survives a merge, and the order of the pool, are internal and not
 fixed. They change only which objects of a line come first at the window
@@ -799,9 +788,18 @@ Release hazards
        the label's last stored run, so no raw entry, find or resolved entry
        behind the head can hold it. An assertion in the labeler checks the
        raw entries, the find and the resolved entries at every release.
+   * - A real label *X* merged into label 255
+     - The run that merges *X* into label 255 is stored with 255, not with
+       *X*, so it does not end the references to *X*. A label that this run
+       merged into *X* a step before has its stored runs left of the last
+       stored run of *X*. Two objects of one line cannot interleave their
+       runs (first of one, then of the other, then of the first again),
+       because each is connected through the lines before and the runs left
+       of the merging run. So *X* returns at the pass of its last stored run
+       like any absorbed label.
    * - The reserved label
-     - Label 255 has no ``last_index`` entry, is never flagged, released or
-       pinned, and closes at the walk-end detection as before.
+     - Label 255 has no ``last_index`` entry, is never flagged or released,
+       and closes at the walk-end detection as before.
    * - A pipeline reset in mid-line
      - Every map, the last-run table and the queues reset, and the pool is
        rebuilt, so no label state survives the reset.

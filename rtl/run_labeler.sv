@@ -167,7 +167,6 @@ module run_labeler
   logic [255:0] absorbed_cur;
   logic [255:0] absorbed_prev;
   logic [255:0] has_run;
-  logic [255:0] pinned_cur;
   logic [255:0] detect_set;
   logic [255:0] record_set;
   logic [255:0] pending_next;
@@ -723,12 +722,12 @@ module run_labeler
   // stored run or a parent link can reach is either such a root or was absorbed, which clears both.
   assign root_map = live_prev | live_cur;
 
-  // Release at the line end every label taken but not live, not kept from this line's merges, not
-  // waiting to close, not in flight to obj_accum and not in the spare register. These are the labels
-  // absorbed on this line without a stored run, the pinned labels of the line before, and its absorbed
-  // labels whose last run the tail skip dropped.
+  // Release at the line end every label taken but not live, not absorbed on this line with a stored
+  // run, not waiting to close, not in flight to obj_accum and not in the spare register. These are the
+  // labels absorbed on this line without a stored run, and those absorbed on the line before whose
+  // last run the tail skip dropped.
   always_comb begin
-    release_map = ~free_map & ~live_prev & ~live_cur & ~(absorbed_cur & (has_run | pinned_cur)) & ~close_pending
+    release_map = ~free_map & ~live_prev & ~live_cur & ~(absorbed_cur & has_run) & ~close_pending
                   & ~close_queued & ~close_flight;
     release_map[RESERVED_LABEL] = 1'b0;
     if (spare_valid) begin
@@ -1011,7 +1010,6 @@ module run_labeler
       absorbed_cur <= 256'd0;
       absorbed_prev <= 256'd0;
       has_run <= 256'd0;
-      pinned_cur <= 256'd0;
       spare_valid <= 1'b0;
       spare_label <= 8'd0;
     end else begin
@@ -1042,15 +1040,12 @@ module run_labeler
         has_run[final_label] <= 1'b1;
       end
 
-      // Fold the absorbed root into the survivor, and pin a label absorbed into label 255
+      // Fold the absorbed root into the survivor
       if (merge_now) begin
         absorbed_cur[absorbed] <= 1'b1;
         live_cur[absorbed] <= 1'b0;
         live_prev[absorbed] <= 1'b0;
         live_cur[survivor] <= 1'b1;
-        if (survivor == RESERVED_LABEL) begin
-          pinned_cur[absorbed] <= 1'b1;
-        end
       end
 
       // Release at the pass of a last run
@@ -1080,11 +1075,10 @@ module run_labeler
         end
         live_prev <= live_cur;
         live_cur <= 256'd0;
-        absorbed_prev <= absorbed_cur & has_run & ~pinned_cur;
+        absorbed_prev <= absorbed_cur & has_run;
         absorbed_cur <= 256'd0;
         has_run <= 256'd0;
-        pinned_cur <= 256'd0;
-      end
+        end
     end
   end
 

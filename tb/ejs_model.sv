@@ -519,9 +519,9 @@ package ejs_model_pkg;
     // Labels are followed in walk order. A run that needs a new label finds one unless all 255 are
     // held. Held are the roots of the previous line that an earlier run continued or that still have a
     // run not left of the new run, the labels absorbed on the previous line whose last stored run is
-    // not left of it, the labels pinned on the previous line, and every label given out on this line.
-    // A label absorbed into label 255 is pinned until the end of the next line, and one absorbed
-    // without a stored run on its line is free at that line's end.
+    // not left of it, and every label given out on this line. A label absorbed without a stored run
+    // on its line is free at that line's end. After a line gap the absorbed labels of the line before
+    // are held to the end of the line.
     function void process_line(ejs_line line);
       run_t runs[$];
       ejs_object run_objects[$];
@@ -534,7 +534,6 @@ package ejs_model_pkg;
       bit held_root_continued[$];
       int run_held_root[$];
       ejs_object absorbed_now[$];
-      bit absorbed_pinned[$];
       int new_labels = 0;
       int dropped;
       bit consecutive;
@@ -639,14 +638,8 @@ package ejs_model_pkg;
           // the one absorbed
           target = found[0];
           for (int i = 1; i < found.size(); i++) begin
-            if (!found[i].reserved) begin
-              absorbed_now.push_back(found[i]);
-              absorbed_pinned.push_back(0);
-            end
-            else if (!target.reserved) begin
-              absorbed_now.push_back(target);
-              absorbed_pinned.push_back(1);
-            end
+            if (!found[i].reserved) absorbed_now.push_back(found[i]);
+            else if (!target.reserved) absorbed_now.push_back(target);
             target.absorb(found[i]);
           end
         end
@@ -665,13 +658,11 @@ package ejs_model_pkg;
       foreach (closing[i]) close_object(closing[i]);
 
       // labels held into the next line: absorbed ones with a stored run on this line until the
-      // walk passes it, pinned ones until the next line ends
+      // walk passes it
       walk_absorbed.delete();
       line_end_held = 0;
-      foreach (absorbed_now[i]) begin
-        if (absorbed_pinned[i]) line_end_held++;
-        else if (absorbed_now[i].stored_line == line_index) walk_absorbed.push_back(absorbed_now[i]);
-      end
+      foreach (absorbed_now[i])
+        if (absorbed_now[i].stored_line == line_index) walk_absorbed.push_back(absorbed_now[i]);
 
       previous_runs = runs;
       previous_objects = run_objects;
