@@ -445,7 +445,9 @@ module run_labeler
       step_stall = 1'b1;
     end else if (walk_op && !op_slot_free) begin
       step_stall = 1'b1;
-    end else if (close_record && !record_room) begin
+    end else if (close_early && !record_room) begin
+      // The maps have no room only while both hold an earlier walk, and then the close cannot go
+      // straight out either, so the stall does not wait for that choice
       step_stall = 1'b1;
     end else if (step_alloc && !spare_valid && release_expected) begin
       step_stall = 1'b1;
