@@ -94,16 +94,20 @@ First review
      - Label exhaustion. Labels freed only at line end run out after a
        256-object line, and two disjoint 256-run lines need 512.
      - high
-     - Labels released during the overlap walk and reissued after the close
-       has read the record. With none free, the reserved label 255, which is
-       never ejected, a sticky bit, a counter and ``fault``. Known limit of
-       the RTL: a closed label returns only once the walk has passed every
-       previous run, so release during the walk is not met for dense lines.
-       On two disjoint 256-run lines, 255 of the second line's objects get
-       label 255 (specification, section Labels).
-     - Bench ``labels`` run: a 256-object line followed by one new run, and
-       two disjoint 256-run lines, with every exhausted run counted and no
-       valve fired by label 255.
+     - Labels released during the overlap walk. A last-run table flags each
+       previous run that is the last of its label. At its pass an absorbed
+       label returns and an object that no run continued closes, and a
+       closed label returns at its close issue, before its record is read.
+       A run that needs a label lets the walk pass the previous run left of
+       it first. With none free, the reserved label 255, which is never
+       ejected, a sticky bit, a counter and ``fault``. A line of 256
+       separate objects still exhausts the pool by one (specification,
+       section Labels).
+     - Bench ``labels`` run: two and three interleaved disjoint 256-run
+       lines, 256 separate runs after a line of merges, a 256-object line
+       beside a 255-object line in both orders, and 16 dense random lines.
+       Every run of label 255 is the one the model predicts and is counted,
+       every other object closes and ejects, and no beat is lost.
    * - 8
      - Cell area and core box. The cell estimate implied 7 um2 a cell, less
        than one nand2. At 10 um2 the first core box gave 50 to 54%, not 47%.

@@ -272,7 +272,8 @@ and a previous run lies left of it takes two steps, one that passes the
 previous run alone and one that gives the label (section Labels). The 512
 steps are reached exactly on the interleaved disjoint lines of the labels
 run, where every run of the second line takes the label of the previous run
-passed just before it. The stats and outline RAMs share one address and one access per
+passed just before it. The labels run prints that line's figures (section
+Verification figures). The stats and outline RAMs share one address and one access per
 cycle, and a label that continues costs one read and one write, so the
 accumulator absorbs one run per two cycles at worst. A run that opens a new
 object costs one write. ``u_run_labeler`` holds one waiting token, so
@@ -569,9 +570,13 @@ Worst line
 
 Every close of a line must be issued and its windows queued within that
 line. ``LINE_ELAPSED`` counts from the line's ``line_tick`` until the labeler
-has finished the line, issued its last close and the decision and insert path
-is idle. Let *S* be the cycles from ``line_tick`` to the line's first beat.
-The two worst cases give these derived estimates. The latency run measures
+has finished the line, the closes that its walk found have been issued and
+taken, and the decision and insert path is idle (section Release hazards for
+the case where the next walk's closes are already on their way). On a
+run-free line the walk finds its closes at the walk end, apart from the first
+previous run, which the line's first step passes. Let *S* be the cycles from
+``line_tick`` to the line's first beat. The two worst cases give these
+derived estimates. The latency run measures
 the first case and the slivers run the second.
 
 .. list-table::
@@ -594,10 +599,12 @@ line. If the board starts a line's beats late, the closes of a worst line
 spill into the next line period. They are still issued, and their windows
 count against the next period's budget.
 
-The slivers run measures a ``LINE_ELAPSED`` of 1,424 cycles with *S* of about
-38 cycles. Its first close is issued 777 cycles after ``line_tick``, the
-128th accepted object is committed at 1,292, and the 127 dropped objects are
-decided from 1,296 to 1,423 at one a cycle, which leaves 3 cycles of margin.
+The slivers run measures a ``LINE_ELAPSED`` of 1,420 cycles with *S* of about
+38 cycles, which leaves 8 cycles of margin. The walk passes the first sliver
+in the line's first step and closes it at once, 773 cycles after
+``line_tick``. The other 254 are found at the walk end and issued from 777
+on, the last of them at 1,413, with the dropped objects at one a cycle. The
+issue cycles come from a run of the same case with the issues printed.
 
 Labels
 ------
@@ -1118,6 +1125,9 @@ three figures below. It also prints the worst ``LINE_ELAPSED`` and
      - 5
      - 5
 
-The slivers run measures its line time (``LINE_ELAPSED`` 1,424 cycles
-against the 1,428-cycle line, section Worst line). The other figures of this
+The slivers run measures its line time (``LINE_ELAPSED`` 1,420 cycles
+against the 1,428-cycle line, section Worst line). The labels run prints the
+busy and elapsed cycles of the second of two interleaved disjoint 256-run
+lines, 736 and 818. That line is bound by the link, since its 512 steps take
+less than its 732 cycles of beats. The other figures of this
 document are derived estimates unless a run is named.
