@@ -51,8 +51,6 @@ Open items, from `signoff/pending`:
   bond pads of the pad ring on TopMetal2. No signal wire lies above Metal5.
 - The mutant score over all modules: 21 of 30 caught, 26
   needed. Five of the survivors change nothing that the ports show.
-- On two disjoint 256-run lines the second line's objects run out of labels
-  and take the reserved label, which is never ejected.
 
 The hold and setup figures of R5 and R6, the first whole run R4 and what each
 led to are in `runs/`.
