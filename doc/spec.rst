@@ -486,6 +486,16 @@ positions, and only objects in the lost pixels are affected.
 The envelope run sends lines at the edge (no loss) and beyond it (loss
 counted and flagged, objects left and right of the lost pixels intact).
 
+Closes share the operation path with the runs. A close waits in
+``u_obj_accum`` until ``u_obj_decide`` can take it, and the runs behind it
+wait too, so a close found while runs still arrive adds its decision time to
+*W*, 32 cycles for an object of 16 columns. Eight such objects on one line,
+followed by a line of 100 new runs right of them, lose about 31 beats: the
+walk passes the eight objects at the first run and closes them there. The RTL
+before the release during the walk lost 35 beats on the same lines, because
+its walk-end detection then came at the same point. These figures come from
+runs of that case that the bench does not keep.
+
 Close to window schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
