@@ -671,10 +671,7 @@ Last run of a label
 ~~~~~~~~~~~~~~~~~~~
 
 When a run is stored with label *L*, ``last_index[L]`` takes the run's index
-in the next cycle. Each 8-bit entry sits on a clock gate of its own that only
-its write opens, and ``scan_en`` opens all of them. The token buffer entries,
-the operation register and the raw and resolved queue entries of the labeler
-are gated in the same way, one gate per entry. A merge is always made by a run that carries the survivor
+in the next cycle. A merge is always made by a run that carries the survivor
 and is stored after every run of the absorbed label. At the end of a line,
 the entry of each root is therefore the last run of the line that resolves
 to it, and the entry of an absorbed label is its last stored run, after
@@ -687,6 +684,12 @@ the labeler compares ``last_index`` of the stored label with the index, and
 reads ``absorbed_prev`` of the stored label. Both reads take registers only.
 The resolved queue carries the stored label, the last-run flag and the
 absorbed flag. Label 255 is never flagged.
+
+Each 8-bit entry of ``last_index`` sits on a clock gate of its own that only
+its write opens, and ``scan_en`` opens all of them. The token buffer entries,
+the operation register and the raw and resolved queue entries of the labeler
+are gated in the same way, one gate per entry, and load on every edge of
+their gated clock.
 
 Release at the pass
 ~~~~~~~~~~~~~~~~~~~
@@ -837,9 +840,10 @@ Release hazards
        close then follow within the close-to-window figure.
 
 The assertions of the labeler, which the simulator checks and synthesis
-leaves out, also check that a label given to a new run is not free in the
-map, has no close waiting and no stored run ahead in the walk, and that no
-label is released twice.
+leaves out, also check that a label given to a new run is not in the free
+map, has no close waiting, is no root of either line, is not absorbed on
+either line and is held by no raw, find or resolved entry, and that no label
+returns while it is free or in the spare register.
 
 Object record and decision
 --------------------------
