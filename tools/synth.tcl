@@ -1,12 +1,19 @@
 # Synthesis of apurimac
-# Run from the project root: gatesyn tools/synth.tcl OUT_DIR [PDK_ROOT]
+# Run from the project root: gatesyn tools/synth.tcl OUT_DIR [PDK_ROOT [UNIT]]
 
 set out [lindex $argv 0]
-if {$out eq ""} { error "usage: gatesyn tools/synth.tcl OUT_DIR \[PDK_ROOT\]" }
+if {$out eq ""} { error "usage: gatesyn tools/synth.tcl OUT_DIR \[PDK_ROOT \[UNIT\]\]" }
 set pdk [lindex $argv 1]
 if {$pdk eq ""} {
     set pdk [expr {[info exists env(PDK_ROOT)] ? $env(PDK_ROOT) : "/opt/pdk"}]
 }
+
+# Take one unit alone as the top when it is named
+# A unit gets the chip's libraries and settings and the clocks of
+# constraints/unit.sdc, so that its cells can be counted apart.
+set top [lindex $argv 2]
+if {$top eq ""} { set top apurimac }
+
 set kit $pdk/ihp-sg13g2/libs.ref
 file mkdir $out
 
@@ -48,30 +55,34 @@ set sources [list rtl/ejs_pkg.sv]
 foreach file [lsort [glob rtl/*.sv]] {
     if {$file ni $sources} { lappend sources $file }
 }
-read_rtl -top apurimac {*}$sources
-link_design apurimac
+read_rtl -top $top {*}$sources
+link_design $top
 
 # Constrain for the functional mode
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+if {$top eq "apurimac"} {
+    read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-# Leave the valve link to layout timing
-# Synthesis times clocks as ideal, so it counts the output pad on the lanes but
-# not on the forwarded valve_clk, and sees a 2 ns miss that propagated clocks
-# do not have. The lane registers drive their pads directly, so nothing is
-# left unbuilt, and the false miss no longer steers the rest of the build.
-set_false_path -to [get_ports {valve_data[*] valve_latch}]
+    # Leave the valve link to layout timing
+    # Synthesis times clocks as ideal, so it counts the output pad on the lanes but
+    # not on the forwarded valve_clk, and sees a 2 ns miss that propagated clocks
+    # do not have. The lane registers drive their pads directly, so nothing is
+    # left unbuilt, and the false miss no longer steers the rest of the build.
+    set_false_path -to [get_ports {valve_data[*] valve_latch}]
+} else {
+    read_sdc constraints/unit.sdc
+}
 
 # Keep the instantiated pads, clock gates and clock muxes as written
 # Every kit cell of the RTL is a pad (u_pad_*) or the u_cell of a wrapper.
-set kept [get_cells {u_pad_* *.u_cell}]
-set_dont_touch $kept
+set kept [get_cells -quiet {u_pad_* *.u_cell}]
+if {[llength $kept] > 0} { set_dont_touch $kept }
 puts "synth: [llength $kept] instantiated pad, clock gate and clock mux cells kept"
 
 # Build
 synthesize -stages $out/stages
 
 # Write the netlist and reports
-write_netlist $out/apurimac.v
+write_netlist $out/$top.v
 write_register_record $out/registers.tsv
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
@@ -124,4 +135,4 @@ puts $report [format "%-34s %8d" "standard cells" $standard]
 puts $report [format "%-34s %8d" "standard cells, no buffers or ties" \
     [expr {$standard - [dict get $sums buffers count] - [dict get $sums ties count]}]]
 close $report
-puts "synth: wrote $out/apurimac.v"
+puts "synth: wrote $out/$top.v"

@@ -16,6 +16,16 @@ define synthesize
 	    || { echo "synthesis could not read every constraint, see $(1)/synth.log" >&2; rm -f $(1)/apurimac.v; exit 1; }
 endef
 
+# Synthesize unit $(1) alone into folder $(2)
+define synthesize_unit
+	@mkdir -p $(2)
+	@$(SYNTH) tools/synth.tcl $(2) $(PDK_ROOT) $(1) > $(2)/synth.log 2>&1 \
+	    || { tail -20 $(2)/synth.log; echo "synthesis of $(1) failed, see $(2)/synth.log" >&2; exit 1; }
+	@! grep -E '\[SDC-[0-9]+\]' $(2)/synth.log \
+	    || { echo "synthesis of $(1) could not read every constraint, see $(2)/synth.log" >&2; rm -f $(2)/counts.rpt; exit 1; }
+	@echo "synthesis: $(1): $$(grep -E '^standard cells +[0-9]+$$' $(2)/counts.rpt | tr -s ' ')"
+endef
+
 # Run layout script $(1) with its log in $(2)
 layout = $(PNR) -exit -no_splash -threads 4 -log $(2) $(1)
 
