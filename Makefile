@@ -36,6 +36,18 @@ synth: $(NETLIST)
 $(NETLIST): $(call stamps,$(SYNTH_INPUTS))
 	$(call synthesize,$(SYNTH_DIR))
 
+# Each unit synthesized alone, for its cell count
+UNITS := pix_rx run_extract run_labeler obj_accum obj_decide win_queue valve_scan reg_file ring_if clk_rst
+UNIT_DIR := $(BUILD)/units
+UNIT_COUNTS := $(foreach unit,$(UNITS),$(UNIT_DIR)/$(unit)/counts.rpt)
+
+.PHONY: synth-units
+synth-units: $(UNIT_COUNTS) $(NETLIST)
+	python3 scripts/unit_counts.py $(SYNTH_DIR) $(UNIT_DIR) $(UNITS)
+
+$(UNIT_DIR)/%/counts.rpt: $(call stamps,$(SYNTH_INPUTS) constraints/unit.sdc)
+	$(call synthesize_unit,$*,$(@D))
+
 # Layout stages
 # flow/flow.mk holds the rules for these files and may rename them. The stages
 # take the synthesized netlist through its stamp, NETLIST_STAMP.
@@ -199,4 +211,4 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/eco $(VIEWS_DIR) $(EQUIV_DIR) $(BUILD)/bench $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(UNIT_DIR) $(PNR_DIR) $(BUILD)/eco $(VIEWS_DIR) $(EQUIV_DIR) $(BUILD)/bench $(STAMPS)
