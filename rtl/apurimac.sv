@@ -269,7 +269,6 @@ module apurimac (
   );
 
   // Core
-  // scan_en_p2c has no load here because the scan enable of the inserted chains is tied to it in the flow.
   ejs_core u_core (
     .clk_core(clk_core_p2c),
     .valve_div(valve_div),
@@ -288,6 +287,7 @@ module apurimac (
     .ring_in_data(ring_in_data_p2c),
     .sect_sync(sect_sync_p2c),
     .test_mode(test_mode_p2c),
+    .scan_en(scan_en_p2c),
     .valve_lane(valve_lane),
     .valve_latch(valve_latch_c2p),
     .ring_out_frame(ring_out_frame_c2p),

@@ -8,6 +8,7 @@ module pix_rx (
   input  logic [7:0] pix_data,
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
   output logic       beat_valid,
   input  logic       beat_ready,
   output logic [8:0] beat_index,
@@ -70,15 +71,28 @@ module pix_rx (
   assign beat_accept = valid_q & (sol_q | (line_seen & ~next_index[9]));
   assign write_index = line_start ? 9'd0 : next_index[8:0];
 
+  logic index_clk;
+
+  clk_gate u_gate_index (
+    .clk(pix_clk),
+    .enable(beat_accept),
+    .test_enable(test_enable),
+    .gated_clk(index_clk)
+  );
+
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       line_seen <= 1'b0;
-      next_index <= 10'd0;
     end else if (line_start) begin
       line_seen <= 1'b1;
-      next_index <= 10'd1;
-    end else if (beat_accept) begin
-      next_index <= next_index + 10'd1;
+    end
+  end
+
+  always_ff @(posedge index_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      next_index <= 10'd0;
+    end else begin
+      next_index <= line_start ? 10'd1 : next_index + 10'd1;
     end
   end
 
@@ -88,20 +102,39 @@ module pix_rx (
   assign fifo_write = beat_accept & ~fifo_full;
   assign write_bin_next = write_bin + 1'b1;
 
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+  logic write_clk;
+
+  clk_gate u_gate_write (
+    .clk(pix_clk),
+    .enable(fifo_write),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       write_bin <= '0;
       write_gray <= '0;
-    end else if (fifo_write) begin
+    end else begin
       write_bin <= write_bin_next;
       write_gray <= write_bin_next ^ (write_bin_next >> 1);
     end
   end
 
+  // Write each entry on a clock of its own
   // Entries hold no reset because a word is read only after its write.
-  always_ff @(posedge pix_clk) begin
-    if (fifo_write) begin
-      entry[write_bin[PTR_BITS-2:0]] <= {write_index, data_q};
+  for (genvar slot = 0; slot < PIX_FIFO_DEPTH; slot++) begin : g_entry
+    logic entry_clk;
+
+    clk_gate u_gate_entry (
+      .clk(pix_clk),
+      .enable(fifo_write && write_bin[PTR_BITS-2:0] == PIX_FIFO_ADDR_BITS'(slot)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[slot] <= {write_index, data_q};
     end
   end
 
@@ -128,11 +161,20 @@ module pix_rx (
   assign read_bin_next = read_bin + 1'b1;
   assign read_word = entry[read_bin[PTR_BITS-2:0]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clk_gate u_gate_read (
+    .clk(clk),
+    .enable(output_load),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bin <= '0;
       read_gray <= '0;
-    end else if (output_load) begin
+    end else begin
       read_bin <= read_bin_next;
       read_gray <= read_bin_next ^ (read_bin_next >> 1);
     end
@@ -142,14 +184,20 @@ module pix_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-      beat_index <= 9'd0;
-      beat_data <= 8'd0;
     end else if (output_load) begin
       beat_valid <= 1'b1;
-      beat_index <= read_word[16:8];
-      beat_data <= read_word[7:0];
     end else if (beat_ready) begin
       beat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_index <= 9'd0;
+      beat_data <= 8'd0;
+    end else begin
+      beat_index <= read_word[16:8];
+      beat_data <= read_word[7:0];
     end
   end
 
