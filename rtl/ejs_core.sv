@@ -188,6 +188,7 @@ module ejs_core (
   run_extract u_run_extract (
     .clk(clk_core),
     .rst_n(pipe_rst_n),
+    .test_enable(scan_en),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_index(beat_index),
@@ -258,6 +259,7 @@ module ejs_core (
   obj_accum u_obj_accum (
     .clk(clk_core),
     .rst_n(pipe_rst_n),
+    .test_enable(scan_en),
     .op_valid(op_valid),
     .op_ready(op_ready),
     .op_kind(op_kind),
@@ -291,6 +293,7 @@ module ejs_core (
   obj_decide u_obj_decide (
     .clk(clk_core),
     .rst_n(pipe_rst_n),
+    .test_enable(scan_en),
     .close_valid(close_valid),
     .close_ready(close_ready),
     .close_stats(close_stats),
@@ -326,6 +329,7 @@ module ejs_core (
   win_queue u_win_queue (
     .clk(clk_core),
     .rst_n(pipe_rst_n),
+    .test_enable(scan_en),
     .win_valid(win_valid),
     .win_ready(win_ready),
     .win_valve(win_valve),
@@ -355,6 +359,7 @@ module ejs_core (
   valve_scan u_valve_scan (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .pipe_rst_n(pipe_rst_n),
     .valve_div(valve_div),
     .valve_rst_n(valve_rst_n),

@@ -8,6 +8,7 @@ module obj_accum
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     op_valid,
   output logic                     op_ready,
   input  logic [1:0]               op_kind,
@@ -373,19 +374,36 @@ module obj_accum
       queue_count <= 2'd0;
       queue_read <= 1'b0;
       queue_write <= 1'b0;
-      queue_entry[0] <= '0;
-      queue_entry[1] <= '0;
     end else begin
       if (queue_push) begin
-        queue_entry[queue_write] <= '{kind: op_kind, label: op_label, other: op_other, fresh: op_new, line: op_line,
-                                      start: op_start, stop: op_end, count1: op_count1, count2: op_count2,
-                                      count3: op_count3};
         queue_write <= !queue_write;
       end
       if (queue_pop) begin
         queue_read <= !queue_read;
       end
       queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  // Write each queue entry on a clock of its own
+  for (genvar slot = 0; slot < 2; slot++) begin : g_queue
+    logic entry_clk;
+
+    clk_gate u_gate_queue (
+      .clk(clk),
+      .enable(queue_push && queue_write == 1'(slot)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_entry[slot] <= '0;
+      end else begin
+        queue_entry[slot] <= '{kind: op_kind, label: op_label, other: op_other, fresh: op_new, line: op_line,
+                               start: op_start, stop: op_end, count1: op_count1, count2: op_count2,
+                               count3: op_count3};
+      end
     end
   end
 
@@ -534,12 +552,29 @@ module obj_accum
   assign stage3_unused = {stage3.base_cur, stage3.other_cur, stage3.evict_label, stage3.time_stamp, stage3.no_window};
 
   // Step registers
+  logic next_clk;
+
+  clk_gate u_gate_next_label (
+    .clk(clk),
+    .enable(issue && issue_result_cur),
+    .test_enable(test_enable),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_known <= 1'b0;
+      cur_label_next <= 8'd0;
+    end else begin
+      cur_known <= 1'b1;
+      cur_label_next <= head.label;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_last <= 1'b0;
-      cur_known <= 1'b0;
       cur_dirty_next <= 1'b0;
-      cur_label_next <= 8'd0;
       stage1 <= '0;
       stage2 <= '0;
       stage3 <= '0;
@@ -557,8 +592,6 @@ module obj_accum
       ram_right <= {1'b0, ram_record.x_min} + {5'd0, ram_record.x_span};
       ram_slots <= record_slots(ram_record.x_min, ram_record.x_span);
       if (issue && issue_result_cur) begin
-        cur_known <= 1'b1;
-        cur_label_next <= head.label;
         cur_dirty_next <= issue_step != STEP_LOAD;
       end else if (issue && head_is_cur) begin
         cur_dirty_next <= 1'b0;
@@ -604,11 +637,54 @@ module obj_accum
   end
 
   // Record and close registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic record_load;
+  logic close_load;
+  logic record_clk;
+  logic close_clk;
+
+  assign record_load = stage3.valid && stage3.step != STEP_CLOSE;
+  assign close_load = stage2.valid && stage2.step == STEP_CLOSE;
+
+  clk_gate u_gate_record (
+    .clk(clk),
+    .enable(record_load),
+    .test_enable(test_enable),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       cur <= '0;
       cur_label <= 8'd0;
+    end else begin
+      cur <= result;
+      cur_label <= stage3.label;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       close_valid <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= close_load;
+      if (close_load) begin
+        close_valid <= 1'b1;
+      end else if (close_valid && close_ready) begin
+        close_valid <= 1'b0;
+      end
+    end
+  end
+
+  clk_gate u_gate_close (
+    .clk(clk),
+    .enable(close_load),
+    .test_enable(test_enable),
+    .gated_clk(close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
       close_stats <= 64'd0;
       close_outline <= '0;
       close_y_last <= 11'd0;
@@ -616,30 +692,17 @@ module obj_accum
       close_issue_time <= 16'd0;
       close_light <= 1'b0;
       close_no_window <= 1'b0;
-      release_valid <= 1'b0;
       release_label <= 8'd0;
     end else begin
-      release_valid <= 1'b0;
-      if (stage3.valid && stage3.step != STEP_CLOSE) begin
-        cur <= result;
-        cur_label <= stage3.label;
-      end
-      if (close_valid && close_ready) begin
-        close_valid <= 1'b0;
-      end
-      if (stage2.valid && stage2.step == STEP_CLOSE) begin
-        close_valid <= 1'b1;
-        close_stats <= {1'b0, close_record.count3, close_record.count2, close_record.count1, close_record.oversize,
-                        close_record.y_first, close_record.x_span, close_record.x_min};
-        close_outline <= close_record.outline;
-        close_y_last <= stage2.line;
-        close_reserved <= stage2.label == RESERVED_LABEL;
-        close_issue_time <= stage2.time_stamp;
-        close_light <= close_light_next;
-        close_no_window <= close_no_window_next;
-        release_valid <= 1'b1;
-        release_label <= stage2.label;
-      end
+      close_stats <= {1'b0, close_record.count3, close_record.count2, close_record.count1, close_record.oversize,
+                      close_record.y_first, close_record.x_span, close_record.x_min};
+      close_outline <= close_record.outline;
+      close_y_last <= stage2.line;
+      close_reserved <= stage2.label == RESERVED_LABEL;
+      close_issue_time <= stage2.time_stamp;
+      close_light <= close_light_next;
+      close_no_window <= close_no_window_next;
+      release_label <= stage2.label;
     end
   end
 

@@ -5,6 +5,7 @@ module obj_decide
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_enable,
   input  logic                        close_valid,
   output logic                        close_ready,
   input  logic [63:0]                 close_stats,
@@ -101,7 +102,16 @@ module obj_decide
   assign close_ready = ~busy | held_no_window;
   assign load = close_valid & close_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic held_clk;
+
+  clk_gate u_gate_held (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_reserved <= 1'b0;
       held_oversize <= 1'b0;
@@ -118,7 +128,7 @@ module obj_decide
       held_outline <= '0;
       held_issue <= 16'd0;
       held_no_window <= 1'b0;
-    end else if (load) begin
+    end else begin
       held_reserved <= close_reserved;
       held_oversize <= oversize;
       held_area <= area;
@@ -232,26 +242,49 @@ module obj_decide
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic generator_clk;
+  logic step_clk;
+
+  clk_gate u_gate_generator (
+    .clk(clk),
+    .enable(~generating),
+    .test_enable(test_enable),
+    .gated_clk(generator_clk)
+  );
+
+  always_ff @(posedge generator_clk or negedge rst_n) begin
     if (!rst_n) begin
-      generating <= 1'b0;
       generator_outline <= '0;
       generator_base <= 11'd0;
       generator_y_first8 <= 8'd0;
       generator_issue <= 16'd0;
-      generator_valve <= 8'd0;
-      generator_slot <= '0;
       generator_last_valve <= 8'd0;
-    end else if (~generating) begin
-      generating <= commit & ~single;
+    end else begin
       generator_outline <= held_outline;
       generator_base <= held_base;
       generator_y_first8 <= held_y_first8;
       generator_issue <= held_issue;
+      generator_last_valve <= held_last_valve;
+    end
+  end
+
+  clk_gate u_gate_generator_step (
+    .clk(clk),
+    .enable(~generating | ~win_valid),
+    .test_enable(test_enable),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      generating <= 1'b0;
+      generator_valve <= 8'd0;
+      generator_slot <= '0;
+    end else if (~generating) begin
+      generating <= commit & ~single;
       generator_valve <= held_first_valve + 8'd1;
       generator_slot <= next_slot(held_first_slot);
-      generator_last_valve <= held_last_valve;
-    end else if (~win_valid) begin
+    end else begin
       generating <= ~next_final;
       generator_valve <= generator_valve + 8'd1;
       generator_slot <= next_slot(generator_slot);
@@ -267,35 +300,44 @@ module obj_decide
   end
 
   // Window output, at most one every two cycles
+  logic window_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
+    end else if (commit | (generating & ~win_valid)) begin
+      win_valid <= 1'b1;
+    end else if (win_ready) begin
+      win_valid <= 1'b0;
+    end
+  end
+
+  clk_gate u_gate_window (
+    .clk(clk),
+    .enable(~win_valid),
+    .test_enable(test_enable),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
       win_valve <= 8'd0;
       win_start <= 11'd0;
       win_end <= 11'd0;
       win_last <= 1'b0;
       win_issue_time <= 16'd0;
+    end else if (generating) begin
+      win_valve <= generator_valve;
+      win_start <= next_start;
+      win_end <= next_end;
+      win_last <= next_final;
+      win_issue_time <= generator_issue;
     end else begin
-      if (commit | (generating & ~win_valid)) begin
-        win_valid <= 1'b1;
-      end else if (win_ready) begin
-        win_valid <= 1'b0;
-      end
-      if (~win_valid) begin
-        if (generating) begin
-          win_valve <= generator_valve;
-          win_start <= next_start;
-          win_end <= next_end;
-          win_last <= next_final;
-          win_issue_time <= generator_issue;
-        end else begin
-          win_valve <= held_first_valve;
-          win_start <= first_start;
-          win_end <= first_end;
-          win_last <= single;
-          win_issue_time <= held_issue;
-        end
-      end
+      win_valve <= held_first_valve;
+      win_start <= first_start;
+      win_end <= first_end;
+      win_last <= single;
+      win_issue_time <= held_issue;
     end
   end
 

@@ -3,6 +3,7 @@
 module run_extract (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        beat_valid,
   output logic        beat_ready,
   input  logic [8:0]  beat_index,
@@ -179,6 +180,24 @@ module run_extract (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
+    end else if (beat_load) begin
+      held_valid <= 1'b1;
+    end else if (held_release) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  logic held_clk;
+
+  clk_gate u_gate_held (
+    .clk(clk),
+    .enable(beat_load),
+    .test_enable(test_enable),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
       held_index <= 9'd0;
       held_first <= 1'b0;
       held_final <= 1'b0;
@@ -200,8 +219,7 @@ module run_extract (
       held_suffix_count1 <= 2'd0;
       held_suffix_count2 <= 2'd0;
       held_suffix_count3 <= 2'd0;
-    end else if (beat_load) begin
-      held_valid <= 1'b1;
+    end else begin
       held_index <= beat_index;
       held_first <= (beat_index == 9'd0);
       held_final <= (beat_index == 9'd511);
@@ -223,8 +241,6 @@ module run_extract (
       held_suffix_count1 <= 2'(pixel_count(pixel_class1 & suffix_range));
       held_suffix_count2 <= 2'(pixel_count(pixel_class2 & suffix_range));
       held_suffix_count3 <= 2'(pixel_count(pixel_class3 & suffix_range));
-    end else if (held_release) begin
-      held_valid <= 1'b0;
     end
   end
 
@@ -290,9 +306,30 @@ module run_extract (
   end
 
   // Token output register
+  logic token_load;
+  logic token_clk;
+
+  assign token_load = step_fire & emit_token;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tok_valid <= 1'b0;
+    end else if (token_load) begin
+      tok_valid <= 1'b1;
+    end else if (tok_ready) begin
+      tok_valid <= 1'b0;
+    end
+  end
+
+  clk_gate u_gate_token (
+    .clk(clk),
+    .enable(token_load),
+    .test_enable(test_enable),
+    .gated_clk(token_clk)
+  );
+
+  always_ff @(posedge token_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tok_kind <= TOKEN_RUN;
       tok_line <= 11'd0;
       tok_start <= 11'd0;
@@ -300,8 +337,7 @@ module run_extract (
       tok_count1 <= 12'd0;
       tok_count2 <= 12'd0;
       tok_count3 <= 12'd0;
-    end else if (step_fire & emit_token) begin
-      tok_valid <= 1'b1;
+    end else begin
       tok_kind <= emit_line_end ? TOKEN_LINE_END : TOKEN_RUN;
       tok_line <= step_line;
       tok_start <= next_start;
@@ -309,19 +345,30 @@ module run_extract (
       tok_count1 <= next_count1;
       tok_count2 <= next_count2;
       tok_count3 <= next_count3;
-    end else if (tok_ready) begin
-      tok_valid <= 1'b0;
     end
   end
 
   // Line state
+  logic line_step;
+  logic run_count_up;
+  logic line_opens;
+  logic total_load;
+  logic run_load;
+  logic last_clk;
+  logic number_clk;
+  logic total_clk;
+  logic run_clk;
+
+  assign line_step = pipe_ready & step_fire;
+  assign run_count_up = emit_run & ~run_limit;
+  assign line_opens = line_begins & pixel_step;
+  assign total_load = line_step & (run_count_up | line_opens);
+  assign run_load = line_step & finish_pixels & ~(head_close_run | tail_close_run);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resync <= 1'b1;
       line_open <= 1'b0;
-      last_index <= 9'd0;
-      line_number <= 11'd0;
-      run_total <= 9'd0;
       phase <= PHASE_HEAD;
     end else if (!pipe_ready) begin
       resync <= 1'b1;
@@ -329,19 +376,12 @@ module run_extract (
       phase <= PHASE_HEAD;
     end else if (step_fire) begin
       resync <= 1'b0;
-      if (emit_run & ~run_limit) begin
-        run_total <= step_run_total + 9'd1;
-      end else if (line_begins & pixel_step) begin
-        run_total <= 9'd0;
-      end
       if (emit_line_end) begin
         line_open <= 1'b0;
-      end else if (line_begins & pixel_step) begin
+      end else if (line_opens) begin
         line_open <= 1'b1;
-        line_number <= line_now;
       end
       if (finish_pixels) begin
-        last_index <= held_index;
         phase <= held_final ? PHASE_TAIL : PHASE_HEAD;
       end else if (pixel_step) begin
         phase <= PHASE_INNER;
@@ -351,14 +391,55 @@ module run_extract (
     end
   end
 
+  clk_gate u_gate_last_index (
+    .clk(clk),
+    .enable(line_step & finish_pixels),
+    .test_enable(test_enable),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_index <= 9'd0;
+    end else begin
+      last_index <= held_index;
+    end
+  end
+
+  clk_gate u_gate_line_number (
+    .clk(clk),
+    .enable(line_step & ~emit_line_end & line_opens),
+    .test_enable(test_enable),
+    .gated_clk(number_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_number <= 11'd0;
+    end else begin
+      line_number <= line_now;
+    end
+  end
+
+  clk_gate u_gate_run_total (
+    .clk(clk),
+    .enable(total_load),
+    .test_enable(test_enable),
+    .gated_clk(total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_total <= 9'd0;
+    end else begin
+      run_total <= run_count_up ? step_run_total + 9'd1 : 9'd0;
+    end
+  end
+
   // Run state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_open <= 1'b0;
-      run_start <= 11'd0;
-      run_count1 <= 12'd0;
-      run_count2 <= 12'd0;
-      run_count3 <= 12'd0;
     end else if (!pipe_ready) begin
       run_open <= 1'b0;
     end else if (step_fire) begin
@@ -366,38 +447,70 @@ module run_extract (
         run_open <= 1'b0;
       end else if (finish_pixels & all_set) begin
         run_open <= 1'b1;
-        run_start <= prefix_start;
-        run_count1 <= joined_count1;
-        run_count2 <= joined_count2;
-        run_count3 <= joined_count3;
       end else if (finish_pixels) begin
         run_open <= held_suffix;
-        run_start <= {held_index, held_suffix_first};
-        run_count1 <= {10'd0, held_suffix_count1};
-        run_count2 <= {10'd0, held_suffix_count2};
-        run_count3 <= {10'd0, held_suffix_count3};
       end else if (emit_prefix) begin
         run_open <= 1'b0;
       end
     end
   end
 
+  clk_gate u_gate_run (
+    .clk(clk),
+    .enable(run_load),
+    .test_enable(test_enable),
+    .gated_clk(run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_start <= 11'd0;
+      run_count1 <= 12'd0;
+      run_count2 <= 12'd0;
+      run_count3 <= 12'd0;
+    end else if (all_set) begin
+      run_start <= prefix_start;
+      run_count1 <= joined_count1;
+      run_count2 <= joined_count2;
+      run_count3 <= joined_count3;
+    end else begin
+      run_start <= {held_index, held_suffix_first};
+      run_count1 <= {10'd0, held_suffix_count1};
+      run_count2 <= {10'd0, held_suffix_count2};
+      run_count3 <= {10'd0, held_suffix_count3};
+    end
+  end
+
   // Event pulses
+  logic lost_head;
+  logic lost_inside;
+  logic lost_clk;
+
+  assign lost_head = step_fire & head_line_end;
+  assign lost_inside = step_fire & pixel_step & (lost_after != 10'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_beat_lost <= 1'b0;
-      beats_lost_add <= 10'd0;
       ev_run_dropped <= 1'b0;
     end else begin
-      ev_beat_lost <= 1'b0;
+      ev_beat_lost <= lost_head | lost_inside;
       ev_run_dropped <= step_fire & emit_run & run_limit;
-      if (step_fire & head_line_end) begin
-        ev_beat_lost <= 1'b1;
-        beats_lost_add <= lost_before;
-      end else if (step_fire & pixel_step & (lost_after != 10'd0)) begin
-        ev_beat_lost <= 1'b1;
-        beats_lost_add <= lost_after;
-      end
+    end
+  end
+
+  clk_gate u_gate_lost (
+    .clk(clk),
+    .enable(lost_head | lost_inside),
+    .test_enable(test_enable),
+    .gated_clk(lost_clk)
+  );
+
+  always_ff @(posedge lost_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beats_lost_add <= 10'd0;
+    end else begin
+      beats_lost_add <= lost_head ? lost_before : lost_after;
     end
   end
 

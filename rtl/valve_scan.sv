@@ -3,6 +3,7 @@
 module valve_scan (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        pipe_rst_n,
   input  logic        valve_div,
   input  logic        valve_rst_n,
@@ -37,17 +38,30 @@ module valve_scan (
   assign sect_rise = sect_sync_q & ~sect_sync_last;
 
   // Count lines
+  logic line_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sect_sync_last <= 1'b0;
       line_tick <= 1'b0;
-      line_now <= 11'd0;
     end else begin
       sect_sync_last <= sect_sync_q;
       line_tick <= sect_rise;
-      if (sect_rise) begin
-        line_now <= line_now + 11'd1;
-      end
+    end
+  end
+
+  clk_gate u_gate_line (
+    .clk(clk),
+    .enable(sect_rise),
+    .test_enable(test_enable),
+    .gated_clk(line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_now <= 11'd0;
+    end else begin
+      line_now <= line_now + 11'd1;
     end
   end
 
@@ -88,16 +102,24 @@ module valve_scan (
   // at the usual point of the line.
   logic [9:0] idle_count;
   logic       idle_done;
+  logic       idle_start;
+  logic       idle_clk;
 
   assign idle_done = idle_count == 10'd1;
+  assign idle_start = sect_rise & ~pipe_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_gate_idle (
+    .clk(clk),
+    .enable(idle_start | (idle_count != 10'd0)),
+    .test_enable(test_enable),
+    .gated_clk(idle_clk)
+  );
+
+  always_ff @(posedge idle_clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_count <= 10'd0;
-    end else if (sect_rise & ~pipe_ready) begin
-      idle_count <= 10'd512;
-    end else if (idle_count != 10'd0) begin
-      idle_count <= idle_count - 10'd1;
+    end else begin
+      idle_count <= idle_start ? 10'd512 : idle_count - 10'd1;
     end
   end
 
@@ -119,13 +141,20 @@ module valve_scan (
 
   // Frame register: held from the request until the link acknowledges,
   // so the lane registers on valve_div always sample settled data
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_clk;
+
+  clk_gate u_gate_frame (
+    .clk(clk),
+    .enable(~frame_enable | frame_begin),
+    .test_enable(test_enable),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame <= '0;
-    end else if (!frame_enable) begin
-      frame <= '0;
-    end else if (frame_begin) begin
-      frame <= valve_state;
+    end else begin
+      frame <= frame_enable ? valve_state : '0;
     end
   end
 

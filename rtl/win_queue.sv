@@ -3,6 +3,7 @@
 module win_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        win_valid,
   output logic        win_ready,
   input  logic [7:0]  win_valve,
@@ -63,16 +64,28 @@ module win_queue (
   // Initial clear of all queue words
   logic       clearing;
   logic [7:0] clear_address;
+  logic       clear_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
+    end else if (clearing && clear_address == 8'd255) begin
+      clearing <= 1'b0;
+    end
+  end
+
+  clk_gate u_gate_clear (
+    .clk(clk),
+    .enable(clearing),
+    .test_enable(test_enable),
+    .gated_clk(clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
       clear_address <= 8'd0;
-    end else if (clearing) begin
+    end else begin
       clear_address <= clear_address + 8'd1;
-      if (clear_address == 8'd255) begin
-        clearing <= 1'b0;
-      end
     end
   end
 
@@ -91,22 +104,34 @@ module win_queue (
   assign take_scan = ~take_insert & ~clearing & read_slot & scan_active;
   assign scan_begin = scan_pending & ~scan_active & ~clearing;
 
+  logic       scan_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_pending <= 1'b0;
       scan_active <= 1'b0;
-      scan_next <= 8'd0;
     end else begin
       scan_pending <= scan_start | (scan_pending & ~scan_begin);
       if (scan_begin) begin
         scan_active <= 1'b1;
-        scan_next <= 8'd0;
-      end else if (take_scan) begin
-        scan_next <= scan_next + 8'd1;
-        if (scan_next == 8'd255) begin
-          scan_active <= 1'b0;
-        end
+      end else if (take_scan && scan_next == 8'd255) begin
+        scan_active <= 1'b0;
       end
+    end
+  end
+
+  clk_gate u_gate_scan (
+    .clk(clk),
+    .enable(scan_begin | take_scan),
+    .test_enable(test_enable),
+    .gated_clk(scan_clk)
+  );
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_next <= 8'd0;
+    end else begin
+      scan_next <= scan_begin ? 8'd0 : scan_next + 8'd1;
     end
   end
 
@@ -492,12 +517,21 @@ module win_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_back_clk;
+
+  clk_gate u_gate_write_back (
+    .clk(clk),
+    .enable(k_valid),
+    .test_enable(test_enable),
+    .gated_clk(write_back_clk)
+  );
+
+  always_ff @(posedge write_back_clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
       wb_valve <= 8'd0;
       wb_word <= '0;
-    end else if (k_valid) begin
+    end else begin
       wb_valid <= 1'b1;
       wb_valve <= k_valve;
       wb_word <= k_result;
