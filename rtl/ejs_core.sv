@@ -387,6 +387,7 @@ module ejs_core (
     .ring_out_data(ring_out_data),
     .clk(clk_core),
     .core_rst_n(core_rst_n),
+    .test_enable(scan_en),
     .reg_req_valid(reg_req_valid),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -397,6 +398,7 @@ module ejs_core (
   reg_file u_reg_file (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .reg_req_valid(reg_req_valid),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

@@ -3,6 +3,7 @@
 module reg_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        reg_req_valid,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -94,12 +95,7 @@ module reg_file (
       pipe_reset_bit <= CONTROL_RESET[1];
       valve_enable <= CONTROL_RESET[2];
       fault_mask <= FAULT_MASK_RESET;
-      eject_delay <= EJECT_DELAY_RESET;
-      area_min <= AREA_MIN_RESET;
-      area_max <= AREA_MAX_RESET;
       aspect_max <= 4'd0;
-      share_class <= 2'd0;
-      share_min <= 8'd0;
     end else if (write_access) begin
       case (reg_addr)
         ADDR_CONTROL: begin
@@ -110,25 +106,80 @@ module reg_file (
         ADDR_FAULT_MASK: begin
           fault_mask <= reg_wdata[13:8];
         end
-        ADDR_EJECT_DELAY: begin
-          eject_delay <= reg_wdata[10:0];
-        end
-        ADDR_AREA_MIN: begin
-          area_min <= reg_wdata[15:0];
-        end
-        ADDR_AREA_MAX: begin
-          area_max <= reg_wdata[15:0];
-        end
         ADDR_ASPECT_MAX: begin
           aspect_max <= reg_wdata[3:0];
-        end
-        ADDR_SHARE: begin
-          share_class <= reg_wdata[1:0];
-          share_min <= reg_wdata[15:8];
         end
         default: begin
         end
       endcase
+    end
+  end
+
+  // Write the wider registers on clocks of their own
+  logic eject_delay_clk;
+  logic area_min_clk;
+  logic area_max_clk;
+  logic share_clk;
+
+  clk_gate u_gate_eject_delay (
+    .clk(clk),
+    .enable(write_access && reg_addr == ADDR_EJECT_DELAY),
+    .test_enable(test_enable),
+    .gated_clk(eject_delay_clk)
+  );
+
+  always_ff @(posedge eject_delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eject_delay <= EJECT_DELAY_RESET;
+    end else begin
+      eject_delay <= reg_wdata[10:0];
+    end
+  end
+
+  clk_gate u_gate_area_min (
+    .clk(clk),
+    .enable(write_access && reg_addr == ADDR_AREA_MIN),
+    .test_enable(test_enable),
+    .gated_clk(area_min_clk)
+  );
+
+  always_ff @(posedge area_min_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      area_min <= AREA_MIN_RESET;
+    end else begin
+      area_min <= reg_wdata[15:0];
+    end
+  end
+
+  clk_gate u_gate_area_max (
+    .clk(clk),
+    .enable(write_access && reg_addr == ADDR_AREA_MAX),
+    .test_enable(test_enable),
+    .gated_clk(area_max_clk)
+  );
+
+  always_ff @(posedge area_max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      area_max <= AREA_MAX_RESET;
+    end else begin
+      area_max <= reg_wdata[15:0];
+    end
+  end
+
+  clk_gate u_gate_share (
+    .clk(clk),
+    .enable(write_access && reg_addr == ADDR_SHARE),
+    .test_enable(test_enable),
+    .gated_clk(share_clk)
+  );
+
+  always_ff @(posedge share_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      share_class <= 2'd0;
+      share_min <= 8'd0;
+    end else begin
+      share_class <= reg_wdata[1:0];
+      share_min <= reg_wdata[15:8];
     end
   end
 
@@ -161,79 +212,226 @@ module reg_file (
   assign oversize_count_sum = {1'b0, oversize_count} + 17'd1;
   assign late_windows_sum = {1'b0, late_windows} + 17'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count each event on a clock gated by it
+  logic objects_closed_clk;
+  logic objects_ejected_clk;
+  logic windows_written_clk;
+  logic beats_lost_clk;
+  logic runs_dropped_clk;
+  logic label_exhaust_clk;
+  logic windows_dropped_clk;
+  logic oversize_count_clk;
+  logic late_windows_clk;
+
+  clk_gate u_gate_objects_closed (
+    .clk(clk),
+    .enable(ev_object_closed),
+    .test_enable(test_enable),
+    .gated_clk(objects_closed_clk)
+  );
+
+  always_ff @(posedge objects_closed_clk or negedge rst_n) begin
     if (!rst_n) begin
       objects_closed <= 16'd0;
+    end else begin
+      objects_closed <= objects_closed_sum[16] ? 16'hFFFF : objects_closed_sum[15:0];
+    end
+  end
+
+  clk_gate u_gate_objects_ejected (
+    .clk(clk),
+    .enable(ev_object_ejected),
+    .test_enable(test_enable),
+    .gated_clk(objects_ejected_clk)
+  );
+
+  always_ff @(posedge objects_ejected_clk or negedge rst_n) begin
+    if (!rst_n) begin
       objects_ejected <= 16'd0;
+    end else begin
+      objects_ejected <= objects_ejected_sum[16] ? 16'hFFFF : objects_ejected_sum[15:0];
+    end
+  end
+
+  clk_gate u_gate_windows_written (
+    .clk(clk),
+    .enable(ev_window_written),
+    .test_enable(test_enable),
+    .gated_clk(windows_written_clk)
+  );
+
+  always_ff @(posedge windows_written_clk or negedge rst_n) begin
+    if (!rst_n) begin
       windows_written <= 16'd0;
+    end else begin
+      windows_written <= windows_written_sum[16] ? 16'hFFFF : windows_written_sum[15:0];
+    end
+  end
+
+  clk_gate u_gate_beats_lost (
+    .clk(clk),
+    .enable(ev_beat_lost),
+    .test_enable(test_enable),
+    .gated_clk(beats_lost_clk)
+  );
+
+  always_ff @(posedge beats_lost_clk or negedge rst_n) begin
+    if (!rst_n) begin
       beats_lost <= 16'd0;
+    end else begin
+      beats_lost <= beats_lost_sum[16] ? 16'hFFFF : beats_lost_sum[15:0];
+    end
+  end
+
+  clk_gate u_gate_runs_dropped (
+    .clk(clk),
+    .enable(ev_run_dropped),
+    .test_enable(test_enable),
+    .gated_clk(runs_dropped_clk)
+  );
+
+  always_ff @(posedge runs_dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
       runs_dropped <= 16'd0;
+    end else begin
+      runs_dropped <= runs_dropped_sum[16] ? 16'hFFFF : runs_dropped_sum[15:0];
+    end
+  end
+
+  clk_gate u_gate_label_exhaust (
+    .clk(clk),
+    .enable(ev_label_exhausted),
+    .test_enable(test_enable),
+    .gated_clk(label_exhaust_clk)
+  );
+
+  always_ff @(posedge label_exhaust_clk or negedge rst_n) begin
+    if (!rst_n) begin
       label_exhaust <= 16'd0;
+    end else begin
+      label_exhaust <= label_exhaust_sum[16] ? 16'hFFFF : label_exhaust_sum[15:0];
+    end
+  end
+
+  clk_gate u_gate_windows_dropped (
+    .clk(clk),
+    .enable(ev_window_dropped | ev_queue_window_dropped),
+    .test_enable(test_enable),
+    .gated_clk(windows_dropped_clk)
+  );
+
+  always_ff @(posedge windows_dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
       windows_dropped <= 16'd0;
+    end else begin
+      windows_dropped <= windows_dropped_sum[16] ? 16'hFFFF : windows_dropped_sum[15:0];
+    end
+  end
+
+  clk_gate u_gate_oversize_count (
+    .clk(clk),
+    .enable(ev_oversize),
+    .test_enable(test_enable),
+    .gated_clk(oversize_count_clk)
+  );
+
+  always_ff @(posedge oversize_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       oversize_count <= 16'd0;
+    end else begin
+      oversize_count <= oversize_count_sum[16] ? 16'hFFFF : oversize_count_sum[15:0];
+    end
+  end
+
+  clk_gate u_gate_late_windows (
+    .clk(clk),
+    .enable(ev_late_window),
+    .test_enable(test_enable),
+    .gated_clk(late_windows_clk)
+  );
+
+  always_ff @(posedge late_windows_clk or negedge rst_n) begin
+    if (!rst_n) begin
       late_windows <= 16'd0;
     end else begin
-      if (ev_object_closed) begin
-        objects_closed <= objects_closed_sum[16] ? 16'hFFFF : objects_closed_sum[15:0];
-      end
-      if (ev_object_ejected) begin
-        objects_ejected <= objects_ejected_sum[16] ? 16'hFFFF : objects_ejected_sum[15:0];
-      end
-      if (ev_window_written) begin
-        windows_written <= windows_written_sum[16] ? 16'hFFFF : windows_written_sum[15:0];
-      end
-      if (ev_beat_lost) begin
-        beats_lost <= beats_lost_sum[16] ? 16'hFFFF : beats_lost_sum[15:0];
-      end
-      if (ev_run_dropped) begin
-        runs_dropped <= runs_dropped_sum[16] ? 16'hFFFF : runs_dropped_sum[15:0];
-      end
-      if (ev_label_exhausted) begin
-        label_exhaust <= label_exhaust_sum[16] ? 16'hFFFF : label_exhaust_sum[15:0];
-      end
-      if (ev_window_dropped | ev_queue_window_dropped) begin
-        windows_dropped <= windows_dropped_sum[16] ? 16'hFFFF : windows_dropped_sum[15:0];
-      end
-      if (ev_oversize) begin
-        oversize_count <= oversize_count_sum[16] ? 16'hFFFF : oversize_count_sum[15:0];
-      end
-      if (ev_late_window) begin
-        late_windows <= late_windows_sum[16] ? 16'hFFFF : late_windows_sum[15:0];
-      end
+      late_windows <= late_windows_sum[16] ? 16'hFFFF : late_windows_sum[15:0];
     end
   end
 
   // Track worst figures
   // A sample that arrives with the clearing write is kept as the new maximum.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic line_busy_max_clk;
+  logic line_elapsed_max_clk;
+  logic close_latency_max_clk;
+  logic close_wait_max_clk;
+
+  clk_gate u_gate_line_busy_max (
+    .clk(clk),
+    .enable(maxima_clear | (perf_line_valid && perf_line_busy > line_busy_max)),
+    .test_enable(test_enable),
+    .gated_clk(line_busy_max_clk)
+  );
+
+  always_ff @(posedge line_busy_max_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_busy_max <= 12'd0;
+    end else begin
+      line_busy_max <= perf_line_valid ? perf_line_busy : 12'd0;
+    end
+  end
+
+  clk_gate u_gate_line_elapsed_max (
+    .clk(clk),
+    .enable(maxima_clear | (perf_line_valid && perf_line_elapsed > line_elapsed_max)),
+    .test_enable(test_enable),
+    .gated_clk(line_elapsed_max_clk)
+  );
+
+  always_ff @(posedge line_elapsed_max_clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_elapsed_max <= 12'd0;
+    end else begin
+      line_elapsed_max <= perf_line_valid ? perf_line_elapsed : 12'd0;
+    end
+  end
+
+  clk_gate u_gate_close_latency_max (
+    .clk(clk),
+    .enable(maxima_clear | (perf_close_valid && perf_close_cycles > close_latency_max)),
+    .test_enable(test_enable),
+    .gated_clk(close_latency_max_clk)
+  );
+
+  always_ff @(posedge close_latency_max_clk or negedge rst_n) begin
+    if (!rst_n) begin
       close_latency_max <= 8'd0;
+    end else begin
+      close_latency_max <= perf_close_valid ? perf_close_cycles : 8'd0;
+    end
+  end
+
+  clk_gate u_gate_close_wait_max (
+    .clk(clk),
+    .enable(maxima_clear | (perf_close_wait_valid && perf_close_wait > close_wait_max)),
+    .test_enable(test_enable),
+    .gated_clk(close_wait_max_clk)
+  );
+
+  always_ff @(posedge close_wait_max_clk or negedge rst_n) begin
+    if (!rst_n) begin
       close_wait_max <= 12'd0;
+    end else begin
+      close_wait_max <= perf_close_wait_valid ? perf_close_wait : 12'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_rmw_max <= 4'd0;
     end else if (maxima_clear) begin
-      line_busy_max <= perf_line_valid ? perf_line_busy : 12'd0;
-      line_elapsed_max <= perf_line_valid ? perf_line_elapsed : 12'd0;
-      close_latency_max <= perf_close_valid ? perf_close_cycles : 8'd0;
-      close_wait_max <= perf_close_wait_valid ? perf_close_wait : 12'd0;
       queue_rmw_max <= perf_rmw_valid ? perf_rmw_cycles : 4'd0;
-    end else begin
-      if (perf_line_valid && perf_line_busy > line_busy_max) begin
-        line_busy_max <= perf_line_busy;
-      end
-      if (perf_line_valid && perf_line_elapsed > line_elapsed_max) begin
-        line_elapsed_max <= perf_line_elapsed;
-      end
-      if (perf_close_valid && perf_close_cycles > close_latency_max) begin
-        close_latency_max <= perf_close_cycles;
-      end
-      if (perf_close_wait_valid && perf_close_wait > close_wait_max) begin
-        close_wait_max <= perf_close_wait;
-      end
-      if (perf_rmw_valid && perf_rmw_cycles > queue_rmw_max) begin
-        queue_rmw_max <= perf_rmw_cycles;
-      end
+    end else if (perf_rmw_valid && perf_rmw_cycles > queue_rmw_max) begin
+      queue_rmw_max <= perf_rmw_cycles;
     end
   end
 
