@@ -389,9 +389,12 @@ module obj_accum
   for (genvar slot = 0; slot < 2; slot++) begin : g_queue
     logic entry_clk;
 
+    // Open the gates of reset banks in reset
+    // A two-state simulation that starts with the reset already low sees no falling
+    // edge, so a gated bank takes its reset value only from a clock edge in reset.
     clk_gate u_gate_queue (
       .clk(clk),
-      .enable(queue_push && queue_write == 1'(slot)),
+      .enable(~rst_n | (queue_push && queue_write == 1'(slot))),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -556,7 +559,7 @@ module obj_accum
 
   clk_gate u_gate_next_label (
     .clk(clk),
-    .enable(issue && issue_result_cur),
+    .enable(~rst_n | (issue && issue_result_cur)),
     .test_enable(test_enable),
     .gated_clk(next_clk)
   );
@@ -647,7 +650,7 @@ module obj_accum
 
   clk_gate u_gate_record (
     .clk(clk),
-    .enable(record_load),
+    .enable(~rst_n | record_load),
     .test_enable(test_enable),
     .gated_clk(record_clk)
   );
@@ -678,7 +681,7 @@ module obj_accum
 
   clk_gate u_gate_close (
     .clk(clk),
-    .enable(close_load),
+    .enable(~rst_n | close_load),
     .test_enable(test_enable),
     .gated_clk(close_clk)
   );

@@ -104,9 +104,12 @@ module obj_decide
 
   logic held_clk;
 
+  // Open the gates of reset banks in reset
+  // A two-state simulation that starts with the reset already low sees no falling
+  // edge, so a gated bank takes its reset value only from a clock edge in reset.
   clk_gate u_gate_held (
     .clk(clk),
-    .enable(load),
+    .enable(~rst_n | load),
     .test_enable(test_enable),
     .gated_clk(held_clk)
   );
@@ -247,7 +250,7 @@ module obj_decide
 
   clk_gate u_gate_generator (
     .clk(clk),
-    .enable(~generating),
+    .enable(~rst_n | ~generating),
     .test_enable(test_enable),
     .gated_clk(generator_clk)
   );
@@ -270,7 +273,7 @@ module obj_decide
 
   clk_gate u_gate_generator_step (
     .clk(clk),
-    .enable(~generating | ~win_valid),
+    .enable(~rst_n | (~generating | ~win_valid)),
     .test_enable(test_enable),
     .gated_clk(step_clk)
   );
@@ -314,7 +317,7 @@ module obj_decide
 
   clk_gate u_gate_window (
     .clk(clk),
-    .enable(~win_valid),
+    .enable(~rst_n | ~win_valid),
     .test_enable(test_enable),
     .gated_clk(window_clk)
   );

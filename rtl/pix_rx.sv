@@ -73,9 +73,12 @@ module pix_rx (
 
   logic index_clk;
 
+  // Open the gates of reset banks in reset
+  // A two-state simulation that starts with the reset already low sees no falling
+  // edge, so a gated bank takes its reset value only from a clock edge in reset.
   clk_gate u_gate_index (
     .clk(pix_clk),
-    .enable(beat_accept),
+    .enable(~pix_rst_n | beat_accept),
     .test_enable(test_enable),
     .gated_clk(index_clk)
   );
@@ -106,7 +109,7 @@ module pix_rx (
 
   clk_gate u_gate_write (
     .clk(pix_clk),
-    .enable(fifo_write),
+    .enable(~pix_rst_n | fifo_write),
     .test_enable(test_enable),
     .gated_clk(write_clk)
   );
@@ -165,7 +168,7 @@ module pix_rx (
 
   clk_gate u_gate_read (
     .clk(clk),
-    .enable(output_load),
+    .enable(~rst_n | output_load),
     .test_enable(test_enable),
     .gated_clk(read_clk)
   );

@@ -121,9 +121,12 @@ module reg_file (
   logic area_max_clk;
   logic share_clk;
 
+  // Open the gates of reset banks in reset
+  // A two-state simulation that starts with the reset already low sees no falling
+  // edge, so a gated bank takes its reset value only from a clock edge in reset.
   clk_gate u_gate_eject_delay (
     .clk(clk),
-    .enable(write_access && reg_addr == ADDR_EJECT_DELAY),
+    .enable(~rst_n | (write_access && reg_addr == ADDR_EJECT_DELAY)),
     .test_enable(test_enable),
     .gated_clk(eject_delay_clk)
   );
@@ -138,7 +141,7 @@ module reg_file (
 
   clk_gate u_gate_area_min (
     .clk(clk),
-    .enable(write_access && reg_addr == ADDR_AREA_MIN),
+    .enable(~rst_n | (write_access && reg_addr == ADDR_AREA_MIN)),
     .test_enable(test_enable),
     .gated_clk(area_min_clk)
   );
@@ -153,7 +156,7 @@ module reg_file (
 
   clk_gate u_gate_area_max (
     .clk(clk),
-    .enable(write_access && reg_addr == ADDR_AREA_MAX),
+    .enable(~rst_n | (write_access && reg_addr == ADDR_AREA_MAX)),
     .test_enable(test_enable),
     .gated_clk(area_max_clk)
   );
@@ -168,7 +171,7 @@ module reg_file (
 
   clk_gate u_gate_share (
     .clk(clk),
-    .enable(write_access && reg_addr == ADDR_SHARE),
+    .enable(~rst_n | (write_access && reg_addr == ADDR_SHARE)),
     .test_enable(test_enable),
     .gated_clk(share_clk)
   );
@@ -225,7 +228,7 @@ module reg_file (
 
   clk_gate u_gate_objects_closed (
     .clk(clk),
-    .enable(ev_object_closed),
+    .enable(~rst_n | ev_object_closed),
     .test_enable(test_enable),
     .gated_clk(objects_closed_clk)
   );
@@ -240,7 +243,7 @@ module reg_file (
 
   clk_gate u_gate_objects_ejected (
     .clk(clk),
-    .enable(ev_object_ejected),
+    .enable(~rst_n | ev_object_ejected),
     .test_enable(test_enable),
     .gated_clk(objects_ejected_clk)
   );
@@ -255,7 +258,7 @@ module reg_file (
 
   clk_gate u_gate_windows_written (
     .clk(clk),
-    .enable(ev_window_written),
+    .enable(~rst_n | ev_window_written),
     .test_enable(test_enable),
     .gated_clk(windows_written_clk)
   );
@@ -270,7 +273,7 @@ module reg_file (
 
   clk_gate u_gate_beats_lost (
     .clk(clk),
-    .enable(ev_beat_lost),
+    .enable(~rst_n | ev_beat_lost),
     .test_enable(test_enable),
     .gated_clk(beats_lost_clk)
   );
@@ -285,7 +288,7 @@ module reg_file (
 
   clk_gate u_gate_runs_dropped (
     .clk(clk),
-    .enable(ev_run_dropped),
+    .enable(~rst_n | ev_run_dropped),
     .test_enable(test_enable),
     .gated_clk(runs_dropped_clk)
   );
@@ -300,7 +303,7 @@ module reg_file (
 
   clk_gate u_gate_label_exhaust (
     .clk(clk),
-    .enable(ev_label_exhausted),
+    .enable(~rst_n | ev_label_exhausted),
     .test_enable(test_enable),
     .gated_clk(label_exhaust_clk)
   );
@@ -315,7 +318,7 @@ module reg_file (
 
   clk_gate u_gate_windows_dropped (
     .clk(clk),
-    .enable(ev_window_dropped | ev_queue_window_dropped),
+    .enable(~rst_n | (ev_window_dropped | ev_queue_window_dropped)),
     .test_enable(test_enable),
     .gated_clk(windows_dropped_clk)
   );
@@ -330,7 +333,7 @@ module reg_file (
 
   clk_gate u_gate_oversize_count (
     .clk(clk),
-    .enable(ev_oversize),
+    .enable(~rst_n | ev_oversize),
     .test_enable(test_enable),
     .gated_clk(oversize_count_clk)
   );
@@ -345,7 +348,7 @@ module reg_file (
 
   clk_gate u_gate_late_windows (
     .clk(clk),
-    .enable(ev_late_window),
+    .enable(~rst_n | ev_late_window),
     .test_enable(test_enable),
     .gated_clk(late_windows_clk)
   );
@@ -367,7 +370,7 @@ module reg_file (
 
   clk_gate u_gate_line_busy_max (
     .clk(clk),
-    .enable(maxima_clear | (perf_line_valid && perf_line_busy > line_busy_max)),
+    .enable(~rst_n | (maxima_clear | (perf_line_valid && perf_line_busy > line_busy_max))),
     .test_enable(test_enable),
     .gated_clk(line_busy_max_clk)
   );
@@ -382,7 +385,7 @@ module reg_file (
 
   clk_gate u_gate_line_elapsed_max (
     .clk(clk),
-    .enable(maxima_clear | (perf_line_valid && perf_line_elapsed > line_elapsed_max)),
+    .enable(~rst_n | (maxima_clear | (perf_line_valid && perf_line_elapsed > line_elapsed_max))),
     .test_enable(test_enable),
     .gated_clk(line_elapsed_max_clk)
   );
@@ -397,7 +400,7 @@ module reg_file (
 
   clk_gate u_gate_close_latency_max (
     .clk(clk),
-    .enable(maxima_clear | (perf_close_valid && perf_close_cycles > close_latency_max)),
+    .enable(~rst_n | (maxima_clear | (perf_close_valid && perf_close_cycles > close_latency_max))),
     .test_enable(test_enable),
     .gated_clk(close_latency_max_clk)
   );
@@ -412,7 +415,7 @@ module reg_file (
 
   clk_gate u_gate_close_wait_max (
     .clk(clk),
-    .enable(maxima_clear | (perf_close_wait_valid && perf_close_wait > close_wait_max)),
+    .enable(~rst_n | (maxima_clear | (perf_close_wait_valid && perf_close_wait > close_wait_max))),
     .test_enable(test_enable),
     .gated_clk(close_wait_max_clk)
   );

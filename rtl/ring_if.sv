@@ -71,9 +71,12 @@ module ring_if (
     end
   end
 
+  // Open the gates of reset banks in reset
+  // A two-state simulation that starts with the reset already low sees no falling
+  // edge, so a gated bank takes its reset value only from a clock edge in reset.
   clk_gate u_gate_receive (
     .clk(ring_clk),
-    .enable(in_frame_q),
+    .enable(~ring_rst_n | in_frame_q),
     .test_enable(test_enable),
     .gated_clk(receive_clk)
   );
@@ -167,7 +170,7 @@ module ring_if (
 
   clk_gate u_gate_send (
     .clk(ring_clk),
-    .enable(send_load),
+    .enable(~ring_rst_n | send_load),
     .test_enable(test_enable),
     .gated_clk(send_clk)
   );
@@ -236,7 +239,7 @@ module ring_if (
 
   clk_gate u_gate_request (
     .clk(clk),
-    .enable(request_load),
+    .enable(~core_rst_n | request_load),
     .test_enable(test_enable),
     .gated_clk(request_clk)
   );
@@ -255,7 +258,7 @@ module ring_if (
 
   clk_gate u_gate_answer (
     .clk(clk),
-    .enable(core_state == CORE_ACCESS),
+    .enable(~core_rst_n | (core_state == CORE_ACCESS)),
     .test_enable(test_enable),
     .gated_clk(answer_clk)
   );

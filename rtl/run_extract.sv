@@ -189,9 +189,12 @@ module run_extract (
 
   logic held_clk;
 
+  // Open the gates of reset banks in reset
+  // A two-state simulation that starts with the reset already low sees no falling
+  // edge, so a gated bank takes its reset value only from a clock edge in reset.
   clk_gate u_gate_held (
     .clk(clk),
-    .enable(beat_load),
+    .enable(~rst_n | beat_load),
     .test_enable(test_enable),
     .gated_clk(held_clk)
   );
@@ -323,7 +326,7 @@ module run_extract (
 
   clk_gate u_gate_token (
     .clk(clk),
-    .enable(token_load),
+    .enable(~rst_n | token_load),
     .test_enable(test_enable),
     .gated_clk(token_clk)
   );
@@ -393,7 +396,7 @@ module run_extract (
 
   clk_gate u_gate_last_index (
     .clk(clk),
-    .enable(line_step & finish_pixels),
+    .enable(~rst_n | (line_step & finish_pixels)),
     .test_enable(test_enable),
     .gated_clk(last_clk)
   );
@@ -408,7 +411,7 @@ module run_extract (
 
   clk_gate u_gate_line_number (
     .clk(clk),
-    .enable(line_step & ~emit_line_end & line_opens),
+    .enable(~rst_n | (line_step & ~emit_line_end & line_opens)),
     .test_enable(test_enable),
     .gated_clk(number_clk)
   );
@@ -423,7 +426,7 @@ module run_extract (
 
   clk_gate u_gate_run_total (
     .clk(clk),
-    .enable(total_load),
+    .enable(~rst_n | total_load),
     .test_enable(test_enable),
     .gated_clk(total_clk)
   );
@@ -457,7 +460,7 @@ module run_extract (
 
   clk_gate u_gate_run (
     .clk(clk),
-    .enable(run_load),
+    .enable(~rst_n | run_load),
     .test_enable(test_enable),
     .gated_clk(run_clk)
   );
@@ -501,7 +504,7 @@ module run_extract (
 
   clk_gate u_gate_lost (
     .clk(clk),
-    .enable(lost_head | lost_inside),
+    .enable(~rst_n | (lost_head | lost_inside)),
     .test_enable(test_enable),
     .gated_clk(lost_clk)
   );

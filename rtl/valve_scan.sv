@@ -50,9 +50,12 @@ module valve_scan (
     end
   end
 
+  // Open the gates of reset banks in reset
+  // A two-state simulation that starts with the reset already low sees no falling
+  // edge, so a gated bank takes its reset value only from a clock edge in reset.
   clk_gate u_gate_line (
     .clk(clk),
-    .enable(sect_rise),
+    .enable(~rst_n | sect_rise),
     .test_enable(test_enable),
     .gated_clk(line_clk)
   );
@@ -110,7 +113,7 @@ module valve_scan (
 
   clk_gate u_gate_idle (
     .clk(clk),
-    .enable(idle_start | (idle_count != 10'd0)),
+    .enable(~rst_n | (idle_start | (idle_count != 10'd0))),
     .test_enable(test_enable),
     .gated_clk(idle_clk)
   );
@@ -145,7 +148,7 @@ module valve_scan (
 
   clk_gate u_gate_frame (
     .clk(clk),
-    .enable(~frame_enable | frame_begin),
+    .enable(~rst_n | (~frame_enable | frame_begin)),
     .test_enable(test_enable),
     .gated_clk(frame_clk)
   );

@@ -74,9 +74,12 @@ module win_queue (
     end
   end
 
+  // Open the gates of reset banks in reset
+  // A two-state simulation that starts with the reset already low sees no falling
+  // edge, so a gated bank takes its reset value only from a clock edge in reset.
   clk_gate u_gate_clear (
     .clk(clk),
-    .enable(clearing),
+    .enable(~rst_n | clearing),
     .test_enable(test_enable),
     .gated_clk(clear_clk)
   );
@@ -122,7 +125,7 @@ module win_queue (
 
   clk_gate u_gate_scan (
     .clk(clk),
-    .enable(scan_begin | take_scan),
+    .enable(~rst_n | (scan_begin | take_scan)),
     .test_enable(test_enable),
     .gated_clk(scan_clk)
   );
@@ -521,7 +524,7 @@ module win_queue (
 
   clk_gate u_gate_write_back (
     .clk(clk),
-    .enable(k_valid),
+    .enable(~rst_n | k_valid),
     .test_enable(test_enable),
     .gated_clk(write_back_clk)
   );
