@@ -93,6 +93,12 @@ report_estimate -path_count 4 > $out/estimate.rpt
 report_check_types > $out/design_rules.rpt
 report_self_check > $out/self_check.rpt
 
+# Estimate power without activity
+# Inputs toggle at random and no clock tree is built, so this serves to compare
+# two builds and not as the chip's power.
+report_results -power > $out/power.rpt
+report_power >> $out/power.rpt
+
 # Sum the cells by kind
 set sums [dict create]
 foreach kind {all pads macros flops buffers ties logic} {
