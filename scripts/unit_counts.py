@@ -32,6 +32,17 @@ def read_counts(path):
     return counts
 
 
+def read_power(path):
+    # Take the total of the estimate in milliwatts, or none where it was not written
+    if not path.exists():
+        return float('nan')
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 5 and fields[0] == 'total':
+            return float(fields[4]) * 1e3
+    sys.exit('unit_counts: %s has no total line' % path)
+
+
 def figures(folder, netlist):
     counts = read_counts(folder / 'counts.rpt')
     cells = counts['all'][0] - counts['pads'][0] - counts['macros'][0]
@@ -42,6 +53,7 @@ def figures(folder, netlist):
         'flops': counts['flops'][0],
         'gates': len(GATE.findall(netlist.read_text())),
         'area': area,
+        'power': read_power(folder / 'power.rpt'),
     }
 
 
@@ -78,25 +90,26 @@ def main():
     chip = figures(chip_dir, chip_dir / 'apurimac.v')
     registers = chip_registers(chip_dir)
 
-    header = '%-14s %9s %9s %8s %8s %6s %12s' % ('unit', 'chip regs', 'cells', 'no bufs', 'flops', 'gates', 'area (um2)')
-    print(header)
+    row_format = '%-14s %9d %9d %8d %8d %6d %12.1f %8.1f'
+    print('%-14s %9s %9s %8s %8s %6s %12s %8s' % ('unit', 'chip regs', 'cells', 'no bufs', 'flops', 'gates',
+                                                  'area (um2)', 'mW est.'))
     total = collections.Counter()
     for unit in units:
         print('unit_counts: reading %s' % (unit_dir / unit), file=sys.stderr)
         row = figures(unit_dir / unit, unit_dir / unit / ('%s.v' % unit))
         regs = registers.get('u_' + unit, 0)
-        print('%-14s %9d %9d %8d %8d %6d %12.1f' % (unit, regs, row['cells'], row['logic'], row['flops'],
-                                                    row['gates'], row['area']))
+        print(row_format % (unit, regs, row['cells'], row['logic'], row['flops'], row['gates'], row['area'],
+                            row['power']))
         total.update(row)
         total['regs'] += regs
-    print('%-14s %9d %9d %8d %8d %6d %12.1f' % ('sum of units', total['regs'], total['cells'], total['logic'],
-                                                total['flops'], total['gates'], total['area']))
-    print('%-14s %9d %9d %8d %8d %6d %12.1f' % ('chip', chip['flops'], chip['cells'], chip['logic'], chip['flops'],
-                                                chip['gates'], chip['area']))
-    print('%-14s %9d %9d %8d %8d %6d %12.1f' % ('chip - units', chip['flops'] - total['regs'],
-                                                chip['cells'] - total['cells'], chip['logic'] - total['logic'],
-                                                chip['flops'] - total['flops'], chip['gates'] - total['gates'],
-                                                chip['area'] - total['area']))
+    print(row_format % ('sum of units', total['regs'], total['cells'], total['logic'], total['flops'],
+                        total['gates'], total['area'], total['power']))
+    print(row_format % ('chip', chip['flops'], chip['cells'], chip['logic'], chip['flops'], chip['gates'],
+                        chip['area'], chip['power']))
+    print(row_format % ('chip - units', chip['flops'] - total['regs'], chip['cells'] - total['cells'],
+                        chip['logic'] - total['logic'], chip['flops'] - total['flops'],
+                        chip['gates'] - total['gates'], chip['area'] - total['area'],
+                        chip['power'] - total['power']))
 
 
 if __name__ == '__main__':
