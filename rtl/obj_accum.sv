@@ -346,6 +346,7 @@ module obj_accum
 
   sram_256x64 u_stats_ram (
     .clk   (clk),
+    .test_enable(test_enable),
     .en    (ram_en),
     .we    (ram_we),
     .addr  (ram_addr),
@@ -356,6 +357,7 @@ module obj_accum
   for (genvar i = 0; i < OUTLINE_RAMS; i++) begin : g_outline
     sram_256x64 u_outline_ram (
       .clk   (clk),
+      .test_enable(test_enable),
       .en    (ram_en),
       .we    (ram_we),
       .addr  (ram_addr),
@@ -643,7 +645,9 @@ module obj_accum
   logic record_load;
   logic close_load;
   logic record_clk;
+  logic record_label_clk;
   logic close_clk;
+  logic release_clk;
 
   assign record_load = stage3.valid && stage3.step != STEP_CLOSE;
   assign close_load = stage2.valid && stage2.step == STEP_CLOSE;
@@ -658,9 +662,26 @@ module obj_accum
   always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       cur <= '0;
-      cur_label <= 8'd0;
     end else begin
       cur <= result;
+    end
+  end
+
+  // Clock the labels apart from their records
+  // The labels sit by the stats RAM and the labeler, below the top of the notch,
+  // and most of the record sits above it, so one gate for both would drive
+  // registers on both sides of the notch.
+  clk_gate u_gate_record_label (
+    .clk(clk),
+    .enable(~rst_n | record_load),
+    .test_enable(test_enable),
+    .gated_clk(record_label_clk)
+  );
+
+  always_ff @(posedge record_label_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_label <= 8'd0;
+    end else begin
       cur_label <= stage3.label;
     end
   end
@@ -695,7 +716,6 @@ module obj_accum
       close_issue_time <= 16'd0;
       close_light <= 1'b0;
       close_no_window <= 1'b0;
-      release_label <= 8'd0;
     end else begin
       close_stats <= {1'b0, close_record.count3, close_record.count2, close_record.count1, close_record.oversize,
                       close_record.y_first, close_record.x_span, close_record.x_min};
@@ -705,6 +725,20 @@ module obj_accum
       close_issue_time <= stage2.time_stamp;
       close_light <= close_light_next;
       close_no_window <= close_no_window_next;
+    end
+  end
+
+  clk_gate u_gate_release (
+    .clk(clk),
+    .enable(~rst_n | close_load),
+    .test_enable(test_enable),
+    .gated_clk(release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_label <= 8'd0;
+    end else begin
       release_label <= stage2.label;
     end
   end

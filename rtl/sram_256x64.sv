@@ -2,6 +2,7 @@
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -38,10 +39,17 @@ module sram_256x64 (
   end
 
   // Register the macro output before any logic, since clock to A_DOUT takes most of the period
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= dout;
-    end
+  logic read_clk;
+
+  clk_gate u_gate_read (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= dout;
   end
 
 endmodule

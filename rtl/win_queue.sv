@@ -190,6 +190,7 @@ module win_queue (
 
   sram_256x64 u_queue_ram0 (
     .clk(clk),
+    .test_enable(test_enable),
     .en(port_en),
     .we(port_we),
     .addr(port_address),
@@ -199,6 +200,7 @@ module win_queue (
 
   sram_256x64 u_queue_ram1 (
     .clk(clk),
+    .test_enable(test_enable),
     .en(port_en),
     .we(port_we),
     .addr(port_address),
@@ -208,6 +210,7 @@ module win_queue (
 
   sram_256x64 u_queue_ram2 (
     .clk(clk),
+    .test_enable(test_enable),
     .en(port_en),
     .we(port_we),
     .addr(port_address),
