@@ -49,7 +49,7 @@ module close_chain_tb;
   always #3.499 clk = ~clk;
 
   obj_decide u_obj_decide (
-    .clk, .rst_n, .close_valid, .close_ready, .close_stats, .close_outline, .close_y_last, .close_reserved,
+    .clk, .rst_n, .test_enable(1'b0), .close_valid, .close_ready, .close_stats, .close_outline, .close_y_last, .close_reserved,
     .close_issue_time, .close_no_window(1'b0), .line_tick, .eject_delay(11'd300), .area_min(16'd1), .area_max(16'hFFFF),
     .aspect_max(4'd0), .share_class(2'd0), .share_min(8'd0), .win_valid, .win_ready, .win_valve, .win_start,
     .win_end, .win_last, .win_issue_time, .decide_idle_part, .ev_object_closed, .ev_object_ejected, .ev_oversize,
@@ -57,7 +57,7 @@ module close_chain_tb;
   );
 
   win_queue u_win_queue (
-    .clk, .rst_n, .win_valid, .win_ready, .win_valve, .win_start, .win_end, .win_last, .win_issue_time,
+    .clk, .rst_n, .test_enable(1'b0), .win_valid, .win_ready, .win_valve, .win_start, .win_end, .win_last, .win_issue_time,
     .line_now, .cycle_now, .scan_start, .scan_valid, .scan_valve, .scan_on, .scan_done, .queue_ready,
     .insert_idle, .ev_window_written, .ev_late_window, .ev_window_dropped(ev_queue_dropped), .perf_rmw_valid,
     .perf_rmw_cycles, .perf_close_valid, .perf_close_cycles

@@ -138,6 +138,7 @@ module labeler_tb;
   obj_accum u_obj_accum (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .op_valid        (op_valid),
     .op_ready        (op_ready),
     .op_kind         (op_kind),

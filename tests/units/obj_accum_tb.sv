@@ -49,6 +49,7 @@ module obj_accum_tb;
   obj_accum u_obj_accum (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .op_valid        (op_valid),
     .op_ready        (op_ready),
     .op_kind         (op_kind),
@@ -191,23 +192,25 @@ module obj_accum_tb;
   endfunction
 
   // Send one operation
+  // Drives land 1 ps after the clock edge, because Verilator gives a register
+  // on a gated clock the new value of a drive made by a task at its edge.
   task automatic send(input logic [1:0] kind, input int label, input int other, input bit fresh, input int op_line_value,
                       input int start, input int stop, input int c [3]);
     while ($urandom_range(99) < idle_percent) @(posedge clk);
-    op_valid <= 1'b1;
-    op_kind <= kind;
-    op_label <= label_of(label);
-    op_other <= label_of(other);
-    op_new <= fresh;
-    op_line <= 11'(op_line_value);
-    op_start <= 11'(start);
-    op_end <= 11'(stop);
-    op_count1 <= 12'(c[0]);
-    op_count2 <= 12'(c[1]);
-    op_count3 <= 12'(c[2]);
+    op_valid <= #1ps 1'b1;
+    op_kind <= #1ps kind;
+    op_label <= #1ps label_of(label);
+    op_other <= #1ps label_of(other);
+    op_new <= #1ps fresh;
+    op_line <= #1ps 11'(op_line_value);
+    op_start <= #1ps 11'(start);
+    op_end <= #1ps 11'(stop);
+    op_count1 <= #1ps 12'(c[0]);
+    op_count2 <= #1ps 12'(c[1]);
+    op_count3 <= #1ps 12'(c[2]);
     @(posedge clk);
     while (!op_ready) @(posedge clk);
-    op_valid <= 1'b0;
+    op_valid <= #1ps 1'b0;
   endtask
 
   // Check each close as it is taken, and its release
@@ -373,7 +376,7 @@ module obj_accum_tb;
     void'($urandom(seed));
     for (int i = 0; i < LABELS; i++) objects[i].live = 1'b0;
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n <= #1ps 1'b1;
     @(posedge clk);
 
     $display("obj_accum: back-to-back operations on %0d labels", LABELS);

@@ -41,6 +41,8 @@ module obj_decide_tb;
 
   always #3.499 clk = ~clk;
 
+  logic test_enable = 1'b0;
+
   obj_decide dut (.*);
 
   int cycle = 0;

@@ -26,6 +26,8 @@ module pix_rx_tb;
   always #5.0 pix_clk = ~pix_clk;
   always #3.499 clk = ~clk;
 
+  logic test_enable = 1'b0;
+
   pix_rx dut (.*);
 
   // Check every transfer against the expected beats
@@ -106,13 +108,16 @@ module pix_rx_tb;
     end
   endtask
 
+  // Reset both domains
+  // Drives land 1 ps after the clock edge, because Verilator gives a register
+  // on a gated clock the new value of a drive made by a task at its edge.
   task automatic reset_both();
-    pix_rst_n <= 1'b0;
-    rst_n <= 1'b0;
+    pix_rst_n <= #1ps 1'b0;
+    rst_n <= #1ps 1'b0;
     repeat (3) @(posedge pix_clk);
-    pix_rst_n <= 1'b1;
+    pix_rst_n <= #1ps 1'b1;
     @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n <= #1ps 1'b1;
   endtask
 
   initial begin
@@ -191,11 +196,11 @@ module pix_rx_tb;
     send_line(40, 0, 1'b1, 0);
     check_enable = 1'b0;
     @(posedge clk);
-    rst_n <= 1'b0;
-    pix_rst_n <= 1'b0;
+    rst_n <= #1ps 1'b0;
+    pix_rst_n <= #1ps 1'b0;
     repeat (2) @(posedge clk);
-    rst_n <= 1'b1;
-    pix_rst_n <= 1'b1;
+    rst_n <= #1ps 1'b1;
+    pix_rst_n <= #1ps 1'b1;
     repeat (10) @(posedge clk);
     if (beat_valid !== 1'b0) begin
       $display("ERROR: beat_valid set after a flush");
@@ -207,14 +212,14 @@ module pix_rx_tb;
     drain(200);
 
     $display("pix_rx: a line that starts in the first cycle after a reset");
-    pix_rst_n <= 1'b0;
-    rst_n <= 1'b0;
+    pix_rst_n <= #1ps 1'b0;
+    rst_n <= #1ps 1'b0;
     repeat (3) @(posedge pix_clk);
     @(negedge pix_clk);
     queue_line(512, 512, 1'b1, 0);
     @(posedge pix_clk);
-    pix_rst_n <= 1'b1;
-    rst_n <= 1'b1;
+    pix_rst_n <= #1ps 1'b1;
+    rst_n <= #1ps 1'b1;
     wait_sent();
     drain(200);
 

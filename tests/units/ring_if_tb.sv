@@ -55,6 +55,8 @@ module ring_if_tb;
   always #20.0 ring_clk = ~ring_clk;
   always #3.499 clk = ~clk;
 
+  logic test_enable = 1'b0;
+
   ring_if u_ring_if (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
@@ -64,6 +66,7 @@ module ring_if_tb;
     .ring_out_data(ring_out_data),
     .clk(clk),
     .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
     .reg_req_valid(reg_req_valid),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -233,8 +236,11 @@ module ring_if_tb;
   logic [31:0] value;
   int start_accesses;
 
+  // Test sequence
+  // The core reset is released on a falling edge, because Verilator gives a
+  // register on a gated clock the new value of a drive made by a task at its edge.
   initial begin
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     core_rst_n <= 1'b1;
     gap(2);
     ring_rst_n <= 1'b1;

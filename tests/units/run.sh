@@ -31,17 +31,17 @@ run_bench() {
     fi
 }
 
-run_bench pix_rx "$rtl/ejs_pkg.sv" "$rtl/pix_rx.sv" "$rtl/sync_2ff.sv"
-run_bench run_extract "$rtl/run_extract.sv"
+run_bench pix_rx "$rtl/ejs_pkg.sv" "$rtl/pix_rx.sv" "$rtl/sync_2ff.sv" "$rtl/clk_gate.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
+run_bench run_extract "$rtl/run_extract.sv" "$rtl/clk_gate.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
 run_bench clk_rst "$rtl/clk_rst.sv" "$rtl/clk_mux.sv" "$rtl/reset_mux.sv" "$rtl/sync_2ff.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
-run_bench ring_if "$rtl/ejs_pkg.sv" "$rtl/ring_if.sv" "$rtl/reg_file.sv" "$rtl/sync_2ff.sv"
+run_bench ring_if "$rtl/ejs_pkg.sv" "$rtl/ring_if.sv" "$rtl/reg_file.sv" "$rtl/sync_2ff.sv" "$rtl/clk_gate.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
 
 u=$root/tests/units
-run_bench labeler "$rtl/ejs_pkg.sv" "$rtl/label_encoder.sv" "$rtl/sram_256x16.sv" "$rtl/sram_256x32.sv" "$rtl/sram_256x64.sv" "$rtl/run_labeler.sv" "$rtl/obj_accum.sv" "$u/RM_IHPSG13_1P_256x16_c2_bm_bist.sv" "$u/RM_IHPSG13_1P_256x32_c2_bm_bist.sv" "$u/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"
-run_bench obj_accum "$rtl/ejs_pkg.sv" "$rtl/sram_256x64.sv" "$rtl/obj_accum.sv" "$u/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"
-run_bench obj_decide "$rtl/ejs_pkg.sv" "$rtl/obj_decide.sv"
-run_bench win_queue "$rtl/ejs_pkg.sv" "$rtl/sram_256x64.sv" "$u/RM_IHPSG13_1P_256x64_c2_bm_bist.sv" "$rtl/win_queue.sv"
-run_bench valve_scan "$rtl/sync_2ff.sv" "$rtl/valve_scan.sv"
-run_bench close_chain "$rtl/ejs_pkg.sv" "$rtl/sram_256x64.sv" "$u/RM_IHPSG13_1P_256x64_c2_bm_bist.sv" "$rtl/obj_decide.sv" "$rtl/win_queue.sv"
+run_bench labeler "$rtl/ejs_pkg.sv" "$rtl/label_encoder.sv" "$rtl/sram_256x16.sv" "$rtl/sram_256x32.sv" "$rtl/sram_256x64.sv" "$rtl/run_labeler.sv" "$rtl/obj_accum.sv" "$u/RM_IHPSG13_1P_256x16_c2_bm_bist.sv" "$u/RM_IHPSG13_1P_256x32_c2_bm_bist.sv" "$u/RM_IHPSG13_1P_256x64_c2_bm_bist.sv" "$rtl/clk_gate.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
+run_bench obj_accum "$rtl/ejs_pkg.sv" "$rtl/sram_256x64.sv" "$rtl/obj_accum.sv" "$u/RM_IHPSG13_1P_256x64_c2_bm_bist.sv" "$rtl/clk_gate.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
+run_bench obj_decide "$rtl/ejs_pkg.sv" "$rtl/obj_decide.sv" "$rtl/clk_gate.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
+run_bench win_queue "$rtl/ejs_pkg.sv" "$rtl/sram_256x64.sv" "$u/RM_IHPSG13_1P_256x64_c2_bm_bist.sv" "$rtl/win_queue.sv" "$rtl/clk_gate.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
+run_bench valve_scan "$rtl/sync_2ff.sv" "$rtl/valve_scan.sv" "$rtl/clk_gate.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
+run_bench close_chain "$rtl/ejs_pkg.sv" "$rtl/sram_256x64.sv" "$u/RM_IHPSG13_1P_256x64_c2_bm_bist.sv" "$rtl/obj_decide.sv" "$rtl/win_queue.sv" "$rtl/clk_gate.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
 
 exit $failed

@@ -29,6 +29,8 @@ module run_extract_tb;
 
   always #3.499 clk = ~clk;
 
+  logic test_enable = 1'b0;
+
   run_extract dut (.*);
 
   typedef struct packed {

@@ -27,6 +27,8 @@ module valve_scan_tb;
 
   localparam realtime HALF = 3.499ns;
 
+  logic test_enable = 1'b0;
+
   valve_scan dut (.*);
 
   // Core clock, and valve_div at a quarter of it, slightly late or early against the core edge

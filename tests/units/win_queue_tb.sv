@@ -32,6 +32,8 @@ module win_queue_tb;
 
   always #3.499 clk = ~clk;
 
+  logic test_enable = 1'b0;
+
   win_queue dut (.*);
 
   // Cycle counter shared with the design
