@@ -80,6 +80,103 @@ outline RAMs and 11 SRAMs in all. The first synthesis may set it anywhere
 from 12 to 20 to bring the chip nearest 31,000 cells, and the outline RAM
 count follows.
 
+Planned size
+------------
+
+The planned size is 42,000 standard cells without buffers and ties. It comes
+from the synthesis of the RTL with its register banks on gated clocks, which
+gives 41,386 such cells (42,802 with buffers and ties) for 9,851 registers and
+184 clock gates. The requirements give about 31,000 cells. That figure was an
+estimate made before any synthesis, for about 5,000 registers. The RTL holds
+twice as many, and the beat-numbered 128-entry pixel FIFO alone holds 2,176.
+
+The count by unit comes from synthesizing each unit alone with the chip's
+library and settings (``make synth-units``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clock gates
+     - Cells
+     - Cells without buffers and ties
+   * - ``u_pix_rx``
+     - 2,279
+     - 131
+     - 4,761
+     - 4,356
+   * - ``u_run_extract``
+     - 220
+     - 7
+     - 905
+     - 880
+   * - ``u_run_labeler``
+     - 2,676
+     - 0
+     - 16,998
+     - 16,673
+   * - ``u_obj_accum``
+     - 1,676
+     - 12
+     - 8,101
+     - 7,944
+   * - ``u_obj_decide``
+     - 747
+     - 4
+     - 2,909
+     - 2,891
+   * - ``u_win_queue``
+     - 1,222
+     - 6
+     - 5,091
+     - 4,778
+   * - ``u_valve_scan``
+     - 556
+     - 3
+     - 2,168
+     - 2,001
+   * - ``u_reg_file``
+     - 265
+     - 17
+     - 1,330
+     - 1,297
+   * - ``u_ring_if``
+     - 180
+     - 4
+     - 455
+     - 426
+   * - ``u_clk_rst``
+     - 14
+     - 0
+     - 32
+     - 31
+   * - sum of the units
+     - 9,835
+     - 184
+     - 42,750
+     - 41,277
+   * - chip, synthesized whole
+     - 9,851
+     - 184
+     - 42,802
+     - 41,386
+
+The chip holds 52 cells more than its units. The core's own 16-bit cycle
+counter and the logic between the units account for them, less what the whole
+synthesis saves across the unit borders. ``u_run_labeler`` has no clock gate
+in this count and keeps the hold multiplexers of its registers.
+
+After global placement with scan flops the cells take 1,007,237 um2, which is
+45.0% of the L against the 47.0% at the RTL freeze.
+
+A bank of eight or more registers that loads under one enable is clocked
+through its own ``clk_gate`` instance (``u_gate_*``) in its unit. The
+enable is the bank's load condition, and the test enable is ``scan_en``, so
+that every scan flop shifts in shift mode while capture keeps the functional
+enable. Gates of banks with a reset are also open while that reset is
+asserted.
+
 Clocks
 ------
 
