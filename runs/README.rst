@@ -103,4 +103,6 @@ The records below describe the runs that decided something:
 - ``first_signoff.rst``: the first whole sign-off run (R2) and the fixes it led to.
 - ``bus_report.rst``: the routed long buses against the bus plan.
 - ``closing_timing.rst``: the setup misses of R5 and R6 and the fix that R7 carries.
+- ``clock_gating.rst``: the register banks on gated clocks, with cells, area and
+  estimated power by unit before and after.
 - ``reports/``: the sign-off command's console output of R4 to R7.
