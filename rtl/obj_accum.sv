@@ -260,7 +260,7 @@ module obj_accum
     logic [11:0] count2;
     logic [11:0] count3;
   } op_t;
-  op_t         queue_entry [2];
+  op_t [1:0]   queue_entry;
   op_t         head;
   logic [1:0]  queue_count;
   logic        queue_read;

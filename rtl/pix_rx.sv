@@ -42,7 +42,9 @@ module pix_rx (
   logic                fifo_write;
 
   // Storage
-  logic [PIX_FIFO_WIDTH-1:0] entry [PIX_FIFO_DEPTH];
+  // The entries form a packed array. Written on 128 clocks, an unpacked array
+  // stays a memory of 128 write ports in Yosys, which its proofs cannot model.
+  logic [PIX_FIFO_DEPTH-1:0][PIX_FIFO_WIDTH-1:0] entry;
 
   // Read side pointers
   logic [PTR_BITS-1:0] read_bin;
