@@ -11,11 +11,33 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
 
+# Extract the routed wires as the sign-off does
+# The open extractor leaves a bond-pad net to the pad's own capacitance, where
+# this tool's extraction puts about 1.6 pF of wire on it and moves the reset
+# paths by over 3 ns. The slow and fast corners scale the capacitance by 1.12
+# and 0.88 through the SPEF unit, as the sign-off's RC corners do.
+proc extract_corners {label} {
+    set def_file $::results_dir/5_3_eco_$label.def
+    set spef_file $::results_dir/5_3_eco_$label.spef
+    write_def $def_file
+    exec env EXTRACT_DEF=$def_file EXTRACT_SPEF=$spef_file openroad -exit -no_splash -threads $::thread_count \
+        $::flow_dir/extract.tcl > $::results_dir/5_3_eco_${label}_extract.log 2>@1
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set source_stream [open $spef_file]
+        set text [read $source_stream]
+        close $source_stream
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+            error "$spef_file has no C_UNIT of 1 PF to scale"
+        }
+        set corner_stream [open $::results_dir/5_3_eco_${label}_$corner.spef w]
+        puts -nonewline $corner_stream $text
+        close $corner_stream
+        read_spef -corner $corner $::results_dir/5_3_eco_${label}_$corner.spef
+    }
+}
+
 # Time the routed wires at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_3_eco_before.spef
-read_spef -corner slow $results_dir/5_3_eco_before.spef
-read_spef -corner fast $results_dir/5_3_eco_before.spef
+extract_corners before
 
 # Count the slew and capacitance misses inside the core
 # The pad pins and ports face the board, whose loads lie outside the pad
@@ -81,7 +103,7 @@ if {$repair_needed} {
     }
     global_route -start_incremental
     if {$drv_before > 0} {
-        repair_design
+        repair_design -max_wire_length $repeater_spacing
     }
     if {$setup_short} {
         repair_timing -setup -setup_margin $setup_margin
@@ -127,10 +149,7 @@ if {$repair_needed} {
     global_connect
 
     # Time the result
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $results_dir/5_3_eco_after.spef
-    read_spef -corner slow $results_dir/5_3_eco_after.spef
-    read_spef -corner fast $results_dir/5_3_eco_after.spef
+    extract_corners after
     eco_figures after
     report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
         -fields {slew cap fanout} > $reports_dir/5_3_eco_after.rpt

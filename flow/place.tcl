@@ -25,7 +25,7 @@ global_placement -skip_io -density $place_density -routability_driven -timing_dr
 # This also builds the buffer tree of the scan enable.
 estimate_parasitics -placement
 set_max_transition $repair_max_slew [current_design]
-repair_design
+repair_design -max_wire_length $repeater_spacing
 
 # Legalize
 detailed_placement

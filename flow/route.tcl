@@ -22,7 +22,7 @@ write_stage 5_1_grt
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 set_max_transition $repair_max_slew [current_design]
-repair_design
+repair_design -max_wire_length $repeater_spacing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -183,6 +183,8 @@ set setup_margin 0.25
 # sign-off found short ran through weak gates at 0.8 to 1.35 ns of slew, which
 # the flow's repair left in place.
 set repair_max_slew 1.0
+# Break every wire longer than the bus plan's repeater spacing.
+set repeater_spacing 800.0
 
 # Routing
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
