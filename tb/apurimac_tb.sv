@@ -221,7 +221,10 @@ module apurimac_tb;
       check_due_frames(0);
       #(SYNC_PULSE_NS);
       sect_sync = 0;
-      #(beat_offset_ns - SYNC_PULSE_NS);
+
+      // A queued line may set its own first-beat offset
+      if (line_queue.size() > 0 && line_queue[0].offset_ns > 0.0) #(line_queue[0].offset_ns - SYNC_PULSE_NS);
+      else #(beat_offset_ns - SYNC_PULSE_NS);
       line = choose_line();
       if (line != null) begin
         if (line.seen && lines_to_model && !chip_in_reset) begin
@@ -332,6 +335,52 @@ module apurimac_tb;
     end
   end
 
+  // Lanes and latch are launched by valve_div, which also leaves as valve_clk, so they change only
+  // in the time step of a rising valve_clk edge and are stable at every falling edge. This is the
+  // proof behind the valve outputs' multicycle exceptions (setup 0, hold -1) in the functional
+  // constraints, and it is checked at every change, frames and idle cycles alike.
+  realtime valve_rise_ns = -1.0;
+  int valve_steps_checked = 0;
+  bit [8:0] valve_pins_settled = 0;
+  always @(posedge valve_clk) valve_rise_ns = $realtime;
+  always @(valve_data or valve_latch) begin
+    realtime changed_ns;
+    bit judged;
+    changed_ns = $realtime;
+    judged = valve_watch && rst_n === 1'b1 && {valve_latch === 1'b1, valve_data & lane_mask} != valve_pins_settled;
+    #0.001;
+    valve_pins_settled = {valve_latch === 1'b1, valve_data & lane_mask};
+    if (judged) begin
+      valve_steps_checked++;
+      if (valve_rise_ns != changed_ns)
+        fail($sformatf("valve lanes or latch changed at %0.3f ns, last rising valve_clk edge at %0.3f ns", changed_ns, valve_rise_ns));
+    end
+  end
+
+  // Hold the valve pins and fault at rest while rst_n is low
+  int reset_cycles = 0;
+  always @(posedge clk_core) begin
+    if (rst_n === 1'b0) reset_cycles++;
+    else reset_cycles = 0;
+    if (valve_watch && reset_cycles > 1) begin
+      if (valve_clk !== 1'b0) fail("valve_clk not low during rst_n");
+      if ((valve_data & lane_mask) !== 8'h00 || valve_latch !== 1'b0) fail("valve lanes or latch not 0 during rst_n");
+      if (fault !== 1'b0) fail("fault not 0 during rst_n");
+    end
+  end
+
+  // Let fault fall only after a write to STATUS or FAULT_MASK
+  int fault_may_fall = 0;
+  bit fault_before = 0;
+  always @(posedge clk_core) begin
+    if (fault_may_fall > 0) fault_may_fall--;
+    if (valve_watch && rst_n === 1'b1 && !chip_in_reset) begin
+      if ($isunknown(fault)) fail("fault unknown");
+      else if (fault_before && fault === 1'b0 && fault_may_fall == 0) fail("fault fell without a write to STATUS or FAULT_MASK");
+    end
+    fault_before = (fault === 1'b1);
+  end
+
   function automatic void check_frame(int tick);
     int mode = tick_mode[tick];
     int line_index = tick_sequence[tick];
@@ -418,13 +467,26 @@ module apurimac_tb;
     write_action = ACTION_NONE;
   endfunction
 
-  always @(posedge ring_clk) ring_edge++;
+  // Count ring_clk edges and note the edge at which each frame sent to the chip ends
+  int ring_in_end_edge = -1000;
+  bit ring_in_high = 0;
+  always @(posedge ring_clk) begin
+    ring_edge++;
+    if (ring_in_high && ring_in_frame !== 1'b1) ring_in_end_edge = ring_edge;
+    ring_in_high = (ring_in_frame === 1'b1);
+  end
 
+  // Both ring outputs are 0 between frames, and a frame leaves only in reply to one that came in
   always @(negedge ring_clk) begin
     if (ring_watch) begin
       if ((ring_rst_n === 1'b0 || rst_n === 1'b0) && ring_out_frame !== 1'b0) fail("ring_out_frame not 0 during ring reset");
+      if (ring_out_frame === 1'b0 && ring_out_data !== 1'b0) fail("ring_out_data not 0 between frames");
       if (ring_out_frame === 1'b1) begin
-        if (reply_length == 0) reply_first = ring_edge;
+        if (reply_length == 0) begin
+          reply_first = ring_edge;
+          if (ring_edge - ring_in_end_edge > REPLY_WINDOW + 1)
+            fail($sformatf("ring frame out %0d ring_clk cycles after the last frame in", ring_edge - ring_in_end_edge));
+        end
         if ($isunknown(ring_out_data)) fail("ring_out_data unknown in a frame");
         reply_shift = {reply_shift[62:0], ring_out_data === 1'b1};
         reply_length++;
@@ -539,7 +601,9 @@ module apurimac_tb;
     write_action = action;
     write_address = address;
     write_data = value;
+    if (address == REG_STATUS || address == REG_FAULT_MASK) fault_may_fall = 1000000;
     ring_access(1, address, value, unused);
+    if (address == REG_STATUS || address == REG_FAULT_MASK) fault_may_fall = 4;
     if (verbose) progress($sformatf("wrote 0x%0h to register 0x%02h", value, address));
   endtask
 
@@ -648,6 +712,7 @@ module apurimac_tb;
     check_line_elapsed();
     if (model.ambiguities > 0) fail($sformatf("stimulus outside what the model decides (%0d cases, first: %s)", model.ambiguities, model.ambiguity_note));
     progress($sformatf("%0d frames checked, frame latch %0.2f to %0.2f us after sect_sync", frames_checked, latency_min / 1000.0, latency_max / 1000.0));
+    progress($sformatf("%0d valve pin changes checked against the rising valve_clk edge", valve_steps_checked));
     if (errors == 0 && checks > 0) begin
       $display("%s: %0d checks passed", test_name, checks);
       $display("BENCH PASS");
@@ -943,6 +1008,166 @@ module apurimac_tb;
     $display("close wait cycles %0d", wait_cycles);
     $display("line elapsed cycles %0d", elapsed);
     expect_true($sformatf("line elapsed %0d cycles, within the 1,428-cycle line", elapsed), elapsed > 0 && elapsed < 1428);
+    busy_after_tail();
+    close_overlap(0);
+    restart_reports();
+    check_status("slivers");
+  endtask
+
+  // A line report that the next line's end overtakes leaves every later report to the line end after
+  // it (listed as open, see the overtaken run), so a pipeline reset starts the reports afresh before
+  // the run's own check of the lines that follow.
+  task automatic restart_reports();
+    int mark;
+    progress("pipeline reset to restart the line reports");
+    wait_ticks(4);
+    @(tick_event);
+    mark = tick_id;
+    wait_offset(6300.0);
+    default_mode = FRAME_ZERO;
+    set_mode(mark, mark, FRAME_ANY);
+    reg_write(REG_CONTROL, 32'h6, ACTION_PIPE_RESET);
+    @(tick_event);
+    wait_offset(5300.0);
+    default_mode = FRAME_CHECK;
+    reg_write(REG_CONTROL, 32'h4, ACTION_PIPE_RELEASE);
+    wait_ticks(2);
+    reg_write(REG_LINE_BUSY_MAX, 0);
+  endtask
+
+  // Overtaken report: the overlapping closes, then ordinary lines, whose reports must again end with
+  // their own closes
+  task automatic test_overtaken();
+    bit [31:0] value;
+    power_up();
+    reg_write(REG_EJECT_DELAY, 4);
+    close_overlap(1);
+    queue_blank(4);
+    drain_lines();
+    reg_read(REG_LINE_ELAPSED_MAX, value);
+    progress($sformatf("LINE_ELAPSED_MAX %0d for run-free lines after the overtaken report", value));
+    expect_true($sformatf("LINE_ELAPSED_MAX %0d for run-free lines, within the 1,428-cycle line", value), value < 1428);
+    check_counters("overtaken");
+    check_status("overtaken");
+  endtask
+
+  // A run-free line after a line whose last run waits behind previous runs. Its line-end token then
+  // queues behind that run, and the run-free line must still count only the cycles in which the
+  // extractor works: its 512 beats and the pipeline fill of 7 cycles.
+  task automatic busy_after_tail();
+    ejs_line leading = new;
+    ejs_line tail = new;
+    int first_tick;
+    bit [31:0] value;
+    progress("a run-free line after a line whose last run ends on the last pixel");
+    for (int j = 0; j < 8; j++) leading.fill(1900 + 16 * j, 1900 + 16 * j, 2);
+    tail.fill(2040, 2047, 1);
+    line_queue.push_back(leading);
+    line_queue.push_back(tail);
+    queue_blank(2);
+    wait (line_queue.size() == 3);
+    first_tick = tick_id;
+
+    // clear the worst figures after the tail line's report, read them after the run-free line's
+    while (tick_id < first_tick + 1) @(tick_event);
+    wait_offset(6300.0);
+    reg_write(REG_LINE_BUSY_MAX, 0);
+    @(tick_event);
+    wait_offset(6300.0);
+    reg_read(REG_LINE_BUSY_MAX, value);
+    progress($sformatf("LINE_BUSY_MAX %0d for the run-free line", value));
+    expect_true($sformatf("LINE_BUSY_MAX %0d for a run-free line, 512 to 519", value), value >= 512 && value <= 519);
+    drain_lines();
+  endtask
+
+  // Line Z carries 236 two-pixel slivers across valve borders, one in three ejected and the others
+  // rejected by class share, so that every close is paced by two windows. They close on line A,
+  // whose beats start 4.4 us after its strobe, and they are still being issued when the run-free
+  // line B, which starts at once, ends its walk. The closes of line A's 15 specks then wait in the
+  // queued map, and line B's line end overtakes line A's report.
+  //
+  // Line Z ends after 480 beats and, unless strict, the three lines after B after 200, so that only
+  // line A of these counts 512 busy cycles: a report that carries another line's count then shows in
+  // LINE_BUSY_MAX. With strict set they are full lines, so that line A's figure is the largest
+  // LINE_ELAPSED and is judged against the worst close wait.
+  task automatic close_overlap(bit strict);
+    ejs_line z = new;
+    ejs_line a = new;
+    ejs_line b = new;
+    int first_tick;
+    int busy;
+    int elapsed;
+    int latency;
+    int wait_cycles;
+    int rmw;
+    int last_beat;
+    progress("236 slivers close on a late line and are still being issued when the next line ends");
+    write_between_lines(REG_SHARE, 32'h0000_8001);
+    write_between_lines(REG_EJECT_DELAY, 8);
+    for (int k = 1; k <= 236; k++) z.fill(8 * k - 1, 8 * k, (k % 3 == 0) ? 1 : 2);
+    z.beats = 480;
+    z.lost_min = 32;
+    z.lost_max = 32;
+    for (int j = 0; j < 15; j++) a.fill(128 * j + 3, 128 * j + 3, 1);
+    a.offset_ns = 4400.0;
+    b.offset_ns = 100.0;
+    z.tag = "236 slivers";
+    a.tag = "late line";
+    b.tag = "early line";
+    line_queue.push_back(z);
+    line_queue.push_back(a);
+    line_queue.push_back(b);
+    for (int i = 0; i < 3; i++) begin
+      ejs_line after = new;
+      if (!strict) begin
+        after.beats = 200;
+        after.lost_min = 312;
+        after.lost_max = 312;
+      end
+      line_queue.push_back(after);
+    end
+    queue_blank(4);
+    wait (line_queue.size() == 9);
+    first_tick = tick_id;
+
+    // clear the worst figures after the report of the line before Z
+    reg_write(REG_LINE_BUSY_MAX, 0);
+
+    // read the figures in the fifth period, before a full line reports again
+    while (tick_id < first_tick + 4) @(tick_event);
+    wait_offset(1000.0);
+    read_figures(busy, elapsed, latency, wait_cycles, rmw);
+    progress($sformatf("overlapping closes: busy %0d, elapsed %0d, close to window %0d, close wait %0d, queue read to write-back %0d cycles",
+                       busy, elapsed, latency, wait_cycles, rmw));
+
+    // Line A has 512 beats and 15 runs.
+    expect_true($sformatf("LINE_BUSY_MAX %0d with the late line's report, 512 to 519", busy), busy >= 512 && busy <= 519);
+
+    // The last of line Z's closes waits for the 235 issued before it, each at least 2 cycles.
+    expect_true($sformatf("CLOSE_WAIT_MAX %0d after 236 closes found at once, at least 470", wait_cycles), wait_cycles >= 470);
+
+    // Line A's closes are found after its last beat, at least 9.51 us after its strobe, and its last
+    // close goes out after the other 235, so its figure passes the line period.
+    last_beat = int'(9510.0 / core_period_ns);
+    expect_true($sformatf("LINE_ELAPSED_MAX %0d with the late line's report, at least %0d", elapsed, last_beat + 470), elapsed >= last_beat + 470);
+
+    // The worst close wait belongs to line A's closes, so line A ends no earlier than its last beat
+    // plus that wait.
+    if (strict)
+      expect_true($sformatf("LINE_ELAPSED_MAX %0d for the late line, at least its last beat and the worst close wait (%0d)",
+                            elapsed, last_beat + wait_cycles), elapsed >= last_beat + wait_cycles);
+
+    // By the close to window schedule an object of one or two windows has its last window written
+    // back 11 or 13 cycles after the read of its record, with 2 spare cycles.
+    expect_true($sformatf("CLOSE_LATENCY_MAX %0d for objects of at most two windows, 11 to 15", latency), latency >= 11 && latency <= 15);
+    expect_equal("QUEUE_RMW_MAX", rmw, 5);
+
+    drain_lines();
+    check_counters("overlapping closes");
+    write_between_lines(REG_SHARE, 0);
+
+    // The spill past the line period was judged above; the run's own check judges the lines after it.
+    reg_write(REG_LINE_BUSY_MAX, 0);
   endtask
 
   // Resets, each alone in mid-traffic, and an access right after each
@@ -1003,6 +1228,37 @@ module apurimac_tb;
     expect_equal("STATUS.pipe_clearing after clearing", value[0], 0);
     check_line_count("after pipeline reset");
     wait_ticks(3);
+
+    // Pipeline reset released shortly before a strobe: the period's frame is the stand-in one, the
+    // line whose beat 0 comes during the clearing is dropped without count, and the next is taken.
+    progress("pipeline released just before a line strobe");
+    scene_on = 0;
+    @(tick_event);
+    mark = tick_id;
+    wait_offset(6300.0);
+    default_mode = FRAME_ZERO;
+    set_mode(mark, mark, FRAME_ANY);
+    reg_write(REG_CONTROL, 32'h6, ACTION_PIPE_RESET);
+    @(tick_event);
+    queue_blank(1);
+    begin
+      ejs_line dropped = scene.next_line();
+      dropped.fill(600, 640, 1);
+      dropped.seen = 0;
+      dropped.tag = "beat 0 during the clearing";
+      line_queue.push_back(dropped);
+    end
+    line_queue.push_back(scene.next_line());
+    wait_offset(7500.0);
+    reg_write(REG_CONTROL, 32'h4, ACTION_PIPE_RELEASE);
+    @(tick_event);
+    default_mode = FRAME_CHECK;
+    scene_on = 1;
+    wait_ticks(3);
+    scene_on = 0;
+    scene.stop();
+    wait_ticks(3);
+    check_counters("after a line dropped in the clearing");
 
     // Pixel reset, cutting a line after its first quarter
     progress("pixel reset in mid-line");
@@ -1914,7 +2170,8 @@ module apurimac_tb;
     case (test_name)
       "workload": limit_ns = 1.5e6;
       "latency": limit_ns = 0.6e6;
-      "slivers": limit_ns = 0.4e6;
+      "slivers": limit_ns = 0.8e6;
+      "overtaken": limit_ns = 0.6e6;
       "resets": limit_ns = 1.2e6;
       "envelope": limit_ns = 0.8e6;
       "labels": limit_ns = 1.3e6;
@@ -1937,6 +2194,7 @@ module apurimac_tb;
       "workload": test_workload();
       "latency": test_latency();
       "slivers": test_slivers();
+      "overtaken": test_overtaken();
       "resets": test_resets();
       "envelope": test_envelope();
       "labels": test_labels();

@@ -123,6 +123,7 @@ package ejs_model_pkg;
     int dropped_min = -1;
     int dropped_max = -1;
     bit label_uncertain = 0;
+    realtime offset_ns = 0.0;
 
     function void fill(int first, int last, int class_code);
       for (int x = first; x <= last; x++)
