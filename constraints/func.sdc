@@ -61,7 +61,10 @@ set_output_delay {*}$outside -max 28.0 $ring_outputs
 # Valve link
 # The lanes and the latch change on the rising edge of valve_div, which also
 # leaves as valve_clk. Setup and hold are therefore both checked against that
-# same edge at the pins (multicycle 0 and -1), within 3 ns either way.
+# same edge at the pins (multicycle 0 and -1), within 3 ns either way. The
+# testbench proves the edge relation behind this exception: in every run it
+# asserts that lanes and latch change only in the time step of a rising
+# valve_clk edge and are stable at every falling edge.
 set valve_outputs [get_ports {valve_data[*] valve_latch}]
 set_output_delay -clock valve_clk -min 3.0 $valve_outputs
 set_output_delay -clock valve_clk -max -3.0 $valve_outputs

@@ -220,6 +220,8 @@ forwarded.
    * - [31:0]
      - data
 
+Between frames, ``ring_out_frame`` and ``ring_out_data`` are 0.
+
 When hop is 0 and served is 0, the chip does the access and sets served. A
 write loads the register from the data field. A read replaces the data field
 by the register's value. Otherwise the chip decrements hop if it is not 0, and
