@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global-place place cts route finish eco signoff ci views bench equiv early check-floorplan scan-shift xcheck em clean FORCE
+.PHONY: synth floorplan global-place place cts route finish eco signoff ci views bench overtaken equiv early check-floorplan scan-shift xcheck em clean FORCE
 
 # Stamp an input by its content
 # A stamp is rewritten only when the hash of its file changes, so a stage that
@@ -177,6 +177,18 @@ DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('d
 xcheck: $(FINAL_DEF)
 	$(call xcheck,$(DESIGN_FILES),$(XCHECK_MODELS),$(BUILD)/xcheck/rtl.log)
 	$(call xcheck,tests/scan/bondpad_70x70.v $(FINAL_NETLIST),$(XCHECK_MODELS),$(BUILD)/xcheck/netlist.log)
+
+# Overtaken line report, a listed miss
+# This run of the testbench fails on the current RTL and is kept out of the
+# sign-off bench, whose mutant and gate-level checks need every run to pass.
+overtaken:
+	@mkdir -p $(BUILD)/bench
+	@if $(call simulate,$(SIM_MODELS) $(BENCH_FILES),$(BENCH_TOP),$(BENCH_SEED),+test=overtaken +period_ns=6.998) \
+	    > $(BUILD)/bench/overtaken.log 2>&1 && tail -1 $(BUILD)/bench/overtaken.log | grep -qx 'BENCH PASS'; then \
+	    echo "bench: overtaken: passed"; \
+	else \
+	    grep -E 'MISMATCH|elapsed' $(BUILD)/bench/overtaken.log; echo "bench: overtaken: FAILED, see $(BUILD)/bench/overtaken.log"; exit 1; \
+	fi
 
 # Sign-off from a clean build
 # The sign-off command judges the layout; the project's own checks then cover
