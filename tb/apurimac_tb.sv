@@ -982,6 +982,7 @@ module apurimac_tb;
     drain_lines();
     phase_figures("back-to-back inserts", latency, rmw, elapsed, wait_cycles);
 
+    insert_path_elapsed();
     check_counters("latency");
     $display("FIGURE close_to_window_cycles %0d", latency);
     $display("FIGURE queue_rmw_cycles %0d", rmw);
@@ -990,6 +991,33 @@ module apurimac_tb;
     expect_true($sformatf("close to window %0d cycles, limit 43", latency), latency > 0 && latency <= 43);
     expect_true($sformatf("queue read to write-back %0d cycles, exactly 5", rmw), rmw == 5);
     expect_true($sformatf("line elapsed %0d cycles, within the 1,428-cycle line", elapsed), elapsed > 0 && elapsed < 1428);
+  endtask
+
+  // The insert path counts in LINE_ELAPSED. By the close to window schedule an ejected speck's window
+  // is written back 11 cycles after the read of its record, while a rejected speck is decided at
+  // cycle 5, so the line on which the speck closes reports 6 cycles more when the speck ejects. The
+  // two lines meet the core clock at different phases, which may take up to 2 of these cycles.
+  task automatic insert_path_elapsed();
+    int ejected;
+    int rejected;
+    progress("a speck that ejects and one that is rejected by area close on run-free lines");
+    speck_close_elapsed(ejected);
+    write_between_lines(REG_AREA_MIN, 2);
+    speck_close_elapsed(rejected);
+    write_between_lines(REG_AREA_MIN, 1);
+    progress($sformatf("LINE_ELAPSED_MAX %0d with an ejected speck, %0d with a rejected one", ejected, rejected));
+    expect_true($sformatf("LINE_ELAPSED_MAX %0d with an ejected speck, at least 4 more than with a rejected one (%0d)", ejected, rejected),
+                ejected >= rejected + 4);
+  endtask
+
+  task automatic speck_close_elapsed(output int elapsed);
+    bit [31:0] value;
+    write_between_lines(REG_LINE_BUSY_MAX, 0);
+    closing_speck(1000, 1);
+    queue_blank(2);
+    drain_lines();
+    reg_read(REG_LINE_ELAPSED_MAX, value);
+    elapsed = value;
   endtask
 
   // Slivers: many small objects closing on one line, against the window budget
@@ -1259,6 +1287,43 @@ module apurimac_tb;
     scene.stop();
     wait_ticks(3);
     check_counters("after a line dropped in the clearing");
+
+    // Two strobes 0.7 us apart around the end of a clearing. The first finds the pipeline clearing
+    // and sends the stand-in frame 512 cycles on, and the scan of the second ends while that frame
+    // shifts, so its frame must wait for the latch. Frames are then taken as belonging to the last
+    // strobe at least 4.2 us before their latch, until both are in.
+    progress("a scan that ends while the stand-in frame shifts");
+    blank_on = 0;
+    @(tick_event);
+    mark = tick_id;
+    wait_offset(6300.0);
+    default_mode = FRAME_ZERO;
+    set_mode(mark, mark, FRAME_ANY);
+    reg_write(REG_CONTROL, 32'h6, ACTION_PIPE_RESET);
+    while (tick_id < mark + 1) @(tick_event);
+    wait_offset(1000.0);
+    period_ns = 700.0;
+    fork
+      begin
+        @(tick_event);
+        #500.0;
+        period_ns = 10000.0;
+        frame_earliest_ns = 4200.0;
+        #6500.0;
+        frame_earliest_ns = 3000.0;
+        default_mode = FRAME_CHECK;
+        blank_on = 1;
+      end
+    join_none
+    wait_offset(6650.0);
+    reg_write(REG_CONTROL, 32'h4, ACTION_PIPE_RELEASE);
+    wait_ticks(3);
+    checks++;
+    if (!frame_seen.exists(mark + 2) || !frame_seen.exists(mark + 3))
+      fail("no valve frame for the strobes around the end of the clearing");
+    else
+      progress($sformatf("frames at %0.2f and %0.2f us after their strobes", (frame_time[mark + 2] - tick_time[mark + 2]) / 1000.0,
+                         (frame_time[mark + 3] - tick_time[mark + 3]) / 1000.0));
 
     // Pixel reset, cutting a line after its first quarter
     progress("pixel reset in mid-line");
@@ -2169,7 +2234,7 @@ module apurimac_tb;
     $display("apurimac_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
     case (test_name)
       "workload": limit_ns = 1.5e6;
-      "latency": limit_ns = 0.6e6;
+      "latency": limit_ns = 0.9e6;
       "slivers": limit_ns = 0.8e6;
       "overtaken": limit_ns = 0.6e6;
       "resets": limit_ns = 1.2e6;
