@@ -38,7 +38,7 @@ the run column names another.
 | No unknown output after reset (four-state) | none | none on the RTL and the routed netlist | R7's layout, `make xcheck` |
 | Long buses within their stations | plan | 10 buses within plan, all with positive slack | R7's layout, `make bus-report` |
 | Coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | R7 |
-| Mutants | 85% of 30, 70% of 20 | 70% and 75% | R7; open |
+| Mutants | 85% of 30, 70% of 20 | 87% and 85% (26 of 30, 17 of 20) | `signoff run signoff/apurimac.toml --only mutants` after R7 |
 | Workload power | | 87.7 mW | R7 |
 
 Open items, from `signoff/pending`:
@@ -49,8 +49,12 @@ Open items, from `signoff/pending`:
   misstates the requirement's figure.
 - The locked top layer of Metal5 counts the 33 signal ports, which are the
   bond pads of the pad ring on TopMetal2. No signal wire lies above Metal5.
-- The mutant score over all modules: 21 of 30 caught, 26
-  needed. Five of the survivors change nothing that the ports show.
+- A line report that the next line's end overtakes (closes of a late line
+  still being issued when the next line ends its walk) understates that
+  line's LINE_ELAPSED, and every later line is then reported one line end
+  late, so run-free lines read 2,204 cycles instead of 777 until a pipeline
+  reset. The testbench run `make overtaken` shows it and stays out of the
+  sign-off bench.
 - On two disjoint 256-run lines the second line's objects run out of labels
   and take the reserved label, which is never ejected.
 
