@@ -21,6 +21,41 @@ stitch_scan_chains
 # Place again with the chains
 global_placement -skip_io -density $place_density -routability_driven -timing_driven
 
+# Stand each clock gate at the centre of its bank
+# The placer pulls a gate towards the clock root and the enable logic, which
+# left gates up to 600 um from their registers. The tree below a gate starts
+# at the gate, so it belongs at the centre of the registers that it clocks;
+# legalization then moves it only to the nearest free site.
+set moved_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr sinks
+    }
+    if {$sinks == 0} {
+        continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / $sinks - [$master getWidth] / 2}] [expr {$sum_y / $sinks - [$master getHeight] / 2}]
+    incr moved_gates
+}
+puts "placement: $moved_gates clock gates moved to the centre of their registers"
+
 # Repair slew, capacitance and fanout
 # This also builds the buffer tree of the scan enable.
 estimate_parasitics -placement

@@ -7,12 +7,38 @@ set utilization_target 47.0
 set utilization_tolerance 2.0
 set channel_depth 40.0
 set allowed_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+# Distance of a clock gate from the centre of its bank, Manhattan
+set gate_reach 100.0
+
+# Read the open items
+# An item listed in signoff/pending as floorplan_ITEM is still judged and
+# printed, but reported as open with its listed reason instead of failing,
+# as the sign-off command treats its own pending rows.
+set pending_items {}
+set pending_file [file join $project_dir signoff pending]
+if {[file exists $pending_file]} {
+    set pending_stream [open $pending_file]
+    foreach line [split [read $pending_stream] "\n"] {
+        if {[regexp {^floorplan_(\S+)\s+(.*)$} $line -> item reason]} {
+            dict set pending_items $item $reason
+        }
+    }
+    close $pending_stream
+}
 
 set misses 0
+set open_items 0
 proc verdict {item ok detail} {
-    global misses
+    global misses open_items pending_items
     if {$ok} {
         puts "check: PASS $item: $detail"
+        if {[dict exists $pending_items $item]} {
+            puts "check: MISS $item: passes but is still listed in signoff/pending"
+            incr misses
+        }
+    } elseif {[dict exists $pending_items $item]} {
+        puts "check: OPEN $item: $detail \[pending: [dict get $pending_items $item]\]"
+        incr open_items
     } else {
         puts "check: MISS $item: $detail"
         incr misses
@@ -751,9 +777,75 @@ verdict scan_enable [expr {$reached == $scan_count}] \
 verdict scan_enable_fanout [expr {$worst_fanout <= $max_fanout}] \
     "largest fanout in the scan enable tree $worst_fanout, limit $max_fanout"
 
+# Check that each clock gate sits by its bank
+# A gate drives its bank's registers directly until the tree is built, so the
+# sinks of its output net are the bank, and the gate must stand near their
+# centre, where the tree below it starts. No bank may lie on both sides of the
+# notch, where its clock would have to run round the reserved corner.
+set gate_count 0
+set split_gates {}
+set far_gates {}
+set worst_gate_distance 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    incr gate_count
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set gate_box [$inst getBBox]
+    set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+    set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+    set above 0
+    set beside 0
+    set farthest 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set sink_box [[$iterm getInst] getBBox]
+        set sink_x [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}]
+        set sink_y [expr {([$sink_box yMin] + [$sink_box yMax]) / 2}]
+        if {$sink_x >= $notch_x0 && $sink_y >= $notch_y1} {
+            incr above
+        }
+        if {$sink_y < $notch_y1} {
+            incr beside
+        }
+        set sum_x [expr {$sum_x + $sink_x}]
+        set sum_y [expr {$sum_y + $sink_y}]
+        incr sinks
+    }
+    if {$sinks > 0} {
+        set farthest [um [expr {abs($sum_x / $sinks - $gate_x) + abs($sum_y / $sinks - $gate_y)}]]
+    }
+    if {$above > 0 && $beside > 0} {
+        lappend split_gates [$inst getName]
+    }
+    if {$farthest > $gate_reach} {
+        lappend far_gates [format "%s %.0f um" [$inst getName] $farthest]
+    }
+    set worst_gate_distance [expr {max($worst_gate_distance, $farthest)}]
+}
+verdict clock_gates_notch [expr {[llength $split_gates] == 0}] \
+    "$gate_count clock gates, [llength $split_gates] with registers on both sides of the notch [lrange $split_gates 0 4]"
+verdict clock_gates_centred [expr {[llength $far_gates] == 0}] \
+    [format "largest distance of a clock gate from the centre of its registers %.0f um, limit %.0f um; over it: %d %s" \
+        $worst_gate_distance $gate_reach [llength $far_gates] [lrange $far_gates 0 4]]
+
 if {$misses} {
-    puts "check: FAILED, $misses misses"
+    puts "check: FAILED, $misses misses, $open_items open"
     exit 1
+}
+if {$open_items} {
+    puts "check: OPEN, $open_items items listed in signoff/pending"
+    exit 0
 }
 puts "check: PASSED"
 exit 0
