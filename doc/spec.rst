@@ -167,7 +167,7 @@ counter and the logic between the units account for them, less what the whole
 synthesis saves across the unit borders. ``u_run_labeler`` has no clock gate
 in this count and keeps the hold multiplexers of its registers.
 
-After global placement with scan flops the cells take 1,007,237 um2, which is
+After global placement with scan flops the cells take 1,006,845 um2, which is
 45.0% of the L against the 47.0% at the RTL freeze.
 
 A bank of eight or more registers that loads under one enable is clocked

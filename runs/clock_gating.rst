@@ -52,7 +52,7 @@ has 184 gates:
      - 4
      - receive shifter, send shifter, the access request, the read answer
 
-Two changes followed from the checks. The sign-off bench, which runs in
+Three changes followed from the checks. The sign-off bench, which runs in
 Verilator, failed at first in ten of its eleven runs:
 
 ::
@@ -70,7 +70,18 @@ only if its own enable asks for it. The placed design then showed
 ``u_gate_record`` and ``u_gate_close`` of ``u_obj_accum`` driving registers on
 both sides of the notch: 8 label registers by the stats RAM, below the top of
 the notch, and 94 and 81 record registers above it. The labels now have gates of
-their own (``u_gate_record_label``, ``u_gate_release``).
+their own (``u_gate_record_label``, ``u_gate_release``). Last, the mutant
+check caught only 18 of 30 and could try no survivor for equivalence:
+
+::
+
+    note: survivors were not tried for equivalence: the design has a loop or a
+      cell that the prover cannot model
+
+The FIFO entries, written from 128 processes on 128 clocks, had stayed a
+memory of 128 write ports (``$mem_v2``) when Yosys read the RTL. The entries
+and the accumulator's two queue entries are now packed arrays, which
+synthesize to the same 42,802 cells.
 
 Left on free clocks, with the reason:
 
@@ -229,9 +240,9 @@ core's cycle counter. The synthesis estimate of the ``clk_core`` slack went
 from +0.11 to +0.03 ns, and its latest path moved from ``u_obj_decide`` to
 ``u_run_labeler``.
 
-After global placement with scan flops the cells take 1,007,237 um2 against
+After global placement with scan flops the cells take 1,006,845 um2 against
 1,091,280 um2, which is 45.0% of the L against 47.0%. With ideal clocks and
-before the tree, the worst ``clk_core`` slack moved from -1.05 to -2.28 ns.
+before the tree, the worst ``clk_core`` slack moved from -1.05 to -2.43 ns.
 Both worst paths lie in ``u_run_labeler``, whose RTL did not change, so the
 flat synthesis built that logic differently. Timing has to be judged on the
 whole run.
@@ -245,7 +256,7 @@ All of these were run on the final RTL of the change:
   identical, byte for byte, to the log of the same run on the freeze RTL.
 - ``signoff run signoff/apurimac.toml --only bench``: pass, 16 of 16 items,
   figures unchanged (``bench_line_cycles=517``). Note that the runs now take
-  59 s in all against under 40 s before. Sign-off warns that this slows its
+  59 to 63 s in all against under 40 s before. Sign-off warns that this slows its
   gate-level and mutant checks.
 - ``make global-place`` then ``make equiv``: the placed netlist is equivalent
   to the RTL (exit 0, scan_en and test_mode held at 0, the 11 SRAMs compared
@@ -264,15 +275,25 @@ All of these were run on the final RTL of the change:
   which the simulator does not, so the pixel, ring and accumulator benches
   now release their resets or send their operations just off that edge.
 - ``make check-floorplan``: one miss, ``utilization: 45.0% on the L of
-  4177507 um2 (cells 1007237, macros 872548 um2), target 47% +-2``. The
+  4177507 um2 (cells 1006845, macros 872548 um2), target 47% +-2``. The
   outline stays that of the freeze, so the check stays as it is. This miss is
   open.
 - No gate drives registers on both sides of the notch in the placed design.
-  The gates were placed by the placer alone, and the median distance from a
-  gate to the centre of its registers is 111 um. The largest is 703 um, for a
-  wide bank. This was measured once on the placed DEF and is not a check of
-  the project.
+  The gates were placed by the placer alone, and the median distance (x plus
+  y) from a gate to the centre of its registers is 109 um. The largest is
+  940 um, for ``u_gate_windows_written`` of ``u_reg_file``, whose 16
+  registers lie within 80 x 26 um. These were measured once on the placed DEF
+  and are not a check of the project.
+
+- ``signoff run signoff/apurimac.toml -j 2 --only mutants``: open, as at the
+  freeze. Over all modules 21 of 30 are caught (3 others proved equivalent),
+  against 21 of 30 (1 proved) in R7, and the control group passes. The draw
+  has moved with the edited lines, so three of the nine survivors are new
+  (bit 3 of the ``queue_rmw_max`` sample, ``insert_idle`` of ``u_win_queue``
+  stuck at 0, and a bit of a labeler report). The open row of the sign-off
+  list still names the survivors of the freeze. The check took 2,049 s
+  against 758 s in R7, on a machine that other runs shared.
 
 Not run: clock tree, routing, the timing of the gates' enables with
-propagated clocks at both corners, shift-mode hold, scan shift, sign-off power,
-the gate-level runs and the mutants.
+propagated clocks at both corners, shift-mode hold, scan shift, sign-off power
+and the gate-level runs.
