@@ -260,9 +260,9 @@ All of these were run on the final RTL of the change:
   gate-level and mutant checks.
 - ``make global-place`` then ``make equiv``: the placed netlist is equivalent
   to the RTL (exit 0, scan_en and test_mode held at 0, the 11 SRAMs compared
-  at their pins). To see that the proof covers the gates, one gate's enable
-  was moved to another net in a copy of an earlier placed netlist of this
-  change, and the proof found the difference (exit 1).
+  at their pins). To see that the proof covers the gates, the enable of
+  ``u_gate_eject_delay`` was moved to that of ``u_gate_label_exhaust`` in a
+  copy of the placed netlist, and the proof found the difference (exit 1).
 - ``make early`` on the placed design: exceptions, sdc and constrained pass
   (55,350 timed endpoints).
 - ``signoff run signoff/apurimac.toml --only size``: pass, "41386 cells (at
