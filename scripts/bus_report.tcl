@@ -172,7 +172,7 @@ proc wire_graph {net} {
     set layers {}
     set points [dict create]
     if {$wire eq "NULL"} {
-        return [list {} 0 {} {}]
+        return [list {} 0 {} {} {}]
     }
     set decoder $::wire_decoder
     $decoder begin $wire
@@ -225,15 +225,17 @@ proc wire_graph {net} {
     }
     set total 0
     set over_sram [dict create]
+    set by_layer [dict create]
     foreach segment $segments {
         lassign $segment x0 y0 x1 y1 layer
         incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        dict incr by_layer $layer [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
         set over [over_sram_length $x0 $y0 $x1 $y1]
         if {$over > 0} {
             dict incr over_sram $layer $over
         }
     }
-    return [list $graph $total $layers $over_sram]
+    return [list $graph $total $layers $over_sram $by_layer]
 }
 
 # Length of a straight segment that lies over an SRAM
@@ -301,7 +303,7 @@ proc wire_distances {graph start} {
 # over SRAMs by layer, the longest run between repeaters and the centres of
 # the driver and of the final sinks.
 proc trace_bit {net} {
-    lassign [wire_graph $net] graph wire layers over_sram
+    lassign [wire_graph $net] graph wire layers over_sram by_layer
     set driver [driver_of $net]
     set distances {}
     if {$driver ne "NULL" && [dict size $graph] > 0} {
@@ -342,7 +344,7 @@ proc trace_bit {net} {
         }
         if {$onward_net ne "NULL"} {
             lassign [trace_bit $onward_net] onward_path onward_wire onward_repeaters onward_layers onward_box \
-                onward_over onward_run onward_driver onward_sinks
+                onward_over onward_run onward_driver onward_sinks onward_by_layer
             set reach [expr {$reach + $onward_path}]
             set wire [expr {$wire + $onward_wire}]
             set repeaters [expr {$repeaters + 1 + $onward_repeaters}]
@@ -352,6 +354,7 @@ proc trace_bit {net} {
                 }
             }
             set over_sram [add_lengths $over_sram $onward_over]
+            set by_layer [add_lengths $by_layer $onward_by_layer]
             set longest_run [expr {max($longest_run, $onward_run)}]
             lappend sink_centres {*}$onward_sinks
             set corners [list [lrange $onward_box 0 1] [lrange $onward_box 2 3]]
@@ -370,7 +373,8 @@ proc trace_bit {net} {
         set farthest [expr {max($farthest, $reach)}]
     }
     set longest_run [expr {max($longest_run, $local_run)}]
-    return [list $farthest $wire $repeaters $layers $box $over_sram $longest_run $driver_centre $sink_centres]
+    return [list $farthest $wire $repeaters $layers $box $over_sram $longest_run $driver_centre $sink_centres \
+        $by_layer]
 }
 
 proc centroid {points} {
@@ -463,6 +467,7 @@ foreach bus $bus_order {
     set repeaters 0
     set layers {}
     set over_sram [dict create]
+    set by_layer [dict create]
     set stations_found 0
     set empty_stage 0
     set source_end {}
@@ -484,7 +489,9 @@ foreach bus $bus_order {
         set sinks {}
         foreach net $nets {
             dict set planned_nets [$net getId] $bus
-            lassign [trace_bit $net] path wire count net_layers box net_over run driver_centre sink_centres
+            lassign [trace_bit $net] path wire count net_layers box net_over run driver_centre sink_centres \
+                net_by_layer
+            set by_layer [add_lengths $by_layer $net_by_layer]
             set path [um $path]
             set path_sum [expr {$path_sum + $path}]
             set stage_longest [expr {max($stage_longest, $path)}]
@@ -540,7 +547,15 @@ foreach bus $bus_order {
     foreach layer [layer_sort [dict keys $over_sram]] {
         lappend over_text [format "%s %.0f" $layer [um [dict get $over_sram $layer]]]
     }
-    lappend layer_results [list $bus $planned_layers $layers $unplanned $unused $over_text]
+    set total_wire 0
+    dict for {layer length} $by_layer {
+        incr total_wire $length
+    }
+    set share_text {}
+    foreach layer [layer_sort [dict keys $by_layer]] {
+        lappend share_text [format "%s %.0f%%" $layer [expr {100.0 * [dict get $by_layer $layer] / max($total_wire, 1)}]]
+    }
+    lappend layer_results [list $bus $planned_layers $layers $unplanned $unused $over_text $share_text]
     if {[llength $bus_nets] == 0} {
         lappend results [list $bus 0 [dict get $entry width] [dict get $entry stations] 0 0.0 \
             [dict get $entry length] 0.0 {} 0 "" "not found" 0.0 [dict get $entry spacing] ? ?]
@@ -577,22 +592,31 @@ foreach bus $bus_order {
             [dict get $entry spacing]]
     }
 
-    # Check that a word meant to cross the SRAM rows does so on its planned layer
-    # Metal1 to Metal4 are blocked over the SRAMs, so any other layer there
-    # means a broken obstruction, and no wire at all means the word went round.
+    # Check that a wide word runs along the SRAM strips on its planned layer
+    # The words leave their SRAMs on Metal2 at the strip's pin edge and run
+    # along the strip in its channel, where Metal5 is the horizontal layer that
+    # the plan keeps for them, so Metal5 must carry more of the word than any
+    # other layer. Metal1 to Metal4 are blocked over the SRAMs, so a wire over
+    # one on another layer means a broken obstruction.
     set strip_layer [dict get $entry over_sram]
     if {$strip_layer ne ""} {
-        set on_layer [expr {[dict exists $over_sram $strip_layer] ? [dict get $over_sram $strip_layer] : 0}]
+        set strip_wire [expr {[dict exists $by_layer $strip_layer] ? [dict get $by_layer $strip_layer] : 0}]
+        set widest $strip_layer
+        dict for {layer length} $by_layer {
+            if {$length > $strip_wire} {
+                set widest $layer
+            }
+        }
         set elsewhere 0
         dict for {layer length} $over_sram {
             if {$layer ne $strip_layer} {
                 incr elsewhere $length
             }
         }
-        if {$on_layer == 0 || $elsewhere > 0} {
-            set verdict "SRAM crossing"
-            miss [format "%s: %.0f um over the SRAMs on %s and %.0f um on other layers, the plan crosses them on %s" \
-                $bus [um $on_layer] $strip_layer [um $elsewhere] $strip_layer]
+        if {$widest ne $strip_layer || $elsewhere > 0} {
+            set verdict "strip layer"
+            miss [format "%s: %.0f um on %s along the strips, more on %s; %.0f um over the SRAMs off %s" \
+                $bus [um $strip_wire] $strip_layer $widest [um $elsewhere] $strip_layer]
         }
     }
     lappend results [list $bus [llength $bus_nets] [dict get $entry width] [dict get $entry stations] $stations_found \
@@ -722,14 +746,15 @@ foreach group $unplanned {
         [lindex [split $base .] end] $count $long $span_x $span_y]
 }
 puts ""
-set line [format "%-22s %-16s %-34s %-22s %-14s %s" bus planned_layers found_layers unplanned unused over_sram_um]
+set line [format "%-22s %-16s %-34s %-22s %-14s %-22s %s" bus planned_layers found_layers unplanned unused over_sram_um \
+    wire_by_layer]
 puts $line
 puts [string repeat - [string length $line]]
 foreach result $layer_results {
-    lassign $result bus planned found unplanned unused over
-    puts [format "%-22s %-16s %-34s %-22s %-14s %s" $bus [join $planned ,] [join $found ,] \
+    lassign $result bus planned found unplanned unused over shares
+    puts [format "%-22s %-16s %-34s %-22s %-14s %-22s %s" $bus [join $planned ,] [join $found ,] \
         [expr {[llength $unplanned] ? [join $unplanned ,] : "-"}] [expr {[llength $unused] ? [join $unused ,] : "-"}] \
-        [expr {[llength $over] ? [join $over {, }] : "none"}]]
+        [expr {[llength $over] ? [join $over {, }] : "none"}] [join $shares {, }]]
 }
 puts ""
 
