@@ -39,8 +39,13 @@ $(ECO_DEF): $(ROUTE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/eco.tcl
 	$(LAYOUT_ENV) $(call layout,flow/eco.tcl,$(PNR_DIR)/5_3_eco.log)
 	@grep '^eco' $(PNR_DIR)/5_3_eco.log
 
+# Shift-mode hold ECO, last before the final views
+$(PNR_DIR)/5_4_eco_shift.odb: $(ECO_DEF) $(call stamps,$(SHIFT_SDC) $(LAYOUT_COMMON) flow/eco_shift.tcl flow/extract.tcl)
+	$(LAYOUT_ENV) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) $(call layout,flow/eco_shift.tcl,$(PNR_DIR)/5_4_eco_shift.log)
+	@grep '^eco shift' $(PNR_DIR)/5_4_eco_shift.log
+
 # Extraction and final views
-$(FINAL_DEF): $(ECO_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/finish.tcl)
+$(FINAL_DEF): $(PNR_DIR)/5_4_eco_shift.odb $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/finish.tcl)
 	$(LAYOUT_ENV) $(call layout,flow/finish.tcl,$(PNR_DIR)/6_final.log)
 
 # Layout stream

@@ -56,6 +56,47 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "placement: $moved_gates clock gates moved to the centre of their registers"
 
+# Stand the port registers at their pads
+# A register that takes a pad's input or drives a pad's output is timed at
+# the pin against its clock's mean arrival at such registers, so the port
+# registers of one clock must share the leaves of its tree. The placer pulls
+# them towards their wide fanout instead; each goes next to its pad, on the
+# core side, and legalization finds the nearest free site.
+set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+set port_register_gap [expr {round(20.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set moved_registers 0
+foreach pad [$block getInsts] {
+    if {![[$pad getMaster] isPad]} {
+        continue
+    }
+    set pad_pin [expr {[$pad findITerm p2c] ne "NULL" ? [$pad findITerm p2c] : [$pad findITerm c2p]}]
+    if {$pad_pin eq "NULL" || [$pad_pin getNet] eq "NULL"} {
+        continue
+    }
+    set registers {}
+    foreach iterm [[$pad_pin getNet] getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$inst ne $pad && [[$inst getMaster] isSequential] && $pin in {D Q}} {
+            lappend registers $inst
+        }
+    }
+    if {[llength $registers] == 0 || [llength $registers] > 2} {
+        continue
+    }
+    set pad_box [$pad getBBox]
+    set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+    set y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    set x [expr {min(max($x, [$core_box xMin] + $port_register_gap), [$core_box xMax] - $port_register_gap)}]
+    set y [expr {min(max($y, [$core_box yMin] + $port_register_gap), [$core_box yMax] - $port_register_gap)}]
+    foreach register $registers {
+        $register setLocation $x $y
+        incr moved_registers
+    }
+}
+puts "placement: $moved_registers port registers moved to their pads"
+
 # Repair slew, capacitance and fanout
 # This also builds the buffer tree of the scan enable.
 estimate_parasitics -placement
