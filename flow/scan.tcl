@@ -192,7 +192,37 @@ proc stitch_scan_chains {} {
     }
     puts "scan: $total scan flops in $scan_chain_count chains"
 
-    set flops [lsort -integer -index 2 $flops]
+    # Start each chain at the port register of its scan input
+    # The scan input then reaches a flop of the pixel domain, which stands at
+    # the pad and is timed against the pixel link's budget in func mode. A head
+    # in another domain would take the scan input across clocks, and the hold
+    # delay that shift mode needs there would sit on the pad's shared net.
+    set heads {}
+    foreach port $scan_in_ports {
+        set head {}
+        foreach iterm [[pad_core_net $port p2c] getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] getName] in $scan_masters} {
+                set head $inst
+            }
+        }
+        if {$head eq ""} {
+            error "scan: no port register behind $port to start its chain"
+        }
+        lappend heads $head
+    }
+    set head_flops {}
+    set other_flops {}
+    foreach flop $flops {
+        set position [lsearch -exact $heads [lindex $flop 0]]
+        if {$position >= 0} {
+            dict set head_flops $position $flop
+        } else {
+            lappend other_flops $flop
+        }
+    }
+    set flops [lsort -integer -index 2 $other_flops]
+    set total [llength $flops]
     set select_net [pad_core_net $scan_select_port p2c]
     set tie_master [lindex $::tie_high_cell 0]
     set tie_pin [lindex $::tie_high_cell 1]
@@ -207,7 +237,8 @@ proc stitch_scan_chains {} {
             set along [expr {$band % 2 ? -$y : $y}]
             lappend keyed [list $domain $band $along $inst]
         }
-        set order {}
+        lassign [dict get $head_flops $chain] head_inst head_x head_y head_domain
+        set order [list [list $head_inst $head_domain]]
         foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
             lappend order [list [lindex $item 3] [lindex $item 0]]
         }
@@ -215,7 +246,7 @@ proc stitch_scan_chains {} {
         # Keep a synchronizer's first stage off the end of the chain and off a domain change
         # Its output may feed only the second stage, so it must never be the flop that drives a
         # lockup latch or the scan-out mux. Such a flop trades places with the nearest earlier
-        # flop of its domain that is no first stage.
+        # flop of its domain that is no first stage, never with the chain's head.
         set end [expr {[llength $order] - 1}]
         for {set index $end} {$index >= 0} {incr index -1} {
             lassign [lindex $order $index] inst domain
@@ -226,11 +257,11 @@ proc stitch_scan_chains {} {
                 continue
             }
             set other [expr {$index - 1}]
-            while {$other >= 0 && ([lindex $order $other 1] != $domain
+            while {$other >= 1 && ([lindex $order $other 1] != $domain
                     || [string match $::synchronizer_first_stage [[lindex $order $other 0] getName]])} {
                 incr other -1
             }
-            if {$other < 0} {
+            if {$other < 1} {
                 error "scan: chain $chain has no place for [$inst getName] behind a flop of its domain"
             }
             set moved [lindex $order $other]
