@@ -74,17 +74,20 @@ report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
     >> $reports_dir/5_3_eco_before.rpt
 
-# Repair only what is short
+# Repair what is short, in up to three rounds
 # The margins are the flow's own, so that the sign-off extraction, which is
-# not this one, still finds the paths met.
-set setup_short [expr {$setup_before < $setup_margin}]
-set hold_short [expr {$hold_before < $hold_margin}]
-set repair_needed [expr {$setup_short || $hold_short || $drv_before > 0}]
-if {!$repair_needed} {
-    puts "eco: no repair needed, the routed database is kept"
-}
+# not this one, still finds the paths met. Each round routes its changes and
+# extracts again, since the new wires move the slack that the next round sees.
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set setup_short [expr {$setup_before < $setup_margin}]
+    set hold_short [expr {$hold_before < $hold_margin}]
+    if {!$setup_short && !$hold_short && $drv_before == 0} {
+        puts "eco: round $round: nothing short, the routed database is kept"
+        break
+    }
+    set setup_start $setup_before
 
-if {$repair_needed} {
     # Note the cells and nets before the repair
     set block [ord::get_db_block]
     set cells_before {}
@@ -149,12 +152,16 @@ if {$repair_needed} {
     global_connect
 
     # Time the result
-    extract_corners after
-    eco_figures after
+    extract_corners round$round
+    lassign [eco_figures round$round] setup_before hold_before drv_before
     report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
-        -fields {slew cap fanout} > $reports_dir/5_3_eco_after.rpt
+        -fields {slew cap fanout} > $reports_dir/5_3_eco_round$round.rpt
     report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
-        >> $reports_dir/5_3_eco_after.rpt
+        >> $reports_dir/5_3_eco_round$round.rpt
+    if {$setup_before <= $setup_start && !$hold_short && $drv_before == 0} {
+        puts "eco: round $round gained no setup slack, no further round"
+        break
+    }
 }
 
 write_stage 5_3_eco
