@@ -96,14 +96,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     # Repair on the extracted wires
-    # Only new and resized cells may move in the legalization, so that the rest
-    # of the routing stays as it is.
     remove_fillers
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
     global_route -start_incremental
     if {$drv_before > 0} {
         repair_design -max_wire_length $repeater_spacing
@@ -112,11 +105,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         repair_timing -setup -setup_margin $setup_margin
     }
     repair_timing -hold -hold_margin $hold_margin
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
 
     # Find the cells that the repair added or resized
     set changed {}
@@ -127,7 +115,26 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     puts "eco: [llength $changed] cells added or resized"
+
+    # Legalize the changed cells alone
+    # Every other placed cell is locked around the legalization, so that the
+    # rest of the routing stays as it is. A locked cell cannot be resized, so
+    # the lock comes after the repair.
+    set changed_names {}
+    foreach inst $changed {
+        dict set changed_names [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
     # Destroy the wires of every net on a changed cell, then route them again
     set touched {}

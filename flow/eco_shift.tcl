@@ -52,20 +52,10 @@ if {$hold_before < $hold_margin} {
         dict set cells_before [$inst getName] [[$inst getMaster] getName]
     }
 
-    # Repair hold with every placed cell locked
+    # Repair hold, then legalize the changed cells alone
     remove_fillers
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -74,7 +64,21 @@ if {$hold_before < $hold_margin} {
         }
     }
     puts "eco shift: [llength $changed] cells added or resized"
+    set changed_names {}
+    foreach inst $changed {
+        dict set changed_names [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
     # Route the touched nets again
     set touched {}
