@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench overtaken equiv early check-floorplan scan-shift xcheck em clean FORCE
+.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench overtaken collide-probes equiv early check-floorplan scan-shift xcheck em clean FORCE
 
 # Stamp an input by its content
 # A stamp is rewritten only when the hash of its file changes, so a stage that
@@ -290,6 +290,21 @@ overtaken:
 	    echo "bench: overtaken: passed"; \
 	else \
 	    grep -E 'MISMATCH|elapsed' $(BUILD)/bench/overtaken.log; echo "bench: overtaken: FAILED, see $(BUILD)/bench/overtaken.log"; exit 1; \
+	fi
+
+# Collisions of the collide run, confirmed inside the core
+# The sign-off bench judges the collide run at the pins only. This run binds
+# tests/probes/collide_probes.sv into the core, and passes when every collision
+# fell in its intended core cycle with the outcome that cycle must give.
+collide-probes:
+	@mkdir -p $(BUILD)/bench
+	@if $(call simulate,$(SIM_MODELS) $(BENCH_FILES) tests/probes/collide_probes.sv,$(BENCH_TOP),$(BENCH_SEED),+test=collide +period_ns=6.998) \
+	    > $(BUILD)/bench/collide_probes.log 2>&1 && grep -qx 'BENCH PASS' $(BUILD)/bench/collide_probes.log \
+	    && grep -qx 'COLLIDE PROBES PASS' $(BUILD)/bench/collide_probes.log; then \
+	    grep '^collide probes:' $(BUILD)/bench/collide_probes.log; echo "collide probes: passed"; \
+	else \
+	    grep -E 'MISMATCH|^collide probes:|COLLIDE PROBES' $(BUILD)/bench/collide_probes.log; \
+	    echo "collide probes: FAILED, see $(BUILD)/bench/collide_probes.log"; exit 1; \
 	fi
 
 # Sign-off from a clean build
