@@ -282,7 +282,9 @@ xcheck: $(FINAL_DEF)
 
 # Overtaken line report, a listed miss
 # This run of the testbench fails on the current RTL and is kept out of the
-# sign-off bench, whose mutant and gate-level checks need every run to pass.
+# sign-off bench, whose mutant and gate-level checks need every run to pass. It
+# holds the overlapping closes of the slivers run as well, with the short lines
+# after them and with full ones.
 overtaken:
 	@mkdir -p $(BUILD)/bench
 	@if $(call simulate,$(SIM_MODELS) $(BENCH_FILES),$(BENCH_TOP),$(BENCH_SEED),+test=overtaken +period_ns=6.998) \

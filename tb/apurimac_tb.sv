@@ -1040,14 +1040,11 @@ module apurimac_tb;
     $display("line elapsed cycles %0d", elapsed);
     expect_true($sformatf("line elapsed %0d cycles, within the 1,428-cycle line", elapsed), elapsed > 0 && elapsed < 1428);
     busy_after_tail();
-    close_overlap(0);
-    restart_reports();
     check_status("slivers");
   endtask
 
   // A line report that the next line's end overtakes leaves every later report to the line end after
-  // it (listed as open, see the overtaken run), so a pipeline reset starts the reports afresh before
-  // the run's own check of the lines that follow.
+  // it, so a pipeline reset starts the reports afresh before the next check.
   task automatic restart_reports();
     int mark;
     progress("pipeline reset to restart the line reports");
@@ -1066,12 +1063,14 @@ module apurimac_tb;
     reg_write(REG_LINE_BUSY_MAX, 0);
   endtask
 
-  // Overtaken report: the overlapping closes, then ordinary lines, whose reports must again end with
-  // their own closes
+  // Overtaken report: the overlapping closes with short and with full lines after them, then ordinary
+  // lines, whose reports must again end with their own closes
   task automatic test_overtaken();
     bit [31:0] value;
     power_up();
     reg_write(REG_EJECT_DELAY, 4);
+    close_overlap(0);
+    restart_reports();
     close_overlap(1);
     queue_blank(4);
     drain_lines();
@@ -2666,7 +2665,7 @@ module apurimac_tb;
       "workload": limit_ns = 1.5e6;
       "latency": limit_ns = 0.9e6;
       "slivers": limit_ns = 0.8e6;
-      "overtaken": limit_ns = 0.6e6;
+      "overtaken": limit_ns = 1.0e6;
       "resets": limit_ns = 1.2e6;
       "envelope": limit_ns = 0.8e6;
       "labels": limit_ns = 2.6e6;
