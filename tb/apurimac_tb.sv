@@ -134,6 +134,11 @@ module apurimac_tb;
   bit [VALVES-1:0] frame_bits[int];
   realtime frame_time[int];
   bit valve_watch = 0;
+
+  // Strobes closer than a scan: the scans queue behind each other, so frames are judged only as
+  // all-off frames of empty queues and are tied to no strobe
+  bit fast_strobes = 0;
+  int fast_frames = 0;
   bit [31:0] lane_shift[8];
   bit [40:0] lane_busy;
   int since_latch = 1000;
@@ -209,7 +214,7 @@ module apurimac_tb;
         model.tick();
         tick_sequence[tick_id] = model.line_index;
         tick_line[tick_id] = model.line_now;
-        tick_mode[tick_id] = default_mode;
+        tick_mode[tick_id] = fast_strobes ? FRAME_NONE : default_mode;
       end
       else begin
         tick_sequence[tick_id] = -1;
@@ -305,7 +310,11 @@ module apurimac_tb;
         lane_busy[31:0] = 0;
         lane_busy = lane_busy << 1;
         since_latch = 0;
-        begin
+        if (fast_strobes) begin
+          fast_frames++;
+          if (bits != 0) fail($sformatf("frame of %0d valves between close strobes", $countones(bits)));
+        end
+        else begin
           int tick;
           realtime latency;
           tick = tick_id;
@@ -1943,15 +1952,12 @@ module apurimac_tb;
   task automatic test_wrap();
     ejs_line line;
     power_up();
-    progress("fast line strobes without pixels up to line 1,730");
+    progress("line strobes 400 ns apart without pixels up to line 1,730");
     blank_on = 0;
-    period_ns = 5000.0;
-    while (model.line_now < 1730) @(tick_event);
+    fast_strobe_stretch(1730);
     check_line_count("before wrap");
 
     progress("objects from line 1,740 with EJECT_DELAY 300 and 310");
-    period_ns = 10000.0;
-    blank_on = 1;
     write_between_lines(REG_EJECT_DELAY, 305);
     for (int i = 0; i < 6; i++) begin
       line = new;
@@ -1969,8 +1975,11 @@ module apurimac_tb;
     queue_blank(1);
     drain_lines();
 
-    progress("fast line strobes through the wrap");
+    // The windows start on line 2,045, so the strobes come close together only up to line 2,030
+    // and 5 us apart, with every frame judged, through the windows and the wrap.
+    progress("line strobes 400 ns apart up to line 2,030, then 5 us apart through the wrap");
     blank_on = 0;
+    fast_strobe_stretch(2030);
     period_ns = 5000.0;
     while (model.line_now != 40) @(tick_event);
     period_ns = 10000.0;
@@ -1979,6 +1988,30 @@ module apurimac_tb;
     check_line_count("after wrap");
     check_counters("wrap");
     check_status("wrap");
+  endtask
+
+  // Strobe every 400 ns up to a line, then return to 10 us periods once the queued scans are done.
+  // A scan takes 512 cycles, so at least one frame is due for every 4 us.
+  task automatic fast_strobe_stretch(int last_line);
+    int frames_before = fast_frames;
+    realtime start = $realtime;
+    int due;
+    forget_frames();
+    fast_strobes = 1;
+    period_ns = 400.0;
+    while (model.line_now < last_line) @(tick_event);
+    period_ns = 10000.0;
+    due = int'(($realtime - start) / 4000.0);
+
+    // let the frame of the first long period go by before frames are tied to strobes again
+    wait_ticks(1);
+    wait_offset(6000.0);
+    fast_strobes = 0;
+    forget_frames();
+    blank_on = 1;
+    wait_ticks(1);
+    progress($sformatf("%0d all-off frames between close strobes, at least %0d due", fast_frames - frames_before, due));
+    expect_true("a frame for every scan between close strobes", fast_frames - frames_before >= due);
   endtask
 
   // Register ring: reset values, fields, W1C, fault mask, unlisted addresses, bad frames, hops
@@ -2670,7 +2703,7 @@ module apurimac_tb;
       "envelope": limit_ns = 0.8e6;
       "labels": limit_ns = 2.6e6;
       "queue": limit_ns = 2.5e6;
-      "wrap": limit_ns = 12.0e6;
+      "wrap": limit_ns = 2.5e6;
       "ring": limit_ns = 1.0e6;
       "decide": limit_ns = 2.5e6;
       "shift": limit_ns = 2.0e6;
