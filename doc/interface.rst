@@ -471,10 +471,12 @@ cycle, so requests that meet on it are resolved in a fixed way. A ring
 access occupies one core cycle in the register file. A write takes effect
 from the next cycle, and a read returns the value that the register holds in
 the access cycle. The table gives the outcome of each case and the testbench
-run (``+test=`` name) that shows it. Where the run is marked "cycle", a
-probe in the testbench confirms that the two requests met in one core cycle,
-and the result is checked against exact values or the model. The other runs
-exercise the case without such a probe.
+run (``+test=`` name) that shows it. The testbench judges every run at the
+pins, by register reads over the ring and by the valve frames. Where the run
+is marked "cycle", you can also run ``make collide-probes``, which binds a
+probe module into the core for the collide run. It fails unless the two
+requests met in one core cycle and the register held the exact value that
+the table gives in the cycle after.
 
 .. list-table::
    :header-rows: 1

@@ -1242,3 +1242,20 @@ busy and elapsed cycles of the second of two interleaved disjoint 256-run
 lines, 736 and 818. That line is bound by the link, since its 512 steps take
 less than its 732 cycles of beats. The other figures of this
 document are derived estimates unless a run is named.
+
+The runs of the sign-off testbench reach the design only through its pins.
+The collide run times its accesses from the strobes, beats and ring frames
+that it sends, and ``make collide-probes`` confirms the cycles of its
+collisions inside the core (Interface, section Simultaneous requests). The
+wrap run strobes its empty lines 400 ns apart, closer than a scan. The scans
+then queue behind each other, so the run expects at least one all-off frame
+for every 4 us and ties none of them to a strobe. The lines around the wrap,
+which carry windows, keep 5 us periods with every frame judged.
+
+The case of a late line whose closes are still being issued when the next
+line ends runs apart in ``make overtaken``, which fails at present. Its late
+line reports ``LINE_BUSY`` 825 cycles against 512 to 519, because the cycles in
+which its line-end token waits at the labeler are counted, and its check of
+``CLOSE_WAIT`` (at least 470 cycles) still assumes that every close is found
+at the line end, whereas the walk now finds them as it passes (section Close
+issue and rate). The run measures 62.
