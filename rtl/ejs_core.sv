@@ -52,6 +52,7 @@ module ejs_core (
   logic       beat_ready;
   logic [8:0] beat_index;
   logic [7:0] beat_data;
+  logic       backlog_high;
 
   // Token stream
   logic        tok_valid;
@@ -182,7 +183,8 @@ module ejs_core (
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_index(beat_index),
-    .beat_data(beat_data)
+    .beat_data(beat_data),
+    .backlog_high(backlog_high)
   );
 
   run_extract u_run_extract (
@@ -231,6 +233,7 @@ module ejs_core (
     .close_allowed(close_allowed),
     .extract_active(extract_active),
     .extract_waiting(extract_waiting),
+    .backlog_high(backlog_high),
     .label_pool_ready(label_pool_ready),
     .op_valid(op_valid),
     .op_ready(op_ready),

@@ -12,12 +12,14 @@ module pix_rx (
   output logic       beat_valid,
   input  logic       beat_ready,
   output logic [8:0] beat_index,
-  output logic [7:0] beat_data
+  output logic [7:0] beat_data,
+  output logic       backlog_high
 );
 
   import ejs_pkg::PIX_FIFO_ADDR_BITS;
   import ejs_pkg::PIX_FIFO_DEPTH;
   import ejs_pkg::PIX_FIFO_WIDTH;
+  import ejs_pkg::PIX_BACKLOG_LIMIT;
 
   localparam int PTR_BITS = PIX_FIFO_ADDR_BITS + 1;
 
@@ -54,6 +56,8 @@ module pix_rx (
   logic                fifo_empty;
   logic                output_load;
   logic [PIX_FIFO_WIDTH-1:0] read_word;
+  logic [PTR_BITS-1:0] write_bin_sync;
+  logic [PTR_BITS-1:0] fill;
 
   // Capture the link
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
@@ -203,6 +207,23 @@ module pix_rx (
     end else begin
       beat_index <= read_word[16:8];
       beat_data <= read_word[7:0];
+    end
+  end
+
+  // Flag the backlog for the labeler from the synchronized write pointer
+  always_comb begin
+    write_bin_sync[PTR_BITS-1] = write_gray_sync[PTR_BITS-1];
+    for (int bit_index = PTR_BITS - 2; bit_index >= 0; bit_index--) begin
+      write_bin_sync[bit_index] = write_bin_sync[bit_index + 1] ^ write_gray_sync[bit_index];
+    end
+  end
+  assign fill = write_bin_sync - read_bin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      backlog_high <= 1'b0;
+    end else begin
+      backlog_high <= fill >= PTR_BITS'(PIX_BACKLOG_LIMIT);
     end
   end
 

@@ -21,6 +21,7 @@ module run_labeler
   input  logic        close_allowed,
   input  logic        extract_active,
   input  logic        extract_waiting,
+  input  logic        backlog_high,
   output logic        label_pool_ready,
   output logic        op_valid,
   input  logic        op_ready,
@@ -141,6 +142,8 @@ module run_labeler
   logic [7:0]  p_stored [PREV_DEPTH];
   logic        p_last  [PREV_DEPTH];
   logic        p_absorbed [PREV_DEPTH];
+  logic        p_live  [PREV_DEPTH];
+  logic        p_live_now [PREV_DEPTH];
   logic [7:0]  p_root_now [PREV_DEPTH];
   logic [PREV_DEPTH-1:0] p_load;
   logic [PREV_DEPTH-1:0] p_clk;
@@ -153,6 +156,12 @@ module run_labeler
   logic [7:0]  index_label;
   logic [7:0]  index_value;
   logic        resolve_last;
+  logic        resolve_live;
+  logic        live_set;
+  logic        pin_valid;
+  logic [7:0]  pin_label;
+  logic        pin_now;
+  logic [7:0]  pin_label_now;
 
   // Label maps
   logic [255:0] free_map;
@@ -195,6 +204,7 @@ module run_labeler
   logic        close_recent;
   logic        close_allowed_q;
   logic        close_issue;
+  logic        close_hold;
   logic        close_detect;
   logic        release_expected;
   logic [10:0] close_line;
@@ -231,6 +241,8 @@ module run_labeler
   logic        step_merge;
   logic        step_alloc;
   logic        step_exhaust;
+  logic        label_bound;
+  logic        line_end_q;
   logic        pass_last;
   logic        release_absorbed;
   logic        close_early;
@@ -358,7 +370,11 @@ module run_labeler
   // A run left of the next previous run can finish in the same step. A run that still needs a label
   // and finds no spare lets the step pass the previous run alone, so that it can take the label that
   // the pass returns. Every previous run left of a run has then been passed when it allocates.
-  assign c_clear_of_next = (c_has_label || spare_valid)
+  // While the pixel FIFO backlog is high, a run that finds no spare takes label 255 at once instead,
+  // because each label it waits for costs a close's decision time. With the spare empty and no line
+  // end in the cycle before, the free map is empty too.
+  assign label_bound = backlog_high && !line_end_q;
+  assign c_clear_of_next = (c_has_label || spare_valid || label_bound)
                            && ((prev_left_now == 9'd1)
                                || ((prev_count >= 2'd2) && (({1'b0, c_end} + 12'd1) < {1'b0, p_start[1]})));
 
@@ -408,10 +424,9 @@ module run_labeler
   // operation of its own and no close of an earlier walk waits, else through a close map.
   assign pass_last = step_adv_p && p_last[0];
   assign release_absorbed = pass_last && p_absorbed[0];
-  assign close_early = pass_last && !p_absorbed[0] && (p_root[0] == p_stored[0]) && !live_cur[p_root[0]]
-                       && !step_overlap;
+  assign close_early = pass_last && !p_absorbed[0] && (p_root[0] == p_stored[0]) && !p_live[0] && !step_overlap;
   assign close_direct = close_early && !walk_op && op_slot_free && close_allowed_q && (close_count != 3'd6)
-                        && !old_waiting;
+                        && !old_waiting && !close_hold;
   assign close_record = close_early && !close_direct;
   assign reserved_new = !(live_cur[RESERVED_LABEL] | live_prev[RESERVED_LABEL] | close_pending[RESERVED_LABEL]
                           | close_queued[RESERVED_LABEL]);
@@ -449,7 +464,7 @@ module run_labeler
       // The maps have no room only while both hold an earlier walk, and then the close cannot go
       // straight out either, so the stall does not wait for that choice
       step_stall = 1'b1;
-    end else if (step_alloc && !spare_valid && release_expected) begin
+    end else if (step_alloc && !spare_valid && release_expected && !label_bound) begin
       step_stall = 1'b1;
     end else if (step_line_end && (!line_open || !detected)) begin
       step_stall = 1'b1;
@@ -457,6 +472,7 @@ module run_labeler
   end
   assign step = !step_stall;
   assign merge_now = step && step_merge;
+  assign live_set = step && (step_first_label || step_final_c);
   assign p_pop = step && step_adv_p;
   assign token_read = step && (step_final_c || step_line_end);
 
@@ -475,13 +491,18 @@ module run_labeler
   // closes between the issue and the take. While a token waits, closes leave every other cycle to
   // the walk.
   assign close_issue = label_pool_ready && close_next_valid && (close_count != 3'd6) && !(close_recent && c_valid)
-                       && op_slot_free && close_allowed_q
+                       && op_slot_free && close_allowed_q && !close_hold
                        && ((close_next_label != RESERVED_LABEL) || close_pending[RESERVED_LABEL]);
 
   // Collect the closes of the walk into the pending map, or behind it into the queued map. A map takes
   // closes of the current walk only while it is empty or already holds that walk, so closes of an
   // earlier walk always go out first.
   assign close_promote = pending_empty && !queued_empty;
+
+  // Hold the closes of the current walk while the pixel FIFO backlog is high and the pool is out,
+  // because a close holds the runs behind it for its decision time. Closes of an earlier walk still
+  // go, so that the maps always make room.
+  assign close_hold = backlog_high && !spare_valid && !old_waiting;
   assign old_waiting = (!pending_empty && !pending_current) || (!queued_empty && !queued_current);
   assign take_pending = close_promote ? queued_current : (pending_empty || pending_current);
   assign take_queued = !take_pending && (close_promote || queued_empty || queued_current);
@@ -686,6 +707,11 @@ module run_labeler
     end
   end
 
+  // A label that label 255 absorbs from the run takes the run's index and a stored run, so that it
+  // outlasts every run linked to it and returns at the line end after the next one
+  assign pin_now = pin_valid || (merge_now && p_root[0] == RESERVED_LABEL);
+  assign pin_label_now = pin_valid ? pin_label : c_label;
+
   // Flag the last run of its stored label as the head raw run resolves
   assign resolve_last = (raw_label[0] != RESERVED_LABEL) && (last_index[raw_label[0]] == raw_index[0]);
 
@@ -697,8 +723,8 @@ module run_labeler
       index_label <= 8'd0;
       index_value <= 8'd0;
     end else begin
-      index_write <= step && step_final_c && (final_label != RESERVED_LABEL);
-      index_label <= final_label;
+      index_write <= step && step_final_c && ((final_label != RESERVED_LABEL) || pin_now);
+      index_label <= pin_now ? pin_label_now : final_label;
       index_value <= cur_count[7:0];
     end
   end
@@ -946,6 +972,35 @@ module run_labeler
     end
   end
 
+  // Follow whether each queued root is live on the current line, so that the pass needs no lookup.
+  // A root moved by a merge takes the survivor, which is live.
+  always_comb begin
+    for (int i = 0; i < PREV_DEPTH; i++) begin
+      p_live_now[i] = p_live[i] || (live_set && final_label == p_root[i])
+                      || (merge_now && (p_root[i] == absorbed || p_root[i] == survivor));
+    end
+  end
+  assign resolve_live = live_cur[resolve_root] || (live_set && final_label == resolve_root)
+                        || (merge_now && survivor == resolve_root);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < PREV_DEPTH; i++) begin
+        p_live[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < PREV_DEPTH; i++) begin
+        if (resolve_push && (32'(prev_count) - 32'(p_pop) == i)) begin
+          p_live[i] <= resolve_live;
+        end else if (p_pop && i < PREV_DEPTH - 1) begin
+          p_live[i] <= p_live_now[(i + 1) % PREV_DEPTH];
+        end else begin
+          p_live[i] <= p_live_now[i];
+        end
+      end
+    end
+  end
+
   // Walk and line registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -961,7 +1016,20 @@ module run_labeler
       detected <= 1'b0;
       c_has_label <= 1'b0;
       c_label <= 8'd0;
+      pin_valid <= 1'b0;
+      pin_label <= 8'd0;
+      line_end_q <= 1'b0;
     end else begin
+      line_end_q <= step && step_line_end;
+
+      // Keep the run's own label when label 255 absorbs it
+      if (step && step_final_c) begin
+        pin_valid <= 1'b0;
+      end else if (merge_now && p_root[0] == RESERVED_LABEL) begin
+        pin_valid <= 1'b1;
+        pin_label <= c_label;
+      end
+
       if (line_start) begin
         line_open <= 1'b1;
         cur_line <= c_line;
@@ -1035,11 +1103,14 @@ module run_labeler
       end
 
       // Mark labels that continue on this line, and those stored with a run
-      if (step && (step_first_label || step_final_c)) begin
+      if (live_set) begin
         live_cur[final_label] <= 1'b1;
       end
       if (step && step_final_c) begin
         has_run[final_label] <= 1'b1;
+      end
+      if (step && step_final_c && pin_now) begin
+        has_run[pin_label_now] <= 1'b1;
       end
 
       // Fold the absorbed root into the survivor
@@ -1299,6 +1370,18 @@ module run_labeler
   a_return_once: assert property (@(posedge clk) disable iff (!rst_n)
     return_valid |-> !free_map[return_label] && !(spare_valid && spare_label == return_label)
                      && (return_label != RESERVED_LABEL));
+
+  // The live flags of the resolved queue follow live_cur
+  logic live_mismatch;
+  always_comb begin
+    live_mismatch = 1'b0;
+    for (int i = 0; i < PREV_DEPTH; i++) begin
+      if (2'(i) < prev_count && p_live[i] != live_cur[p_root[i]]) begin
+        live_mismatch = 1'b1;
+      end
+    end
+  end
+  a_queue_live: assert property (@(posedge clk) disable iff (!rst_n) !live_mismatch);
 
   // Closes of earlier walks are a part of those in flight
   a_old_flight: assert property (@(posedge clk) disable iff (!rst_n) old_flight <= close_count);

@@ -27,6 +27,7 @@ module pix_rx_tb;
   always #3.499 clk = ~clk;
 
   logic test_enable = 1'b0;
+  logic backlog_high;
 
   pix_rx dut (.*);
 
