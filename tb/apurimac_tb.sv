@@ -1315,7 +1315,7 @@ module apurimac_tb;
 
   // Send a group of lines and compare labels, closes and ejects with the model. The line numbered
   // measured has its busy and elapsed cycles printed, read before the next line reports.
-  task automatic label_case(string what, ejs_line lines[$], int measured);
+  task automatic label_case(string what, ejs_line lines[$], int measured, int objects = -1);
     bit [31:0] lost_before;
     bit [31:0] exhaust_before;
     bit [31:0] ejected_before;
@@ -1354,6 +1354,12 @@ module apurimac_tb;
     progress($sformatf("%0d runs took label 255 (model %0d)", value - exhaust_before, exhaust_expected));
     reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, value);
     progress($sformatf("%0d objects ejected (model %0d)", value - ejected_before, ejected_expected));
+    if (objects >= 0) begin
+      bit [31:0] exhausted;
+      reg_read(REG_COUNTER_BASE + CNT_LABEL_EXHAUST, exhausted);
+      expect_equal({what, ": objects ejected or counted in LABEL_EXHAUST"},
+                   (value - ejected_before) + (exhausted - exhaust_before), objects);
+    end
     reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, value);
     expect_equal({what, ": BEATS_LOST"}, value, lost_before);
     check_counters(what);
@@ -1439,6 +1445,16 @@ module apurimac_tb;
       for (int x = 0; x < 1536; x++) line.pixel[x] = lines[15].pixel[x];
       lines.push_back(line);
       label_case("16 dense random lines", lines, -1);
+
+      // A run per beat next to a full line waits a close's decision time for each label, so the
+      // backlog passes its limit and the runs after that take label 255 at once. The closes held
+      // meanwhile go out up to two lines late, which a delay of 4 lines would make late windows.
+      reg_write(REG_EJECT_DELAY, 16);
+      lines = '{specks(0, 4, 256, 1), specks(2, 4, 256, 2)};
+      label_case("256 runs one per beat after a full line", lines, 1, 512);
+      reg_write(REG_EJECT_DELAY, 4);
+
+      label_into_reserved();
     end
 
     progress("labels are back: a scene of random objects");
@@ -1450,6 +1466,33 @@ module apurimac_tb;
     wait_ticks(3);
     check_counters("labels");
     check_status("labels");
+  endtask
+
+  // A run takes label X, merges Y into it and then meets label 255, which absorbs X. Y keeps a
+  // stored run after the last run stored with X, so X must stay taken through the next line. With
+  // the pool otherwise empty, a run ahead of that stored run would else take X, and the run below
+  // the stored run would join it through Y and X.
+  task automatic label_into_reserved();
+    ejs_line lines[$];
+    for (int i = 0; i < 5; i++) begin
+      ejs_line line = new;
+      lines.push_back(line);
+    end
+    lines[0].fill(40, 120, 1);
+    lines[1].fill(40, 42, 1);
+    lines[1].fill(118, 120, 1);
+    for (int k = 0; k < 253; k++) lines[1].fill(200 + 6 * k, 200 + 6 * k, 2);
+    lines[2].fill(40, 42, 1);
+    lines[2].fill(80, 82, 2);
+    lines[2].fill(118, 120, 1);
+    lines[2].fill(150, 152, 3);
+    for (int k = 0; k < 8; k++) lines[3].fill(8 + 4 * k, 8 + 4 * k, 2);
+    lines[3].fill(40, 41, 1);
+    lines[3].fill(80, 152, 3);
+    for (int k = 0; k < 245; k++) lines[3].fill(160 + 6 * k, 160 + 6 * k, 2);
+    lines[4].fill(0, 1, 2);
+    lines[4].fill(40, 41, 1);
+    label_case("a label absorbed into label 255 with a linked run after its own", lines, -1);
   endtask
 
   // Two objects share valve column 2 (and 253 in the mirror), and a bridge far from it merges

@@ -9,6 +9,8 @@ package ejs_model_pkg;
   localparam int RUN_LIMIT = 256;
   localparam int WINDOW_LIMIT = 256;
   localparam int POOL_LABELS = 255;
+  localparam int BACKLOG_LIMIT = 64;
+  localparam int BACKLOG_MARGIN = 16;
   localparam int LINE_MODULO = 2048;
   localparam int HEIGHT_LIMIT = 256;
   localparam int COUNT_LIMIT = 4095;
@@ -153,6 +155,7 @@ package ejs_model_pkg;
     int id;
     bit reserved;
     bit mixed;
+    bit uncertain;
     ejs_object absorbed_by;
     int stored_line = -1;
     int stored_end = -1;
@@ -204,6 +207,7 @@ package ejs_model_pkg;
       if (other.reserved != reserved) mixed = 1;
       mixed |= other.mixed;
       reserved |= other.reserved;
+      uncertain |= other.uncertain;
       other.absorbed_by = this;
     endfunction
 
@@ -216,6 +220,12 @@ package ejs_model_pkg;
     int start;
     int stop;
   } window_t;
+
+  typedef struct {
+    int valve;
+    int start;
+    int stop;
+  } valve_window_t;
 
   typedef struct {
     int object_id;
@@ -264,6 +274,7 @@ package ejs_model_pkg;
 
     // queues: per valve, windows in start order
     window_t queue[VALVES][$];
+    valve_window_t maybe_windows[$];
     int period_windows;
     int period_inserts[int];
 
@@ -317,6 +328,7 @@ package ejs_model_pkg;
       line_end_held = 0;
       next_object_id = 0;
       for (int v = 0; v < VALVES; v++) queue[v].delete();
+      maybe_windows.delete();
       period_windows = 0;
       period_inserts.delete();
     endfunction
@@ -380,6 +392,10 @@ package ejs_model_pkg;
           if (rel_line(head.stop, line_now) <= 0) void'(queue[v].pop_front());
         end
       end
+      for (int i = maybe_windows.size() - 1; i >= 0; i--) begin
+        if (rel_line(maybe_windows[i].stop, line_now) < 0) maybe_windows.delete(i);
+        else if (rel_line(maybe_windows[i].start, line_now) <= 0) frame.unknown[maybe_windows[i].valve] = 1;
+      end
       frames[line_index] = frame;
       period_windows = 0;
       period_inserts.delete();
@@ -437,6 +453,7 @@ package ejs_model_pkg;
       int windows;
       bit aspect_ok;
       bit share_ok;
+      bit sure;
       result.object_id = record.id;
       result.reserved = record.reserved;
       result.x_min = record.x_min;
@@ -452,7 +469,7 @@ package ejs_model_pkg;
 
       // label 255 alone, or folded into a real label: never ejected, and the close count is open
       // when the surviving label is internal
-      if (record.reserved) begin
+      if (record.reserved && !record.uncertain) begin
         if (record.mixed) count(CNT_OBJECTS_CLOSED, 0, 1);
         count(CNT_OVERSIZE, 0, 1);
         flag(ST_OVERSIZE, 0);
@@ -460,10 +477,12 @@ package ejs_model_pkg;
         return;
       end
 
-      count(CNT_OBJECTS_CLOSED, 1);
+      // an uncertain object holds a label or label 255, depending on the FIFO backlog
+      sure = !record.uncertain;
+      count(CNT_OBJECTS_CLOSED, sure, 1);
       if (result.oversize) begin
-        count(CNT_OVERSIZE, 1);
-        flag(ST_OVERSIZE);
+        count(CNT_OVERSIZE, sure, 1);
+        flag(ST_OVERSIZE, sure);
         closes.push_back(result);
         return;
       end
@@ -483,10 +502,29 @@ package ejs_model_pkg;
         return;
       end
       period_windows += windows;
-      result.ejected = 1;
-      count(CNT_OBJECTS_EJECTED, 1);
-      for (int v = record.x_min >> 3; v <= record.x_max >> 3; v++)
-        insert(v, wrap_line(record.valve_first[v] + eject_delay), wrap_line(record.valve_last[v] + eject_delay));
+      result.ejected = sure;
+      count(CNT_OBJECTS_EJECTED, sure, 1);
+      for (int v = record.x_min >> 3; v <= record.x_max >> 3; v++) begin
+        int start = wrap_line(record.valve_first[v] + eject_delay);
+        int stop = wrap_line(record.valve_last[v] + eject_delay);
+        if (sure) begin
+          insert(v, start, stop);
+        end
+        else begin
+          valve_window_t maybe;
+          maybe.valve = v;
+          maybe.start = start;
+          maybe.stop = stop;
+          if (rel_line(stop, line_now) < 0) begin
+            count(CNT_LATE_WINDOWS, 0, 1);
+            flag(ST_LATE_WINDOW, 0);
+            continue;
+          end
+          count(CNT_WINDOWS_WRITTEN, 0, 1);
+          if (rel_line(start, line_now) <= 0 && rel_line(stop, line_now) >= 0) frames[line_index].unknown[v] = 1;
+          maybe_windows.push_back(maybe);
+        end
+      end
       closes.push_back(result);
     endfunction
 
@@ -535,6 +573,17 @@ package ejs_model_pkg;
       int run_held_root[$];
       ejs_object absorbed_now[$];
       int new_labels = 0;
+      int gap_held = 0;
+      int close_windows = 1;
+      int run_work[$];
+      bit run_waits[$];
+      int exhausted = 0;
+      int waiting = 0;
+      int next_run = 0;
+      ejs_object waiting_objects[$];
+      real extract_time = 0.0;
+      real labeler_time = 0.0;
+      real backlog_peak = 0.0;
       int dropped;
       bit consecutive;
 
@@ -568,6 +617,7 @@ package ejs_model_pkg;
         previous_objects.delete();
         line_end_held += walk_absorbed.size();
         walk_absorbed.delete();
+        foreach (closing[i]) if (!closing[i].reserved) gap_held++;
       end
 
       // find the previous runs that each run touches
@@ -606,6 +656,11 @@ package ejs_model_pkg;
         run_held_root.push_back(index);
       end
 
+      // the widest closing object sets the decision time that a run waiting for a label costs
+      foreach (closing[i])
+        if (!closing[i].reserved && closing[i].x_max >= 0 && (closing[i].x_max >> 3) - (closing[i].x_min >> 3) + 1 > close_windows)
+          close_windows = (closing[i].x_max >> 3) - (closing[i].x_min >> 3) + 1;
+
       // walk the runs in order: continue, merge or allocate
       foreach (runs[r]) begin
         ejs_object found[$];
@@ -617,8 +672,18 @@ package ejs_model_pkg;
             foreach (found[i]) if (found[i] == root) listed = 1;
             if (!listed) found.push_back(root);
           end
+        run_waits.push_back(0);
+        run_work.push_back(2);
         if (found.size() == 0) begin
           int held = line_end_held + new_labels;
+          run_work[r] = 1;
+
+          // with every label of the line before still held the run waits for a return
+          if (line_end_held + new_labels + held_roots.size() + walk_absorbed.size() + gap_held >= POOL_LABELS) begin
+            run_waits[r] = 1;
+            run_work[r] = 1 + 2 * close_windows;
+            waiting++;
+          end
           foreach (held_roots[i])
             if (held_root_continued[i] || held_root_end[i] + 1 >= runs[r].start) held++;
           foreach (walk_absorbed[i])
@@ -629,17 +694,24 @@ package ejs_model_pkg;
           end
           else begin
             target = new(next_object_id++, 1);
-            count(CNT_LABEL_EXHAUST, 1);
-            flag(ST_LABEL_EXHAUSTED);
+            exhausted++;
           end
+          if (run_waits[r]) waiting_objects.push_back(target);
         end
         else begin
           // label 255 survives every merge it takes part in, so a real label merged with it is
           // the one absorbed
           target = found[0];
           for (int i = 1; i < found.size(); i++) begin
-            if (!found[i].reserved) absorbed_now.push_back(found[i]);
-            else if (!target.reserved) absorbed_now.push_back(target);
+            if (!found[i].reserved) begin
+              absorbed_now.push_back(found[i]);
+            end
+            else if (!target.reserved) begin
+              // the run's own label, absorbed into label 255, is held to the end of the next line
+              absorbed_now.push_back(target);
+              target.stored_line = line_index;
+              target.stored_end = LINE_PIXELS;
+            end
             target.absorb(found[i]);
           end
         end
@@ -652,6 +724,39 @@ package ejs_model_pkg;
           target.stored_end = runs[r].stop;
         end
         run_objects.push_back(target);
+      end
+
+      // Estimate the FIFO backlog with the waits. Runs are taken with the beat of their end, the
+      // extractor runs one waiting token ahead of the labeler, and the read side sees a beat 3 cycles
+      // after its arrival.
+      for (int b = 0; b < line.beats && b < LINE_BEATS; b++) begin
+        int work = 0;
+        real arrival = 3.0 + 1.429 * b;
+        while (next_run < runs.size() && runs[next_run].stop / 4 == b) begin
+          work += run_work[next_run];
+          next_run++;
+        end
+        extract_time = (extract_time + 1.0 > arrival) ? extract_time + 1.0 : arrival;
+        if (work > 0) begin
+          if (labeler_time - 2.0 > extract_time) extract_time = labeler_time - 2.0;
+          labeler_time = ((labeler_time > extract_time) ? labeler_time : extract_time) + work;
+        end
+        if ((extract_time - 3.0) / 1.429 + 1.0 - b > backlog_peak) backlog_peak = (extract_time - 3.0) / 1.429 + 1.0 - b;
+      end
+
+      // A run that waits takes label 255 at once while the backlog is high, so the count is a range
+      // where the estimate comes near that level
+      if (waiting > 0 && backlog_peak >= BACKLOG_LIMIT - BACKLOG_MARGIN) begin
+        count(CNT_LABEL_EXHAUST, exhausted, waiting);
+        if (exhausted > 0) flag(ST_LABEL_EXHAUSTED);
+        else flag(ST_LABEL_EXHAUSTED, 0);
+        foreach (waiting_objects[i]) waiting_objects[i].uncertain = 1;
+      end
+      else begin
+        if (exhausted > 0) begin
+          count(CNT_LABEL_EXHAUST, exhausted);
+          flag(ST_LABEL_EXHAUSTED);
+        end
       end
 
       // closes, in walk order
