@@ -225,3 +225,84 @@ Second review
      - Bench ``slivers`` run (elapsed cycles of the sliver line, drop
        count) and ``queue`` run (every valve scanned in every line under
        full inserts).
+
+Review of the label release
+---------------------------
+
+A review of the change plan for the label release during the walk, made by
+reading the plan and the RTL and by a short simulation of the operation
+stream, found the faults below. The RTL, the specification and the model
+were changed as the fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The label supply is paced by the decision side. A run that waits for
+       a label waits for the close that returns it, and that close waits in
+       ``u_obj_accum`` for ``u_obj_decide``, so a pair costs about 3 cycles
+       for 1-window objects. A run per beat (*x* = 4 *j* + 2) after a full
+       line at *x* = 4 *j* needs a pair every 1.43 cycles and lost beats.
+     - high
+     - ``u_pix_rx`` flags a core-side FIFO fill of 64 beats or more
+       (``backlog_high``, registered). While it is set, a run that finds no
+       spare takes label 255 at once, and the closes of the current walk
+       are held while the pool is out. The pace and the scope of the
+       519-cycle figure are stated in sections Throughput and Pixel FIFO
+       depth and the run-density envelope. The model gives the number of
+       label-255 runs as a range on lines where the bound can act.
+     - Bench ``labels`` run, 256 runs one per beat after a full line:
+       ``BEATS_LOST`` stays 0 and every object is ejected or counted in
+       ``LABEL_EXHAUST``. Without the close hold the same case lost 138
+       beats.
+   * - 2
+     - Label 255 as survivor. When label 255 absorbs the run's own label X,
+       the run is stored with 255, so ``last_index[X]`` stays at an earlier
+       run while a label merged into X has a later stored run. X returned
+       early and was given to a new run while a find still went through it.
+     - high
+     - At the run's final step ``has_run[X]`` sets and ``last_index[X]``
+       takes the run's index (one pin register per run). X is then held to
+       the line-end release of the next line.
+     - Bench ``labels`` run, a label absorbed into label 255 with a linked
+       run after its own. Without the fix, valves 0 and 5 fired for an
+       object that holds a run of label 255.
+   * - 4
+     - A close found by the walk in the cycle that pending empties and the
+       queued map moves into it could be dropped or take the wrong line.
+     - high
+     - Pending counts as free only when both maps are empty, and the bit
+       goes into the map that holds the previous line, whose line number
+       each map carries. A close that goes straight out carries
+       ``prev_line`` on ``op_line``.
+     - Built as planned. No bench case forces that cycle, so it is covered
+       only by the close record checks of every run.
+   * - 5, 6
+     - ``last_index`` adds area, and its write and the pass-side lookups of
+       ``live_cur`` sat on the labeler's worst paths.
+     - high, medium
+     - The ``last_index`` write is registered and each entry is gated. The
+       resolved queue carries the live flag of its root besides the absorbed
+       flag, so the pass needs no 256-bit lookup. An assertion checks the
+       flag against ``live_cur``.
+     - Synthesis estimate: the labeler's worst path went from +0.005 ns
+       (``p_root[0]`` to ``free_map``) to +0.026 ns (``token_line[0]`` to
+       ``free_map``). The chip's worst path is now in ``u_obj_decide``
+       (+0.003 ns). Cells grew from 52,153 to 52,920 and area by 0.3%. The
+       floorplan check was not run.
+   * - 8
+     - RTL details. A term for closes in flight in ``release_expected``, a
+       second free at ``release_valid``, the choice of label for the spare
+       and the model's line gap.
+     - medium
+     - ``release_expected`` has no term for closes in flight and
+       ``release_valid`` only clears ``close_flight``. A returning label
+       enters the spare before a label from the encoder. The model treats a
+       line gap as a line with no previous runs.
+     - Bench ``labels`` and ``resets`` runs.

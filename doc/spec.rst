@@ -397,6 +397,17 @@ little more than its beats. A line whose runs crowd into part of the line can
 exceed 519, because the run-free beats queued behind the runs then add one
 cycle each.
 
+The 519-cycle limit covers lines whose runs never wait for a label. A run
+that waits for a label waits for the close that returns it, and that close
+waits in ``u_obj_accum`` until ``u_obj_decide`` can take it. A label wait
+therefore costs the closing object's decision time, about 2 cycles per
+window (section Close issue and rate), and a pair of a close and a new run
+of 1-window objects was measured at 3 cycles. A line of runs interleaved
+with a full previous line's runs can so exceed 519 busy cycles. The labels
+run reports such lines apart (section Verification figures), and the pixel
+FIFO bound of section Pixel FIFO depth and the run-density envelope keeps
+them from losing beats.
+
 Close issue and rate
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -419,7 +430,9 @@ feeds the issue. The label being issued is masked at the encoder input, so
 closes can go out in consecutive cycles. While a token waits for the walk, a
 close from the map leaves the next cycle to the walk. A close goes straight
 to the operation register only while no close of an earlier walk waits in a
-map, so closes reach ``u_obj_decide`` in walk order.
+map, so closes reach ``u_obj_decide`` in walk order. While the pixel FIFO
+backlog is high and the pool is out, the closes of the current walk wait in
+the maps (section Pixel FIFO depth and the run-density envelope).
 
 Between its issue and ``u_obj_decide``, a close passes the operation
 register, the accumulator's two-entry queue, two read stages and the close
@@ -582,6 +595,37 @@ positions, and only objects in the lost pixels are affected.
 
 The envelope run sends lines at the edge (no loss) and beyond it (loss
 counted and flagged, objects left and right of the lost pixels intact).
+
+Label waits add the decision time of a close to *W* (section Throughput).
+To keep the envelope, ``u_pix_rx`` flags the labeler when the FIFO fill seen
+on the core side reaches ``PIX_BACKLOG_LIMIT`` = 64 beats. The flag is
+registered from the synchronized write pointer, so it is up to 4 core cycles
+late, and up to 3 beats arrive in that time. From 64 beats a line thus has
+123 - 64 - 3 = 56 beats of room, which is 80 cycles of beats. While the flag
+is set, a run that needs a label and finds no spare takes label 255 at once,
+and the closes of the current walk are held while the pool is out, because a
+close holds the runs behind it. Closes of an earlier walk still go, so the
+close maps always make room. Below 64 beats the run waits as before. A
+line whose waits stay under the limit therefore keeps its outcome by walk
+order, and one that reaches it trades labels for beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Line after a full line of 1-pixel runs
+     - Peak beats
+     - Outcome with the bound
+   * - 256 runs at *x* = 8 *k* + 4, every run waits (3 cycles a pair)
+     - about 25
+     - no loss, no bound, every object ejected
+   * - 256 runs at *x* = 4 *j* + 2, one per beat, every run waits
+     - near 64
+     - no loss, 154 runs take label 255
+
+The peaks of the first row are from the service model, and the outcome of the
+second from the labels run. The second line counts 716 busy cycles and is
+reported apart from the 519-cycle figure.
 
 Closes share the operation path with the runs. A close waits in
 ``u_obj_accum`` until ``u_obj_decide`` can take it, and the runs behind it
@@ -779,8 +823,18 @@ neither continued nor closed, so one table serves both lines.
 The raw queue carries each previous run's index. When its head is resolved,
 the labeler compares ``last_index`` of the stored label with the index, and
 reads ``absorbed_prev`` of the stored label. Both reads take registers only.
-The resolved queue carries the stored label, the last-run flag and the
-absorbed flag. Label 255 is never flagged.
+The resolved queue carries the stored label, the last-run flag, the
+absorbed flag and whether its root is live on the current line. The live
+flag is read at the resolve and follows every later continuation and merge,
+so the pass needs no lookup. Label 255 is never flagged.
+
+When a merge makes label 255 absorb the run's own label *X*, the run is
+stored with label 255 and not with *X*. Labels merged into *X* may have
+stored runs after the last one of *X*, so at the run's final step
+``has_run[X]`` sets and ``last_index[X]`` takes the run's index. No run is
+stored with *X* at that index, so *X* is held until the line-end release of
+the next line. At most one such label exists per run, and one register
+holds it.
 
 Each 8-bit entry of ``last_index`` sits on a clock gate of its own that only
 its write opens, and ``scan_en`` opens all of them. The token buffer entries,
@@ -825,7 +879,8 @@ Exhaustion
 
 A run that needs a new label gets label 255 when no label is free, the spare
 register is empty, no close waits in either map and the walk-end detection is
-not due. Otherwise it waits for the next return. ``LABEL_EXHAUST`` counts the
+not due. Otherwise it waits for the next return, unless the pixel FIFO
+backlog is high, when it takes label 255 at once. ``LABEL_EXHAUST`` counts the
 run and ``STATUS.label_exhausted`` sets. An object that includes a run of
 label 255 is never ejected. Its close is issued and its record discarded.
 
@@ -841,7 +896,13 @@ are held. These labels are held:
 
 A previous run *p* is left of *r* when *p*.end + 1 < *r*.start. After a line
 gap the labels absorbed on the line before are held to the end of the line.
-The testbench model applies this rule and predicts every run of label 255.
+The testbench model applies this rule and predicts every run of label 255
+on lines where no run waits or the estimated backlog stays below 48 beats.
+It estimates the backlog with the service model, counting 1 + 2 *w* cycles
+for a waiting run, where *w* is the window count of the widest object that
+closes on the line. On other lines it gives the number of label-255 runs as
+a range, from the count by walk order up to the number of runs that may
+wait, and their objects as possibly ejected.
 A line of 256 separate objects exhausts the pool by one, and its last new
 object gets label 255. These cases of the labels run show the outcome:
 
@@ -1240,5 +1301,7 @@ The slivers run measures its line time (``LINE_ELAPSED`` 1,420 cycles
 against the 1,428-cycle line, section Worst line). The labels run prints the
 busy and elapsed cycles of the second of two interleaved disjoint 256-run
 lines, 736 and 818. That line is bound by the link, since its 512 steps take
-less than its 732 cycles of beats. The other figures of this
+less than its 732 cycles of beats. It also prints those of a line of 256 runs
+one per beat after a full line, 716 busy and 990 elapsed cycles, where 154
+runs take label 255 under the FIFO bound. The other figures of this
 document are derived estimates unless a run is named.
