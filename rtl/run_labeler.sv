@@ -205,6 +205,7 @@ module run_labeler
   logic        close_allowed_q;
   logic        close_issue;
   logic        close_hold;
+  logic        pool_out;
   logic        close_detect;
   logic        release_expected;
   logic [10:0] close_line;
@@ -499,10 +500,10 @@ module run_labeler
   // earlier walk always go out first.
   assign close_promote = pending_empty && !queued_empty;
 
-  // Hold the closes of the current walk while the pixel FIFO backlog is high and the pool is out,
-  // because a close holds the runs behind it for its decision time. Closes of an earlier walk still
-  // go, so that the maps always make room.
-  assign close_hold = backlog_high && !spare_valid && !old_waiting;
+  // Hold the closes of the current walk while the pixel FIFO backlog is high and the free map is
+  // empty, because a close holds the runs behind it for its decision time. Closes of an earlier walk
+  // still go, so that the maps always make room.
+  assign close_hold = backlog_high && pool_out && !old_waiting;
   assign old_waiting = (!pending_empty && !pending_current) || (!queued_empty && !queued_current);
   assign take_pending = close_promote ? queued_current : (pending_empty || pending_current);
   assign take_queued = !take_pending && (close_promote || queued_empty || queued_current);
@@ -1019,8 +1020,10 @@ module run_labeler
       pin_valid <= 1'b0;
       pin_label <= 8'd0;
       line_end_q <= 1'b0;
+      pool_out <= 1'b0;
     end else begin
       line_end_q <= step && step_line_end;
+      pool_out <= label_pool_ready && !free_found;
 
       // Keep the run's own label when label 255 absorbs it
       if (step && step_final_c) begin
