@@ -1319,7 +1319,10 @@ module apurimac_tb;
     bit [31:0] lost_before;
     bit [31:0] exhaust_before;
     bit [31:0] ejected_before;
+    bit [31:0] closed_before;
     bit [31:0] value;
+    int closed_min;
+    int closed_max;
     int exhaust_expected;
     int ejected_expected;
     int first_tick;
@@ -1327,6 +1330,9 @@ module apurimac_tb;
     reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, lost_before);
     reg_read(REG_COUNTER_BASE + CNT_LABEL_EXHAUST, exhaust_before);
     reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, ejected_before);
+    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_CLOSED, closed_before);
+    closed_min = model.counter_min[CNT_OBJECTS_CLOSED];
+    closed_max = model.counter_max[CNT_OBJECTS_CLOSED];
     exhaust_expected = model.counter_min[CNT_LABEL_EXHAUST];
     ejected_expected = model.counter_min[CNT_OBJECTS_EJECTED];
     queue_lines(lines);
@@ -1360,6 +1366,11 @@ module apurimac_tb;
       expect_equal({what, ": objects ejected or counted in LABEL_EXHAUST"},
                    (value - ejected_before) + (exhausted - exhaust_before), objects);
     end
+    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_CLOSED, value);
+    closed_min = model.counter_min[CNT_OBJECTS_CLOSED] - closed_min;
+    closed_max = model.counter_max[CNT_OBJECTS_CLOSED] - closed_max;
+    expect_true($sformatf("%s: %0d objects closed, model %0d to %0d", what, value - closed_before, closed_min, closed_max),
+                value - closed_before >= closed_min && value - closed_before <= closed_max);
     reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, value);
     expect_equal({what, ": BEATS_LOST"}, value, lost_before);
     check_counters(what);
@@ -1373,6 +1384,7 @@ module apurimac_tb;
     ejs_line line;
     power_up();
     reg_write(REG_EJECT_DELAY, 4);
+    closes_behind_closes();
 
     progress("4 groups of 120 pairs that merge on their third line");
     for (int group = 0; group < 4; group++) begin
@@ -1447,12 +1459,9 @@ module apurimac_tb;
       label_case("16 dense random lines", lines, -1);
 
       // A run per beat next to a full line waits a close's decision time for each label, so the
-      // backlog passes its limit and the runs after that take label 255 at once. The closes held
-      // meanwhile go out up to two lines late, which a delay of 4 lines would make late windows.
-      reg_write(REG_EJECT_DELAY, 16);
+      // backlog passes its limit and the runs after that take label 255 at once
       lines = '{specks(0, 4, 256, 1), specks(2, 4, 256, 2)};
       label_case("256 runs one per beat after a full line", lines, 1, 512);
-      reg_write(REG_EJECT_DELAY, 4);
 
       label_into_reserved();
     end
@@ -1493,6 +1502,32 @@ module apurimac_tb;
     lines[4].fill(0, 1, 2);
     lines[4].fill(40, 41, 1);
     label_case("a label absorbed into label 255 with a linked run after its own", lines, -1);
+  endtask
+
+  // The walk-end closes of 250 two-window objects, rejected by area at four cycles each, are still
+  // in the pending map when the next walk passes four specks. Their closes go into the queued map,
+  // which moves into pending when it empties.
+  task automatic closes_behind_closes();
+    ejs_line lines[$];
+    for (int i = 0; i < 3; i++) begin
+      ejs_line line = new;
+      lines.push_back(line);
+    end
+    for (int k = 5; k < 255; k++) lines[0].fill(8 * k + 7, 8 * k + 8, 1);
+    for (int k = 0; k < 4; k++) lines[1].fill(8 * k, 8 * k, 2);
+    lines[2].fill(100, 101, 3);
+    reg_write(REG_AREA_MIN, 3);
+    label_case("closes of a walk behind the closes of the walk before", lines, -1);
+    reg_write(REG_AREA_MIN, 1);
+
+    // Report the elapsed time of these lines apart, since the rejects alone take more than a line,
+    // and clear the maxima, which only this case has set so far
+    begin
+      bit [31:0] elapsed;
+      reg_read(REG_LINE_ELAPSED_MAX, elapsed);
+      progress($sformatf("worst LINE_ELAPSED of the rejects %0d cycles, reported apart", elapsed));
+      reg_write(REG_LINE_BUSY_MAX, 0);
+    end
   endtask
 
   // Two objects share valve column 2 (and 253 in the mirror), and a bridge far from it merges
@@ -2563,7 +2598,7 @@ module apurimac_tb;
       "slivers": limit_ns = 0.4e6;
       "resets": limit_ns = 1.2e6;
       "envelope": limit_ns = 0.8e6;
-      "labels": limit_ns = 2.6e6;
+      "labels": limit_ns = 3.0e6;
       "queue": limit_ns = 2.5e6;
       "wrap": limit_ns = 12.0e6;
       "ring": limit_ns = 1.0e6;
