@@ -253,14 +253,15 @@ were changed as the fix says.
      - ``u_pix_rx`` flags a core-side FIFO fill of 64 beats or more
        (``backlog_high``, registered). While it is set, a run that finds no
        spare takes label 255 at once, and the closes of the current walk
-       are held while the pool is out. The pace and the scope of the
+       are held while the free map is empty. The pace and the scope of the
        519-cycle figure are stated in sections Throughput and Pixel FIFO
        depth and the run-density envelope. The model gives the number of
        label-255 runs as a range on lines where the bound can act.
      - Bench ``labels`` run, 256 runs one per beat after a full line:
        ``BEATS_LOST`` stays 0 and every object is ejected or counted in
        ``LABEL_EXHAUST``. Without the close hold the same case lost 138
-       beats.
+       beats, and with the hold tied to an empty spare it lost 141 in one
+       phase of the bench.
    * - 2
      - Label 255 as survivor. When label 255 absorbs the run's own label X,
        the run is stored with 255, so ``last_index[X]`` stays at an earlier
@@ -281,8 +282,11 @@ were changed as the fix says.
        goes into the map that holds the previous line, whose line number
        each map carries. A close that goes straight out carries
        ``prev_line`` on ``op_line``.
-     - Built as planned. No bench case forces that cycle, so it is covered
-       only by the close record checks of every run.
+     - Bench ``labels`` run, closes of a walk behind the closes of the walk
+       before: 250 rejects keep pending busy while the next walk records
+       closes into queued, which then moves into pending. The case checks
+       its count of closed objects, which a queued map that drops its closes
+       fails. The same cycle of promotion and record is not forced.
    * - 5, 6
      - ``last_index`` adds area, and its write and the pass-side lookups of
        ``live_cur`` sat on the labeler's worst paths.
@@ -291,10 +295,9 @@ were changed as the fix says.
        resolved queue carries the live flag of its root besides the absorbed
        flag, so the pass needs no 256-bit lookup. An assertion checks the
        flag against ``live_cur``.
-     - Synthesis estimate: the labeler's worst path went from +0.005 ns
-       (``p_root[0]`` to ``free_map``) to +0.026 ns (``token_line[0]`` to
-       ``free_map``). The chip's worst path is now in ``u_obj_decide``
-       (+0.003 ns). Cells grew from 52,153 to 52,920 and area by 0.3%. The
+     - Synthesis estimate: the worst path went from +0.005 ns
+       (``p_root[0]`` to ``free_map``) to +0.02 ns (``token_end[0]`` to
+       ``live_cur``). Cells grew from 52,153 to 52,989 and area by 0.3%. The
        floorplan check was not run.
    * - 8
      - RTL details. A term for closes in flight in ``release_expected``, a

@@ -431,8 +431,8 @@ closes can go out in consecutive cycles. While a token waits for the walk, a
 close from the map leaves the next cycle to the walk. A close goes straight
 to the operation register only while no close of an earlier walk waits in a
 map, so closes reach ``u_obj_decide`` in walk order. While the pixel FIFO
-backlog is high and the pool is out, the closes of the current walk wait in
-the maps (section Pixel FIFO depth and the run-density envelope).
+backlog is high and the free map is empty, the closes of the current walk
+wait in the maps (section Pixel FIFO depth and the run-density envelope).
 
 Between its issue and ``u_obj_decide``, a close passes the operation
 register, the accumulator's two-entry queue, two read stages and the close
@@ -603,8 +603,8 @@ registered from the synchronized write pointer, so it is up to 4 core cycles
 late, and up to 3 beats arrive in that time. From 64 beats a line thus has
 123 - 64 - 3 = 56 beats of room, which is 80 cycles of beats. While the flag
 is set, a run that needs a label and finds no spare takes label 255 at once,
-and the closes of the current walk are held while the pool is out, because a
-close holds the runs behind it. Closes of an earlier walk still go, so the
+and the closes of the current walk are held while the free map is empty,
+because a close holds the runs behind it. Closes of an earlier walk still go, so the
 close maps always make room. Below 64 beats the run waits as before. A
 line whose waits stay under the limit therefore keeps its outcome by walk
 order, and one that reaches it trades labels for beats.
@@ -621,11 +621,12 @@ order, and one that reaches it trades labels for beats.
      - no loss, no bound, every object ejected
    * - 256 runs at *x* = 4 *j* + 2, one per beat, every run waits
      - near 64
-     - no loss, 154 runs take label 255
+     - no loss, 151 runs take label 255
 
 The peaks of the first row are from the service model, and the outcome of the
-second from the labels run. The second line counts 716 busy cycles and is
-reported apart from the 519-cycle figure.
+second from the labels run, where the count moves by about ten with the
+phase of the line. The second line counts 713 busy cycles and is reported
+apart from the 519-cycle figure.
 
 Closes share the operation path with the runs. A close waits in
 ``u_obj_accum`` until ``u_obj_decide`` can take it, and the runs behind it
@@ -1300,8 +1301,11 @@ three figures below. It also prints the worst ``LINE_ELAPSED`` and
 The slivers run measures its line time (``LINE_ELAPSED`` 1,420 cycles
 against the 1,428-cycle line, section Worst line). The labels run prints the
 busy and elapsed cycles of the second of two interleaved disjoint 256-run
-lines, 736 and 818. That line is bound by the link, since its 512 steps take
+lines, 737 and 818. That line is bound by the link, since its 512 steps take
 less than its 732 cycles of beats. It also prints those of a line of 256 runs
-one per beat after a full line, 716 busy and 990 elapsed cycles, where 154
-runs take label 255 under the FIFO bound. The other figures of this
+one per beat after a full line, 713 busy and 997 elapsed cycles, where 151
+runs take label 255 under the FIFO bound. The labels run starts with 250
+two-window objects rejected by area, whose closes take 4 cycles each and
+run on into the next line. It prints their ``LINE_ELAPSED`` of 1,779 cycles
+apart and then clears the maxima. The other figures of this
 document are derived estimates unless a run is named.
