@@ -274,6 +274,17 @@ were changed as the fix says.
      - Bench ``labels`` run, a label absorbed into label 255 with a linked
        run after its own. Without the fix, valves 0 and 5 fired for an
        object that holds a run of label 255.
+   * - 3
+     - Gating of the labeler's banks. ``p_root`` in the resolved queue
+       follows merges in every cycle, and the head of the token buffer
+       loads on a read as well as on a write, so neither bank may be gated
+       on its push, pop or write alone.
+     - high
+     - The enable of each resolved queue entry includes a merge that moves
+       its root, and the enable of the token head includes the read.
+     - Checked in the RTL. Bench ``labels`` and ``workload`` runs, and the
+       assertion that the live flags of the resolved queue follow
+       ``live_cur``.
    * - 4
      - A close found by the walk in the cycle that pending empties and the
        queued map moves into it could be dropped or take the wrong line.
