@@ -559,7 +559,8 @@ package ejs_model_pkg;
     // run not left of the new run, the labels absorbed on the previous line whose last stored run is
     // not left of it, and every label given out on this line. A label absorbed without a stored run
     // on its line is free at that line's end. After a line gap the absorbed labels of the line before
-    // are held to the end of the line.
+    // are held to the end of the line. A label that label 255 absorbs from a run is held to the end
+    // of the next line.
     function void process_line(ejs_line line);
       run_t runs[$];
       ejs_object run_objects[$];
