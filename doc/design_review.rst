@@ -320,3 +320,70 @@ were changed as the fix says.
        enters the spare before a label from the encoder. The model treats a
        line gap as a line with no previous runs.
      - Bench ``labels`` and ``resets`` runs.
+
+Review of the clock gating
+--------------------------
+
+The same review covered the plan for the clock gates of the register banks.
+Its findings on the units other than the labeler are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 3
+     - Banks that load under more than one condition. ``close_valid`` and
+       ``release_valid`` of ``u_obj_accum`` clear on a take, ``beat_valid``
+       of ``u_pix_rx`` clears when its beat is taken, the frame register of
+       ``u_valve_scan`` also clears when the frame enable falls, the valve
+       state is written a bit at a time and the ring's send shifter loads
+       some bits alone. Gated on the named enable, a close would be taken
+       twice, a beat taken again or a frame kept for a line.
+     - high
+     - Each gate's enable is the bank's whole load condition, single-bit
+       valid registers and bit maps stay on free clocks, and the gates of
+       banks with a reset are also open while the reset is asserted.
+     - ``make trace`` on the freeze RTL and on the gated RTL: every output
+       change of all twelve bench runs is identical. Equivalence of the
+       placed netlist with the RTL, which also fails once a gate's enable is
+       moved to another net.
+   * - 7
+     - Gated subtrees add the gate's delay and a tree of their own, so
+       gated and free flops, and the SRAMs, arrive at different times, and
+       shift-mode hold between them needs repair.
+     - medium
+     - The tree is built below each gate, gates stand at the centre of
+       their banks, port registers stand at their pads, and hold in shift
+       mode is repaired last on the routed wires (runs R8 and R9 in
+       ``runs/closing_gated.rst``).
+     - Sign-off ``slack`` and ``clocks`` of the release run; floorplan check
+       items ``clock_gates_notch`` and ``clock_gates_centred``.
+   * - 9
+     - The plan's list of banks did not match the RTL: ``u_win_queue`` has no
+       per-valve or per-window registers, and 2,048 of the enabled flops are
+       bit maps.
+     - medium
+     - The banks were taken from the RTL as written and are listed by unit
+       in ``runs/clock_gating.rst``.
+     - Per-unit synthesis before and after (``make synth-units``).
+   * - 10
+     - A gate on the valve lanes would add its delay to the lanes but not to
+       the latch or the forwarded ``valve_clk``.
+     - low
+     - The eight lane registers stay on the free ``valve_div`` clock.
+     - Sign-off port skew and output budgets of the valve link.
+   * - 11
+     - Every RTL simulation needs the gate cell's model, the scan enable's
+       fanout grows by the gates, and equivalence and the structure check
+       must accept the gates.
+     - low
+     - The simulator gets the kit's cell models and the unit benches the
+       gate's model; the gates' test enables are part of the scan enable
+       tree.
+     - ``make bench``, the sign-off bench, ``tests/units/run.sh``, sign-off
+       ``structure`` and ``equiv``, floorplan check ``scan_enable_fanout``.
