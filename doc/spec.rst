@@ -83,15 +83,17 @@ count follows.
 Planned size
 ------------
 
-The planned size is 42,000 standard cells without buffers and ties. It comes
-from the synthesis of the RTL with its register banks on gated clocks, which
-gives 41,386 such cells (42,802 with buffers and ties) for 9,851 registers and
-184 clock gates. The requirements give about 31,000 cells. That figure was an
-estimate made before any synthesis, for about 5,000 registers. The RTL holds
-twice as many, and the beat-numbered 128-entry pixel FIFO alone holds 2,176.
+The planned size is 52,000 standard cells without buffers and ties. It comes
+from the synthesis of the RTL as released, with the label release during the
+walk and every register bank on a gated clock, which gives 51,014 such cells
+(52,925 with buffers and ties) for 12,511 registers and 449 clock gates. The
+requirements give about 31,000 cells. That figure was an estimate made before
+any synthesis, for about 5,000 registers. The RTL holds two and a half times
+as many: the beat-numbered 128-entry pixel FIFO alone holds 2,176, and the
+last-run table of the label release 2,048.
 
 The count by unit comes from synthesizing each unit alone with the chip's
-library and settings (``make synth-units``).
+library and settings (``make synth-units``, on the RTL of commit 2c032ec).
 
 .. list-table::
    :header-rows: 1
@@ -102,20 +104,20 @@ library and settings (``make synth-units``).
      - Cells
      - Cells without buffers and ties
    * - ``u_pix_rx``
-     - 2,279
+     - 2,280
      - 131
-     - 4,761
-     - 4,356
+     - 4,794
+     - 4,392
    * - ``u_run_extract``
      - 220
      - 7
      - 905
      - 880
    * - ``u_run_labeler``
-     - 2,676
-     - 0
-     - 16,998
-     - 16,673
+     - 5,335
+     - 265
+     - 26,929
+     - 26,186
    * - ``u_obj_accum``
      - 1,676
      - 12
@@ -152,23 +154,26 @@ library and settings (``make synth-units``).
      - 32
      - 31
    * - sum of the units
-     - 9,835
-     - 184
-     - 42,750
-     - 41,277
+     - 12,495
+     - 449
+     - 52,714
+     - 50,826
    * - chip, synthesized whole
-     - 9,851
-     - 184
-     - 42,802
-     - 41,386
+     - 12,511
+     - 449
+     - 52,925
+     - 51,014
 
-The chip holds 52 cells more than its units. The core's own 16-bit cycle
-counter and the logic between the units account for them, less what the whole
-synthesis saves across the unit borders. ``u_run_labeler`` has no clock gate
-in this count and keeps the hold multiplexers of its registers.
+The chip holds 188 cells more than its units without buffers and ties. The
+core's own 16-bit cycle counter and the logic between the units account for
+them, less what the whole synthesis saves across the unit borders.
+``u_run_labeler`` grew from 16,998 cells and 2,676 registers at the freeze to
+26,929 and 5,335 with the release, and the gates of the other units took
+about 10,800 cells out of theirs (``runs/clock_gating.rst``).
 
-After global placement with scan flops the cells take 1,006,845 um2, which is
-45.0% of the L against the 47.0% at the RTL freeze.
+After global placement with scan flops the cells take about 1,268,000 um2,
+which is 51.3% of the L, against the 47.0% of the RTL freeze on the same
+outline. The outline stays that of the freeze, whose die is a locked goal.
 
 A bank of eight or more registers that loads under one enable is clocked
 through its own ``clk_gate`` instance (``u_gate_*``) in its unit. The
