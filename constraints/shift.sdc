@@ -28,13 +28,18 @@ set_load 10.0 [all_outputs]
 # arrival at the registers.
 
 # Tester inputs and outputs
-# The tester drives and strobes every pin a quarter of a scan period from the
-# clock, with the same 0.5 ns hold margin as the pixel link. valve_clk carries
-# scan_clk itself in this mode and is strobed like the other outputs.
+# The tester changes its inputs between 5 and 10 ns after the scan clock's edge
+# at the pins, and strobes the outputs a quarter of a scan period from it.
+# The inputs may not change earlier: in shift mode every domain is clocked from
+# the clk_core pad through the clock muxes and its gated tree, about 5 ns late
+# at the pixel port registers, and a hold margin of only 0.5 ns there would need
+# delay cells on the pad nets that the pixel link's setup shares in func mode.
+# valve_clk carries scan_clk itself in this mode and is strobed like the other
+# outputs.
 set tester_inputs [get_ports {pix_sol pix_valid pix_data[*] ring_in_frame ring_in_data}]
 set tester_outputs [get_ports {valve_data[*] valve_clk valve_latch ring_out_frame ring_out_data fault}]
 set outside [list -clock scan_clk]
-set_input_delay {*}$outside -min 0.5 $tester_inputs
+set_input_delay {*}$outside -min 5.0 $tester_inputs
 set_input_delay {*}$outside -max 10.0 $tester_inputs
 set_output_delay {*}$outside -min 0.0 $tester_outputs
 set_output_delay {*}$outside -max 10.0 $tester_outputs

@@ -64,12 +64,14 @@ modes = ["func"]
 load_ff = 10000
 
 # Tester budgets in shift
-# The specification sets none for the scan chains, so the tester gets a quarter
-# of the 40 ns shift period on each side.
+# The specification sets none for the scan chains. The tester changes its
+# inputs between 5 and 10 ns after the scan clock's edge and strobes the outputs
+# within a quarter of the 40 ns shift period; constraints/shift.sdc gives why the
+# inputs may not change earlier.
 [[timing.port]]
 name = ["pix_sol", "pix_valid", "pix_data*", "ring_in_*"]
 modes = ["shift"]
-input_ns = [0.5, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = ["valve_*", "ring_out_*", "fault"]
