@@ -318,7 +318,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 signoff: finish
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) em scan-shift xcheck bus-report check-floorplan
+	$(MAKE) -k em scan-shift xcheck bus-report check-floorplan
 
 # Current density of the power grid, from the sign-off run's drop analysis
 em:
