@@ -56,16 +56,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "placement: $moved_gates clock gates moved to the centre of their registers"
 
-# Stand the port registers at their pads
+# Stand the port registers of each clock together, next to their pads
 # A register that takes a pad's input or drives a pad's output is timed at
 # the pin against its clock's mean arrival at such registers, so the port
 # registers of one clock must share the leaves of its tree. The placer pulls
-# them towards their wide fanout instead; each goes next to its pad, on the
-# core side, and legalization finds the nearest free site.
+# them towards their wide fanout instead, and standing each at its own pad
+# still spread the pixel registers over 760 um and 0.58 ns of arrival. They
+# go to the centre of their pads, on the core side, where the tree gives them
+# one cluster; legalization finds the nearest free sites.
 set block [ord::get_db_block]
 set core_box [$block getCoreArea]
 set port_register_gap [expr {round(20.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set moved_registers 0
+set port_groups {}
 foreach pad [$block getInsts] {
     if {![[$pad getMaster] isPad]} {
         continue
@@ -88,14 +90,33 @@ foreach pad [$block getInsts] {
     set pad_box [$pad getBBox]
     set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
     set y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    foreach register $registers {
+        set clock_pin [$register findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        dict lappend port_groups [[$clock_pin getNet] getName] [list $register $x $y]
+    }
+}
+set moved_registers 0
+dict for {clock_name members} $port_groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        lassign $member register x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
     set x [expr {min(max($x, [$core_box xMin] + $port_register_gap), [$core_box xMax] - $port_register_gap)}]
     set y [expr {min(max($y, [$core_box yMin] + $port_register_gap), [$core_box yMax] - $port_register_gap)}]
-    foreach register $registers {
-        $register setLocation $x $y
+    foreach member $members {
+        [lindex $member 0] setLocation $x $y
         incr moved_registers
     }
 }
-puts "placement: $moved_registers port registers moved to their pads"
+puts "placement: $moved_registers port registers moved beside their pads, in [dict size $port_groups] groups by clock"
 
 # Repair slew, capacitance and fanout
 # This also builds the buffer tree of the scan enable.
