@@ -74,6 +74,83 @@ report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
     >> $reports_dir/5_3_eco_before.rpt
 
+# Balance the clock arrival at the port registers
+# The sign-off holds the registers on port paths of one clock within 0.5 ns of
+# their mean arrival, and the tree had left one pixel port register 0.54 ns
+# early on a leaf of its own. Each port register more than 0.25 ns ahead of
+# its clock's mean gets clock buffers ahead of its clock pin.
+proc clock_latency {pin} {
+    with_output_to_variable text {
+        report_checks -from $pin -path_delay max -format full
+    }
+    if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $text -> delay]} {
+        return ""
+    }
+    return $delay
+}
+
+proc port_register_groups {} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach pad [$block getInsts] {
+        if {![[$pad getMaster] isPad]} {
+            continue
+        }
+        set pad_pin [expr {[$pad findITerm p2c] ne "NULL" ? [$pad findITerm p2c] : [$pad findITerm c2p]}]
+        if {$pad_pin eq "NULL" || [$pad_pin getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$pad_pin getNet] getITerms] {
+            set inst [$iterm getInst]
+            set clock_pin [$inst findITerm CLK]
+            if {$inst eq $pad || ![[$inst getMaster] isSequential] || $clock_pin eq "NULL"
+                    || [$clock_pin getNet] eq "NULL" || [[$iterm getMTerm] getName] ni {D Q}} {
+                continue
+            }
+            dict set groups [[$clock_pin getNet] getName] [$inst getName] 1
+        }
+    }
+    return $groups
+}
+
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+set balance_buffers 0
+dict for {clock_net members} [port_register_groups] {
+    set latencies {}
+    foreach name [dict keys $members] {
+        set latency [clock_latency [get_pins -of_objects [get_cells $name] -filter "name == CLK"]]
+        if {$latency ne ""} {
+            dict set latencies $name $latency
+        }
+    }
+    if {[dict size $latencies] < 2} {
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    dict for {name latency} $latencies {
+        set early [expr {$mean - $latency}]
+        if {$early <= 0.25} {
+            continue
+        }
+        set count [expr {int(ceil(($early - 0.1) / 0.12))}]
+        set box [[[ord::get_db_block] findInst $name] getBBox]
+        set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+        for {set index 0} {$index < $count} {incr index} {
+            set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $location \
+                -buffer_name port_skew_buffer -net_name port_skew_net
+            incr balance_buffers
+        }
+        puts [format "eco: %s arrives %.3f ns ahead of the mean %.3f ns of its port registers, %d clock buffers" \
+            $name $early $mean $count]
+    }
+}
+puts "eco: $balance_buffers clock buffers ahead of port registers"
+
 # Repair what is short, in up to three rounds
 # The margins are the flow's own, so that the sign-off extraction, which is
 # not this one, still finds the paths met. Each round routes its changes and
@@ -82,17 +159,18 @@ set eco_rounds 3
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup_short [expr {$setup_before < $setup_margin}]
     set hold_short [expr {$hold_before < $hold_margin}]
-    if {!$setup_short && !$hold_short && $drv_before == 0} {
+    if {!$setup_short && !$hold_short && $drv_before == 0 && ($round > 1 || $balance_buffers == 0)} {
         puts "eco: round $round: nothing short, the routed database is kept"
         break
     }
     set setup_start $setup_before
 
-    # Note the cells and nets before the repair
-    set block [ord::get_db_block]
-    set cells_before {}
-    foreach inst [$block getInsts] {
-        dict set cells_before [$inst getName] [[$inst getMaster] getName]
+    # Note the cells before the repair, the port balance's buffers counting into the first round
+    if {$round > 1} {
+        set cells_before {}
+        foreach inst [$block getInsts] {
+            dict set cells_before [$inst getName] [[$inst getMaster] getName]
+        }
     }
 
     # Repair on the extracted wires
