@@ -11,9 +11,8 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of commit 5a8b440 (run R7),
-and each names the command that prints it. They will be taken again on the
-release layout.
+Figures taken from the layout come from the layout of the release run R10
+(release 1.0, commit 4813e60), and each names the command that prints it.
 
 Supplies
 --------
@@ -44,12 +43,50 @@ The ranges are the corners at which the chip is timed and signed off (slow,
 typical and fast, from 1.08 V and 3.0 V at 125 C to 1.32 V and 3.6 V at
 -40 C). Every side has at least one pair of each core supply, and the left,
 bottom, right and top sides each have one I/O pair. The pins are listed in
-the pad list, section Pins. Connect every supply pin. The static drop of
-0.86% per rail (run R7) was computed with the grid fed over all its top
-straps, not from the pads, so it does not show what a missing pad would cost.
+the pad list, section Pins. Connect every supply pin.
+
+The sign-off (``make signoff``) computes the static drop of the core
+supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
+its pads. On the layout of the release run R10 it finds 0.649% on VDD
+(7.79 mV) and 0.684% on VSS (8.21 mV), against a limit of 3%. The current of the pad cells is left
+out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
+SRAM. Every pad was connected in this analysis, so it does not show what a
+missing pad would cost.
 
 Decouple each VDD/VSS pair and each IOVDD/IOVSS pair at its pins. The chip
 holds no decap cells, so the board and the package carry all decoupling.
+
+Power
+-----
+
+On the workload run of the sign-off testbench (825 us of traffic, every clock
+at its functional period) the layout of the release run R10 takes 58.1 mW at
+the typical corner (1.2 V, 25 C). The layout of run R7, before the register
+banks were given clock gates, took 87.7 mW on the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Power (mW)
+   * - clock trees and gates
+     - 18.3
+   * - registers and latches
+     - 31.0
+   * - combinational logic
+     - 1.3
+   * - SRAMs
+     - 3.0
+   * - pad cells
+     - 4.5
+   * - total
+     - 58.1
+
+Leakage is 0.02 mW of the total. The switching activity comes from a
+simulator run without cell delays, so glitch power is left out. No figure
+exists for the shift mode, in which every clock gate is open and every
+register is clocked at 25 MHz.
 
 Power-up, clocks and reset
 --------------------------
@@ -123,7 +160,7 @@ pins.
      - ``clk_core`` clocks every register as ``scan_clk`` (40 ns). Every
        domain's reset comes straight from ``rst_n``, past its synchronizer,
        and ``ring_rst_n`` and the two reset bits of ``CONTROL`` are masked.
-       Every clock gate is open and the flops shift through their scan
+       All 449 clock gates are open and the flops shift through their scan
        inputs. ``valve_data[3:0]`` carry the chain outputs.
 
 ``test_mode`` selects the clocks through plain multiplexer cells
@@ -136,14 +173,31 @@ the functional inputs of every flop in one ``scan_clk`` cycle, but no
 capture mode is constrained or signed off, so treat such patterns as
 untimed.
 
+Every bank of eight or more registers that loads under one enable is clocked
+through a clock gate of its own (``clk_gate``, instances ``u_gate_*``), 449 in
+all. The gate's test enable is ``scan_en``. With ``scan_en`` at 1 every gate
+is open, so every register takes a clock edge on every ``scan_clk`` cycle and
+the chains shift whatever the functional enables are. The tester therefore
+sees every register switch on each shift edge, which the gated functional
+mode never does, and the power figures above do not cover it. With
+``scan_en`` at 0 each gate follows its functional enable, also in a capture
+cycle. The gates of banks with a reset are open while that reset is
+asserted. ``scan_en`` must stay low in functional operation, because it also
+selects the scan input of every flop.
+
 Scan chains
 -----------
 
 The layout flow replaces every flop by its scan twin and stitches four
-chains (``flow/scan.tcl``). The flops are split into four bands by their
-height on the die, one band a chain, and each chain runs through the clock
-domains in the order ``pix_clk``, ``ring_clk``, ``clk_core`` and
-``valve_div``. In shift mode each of these domains is clocked by
+chains (``flow/scan.tcl``). Each chain starts at the pixel port register that
+its scan input feeds (``u_pix_rx.data_q[N]`` behind ``pix_data[N]``). That
+register stands at its pad and is timed against the pixel link's budget in
+functional mode. A chain that started in another domain would take the scan
+input across clocks, and the hold delay that shift mode needs there would
+sit on the pad's net, which the pixel link shares. The other flops are split
+into four bands by their height on the die, one band a chain, and each chain
+runs through the clock domains in the order ``pix_clk``, ``ring_clk``,
+``clk_core`` and ``valve_div``. In shift mode each of these domains is clocked by
 ``clk_core`` through its own multiplexer and clock tree, so a lockup latch
 (``sg13g2_dllrq_1``, named ``scan_lockup_C_N``) stands wherever a chain
 passes from one tree to the next. The latch is transparent while the clock
@@ -152,50 +206,62 @@ the skew between the trees. No chain ends on the first stage of a
 synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 ``test_mode``) puts the chain's last flop ahead of its output pad.
 
-The lengths below are printed by ``make check-floorplan`` on the placed
-layout of commit 5a8b440 (run R7).
+The placement step prints the chains as it stitches them (the lines that
+begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
+checks them on the placed layout. In the release run R10 they read:
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Scan in
+     - First flop
      - Scan out
      - Flops
      - Lockup latches
    * - 0
      - ``pix_data[0]`` (pin 11)
+     - ``u_pix_rx.data_q[0]``
      - ``valve_data[0]`` (pin 37)
-     - 2,462
+     - 3,127
      - 1
    * - 1
      - ``pix_data[1]`` (pin 10)
+     - ``u_pix_rx.data_q[1]``
      - ``valve_data[1]`` (pin 38)
-     - 2,463
+     - 3,128
      - 1
    * - 2
      - ``pix_data[2]`` (pin 9)
+     - ``u_pix_rx.data_q[2]``
      - ``valve_data[2]`` (pin 39)
-     - 2,463
+     - 3,128
      - 1
    * - 3
      - ``pix_data[3]`` (pin 8)
+     - ``u_pix_rx.data_q[3]``
      - ``valve_data[3]`` (pin 40)
-     - 2,463
+     - 3,128
      - 3
 
-All 9,851 scan flops are on the chains. A latch passes its data on without a
-shift cycle of its own, so a chain of *N* flops needs *N* shift cycles, and
-2,463 cycles at 40 ns take 98.5 us to load or unload. ``make scan-shift``
+All 12,511 scan flops are on the chains. A latch passes its data on without
+a shift cycle of its own, so a chain of *N* flops needs *N* shift cycles, and
+3,128 cycles at 40 ns take 125.1 us to load or unload. ``make scan-shift``
 shifts four patterns through every chain of the routed netlist in the
 simulator and checks that each comes out whole.
 
 Tester budgets in shift mode
 ----------------------------
 
-The specification sets no budget for the scan pins, so the shift mode's
-constraints (``constraints/shift.sdc``) give the tester a quarter of the
-40 ns period on each side.
+The specification sets no budget for the scan pins. The shift mode's
+constraints (``constraints/shift.sdc``) let the tester change its inputs from
+5 to 10 ns after the scan clock's edge, and leave the outputs a quarter of
+the 40 ns period before the next edge, as in earlier layouts. The inputs must
+not change earlier. In shift mode
+the pixel port registers take their clock from the ``clk_core`` pin through
+the clock multiplexers and the gated pixel tree, some nanoseconds after the
+edge at the pin. A hold margin of 0.5 ns there would need delay cells on the
+pad nets, which the pixel link's setup shares in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +271,7 @@ constraints (``constraints/shift.sdc``) give the tester a quarter of the
      - Budget against ``clk_core`` (``scan_clk``) at the pins
    * - ``pix_sol``, ``pix_valid``, ``pix_data[7:0]``, ``ring_in_frame``,
        ``ring_in_data``
-     - driven 0.5 to 10 ns after the rising edge
+     - driven 5 to 10 ns after the rising edge
    * - ``valve_data[7:0]``, ``valve_clk``, ``valve_latch``,
        ``ring_out_frame``, ``ring_out_data``, ``fault``
      - valid 30 ns after the rising edge (output delay 10 ns), into 10 pF,
@@ -219,14 +285,100 @@ The sign-off holds the constraints to these budgets (the shift entries under
 ``timing.port`` in ``signoff/apurimac.toml``) and times the shift mode at
 every corner. The slack of each pin is in the pad list.
 
+Timing at sign-off
+------------------
+
+The sign-off times both modes at the three corners on the extracted layout,
+with the margins of the constraints. On the layout of the release run R10 the
+worst slacks over register and output paths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup (ns)
+     - Worst hold (ns)
+   * - func
+     - slow (1.08 V, 125 C)
+     - 0.214
+     - 0.375
+   * - func
+     - typical (1.2 V, 25 C)
+     - 1.903
+     - 0.212
+   * - func
+     - fast (1.32 V, -40 C)
+     - 2.193
+     - 0.119
+   * - shift
+     - slow
+     - 1.170
+     - 0.375
+   * - shift
+     - typical
+     - 4.604
+     - 0.212
+   * - shift
+     - fast
+     - 6.325
+     - 0.118
+
+The sign-off also gives the mean arrival of each clock, counted from its
+pin. For every clock but ``clk_core`` it is the mean over the port registers
+of that clock, which the board sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``pix_clk``
+     - func
+     - 1.905
+     - 1.216
+     - 0.812
+   * - ``ring_clk``
+     - func
+     - 1.661
+     - 1.053
+     - 0.694
+   * - ``clk_core``
+     - func
+     - 3.216
+     - 2.070
+     - 1.406
+   * - ``valve_div``
+     - func
+     - 4.232
+     - 2.679
+     - 1.794
+   * - ``scan_clk``
+     - shift
+     - 3.398
+     - 2.186
+     - 1.486
+
+The sign-off also limits how far apart the port registers of one clock
+take their clock. The port registers of ``ring_clk``, ``valve_div`` and
+``scan_clk`` stay within their limits at every corner. The ten pixel port
+registers stay within 0.5 ns at the typical and fast corners (0.350 and
+0.237 ns), but at the slow corner they spread over 0.540 ns, because ``u_pix_rx.data_q[5]`` receives its clock 0.54 ns ahead of
+the mean. The pixel inputs still meet their budget at every corner, with the
+slacks above. The spread is listed among the open items in the README.
+
 Reserved notch for the valve-current monitor
 --------------------------------------------
 
 The core is an L. Its lower-right third in each direction is kept empty for
 the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
-blockage of the DEF keeps it and how the supplies reach it. On the placed
-layout of commit 5a8b440 (run R7) it reads:
+blockage of the DEF keeps it and how the supplies reach it. The outline has
+not changed since run R7. In the final DEF of the release run R10 the notch
+reads:
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +395,14 @@ layout of commit 5a8b440 (run R7) it reads:
    * - core ring right of the notch, TopMetal1
      - VSS at x 2,534.10 to 2,539.10, VDD at x 2,541.10 to 2,546.10
    * - TopMetal2 straps that end at the notch's left edge
-     - 22 of VDD, 32.94 um short of it, and 24 of VSS, 25.28 um short
+     - 9 of VDD, 32.94 um short of it, and 10 of VSS, two 25.28 um and
+       eight 70.74 um short
    * - TopMetal1 straps that end at the notch's top edge
      - 10 of VDD, 8.72 um short of it, and 10 of VSS, 31.18 um short
+
+The floorplan check counts 22 and 24 straps at the left edge, because it
+also takes in the short TopMetal2 connections of the left side's supply pads
+to the core ring.
 
 The notch holds no cell, macro, signal or clock wire and no grid strap. The
 layout keeps it so with a hard placement blockage and a routing blockage on
@@ -279,9 +436,7 @@ Hand-off views
 ``build/views/``, from the routed layout and the installed tools alone, and
 reads each back at once with the tool that consumes it. A view that does not
 read back is deleted and make stops. From a clean checkout it runs synthesis
-and the whole layout flow first. A clean export of commit af2357e, with
-``build/`` linked to an empty folder, took 13 minutes on four threads, seven
-of them in the metal fill, and rebuilt the DEF of run R7 byte for byte.
+and the whole layout flow first.
 
 .. list-table::
    :header-rows: 1
@@ -333,24 +488,9 @@ on each bond-pad net, which the open extractor and the sign-off leave to the
 pad's own pin capacitance (0.22 pF). The nominal extraction is the typical
 corner. The slow and fast corners scale every capacitance by 1.12 and
 0.88 through the SPEF unit, as the sign-off's max and min RC corners do, and
-keep the resistances. Read back on the layout of run R7, the SPEF views give
-the sign-off's worst slacks exactly:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Worst setup (ns)
-     - Worst hold (ns)
-   * - ``apurimac_slow.spef``
-     - 0.520
-     - 0.378
-   * - ``apurimac_typ.spef``
-     - 1.875
-     - 0.230
-   * - ``apurimac_fast.spef``
-     - 2.176
-     - 0.132
+keep the resistances. The read-back of each SPEF view prints its worst setup
+and hold slack in functional mode, which ``make views`` shows, so you can
+compare them with the sign-off's slacks in the section Timing at sign-off.
 
 Each timing model is written in an OpenROAD session of its own corner,
 because with several corners loaded a model mixes their delays. It is written
@@ -364,28 +504,49 @@ Known limits
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 60 40
 
    * - Limit
-     - Specification section
-   * - On two disjoint lines of 256 runs each, the second line's objects run
-       out of labels, take label 255 and are never ejected.
-     - Labels
+     - Described in
+   * - A line of 256 separate objects needs one label more than the pool of
+       255 holds. Its last new object takes label 255 and is never ejected.
+     - specification, section Labels (Exhaustion)
    * - A line whose runs are packed into its start beyond the run-density
        envelope loses beats in the pixel FIFO, counted in ``BEATS_LOST``.
-     - Pixel FIFO depth and the run-density envelope
+     - specification, section Pixel FIFO depth and the run-density envelope
+   * - While the pixel FIFO holds 64 beats or more (``PIX_BACKLOG_LIMIT``),
+       a run that needs a new label and finds no spare one takes label 255
+       at once instead of waiting for a label to return. The line keeps its
+       beats and those objects are not ejected. A line of 256 runs, one a
+       beat, after a full line of one-pixel runs gives 151 runs label 255
+       in the simulator's labels run.
+     - specification, sections Pixel FIFO depth and the run-density
+       envelope, and Labels (Exhaustion)
+   * - A late line whose closes are still being issued when the next line
+       ends its walk reports ``LINE_BUSY`` 825 cycles against the 512 to
+       519 of a 512-beat line, because the cycles in which its line-end
+       token waits behind those closes are counted, and the next line's
+       count starts late. The simulator run ``make overtaken`` shows it and
+       fails. Its check of ``CLOSE_WAIT`` still waits for a bound that
+       follows from the specification.
+     - specification, sections Throughput and Verification figures, and
+       the open items in the README
+   * - At the slow corner the ten pixel port registers take their clock
+       over 0.540 ns against the sign-off's 0.5 ns (section Timing at
+       sign-off).
+     - the open items in the README
    * - A line that starts late leaves its closes less of the period. Those
        that do not fit are issued in the next period and count against its
        window budget.
-     - Worst line
+     - specification, section Worst line
    * - An object wider than 121 pixels fits its outline only when aligned,
        and one wider than 128 pixels never. An oversize object is not
        ejected.
-     - Object record and decision
+     - specification, section Object record and decision
    * - ``EJECT_DELAY`` must stay from 256 to 770 lines.
-     - Object record and decision
+     - specification, section Object record and decision
    * - Each valve queues eight windows.
-     - Queues and the valve scan
+     - specification, section Queues and the valve scan
 
 Every overflow drops work in a defined way, counts it and sets a sticky
 ``STATUS`` bit, and ``fault`` rises for every such bit that ``FAULT_MASK``
@@ -404,7 +565,7 @@ enables (all by default).
    * - lost beats
      - the beats read as background, later beats keep their place
      - ``BEATS_LOST``, ``beat_lost``
-   * - no free label
+   * - no free label, or no spare one while the pixel FIFO holds 64 beats
      - the run takes label 255, its object is never ejected
      - ``LABEL_EXHAUST``, ``label_exhausted``
    * - ninth window of a valve
@@ -421,20 +582,27 @@ enables (all by default).
      - ``OVERSIZE_COUNT``, ``oversize``
 
 The table follows the specification, section Overflow outcomes, which also
-covers the window that ends on the current line.
+covers the window that ends on the current line. The label taken under the
+FIFO bound is described in its section Exhaustion.
 
 What was not checked
 --------------------
 
 - No power-up order between VDD and IOVDD was analysed, and the pad ring's
   behaviour while one supply is missing is unknown.
-- The static drop was computed with the grid fed over its top straps, not
-  from the supply pads.
+- The static drop was computed with ideal sources at the pads and without
+  the pad cells' own current. No case with a pad missing and no drop on
+  IOVDD and IOVSS was computed.
+- The power figure leaves out glitch power, and no power figure exists for
+  the shift mode.
+- The port spread of the pixel clock at the slow corner is open (section
+  Timing at sign-off).
 - No capture mode (``test_mode`` 1, ``scan_en`` 0) is constrained or timed,
   and no test patterns beyond the shift check exist.
 - The timing models cover the functional mode only, and were read back
   under a board netlist with zero input and output delays, which proves that
   they load and time, not that their figures match the chip's.
-- The read-back of each SPEF view reproduces the sign-off's slacks only for
-  the layout that was signed off. It does not compare the files with the
-  sign-off's own extraction.
+- The views of the release layout were not built for this guide, so no
+  read-back figure of them is quoted here. ``make views`` prints them.
+- The read-back of each SPEF view prints the slacks of the view alone. It
+  does not compare the files with the sign-off's own extraction.
