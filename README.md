@@ -8,56 +8,96 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 `apurimac`, in IHP SG13G2, with a core clock of 142.9 MHz at the slow corner,
 11 SRAMs and a QFN-64 pad ring.
 
-![Placed chip](doc/layout.png)
+![Release 1.0 layout](doc/layout.png)
 
-**Not signed off.** The last whole run of the sign-off command, R7, ended
-SIGNOFF OPEN: every check passed or is on the open list. Its open items, each with its figure, are in `signoff/pending`. The
-figures below come from R7 on commit 5a8b440 (RTL frozen at 3fd8a2d) unless
-the run column names another.
+## Release 1.0
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C) | 6.998 ns | setup slack +0.52 ns, hold slack +0.13 ns over every mode and corner, extracted, 5% OCV | R7 |
-| Pixel link, ring and valve link clocks | 10, 40 and 27.992 ns | met in func; shift at 40 ns met | R7 |
-| Pixel input delay at the pins | 0.5 to 4.5 ns | constrained as given; sdc check passes | R7 |
-| Ring inputs, ring clock-to-out | 2 to 16 ns, 12 ns | constrained as given; sdc check passes | R7 |
-| Valve lanes against valve_clk at the pins, 10 pF | within 3 ns | met, port skew 0.82 ns | R7 |
-| Line throughput, worst 256-run line | 519 busy cycles | 517 | R7, bench run workload |
-| Close to last window written, 16-column object | 43 cycles | 41 | R7, bench run latency |
-| Queue read to write-back, back-to-back inserts | 5 cycles | 5 | R7, bench run latency |
-| Every close of a line queued within it (255 slivers) | 1,428 cycles | 1,424 | R7, bench run slivers |
-| Cells | about 31,000 | 53,684 at synthesis (50,305 logic cells) | R7; open |
-| SRAMs | 11 | 11 | R7 |
-| Utilization on the L at RTL freeze | 47% | 47.0% | floorplan check of R7's layout |
-| Lower-right third of the core empty | no cell, wire or grid | empty | floorplan check of R7's layout |
-| Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5; the 33 ports are bond pads on TopMetal2 | R7; open, see below |
-| Static IR drop per rail | 3% | 0.86% | R7 |
-| DC electromigration of the grid | technology LEF | worst 0.38 of 1 mA/um on Metal1, 0.94 of 10 mA a cut on TopVia2 | R7, `make em` |
-| DRC with density, and LVS | clean | DRC clean (the kit's bond-pad Pad.fR markers aside, which the sign-off notes and does not count), LVS clean | R7 |
-| Scan: four chains through every flop, shift clears nothing | pass | chains of 2,462 to 2,463 flops, four patterns through | R7's layout, `make scan-shift` |
-| No unknown output after reset (four-state) | none | none on the RTL and the routed netlist | R7's layout, `make xcheck` |
-| Long buses within their stations | plan | 10 misses once repeaters are followed: the outline and queue words cross no SRAM row on Metal5, five buses run 885 to 1,247 um between repeaters against 800, the stats and pixel data words are over length; every bus has positive slack (worst 0.52 ns, stats word) | R7's layout, `make bus-report`; open |
-| Coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | R7 |
-| Mutants | 85% of 30, 70% of 20 | 87% and 85% (26 of 30, 17 of 20) | `signoff run signoff/apurimac.toml --only mutants` after R7 |
-| Workload power | | 87.7 mW | R7 |
+Release 1.0 is commit 4813e60. Its release run, R10, ran `make signoff` once
+from a fresh clone with an empty `build/`, and then `signoff run --release` on
+the same build. **It is not signed off.** The whole run ended SIGNOFF OPEN, with 26 checks passing and three open:
+mutants, the routing top layer (a `tool:` row) and the clock spread of the
+pixel port registers. The `--release` run, in which an open item fails, ended
+SIGNOFF FAIL on the same three (27 passed, the lock included).
 
-Open items, from `signoff/pending`:
+| Target (specification) | Limit | Release run R10 |
+|---|---|---|
+| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.214 ns, hold slack +0.118 ns over both modes and all three corners |
+| Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift |
+| Pixel inputs at the pins | valid 0.5 to 4.5 ns after `pix_clk` | constrained as given; `sdc` passes |
+| Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given; `sdc` passes |
+| Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met; port registers within 0.003 ns of their mean |
+| Port registers near their clock's mean arrival | 0.5 ns (pixel), 1.2 ns (ring) | ring 0.48 ns; pixel 0.540 ns at the slow corner, **open** (0.35 ns typical, 0.24 ns fast) |
+| Line throughput, worst 256-run line | 519 busy cycles | 517 (bench run workload) |
+| Close to last window written, 16-column object | 43 cycles | 41 (bench run latency) |
+| Queue read to write-back, back-to-back inserts | 5 cycles | 5 (bench run latency) |
+| Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 51,014 measured without buffers and ties, 52,958 with them; `size` passes against the locked 62,000 |
+| SRAMs | 11 | 11 |
+| Utilization on the L at RTL freeze | 47% | 47.0% at the freeze (R7); 51.2% after the label release and clock gates on the same outline, **open** (the die is a locked goal) |
+| Lower-right third of the core empty, with supplies to its edge | no cell, wire or grid | empty; floorplan check passes |
+| Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5 (floorplan check); the sign-off's `routing` counts the 33 bond pads on TopMetal2, a `tool:` row |
+| Static IR drop per rail, fed at the pads | 3% | VDD 0.65%, VSS 0.68% |
+| DC electromigration of the grid | technology LEF | worst 0.257 of 1.0 mA/um on Metal1, 0.587 of 10 mA a cut on TopVia2 (`make em`); rails inside pad cells and SRAMs not judged |
+| DRC with density, and LVS | clean, no waiver | DRC clean (713 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted), LVS clean |
+| Scan: four chains through every flop | pass | four chains of 3,127 to 3,128 flops (12,511 in all, 6 lockup latches), four patterns with 0 mismatches (`make scan-shift`) |
+| No unknown output after reset (four-state) | none | none on the RTL and the routed netlist (`make xcheck`) |
+| Long buses against the bus plan | plan | positive slack on every bus (worst 0.267 ns) and every station in place; 8 misses of repeater spacing, length and one strip layer, **open** (`runs/bus_report.rst`) |
+| Coverage | 90% of lines and branches | 99.1% of lines (1,987 of 2,006), 96.9% of branches (760 of 784) |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30 (83%), **open**; 17 of 20 in control logic (85%) |
+| Gate-level bench, equivalence, RTL match, crossings | pass | all pass: gate-level bench from four starts on both netlists, equivalence, RTL match, crossings, structure |
+| Workload power | | 58.1 mW at typical, 18.3 mW of it in the clock (87.7 mW in R7 before the gates) |
 
-- The chip has 53,684 cells against about 31,000. No outline width
-  brings it near (`runs/synthesis_outline_columns.rst`); the registers are
-  almost twice the plan's estimate. The locked planned size of 62,000 cells
-  misstates the requirement's figure.
-- The locked top layer of Metal5 counts the 33 signal ports, which are the
-  bond pads of the pad ring on TopMetal2. No signal wire lies above Metal5.
-- A line report that the next line's end overtakes (closes of a late line
-  still being issued when the next line ends its walk) understates that
-  line's LINE_ELAPSED, and every later line is then reported one line end
-  late, so run-free lines read 2,204 cycles instead of 777 until a pipeline
-  reset. The testbench run `make overtaken` shows it and stays out of the
-  sign-off bench.
+The figures in this table come from R10 (commit 4813e60) unless the row names
+another run. `runs/README.rst` holds the table of runs, and
+`runs/release_1_0.rst` the record of R10 with its report excerpts.
 
-The hold and setup figures of R5 and R6, the first whole run R4 and what each
-led to are in `runs/`.
+### Open
+
+Each is a row of `signoff/pending`, with its figure:
+
+- Mutants over all modules: 25 of 30 caught, 26 needed. The five survivors
+  change nothing that the specification defines at the ports (an SRAM
+  wrapper's read register held at 1, the valve divider's phase, bit 3 of the
+  always-5 QUEUE_RMW figure, bit 4 of the scan counter), or wait on the open
+  line report below (bit 4 of an overtaken report).
+- The sign-off's routing check counts the 33 bond pads on TopMetal2 as wires
+  above Metal5. This is a `tool:` row: no setting exempts a pad ring's
+  terminals, and the floorplan check's item `routing_layers` stands in for the
+  signal-layer limit (no signal wire above Metal5).
+- One pixel port register reaches the clock 0.540 ns ahead of the mean of the
+  ten at the slow corner, against 0.5 ns. The flow's own timing does not yet
+  reproduce the spread that the sign-off measures.
+- The line report of a late line whose closes overlap the next line's walk
+  counts the cycles in which its line-end token waits behind those closes, so
+  LINE_BUSY reads 825 against 512 to 519 (`make overtaken`, row
+  `line_reports`). Ejection is not affected.
+- Utilization is 51.2% on the L after the label release and the clock gates,
+  which came after the RTL freeze (47.0% in R7); the outline stays that of the
+  freeze, whose die is a locked goal (row `floorplan_utilization`).
+- The routed bus report misses the plan 8 times: four buses run 925 to
+  1,580 um between repeaters against 800, the stats and pixel data words are
+  longer than planned, and the queue read word carries more wire on Metal3
+  than on its strip layer Metal5. Every bus has positive slack (row
+  `bus_report`, `runs/bus_report.rst`).
+
+### Closed in this release
+
+- Labels are released during the overlap walk: two disjoint 256-run lines,
+  three in a row, a disjoint line after a line of merges and a 256-object line
+  next to one of 255 all close and eject, but for the one label-255 run of a
+  256-object line, the stated outcome (bench run `labels`).
+- Every register bank of eight or more is clock gated (449 gates); the cells
+  fell by 10,800 in the gated units and the workload power from 87.7 to
+  58.1 mW. The plan is corrected to 52,000 cells by unit, beside the
+  requirement's estimate of 31,000.
+- Timing is closed by two scripted ECO stages on the routed database, one for
+  each mode (`flow/eco.tcl`, `flow/eco_shift.tcl`), timed with the open
+  extractor at the sign-off's RC corners.
+- The bench is legal for the sign-off (no reference inside the design) and
+  takes 85 s in Verilator; the collide run's cycle probes run in CI as
+  `make collide-probes`. CI passes in about 10 minutes.
+- Hand-off: `make views`, the pad list from the routed DEF, the floorplan
+  check against it, the integration notes and the collision table of the
+  interface.
 
 ## Using the repository
 
@@ -72,22 +112,29 @@ The test command, which CI runs on every landing:
     bash .ci/run
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through global placement, the equivalence proof of the
-placed netlist against the RTL, the early sign-off of the placed design, and
-the floorplan check.
+checks on every core, the probe-based check of the collide run, the flow
+through global placement, the equivalence proof of the placed netlist against
+the RTL, the early sign-off of the placed design, and the floorplan check. On
+a clean clone of commit 4813e60 with an empty `HOME` it passed 6 of 6 steps in
+10 minutes 16 seconds.
 
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
-| `make finish` | routed layout, DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
+| `make synth-units` | each unit synthesized alone, with cells, flops, gates and area by unit |
+| `make finish` | routed layout after both ECO stages, DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
 | `make views` | hand-off views in `build/views/`, each read back by the tool that takes it (see `doc/integration.rst`) |
-| `make signoff LAYOUT_RUN=R8` | the whole sign-off run, then the project's own checks below |
+| `make signoff LAYOUT_RUN=R10` | the whole sign-off run, then every own check below, each run even when another fails |
 | `make em` | current density of the power grid against the technology LEF |
 | `make scan-shift` | patterns shifted through the four scan chains of the routed netlist |
 | `make xcheck` | four-state check that no output is unknown after reset |
-| `make bus-report LAYOUT_RUN=R8` | the routed long buses against the bus plan, naming the run and commit |
-| `make pad-list LAYOUT_RUN=R8` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
-| `make check-floorplan` | utilization, notch and its supplies, pads against the pad list, macros, layers and scan chains of the placed design |
+| `make bus-report LAYOUT_RUN=R10` | the routed long buses against the bus plan, naming the run and commit |
+| `make pad-list LAYOUT_RUN=R10` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
+| `make check-floorplan` | utilization, notch and its supplies, pads against the pad list, macros, clock gates, layers and scan chains of the placed design |
+| `make bench` | every bench run in the simulator |
+| `make collide-probes` | the collide run with probes bound inside the core that confirm each collision fell in one cycle |
+| `make overtaken` | the overtaken line report, a listed miss (`signoff/pending`, row `line_reports`) |
+| `make trace` | every output change of each bench run, to compare two trees with `diff -r` |
 | `bash tests/units/run.sh` | unit testbenches |
 
 Make `build/` a link to a folder of your own under `/var/cache` before the
@@ -96,13 +143,17 @@ first run; it is not part of the repository.
 ## Documents
 
 - `doc/spec.rst`: the specification, with floorplan, clocking, budgets, the
-  RTL freeze and the outcome of every overflow.
-- `doc/interface.rst`: ports, link formats and registers.
-- `doc/design_review.rst`: the review findings and what covers each.
-- `doc/bus_plan.rst`: the long-bus plan and its routed report.
-- `doc/pad_list.rst`: the package pins with their pads, bond-pad centres and board timing,
-  generated by `make pad-list` with `doc/pad_list.csv` beside it.
+  planned size by unit, the RTL freeze and the outcome of every overflow.
+- `doc/interface.rst`: ports, link formats, registers and the outcome of
+  requests that meet on one register or resource.
+- `doc/design_review.rst`: the review findings of the plan, of the label
+  release and of the clock gating, and what covers each.
+- `doc/bus_plan.rst`: the long-bus plan; `runs/bus_report.rst` holds its routed
+  report on the release layout.
+- `doc/pad_list.rst`: the package pins with their pads, bond-pad centres and
+  board timing, generated by `make pad-list` with `doc/pad_list.csv` beside it.
 - `doc/integration.rst`: supplies, clocks, resets, modes, scan, the reserved
-  notch and the hand-off views, for placing the chip on a board.
+  notch, the hand-off views and the known limits, for placing the chip on a
+  board.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: tool versions and which tool runs each step.
