@@ -142,4 +142,4 @@ The records below describe the runs that decided something:
   label release and the clock gates, and the flow changes they decided.
 - ``mutants_overlap.rst``: the tests that answered the surviving mutants.
 - ``signoff_bench.rst``: the sign-off bench made legal and faster.
-- ``reports/``: the sign-off command's console output of R4 to R7 and later.
+- ``reports/``: the sign-off command's console output of R4 to R7 and of the release run R10.
