@@ -107,3 +107,17 @@ other own check ran, since the target runs them with ``make -k``. The run took
 61 minutes 54 seconds from the clone. The pad list (``make pad-list
 LAYOUT_RUN=R10``) was made afterwards on the same build and is committed as
 ``doc/pad_list.rst``; ``make views`` was run there after it.
+
+Views of the release layout
+---------------------------
+
+``make views`` then ran on the R10 build and exited 0, every view read back
+by the tool that takes it:
+
+::
+
+    read: liberty apurimac_slow.lib: cell apurimac, 35 pins, 65 arc sets, 29 setup and 24 hold paths timed through the model
+    read: liberty apurimac_typ.lib: cell apurimac, 35 pins, 65 arc sets, 29 setup and 24 hold paths timed through the model
+    read: liberty apurimac_fast.lib: cell apurimac, 35 pins, 65 arc sets, 29 setup and 24 hold paths timed through the model
+    read: sdc func.sdc: clocks clk_core 6.998 ns, pix_clk 10.000 ns, ring_clk 40.000 ns, valve_div 27.992 ns, valve_clk 27.992 ns, report_checks found 544 paths
+    read: sdc shift.sdc: clocks scan_clk 40.000 ns, report_checks found 200 paths
