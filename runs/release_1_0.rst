@@ -111,13 +111,21 @@ LAYOUT_RUN=R10``) was made afterwards on the same build and is committed as
 Views of the release layout
 ---------------------------
 
-``make views`` then ran on the R10 build and exited 0, every view read back
-by the tool that takes it:
+``make views`` then ran on the R10 build and exited 0; with the netlist and
+slow-corner SPEF views that the bus report had built during ``make signoff``,
+every view was read back by the tool that takes it:
 
 ::
 
+    read: netlist apurimac.v: linked apurimac: 80359 instances (0 fill and pad filler, 53 pads, 11 SRAMs), 80883 nets, 33 ports
+    read: netlist apurimac_physical.v: linked apurimac: 218279 instances (137920 fill and pad filler, 53 pads, 11 SRAMs), 80883 nets, 33 ports
+    read: spef apurimac_slow.spef: slow corner, C_UNIT 1.12 PF, 26 drivers without parasitics that drive nothing and 0 that drive loads, worst setup 0.214 ns, hold 0.375 ns
+    read: gds build/views/apurimac.gds: top cell apurimac, 57 layers (57 with shapes), 526 cells, 2889.6 x 2891.7 um
+    read: lef apurimac.lef: macro apurimac 2889.60 x 2891.70 um, 33 signal and 4 supply pins, obstructions on Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
     read: liberty apurimac_slow.lib: cell apurimac, 35 pins, 65 arc sets, 29 setup and 24 hold paths timed through the model
+    read: spef apurimac_typ.spef: typ corner, C_UNIT 1 PF, 26 drivers without parasitics that drive nothing and 0 that drive loads, worst setup 1.903 ns, hold 0.212 ns
     read: liberty apurimac_typ.lib: cell apurimac, 35 pins, 65 arc sets, 29 setup and 24 hold paths timed through the model
+    read: spef apurimac_fast.spef: fast corner, C_UNIT 0.88 PF, 26 drivers without parasitics that drive nothing and 0 that drive loads, worst setup 2.193 ns, hold 0.119 ns
     read: liberty apurimac_fast.lib: cell apurimac, 35 pins, 65 arc sets, 29 setup and 24 hold paths timed through the model
     read: sdc func.sdc: clocks clk_core 6.998 ns, pix_clk 10.000 ns, ring_clk 40.000 ns, valve_div 27.992 ns, valve_clk 27.992 ns, report_checks found 544 paths
     read: sdc shift.sdc: clocks scan_clk 40.000 ns, report_checks found 200 paths
