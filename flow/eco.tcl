@@ -75,18 +75,53 @@ report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path
     >> $reports_dir/5_3_eco_before.rpt
 
 # Balance the clock arrival at the port registers
-# The sign-off holds the registers on port paths of one clock within 0.5 ns of
-# their mean arrival, and the tree had left one pixel port register 0.54 ns
-# early on a leaf of its own. Each port register more than 0.25 ns ahead of
-# its clock's mean gets clock buffers ahead of its clock pin.
-proc clock_latency {pin} {
+# The sign-off holds the registers on port paths within 0.5 ns of the mean
+# arrival of all the registers of their clock. The port registers stand
+# beside their pads, near the root of the tree, and reached pix_clk 0.54 ns
+# ahead of that mean at the slow corner. Registers ahead by more than half
+# their allowance (3% of the period, at least 0.5 ns) get a chain of clock
+# buffers, one chain for those on one clock net.
+set signoff_sdc_helper [setting_from_env SIGNOFF_SDC_HELPER /opt/signoff/sdc.tcl]
+source $signoff_sdc_helper
+
+# Take a clock pin's arrival at the slow corner midway between early and late,
+# as the mean is taken
+proc clock_latency {clock pin} {
     with_output_to_variable text {
-        report_checks -from $pin -path_delay max -format full
+        report_arrival -scene slow -digits 6 $pin
     }
-    if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $text -> delay]} {
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         return ""
     }
-    return $delay
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Follow a pad's net through buffers, inverters and hold cells to its registers
+proc is_repeater {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+          || [string match sg13g2_dlygate* $master]}
+}
+
+proc pad_registers {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isPad]} {
+            continue
+        }
+        if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] in {D Q}} {
+            lappend found $inst
+        } elseif {$depth > 0 && [is_repeater $inst]} {
+            foreach other [$inst getITerms] {
+                if {$other ne $iterm && [$other isOutputSignal] == [$iterm isInputSignal] && [$other getNet] ne "NULL"
+                        && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+                    lappend found {*}[pad_registers [$other getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
 }
 
 proc port_register_groups {} {
@@ -100,14 +135,13 @@ proc port_register_groups {} {
         if {$pad_pin eq "NULL" || [$pad_pin getNet] eq "NULL"} {
             continue
         }
-        foreach iterm [[$pad_pin getNet] getITerms] {
-            set inst [$iterm getInst]
+        foreach inst [pad_registers [$pad_pin getNet] 8] {
             set clock_pin [$inst findITerm CLK]
-            if {$inst eq $pad || ![[$inst getMaster] isSequential] || $clock_pin eq "NULL"
-                    || [$clock_pin getNet] eq "NULL" || [[$iterm getMTerm] getName] ni {D Q}} {
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
                 continue
             }
-            dict set groups [[$clock_pin getNet] getName] [$inst getName] 1
+            set clock [get_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]]
+            dict set groups $clock [[$clock_pin getNet] getName] [$inst getName] 1
         }
     }
     return $groups
@@ -119,34 +153,41 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 set balance_buffers 0
-dict for {clock_net members} [port_register_groups] {
-    set latencies {}
-    foreach name [dict keys $members] {
-        set latency [clock_latency [get_pins -of_objects [get_cells $name] -filter "name == CLK"]]
-        if {$latency ne ""} {
-            dict set latencies $name $latency
+dict for {clock nets} [port_register_groups] {
+    set mean [mean_clock_arrival $clock slow]
+    set allowed [expr {max(0.03 * [get_property [get_clocks $clock] period], 0.5)}]
+    puts [format "eco: %s mean arrival %.3f ns at the slow corner, port registers allowed %.3f ns off" \
+        $clock $mean $allowed]
+    dict for {clock_net members} $nets {
+        set early_pins {}
+        set early_sum 0.0
+        foreach name [dict keys $members] {
+            set pin [get_pins $name/CLK]
+            set latency [clock_latency $clock $pin]
+            if {$latency eq ""} {
+                error "eco: no $clock arrival at the slow corner on [get_full_name $pin]"
+            }
+            set early [expr {$mean - $latency}]
+            puts [format "eco: %s arrives %.3f ns ahead of the mean" $name $early]
+            if {$early > $allowed / 2} {
+                lappend early_pins $pin
+                set early_sum [expr {$early_sum + $early}]
+            }
         }
-    }
-    if {[dict size $latencies] < 2} {
-        continue
-    }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
-    dict for {name latency} $latencies {
-        set early [expr {$mean - $latency}]
-        if {$early <= 0.25} {
+        if {![llength $early_pins]} {
             continue
         }
+        set early [expr {$early_sum / [llength $early_pins]}]
         set count [expr {int(ceil(($early - 0.1) / 0.12))}]
-        set box [[[ord::get_db_block] findInst $name] getBBox]
+        set box [[$block findInst [get_name [get_cells -of_objects [lindex $early_pins 0]]]] getBBox]
         set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
         for {set index 0} {$index < $count} {incr index} {
-            set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
-            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $location \
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $early_pins -location $location \
                 -buffer_name port_skew_buffer -net_name port_skew_net
             incr balance_buffers
         }
-        puts [format "eco: %s arrives %.3f ns ahead of the mean %.3f ns of its port registers, %d clock buffers" \
-            $name $early $mean $count]
+        puts [format "eco: %d registers on %s, %.3f ns early, %d clock buffers" \
+            [llength $early_pins] $clock_net $early $count]
     }
 }
 puts "eco: $balance_buffers clock buffers ahead of port registers"
