@@ -389,7 +389,13 @@ and the accumulator have finished its runs and merges. Until the line-end
 token arrives, the cycles in which ``u_run_extract`` waits for a beat are left
 out, because with the beats at hand that work would overlap extraction.
 Closes are not counted. They wait on the decision side and count in
-``LINE_ELAPSED`` and ``CLOSE_WAIT``.
+``LINE_ELAPSED`` and ``CLOSE_WAIT``. A cycle in which the labeler's token is
+held by the close side alone (a close issue takes the cycle, the step's
+operation waits behind a close in the operation register, or a close of the
+step or of the walk-end detection waits for map room) is left out unless
+``u_run_extract`` works on a beat of the line in it. Once the line-end token
+has left ``u_run_extract``, the extraction that follows belongs to the next
+line, which counts it from its first beat while this line finishes.
 
 The limit of 519 cycles applies to the worst 256-run line, 256 continuing
 specks one to a valve column, followed by a line of 255 bridging runs. The
