@@ -66,6 +66,7 @@ module ejs_core (
   logic [11:0] tok_count3;
   logic        extract_active;
   logic        extract_waiting;
+  logic        extract_held;
   logic        accum_active;
 
   // Labeler to accumulator
@@ -208,6 +209,7 @@ module ejs_core (
     .tok_count3(tok_count3),
     .extract_active(extract_active),
     .extract_waiting(extract_waiting),
+    .extract_held(extract_held),
     .ev_beat_lost(ev_beat_lost),
     .beats_lost_add(beats_lost_add),
     .ev_run_dropped(ev_run_dropped)
@@ -233,6 +235,7 @@ module ejs_core (
     .close_allowed(close_allowed),
     .extract_active(extract_active),
     .extract_waiting(extract_waiting),
+    .extract_held(extract_held),
     .backlog_high(backlog_high),
     .label_pool_ready(label_pool_ready),
     .op_valid(op_valid),

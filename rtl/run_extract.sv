@@ -21,6 +21,7 @@ module run_extract (
   output logic [11:0] tok_count3,
   output logic        extract_active,
   output logic        extract_waiting,
+  output logic        extract_held,
   output logic        ev_beat_lost,
   output logic [9:0]  beats_lost_add,
   output logic        ev_run_dropped
@@ -519,5 +520,6 @@ module run_extract (
 
   assign extract_active = tok_valid | (held_valid & ~dropping);
   assign extract_waiting = beat_ready & ~beat_valid;
+  assign extract_held = held_valid & ~dropping & emit_token & ~output_free;
 
 endmodule

@@ -21,6 +21,7 @@ module run_labeler
   input  logic        close_allowed,
   input  logic        extract_active,
   input  logic        extract_waiting,
+  input  logic        extract_held,
   input  logic        backlog_high,
   output logic        label_pool_ready,
   output logic        op_valid,
@@ -234,6 +235,7 @@ module run_labeler
   logic        c_clear_of_next;
   logic        step;
   logic        step_stall;
+  logic        step_close_held;
   logic        step_adv_p;
   logic        step_final_c;
   logic        step_overlap;
@@ -274,6 +276,13 @@ module run_labeler
   logic        busy_work;
   logic [11:0] busy_count;
   logic        busy_line_end;
+  logic        busy_extracted;
+  logic        busy_beat;
+  logic        busy_add;
+  logic [11:0] busy_credit;
+  logic        next_counting;
+  logic        next_work;
+  logic [11:0] next_count;
   logic        busy_result_valid;
   logic        busy_reported;
   logic        busy_done;
@@ -451,24 +460,32 @@ module run_labeler
 
   // Decide whether the step can run this cycle
   assign walk_op = step_first_label || step_merge || step_alloc;
+  // Mark the stalls in which only the close side holds the token
   always_comb begin
     step_stall = 1'b0;
-    if (!label_pool_ready || !c_valid || close_issue) begin
+    step_close_held = 1'b0;
+    if (!label_pool_ready || !c_valid) begin
       step_stall = 1'b1;
+    end else if (close_issue) begin
+      step_stall = 1'b1;
+      step_close_held = 1'b1;
     end else if (line_open && c_is_end && p_here) begin
       step_stall = 1'b1;
     end else if (p_here && prev_count == 2'd0) begin
       step_stall = 1'b1;
     end else if (walk_op && !op_slot_free) begin
       step_stall = 1'b1;
+      step_close_held = op_kind == OP_CLOSE;
     end else if (close_early && !record_room) begin
       // The maps have no room only while both hold an earlier walk, and then the close cannot go
       // straight out either, so the stall does not wait for that choice
       step_stall = 1'b1;
+      step_close_held = 1'b1;
     end else if (step_alloc && !spare_valid && release_expected && !label_bound) begin
       step_stall = 1'b1;
     end else if (step_line_end && (!line_open || !detected)) begin
       step_stall = 1'b1;
+      step_close_held = line_open && (prev_left == 9'd0) && !detected && detect_found && !record_room;
     end
   end
   assign step = !step_stall;
@@ -478,11 +495,33 @@ module run_labeler
   assign token_read = step && (step_final_c || step_line_end);
 
   // Mark the cycles that count as busy
-  // Until the line-end token arrives, every cycle counts but those in which the extractor waits for
-  // a beat: with the beats at hand, the accumulator's work of those cycles would overlap extraction.
-  // From the line end on, the walk and the accumulator's run and merge work count until done.
-  assign busy_work = busy_line_end ? ((op_valid && op_kind != OP_CLOSE) || accum_active)
-                                    : ((tok_valid && tok_kind) || (c_valid && c_is_end) || !extract_waiting);
+  // Until the line-end token leaves the extractor, every cycle counts but those in which the extractor
+  // waits for a beat: with the beats at hand, the accumulator's work of those cycles would overlap
+  // extraction. A cycle in which only the close side holds the labeler's token counts only while the
+  // extractor works on a beat. After the line-end token has left, the extractor works for the next
+  // line, and every cycle counts until the line end unless the close side holds the token. From the
+  // line end on, the accumulator's run and merge work count until done.
+  always_comb begin
+    if (busy_line_end) begin
+      busy_work = (op_valid && op_kind != OP_CLOSE) || accum_active;
+    end else if (busy_extracted) begin
+      busy_work = !step_close_held;
+    end else begin
+      busy_work = ((tok_valid && tok_kind) || !extract_waiting)
+                  && !(step_close_held && (extract_waiting || extract_held));
+    end
+  end
+
+  // Leave out the walk and accumulator work that the close side delayed
+  // Each cycle that the close side takes from the labeler before the line-end token has left the
+  // extractor delays the rest of the walk by one cycle. That many of the later counted cycles in
+  // which the extractor works on no beat of the line are dropped, which counts the line as if the
+  // closes took no step.
+  assign busy_beat = !(busy_extracted || busy_line_end) && !extract_waiting && !extract_held;
+  assign busy_add = busy_work && (busy_beat || (busy_credit == 12'd0));
+
+  // Count the next line's extraction while this line finishes
+  assign next_work = !extract_waiting && !extract_held;
 
   // Finish the busy count once the pair has done the line's run work
   assign busy_done = busy_counting && busy_line_end && !(op_valid && op_kind != OP_CLOSE) && !accum_active;
@@ -1246,6 +1285,10 @@ module run_labeler
       busy_counting <= 1'b0;
       busy_count <= 12'd0;
       busy_line_end <= 1'b0;
+      busy_extracted <= 1'b0;
+      busy_credit <= 12'd0;
+      next_counting <= 1'b0;
+      next_count <= 12'd0;
       busy_result_valid <= 1'b0;
       busy_reported <= 1'b0;
       busy_result <= 12'd0;
@@ -1282,20 +1325,44 @@ module run_labeler
           busy_counting <= 1'b1;
           busy_count <= 12'd1;
           busy_line_end <= 1'b0;
+          busy_extracted <= 1'b0;
+          busy_credit <= 12'd0;
         end
       end else begin
-        if (busy_work && busy_count != 12'hFFF) begin
+        if (busy_add && busy_count != 12'hFFF) begin
           busy_count <= busy_count + 12'd1;
+        end
+        if (!(busy_extracted || busy_line_end)) begin
+          busy_credit <= busy_credit + {11'd0, step_close_held && (busy_credit != 12'hFFF)};
+        end else if (busy_work && !busy_add) begin
+          busy_credit <= busy_credit - 12'd1;
+        end
+        if (tok_valid && tok_kind) begin
+          busy_extracted <= 1'b1;
         end
         if (step && step_line_end) begin
           busy_line_end <= 1'b1;
         end
         if (busy_done) begin
-          busy_counting <= 1'b0;
+          busy_counting <= next_counting;
+          busy_count <= next_count + {11'd0, next_counting && next_work};
+          busy_line_end <= 1'b0;
+          busy_extracted <= 1'b0;
+          busy_credit <= 12'd0;
           busy_result_valid <= !busy_reported;
           busy_reported <= 1'b0;
           busy_result <= busy_count;
         end
+      end
+
+      // Start the next line's count at its first beat once this line's line-end token has left the
+      // extractor, and hand it over when this line is done
+      if (busy_done || !busy_counting) begin
+        next_counting <= 1'b0;
+        next_count <= 12'd0;
+      end else if ((busy_extracted || busy_line_end) && next_work && next_count != 12'hFFF) begin
+        next_counting <= 1'b1;
+        next_count <= next_count + 12'd1;
       end
 
       // Report once every close that the line's walk found has been taken and the decision side is

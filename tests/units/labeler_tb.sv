@@ -109,6 +109,7 @@ module labeler_tb;
     .close_allowed        (close_allowed),
     .extract_active       (extract_active),
     .extract_waiting      (!extract_active),
+    .extract_held         (1'b0),
     .backlog_high         (1'b0),
     .label_pool_ready     (label_pool_ready),
     .op_valid             (op_valid),

@@ -23,6 +23,7 @@ module run_extract_tb;
   logic [11:0] tok_count3;
   logic        extract_active;
   logic        extract_waiting;
+  logic        extract_held;
   logic        ev_beat_lost;
   logic [9:0]  beats_lost_add;
   logic        ev_run_dropped;
