@@ -1182,8 +1182,10 @@ module apurimac_tb;
     // Line A has 512 beats and 15 runs.
     expect_true($sformatf("LINE_BUSY_MAX %0d with the late line's report, 512 to 519", busy), busy >= 512 && busy <= 519);
 
-    // The last of line Z's closes waits for the 235 issued before it, each at least 2 cycles.
-    expect_true($sformatf("CLOSE_WAIT_MAX %0d after 236 closes found at once, at least 470", wait_cycles), wait_cycles >= 470);
+    // When a run of line A arrives, the walk passes the 16 slivers left of it that lie after the
+    // speck before. At most one of them goes straight out, so at least 15 are set in the pending map
+    // together, and each later one waits 4 cycles for the two windows of the one before it.
+    expect_true($sformatf("CLOSE_WAIT_MAX %0d with 15 closes of two windows set in one map, at least 57", wait_cycles), wait_cycles >= 57);
 
     // Line A's closes are found after its last beat, at least 9.51 us after its strobe, and its last
     // close goes out after the other 235, so its figure passes the line period.
