@@ -1121,9 +1121,8 @@ module apurimac_tb;
 
   // Line Z carries 236 two-pixel slivers across valve borders, one in three ejected and the others
   // rejected by class share, so that every close is paced by two windows. They close on line A,
-  // whose beats start 4.4 us after its strobe, and they are still being issued when the run-free
-  // line B, which starts at once, ends its walk. The closes of line A's 15 specks then wait in the
-  // queued map, and line B's line end overtakes line A's report.
+  // whose beats start 4.4 us after its strobe, as its walk passes them, and the run-free line B
+  // starts at once. Line A's busy count must leave out the cycles that its walk loses to them.
   //
   // Line Z ends after 480 beats and, unless strict, the three lines after B after 200, so that only
   // line A of these counts 512 busy cycles: a report that carries another line's count then shows in
@@ -1179,7 +1178,7 @@ module apurimac_tb;
     progress($sformatf("overlapping closes: busy %0d, elapsed %0d, close to window %0d, close wait %0d, queue read to write-back %0d cycles",
                        busy, elapsed, latency, wait_cycles, rmw));
 
-    // Line A has 512 beats and 15 runs.
+    // Line A has 512 beats and 15 runs, and the close issues and waits behind closes are left out.
     expect_true($sformatf("LINE_BUSY_MAX %0d with the late line's report, 512 to 519", busy), busy >= 512 && busy <= 519);
 
     // When a run of line A arrives, the walk passes the 16 slivers left of it that lie after the
