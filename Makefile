@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench overtaken collide-probes equiv early check-floorplan scan-shift xcheck em clean FORCE
+.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench collide-probes equiv early check-floorplan scan-shift xcheck em clean FORCE
 
 # Stamp an input by its content
 # A stamp is rewritten only when the hash of its file changes, so a stage that
@@ -279,20 +279,6 @@ DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('d
 xcheck: $(FINAL_DEF)
 	$(call xcheck,$(DESIGN_FILES),$(XCHECK_MODELS),$(BUILD)/xcheck/rtl.log)
 	$(call xcheck,tests/scan/bondpad_70x70.v $(FINAL_NETLIST),$(XCHECK_MODELS),$(BUILD)/xcheck/netlist.log)
-
-# Overtaken line report, a listed miss
-# This run of the testbench fails on the current RTL and is kept out of the
-# sign-off bench, whose mutant and gate-level checks need every run to pass. It
-# holds the overlapping closes of the slivers run as well, with the short lines
-# after them and with full ones.
-overtaken:
-	@mkdir -p $(BUILD)/bench
-	@if $(call simulate,$(SIM_MODELS) $(BENCH_FILES),$(BENCH_TOP),$(BENCH_SEED),+test=overtaken +period_ns=6.998) \
-	    > $(BUILD)/bench/overtaken.log 2>&1 && tail -1 $(BUILD)/bench/overtaken.log | grep -qx 'BENCH PASS'; then \
-	    echo "bench: overtaken: passed"; \
-	else \
-	    grep -E 'MISMATCH|elapsed' $(BUILD)/bench/overtaken.log; echo "bench: overtaken: FAILED, see $(BUILD)/bench/overtaken.log"; exit 1; \
-	fi
 
 # Collisions of the collide run, confirmed inside the core
 # The sign-off bench judges the collide run at the pins only. This run binds

@@ -76,7 +76,8 @@
       "+test=decide",
       "+test=shift",
       "+test=slivers",
-      "+test=collide"
+      "+test=collide",
+      "+test=overtaken"
     ]
   },
   "spec": "doc/spec.rst",
