@@ -413,11 +413,12 @@ that waits for a label waits for the close that returns it, and that close
 waits in ``u_obj_accum`` until ``u_obj_decide`` can take it. A label wait
 therefore costs the closing object's decision time, about 2 cycles per
 window (section Close issue and rate), and a pair of a close and a new run
-of 1-window objects was measured at 3 cycles. A line of runs interleaved
-with a full previous line's runs can so exceed 519 busy cycles. The labels
-run reports such lines apart (section Verification figures), and the pixel
-FIFO bound of section Pixel FIFO depth and the run-density envelope keeps
-them from losing beats.
+of 1-window objects was measured at 3 cycles. Those cycles are spent on the
+close side, so they lengthen ``LINE_ELAPSED`` and not ``LINE_BUSY``. A line of
+runs interleaved with a full previous line's runs therefore stays near 512
+busy cycles while its elapsed time grows. The labels run reports such lines
+apart (section Verification figures), and the pixel FIFO bound of section
+Pixel FIFO depth and the run-density envelope keeps them from losing beats.
 
 Close issue and rate
 ~~~~~~~~~~~~~~~~~~~~
@@ -636,8 +637,8 @@ order, and one that reaches it trades labels for beats.
 
 The peaks of the first row are from the service model, and the outcome of the
 second from the labels run, where the count moves by about ten with the
-phase of the line. The second line counts 713 busy cycles and is reported
-apart from the 519-cycle figure.
+phase of the line. The second line counts 514 busy cycles and 997 elapsed
+cycles, and is reported apart from the 519-cycle figure.
 
 Closes share the operation path with the runs. A close waits in
 ``u_obj_accum`` until ``u_obj_decide`` can take it, and the runs behind it
@@ -1312,10 +1313,11 @@ three figures below. It also prints the worst ``LINE_ELAPSED`` and
 The slivers run measures its line time (``LINE_ELAPSED`` 1,420 cycles
 against the 1,428-cycle line, section Worst line). The labels run prints the
 busy and elapsed cycles of the second of two interleaved disjoint 256-run
-lines, 737 and 818. That line is bound by the link, since its 512 steps take
-less than its 732 cycles of beats. It also prints those of a line of 256 runs
-one per beat after a full line, 713 busy and 997 elapsed cycles, where 151
-runs take label 255 under the FIFO bound. The labels run starts with 250
+lines, 512 and 818. That line is bound by the link, since its 512 steps take
+less than its 732 cycles of beats, and the label waits of its runs are close
+cycles, which its busy count leaves out. It also prints those of a line of
+256 runs one per beat after a full line, 514 busy and 997 elapsed cycles,
+where 151 runs take label 255 under the FIFO bound. The labels run starts with 250
 two-window objects rejected by area, whose closes take 4 cycles each and
 run on into the next line. It prints their ``LINE_ELAPSED`` of 1,779 cycles
 apart and then clears the maxima. The other figures of this
@@ -1330,10 +1332,22 @@ then queue behind each other, so the run expects at least one all-off frame
 for every 4 us and ties none of them to a strobe. The lines around the wrap,
 which carry windows, keep 5 us periods with every frame judged.
 
-The case of a late line whose closes are still being issued when the next
-line ends runs apart in ``make overtaken``, which fails at present. Its late
-line reports ``LINE_BUSY`` 825 cycles against 512 to 519, because the cycles in
-which its line-end token waits at the labeler are counted, and its check of
-``CLOSE_WAIT`` (at least 470 cycles) still assumes that every close is found
-at the line end, whereas the walk now finds them as it passes (section Close
-issue and rate). The run measures 62.
+The overtaken run sends 236 two-pixel slivers of two windows each that close
+on a late line *A* of 15 specks, 128 pixels apart, whose beats start 4.4 us
+after its strobe. Line *A* reads ``LINE_BUSY`` 516 against 512 to 519,
+because the close issues and the runs' waits behind closes in the operation
+register are left out. ``LINE_ELAPSED`` of the slivers' line reads 2,066.
+
+Its ``CLOSE_WAIT`` bound follows from section Close issue and rate. When a
+speck's run reaches the labeler, the walk passes the 16 slivers that lie
+between that speck and the one before. At most one of them goes straight to
+the operation register, so at least 15 are set in the pending map together,
+with the map's time taken at the first. Each close of two windows is issued
+4 cycles after the one before it, so the last of the 15 waits at least
+1 + 14 x 4 = 57 cycles. The run measures 62. A map time that followed every
+set close, tried on a copy of the RTL, gave 48 and failed the check.
+
+The run does not reach the case in which the next line's line end overtakes
+the late line's report. The slivers' closes are issued by the walk as it
+passes them and are done about 540 cycles before line *B* ends, so the report
+of line *A* goes out on its own.
