@@ -522,15 +522,6 @@ Known limits
        in the simulator's labels run.
      - specification, sections Pixel FIFO depth and the run-density
        envelope, and Labels (Exhaustion)
-   * - A late line whose closes are still being issued when the next line
-       ends its walk reports ``LINE_BUSY`` 825 cycles against the 512 to
-       519 of a 512-beat line, because the cycles in which its line-end
-       token waits behind those closes are counted, and the next line's
-       count starts late. The simulator run ``make overtaken`` shows it and
-       fails. Its check of ``CLOSE_WAIT`` still waits for a bound that
-       follows from the specification.
-     - specification, sections Throughput and Verification figures, and
-       the open items in the README
    * - At the slow corner the ten pixel port registers take their clock
        over 0.540 ns against the sign-off's 0.5 ns (section Timing at
        sign-off).

@@ -57,8 +57,9 @@ Each is a row of `signoff/pending`, with its figure:
 - Mutants over all modules: 25 of 30 caught, 26 needed. The five survivors
   change nothing that the specification defines at the ports (an SRAM
   wrapper's read register held at 1, the valve divider's phase, bit 3 of the
-  always-5 QUEUE_RMW figure, bit 4 of the scan counter), or wait on the open
-  line report below (bit 4 of an overtaken report).
+  always-5 QUEUE_RMW figure, bit 4 of the scan counter), or lie in the report
+  of a line that the next line's line end overtakes, which no bench run
+  reaches (bit 4 of an overtaken report).
 - The sign-off's routing check counts the 33 bond pads on TopMetal2 as wires
   above Metal5. This is a `tool:` row: no setting exempts a pad ring's
   terminals, and the floorplan check's item `routing_layers` stands in for the
@@ -66,10 +67,6 @@ Each is a row of `signoff/pending`, with its figure:
 - One pixel port register reaches the clock 0.540 ns ahead of the mean of the
   ten at the slow corner, against 0.5 ns. The flow's own timing does not yet
   reproduce the spread that the sign-off measures.
-- The line report of a late line whose closes overlap the next line's walk
-  counts the cycles in which its line-end token waits behind those closes, so
-  LINE_BUSY reads 825 against 512 to 519 (`make overtaken`, row
-  `line_reports`). Ejection is not affected.
 - Utilization is 51.2% on the L after the label release and the clock gates,
   which came after the RTL freeze (47.0% in R7); the outline stays that of the
   freeze, whose die is a locked goal (row `floorplan_utilization`).
@@ -98,6 +95,11 @@ Each is a row of `signoff/pending`, with its figure:
 - Hand-off: `make views`, the pad list from the routed DEF, the floorplan
   check against it, the integration notes and the collision table of the
   interface.
+- The line report of a late line whose walk closes 236 slivers leaves the
+  close side's cycles out: LINE_BUSY reads 516 against 512 to 519 (825
+  before), and the next line counts from its first beat (bench run
+  `overtaken`, formerly row `line_reports`). The RTL changed after the
+  layout of release 1.0, which was not run again.
 
 ## Using the repository
 
@@ -133,7 +135,6 @@ a clean clone of commit 4813e60 with an empty `HOME` it passed 6 of 6 steps in
 | `make check-floorplan` | utilization, notch and its supplies, pads against the pad list, macros, clock gates, layers and scan chains of the placed design |
 | `make bench` | every bench run in the simulator |
 | `make collide-probes` | the collide run with probes bound inside the core that confirm each collision fell in one cycle |
-| `make overtaken` | the overtaken line report, a listed miss (`signoff/pending`, row `line_reports`) |
 | `make trace` | every output change of each bench run, to compare two trees with `diff -r` |
 | `bash tests/units/run.sh` | unit testbenches |
 
