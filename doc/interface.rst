@@ -192,8 +192,10 @@ frame is sent 512 core cycles after the line strobe, at the usual point of
 the line. The one exception is a pipeline reset that asserts while the scan
 of a line is running. The scan is then cut, and that line period has no
 frame and no latch (section Simultaneous requests). ``valve_clk`` is low
-while the core is in reset and toggles from a few core cycles after
-``rst_n`` rises.
+while the core is in reset. In func mode, when ``rst_n`` rises a setup time
+or more ahead of a rising ``clk_core`` edge, ``valve_clk`` first rises at the
+fourth rising edge after the release and then at every fourth edge
+(specification, section Resets and modes).
 
 Register ring
 -------------

@@ -237,6 +237,14 @@ All resets assert asynchronously and release synchronously in their own
 domain, through a ``sync_2ff`` with input 1. A domain leaves reset two to
 three of its own clock cycles after its source is released.
 
+In func mode, a release of ``rst_n`` that meets the setup time of
+``u_core_rst_sync`` raises ``core_rst_n`` at the second rising ``clk_core``
+edge after the release. The divider starts at the next edge, so ``valve_div``
+and ``valve_clk`` first rise at the fourth rising ``clk_core`` edge after the
+release and then at every fourth edge, each time for two core cycles. A
+tester that compares the outputs cycle by cycle can rely on this phase. A
+release that misses the setup time moves it one core cycle later.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 30 52
