@@ -378,6 +378,47 @@ module apurimac_tb;
     end
   end
 
+  // Phase of valve_clk after rst_n
+
+  // In func mode valve_clk first rises at the fourth rising clk_core edge after the release of
+  // rst_n and then at every fourth edge. The first 64 edges after each release are counted, and
+  // the level is sampled at every falling clk_core edge, so a missing, early or extra rise fails.
+  localparam int PHASE_EDGES = 64;
+  int phase_edge = 0;
+  realtime phase_rise_ns = -1.0;
+  int phase_cycles_checked = 0;
+  int phase_releases = 0;
+
+  function automatic bit valve_clk_due_high(int edge_count);
+    return edge_count >= 4 && edge_count % 4 <= 1;
+  endfunction
+
+  task automatic check_valve_phase();
+    phase_releases++;
+    for (int edge_count = 1; edge_count <= PHASE_EDGES; edge_count++) begin
+      @(posedge clk_core);
+      phase_rise_ns = $realtime;
+      phase_edge = edge_count;
+      @(negedge clk_core);
+      if (rst_n !== 1'b1) break;
+      phase_cycles_checked++;
+      if (valve_clk !== valve_clk_due_high(edge_count)) begin
+        fail($sformatf("valve_clk %b after rising clk_core edge %0d since the rst_n release, expected %b (first rise at edge 4, then every fourth)",
+                       valve_clk, edge_count, valve_clk_due_high(edge_count)));
+        break;
+      end
+    end
+    phase_edge = 0;
+  endtask
+
+  always @(posedge rst_n) if (test_mode === 1'b0) check_valve_phase();
+
+  always @(posedge valve_clk) begin
+    if (phase_edge > 0 && rst_n === 1'b1 && (phase_rise_ns != $realtime || phase_edge % 4 != 0))
+      fail($sformatf("valve_clk rose at %0.3f ns, %0.3f ns after rising clk_core edge %0d since the rst_n release",
+                     $realtime, $realtime - phase_rise_ns, phase_edge));
+  end
+
   // Let fault fall only after a write to STATUS or FAULT_MASK
   int fault_may_fall = 0;
   bit fault_before = 0;
@@ -684,6 +725,15 @@ module apurimac_tb;
 
   // Chip start
 
+  // Release rst_n a quarter period after a rising clk_core edge. A release in the time step of an
+  // edge would race the synchronizer and move valve_clk by one core cycle between simulators. The
+  // callers release 15 ns after a ring_clk edge, so the release stays within that ring_clk cycle.
+  task automatic release_rst_n();
+    @(posedge clk_core);
+    #(core_period_ns / 4.0);
+    rst_n = 1;
+  endtask
+
   task automatic power_up();
     rst_n = 0;
     ring_rst_n = 0;
@@ -693,7 +743,7 @@ module apurimac_tb;
     @(posedge ring_clk);
     #15.0;
     ring_rst_n = 1;
-    rst_n = 1;
+    release_rst_n();
     chip_in_reset = 0;
     lane_busy = 0;
     valve_watch = 1;
@@ -725,6 +775,7 @@ module apurimac_tb;
     if (model.ambiguities > 0) fail($sformatf("stimulus outside what the model decides (%0d cases, first: %s)", model.ambiguities, model.ambiguity_note));
     progress($sformatf("%0d frames checked, frame latch %0.2f to %0.2f us after sect_sync", frames_checked, latency_min / 1000.0, latency_max / 1000.0));
     progress($sformatf("%0d valve pin changes checked against the rising valve_clk edge", valve_steps_checked));
+    progress($sformatf("valve_clk phase checked in %0d core cycles after %0d releases of rst_n", phase_cycles_checked, phase_releases));
     if (errors == 0 && checks > 0) begin
       $display("%s: %0d checks passed", test_name, checks);
       $display("BENCH PASS");
@@ -1477,7 +1528,7 @@ module apurimac_tb;
     wait_offset(7000.0);
     @(posedge ring_clk);
     #15.0;
-    rst_n = 1;
+    release_rst_n();
     chip_in_reset = 0;
     release_edge = ring_edge;
     progress("rst_n released");
