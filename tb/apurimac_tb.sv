@@ -727,7 +727,8 @@ module apurimac_tb;
 
   // Release rst_n a quarter period after a rising clk_core edge. A release in the time step of an
   // edge would race the synchronizer and move valve_clk by one core cycle between simulators. The
-  // callers release 15 ns after a ring_clk edge, so the release stays within that ring_clk cycle.
+  // callers come 15 ns after a ring_clk edge, so at a core period under 20 ns the release stays
+  // within that ring_clk cycle. In shift mode ring_clk follows clk_core.
   task automatic release_rst_n();
     @(posedge clk_core);
     #(core_period_ns / 4.0);
