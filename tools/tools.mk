@@ -36,7 +36,7 @@ define prove
 endef
 
 # Run testbench top $(2) from files $(1) with seed $(3) and plusargs $(4)
-simulate = $(SIM) sim --top $(2) --timescale 1ns/1ps -nospecify --seed $(3) $(1) $(4)
+simulate = $(SIM) sim --threads 4 --build-threads 4 --top $(2) --timescale 1ns/1ps -nospecify --seed $(3) $(1) $(4)
 
 # Shift patterns through the chains of netlist $(1), with models $(2), log $(3)
 define scan_shift
