@@ -204,6 +204,7 @@ module apurimac_tb;
   task automatic line_engine();
     forever begin
       realtime start;
+      realtime this_period;
       ejs_line line;
       wait (engine_on);
       start = $realtime;
@@ -231,6 +232,10 @@ module apurimac_tb;
       if (line_queue.size() > 0 && line_queue[0].offset_ns > 0.0) #(line_queue[0].offset_ns - SYNC_PULSE_NS);
       else #(beat_offset_ns - SYNC_PULSE_NS);
       line = choose_line();
+
+      // A queued line may also set the length of its period
+      this_period = period_ns;
+      if (line != null && line.period_ns > 0.0) this_period = line.period_ns;
       if (line != null) begin
         if (line.seen && lines_to_model && !chip_in_reset) begin
           int first_close = model.closes.size();
@@ -239,7 +244,7 @@ module apurimac_tb;
         end
         send_line(line);
       end
-      if ($realtime < start + period_ns) #(start + period_ns - $realtime);
+      if ($realtime < start + this_period) #(start + this_period - $realtime);
     end
   endtask
 

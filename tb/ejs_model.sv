@@ -125,6 +125,7 @@ package ejs_model_pkg;
     int dropped_min = -1;
     int dropped_max = -1;
     realtime offset_ns = 0.0;
+    realtime period_ns = 0.0;
 
     function void fill(int first, int last, int class_code);
       for (int x = first; x <= last; x++)
