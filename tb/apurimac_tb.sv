@@ -1129,8 +1129,100 @@ module apurimac_tb;
     reg_write(REG_LINE_BUSY_MAX, 0);
   endtask
 
-  // Overtaken report: the overlapping closes with short and with full lines after them, then ordinary
-  // lines, whose reports must again end with their own closes
+  // Line Z's 236 slivers close on the late line A as in close_overlap, and line B, with one run in
+  // its 32 beats, is cut short by the pix_sol of line C, whose strobe follows B's by 1.1 us. With
+  // the labeler probed on a scratch copy, B's line end came 250 ns after A's walk end and 200 ns
+  // before A's report goes out when B is a full line, so A is reported at B's line end. Lines B and
+  // C strobe closer than a scan, so their two frames are judged as all-off frames tied to no strobe.
+  task automatic cut_overtake();
+    ejs_line z = new;
+    ejs_line a = new;
+    ejs_line b = new;
+    bit [31:0] value;
+    int first_tick;
+    int lost_before;
+    int frames_before;
+    int busy;
+    int elapsed;
+    int beat_cycles;
+    realtime frames_end_ns;
+    progress("a line cut short by the next line's pix_sol ends while the late line's closes are issued");
+    write_between_lines(REG_SHARE, 32'h0000_8001);
+    write_between_lines(REG_EJECT_DELAY, 8);
+    for (int k = 1; k <= 236; k++) z.fill(8 * k - 1, 8 * k, (k % 3 == 0) ? 1 : 2);
+    for (int j = 0; j < 15; j++) a.fill(128 * j + 3, 128 * j + 3, 1);
+    a.offset_ns = 4400.0;
+    b.fill(60, 63, 1);
+    b.offset_ns = 100.0;
+    b.beats = 32;
+    b.lost_min = 480;
+    b.lost_max = 480;
+    b.period_ns = 1100.0;
+    z.tag = "236 slivers";
+    a.tag = "late line";
+    b.tag = "cut line";
+    reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, value);
+    lost_before = value;
+    line_queue.push_back(z);
+    line_queue.push_back(a);
+    line_queue.push_back(b);
+    queue_blank(4);
+    wait (line_queue.size() == 6);
+    first_tick = tick_id;
+
+    // clear the worst figures after line Z's report, and judge frames apart once A's frame is in
+    while (tick_id < first_tick + 1) @(tick_event);
+    wait_offset(1000.0);
+    reg_write(REG_LINE_BUSY_MAX, 0);
+    wait_offset(5500.0);
+    frames_before = fast_frames;
+    fast_strobes = 1;
+
+    // tie frames to strobes again after line C's frame, which waits for B's scan
+    while (tick_id < first_tick + 3) @(tick_event);
+    frames_end_ns = tick_time[first_tick + 3] + 9000.0;
+    fork
+      begin
+        #(frames_end_ns - $realtime);
+        fast_strobes = 0;
+        forget_frames();
+      end
+    join_none
+
+    // Read LINE_BUSY_MAX after A's report and before B's, which goes out at C's line end, and
+    // LINE_ELAPSED_MAX before C's report at D's line end.
+    wait_offset(300.0);
+    reg_read(REG_LINE_BUSY_MAX, value);
+    busy = value;
+    reg_read(REG_LINE_ELAPSED_MAX, value);
+    elapsed = value;
+    beat_cycles = int'((tick_time[first_tick + 3] + beat_offset_ns - tick_time[first_tick + 1]) / core_period_ns);
+    progress($sformatf("overtaken report: LINE_BUSY_MAX %0d, LINE_ELAPSED_MAX %0d, line C's first beat %0d cycles after line A's strobe",
+                       busy, elapsed, beat_cycles));
+
+    // Line A has 512 beats and 15 runs, and its busy count is final or nearly so at B's line end.
+    expect_true($sformatf("LINE_BUSY_MAX %0d with the overtaken report, 512 to 519", busy), busy >= 512 && busy <= 519);
+
+    // Line A's figure ends when the labeler takes B's line-end token. That token follows C's first
+    // beat through the FIFO crossing, the FIFO read, the extractor and a labeler step, about 10
+    // cycles, and the strobe synchronizer starts the figure 2 to 4 cycles after A's strobe.
+    expect_true($sformatf("LINE_ELAPSED_MAX %0d with the overtaken report, %0d to %0d", elapsed, beat_cycles, beat_cycles + 16),
+                elapsed >= beat_cycles && elapsed <= beat_cycles + 16);
+
+    drain_lines();
+    expect_equal("all-off frames for the strobes of lines B and C", fast_frames - frames_before, 2);
+
+    // Line B lost beats 32 to 511 of its line.
+    reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, value);
+    expect_equal("BEATS_LOST added by the cut line", value - lost_before, 480);
+    check_counters("cut line");
+    check_status("cut line");
+    write_between_lines(REG_SHARE, 0);
+  endtask
+
+  // Overtaken report: the overlapping closes with short and with full lines after them, then a line
+  // cut short while the late line's closes are issued, whose line end overtakes that line's report,
+  // then ordinary lines, whose reports must again end with their own closes
   task automatic test_overtaken();
     bit [31:0] value;
     power_up();
@@ -1138,6 +1230,8 @@ module apurimac_tb;
     close_overlap(0);
     restart_reports();
     close_overlap(1);
+    cut_overtake();
+    restart_reports();
     queue_blank(4);
     drain_lines();
     reg_read(REG_LINE_ELAPSED_MAX, value);
@@ -2834,7 +2928,7 @@ module apurimac_tb;
       "workload": limit_ns = 1.5e6;
       "latency": limit_ns = 0.9e6;
       "slivers": limit_ns = 0.8e6;
-      "overtaken": limit_ns = 1.0e6;
+      "overtaken": limit_ns = 1.5e6;
       "resets": limit_ns = 1.2e6;
       "envelope": limit_ns = 0.8e6;
       "labels": limit_ns = 3.0e6;
