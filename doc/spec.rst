@@ -771,6 +771,27 @@ line. If the board starts a line's beats late, the closes of a worst line
 spill into the next line period. They are still issued, and their windows
 count against the next period's budget.
 
+A line whose closes are still being issued when the labeler takes the next
+line's line-end token is reported at that line end. Its ``LINE_ELAPSED`` then
+runs to that line end, and its ``LINE_BUSY`` is its busy count, as it stands
+if the accumulator has not yet finished the line's runs. A full next line ends
+at least 732 cycles after the line's last beat, later than the 645-cycle close
+stream above, so only a next line cut short by an early ``pix_sol`` ends
+first. The cut line ends when the first beat of the line after it reaches
+``u_run_extract``, and its missing beats count as lost (section Overflow
+outcomes).
+
+The RTL does not return to reports at each line's own end after such a report.
+The running busy count of the cut line is dropped as if it had been reported,
+so every later line is reported at the next line's line end, with that line's
+busy count at that point and a ``LINE_ELAPSED`` that runs to that line end.
+With the labeler probed on a copy of the RTL, the full run-free lines after
+the overtaken run's cut line read 2,204 cycles. A cut line whose first run
+reaches the labeler after the next strobe also times its figure from that
+strobe. These figures of the cut line and the lines after it are therefore not
+defined until a pipeline reset or ``rst_n`` restarts the reports, and the
+testbench judges none of them.
+
 The slivers run measures a ``LINE_ELAPSED`` of 1,420 cycles with *S* of about
 38 cycles, which leaves 8 cycles of margin. The walk passes the first sliver
 in the line's first step and closes it at once, 773 cycles after
@@ -1355,7 +1376,20 @@ with the map's time taken at the first. Each close of two windows is issued
 1 + 14 x 4 = 57 cycles. The run measures 62. A map time that followed every
 set close, tried on a copy of the RTL, gave 48 and failed the check.
 
-The run does not reach the case in which the next line's line end overtakes
-the late line's report. The slivers' closes are issued by the walk as it
-passes them and are done about 540 cycles before line *B* ends, so the report
-of line *A* goes out on its own.
+In this first part of the run line *B* is a full line that ends after line
+*A*'s closes, so line *A* is reported on its own. The run then sends the
+slivers and line *A* once more, followed by a line *B* with one run in 32
+beats and a strobe for line *C* 1.1 us after line *B*'s. The first beat of
+line *C* cuts line *B* short, about 200 ns before line *A*'s report would go
+out on its own, so line *A* is reported at line *B*'s line end (section Worst
+line). Line *A* reads ``LINE_BUSY`` 514 against 512 to 519. Its
+``LINE_ELAPSED`` reads 1,631 against 1,622 to 1,638, which are the cycles from
+line *A*'s strobe to line *C*'s first beat and up to 16 more for the FIFO
+crossing, the extractor and the labeler step, less the strobe synchronizer.
+``BEATS_LOST`` rises by 480, and the two frames of the strobes of lines *B*
+and *C*, which queue behind each other, are all-off. A pipeline reset then
+restarts the reports, and the run-free lines after it must again read less
+than 1,428 cycles. Copies of the RTL outside the repository with bit 4 of the
+overtaken report's ``LINE_BUSY`` inverted, or with no report at the next
+line's end, read ``LINE_BUSY`` 530, or 36 with ``LINE_ELAPSED`` 786, and fail
+the run.
