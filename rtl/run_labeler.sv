@@ -1378,7 +1378,7 @@ module run_labeler
           busy_result_valid <= 1'b0;
           report_now <= 1'b1;
           report_busy <= busy_result_valid ? busy_result : busy_count;
-          if (busy_counting && !busy_done) begin
+          if (!busy_result_valid && busy_counting && !busy_done) begin
             busy_reported <= 1'b1;
           end
           elapsed_raw <= cycle_time - report_tick_time;
