@@ -94,6 +94,7 @@ module labeler_tb;
   run_labeler u_run_labeler (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_enable          (1'b0),
     .tok_valid            (tok_valid),
     .tok_ready            (tok_ready),
     .tok_kind             (tok_kind),
@@ -473,6 +474,8 @@ module labeler_tb;
   end
 
   // Drive the tokens, with a line tick and a pause before each line
+  // Drives land 1 ps after the clock edge, because Verilator gives a register on a gated clock the
+  // new value of a drive made by a task at its edge, and the labeler then stored wrong token fields.
   task automatic drive_tokens();
     while (tokens.size() > 0) begin
       token_t t = tokens.pop_front();
@@ -484,9 +487,9 @@ module labeler_tb;
         end else begin
           repeat (line_pause) @(posedge clk);
         end
-        line_tick <= 1'b1;
+        line_tick <= #1ps 1'b1;
         @(posedge clk);
-        line_tick <= 1'b0;
+        line_tick <= #1ps 1'b0;
         repeat (2) @(posedge clk);
       end
 
@@ -496,24 +499,24 @@ module labeler_tb;
       end
 
       while ($urandom_range(99) < idle_percent) begin
-        tok_valid <= 1'b0;
+        tok_valid <= #1ps 1'b0;
         @(posedge clk);
       end
-      extract_active <= 1'b1;
-      tok_valid <= 1'b1;
+      extract_active <= #1ps 1'b1;
+      tok_valid <= #1ps 1'b1;
       if (t.first) line_first_cycle = cycle_count;
-      tok_kind <= t.kind;
-      tok_line <= 11'(t.line);
-      tok_start <= 11'(t.start);
-      tok_end <= 11'(t.stop);
-      tok_count1 <= 12'(t.c1);
-      tok_count2 <= 12'(t.c2);
-      tok_count3 <= 12'(t.c3);
+      tok_kind <= #1ps t.kind;
+      tok_line <= #1ps 11'(t.line);
+      tok_start <= #1ps 11'(t.start);
+      tok_end <= #1ps 11'(t.stop);
+      tok_count1 <= #1ps 12'(t.c1);
+      tok_count2 <= #1ps 12'(t.c2);
+      tok_count3 <= #1ps 12'(t.c3);
       @(posedge clk);
       while (!tok_ready) @(posedge clk);
-      tok_valid <= 1'b0;
+      tok_valid <= #1ps 1'b0;
       if (t.kind) begin
-        extract_active <= 1'b0;
+        extract_active <= #1ps 1'b0;
         line_end_sent = 1'b1;
       end
     end
@@ -630,9 +633,9 @@ module labeler_tb;
   // Reset the pair and wait for the pool rebuild
   task automatic reset_pair();
     int wait_cycles = 0;
-    rst_n <= 1'b0;
+    rst_n <= #1ps 1'b0;
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n <= #1ps 1'b1;
     while (!label_pool_ready) begin
       @(posedge clk);
       wait_cycles++;
@@ -921,15 +924,15 @@ module labeler_tb;
       drive_tokens();
       begin
         repeat (200) @(posedge clk);
-        rst_n <= 1'b0;
+        rst_n <= #1ps 1'b0;
       end
     join_any
     disable fork;
     tokens.delete();
     rows.delete();
     row_line.delete();
-    tok_valid <= 1'b0;
-    extract_active <= 1'b0;
+    tok_valid <= #1ps 1'b0;
+    extract_active <= #1ps 1'b0;
     reset_pair();
     checking = 1'b1;
     next_line_number = 100;
