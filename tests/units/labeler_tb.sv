@@ -210,6 +210,7 @@ module labeler_tb;
   int  closes_seen = 0;
   int  closes_total = 0;
   int  close_waits = 0;
+  int  direct_closes = 0;
   int  busy_last = 0;
   int  busy_history [$];
   int  measured_history [$];
@@ -453,6 +454,7 @@ module labeler_tb;
         end
       end
       if (perf_close_wait_valid && checking) close_waits++;
+      if (u_run_labeler.step && u_run_labeler.close_direct && checking) direct_closes++;
     end
   end
 
@@ -939,9 +941,13 @@ module labeler_tb;
     random_image(300, 15, 10, 20);
     run_case("after_reset");
 
-    if (close_waits != closes_total) begin
+    // Expect a wait figure for every close but those sent straight from the walk, which wait no cycle
+    $display("[%0t] %0d closes, %0d sent straight from the walk, %0d close wait figures", $time, closes_total,
+             direct_closes, close_waits);
+    if (close_waits + direct_closes != closes_total) begin
       errors++;
-      $display("ERROR %0d close wait figures for %0d closes", close_waits, closes_total);
+      $display("ERROR %0d close wait figures for %0d closes, %0d of them sent straight from the walk", close_waits,
+               closes_total, direct_closes);
     end
     if (errors == 0) begin
       $display("PASS labeler");
