@@ -9,6 +9,7 @@ module labeler_tb;
   localparam int OC = OUTLINE_COLUMNS;
   localparam int WIDTH = 2048;
   localparam int BUSY_LIMIT = 520;
+  localparam int FILL_CYCLES = 7;
 
   // Clock, reset and time base
   logic clk = 1'b0;
@@ -34,6 +35,9 @@ module labeler_tb;
   logic        line_tick = 1'b0;
   logic        extract_active = 1'b0;
   logic        decide_idle;
+  logic        line_beats = 1'b0;
+  logic        link_wait = 1'b0;
+  logic        token_follows = 1'b0;
   logic        label_pool_ready;
 
   // Pair interface
@@ -109,8 +113,8 @@ module labeler_tb;
     .decide_idle          (decide_idle),
     .close_allowed        (close_allowed),
     .extract_active       (extract_active),
-    .extract_waiting      (!extract_active),
-    .extract_held         (1'b0),
+    .extract_waiting      (!line_beats || link_wait),
+    .extract_held         (tok_valid && !tok_ready && token_follows),
     .backlog_high         (1'b0),
     .label_pool_ready     (label_pool_ready),
     .op_valid             (op_valid),
@@ -215,6 +219,9 @@ module labeler_tb;
   int  busy_history [$];
   int  measured_history [$];
   longint line_first_cycle = 0;
+  int  line_wait_cycles = 0;
+  int  line_close_cycles = 0;
+  int  close_cycle_history [$];
   bit  line_end_sent = 1'b0;
   bit  checking = 1'b1;
   int  next_line_number = 0;
@@ -461,8 +468,11 @@ module labeler_tb;
   // Time each line from its first token until the pair is idle after its line end, leaving out closes
   // as the figure does
   always @(posedge clk) begin
+    if (link_wait) line_wait_cycles++;
+    if (u_run_labeler.step_close_held) line_close_cycles++;
     if (line_end_sent && !(op_valid && op_kind != 2'd2) && !accum_active && !tok_valid) begin
-      measured_history.push_back(int'(cycle_count - line_first_cycle));
+      measured_history.push_back(int'(cycle_count - line_first_cycle) - line_wait_cycles);
+      close_cycle_history.push_back(line_close_cycles);
       line_end_sent = 1'b0;
     end
   end
@@ -475,10 +485,21 @@ module labeler_tb;
     ready_next2 <= ($urandom_range(99) < ready_percent);
   end
 
+  // Draw the run-free beats ahead of a token
+  function automatic int draw_gap();
+    int gap = 0;
+    while ($urandom_range(99) < idle_percent) gap++;
+    return gap;
+  endfunction
+
   // Drive the tokens, with a line tick and a pause before each line
   // Drives land 1 ps after the clock edge, because Verilator gives a register on a gated clock the
   // new value of a drive made by a task at its edge, and the labeler then stored wrong token fields.
+  // The extractor is modelled as working on a beat from the first token of a line until its line
+  // end, as holding its next beat while a token waits that another follows at once, and as waiting
+  // for beats while the link delivers the rest of the line.
   task automatic drive_tokens();
+    int gap = draw_gap();
     while (tokens.size() > 0) begin
       token_t t = tokens.pop_front();
       if (t.first) begin
@@ -496,17 +517,26 @@ module labeler_tb;
       end
 
       // Hold the line end until the link would have delivered the whole line
-      if (line_period > 0 && t.kind) begin
+      if (line_period > 0 && t.kind && cycle_count < tick_cycle + LINK_CYCLES) begin
+        link_wait <= #1ps 1'b1;
         while (cycle_count < tick_cycle + LINK_CYCLES) @(posedge clk);
+        link_wait <= #1ps 1'b0;
       end
 
-      while ($urandom_range(99) < idle_percent) begin
+      repeat (gap) begin
         tok_valid <= #1ps 1'b0;
         @(posedge clk);
       end
+      gap = draw_gap();
+      token_follows <= #1ps !t.kind && gap == 0 && !(line_period > 0 && tokens.size() > 0 && tokens[0].kind);
       extract_active <= #1ps 1'b1;
+      line_beats <= #1ps !t.kind;
       tok_valid <= #1ps 1'b1;
-      if (t.first) line_first_cycle = cycle_count;
+      if (t.first) begin
+        line_first_cycle = cycle_count;
+        line_wait_cycles = 0;
+        line_close_cycles = 0;
+      end
       tok_kind <= #1ps t.kind;
       tok_line <= #1ps 11'(t.line);
       tok_start <= #1ps 11'(t.start);
@@ -629,6 +659,33 @@ module labeler_tb;
     if (busy >= BUSY_LIMIT || busy == 0 || busy > measured + 2 || busy < measured - 2) begin
       errors++;
       $display("ERROR %s: busy %0d cycles, counted %0d, limit %0d", name, busy, measured, BUSY_LIMIT);
+    end
+  endtask
+
+  // Check the busy figure of a row whose runs wait on the close side
+  // The figure counts the line as if the closes took no step, so it must match the testbench count
+  // less the cycles in which the labeler marks its token as held by the close side alone. The walk
+  // takes the given steps, and the figure stays within the pipeline fill of them.
+  task automatic check_busy_closes(input string name, input int first_report, input int first_measured, input int row,
+                                   input int steps);
+    int busy;
+    int measured;
+    int close_cycles;
+    if (first_report + row >= busy_history.size() || first_measured + row >= measured_history.size()) begin
+      errors++;
+      $display("ERROR %s: no busy figure for row %0d", name, row);
+      return;
+    end
+    busy = busy_history[first_report + row];
+    measured = measured_history[first_measured + row];
+    close_cycles = close_cycle_history[first_measured + row];
+    $display("FIGURE %s_busy_cycles %0d (%0d steps, testbench count %0d less %0d close cycles)", name, busy, steps,
+             measured, close_cycles);
+    if (busy > measured - close_cycles + 2 || busy < measured - close_cycles - 2 || busy > steps + FILL_CYCLES + 2
+        || busy < steps - FILL_CYCLES) begin
+      errors++;
+      $display("ERROR %s: busy %0d cycles, counted %0d less %0d close cycles, %0d steps", name, busy, measured,
+               close_cycles, steps);
     end
   endtask
 
@@ -800,7 +857,18 @@ module labeler_tb;
       automatic int first_report = busy_history.size();
       automatic int first_measured = measured_history.size();
       run_case("disjoint");
-      check_busy("disjoint", first_report, first_measured, 1);
+      check_busy_closes("disjoint", first_report, first_measured, 1, 512);
+    end
+
+    // The same with 16 runs a line
+    reset_pair();
+    specks(1, 0, 16);
+    specks(1, 4, 16);
+    begin
+      automatic int first_report = busy_history.size();
+      automatic int first_measured = measured_history.size();
+      run_case("disjoint_16");
+      check_busy_closes("disjoint_16", first_report, first_measured, 1, 32);
     end
 
     // A 256-object line followed by one new run
@@ -935,6 +1003,8 @@ module labeler_tb;
     row_line.delete();
     tok_valid <= #1ps 1'b0;
     extract_active <= #1ps 1'b0;
+    link_wait <= #1ps 1'b0;
+    line_beats <= #1ps 1'b0;
     reset_pair();
     checking = 1'b1;
     next_line_number = 100;
