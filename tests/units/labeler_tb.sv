@@ -924,6 +924,19 @@ module labeler_tb;
       add_row(r, 1);
     end
     run_case("release_race");
+
+    // Three short lines whose runs follow the closes of a line of specks without a gap in the
+    // accumulator's work, each of which must report a busy figure of its own
+    reset_pair();
+    specks(1, 0, 40);
+    clear_row(r);
+    add_row(r);
+    for (int n = 0; n < 3; n++) begin
+      clear_row(r);
+      for (int k = 0; k < 6; k++) paint(r, 40 * k + 8 * n + 2, 40 * k + 8 * n + 3);
+      add_row(r, 1);
+    end
+    run_case("busy_after_closes");
     line_pause = 700;
 
     // Groups of 120 pairs that join on their third line, a blank line apart, at the line rate. Every
