@@ -635,6 +635,43 @@ module apurimac_tb;
     ring_lock.put(1);
   endtask
 
+  // Clear the worst figures and read one of them after the 16 idle ring cycles that the ring needs
+  // between frames, without waiting for the clear's reply. The read then samples 64 ring cycles
+  // after the clear, against about 120 for two accesses in turn.
+  task automatic clear_and_read(bit [7:0] address, output bit [31:0] value);
+    bit [47:0] frames[2];
+    int last_edge;
+    bit got;
+    ring_reply_t reply;
+    ring_lock.get(1);
+    frames[0] = {4'd0, 1'b1, 1'b0, 2'b00, REG_LINE_BUSY_MAX, 32'h0};
+    frames[1] = {4'd0, 1'b0, 1'b0, 2'b00, address, 32'h0};
+    ring_replies.delete();
+    write_action = ACTION_REGISTER;
+    write_address = REG_LINE_BUSY_MAX;
+    write_data = 0;
+    ring_send({16'h0, frames[0]}, 48, last_edge);
+    ring_sent_ns = $realtime;
+    apply_write_action();
+    ring_idle(16);
+    ring_send({16'h0, frames[1]}, 48, last_edge);
+    value = 32'hDEAD_DEAD;
+    for (int i = 0; i < 2; i++) begin
+      ring_wait_reply(last_edge, got, reply);
+      checks++;
+      if (!got) begin
+        fail($sformatf("no ring reply to the %s of 0x%02h", i == 0 ? "clear" : "read", frames[i][39:32]));
+        continue;
+      end
+      if (reply.length != 48) fail($sformatf("ring reply of %0d bits", reply.length));
+      if (reply.bits[47:32] != (frames[i][47:32] | 16'h0400) || (i == 0 && reply.bits[31:0] != 32'h0))
+        fail($sformatf("ring reply 0x%012h to frame 0x%012h", reply.bits[47:0], frames[i]));
+      if (i == 1) value = reply.bits[31:0];
+    end
+    ring_idle(16);
+    ring_lock.put(1);
+  endtask
+
   // send a frame that must be dropped: no reply
   task automatic ring_expect_silence(bit [63:0] bits, int length, string what);
     int last_edge;
@@ -1109,32 +1146,24 @@ module apurimac_tb;
     check_status("slivers");
   endtask
 
-  // A line report that the next line's end overtakes leaves every later report to the line end after
-  // it, so a pipeline reset starts the reports afresh before the next check.
-  task automatic restart_reports();
-    int mark;
-    progress("pipeline reset to restart the line reports");
-    wait_ticks(4);
-    @(tick_event);
-    mark = tick_id;
-    wait_offset(6300.0);
-    default_mode = FRAME_ZERO;
-    set_mode(mark, mark, FRAME_ANY);
-    reg_write(REG_CONTROL, 32'h6, ACTION_PIPE_RESET);
-    @(tick_event);
-    wait_offset(5300.0);
-    default_mode = FRAME_CHECK;
-    reg_write(REG_CONTROL, 32'h4, ACTION_PIPE_RELEASE);
-    wait_ticks(2);
-    reg_write(REG_LINE_BUSY_MAX, 0);
-  endtask
-
   // Line Z's 236 slivers close on the late line A as in close_overlap, and line B, with one run in
   // its 32 beats, is cut short by the pix_sol of line C, whose strobe follows B's by 1.1 us. With
   // the labeler probed on a scratch copy, B's line end came 250 ns after A's walk end and 200 ns
-  // before A's report goes out when B is a full line, so A is reported at B's line end. Lines B and
-  // C strobe closer than a scan, so their two frames are judged as all-off frames tied to no strobe.
-  task automatic cut_overtake();
+  // before A's report goes out when B is a full line, so A is reported at B's line end. B is
+  // reported once its walk's closes are taken, about 470 ns after A, and C at its own line end.
+  // Lines B and C strobe closer than a scan, so their two frames are judged as all-off frames tied
+  // to no strobe.
+  //
+  // B's report comes 470 ns after A's and 4.7 us before C's, so a part reads either A's figures
+  // or, after a clear between the two reports, one of B's:
+  //   CUT_LATE     line A's report
+  //   CUT_LINE     line B's LINE_BUSY, line C's report and the full lines after it
+  //   CUT_ELAPSED  line B's LINE_ELAPSED against its own strobe (run cut_elapsed, a listed miss)
+  localparam int CUT_LATE = 0;
+  localparam int CUT_LINE = 1;
+  localparam int CUT_ELAPSED = 2;
+
+  task automatic cut_overtake(int part);
     ejs_line z = new;
     ejs_line a = new;
     ejs_line b = new;
@@ -1145,6 +1174,7 @@ module apurimac_tb;
     int busy;
     int elapsed;
     int beat_cycles;
+    int last_beat;
     realtime frames_end_ns;
     progress("a line cut short by the next line's pix_sol ends while the late line's closes are issued");
     write_between_lines(REG_SHARE, 32'h0000_8001);
@@ -1178,6 +1208,15 @@ module apurimac_tb;
     frames_before = fast_frames;
     fast_strobes = 1;
 
+    // Clear the worst figures between A's and B's reports, which go out 320 and 790 ns after C's
+    // strobe, and read B's figure 2.6 us later, well before C's report at 5.5 us. The clear's last
+    // bit goes in 49 ring cycles after its frame starts, about 500 ns after C's strobe.
+    if (part != CUT_LATE) begin
+      wait_offset(10000.0 - 340.0);
+      clear_and_read((part == CUT_LINE) ? REG_LINE_BUSY_MAX : REG_LINE_ELAPSED_MAX, value);
+      progress($sformatf("worst figures cleared %0.0f ns after line C's strobe", ring_sent_ns - tick_time[first_tick + 3]));
+    end
+
     // tie frames to strobes again after line C's frame, which waits for B's scan
     while (tick_id < first_tick + 3) @(tick_event);
     frames_end_ns = tick_time[first_tick + 3] + 9000.0;
@@ -1189,25 +1228,74 @@ module apurimac_tb;
       end
     join_none
 
-    // Read LINE_BUSY_MAX after A's report and before B's, which goes out at C's line end, and
-    // LINE_ELAPSED_MAX before C's report at D's line end.
-    wait_offset(300.0);
-    reg_read(REG_LINE_BUSY_MAX, value);
-    busy = value;
-    reg_read(REG_LINE_ELAPSED_MAX, value);
-    elapsed = value;
-    beat_cycles = int'((tick_time[first_tick + 3] + beat_offset_ns - tick_time[first_tick + 1]) / core_period_ns);
-    progress($sformatf("overtaken report: LINE_BUSY_MAX %0d, LINE_ELAPSED_MAX %0d, line C's first beat %0d cycles after line A's strobe",
-                       busy, elapsed, beat_cycles));
+    if (part == CUT_LATE) begin
 
-    // Line A has 512 beats and 15 runs, and its busy count is final or nearly so at B's line end.
-    expect_true($sformatf("LINE_BUSY_MAX %0d with the overtaken report, 512 to 519", busy), busy >= 512 && busy <= 519);
+      // Read A's figures. B's and C's reports, which may come before the reads, are lower.
+      wait_offset(300.0);
+      reg_read(REG_LINE_BUSY_MAX, value);
+      busy = value;
+      reg_read(REG_LINE_ELAPSED_MAX, value);
+      elapsed = value;
+      beat_cycles = int'((tick_time[first_tick + 3] + beat_offset_ns - tick_time[first_tick + 1]) / core_period_ns);
+      progress($sformatf("overtaken report: LINE_BUSY_MAX %0d, LINE_ELAPSED_MAX %0d, line C's first beat %0d cycles after line A's strobe",
+                         busy, elapsed, beat_cycles));
 
-    // Line A's figure ends when the labeler takes B's line-end token. That token follows C's first
-    // beat through the FIFO crossing, the FIFO read, the extractor and a labeler step, about 10
-    // cycles, and the strobe synchronizer starts the figure 2 to 4 cycles after A's strobe.
-    expect_true($sformatf("LINE_ELAPSED_MAX %0d with the overtaken report, %0d to %0d", elapsed, beat_cycles, beat_cycles + 16),
-                elapsed >= beat_cycles && elapsed <= beat_cycles + 16);
+      // Line A has 512 beats and 15 runs, and its busy count is final or nearly so at B's line end.
+      expect_true($sformatf("LINE_BUSY_MAX %0d with the overtaken report, 512 to 519", busy), busy >= 512 && busy <= 519);
+
+      // Line A's figure ends when the labeler takes B's line-end token. That token follows C's first
+      // beat through the FIFO crossing, the FIFO read, the extractor and a labeler step, about 10
+      // cycles, and the strobe synchronizer starts the figure 2 to 4 cycles after A's strobe.
+      expect_true($sformatf("LINE_ELAPSED_MAX %0d with the overtaken report, %0d to %0d", elapsed, beat_cycles, beat_cycles + 16),
+                  elapsed >= beat_cycles && elapsed <= beat_cycles + 16);
+    end
+
+    if (part == CUT_LINE) begin
+
+      // Line B's 32 beats and the pipeline fill of up to 7 cycles
+      busy = value;
+      progress($sformatf("cut line: LINE_BUSY_MAX %0d", busy));
+      expect_true($sformatf("LINE_BUSY_MAX %0d with the cut line's own report, 32 to 39", busy), busy >= 32 && busy <= 39);
+
+      // After C's report and before D's the worst figures are C's, which exceed B's. C is a full
+      // run-free line whose walk closes B's one-window object, so its figure ends 4 to 16 cycles
+      // after its last beat as for every full line, plus up to 11 cycles for that close's decision
+      // and write-back.
+      reg_read(REG_LINE_ELAPSED_MAX, value);
+      elapsed = value;
+      reg_read(REG_LINE_BUSY_MAX, value);
+      busy = value;
+      last_beat = int'((beat_offset_ns + 511.0 * 10.0) / core_period_ns);
+      progress($sformatf("line after the cut line: LINE_BUSY_MAX %0d, LINE_ELAPSED_MAX %0d, last beat %0d cycles after its strobe",
+                         busy, elapsed, last_beat));
+      expect_true($sformatf("LINE_BUSY_MAX %0d with line C's report, 512 to 519", busy), busy >= 512 && busy <= 519);
+      expect_true($sformatf("LINE_ELAPSED_MAX %0d with line C's report, %0d to %0d", elapsed, last_beat, last_beat + 27),
+                  elapsed >= last_beat && elapsed <= last_beat + 27);
+
+      // The full run-free lines after C are each reported at their own end again.
+      reg_write(REG_LINE_BUSY_MAX, 0);
+      drain_lines();
+      wait_ticks(2);
+      reg_read(REG_LINE_BUSY_MAX, value);
+      busy = value;
+      reg_read(REG_LINE_ELAPSED_MAX, value);
+      elapsed = value;
+      progress($sformatf("full lines after the overtaken report: LINE_BUSY_MAX %0d, LINE_ELAPSED_MAX %0d", busy, elapsed));
+      expect_true($sformatf("LINE_BUSY_MAX %0d for full run-free lines after the overtaken report, 512 to 519", busy),
+                  busy >= 512 && busy <= 519);
+      expect_true($sformatf("LINE_ELAPSED_MAX %0d for full run-free lines after the overtaken report, %0d to %0d", elapsed, last_beat, last_beat + 16),
+                  elapsed >= last_beat && elapsed <= last_beat + 16);
+    end
+
+    if (part == CUT_ELAPSED) begin
+
+      // Line B's figure runs from its own strobe, 2 to 4 cycles late for the synchronizer, to at
+      // least its line end, about 10 cycles after C's first beat.
+      elapsed = value;
+      beat_cycles = int'((tick_time[first_tick + 3] + beat_offset_ns - tick_time[first_tick + 2]) / core_period_ns);
+      progress($sformatf("cut line: LINE_ELAPSED_MAX %0d, line C's first beat %0d cycles after line B's strobe", elapsed, beat_cycles));
+      expect_true($sformatf("LINE_ELAPSED_MAX %0d with the cut line's own report, at least %0d", elapsed, beat_cycles), elapsed >= beat_cycles);
+    end
 
     drain_lines();
     expect_equal("all-off frames for the strobes of lines B and C", fast_frames - frames_before, 2);
@@ -1222,23 +1310,23 @@ module apurimac_tb;
 
   // Overtaken report: the overlapping closes with short and with full lines after them, then a line
   // cut short while the late line's closes are issued, whose line end overtakes that line's report,
-  // then ordinary lines, whose reports must again end with their own closes
+  // twice, to read the late line's report and then those of the cut line and the lines after it
   task automatic test_overtaken();
-    bit [31:0] value;
     power_up();
     reg_write(REG_EJECT_DELAY, 4);
     close_overlap(0);
-    restart_reports();
     close_overlap(1);
-    cut_overtake();
-    restart_reports();
-    queue_blank(4);
-    drain_lines();
-    reg_read(REG_LINE_ELAPSED_MAX, value);
-    progress($sformatf("LINE_ELAPSED_MAX %0d for run-free lines after the overtaken report", value));
-    expect_true($sformatf("LINE_ELAPSED_MAX %0d for run-free lines, within the 1,428-cycle line", value), value < 1428);
+    cut_overtake(CUT_LATE);
+    cut_overtake(CUT_LINE);
     check_counters("overtaken");
     check_status("overtaken");
+  endtask
+
+  // The cut line's LINE_ELAPSED, which the labeler times from line C's strobe (a listed miss)
+  task automatic test_cut_elapsed();
+    power_up();
+    reg_write(REG_EJECT_DELAY, 4);
+    cut_overtake(CUT_ELAPSED);
   endtask
 
   // A run-free line after a line whose last run waits behind previous runs. Its line-end token then
@@ -2953,6 +3041,7 @@ module apurimac_tb;
       "latency": test_latency();
       "slivers": test_slivers();
       "overtaken": test_overtaken();
+      "cut_elapsed": test_cut_elapsed();
       "resets": test_resets();
       "envelope": test_envelope();
       "labels": test_labels();
