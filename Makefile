@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench collide-probes equiv early check-floorplan scan-shift xcheck em clean FORCE
+.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench bench-misses collide-probes equiv early check-floorplan scan-shift xcheck em clean FORCE
 
 # Stamp an input by its content
 # A stamp is rewritten only when the hash of its file changes, so a stage that
@@ -294,6 +294,26 @@ collide-probes:
 	    grep -E 'MISMATCH|^collide probes:|COLLIDE PROBES' $(BUILD)/bench/collide_probes.log; \
 	    echo "collide probes: FAILED, see $(BUILD)/bench/collide_probes.log"; exit 1; \
 	fi
+
+# Listed misses of the bench
+# Each run here holds a check that the RTL does not yet meet, so the target
+# fails until the RTL changes. The cut_elapsed run expects a cut line's
+# LINE_ELAPSED to count from its own strobe.
+MISS_RUNS := +test=cut_elapsed
+
+bench-misses:
+	@mkdir -p $(BUILD)/bench
+	@status=0; \
+	for plusargs in $(MISS_RUNS); do \
+	    log=$(BUILD)/bench/$$(echo "$$plusargs" | sed 's/+//g; s/ /_/g').log; \
+	    if $(call simulate,$(SIM_MODELS) $(BENCH_FILES),$(BENCH_TOP),$(BENCH_SEED),$$plusargs) > $$log 2>&1 \
+	        && tail -1 $$log | grep -qx 'BENCH PASS'; then \
+	        echo "bench miss: $$plusargs: passed"; \
+	    else \
+	        grep MISMATCH $$log; echo "bench miss: $$plusargs: FAILED, see $$log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # Sign-off from a clean build
 # The sign-off command judges the layout; the project's own checks then cover

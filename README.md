@@ -134,6 +134,7 @@ a clean clone of commit 4813e60 with an empty `HOME` it passed 6 of 6 steps in
 | `make pad-list LAYOUT_RUN=R10` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads against the pad list, macros, clock gates, layers and scan chains of the placed design |
 | `make bench` | every bench run in the simulator |
+| `make bench-misses` | the bench runs that hold a listed miss; fails while the RTL misses them (run `cut_elapsed`) |
 | `make collide-probes` | the collide run with probes bound inside the core that confirm each collision fell in one cycle |
 | `make trace` | every output change of each bench run, to compare two trees with `diff -r` |
 | `bash tests/units/run.sh` | unit testbenches |
