@@ -393,6 +393,15 @@ change by one core cycle. In shift mode the two reset bits of ``CONTROL``
 reset nothing, but ``pix_reset`` = 1 still makes every valve frame all-off.
 
 The worst figures hold the largest value seen since they were cleared.
+Every line is reported once, in line order, and each report updates the
+worst figures as it goes out. A line whose closes are still being issued
+when the next line ends is reported at that line end, with ``LINE_BUSY`` as
+it stands. Only a next line cut short by an early ``pix_sol`` ends that
+soon. The cut line and the lines after it are then reported at their own
+ends (specification, section Worst line). Note that the chip times a
+cut line's ``LINE_ELAPSED`` from the next line's strobe when the cut line's
+first run reaches the labeler after that strobe, which the specification
+lists as a miss (section Verification figures).
 
 .. list-table::
    :header-rows: 1

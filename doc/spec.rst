@@ -781,16 +781,15 @@ first. The cut line ends when the first beat of the line after it reaches
 ``u_run_extract``, and its missing beats count as lost (section Overflow
 outcomes).
 
-The RTL does not return to reports at each line's own end after such a report.
-The running busy count of the cut line is dropped as if it had been reported,
-so every later line is reported at the next line's line end, with that line's
-busy count at that point and a ``LINE_ELAPSED`` that runs to that line end.
-With the labeler probed on a copy of the RTL, the full run-free lines after
-the overtaken run's cut line read 2,204 cycles. A cut line whose first run
-reaches the labeler after the next strobe also times its figure from that
-strobe. These figures of the cut line and the lines after it are therefore not
-defined until a pipeline reset or ``rst_n`` restarts the reports, and the
-testbench judges none of them.
+Every line is still reported exactly once, in line order. The cut line keeps
+its own busy count and is reported on its own once the closes found by its
+walk have been taken, with ``LINE_BUSY`` from its own first beat and
+``LINE_ELAPSED`` from its own ``line_tick``. The lines after it are reported
+at their own ends again, with no reset needed. The RTL misses one part of
+this rule. It times a line's ``LINE_ELAPSED`` from the last ``line_tick``
+before the line's first token reaches the labeler, so a cut line whose first
+run waits behind the late line's walk until after the next strobe is timed
+from that strobe (section Verification figures).
 
 The slivers run measures a ``LINE_ELAPSED`` of 1,420 cycles with *S* of about
 38 cycles, which leaves 8 cycles of margin. The walk passes the first sliver
@@ -1383,13 +1382,64 @@ beats and a strobe for line *C* 1.1 us after line *B*'s. The first beat of
 line *C* cuts line *B* short, about 200 ns before line *A*'s report would go
 out on its own, so line *A* is reported at line *B*'s line end (section Worst
 line). Line *A* reads ``LINE_BUSY`` 514 against 512 to 519. Its
-``LINE_ELAPSED`` reads 1,631 against 1,622 to 1,638, which are the cycles from
+``LINE_ELAPSED`` reads 1,630 against 1,622 to 1,638, which are the cycles from
 line *A*'s strobe to line *C*'s first beat and up to 16 more for the FIFO
 crossing, the extractor and the labeler step, less the strobe synchronizer.
 ``BEATS_LOST`` rises by 480, and the two frames of the strobes of lines *B*
-and *C*, which queue behind each other, are all-off. A pipeline reset then
-restarts the reports, and the run-free lines after it must again read less
-than 1,428 cycles. Copies of the RTL outside the repository with bit 4 of the
-overtaken report's ``LINE_BUSY`` inverted, or with no report at the next
-line's end, read ``LINE_BUSY`` 530, or 36 with ``LINE_ELAPSED`` 786, and fail
-the run.
+and *C*, which queue behind each other, are all-off.
+
+Line *B* is reported about 470 ns after line *A*, once the closes of line
+*A*'s 15 specks that its walk found have been taken, and line *C* at its own
+line end, 5.5 us after its strobe. The worst figures only show line *B* if
+they are cleared between the two reports, so the run sends the whole case a
+second time. It then clears the figures about 500 ns after line *C*'s strobe
+and reads ``LINE_BUSY_MAX`` after the 16 idle ring cycles that the ring
+needs, 2.6 us later. The figures below are read in this second pass. No
+pipeline reset is made in the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Line
+     - ``LINE_BUSY``
+     - ``LINE_ELAPSED``
+     - Bounds
+   * - *B*, cut after 32 beats
+     - 36
+     - 112
+     - busy 32 to 39, elapsed at least 193 (listed miss)
+   * - *C*, full and run-free
+     - 515
+     - 787
+     - busy 512 to 519, elapsed 766 to 793
+   * - Full run-free lines after *C*
+     - 516
+     - 777
+     - busy 512 to 519, elapsed 766 to 782
+
+The busy bounds are the line's beats plus the pipeline fill of up to 7
+cycles (section Throughput). A full run-free line's last
+beat comes 766 cycles after its strobe, and its report follows within 16
+cycles for the FIFO crossing, the extractor, the labeler step and the report
+itself. Line *C*'s walk also closes line *B*'s one-window object, whose
+decision and write-back take up to 11 more cycles (section Close to window
+schedule). Line *C*'s figures are read as the worst since the clear, which
+holds line *B*'s lower figures as well.
+
+Line *B*'s ``LINE_ELAPSED`` must run from its own strobe to at least its line
+end, so it must read at least the 193 cycles from that strobe to line *C*'s
+first beat. The RTL reads 112. Line *B*'s first run reaches the labeler only
+after line *A*'s walk has ended, 63 ns after line *C*'s strobe, and the
+labeler takes the line's start time from the last strobe at that point
+(``line_tick_time`` in ``u_run_labeler``). A run-free line shorter than 512
+beats is timed the same way, because its first token is its line-end token,
+which follows the next line's first beat. The 200-beat lines in the first
+part of the run read 46 cycles. The check stands in the run ``cut_elapsed``,
+which ``make bench-misses`` runs and which fails until the RTL changes.
+
+Copies of the RTL outside the repository with bit 4 of the overtaken report's
+``LINE_BUSY`` inverted, or with no report at the next line's end, read
+``LINE_BUSY`` 530, or 36 with ``LINE_ELAPSED`` 787, for line *A* and fail the
+run. The labeler from before the cut line kept its own count read 0 for line
+*B* and 2,204 for the full lines after it, and also fails the run.
