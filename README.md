@@ -58,8 +58,14 @@ Each is a row of `signoff/pending`, with its figure:
   change nothing that the specification defines at the ports (an SRAM
   wrapper's read register held at 1, the valve divider's phase, bit 3 of the
   always-5 QUEUE_RMW figure, bit 4 of the scan counter), or lie in the report
-  of a line that the next line's line end overtakes, which no bench run
-  reaches (bit 4 of an overtaken report).
+  of a line that the next line's line end overtakes (bit 4 of an overtaken
+  report), which the bench run `overtaken` now reaches and catches on a
+  scratch copy. The sign-off mutant run has not been repeated since.
+- A cut line whose first run reaches the labeler after the next strobe has
+  its LINE_ELAPSED timed from that strobe instead of its own: 112 cycles
+  against at least 193 (bench run `cut_elapsed`, `make bench-misses`, row
+  `cut_line_elapsed`). Run-free lines shorter than 512 beats are timed the
+  same way.
 - The sign-off's routing check counts the 33 bond pads on TopMetal2 as wires
   above Metal5. This is a `tool:` row: no setting exempts a pad ring's
   terminals, and the floorplan check's item `routing_layers` stands in for the
@@ -100,6 +106,11 @@ Each is a row of `signoff/pending`, with its figure:
   before), and the next line counts from its first beat (bench run
   `overtaken`, formerly row `line_reports`). The RTL changed after the
   layout of release 1.0, which was not run again.
+- After a line report that the next line's end overtakes, the cut line and
+  every later line are reported once and in order, with no reset: the cut
+  line reads LINE_BUSY 36 against 32 to 39, the full lines after it 516
+  busy and 777 elapsed cycles against 512 to 519 and 766 to 782 (bench run
+  `overtaken`).
 
 ## Using the repository
 
