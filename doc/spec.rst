@@ -1394,8 +1394,9 @@ line end, 5.5 us after its strobe. The worst figures only show line *B* if
 they are cleared between the two reports, so the run sends the whole case a
 second time. It then clears the figures about 500 ns after line *C*'s strobe
 and reads ``LINE_BUSY_MAX`` after the 16 idle ring cycles that the ring
-needs, 2.6 us later. The figures below are read in this second pass. No
-pipeline reset is made in the run.
+needs, 2.6 us later. The figures below are read in this second pass, but
+for line *B*'s ``LINE_ELAPSED``, which the run ``cut_elapsed`` reads in the
+same way. No pipeline reset is made in either run.
 
 .. list-table::
    :header-rows: 1
@@ -1430,7 +1431,7 @@ holds line *B*'s lower figures as well.
 Line *B*'s ``LINE_ELAPSED`` must run from its own strobe to at least its line
 end, so it must read at least the 193 cycles from that strobe to line *C*'s
 first beat. The RTL reads 112. Line *B*'s first run reaches the labeler only
-after line *A*'s walk has ended, 63 ns after line *C*'s strobe, and the
+after line *A*'s walk has ended, about 60 ns after line *C*'s strobe, and the
 labeler takes the line's start time from the last strobe at that point
 (``line_tick_time`` in ``u_run_labeler``). A run-free line shorter than 512
 beats is timed the same way, because its first token is its line-end token,
