@@ -76,8 +76,7 @@
       "+test=decide",
       "+test=shift",
       "+test=slivers",
-      "+test=collide",
-      "+test=overtaken"
+      "+test=collide"
     ]
   },
   "spec": "doc/spec.rst",

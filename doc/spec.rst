@@ -1360,7 +1360,8 @@ then queue behind each other, so the run expects at least one all-off frame
 for every 4 us and ties none of them to a strobe. The lines around the wrap,
 which carry windows, keep 5 us periods with every frame judged.
 
-The overtaken run sends 236 two-pixel slivers of two windows each that close
+The slivers run goes on, after a power-up reset, with the overtaken case
+(``+test=overtaken`` runs it alone). It sends 236 two-pixel slivers of two windows each that close
 on a late line *A* of 15 specks, 128 pixels apart, whose beats start 4.4 us
 after its strobe. Line *A* reads ``LINE_BUSY`` 516 against 512 to 519,
 because the close issues and the runs' waits behind closes in the operation

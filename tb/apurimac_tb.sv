@@ -807,6 +807,15 @@ module apurimac_tb;
     expect_true($sformatf("worst close wait %0d cycles, within the 1,428-cycle line", wait_cycles), wait_cycles < 1428);
   endtask
 
+  // Let the last frames go out and judge them before the chip is reset again
+  task automatic settle_frames();
+    scene_on = 0;
+    drain_lines();
+    engine_on = 0;
+    #(frame_deadline_ns + 2 * period_ns);
+    check_due_frames(1);
+  endtask
+
   task automatic finish_run();
     scene_on = 0;
     line_queue.delete();
@@ -3015,7 +3024,7 @@ module apurimac_tb;
     case (test_name)
       "workload": limit_ns = 1.5e6;
       "latency": limit_ns = 0.9e6;
-      "slivers": limit_ns = 0.8e6;
+      "slivers": limit_ns = 2.3e6;
       "overtaken": limit_ns = 1.5e6;
       "resets": limit_ns = 1.2e6;
       "envelope": limit_ns = 0.8e6;
@@ -3039,7 +3048,11 @@ module apurimac_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "slivers": test_slivers();
+      "slivers": begin
+        test_slivers();
+        settle_frames();
+        test_overtaken();
+      end
       "overtaken": test_overtaken();
       "cut_elapsed": test_cut_elapsed();
       "resets": test_resets();
