@@ -192,20 +192,121 @@ dict for {clock nets} [port_register_groups] {
 }
 puts "eco: $balance_buffers clock buffers ahead of port registers"
 
+# Break routed wires longer than the repeater spacing
+# The repairs space repeaters by the placement's estimate of a net. A net that
+# crosses an SRAM strip from north to south finds no vertical layer over the
+# strip (Metal4 is blocked there and Metal5 runs east to west), so it is
+# routed round the strip's end at up to four times that estimate. Each net
+# whose routed path from its driver to a sink runs over long_wire_limit gets
+# repeaters at even steps along the path to its farthest sink, each driving
+# the sinks beyond its step.
+source [file join $flow_dir wire_paths.tcl]
+set long_wire_limit 650.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc long_wire_candidate {net} {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getITermCount] < 2
+            || [string match clknet* [$net getName]]} {
+        return 0
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isPad] || [$master isBlock]} {
+            return 0
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    return [expr {$driver ne ""}]
+}
+
+proc long_wires {insert} {
+    set block [ord::get_db_block]
+    set dbu $::dbu
+    set limit [expr {$::long_wire_limit * $dbu}]
+    set buffers 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {![long_wire_candidate $net]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        lassign [box_centre [$driver getBBox]] driver_x driver_y
+        set spread 0
+        foreach iterm [$net getITerms] {
+            lassign [box_centre [$iterm getBBox]] x y
+            set spread [expr {max($spread, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+        if {$spread * 4 < $limit} {
+            continue
+        }
+        lassign [wire_segments $net] segments points
+        set graph [segment_graph $segments $points]
+        if {![dict size $graph]} {
+            continue
+        }
+        set distances [wire_distances $graph [nearest_node $graph [$driver getBBox]]]
+        set sinks {}
+        set farthest {}
+        set longest 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} {
+                continue
+            }
+            set node [nearest_node $graph [$iterm getBBox]]
+            if {![dict exists $distances $node]} {
+                error "eco: [$net getName] has a sink that its wire does not reach"
+            }
+            set reach [dict get $distances $node]
+            lappend sinks [list $iterm $reach]
+            if {$reach > $longest} {
+                set longest $reach
+                set farthest $node
+            }
+        }
+        if {$longest <= $limit} {
+            continue
+        }
+        incr nets
+        set steps [expr {int(ceil($longest / $limit)) - 1}]
+        puts [format "eco: %s runs %.0f um to its farthest sink, %d repeaters" [$net getName] \
+            [expr {$longest / double($dbu)}] $steps]
+        if {!$insert} {
+            continue
+        }
+        set step_length [expr {$longest / ($steps + 1)}]
+        set onward {}
+        for {set step $steps} {$step >= 1} {incr step -1} {
+            set reach [expr {$step * $step_length}]
+            set loads $onward
+            foreach sink $sinks {
+                lassign $sink iterm sink_reach
+                if {$sink_reach > $reach && ($step == $steps || $sink_reach <= ($step + 1) * $step_length)} {
+                    lappend loads $iterm
+                }
+            }
+            set load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+            lassign [point_along $graph $distances $farthest $reach] x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name long_wire_buffer -net_name long_wire_net
+            set onward [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+            set onward [list [$onward findITerm A]]
+            incr buffers
+        }
+    }
+    puts "eco: $nets routed nets over $::long_wire_limit um, $buffers repeaters added"
+    return [expr {$insert ? $buffers : $nets}]
+}
+
 # Repair what is short, in up to three rounds
 # The margins are the flow's own, so that the sign-off extraction, which is
 # not this one, still finds the paths met. Each round routes its changes and
 # extracts again, since the new wires move the slack that the next round sees.
-set eco_rounds 3
+set eco_rounds 4
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set setup_short [expr {$setup_before < $setup_margin}]
-    set hold_short [expr {$hold_before < $hold_margin}]
-    if {!$setup_short && !$hold_short && $drv_before == 0 && ($round > 1 || $balance_buffers == 0)} {
-        puts "eco: round $round: nothing short, the routed database is kept"
-        break
-    }
-    set setup_start $setup_before
-
     # Note the cells before the repair, the port balance's buffers counting into the first round
     if {$round > 1} {
         set cells_before {}
@@ -213,6 +314,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             dict set cells_before [$inst getName] [[$inst getMaster] getName]
         }
     }
+    set long_wire_buffers [long_wires 1]
+
+    set setup_short [expr {$setup_before < $setup_margin}]
+    set hold_short [expr {$hold_before < $hold_margin}]
+    if {!$setup_short && !$hold_short && $drv_before == 0 && $long_wire_buffers == 0
+            && ($round > 1 || $balance_buffers == 0)} {
+        puts "eco: round $round: nothing short, the routed database is kept"
+        break
+    }
+    set setup_start $setup_before
 
     # Repair on the extracted wires
     remove_fillers
@@ -284,10 +395,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         -fields {slew cap fanout} > $reports_dir/5_3_eco_round$round.rpt
     report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
         >> $reports_dir/5_3_eco_round$round.rpt
-    if {$setup_before <= $setup_start && !$hold_short && $drv_before == 0} {
+    if {$setup_before <= $setup_start && !$hold_short && $drv_before == 0 && [long_wires 0] == 0} {
         puts "eco: round $round gained no setup slack, no further round"
         break
     }
 }
+puts "eco: [long_wires 0] routed nets over $long_wire_limit um remain"
 
 write_stage 5_3_eco

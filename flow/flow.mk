@@ -35,7 +35,7 @@ $(ROUTE_DEF): $(CTS_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/route.t
 	$(LAYOUT_ENV) $(call layout,flow/route.tcl,$(PNR_DIR)/5_route.log)
 
 # Timing ECO on the extracted routed wires
-$(ECO_DEF): $(ROUTE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/eco.tcl flow/extract.tcl)
+$(ECO_DEF): $(ROUTE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/eco.tcl flow/extract.tcl flow/wire_paths.tcl)
 	$(LAYOUT_ENV) $(call layout,flow/eco.tcl,$(PNR_DIR)/5_3_eco.log)
 	@grep '^eco' $(PNR_DIR)/5_3_eco.log
 

@@ -1,6 +1,7 @@
 # Long-bus report on a routed layout
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow wire_paths.tcl]
 package require csv
 
 # Keep to two threads, since the timer gains little from more
@@ -157,77 +158,19 @@ proc driver_of {net} {
     return NULL
 }
 
-proc box_centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Build the routed graph of a net from its wire
-# Nodes are wire points in x and y. Each path of the wire joins its points in
-# order, and a point that falls inside another segment splits it, so that a
-# branch starting mid-segment stays connected.
-set wire_decoder [odb::dbWireDecoder]
+# Build the routed graph of a net with its wire totals
 proc wire_graph {net} {
-    set wire [$net getWire]
-    set segments {}
+    lassign [wire_segments $net] segments points
+    set graph [segment_graph $segments $points]
     set layers {}
-    set points [dict create]
-    if {$wire eq "NULL"} {
-        return [list {} 0 {} {} {}]
-    }
-    set decoder $::wire_decoder
-    $decoder begin $wire
-    set last {}
-    set last_layer {}
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == 12} {
-            break
-        }
-        if {$opcode in {0 1 2}} {
-            set last {}
-        } elseif {$opcode in {4 5}} {
-            set layer [[$decoder getLayer] getName]
-            set point [lrange [$decoder getPoint] 0 1]
-            dict set points $point 1
-            if {$last ne "" && $last ne $point && $layer eq $last_layer} {
-                lappend segments [list {*}$last {*}$point $layer]
-                if {$layer ni $layers} {
-                    lappend layers $layer
-                }
-            }
-            set last $point
-            set last_layer $layer
-        }
-    }
-
-    set graph [dict create]
-    foreach point [dict keys $points] {
-        dict set graph $point {}
-    }
-    foreach segment $segments {
-        lassign $segment x0 y0 x1 y1
-        set inside [list [list $x0 $y0] [list $x1 $y1]]
-        foreach point [dict keys $points] {
-            lassign $point x y
-            if {($x == $x0 && $x == $x1 && $y > min($y0, $y1) && $y < max($y0, $y1))
-                    || ($y == $y0 && $y == $y1 && $x > min($x0, $x1) && $x < max($x0, $x1))} {
-                lappend inside $point
-            }
-        }
-        set inside [lsort -unique [lsort -integer -index 1 [lsort -integer -index 0 $inside]]]
-        for {set i 1} {$i < [llength $inside]} {incr i} {
-            lassign [lindex $inside [expr {$i - 1}]] ax ay
-            lassign [lindex $inside $i] bx by
-            set length [expr {abs($bx - $ax) + abs($by - $ay)}]
-            dict lappend graph [list $ax $ay] [list [list $bx $by] $length]
-            dict lappend graph [list $bx $by] [list [list $ax $ay] $length]
-        }
-    }
     set total 0
     set over_sram [dict create]
     set by_layer [dict create]
     foreach segment $segments {
         lassign $segment x0 y0 x1 y1 layer
+        if {$layer ni $layers} {
+            lappend layers $layer
+        }
         incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
         dict incr by_layer $layer [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
         set over [over_sram_length $x0 $y0 $x1 $y1]
@@ -259,42 +202,6 @@ proc add_lengths {total more} {
         dict incr total $key $value
     }
     return $total
-}
-
-# Node of the graph nearest to a pin
-proc nearest_node {graph box} {
-    set best {}
-    set best_distance 1e18
-    foreach node [dict keys $graph] {
-        lassign $node x y
-        set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
-        set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
-        if {$dx + $dy < $best_distance} {
-            set best $node
-            set best_distance [expr {$dx + $dy}]
-        }
-    }
-    return $best
-}
-
-# Distances along the wire from one node to every other
-proc wire_distances {graph start} {
-    set distance [dict create $start 0]
-    set queue [list $start]
-    while {[llength $queue] > 0} {
-        set node [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set here [dict get $distance $node]
-        foreach edge [dict get $graph $node] {
-            lassign $edge next length
-            set reach [expr {$here + $length}]
-            if {![dict exists $distance $next] || $reach < [dict get $distance $next]} {
-                dict set distance $next $reach
-                lappend queue $next
-            }
-        }
-    }
-    return $distance
 }
 
 # Follow one bit from its driver through its repeaters
