@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 read_stage 5_route
 set ::clock_tree_built 1
@@ -11,33 +12,8 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
 
-# Extract the routed wires as the sign-off does
-# The open extractor leaves a bond-pad net to the pad's own capacitance, where
-# this tool's extraction puts about 1.6 pF of wire on it and moves the reset
-# paths by over 3 ns. The slow and fast corners scale the capacitance by 1.12
-# and 0.88 through the SPEF unit, as the sign-off's RC corners do.
-proc extract_corners {label} {
-    set def_file $::results_dir/5_3_eco_$label.def
-    set spef_file $::results_dir/5_3_eco_$label.spef
-    write_def $def_file
-    exec env EXTRACT_DEF=$def_file EXTRACT_SPEF=$spef_file openroad -exit -no_splash -threads $::thread_count \
-        $::flow_dir/extract.tcl > $::results_dir/5_3_eco_${label}_extract.log 2>@1
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set source_stream [open $spef_file]
-        set text [read $source_stream]
-        close $source_stream
-        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-            error "$spef_file has no C_UNIT of 1 PF to scale"
-        }
-        set corner_stream [open $::results_dir/5_3_eco_${label}_$corner.spef w]
-        puts -nonewline $corner_stream $text
-        close $corner_stream
-        read_spef -corner $corner $::results_dir/5_3_eco_${label}_$corner.spef
-    }
-}
-
 # Time the routed wires at both corners
-extract_corners before
+extract_corners 5_3_eco before
 
 # Count the slew and capacitance misses inside the core
 # The pad pins and ports face the board, whose loads lie outside the pad
@@ -148,10 +124,7 @@ proc port_register_groups {} {
 }
 
 set block [ord::get_db_block]
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
+set cells_before [cell_masters]
 set balance_buffers 0
 dict for {clock nets} [port_register_groups] {
     set mean [mean_clock_arrival $clock slow]
@@ -309,10 +282,7 @@ set eco_rounds 4
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Note the cells before the repair, the port balance's buffers counting into the first round
     if {$round > 1} {
-        set cells_before {}
-        foreach inst [$block getInsts] {
-            dict set cells_before [$inst getName] [[$inst getMaster] getName]
-        }
+        set cells_before [cell_masters]
     }
     set long_wire_buffers [long_wires 1]
 
@@ -336,60 +306,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     repair_timing -hold -hold_margin $hold_margin
 
-    # Find the cells that the repair added or resized
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        }
-    }
+    # Legalize and route the cells that the repair added or resized
+    set changed [changed_cells $cells_before]
     puts "eco: [llength $changed] cells added or resized"
-
-    # Legalize the changed cells alone
-    # Every other placed cell is locked around the legalization, so that the
-    # rest of the routing stays as it is. A locked cell cannot be resized, so
-    # the lock comes after the repair.
-    set changed_names {}
-    foreach inst $changed {
-        dict set changed_names [$inst getName] 1
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # Destroy the wires of every net on a changed cell, then route them again
-    set touched {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [dict size $touched] nets to route again"
-    global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_congestion.rpt
-    detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
-    filler_placement $filler_cells
-    global_connect
+    legalize_changed $changed
+    route_changed $changed 5_3_eco eco
 
     # Time the result
-    extract_corners round$round
+    extract_corners 5_3_eco round$round
     lassign [eco_figures round$round] setup_before hold_before drv_before
     report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
         -fields {slew cap fanout} > $reports_dir/5_3_eco_round$round.rpt

@@ -35,12 +35,12 @@ $(ROUTE_DEF): $(CTS_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/route.t
 	$(LAYOUT_ENV) $(call layout,flow/route.tcl,$(PNR_DIR)/5_route.log)
 
 # Timing ECO on the extracted routed wires
-$(ECO_DEF): $(ROUTE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/eco.tcl flow/extract.tcl flow/wire_paths.tcl)
+$(ECO_DEF): $(ROUTE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/eco.tcl flow/eco_common.tcl flow/extract.tcl flow/wire_paths.tcl)
 	$(LAYOUT_ENV) $(call layout,flow/eco.tcl,$(PNR_DIR)/5_3_eco.log)
 	@grep '^eco' $(PNR_DIR)/5_3_eco.log
 
 # Shift-mode hold ECO, last before the final views
-$(PNR_DIR)/5_4_eco_shift.odb: $(ECO_DEF) $(call stamps,$(SHIFT_SDC) $(LAYOUT_COMMON) flow/eco_shift.tcl flow/extract.tcl)
+$(PNR_DIR)/5_4_eco_shift.odb: $(ECO_DEF) $(call stamps,$(SHIFT_SDC) $(LAYOUT_COMMON) flow/eco_shift.tcl flow/eco_common.tcl flow/extract.tcl)
 	$(LAYOUT_ENV) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) $(call layout,flow/eco_shift.tcl,$(PNR_DIR)/5_4_eco_shift.log)
 	@grep '^eco shift' $(PNR_DIR)/5_4_eco_shift.log
 
