@@ -68,6 +68,7 @@ module ejs_core (
   logic        extract_waiting;
   logic        extract_held;
   logic        accum_active;
+  logic [10:0] accum_line;
 
   // Labeler to accumulator
   logic        op_valid;
@@ -252,6 +253,7 @@ module ejs_core (
     .op_count3(op_count3),
     .op_time(op_time),
     .accum_active(accum_active),
+    .accum_line(accum_line),
     .close_taken(close_taken),
     .release_valid(release_valid),
     .release_label(release_label),
@@ -293,7 +295,8 @@ module ejs_core (
     .close_reserved(close_reserved),
     .close_issue_time(close_issue_time),
     .close_no_window(close_no_window),
-    .accum_active(accum_active)
+    .accum_active(accum_active),
+    .accum_line(accum_line)
   );
 
   // Decision and queues

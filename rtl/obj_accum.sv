@@ -35,7 +35,8 @@ module obj_accum
   output logic                     close_reserved,
   output logic [15:0]              close_issue_time,
   output logic                     close_no_window,
-  output logic                     accum_active
+  output logic                     accum_active,
+  output logic [10:0]              accum_line
 );
 
   localparam int OC = OUTLINE_COLUMNS;
@@ -749,5 +750,20 @@ module obj_accum
                         || ((queue_count == 2'd2) && (queue_entry[!queue_read].kind != OP_CLOSE))
                         || (stage1.valid && stage1.step != STEP_CLOSE) || (stage2.valid && stage2.step != STEP_CLOSE)
                         || (stage3.valid && stage3.step != STEP_CLOSE);
+
+  // Give the line of the oldest run work, so that the labeler can tell its line's work from the next one's
+  always_comb begin
+    if (stage3.valid && stage3.step != STEP_CLOSE) begin
+      accum_line = stage3.line;
+    end else if (stage2.valid && stage2.step != STEP_CLOSE) begin
+      accum_line = stage2.line;
+    end else if (stage1.valid && stage1.step != STEP_CLOSE) begin
+      accum_line = stage1.line;
+    end else if ((queue_count != 2'd0) && (head.kind != OP_CLOSE)) begin
+      accum_line = head.line;
+    end else begin
+      accum_line = queue_entry[!queue_read].line;
+    end
+  end
 
 endmodule

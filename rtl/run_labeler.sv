@@ -38,6 +38,7 @@ module run_labeler
   output logic [11:0] op_count3,
   output logic [15:0] op_time,
   input  logic        accum_active,
+  input  logic [10:0] accum_line,
   input  logic        close_taken,
   input  logic        release_valid,
   input  logic [7:0]  release_label,
@@ -277,7 +278,8 @@ module run_labeler
   logic [11:0] busy_count;
   logic        busy_line_end;
   logic        busy_extracted;
-  logic        busy_beat;
+  logic [10:0] busy_line;
+  logic        busy_before;
   logic        busy_add;
   logic [11:0] busy_credit;
   logic        next_counting;
@@ -498,12 +500,15 @@ module run_labeler
   // Until the line-end token leaves the extractor, every cycle counts but those in which the extractor
   // waits for a beat: with the beats at hand, the accumulator's work of those cycles would overlap
   // extraction. A cycle in which only the close side holds the labeler's token counts only while the
-  // extractor works on a beat. After the line-end token has left, the extractor works for the next
-  // line, and every cycle counts until the line end unless the close side holds the token. From the
-  // line end on, the accumulator's run and merge work count until done.
+  // extractor works on a beat, that is while it neither waits for a beat nor holds one. After the
+  // line-end token has left, the extractor works for the next line, and every cycle counts until the
+  // line end unless the close side holds the token. From the
+  // line end on, only the run and merge work of the line counts, which the operations and the
+  // accumulator's steps carry by line number, so the next line's runs behind it add nothing.
   always_comb begin
     if (busy_line_end) begin
-      busy_work = (op_valid && op_kind != OP_CLOSE) || accum_active;
+      busy_work = (op_valid && op_kind != OP_CLOSE && op_line == busy_line)
+                  || (accum_active && accum_line == busy_line);
     end else if (busy_extracted) begin
       busy_work = !step_close_held;
     end else begin
@@ -512,19 +517,18 @@ module run_labeler
     end
   end
 
-  // Leave out the walk and accumulator work that the close side delayed
-  // Each cycle that the close side takes from the labeler before the line-end token has left the
-  // extractor delays the rest of the walk by one cycle. That many of the later counted cycles in
-  // which the extractor works on no beat of the line are dropped, which counts the line as if the
-  // closes took no step.
-  assign busy_beat = !(busy_extracted || busy_line_end) && !extract_waiting && !extract_held;
-  assign busy_add = busy_work && (busy_beat || (busy_credit == 12'd0));
+  // Move the counted close cycles behind the line-end token
+  // A close cycle that counts because the extractor works on a beat still delays the walk by one
+  // cycle. The same number of cycles is dropped once the line-end token has left the extractor, so
+  // the figure leaves out every close cycle and still covers every beat of the line.
+  assign busy_before = !(busy_extracted || busy_line_end);
+  assign busy_add = busy_work && (busy_before || (busy_credit == 12'd0));
 
   // Count the next line's extraction while this line finishes
   assign next_work = !extract_waiting && !extract_held;
 
   // Finish the busy count once the pair has done the line's run work
-  assign busy_done = busy_counting && busy_line_end && !(op_valid && op_kind != OP_CLOSE) && !accum_active;
+  assign busy_done = busy_counting && busy_line_end && !busy_work;
 
   // Issue closes from the pending map
   // obj_accum holds each close until obj_decide can take it, and the operation path holds at most six
@@ -1286,6 +1290,7 @@ module run_labeler
       busy_count <= 12'd0;
       busy_line_end <= 1'b0;
       busy_extracted <= 1'b0;
+      busy_line <= 11'd0;
       busy_credit <= 12'd0;
       next_counting <= 1'b0;
       next_count <= 12'd0;
@@ -1332,9 +1337,9 @@ module run_labeler
         if (busy_add && busy_count != 12'hFFF) begin
           busy_count <= busy_count + 12'd1;
         end
-        if (!(busy_extracted || busy_line_end)) begin
-          busy_credit <= busy_credit + {11'd0, step_close_held && (busy_credit != 12'hFFF)};
-        end else if (busy_work && !busy_add) begin
+        if (busy_before && busy_work && step_close_held && busy_credit != 12'hFFF) begin
+          busy_credit <= busy_credit + 12'd1;
+        end else if (!busy_before && busy_work && !busy_add) begin
           busy_credit <= busy_credit - 12'd1;
         end
         if (tok_valid && tok_kind) begin
@@ -1342,6 +1347,7 @@ module run_labeler
         end
         if (step && step_line_end) begin
           busy_line_end <= 1'b1;
+          busy_line <= cur_line;
         end
         if (busy_done) begin
           busy_counting <= next_counting;

@@ -55,6 +55,7 @@ module labeler_tb;
   logic [11:0] op_count3;
   logic [15:0] op_time;
   logic        accum_active;
+  logic [10:0] accum_line;
   logic        close_taken;
   logic        release_valid;
   logic [7:0]  release_label;
@@ -131,6 +132,7 @@ module labeler_tb;
     .op_count3            (op_count3),
     .op_time              (op_time),
     .accum_active         (accum_active),
+    .accum_line           (accum_line),
     .close_taken          (close_taken),
     .release_valid        (release_valid),
     .release_label        (release_label),
@@ -172,7 +174,8 @@ module labeler_tb;
     .close_reserved  (close_reserved),
     .close_issue_time(close_issue_time),
     .close_no_window (close_no_window),
-    .accum_active    (accum_active)
+    .accum_active    (accum_active),
+    .accum_line      (accum_line)
   );
 
   // Test image: rows of class codes, each with its line number
