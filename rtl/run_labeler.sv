@@ -279,7 +279,7 @@ module run_labeler
   logic        busy_line_end;
   logic        busy_extracted;
   logic [10:0] busy_line;
-  logic        busy_before;
+  logic        busy_beat;
   logic        busy_add;
   logic [11:0] busy_credit;
   logic        next_counting;
@@ -517,12 +517,12 @@ module run_labeler
     end
   end
 
-  // Move the counted close cycles behind the line-end token
-  // A close cycle that counts because the extractor works on a beat still delays the walk by one
-  // cycle. The same number of cycles is dropped once the line-end token has left the extractor, so
-  // the figure leaves out every close cycle and still covers every beat of the line.
-  assign busy_before = !(busy_extracted || busy_line_end);
-  assign busy_add = busy_work && (busy_before || (busy_credit == 12'd0));
+  // Leave out one later cycle for each close cycle counted during a beat
+  // Such a close cycle still delays the walk by one cycle, which the labeler makes up later while the
+  // extractor holds a beat for it or after the line-end token has left. Each of those cycles is
+  // dropped while the credit lasts, so the closes cost the figure nothing and every beat still counts.
+  assign busy_beat = !(busy_extracted || busy_line_end) && !extract_waiting && !extract_held;
+  assign busy_add = busy_work && (busy_beat || (busy_credit == 12'd0));
 
   // Count the next line's extraction while this line finishes
   assign next_work = !extract_waiting && !extract_held;
@@ -1337,9 +1337,9 @@ module run_labeler
         if (busy_add && busy_count != 12'hFFF) begin
           busy_count <= busy_count + 12'd1;
         end
-        if (busy_before && busy_work && step_close_held && busy_credit != 12'hFFF) begin
+        if (busy_beat && step_close_held && busy_credit != 12'hFFF) begin
           busy_credit <= busy_credit + 12'd1;
-        end else if (!busy_before && busy_work && !busy_add) begin
+        end else if (busy_work && !busy_add) begin
           busy_credit <= busy_credit - 12'd1;
         end
         if (tok_valid && tok_kind) begin
