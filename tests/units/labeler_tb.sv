@@ -225,6 +225,13 @@ module labeler_tb;
   int  line_wait_cycles = 0;
   int  line_close_cycles = 0;
   int  close_cycle_history [$];
+  longint own_first [2048];
+  longint own_last [2048];
+  int  own_wait [2048];
+  int  own_close [2048];
+  bit  own_open [2048];
+  bit  own_ended [2048];
+  int  own_history [$];
   bit  line_end_sent = 1'b0;
   bit  checking = 1'b1;
   int  next_line_number = 0;
@@ -480,6 +487,39 @@ module labeler_tb;
     end
   end
 
+  // Time each line on its own, from its first token until the operation register and the accumulator
+  // hold no run or merge of its line, less the link waits and the close cycles of its own tokens
+  function automatic bit own_work(input int line);
+    bit found = (op_valid && op_kind != 2'd2 && int'(op_line) == line);
+    for (int k = 0; k < int'(u_obj_accum.queue_count); k++) begin
+      if (u_obj_accum.queue_entry[u_obj_accum.queue_read ^ 1'(k)].kind != 2'd2
+          && int'(u_obj_accum.queue_entry[u_obj_accum.queue_read ^ 1'(k)].line) == line) found = 1'b1;
+    end
+    if (u_obj_accum.stage1.valid && u_obj_accum.stage1.step != 2'd2 && int'(u_obj_accum.stage1.line) == line) found = 1'b1;
+    if (u_obj_accum.stage2.valid && u_obj_accum.stage2.step != 2'd2 && int'(u_obj_accum.stage2.line) == line) found = 1'b1;
+    if (u_obj_accum.stage3.valid && u_obj_accum.stage3.step != 2'd2 && int'(u_obj_accum.stage3.line) == line) found = 1'b1;
+    return found;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int line = 0; line < 2048; line++) begin
+      if (own_open[line]) begin
+        if (link_wait && int'(tok_line) == line) own_wait[line]++;
+        if (u_run_labeler.step_close_held && u_run_labeler.c_valid && int'(u_run_labeler.c_line) == line) begin
+          own_close[line]++;
+        end
+        if (own_work(line)) own_last[line] = cycle_count;
+        if (u_run_labeler.step && u_run_labeler.step_line_end && int'(u_run_labeler.cur_line) == line) begin
+          own_ended[line] = 1'b1;
+          own_last[line] = cycle_count;
+        end else if (own_ended[line] && !own_work(line)) begin
+          own_history.push_back(int'(own_last[line] - own_first[line] + 1) - own_wait[line] - own_close[line]);
+          own_open[line] = 1'b0;
+        end
+      end
+    end
+  end
+
   // Randomize the downstream ready
   always @(posedge clk) begin
     if (close_valid && close_ready) close_ready <= close_no_window;
@@ -539,6 +579,11 @@ module labeler_tb;
         line_first_cycle = cycle_count;
         line_wait_cycles = 0;
         line_close_cycles = 0;
+        own_first[t.line % 2048] = cycle_count;
+        own_wait[t.line % 2048] = 0;
+        own_close[t.line % 2048] = 0;
+        own_ended[t.line % 2048] = 1'b0;
+        own_open[t.line % 2048] = 1'b1;
       end
       tok_kind <= #1ps t.kind;
       tok_line <= #1ps 11'(t.line);
@@ -662,6 +707,30 @@ module labeler_tb;
     if (busy >= BUSY_LIMIT || busy == 0 || busy > measured + 2 || busy < measured - 2) begin
       errors++;
       $display("ERROR %s: busy %0d cycles, counted %0d, limit %0d", name, busy, measured, BUSY_LIMIT);
+    end
+  endtask
+
+  // Check the busy figure of every row but the blank one against the row's own count
+  // The blank row's line-end token waits in the labeler for the walk end of the row before, which
+  // its own count takes in and its figure leaves out. The closing row added by run_case is reported
+  // only at a later line end, so the case ends without its figure.
+  task automatic check_own(input string name, input int first_report, input int first_own, input int blank_row);
+    int lines = own_history.size() - first_own;
+    int reports = busy_history.size() - first_report;
+    if (reports != lines - 1) begin
+      errors++;
+      $display("ERROR %s: %0d busy figures for %0d lines", name, reports, lines);
+      return;
+    end
+    for (int row = 0; row < reports; row++) begin
+      int busy = busy_history[first_report + row];
+      int own = own_history[first_own + row];
+      if (row == blank_row) continue;
+      $display("FIGURE %s_row%0d_busy_cycles %0d (own count %0d)", name, row, busy, own);
+      if (busy > own + 2 || busy < own - 2) begin
+        errors++;
+        $display("ERROR %s: row %0d busy %0d cycles, own count %0d", name, row, busy, own);
+      end
     end
   endtask
 
@@ -926,7 +995,12 @@ module labeler_tb;
       for (int k = 0; k < 6; k++) paint(r, 40 * k + 8 * (n % 5) + 2, 40 * k + 8 * (n % 5) + 3);
       add_row(r, 1);
     end
-    run_case("release_race");
+    begin
+      automatic int first_report = busy_history.size();
+      automatic int first_own = own_history.size();
+      run_case("release_race");
+      check_own("release_race", first_report, first_own, 1);
+    end
 
     // Three short lines whose runs follow the closes of a line of specks without a gap in the
     // accumulator's work, each of which must report a busy figure of its own
@@ -939,7 +1013,12 @@ module labeler_tb;
       for (int k = 0; k < 6; k++) paint(r, 40 * k + 8 * n + 2, 40 * k + 8 * n + 3);
       add_row(r, 1);
     end
-    run_case("busy_after_closes");
+    begin
+      automatic int first_report = busy_history.size();
+      automatic int first_own = own_history.size();
+      run_case("busy_after_closes");
+      check_own("busy_after_closes", first_report, first_own, 1);
+    end
     line_pause = 700;
 
     // Groups of 120 pairs that join on their third line, a blank line apart, at the line rate. Every
