@@ -401,9 +401,18 @@ Closes are not counted. They wait on the decision side and count in
 held by the close side alone (a close issue takes the cycle, the step's
 operation waits behind a close in the operation register, or a close of the
 step or of the walk-end detection waits for map room) is left out unless
-``u_run_extract`` works on a beat of the line in it. Once the line-end token
-has left ``u_run_extract``, the extraction that follows belongs to the next
-line, which counts it from its first beat while this line finishes.
+``u_run_extract`` works on a beat of the line in it, that is, neither waits
+for a beat nor holds one for the labeler. Such a counted close cycle still
+delays the walk by one cycle, so it is made up later: the next cycle that
+would count while ``u_run_extract`` holds a beat for the labeler, or after the
+line-end token has left it, is left out in its place. Every close cycle is
+thus left out of the figure, and every beat of the line stays in it. Once the
+line-end token has left ``u_run_extract``, the extraction that follows belongs
+to the next line, which counts it from its first beat while this line
+finishes. The operations and the accumulator's steps carry their line number,
+and from the line end on only the runs and merges of the line itself count,
+so a line's count ends when the operation register and the accumulator hold
+none of them, even while the next line's runs keep the accumulator busy.
 
 The limit of 519 cycles applies to the worst 256-run line, 256 continuing
 specks one to a valve column, followed by a line of 255 bridging runs. The
@@ -645,8 +654,12 @@ order, and one that reaches it trades labels for beats.
 
 The peaks of the first row are from the service model, and the outcome of the
 second from the labels run, where the count moves by about ten with the
-phase of the line. The second line counts 514 busy cycles and 997 elapsed
-cycles, and is reported apart from the 519-cycle figure.
+phase of the line. The second line counts 587 busy cycles and 1,017 elapsed
+cycles, and is reported apart from the 519-cycle figure. With the labeler
+probed on a copy of the RTL, its walk, which passes the 256 previous runs as
+well as its own, holds the extractor's beat for 128 steps. Of those cycles,
+55 make up for close cycles counted during beats and the other 73 count, so
+the figure lies above the line's 511 beat cycles.
 
 Closes share the operation path with the runs. A close waits in
 ``u_obj_accum`` until ``u_obj_decide`` can take it, and the runs behind it
@@ -1327,7 +1340,7 @@ three figures below. It also prints the worst ``LINE_ELAPSED`` and
      - worst 256-run line, ``LINE_BUSY``
      - workload
      - 519
-     - 517
+     - 518
    * - ``FIGURE close_to_window_cycles N``
      - worst 16-column object, from the read of its record
      - latency
@@ -1342,10 +1355,10 @@ three figures below. It also prints the worst ``LINE_ELAPSED`` and
 The slivers run measures its line time (``LINE_ELAPSED`` 1,420 cycles
 against the 1,428-cycle line, section Worst line). The labels run prints the
 busy and elapsed cycles of the second of two interleaved disjoint 256-run
-lines, 512 and 818. That line is bound by the link, since its 512 steps take
+lines, 513 and 818. That line is bound by the link, since its 512 steps take
 less than its 732 cycles of beats, and the label waits of its runs are close
 cycles, which its busy count leaves out. It also prints those of a line of
-256 runs one per beat after a full line, 514 busy and 997 elapsed cycles,
+256 runs one per beat after a full line, 587 busy and 1,017 elapsed cycles,
 where 151 runs take label 255 under the FIFO bound. The labels run starts with 250
 two-window objects rejected by area, whose closes take 4 cycles each and
 run on into the next line. It prints their ``LINE_ELAPSED`` of 1,779 cycles
