@@ -502,9 +502,9 @@ module run_labeler
   // extraction. A cycle in which only the close side holds the labeler's token counts only while the
   // extractor works on a beat, that is while it neither waits for a beat nor holds one. After the
   // line-end token has left, the extractor works for the next line, and every cycle counts until the
-  // line end unless the close side holds the token. From the
-  // line end on, only the run and merge work of the line counts, which the operations and the
-  // accumulator's steps carry by line number, so the next line's runs behind it add nothing.
+  // line end unless the close side holds the token. From the line end on, only the run and merge
+  // work of the line counts. The operations and the accumulator's steps carry their line number, so
+  // the next line's runs behind them add nothing.
   always_comb begin
     if (busy_line_end) begin
       busy_work = (op_valid && op_kind != OP_CLOSE && op_line == busy_line)
