@@ -1168,6 +1168,7 @@ module apurimac_tb;
   //   CUT_LATE     line A's report
   //   CUT_LINE     line B's LINE_BUSY, line C's report and the full lines after it
   //   CUT_ELAPSED  line B's LINE_ELAPSED against its own strobe (run cut_elapsed, a listed miss)
+  realtime cut_frames_end_ns;
   localparam int CUT_LATE = 0;
   localparam int CUT_LINE = 1;
   localparam int CUT_ELAPSED = 2;
@@ -1184,7 +1185,6 @@ module apurimac_tb;
     int elapsed;
     int beat_cycles;
     int last_beat;
-    realtime frames_end_ns;
     progress("a line cut short by the next line's pix_sol ends while the late line's closes are issued");
     write_between_lines(REG_SHARE, 32'h0000_8001);
     write_between_lines(REG_EJECT_DELAY, 8);
@@ -1228,10 +1228,13 @@ module apurimac_tb;
 
     // tie frames to strobes again after line C's frame, which waits for B's scan
     while (tick_id < first_tick + 3) @(tick_event);
-    frames_end_ns = tick_time[first_tick + 3] + 9000.0;
+    // The forked wait reads a module variable, since a task's automatic one
+    // would give the simulator's build a dynamic scope that takes it many
+    // times longer to compile
+    cut_frames_end_ns = tick_time[first_tick + 3] + 9000.0;
     fork
       begin
-        #(frames_end_ns - $realtime);
+        #(cut_frames_end_ns - $realtime);
         fast_strobes = 0;
         forget_frames();
       end
