@@ -2709,8 +2709,10 @@ module apurimac_tb;
   endtask
 
   // A read of LINE_COUNT in the cycle in which line_now counts. A read at 7.9 us into a 10 us period
-  // reaches the core 2 cycles before the strobe, so the next period is shortened by 2 core periods,
-  // and the one after it stretched to bring the ring back to its phase.
+  // reaches the core 3 cycles after the strobe of a period shortened by 3 core periods, so the first
+  // attempt meets the strobe and the second, in a period 2 core periods longer, comes 2 cycles ahead
+  // of it. The period after each is stretched to bring the ring back to its phase. The offsets
+  // follow the cycle in which the reset ends, and make collide-probes shows where each read lands.
   task automatic collide_line_count();
     realtime shift = 2 * core_period_ns;
     bit [31:0] value;
@@ -2718,15 +2720,15 @@ module apurimac_tb;
     progress("read of LINE_COUNT in the cycle of the line strobe");
     for (int attempt = 0; attempt < 2; attempt++) begin
       @(tick_event);
-      period_ns = 10000.0 - attempt * shift;
+      period_ns = 10000.0 + attempt * shift - 3.0 * core_period_ns;
       expected = model.line_now;
       wait_offset(10000.0 - 2100.0);
       reg_read(REG_LINE_COUNT, value);
-      period_ns = 10000.0 + attempt * shift;
+      period_ns = 10000.0 - attempt * shift + 3.0 * core_period_ns;
       @(tick_event);
       period_ns = 10000.0;
-      progress($sformatf("LINE_COUNT read %0d cycles before the strobe: %0d", 2 - 2 * attempt, value));
-      expect_equal($sformatf("LINE_COUNT read %0d cycles before the strobe (the count before it)", 2 - 2 * attempt),
+      progress($sformatf("LINE_COUNT read %0d cycles before the strobe: %0d", 2 * attempt, value));
+      expect_equal($sformatf("LINE_COUNT read %0d cycles before the strobe (the count before it)", 2 * attempt),
                    value, expected);
     end
     check_line_count("after the strobe read");
@@ -2745,7 +2747,7 @@ module apurimac_tb;
     realtime beat_offset_default = beat_offset_ns;
     string name = (field == FIELD_AREA_MIN) ? "AREA_MIN" : "EJECT_DELAY";
     progress($sformatf("%s written while the closes of 16 objects are decided", name));
-    beat_offset_ns = (field == FIELD_AREA_MIN) ? 230.0 : 250.0;
+    beat_offset_ns = 250.0;
     config_write_once(field, 4280.0);
     beat_offset_ns = beat_offset_default;
   endtask

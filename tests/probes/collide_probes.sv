@@ -55,6 +55,10 @@ module collide_probes (
   int cycle = 0;
   int last_decided = -1000;
   int last_load = -1000;
+  int last_rise = -1000;
+  int last_count_read = -1000;
+  int last_figure = -1000;
+  int last_clear = -1000;
   bit area_write_waiting = 0;
   bit delay_write_waiting = 0;
 
@@ -106,6 +110,22 @@ module collide_probes (
       $display("collide probes: AREA_MIN write %0d cycles after the last decision", cycle - last_decided);
     if (access && write && addr == 8'h04 && wdata == 32'd6)
       $display("collide probes: EJECT_DELAY write %0d cycles after the last record load", cycle - last_load);
+    if (access && !write && addr == 8'h10) begin
+      $display("collide probes: LINE_COUNT read %0d cycles after the last strobe", cycle - last_rise);
+      last_count_read = cycle;
+    end
+    if (sect_rise === 1'b1) begin
+      if (cycle - last_count_read < 16) $display("collide probes: strobe %0d cycles after a LINE_COUNT read", cycle - last_count_read);
+      last_rise = cycle;
+    end
+    if (access && write && addr == 8'h20) begin
+      $display("collide probes: write to 0x20 %0d cycles after the last queue figure", cycle - last_figure);
+      last_clear = cycle;
+    end
+    if (figure_valid[4] === 1'b1) begin
+      if (cycle - last_clear < 16) $display("collide probes: queue figure %0d cycles after a write to 0x20", cycle - last_clear);
+      last_figure = cycle;
+    end
     if (decided === 1'b1) last_decided = cycle;
     if (load === 1'b1) last_load = cycle;
     if (access && write && addr == 8'h05 && wdata[15:0] == 16'hFFFF) begin
