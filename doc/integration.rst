@@ -11,8 +11,9 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of the release run R10
-(release 1.0, commit 4813e60), and each names the command that prints it.
+Figures taken from the layout come from the layout of the closing run R14
+(commit 3421b99, the layout of commit 34ada2f), and each names the command
+that prints it.
 
 Supplies
 --------
@@ -47,8 +48,8 @@ the pad list, section Pins. Connect every supply pin.
 
 The sign-off (``make signoff``) computes the static drop of the core
 supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
-its pads. On the layout of the release run R10 it finds 0.649% on VDD
-(7.79 mV) and 0.684% on VSS (8.21 mV), against a limit of 3%. The current of the pad cells is left
+its pads. On the layout of R14 it finds 0.654% on VDD
+(7.85 mV) and 0.689% on VSS (8.26 mV), against a limit of 3%. The current of the pad cells is left
 out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
 SRAM. Every pad was connected in this analysis, so it does not show what a
 missing pad would cost.
@@ -60,7 +61,7 @@ Power
 -----
 
 On the workload run of the sign-off testbench (825 us of traffic, every clock
-at its functional period) the layout of the release run R10 takes 58.1 mW at
+at its functional period) the layout of R14 takes 58.3 mW at
 the typical corner (1.2 V, 25 C). The layout of run R7, before the register
 banks were given clock gates, took 87.7 mW on the workload run.
 
@@ -73,7 +74,7 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - clock trees and gates
      - 18.3
    * - registers and latches
-     - 31.0
+     - 31.3
    * - combinational logic
      - 1.3
    * - SRAMs
@@ -81,7 +82,7 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - pad cells
      - 4.5
    * - total
-     - 58.1
+     - 58.3
 
 Leakage is 0.02 mW of the total. The switching activity comes from a
 simulator run without cell delays, so glitch power is left out. No figure
@@ -208,7 +209,7 @@ synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 
 The placement step prints the chains as it stitches them (the lines that
 begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
-checks them on the placed layout. In the release run R10 they read:
+checks them on the placed layout. In R14 they read:
 
 .. list-table::
    :header-rows: 1
@@ -223,30 +224,30 @@ checks them on the placed layout. In the release run R10 they read:
      - ``pix_data[0]`` (pin 11)
      - ``u_pix_rx.data_q[0]``
      - ``valve_data[0]`` (pin 37)
-     - 3,127
+     - 3,137
      - 1
    * - 1
      - ``pix_data[1]`` (pin 10)
      - ``u_pix_rx.data_q[1]``
      - ``valve_data[1]`` (pin 38)
-     - 3,128
+     - 3,138
      - 1
    * - 2
      - ``pix_data[2]`` (pin 9)
      - ``u_pix_rx.data_q[2]``
      - ``valve_data[2]`` (pin 39)
-     - 3,128
+     - 3,138
      - 1
    * - 3
      - ``pix_data[3]`` (pin 8)
      - ``u_pix_rx.data_q[3]``
      - ``valve_data[3]`` (pin 40)
-     - 3,128
+     - 3,138
      - 3
 
-All 12,511 scan flops are on the chains. A latch passes its data on without
+All 12,551 scan flops are on the chains. A latch passes its data on without
 a shift cycle of its own, so a chain of *N* flops needs *N* shift cycles, and
-3,128 cycles at 40 ns take 125.1 us to load or unload. ``make scan-shift``
+3,138 cycles at 40 ns take 125.5 us to load or unload. ``make scan-shift``
 shifts four patterns through every chain of the routed netlist in the
 simulator and checks that each comes out whole.
 
@@ -289,7 +290,7 @@ Timing at sign-off
 ------------------
 
 The sign-off times both modes at the three corners on the extracted layout,
-with the margins of the constraints. On the layout of the release run R10 the
+with the margins of the constraints. On the layout of R14 the
 worst slacks over register and output paths are:
 
 .. list-table::
@@ -301,32 +302,32 @@ worst slacks over register and output paths are:
      - Worst hold (ns)
    * - func
      - slow (1.08 V, 125 C)
-     - 0.214
-     - 0.375
+     - 0.223
+     - 0.385
    * - func
      - typical (1.2 V, 25 C)
-     - 1.903
-     - 0.212
+     - 1.915
+     - 0.213
    * - func
      - fast (1.32 V, -40 C)
-     - 2.193
-     - 0.119
+     - 2.199
+     - 0.121
    * - shift
      - slow
-     - 1.170
-     - 0.375
+     - 1.323
+     - 0.385
    * - shift
      - typical
-     - 4.604
-     - 0.212
+     - 4.697
+     - 0.213
    * - shift
      - fast
-     - 6.325
-     - 0.118
+     - 6.386
+     - 0.121
 
-The sign-off also gives the mean arrival of each clock, counted from its
-pin. For every clock but ``clk_core`` it is the mean over the port registers
-of that clock, which the board sees.
+The sign-off also gives the mean arrival of each clock at its registers,
+counted from its pin. The port registers of each clock must take the clock
+near this mean.
 
 .. list-table::
    :header-rows: 1
@@ -338,37 +339,37 @@ of that clock, which the board sees.
      - Fast (ns)
    * - ``pix_clk``
      - func
-     - 1.905
-     - 1.216
-     - 0.812
+     - 1.954
+     - 1.238
+     - 0.817
    * - ``ring_clk``
      - func
-     - 1.661
-     - 1.053
-     - 0.694
+     - 1.623
+     - 1.035
+     - 0.688
    * - ``clk_core``
      - func
-     - 3.216
-     - 2.070
-     - 1.406
+     - 3.063
+     - 1.964
+     - 1.332
    * - ``valve_div``
      - func
-     - 4.232
-     - 2.679
-     - 1.794
+     - 4.045
+     - 2.561
+     - 1.713
    * - ``scan_clk``
      - shift
-     - 3.398
-     - 2.186
-     - 1.486
+     - 3.259
+     - 2.085
+     - 1.411
 
-The sign-off also limits how far apart the port registers of one clock
-take their clock. The port registers of ``ring_clk``, ``valve_div`` and
-``scan_clk`` stay within their limits at every corner. The ten pixel port
-registers stay within 0.5 ns at the typical and fast corners (0.350 and
-0.237 ns), but at the slow corner they spread over 0.540 ns, because ``u_pix_rx.data_q[5]`` receives its clock 0.54 ns ahead of
-the mean. The pixel inputs still meet their budget at every corner, with the
-slacks above. The spread is listed among the open items in the README.
+The sign-off limits how far the port registers of one clock take their
+clock from that mean: 0.5 ns for ``pix_clk``, 1.2 ns for
+``ring_clk`` and ``scan_clk`` and 0.84 ns for ``valve_div``. On the layout of
+R14 the ten pixel port registers lie 0.105 ns from the mean at the slow
+corner (0.074 typical, 0.045 fast), after the ECO stage put a chain of clock
+buffers ahead of them, and the ring port registers 0.496 ns. In shift mode
+the port registers lie up to 0.775 ns from the mean of ``scan_clk``.
 
 Reserved notch for the valve-current monitor
 --------------------------------------------
@@ -522,10 +523,12 @@ Known limits
        in the simulator's labels run.
      - specification, sections Pixel FIFO depth and the run-density
        envelope, and Labels (Exhaustion)
-   * - At the slow corner the ten pixel port registers take their clock
-       over 0.540 ns against the sign-off's 0.5 ns (section Timing at
-       sign-off).
-     - the open items in the README
+   * - A line cut short by an early ``pix_sol`` whose first run reaches
+       the labeler after the next strobe has ``LINE_ELAPSED`` timed from
+       that strobe, so it reads short (112 cycles against at least 193 in
+       the bench run ``cut_elapsed``).
+     - specification, section Verification figures, and the open items in
+       the README
    * - A line that starts late leaves its closes less of the period. Those
        that do not fit are issued in the next period and count against its
        window budget.

@@ -123,6 +123,47 @@ utilization is cells and macros over the L-shaped core after placement.
      - 51.2%
      - 1,475,566
 
+   * - R11
+     - commit 79750f3 (port balance against the clock's mean), with ``--record``
+     - whole sign-off, FAIL (13 bench runs; a mutant row under which nothing failed)
+     - +0.269 (sign-off)
+     - 0
+     - +0.126 (sign-off)
+     - about 495 tracks at global route, 0 after detailed routing
+     - 0
+     - not recorded
+     - 1,484,800
+   * - R12
+     - commit 8a476d2 (repeaters on long routed wires), checks of the layout only
+     - sign-off of slack, clocks, electrical, routing, antenna, structure, placement and DRC, PARTIAL (routing top layer open)
+     - +0.138 (sign-off)
+     - 0
+     - +0.112 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - 1,479,100
+   * - R13
+     - commit 34ada2f (line-report fixes), bench of d50ba8d, with ``--record``
+     - whole sign-off, OPEN (routing top layer, a ``tool:`` row)
+     - +0.223 (sign-off)
+     - 0
+     - +0.121 (sign-off)
+     - about 544 tracks at global route, 0 after detailed routing
+     - 0
+     - 51.4%
+     - 1,495,483
+   * - R14
+     - commit 3421b99, from a fresh clone
+     - whole sign-off and own checks, OPEN (routing top layer, a ``tool:`` row); the same DEF as R13
+     - +0.223 (sign-off)
+     - 0
+     - +0.121 (sign-off)
+     - about 544 tracks at global route, 0 after detailed routing
+     - 0
+     - 51.4%
+     - 1,495,483
+
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
 sign-off check ran on it.
@@ -142,4 +183,6 @@ The records below describe the runs that decided something:
   label release and the clock gates, and the flow changes they decided.
 - ``mutants_overlap.rst``: the tests that answered the surviving mutants.
 - ``signoff_bench.rst``: the sign-off bench made legal and faster.
-- ``reports/``: the sign-off command's console output of R4 to R7 and of the release run R10.
+- ``closing_signoff.rst``: the runs R11 to R14 that closed the release's open items, and what each decided.
+- ``valve_phase.rst``: the valve_clk phase after reset and the check that answers the divider mutant.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10 and of the closing run R14.
