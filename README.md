@@ -25,6 +25,7 @@ the bus report has 4 misses. R14 rebuilt the layout of run R13 (commit
 `runs/signoff.csv`. Commit 1e0b056, after R14, retimed the collide run so
 that its collisions fall in their cycles again; CI passed on it with the same
 mutant score.
+
 Release 1.0 (commit 4813e60, run R10) ended with three open items; what
 closed them is in `runs/closing_signoff.rst`.
 
