@@ -171,9 +171,10 @@ them, less what the whole synthesis saves across the unit borders.
 26,929 and 5,335 with the release, and the gates of the other units took
 about 10,800 cells out of theirs (``runs/clock_gating.rst``).
 
-After global placement with scan flops the cells take about 1,268,000 um2,
-which is 51.3% of the L, against the 47.0% of the RTL freeze on the same
-outline. The outline stays that of the freeze, whose die is a locked goal.
+After global placement with scan flops the cells take about 1,273,000 um2,
+which was 51.4% of the first freeze's L against the 47.0% of that freeze. The
+RTL was therefore frozen a second time, and the outline re-derived inside the
+same die (section RTL freeze).
 
 A bank of eight or more registers that loads under one enable is clocked
 through its own ``clk_gate`` instance (``u_gate_*``) in its unit. The
@@ -1135,16 +1136,40 @@ synthesis corrects the core box and the channel widths.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 3fd8a2d. Its synthesis gives 53,651 standard
-cells (50,305 without buffers and ties, 9,851 registers), and after global
-placement with scan flops the cells take 1,091,280 um2 beside the SRAMs'
-872,548 um2. The core keeps the 2,169.6 um width that the west column, two
-256x64 rows and the spine need, and 2,165.9 um of height gives 47.0% on the L
-of 4,177,507 um2, the L being 8/9 of the box. With the pad ring the die is
-2,889.6 x 2,891.7 um. The notch is x >= 1,446.4 um and y < 722.0 um in core
-coordinates. The long buses at freeze are listed in the bus plan (Apurimac-EJS
-bus plan). A later change to the RTL needs a reason from a report, a review or
-a failing test.
+The RTL was first frozen at commit 3fd8a2d. Its synthesis gave 53,651
+standard cells (50,305 without buffers and ties, 9,851 registers), and after
+global placement with scan flops the cells took 1,091,280 um2 beside the
+SRAMs' 872,548 um2. The core kept the 2,169.6 um width that the west column,
+two 256x64 rows and the spine need, and 2,165.9 um of height gave 47.0% on
+the L of 4,177,507 um2, the L being 8/9 of the box. With the pad ring (a
+70 um seal-ring offset and 40 um for the core ring) the die was 2,889.6 x
+2,891.7 um, which the locked limits keep as a goal for the die area.
+
+The RTL was frozen a second time at commit 654243d, after three changes that
+each came from a failing test or a review: the label release during the
+overlap walk (two disjoint 256-run lines exhausted the label pool; sections
+Last run of a label to Release hazards), the clock gates of every register
+bank of eight or more (section Planned size), and the fixes of LINE_BUSY
+(``runs/closing_signoff.rst``). Its synthesis gives 53,336 standard cells
+(51,362 without buffers and ties), and after global placement with scan flops
+the cells take 1,272,838 um2, 51.4% of the first freeze's L.
+
+The outline is re-derived for this freeze inside the same die. The seal ring
+that the kit's script draws ends 36.4 um inside the die edge, and the kit
+recommends 25 um between a pad and the seal ring (Pad.dR), so the bond pads
+start 62 um from the die edge instead of 70. The core ring reaches 16.5 um
+from the core edge, so 20 um between the I/O cells and the core leaves it
+3.5 um of clearance, instead of 40. The core grows by 55.7 um each way to
+2,225.28 x 2,226.42 um at (332.16, 332.64) um, the die stays 2,889.6 x
+2,891.7 um, and the L of 4,403,918 um2 gives 48.7% (``make check-floorplan``
+at global placement). That is within the floorplan check's 47% +-2 but above
+47%: 47% would need a core of about 2,266 um a side and a die of about
+2,930 um, over the goal. The extra width goes to the west column (535.68 um),
+and the extra height to the channels (CQ and CO 486 um high). The notch is
+x >= 1,483.2 um and y < 744.7 um in core coordinates. The long buses at this
+freeze are listed in the bus plan (Apurimac-EJS bus plan, which gives the
+outline as built). A later change to the RTL needs a reason from a report, a
+review or a failing test.
 
 The core is an L: a box of 2,170 x 1,600 um with its lower-right third in
 each direction (x >= 1,447 um, y < 533 um) kept empty for the next revision's

@@ -21,6 +21,47 @@ stitch_scan_chains
 # Place again with the chains
 global_placement -skip_io -density $place_density -routability_driven -timing_driven
 
+# Stand each SRAM's read register at its data-out pin
+# The bus plan starts a read word at the SRAM wrapper's output register at the
+# macro. The placer pulled the stats RAM's register over the strips towards
+# the word's far users, which left 759 um of wire between the pins and the
+# register, round the strip ends, on the path that clock to A_DOUT already
+# binds. Each register goes beside its pin, just outside the macro's halo;
+# legalization then moves it only to the nearest free site. This runs ahead of
+# the gate move below, so that each read gate follows its registers.
+set block [ord::get_db_block]
+set dbu_place [[ord::get_db_tech] getDbUnitsPerMicron]
+set read_register_gap [expr {round(($macro_halo + 2.0) * $dbu_place)}]
+set moved_read_registers 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$macro getBBox]
+    set macro_mid_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[$pin_box yMin] < $macro_mid_y} {
+            set y [expr {[$macro_box yMin] - $read_register_gap}]
+        } else {
+            set y [expr {[$macro_box yMax] + $read_register_gap}]
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {$register ne $macro && [[$register getMaster] isSequential]
+                    && [[$load getMTerm] getName] eq "D"} {
+                $register setLocation $x $y
+                incr moved_read_registers
+            }
+        }
+    }
+}
+puts "placement: $moved_read_registers SRAM read registers moved beside their data-out pins"
+
 # Stand each clock gate at the centre of its bank
 # The placer pulls a gate towards the clock root and the enable logic, which
 # left gates up to 600 um from their registers. The tree below a gate starts

@@ -10,6 +10,27 @@ set_dont_use $dont_use_cells
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
 
+# Keep the wide words on the layer that the bus plan keeps for them
+# The outline and queue words run along their channels on Metal5, which the
+# plan keeps for them because it is the layer that crosses the SRAM strips,
+# and turn on Metal4; their pins on Metal2 are reached from there. Left free,
+# the router put more of the queue write-back word on Metal3 than on Metal5.
+set strip_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    regsub -all {\\} [$net getName] "" plain_name
+    foreach pattern $strip_word_nets {
+        if {[regexp -- $pattern $plain_name]} {
+            lappend strip_nets [$net getName]
+            break
+        }
+    }
+}
+if {[llength $strip_nets] == 0} {
+    error "no net matches strip_word_nets"
+}
+set_net_routing -layers $strip_word_layers [get_nets $strip_nets]
+puts "routing: [llength $strip_nets] nets of the wide words kept on $strip_word_layers"
+
 # Route globally
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $global_route_adjustments {

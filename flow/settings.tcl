@@ -46,17 +46,24 @@ set dont_use_cells {
 }
 
 # Floorplan: die and core
-# The width is set by the west column, two 256x64 SRAMs and the spine. The
-# height gives 47% utilization on the L at RTL freeze, whose 53,863 cells
-# placed in 1.09 mm2 with scan flops and repair buffers, beside 0.87 mm2 of
-# SRAM. The L is 8/9 of the box. The pad ring takes seal ring, bond pad and I/O cell depth from each
-# die edge, and the core ring sits in the gap between the pad cells and the core.
-set core_width 2170.0
-set core_height 2165.0
-set sealring_offset 70.0
+# The die is that of the first RTL freeze, 2,889.60 x 2,891.70 um, which the
+# locked limits keep as a goal. The RTL was frozen again after the label
+# release, the clock gates and the line-report fixes, whose cells no longer
+# fit that core at 47% on the L (51.4%). The pad ring gave up what it did not
+# need: the bond pads stand 25 um inside the seal ring (its inner edge lies
+# 36.4 um from the die edge; the kit's recommended pad-to-seal space, Pad.dR,
+# is 25 um), and the core ring (16.5 um from the core edge) keeps 3.5 um from
+# the I/O cells. The core grows by 55.7 um each way inside the same die: the
+# width goes to the west column, the height to the channels. The L is 8/9
+# of the box. The pad ring takes seal ring, bond pad and I/O cell depth from
+# each die edge, and the core ring sits in the gap between the pad cells and
+# the core.
+set core_width 2225.28
+set core_height 2226.42
+set sealring_offset 62.0
 set bondpad_size 70.0
 set io_cell_depth 180.0
-set io_to_core 40.0
+set io_to_core 20.0
 set pad_ring_depth [expr {$sealring_offset + $bondpad_size + $io_cell_depth}]
 set core_origin [expr {$pad_ring_depth + $io_to_core}]
 
@@ -68,7 +75,7 @@ set notch_top [expr {$core_height / 3.0}]
 # West column and spine widths set the left and right macro columns. The T2
 # and T3 rows stand back to back, as do T4 and the stats RAM below it.
 set macro_halo 20.0
-set west_column_width 480.0
+set west_column_width 535.68
 set spine_width 80.0
 set back_to_back_gap 10.0
 
@@ -187,6 +194,16 @@ set repair_max_slew 1.0
 set repeater_spacing 800.0
 
 # Routing
+# Nets of the outline and queue words past the SRAMs' read registers, by
+# the bus plan's patterns with backslashes taken out of the names.
+set strip_word_nets {
+    {^u_core\.u_obj_accum\.g_outline\[\d+\]\.u_outline_ram\.rdata\[}
+    {^u_core\.u_obj_accum\.close_outline\[}
+    {^u_core\.u_win_queue\.u_queue_ram\d\.rdata\[}
+    {^u_core\.u_win_queue\.c_word\[}
+    {^u_core\.u_win_queue\.wb_word\[}
+}
+set strip_word_layers Metal4-Metal5
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
