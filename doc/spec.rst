@@ -1478,6 +1478,19 @@ which follows the next line's first beat. The 200-beat lines in the first
 part of the run read 46 cycles. The check stands in the run ``cut_elapsed``,
 which ``make bench-misses`` runs and which fails until the RTL changes.
 
+The case ends with a cut line whose own report is overtaken. The 236 slivers
+close on a run-free line *X* of 32 beats, cut by the ``pix_sol`` of line *Y*
+a full period after *X*'s strobe, so *X*'s walk finds all 236 closes at its
+line end. Line *Y* is cut after 32 beats in turn by the first beat of a full
+line strobed 5 us after *Y*'s, so *Y* ends about 5.15 us after *X* while
+*X*'s last close is still at least 940 cycles (6.58 us) away, and *X* is
+reported at *Y*'s line end. The worst figures are cleared after the slivers'
+report and read 1.5 us after the full line's strobe. ``LINE_BUSY_MAX`` reads
+38 against *X*'s 32 beats plus up to 7 cycles of fill. The report before
+*X*'s is the slivers' line, of at least 512 cycles, so a report that kept the
+figure already in place instead of *X*'s own count reads 514 and fails the
+check, as a copy of the RTL outside the repository with that change did.
+
 Copies of the RTL outside the repository with bit 4 of the overtaken report's
 ``LINE_BUSY`` inverted, or with no report at the next line's end, read
 ``LINE_BUSY`` 530, or 36 with ``LINE_ELAPSED`` 787, for line *A* and fail the

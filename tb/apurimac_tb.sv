@@ -1320,9 +1320,74 @@ module apurimac_tb;
     write_between_lines(REG_SHARE, 0);
   endtask
 
+  // Line Z's 236 slivers close on the run-free line X, cut after 32 beats by the pix_sol of line Y,
+  // whose strobe comes a full period after X's. X's walk finds all 236 closes at its line end. Y is
+  // cut after 32 beats in turn by the first beat of the full line W, strobed 5 us after Y, so Y's
+  // line end comes while X's closes are still issued and X is reported there. The report before X's
+  // is Z's, of a full line, so a report that carried the figure already in place instead of X's own
+  // busy count reads at least 512 where X's reads 32 to 39.
+  task automatic overtaken_cut_line();
+    ejs_line z = new;
+    ejs_line x = new;
+    ejs_line y = new;
+    bit [31:0] value;
+    int first_tick;
+    progress("a cut line whose walk closes 236 slivers is overtaken by the end of the next cut line");
+    write_between_lines(REG_SHARE, 32'h0000_8001);
+    write_between_lines(REG_EJECT_DELAY, 8);
+    for (int k = 1; k <= 236; k++) z.fill(8 * k - 1, 8 * k, (k % 3 == 0) ? 1 : 2);
+    x.beats = 32;
+    x.lost_min = 480;
+    x.lost_max = 480;
+    y.offset_ns = 100.0;
+    y.beats = 32;
+    y.lost_min = 480;
+    y.lost_max = 480;
+    y.period_ns = 5000.0;
+    z.tag = "236 slivers";
+    x.tag = "run-free cut line";
+    y.tag = "second cut line";
+    line_queue.push_back(z);
+    line_queue.push_back(x);
+    line_queue.push_back(y);
+    queue_blank(4);
+    wait (line_queue.size() == 6);
+    first_tick = tick_id;
+
+    // clear the worst figures in X's period, after Z's report at its own end
+    while (tick_id < first_tick + 1) @(tick_event);
+    wait_offset(1000.0);
+    reg_write(REG_LINE_BUSY_MAX, 0);
+
+    // X's line end comes with Y's first beat, and each of its closes of two windows is issued at
+    // least 4 cycles after the one before, so the last goes out at least 940 cycles (6.58 us) later.
+    // Y ends with W's first beat, 5.15 us after its own, and X is reported there. The read samples at
+    // the end of its frame, about 3.5 us after W's strobe, and W's report comes at W's line end, at
+    // least 5.11 us after W's first beat.
+    while (tick_id < first_tick + 3) @(tick_event);
+    wait_offset(1500.0);
+    reg_read(REG_LINE_BUSY_MAX, value);
+    progress($sformatf("overtaken cut line: LINE_BUSY_MAX %0d", value));
+
+    // X's 32 beats and the pipeline fill of up to 7 cycles. Its closes start at its line end and are
+    // not counted. Y is reported once X's closes have been taken, perhaps before the read, and its 32
+    // beats give it the same bound.
+    expect_true($sformatf("LINE_BUSY_MAX %0d with the overtaken cut line's report, 32 to 39", value), value >= 32 && value <= 39);
+
+    drain_lines();
+    check_counters("overtaken cut line");
+    check_status("overtaken cut line");
+    write_between_lines(REG_SHARE, 0);
+
+    // Clear the worst figures, so that the run's closing check of LINE_ELAPSED judges the full lines
+    // after the case. The cut lines' LINE_ELAPSED is not judged here.
+    reg_write(REG_LINE_BUSY_MAX, 0);
+  endtask
+
   // Overtaken report: the overlapping closes with short and with full lines after them, then a line
   // cut short while the late line's closes are issued, whose line end overtakes that line's report,
-  // twice, to read the late line's report and then those of the cut line and the lines after it
+  // twice, to read the late line's report and then those of the cut line and the lines after it,
+  // and last a cut line whose own report is overtaken by the end of the next cut line
   task automatic test_overtaken();
     power_up();
     reg_write(REG_EJECT_DELAY, 4);
@@ -1330,6 +1395,7 @@ module apurimac_tb;
     close_overlap(1);
     cut_overtake(CUT_LATE);
     cut_overtake(CUT_LINE);
+    overtaken_cut_line();
     check_counters("overtaken");
     check_status("overtaken");
   endtask
