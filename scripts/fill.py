@@ -23,13 +23,17 @@ PIN_DATATYPE = 2
 # 4.9). It keeps 1.5 um off every cell outline, which covers the 1.1 um that
 # Activ and GatPoly fill must keep from wells, diffusion, poly and contacts
 # inside the cells. Metal fill keeps 0.6 um off wires (MFil.c asks 0.42) and
-# top metal fill 4 um (TM1Fil.c and TM2Fil.c ask 3).
+# top metal fill 4 um (TM1Fil.c and TM2Fil.c ask 3). Metal2 fill keeps only
+# 0.45 um off wires, and takes a smaller last tile, because Metal2 has the
+# least drawn metal (12% of the die): with 0.6 um, the 800 um window over the
+# labeler in CL and the SRAMs beside it held 24.4% against the 25% of
+# M2Fil.h, and with both changes it holds 25.8%.
 SEAL_MARGIN = 6.0
 DIE_MARGIN = 42.0
 CELL_MARGIN = 1.5
 METAL_MARGIN = 0.6
 MACRO_MARGIN = 1.0
-WIRE_MARGIN = {"TopMetal1": 4.0, "TopMetal2": 4.0}
+WIRE_MARGIN = {"Metal2": 0.45, "TopMetal1": 4.0, "TopMetal2": 4.0}
 
 # Least space between fill shapes of one layer (um): AFil.b, GFil.c, MnFil.b
 # (0.42, raised to the tiles' own gap) and TMnFil.b
@@ -64,7 +68,7 @@ LOWER_METAL_TILES = [(4.2, 5.0), (2.0, 2.6), (1.0, 1.6)]
 TOP_METAL_TILES = [(8.0, 11.0), (5.0, 8.0)]
 METAL_TILES = {
     "Metal1": LOWER_METAL_TILES,
-    "Metal2": LOWER_METAL_TILES,
+    "Metal2": LOWER_METAL_TILES + [(0.6, 1.2)],
     "Metal3": LOWER_METAL_TILES,
     "Metal4": LOWER_METAL_TILES,
     "Metal5": LOWER_METAL_TILES,
