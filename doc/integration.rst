@@ -11,8 +11,8 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of the closing run R14
-(commit 3421b99, the layout of commit 34ada2f), and each names the command
+Figures taken from the layout come from the layout of run R15 (commit
+e46a6c2, the outline of the second RTL freeze), and each names the command
 that prints it.
 
 Supplies
@@ -48,8 +48,8 @@ the pad list, section Pins. Connect every supply pin.
 
 The sign-off (``make signoff``) computes the static drop of the core
 supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
-its pads. On the layout of R14 it finds 0.654% on VDD
-(7.85 mV) and 0.689% on VSS (8.26 mV), against a limit of 3%. The current of the pad cells is left
+its pads. On the layout of R15 it finds 0.815% on VDD
+(9.78 mV) and 0.650% on VSS (7.80 mV), against a limit of 3%. The current of the pad cells is left
 out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
 SRAM. Every pad was connected in this analysis, so it does not show what a
 missing pad would cost.
@@ -61,7 +61,7 @@ Power
 -----
 
 On the workload run of the sign-off testbench (825 us of traffic, every clock
-at its functional period) the layout of R14 takes 58.3 mW at
+at its functional period) the layout of R15 takes 58.7 mW at
 the typical corner (1.2 V, 25 C). The layout of run R7, before the register
 banks were given clock gates, took 87.7 mW on the workload run.
 
@@ -72,7 +72,7 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - Group
      - Power (mW)
    * - clock trees and gates
-     - 18.3
+     - 18.6
    * - registers and latches
      - 31.3
    * - combinational logic
@@ -82,7 +82,7 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - pad cells
      - 4.5
    * - total
-     - 58.3
+     - 58.7
 
 Leakage is 0.02 mW of the total. The switching activity comes from a
 simulator run without cell delays, so glitch power is left out. No figure
@@ -209,7 +209,7 @@ synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 
 The placement step prints the chains as it stitches them (the lines that
 begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
-checks them on the placed layout. In R14 they read:
+checks them on the placed layout. In R15 they read:
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ Timing at sign-off
 ------------------
 
 The sign-off times both modes at the three corners on the extracted layout,
-with the margins of the constraints. On the layout of R14 the
+with the margins of the constraints. On the layout of R15 the
 worst slacks over register and output paths are:
 
 .. list-table::
@@ -302,28 +302,28 @@ worst slacks over register and output paths are:
      - Worst hold (ns)
    * - func
      - slow (1.08 V, 125 C)
-     - 0.223
-     - 0.385
+     - 0.221
+     - 0.396
    * - func
      - typical (1.2 V, 25 C)
-     - 1.915
-     - 0.213
+     - 1.828
+     - 0.230
    * - func
      - fast (1.32 V, -40 C)
-     - 2.199
-     - 0.121
+     - 2.149
+     - 0.133
    * - shift
      - slow
-     - 1.323
-     - 0.385
+     - 1.325
+     - 0.396
    * - shift
      - typical
-     - 4.697
-     - 0.213
+     - 4.706
+     - 0.230
    * - shift
      - fast
-     - 6.386
-     - 0.121
+     - 6.397
+     - 0.134
 
 The sign-off also gives the mean arrival of each clock at its registers,
 counted from its pin. The port registers of each clock must take the clock
@@ -339,37 +339,37 @@ near this mean.
      - Fast (ns)
    * - ``pix_clk``
      - func
-     - 1.954
-     - 1.238
-     - 0.817
+     - 1.856
+     - 1.183
+     - 0.790
    * - ``ring_clk``
      - func
-     - 1.623
-     - 1.035
-     - 0.688
+     - 1.898
+     - 1.196
+     - 0.786
    * - ``clk_core``
      - func
-     - 3.063
-     - 1.964
-     - 1.332
+     - 3.163
+     - 2.033
+     - 1.375
    * - ``valve_div``
      - func
-     - 4.045
+     - 4.054
      - 2.561
-     - 1.713
+     - 1.707
    * - ``scan_clk``
      - shift
-     - 3.259
-     - 2.085
-     - 1.411
+     - 3.330
+     - 2.136
+     - 1.444
 
 The sign-off limits how far the port registers of one clock take their
 clock from that mean: 0.5 ns for ``pix_clk``, 1.2 ns for
 ``ring_clk`` and ``scan_clk`` and 0.84 ns for ``valve_div``. On the layout of
-R14 the ten pixel port registers lie 0.105 ns from the mean at the slow
-corner (0.074 typical, 0.045 fast), after the ECO stage put a chain of clock
+R15 the ten pixel port registers lie 0.091 ns from the mean at the slow
+corner (0.068 typical, 0.044 fast), after the ECO stage put a chain of clock
 buffers ahead of them, and the ring port registers 0.496 ns. In shift mode
-the port registers lie up to 0.775 ns from the mean of ``scan_clk``.
+the port registers lie up to 0.653 ns from the mean of ``scan_clk``.
 
 Reserved notch for the valve-current monitor
 --------------------------------------------
@@ -377,9 +377,9 @@ Reserved notch for the valve-current monitor
 The core is an L. Its lower-right third in each direction is kept empty for
 the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
-blockage of the DEF keeps it and how the supplies reach it. The outline has
-not changed since run R7. In the final DEF of the release run R10 the notch
-reads:
+blockage of the DEF keeps it and how the supplies reach it. The outline is
+that of the second RTL freeze (specification, section RTL freeze). In the
+final DEF of R15 the notch reads:
 
 .. list-table::
    :header-rows: 1
@@ -388,22 +388,23 @@ reads:
    * - Item
      - Value (die coordinates, um)
    * - core box
-     - (360.00, 362.88) to (2,529.60, 2,528.82), 2,169.60 x 2,165.94
+     - (332.16, 332.64) to (2,557.44, 2,559.06), 2,225.28 x 2,226.42
    * - notch
-     - (1,806.24, 362.88) to (2,529.60, 1,084.86), 723.36 x 721.98
+     - (1,815.36, 332.64) to (2,557.44, 1,077.30), 742.08 x 744.66
    * - core ring below the notch, TopMetal2
-     - VSS at y 353.38 to 358.38, VDD at y 346.38 to 351.38
+     - VSS at y 323.14 to 328.14, VDD at y 316.14 to 321.14
    * - core ring right of the notch, TopMetal1
-     - VSS at x 2,534.10 to 2,539.10, VDD at x 2,541.10 to 2,546.10
+     - VSS at x 2,561.94 to 2,566.94, VDD at x 2,568.94 to 2,573.94
    * - TopMetal2 straps that end at the notch's left edge
-     - 9 of VDD, 32.94 um short of it, and 10 of VSS, two 25.28 um and
-       eight 70.74 um short
+     - VDD, the nearest 13.88 um short of it, and VSS, the nearest 32.10 um
+       short
    * - TopMetal1 straps that end at the notch's top edge
-     - 10 of VDD, 8.72 um short of it, and 10 of VSS, 31.18 um short
+     - 10 of VDD, the nearest 50.68 um short of it, and 10 of VSS, the
+       nearest 23.84 um short
 
-The floorplan check counts 22 and 24 straps at the left edge, because it
-also takes in the short TopMetal2 connections of the left side's supply pads
-to the core ring.
+The floorplan check counts 23 VDD and 24 VSS shapes at the left edge, because
+it also takes in the short TopMetal2 connections of the left side's supply
+pads to the core ring.
 
 The notch holds no cell, macro, signal or clock wire and no grid strap. The
 layout keeps it so with a hard placement blockage and a routing blockage on

@@ -163,6 +163,56 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 51.4%
      - 1,495,483
+   * - B2
+     - working tree after d18e591: outline of the second freeze, read registers at their pins
+     - finished
+     - +0.24 (flow)
+     - 0
+     - +0.14 (flow)
+     - 33
+     - 0
+     - 48.7%
+     - 1,493,199
+   * - B3
+     - B2 with unit fences and the wide words on Metal4 and Metal5
+     - detailed routing, stopped
+     - -0.74 (flow, before the ECO)
+     - not recorded
+     - +0.10 (flow)
+     - 1,251
+     - not recorded
+     - 48.7%
+     - not recorded
+   * - X1
+     - B2 with unit fences
+     - detailed routing, stopped
+     - -0.27 (global route)
+     - -1.76
+     - +0.10 (flow)
+     - 1,217
+     - not recorded
+     - 48.7%
+     - not recorded
+   * - X3
+     - B2 with the FIFO fence and the wide words on Metal4 and Metal5
+     - detailed routing, stopped
+     - -0.14 (global route)
+     - -0.14
+     - +0.10 (flow)
+     - 1,514
+     - not recorded
+     - 48.7%
+     - not recorded
+   * - X2
+     - B2 with the wide words on Metal4 and Metal5
+     - finished, timing group of the sign-off
+     - +0.221 (sign-off)
+     - 0
+     - +0.133 (sign-off)
+     - 42
+     - 0
+     - 48.7%
+     - 1,478,032
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -184,5 +234,7 @@ The records below describe the runs that decided something:
 - ``mutants_overlap.rst``: the tests that answered the surviving mutants.
 - ``signoff_bench.rst``: the sign-off bench made legal and faster.
 - ``closing_signoff.rst``: the runs R11 to R14 that closed the release's open items, and what each decided.
+- ``closing_outline.rst``: the outline of the second freeze, the bus plan's lengths and layers, and the
+  fences that were tried and dropped (runs B1 to B3, X1 to X3 and R15).
 - ``valve_phase.rst``: the valve_clk phase after reset and the check that answers the divider mutant.
 - ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10 and of the closing run R14.

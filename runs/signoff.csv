@@ -2,17 +2,17 @@ name,figure,value
 apurimac,bench_close_to_window_cycles,41
 apurimac,bench_line_cycles,518
 apurimac,bench_queue_rmw_cycles,5
-apurimac,cell_area_um2,1.49548e+06
-apurimac,core_area_um2,4.69922e+06
+apurimac,cell_area_um2,1.47803e+06
+apurimac,core_area_um2,4.95441e+06
 apurimac,die_area_um2,8.35586e+06
-apurimac,excepted_endpoints,19936
+apurimac,excepted_endpoints,19940
 apurimac,exceptions,20
-apurimac,hold_slack_ns,0.120562
+apurimac,hold_slack_ns,0.133487
 apurimac,max_delays_ns,46.998
 apurimac,multicycles,-1
 apurimac,period_ns,6.998
-apurimac,power_mw,58.3495
-apurimac,setup_slack_ns,0.223033
+apurimac,power_mw,58.7264
+apurimac,setup_slack_ns,0.220827
 apurimac,synth_cells,53369
-apurimac,timed_endpoints,72082
-apurimac,wire_length_um,4.82141e+06
+apurimac,timed_endpoints,72084
+apurimac,wire_length_um,4.76817e+06
