@@ -213,6 +213,26 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 48.7%
      - 1,478,032
+   * - R15
+     - commit e46a6c2, with ``--record``
+     - whole sign-off and own checks, FAIL (one Metal2 density window in DRC, fixed in the fill); the same DEF as X2
+     - +0.221 (sign-off)
+     - 0
+     - +0.133 (sign-off)
+     - 42
+     - 0
+     - 48.7%
+     - 1,478,032
+   * - R16
+     - commit cfb9ddf, from a fresh clone
+     - whole sign-off and own checks, OPEN (routing top layer, a ``tool:`` row); every own check passes; the same DEF as R15
+     - +0.221 (sign-off)
+     - 0
+     - +0.133 (sign-off)
+     - 42
+     - 0
+     - 48.7%
+     - 1,478,032
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -235,6 +255,7 @@ The records below describe the runs that decided something:
 - ``signoff_bench.rst``: the sign-off bench made legal and faster.
 - ``closing_signoff.rst``: the runs R11 to R14 that closed the release's open items, and what each decided.
 - ``closing_outline.rst``: the outline of the second freeze, the bus plan's lengths and layers, and the
-  fences that were tried and dropped (runs B1 to B3, X1 to X3 and R15).
+  fences that were tried and dropped, the Metal2 fill and the closing run (runs B1 to B3, X1 to X3,
+  R15 and R16).
 - ``valve_phase.rst``: the valve_clk phase after reset and the check that answers the divider mutant.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10 and of the closing run R14.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10 and of the closing runs R14 and R16.

@@ -1,79 +1,71 @@
 Long buses of the closing layout
 ================================
 
-``make bus-report LAYOUT_RUN=R13`` ran on the routed layout of run R13 (commit
-34ada2f), with the slow corner's SPEF view and ``constraints/func.sdc``. The
-plan is ``doc/bus_plan.csv`` (``doc/bus_plan.rst``). Lengths are routed
-lengths along the DEF wires, driver to farthest sink through repeaters; "run"
-is the longest wire between two repeaters; slack is the worst setup slack
+``make bus-report LAYOUT_RUN=R16`` ran inside ``make signoff`` on the routed
+layout of run R16 (a fresh clone of commit cfb9ddf), with the slow corner's
+SPEF view and ``constraints/func.sdc``. The plan is ``doc/bus_plan.csv``
+(Apurimac-EJS bus plan, at the second RTL freeze). Lengths are routed lengths
+along the DEF wires, driver to each bit's farthest sink through repeaters,
+and the planned length bounds that route (bus plan, section Buses); "run" is
+the longest wire between two repeaters; slack is the worst setup slack
 through the bus at the slow corner. The report is excerpted below as printed.
 
 ::
 
-    Long buses of the layout of commit 34ada2f (run R13), /var/cache/apurimac/b14/pnr/6_final.def
+    Long buses of the layout of commit cfb9ddf (run R16), /var/cache/apurimac/r16_build/pnr/6_final.def
     bus                     nets width stations found  mean_um plan_um longest_um  run_um spacing_um repeaters slack_ns source       sink         verdict
     -----------------------------------------------------------------------------------------------------------------------------------------------------
-    outline word             768   256        1     1    492.1     649     1179.3     640        800       951    0.328 (1685, 1460) (1761, 1476) ok
-    stats word               189    64        1     1   1552.2     900     1524.0     648        800       448    0.223 (1246, 975)  (1447, 1631) too long
-    queue word read          576   192        1     1    538.0     651     1107.6     641        800       548    0.882 (1829, 2252) (1820, 2205) strip layer
-    queue word write-back    192   192        1     1    318.7     651      939.0     643        800       151    3.833 (1870, 2245) (1855, 2244) ok
-    run and label stream      89    89        1     1     71.7    1061     1078.0     458        800       124    0.369 (1143, 1379) (1160, 1389) ok
-    window stream             48    48        0     0     38.1     682      184.0     180        800        10    2.218 (1638, 1985) (1634, 1993) ok
-    valve scan stream         12    12        0     0    160.5     745      228.7     227        800        47    2.332 (1918, 2044) (1962, 2048) ok
-    run token stream         213    71        1     1    348.2    1408     2041.9     636        800       281    0.245 (1009, 1480) (1009, 1224) ok
-    pixel data word            8     8        0     0   1038.5     280     1521.8     581        800       275    4.073 (384, 1762)  (637, 1943)  too long
-    line number               11    11        0     0    759.2    2527     1446.9     641        800        24    4.151 (1130, 1890) (1200, 1880) ok
-    index_value                8  unplanned, 8 bits longer than a quarter of the core, span 471 x 779 um
+    outline word             768   256        1     1    466.9    1000     1136.2     649        800       720    0.332 (1712, 1462) (1765, 1470) ok
+    stats word               189    64        1     1   1338.9    1251     1587.3     648        800       321    0.261 (1274, 968)  (1437, 1550) ok
+    queue word read          576   192        1     1    554.4    1060      907.2     645        800       503    0.994 (1857, 2276) (1824, 2235) ok
+    queue word write-back    192   192        1     1    331.8    1064      903.0     611        800       157    3.782 (1879, 2274) (1871, 2272) ok
+    run and label stream      89    89        1     1     74.6    2181      891.5     593        800        57    0.316 (1109, 1369) (1123, 1375) ok
+    window stream             48    48        0     0    127.3    1118     1427.0     576        800        31    2.302 (1675, 1868) (1668, 1881) ok
+    valve scan stream         12    12        0     0    204.3    1088      358.6     302        800        57    2.249 (1909, 2029) (1955, 2058) ok
+    run token stream         213    71        1     1    352.7    2361     2005.0     649        800       355    0.253 (986, 1476)  (1005, 1210) ok
+    pixel data word            8     8        0     0    970.0     939     1088.9     600        800       286    4.156 (363, 1771)  (619, 1932)  ok
+    line number               11    11        0     0   1080.1    3019     1234.4     636        800        28    3.233 (1497, 1932) (1345, 1859) ok
+    index value                8     8        0     0   1019.9    1650     1438.4     538        800       540    3.637 (789, 787)   (576, 1004)  ok
 
     bus                    planned_layers   found_layers                       unplanned              unused         over_sram_um           wire_by_layer
     -----------------------------------------------------------------------------------------------------------------------------------------------------
-    outline word           Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 15%, Metal3 31%, Metal4 19%, Metal5 35%
-    stats word             Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 14%, Metal3 26%, Metal4 28%, Metal5 33%
-    queue word read        Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 13%, Metal3 35%, Metal4 20%, Metal5 33%
-    queue word write-back  Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 12%, Metal3 34%, Metal4 15%, Metal5 39%
-    run and label stream   Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 21%, Metal3 53%, Metal4 14%, Metal5 12%
-    window stream          Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 40%, Metal3 38%, Metal4 19%, Metal5 3%
-    valve scan stream      Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 20%, Metal3 45%, Metal4 9%, Metal5 26%
-    run token stream       Metal3,Metal4    Metal2,Metal3,Metal4,Metal5        Metal2,Metal5          -              none                   Metal2 13%, Metal3 21%, Metal4 38%, Metal5 29%
-    pixel data word        Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 22%, Metal3 32%, Metal4 31%, Metal5 15%
-    line number            Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 7%, Metal3 17%, Metal4 18%, Metal5 58%
+    outline word           Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 12%, Metal4 23%, Metal5 57%
+    stats word             Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 14%, Metal3 22%, Metal4 28%, Metal5 36%
+    queue word read        Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 9%, Metal4 24%, Metal5 59%
+    queue word write-back  Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 6%, Metal3 17%, Metal4 22%, Metal5 54%
+    run and label stream   Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 25%, Metal3 41%, Metal4 17%, Metal5 17%
+    window stream          Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 50%, Metal3 19%, Metal4 24%, Metal5 7%
+    valve scan stream      Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 18%, Metal3 42%, Metal4 16%, Metal5 24%
+    run token stream       Metal3,Metal4    Metal2,Metal3,Metal4,Metal5        Metal2,Metal5          -              none                   Metal2 17%, Metal3 24%, Metal4 36%, Metal5 23%
+    pixel data word        Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 20%, Metal3 35%, Metal4 32%, Metal5 13%
+    line number            Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 9%, Metal3 17%, Metal4 18%, Metal5 56%
+    index value            Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 27%, Metal3 42%, Metal4 25%, Metal5 6%
 
-    bus: FAIL, 4 misses, layout of commit 34ada2f (run R13)
-
-::
-
-    bus: MISS stats word: mean routed length 1552.2 um exceeds the planned 900 um by more than 25%
-    bus: MISS queue word read: 36881 um on Metal5 along the strips, more on Metal3; 0 um over the SRAMs off Metal5
-    bus: MISS pixel data word: mean routed length 1038.5 um exceeds the planned 280 um by more than 25%
-    bus: MISS u_core.u_run_labeler.index_value: 8 of 8 bits span more than a quarter of the core (471 x 779 um), not in the plan
-    bus: FAIL, 4 misses, layout of commit 34ada2f (run R13)
+    bus: PASS, 11 buses within the plan, layout of commit cfb9ddf (run R16)
 
 What it shows
 -------------
 
-Every bus has positive slack, the worst 0.223 ns on the stats word, and every
-planned register station is where the plan puts it. No wire runs more than
-648 um between repeaters, against 800 um in the plan. In the release layout
-(R10) four buses ran 925 to 1,580 um between repeaters: those were nets that
-cross an SRAM strip from north to south and are routed round its end,
-because Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs east to
-west. The timing ECO now puts repeaters along every routed path over 650 um
-(``runs/closing_signoff.rst``).
+Every bus lies within its plan, and every planned register station is where
+the plan puts it. The worst slack is 0.253 ns, on the run token stream's
+station, and no wire runs more than 649 um between repeaters, against 800 um
+in the plan. No signal wire of a bus lies over an SRAM; on the whole layout
+1,063 um of signal wire in 8 nets crosses the SRAMs, all of it on Metal5,
+the one signal layer that the SRAMs leave free.
 
-Four misses remain:
+The outline and queue words carry 54 to 59% of their wire on Metal5, because
+the router keeps them on Metal4 and Metal5. Metal2 and Metal3 appear on them
+only at the pins and the registers.
 
-- The stats word runs 1,552 um on average from the stats RAM to its farthest
-  sinks, against 900 um in the plan. The plan measures from the centre of the
-  source pins to the centre of the sink region, and those centres lie 857 um
-  apart here (source and sink columns). The farthest sinks lie across the
-  strips T4 and T3, which the word must go round.
-- The pixel data word runs 1,039 um on average against 280 um. Its eight
-  bits fan out from the port registers at the pads to the 128 FIFO entries
-  of the west column, whose centre lies 434 um from the pads.
-- The queue read word carries 35% of its wire on Metal3 and 33% on Metal5,
-  its strip layer. Every piece of it over an SRAM is on Metal5.
-- ``u_run_labeler.index_value``, a bus of the label release that came after
-  the plan, spans 471 x 779 um and has no row in the plan.
+Two buses run longer than their planned bound, within the report's 25%: the
+stats word (1,338.9 um against 1,251) and the pixel data word (970.0 against
+939). ``u_obj_decide`` and the pixel FIFO spread beyond their planned regions,
+and fences that held them there overflowed global routing (runs B3, X1 and
+X3, ``runs/closing_outline.rst``). The bounds of the buses that end over a
+whole channel (the run and label stream, the run token stream, the line number
+and the index value) are loose, so for them the report only catches a route
+off its planned path.
 
-These misses stand in ``signoff/pending`` as the row ``bus_report``. The
-second table gives the layers found on each bus.
+The same layout was reported in run R15 (commit e46a6c2) with the same
+figures. On the outline of the first freeze (R13 and R14) the report had four
+misses, which ``runs/closing_outline.rst`` explains.

@@ -198,6 +198,25 @@ from the design:
   wrote that label's link. ``pipe_ready``
   still waits for the queue clear's 256 cycles.
 
+Closing run R16
+---------------
+
+R16 cloned commit cfb9ddf into a fresh folder and ran ``make signoff
+LAYOUT_RUN=R16`` with an empty ``build/`` and ``HOME``. It rebuilt R15's DEF,
+and refilled the GDS with the fill of commit 5ad882a::
+
+    PASS  drc          3 of 3 items passed, 1127 s
+    PASS  mutants      2 of 2 items passed, 878 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN apurimac (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+The one open item is the routing top layer, a ``tool:`` row, which signoff
+1.6d still fails on the 33 bond pads on TopMetal2. Every own check passed:
+current density, the scan shift simulation, the four-state check, the bus
+report (11 buses within the plan) and the floorplan check (48.7% on the L).
+The mutants are caught 27 of 30 over all modules and 18 of 20 in control
+logic; the check lines are in ``reports/r16_signoff.txt``.
+
 What is left
 ------------
 

@@ -8,58 +8,59 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 `apurimac`, in IHP SG13G2, with a core clock of 142.9 MHz at the slow corner,
 11 SRAMs and a QFN-64 pad ring.
 
-![Layout of run R13](doc/layout.png)
+![Layout of run R15](doc/layout.png)
 
 ## State of the design
 
-The closing run R14 cloned commit 3421b99 into a fresh folder with an empty
-`build/` and ran `make signoff LAYOUT_RUN=R14`: synthesis, the layout from
-floorplan to the filled GDS, the sign-off command and the project's own
-checks. **It is not signed off.** The sign-off ended SIGNOFF OPEN with 29
-checks passing, the lock and the record of `runs/signoff.csv` among them, and
-one open item, the routing top layer, whose row is a `tool:` row. Of the own
-checks, the scan shift simulation, the four-state check and the
-current-density check pass, the floorplan check is open on utilization and
-the bus report has 4 misses. R14 rebuilt the layout of run R13 (commit
-34ada2f) to the same DEF, and R13's whole sign-off run recorded
-`runs/signoff.csv`. Commit 1e0b056, after R14, retimed the collide run so
-that its collisions fall in their cycles again; CI passed on it with the same
-mutant score.
+The closing run R16 cloned commit cfb9ddf into a fresh folder with an empty
+`build/` and `HOME` and ran `make signoff LAYOUT_RUN=R16`: synthesis, the
+layout from floorplan to the filled GDS, the sign-off command and the
+project's own checks. **It is not signed off.** The sign-off ended SIGNOFF
+OPEN with 29 checks passing, the lock and the record of `runs/signoff.csv`
+among them, and one open item, the routing top layer, whose row is a `tool:`
+row. Every own check passed: the scan shift simulation, the four-state check,
+the current-density check, the floorplan check and the bus report. R16
+rebuilt the layout of run R15 (commit e46a6c2) to the same DEF, and R15's
+whole sign-off run recorded `runs/signoff.csv`.
 
-Release 1.0 (commit 4813e60, run R10) ended with three open items; what
-closed them is in `runs/closing_signoff.rst`.
+The RTL was frozen a second time at commit 654243d, after the label release,
+the clock gates and the line-report fixes, and the outline was re-derived
+inside the first freeze's die (`doc/spec.rst`, section RTL freeze). The bus
+plan was re-derived for it (`doc/bus_plan.rst`).
 
-| Target (specification) | Limit | Closing run R14 |
+| Target (specification) | Limit | Closing run R16 |
 |---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.223 ns, hold slack +0.121 ns over both modes and all three corners |
+| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.221 ns, hold slack +0.133 ns over both modes and all three corners |
 | Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift |
 | Pixel inputs at the pins | valid 0.5 to 4.5 ns after `pix_clk` | constrained as given; `sdc` passes |
 | Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given; `sdc` passes |
-| Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met; port registers within 0.004 ns of their mean |
-| Port registers near their clock's mean arrival | 0.5 ns (pixel), 1.2 ns (ring) | pixel 0.105 ns, ring 0.496 ns at the slow corner |
+| Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met; port registers within 0.005 ns of their mean |
+| Port registers near their clock's mean arrival | 0.5 ns (pixel), 1.2 ns (ring) | pixel 0.091 ns, ring 0.496 ns at the slow corner |
 | Line throughput, worst 256-run line | 519 busy cycles | 518 (bench run workload) |
 | Close to last window written, 16-column object | 43 cycles | 41 (bench run latency) |
 | Queue read to write-back, back-to-back inserts | 5 cycles | 5 (bench run latency) |
 | Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 51,362 measured without buffers and ties, 53,369 with them; `size` passes against the locked 62,000 |
 | SRAMs | 11 | 11 |
-| Utilization on the L at RTL freeze | 47% | 47.0% at the freeze (R7); 51.4% after the label release, the clock gates and the line-report fixes on the same outline, **open** (the die is a locked goal) |
+| Utilization on the L at RTL freeze | 47% | 48.7% at the second freeze, in the first freeze's die (the floorplan check allows 47% +-2 and passes); 47% would need a die of about 2,930 um a side, over the locked goal |
+| Die area | at most 8,356,000 um2 (locked goal) | 2,889.6 x 2,891.7 um, 8,355,856 um2 |
 | Lower-right third of the core empty, with supplies to its edge | no cell, wire or grid | empty; floorplan check passes |
 | Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5 (floorplan check); the sign-off's `routing` counts the 33 bond pads on TopMetal2, a `tool:` row |
-| Static IR drop per rail, fed at the pads | 3% | worst rail 0.69% |
-| DC electromigration of the grid | technology LEF | worst 0.311 of 1.0 mA/um on Metal1, 0.551 of 10 mA a cut on TopVia2 (`make em`); rails inside pad cells and SRAMs not judged |
+| Static IR drop per rail, fed at the pads | 3% | worst rail 0.81% (VDD) |
+| DC electromigration of the grid | technology LEF | worst 0.384 of 1.0 mA/um on Metal1, 0.665 of 10 mA a cut on TopVia2 (`make em`); rails inside pad cells and SRAMs not judged |
 | DRC with density, and LVS | clean, no waiver | DRC clean, LVS clean, 0 router markers |
 | Scan: four chains through every flop | pass | four chains of 3,137 to 3,138 flops (12,551 in all, 6 lockup latches), four patterns with 0 mismatches (`make scan-shift`) |
 | No unknown output after reset (four-state) | none | none on the RTL and the routed netlist (`make xcheck`) |
-| Long buses against the bus plan | plan | positive slack on every bus (worst 0.223 ns), every station in place, no run over 648 um between repeaters; 4 misses of length, strip layer and an unplanned bus, **open** (`runs/bus_report.rst`) |
+| Long buses against the bus plan | plan | 11 buses within the plan, worst slack 0.253 ns, no run over 649 um between repeaters (`runs/bus_report.rst`) |
 | Coverage | 90% of lines and branches | 99.3% of lines, 97.4% of branches |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%); 17 of 20 in control logic (85%) |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%); 18 of 20 in control logic (90%) |
 | Gate-level bench, equivalence, RTL match, crossings | pass | all pass: gate-level bench from four starts on both netlists, equivalence, RTL match, crossings, structure |
-| Workload power | | 58.3 mW at typical, 18.3 mW of it in the clock |
+| Workload power | | 58.7 mW at typical, 18.6 mW of it in the clock |
 
-The figures in this table come from R14 (commit 3421b99) unless the row
-names another run, and R13 gave the same. `runs/README.rst` holds the table
-of runs, `runs/closing_signoff.rst` the record of R11 to R14, and
-`runs/reports/r14_signoff.txt` the check lines of R14.
+The figures in this table come from R16 (commit cfb9ddf) unless the row
+names another run, and R15 gave the same. `runs/README.rst` holds the table
+of runs, `runs/closing_outline.rst` the record of the second freeze's outline
+and of R15 and R16, and `runs/reports/r16_signoff.txt` the check lines of
+R16. Later commits change documents only.
 
 ### Open
 
@@ -67,38 +68,45 @@ Each is a row of `signoff/pending`, with its figure:
 
 - The sign-off's routing check counts the 33 bond pads on TopMetal2 as wires
   above Metal5. This is a `tool:` row: no setting exempts a pad ring's
-  terminals (signoff 1.6d, tried again on R13), and the floorplan check's
-  item `routing_layers` stands in for the signal-layer limit (no signal wire
-  above Metal5).
-- Utilization is 51.4% on the L after the label release, the clock gates and
-  the line-report fixes, which came after the RTL freeze (47.0% in R7). The
-  outline stays that of the freeze, whose die is a locked goal, and the 40 um
-  between the I/O cells and the core holds the core ring (row
-  `floorplan_utilization`).
-- The routed bus report misses the plan 4 times: the stats and pixel data
-  words are longer than planned, the queue read word carries 35% of its wire
-  on Metal3 against 33% on its strip layer Metal5, and the 8-bit
-  `index_value` of the label release has no row in the plan. Every bus has
-  positive slack (row `bus_report`, `runs/bus_report.rst`).
+  terminals (signoff 1.6d, tried again on R15 and R16), and the floorplan
+  check's item `routing_layers` stands in for the signal-layer limit (no
+  signal wire above Metal5).
 - A line cut short by an early `pix_sol` whose first run reaches the labeler
   after the next strobe has its LINE_ELAPSED timed from that strobe: 112
   cycles against at least 193 (run `cut_elapsed`, `make bench-misses`, row
   `cut_line_elapsed`). Run-free lines shorter than 512 beats are timed the
   same way.
 
+Utilization is 48.7% on the L, within the floorplan check's 47% +-2 but not
+47%, because the die is the first freeze's, a locked goal. Two buses run
+longer than their planned bound, within the report's 25%: the stats word
+(1,339 um against 1,251) and the pixel data word (970 against 939).
+
 ### Closed since release 1.0
 
-- The pixel port registers take their clock within 0.105 ns of their clock's
-  mean (0.540 ns in R10): the ECO stage now measures them against the mean of
-  all the clock's registers, as the sign-off does.
-- Mutants: 27 of 30, with a check of the valve_clk phase after every reset
-  and a bench case whose line report the next line's end overtakes.
-- Line reports: LINE_BUSY leaves close-side cycles out (516 against 825 on
-  the late line of the overtaken case), an overtaken report no longer drops
-  the next line's count, and a line's count ends with its own run work. The
-  labeler unit bench passes again, with all ten unit benches.
+- Utilization: the RTL was frozen again and the core grew by 55.7 um each way
+  inside the same die, with the bond pads 25 um inside the seal ring and the
+  core ring 3.5 um from the I/O cells (51.4% to 48.7%; global routing
+  overflow from about 544 tracks to 42).
+- Long buses: every SRAM read register stands at its data-out pins, the
+  outline and queue words are routed on Metal4 and Metal5, and the bus plan
+  gives each bus a planned route to the farthest point of its sink region,
+  with a row for the index value of the label release (4 misses to none).
+- Metal2 fill keeps 0.45 um from Metal2 wires and ends with a smaller tile, so
+  that every 800 um window holds 25% (one window held 24.4% on the new
+  outline).
+- Mutants: 27 of 30 and 18 of 20, with a cut line whose own report is
+  overtaken (control survivor of the stale LINE_BUSY) and a check of the
+  valve_clk phase after every reset. The five survivors left cannot be told
+  apart from the design by any legal input (`runs/closing_outline.rst`).
+- The pixel port registers take their clock within 0.091 ns of their clock's
+  mean (0.540 ns in R10): the ECO stage measures them against the mean of all
+  the clock's registers, as the sign-off does.
+- Line reports: LINE_BUSY leaves close-side cycles out, an overtaken report
+  no longer drops the next line's count, and a line's count ends with its own
+  run work. All ten unit benches pass.
 - Long routed wires: the ECO puts repeaters along every routed path over
-  650 um, so no bus runs more than 648 um between repeaters (1,580 um in R10).
+  650 um (1,580 um between repeaters in R10).
 
 ### Closed in release 1.0
 
@@ -135,8 +143,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on every core, the probe-based check of the collide run, the flow
 through global placement, the equivalence proof of the placed netlist against
 the RTL, the early sign-off of the placed design, and the floorplan check. On
-a clean clone of commit 1e0b056 with an empty `HOME` it passed 6 of 6 steps in
-8 minutes 12 seconds.
+a clean clone of commit cfb9ddf with an empty `HOME` it passed 6 of 6 steps,
+which took 8 minutes 29 seconds after the package install.
 
 | Command | Result |
 |---|---|
@@ -144,12 +152,12 @@ a clean clone of commit 1e0b056 with an empty `HOME` it passed 6 of 6 steps in
 | `make synth-units` | each unit synthesized alone, with cells, flops, gates and area by unit |
 | `make finish` | routed layout after both ECO stages, DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
 | `make views` | hand-off views in `build/views/`, each read back by the tool that takes it (see `doc/integration.rst`) |
-| `make signoff LAYOUT_RUN=R14` | the whole sign-off run, then every own check below, each run even when another fails |
+| `make signoff LAYOUT_RUN=R16` | the whole sign-off run, then every own check below, each run even when another fails |
 | `make em` | current density of the power grid against the technology LEF |
 | `make scan-shift` | patterns shifted through the four scan chains of the routed netlist |
 | `make xcheck` | four-state check that no output is unknown after reset |
-| `make bus-report LAYOUT_RUN=R14` | the routed long buses against the bus plan, naming the run and commit |
-| `make pad-list LAYOUT_RUN=R14` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
+| `make bus-report LAYOUT_RUN=R16` | the routed long buses against the bus plan, naming the run and commit |
+| `make pad-list LAYOUT_RUN=R16` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads against the pad list, macros, clock gates, layers and scan chains of the placed design |
 | `make bench` | every bench run in the simulator |
 | `make bench-misses` | the bench runs that hold a listed miss; fails while the RTL misses them (run `cut_elapsed`) |
