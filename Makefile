@@ -297,12 +297,13 @@ collide-probes:
 
 # Listed misses of the bench
 # Each run here holds a check that the RTL does not yet meet, so the target
-# fails until the RTL changes. The cut_elapsed run expects a cut line's
-# LINE_ELAPSED to count from its own strobe.
-MISS_RUNS := +test=cut_elapsed
+# fails until the RTL changes. No miss is listed at present, and the target
+# then says so and passes.
+MISS_RUNS :=
 
 bench-misses:
 	@mkdir -p $(BUILD)/bench
+	@if [ -z "$(strip $(MISS_RUNS))" ]; then echo "bench misses: no listed miss remains"; fi
 	@status=0; \
 	for plusargs in $(MISS_RUNS); do \
 	    log=$(BUILD)/bench/$$(echo "$$plusargs" | sed 's/+//g; s/ /_/g').log; \

@@ -524,12 +524,11 @@ Known limits
        in the simulator's labels run.
      - specification, sections Pixel FIFO depth and the run-density
        envelope, and Labels (Exhaustion)
-   * - A line cut short by an early ``pix_sol`` whose first run reaches
-       the labeler after the next strobe has ``LINE_ELAPSED`` timed from
-       that strobe, so it reads short (112 cycles against at least 193 in
-       the bench run ``cut_elapsed``).
-     - specification, section Verification figures, and the open items in
-       the README
+   * - A line whose own strobe lies four or more strobes back when its
+       labeling starts reads ``LINE_ELAPSED`` 4,095. Only a pixel reset held
+       over several lines, or a link that stops in mid-line, gives such a
+       line.
+     - specification, section Worst line
    * - A line that starts late leaves its closes less of the period. Those
        that do not fit are issued in the next period and count against its
        window budget.

@@ -398,10 +398,13 @@ worst figures as it goes out. A line whose closes are still being issued
 when the next line ends is reported at that line end, with ``LINE_BUSY`` as
 it stands. Only a next line cut short by an early ``pix_sol`` ends that
 soon. The cut line and the lines after it are then reported at their own
-ends (specification, section Worst line). Note that the chip times a
-cut line's ``LINE_ELAPSED`` from the next line's strobe when the cut line's
-first run reaches the labeler after that strobe, which the specification
-lists as a miss (section Verification figures).
+ends (specification, section Worst line). Every line counts ``LINE_ELAPSED``
+from the strobe of the period whose ``line_now`` it was numbered with, also
+when its first run reaches the labeler after later strobes. A line that ends only at a later
+line's first beat, because it has fewer than 512 beats or was cut by a pixel
+reset, therefore reads more than one line period. ``LINE_BUSY``,
+``LINE_ELAPSED`` and ``CLOSE_WAIT`` stop at 4,095 and ``CLOSE_LATENCY`` at
+255.
 
 .. list-table::
    :header-rows: 1

@@ -799,11 +799,17 @@ Every line is still reported exactly once, in line order. The cut line keeps
 its own busy count and is reported on its own once the closes found by its
 walk have been taken, with ``LINE_BUSY`` from its own first beat and
 ``LINE_ELAPSED`` from its own ``line_tick``. The lines after it are reported
-at their own ends again, with no reset needed. The RTL misses one part of
-this rule. It times a line's ``LINE_ELAPSED`` from the last ``line_tick``
-before the line's first token reaches the labeler, so a cut line whose first
-run waits behind the late line's walk until after the next strobe is timed
-from that strobe (section Verification figures).
+at their own ends again, with no reset needed.
+
+The labeler keeps the ``line_tick`` times of the last four line periods by
+line number. When a line's first token arrives, the line takes the time of
+the period whose number it carries, however many strobes have passed since.
+A line whose period lies four or more strobes back reads 4,095, the
+figure's ceiling, because at the 10 us line period more than 4,095 cycles
+have then passed since its strobe. A line shorter than 512 beats ends only
+at the next line's first beat, and a line cut by a pixel reset at the first
+beat 0 after the release (section Resets and modes), so either reads more
+than one line period.
 
 The slivers run measures a ``LINE_ELAPSED`` of 1,420 cycles with *S* of about
 38 cycles, which leaves 8 cycles of margin. The walk passes the first sliver
@@ -1171,6 +1177,11 @@ freeze are listed in the bus plan (Apurimac-EJS bus plan, which gives the
 outline as built). A later change to the RTL needs a reason from a report, a
 review or a failing test.
 
+One change to the RTL came after the second freeze, for the failing bench
+run ``cut_elapsed``: ``u_run_labeler`` keeps the strobe times of the last four
+line periods and times each line from its own (section Worst line). It adds
+48 registers and four clock gates, and about 6,600 um2 of cells at synthesis.
+
 The core is an L: a box of 2,170 x 1,600 um with its lower-right third in
 each direction (x >= 1,447 um, y < 533 um) kept empty for the next revision's
 valve-current monitor. The notch holds no cell, macro, signal or clock wire,
@@ -1398,6 +1409,24 @@ then queue behind each other, so the run expects at least one all-off frame
 for every 4 us and ties none of them to a strobe. The lines around the wrap,
 which carry windows, keep 5 us periods with every frame judged.
 
+Every run judges the worst ``LINE_ELAPSED`` at its end against the
+1,428-cycle line. A line whose figure exceeds that by its definition, such as
+a line shorter than 512 beats or one cut by a pixel reset (section Worst
+line), is judged on its own or not at all, and the worst figures are cleared
+after it by a write or by ``rst_n``.
+
+In the collide run ``CONTROL.pix_reset`` cuts a blank line after beat 318 and
+is released once the lines of the next three periods have been dropped
+whole. The cut line ends at the first beat 0 sent after the release, 5,752
+cycles after its strobe, and its walk finds no close, because the line before
+it is blank. Its ``LINE_ELAPSED`` therefore lies between those 5,752 cycles
+and 16 more for the FIFO crossing, the extractor, the labeler step and the
+report, and the ceiling makes it read 4,095. The run judges the worst figures
+before the case, clears them, reads the cut line's figure against that range
+capped at 4,095, and clears them again. A copy of the RTL outside the
+repository that took the strobe before the last one for every line not of
+the last period read 1,475 and failed the check.
+
 The slivers run goes on, after a power-up reset, with the overtaken case
 (``+test=overtaken`` runs it alone). It sends 236 two-pixel slivers of two windows each that close
 on a late line *A* of 15 specks, 128 pixels apart, whose beats start 4.4 us
@@ -1434,8 +1463,10 @@ they are cleared between the two reports, so the run sends the whole case a
 second time. It then clears the figures about 500 ns after line *C*'s strobe
 and reads ``LINE_BUSY_MAX`` after the 16 idle ring cycles that the ring
 needs, 2.6 us later. The figures below are read in this second pass, but
-for line *B*'s ``LINE_ELAPSED``, which the run ``cut_elapsed`` reads in the
-same way. No pipeline reset is made in either run.
+for line *B*'s ``LINE_ELAPSED``. The run sends the case a third time for it
+and clears and reads ``LINE_ELAPSED_MAX`` in the same way
+(``+test=cut_elapsed`` runs this pass alone). No pipeline reset is made in
+these passes.
 
 .. list-table::
    :header-rows: 1
@@ -1447,8 +1478,8 @@ same way. No pipeline reset is made in either run.
      - Bounds
    * - *B*, cut after 32 beats
      - 36
-     - 112
-     - busy 32 to 39, elapsed at least 193 (listed miss)
+     - 270
+     - busy 32 to 39, elapsed 193 to 1,013
    * - *C*, full and run-free
      - 515
      - 787
@@ -1467,16 +1498,18 @@ decision and write-back take up to 11 more cycles (section Close to window
 schedule). Line *C*'s figures are read as the worst since the clear, which
 holds line *B*'s lower figures as well.
 
-Line *B*'s ``LINE_ELAPSED`` must run from its own strobe to at least its line
-end, so it must read at least the 193 cycles from that strobe to line *C*'s
-first beat. The RTL reads 112. Line *B*'s first run reaches the labeler only
-after line *A*'s walk has ended, about 60 ns after line *C*'s strobe, and the
-labeler takes the line's start time from the last strobe at that point
-(``line_tick_time`` in ``u_run_labeler``). A run-free line shorter than 512
-beats is timed the same way, because its first token is its line-end token,
-which follows the next line's first beat. The 200-beat lines in the first
-part of the run read 46 cycles. The check stands in the run ``cut_elapsed``,
-which ``make bench-misses`` runs and which fails until the RTL changes.
+Line *B*'s ``LINE_ELAPSED`` runs from its own strobe to at least its line
+end, so it reads at least the 193 cycles from that strobe to line *C*'s
+first beat. Line *B* is reported before the read samples the figure, so it
+reads at most the 1,013 cycles from its strobe to the read's reply, and a
+figure timed from line *A*'s strobe fails. Line *B*'s first run reaches the
+labeler only after line *A*'s walk has ended, about 60 ns after line *C*'s
+strobe, and it takes the time of its own period (section Worst line). A
+labeler that took the last strobe at that point read 112 and failed the
+check. The 200-beat lines in the first part of the run are run-free, so
+their first token is their line-end token, which follows the next line's
+first beat. They read 1,475 cycles, and the run judges only line *A*'s
+figure among them.
 
 The case ends with a cut line whose own report is overtaken. The 236 slivers
 close on a run-free line *X* of 32 beats, cut by the ``pix_sol`` of line *Y*

@@ -231,6 +231,7 @@ module ejs_core (
     .tok_count2(tok_count2),
     .tok_count3(tok_count3),
     .line_tick(line_tick),
+    .line_now(line_now),
     .cycle_now(cycle_now),
     .decide_idle(decide_idle),
     .close_allowed(close_allowed),

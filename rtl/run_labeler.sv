@@ -16,6 +16,7 @@ module run_labeler
   input  logic [11:0] tok_count2,
   input  logic [11:0] tok_count3,
   input  logic        line_tick,
+  input  logic [10:0] line_now,
   input  logic [15:0] cycle_now,
   input  logic        decide_idle,
   input  logic        close_allowed,
@@ -55,6 +56,7 @@ module run_labeler
   localparam logic [1:0] OP_CLOSE = 2'd2;
   localparam int RAW_DEPTH = 4;
   localparam int PREV_DEPTH = 3;
+  localparam int TICK_DEPTH = 4;
   localparam int POOL_LABELS = 255;
 
   // Token buffer
@@ -291,7 +293,9 @@ module run_labeler
   logic [11:0] busy_result;
   logic        report_pending;
   logic [15:0] cycle_time;
-  logic [15:0] tick_time;
+  logic [15:0] tick_time [TICK_DEPTH];
+  logic [TICK_DEPTH-1:0] tick_clk;
+  logic [10:0] line_age;
   logic [15:0] line_tick_time;
   logic [15:0] report_tick_time;
   logic [15:0] elapsed_raw;
@@ -1269,6 +1273,26 @@ module run_labeler
     end
   end
 
+  // Stamp each line period by its line number
+  for (genvar i = 0; i < TICK_DEPTH; i++) begin : g_tick
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (line_tick && line_now[1:0] == 2'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (tick_clk[i])
+    );
+
+    always_ff @(posedge tick_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        tick_time[i] <= 16'd0;
+      end else begin
+        tick_time[i] <= cycle_time;
+      end
+    end
+  end
+
+  assign line_age = line_now - c_line;
+
   // Events and performance figures. Every time stamp of the figures is taken from cycle_now one
   // cycle late, which leaves the differences as they are and keeps the port off the subtractors.
   // The differences are saturated one cycle after they are formed.
@@ -1298,7 +1322,6 @@ module run_labeler
       busy_reported <= 1'b0;
       busy_result <= 12'd0;
       report_pending <= 1'b0;
-      tick_time <= 16'd0;
       line_tick_time <= 16'd0;
       report_tick_time <= 16'd0;
     end else begin
@@ -1315,12 +1338,11 @@ module run_labeler
         perf_close_wait <= (close_wait_raw > 16'd4095) ? 12'hFFF : close_wait_raw[11:0];
       end
 
-      // Stamp the line period
-      if (line_tick) begin
-        tick_time <= cycle_time;
-      end
+      // Time the line from the strobe of its own period
+      // A line whose period lies four or more strobes back has lost its stamp, and at the 10 us
+      // line period it is already older than the figure's 4,095 cycles, so it starts that far back.
       if (line_start) begin
-        line_tick_time <= tick_time;
+        line_tick_time <= (line_age < 11'(TICK_DEPTH)) ? tick_time[c_line[1:0]] : cycle_time - 16'd4095;
       end
 
       // Count busy cycles from the first beat until the pair has finished the line. Closes wait on

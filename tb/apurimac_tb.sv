@@ -1167,7 +1167,7 @@ module apurimac_tb;
   // or, after a clear between the two reports, one of B's:
   //   CUT_LATE     line A's report
   //   CUT_LINE     line B's LINE_BUSY, line C's report and the full lines after it
-  //   CUT_ELAPSED  line B's LINE_ELAPSED against its own strobe (run cut_elapsed, a listed miss)
+  //   CUT_ELAPSED  line B's LINE_ELAPSED against its own strobe
   realtime cut_frames_end_ns;
   localparam int CUT_LATE = 0;
   localparam int CUT_LINE = 1;
@@ -1185,6 +1185,7 @@ module apurimac_tb;
     int elapsed;
     int beat_cycles;
     int last_beat;
+    int reply_cycles;
     progress("a line cut short by the next line's pix_sol ends while the late line's closes are issued");
     write_between_lines(REG_SHARE, 32'h0000_8001);
     write_between_lines(REG_EJECT_DELAY, 8);
@@ -1302,11 +1303,15 @@ module apurimac_tb;
     if (part == CUT_ELAPSED) begin
 
       // Line B's figure runs from its own strobe, 2 to 4 cycles late for the synchronizer, to at
-      // least its line end, about 10 cycles after C's first beat.
+      // least its line end, about 10 cycles after C's first beat. B is reported before the read
+      // samples, so the figure is at most the cycles from B's strobe to the read's reply.
       elapsed = value;
       beat_cycles = int'((tick_time[first_tick + 3] + beat_offset_ns - tick_time[first_tick + 2]) / core_period_ns);
-      progress($sformatf("cut line: LINE_ELAPSED_MAX %0d, line C's first beat %0d cycles after line B's strobe", elapsed, beat_cycles));
-      expect_true($sformatf("LINE_ELAPSED_MAX %0d with the cut line's own report, at least %0d", elapsed, beat_cycles), elapsed >= beat_cycles);
+      reply_cycles = int'(($realtime - tick_time[first_tick + 2]) / core_period_ns);
+      progress($sformatf("cut line: LINE_ELAPSED_MAX %0d, line C's first beat %0d and the read's reply %0d cycles after line B's strobe",
+                         elapsed, beat_cycles, reply_cycles));
+      expect_true($sformatf("LINE_ELAPSED_MAX %0d with the cut line's own report, %0d to %0d", elapsed, beat_cycles, reply_cycles),
+                  elapsed >= beat_cycles && elapsed <= reply_cycles);
     end
 
     drain_lines();
@@ -1386,8 +1391,9 @@ module apurimac_tb;
 
   // Overtaken report: the overlapping closes with short and with full lines after them, then a line
   // cut short while the late line's closes are issued, whose line end overtakes that line's report,
-  // twice, to read the late line's report and then those of the cut line and the lines after it,
-  // and last a cut line whose own report is overtaken by the end of the next cut line
+  // three times, to read the late line's report, then those of the cut line and the lines after it,
+  // and then the cut line's elapsed time, and last a cut line whose own report is overtaken by the
+  // end of the next cut line
   task automatic test_overtaken();
     power_up();
     reg_write(REG_EJECT_DELAY, 4);
@@ -1395,12 +1401,13 @@ module apurimac_tb;
     close_overlap(1);
     cut_overtake(CUT_LATE);
     cut_overtake(CUT_LINE);
+    cut_overtake(CUT_ELAPSED);
     overtaken_cut_line();
     check_counters("overtaken");
     check_status("overtaken");
   endtask
 
-  // The cut line's LINE_ELAPSED, which the labeler times from line C's strobe (a listed miss)
+  // The cut line's LINE_ELAPSED alone
   task automatic test_cut_elapsed();
     power_up();
     reg_write(REG_EJECT_DELAY, 4);
@@ -2980,10 +2987,21 @@ module apurimac_tb;
     bit [31:0] lost_before;
     bit [31:0] value;
     realtime line_start;
+    realtime release_ns;
     int beat_sent;
     int lost;
+    int cut_tick;
+    int end_tick;
+    int beat_cycles;
+    int elapsed_min;
+    int elapsed_max;
 
     progress("CONTROL.pix_reset written while a line is in flight");
+
+    // Judge the lines so far, since the cut line's own figure runs past its period
+    check_line_elapsed();
+    reg_write(REG_LINE_BUSY_MAX, 0);
+
     reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, lost_before);
     cut = new;
     cut.lost_min = 1;
@@ -2992,6 +3010,7 @@ module apurimac_tb;
     line_queue.push_back(cut);
     queue_blank(2);
     wait (line_queue.size() == 2);
+    cut_tick = tick_id;
     line_start = tick_time[tick_id] + beat_offset_ns;
     wait_offset(1500.0);
     reg_write(REG_CONTROL, 32'h5);
@@ -3011,6 +3030,7 @@ module apurimac_tb;
     @(tick_event);
     wait_offset(5500.0);
     reg_write(REG_CONTROL, 32'h4);
+    release_ns = ring_sent_ns;
     drain_lines();
     reg_read(REG_COUNTER_BASE + CNT_BEATS_LOST, value);
     lost = value - lost_before;
@@ -3020,6 +3040,26 @@ module apurimac_tb;
     model.counter_min[CNT_BEATS_LOST] = value;
     model.counter_max[CNT_BEATS_LOST] = value;
     check_counters("pixel reset");
+
+    // The cut line ends at the first beat 0 sent after the release. Its figure runs from its own
+    // strobe, 2 to 4 cycles late for the synchronizer, to that beat and up to 16 cycles more for
+    // the FIFO crossing, the extractor, the labeler step and the report. The line before it is
+    // blank, so its walk finds no close. The figure stops at 4,095.
+    end_tick = cut_tick + 1;
+    while (end_tick < tick_id && tick_time[end_tick] + beat_offset_ns < release_ns) end_tick++;
+    expect_true("release of the pixel reset at least 500 ns before the beat 0 that ends the cut line",
+                tick_time[end_tick] + beat_offset_ns >= release_ns + 500.0);
+    beat_cycles = int'((tick_time[end_tick] + beat_offset_ns - tick_time[cut_tick]) / core_period_ns);
+    elapsed_min = (beat_cycles < 4095) ? beat_cycles : 4095;
+    elapsed_max = (beat_cycles + 16 < 4095) ? beat_cycles + 16 : 4095;
+    reg_read(REG_LINE_ELAPSED_MAX, value);
+    progress($sformatf("line cut by the pixel reset: LINE_ELAPSED_MAX %0d, ended by the beat 0 of the line strobed %0d periods later, %0d cycles after its own strobe",
+                       value, end_tick - cut_tick, beat_cycles));
+    expect_true($sformatf("LINE_ELAPSED_MAX %0d with the line cut by the pixel reset, %0d to %0d", value, elapsed_min, elapsed_max),
+                value >= elapsed_min && value <= elapsed_max);
+
+    // Clear the worst figures, so that the run's closing check judges the lines after the case
+    reg_write(REG_LINE_BUSY_MAX, 0);
   endtask
 
   // CONTROL.pipe_reset written while a line of new objects is in flight: the objects are lost

@@ -33,6 +33,7 @@ module labeler_tb;
   logic [11:0] tok_count2 = '0;
   logic [11:0] tok_count3 = '0;
   logic        line_tick = 1'b0;
+  logic [10:0] line_now = '0;
   logic        extract_active = 1'b0;
   logic        decide_idle;
   logic        line_beats = 1'b0;
@@ -110,6 +111,7 @@ module labeler_tb;
     .tok_count2           (tok_count2),
     .tok_count3           (tok_count3),
     .line_tick            (line_tick),
+    .line_now             (line_now),
     .cycle_now            (cycle_now),
     .decide_idle          (decide_idle),
     .close_allowed        (close_allowed),
@@ -554,6 +556,7 @@ module labeler_tb;
           repeat (line_pause) @(posedge clk);
         end
         line_tick <= #1ps 1'b1;
+        line_now <= #1ps 11'(t.line);
         @(posedge clk);
         line_tick <= #1ps 1'b0;
         repeat (2) @(posedge clk);

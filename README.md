@@ -64,18 +64,13 @@ R16. Later commits change documents only.
 
 ### Open
 
-Each is a row of `signoff/pending`, with its figure:
+The one row of `signoff/pending`:
 
 - The sign-off's routing check counts the 33 bond pads on TopMetal2 as wires
   above Metal5. This is a `tool:` row: no setting exempts a pad ring's
   terminals (signoff 1.6d, tried again on R15 and R16), and the floorplan
   check's item `routing_layers` stands in for the signal-layer limit (no
   signal wire above Metal5).
-- A line cut short by an early `pix_sol` whose first run reaches the labeler
-  after the next strobe has its LINE_ELAPSED timed from that strobe: 112
-  cycles against at least 193 (run `cut_elapsed`, `make bench-misses`, row
-  `cut_line_elapsed`). Run-free lines shorter than 512 beats are timed the
-  same way.
 
 Utilization is 48.7% on the L, within the floorplan check's 47% +-2 but not
 47%, because the die is the first freeze's, a locked goal. Two buses run
@@ -160,7 +155,7 @@ which took 8 minutes 29 seconds after the package install.
 | `make pad-list LAYOUT_RUN=R16` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads against the pad list, macros, clock gates, layers and scan chains of the placed design |
 | `make bench` | every bench run in the simulator |
-| `make bench-misses` | the bench runs that hold a listed miss; fails while the RTL misses them (run `cut_elapsed`) |
+| `make bench-misses` | the bench runs that hold a listed miss, if any; no miss is listed now, and it says so |
 | `make collide-probes` | the collide run with probes bound inside the core that confirm each collision fell in one cycle |
 | `make trace` | every output change of each bench run, to compare two trees with `diff -r` |
 | `bash tests/units/run.sh` | unit testbenches |
