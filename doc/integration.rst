@@ -11,9 +11,9 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of run R15 (commit
-e46a6c2, the outline of the second RTL freeze), and each names the command
-that prints it.
+Figures taken from the layout come from the layout of run R18 (commit
+000ba3d, on the outline of the second RTL freeze), and each names the
+command that prints it.
 
 Supplies
 --------
@@ -48,8 +48,8 @@ the pad list, section Pins. Connect every supply pin.
 
 The sign-off (``make signoff``) computes the static drop of the core
 supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
-its pads. On the layout of R15 it finds 0.815% on VDD
-(9.78 mV) and 0.650% on VSS (7.80 mV), against a limit of 3%. The current of the pad cells is left
+its pads. On the layout of R18 it finds 0.859% on VDD
+(10.3 mV) and 0.631% on VSS (7.57 mV), against a limit of 3%. The current of the pad cells is left
 out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
 SRAM. Every pad was connected in this analysis, so it does not show what a
 missing pad would cost.
@@ -61,7 +61,7 @@ Power
 -----
 
 On the workload run of the sign-off testbench (825 us of traffic, every clock
-at its functional period) the layout of R15 takes 58.7 mW at
+at its functional period) the layout of R18 takes 58.2 mW at
 the typical corner (1.2 V, 25 C). The layout of run R7, before the register
 banks were given clock gates, took 87.7 mW on the workload run.
 
@@ -72,9 +72,9 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - Group
      - Power (mW)
    * - clock trees and gates
-     - 18.6
+     - 18.3
    * - registers and latches
-     - 31.3
+     - 31.2
    * - combinational logic
      - 1.3
    * - SRAMs
@@ -82,7 +82,7 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - pad cells
      - 4.5
    * - total
-     - 58.7
+     - 58.2
 
 Leakage is 0.02 mW of the total. The switching activity comes from a
 simulator run without cell delays, so glitch power is left out. No figure
@@ -209,7 +209,7 @@ synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 
 The placement step prints the chains as it stitches them (the lines that
 begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
-checks them on the placed layout. In R15 they read:
+checks them on the placed layout. In R18 they read:
 
 .. list-table::
    :header-rows: 1
@@ -224,30 +224,30 @@ checks them on the placed layout. In R15 they read:
      - ``pix_data[0]`` (pin 11)
      - ``u_pix_rx.data_q[0]``
      - ``valve_data[0]`` (pin 37)
-     - 3,137
+     - 3,149
      - 1
    * - 1
      - ``pix_data[1]`` (pin 10)
      - ``u_pix_rx.data_q[1]``
      - ``valve_data[1]`` (pin 38)
-     - 3,138
+     - 3,150
      - 1
    * - 2
      - ``pix_data[2]`` (pin 9)
      - ``u_pix_rx.data_q[2]``
      - ``valve_data[2]`` (pin 39)
-     - 3,138
-     - 1
+     - 3,150
+     - 2
    * - 3
      - ``pix_data[3]`` (pin 8)
      - ``u_pix_rx.data_q[3]``
      - ``valve_data[3]`` (pin 40)
-     - 3,138
+     - 3,150
      - 3
 
-All 12,551 scan flops are on the chains. A latch passes its data on without
+All 12,599 scan flops are on the chains. A latch passes its data on without
 a shift cycle of its own, so a chain of *N* flops needs *N* shift cycles, and
-3,138 cycles at 40 ns take 125.5 us to load or unload. ``make scan-shift``
+3,150 cycles at 40 ns take 126.0 us to load or unload. ``make scan-shift``
 shifts four patterns through every chain of the routed netlist in the
 simulator and checks that each comes out whole.
 
@@ -290,7 +290,7 @@ Timing at sign-off
 ------------------
 
 The sign-off times both modes at the three corners on the extracted layout,
-with the margins of the constraints. On the layout of R15 the
+with the margins of the constraints. On the layout of R18 the
 worst slacks over register and output paths are:
 
 .. list-table::
@@ -302,28 +302,28 @@ worst slacks over register and output paths are:
      - Worst hold (ns)
    * - func
      - slow (1.08 V, 125 C)
-     - 0.221
-     - 0.396
+     - 0.246
+     - 0.352
    * - func
      - typical (1.2 V, 25 C)
-     - 1.828
-     - 0.230
+     - 1.837
+     - 0.200
    * - func
      - fast (1.32 V, -40 C)
-     - 2.149
-     - 0.133
+     - 2.153
+     - 0.117
    * - shift
      - slow
-     - 1.325
-     - 0.396
+     - 1.212
+     - 0.352
    * - shift
      - typical
-     - 4.706
-     - 0.230
+     - 4.657
+     - 0.200
    * - shift
      - fast
-     - 6.397
-     - 0.134
+     - 6.375
+     - 0.117
 
 The sign-off also gives the mean arrival of each clock at its registers,
 counted from its pin. The port registers of each clock must take the clock
@@ -339,37 +339,37 @@ near this mean.
      - Fast (ns)
    * - ``pix_clk``
      - func
-     - 1.856
-     - 1.183
-     - 0.790
+     - 1.833
+     - 1.166
+     - 0.778
    * - ``ring_clk``
      - func
-     - 1.898
-     - 1.196
-     - 0.786
+     - 1.672
+     - 1.055
+     - 0.689
    * - ``clk_core``
      - func
-     - 3.163
-     - 2.033
-     - 1.375
+     - 3.290
+     - 2.074
+     - 1.372
    * - ``valve_div``
      - func
-     - 4.054
-     - 2.561
-     - 1.707
+     - 3.971
+     - 2.511
+     - 1.672
    * - ``scan_clk``
      - shift
-     - 3.330
-     - 2.136
-     - 1.444
+     - 3.463
+     - 2.183
+     - 1.448
 
 The sign-off limits how far the port registers of one clock take their
 clock from that mean: 0.5 ns for ``pix_clk``, 1.2 ns for
 ``ring_clk`` and ``scan_clk`` and 0.84 ns for ``valve_div``. On the layout of
-R15 the ten pixel port registers lie 0.091 ns from the mean at the slow
-corner (0.068 typical, 0.044 fast), after the ECO stage put a chain of clock
-buffers ahead of them, and the ring port registers 0.496 ns. In shift mode
-the port registers lie up to 0.653 ns from the mean of ``scan_clk``.
+R18 the ten pixel port registers lie 0.090 ns from the mean at the slow
+corner (0.066 typical, 0.042 fast), after the ECO stage put a chain of clock
+buffers ahead of them, and the ring port registers 0.561 ns. In shift mode
+the port registers lie up to 0.679 ns from the mean of ``scan_clk``.
 
 Reserved notch for the valve-current monitor
 --------------------------------------------
@@ -379,7 +379,7 @@ the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
 blockage of the DEF keeps it and how the supplies reach it. The outline is
 that of the second RTL freeze (specification, section RTL freeze). In the
-final DEF of R15 the notch reads:
+final DEF of R18 the notch reads:
 
 .. list-table::
    :header-rows: 1

@@ -1180,7 +1180,9 @@ review or a failing test.
 One change to the RTL came after the second freeze, for the failing bench
 run ``cut_elapsed``: ``u_run_labeler`` keeps the strobe times of the last four
 line periods and times each line from its own (section Worst line). It adds
-48 registers and four clock gates, and about 6,600 um2 of cells at synthesis.
+48 registers and four clock gates. Synthesis then gives 53,304 standard cells
+(50,910 without buffers and ties), the cells take 1,278,624 um2 at global
+placement, and utilization on the L is 48.8%, on the same outline.
 
 The core is an L: a box of 2,170 x 1,600 um with its lower-right third in
 each direction (x >= 1,447 um, y < 533 um) kept empty for the next revision's

@@ -233,6 +233,26 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 48.7%
      - 1,478,032
+   * - R17
+     - commit be73dfc (each line from its own strobe), with ``--record``
+     - whole sign-off and own checks, OPEN (routing top layer, a ``tool:`` row); every own check passes
+     - +0.246 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - 74
+     - 0
+     - 48.8%
+     - 1,484,270
+   * - R18
+     - commit 000ba3d, from a fresh clone
+     - whole sign-off and own checks, OPEN (routing top layer, a ``tool:`` row); every own check passes; the same DEF as R17
+     - +0.246 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - 74
+     - 0
+     - 48.8%
+     - 1,484,270
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -255,7 +275,7 @@ The records below describe the runs that decided something:
 - ``signoff_bench.rst``: the sign-off bench made legal and faster.
 - ``closing_signoff.rst``: the runs R11 to R14 that closed the release's open items, and what each decided.
 - ``closing_outline.rst``: the outline of the second freeze, the bus plan's lengths and layers, and the
-  fences that were tried and dropped, the Metal2 fill and the closing run (runs B1 to B3, X1 to X3,
-  R15 and R16).
+  fences that were tried and dropped, the Metal2 fill, the line timing of the labeler and the closing runs (runs B1 to
+  B3, X1 to X3 and R15 to R18).
 - ``valve_phase.rst``: the valve_clk phase after reset and the check that answers the divider mutant.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10 and of the closing runs R14 and R16.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10 and of the closing runs R14, R16 and R18.

@@ -217,12 +217,74 @@ report (11 buses within the plan) and the floorplan check (48.7% on the L).
 The mutants are caught 27 of 30 over all modules and 18 of 20 in control
 logic; the check lines are in ``reports/r16_signoff.txt``.
 
+Each line from its own strobe (R17, R18)
+----------------------------------------
+
+The one own row left after R16 was the listed miss of the bench run
+``cut_elapsed``: the labeler took a line's start time from the last strobe
+when its first token arrived, so a cut line whose first run reached it after
+the next strobe read ``LINE_ELAPSED`` 112 against at least 193. Commit
+be73dfc keeps the strobe times of the last four line periods and times each
+line from its own; a line four or more strobes old reads the ceiling of
+4,095. Two periods are not enough, because the collide run's line cut by a
+pixel reset reaches the labeler four strobes after its own. The cut line
+now reads 270 against 193 to 1,013, and the pixel-reset line, 5,752 cycles
+from its strobe, reads 4,095 (specification, section Verification figures).
+An earlier rule that took the strobe before the last one read 1,475 for that
+line and fails the new check. The slivers run now holds the cut_elapsed pass,
+so no listed miss remains.
+
+The change adds 48 registers and four clock gates. R17 rebuilt the layout
+from synthesis on the same outline and ran the whole sign-off with
+``--record``; R18 cloned commit 000ba3d into a fresh folder and ran
+``make signoff LAYOUT_RUN=R18`` with an empty ``build/`` and ``HOME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R16
+     - R17
+   * - Cells at synthesis (without buffers and ties)
+     - 51,362
+     - 50,910
+   * - Registers
+     - 12,551
+     - 12,599
+   * - Utilization on the L at global placement
+     - 48.7%
+     - 48.8%
+   * - Global routing overflow after repair
+     - 42 tracks
+     - 74 tracks
+   * - Setup, hold (sign-off)
+     - +0.221, +0.133 ns
+     - +0.246, +0.117 ns
+   * - Standard-cell area after routing
+     - 1,478,032 um2
+     - 1,484,270 um2
+   * - Workload power
+     - 58.7 mW
+     - 58.2 mW
+   * - Worst static drop
+     - 0.81% (VDD)
+     - 0.86% (VDD)
+   * - Mutants (all, control)
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+
+The survivors are the same five as in R16, and the arguments above hold for
+them unchanged. R18 rebuilt R17's DEF and ended SIGNOFF OPEN with 29 checks
+passing, the lock and the record among them, and the routing top layer the
+one open item; every own check passed, the bus report with 11 buses within
+the plan (``reports/r18_signoff.txt``, ``bus_report.rst``).
+
 What is left
 ------------
 
 Two buses run longer than their planned bound, within the report's 25%: the
-stats word (1,338.9 um against 1,251) and the pixel data word (970.0 against
-939). Both follow from where the placer puts ``u_obj_decide`` and the FIFO,
+stats word (1,338.9 um against 1,251 on R16, 1,491.8 on R18) and the pixel
+data word (970.0 against 939 on R16, 977.0 on R18). Both follow from where the placer puts ``u_obj_decide`` and the FIFO,
 which spread beyond their planned regions, and the fences that would hold
 them there cost the routing more than the wire that they save. The bounds
 of the buses that end over a whole channel are loose, and for them the report

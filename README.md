@@ -8,59 +8,61 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 `apurimac`, in IHP SG13G2, with a core clock of 142.9 MHz at the slow corner,
 11 SRAMs and a QFN-64 pad ring.
 
-![Layout of run R15](doc/layout.png)
+![Layout of run R17](doc/layout.png)
 
 ## State of the design
 
-The closing run R16 cloned commit cfb9ddf into a fresh folder with an empty
-`build/` and `HOME` and ran `make signoff LAYOUT_RUN=R16`: synthesis, the
+The closing run R18 cloned commit 000ba3d into a fresh folder with an empty
+`build/` and `HOME` and ran `make signoff LAYOUT_RUN=R18`: synthesis, the
 layout from floorplan to the filled GDS, the sign-off command and the
 project's own checks. **It is not signed off.** The sign-off ended SIGNOFF
 OPEN with 29 checks passing, the lock and the record of `runs/signoff.csv`
 among them, and one open item, the routing top layer, whose row is a `tool:`
 row. Every own check passed: the scan shift simulation, the four-state check,
-the current-density check, the floorplan check and the bus report. R16
-rebuilt the layout of run R15 (commit e46a6c2) to the same DEF, and R15's
+the current-density check, the floorplan check and the bus report. R18
+rebuilt the layout of run R17 (commit be73dfc) to the same DEF, and R17's
 whole sign-off run recorded `runs/signoff.csv`.
 
 The RTL was frozen a second time at commit 654243d, after the label release,
 the clock gates and the line-report fixes, and the outline was re-derived
 inside the first freeze's die (`doc/spec.rst`, section RTL freeze). The bus
-plan was re-derived for it (`doc/bus_plan.rst`).
+plan was re-derived for it (`doc/bus_plan.rst`). One RTL change came after
+that freeze, for a failing bench run: the labeler times each line from the
+strobe of its own period (commit be73dfc).
 
-| Target (specification) | Limit | Closing run R16 |
+| Target (specification) | Limit | Closing run R18 |
 |---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.221 ns, hold slack +0.133 ns over both modes and all three corners |
+| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.246 ns, hold slack +0.117 ns over both modes and all three corners |
 | Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift |
 | Pixel inputs at the pins | valid 0.5 to 4.5 ns after `pix_clk` | constrained as given; `sdc` passes |
 | Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given; `sdc` passes |
-| Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met; port registers within 0.005 ns of their mean |
-| Port registers near their clock's mean arrival | 0.5 ns (pixel), 1.2 ns (ring) | pixel 0.091 ns, ring 0.496 ns at the slow corner |
+| Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met; port registers within 0.003 ns of their mean |
+| Port registers near their clock's mean arrival | 0.5 ns (pixel), 1.2 ns (ring) | pixel 0.090 ns, ring 0.561 ns at the slow corner |
 | Line throughput, worst 256-run line | 519 busy cycles | 518 (bench run workload) |
 | Close to last window written, 16-column object | 43 cycles | 41 (bench run latency) |
 | Queue read to write-back, back-to-back inserts | 5 cycles | 5 (bench run latency) |
-| Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 51,362 measured without buffers and ties, 53,369 with them; `size` passes against the locked 62,000 |
+| Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 50,910 measured without buffers and ties, 53,337 with them; `size` passes against the locked 62,000 |
 | SRAMs | 11 | 11 |
-| Utilization on the L at RTL freeze | 47% | 48.7% at the second freeze, in the first freeze's die (the floorplan check allows 47% +-2 and passes); 47% would need a die of about 2,930 um a side, over the locked goal |
+| Utilization on the L at RTL freeze | 47% | 48.7% at the second freeze and 48.8% after the change that followed it, in the first freeze's die (the floorplan check allows 47% +-2 and passes); 47% would need a die of about 2,930 um a side, over the locked goal |
 | Die area | at most 8,356,000 um2 (locked goal) | 2,889.6 x 2,891.7 um, 8,355,856 um2 |
 | Lower-right third of the core empty, with supplies to its edge | no cell, wire or grid | empty; floorplan check passes |
 | Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5 (floorplan check); the sign-off's `routing` counts the 33 bond pads on TopMetal2, a `tool:` row |
-| Static IR drop per rail, fed at the pads | 3% | worst rail 0.81% (VDD) |
-| DC electromigration of the grid | technology LEF | worst 0.384 of 1.0 mA/um on Metal1, 0.665 of 10 mA a cut on TopVia2 (`make em`); rails inside pad cells and SRAMs not judged |
+| Static IR drop per rail, fed at the pads | 3% | worst rail 0.86% (VDD) |
+| DC electromigration of the grid | technology LEF | worst 0.441 of 1.0 mA/um on Metal1, 0.635 of 10 mA a cut on TopVia2 (`make em`); rails inside pad cells and SRAMs not judged |
 | DRC with density, and LVS | clean, no waiver | DRC clean, LVS clean, 0 router markers |
-| Scan: four chains through every flop | pass | four chains of 3,137 to 3,138 flops (12,551 in all, 6 lockup latches), four patterns with 0 mismatches (`make scan-shift`) |
+| Scan: four chains through every flop | pass | four chains of 3,149 to 3,150 flops (12,599 in all, 7 lockup latches), four patterns with 0 mismatches (`make scan-shift`) |
 | No unknown output after reset (four-state) | none | none on the RTL and the routed netlist (`make xcheck`) |
-| Long buses against the bus plan | plan | 11 buses within the plan, worst slack 0.253 ns, no run over 649 um between repeaters (`runs/bus_report.rst`) |
-| Coverage | 90% of lines and branches | 99.3% of lines, 97.4% of branches |
+| Long buses against the bus plan | plan | 11 buses within the plan, worst slack 0.331 ns, no run over 648 um between repeaters (`runs/bus_report.rst`) |
+| Coverage | 90% of lines and branches | 99.3% of lines, 97.5% of branches |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%); 18 of 20 in control logic (90%) |
 | Gate-level bench, equivalence, RTL match, crossings | pass | all pass: gate-level bench from four starts on both netlists, equivalence, RTL match, crossings, structure |
-| Workload power | | 58.7 mW at typical, 18.6 mW of it in the clock |
+| Workload power | | 58.2 mW at typical, 18.3 mW of it in the clock |
 
-The figures in this table come from R16 (commit cfb9ddf) unless the row
-names another run, and R15 gave the same. `runs/README.rst` holds the table
+The figures in this table come from R18 (commit 000ba3d) unless the row
+names another run, and R17 gave the same. `runs/README.rst` holds the table
 of runs, `runs/closing_outline.rst` the record of the second freeze's outline
-and of R15 and R16, and `runs/reports/r16_signoff.txt` the check lines of
-R16. Later commits change documents only.
+and of R15 to R18, and `runs/reports/r18_signoff.txt` the check lines of
+R18. Later commits change documents only.
 
 ### Open
 
@@ -68,14 +70,14 @@ The one row of `signoff/pending`:
 
 - The sign-off's routing check counts the 33 bond pads on TopMetal2 as wires
   above Metal5. This is a `tool:` row: no setting exempts a pad ring's
-  terminals (signoff 1.6d, tried again on R15 and R16), and the floorplan
+  terminals (signoff 1.6d, tried again on R15 to R18), and the floorplan
   check's item `routing_layers` stands in for the signal-layer limit (no
   signal wire above Metal5).
 
-Utilization is 48.7% on the L, within the floorplan check's 47% +-2 but not
+Utilization is 48.8% on the L, within the floorplan check's 47% +-2 but not
 47%, because the die is the first freeze's, a locked goal. Two buses run
 longer than their planned bound, within the report's 25%: the stats word
-(1,339 um against 1,251) and the pixel data word (970 against 939).
+(1,492 um against 1,251) and the pixel data word (977 against 939).
 
 ### Closed since release 1.0
 
@@ -90,11 +92,15 @@ longer than their planned bound, within the report's 25%: the stats word
 - Metal2 fill keeps 0.45 um from Metal2 wires and ends with a smaller tile, so
   that every 800 um window holds 25% (one window held 24.4% on the new
   outline).
+- LINE_ELAPSED runs from the strobe of each line's own period, also for a
+  line cut short whose first run reaches the labeler after the next strobe
+  (112 cycles before, 270 now, against 193 to 1,013), so no listed bench miss
+  remains.
 - Mutants: 27 of 30 and 18 of 20, with a cut line whose own report is
   overtaken (control survivor of the stale LINE_BUSY) and a check of the
   valve_clk phase after every reset. The five survivors left cannot be told
   apart from the design by any legal input (`runs/closing_outline.rst`).
-- The pixel port registers take their clock within 0.091 ns of their clock's
+- The pixel port registers take their clock within 0.090 ns of their clock's
   mean (0.540 ns in R10): the ECO stage measures them against the mean of all
   the clock's registers, as the sign-off does.
 - Line reports: LINE_BUSY leaves close-side cycles out, an overtaken report
@@ -138,8 +144,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on every core, the probe-based check of the collide run, the flow
 through global placement, the equivalence proof of the placed netlist against
 the RTL, the early sign-off of the placed design, and the floorplan check. On
-a clean clone of commit cfb9ddf with an empty `HOME` it passed 6 of 6 steps,
-which took 8 minutes 29 seconds after the package install.
+a clean clone of commit 000ba3d with an empty `HOME` it passed 6 of 6 steps,
+which took 9 minutes 12 seconds after the package install.
 
 | Command | Result |
 |---|---|
@@ -147,12 +153,12 @@ which took 8 minutes 29 seconds after the package install.
 | `make synth-units` | each unit synthesized alone, with cells, flops, gates and area by unit |
 | `make finish` | routed layout after both ECO stages, DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
 | `make views` | hand-off views in `build/views/`, each read back by the tool that takes it (see `doc/integration.rst`) |
-| `make signoff LAYOUT_RUN=R16` | the whole sign-off run, then every own check below, each run even when another fails |
+| `make signoff LAYOUT_RUN=R18` | the whole sign-off run, then every own check below, each run even when another fails |
 | `make em` | current density of the power grid against the technology LEF |
 | `make scan-shift` | patterns shifted through the four scan chains of the routed netlist |
 | `make xcheck` | four-state check that no output is unknown after reset |
-| `make bus-report LAYOUT_RUN=R16` | the routed long buses against the bus plan, naming the run and commit |
-| `make pad-list LAYOUT_RUN=R16` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
+| `make bus-report LAYOUT_RUN=R18` | the routed long buses against the bus plan, naming the run and commit |
+| `make pad-list LAYOUT_RUN=R18` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads against the pad list, macros, clock gates, layers and scan chains of the placed design |
 | `make bench` | every bench run in the simulator |
 | `make bench-misses` | the bench runs that hold a listed miss, if any; no miss is listed now, and it says so |
