@@ -104,6 +104,9 @@ figure = "bench_queue_rmw_cycles"
 max = 5
 
 # Outline at RTL freeze: the L-shaped core at 47% utilization in its pad ring
+# Derived from the second freeze: 2,151,172 um2 of cells and SRAMs at global
+# placement over 47% of an L that is 8/9 of a core of about 2,269 um a side,
+# in a die about 2,934 um a side.
 [[goal]]
 figure = "die_area_um2"
-max = 8356000
+max = 8650000
