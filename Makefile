@@ -173,6 +173,8 @@ early: $(GLOBAL_PLACE_DEF)
 # The check reads the DEF named in CHECK_DEF and fails by its exit code.
 FLOORPLAN_CHECK := $(firstword $(wildcard scripts/check_floorplan.*))
 FLOORPLAN_CHECK_DEF ?= $(GLOBAL_PLACE_DEF)
+ROUTE_CHECK ?= 0
+ROUTED_DEF ?=
 
 check-floorplan: $(FLOORPLAN_CHECK_DEF)
 ifeq ($(FLOORPLAN_CHECK),)
@@ -180,7 +182,8 @@ ifeq ($(FLOORPLAN_CHECK),)
 	@exit 1
 else ifeq ($(suffix $(FLOORPLAN_CHECK)),.tcl)
 	@mkdir -p $(PNR_DIR)
-	CHECK_DEF=$(FLOORPLAN_CHECK_DEF) $(call layout,$(FLOORPLAN_CHECK),$(PNR_DIR)/check_floorplan.log)
+	CHECK_DEF=$(FLOORPLAN_CHECK_DEF) ROUTE_CHECK=$(ROUTE_CHECK) ROUTED_DEF=$(ROUTED_DEF) \
+	    $(call layout,$(FLOORPLAN_CHECK),$(PNR_DIR)/check_floorplan.log)
 else
 	CHECK_DEF=$(FLOORPLAN_CHECK_DEF) python3 $(FLOORPLAN_CHECK)
 endif
@@ -325,7 +328,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 signoff: finish
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) -k em scan-shift xcheck bus-report check-floorplan
+	$(MAKE) -k em scan-shift xcheck bus-report check-floorplan ROUTE_CHECK=1 ROUTED_DEF=$(FINAL_DEF)
 
 # Current density of the power grid, from the sign-off run's drop analysis
 em:

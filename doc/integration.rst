@@ -378,7 +378,7 @@ The core is an L. Its lower-right third in each direction is kept empty for
 the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
 blockage of the DEF keeps it and how the supplies reach it. The outline is
-that of the second RTL freeze (specification, section RTL freeze). In the
+that of the second RTL freeze (specification, section Floorplan). In the
 final DEF of R18 the notch reads:
 
 .. list-table::

@@ -171,10 +171,10 @@ them, less what the whole synthesis saves across the unit borders.
 26,929 and 5,335 with the release, and the gates of the other units took
 about 10,800 cells out of theirs (``runs/clock_gating.rst``).
 
-After global placement with scan flops the cells take about 1,273,000 um2,
-which was 51.4% of the first freeze's L against the 47.0% of that freeze. The
-RTL was therefore frozen a second time, and the outline re-derived inside the
-same die (section RTL freeze).
+After global placement with scan flops the cells take about 1,279,000 um2,
+which was 51.4% of the first freeze's L against the 47.0% of that freeze.
+The RTL was therefore frozen a second time, and the outline derived again
+from its cells (section Floorplan).
 
 A bank of eight or more registers that loads under one enable is clocked
 through its own ``clk_gate`` instance (``u_gate_*``) in its unit. The
@@ -1136,97 +1136,106 @@ reached.
 Floorplan
 ---------
 
-The figures below are the first estimate. The cell count of the first
-synthesis corrects the core box and the channel widths.
-
-RTL freeze
-~~~~~~~~~~
-
-The RTL was first frozen at commit 3fd8a2d. Its synthesis gave 53,651
-standard cells (50,305 without buffers and ties, 9,851 registers), and after
-global placement with scan flops the cells took 1,091,280 um2 beside the
-SRAMs' 872,548 um2. The core kept the 2,169.6 um width that the west column,
-two 256x64 rows and the spine need, and 2,165.9 um of height gave 47.0% on
-the L of 4,177,507 um2, the L being 8/9 of the box. With the pad ring (a
-70 um seal-ring offset and 40 um for the core ring) the die was 2,889.6 x
-2,891.7 um, which the locked limits keep as a goal for the die area.
-
-The RTL was frozen a second time at commit 654243d, after three changes that
-each came from a failing test or a review: the label release during the
-overlap walk (two disjoint 256-run lines exhausted the label pool; sections
-Last run of a label to Release hazards), the clock gates of every register
-bank of eight or more (section Planned size), and the fixes of LINE_BUSY
-(``runs/closing_signoff.rst``). Its synthesis gives 53,336 standard cells
-(51,362 without buffers and ties), and after global placement with scan flops
-the cells take 1,272,838 um2, 51.4% of the first freeze's L.
-
-The outline is re-derived for this freeze inside the same die. The seal ring
-that the kit's script draws ends 36.4 um inside the die edge, and the kit
-recommends 25 um between a pad and the seal ring (Pad.dR), so the bond pads
-start 62 um from the die edge instead of 70. The core ring reaches 16.5 um
-from the core edge, so 20 um between the I/O cells and the core leaves it
-3.5 um of clearance, instead of 40. The core grows by 55.7 um each way to
-2,225.28 x 2,226.42 um at (332.16, 332.64) um, the die stays 2,889.6 x
-2,891.7 um, and the L of 4,403,918 um2 gives 48.7% (``make check-floorplan``
-at global placement). That is within the floorplan check's 47% +-2 but above
-47%: 47% would need a core of about 2,266 um a side and a die of about
-2,930 um, over the goal. The extra width goes to the west column (535.68 um),
-and the extra height to the channels (CQ and CO 486 um high). The notch is
-x >= 1,483.2 um and y < 744.7 um in core coordinates. The long buses at this
-freeze are listed in the bus plan (Apurimac-EJS bus plan, which gives the
-outline as built). A later change to the RTL needs a reason from a report, a
-review or a failing test.
-
-One change to the RTL came after the second freeze, for the failing bench
-run ``cut_elapsed``: ``u_run_labeler`` keeps the strobe times of the last four
-line periods and times each line from its own (section Worst line). It adds
-48 registers and four clock gates. Synthesis then gives 53,304 standard cells
-(50,910 without buffers and ties), the cells take 1,278,624 um2 at global
-placement, and utilization on the L is 48.8%, on the same outline.
-
-The core is an L: a box of 2,170 x 1,600 um with its lower-right third in
-each direction (x >= 1,447 um, y < 533 um) kept empty for the next revision's
-valve-current monitor. The notch holds no cell, macro, signal or clock wire,
-nor any grid strap. The L covers about 3,086,600 um2. The 11 SRAMs take 872,500 um2
-(eight 784.48 x 118.78, two 416.64 x 118.78 and one 236.80 x 118.78 um) and
-the cells about 580,000 um2 (estimate), so utilization is 47%. With 180 um I/O
-cells, 70 um bond pads, a 70 um seal-ring offset and 40 um for the core ring,
-the die is about 2,890 x 2,320 um.
-
-Every SRAM stands in orientation N (pins down) or FS (pins up) with a 20 um
-halo, and every x position comes from the LEF widths.
+The core is an L in a square die. Its lower-right third in each direction is
+kept empty for the next revision's valve-current monitor, so the L is 8/9 of
+the core box. The notch holds no cell, macro, signal or clock wire, nor any
+grid strap. All coordinates below are die coordinates in um, with the origin
+at the die's lower-left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 70
+
+   * - Item
+     - As built
+   * - die
+     - 2,933.76 x 2,933.28 (8,605,617 um2)
+   * - core box
+     - 2,269.44 x 2,268.00 at (332.16, 332.64), up to (2,601.60, 2,600.64)
+   * - notch
+     - x 1,845.12 to 2,601.60, y 332.64 to 1,088.64
+   * - L
+     - 4,575,191 um2
+   * - pad ring, from the die edge
+     - seal ring to 36.4, bond pads 62 to 132, I/O cells 132 to 312,
+       core ring in the 20 um between the I/O cells and the core
+
+The outline comes from the cells at global placement with scan flops and the
+SRAMs' 872,548 um2 at 47% of the L. The flow places the SRAMs, cuts the rows
+at the notch and under the halos, and snaps every edge to the site and row
+grid (0.48 and 3.78 um), so the script's figures are a width and a height,
+and the positions below follow from the LEF sizes.
+
+The pad ring keeps two clearances smaller than the first estimate, because
+the die is otherwise over its goal. The bond pads start 25 um inside the
+seal ring, which is the kit's recommended pad-to-seal space (Pad.dR), and
+the core ring, which reaches 16.5 um from the core edge, keeps 3.5 um from
+the I/O cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
 
    * - Region
      - Contents
-   * - row T1, top edge, N
-     - ``u_queue_ram1`` (x 500 to 1,284), ``u_queue_ram0`` (x 1,364 to 2,149)
-   * - channel CQ, below T1
-     - ``u_win_queue`` and ``u_valve_scan``, the shifter at the east end by
-       the valve pads
-   * - row T2, FS, facing CQ
-     - ``u_queue_ram2`` under ``u_queue_ram0``, CQ logic in the west half
-   * - row T3, N, back to back with T2
-     - ``u_outline_ram0``, ``u_outline_ram1``
+     - Extent
+   * - row T1, N
+     - ``u_queue_ram1`` (x 888.00), ``u_queue_ram0`` (x 1,796.64)
+     - y 2,479.68 to 2,598.46, pins down
+   * - channel CQ
+     - ``u_win_queue`` at the spine, ``u_valve_scan`` towards the valve
+       pads, the queue words
+     - x 888.00 to 2,581.12, y 1,978.54 to 2,479.68
+   * - row T2, FS
+     - ``u_queue_ram2`` (x 1,796.64), CQ logic in the west half
+     - y 1,859.76 to 1,978.54, pins up
+   * - row T3, N
+     - ``u_outline_ram0`` (x 888.00), ``u_outline_ram1`` (x 1,796.64)
+     - y 1,731.24 to 1,850.02, pins down
    * - channel CO
      - outline logic of ``u_obj_accum``, ``u_obj_decide`` at the spine
-   * - row T4, FS, facing CO, above the notch
-     - ``u_outline_ram2``, ``u_outline_ram3``
-   * - left arm, channel CL
-     - ``u_run_labeler`` and the stats logic of ``u_obj_accum``.
-       ``u_stats_ram`` (N) back to back under T4. Row B1 at the bottom edge
-       (FS) with ``u_run_ram0`` and ``u_run_ram1`` from x 500, ending at
-       x 1,373 before the notch.
-   * - west column, x < 480
-     - ``u_pix_rx`` by the pixel pads, ``u_run_extract``, ``u_parent_ram``
-       (FS) at the bottom edge, ``u_ring_if`` and ``u_reg_file`` under the
-       ring pads, the links between CL, CO and CQ
-   * - spine, x 1,284 to 1,364
-     - the 80 um gap through T1 to T4, 40 um of it placeable between the
-       halos, for the window stream from CO to CQ
+     - x 888.00 to 2,581.12, y 1,230.10 to 1,731.24
+   * - row T4, FS
+     - ``u_outline_ram2`` (x 888.00), ``u_outline_ram3`` (x 1,796.64)
+     - y 1,111.32 to 1,230.10, pins up
+   * - row T5, N
+     - ``u_stats_ram`` (x 888.00), back to back under T4
+     - y 979.02 to 1,097.80, pins down
+   * - channel CL
+     - ``u_run_labeler`` and the stats logic of ``u_obj_accum``
+     - x 888.00 to 1,845.12, y 451.42 to 979.02
+   * - row B1, FS
+     - ``u_parent_ram`` (x 631.20), ``u_run_ram0`` (x 888.00),
+       ``u_run_ram1`` (x 1,344.48)
+     - y 332.64 to 451.42, pins up
+   * - west column
+     - ``u_pix_rx`` by the pixel pads, ``u_run_extract``, the last-run table
+       of ``u_run_labeler``, ``u_ring_if`` and ``u_reg_file`` under the ring
+       pads, the links between CL, CO and CQ
+     - x 332.16 to 867.84
+   * - spine
+     - the gap through T1 to T5 between the two SRAM columns, for the
+       window stream, the stats word and the run and label stream
+     - x 1,672.48 to 1,796.64
+
+Every SRAM stands in orientation N (pins down) or FS (pins up) with a 20 um
+halo, facing the channel that uses its words. The spine is 124.16 um wide.
+It took the width that this outline gained over the one before it, because
+the congestion map of the earlier outline was tightest at the spine and the
+bus report found the stats word and the window stream longest there.
+
+The RTL was frozen twice. At the first freeze (commit 3fd8a2d) the cells took
+1,091,280 um2 at global placement, and the outline was a 2,169.6 x 2,165.9 um
+core in a 2,889.6 x 2,891.7 um die, which the locked limits took as the goal
+for the die. The second freeze (commit 654243d) added the label release, the
+clock gates and the line-report fixes, and one later change timed each line
+from its own strobe (section Worst line). Its cells take 1,278,624 um2 at
+global placement (run R18), 48.8% of the first outline's L after that
+outline had been stretched inside the same die. The die goal was then raised
+to 8,650,000 um2, and the outline above is derived from the second freeze's
+cells. ``make check-floorplan`` measures utilization on the L at global
+placement and holds it to 47% +-0.5. A later change to the RTL needs a reason
+from a report, a review or a failing test.
 
 Signals and clocks use Metal1 to Metal5. TopMetal1 (vertical) and TopMetal2
 (horizontal) carry the core ring, the grid and the pad ring. Metal5 straps

@@ -32,6 +32,9 @@ set_net_routing -layers $strip_word_layers [get_nets $strip_nets]
 puts "routing: [llength $strip_nets] nets of the wide words kept on $strip_word_layers"
 
 # Route globally
+# The router writes a congestion report only where tracks overflow, so stale
+# reports go first.
+file delete -force $reports_dir/5_1_congestion.rpt $reports_dir/5_1_congestion_repaired.rpt
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -50,6 +53,25 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repaired.rpt
 repair_antennas
+
+# Record the overflow that detailed routing starts from
+set overflow_tracks 0
+set overflow_edges 0
+set congestion_file $reports_dir/5_1_congestion_repaired.rpt
+if {[file exists $congestion_file]} {
+    set stream [open $congestion_file]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {congestion:(\d+)} $line -> tracks]} {
+            incr overflow_tracks $tracks
+            incr overflow_edges
+        }
+    }
+    close $stream
+}
+set stream [open $reports_dir/5_1_overflow.rpt w]
+puts $stream "overflow before detailed routing: $overflow_tracks tracks on $overflow_edges gcell edges"
+close $stream
+puts "routing: overflow before detailed routing: $overflow_tracks tracks on $overflow_edges gcell edges"
 
 # Report the global route
 estimate_parasitics -global_routing

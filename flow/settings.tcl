@@ -46,20 +46,19 @@ set dont_use_cells {
 }
 
 # Floorplan: die and core
-# The die is that of the first RTL freeze, 2,889.60 x 2,891.70 um, which the
-# locked limits keep as a goal. The RTL was frozen again after the label
-# release, the clock gates and the line-report fixes, whose cells no longer
-# fit that core at 47% on the L (51.4%). The pad ring gave up what it did not
-# need: the bond pads stand 25 um inside the seal ring (its inner edge lies
-# 36.4 um from the die edge; the kit's recommended pad-to-seal space, Pad.dR,
-# is 25 um), and the core ring (16.5 um from the core edge) keeps 3.5 um from
-# the I/O cells. The core grows by 55.7 um each way inside the same die: the
-# width goes to the west column, the height to the channels. The L is 8/9
-# of the box. The pad ring takes seal ring, bond pad and I/O cell depth from
-# each die edge, and the core ring sits in the gap between the pad cells and
-# the core.
-set core_width 2225.28
-set core_height 2226.42
+# The core is derived from the second RTL freeze: its cells at global
+# placement (1,278,624 um2 in run R18) and the SRAMs (872,548 um2) at 47% of
+# an L that is 8/9 of the core box give a box of about 2,269 um a side. The
+# pad ring keeps the clearances of the outline before it: the bond pads stand
+# 25 um inside the seal ring (its inner edge lies 36.4 um from the die edge;
+# the kit's recommended pad-to-seal space, Pad.dR, is 25 um), and the core
+# ring (16.5 um from the core edge) keeps 3.5 um from the I/O cells. The width
+# grown over the first outline goes to the spine, whose buses and units were
+# the most crowded; the height goes to the channels. The pad ring takes seal
+# ring, bond pad and I/O cell depth from each die edge, and the core ring sits
+# in the gap between the pad cells and the core.
+set core_width 2269.44
+set core_height 2268.00
 set sealring_offset 62.0
 set bondpad_size 70.0
 set io_cell_depth 180.0
@@ -76,7 +75,7 @@ set notch_top [expr {$core_height / 3.0}]
 # and T3 rows stand back to back, as do T4 and the stats RAM below it.
 set macro_halo 20.0
 set west_column_width 535.68
-set spine_width 80.0
+set spine_width 124.16
 set back_to_back_gap 10.0
 
 # Each macro: regular expression on the flat instance name, slot and
@@ -204,7 +203,13 @@ set strip_word_nets {
     {^u_core\.u_win_queue\.wb_word\[}
 }
 set strip_word_layers Metal4-Metal5
-set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Reserve only part of each layer for detailed routing's own needs. On this
+# outline a reserve of 0.65, 0.5 and 0.15 left 38 tracks over capacity (62
+# after repair), all of them in the centre of CL and at the spine's south
+# mouth, while the router's own estimate of the tightest area stayed at 106%
+# of what detailed routing can fill with any reserve. 0.4, 0.25 and 0.1 route
+# with no overflow before and after repair.
+set global_route_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Read libraries, LEFs and a stage's database

@@ -4,7 +4,7 @@ source [file join [file dirname [file normalize [info script]]] .. flow settings
 source $flow_dir/scan.tcl
 
 set utilization_target 47.0
-set utilization_tolerance 2.0
+set utilization_tolerance 0.5
 set channel_depth 40.0
 set allowed_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # Distance of a clock gate from the centre of its bank, Manhattan
@@ -133,7 +133,7 @@ set l_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $cor
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 verdict placed [expr {$unplaced == 0}] "$unplaced core cells unplaced"
 verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.1f%% on the L of %.0f um2 (cells %.0f, macros %.0f um2), target %.0f%% +-%.0f" \
+    [format "%.1f%% on the L of %.0f um2 (cells %.0f, macros %.0f um2), target %.1f%% +-%.1f" \
         $utilization $l_area $cell_area $macro_area $utilization_target $utilization_tolerance]
 
 # Check the notch
@@ -193,9 +193,15 @@ foreach net [$block getNets] {
 # The routed segments are read from the DEF text, which every tool writes
 # alike: a layer after ROUTED or NEW, then points, where * repeats the last
 # coordinate. A RECT patch is relative to the last point and is skipped.
+set route_check [expr {[setting_from_env ROUTE_CHECK 0] eq "1"}]
+set wire_def [setting_from_env ROUTED_DEF $placed_def]
+if {$route_check && ![file exists $wire_def]} {
+    puts "check: MISS input: no routed DEF at $wire_def"
+    exit 1
+}
 set signal_layer_shapes [dict create]
 set routed_nets 0
-set def_channel [open $placed_def]
+set def_channel [open $wire_def]
 set in_nets 0
 set layer {}
 set last {}
@@ -253,7 +259,18 @@ while {[gets $def_channel line] >= 0} {
     }
 }
 close $def_channel
-verdict notch_wires [expr {$notch_wires == 0}] "$notch_wires wire shapes in the notch"
+
+# Judge wires only where the DEF holds them
+proc wire_verdict {item ok detail} {
+    if {$::routed_nets > 0} {
+        verdict $item $ok $detail
+    } elseif {$::route_check} {
+        verdict $item 0 "no routed net in [file tail $::wire_def]"
+    } else {
+        puts "check: $item not judged: [file tail $::wire_def] holds no routed net (ROUTE_CHECK=1 with ROUTED_DEF judges the routed layout)"
+    }
+}
+wire_verdict notch_wires [expr {$notch_wires == 0}] "$notch_wires wire shapes in the notch of [file tail $wire_def]"
 puts [format "check: notch by the settings (%.2f, %.2f) to (%.2f, %.2f) um, kept out by the blockage (%.2f, %.2f) to (%.2f, %.2f) um" \
     [um $notch_x0] [um $notch_y0] [um $notch_x1] [um $notch_y1] [um $keep_x0] [um $keep_y0] [um $keep_x1] [um $keep_y1]]
 
@@ -570,8 +587,28 @@ dict for {layer count} $signal_layer_shapes {
         incr high_wires $count
     }
 }
-verdict routing_layers [expr {$high_wires == 0}] \
-    "$high_wires signal wire shapes above Metal5 on $routed_nets routed nets, shapes by layer: $signal_layer_shapes"
+wire_verdict routing_layers [expr {$high_wires == 0}] \
+    "$high_wires signal wire shapes above Metal5 on $routed_nets routed nets of [file tail $wire_def], shapes by layer: $signal_layer_shapes"
+
+# Check the overflow that detailed routing started from
+if {$route_check} {
+    set overflow_report [setting_from_env OVERFLOW_REPORT $results_dir/reports/5_1_overflow.rpt]
+    if {![file exists $overflow_report]} {
+        verdict route_overflow 0 "no overflow report at $overflow_report"
+    } else {
+        set stream [open $overflow_report]
+        set text [read $stream]
+        close $stream
+        if {[regexp {overflow before detailed routing: (\d+) tracks on (\d+) gcell edges} $text -> tracks edges]} {
+            verdict route_overflow [expr {$tracks == 0}] \
+                "global routing left $tracks tracks over capacity on $edges gcell edges before detailed routing"
+        } else {
+            verdict route_overflow 0 "cannot parse $overflow_report"
+        }
+    }
+} else {
+    puts "check: route_overflow not judged: no routed layout asked for (ROUTE_CHECK=1 asks)"
+}
 
 # Check the scan chains
 # Each chain is walked from its scan-in pad through SCD pins and lockup
