@@ -1,27 +1,29 @@
 Bus plan
 ========
 
-The SRAMs of Apurimac-EJS block Metal1 to Metal4 and have every signal pin on
-Metal2 along one edge, so the wide words between the SRAM rows and the logic
-that uses them run in the channels between the rows. This section lists every
-bus that crosses more than a quarter of the core, as the RTL stands at its
-second freeze (commit 654243d, Apurimac-EJS specification, section RTL
-freeze) and as the floorplan is built, with its register stations, route,
-planned length and repeater spacing. It answers the Bus plan requirement
-(Apurimac-EJS requirements, section 5) and follows the Long buses section of
-the Apurimac-EJS architecture. After routing, ``make bus-report`` measures
-every bus against this plan.
+The SRAMs of Apurimac-EJS block Metal1 to Metal4 and have all their signal
+pins on Metal2 along one edge, so the wide words between the SRAM rows and the
+logic that uses them run in the channels between the rows. This plan lists
+each bus that crosses more than a quarter of the core, as the RTL stands after
+its second freeze (commit 654243d, Apurimac-EJS specification, section
+Floorplan) and as the floorplan is built in run R19 (commit 580f297), with its
+register stations, route, planned length and repeater spacing. It answers the
+Bus plan requirement (Apurimac-EJS requirements, section 5) and follows the
+Long buses section of the Apurimac-EJS architecture. After routing,
+``make bus-report`` measures each bus against this plan.
 
 Floorplan as built
 ------------------
 
-The floorplan script places the core at (332.16, 332.64) um on a die of
-2,889.60 x 2,891.70 um, and the core is 2,225.28 x 2,226.42 um, so a quarter
-of the core is 556.3 um in x and 556.6 um in y. The notch covers
-x >= 1,815.36 um and y < 1,077.30 um. All figures below are die coordinates
-in um. Every 256x64 SRAM is 784.48 um wide and 118.78 um high; its 64
-data-out and 64 data-in pins are spread along one edge, the data-in pins from
-3.42 to 781.06 um from its left edge, with their centre 392.24 um from it.
+The core is 2,269.44 x 2,268.00 um at (332.16, 332.64) um on a die of
+2,933.76 x 2,933.28 um, so a quarter of the core is 567.4 um in x and 567.0 um
+in y. The notch covers x >= 1,845.12 um and y < 1,088.64 um. These are the
+figures of the Apurimac-EJS specification, section Floorplan, and of the
+layout of R19. All figures below are die coordinates in um. A 256x64 SRAM is
+784.48 um wide, a 256x32 SRAM 416.64 um and a 256x16 SRAM 236.80 um, and all
+of them are 118.78 um high. The 64 data-out and 64 data-in pins of a 256x64
+SRAM are spread along one edge, the data-in pins from 3.42 to 781.06 um from
+its left edge, with their centre 392.24 um from it.
 
 .. list-table::
    :header-rows: 1
@@ -31,81 +33,123 @@ data-out and 64 data-in pins are spread along one edge, the data-in pins from
      - Contents
      - Extent or pin edge
    * - row T1, N
-     - ``u_queue_ram1`` (x 888.00), ``u_queue_ram0`` (x 1,752.48)
-     - pins down at y 2,438.10
+     - ``u_queue_ram1`` (x 888.00), ``u_queue_ram0`` (x 1,796.64)
+     - y 2,479.68 to 2,598.46, pins down at y 2,479.68
    * - channel CQ
      - ``u_win_queue``, ``u_valve_scan``
-     - x 888.00 to 2,557.44, y 1,952.08 to 2,438.10, centre y 2,195.09
+     - x 888.00 to 2,581.12, y 1,978.54 to 2,479.68, centre y 2,229.11
    * - row T2, FS
-     - ``u_queue_ram2`` (x 1,752.48), CQ logic in the west half
-     - pins up at y 1,952.08
+     - ``u_queue_ram2`` (x 1,796.64), CQ logic in the west half
+     - y 1,859.76 to 1,978.54, pins up at y 1,978.54
    * - row T3, N
-     - ``u_outline_ram0`` (x 888.00), ``u_outline_ram1`` (x 1,752.48)
-     - pins down at y 1,704.78
+     - ``u_outline_ram0`` (x 888.00), ``u_outline_ram1`` (x 1,796.64)
+     - y 1,731.24 to 1,850.02, pins down at y 1,731.24
    * - channel CO
-     - outline logic of ``u_obj_accum``, ``u_obj_decide``
-     - x 888.00 to 2,536.96, y 1,218.76 to 1,704.78, centre y 1,461.77
+     - outline logic and close-record logic of ``u_obj_accum``,
+       ``u_obj_decide``
+     - x 888.00 to 2,581.12, y 1,230.10 to 1,731.24, centre y 1,480.67
    * - row T4, FS
-     - ``u_outline_ram2`` (x 888.00), ``u_outline_ram3`` (x 1,752.48)
-     - pins up at y 1,218.76
+     - ``u_outline_ram2`` (x 888.00), ``u_outline_ram3`` (x 1,796.64)
+     - y 1,111.32 to 1,230.10, pins up at y 1,230.10
    * - row T5, N
      - ``u_stats_ram`` (x 888.00)
-     - pins down at y 967.68
+     - y 979.02 to 1,097.80, pins down at y 979.02
    * - channel CL
-     - ``u_run_labeler``, stats logic of ``u_obj_accum``
-     - x 888.00 to 1,815.36, y 451.42 to 967.68, centre (1,351.68, 709.55)
+     - ``u_run_labeler``
+     - x 888.00 to 1,845.12, y 451.42 to 979.02, centre (1,366.56, 715.22)
    * - row B1, FS
      - ``u_parent_ram`` (x 631.20), ``u_run_ram0`` (x 888.00),
        ``u_run_ram1`` (x 1,344.48)
-     - pins up at y 451.42
+     - y 332.64 to 451.42, pins up at y 451.42
    * - west column
      - ``u_pix_rx``, ``u_run_extract``, the last-run table of
-       ``u_run_labeler``, ``u_ring_if``, ``u_reg_file``
+       ``u_run_labeler``
      - x 332.16 to 867.84
    * - spine
-     - the gap through T1 to T5 between the two macro columns
-     - x 1,672.48 to 1,752.48, centre 1,712.48
+     - the gap through T1 to T4 between the two SRAM columns
+     - x 1,672.48 to 1,796.64, centre 1,734.56
 
-The spine also passes east of ``u_stats_ram`` and west of the notch, so a bus
-from CL can reach CO through it without a detour. The pixel data pads stand
-on the west edge from y 992 to 2,202, centred at 1,597, and the placement
-step stands the ten port registers of the pixel link (``data_q``, valid and
-start of line) together at the core's west edge, at the mean height of their
-pads: (352.16, 1,763.30).
+The spine is 124.16 um wide. It also passes east of ``u_stats_ram`` and west
+of the notch, so a bus from CL can reach CO through it without a detour.
+
+The pixel data pads stand on the west edge from y 1,005 to 2,236, centred at
+1,620.5, and the valid and start-of-line pads stand north of them at 2,390
+and 2,544. The placement step stands the ten port registers of the pixel link
+(``data_q``, valid and start of line) together at the core's west edge, at
+the mean height of their pads, (352.16, 1,789.90). After legalization the bus
+report of R19 finds the drivers of ``data_q`` at (370, 1792).
+
+Planned regions
+---------------
 
 Where the plan puts a unit at one place rather than over a whole channel, it
-gives it a planned region: its cell area at global placement (by unit, run
-B1 of the second freeze's RTL) at the placement density of 0.60, as a band
-across the channel or the column.
+gives the unit a planned region. The region holds the unit's cell area at
+global placement in R19 at the placement density of 0.60, as a band across
+the channel or the column. A band across the west column is 535.68 um wide
+and a band across CQ or CO is 501.14 um high, so a unit of A um2 takes
+A / 0.60 / 535.68 um of the column's height or A / 0.60 / 501.14 um of the
+channel's width.
+
+The flow fences no unit. On this outline, an experiment that fenced the pixel
+front end (the west column from y 1,364 to 1,877) and ``u_obj_decide``
+(x 1,648 to 1,820, y 1,250 to 1,711) as exclusive regions at a density of
+0.6 overflowed global routing by 29,885 tracks. The overflow was largest at
+x 300 to 900, y 1,800 to 1,900, and in the spine at y 1,700 to 1,900. The
+experiment was not committed. The plan therefore follows the placement that
+routing supports, and three units stand where the placement puts them rather
+than in the bands of the earlier outline's plan:
+
+- ``u_pix_rx`` lies north of the centre of the pixel data pads, and the run
+  extractor and the last-run table lie below it in the column. Its band
+  starts at the pad centre and runs north.
+- ``u_obj_decide`` lies over the spine in CO. Its band is centred on the
+  spine.
+- The close-record logic of ``u_obj_accum`` lies in CO around
+  ``u_obj_decide``. The earlier plan had the stats part of it in CL. This
+  logic merges the stats and outline words with the accumulator ``cur``,
+  which lives in CO, and loads the close registers. Its area is that of the
+  cells that the two read words feed up to their first registers, together
+  with those registers (chiefly ``cur``, ``close_stats`` and
+  ``close_outline``). It shares a band centred on the spine with
+  ``u_obj_decide``, which keeps the middle of the band.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 34 14 52
 
    * - Planned region
      - Cells (um2)
      - Extent
-   * - pixel front end: ``u_pix_rx`` and ``u_run_extract``, west column
-       beside the pixel data pads
-     - 164,991
-     - x 332.16 to 867.84, y 1,340.3 to 1,853.7 (513.3 um high, centred
-       on the pads)
+   * - pixel front end: ``u_pix_rx``, west column north of the pixel data
+       pads' centre
+     - 150,811
+     - x 332.16 to 867.84, y 1,620.5 to 2,089.7 (469.2 um high)
+   * - ``u_run_extract``, west column below the front end, whose FIFO it
+       reads
+     - 14,187
+     - x 332.16 to 867.84, y 1,576.4 to 1,620.5 (44.1 um high)
    * - last-run table of ``u_run_labeler`` (``last_index`` and its gates),
-       west column below the front end
-     - 137,400
-     - x 332.16 to 867.84, y 912.8 to 1,340.3 (427.5 um high)
-   * - ``u_obj_decide`` at the spine in CO
-     - 47,563
-     - x 1,630.9 to 1,794.0 (163.1 um wide), CO's height
+       west column from row B1 up, beside CL
+     - 137,414
+     - x 332.16 to 867.84, y 451.42 to 879.0 (427.5 um high)
+   * - ``u_obj_decide`` over the spine in CO
+     - 47,570
+     - x 1,655.5 to 1,813.7 (158.2 um wide), CO's height
+   * - close-record logic of ``u_obj_accum``, on both sides of
+       ``u_obj_decide`` in CO
+     - 91,088
+     - x 1,504.0 to 1,655.5 and 1,813.7 to 1,965.1 (461.1 um wide with
+       ``u_obj_decide``'s band), CO's height
    * - ``u_win_queue`` at the spine in CQ
-     - 82,461
-     - x 1,571.1 to 1,853.9 (282.8 um wide), CQ's height
+     - 82,468
+     - x 1,597.4 to 1,871.7 (274.3 um wide), CQ's height
    * - ``u_valve_scan`` at the east end of CQ, by the valve pads
      - 35,401
-     - x 2,436.0 to 2,557.44 (121.4 um wide), CQ's height
+     - x 2,463.4 to 2,581.12 (117.7 um wide), CQ's height
 
-``u_run_labeler`` (but its last-run table) has all of CL, and the outline
-logic of ``u_obj_accum`` all of CO.
+``u_run_labeler`` (but its last-run table) has all of CL, and the rest of the
+outline logic of ``u_obj_accum`` all of CO. The west column between the
+last-run table and the run extractor is left to the placer.
 
 Buses
 -----
@@ -121,9 +165,17 @@ of every bit, which ends at its own farthest sink, and the report compares it
 with the mean routed length of the bits to their farthest sinks. Where a bus
 has several source groups (one per SRAM), the longest group is given.
 
+A station that stands on the route or in the sink's region adds nothing to
+the length. Where the station has a region of its own, the length is the sum
+of two stages: the source stage to the farthest point of the station's
+region, and the station's stage from the centre of that region to the
+farthest point of the sink's region. This holds for the outline and stats
+words, whose stations (``close_outline`` and ``close_stats``) belong to the
+close-record logic of ``u_obj_accum``.
+
 The first freeze's plan gave the distance from the centre of the source pins
 to the centre of the sink region, while the report measures to each bit's
-farthest sink; a word that fans out over a region, such as the pixel data
+farthest sink. A word that fans out over a region, such as the pixel data
 word into 128 FIFO entries, could not meet such a figure however it was
 placed. This plan gives both the same meaning.
 
@@ -140,19 +192,22 @@ placed. This plan gives both the same meaning.
      - Repeaters
    * - outline word
      - 256
-     - ``g_outline[0..3].u_outline_ram`` in T3 and T4 to ``u_obj_decide``
-       (``held_outline``) at the spine in CO
+     - ``g_outline[0..3].u_outline_ram`` in T3 and T4 to the close-record
+       logic of ``u_obj_accum`` in CO, whose ``close_outline`` feeds
+       ``u_obj_decide`` (``held_outline``) over the spine
      - 1 (``close_outline``)
      - along CO on Metal5, turning on Metal4
-     - 1,000
+     - 1,516
      - 1, in CO
    * - stats word
      - 64 (63 used)
-     - ``u_stats_ram`` pins in CL to ``u_obj_decide`` at the spine in CO
+     - ``u_stats_ram`` pins in CL to the close-record logic of
+       ``u_obj_accum`` in CO, whose ``close_stats`` feeds ``u_obj_decide``
+       over the spine
      - 1 (``close_stats``)
      - east along CL on Metal3 and Metal5, north through the spine on
-       Metal4
-     - 1,251
+       Metal4, into CO
+     - 1,767
      - 1, at the spine
    * - queue word read
      - 192
@@ -160,7 +215,7 @@ placed. This plan gives both the same meaning.
        ``u_win_queue`` at the spine in CQ
      - 1 (``c_word``)
      - along CQ on Metal5, turning on Metal4
-     - 1,060
+     - 1,093
      - 1, at the spine
    * - queue word write-back
      - 192
@@ -168,7 +223,7 @@ placed. This plan gives both the same meaning.
        ``u_queue_ram0..2``
      - 1 (``wb_word``)
      - along CQ on Metal5, turning on Metal4
-     - 1,064
+     - 1,094
      - 1, at the spine
    * - run and label stream
      - 89
@@ -176,15 +231,16 @@ placed. This plan gives both the same meaning.
        CO
      - 1 (``op_*``)
      - through the spine beside ``u_stats_ram`` and T4 on Metal4
-     - 2,181
+     - 2,231
      - 2, at the spine and in CO
    * - window stream
      - 48
-     - ``u_obj_decide`` (``win_*``) in CO to ``u_win_queue`` in CQ, whose
-       port multiplexer takes ``win_valve`` to the ``A_ADDR`` pins
+     - ``u_obj_decide`` (``win_*``) over the spine in CO to ``u_win_queue``
+       in CQ, whose port multiplexer takes ``win_valve`` to the ``A_ADDR``
+       pins
      - 0
      - spine on Metal4
-     - 1,118
+     - 1,136
      - 1, at the spine
    * - valve scan stream
      - 12
@@ -192,7 +248,7 @@ placed. This plan gives both the same meaning.
        ``u_valve_scan`` at the east end of CQ
      - 0
      - along CQ on Metal3 and Metal5
-     - 1,088
+     - 1,097
      - 1
    * - run token stream
      - 71
@@ -200,15 +256,15 @@ placed. This plan gives both the same meaning.
        of ``u_run_labeler`` in CL
      - 1 (``token_*``)
      - west column on Metal4, then CL on Metal3
-     - 2,361
+     - 2,392
      - 2, at the west column edge and in CL
    * - pixel data word
      - 8
-     - ``data_q`` of ``u_pix_rx`` by the pixel data pads to the 128 entries
-       of the pixel FIFO in the front end
+     - ``data_q`` of ``u_pix_rx`` at the core's west edge to the 128
+       entries of the pixel FIFO in the front end
      - 0
      - west column on Metal2 to Metal4
-     - 939
+     - 815
      - 1
    * - line number
      - 11
@@ -216,56 +272,64 @@ placed. This plan gives both the same meaning.
        ``u_run_extract`` in the west column, passing ``u_win_queue``
      - 0
      - along CQ on Metal3 and Metal5, then the west column on Metal4
-     - 3,019
+     - 2,843
      - 3
    * - index value
      - 8
      - ``index_value`` of ``u_run_labeler`` in CL to the 255 entries of
        its last-run table in the west column
      - 0
-     - west along CL on Metal3, up the west column on Metal4, Metal2 to
+     - west along CL on Metal3, along the west column on Metal4, Metal2 to
        the flops
-     - 1,650
-     - 2
+     - 1,298
+     - 1
 
 Each length, from the figures above:
 
-- outline word: from the centre of ``u_outline_ram0``'s pins (1,280.20,
-  1,704.78) to the far corner of ``u_obj_decide``'s region (1,794.0,
-  1,218.76), 513.8 + 486.0 = 999.8; ``u_outline_ram1`` (2,144.72,
-  1,704.78) to (1,630.9, 1,218.76) gives the same, and the T4 RAMs mirror
-  them.
-- stats word: from (1,280.20, 967.68) east along CL to the spine, 432.3,
-  north to CO's lower edge, 251.1, and on to the far corner of
-  ``u_obj_decide``'s region, 81.5 + 486.0; 1,250.9 in all.
-- queue word read: from ``u_queue_ram1``'s pins (1,280.20, 2,438.10) to
-  the far corner of ``u_win_queue``'s region (1,853.9, 1,952.08),
-  573.7 + 486.0 = 1,059.7; the other two RAMs give the same.
+- outline word: from the centre of ``u_outline_ram1``'s pins (2,188.88,
+  1,731.24) to the far corner of the close-record logic (1,504.0, 1,230.10),
+  684.9 + 501.1 = 1,186.0. The station's stage runs from the centre of the
+  band that the close-record logic shares with ``u_obj_decide`` (1,734.56,
+  1,480.67) to the far corner of ``u_obj_decide``'s region (1,813.7,
+  1,731.24), 79.1 + 250.6 = 329.7, which makes 1,515.7.
+  ``u_outline_ram0`` (1,280.24, 1,731.24) to (1,965.1, 1,230.10) gives the
+  same, and the T4 RAMs mirror them.
+- stats word: from the centre of ``u_stats_ram``'s pins (1,280.24, 979.02)
+  east along CL to the spine, 454.3, north to CO's lower edge, 251.1, and on
+  to the far corner of the close-record logic (1,504.0, 1,731.24),
+  230.6 + 501.1, which makes 1,437.1. The station's stage is the outline
+  word's, 329.7, and the word has 1,766.8 in all.
+- queue word read: from ``u_queue_ram1``'s pins (1,280.24, 2,479.68) to the
+  far corner of ``u_win_queue``'s region (1,871.7, 1,978.54),
+  591.5 + 501.1 = 1,092.6. The other two RAMs give the same.
 - queue word write-back: from the centre of ``u_win_queue``'s region
-  (1,712.48, 2,195.09) to the farthest ``A_DIN`` pin, at (891.42, 2,438.10)
-  on ``u_queue_ram1``, 821.1 + 243.0 = 1,064.1.
-- run and label stream: from CL's centre (1,351.68, 709.55) east to the
-  spine, 360.8, north to CO's lower edge, 509.2, and on to CO's far corner,
-  824.5 + 486.0; 2,180.5 in all.
-- window stream: from the centre of ``u_obj_decide``'s region (1,712.48,
-  1,461.77) north through the spine to CQ's lower edge, 490.3, and on to the
-  far corner of ``u_win_queue``'s region, 141.4 + 486.0; 1,117.7 in all.
+  (1,734.56, 2,229.11) to the farthest ``A_DIN`` pin, at (891.42, 2,479.68)
+  on ``u_queue_ram1``, 843.1 + 250.6 = 1,093.7. The last ``A_DIN`` pin of
+  ``u_queue_ram0`` gives the same.
+- run and label stream: from CL's centre (1,366.56, 715.22) east to the
+  spine, 368.0, north to CO's lower edge, 514.9, and on to CO's far corner,
+  846.6 + 501.1, which makes 2,230.6.
+- window stream: from the centre of ``u_obj_decide``'s region (1,734.56,
+  1,480.67) north through the spine to CQ's lower edge, 497.9, and on to the
+  far corner of ``u_win_queue``'s region, 137.1 + 501.1, which makes
+  1,136.1.
 - valve scan stream: from the centre of ``u_win_queue``'s region to the far
-  corner of ``u_valve_scan``'s (2,557.44, 1,952.08), 845.0 + 243.0 =
-  1,088.0.
-- run token stream: from the front end's centre (600.00, 1,597.00) down the
-  west column and east along CL to CL's far corner (1,815.36, 451.42),
-  1,215.4 + 1,145.6 = 2,361.0.
-- pixel data word: from the port registers (352.16, 1,763.30) to the front
-  end's far corner (867.84, 1,340.3), 515.7 + 423.0 = 938.7.
-- line number: from the centre of ``u_valve_scan``'s region (2,496.7,
-  2,195.09) west along CQ and down the west column to the front end's far
-  corner (332.16, 1,340.3), 2,164.6 + 854.8 = 3,019.4.
-- index value: from CL's centre west into the west column and up to the far
-  corner of the last-run table (332.16, 1,340.3), 1,019.5 + 630.8 = 1,650.3.
+  corner of ``u_valve_scan``'s (2,581.12, 1,978.54), 846.6 + 250.6 =
+  1,097.1.
+- run token stream: from the run extractor's centre (600.00, 1,598.4) down
+  the west column and east along CL to CL's far corner (1,845.12, 451.42),
+  1,245.1 + 1,147.0 = 2,392.1.
+- pixel data word: from the port registers (352.16, 1,789.90) to the front
+  end's far corner (867.84, 2,089.7), 515.7 + 299.8 = 815.5.
+- line number: from the centre of ``u_valve_scan``'s region (2,522.3,
+  2,229.11) west along CQ and down the west column to the run extractor's
+  far corner (332.16, 1,576.4), 2,190.1 + 652.8 = 2,842.8.
+- index value: from CL's centre west into the west column and down to the
+  far corner of the last-run table (332.16, 451.42), 1,034.4 + 263.8 =
+  1,298.2.
 
 The buses that start or end over a whole channel (run and label stream, run
-token stream, line number, index value) have loose bounds: for them the
+token stream, line number, index value) have loose bounds. For them the
 comparison catches only a route that leaves its planned path, such as one
 round an SRAM row instead of through the spine.
 
@@ -332,9 +396,10 @@ length plus the halos (824 um). The planned spacing is at most 800 um on
 Metal3 and Metal5, with each repeater at a channel end or in the spine. An
 800 um Metal3 stage takes 0.29 ns with the LEF values and 0.43 ns with the
 correlated ones, and with the LEF values the buffer's output transition stays
-below 0.17 ns. A bus of up to 1,600 um therefore needs at most one repeater,
-the run and label stream, the run token stream and the index value at most
-two, and the line number three. Note that the
+below 0.17 ns. A bus or stage of up to 1,600 um therefore needs at most one
+repeater. Each stage of the outline and stats words is that short, and so is
+the index value. The run and label stream and the run token stream need at
+most two, and the line number three. Note that the
 station counts are set by the SRAM clock to output of 5.15 to 5.3 ns and not
 by the wires, which is why each read word is registered at its SRAM.
 

@@ -1193,7 +1193,8 @@ the I/O cells.
      - ``u_outline_ram0`` (x 888.00), ``u_outline_ram1`` (x 1,796.64)
      - y 1,731.24 to 1,850.02, pins down
    * - channel CO
-     - outline logic of ``u_obj_accum``, ``u_obj_decide`` at the spine
+     - outline logic and close-record logic of ``u_obj_accum``,
+       ``u_obj_decide`` at the spine
      - x 888.00 to 2,581.12, y 1,230.10 to 1,731.24
    * - row T4, FS
      - ``u_outline_ram2`` (x 888.00), ``u_outline_ram3`` (x 1,796.64)
@@ -1202,7 +1203,7 @@ the I/O cells.
      - ``u_stats_ram`` (x 888.00), back to back under T4
      - y 979.02 to 1,097.80, pins down
    * - channel CL
-     - ``u_run_labeler`` and the stats logic of ``u_obj_accum``
+     - ``u_run_labeler`` and the read registers of ``u_stats_ram``
      - x 888.00 to 1,845.12, y 451.42 to 979.02
    * - row B1, FS
      - ``u_parent_ram`` (x 631.20), ``u_run_ram0`` (x 888.00),
