@@ -11,9 +11,9 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of run R18 (commit
-000ba3d, on the outline of the second RTL freeze), and each names the
-command that prints it.
+Figures taken from the layout come from the layout of run R19 (commit
+580f297, on the outline derived from the second freeze's cells), and each
+names the command that prints it.
 
 Supplies
 --------
@@ -48,8 +48,8 @@ the pad list, section Pins. Connect every supply pin.
 
 The sign-off (``make signoff``) computes the static drop of the core
 supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
-its pads. On the layout of R18 it finds 0.859% on VDD
-(10.3 mV) and 0.631% on VSS (7.57 mV), against a limit of 3%. The current of the pad cells is left
+its pads. On the layout of R19 it finds 0.752% on VDD
+(9.03 mV) and 0.711% on VSS (8.53 mV), against a limit of 3%. The current of the pad cells is left
 out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
 SRAM. Every pad was connected in this analysis, so it does not show what a
 missing pad would cost.
@@ -61,7 +61,7 @@ Power
 -----
 
 On the workload run of the sign-off testbench (825 us of traffic, every clock
-at its functional period) the layout of R18 takes 58.2 mW at
+at its functional period) the layout of R19 takes 58.6 mW at
 the typical corner (1.2 V, 25 C). The layout of run R7, before the register
 banks were given clock gates, took 87.7 mW on the workload run.
 
@@ -72,9 +72,9 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - Group
      - Power (mW)
    * - clock trees and gates
-     - 18.3
+     - 18.5
    * - registers and latches
-     - 31.2
+     - 31.3
    * - combinational logic
      - 1.3
    * - SRAMs
@@ -82,7 +82,7 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - pad cells
      - 4.5
    * - total
-     - 58.2
+     - 58.6
 
 Leakage is 0.02 mW of the total. The switching activity comes from a
 simulator run without cell delays, so glitch power is left out. No figure
@@ -209,7 +209,7 @@ synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 
 The placement step prints the chains as it stitches them (the lines that
 begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
-checks them on the placed layout. In R18 they read:
+checks them on the placed layout. In R19 they read:
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ Timing at sign-off
 ------------------
 
 The sign-off times both modes at the three corners on the extracted layout,
-with the margins of the constraints. On the layout of R18 the
+with the margins of the constraints. On the layout of R19 the
 worst slacks over register and output paths are:
 
 .. list-table::
@@ -302,28 +302,28 @@ worst slacks over register and output paths are:
      - Worst hold (ns)
    * - func
      - slow (1.08 V, 125 C)
-     - 0.246
-     - 0.352
+     - 0.245
+     - 0.373
    * - func
      - typical (1.2 V, 25 C)
-     - 1.837
-     - 0.200
+     - 1.861
+     - 0.211
    * - func
      - fast (1.32 V, -40 C)
-     - 2.153
-     - 0.117
+     - 2.160
+     - 0.124
    * - shift
      - slow
-     - 1.212
-     - 0.352
+     - 0.927
+     - 0.373
    * - shift
      - typical
-     - 4.657
-     - 0.200
+     - 4.458
+     - 0.211
    * - shift
      - fast
-     - 6.375
-     - 0.117
+     - 6.228
+     - 0.124
 
 The sign-off also gives the mean arrival of each clock at its registers,
 counted from its pin. The port registers of each clock must take the clock
@@ -339,37 +339,37 @@ near this mean.
      - Fast (ns)
    * - ``pix_clk``
      - func
-     - 1.833
-     - 1.166
-     - 0.778
+     - 1.940
+     - 1.228
+     - 0.810
    * - ``ring_clk``
      - func
-     - 1.672
-     - 1.055
-     - 0.689
+     - 1.657
+     - 1.046
+     - 0.683
    * - ``clk_core``
      - func
-     - 3.290
-     - 2.074
-     - 1.372
+     - 3.528
+     - 2.245
+     - 1.504
    * - ``valve_div``
      - func
-     - 3.971
-     - 2.511
-     - 1.672
+     - 4.276
+     - 2.724
+     - 1.832
    * - ``scan_clk``
      - shift
-     - 3.463
-     - 2.183
-     - 1.448
+     - 3.709
+     - 2.358
+     - 1.579
 
 The sign-off limits how far the port registers of one clock take their
 clock from that mean: 0.5 ns for ``pix_clk``, 1.2 ns for
 ``ring_clk`` and ``scan_clk`` and 0.84 ns for ``valve_div``. On the layout of
-R18 the ten pixel port registers lie 0.090 ns from the mean at the slow
-corner (0.066 typical, 0.042 fast), after the ECO stage put a chain of clock
-buffers ahead of them, and the ring port registers 0.561 ns. In shift mode
-the port registers lie up to 0.679 ns from the mean of ``scan_clk``.
+R19 the ten pixel port registers lie 0.088 ns from the mean at the slow
+corner (0.064 typical, 0.040 fast), after the ECO stage put a chain of clock
+buffers ahead of them, and the ring port registers 0.511 ns. In shift mode
+the port registers lie up to 0.724 ns from the mean of ``scan_clk``.
 
 Reserved notch for the valve-current monitor
 --------------------------------------------
@@ -378,8 +378,8 @@ The core is an L. Its lower-right third in each direction is kept empty for
 the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
 blockage of the DEF keeps it and how the supplies reach it. The outline is
-that of the second RTL freeze (specification, section Floorplan). In the
-final DEF of R18 the notch reads:
+derived from the second freeze's cells (specification, section Floorplan).
+In the final DEF of R19 the notch reads:
 
 .. list-table::
    :header-rows: 1
@@ -388,19 +388,19 @@ final DEF of R18 the notch reads:
    * - Item
      - Value (die coordinates, um)
    * - core box
-     - (332.16, 332.64) to (2,557.44, 2,559.06), 2,225.28 x 2,226.42
+     - (332.16, 332.64) to (2,601.60, 2,600.64), 2,269.44 x 2,268.00
    * - notch
-     - (1,815.36, 332.64) to (2,557.44, 1,077.30), 742.08 x 744.66
+     - (1,845.12, 332.64) to (2,601.60, 1,088.64), 756.48 x 756.00
    * - core ring below the notch, TopMetal2
      - VSS at y 323.14 to 328.14, VDD at y 316.14 to 321.14
    * - core ring right of the notch, TopMetal1
-     - VSS at x 2,561.94 to 2,566.94, VDD at x 2,568.94 to 2,573.94
+     - VSS at x 2,606.10 to 2,611.10, VDD at x 2,613.10 to 2,618.10
    * - TopMetal2 straps that end at the notch's left edge
-     - VDD, the nearest 13.88 um short of it, and VSS, the nearest 32.10 um
+     - VDD, the nearest 24.06 um short of it, and VSS, the nearest 61.86 um
        short
    * - TopMetal1 straps that end at the notch's top edge
-     - 10 of VDD, the nearest 50.68 um short of it, and 10 of VSS, the
-       nearest 23.84 um short
+     - 10 of VDD, the nearest 50.30 um short of it, and 10 of VSS, the
+       nearest 12.50 um short
 
 The floorplan check counts 23 VDD and 24 VSS shapes at the left edge, because
 it also takes in the short TopMetal2 connections of the left side's supply
@@ -421,7 +421,7 @@ The monitor can reach the chip as follows.
 - Pads. The four supply pads on the right side (IOVSS, IOVDD, VSS and VDD,
   pins 33 to 36) stand beside the notch, and every signal pad of the right
   side stands above it. The pads beside the notch are 80 um wide and stand
-  about 190 um apart with I/O fillers between them, so a monitor pad can take
+  194 to 195 um apart with I/O fillers between them, so a monitor pad can take
   the place of fillers there without moving a pad. Pins 47 and 48 at the top
   of the right side and 29 to 32 at the right end of the bottom side are not
   bonded and can carry such pads.
@@ -589,8 +589,6 @@ What was not checked
   IOVDD and IOVSS was computed.
 - The power figure leaves out glitch power, and no power figure exists for
   the shift mode.
-- The port spread of the pixel clock at the slow corner is open (section
-  Timing at sign-off).
 - No capture mode (``test_mode`` 1, ``scan_en`` 0) is constrained or timed,
   and no test patterns beyond the shift check exist.
 - The timing models cover the functional mode only, and were read back
