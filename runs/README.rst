@@ -253,6 +253,26 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 48.8%
      - 1,484,270
+   * - R19
+     - commit 580f297, outline derived from the second freeze's cells
+     - whole sign-off with ``--record`` and own checks, OPEN (routing top layer, a ``tool:`` row); the pad list of the old outline was the one own miss until it was regenerated
+     - +0.245 (sign-off)
+     - 0
+     - +0.124 (sign-off)
+     - 0
+     - 0
+     - 47.0%
+     - 1,496,690
+   * - R20
+     - commit 777dd33, from a fresh clone, release 1.1
+     - whole sign-off and own checks, OPEN (routing top layer, a ``tool:`` row), every own check passing, the same DEF as R19; then ``--release`` on the same build, FAIL on that row alone
+     - +0.245 (sign-off)
+     - 0
+     - +0.124 (sign-off)
+     - 0
+     - 0
+     - 47.0%
+     - 1,496,693
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -273,9 +293,12 @@ The records below describe the runs that decided something:
   label release and the clock gates, and the flow changes they decided.
 - ``mutants_overlap.rst``: the tests that answered the surviving mutants.
 - ``signoff_bench.rst``: the sign-off bench made legal and faster.
+- ``closing_release_1_1.rst``: the outline derived from the second freeze's
+  cells, the global-route experiments on it, run R19 and the release run R20
+  of release 1.1.
 - ``closing_signoff.rst``: the runs R11 to R14 that closed the release's open items, and what each decided.
 - ``closing_outline.rst``: the outline of the second freeze, the bus plan's lengths and layers, and the
   fences that were tried and dropped, the Metal2 fill, the line timing of the labeler and the closing runs (runs B1 to
   B3, X1 to X3 and R15 to R18).
 - ``valve_phase.rst``: the valve_clk phase after reset and the check that answers the divider mutant.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10 and of the closing runs R14, R16 and R18.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars.

@@ -1,74 +1,72 @@
-Long buses of the closing layout
+Long buses of the release layout
 ================================
 
-``make bus-report LAYOUT_RUN=R18`` ran inside ``make signoff`` on the routed
-layout of run R18 (a fresh clone of commit 000ba3d), with the slow corner's
-SPEF view and ``constraints/func.sdc``. The plan is ``doc/bus_plan.csv``
-(Apurimac-EJS bus plan, at the second RTL freeze). Lengths are routed lengths
-along the DEF wires, driver to each bit's farthest sink through repeaters,
-and the planned length bounds that route (bus plan, section Buses); "run" is
-the longest wire between two repeaters; slack is the worst setup slack
-through the bus at the slow corner. The report is excerpted below as printed.
+``make bus-report LAYOUT_RUN=R20`` ran inside ``make signoff`` on the routed
+layout of run R20, the release run of release 1.1 (a fresh clone of commit
+777dd33), with the slow corner's SPEF view and ``constraints/func.sdc``. The
+plan is ``doc/bus_plan.csv`` (Apurimac-EJS bus plan, derived for the outline
+of commit 580f297). Lengths are routed lengths along the DEF wires, from the
+driver to each bit's farthest sink through repeaters, and the planned length
+bounds that route (bus plan, section Buses). "run" is the longest wire
+between two repeaters, and slack is the worst setup slack through the bus at
+the slow corner. The report is excerpted below as printed.
 
 ::
 
-    Long buses of the layout of commit 000ba3d (run R18), /var/cache/apurimac/r18_build/pnr/6_final.def
+    Long buses of the layout of commit 777dd33 (run R20), /var/cache/apurimac/rel_build/pnr/6_final.def
     bus                     nets width stations found  mean_um plan_um longest_um  run_um spacing_um repeaters slack_ns source       sink         verdict
     -----------------------------------------------------------------------------------------------------------------------------------------------------
-    outline word             768   256        1     1    487.2    1000     1535.7     634        800      1188    0.658 (1712, 1462) (1787, 1460) ok
-    stats word               189    64        1     1   1491.8    1251     1722.8     642        800       376    0.331 (1274, 968)  (1335, 1451) ok
-    queue word read          576   192        1     1    542.6    1060      941.3     648        800       443    1.025 (1857, 2276) (1822, 2241) ok
-    queue word write-back    192   192        1     1    325.0    1064      958.5     625        800       150    4.012 (1875, 2274) (1864, 2272) ok
-    run and label stream      89    89        1     1     68.3    2181     1304.1     402        800        24    0.587 (1094, 1340) (1117, 1348) ok
-    window stream             48    48        0     0     56.7    1118      771.9     390        800        20    2.274 (1580, 1906) (1575, 1914) ok
-    valve scan stream         12    12        0     0    202.3    1088      324.6     257        800        43    1.172 (1918, 2049) (1971, 2061) ok
-    run token stream         213    71        1     1    332.4    2361     2046.4     639        800       299    0.373 (894, 1394)  (985, 1210)  ok
-    pixel data word            8     8        0     0    977.0     939     1090.8     577        800       259    4.247 (368, 1759)  (629, 1897)  ok
-    line number               11    11        0     0    953.2    3019     1044.1     637        800        41    0.836 (1267, 1519) (1253, 1558) ok
-    index value                8     8        0     0   1118.3    1650     1288.5     562        800       527    3.148 (777, 670)   (577, 1016)  ok
+    outline word             768   256        1     1    505.4    1516     1358.6     639        800      1087    0.278 (1735, 1481) (1808, 1463) ok
+    stats word               189    64        1     1   1429.1    1767     1708.0     648        800       374    0.263 (1274, 979)  (1409, 1448) ok
+    queue word read          576   192        1     1    561.6    1093      929.7     646        800       469    1.171 (1886, 2313) (1877, 2283) ok
+    queue word write-back    192   192        1     1    352.9    1094      983.1     648        800       158    3.815 (1927, 2318) (1910, 2313) ok
+    run and label stream      89    89        1     1     71.0    2231      818.1     602        800        43    0.246 (1123, 1355) (1143, 1364) ok
+    window stream             48    48        0     0     66.9    1136      503.3     451        800        14    1.754 (1626, 1902) (1622, 1914) ok
+    valve scan stream         12    12        0     0    202.3    1097      301.9     285        800        52    2.032 (1940, 2071) (1987, 2077) ok
+    run token stream         213    71        1     1    367.2    2392     3053.2     648        800       335    0.282 (953, 1421)  (999, 1161)  ok
+    pixel data word            8     8        0     0   1006.3     815     1338.6     619        800       247    4.235 (370, 1792)  (641, 1968)  ok
+    line number               11    11        0     0   1050.9    2843     1495.9     646        800        43    1.225 (1257, 1529) (1279, 1580) ok
+    index value                8     8        0     0   1150.6    1298     1274.5     593        800       521    3.686 (830, 568)   (596, 923)   ok
 
     bus                    planned_layers   found_layers                       unplanned              unused         over_sram_um           wire_by_layer
     -----------------------------------------------------------------------------------------------------------------------------------------------------
-    outline word           Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 11%, Metal3 15%, Metal4 20%, Metal5 55%
-    stats word             Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 13%, Metal3 23%, Metal4 25%, Metal5 38%
-    queue word read        Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 8%, Metal4 23%, Metal5 61%
-    queue word write-back  Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 7%, Metal3 13%, Metal4 21%, Metal5 59%
-    run and label stream   Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 25%, Metal3 59%, Metal4 13%, Metal5 3%
-    window stream          Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 33%, Metal3 34%, Metal4 28%, Metal5 5%
-    valve scan stream      Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 22%, Metal3 34%, Metal4 10%, Metal5 33%
-    run token stream       Metal3,Metal4    Metal2,Metal3,Metal4,Metal5        Metal2,Metal5          -              none                   Metal2 14%, Metal3 22%, Metal4 36%, Metal5 28%
-    pixel data word        Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 21%, Metal3 36%, Metal4 31%, Metal5 12%
-    line number            Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 9%, Metal3 26%, Metal4 36%, Metal5 29%
-    index value            Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 26%, Metal3 43%, Metal4 24%, Metal5 8%
+    outline word           Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 13%, Metal4 20%, Metal5 58%
+    stats word             Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              Metal5 134             Metal2 13%, Metal3 24%, Metal4 27%, Metal5 37%
+    queue word read        Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 7%, Metal3 8%, Metal4 24%, Metal5 60%
+    queue word write-back  Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 7%, Metal3 15%, Metal4 23%, Metal5 56%
+    run and label stream   Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 22%, Metal3 51%, Metal4 20%, Metal5 7%
+    window stream          Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 31%, Metal3 24%, Metal4 43%, Metal5 3%
+    valve scan stream      Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 22%, Metal3 58%, Metal4 5%, Metal5 15%
+    run token stream       Metal3,Metal4    Metal2,Metal3,Metal4,Metal5        Metal2,Metal5          -              none                   Metal2 10%, Metal3 19%, Metal4 39%, Metal5 32%
+    pixel data word        Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 20%, Metal3 37%, Metal4 30%, Metal5 12%
+    line number            Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 8%, Metal3 18%, Metal4 38%, Metal5 35%
+    index value            Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 26%, Metal3 41%, Metal4 24%, Metal5 10%
 
-    bus: PASS, 11 buses within the plan, layout of commit 000ba3d (run R18)
+    bus: PASS, 11 buses within the plan, layout of commit 777dd33 (run R20)
 
 What it shows
 -------------
 
-Every bus lies within its plan, and every planned register station is where
-the plan puts it. The worst slack is 0.331 ns, on the stats word,
-and no wire runs more than 648 um between repeaters, against 800 um
-in the plan. No signal wire of a bus lies over an SRAM; on the whole layout
-268 um of signal wire in 2 nets crosses the SRAMs, all of it on Metal5,
-the one signal layer that the SRAMs leave free.
+Ten of the eleven buses lie within their planned length, and every planned
+register station is where the plan puts it. The pixel data word runs
+1,006.3 um against 815 um, 23.5% over, which is inside the report's 25%
+margin, so the report passes. Its 128 FIFO entries spread over about
+480 x 490 um north of the port registers, and the plan's band for
+``u_pix_rx`` is sized from its named cells alone. This is listed in
+``signoff/pending``. The worst slack is 0.246 ns, on the run and label
+stream, and no wire runs more than 648 um between repeaters, against 800 um
+in the plan.
 
-The outline and queue words carry 55 to 61% of their wire on Metal5, because
-the router keeps them on Metal4 and Metal5. The router may leave that range
-on the way into pins, which is where their Metal2 and Metal3 wire can come
-from; this was not traced net by net.
+The stats word is within its new bound (1,429.1 um against 1,767). Its first
+stage ends at the close-record logic of ``u_obj_accum`` in CO, which the
+earlier plan put at ``u_obj_decide``, and 134 um of its wire crosses an SRAM
+on Metal5. The outline and queue words carry 56 to 60% of their wire on
+Metal5, because the router keeps them on Metal4 and Metal5. The bounds of the
+buses that end over a whole channel (the run and label stream, the run token
+stream, the line number and the index value) are loose, so for them the
+report only catches a route off its planned path.
 
-Two buses run longer than their planned bound, within the report's 25%: the
-stats word (1,491.8 um against 1,251) and the pixel data word (977.0 against
-939). ``u_obj_decide`` and the pixel FIFO spread beyond their planned regions,
-and fences that held them there overflowed global routing (runs B3, X1 and
-X3, ``runs/closing_outline.rst``). The bounds of the buses that end over a
-whole channel (the run and label stream, the run token stream, the line number
-and the index value) are loose, so for them the report only catches a route
-off its planned path.
-
-The same layout was reported in run R17 (commit be73dfc) with the same
-figures. On the layout of R15 and R16, before the labeler's line timing
-changed, the stats word ran 1,338.9 um. On the outline of the first freeze
-(R13 and R14) the report had four misses, which ``runs/closing_outline.rst``
-explains.
+The same layout was reported in run R19 (commit 580f297) with the same
+figures, first against the plan of the earlier outline, on which the stats
+word ran 1,429.1 um against 1,251 and the pixel data word 1,006.3 against
+939. On the earlier outline (R18) they ran 1,491.8 and 977.0 um.

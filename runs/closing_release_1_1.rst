@@ -176,6 +176,56 @@ samples on the RTL and the routed netlist) and the floorplan check, whose
 only miss was the pad list of the old outline. The pad list was then
 regenerated from R19's DEF, and the check passes.
 
+Release run R20
+---------------
+
+R20 cloned commit 777dd33 into a fresh folder beside the project, with
+``build/`` a link to an empty folder and an empty ``HOME``, and ran
+``make signoff LAYOUT_RUN=R20``. Synthesis, the layout and both ECO stages
+gave the same final DEF as R19, byte for byte. The sign-off ended SIGNOFF
+OPEN with 29 checks passing, ``record`` among them (every figure within its
+bar of ``runs/signoff.csv`` from R19), and the routing top layer open:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN apurimac (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed on R20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - current density (``make em``)
+     - passed, worst 0.319 of 1.0 mA/um on Metal1
+   * - scan shift (``make scan-shift``)
+     - four patterns, 0 mismatches
+   * - four-state (``make xcheck``)
+     - 0 unknown samples on the RTL and on the routed netlist
+   * - long buses (``make bus-report``)
+     - passed, 10 of 11 buses within their planned length, the pixel data
+       word 1,006.3 um against 815 (``runs/bus_report.rst``)
+   * - floorplan (``make check-floorplan``, routed)
+     - passed: utilization 47.0%, no overflow before detailed routing, no
+       signal wire above Metal5 and none in the notch
+
+``signoff run signoff/apurimac.toml --release`` then ran on the same build.
+Under the release bars an open item fails, so it ended SIGNOFF FAIL with the
+same 29 checks passing and the routing top layer (the ``tool:`` row) as the
+one failure:
+
+::
+
+    FAIL  routing      5 of 6 items passed, 575 s
+    SIGNOFF FAIL apurimac (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 is therefore commit 777dd33, not signed off, with the two rows of
+``signoff/pending`` open: the routing top layer and the pixel data word's
+length. ``runs/reports/r20_signoff.txt`` and ``runs/reports/r20_release.txt``
+hold the check lines of both runs.
+
 What was not done
 -----------------
 

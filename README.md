@@ -8,108 +8,123 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 `apurimac`, in IHP SG13G2, with a core clock of 142.9 MHz at the slow corner,
 11 SRAMs and a QFN-64 pad ring.
 
-![Layout of run R17](doc/layout.png)
+![Layout of run R19](doc/layout.png)
 
 ## State of the design
 
-The closing run R18 cloned commit 000ba3d into a fresh folder with an empty
-`build/` and `HOME` and ran `make signoff LAYOUT_RUN=R18`: synthesis, the
-layout from floorplan to the filled GDS, the sign-off command and the
-project's own checks. **It is not signed off.** The sign-off ended SIGNOFF
-OPEN with 29 checks passing, the lock and the record of `runs/signoff.csv`
-among them, and one open item, the routing top layer, whose row is a `tool:`
-row. Every own check passed: the scan shift simulation, the four-state check,
-the current-density check, the floorplan check and the bus report. R18
-rebuilt the layout of run R17 (commit be73dfc) to the same DEF, and R17's
-whole sign-off run recorded `runs/signoff.csv`.
+Release 1.1 is commit 777dd33. Its release run R20 cloned that commit into a
+fresh folder with an empty `build/` and `HOME` and ran
+`make signoff LAYOUT_RUN=R20`: synthesis, the layout from floorplan to the
+filled GDS, the sign-off command and the project's own checks, and then
+`signoff run --release` on the same build. **It is not signed off.** The
+sign-off ended SIGNOFF OPEN with 29 checks passing, the lock and the record of
+`runs/signoff.csv` among them, and one open item, the routing top layer,
+whose row is a `tool:` row. Under the release bars that open item fails, so
+the release run ended SIGNOFF FAIL with the same 29 checks passing. Every own
+check passed: the scan shift simulation, the four-state check, the
+current-density check, the floorplan check on the routed layout and the bus
+report. One bus, the pixel data word, runs longer than its planned length,
+within the report's margin, and is listed as open.
 
-The RTL was frozen a second time at commit 654243d, after the label release,
-the clock gates and the line-report fixes, and the outline was re-derived
-inside the first freeze's die (`doc/spec.rst`, section RTL freeze). The bus
-plan was re-derived for it (`doc/bus_plan.rst`). One RTL change came after
-that freeze, for a failing bench run: the labeler times each line from the
-strobe of its own period (commit be73dfc).
+The outline was derived again from the second RTL freeze's cells, so that
+utilization on the L is 47.0% in a die of 2,933.76 x 2,933.28 um, within the
+locked goal of 8,650,000 um2 (`doc/spec.rst`, section Floorplan). Global
+routing leaves no overflow for detailed routing to clear, and the bus plan was
+derived again for this outline (`doc/bus_plan.rst`). R20 built the same
+layout as run R19 (commit 580f297), whose whole sign-off run recorded
+`runs/signoff.csv` (`runs/closing_release_1_1.rst`).
 
-| Target (specification) | Limit | Closing run R18 |
+| Target (specification) | Limit | Release run R20 |
 |---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.246 ns, hold slack +0.117 ns over both modes and all three corners |
+| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.245 ns, hold slack +0.124 ns over both modes and all three corners |
 | Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift |
 | Pixel inputs at the pins | valid 0.5 to 4.5 ns after `pix_clk` | constrained as given; `sdc` passes |
 | Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given; `sdc` passes |
-| Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met; port registers within 0.003 ns of their mean |
-| Port registers near their clock's mean arrival | 0.5 ns (pixel), 1.2 ns (ring) | pixel 0.090 ns, ring 0.561 ns at the slow corner |
+| Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met; port registers within 0.012 ns of their mean |
+| Port registers near their clock's mean arrival | 0.5 ns (pixel), 1.2 ns (ring) | pixel 0.088 ns, ring 0.511 ns at the slow corner |
 | Line throughput, worst 256-run line | 519 busy cycles | 518 (bench run workload) |
 | Close to last window written, 16-column object | 43 cycles | 41 (bench run latency) |
 | Queue read to write-back, back-to-back inserts | 5 cycles | 5 (bench run latency) |
 | Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 50,910 measured without buffers and ties, 53,337 with them; `size` passes against the locked 62,000 |
 | SRAMs | 11 | 11 |
-| Utilization on the L at RTL freeze | 47% | 48.7% at the second freeze and 48.8% after the change that followed it, in the first freeze's die (the floorplan check allows 47% +-2 and passes); 47% would need a die of about 2,930 um a side, over the locked goal |
-| Die area | at most 8,356,000 um2 (locked goal) | 2,889.6 x 2,891.7 um, 8,355,856 um2 |
-| Lower-right third of the core empty, with supplies to its edge | no cell, wire or grid | empty; floorplan check passes |
-| Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5 (floorplan check); the sign-off's `routing` counts the 33 bond pads on TopMetal2, a `tool:` row |
-| Static IR drop per rail, fed at the pads | 3% | worst rail 0.86% (VDD) |
-| DC electromigration of the grid | technology LEF | worst 0.441 of 1.0 mA/um on Metal1, 0.635 of 10 mA a cut on TopVia2 (`make em`); rails inside pad cells and SRAMs not judged |
+| Utilization on the L at RTL freeze | 47% | 47.0% at global placement (floorplan check, 47% +-0.5) |
+| Die area | at most 8,650,000 um2 (locked goal) | 2,933.76 x 2,933.28 um, 8,605,540 um2 |
+| Global-route overflow before detailed routing | none | 0 tracks (floorplan check, `route_overflow`) |
+| Lower-right third of the core empty, with supplies to its edge | no cell, wire or grid | empty; floorplan check passes on the routed DEF |
+| Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5 (floorplan check on the routed DEF); the sign-off's `routing` counts the 33 bond pads on TopMetal2, a `tool:` row |
+| Static IR drop per rail, fed at the pads | 3% | worst rail 0.75% (VDD) |
+| DC electromigration of the grid | technology LEF | worst 0.319 of 1.0 mA/um on Metal1 (`make em`); rails inside pad cells and SRAMs not judged |
 | DRC with density, and LVS | clean, no waiver | DRC clean, LVS clean, 0 router markers |
 | Scan: four chains through every flop | pass | four chains of 3,149 to 3,150 flops (12,599 in all, 7 lockup latches), four patterns with 0 mismatches (`make scan-shift`) |
 | No unknown output after reset (four-state) | none | none on the RTL and the routed netlist (`make xcheck`) |
-| Long buses against the bus plan | plan | 11 buses within the plan, worst slack 0.331 ns, no run over 648 um between repeaters (`runs/bus_report.rst`) |
+| Long buses against the bus plan | plan | 10 of 11 buses within their planned length; the pixel data word runs 1,006 um against 815 (within the report's 25%, so `make bus-report` passes); worst slack 0.246 ns, no run over 648 um between repeaters (`runs/bus_report.rst`) |
 | Coverage | 90% of lines and branches | 99.3% of lines, 97.5% of branches |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%); 18 of 20 in control logic (90%) |
 | Gate-level bench, equivalence, RTL match, crossings | pass | all pass: gate-level bench from four starts on both netlists, equivalence, RTL match, crossings, structure |
-| Workload power | | 58.2 mW at typical, 18.3 mW of it in the clock |
+| Workload power | | 58.6 mW at typical, 18.5 mW of it in the clock |
 
-The figures in this table come from R18 (commit 000ba3d) unless the row
-names another run, and R17 gave the same. `runs/README.rst` holds the table
-of runs, `runs/closing_outline.rst` the record of the second freeze's outline
-and of R15 to R18, and `runs/reports/r18_signoff.txt` the check lines of
-R18. Later commits change documents only.
+The figures in this table come from R20 (commit 777dd33) unless the row names
+another run, and R19 gave the same. `runs/README.rst` holds the table of
+runs, `runs/closing_release_1_1.rst` the record of the new outline and of R19
+and R20, and `runs/reports/r20_signoff.txt` the check lines of R20. Later
+commits change documents only.
 
 ### Open
 
-The one row of `signoff/pending`:
+The rows of `signoff/pending`:
 
-- The sign-off's routing check counts the 33 bond pads on TopMetal2 as wires
-  above Metal5. This is a `tool:` row: no setting exempts a pad ring's
-  terminals (signoff 1.6d, tried again on R15 to R18), and the floorplan
-  check's item `routing_layers` stands in for the signal-layer limit (no
-  signal wire above Metal5).
+- `apurimac:routing:top_layer`: the sign-off's routing check counts the 33
+  bond pads on TopMetal2 as wires above Metal5. This is a `tool:` row: no
+  setting exempts a pad ring's terminals (signoff 1.6d, tried again on R15 to
+  R19), and the floorplan check's item `routing_layers` on the routed DEF
+  stands in for the signal-layer limit (no signal wire above Metal5).
+- `bus_pixel_data_word`: the pixel data word runs 1,006.3 um on average to
+  each bit's farthest FIFO entry against the bus plan's 815 um. The 128
+  entries spread over about 480 x 490 um north of the port registers, which
+  stand at the mean height of the pixel pads. Fencing the front end overflowed
+  global routing, and moving the port registers would change the pixel port
+  timing, so it is left as it is.
 
-Utilization is 48.8% on the L, within the floorplan check's 47% +-2 but not
-47%, because the die is the first freeze's, a locked goal. Two buses run
-longer than their planned bound, within the report's 25%: the stats word
-(1,492 um against 1,251) and the pixel data word (977 against 939).
+The router estimates the centre of CL at 106% of what detailed routing can
+fill over 0.2% of the die; detailed routing clears it, but that crowding is
+what limited the choice of the global-route reserve.
 
-### Closed since release 1.0
+### Closed in release 1.1
 
-- Utilization: the RTL was frozen again and the core grew by 55.7 um each way
-  inside the same die, with the bond pads 25 um inside the seal ring and the
-  core ring 3.5 um from the I/O cells (51.4% to 48.7%; global routing
-  overflow from about 544 tracks to 42).
-- Long buses: every SRAM read register stands at its data-out pins, the
-  outline and queue words are routed on Metal4 and Metal5, and the bus plan
-  gives each bus a planned route to the farthest point of its sink region,
-  with a row for the index value of the label release (4 misses to none).
+- Utilization: the core is 2,269.44 x 2,268.00 um, derived from the second
+  freeze's cells, so the L holds 47.0% (48.8% in R18). The floorplan check
+  holds it to 47% +-0.5 and fails on R18's outline.
+- Global-route overflow: 74 tracks in R18, none now. The reserve of the
+  router's layers is 0.4, 0.25 and 0.1 on Metal2 to Metal5 (0.65, 0.5 and 0.15
+  left 62 tracks on the new outline), and `make signoff` judges the figure.
+- Bus plan: derived again for this outline, with regions sized from the
+  units' cells and the stats and outline words ending at the close-record
+  logic of `u_obj_accum`. The stats word is within its bound.
+- The floorplan check judges the notch wires and the signal layers on the
+  routed DEF under `make signoff`; before, it read only the placed DEF, where
+  no wire exists.
+- The pad list, the integration guide and the layout picture describe the new
+  outline.
+
+### Closed in release 1.0 and after it
+
 - Metal2 fill keeps 0.45 um from Metal2 wires and ends with a smaller tile, so
-  that every 800 um window holds 25% (one window held 24.4% on the new
-  outline).
+  that every 800 um window holds 25%.
 - LINE_ELAPSED runs from the strobe of each line's own period, also for a
-  line cut short whose first run reaches the labeler after the next strobe
-  (112 cycles before, 270 now, against 193 to 1,013), so no listed bench miss
-  remains.
+  line cut short whose first run reaches the labeler after the next strobe,
+  so no listed bench miss remains.
 - Mutants: 27 of 30 and 18 of 20, with a cut line whose own report is
-  overtaken (control survivor of the stale LINE_BUSY) and a check of the
-  valve_clk phase after every reset. The five survivors left cannot be told
-  apart from the design by any legal input (`runs/closing_outline.rst`).
-- The pixel port registers take their clock within 0.090 ns of their clock's
-  mean (0.540 ns in R10): the ECO stage measures them against the mean of all
-  the clock's registers, as the sign-off does.
+  overtaken and a check of the valve_clk phase after every reset. The five
+  survivors left cannot be told apart from the design by any legal input
+  (`runs/closing_outline.rst`).
+- The pixel port registers take their clock within 0.1 ns of their clock's
+  mean: the ECO stage measures them against the mean of all the clock's
+  registers, as the sign-off does.
 - Line reports: LINE_BUSY leaves close-side cycles out, an overtaken report
   no longer drops the next line's count, and a line's count ends with its own
   run work. All ten unit benches pass.
 - Long routed wires: the ECO puts repeaters along every routed path over
-  650 um (1,580 um between repeaters in R10).
-
-### Closed in release 1.0
+  650 um.
 
 - Labels are released during the overlap walk: two disjoint 256-run lines,
   three in a row, a disjoint line after a line of merges and a 256-object line
@@ -144,8 +159,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on every core, the probe-based check of the collide run, the flow
 through global placement, the equivalence proof of the placed netlist against
 the RTL, the early sign-off of the placed design, and the floorplan check. On
-a clean clone of commit 000ba3d with an empty `HOME` it passed 6 of 6 steps,
-which took 9 minutes 12 seconds after the package install.
+a clean clone of commit 777dd33 with an empty `HOME` it passed 6 of 6 steps,
+which took about 10 minutes after the package install. That clone stood
+outside the project's parent folder, so the sign-off command reported its
+lock comparison as not applicable there.
 
 | Command | Result |
 |---|---|
@@ -153,13 +170,13 @@ which took 9 minutes 12 seconds after the package install.
 | `make synth-units` | each unit synthesized alone, with cells, flops, gates and area by unit |
 | `make finish` | routed layout after both ECO stages, DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
 | `make views` | hand-off views in `build/views/`, each read back by the tool that takes it (see `doc/integration.rst`) |
-| `make signoff LAYOUT_RUN=R18` | the whole sign-off run, then every own check below, each run even when another fails |
+| `make signoff LAYOUT_RUN=R20` | the whole sign-off run, then every own check below, each run even when another fails |
 | `make em` | current density of the power grid against the technology LEF |
 | `make scan-shift` | patterns shifted through the four scan chains of the routed netlist |
 | `make xcheck` | four-state check that no output is unknown after reset |
-| `make bus-report LAYOUT_RUN=R18` | the routed long buses against the bus plan, naming the run and commit |
-| `make pad-list LAYOUT_RUN=R18` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
-| `make check-floorplan` | utilization, notch and its supplies, pads against the pad list, macros, clock gates, layers and scan chains of the placed design |
+| `make bus-report LAYOUT_RUN=R20` | the routed long buses against the bus plan, naming the run and commit |
+| `make pad-list LAYOUT_RUN=R20` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
+| `make check-floorplan` | utilization, notch and its supplies, pads against the pad list, macros, clock gates and scan chains of the placed design; with `ROUTE_CHECK=1 ROUTED_DEF=build/pnr/6_final.def`, as `make signoff` runs it, also the notch wires, the signal layers and the global-route overflow of the routed layout |
 | `make bench` | every bench run in the simulator |
 | `make bench-misses` | the bench runs that hold a listed miss, if any; no miss is listed now, and it says so |
 | `make collide-probes` | the collide run with probes bound inside the core that confirm each collision fell in one cycle |
