@@ -328,7 +328,33 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 signoff: finish
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) -k em scan-shift xcheck bus-report check-floorplan ROUTE_CHECK=1 ROUTED_DEF=$(FINAL_DEF)
+	$(MAKE) -k em scan-shift xcheck bus-report clock-trees check-floorplan ROUTE_CHECK=1 ROUTED_DEF=$(FINAL_DEF)
+
+# Clock trees of the routed layout against their plan
+# Each mode and corner is timed in a session of its own, on the hand-off
+# netlist and that corner's parasitics; doc/clock_plan.csv holds the bounds.
+CLOCK_DIR := $(BUILD)/clock_trees
+CLOCK_MODES := func shift
+CLOCK_CORNERS := slow fast
+CLOCK_PLAN := doc/clock_plan.csv
+
+.PHONY: clock-trees
+clock-trees: $(VIEWS_DIR)/apurimac.v $(foreach corner,$(CLOCK_CORNERS),$(VIEWS_DIR)/apurimac_$(corner).spef)
+	@command -v sta > /dev/null || { echo "clock trees: the static timer sta is not installed" >&2; exit 1; }
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	    for corner in $(CLOCK_CORNERS); do \
+	        CLOCK_NETLIST=$(abspath $(VIEWS_DIR)/apurimac.v) CLOCK_SPEF=$(abspath $(VIEWS_DIR))/apurimac_$$corner.spef \
+	        CLOCK_SDC=$(abspath constraints)/$$mode.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	        CLOCK_PLAN=$(abspath $(CLOCK_PLAN)) CLOCK_REPORT=$(abspath $(CLOCK_DIR))/$${mode}_$$corner.csv \
+	            sta -no_splash -exit scripts/check_clock_trees.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep '^clock trees:' $(CLOCK_DIR)/$${mode}_$$corner.log || status=1; \
+	        tail -1 $(CLOCK_DIR)/$${mode}_$$corner.log | grep -qx "clock trees: PASS $$mode $$corner" || status=1; \
+	    done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "clock trees: PASS"; else echo "clock trees: FAILED, see $(CLOCK_DIR)" >&2; fi; \
+	exit $$status
 
 # Current density of the power grid, from the sign-off run's drop analysis
 em:

@@ -231,6 +231,163 @@ delivers the 512 beats of a line in 5,120 ns, or 732 core cycles, so a line
 is bound by the link and the core's own rate only decides how much of the line
 period its work takes.
 
+Clock trees
+-----------
+
+The clock trees are planned here and built by the layout flow
+(``flow/cts.tcl``). ``make clock-trees``, which ``make signoff`` runs, holds
+the routed and extracted layout to the bounds below (``doc/clock_plan.csv``).
+It times each mode at the slow and the fast corner in a session of its own,
+and measures the arrival of each clock's rising edge at every sink, from the
+clock's pin, as the mean of the early and late arrival (the constraints'
+derates of 0.95 and 1.05 make these differ). A sink is the clock pin of a
+register, a lockup latch or an SRAM; clock gates and clock muxes are nodes
+of the tree and not sinks. Insertion is the latest arrival and skew the
+latest less the earliest, over one tree.
+
+Structure
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Tree
+     - Root
+     - Sinks and where they stand
+   * - ``clk_core``
+     - pad ``clk_core``, at the south edge
+     - 10,242 registers and the 11 SRAMs' ``A_CLK`` in every region of the
+       core; 5,770 of the registers lie behind 318 clock gates, mostly
+       ``u_run_labeler`` in CL and the west column (269 gates in all) and
+       ``u_obj_accum`` in CO (12 gates)
+   * - ``pix_clk``
+     - ``u_clk_rst.u_pix_clk_mux``: pad ``pix_clk`` in func, ``clk_core``
+       in shift
+     - 2,235 registers of ``u_pix_rx`` and the pixel reset synchronizer in
+       the west column by the pixel pads, 2,204 of them behind the FIFO's 131
+       entry and pointer gates
+   * - ``ring_clk``
+     - ``u_clk_rst.u_ring_clk_mux``: pad ``ring_clk`` in func, ``clk_core``
+       in shift
+     - 121 registers of ``u_ring_if`` and the ring reset synchronizer under
+       the ring pads at the north edge, 98 of them behind 4 gates
+   * - ``valve_div``
+     - ``u_clk_rst.u_valve_clk_mux``: the divider register
+       ``u_clk_rst.valve_div_q`` in func, ``clk_core`` in shift
+     - 18 lane, latch and handshake registers of ``u_valve_scan`` and the
+       valve reset synchronizer by the valve pads; the same net leaves as
+       ``valve_clk``
+
+The counts are those of the layout of R24. ``scan_clk`` is ``clk_core`` in
+shift mode and reaches every sink through the three muxes. ``valve_clk`` is
+a forwarded copy of ``valve_div`` and has no sink.
+
+The tree builder starts at the ``clk_core`` pad and follows the clock through
+buffers, clock gates and the muxes' test inputs, so the whole chip is one
+tree in shift mode and is balanced there: each gated branch against the
+ungated registers and the SRAMs, and the branches below the three muxes
+against the rest of ``clk_core``. The gates stand in their units among the
+registers that they clock, and the builder makes up their branches' depth on
+the ungated side. No sink is clocked early or late for a data path: the tree
+is built without looking at the data paths, so the SRAMs, whose read paths
+are the longest of the chip, take the clock with the registers. Below each
+mux, ``pix_clk``, ``ring_clk`` and ``valve_div`` are the same branches in
+func mode, so each stays balanced in itself; in func mode ``pix_clk`` and
+``ring_clk`` enter the mux from their own pads, and their insertion is that
+of their pad's path to the mux and the branch.
+
+One skew is kept on purpose. In func mode ``valve_div`` starts at the
+divider register, whose clock-to-output would put the valve registers after
+the ``clk_core`` registers (2.4 ns at the slow corner in a trial tree on the
+placement of R19). The paths from ``clk_core`` registers into the valve
+registers (the lane data and the frame handshake of ``u_valve_scan``) would
+then need that much hold delay. The flow therefore moves the divider beside
+the mux and clocks both divider registers (``valve_div_q`` and
+``divide_phase_q``) from a net of the ``clk_core`` tree about one
+clock-to-output ahead of the others, chosen by measuring the two means
+(``flow/clock_balance.tcl``). The divider registers' only data paths run
+between themselves and along the scan chain, whose shift hold the shift-mode
+repairs cover.
+
+Bounds
+~~~~~~
+
+The bounds are derived as follows.
+
+- Skew within a tree, slow corner: at most 0.35 ns, 5% of the ``clk_core``
+  period. The setup uncertainty of 0.2 ns covers jitter; skew is spent on
+  top of it by every path of the domain, so it is held to a share of the
+  period that the worst paths can carry (the layout's setup slack is about
+  a quarter of a nanosecond), and under the 0.5 ns that the sign-off allows
+  the port registers of a clock around its mean.
+- Skew within a tree, fast corner: at most 0.20 ns. The tree's cell delays
+  at the fast corner are 0.43 of the slow corner's (mean ``clk_core``
+  insertion 1.132 against 2.639 ns in R24), which takes 0.35 ns to 0.15 ns;
+  the wires do not scale alike, and the bound keeps 0.05 ns for them. Hold
+  is decided at this corner, and each 0.1 ns of skew there is hold delay on
+  the short paths of the domain.
+- ``clk_core`` insertion: at most 3.0 ns at the slow corner and 1.4 ns at the
+  fast one. The derates of 5% either way act on the part of the launch and
+  capture branches that they do not share; with 3.0 ns of insertion that is
+  at most 0.3 ns, inside the skew bound. No port budget counts from the
+  ``clk_core`` registers: its inputs and ``fault`` are bounded with
+  ``set_max_delay -ignore_clock_latency``.
+- ``pix_clk`` and ``ring_clk`` insertion: at most 2.2 ns at the slow corner
+  and 1.0 ns at the fast one. Their port budgets count from the clock pins
+  (section Clocks), so insertion at the port registers is delay that the
+  input paths must make up for hold at the fast corner (the pixel inputs may
+  change 0.5 ns after the pin's edge) and that the ring outputs lose for
+  setup. The bounds are those of a balanced branch from the pad through the
+  mux, with no cell added for delay; the sign-off also holds the port
+  registers within 0.5 ns (``pix_clk``) and 1.2 ns (``ring_clk``) of their
+  clock's mean.
+- ``valve_div``: the ``clk_core`` bounds, and its mean within 0.15 ns of the
+  ``clk_core`` mean at the slow corner and 0.10 ns at the fast one, so that
+  the synchronous paths between the two need no more hold delay than those
+  inside ``clk_core``. Its outputs and ``valve_clk`` leave from one net and
+  are checked against each other at the pins within 3 ns.
+- Divider registers: insertion at most 2.0 ns at the slow corner and 0.9 ns
+  at the fast one, which keeps them ahead of the ``clk_core`` registers by
+  about their clock-to-output; they form a group of their own in the check.
+- Shift mode: every tree of ``scan_clk`` meets the bounds of ``clk_core``,
+  and the means of the ``pix_clk``, ``ring_clk`` and ``valve_div`` trees lie
+  within 0.30 ns (slow) and 0.15 ns (fast) of the ``clk_core`` mean. Over
+  all sinks the skew is at most 0.50 ns (slow) and 0.25 ns (fast). The
+  lockup latches between the chains' domains stay, so a chain does not rely
+  on that balance for hold.
+
+Figures of the layout of R24 (views' parasitics; ``runs/clock_trees.rst``
+has both modes and the layout of R19 before the change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, func
+     - Sinks
+     - Slow: insertion min / mean / max, skew (ns)
+     - Fast: insertion max, skew (ns)
+   * - ``clk_core``
+     - 10,242
+     - 2.474 / 2.639 / 2.762, 0.288
+     - 1.219, 0.165
+   * - divider
+     - 1
+     - 1.645
+     - 0.719
+   * - ``pix_clk``
+     - 2,235
+     - 1.778 / 1.950 / 1.999, 0.220
+     - 0.848, 0.087
+   * - ``ring_clk``
+     - 121
+     - 1.489 / 1.566 / 1.638, 0.149
+     - 0.681, 0.070
+   * - ``valve_div``
+     - 18
+     - 2.578 / 2.606 / 2.621, 0.042
+     - 1.121, 0.017
+
 Resets and modes
 ----------------
 
