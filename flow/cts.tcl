@@ -8,64 +8,28 @@ set_routing_layers -signal $signal_layers
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
 
-# Find the roots of the trees
-# Every clock pin is traced back through buffers, inverters and clock gates
-# to the pad or clock mux that drives it. Each mux output gets a tree of its
-# own, because the tree builder would otherwise run clk_core through the muxes
-# into one tree with the three other domains. Clock gate outputs are listed
-# too, so that their registers get a tree. Clock pins tied off, such as the
-# SRAMs' BIST clocks, are left out.
-proc clock_tree_nets {} {
-    set roots {}
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isSequential] && ![$master isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isClocked]} {
-                continue
-            }
-            set net [$iterm getNet]
-            for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-                set driver NULL
-                foreach candidate [$net getITerms] {
-                    if {[$candidate isOutputSignal]} {
-                        set driver $candidate
-                    }
-                }
-                if {$driver eq "NULL"} {
-                    break
-                }
-                set source [$driver getInst]
-                set name [[$source getMaster] getName]
-                if {[string match sg13g2_tie* $name]} {
-                    break
-                }
-                if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
-                    set net [[$source findITerm A] getNet]
-                    continue
-                }
-                if {$name eq "sg13g2_slgcp_1"} {
-                    dict set roots [$net getName] 1
-                    set net [[$source findITerm CLK] getNet]
-                    continue
-                }
-                dict set roots [$net getName] 1
-                break
-            }
-        }
-    }
-    return [dict keys $roots]
-}
-set tree_nets [clock_tree_nets]
-puts "clock tree roots: [llength $tree_nets] $tree_nets"
-
 # Build the trees
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
+# The tree builder starts at the clock pads and follows the clocks through
+# buffers, clock gates and the test inputs of the three clock muxes, so that
+# clk_core is one tree over every register and SRAM of the chip, as in shift
+# mode, and the branches behind the clock gates are balanced against the
+# ungated registers and the SRAMs. Below each mux the pix_clk, ring_clk and
+# valve_div trees are those branches, so each is balanced in func mode too.
+# The tree is balanced without regard to the data paths (-no_timing): no sink
+# is clocked early or late on purpose, and the skew that the builder aims at
+# is cts_max_skew. The plan of the trees is in the specification (Clock trees).
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -no_timing -max_skew $cts_max_skew
+
+# Balance valve_div against clk_core in func mode
+source [file join $flow_dir clock_balance.tcl]
+set_propagated_clock [all_clocks]
+balance_valve_divider
+
+# Repeaters of the reset net, sized for their load
+source [file join $flow_dir reset_repeaters.tcl]
+rebuffer_reset u_pad_rst_n
 
 # Read the constraints again with the tree built
 # The port budgets count from the mean clock arrival at the registers, which

@@ -172,14 +172,15 @@ puts "eco: $balance_buffers clock buffers ahead of port registers"
 # routed round the strip's end at up to four times that estimate. Each net
 # whose routed path from its driver to a sink runs over long_wire_limit gets
 # repeaters at even steps along the path to its farthest sink, each driving
-# the sinks beyond its step.
+# the sinks beyond its step. Nets kept as built (dont_touch), such as the
+# reset chains of flow/reset_repeaters.tcl, are left as they are.
 source [file join $flow_dir wire_paths.tcl]
 set long_wire_limit 650.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc long_wire_candidate {net} {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getITermCount] < 2
-            || [string match clknet* [$net getName]]} {
+            || [string match clknet* [$net getName]] || [$net isDoNotTouch]} {
         return 0
     }
     set driver {}

@@ -23,7 +23,7 @@ $(GLOBAL_PLACE_DEF) $(GLOBAL_PLACE_NETLIST) $(PLACE_DEF) &: $(FLOORPLAN_DEF) \
 	$(LAYOUT_ENV) $(call layout,flow/place.tcl,$(PNR_DIR)/3_place.log)
 
 # Clock tree
-$(PNR_DIR)/4_1_cts.odb: $(PLACE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/cts.tcl)
+$(PNR_DIR)/4_1_cts.odb: $(PLACE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/reset_repeaters.tcl scripts/clock_sinks.tcl)
 	$(LAYOUT_ENV) $(call layout,flow/cts.tcl,$(PNR_DIR)/4_1_cts.log)
 
 # Hold repair of the shift mode

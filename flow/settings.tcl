@@ -181,6 +181,7 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+set cts_max_skew 0.3
 set hold_margin 0.1
 # Repair setup 0.25 ns short of the period: the flow's extraction read +0.17 ns
 # on a layout where sign-off's read -0.05 ns on two labeler paths.
