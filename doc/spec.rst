@@ -279,7 +279,7 @@ Structure
        valve reset synchronizer by the valve pads; the same net leaves as
        ``valve_clk``
 
-The counts are those of the layout of R24. ``scan_clk`` is ``clk_core`` in
+The counts are those of the layouts of R24 and R25. ``scan_clk`` is ``clk_core`` in
 shift mode and reaches every sink through the three muxes. ``valve_clk`` is
 a forwarded copy of ``valve_div`` and has no sink.
 
@@ -290,25 +290,39 @@ ungated registers and the SRAMs, and the branches below the three muxes
 against the rest of ``clk_core``. The gates stand in their units among the
 registers that they clock, and the builder makes up their branches' depth on
 the ungated side. No sink is clocked early or late for a data path: the tree
-is built without looking at the data paths, so the SRAMs, whose read paths
-are the longest of the chip, take the clock with the registers. Below each
+is built without looking at the data paths; the two sinks that are moved
+ahead of the rest afterwards are named below. Below each
 mux, ``pix_clk``, ``ring_clk`` and ``valve_div`` are the same branches in
 func mode, so each stays balanced in itself; in func mode ``pix_clk`` and
 ``ring_clk`` enter the mux from their own pads, and their insertion is that
 of their pad's path to the mux and the branch.
 
-One skew is kept on purpose. In func mode ``valve_div`` starts at the
-divider register, whose clock-to-output would put the valve registers after
-the ``clk_core`` registers (2.4 ns at the slow corner in a trial tree on the
-placement of R19). The paths from ``clk_core`` registers into the valve
-registers (the lane data and the frame handshake of ``u_valve_scan``) would
-then need that much hold delay. The flow therefore moves the divider beside
-the mux and clocks both divider registers (``valve_div_q`` and
-``divide_phase_q``) from a net of the ``clk_core`` tree about one
-clock-to-output ahead of the others, chosen by measuring the two means
-(``flow/clock_balance.tcl``). The divider registers' only data paths run
-between themselves and along the scan chain, whose shift hold the shift-mode
-repairs cover.
+Two skews are kept on purpose.
+
+The SRAMs are clocked about 0.7 ns (slow corner) ahead of the registers. Their
+read paths, from ``A_CLK`` through the clock-to-output of the SRAM into the
+read registers and the logic behind them, are the longest of the chip and
+gain that time. Their address, data and enable inputs ask up to 0.48 ns of
+hold at the fast corner (the kit's views); with the SRAMs balanced against
+the registers, hold repair put 1,335 delay cells on those inputs (run R25),
+and the paths from registers into the SRAMs have setup time to give. The
+flow (``flow/clock_balance.tcl``) gives each SRAM a clock buffer of its own
+on the net of the ``clk_core`` tree, within 1 mm of the SRAM, whose arrival
+comes nearest to the registers' mean less 0.7 ns, and moves a buffer that
+lands late one net further up.
+
+The valve divider register is clocked about one clock-to-output ahead of
+the other ``clk_core`` registers. In func mode ``valve_div`` starts at this
+register, whose clock-to-output would otherwise put the valve registers
+after the ``clk_core`` registers (2.4 ns at the slow corner in a trial tree
+on the placement of R19). The paths from ``clk_core`` registers into the
+valve registers (the lane data and the frame handshake of ``u_valve_scan``)
+would then need that much hold delay. The flow moves the divider register
+and the exclusive-or before it beside the mux and hangs its clock pin on the
+net of the ``clk_core`` tree that brings the two means together, chosen by
+measuring them. Its data paths are its own loop, the path from the phase
+register ``divide_phase_q`` (which gains setup time and loses no hold) and
+the scan chain through it, whose shift hold the shift-mode repairs cover.
 
 Bounds
 ~~~~~~
@@ -347,46 +361,29 @@ The bounds are derived as follows.
   the synchronous paths between the two need no more hold delay than those
   inside ``clk_core``. Its outputs and ``valve_clk`` leave from one net and
   are checked against each other at the pins within 3 ns.
-- Divider registers: insertion at most 2.0 ns at the slow corner and 0.9 ns
-  at the fast one, which keeps them ahead of the ``clk_core`` registers by
-  about their clock-to-output; they form a group of their own in the check.
-- Shift mode: every tree of ``scan_clk`` meets the bounds of ``clk_core``,
+- SRAMs: their mean 0.70 ns +-0.30 ahead of the ``clk_core`` registers'
+  mean at the slow corner and 0.30 ns +-0.15 at the fast one (the tree's
+  fast-to-slow ratio of 0.43), and within 0.50 ns (slow) and 0.25 ns (fast)
+  of each other. The lead is set to cover most of the inputs' hold at the
+  fast corner (0.30 ns there, against up to 0.48 ns that the pins ask); the
+  write and address paths into the SRAMs give that time up at the slow
+  corner, and the sign-off's setup slack is the test that they can. Each
+  SRAM's read and write paths go to its own registers, so the SRAMs'
+  spread counts only against those.
+- Divider register: insertion at most 2.0 ns at the slow corner and 0.9 ns
+  at the fast one, which keeps it ahead of the ``clk_core`` registers by
+  about its clock-to-output.
+- Shift mode: every tree of ``scan_clk`` meets the bounds of ``clk_core``
+  and the SRAMs and the divider those of func mode,
   and the means of the ``pix_clk``, ``ring_clk`` and ``valve_div`` trees lie
   within 0.30 ns (slow) and 0.15 ns (fast) of the ``clk_core`` mean. Over
-  all sinks the skew is at most 0.50 ns (slow) and 0.25 ns (fast). The
+  all sinks but the SRAMs and the divider the skew is at most 0.50 ns (slow)
+  and 0.25 ns (fast). The
   lockup latches between the chains' domains stay, so a chain does not rely
   on that balance for hold.
 
-Figures of the layout of R24 (views' parasitics; ``runs/clock_trees.rst``
-has both modes and the layout of R19 before the change):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tree, func
-     - Sinks
-     - Slow: insertion min / mean / max, skew (ns)
-     - Fast: insertion max, skew (ns)
-   * - ``clk_core``
-     - 10,242
-     - 2.474 / 2.639 / 2.762, 0.288
-     - 1.219, 0.165
-   * - divider
-     - 1
-     - 1.645
-     - 0.719
-   * - ``pix_clk``
-     - 2,235
-     - 1.778 / 1.950 / 1.999, 0.220
-     - 0.848, 0.087
-   * - ``ring_clk``
-     - 121
-     - 1.489 / 1.566 / 1.638, 0.149
-     - 0.681, 0.070
-   * - ``valve_div``
-     - 18
-     - 2.578 / 2.606 / 2.621, 0.042
-     - 1.121, 0.017
+The figures of each layout, both modes and both corners, with the layout of
+R19 before the change, are in ``runs/clock_trees.rst``.
 
 Resets and modes
 ----------------

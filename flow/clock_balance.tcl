@@ -11,23 +11,25 @@
 # clk_core into the valve registers that much hold.
 #
 # The step below, run once the tree is built:
-# 1. moves the divider (the two divider registers, the exclusive-or and the
-#    inverter between them) beside the valve clock mux, so that the divider
-#    drives the mux over a short wire, buffers the divider's other loads and
-#    gives the divider register and the mux their stronger sizes;
-# 2. hangs the clock pins of both divider registers on the net of the mux's
-#    test input (the phase register's pin, left on its old net 1.1 mm away,
-#    had a 161 ps clock slew at the typical corner in R24), measures the
-#    mean arrival of the clk_core registers and of the valve registers at
-#    the slow corner, and moves both pins up the clk_core tree, to the net
-#    whose arrival is nearest to making the two means equal. It measures
-#    again, moves once more if need be, and measures the result. The
-#    candidate nets are those above the mux's test input, near the mux.
+# 1. moves the divider register and the exclusive-or before it beside the
+#    valve clock mux, so that the divider drives the mux over a short wire,
+#    buffers the divider's other loads and gives the divider register and
+#    the mux their stronger sizes. The phase register stays where the placer
+#    put it, on its own leaf: moved with the divider but left on its old
+#    net 1.1 mm away, its clock pin had a slew of 161 ps at the typical
+#    corner (R24), and clocked with the divider it would be early too;
+# 2. hangs the divider's clock pin on the net of the mux's test input,
+#    measures the mean arrival of the clk_core registers and of the valve
+#    registers at the slow corner, and moves the pin up the clk_core tree,
+#    to the net whose arrival is nearest to making the two means equal. It
+#    measures again, moves once more if need be, and measures the result.
+#    The candidate nets are those above the mux's test input, near the mux.
 #
-# The two divider registers are then clocked about 1 ns before the other
-# clk_core registers at the slow corner. Their only data paths are between
-# themselves (the phase into the divider's exclusive-or) and the scan chain
-# through them, whose shift hold the shift-mode repairs cover.
+# The divider register is then clocked about 1 ns before the other clk_core
+# registers at the slow corner. Its data paths are its own loop through the
+# exclusive-or, the path from the phase register (which gains setup time and
+# loses none of its hold) and the scan chain, whose shift hold the shift-mode
+# repairs cover.
 
 source [file join [file dirname [file normalize [info script]]] .. scripts clock_sinks.tcl]
 
@@ -75,9 +77,8 @@ proc balance_mean {rows clock tree} {
 proc balance_valve_divider {} {
     set block [ord::get_db_block]
     set divider [balance_find_inst {u_clk_rst.valve_div_q*}]
-    set phase [balance_find_inst {u_clk_rst.divide_phase_q*}]
     set mux [balance_find_inst {u_clk_rst.u_valve_clk_mux.u_cell}]
-    set cluster [list $divider $phase [balance_driver_inst $divider D] [balance_driver_inst $phase D]]
+    set cluster [list $divider [balance_driver_inst $divider D]]
 
     # 1. The divider beside the mux
     set box [$mux getBBox]
@@ -117,7 +118,7 @@ proc balance_valve_divider {} {
     # load the trunk and delay the whole tree.
     set test_net [[$mux findITerm A1] getNet]
     set clock_pin [$divider findITerm CLK]
-    set clock_pins [list $clock_pin [$phase findITerm CLK]]
+    set clock_pins [list $clock_pin]
     foreach pin $clock_pins {
         $pin disconnect
         $pin connect $test_net
@@ -179,5 +180,168 @@ proc balance_valve_divider {} {
             $pin connect $best
         }
         puts [format "clock balance: divider clock moved to %s (%.3f ns, target %.3f ns)" [$best getName] $time $target]
+    }
+}
+
+# Clock the SRAMs early by sram_clock_lead
+# The SRAMs' input pins ask up to 0.48 ns of hold at the fast corner (the
+# kit's views), and with the SRAMs balanced against the registers (R25) hold
+# repair put 1,335 delay cells on the SRAMs' address, data and enable paths.
+# Their read paths are the longest of the chip and gain what the clock pin
+# is moved ahead, while the write and address paths into them have slack to
+# give. Each SRAM's clock pin therefore moves up the clk_core tree, within
+# sram_reach_um of the pin, to a buffer of its own on the net whose
+# slow-corner arrival, with that buffer and its wire, comes nearest to the
+# mean of the clk_core registers less sram_clock_lead. The buffer stands by
+# the net's driver: hung on the net directly, the SRAMs' long pin wires
+# slowed the nets' other registers by up to 0.6 ns in a trial. A buffer left
+# driving nothing is taken out.
+set sram_clock_lead 0.7
+set sram_clock_buffer sg13g2_buf_8
+set sram_reach_um 1000.0
+set sram_buffer_delay 0.15
+set sram_wire_delay 0.3
+
+proc balance_srams_early {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    set rows [clock_sinks::measure slow]
+    set values {}
+    foreach row $rows {
+        lassign $row name clock tree class arrival
+        if {$clock eq "clk_core" && $tree eq "clk_core" && $class in {ungated gated} && $arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    set core_mean [lindex [clock_sinks::figures $values] 2]
+    set target [expr {$core_mean - $::sram_clock_lead}]
+    puts [format "clock balance: SRAM clocks aimed at %.3f ns, %.3f ns ahead of the clk_core registers' mean" $target $::sram_clock_lead]
+    set emptied {}
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm A_CLK]
+        set pin_box [$clock_pin getBBox]
+        set choices {}
+        set net [$clock_pin getNet]
+        set old_net $net
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            set driver_inst [$driver getInst]
+            set master [[$driver_inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master]} {
+                break
+            }
+            set box [$driver_inst getBBox]
+            set reach [expr {(abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])) / double($dbu)}]
+            if {$reach > $::sram_reach_um} {
+                break
+            }
+            set time [clock_sinks::arrival clk_core [get_pins "[$driver_inst getName]/X"] slow]
+            if {$time ne ""} {
+                # The new buffer and its wire to the pin add about
+                # sram_buffer_delay and sram_wire_delay a millimetre
+                set expected [expr {$time + $::sram_buffer_delay + $::sram_wire_delay * $reach / 1000.0}]
+                lappend choices [list [expr {abs($expected - $target)}] $net $time]
+            }
+            set net [[$driver_inst findITerm A] getNet]
+        }
+        if {![llength $choices]} {
+            error "clock balance: no tree net within reach of [$inst getName]/A_CLK"
+        }
+        lassign [lindex [lsort -real -index 0 $choices] 0] gap best time
+        set before [clock_sinks::arrival clk_core [get_pins "[$inst getName]/A_CLK"] slow]
+        if {$best ne $old_net} {
+            # A buffer beside the chosen net's driver takes the SRAM's clock
+            # over the way to its pin, so that the net carries one more
+            # input and no long wire
+            foreach iterm [$best getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set box [[$iterm getInst] getBBox]
+                }
+            }
+            $clock_pin disconnect
+            $clock_pin connect $best
+            insert_buffer -buffer_cell $::sram_clock_buffer -load_pins [get_pins "[$inst getName]/A_CLK"] \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name sram_clock_buffer -net_name sram_clock_net
+            [$clock_pin getNet] setSigType CLOCK
+            if {[$old_net getITermCount] == 1} {
+                foreach iterm [$old_net getITerms] {
+                    lappend emptied [[$iterm getInst] getName]
+                }
+            }
+        }
+        puts [format "clock balance: %s clock from %.3f ns to a buffer on the net %s at %.3f ns" [$inst getName] $before [$best getName] $time]
+    }
+    if {[llength $emptied]} {
+        remove_buffers {*}$emptied
+        puts "clock balance: [llength $emptied] buffers left without a load taken out"
+    }
+
+    # A second round for SRAMs still later than the aim by over 0.15 ns:
+    # their buffer moves one net further up, beside that net's driver
+    estimate_parasitics -placement
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set time [clock_sinks::arrival clk_core [get_pins "[$inst getName]/A_CLK"] slow]
+        if {$time eq "" || $time < $target + 0.15} {
+            continue
+        }
+        set net [[$inst findITerm A_CLK] getNet]
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq "" || ![string match sram_clock_buffer* [$buffer getName]]} {
+            continue
+        }
+        set input [$buffer findITerm A]
+        set upper_driver ""
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set upper_driver [$iterm getInst]
+            }
+        }
+        if {$upper_driver eq "" || ![string match sg13g2_buf_* [[$upper_driver getMaster] getName]]} {
+            continue
+        }
+        set upper_net [[$upper_driver findITerm A] getNet]
+        set box ""
+        foreach iterm [$upper_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set box [[$iterm getInst] getBBox]
+            }
+        }
+        if {$box eq ""} {
+            continue
+        }
+        $input disconnect
+        $input connect $upper_net
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        puts [format "clock balance: %s clock at %.3f ns, its buffer moved up to the net %s" [$inst getName] $time [$upper_net getName]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    foreach inst [$block getInsts] {
+        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            puts [format "clock balance: %s clock at %.3f ns" [$inst getName] \
+                [clock_sinks::arrival clk_core [get_pins "[$inst getName]/A_CLK"] slow]]
+        }
     }
 }

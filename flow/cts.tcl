@@ -22,10 +22,11 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -no_timing -max_skew $cts_max_skew
 
-# Balance valve_div against clk_core in func mode
+# Balance valve_div against clk_core in func mode, and clock the SRAMs early
 source [file join $flow_dir clock_balance.tcl]
 set_propagated_clock [all_clocks]
 balance_valve_divider
+balance_srams_early
 
 # Repeaters of the reset net, sized for their load
 source [file join $flow_dir reset_repeaters.tcl]

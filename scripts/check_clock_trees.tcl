@@ -10,12 +10,15 @@
 #   insertion      the latest arrival at most insertion_max_ns
 #   skew           latest less earliest arrival at most skew_max_ns
 #   balance        where balanced_with names another group of the same clock
-#                  or of clk_core, the two means at most offset_max_ns apart
+#                  or of clk_core, this group's mean less that one's within
+#                  offset_max_ns of offset_ns
 # A group is a clock and the tree that feeds its sinks (clk_core, pix_clk,
 # ring_clk, valve_div), and for a clock that feeds several trees also "all",
-# every sink of the clock. A clock divider (a register whose output feeds a
-# clock mux) is clocked early on purpose, so that the tree below the mux
-# lines up with the others, and forms the group "divider" of its clock. A group that is
+# every sink of the clock but the groups below. A clock divider (a register
+# whose output feeds a clock mux) is clocked early on purpose, so that the
+# tree below the mux lines up with the others, and forms the group "divider"
+# of its clock; the SRAMs are clocked early on purpose for their read paths
+# and their inputs' hold, and form the group "sram". A group that is
 # measured but has no row, a row that finds no group, a sink without a clock
 # or an arrival, and a sink on no known tree all fail the check.
 #
@@ -59,7 +62,7 @@ foreach name {CLOCK_NETLIST CLOCK_SPEF CLOCK_SDC CLOCK_PLAN} {
 set plan [dict create]
 set channel [open $::env(CLOCK_PLAN)]
 set header {}
-set columns {mode corner clock tree min_sinks insertion_max_ns skew_max_ns balanced_with offset_max_ns}
+set columns {mode corner clock tree min_sinks insertion_max_ns skew_max_ns balanced_with offset_ns offset_max_ns}
 while {[gets $channel line] >= 0} {
     if {[string trim $line] eq "" || [string match #* $line]} {
         continue
@@ -84,8 +87,12 @@ while {[gets $channel line] >= 0} {
             fail_run "plan: $key is no number in line: $line"
         }
     }
-    if {[dict get $row balanced_with] ne "" && ![string is double -strict [dict get $row offset_max_ns]]} {
-        fail_run "plan: offset_max_ns is no number in line: $line"
+    if {[dict get $row balanced_with] ne ""} {
+        foreach key {offset_ns offset_max_ns} {
+            if {![string is double -strict [dict get $row $key]]} {
+                fail_run "plan: $key is no number in line: $line"
+            }
+        }
     }
     if {[dict get $row mode] eq $mode && [dict get $row corner] eq $corner} {
         set key "[dict get $row clock] [dict get $row tree]"
@@ -133,9 +140,10 @@ foreach row $rows {
         incr faults
         continue
     }
-    if {$class eq "divider"} {
-        # A divider is clocked early on purpose and has a row of its own
-        dict lappend groups "$clock divider" [list $arrival $name $class]
+    if {$class in {divider sram}} {
+        # A divider and the SRAMs are clocked early on purpose and have rows
+        # of their own
+        dict lappend groups "$clock $class" [list $arrival $name $class]
         continue
     }
     dict lappend groups "$clock $tree" [list $arrival $name $class]
@@ -199,9 +207,10 @@ foreach key [lsort [dict keys $groups]] {
                 lappend why "no group $other to balance against"
             } else {
                 set offset [expr {$mean - [dict get $means $other_key]}]
-                if {abs($offset) > [dict get $row offset_max_ns]} {
+                if {abs($offset - [dict get $row offset_ns]) > [dict get $row offset_max_ns]} {
                     set verdict MISS
-                    lappend why [format "mean %.3f ns off that of %s, over %.3f" $offset $other_key [dict get $row offset_max_ns]]
+                    lappend why [format "mean %.3f ns off that of %s, aimed at %.3f +-%.3f" $offset $other_key \
+                        [dict get $row offset_ns] [dict get $row offset_max_ns]]
                 }
             }
         }
