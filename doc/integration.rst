@@ -11,9 +11,9 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of run R19 (commit
-580f297, on the outline derived from the second freeze's cells), and each
-names the command that prints it.
+Figures taken from the layout come from the layout of run R27 (commit
+5dddd6a, with the clock trees of release 1.2, on the outline derived from the
+second freeze's cells), and each names the command that prints it.
 
 Supplies
 --------
@@ -48,8 +48,8 @@ the pad list, section Pins. Connect every supply pin.
 
 The sign-off (``make signoff``) computes the static drop of the core
 supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
-its pads. On the layout of R19 it finds 0.752% on VDD
-(9.03 mV) and 0.711% on VSS (8.53 mV), against a limit of 3%. The current of the pad cells is left
+its pads. On the layout of R27 it finds 0.721% on VDD
+(8.66 mV) and 0.762% on VSS (9.15 mV), against a limit of 3%. The current of the pad cells is left
 out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
 SRAM. Every pad was connected in this analysis, so it does not show what a
 missing pad would cost.
@@ -61,7 +61,7 @@ Power
 -----
 
 On the workload run of the sign-off testbench (825 us of traffic, every clock
-at its functional period) the layout of R19 takes 58.6 mW at
+at its functional period) the layout of R27 takes 56.7 mW at
 the typical corner (1.2 V, 25 C). The layout of run R7, before the register
 banks were given clock gates, took 87.7 mW on the workload run.
 
@@ -72,17 +72,17 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - Group
      - Power (mW)
    * - clock trees and gates
-     - 18.5
+     - 16.8
    * - registers and latches
-     - 31.3
+     - 31.2
    * - combinational logic
-     - 1.3
+     - 1.2
    * - SRAMs
      - 3.0
    * - pad cells
      - 4.5
    * - total
-     - 58.6
+     - 56.7
 
 Leakage is 0.02 mW of the total. The switching activity comes from a
 simulator run without cell delays, so glitch power is left out. No figure
@@ -161,7 +161,7 @@ pins.
      - ``clk_core`` clocks every register as ``scan_clk`` (40 ns). Every
        domain's reset comes straight from ``rst_n``, past its synchronizer,
        and ``ring_rst_n`` and the two reset bits of ``CONTROL`` are masked.
-       All 449 clock gates are open and the flops shift through their scan
+       All 453 clock gates are open and the flops shift through their scan
        inputs. ``valve_data[3:0]`` carry the chain outputs.
 
 ``test_mode`` selects the clocks through plain multiplexer cells
@@ -175,7 +175,7 @@ capture mode is constrained or signed off, so treat such patterns as
 untimed.
 
 Every bank of eight or more registers that loads under one enable is clocked
-through a clock gate of its own (``clk_gate``, instances ``u_gate_*``), 449 in
+through a clock gate of its own (``clk_gate``, instances ``u_gate_*``), 453 in
 all. The gate's test enable is ``scan_en``. With ``scan_en`` at 1 every gate
 is open, so every register takes a clock edge on every ``scan_clk`` cycle and
 the chains shift whatever the functional enables are. The tester therefore
@@ -209,7 +209,7 @@ synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 
 The placement step prints the chains as it stitches them (the lines that
 begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
-checks them on the placed layout. In R19 they read:
+checks them on the placed layout. In R27 they read:
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ Timing at sign-off
 ------------------
 
 The sign-off times both modes at the three corners on the extracted layout,
-with the margins of the constraints. On the layout of R19 the
+with the margins of the constraints. On the layout of R27 the
 worst slacks over register and output paths are:
 
 .. list-table::
@@ -302,32 +302,35 @@ worst slacks over register and output paths are:
      - Worst hold (ns)
    * - func
      - slow (1.08 V, 125 C)
-     - 0.245
-     - 0.373
+     - 0.251
+     - 0.389
    * - func
      - typical (1.2 V, 25 C)
-     - 1.861
-     - 0.211
+     - 1.841
+     - 0.220
    * - func
      - fast (1.32 V, -40 C)
-     - 2.160
-     - 0.124
+     - 2.153
+     - 0.129
    * - shift
      - slow
-     - 0.927
-     - 0.373
+     - 2.114
+     - 0.389
    * - shift
      - typical
-     - 4.458
-     - 0.211
+     - 5.222
+     - 0.220
    * - shift
      - fast
-     - 6.228
-     - 0.124
+     - 6.752
+     - 0.129
 
 The sign-off also gives the mean arrival of each clock at its registers,
-counted from its pin. The port registers of each clock must take the clock
-near this mean.
+counted from its pin (the ``clk_core`` row comes from ``make clock-trees`` and,
+at the typical corner, from the same measurement on the typical view; it
+leaves out the SRAMs and the valve divider, which are clocked early on
+purpose). The port registers of each clock must take the clock near this
+mean. The specification's section Clock trees gives the plan of the trees.
 
 .. list-table::
    :header-rows: 1
@@ -339,37 +342,37 @@ near this mean.
      - Fast (ns)
    * - ``pix_clk``
      - func
-     - 1.940
-     - 1.228
-     - 0.810
+     - 1.948
+     - 1.239
+     - 0.826
    * - ``ring_clk``
      - func
-     - 1.657
-     - 1.046
-     - 0.683
+     - 1.583
+     - 1.002
+     - 0.659
    * - ``clk_core``
      - func
-     - 3.528
-     - 2.245
-     - 1.504
+     - 2.655
+     - 1.693
+     - 1.142
    * - ``valve_div``
      - func
-     - 4.276
-     - 2.724
-     - 1.832
+     - 2.596
+     - 1.649
+     - 1.112
    * - ``scan_clk``
      - shift
-     - 3.709
-     - 2.358
-     - 1.579
+     - 2.641
+     - 1.683
+     - 1.135
 
 The sign-off limits how far the port registers of one clock take their
 clock from that mean: 0.5 ns for ``pix_clk``, 1.2 ns for
 ``ring_clk`` and ``scan_clk`` and 0.84 ns for ``valve_div``. On the layout of
-R19 the ten pixel port registers lie 0.088 ns from the mean at the slow
-corner (0.064 typical, 0.040 fast), after the ECO stage put a chain of clock
-buffers ahead of them, and the ring port registers 0.511 ns. In shift mode
-the port registers lie up to 0.724 ns from the mean of ``scan_clk``.
+R27 the ten pixel port registers lie up to 0.144 ns from the mean at the slow
+corner (0.092 typical, 0.054 fast), with no clock buffer added ahead of them,
+and the ring port registers 0.064 ns. In shift mode the port registers lie up
+to 0.216 ns from the mean of ``scan_clk``.
 
 Reserved notch for the valve-current monitor
 --------------------------------------------
@@ -379,7 +382,7 @@ the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
 blockage of the DEF keeps it and how the supplies reach it. The outline is
 derived from the second freeze's cells (specification, section Floorplan).
-In the final DEF of R19 the notch reads:
+In the final DEF of R27 the notch reads:
 
 .. list-table::
    :header-rows: 1

@@ -164,6 +164,10 @@ library and settings (``make synth-units``, on the RTL of commit 2c032ec).
      - 52,925
      - 51,014
 
+The netlist of the second freeze, which the layouts from R19 on are built
+from, holds 12,599 registers and 453 clock gates (``scripts/cell_classes.py``
+on the synthesis netlist); the table above is that of commit 2c032ec.
+
 The chip holds 188 cells more than its units without buffers and ties. The
 core's own 16-bit cycle counter and the logic between the units account for
 them, less what the whole synthesis saves across the unit borders.

@@ -273,6 +273,76 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 47.0%
      - 1,496,693
+   * - R21
+     - working tree after 367bc4f: one clock tree through gates and muxes, valve divider clocked early
+     - routed and filled, flow figures
+     - +0.256 (ECO)
+     - 0
+     - +0.128 (ECO)
+     - 1
+     - not recorded
+     - 47.0%
+     - 1,385,812
+   * - R22
+     - R21 with the rst_n repeaters rebuilt
+     - routed and filled, flow figures; the repairs strung buffers along the reset chain again
+     - +0.253 (ECO)
+     - 0
+     - +0.131 (ECO)
+     - not recorded
+     - not recorded
+     - 47.0%
+     - 1,387,269
+   * - R23
+     - R22 with the reset chain kept as built
+     - stopped in the ECO stage (RSZ-3017 on a kept net)
+     - -0.053 (before ECO)
+     - not recorded
+     - +0.112 (before ECO)
+     - not recorded
+     - not recorded
+     - 47.0%
+     - not recorded
+   * - R24
+     - R23, the ECO leaving kept nets alone
+     - whole sign-off up to ``mutants``, stopped before DRC and LVS; ``clocks`` FAIL (phase register clock slew 161 ps at typical)
+     - +0.266 (ECO)
+     - 0
+     - +0.128 (ECO)
+     - 0
+     - 0
+     - 47.0%
+     - 1,391,275
+   * - R25
+     - commit e44bdca: the phase register moved with the divider and clocked with it
+     - whole sign-off up to DRC, stopped before LVS; ``parasitics`` FAIL on one net of the scan-enable tree; ``clocks`` pass
+     - +0.299 (ECO)
+     - 0
+     - +0.128 (ECO)
+     - 0
+     - 0
+     - 47.0%
+     - 1,386,882
+   * - R26
+     - R25 with the pixel port registers at the middle of the FIFO's height
+     - stopped after placement: the move is 74 um
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R27
+     - commit 5dddd6a from a fresh clone: SRAMs clocked 0.7 ns ahead
+     - whole sign-off with ``--record`` and every own check, OPEN (routing top layer, a ``tool:`` row)
+     - +0.251 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - 0
+     - 0
+     - 47.0%
+     - 1,393,463
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -301,4 +371,6 @@ The records below describe the runs that decided something:
   fences that were tried and dropped, the Metal2 fill, the line timing of the labeler and the closing runs (runs B1 to
   B3, X1 to X3 and R15 to R18).
 - ``valve_phase.rst``: the valve_clk phase after reset and the check that answers the divider mutant.
+- ``clock_trees.rst``: the clock trees balanced through the gates, the SRAMs and the valve divider
+  clocked early on purpose, the reset repeaters, runs R21 to R27 and the figures before and after.
 - ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars.
