@@ -13,7 +13,8 @@ here in the specification (Apurimac-EJS specification).
 
 Figures taken from the layout come from the layout of run R27 (commit
 5dddd6a, with the clock trees of release 1.2, on the outline derived from the
-second freeze's cells), and each names the command that prints it.
+second freeze's cells), and each names the command that prints it. The
+release run R28 of release 1.2 built the same DEF.
 
 Supplies
 --------

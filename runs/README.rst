@@ -343,6 +343,16 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 47.0%
      - 1,393,463
+   * - R28
+     - commit 772a3cd, from a fresh clone, release 1.2
+     - whole sign-off and own checks, OPEN (routing top layer, a ``tool:`` row), every own check passing, the new clock-tree check among them, the same DEF as R27; then ``--release`` on the same build, FAIL on that row alone
+     - +0.251 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - 0
+     - 0
+     - 47.0%
+     - 1,393,463
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -372,5 +382,5 @@ The records below describe the runs that decided something:
   B3, X1 to X3 and R15 to R18).
 - ``valve_phase.rst``: the valve_clk phase after reset and the check that answers the divider mutant.
 - ``clock_trees.rst``: the clock trees balanced through the gates, the SRAMs and the valve divider
-  clocked early on purpose, the reset repeaters, runs R21 to R27 and the figures before and after.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars.
+  clocked early on purpose, the reset repeaters, runs R21 to R28 and the figures before and after.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, with the clock-tree check's lines of R19 and R27.

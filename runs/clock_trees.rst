@@ -3,7 +3,7 @@ Clock trees balanced through the gates, and release 1.2
 
 This record covers the change of the clock trees from one tree per gate and
 mux output to one tree balanced through the gates and the muxes (the
-specification's section Clock trees), the runs R21 to R27 that decided it,
+specification's section Clock trees), the runs R21 to R27 that decided it, the release run R28,
 and the figures before and after.
 
 Before: the layout of R19
@@ -282,3 +282,34 @@ what the plan gives it, the read paths' time and 919 fewer delay cells on
 the SRAMs' inputs; R25's sign-off was stopped before it wrote its report, so
 the two layouts' power was not compared.
 
+
+Release 1.2: run R28
+--------------------
+
+R28 cloned commit 772a3cd, which records R27's figures in
+``runs/signoff.csv``, into a fresh folder with an empty ``build/`` and
+``HOME``, and ran ``make signoff LAYOUT_RUN=R28``, then
+``signoff run --release`` on the same build. Its final DEF is byte for byte
+that of R27, and every figure of its sign-off report but the simulator's
+time equals R27's.
+
+- ``make signoff``: SIGNOFF OPEN, 29 checks passing, the lock and the record
+  (19 of 19 figures) among them; open: ``routing``, the ``tool:`` row of the
+  33 bond pads on TopMetal2 (``reports/r28_signoff.txt``).
+- Own checks, all passing: ``make clock-trees`` in func and shift at the slow
+  and fast corners (the figures above), ``make em`` (worst 0.305 of
+  1.0 mA/um on Metal1), ``make scan-shift`` (four chains, four patterns,
+  0 mismatches), ``make xcheck`` (0 unknown samples on the RTL and the
+  routed netlist), ``make bus-report`` (11 buses within the plan's margin;
+  the pixel data word 993.0 um against 815, 21.8% over, listed as open)
+  and ``make check-floorplan`` on the routed layout (utilization 47.0%, no
+  global-route overflow, nothing in the notch, no signal wire above
+  Metal5).
+- ``signoff run --release``: SIGNOFF FAIL with the same 29 checks passing;
+  under the release bars the open ``routing`` row fails
+  (``reports/r28_release.txt``).
+
+The verdict: release 1.2 is not signed off. Its open rows are
+``apurimac:routing:top_layer`` (a ``tool:`` row: 33 bond pads on TopMetal2
+counted as wires above Metal5; no signal wire lies above Metal5) and
+``bus_pixel_data_word`` (993.0 um against 815 um, three attempts missed).
