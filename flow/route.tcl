@@ -39,7 +39,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -congestion_iterations $global_route_rounds -allow_congestion -verbose
 write_guides $results_dir/5_1_grt.guide
 write_stage 5_1_grt
 
@@ -50,8 +50,10 @@ repair_design -max_wire_length $repeater_spacing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repaired.rpt
+# Route the repaired placement globally again, in full: an incremental route
+# of the repaired nets left 2 tracks over capacity in the centre of CL (run
+# P10), and a full route of the same placement left none.
+global_route -congestion_report_file $reports_dir/5_1_congestion_repaired.rpt -congestion_iterations $global_route_rounds -allow_congestion -verbose
 repair_antennas
 
 # Record the overflow that detailed routing starts from

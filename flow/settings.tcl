@@ -174,6 +174,24 @@ set sram_strap_offset 10.0
 # Placement
 set place_density 0.60
 set max_fanout 8
+# Planned regions that the placement holds, by the bus plan (Planned regions):
+# a name, the patterns of the unit's named cells, and the box in die
+# coordinates (x0 y0 x1 y1). The pixel front end spans the west column and is
+# centred on the pixel port registers (y 1,789.90). Its height holds the
+# FIFO's cells at the placement density: 150,811 um2 named and 29,074 um2 of
+# unnamed logic at global placement in R27, 179,885 / 0.60 / 535.68 = 559.7 um.
+set placement_regions {
+    pixel_front_end {{^u_core\.u_pix_rx\.}} {332.16 1510.05 867.84 2069.75}
+}
+# Nets whose fanout tree the placement builds again by halving, by name with
+# backslashes taken out: the bits of the pixel data word.
+set fanout_tree_nets {^u_core\.u_pix_rx\.data_q\[\d+\]$}
+# Boxes whose placement density is capped, in percent: the west column beside
+# rows T5 and T4, where every route between CL and the column's north half
+# passes the SRAMs' west edge (runs P6, P8).
+set density_limits {
+    {780.0 900.0 867.84 1250.0 40}
+}
 
 # Clock tree
 # The libraries' fanout limit of 8 binds the tree's leaves as well.
@@ -211,6 +229,10 @@ set strip_word_layers Metal4-Metal5
 # of what detailed routing can fill with any reserve. 0.4, 0.25 and 0.1 route
 # with no overflow before and after repair.
 set global_route_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+# Rounds of the global router against overflow. Left to end early, it
+# stopped after 18 rounds with 1 track still over, at the corner of row T3
+# and the west column, while the overflow was still falling (run R30).
+set global_route_rounds 50
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Read libraries, LEFs and a stage's database
