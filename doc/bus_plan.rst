@@ -7,7 +7,9 @@ logic that uses them run in the channels between the rows. This plan lists
 each bus that crosses more than a quarter of the core, as the RTL stands after
 its second freeze (commit 654243d, Apurimac-EJS specification, section
 Floorplan) and as the floorplan is built in run R19 (commit 580f297), with its
-register stations, route, planned length and repeater spacing. It answers the
+register stations, route, planned length and repeater spacing. The region of
+the pixel front end, and with it the lengths that start or end there, were
+derived again once the flow held that region (section Planned regions). It answers the
 Bus plan requirement (Apurimac-EJS requirements, section 5) and follows the
 Long buses section of the Apurimac-EJS architecture. After routing,
 ``make bus-report`` measures each bus against this plan.
@@ -76,8 +78,9 @@ The pixel data pads stand on the west edge from y 1,005 to 2,236, centred at
 1,620.5, and the valid and start-of-line pads stand north of them at 2,390
 and 2,544. The placement step stands the ten port registers of the pixel link
 (``data_q``, valid and start of line) together at the core's west edge, at
-the mean height of their pads, (352.16, 1,789.90). After legalization the bus
-report of R19 finds the drivers of ``data_q`` at (370, 1792).
+the mean height of their pads, (352.16, 1,789.90), and holds them there
+during global placement. After legalization the bus report of R19 finds the
+drivers of ``data_q`` at (370, 1792).
 
 Planned regions
 ---------------
@@ -90,18 +93,41 @@ and a band across CQ or CO is 501.14 um high, so a unit of A um2 takes
 A / 0.60 / 535.68 um of the column's height or A / 0.60 / 501.14 um of the
 channel's width.
 
-The flow fences no unit. On this outline, an experiment that fenced the pixel
-front end (the west column from y 1,364 to 1,877) and ``u_obj_decide``
-(x 1,648 to 1,820, y 1,250 to 1,711) as exclusive regions at a density of
-0.6 overflowed global routing by 29,885 tracks. The overflow was largest at
-x 300 to 900, y 1,800 to 1,900, and in the spine at y 1,700 to 1,900. The
-experiment was not committed. The plan therefore follows the placement that
-routing supports, and three units stand where the placement puts them rather
-than in the bands of the earlier outline's plan:
+The flow holds one unit in its region: the pixel front end, since the pixel
+data word fans out from the port registers to every FIFO entry and so
+measures the whole FIFO's spread. The region is inclusive (other cells may
+stand in it), and it holds the cells named in ``u_pix_rx`` together with the
+logic that synthesis left unnamed in it, every combinational cell whose
+inputs all come from the unit, chiefly the FIFO's read multiplexer and write
+decoder: 150,811 um2 named and 29,074 um2 unnamed at global placement in R27.
+The region spans the west column, is centred on the port registers and
+holds 179,885 um2 at 0.60. The runs that decided this are in the record of
+the runs (runs P1 to P10):
 
-- ``u_pix_rx`` lies north of the centre of the pixel data pads, and the run
-  extractor and the last-run table lie below it in the column. Its band
-  starts at the pad centre and runs north.
+- Left to the placer, the FIFO lay north of the port registers, from
+  y 1,697 to 2,234 at its 2nd and 98th percentiles, and the word ran
+  993.0 um against a bound of 815 (R27). Fixing the port registers before
+  global placement did not move it (P1).
+- An inclusive region of the named cells alone kept them in, but pushed the
+  unnamed read and write logic to the region's edges, and the wires between
+  overflowed global routing by 868 to 1,190 tracks (P2 to P4). With that
+  logic in the region, 6 tracks remained, at the column's east edge beside
+  rows T5 and T4 (P6). A cap of 40% on placement density in the column
+  beside those rows (x 780 to 867.84, y 900 to 1,250) cleared them (P8,
+  P10).
+- An earlier experiment on this outline fenced the front end (the west
+  column from y 1,364 to 1,877) and ``u_obj_decide`` (x 1,648 to 1,820,
+  y 1,250 to 1,711) as exclusive regions of their named cells, and
+  overflowed global routing by 29,885 tracks. A region for the last-run
+  table in its planned band, beside the front end's, overflowed by 3,738
+  tracks (P7), so the flow holds no other unit.
+
+The other units stand where the placement puts them. The run extractor's
+region below the front end is kept as the plan's figure for the run token
+stream and the line number, whose bounds are loose, but the placement of
+R33 puts ``u_run_extract`` east of the front end, at the column's edge and
+in the west end of CO (x 875 to 1,350, y 1,580 to 1,901):
+
 - ``u_obj_decide`` lies over the spine in CO. Its band is centred on the
   spine.
 - The close-record logic of ``u_obj_accum`` lies in CO around
@@ -120,14 +146,14 @@ than in the bands of the earlier outline's plan:
    * - Planned region
      - Cells (um2)
      - Extent
-   * - pixel front end: ``u_pix_rx``, west column north of the pixel data
-       pads' centre
-     - 150,811
-     - x 332.16 to 867.84, y 1,620.5 to 2,089.7 (469.2 um high)
+   * - pixel front end: ``u_pix_rx`` and its unnamed logic, west column,
+       centred on the pixel port registers; held by the flow
+     - 179,885
+     - x 332.16 to 867.84, y 1,510.05 to 2,069.75 (559.7 um high)
    * - ``u_run_extract``, west column below the front end, whose FIFO it
        reads
      - 14,187
-     - x 332.16 to 867.84, y 1,576.4 to 1,620.5 (44.1 um high)
+     - x 332.16 to 867.84, y 1,465.95 to 1,510.05 (44.1 um high)
    * - last-run table of ``u_run_labeler`` (``last_index`` and its gates),
        west column from row B1 up, beside CL
      - 137,414
@@ -256,7 +282,7 @@ placed. This plan gives both the same meaning.
        of ``u_run_labeler`` in CL
      - 1 (``token_*``)
      - west column on Metal4, then CL on Metal3
-     - 2,392
+     - 2,282
      - 2, at the west column edge and in CL
    * - pixel data word
      - 8
@@ -264,7 +290,7 @@ placed. This plan gives both the same meaning.
        entries of the pixel FIFO in the front end
      - 0
      - west column on Metal2 to Metal4
-     - 815
+     - 796
      - 1
    * - line number
      - 11
@@ -272,7 +298,7 @@ placed. This plan gives both the same meaning.
        ``u_run_extract`` in the west column, passing ``u_win_queue``
      - 0
      - along CQ on Metal3 and Metal5, then the west column on Metal4
-     - 2,843
+     - 2,953
      - 3
    * - index value
      - 8
@@ -316,14 +342,14 @@ Each length, from the figures above:
 - valve scan stream: from the centre of ``u_win_queue``'s region to the far
   corner of ``u_valve_scan``'s (2,581.12, 1,978.54), 846.6 + 250.6 =
   1,097.1.
-- run token stream: from the run extractor's centre (600.00, 1,598.4) down
+- run token stream: from the run extractor's centre (600.00, 1,488.0) down
   the west column and east along CL to CL's far corner (1,845.12, 451.42),
-  1,245.1 + 1,147.0 = 2,392.1.
+  1,245.1 + 1,036.6 = 2,281.7.
 - pixel data word: from the port registers (352.16, 1,789.90) to the front
-  end's far corner (867.84, 2,089.7), 515.7 + 299.8 = 815.5.
+  end's far corner (867.84, 2,069.75), 515.7 + 279.9 = 795.5.
 - line number: from the centre of ``u_valve_scan``'s region (2,522.3,
   2,229.11) west along CQ and down the west column to the run extractor's
-  far corner (332.16, 1,576.4), 2,190.1 + 652.8 = 2,842.8.
+  far corner (332.16, 1,465.95), 2,190.1 + 763.2 = 2,953.3.
 - index value: from CL's centre west into the west column and down to the
   far corner of the last-run table (332.16, 451.42), 1,034.4 + 263.8 =
   1,298.2.
