@@ -11,10 +11,11 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of run R27 (commit
-5dddd6a, with the clock trees of release 1.2, on the outline derived from the
+Figures taken from the layout come from the layout of run R33 (commit
+354668d, the layout of release 1.3: the clock trees of release 1.2 and the
+pixel front end held in its planned region, on the outline derived from the
 second freeze's cells), and each names the command that prints it. The
-release run R28 of release 1.2 built the same DEF.
+release run of release 1.3 is recorded in the project's runs.
 
 Supplies
 --------
@@ -49,8 +50,8 @@ the pad list, section Pins. Connect every supply pin.
 
 The sign-off (``make signoff``) computes the static drop of the core
 supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
-its pads. On the layout of R27 it finds 0.721% on VDD
-(8.66 mV) and 0.762% on VSS (9.15 mV), against a limit of 3%. The current of the pad cells is left
+its pads. On the layout of R33 it finds 0.71% on VDD
+(8.47 mV) and 0.71% on VSS (8.53 mV), against a limit of 3%. The current of the pad cells is left
 out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
 SRAM. Every pad was connected in this analysis, so it does not show what a
 missing pad would cost.
@@ -62,7 +63,7 @@ Power
 -----
 
 On the workload run of the sign-off testbench (825 us of traffic, every clock
-at its functional period) the layout of R27 takes 56.7 mW at
+at its functional period) the layout of R33 takes 57.4 mW at
 the typical corner (1.2 V, 25 C). The layout of run R7, before the register
 banks were given clock gates, took 87.7 mW on the workload run.
 
@@ -73,9 +74,9 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - Group
      - Power (mW)
    * - clock trees and gates
-     - 16.8
+     - 17.5
    * - registers and latches
-     - 31.2
+     - 31.3
    * - combinational logic
      - 1.2
    * - SRAMs
@@ -83,7 +84,7 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - pad cells
      - 4.5
    * - total
-     - 56.7
+     - 57.4
 
 Leakage is 0.02 mW of the total. The switching activity comes from a
 simulator run without cell delays, so glitch power is left out. No figure
@@ -210,7 +211,7 @@ synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 
 The placement step prints the chains as it stitches them (the lines that
 begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
-checks them on the placed layout. In R27 they read:
+checks them on the placed layout. In R33 they read:
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +292,7 @@ Timing at sign-off
 ------------------
 
 The sign-off times both modes at the three corners on the extracted layout,
-with the margins of the constraints. On the layout of R27 the
+with the margins of the constraints. On the layout of R33 the
 worst slacks over register and output paths are:
 
 .. list-table::
@@ -303,34 +304,34 @@ worst slacks over register and output paths are:
      - Worst hold (ns)
    * - func
      - slow (1.08 V, 125 C)
-     - 0.251
-     - 0.389
+     - 0.295
+     - 0.371
    * - func
      - typical (1.2 V, 25 C)
-     - 1.841
-     - 0.220
+     - 2.024
+     - 0.229
    * - func
      - fast (1.32 V, -40 C)
-     - 2.153
-     - 0.129
+     - 2.270
+     - 0.136
    * - shift
      - slow
-     - 2.114
-     - 0.389
+     - 2.050
+     - 0.371
    * - shift
      - typical
-     - 5.222
-     - 0.220
+     - 5.180
+     - 0.229
    * - shift
      - fast
-     - 6.752
-     - 0.129
+     - 6.723
+     - 0.136
 
 The sign-off also gives the mean arrival of each clock at its registers,
-counted from its pin (the ``clk_core`` row comes from ``make clock-trees`` and,
-at the typical corner, from the same measurement on the typical view; it
-leaves out the SRAMs and the valve divider, which are clocked early on
-purpose). The port registers of each clock must take the clock near this
+counted from its pin. For ``clk_core`` the sign-off's mean equals the mean
+that ``make clock-trees`` measures over the registers at the slow and the
+fast corner, which leaves out the SRAMs and the valve divider, clocked early
+on purpose. The port registers of each clock must take the clock near this
 mean. The specification's section Clock trees gives the plan of the trees.
 
 .. list-table::
@@ -343,37 +344,37 @@ mean. The specification's section Clock trees gives the plan of the trees.
      - Fast (ns)
    * - ``pix_clk``
      - func
-     - 1.948
-     - 1.239
-     - 0.826
+     - 2.012
+     - 1.280
+     - 0.851
    * - ``ring_clk``
      - func
-     - 1.583
-     - 1.002
-     - 0.659
+     - 1.658
+     - 1.055
+     - 0.700
    * - ``clk_core``
      - func
-     - 2.655
-     - 1.693
-     - 1.142
+     - 2.594
+     - 1.658
+     - 1.122
    * - ``valve_div``
      - func
-     - 2.596
-     - 1.649
-     - 1.112
+     - 2.593
+     - 1.658
+     - 1.125
    * - ``scan_clk``
      - shift
-     - 2.641
-     - 1.683
-     - 1.135
+     - 2.582
+     - 1.650
+     - 1.115
 
 The sign-off limits how far the port registers of one clock take their
 clock from that mean: 0.5 ns for ``pix_clk``, 1.2 ns for
 ``ring_clk`` and ``scan_clk`` and 0.84 ns for ``valve_div``. On the layout of
-R27 the ten pixel port registers lie up to 0.144 ns from the mean at the slow
-corner (0.092 typical, 0.054 fast), with no clock buffer added ahead of them,
-and the ring port registers 0.064 ns. In shift mode the port registers lie up
-to 0.216 ns from the mean of ``scan_clk``.
+R33 the ten pixel port registers lie up to 0.036 ns from the mean at the slow
+corner (0.034 typical, 0.025 fast), with no clock buffer added ahead of them,
+and the ring port registers 0.068 ns. In shift mode the port registers lie up
+to 0.093 ns from the mean of ``scan_clk``.
 
 Reserved notch for the valve-current monitor
 --------------------------------------------
@@ -383,7 +384,7 @@ the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
 blockage of the DEF keeps it and how the supplies reach it. The outline is
 derived from the second freeze's cells (specification, section Floorplan).
-In the final DEF of R27 the notch reads:
+In the final DEF of R33 the notch reads:
 
 .. list-table::
    :header-rows: 1

@@ -1377,6 +1377,12 @@ the I/O cells.
        window stream, the stats word and the run and label stream
      - x 1,672.48 to 1,796.64
 
+The placement holds ``u_pix_rx`` and the logic that only it feeds in a band
+of the west column centred on the pixel port registers, y 1,510.05 to
+2,069.75, during global placement, so that the pixel data word reaches every
+FIFO entry within its planned length (Apurimac-EJS bus plan, section Planned
+regions). No other unit is held.
+
 Every SRAM stands in orientation N (pins down) or FS (pins up) with a 20 um
 halo, facing the channel that uses its words. The spine is 124.16 um wide.
 It took the width that this outline gained over the one before it, because

@@ -353,6 +353,66 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 47.0%
      - 1,393,463
+   * - P1 to P10
+     - working tree after 3317d56: the front end's region, the port registers fixed, lockup latches moved, density caps (``bus_front_end.rst``)
+     - global route after repair, stopped
+     - -0.87 to +0.66 (global route, flow)
+     - not recorded
+     - -0.07 to +0.10 (global route, flow)
+     - 0 to 4,200
+     - not recorded
+     - not recorded
+     - not recorded
+   * - R29
+     - working tree: P10 in the flow, with a full global route after repair
+     - finished, bus report: pixel data word 853.4 um
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+   * - R30
+     - R29 with eight-way buffer trees on the pixel data word
+     - finished, bus report: 1,887.4 um (tree buffers outside the region)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1
+     - not recorded
+     - not recorded
+     - not recorded
+   * - R31
+     - R30 with the region dropped after global placement and 50 router rounds
+     - finished, bus report: 886.2 um
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+   * - R32
+     - R31 with the trees built from the driver down
+     - finished, bus report: 812.9 um (the setup repair rebuilt part of the trees)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+   * - R33
+     - commit 354668d in the working checkout: the trees kept as built
+     - whole sign-off with ``--record`` and every own check, OPEN (routing top layer, a ``tool:`` row); pixel data word 726.0 um against 796
+     - +0.295 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - 0
+     - 0
+     - 47.1%
+     - 1,391,204
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -383,4 +443,6 @@ The records below describe the runs that decided something:
 - ``valve_phase.rst``: the valve_clk phase after reset and the check that answers the divider mutant.
 - ``clock_trees.rst``: the clock trees balanced through the gates, the SRAMs and the valve divider
   clocked early on purpose, the reset repeaters, runs R21 to R28 and the figures before and after.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, with the clock-tree check's lines of R19 and R27.
+- ``bus_front_end.rst``: the pixel front end held in its region and the pixel data word's buffer trees, runs P1
+  to P10 and R29 to R34, and release 1.3.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, with the clock-tree check's lines of R19 and R27.

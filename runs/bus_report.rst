@@ -1,11 +1,12 @@
 Long buses of the release layout
 ================================
 
-``make bus-report LAYOUT_RUN=R27`` ran on the routed layout of run R27 (a
-fresh clone of commit 5dddd6a, the layout of release 1.2), with the slow
-corner's SPEF view and ``constraints/func.sdc``. The
-plan is ``doc/bus_plan.csv`` (Apurimac-EJS bus plan, derived for the outline
-of commit 580f297). Lengths are routed lengths along the DEF wires, from the
+``make bus-report LAYOUT_RUN=R33 LAYOUT_COMMIT=354668d`` ran on the routed
+layout of run R33 (commit 354668d in the working checkout; the layout of
+release 1.3), with the slow corner's SPEF view and ``constraints/func.sdc``.
+The plan is ``doc/bus_plan.csv`` (Apurimac-EJS bus plan, derived for the
+outline of commit 580f297, with the pixel front end's region derived again
+at commit 354668d). Lengths are routed lengths along the DEF wires, from the
 driver to each bit's farthest sink through repeaters, and the planned length
 bounds that route (bus plan, section Buses). "run" is the longest wire
 between two repeaters, and slack is the worst setup slack through the bus at
@@ -13,58 +14,63 @@ the slow corner. The report is excerpted below as printed.
 
 ::
 
-    Long buses of the layout of commit 5dddd6a (run R27), /var/cache/apurimac/rel27/pnr/6_final.def
+    Long buses of the layout of commit 354668d (run R33), /var/cache/apurimac/s1/pnr/6_final.def
     bus                     nets width stations found  mean_um plan_um longest_um  run_um spacing_um repeaters slack_ns source       sink         verdict
     -----------------------------------------------------------------------------------------------------------------------------------------------------
-    outline word             768   256        1     1    492.5    1516     1281.0     646        800       987    0.766 (1735, 1481) (1808, 1463) ok
-    stats word               189    64        1     1   1419.0    1767     1709.0     649        800       308    0.281 (1274, 979)  (1409, 1448) ok
-    queue word read          576   192        1     1    561.8    1093      933.3     648        800       366    1.207 (1886, 2313) (1877, 2283) ok
-    queue word write-back    192   192        1     1    358.7    1094      979.7     605        800       388    4.552 (1927, 2318) (1910, 2313) ok
-    run and label stream      89    89        1     1     69.2    2231      793.4     645        800        34    0.727 (1123, 1355) (1143, 1364) ok
-    window stream             48    48        0     0     73.4    1136      499.0     450        800        53    1.817 (1626, 1902) (1622, 1914) ok
-    valve scan stream         12    12        0     0    200.8    1097      300.7     283        800        32    2.042 (1940, 2071) (1987, 2077) ok
-    run token stream         213    71        1     1    350.7    2392     2155.1     657        800       248    0.349 (953, 1421)  (1016, 1192) ok
-    pixel data word            8     8        0     0    993.0     815     1149.4     580        800       236    4.833 (370, 1792)  (641, 1968)  ok
-    line number               11    11        0     0   1051.9    2843     1512.4     648        800        39    1.559 (1258, 1529) (1279, 1580) ok
-    index value                8     8        0     0   1251.8    1298     1501.6     584        800       492    2.175 (830, 568)   (596, 923)   ok
+    outline word             768   256        1     1    493.1    1516     1377.7     648        800       547    1.168 (1735, 1481) (1792, 1495) ok
+    stats word               189    64        1     1   1411.3    1767     1785.4     645        800       324    0.798 (1274, 979)  (1427, 1544) ok
+    queue word read          576   192        1     1    572.0    1093      797.4     643        800       372    1.145 (1886, 2313) (1843, 2286) ok
+    queue word write-back    192   192        1     1    345.1    1094      890.6     623        800       356    4.432 (1893, 2312) (1887, 2311) ok
+    run and label stream      89    89        1     1     88.6    2231     1287.7     509        800        24    0.615 (1231, 1450) (1261, 1453) ok
+    window stream             48    48        0     0     49.5    1136      731.8     367        800        34    1.961 (1676, 2014) (1671, 2017) ok
+    valve scan stream         12    12        0     0    303.2    1097      468.1     422        800        19    2.302 (1841, 2071) (1930, 2077) ok
+    run token stream         213    71        1     1    414.6    2282     3364.8     643        800       281     0.65 (1111, 1614) (1134, 1325) ok
+    pixel data word            8     8        0     0    726.0     796      774.8     326        800       387    4.242 (365, 1790)  (590, 1790)  ok
+    line number               11    11        0     0   1028.1    2953     1295.9     601        800        40    1.015 (1401, 1726) (1407, 1769) ok
+    index value                8     8        0     0    937.2    1298     1058.6     413        800       483    2.538 (747, 808)   (550, 933)   ok
 
     bus                    planned_layers   found_layers                       unplanned              unused         over_sram_um           wire_by_layer
     -----------------------------------------------------------------------------------------------------------------------------------------------------
-    outline word           Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 7%, Metal3 11%, Metal4 21%, Metal5 61%
-    stats word             Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 13%, Metal3 24%, Metal4 26%, Metal5 37%
-    queue word read        Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 7%, Metal3 9%, Metal4 24%, Metal5 60%
-    queue word write-back  Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 25%, Metal4 22%, Metal5 45%
-    run and label stream   Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 21%, Metal3 49%, Metal4 20%, Metal5 10%
-    window stream          Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 31%, Metal3 27%, Metal4 40%, Metal5 1%
-    valve scan stream      Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 18%, Metal3 60%, Metal4 7%, Metal5 15%
-    run token stream       Metal3,Metal4    Metal2,Metal3,Metal4,Metal5        Metal2,Metal5          -              none                   Metal2 13%, Metal3 20%, Metal4 37%, Metal5 30%
-    pixel data word        Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 20%, Metal3 37%, Metal4 31%, Metal5 13%
-    line number            Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 11%, Metal3 21%, Metal4 36%, Metal5 32%
-    index value            Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 25%, Metal3 41%, Metal4 24%, Metal5 10%
+    outline word           Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 12%, Metal4 19%, Metal5 61%
+    stats word             Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 15%, Metal3 25%, Metal4 28%, Metal5 32%
+    queue word read        Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 7%, Metal3 7%, Metal4 24%, Metal5 62%
+    queue word write-back  Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 9%, Metal3 19%, Metal4 20%, Metal5 52%
+    run and label stream   Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 21%, Metal3 47%, Metal4 18%, Metal5 14%
+    window stream          Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 33%, Metal3 29%, Metal4 24%, Metal5 13%
+    valve scan stream      Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 13%, Metal3 36%, Metal4 6%, Metal5 45%
+    run token stream       Metal3,Metal4    Metal2,Metal3,Metal4,Metal5        Metal2,Metal5          -              none                   Metal2 12%, Metal3 18%, Metal4 43%, Metal5 27%
+    pixel data word        Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 22%, Metal3 43%, Metal4 27%, Metal5 8%
+    line number            Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 10%, Metal3 23%, Metal4 27%, Metal5 41%
+    index value            Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 30%, Metal3 46%, Metal4 23%, Metal5 2%
 
-    bus: PASS, 11 buses within the plan, layout of commit 5dddd6a (run R27)
+    bus: PASS, 11 buses within the plan, layout of commit 354668d (run R33)
 
 What it shows
 -------------
 
-Ten of the eleven buses lie within their planned length, and every planned
+All eleven buses lie within their planned length, and every planned
 register station is where the plan puts it. The pixel data word runs
-993.0 um against 815 um, 21.8% over, which is inside the report's 25%
-margin, so the report passes. Its 128 FIFO entries spread through the west
-column over 1,087 um of height, and the plan's band for ``u_pix_rx`` is sized
-from its named cells alone. This is listed in ``signoff/pending``. The worst
-slack is 0.281 ns, on the stats word, and no wire runs more than 657 um
-between repeaters, against 800 um in the plan.
+726.0 um on average against 796 um, its longest bit 774.8 um: the flow holds
+the pixel front end in its planned region during global placement and
+builds each bit's buffer tree from the driver down (``runs/bus_front_end.rst``).
+In release 1.2 (R27) it ran 993.0 um against the earlier bound of 815. The
+worst slack is 0.615 ns, on the run and label stream, and no wire runs more
+than 648 um between repeaters, against 800 um in the plan.
 
-The stats word is within its bound (1,419.0 um against 1,767). Its first
+The stats word is within its bound (1,411.3 um against 1,767). Its first
 stage ends at the close-record logic of ``u_obj_accum`` in CO, and none of
-its wire now crosses an SRAM (134 um on Metal5 in R20). The bounds of
-the buses that end over a whole channel (the run and label stream, the run
-token stream, the line number and the index value) are loose, so for them
-the report only catches a route off its planned path. Against release 1.1
-(R20) the buses' lengths moved by a few percent with the new clock trees and
-the layout that they gave; the index value grew from 1,150.6 to 1,251.8 um
-and the run token stream's longest bit fell from 3,053 to 2,155 um.
+its wire crosses an SRAM. The bounds of the buses that end over a whole
+channel (the run and label stream, the run token stream, the line number and
+the index value) are loose, so for them the report only catches a route off
+its planned path. The report compares a bus's mean with its bound: the run
+token stream's longest bit runs 3,364.8 um against its bound of 2,282 (R27:
+2,155.1 against 2,392), and the run and label stream's 1,287.7 um (R27:
+793.4). The run extractor stands east of its planned region in R33 (bus plan,
+section Planned regions).
+
+Release 1.2's layout (R27) was reported against the plan of release 1.1:
+the pixel data word ran 993.0 um against 815 and the stats word 1,419.0
+against 1,767.
 
 Release 1.1's layout was reported in run R19 (commit 580f297) with the same
 figures, first against the plan of the earlier outline, on which the stats
