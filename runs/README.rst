@@ -413,6 +413,16 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 47.1%
      - 1,391,204
+   * - R34
+     - commit d37c0d1, from a fresh clone, release 1.3
+     - whole sign-off and own checks, OPEN (routing top layer, a ``tool:`` row), every own check passing, the same DEF as R33; then ``--release`` on the same build, FAIL on that row alone
+     - +0.295 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - 0
+     - 0
+     - 47.1%
+     - 1,391,204
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no

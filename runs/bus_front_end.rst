@@ -213,3 +213,60 @@ What was not done, and what remains
 - Only the pixel data word gets the tree. The index value (8 bits to the
   255 entries of the last-run table) has the same shape and runs 937.2 um
   against its loose bound of 1,298 in R33; it was left to the repair.
+
+Release 1.3: R34
+----------------
+
+R33's sign-off ran with ``--record`` on the working checkout of commit
+354668d and wrote ``runs/signoff.csv``, which commit d37c0d1 (release 1.3)
+holds; its console lines are in ``reports/r33_signoff.txt``. It ended
+SIGNOFF OPEN with 28 checks passing and the routing top layer open, a
+``tool:`` row.
+
+The release run R34 cloned commit d37c0d1 into a fresh folder beside the
+locked limits, with an empty ``build/`` and ``HOME``, and ran
+``make signoff LAYOUT_RUN=R34``. Synthesis and the layout from the floorplan
+to the filled GDS gave the same DEF as R33, byte for byte. The sign-off
+ended SIGNOFF OPEN with 29 checks passing, the record among them (19 of 19
+figures within 2% of R33's), and the routing top layer open
+(``reports/r34_signoff.txt``). Every own check passed on that layout: the
+clock trees in both modes at both corners, the scan shift (four patterns
+through the four chains, 0 mismatches), the four-state check (0 unknown
+samples on the RTL and the routed netlist), the current density
+(worst 0.380 of 1.0 mA/um, Metal1), the floorplan check on the routed
+layout (40 items, utilization 47.1%, no global-route overflow) and the bus
+report (all eleven buses within the plan). Then ``signoff run --release`` on the same build, under whose bars an open item fails, ended SIGNOFF FAIL on that row alone, with the same 29 checks passing (``reports/r34_release.txt``).
+
+Figures of R33 and R34 against release 1.2 (R27), from the sign-off's
+report and ``scripts/cell_classes.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R27 (release 1.2)
+     - R33, R34 (release 1.3)
+   * - pixel data word, mean path to the farthest entry (um)
+     - 993.0 (bound 815)
+     - 726.0 (bound 796)
+   * - setup slack, slow corner (ns)
+     - +0.251
+     - +0.295
+   * - hold slack, all corners (ns)
+     - +0.129
+     - +0.136
+   * - workload power, clock (mW)
+     - 56.69, 16.79
+     - 57.39, 17.49
+   * - wire length (um)
+     - 4,682,710
+     - 4,818,228
+   * - standard cells, area (um2)
+     - 75,287, 1,393,447
+     - 75,314, 1,391,204
+   * - hold delay cells
+     - 3,368
+     - 3,808
+   * - IR drop, VDD and VSS
+     - 0.721%, 0.762%
+     - 0.71%, 0.71%

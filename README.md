@@ -8,115 +8,105 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 `apurimac`, in IHP SG13G2, with a core clock of 142.9 MHz at the slow corner,
 11 SRAMs and a QFN-64 pad ring.
 
-![Layout of run R27](doc/layout.png)
+![Layout of run R33](doc/layout.png)
 
 ## State of the design
 
-Release 1.2 is commit 772a3cd. Its release run R28 cloned that commit into a
+Release 1.3 is commit d37c0d1. Its release run R34 cloned that commit into a
 fresh folder with an empty `build/` and `HOME` and ran
-`make signoff LAYOUT_RUN=R28`: synthesis, the layout from floorplan to the
+`make signoff LAYOUT_RUN=R34`: synthesis, the layout from floorplan to the
 filled GDS, the sign-off command and the project's own checks, and then
 `signoff run --release` on the same build. **It is not signed off.** The
 sign-off ended SIGNOFF OPEN with 29 checks passing, the lock and the record
-of `runs/signoff.csv` (19 of 19 figures within 2% of R27's) among them, and
+of `runs/signoff.csv` (19 of 19 figures within 2% of R33's) among them, and
 one open item, the routing top layer, whose row is a `tool:` row. Under the
-release bars that open item fails, so the release run ended SIGNOFF FAIL with the same 29 checks passing
-(`runs/reports/r28_release.txt`).
-Every own check passed: the new clock-tree check in both modes at both
-corners, the scan shift simulation, the four-state check, the
-current-density check, the floorplan check on the routed layout and the bus
-report. One bus, the pixel data word, runs longer than its planned length,
-within the report's margin, and stays open after three attempts. R28 built
-the same DEF as R27, byte for byte.
+release bars that open item fails, so the release run ended SIGNOFF FAIL
+with the same 29 checks passing (`runs/reports/r34_release.txt`). Every own
+check passed: the clock-tree check in both modes at both corners, the scan
+shift simulation, the four-state check, the current-density check, the
+floorplan check on the routed layout and the bus report, now with all
+eleven buses within their plan. R34 built the same DEF as R33, byte for
+byte.
 
-Release 1.2 changes the clock trees (`doc/spec.rst`, section Clock trees;
-`runs/clock_trees.rst`). The trees were built as 457 separate trees, one for
-each clock-gate and clock-mux output, and the registers of one domain took
-their clock up to 3.2 ns apart. They are now one tree from the `clk_core` pad
-through the gates and the muxes' test inputs, balanced over every register,
-with two sinks clocked early on purpose: the SRAMs, 0.7 ns ahead for their
-read paths and their inputs' hold, and the valve divider, one clock-to-output
-ahead so that `valve_div` lines up with `clk_core`. The new own check
-`make clock-trees` holds both modes at the slow and fast corners to the plan
-`doc/clock_plan.csv`, and fails on the layout of R19. The `rst_n` path runs
-through six repeaters sized for their load instead of 23 buffers. Against
-R19, the layout holds 5,051 fewer standard cells and 3,368 hold delay cells
-instead of 8,325, and uses 1.86 mW less on the workload, with the setup and
-hold slack of both modes no lower.
+Release 1.3 closes the last bus over its plan. The pixel data word, which
+fans out from the pixel port registers to all 128 FIFO entries, ran 993 um
+to its farthest entry against a bound of 815 um in release 1.2. The flow now
+holds the pixel front end (`u_pix_rx` and the logic that only it feeds) in
+its planned band of the west column during global placement, with the port
+registers fixed beside their pads from the start, and builds each bit's
+buffer tree from the driver down, each buffer at the point of its group's
+box nearest to its parent, so that each bit's longest path runs within 7%
+of the straight distance to its farthest entry. The bus plan's region for the front end was derived again for
+the whole FIFO, centred on the port registers, which tightened the bound to
+796 um; the word now runs 726 um (`runs/bus_front_end.rst`,
+`runs/bus_report.rst`). Global routing ends with no overflow before and
+after repair.
 
-The figures below come from the layout of commit 5dddd6a, built from a fresh
-clone as run R27, whose sign-off with `--record` wrote `runs/signoff.csv`;
-R28 is the release run of the commit that records it.
+The figures below come from the layout of commit 354668d, built in the
+working checkout as run R33, whose sign-off with `--record` wrote
+`runs/signoff.csv`; R34 is the release run of the commit that records it.
 
-| Target (specification) | Limit | Release 1.2 (R27 and R28) |
+| Target (specification) | Limit | Release 1.3 (R33 and R34) |
 |---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.251 ns, hold slack +0.129 ns over both modes and all three corners |
-| Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift (shift setup slack +2.114 ns) |
-| Clock trees against their plan (`make clock-trees`) | `doc/clock_plan.csv` | pass in func and shift at both corners: `clk_core` registers within 0.278 ns (slow) and 0.134 ns (fast), insertion at most 2.77 ns; SRAMs 0.81 ns ahead; `valve_div` 0.06 ns ahead of `clk_core`; all `scan_clk` trees within 0.373 ns |
+| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.295 ns, hold slack +0.136 ns over both modes and all three corners |
+| Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift (shift setup slack +2.050 ns) |
+| Clock trees against their plan (`make clock-trees`) | `doc/clock_plan.csv` | pass in func and shift at both corners: `clk_core` registers within 0.302 ns (slow) and 0.126 ns (fast), insertion at most 2.763 ns; SRAMs 0.80 ns ahead; `valve_div` within 0.01 ns of `clk_core`; every `scan_clk` group within 0.363 ns |
 | Pixel inputs at the pins | valid 0.5 to 4.5 ns after `pix_clk` | constrained as given; `sdc` passes |
 | Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given; `sdc` passes |
-| Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met; port registers within 0.009 ns of their mean |
-| Port registers near their clock's mean arrival | 0.5 ns (pixel), 1.2 ns (ring) | pixel 0.144 ns, ring 0.064 ns at the slow corner |
+| Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met; port registers within 0.011 ns of their mean |
+| Port registers near their clock's mean arrival | 0.5 ns (pixel), 1.2 ns (ring) | pixel 0.036 ns, ring 0.068 ns at the slow corner |
 | Line throughput, worst 256-run line | 519 busy cycles | 518 (bench run workload) |
 | Close to last window written, 16-column object | 43 cycles | 41 (bench run latency) |
 | Queue read to write-back, back-to-back inserts | 5 cycles | 5 (bench run latency) |
 | Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 50,910 measured without buffers and ties, 53,337 with them; `size` passes against the locked 62,000 |
 | SRAMs | 11 | 11 |
-| Utilization on the L at RTL freeze | 47% | 47.0% at global placement (floorplan check, 47% +-0.5) |
+| Utilization on the L at RTL freeze | 47% | 47.1% at global placement (floorplan check, 47% +-0.5) |
 | Die area | at most 8,650,000 um2 (locked goal) | 2,933.76 x 2,933.28 um, 8,605,540 um2 |
 | Global-route overflow before detailed routing | none | 0 tracks (floorplan check, `route_overflow`) |
 | Lower-right third of the core empty, with supplies to its edge | no cell, wire or grid | empty; floorplan check passes on the routed DEF |
 | Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5 (floorplan check on the routed DEF); the sign-off's `routing` counts the 33 bond pads on TopMetal2, a `tool:` row |
-| Static IR drop per rail, fed at the pads | 3% | worst rail 0.76% (VSS) |
-| DC electromigration of the grid | technology LEF | worst 0.305 of 1.0 mA/um on Metal1 (`make em`); rails inside pad cells and SRAMs not judged |
+| Static IR drop per rail, fed at the pads | 3% | 0.71% on each rail |
+| DC electromigration of the grid | technology LEF | worst 0.380 of 1.0 mA/um on Metal1 (`make em`); rails inside pad cells and SRAMs not judged |
 | DRC with density, and LVS | clean, no waiver | DRC clean, LVS clean, 0 router markers |
 | Scan: four chains through every flop | pass | four chains of 3,149 to 3,150 flops (12,599 in all, 7 lockup latches), four patterns with 0 mismatches (`make scan-shift`) |
 | No unknown output after reset (four-state) | none | none on the RTL and the routed netlist (`make xcheck`) |
-| Long buses against the bus plan | plan | 10 of 11 buses within their planned length; the pixel data word runs 993 um against 815 (within the report's 25%, so `make bus-report` passes; listed as open) (`runs/bus_report.rst`) |
+| Long buses against the bus plan | plan | all 11 buses within their planned length; the pixel data word 726.0 um against 796 (`runs/bus_report.rst`) |
 | Coverage | 90% of lines and branches | 99.3% of lines, 97.5% of branches |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%); 18 of 20 in control logic (90%) |
 | Gate-level bench, equivalence, RTL match, crossings | pass | all pass: gate-level bench from four starts on both netlists, equivalence, RTL match, crossings, structure |
-| Workload power | | 56.7 mW at typical, 16.8 mW of it in the clock (R19: 58.6 and 18.5) |
+| Workload power | | 57.4 mW at typical, 17.5 mW of it in the clock (R27: 56.7 and 16.8) |
 
 Standard cells of the routed layout by class (`scripts/cell_classes.py` on
-`build/pnr/6_final.def` of R27, and on the synthesis netlist):
+`build/pnr/6_final.def` of each run, and on the synthesis netlist):
 
-| Class | Synthesis | R19 (release 1.1) | R27 (release 1.2) |
-|---|---|---|---|
-| logic | 37,858 | 41,608 | 41,286 |
-| registers and lockup latches | 12,599 | 12,606 | 12,606 |
-| clock gates | 453 | 453 | 453 |
-| clock buffers | 0 | 4,133 | 3,835 |
-| repeaters | 2,392 | 10,907 | 11,433 |
-| hold delay cells | 0 | 8,325 | 3,368 |
-| ties | 2 | 2,306 | 2,306 |
-| all standard cells | 53,304 | 80,338 | 75,287 |
-| standard-cell area (um2) | 998,346 | 1,496,677 | 1,393,447 |
+| Class | Synthesis | R19 (release 1.1) | R27 (release 1.2) | R33 (release 1.3) |
+|---|---|---|---|---|
+| logic | 37,858 | 41,608 | 41,286 | 41,240 |
+| registers and lockup latches | 12,599 | 12,606 | 12,606 | 12,606 |
+| clock gates | 453 | 453 | 453 | 453 |
+| clock buffers | 0 | 4,133 | 3,835 | 3,933 |
+| repeaters | 2,392 | 10,907 | 11,433 | 10,967 |
+| hold delay cells | 0 | 8,325 | 3,368 | 3,808 |
+| ties | 2 | 2,306 | 2,306 | 2,307 |
+| all standard cells | 53,304 | 80,338 | 75,287 | 75,314 |
+| standard-cell area (um2) | 998,346 | 1,496,677 | 1,393,447 | 1,391,204 |
 
 The sign-off's own cell figures count slightly differently (53,337 at
-synthesis and 75,290 placed in R27, fill and taps aside). `runs/README.rst`
-holds the table of runs, `runs/clock_trees.rst` the record of this release,
-and `runs/reports/r28_signoff.txt` the check lines of R28. Later commits change
-documents only.
+synthesis and 75,315 placed in R33, fill and taps aside). `runs/README.rst`
+holds the table of runs, `runs/bus_front_end.rst` the record of this
+release, and `runs/reports/r33_signoff.txt` and `runs/reports/r34_signoff.txt`
+the check lines of R33 and R34. Later commits change documents only.
 
 ### Open
 
-The rows of `signoff/pending`:
+The one row of `signoff/pending`:
 
 - `apurimac:routing:top_layer`: the sign-off's routing check counts the 33
   bond pads on TopMetal2 as wires above Metal5. This is a `tool:` row: no
   setting exempts a pad ring's terminals (signoff 1.6d, tried again on R15 to
-  R19, R27 and R28), and the floorplan check's item `routing_layers` on the
-  routed DEF stands in for the signal-layer limit (no signal wire above
+  R19, R27, R28, R33 and R34), and the floorplan check's item `routing_layers` on
+  the routed DEF stands in for the signal-layer limit (no signal wire above
   Metal5).
-- `bus_pixel_data_word`: the pixel data word runs 993 um on average to each
-  bit's farthest FIFO entry in R27 (1,006 in R19) against the bus plan's
-  815 um. The placer spreads the 128 entries through the west column over
-  1,087 um of height. Three attempts missed: fences for the front end on the
-  outline before and on this one overflowed global routing, and moving the
-  port registers to the middle of the FIFO's height moves them 74 um (R26).
-  What limits it is the west column's width of 536 um, shared with four
-  other units.
 
 The router estimates the centre of CL at 106% of what detailed routing can
 fill over 0.2% of the die; detailed routing clears it, but that crowding is
@@ -124,19 +114,46 @@ what limited the choice of the global-route reserve.
 
 Weaknesses noted in this release and left as they are:
 
-- 1,868 of the 3,368 hold delay cells serve scan data inputs alone: shift
-  hold between neighbouring flops with the flow's hold margin of 0.1 ns.
-- The SRAM lead of 0.7 ns cost repeaters on the paths into the SRAMs: R27
-  holds 1,479 more repeaters than R25, where the SRAMs were balanced, against
-  829 fewer hold delay cells.
+- Against R27 the layout uses 0.7 mW more on the workload (0.7 of it in the
+  clock), 3% more wire and 440 more hold delay cells; the clock trees were
+  built anew on the new placement and stay within their plan. The cause of
+  the clock's share was not traced.
+- The run token stream's longest bit runs 3,364.8 um against its bound of
+  2,282 um, and the run extractor stands east of its planned region; the
+  report judges a bus by its mean (414.6 um), and these bounds are loose.
+- The index value has the shape of the pixel data word (8 bits to 255
+  entries) and keeps the repair's trees: 937.2 um against its loose bound of
+  1,298 um.
+- 1,868 of the 3,368 hold delay cells of R27 served scan data inputs alone
+  (not counted again on R33): shift hold between neighbouring flops with the
+  flow's hold margin of 0.1 ns.
+- The SRAM lead of 0.7 ns costs repeaters on the paths into the SRAMs (R27
+  held 1,479 more repeaters than R25, where the SRAMs were balanced).
 - The clock-tree check measures on the hand-off views' parasitics (the open
-  extractor at nominal, scaled for the corners), not on the sign-off's; on
-  R19 it read the sign-off's, since R19's views were not kept.
-- The check's failing run is the layout of R19 (`runs/reports/r19_clock_trees.txt`);
-  no smaller case of its own is in `tests/`.
+  extractor at nominal, scaled for the corners), not on the sign-off's.
+- The clock-tree check's failing run is the layout of R19
+  (`runs/reports/r19_clock_trees.txt`); no smaller case of its own is in
+  `tests/`.
 - `duplicates` reports the two walks up the clock tree in
-  `flow/clock_balance.tcl` (the divider's and the SRAMs', 13 lines alike);
-  left as built, since the release layout was made with that script.
+  `flow/clock_balance.tcl` (13 lines alike), and the search for the port
+  registers of each pad in `flow/place.tcl` and `flow/eco.tcl` (8 lines);
+  left as built, since the release layout was made with those scripts.
+
+### Closed in release 1.3
+
+- The pixel data word within its plan: 726.0 um against 796 (993.0 against
+  815 in release 1.2). The pixel front end is held in its planned region
+  during global placement, with the logic that synthesis left unnamed in it;
+  the region is then dropped so that later buffers stand among its cells.
+  The port registers stand fixed beside their pads from the first placement,
+  lockup latches beside their launching flops, and each bit's buffer tree is
+  built from the driver down and kept as built above its leaves.
+- The bus plan's region for the front end derived again for the whole FIFO
+  and centred on the port registers (`doc/bus_plan.rst`, section Planned
+  regions).
+- Global routing: a density cap beside rows T5 and T4 where routes pass the
+  SRAMs' west edge, a full global route of the repaired placement and 50
+  router rounds leave no overflow before and after repair.
 
 ### Closed in release 1.2
 
@@ -224,10 +241,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on every core, the probe-based check of the collide run, the flow
 through global placement, the equivalence proof of the placed netlist against
 the RTL, the early sign-off of the placed design, and the floorplan check. On
-a clean clone of commit 5364779 inside the project's parent folder, with an
+a clean clone of commit d37c0d1 inside the project's parent folder, with an
 empty `HOME`, it passed 6 of 6 steps, the lock comparison among them, in
-about 12 minutes after the package install (the sign-off's checks took
-586 s of it, on cores shared with a release run).
+about 13 minutes after the package install (the sign-off's checks took
+676 s of it, on cores shared with the release run R34).
 
 | Command | Result |
 |---|---|
@@ -235,13 +252,13 @@ about 12 minutes after the package install (the sign-off's checks took
 | `make synth-units` | each unit synthesized alone, with cells, flops, gates and area by unit |
 | `make finish` | routed layout after both ECO stages, DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
 | `make views` | hand-off views in `build/views/`, each read back by the tool that takes it (see `doc/integration.rst`) |
-| `make signoff LAYOUT_RUN=R28` | the whole sign-off run, then every own check below, each run even when another fails |
+| `make signoff LAYOUT_RUN=R34` | the whole sign-off run, then every own check below, each run even when another fails |
 | `make em` | current density of the power grid against the technology LEF |
 | `make scan-shift` | patterns shifted through the four scan chains of the routed netlist |
 | `make xcheck` | four-state check that no output is unknown after reset |
-| `make bus-report LAYOUT_RUN=R28` | the routed long buses against the bus plan, naming the run and commit |
+| `make bus-report LAYOUT_RUN=R34` | the routed long buses against the bus plan, naming the run and commit |
 | `make clock-trees` | insertion and skew of every clock at every register, latch and SRAM clock pin, in func and shift at the slow and fast corners, against `doc/clock_plan.csv` |
-| `make pad-list LAYOUT_RUN=R28` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
+| `make pad-list LAYOUT_RUN=R34` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads against the pad list, macros, clock gates and scan chains of the placed design; with `ROUTE_CHECK=1 ROUTED_DEF=build/pnr/6_final.def`, as `make signoff` runs it, also the notch wires, the signal layers and the global-route overflow of the routed layout |
 | `make bench` | every bench run in the simulator |
 | `make bench-misses` | the bench runs that hold a listed miss, if any; no miss is listed now, and it says so |
