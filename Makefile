@@ -331,24 +331,35 @@ signoff: finish
 	$(MAKE) -k em scan-shift xcheck bus-report clock-trees check-floorplan ROUTE_CHECK=1 ROUTED_DEF=$(FINAL_DEF)
 
 # Clock trees of the routed layout against their plan
-# Each mode and corner is timed in a session of its own, on the hand-off
-# netlist and that corner's parasitics; doc/clock_plan.csv holds the bounds.
+# Each mode and corner is timed in a session of its own, on the routed netlist
+# and the sign-off run's parasitics of that corner. doc/clock_plan.csv holds
+# the bounds. The target has no layout prerequisite, because a layout rebuilt
+# here would no longer match the parasitics of the last sign-off run.
 CLOCK_DIR := $(BUILD)/clock_trees
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow fast
 CLOCK_PLAN := doc/clock_plan.csv
+CLOCK_SPEF_DIR := $(SIGNOFF_OUT)/parasitics
+CLOCK_SPEF_slow := $(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef
+CLOCK_SPEF_fast := $(CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef
 
 .PHONY: clock-trees
-clock-trees: $(VIEWS_DIR)/apurimac.v $(foreach corner,$(CLOCK_CORNERS),$(VIEWS_DIR)/apurimac_$(corner).spef)
+clock-trees:
 	@command -v sta > /dev/null || { echo "clock trees: the static timer sta is not installed" >&2; exit 1; }
+	@test -s $(FINAL_NETLIST) || { echo "clock trees: no routed netlist at $(FINAL_NETLIST)" >&2; exit 1; }
+	@$(foreach corner,$(CLOCK_CORNERS),test -s "$(CLOCK_SPEF_$(corner))" || \
+	    { echo "clock trees: no parasitics of corner $(corner) at '$(CLOCK_SPEF_$(corner))', which make signoff writes" >&2; exit 1; };)
+	@$(foreach corner,$(CLOCK_CORNERS),test "$(CLOCK_SPEF_$(corner))" -nt $(FINAL_NETLIST) || \
+	    { echo "clock trees: $(CLOCK_SPEF_$(corner)) is older than $(FINAL_NETLIST), so it is of another layout" >&2; exit 1; };)
 	@mkdir -p $(CLOCK_DIR)
 	@status=0; \
 	for mode in $(CLOCK_MODES); do \
-	    for corner in $(CLOCK_CORNERS); do \
-	        CLOCK_NETLIST=$(abspath $(VIEWS_DIR)/apurimac.v) CLOCK_SPEF=$(abspath $(VIEWS_DIR))/apurimac_$$corner.spef \
+	    for entry in $(foreach corner,$(CLOCK_CORNERS),$(corner):$(abspath $(CLOCK_SPEF_$(corner)))); do \
+	        corner=$${entry%%:*}; \
+	        CLOCK_NETLIST=$(abspath $(FINAL_NETLIST)) CLOCK_SPEF=$${entry#*:} \
 	        CLOCK_SDC=$(abspath constraints)/$$mode.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	        CLOCK_PLAN=$(abspath $(CLOCK_PLAN)) CLOCK_REPORT=$(abspath $(CLOCK_DIR))/$${mode}_$$corner.csv \
-	            sta -no_splash -exit scripts/check_clock_trees.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	            sta -threads 2 -no_splash -exit scripts/check_clock_trees.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	        grep '^clock trees:' $(CLOCK_DIR)/$${mode}_$$corner.log || status=1; \
 	        tail -1 $(CLOCK_DIR)/$${mode}_$$corner.log | grep -qx "clock trees: PASS $$mode $$corner" || status=1; \
 	    done; \

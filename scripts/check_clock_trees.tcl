@@ -2,10 +2,10 @@
 #
 # Run by the static timer, one corner and one mode a session (with several
 # corners loaded, a generated clock's latency mixes them). It reads the routed
-# netlist, the parasitics of the corner, the constraints of the mode and the
-# plan of the trees, measures the arrival of every clock at every register
-# and SRAM clock pin (scripts/clock_sinks.tcl says how), and holds each group
-# of sinks to its row of the plan:
+# netlist, the sign-off run's parasitics of the corner, the constraints of the
+# mode and the plan of the trees, measures the arrival of every clock at every
+# register and SRAM clock pin (scripts/clock_sinks.tcl says how), and holds
+# each group of sinks to its row of the plan:
 #   sinks          at least min_sinks sinks in the group
 #   insertion      the latest arrival at most insertion_max_ns
 #   skew           latest less earliest arrival at most skew_max_ns
@@ -20,11 +20,14 @@
 # of its clock; the SRAMs are clocked early on purpose for their read paths
 # and their inputs' hold, and form the group "sram". A group that is
 # measured but has no row, a row that finds no group, a sink without a clock
-# or an arrival, and a sink on no known tree all fail the check.
+# or an arrival, and a sink on no known tree all fail the check. So do a name
+# of the parasitics that the netlist lacks and a net that they leave without
+# parasitics, unless the net has no wire: the pad ring, where the pad cells
+# abut their bond pads, and an output that drives nothing.
 #
 # Settings, from the environment:
 #   CLOCK_NETLIST  routed netlist
-#   CLOCK_SPEF     parasitics of the corner
+#   CLOCK_SPEF     parasitics of the corner, from the sign-off run
 #   CLOCK_SDC      constraints of the mode
 #   CLOCK_MODE     func or shift
 #   CLOCK_CORNER   slow or fast
@@ -113,7 +116,79 @@ foreach library [corner_libraries $corner] {
 }
 read_verilog $::env(CLOCK_NETLIST)
 link_design apurimac
-read_spef $::env(CLOCK_SPEF)
+
+# Read the parasitics and hold their names to the netlist
+sta::redirect_string_begin
+set failed [catch {read_spef $::env(CLOCK_SPEF)} result]
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+if {$failed} {
+    fail_run "parasitics: $::env(CLOCK_SPEF) could not be read: $result"
+}
+set unknown [regexp -all -line {^Warning \d+: .* not found\.$} $messages]
+if {$unknown} {
+    fail_run "parasitics: $unknown names of $::env(CLOCK_SPEF) are not in $::env(CLOCK_NETLIST)"
+}
+
+# Check that every net with a wire has parasitics
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set partial {}
+set section {}
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+        set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+        set expected($section) $count
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+        lappend $section $name
+    } elseif {[string trim $line] ne ""} {
+        fail_run "parasitics: cannot parse the annotation report line: $line"
+    }
+}
+foreach section {unannotated partial} {
+    if {![info exists expected($section)] || $expected($section) != [llength [set $section]]} {
+        fail_run "parasitics: the annotation report's count of $section drivers is missing or does not match its list"
+    }
+}
+set wireless 0
+set bare {}
+foreach name $unannotated {
+    if {[string first / $name] >= 0} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+        set net [get_nets -quiet $name]
+    }
+    if {$net eq ""} {
+        lappend bare $name
+        continue
+    }
+    set pins [get_pins -of_objects $net]
+    set pin_names [lmap pin $pins {get_property $pin name}]
+
+    # Accept a net of the pad ring: the pad cells abut their bond pads, so
+    # such a net holds only pins named pad and has no wire to extract.
+    set pad_ring [expr {[llength $pins] > 0 && [lsearch -not -exact $pin_names pad] < 0}]
+    set unloaded [expr {[llength $pins] == 1 && [get_ports -quiet [get_full_name $net]] eq ""}]
+    if {$pad_ring || $unloaded} {
+        incr wireless
+    } else {
+        lappend bare $name
+    }
+}
+set missing [expr {[llength $bare] + [llength $partial]}]
+foreach name [lrange [concat $bare $partial] 0 19] {
+    puts "clock trees: no parasitics on the net of $name"
+}
+if {$missing > 20} {
+    puts "clock trees: and [expr {$missing - 20}] nets more"
+}
+if {$missing} {
+    fail_run "parasitics: $missing nets of $::env(CLOCK_NETLIST) lack parasitics in $::env(CLOCK_SPEF) ([llength $partial] of them in part), besides $wireless without wire"
+}
+puts "clock trees: parasitics on every net but $wireless without wire"
+
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
