@@ -455,4 +455,6 @@ The records below describe the runs that decided something:
   clocked early on purpose, the reset repeaters, runs R21 to R28 and the figures before and after.
 - ``bus_front_end.rst``: the pixel front end held in its region and the pixel data word's buffer trees, runs P1
   to P10 and R29 to R34, and release 1.3.
+- ``releases.rst``: releases 1.0 to 1.3, their commits and release runs, what each
+  closed, and the standard cells by class of each release.
 - ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, with the clock-tree check's lines of R19 and R27.
