@@ -123,10 +123,18 @@ the runs (runs P1 to P10):
   tracks (P7), so the flow holds no other unit.
 
 The other units stand where the placement puts them. The run extractor's
-region below the front end is kept as the plan's figure for the run token
-stream and the line number, whose bounds are loose, but the placement of
-R33 puts ``u_run_extract`` east of the front end, at the column's edge and
-in the west end of CO (x 875 to 1,350, y 1,580 to 1,901):
+region below the front end is the plan's figure for the centre of the run
+token stream's source and for one end of the line number (section Ends of
+the channel buses), but the flow does not hold it, and the placement of R33
+puts ``u_run_extract`` east of the front end, at the column's edge and in
+the west end of CO. Its 227 named cells (14,192 um2) in the routed layout of
+R33 lie in x 859.7 to 1,385.3 and y 1,561.1 to 1,935.4, their centroid at
+(1,046.1, 1,683.5), and none of them in the region; 226 stand east of the
+west column. At global placement in R33 the named cells and their unnamed
+logic (697 cells, 18,280 um2, found as for the front end) had their centroid
+at (1,033.4, 1,675.2), none in the region. With its unnamed logic the unit
+would take 18,280 / 0.60 / 535.68 = 56.9 um of the column's height, not the
+44.1 um of its named cells in the table below.
 
 - ``u_obj_decide`` lies over the spine in CO. Its band is centred on the
   spine.
@@ -188,8 +196,10 @@ of the planned route from the centre of the source pins or of the source's
 region to the farthest point of the sink's region, measured in x and y along
 the route (through the spine where the route says so). It bounds the route
 of every bit, which ends at its own farthest sink, and the report compares it
-with the mean routed length of the bits to their farthest sinks. Where a bus
-has several source groups (one per SRAM), the longest group is given.
+with the longest bit of the bus (section Routed report). Where a bus has
+several source groups (one per SRAM), the longest group is given. Where a bus
+feeds several units, the farthest of them sets the length (section Ends of
+the channel buses).
 
 A station that stands on the route or in the sink's region adds nothing to
 the length. Where the station has a region of its own, the length is the sum
@@ -295,11 +305,14 @@ placed. This plan gives both the same meaning.
    * - line number
      - 11
      - ``line_now`` of ``u_valve_scan`` at the east end of CQ to
-       ``u_run_extract`` in the west column, passing ``u_win_queue``
+       ``u_run_extract`` in the west column, passing ``u_win_queue``, and
+       through the spine to the line-tick registers of ``u_run_labeler`` in
+       CL
      - 0
-     - along CQ on Metal3 and Metal5, then the west column on Metal4
-     - 2,953
-     - 3
+     - along CQ on Metal3 and Metal5, then the west column on Metal4;
+       down the spine on Metal4 into CL
+     - 3,412
+     - 4
    * - index value
      - 8
      - ``index_value`` of ``u_run_labeler`` in CL to the 255 entries of
@@ -348,16 +361,91 @@ Each length, from the figures above:
 - pixel data word: from the port registers (352.16, 1,789.90) to the front
   end's far corner (867.84, 2,069.75), 515.7 + 279.9 = 795.5.
 - line number: from the centre of ``u_valve_scan``'s region (2,522.3,
-  2,229.11) west along CQ and down the west column to the run extractor's
-  far corner (332.16, 1,465.95), 2,190.1 + 763.2 = 2,953.3.
+  2,229.11) west along CQ to the spine, down the spine and west along CL to
+  CL's far corner (888.00, 451.42), 1,634.3 + 1,777.7 = 3,412.0. The branch
+  to the run extractor, west along CQ and down the west column to its far
+  corner (332.16, 1,465.95), is 2,190.1 + 763.2 = 2,953.3 (section Ends of
+  the channel buses).
 - index value: from CL's centre west into the west column and down to the
   far corner of the last-run table (332.16, 451.42), 1,034.4 + 263.8 =
   1,298.2.
 
-The buses that start or end over a whole channel (run and label stream, run
-token stream, line number, index value) have loose bounds. For them the
-comparison catches only a route that leaves its planned path, such as one
-round an SRAM row instead of through the spine.
+Ends of the channel buses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four buses start or end over a whole channel or across the whole west
+column: the run and label stream, the run token stream, the line number and
+the index value. Their ends are taken here from the netlist rather than from
+the unit names of the table: the ends of a bus are the first registers that
+its bits reach, through any logic, grouped by unit. The netlist of R33 gives
+them; its connections do not depend on where the cells stand, and no routed
+or placed position enters a bound. Each bound then runs along the planned
+route from the centre of the source's planned region to the farthest point of
+the planned region of the farthest receiving unit (section Planned regions).
+A unit without a region of its own has its channel, as the plan gives it.
+Registers that a bus reaches back in its own source unit are local to the
+source's region and set no length, and a station in the sink's region adds
+nothing (above).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 36 16
+
+   * - Bus
+     - Source and its region
+     - Receiving units (first registers) and their regions
+     - Length (um)
+   * - run and label stream
+     - ``op_*`` registers of ``u_run_labeler``: CL
+     - the operation ring of ``u_obj_accum`` (176 registers of
+       ``queue_entry``): CO; 6 registers of the close-record logic: its
+       band in CO; the labeler's own state: CL, local
+     - 2,230.6
+   * - run token stream
+     - ``tok_*`` registers of ``u_run_extract``: its region below the front
+       end
+     - the token queue of ``u_run_labeler`` (140 registers) and its busy
+       counters: CL; 3 registers of ``u_obj_decide``: its band in CO; the
+       extractor's own registers, local; from the token queue (the
+       station, in CL) on, the labeler's state in CL
+     - 2,281.7
+   * - line number
+     - ``line_now`` of ``u_valve_scan``: its region at the east end of CQ
+     - ``u_run_extract`` (22 registers): its region; the line-tick and line
+       registers of ``u_run_labeler`` (21): CL; ``u_win_queue`` (11): its
+       region in CQ; ``u_obj_decide`` (1): its band in CO; ``u_ring_if``
+       (11): no planned place
+     - 3,412.0
+   * - index value
+     - ``index_value`` of ``u_run_labeler``: CL
+     - the last-run table (2,040 registers): its region in the west column
+     - 1,298.2
+
+The routes to the other receiving units are shorter:
+
+- run and label stream: from CL's centre through the spine to the far corner
+  of the close-record logic's band, (1,504.0, 1,731.24), 368.0 + 1,016.0 +
+  230.6 = 1,614.6, against 2,230.6 to CO's far corner.
+- run token stream: from the extractor's centre (600.00, 1,488.0) east into
+  CO to the far corner of ``u_obj_decide``'s band (1,813.7, 1,230.10),
+  1,213.7 + 257.9 = 1,471.6, against 2,281.7 to CL's far corner.
+- line number: 2,953.3 to the extractor's far corner (the bound of the
+  earlier plan, which named the extractor alone), 866.8 + 999.0 = 1,865.8 to
+  the far corner of ``u_obj_decide``'s band (1,655.5, 1,230.10), and
+  ``u_win_queue`` lies on the route. The labeler's line-tick registers in CL
+  are the farthest end, so the bound is 3,412.0 and no longer depends on the
+  extractor's region. ``u_ring_if`` has no planned place and is left out.
+- index value: the last-run table is its only receiving unit.
+
+Three of the four bounds are the figures of the earlier plan, and the line
+number's is longer, because its real ends include the labeler. The bounds stay
+loose wherever an end is a unit that holds a whole channel (``u_run_labeler``
+in CL, the outline logic of ``u_obj_accum`` in CO): the plan gives the
+operation ring, the token queue and the ``index_value`` register no region
+of their own, so the bound must reach the channel's far corner. A tighter
+bound needs such a region first, derived like the others from the unit's cell
+area at 0.60. The run token stream is the one bus whose bound depends on the
+run extractor's region, through the centre of its source.
 
 The valve state does not cross the core as a 256-bit word. ``u_win_queue``
 sends one valve per cycle as the valve scan stream (``scan_valid``,
@@ -425,7 +513,7 @@ correlated ones, and with the LEF values the buffer's output transition stays
 below 0.17 ns. A bus or stage of up to 1,600 um therefore needs at most one
 repeater. Each stage of the outline and stats words is that short, and so is
 the index value. The run and label stream and the run token stream need at
-most two, and the line number three. Note that the
+most two, and the line number four. Note that the
 station counts are set by the SRAM clock to output of 5.15 to 5.3 ns and not
 by the wires, which is why each read word is registered at its SRAM.
 
@@ -450,11 +538,15 @@ layer on which the word crosses the SRAM rows (``over_sram``). A bit is
 followed through every buffer and inverter on its net, and its routed length
 is the length along the DEF wires from the driver to the farthest sink.
 
-For each bus the report gives the number of nets, the mean length (the sum of
-the stage means, compared with the planned length, which bounds every bit's
-route to its farthest sink), the longest net, the longest run between two repeaters, the
-repeaters, the worst setup slack of each stage and of the bus at the slow
-corner, and the centres of its drivers and of its final sinks as its ends. A
+For each bus the report gives one line: the bits of its first stage, the
+planned width and stations, the mean length (the sum of the stage means, for
+information only), the longest bit, the bound (the planned length) and the
+limit that the longest bit must keep, the longest run between two repeaters,
+the repeaters, the worst stage slack at the slow corner, the centres of its
+drivers and of its final sinks as its ends, and the verdict. A bit crosses
+each stage of its bus once, and the planned length adds the stages, so the
+longest bit is the sum of the longest net of each stage; the report names
+those nets on its stage lines. A
 second table gives the layers found on each bus against the planned ones, and
 the wire that lies over an SRAM, by layer. The SRAM's box is taken in by 5 um
 on each side, so that the Metal2 stubs to its pins do not count. The report
@@ -462,9 +554,14 @@ also prints the signal wire over the SRAMs on the whole layout.
 
 The report fails when any of the following holds:
 
+- an input is missing, or the plan cannot be read: a line that does not
+  parse, a column missing from the header, a width, station count, length
+  or spacing that is not a number, a row without a bus, a selector or a
+  length, or no bus at all,
 - a stage matches no net, or no timed path runs through a stage,
 - a bus has negative slack,
-- the mean routed length of a bus exceeds its planned length by more than 25%,
+- the longest bit of a bus exceeds its planned length by more than 25%, the
+  allowance for the router's detours from the planned route,
 - the number of register-driven station stages differs from the planned
   station count,
 - a run between repeaters is longer than the planned spacing,

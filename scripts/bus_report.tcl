@@ -1,4 +1,8 @@
 # Long-bus report on a routed layout
+# Prints its report on standard output and writes no file; it exits with 1
+# when any bus misses its plan or when any input or plan line cannot be read.
+# Each bus is judged by its longest bit against its planned length; the mean
+# is printed for information (doc/bus_plan.rst, Routed report).
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 source [file join [file dirname [file normalize [info script]]] .. flow wire_paths.tcl]
@@ -33,6 +37,7 @@ foreach path [list $def_file $spef_file $sdc_file $plan_file] {
 }
 set plan [dict create]
 set bus_order {}
+set plan_columns {bus width stations length_um layers spacing_um over_sram role select}
 set channel [open $plan_file]
 set header {}
 while {[gets $channel line] >= 0} {
@@ -42,6 +47,12 @@ while {[gets $channel line] >= 0} {
     set fields [csv::split $line]
     if {$header eq ""} {
         set header $fields
+        foreach column $plan_columns {
+            if {$column ni $header} {
+                puts "bus: MISS plan: the header has no column $column: $line"
+                exit 1
+            }
+        }
         continue
     }
     if {[llength $fields] != [llength $header]} {
@@ -53,6 +64,16 @@ while {[gets $channel line] >= 0} {
         dict set row $key [string trim $value]
     }
     set bus [dict get $row bus]
+    foreach {column kind} {width integer stations integer length_um double spacing_um double} {
+        if {![string is $kind -strict [dict get $row $column]] || [dict get $row $column] < 0} {
+            puts "bus: MISS plan: $column of $bus is not a number: $line"
+            exit 1
+        }
+    }
+    if {$bus eq "" || [dict get $row select] eq "" || [dict get $row length_um] <= 0} {
+        puts "bus: MISS plan: a row without a bus, a selector or a length: $line"
+        exit 1
+    }
     if {![dict exists $plan $bus]} {
         lappend bus_order $bus
         dict set plan $bus [dict create width [dict get $row width] stations [dict get $row stations] \
@@ -79,6 +100,10 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
+if {[llength $bus_order] == 0} {
+    puts "bus: MISS plan: $plan_file names no bus"
+    exit 1
+}
 puts "bus: plan $plan_file, [llength $bus_order] buses"
 if {$layout_run eq "" || $layout_commit eq ""} {
     puts "bus: MISS input: BUS_RUN and BUS_COMMIT must name the run and commit of the layout"
@@ -370,12 +395,14 @@ foreach bus $bus_order {
     set bus_nets {}
     set mean_sum 0.0
     set longest 0.0
+    set longest_nets {}
     set longest_run 0.0
     set repeaters 0
     set layers {}
     set over_sram [dict create]
     set by_layer [dict create]
     set stations_found 0
+    set bits ""
     set empty_stage 0
     set source_end {}
     set sink_end {}
@@ -391,6 +418,7 @@ foreach bus $bus_order {
         set path_sum 0.0
         set wire_sum 0.0
         set stage_longest 0.0
+        set stage_longest_net ""
         set registered 1
         set drivers {}
         set sinks {}
@@ -401,7 +429,10 @@ foreach bus $bus_order {
             set by_layer [add_lengths $by_layer $net_by_layer]
             set path [um $path]
             set path_sum [expr {$path_sum + $path}]
-            set stage_longest [expr {max($stage_longest, $path)}]
+            if {$stage_longest_net eq "" || $path > $stage_longest} {
+                set stage_longest $path
+                set stage_longest_net [plain [$net getName]]
+            }
             set longest_run [expr {max($longest_run, [um $run])}]
             set wire_sum [expr {$wire_sum + [um $wire]}]
             incr repeaters $count
@@ -427,13 +458,19 @@ foreach bus $bus_order {
         if {$role eq "station" && $registered} {
             incr stations_found
         }
+        if {$bits eq ""} {
+            set bits [llength $nets]
+        }
         set stage_slack [worst_slack $nets]
         lappend stage_slacks $stage_slack
         set mean_sum [expr {$mean_sum + $path_sum / [llength $nets]}]
-        set longest [expr {max($longest, $stage_longest)}]
+        # A bit crosses every stage of its bus once, and the planned length
+        # adds the stages, so the longest bit adds each stage's longest net.
+        set longest [expr {$longest + $stage_longest}]
+        lappend longest_nets $stage_longest_net
         lappend bus_nets {*}$nets
-        puts [format "bus: %-22s %-7s %4d nets, mean %7.1f um, longest %7.1f um, wire %7.1f um a net, slack %s ns  %s" \
-            $bus $role [llength $nets] [expr {$path_sum / [llength $nets]}] $stage_longest \
+        puts [format "bus: %-22s %-7s %4d nets, mean %7.1f um, longest %7.1f um (%s), wire %7.1f um a net, slack %s ns  %s" \
+            $bus $role [llength $nets] [expr {$path_sum / [llength $nets]}] $stage_longest $stage_longest_net \
             [expr {$wire_sum / [llength $nets]}] [expr {$stage_slack eq "" ? "-" : [format %.3f $stage_slack]}] $select]
     }
     set layers [layer_sort $layers]
@@ -465,7 +502,7 @@ foreach bus $bus_order {
     lappend layer_results [list $bus $planned_layers $layers $unplanned $unused $over_text $share_text]
     if {[llength $bus_nets] == 0} {
         lappend results [list $bus 0 [dict get $entry width] [dict get $entry stations] 0 0.0 \
-            [dict get $entry length] 0.0 {} 0 "" "not found" 0.0 [dict get $entry spacing] ? ?]
+            [dict get $entry length] 0.0 0 "" "not found" 0.0 [dict get $entry spacing] ? ?]
         continue
     }
     set slack {}
@@ -474,27 +511,29 @@ foreach bus $bus_order {
             set slack $stage_slack
         }
     }
-    set verdict ok
+    set verdicts {}
     if {$empty_stage} {
-        set verdict "stage not found"
+        lappend verdicts "stage not found"
     } elseif {$slack eq "" || "" in $stage_slacks} {
-        set verdict "no timed path"
+        lappend verdicts "no timed path"
         miss "$bus: no timed path runs through the nets of a stage"
     } elseif {$slack < 0} {
-        set verdict "negative slack"
+        lappend verdicts "negative slack"
         miss [format "%s: worst stage slack %.3f ns" $bus $slack]
     }
-    if {$mean_sum > $length_margin * [dict get $entry length]} {
-        set verdict "too long"
-        miss [format "%s: mean routed length %.1f um exceeds the planned %s um by more than %.0f%%" $bus $mean_sum \
-            [dict get $entry length] [expr {($length_margin - 1) * 100}]]
+    # The planned length bounds the route of every bit, so the longest bit is
+    # judged; the mean is printed for information only.
+    if {$longest > $length_margin * [dict get $entry length]} {
+        lappend verdicts "too long"
+        miss [format "%s: longest bit %.1f um (%s) exceeds the planned %s um by more than %.0f%%" $bus $longest \
+            [join $longest_nets " + "] [dict get $entry length] [expr {($length_margin - 1) * 100}]]
     }
     if {$stations_found != [dict get $entry stations]} {
-        set verdict "stations"
+        lappend verdicts "stations"
         miss "$bus: $stations_found register stations found, [dict get $entry stations] planned"
     }
     if {$longest_run > [dict get $entry spacing]} {
-        set verdict "spacing"
+        lappend verdicts "spacing"
         miss [format "%s: %.0f um of wire between repeaters, the plan allows %s um" $bus $longest_run \
             [dict get $entry spacing]]
     }
@@ -521,14 +560,15 @@ foreach bus $bus_order {
             }
         }
         if {$widest ne $strip_layer || $elsewhere > 0} {
-            set verdict "strip layer"
+            lappend verdicts "strip layer"
             miss [format "%s: %.0f um on %s along the strips, more on %s; %.0f um over the SRAMs off %s" \
                 $bus [um $strip_wire] $strip_layer $widest [um $elsewhere] $strip_layer]
         }
     }
-    lappend results [list $bus [llength $bus_nets] [dict get $entry width] [dict get $entry stations] $stations_found \
-        $mean_sum [dict get $entry length] $longest $layers $repeaters $slack $verdict $longest_run \
-        [dict get $entry spacing] [point_text $source_end] [point_text $sink_end]]
+    lappend results [list $bus $bits [dict get $entry width] [dict get $entry stations] $stations_found \
+        $mean_sum [dict get $entry length] $longest $repeaters $slack \
+        [expr {[llength $verdicts] ? [join $verdicts ", "] : "ok"}] $longest_run [dict get $entry spacing] \
+        [point_text $source_end] [point_text $sink_end]]
 }
 
 # Look for long buses that the plan leaves out
@@ -636,16 +676,20 @@ puts "bus: signal wire over the SRAMs on the whole layout: [expr {[llength $all_
 # Print the tables
 puts ""
 puts "Long buses of the layout of commit $layout_commit (run $layout_run), $def_file"
-set columns {bus nets width stations found mean_um plan_um longest_um run_um spacing_um repeaters slack_ns source sink verdict}
-set line [format "%-22s %5s %5s %8s %5s %8s %7s %10s %7s %10s %9s %8s %-12s %-12s %s" {*}$columns]
+puts "The longest bit adds the longest net of each stage and must lie within the bound, the planned length, plus\
+    [expr {round(($length_margin - 1) * 100)}]% (limit_um); the mean is for information. slack_ns is the worst stage slack."
+set columns {bus bits width stations found mean_um longest_um bound_um limit_um run_um spacing_um repeaters slack_ns \
+    source sink verdict}
+set line [format "%-22s %5s %5s %8s %5s %8s %10s %8s %8s %7s %10s %9s %8s %-12s %-12s %s" {*}$columns]
 puts $line
 puts [string repeat - [string length $line]]
 foreach result $results {
-    lassign $result bus count width stations found mean planned longest layers repeaters slack verdict run spacing \
+    lassign $result bus count width stations found mean planned longest repeaters slack verdict run spacing \
         source sink
     set slack_text [expr {$slack eq "" ? "-" : [format %.3f $slack]}]
-    puts [format "%-22s %5d %5s %8s %5d %8.1f %7s %10.1f %7.0f %10s %9d %8s %-12s %-12s %s" $bus $count $width \
-        $stations $found $mean $planned $longest $run $spacing $repeaters $slack_text $source $sink $verdict]
+    puts [format "%-22s %5d %5s %8s %5d %8.1f %10.1f %8s %8.0f %7.0f %10s %9d %8s %-12s %-12s %s" $bus $count $width \
+        $stations $found $mean $longest $planned [expr {$length_margin * $planned}] $run $spacing $repeaters \
+        $slack_text $source $sink $verdict]
 }
 foreach group $unplanned {
     lassign $group base count long span_x span_y
