@@ -23,7 +23,8 @@ $(GLOBAL_PLACE_DEF) $(GLOBAL_PLACE_NETLIST) $(PLACE_DEF) &: $(FLOORPLAN_DEF) \
 	$(LAYOUT_ENV) $(call layout,flow/place.tcl,$(PNR_DIR)/3_place.log)
 
 # Clock tree
-$(PNR_DIR)/4_1_cts.odb: $(PLACE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/reset_repeaters.tcl scripts/clock_sinks.tcl)
+$(PNR_DIR)/4_1_cts.odb: $(PLACE_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/reset_repeaters.tcl \
+        flow/scan_order.tcl flow/scan.tcl scripts/clock_sinks.tcl)
 	$(LAYOUT_ENV) $(call layout,flow/cts.tcl,$(PNR_DIR)/4_1_cts.log)
 
 # Hold repair of the shift mode
@@ -31,7 +32,7 @@ $(CTS_DEF): $(PNR_DIR)/4_1_cts.odb $(call stamps,$(SHIFT_SDC) $(LAYOUT_COMMON) f
 	$(LAYOUT_ENV) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) $(call layout,flow/shift_hold.tcl,$(PNR_DIR)/4_cts.log)
 
 # Routing
-$(ROUTE_DEF): $(CTS_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/route.tcl)
+$(ROUTE_DEF): $(CTS_DEF) $(call stamps,$(FUNC_SDC) $(LAYOUT_COMMON) flow/route.tcl flow/eco_common.tcl flow/extract.tcl)
 	$(LAYOUT_ENV) $(call layout,flow/route.tcl,$(PNR_DIR)/5_route.log)
 
 # Timing ECO on the extracted routed wires
