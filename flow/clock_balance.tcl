@@ -247,8 +247,9 @@ proc balance_srams_early {} {
             if {$reach > $::sram_reach_um} {
                 break
             }
+            # A net already at the fanout limit takes no SRAM buffer
             set time [clock_sinks::arrival clk_core [get_pins "[$driver_inst getName]/X"] slow]
-            if {$time ne ""} {
+            if {$time ne "" && ($net eq $old_net || [$net getITermCount] <= $::max_fanout)} {
                 # The new buffer and its wire to the pin add about
                 # sram_buffer_delay and sram_wire_delay a millimetre
                 set expected [expr {$time + $::sram_buffer_delay + $::sram_wire_delay * $reach / 1000.0}]
@@ -321,6 +322,9 @@ proc balance_srams_early {} {
             continue
         }
         set upper_net [[$upper_driver findITerm A] getNet]
+        if {[$upper_net getITermCount] > $::max_fanout} {
+            continue
+        }
         set box ""
         foreach iterm [$upper_net getITerms] {
             if {[$iterm isOutputSignal]} {

@@ -19,7 +19,8 @@ file mkdir $reports_dir
 # is clocked early or late on purpose, and the skew that the builder aims at
 # is cts_max_skew. The plan of the trees is in the specification (Clock trees).
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_leaf_buffer \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
     -no_timing -max_skew $cts_max_skew
 
 # Balance valve_div against clk_core in func mode, and clock the SRAMs early
@@ -27,6 +28,12 @@ source [file join $flow_dir clock_balance.tcl]
 set_propagated_clock [all_clocks]
 balance_valve_divider
 balance_srams_early
+
+# Order the scan chains by the tree
+# Chain neighbours then share a leaf or a branch, so the scan data paths need
+# little hold delay. This runs ahead of every timing repair.
+source [file join $flow_dir scan_order.tcl]
+order_scan_chains_by_tree
 
 # Repeaters of the reset net, sized for their load
 source [file join $flow_dir reset_repeaters.tcl]
@@ -45,6 +52,9 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# Give back the slack beyond the setup margin as smaller cells
+repair_timing -recover_power 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

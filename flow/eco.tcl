@@ -327,4 +327,35 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 puts "eco: [long_wires 0] routed nets over $long_wire_limit um remain"
 
+# Give back the slack beyond the margins as smaller cells
+# The repairs before routing sized cells on estimates; on the extracted wires
+# the cells off the worst paths can be made smaller again. A recovery that
+# leaves setup or hold short is repaired in one more round.
+set cells_before [cell_masters]
+remove_fillers
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $setup_margin
+set changed [changed_cells $cells_before]
+puts "eco recovery: [llength $changed] cells made smaller or taken out"
+legalize_changed $changed
+route_changed $changed 5_3_eco eco
+extract_corners 5_3_eco recovered
+lassign [eco_figures recovered] setup_after hold_after drv_after
+if {$setup_after < $setup_margin || $hold_after < $hold_margin || $drv_after > 0} {
+    set cells_before [cell_masters]
+    remove_fillers
+    global_route -start_incremental
+    if {$drv_after > 0} {
+        repair_design -max_wire_length $repeater_spacing
+    }
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    set changed [changed_cells $cells_before]
+    puts "eco recovery: [llength $changed] cells added or resized after it"
+    legalize_changed $changed
+    route_changed $changed 5_3_eco eco
+    extract_corners 5_3_eco recovered_repaired
+    eco_figures recovered_repaired
+}
+
 write_stage 5_3_eco

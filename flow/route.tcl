@@ -49,7 +49,61 @@ set_max_transition $repair_max_slew [current_design]
 repair_design -max_wire_length $repeater_spacing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Share the ties of the SRAMs' constant inputs
+# Repair gives every tied SRAM input a tie cell of its own, about 1,950 of
+# them, most on the BIST and mask pins. Neighbouring pins of one SRAM that
+# are tied to the same value share one tie, up to the fanout limit and
+# within sram_tie_span_um of the first; no repair of the design follows that
+# would split them again.
+set sram_tie_span_um 30.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tied_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![string match RM_IHPSG13_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    dict lappend tied_pins "[[[lindex $loads 0] getInst] getName] $master" [list $x $inst [lindex $loads 0]]
+}
+set shared 0
+dict for {key pins} $tied_pins {
+    set keeper_x ""
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin x inst load
+        if {$keeper_x ne "" && $keeper_loads < $max_fanout && $x - $keeper_x <= $sram_tie_span_um * $dbu} {
+            set old_net [$load getNet]
+            $load disconnect
+            $load connect $keeper_net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $old_net
+            incr keeper_loads
+            incr shared
+        } else {
+            set keeper_x $x
+            set keeper_net [$load getNet]
+            set keeper_loads 1
+        }
+    }
+}
+puts "routing: $shared tie cells of SRAM inputs taken out, their pins share a neighbour's tie"
 detailed_placement
+
 # Route the repaired placement globally again, in full: an incremental route
 # of the repaired nets left 2 tracks over capacity in the centre of CL (run
 # P10), and a full route of the same placement left none.
@@ -94,9 +148,11 @@ detailed_route -output_drc $reports_dir/5_route_drc.rpt -verbose 1
 # The estimates leave out the bond pads' own capacitance, which adds about
 # 2 ns at each input port against the board driver. The paths from rst_n miss
 # by about 1 ns once extracted, so they are repaired here and routed again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_route_unrepaired.spef
-read_spef $results_dir/5_route_unrepaired.spef
+# Each corner reads the extraction scaled as the sign-off's RC corner is: the
+# nominal extraction at both corners read hold up to 0.041 ns better than the
+# sign-off at the fast corner (R33), which the hold margin does not cover.
+source [file join $flow_dir eco_common.tcl]
+extract_corners 5_route unrepaired
 report_worst_slack -max
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin

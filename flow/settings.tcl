@@ -156,6 +156,8 @@ set scan_domains {
     valve_div *u_valve_clk_mux*
 }
 set scan_column_width 40.0
+# Once the clock tree stands, the chains take its leaves in columns this wide
+set scan_leaf_column_width 100.0
 
 # Power grid
 set grid_strap_width 2.2
@@ -194,13 +196,22 @@ set density_limits {
 }
 
 # Clock tree
-# The libraries' fanout limit of 8 binds the tree's leaves as well.
+# The libraries' fanout limit of 8 binds the tree's leaves as well. Leaves of
+# sg13g2_buf_2 and roots of sg13g2_buf_4 drive the clusters and the 453 gated
+# branches: with sg13g2_buf_4 leaves and sg13g2_buf_16 roots the tree's own
+# power on the workload was 2.4 mW higher and its area 8,600 um2 larger on
+# the placement of R33 (specification, Clock trees). Clusters of 100 um
+# overflowed global routing between the west column and CL (runs R38, R51).
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+set cts_root_buffer sg13g2_buf_4
+set cts_leaf_buffer sg13g2_buf_2
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+set cts_cluster_diameter 80
 set cts_max_skew 0.3
-set hold_margin 0.1
+# Hold margin of every repair, derived in the specification (Timing margins)
+# from the routed layout of R33: the flow's extraction read hold at most
+# 0.005 ns better than the sign-off's at the fast corner in both modes.
+set hold_margin 0.01
 # Repair setup 0.25 ns short of the period: the flow's extraction read +0.17 ns
 # on a layout where sign-off's read -0.05 ns on two labeler paths.
 set setup_margin 0.25
