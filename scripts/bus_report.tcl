@@ -174,6 +174,22 @@ proc is_repeater {master} {
     return [dict get $::repeater_masters $name]
 }
 
+# Tell the scan path's inputs from the word's own sinks
+# A bus bit's register also drives its scan successor, which the chain order
+# places by the clock tree and not by the bus. That hop, and any buffer that
+# serves it alone, sets none of the bit's length.
+proc is_scan_input {iterm} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+        return 1
+    }
+    if {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+        return 1
+    }
+    return [expr {[string match scan_out_mux_* [$inst getName]] && $pin eq "A1"}]
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -253,8 +269,9 @@ proc trace_bit {net} {
         set driver_centre [box_centre [$driver getBBox]]
         set box [list {*}$driver_centre {*}$driver_centre]
     }
+    set functional 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+        if {[$iterm isOutputSignal] || ![$iterm isInputSignal] || [is_scan_input $iterm]} {
             continue
         }
         set reach 0
@@ -276,7 +293,10 @@ proc trace_bit {net} {
         }
         if {$onward_net ne "NULL"} {
             lassign [trace_bit $onward_net] onward_path onward_wire onward_repeaters onward_layers onward_box \
-                onward_over onward_run onward_driver onward_sinks onward_by_layer
+                onward_over onward_run onward_driver onward_sinks onward_by_layer onward_functional
+            if {!$onward_functional} {
+                continue
+            }
             set reach [expr {$reach + $onward_path}]
             set wire [expr {$wire + $onward_wire}]
             set repeaters [expr {$repeaters + 1 + $onward_repeaters}]
@@ -303,10 +323,11 @@ proc trace_bit {net} {
             set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
         }
         set farthest [expr {max($farthest, $reach)}]
+        set functional 1
     }
     set longest_run [expr {max($longest_run, $local_run)}]
     return [list $farthest $wire $repeaters $layers $box $over_sram $longest_run $driver_centre $sink_centres \
-        $by_layer]
+        $by_layer $functional]
 }
 
 proc centroid {points} {
