@@ -150,3 +150,14 @@ reason = "read data, held while the acknowledge is up and taken behind its synch
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch stands wherever a scan chain passes from one clock tree to another, and is open only while its launching clock is low"
+
+# Power and area of the routed layout
+# Workload power at the typical corner and the standard cells' area, each at
+# most about 5% under release 1.3's (57.39 mW and 1,391,204 um2, run R33).
+[[goal]]
+figure = "power_mw"
+max = 54.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1320000
