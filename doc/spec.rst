@@ -301,19 +301,49 @@ func mode, so each stays balanced in itself; in func mode ``pix_clk`` and
 ``ring_clk`` enter the mux from their own pads, and their insertion is that
 of their pad's path to the mux and the branch.
 
+The leaves are clusters of at most eight sinks within 80 um, the libraries'
+fanout limit, each driven by an ``sg13g2_buf_2``, and every tree and gated
+branch starts at an ``sg13g2_buf_4``; the builder sizes the levels between
+from ``sg13g2_buf_2`` to ``sg13g2_buf_16``. Eight register clock pins
+(2.9 fF each) and up to 80 um of wire load a leaf buffer with about 35 fF,
+which an ``sg13g2_buf_2`` drives with a slew of about 0.1 ns at the typical
+corner, against the sign-off's limit of 0.15 ns. Most of the clock's power is
+in the branches that switch in every cycle of the workload, which reach
+5,230 register clock pins and the 453 gates, so the leaf cell sets it. With leaves of
+``sg13g2_buf_4`` in clusters of 60 um and a ``sg13g2_buf_16`` at the root of
+every gated branch, the tree of R33 took 3,933 buffers on 63,511 um2 and
+17.49 mW of the workload's 57.39 mW; the 440 gated roots alone took
+19,958 um2, although each drives a few leaves. Clusters of 100 um saved
+more, but crowded the routes between the west column and CL past the
+global router's capacity (``runs/recovery.rst``).
+
 Two skews are kept on purpose.
 
-The SRAMs are clocked about 0.7 ns (slow corner) ahead of the registers. Their
-read paths, from ``A_CLK`` through the clock-to-output of the SRAM into the
-read registers and the logic behind them, are the longest of the chip and
-gain that time. Their address, data and enable inputs ask up to 0.48 ns of
-hold at the fast corner (the kit's views); with the SRAMs balanced against
-the registers, hold repair put 1,335 delay cells on those inputs (run R25),
-and the paths from registers into the SRAMs have setup time to give. The
+The SRAMs are clocked about 0.7 ns (slow corner) ahead of the registers,
+because their address, data and enable inputs ask up to 0.48 ns of hold at
+the fast corner (the kit's views). With the SRAMs balanced against the
+registers, hold repair put 1,335 delay cells on those inputs (run R25). The
 flow (``flow/clock_balance.tcl``) gives each SRAM a clock buffer of its own
 on the net of the ``clk_core`` tree, within 1 mm of the SRAM, whose arrival
 comes nearest to the registers' mean less 0.7 ns, and moves a buffer that
-lands late one net further up.
+lands late one net further up. A net that already drives eight pins takes no
+such buffer.
+
+The lead was derived again from the paths that need it, on the routed layout
+of R33 with its SRAMs 0.43 to 0.81 ns ahead (``runs/recovery.rst``). The read
+paths out of the SRAMs kept at least 0.97 ns of setup slack at the slow
+corner, so a lead of 0.06 ns is enough for them to keep the flow's setup
+margin of 0.25 ns. The paths into the SRAMs kept at least 0.57 ns, so they
+allow a lead of up to 1.09 ns. The inputs' hold at the fast corner, counted
+without the delay cells on them and scaled by the tree's fast-to-slow ratio
+of 0.43, asks 0.62 to 0.82 ns of lead for the outline and queue RAMs and
+0.15 to 0.24 ns for the run, parent and stats RAMs. Hold is therefore what
+sets the lead, and 0.7 ns is what seven of the eleven SRAMs need. A layout
+with 0.25 ns for the other four (run R39) had the same cell area within
+0.03% and 417 delay cells against 425 (R38), and the balance, which can only
+choose among the tree's nets, put one of those SRAMs 0.12 ns after the
+registers' mean instead of ahead of it. Every SRAM therefore keeps the one
+lead.
 
 The valve divider register is clocked about one clock-to-output ahead of
 the other ``clk_core`` registers. In func mode ``valve_div`` starts at this
@@ -388,6 +418,67 @@ The bounds are derived as follows.
 
 The figures of each layout, both modes and both corners, with the layout of
 R19 before the change, are in ``runs/clock_trees.rst``.
+
+Timing margins
+--------------
+
+The layout flow repairs setup and hold with margins over what the sign-off
+asks, because it times the layout with its own estimates or extraction and
+not with the sign-off's.
+
+Setup is repaired to 0.25 ns. On an earlier layout the flow's extraction read
++0.17 ns where the sign-off read -0.05 ns on two labeler paths, and the margin
+covers that difference with some room.
+
+Hold is repaired to 0.01 ns. The figure comes from timing one layout both
+ways. On the routed layout of R33, the flow's timing (the open extractor at
+nominal, its capacitance scaled by 1.12 and 0.88 for the slow and fast
+corners, both corners loaded in one session, as the flow's repairs on the
+routed layout run) was compared endpoint by endpoint with the sign-off's hold
+slack at the fast corner, over every endpoint within 0.4 ns at sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 17 17 18
+
+   * - Flow's timing of the routed layout of R33
+     - Mode
+     - Endpoints
+     - Flow over sign-off, most
+     - Flow under sign-off, most
+   * - extraction scaled for each corner
+     - func
+     - 21,038
+     - 0.005 ns
+     - 0.037 ns
+   * - extraction scaled for each corner
+     - shift
+     - 21,013
+     - 0.001 ns
+     - 0.026 ns
+   * - nominal extraction at both corners
+     - func
+     - 21,038
+     - 0.041 ns
+     - 0.036 ns
+   * - placement estimate
+     - func
+     - 21,038
+     - 0.208 ns
+     - 0.181 ns
+
+A hold slack that the flow reads as 0.01 ns with the scaled extraction is
+therefore at least 0.005 ns at sign-off. The repair on the routed layout
+before the timing ECO used the nominal extraction at both corners, which
+reads up to 0.041 ns too well on the SRAMs' data inputs; it now reads the
+scaled extraction of each corner, as the ECO stages do. The repairs before
+routing time placement or global-route estimates, which miss the sign-off by
+up to 0.2 ns either way on the same layout, chiefly on the wires to the SRAM
+pins, so no margin there stands for the sign-off. They aim at the same
+0.01 ns, and the repairs on the extracted routed layout close what they
+leave. The margin of 0.1 ns that the flow used before put 3,808 delay cells
+into R33, of which 1,890 came from one repair of 46 endpoints on the routed
+layout.
 
 Resets and modes
 ----------------
@@ -502,7 +593,13 @@ only: ``frame_enable`` still includes ``CONTROL.pix_reset``, so with that bit
 at 1 every valve frame is all-off in shift mode too. ``scan_en`` = 1 opens every clock gate. Four scan chains
 run from the pads ``pix_data[3:0]`` to the pads ``valve_data[3:0]`` at 25 MHz.
 The flow replaces the flops by scan flops and stitches the chains, so the RTL
-has no scan logic beyond ``test_mode`` and ``scan_en``.
+has no scan logic beyond ``test_mode`` and ``scan_en``. The chains are
+stitched by place after global placement and ordered again once the clock
+tree stands: within each clock domain a chain takes the tree's leaves in
+columns 100 um wide, up one column and down the next, and the flops of each
+leaf nearest first, so that neighbours share a leaf wherever they can and
+the shift paths between them need little hold delay. The lockup latches stay
+at the changes of domain.
 
 Pipeline
 --------
