@@ -201,12 +201,13 @@ set density_limits {
 # branches: with sg13g2_buf_4 leaves and sg13g2_buf_16 roots the tree's own
 # power on the workload was 2.4 mW higher and its area 8,600 um2 larger on
 # the placement of R33 (specification, Clock trees). Clusters of 100 um
-# overflowed global routing between the west column and CL (runs R38, R51).
+# overflowed global routing between the west column and CL (runs R38, R51),
+# and clusters of 80 um left 8,600 um2 more cells than 90 um (R52, R53).
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_4
 set cts_leaf_buffer sg13g2_buf_2
 set cts_cluster_size 8
-set cts_cluster_diameter 80
+set cts_cluster_diameter 90
 set cts_max_skew 0.3
 # Hold margin of every repair, derived in the specification (Timing margins)
 # from the routed layout of R33: the flow's extraction read hold at most
