@@ -136,6 +136,18 @@ at (1,033.4, 1,675.2), none in the region. With its unnamed logic the unit
 would take 18,280 / 0.60 / 535.68 = 56.9 um of the column's height, not the
 44.1 um of its named cells in the table below.
 
+The plan therefore no longer places the run extractor. Held in that band
+with its unnamed logic (x 332.16 to 867.84, y 1,453.17 to 1,510.05), the
+placement overflowed global routing at the spine's south mouth by 814 to
+2,215 tracks in four trials, and held in a band across CO's west end
+(x 888.00 to 948.80) by 44 to 149 tracks in two more (``runs/recovery.rst``,
+trials Q1 to Q4, Q8 and Q15). Left to the placer, the extractor stands beside
+the front end whose FIFO it reads, at the column's east edge and in CO's west
+end, which lies on the run token stream's planned route. The band below the
+front end stays only as the reference for the bounds of the run token stream
+and the line number, and the report judges the stream's longest bit against
+that bound: 2,369.5 um against a limit of 2,852 in run R53.
+
 - ``u_obj_decide`` lies over the spine in CO. Its band is centred on the
   spine.
 - The close-record logic of ``u_obj_accum`` lies in CO around
@@ -158,8 +170,8 @@ would take 18,280 / 0.60 / 535.68 = 56.9 um of the column's height, not the
        centred on the pixel port registers; held by the flow
      - 179,885
      - x 332.16 to 867.84, y 1,510.05 to 2,069.75 (559.7 um high)
-   * - ``u_run_extract``, west column below the front end, whose FIFO it
-       reads
+   * - ``u_run_extract``, not placed by the plan; this band below the front
+       end, whose FIFO it reads, is the reference of two buses' bounds
      - 14,187
      - x 332.16 to 867.84, y 1,465.95 to 1,510.05 (44.1 um high)
    * - last-run table of ``u_run_labeler`` (``last_index`` and its gates),

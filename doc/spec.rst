@@ -301,11 +301,11 @@ func mode, so each stays balanced in itself; in func mode ``pix_clk`` and
 ``ring_clk`` enter the mux from their own pads, and their insertion is that
 of their pad's path to the mux and the branch.
 
-The leaves are clusters of at most eight sinks within 80 um, the libraries'
+The leaves are clusters of at most eight sinks within 90 um, the libraries'
 fanout limit, each driven by an ``sg13g2_buf_2``, and every tree and gated
 branch starts at an ``sg13g2_buf_4``; the builder sizes the levels between
 from ``sg13g2_buf_2`` to ``sg13g2_buf_16``. Eight register clock pins
-(2.9 fF each) and up to 80 um of wire load a leaf buffer with about 35 fF,
+(2.9 fF each) and up to 90 um of wire load a leaf buffer with about 37 fF,
 which an ``sg13g2_buf_2`` drives with a slew of about 0.1 ns at the typical
 corner, against the sign-off's limit of 0.15 ns. Most of the clock's power is
 in the branches that switch in every cycle of the workload, which reach

@@ -423,6 +423,16 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 47.1%
      - 1,391,204
+   * - R35 to R53
+     - working copies of the flow between commits e4d0e8f and d39468a, each from the netlist of R33: hold margin, clock tree cells and clusters, scan order, ties, regions and density caps (``recovery.rst``)
+     - finished, with the sign-off's power, slack, clocks and electrical checks on R35, R38, R50, R52 and R53
+     - +0.251 to +0.302 (sign-off) where the ECO closed; -0.808 (R36), -0.720 (R45)
+     - 0
+     - +0.023 to +0.073 (sign-off)
+     - 0 to 1,169
+     - 0
+     - not recorded
+     - 1,314,471 to 1,372,280
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -455,6 +465,9 @@ The records below describe the runs that decided something:
   clocked early on purpose, the reset repeaters, runs R21 to R28 and the figures before and after.
 - ``bus_front_end.rst``: the pixel front end held in its region and the pixel data word's buffer trees, runs P1
   to P10 and R29 to R34, and release 1.3.
+- ``recovery.rst``: where the power and the cells of release 1.3 went, the
+  hold margin, clock tree, scan order, ties and recovery of release 1.4, and
+  the runs R35 to R55.
 - ``releases.rst``: releases 1.0 to 1.3, their commits and release runs, what each
   closed, and the standard cells by class of each release.
 - ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, with the clock-tree check's lines of R19 and R27.
