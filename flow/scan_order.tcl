@@ -39,6 +39,16 @@ proc scan_order_next {net scan_masters} {
     return {}
 }
 
+# Tell whether a clock net is a leaf, one that clocks only registers and latches
+proc scan_order_is_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Read a chain as stitched
 # Returns the segments (lists of flops, the head first), the lockup latches
 # between them, the scan-out mux, the element before each element and the
@@ -320,9 +330,13 @@ proc order_scan_chains_by_tree {} {
             if {$index < [llength $lockups]} {
                 set latch [lindex $lockups $index]
                 set launch_clock [[$previous findITerm CLK] getNet]
-                if {[dict get $previous_element $latch] ne $previous && [$launch_clock getITermCount] > $::max_fanout} {
+                if {[dict get $previous_element $latch] ne $previous
+                        && ([$launch_clock getITermCount] > $::max_fanout || ![scan_order_is_leaf $launch_clock])} {
                     # Keep the latch on its own leaf where the new launching
-                    # flop's leaf is full
+                    # flop's leaf is full, or where that flop hangs on a net
+                    # that is no leaf: the valve divider is clocked early from
+                    # a clock mux's input, and a latch beside it on that net
+                    # stood 0.94 ns ahead of the clk_core registers (run R55).
                     set iterm [$latch findITerm D]
                     $iterm disconnect
                     $iterm connect [dict get $hops $previous]
