@@ -23,6 +23,66 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -no_timing -max_skew $cts_max_skew
 
+# Take out the trees of the clock pads that feed a mux alone
+# The pix_clk and ring_clk pads each drive their clock mux and little else,
+# and the builder hung three buffers in a row on each of those nets, 0.42 ns
+# ahead of every pix_clk register (run R55). The pad drives the mux itself,
+# and the repair of the clock nets below buffers a wire too long for its slew.
+set pad_tree_buffers {}
+foreach pad [[ord::get_db_block] getInsts] {
+    if {![[$pad getMaster] isPad] || [$pad findITerm p2c] eq "NULL" || [[$pad findITerm p2c] getNet] eq "NULL"} {
+        continue
+    }
+    set buffers {}
+    set sinks 0
+    set pending [list [[$pad findITerm p2c] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $cts_buffers && [string match clkbuf_* [$inst getName]]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm X] getNet]
+            } else {
+                incr sinks
+            }
+        }
+    }
+    if {[llength $buffers] > 0 && $sinks <= $pad_tree_sinks} {
+        puts "clock tree: [llength $buffers] buffers taken out below [$pad getName], which feeds $sinks pins"
+        lappend pad_tree_buffers {*}[lmap inst $buffers {get_cells [$inst getName]}]
+    }
+}
+if {[llength $pad_tree_buffers] > 0} {
+    remove_buffers $pad_tree_buffers
+}
+
+# Size up the root of each trunk
+# The builder starts every tree at cts_root_buffer, which suits the 453 gated
+# branches. The roots below the clk_core pad and the clock muxes drive the
+# whole of their clock's tree, and with a sg13g2_buf_4 there clk_core reached
+# 3.07 ns of insertion at the slow corner (run R55).
+set trunk_roots 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ni $cts_buffers} {
+        continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set source [$driver getInst]
+    if {[[$source getMaster] isPad] || [regexp -- $clock_mux_cells [$source getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $cts_trunk_root_buffer]
+        incr trunk_roots
+    }
+}
+puts "clock tree: $trunk_roots trunk roots sized to $cts_trunk_root_buffer"
+
 # Balance valve_div against clk_core in func mode, and clock the SRAMs early
 source [file join $flow_dir clock_balance.tcl]
 set_propagated_clock [all_clocks]

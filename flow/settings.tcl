@@ -209,6 +209,11 @@ set cts_leaf_buffer sg13g2_buf_2
 set cts_cluster_size 8
 set cts_cluster_diameter 90
 set cts_max_skew 0.3
+# The roots of the trunks below the clk_core pad and the clock muxes, and
+# the largest count of pins below a clock pad that gets no tree of its own.
+set cts_trunk_root_buffer sg13g2_buf_16
+set clock_mux_cells {^u_clk_rst\.u_(pix|ring|valve)_clk_mux\.u_cell$}
+set pad_tree_sinks 2
 # Hold margin of every repair, derived in the specification (Timing margins)
 # from the routed layout of R33: the flow's extraction read hold at most
 # 0.005 ns better than the sign-off's at the fast corner in both modes.
