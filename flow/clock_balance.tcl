@@ -201,6 +201,7 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_reach_um 1000.0
 set sram_buffer_delay 0.15
 set sram_wire_delay 0.3
+set sram_late_rounds 3
 
 proc balance_srams_early {} {
     set block [ord::get_db_block]
@@ -290,55 +291,64 @@ proc balance_srams_early {} {
         puts "clock balance: [llength $emptied] buffers left without a load taken out"
     }
 
-    # A second round for SRAMs still later than the aim by over 0.15 ns:
-    # their buffer moves one net further up, beside that net's driver
-    estimate_parasitics -placement
-    foreach inst [$block getInsts] {
-        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set time [clock_sinks::arrival clk_core [get_pins "[$inst getName]/A_CLK"] slow]
-        if {$time eq "" || $time < $target + 0.15} {
-            continue
-        }
-        set net [[$inst findITerm A_CLK] getNet]
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set buffer [$iterm getInst]
+    # Further rounds for SRAMs still later than the aim by over 0.15 ns:
+    # each moves their buffer one net further up, beside that net's driver.
+    # One round left an SRAM 0.40 ns late, where its tree's nets near it were
+    # full (trial on the layout of R55).
+    for {set round 1} {$round <= $::sram_late_rounds} {incr round} {
+        set moved 0
+        estimate_parasitics -placement
+        foreach inst [$block getInsts] {
+            if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+                continue
             }
-        }
-        if {$buffer eq "" || ![string match sram_clock_buffer* [$buffer getName]]} {
-            continue
-        }
-        set input [$buffer findITerm A]
-        set upper_driver ""
-        foreach iterm [[$input getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set upper_driver [$iterm getInst]
+            set time [clock_sinks::arrival clk_core [get_pins "[$inst getName]/A_CLK"] slow]
+            if {$time eq "" || $time < $target + 0.15} {
+                continue
             }
-        }
-        if {$upper_driver eq "" || ![string match sg13g2_buf_* [[$upper_driver getMaster] getName]]} {
-            continue
-        }
-        set upper_net [[$upper_driver findITerm A] getNet]
-        if {[$upper_net getITermCount] > $::max_fanout} {
-            continue
-        }
-        set box ""
-        foreach iterm [$upper_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set box [[$iterm getInst] getBBox]
+            set net [[$inst findITerm A_CLK] getNet]
+            set buffer ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [$iterm getInst]
+                }
             }
+            if {$buffer eq "" || ![string match sram_clock_buffer* [$buffer getName]]} {
+                continue
+            }
+            set input [$buffer findITerm A]
+            set upper_driver ""
+            foreach iterm [[$input getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set upper_driver [$iterm getInst]
+                }
+            }
+            if {$upper_driver eq "" || ![string match sg13g2_buf_* [[$upper_driver getMaster] getName]]} {
+                continue
+            }
+            set upper_net [[$upper_driver findITerm A] getNet]
+            if {[$upper_net getITermCount] > $::max_fanout} {
+                continue
+            }
+            set box ""
+            foreach iterm [$upper_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set box [[$iterm getInst] getBBox]
+                }
+            }
+            if {$box eq ""} {
+                continue
+            }
+            $input disconnect
+            $input connect $upper_net
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            puts [format "clock balance: %s clock at %.3f ns, its buffer moved up to the net %s" [$inst getName] $time [$upper_net getName]]
+            incr moved
         }
-        if {$box eq ""} {
-            continue
+        if {$moved == 0} {
+            break
         }
-        $input disconnect
-        $input connect $upper_net
-        $buffer setLocation [$box xMin] [$box yMin]
-        $buffer setPlacementStatus PLACED
-        puts [format "clock balance: %s clock at %.3f ns, its buffer moved up to the net %s" [$inst getName] $time [$upper_net getName]]
     }
     detailed_placement
     estimate_parasitics -placement
