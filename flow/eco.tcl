@@ -329,8 +329,11 @@ puts "eco: [long_wires 0] routed nets over $long_wire_limit um remain"
 
 # Give back the slack beyond the margins as smaller cells
 # The repairs before routing sized cells on estimates; on the extracted wires
-# the cells off the worst paths can be made smaller again. A recovery that
-# leaves setup or hold short is repaired in one more round.
+# the cells off the worst paths can be made smaller again. The recovery takes
+# out repeaters as well: in run R54 it left 822 um of the line number's wire
+# between two of them, against the bus plan's 800 um, so the long wires are
+# broken again after it. A recovery that leaves setup or hold short is
+# repaired in one more round.
 set cells_before [cell_masters]
 remove_fillers
 global_route -start_incremental
@@ -341,6 +344,20 @@ legalize_changed $changed
 route_changed $changed 5_3_eco eco
 extract_corners 5_3_eco recovered
 lassign [eco_figures recovered] setup_after hold_after drv_after
+
+# Break the wires that the recovery left too long
+set cells_before [cell_masters]
+if {[long_wires 1] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    set changed [changed_cells $cells_before]
+    legalize_changed $changed
+    route_changed $changed 5_3_eco eco
+    extract_corners 5_3_eco long_wires
+    lassign [eco_figures long_wires] setup_after hold_after drv_after
+}
+
+# Repair what the recovery and the repeaters left short
 if {$setup_after < $setup_margin || $hold_after < $hold_margin || $drv_after > 0} {
     set cells_before [cell_masters]
     remove_fillers
