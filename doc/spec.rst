@@ -299,12 +299,17 @@ ahead of the rest afterwards are named below. Below each
 mux, ``pix_clk``, ``ring_clk`` and ``valve_div`` are the same branches in
 func mode, so each stays balanced in itself; in func mode ``pix_clk`` and
 ``ring_clk`` enter the mux from their own pads, and their insertion is that
-of their pad's path to the mux and the branch.
+of their pad's path to the mux and the branch. Each of these two pads drives
+its mux directly: the builder put three buffers in a row on that net, which
+added 0.42 ns to every ``pix_clk`` register (run R55).
 
 The leaves are clusters of at most eight sinks within 90 um, the libraries'
-fanout limit, each driven by an ``sg13g2_buf_2``, and every tree and gated
-branch starts at an ``sg13g2_buf_4``; the builder sizes the levels between
-from ``sg13g2_buf_2`` to ``sg13g2_buf_16``. Eight register clock pins
+fanout limit, each driven by an ``sg13g2_buf_2``, and every gated branch
+starts at an ``sg13g2_buf_4``; the builder sizes the levels between from
+``sg13g2_buf_2`` to ``sg13g2_buf_16``. The four trunks, below the ``clk_core``
+pad and the three muxes, start at an ``sg13g2_buf_16``, because each drives
+its whole clock: with an ``sg13g2_buf_4`` there ``clk_core`` reached 3.07 ns of
+insertion against its bound of 3.0 ns (R55). Eight register clock pins
 (2.9 fF each) and up to 90 um of wire load a leaf buffer with about 37 fF,
 which an ``sg13g2_buf_2`` drives with a slew of about 0.1 ns at the typical
 corner, against the sign-off's limit of 0.15 ns. Most of the clock's power is
@@ -599,7 +604,10 @@ tree stands: within each clock domain a chain takes the tree's leaves in
 columns 100 um wide, up one column and down the next, and the flops of each
 leaf nearest first, so that neighbours share a leaf wherever they can and
 the shift paths between them need little hold delay. The lockup latches stay
-at the changes of domain.
+at the changes of domain. A latch whose launching flop changes joins that
+flop's leaf, unless the leaf is full or the flop hangs on a net that is no
+leaf, as the valve divider does (section Clock trees): it then keeps a leaf
+of its own in the balanced tree.
 
 Pipeline
 --------

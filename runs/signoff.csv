@@ -2,17 +2,17 @@ name,figure,value
 apurimac,bench_close_to_window_cycles,41
 apurimac,bench_line_cycles,518
 apurimac,bench_queue_rmw_cycles,5
-apurimac,cell_area_um2,1.31789e+06
+apurimac,cell_area_um2,1.31811e+06
 apurimac,core_area_um2,5.14709e+06
 apurimac,die_area_um2,8.60554e+06
 apurimac,excepted_endpoints,20032
 apurimac,exceptions,20
-apurimac,hold_slack_ns,0.020707
+apurimac,hold_slack_ns,0.070313
 apurimac,max_delays_ns,46.998
 apurimac,multicycles,-1
 apurimac,period_ns,6.998
-apurimac,power_mw,53.6347
-apurimac,setup_slack_ns,0.253493
+apurimac,power_mw,53.6475
+apurimac,setup_slack_ns,0.281803
 apurimac,synth_cells,53337
 apurimac,timed_endpoints,72380
-apurimac,wire_length_um,4.79817e+06
+apurimac,wire_length_um,4.80469e+06
