@@ -11,11 +11,11 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of run R33 (commit
-354668d, the layout of release 1.3: the clock trees of release 1.2 and the
-pixel front end held in its planned region, on the outline derived from the
-second freeze's cells), and each names the command that prints it. The
-release run of release 1.3 is recorded in the project's runs.
+Figures taken from the layout come from the layout of run R56 (commit
+b21f6d5, the layout of release 1.4 on the outline derived from the second
+freeze's cells, with the power and area of release 1.3's layout recovered),
+and each names the command that prints it. The release run R57 of
+release 1.4 (commit c67375c) built the same DEF.
 
 Supplies
 --------
@@ -50,8 +50,8 @@ the pad list, section Pins. Connect every supply pin.
 
 The sign-off (``make signoff``) computes the static drop of the core
 supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
-its pads. On the layout of R33 it finds 0.71% on VDD
-(8.47 mV) and 0.71% on VSS (8.53 mV), against a limit of 3%. The current of the pad cells is left
+its pads. On the layout of R56 it finds 0.68% on VDD
+(8.13 mV) and 0.66% on VSS (7.92 mV), against a limit of 3%. The current of the pad cells is left
 out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
 SRAM. Every pad was connected in this analysis, so it does not show what a
 missing pad would cost.
@@ -63,7 +63,7 @@ Power
 -----
 
 On the workload run of the sign-off testbench (825 us of traffic, every clock
-at its functional period) the layout of R33 takes 57.4 mW at
+at its functional period) the layout of R56 takes 53.6 mW at
 the typical corner (1.2 V, 25 C). The layout of run R7, before the register
 banks were given clock gates, took 87.7 mW on the workload run.
 
@@ -74,17 +74,17 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - Group
      - Power (mW)
    * - clock trees and gates
-     - 17.5
+     - 14.2
    * - registers and latches
-     - 31.3
+     - 30.9
    * - combinational logic
-     - 1.2
+     - 1.1
    * - SRAMs
      - 3.0
    * - pad cells
      - 4.5
    * - total
-     - 57.4
+     - 53.6
 
 Leakage is 0.02 mW of the total. The switching activity comes from a
 simulator run without cell delays, so glitch power is left out. No figure
@@ -211,7 +211,7 @@ synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 
 The placement step prints the chains as it stitches them (the lines that
 begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
-checks them on the placed layout. In R33 they read:
+checks them on the placed layout. In R56 they read:
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +292,7 @@ Timing at sign-off
 ------------------
 
 The sign-off times both modes at the three corners on the extracted layout,
-with the margins of the constraints. On the layout of R33 the
+with the margins of the constraints. On the layout of R56 the
 worst slacks over register and output paths are:
 
 .. list-table::
@@ -304,28 +304,28 @@ worst slacks over register and output paths are:
      - Worst hold (ns)
    * - func
      - slow (1.08 V, 125 C)
-     - 0.295
-     - 0.371
+     - 0.282
+     - 0.213
    * - func
      - typical (1.2 V, 25 C)
-     - 2.024
-     - 0.229
+     - 1.913
+     - 0.140
    * - func
      - fast (1.32 V, -40 C)
-     - 2.270
-     - 0.136
+     - 2.214
+     - 0.072
    * - shift
      - slow
-     - 2.050
-     - 0.371
+     - 2.000
+     - 0.213
    * - shift
      - typical
-     - 5.180
-     - 0.229
+     - 5.139
+     - 0.140
    * - shift
      - fast
-     - 6.723
-     - 0.136
+     - 6.692
+     - 0.070
 
 The sign-off also gives the mean arrival of each clock at its registers,
 counted from its pin. For ``clk_core`` the sign-off's mean equals the mean
@@ -344,37 +344,37 @@ mean. The specification's section Clock trees gives the plan of the trees.
      - Fast (ns)
    * - ``pix_clk``
      - func
-     - 2.012
-     - 1.280
-     - 0.851
+     - 1.904
+     - 1.192
+     - 0.782
    * - ``ring_clk``
      - func
-     - 1.658
-     - 1.055
-     - 0.700
+     - 1.587
+     - 0.994
+     - 0.648
    * - ``clk_core``
      - func
-     - 2.594
-     - 1.658
-     - 1.122
+     - 2.663
+     - 1.693
+     - 1.134
    * - ``valve_div``
      - func
-     - 2.593
-     - 1.658
-     - 1.125
+     - 2.630
+     - 1.682
+     - 1.141
    * - ``scan_clk``
      - shift
-     - 2.582
-     - 1.650
-     - 1.115
+     - 2.639
+     - 1.674
+     - 1.120
 
 The sign-off limits how far the port registers of one clock take their
 clock from that mean: 0.5 ns for ``pix_clk``, 1.2 ns for
 ``ring_clk`` and ``scan_clk`` and 0.84 ns for ``valve_div``. On the layout of
-R33 the ten pixel port registers lie up to 0.036 ns from the mean at the slow
-corner (0.034 typical, 0.025 fast), with no clock buffer added ahead of them,
-and the ring port registers 0.068 ns. In shift mode the port registers lie up
-to 0.093 ns from the mean of ``scan_clk``.
+R56 the ten pixel port registers lie up to 0.080 ns from the mean at the slow
+corner (0.043 typical, 0.017 fast), with no clock buffer added ahead of them,
+and the ring port registers 0.077 ns. In shift mode the port registers lie up
+to 0.225 ns from the mean of ``scan_clk``.
 
 Reserved notch for the valve-current monitor
 --------------------------------------------
@@ -384,7 +384,7 @@ the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
 blockage of the DEF keeps it and how the supplies reach it. The outline is
 derived from the second freeze's cells (specification, section Floorplan).
-In the final DEF of R33 the notch reads:
+In the final DEF of R56 the notch reads:
 
 .. list-table::
    :header-rows: 1
@@ -544,6 +544,11 @@ Known limits
      - specification, section Object record and decision
    * - ``EJECT_DELAY`` must stay from 256 to 770 lines.
      - specification, section Object record and decision
+   * - At the slow corner the ``clk_core`` tree of R56 has 0.488 ns of skew
+       against the plan's 0.35 ns, and ``scan_clk`` 0.529 ns over all its
+       sinks but the SRAMs and the divider against 0.50 ns, which
+       ``make clock-trees`` reports and release 1.4 leaves open.
+     - specification, section Clock trees (Bounds)
    * - Each valve queues eight windows.
      - specification, section Queues and the valve scan
 

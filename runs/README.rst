@@ -433,6 +433,56 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - not recorded
      - 1,314,471 to 1,372,280
+   * - R54
+     - working checkout of commit 280c21a, sign-off with ``--record``
+     - signed off (OPEN), the same DEF as R53
+     - +0.253
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 47.1%
+     - 1,317,870
+   * - R55
+     - fresh clone of commit c131d54, release run
+     - signed off (OPEN), the same DEF; bus report and clock plan fail
+     - +0.253
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 47.1%
+     - 1,317,870
+   * - T20 to T25
+     - working copies between commits c131d54 and b21f6d5: spine repeaters, regions in CO, the clock trunks, SRAM rounds, long wires after the recovery (``recovery.rst``)
+     - routed, judged by the bus report and the clock plan on the flow's extraction
+     - +0.188 to +0.302 (flow)
+     - 0
+     - +0.067 to +0.077 (flow)
+     - 0
+     - 0
+     - 47.1%
+     - 1,318,096 to 1,324,534
+   * - R56
+     - working checkout of commit b21f6d5, sign-off with ``--record``
+     - signed off (OPEN); stats word and slow clock skew listed
+     - +0.282
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 47.1%
+     - 1,318,100
+   * - R57
+     - fresh clone of commit c67375c, release run of release 1.4
+     - signed off (OPEN), the same DEF as R56
+     - +0.282
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 47.1%
+     - 1,318,100
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -466,8 +516,8 @@ The records below describe the runs that decided something:
 - ``bus_front_end.rst``: the pixel front end held in its region and the pixel data word's buffer trees, runs P1
   to P10 and R29 to R34, and release 1.3.
 - ``recovery.rst``: where the power and the cells of release 1.3 went, the
-  hold margin, clock tree, scan order, ties and recovery of release 1.4, and
-  the runs R35 to R55.
+  hold margin, clock tree, scan order, ties and recovery of release 1.4, the
+  runs R35 to R57 and trials T20 to T25, and release 1.4 against release 1.3.
 - ``releases.rst``: releases 1.0 to 1.3, their commits and release runs, what each
   closed, and the standard cells by class of each release.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, with the clock-tree check's lines of R19 and R27.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, with the clock-tree check's lines of R19, R27 and R56.

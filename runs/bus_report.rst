@@ -1,51 +1,67 @@
 Long buses of the release layout
 ================================
 
-``scripts/bus_report.tcl`` ran on the routed layout of run R33 (commit
-354668d in the working checkout; release 1.3's commit d37c0d1 carries the
-same layout, run R34), with the slow corner's SPEF view and
-``constraints/func.sdc``, as ``make bus-report LAYOUT_RUN=R33
-LAYOUT_COMMIT=354668d`` runs it. The plan is ``doc/bus_plan.csv`` with the
-bounds derived from the real ends of the channel buses (Apurimac-EJS bus
-plan, section Ends of the channel buses) before the layout was judged. The
-report now judges each bus by its longest bit, the longest net of each stage
-added, against its planned length plus 25% (bus plan, section Routed report);
-the mean is printed for information. Lengths are routed lengths along the DEF
-wires, from the driver to each bit's farthest sink through repeaters. "run"
-is the longest wire between two repeaters, and slack is the worst stage slack
-at the slow corner. The report is excerpted below as printed: its two misses,
-the bus table and its last line, with the DEF path given from the checkout.
-It exits with 1.
+``scripts/bus_report.tcl`` ran on the routed layout of run R56 (commit
+b21f6d5 in the working checkout; the release run R57 of commit c67375c
+builds the same layout), with the slow corner's parasitics and
+``constraints/func.sdc``, as ``make signoff`` runs it. The plan is
+``doc/bus_plan.csv`` with the bounds derived from the real ends of the
+channel buses (Apurimac-EJS bus plan, section Ends of the channel buses)
+before the layout was judged. The report judges each bus by its longest bit,
+the longest net of each stage added, against its planned length plus 25%
+(bus plan, section Routed report); the mean is printed for information.
+Lengths are routed lengths along the DEF wires, from the driver to each
+bit's farthest sink through repeaters, and scan hops are left out. "run" is
+the longest wire between two repeaters, and slack is the worst stage slack
+at the slow corner. The report is excerpted below: its miss, the bus table
+and its last line. It exits with 1.
 
 ::
 
-    bus: MISS stats word: longest bit 2992.4 um (_000750_ + u_core.u_obj_accum.u_stats_ram.rdata[6] + u_core.u_obj_accum.close_stats[9]) exceeds the planned 1767 um by more than 25%
-    bus: MISS run token stream: longest bit 3556.1 um (u_core.u_run_extract.tok_count2[0] + u_core.u_run_labeler.token_end[0][2]) exceeds the planned 2282 um by more than 25%
-    
-    Long buses of the layout of commit 354668d (run R33), build/pnr/6_final.def
+    bus: MISS stats word: longest bit 3082.7 um (_000750_ + u_core.u_obj_accum.u_stats_ram.rdata[22] + u_core.u_obj_accum.close_stats[9]) exceeds the planned 1767 um by more than 25%
+
+    Long buses of the layout of commit b21f6d5 (run R56), build/pnr/6_final.def
     The longest bit adds the longest net of each stage and must lie within the bound, the planned length, plus 25% (limit_um); the mean is for information. slack_ns is the worst stage slack.
     bus                     bits width stations found  mean_um longest_um bound_um limit_um  run_um spacing_um repeaters slack_ns source       sink         verdict
     ---------------------------------------------------------------------------------------------------------------------------------------------------------------
-    outline word             256   256        1     1    493.1     1661.1     1516     1895     648        800       547    1.168 (1735, 1481) (1792, 1495) ok
-    stats word                63    64        1     1   1411.3     2992.4     1767     2209     645        800       324    0.798 (1274, 979)  (1427, 1544) too long
-    queue word read          192   192        1     1    572.0     1342.4     1093     1366     643        800       372    1.145 (1886, 2313) (1843, 2286) ok
-    queue word write-back    192   192        1     1    345.1      890.6     1094     1368     623        800       356    4.432 (1893, 2312) (1887, 2311) ok
-    run and label stream      89    89        1     1     88.6     1287.7     2231     2789     509        800        24    0.615 (1231, 1450) (1261, 1453) ok
-    window stream             48    48        0     0     49.5      731.8     1136     1420     367        800        34    1.961 (1676, 2014) (1671, 2017) ok
-    valve scan stream         12    12        0     0    303.2      468.1     1097     1371     422        800        19    2.302 (1841, 2071) (1930, 2077) ok
-    run token stream          71    71        1     1    414.6     3556.1     2282     2852     643        800       281     0.65 (1111, 1614) (1134, 1325) too long
-    pixel data word            8     8        0     0    726.0      774.8      796      995     326        800       387    4.242 (365, 1790)  (590, 1790)  ok
-    line number               11    11        0     0   1028.1     1295.9     3412     4265     601        800        40    1.015 (1401, 1726) (1407, 1769) ok
-    index value                8     8        0     0    937.2     1058.6     1298     1622     413        800       483    2.538 (747, 808)   (550, 933)   ok
-    
-    bus: FAIL, 2 misses, layout of commit 354668d (run R33)
+    outline word             256   256        1     1    441.5     1062.4     1516     1895     649        800       365    1.023 (1735, 1481) (1792, 1496) ok
+    stats word                63    64        1     1   1394.9     3082.7     1767     2209     647        800       252    0.336 (1274, 979)  (1430, 1567) too long
+    queue word read          192   192        1     1    559.2     1324.5     1093     1366     633        800       311     1.14 (1886, 2313) (1837, 2283) ok
+    queue word write-back    192   192        1     1    340.7      893.8     1094     1368     623        800       226     4.53 (1893, 2312) (1885, 2312) ok
+    run and label stream      89    89        1     1     61.4      526.9     2231     2789     337        800         3    0.375 (1231, 1450) (1279, 1456) ok
+    window stream             48    48        0     0     38.9      600.1     1136     1420     600        800         0    2.086 (1676, 2014) (1672, 2020) ok
+    valve scan stream         12    12        0     0    304.7      472.8     1097     1371     424        800        11    2.306 (1840, 2071) (1946, 2079) ok
+    run token stream          71    71        1     1    385.4     2356.9     2282     2852     628        800       203    0.315 (1111, 1614) (1142, 1239) ok
+    pixel data word            8     8        0     0    725.3      775.2      796      995     324        800       388    4.282 (363, 1790)  (592, 1790)  ok
+    line number               11    11        0     0    975.8     1145.6     3412     4265     628        800        41    0.664 (1402, 1726) (1408, 1774) ok
+    index value                8     8        0     0    937.4     1048.9     1298     1622     415        800       483    2.585 (747, 808)   (550, 934)   ok
 
-What it shows
--------------
+    bus: FAIL, 1 misses, layout of commit b21f6d5 (run R56)
 
-The report fails on R33, on two buses. This is the check failing where the
-earlier report, which compared the mean with the bound, passed: on the same
-layout it gave the run token stream a mean of 414.6 um against 2,282 and
+Release 1.4 (R56)
+-----------------
+
+The stats word is the one miss, listed as ``bus_report`` in
+``signoff/pending``: its longest bit runs 3,082.7 um against a limit of
+2,209, 69.7 um from the SRAM pins to the read register, 2,018.5 um on to the
+close-record logic (``rdata[22]``; its planned stage is 1,437.1) and
+994.6 um from ``close_stats`` on (planned 329.7). The read registers stand
+at the SRAM's pins below rows T5 and T4, and the placer puts the
+close-record logic west of the spine, by the outline RAMs' pins, and part of
+``u_obj_decide`` north of row T3, so both stages detour round the SRAM rows.
+Three attempts missed it (``recovery.rst``). The line number, whose wire ran
+822 um between two repeaters after the timing ECO's recovery in R54, now
+keeps within 800 um (628 um), and the run token stream, which ran
+3,556.1 um in R33, runs 2,356.9 um against its limit of 2,852; trials of
+the same flow with other placements gave it 3,275 to 3,510 um, so its
+margin rests on the placement (``recovery.rst``).
+
+Release 1.3 (R33)
+-----------------
+
+The report fails on R33 (commit 354668d), on two buses. This is the check
+failing where the earlier report, which compared the mean with the bound,
+passed: on the same layout it gave the run token stream a mean of 414.6 um against 2,282 and
 the stats word 1,411.3 against 1,767, both ok.
 
 - The run token stream's longest bit runs 3,556.1 um against a limit of

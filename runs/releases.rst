@@ -5,7 +5,7 @@ A release is a commit whose release run cloned it into a fresh folder with an
 empty ``build/``, ran ``make signoff`` (synthesis, the layout to the filled
 GDS, the sign-off and the own checks) and then ``signoff run --release`` on
 the same build. No release is signed off yet. From release 1.1 on, the one
-open item is the routing top layer, a ``tool:`` row, which the release bars
+open item of the sign-off is the routing top layer, a ``tool:`` row, which the release bars
 turn into a FAIL on that row alone.
 
 .. list-table::
@@ -37,6 +37,12 @@ turn into a FAIL on that row alone.
      - R33
      - R34
      - OPEN: routing top layer; FAIL on that row alone with ``--release``
+   * - 1.4
+     - c67375c
+     - R56
+     - R57
+     - OPEN: routing top layer; FAIL on that row alone with ``--release``;
+       own checks open: bus report (stats word), clock plan (slow skew)
 
 The release run rebuilt the layout run's DEF each time. The table of runs is
 in ``README.rst``, and each section below names the record that gives the
@@ -160,6 +166,23 @@ against a bound of 815 um in release 1.2 (R27). It now runs 726.0 um against
   edge, a full global route of the repaired placement and 50 router rounds
   leave no overflow before and after repair.
 
+Release 1.4
+-----------
+
+Release 1.4 recovered power and area on the layout of release 1.3
+(``recovery.rst``): 53.65 mW on the workload against 57.39, 1,318,100 um2 of
+standard cells against 1,391,204, and 526 hold delay cells against 3,808,
+which meets the two new goals of ``signoff/apurimac.toml`` and the hold cell
+target. The flow derives its hold margin (0.01 ns) from the measured
+difference between its extraction and the sign-off's, builds the clock
+leaves of ``sg13g2_buf_2`` in clusters of 90 um, orders the scan chains by
+the clock tree, shares ties between an SRAM's inputs and gives slack beyond
+the margins back as smaller cells. The bus report now judges every bus by
+its longest bit, and the clock plan is checked on the sign-off's parasitics.
+Two own checks stay open, listed in ``signoff/pending``: the stats word runs
+3,082.7 um against 2,209, and the ``clk_core`` skew at the slow corner is
+0.488 ns against 0.35.
+
 Standard cells by release
 -------------------------
 
@@ -175,17 +198,21 @@ the synthesis netlist:
      - R19 (release 1.1)
      - R27 (release 1.2)
      - R33 (release 1.3)
+     - R56 (release 1.4)
    * - logic
      - 37,858
      - 41,608
      - 41,286
      - 41,240
+     - 40,806
    * - registers and lockup latches
      - 12,599
      - 12,606
      - 12,606
      - 12,606
+     - 12,606
    * - clock gates
+     - 453
      - 453
      - 453
      - 453
@@ -195,31 +222,37 @@ the synthesis netlist:
      - 4,133
      - 3,835
      - 3,933
+     - 4,083
    * - repeaters
      - 2,392
      - 10,907
      - 11,433
      - 10,967
+     - 10,438
    * - hold delay cells
      - 0
      - 8,325
      - 3,368
      - 3,808
+     - 526
    * - ties
      - 2
      - 2,306
      - 2,306
      - 2,307
+     - 796
    * - all standard cells
      - 53,304
      - 80,338
      - 75,287
      - 75,314
+     - 69,708
    * - standard-cell area (um2)
      - 998,346
      - 1,496,677
      - 1,393,447
      - 1,391,204
+     - 1,318,100
 
 The sign-off counts cells slightly differently, with 53,337 at synthesis and
 75,315 placed in R33, fill and taps aside.

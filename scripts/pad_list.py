@@ -567,8 +567,9 @@ def main():
         "``clk_core``. The slack column gives the sign-off's worst setup and hold slack of the paths that",
         f"start or end at the pin, over the corners {', '.join(corners)}, in ns. A pin whose paths are",
         "not timed, such as one held by case analysis, has none."
-        + (f" The sign-off measures {figures['port_skew_ns']:.2f} ns of skew between the valve lanes and"
-           " ``valve_clk`` at the pins." if "port_skew_ns" in figures else ""))
+        + (f" The widest spread of a clock's port registers around its mean arrival that the sign-off"
+           f" measures is {figures['port_skew_ns']:.2f} ns, over every clock, mode and corner."
+           if "port_skew_ns" in figures else ""))
     text += ["Pins", "----", ""]
     text += rst_table(["Pin", "Side", "Signal", "Pad", "Cell", "Bond pad (um)", "Dir", "Function", "Clock",
                        "Board timing", "Slack setup / hold (ns)", "Drive"], table,
