@@ -8,91 +8,94 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 `apurimac`, in IHP SG13G2, with a core clock of 142.9 MHz at the slow corner,
 11 SRAMs and a QFN-64 pad ring.
 
-![Layout of run R33](doc/layout.png)
+![Layout of run R57](doc/layout.png)
 
 ## State of the design
 
-Release 1.3 is commit d37c0d1, and it is **not signed off**. Its release run
-R34 ran `make signoff LAYOUT_RUN=R34` in a fresh clone with an empty `build/`
-and `HOME`, built the same DEF as R33 byte for byte, and ended SIGNOFF OPEN
-with 29 checks passing, the lock and the record (19 of 19 figures within 2% of
-R33's) among them. The one open item is the routing top layer, a `tool:` row,
-which fails under `signoff run --release` (SIGNOFF FAIL, the same 29 passing).
-Every own check passed, and the bus report holds all eleven buses within their
-plan, since release 1.3 brought the pixel data word within it. The figures
-below come from R33, the layout of commit 354668d in the working checkout
-whose sign-off with `--record` wrote `runs/signoff.csv`, and from the checks
-of R34 on the same layout. Later commits change
-documents only, besides adding the locked limits of a later functional ECO.
-The check lines are in `runs/reports/` (`r33_signoff.txt`, `r34_signoff.txt`,
-`r34_release.txt`), and `runs/releases.rst` records every release so far.
+Release 1.4 is commit c67375c, and it is **not signed off**. It recovers the
+power and area that release 1.3 spent on hold delay cells, clock buffers,
+repeaters and ties (`runs/recovery.rst`). Its release run R57 ran
+`make signoff LAYOUT_RUN=R57` in a fresh clone with an empty `build/` and
+`HOME` and built the same DEF as R56 byte for byte. The sign-off ended
+SIGNOFF OPEN with 29 checks passing, the lock and the record (19 of 19
+figures within 2% of R56's) among them, and only the routing top layer
+open, a `tool:` row; `signoff run --release` on the same build fails on that
+row alone (SIGNOFF FAIL, the same 29 passing). Two of the project's
+own checks fail and stand in `signoff/pending` with their figures and three
+attempts each: the bus report on the stats word, and the clock plan's skew
+at the slow corner. The figures below come from R56, the layout of commit
+b21f6d5 in the working checkout, whose sign-off with `--record` wrote
+`runs/signoff.csv`, and from the checks of R57 on the same layout. The check
+lines are in `runs/reports/` (`r56_signoff.txt`, `r56_clock_trees.txt`,
+`r57_signoff.txt`, `r57_release.txt`), and `runs/releases.rst` records every
+release so far.
 
 ## Targets and results
 
-| Target (specification) | Limit | Release 1.3 (R33 and R34) |
+| Target (specification) | Limit | Release 1.4 (R56 and R57) |
 |---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.295 ns, hold slack +0.136 ns over both modes and all three corners |
-| Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift, shift setup slack +2.050 ns |
-| Clock trees against `doc/clock_plan.csv` (`make clock-trees`) | plan | pass in func and shift at both corners: `clk_core` registers within 0.302 ns (slow) and 0.126 ns (fast), insertion at most 2.763 ns, SRAMs 0.80 ns ahead, `valve_div` within 0.01 ns of `clk_core`, every `scan_clk` group within 0.363 ns |
+| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.282 ns, hold slack +0.070 ns over both modes and all three corners |
+| Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift, shift setup slack +2.000 ns |
+| Workload power at typical (goal) | at most 54.5 mW | 53.65 mW, 14.21 mW of it in the clock (release 1.3: 57.39 and 17.49) |
+| Standard-cell area (goal) | at most 1,320,000 um2 | 1,318,100 um2 in 69,708 cells (release 1.3: 1,391,204 in 75,314) |
+| Hold delay cells (`scripts/cell_classes.py`) | at most 1,500 | 526 (release 1.3: 3,808) |
+| Clock trees against `doc/clock_plan.csv` (`make clock-trees`) | plan | **miss**: `clk_core` registers within 0.488 ns at the slow corner against 0.35, and `scan_clk` over all sinks 0.529 ns against 0.50; every insertion bound, the fast corner, the SRAMs 0.86 ns ahead and `valve_div` within 0.04 ns of `clk_core` pass |
 | Pixel inputs at the pins | valid 0.5 to 4.5 ns after `pix_clk` | constrained as given, `sdc` passes |
 | Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given, `sdc` passes |
-| Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met, port registers within 0.011 ns of their mean |
-| Port registers near their clock's mean arrival | 0.5 ns (pixel), 1.2 ns (ring) | pixel 0.036 ns, ring 0.068 ns at the slow corner |
+| Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met (`clocks` passes) |
 | Line throughput, worst 256-run line | 519 busy cycles | 518, bench run workload |
 | Close to last window written, 16-column object | 43 cycles | 41, bench run latency |
 | Queue read to write-back, back-to-back inserts | 5 cycles | 5, bench run latency |
-| Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 50,910 without buffers and ties, 53,337 with them; `size` passes against the locked 62,000 |
+| Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 53,337 at synthesis; `size` passes against the locked 62,000 |
 | SRAMs | 11 | 11 |
 | Utilization on the L at RTL freeze | 47% | 47.1% at global placement (floorplan check, 47% +-0.5) |
 | Die area | at most 8,650,000 um2 (locked goal) | 2,933.76 x 2,933.28 um, 8,605,540 um2 |
 | Global-route overflow before detailed routing | none | 0 tracks (floorplan check, `route_overflow`) |
 | Lower-right third of the core empty, supplies to its edge | no cell, wire or grid | empty, floorplan check passes on the routed DEF |
 | Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5 (floorplan check on the routed DEF); the sign-off's `routing` counts the 33 bond pads on TopMetal2, a `tool:` row |
-| Static IR drop per rail, fed at the pads | 3% | 0.71% on each rail |
-| DC electromigration of the grid | technology LEF | worst 0.380 of 1.0 mA/um on Metal1 (`make em`); rails inside pad cells and SRAMs not judged |
-| DRC with density, and LVS | clean, no waiver | DRC clean, LVS clean, 0 router markers |
-| Scan, four chains through every flop | pass | four chains of 3,149 to 3,150 flops (12,599 in all, 7 lockup latches), four patterns with 0 mismatches (`make scan-shift`) |
+| Static IR drop per rail, fed at the pads | 3% | 0.68% |
+| DC electromigration of the grid | technology LEF | all 20 layer and via items pass (`make em`); rails inside pad cells and SRAMs not judged |
+| DRC with density, and LVS | clean, no waiver | DRC clean, LVS clean |
+| Scan, four chains through every flop | pass | four chains of 3,149 to 3,150 flops (12,599 in all, 7 lockup latches) ordered by the clock tree, four patterns with 0 mismatches (`make scan-shift`) |
 | No unknown output after reset (four-state) | none | none on the RTL and the routed netlist (`make xcheck`) |
-| Long buses against the bus plan | plan | all 11 within their planned length, pixel data word 726.0 um against 796 (`runs/bus_report.rst`) |
-| Coverage | 90% of lines and branches | 99.3% of lines, 97.5% of branches |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 in control logic (90%) |
-| Gate-level bench, equivalence, RTL match, crossings | pass | all pass, and structure too; the gate-level bench runs from four starts on both netlists |
-| Workload power | | 57.4 mW at typical, 17.5 mW of it in the clock (R27: 56.7 and 16.8) |
+| Long buses against the bus plan, longest bit | plan plus 25% | **miss**: the stats word runs 3,082.7 um against 2,209; the other ten pass (`runs/bus_report.rst`) |
+| Coverage | 90% of lines and branches | `coverage` passes |
+| Mutants | 85% of 30, 70% of 20 | `mutants` passes |
+| Gate-level bench, equivalence, RTL match, crossings | pass | all pass |
 
 ## Open items
 
-The one row of `signoff/pending` is `apurimac:routing:top_layer`, a `tool:`
-row. The sign-off's routing check counts the 33 bond pads on TopMetal2 as
-wires above Metal5, and no setting of signoff 1.6d exempts a pad ring's
-terminals (tried again on the layouts of R10, R14 to R19, R27, R28, R33 and
-R34). The floorplan check's item `routing_layers` on the routed DEF stands in
-for the signal-layer limit (no signal wire above Metal5).
+`signoff/pending` holds three rows:
+
+- `apurimac:routing:top_layer`, a `tool:` row. The sign-off's routing check
+  counts the 33 bond pads on TopMetal2 as wires above Metal5, and no setting
+  of signoff 1.6d exempts a pad ring's terminals (tried again on R55 and
+  R56). The floorplan check's item `routing_layers` on the routed DEF stands
+  in for the signal-layer limit.
+- `bus_report`: the stats word's longest bit, 3,082.7 um against 2,209. Its
+  read registers stand below rows T5 and T4 and its users in CO above them,
+  and the placer puts the close-record logic west of the spine. Repeaters
+  through the spine and regions in CO each missed (`runs/recovery.rst`).
+- `clock_trees`: the `clk_core` skew at the slow corner, 0.488 ns against
+  0.35. The branch of the gate `g_tick[1]` goes round row T3, which the tree
+  builder's estimate does not see.
 
 ## Weaknesses left as they are
 
-- Against R27 the layout uses 0.7 mW more on the workload (0.7 of it in the
-  clock), 3% more wire and 440 more hold delay cells. The clock trees, built
-  anew, stay within their plan; the cause of the clock's share was not traced.
+- The run token stream passes in R56 (2,356.9 um against 2,852), but
+  trials of the same flow with other placements gave it 3,275 to 3,510 um.
 - The router estimates the centre of CL at 106% of what detailed routing can
   fill, over 0.2% of the die. Detailed routing clears it, but that crowding
-  limited the choice of the global-route reserve.
-- The run token stream's longest bit runs 3,364.8 um against its loose bound
-  of 2,282 um (the report judges its mean, 414.6 um), and the run extractor
-  stands east of its planned region.
+  limited the choice of the global-route reserve and of regions in CO.
 - The index value has the pixel data word's shape (8 bits to 255 entries)
-  but keeps the repair's trees, at 937.2 um against its loose 1,298 um.
-- In R27, 1,868 of the 3,368 hold delay cells served scan data inputs alone
-  (not counted on R33), for shift hold with the flow's 0.1 ns hold margin.
-- The SRAM lead of 0.7 ns costs repeaters on the paths into the SRAMs (R27
-  held 1,479 more than R25, where the SRAMs were balanced).
-- The clock-tree check measures on the hand-off views' parasitics (the open
-  extractor at nominal, scaled for the corners), not on the sign-off's. Its
-  failing case is the layout of R19 (`runs/reports/r19_clock_trees.txt`),
-  and `tests/` holds none smaller.
+  but keeps the repair's trees, at 1,048.9 um against its loose 1,298 um.
+- The 0.70 mW that R27's clock used less than R33's was not traced cell by
+  cell, since R27's instance power was not kept.
 - `duplicates` reports two walks up the clock tree in `flow/clock_balance.tcl`
-  (13 lines alike) and the search for each pad's port registers in
-  `flow/place.tcl` and `flow/eco.tcl` (8 lines), left as the release layout
-  was built with them.
+  (13 lines alike), the search for each pad's port registers in
+  `flow/place.tcl` and `flow/eco.tcl` (8 lines), and the walk below a net
+  through its buffers in `flow/cts.tcl` and `flow/place.tcl` (8 lines by
+  shape), left as the release layout was built with them.
 
 ## Building and testing
 
@@ -110,21 +113,20 @@ The test command, which CI runs on every landing, is:
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the
 collide probes, the flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off and the floorplan check. A
-clean clone of commit d37c0d1 inside the project's parent folder, with an
-empty `HOME`, passed 6 of 6 steps in about 13 minutes after the package
-install (676 s in the sign-off's checks, on cores shared with R34).
+clean clone of commit c67375c inside the project's parent folder, with an
+empty `HOME`, passed 6 of 6 steps in 588 s, on cores shared with R57.
 
 | Command | Result |
 |---|---|
 | `make synth`, `make synth-units` | synthesized netlist in `build/synth/`, and each unit synthesized alone with cells, flops, gates and area by unit |
 | `make finish` | routed layout after both ECO stages, with DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
 | `make views` | hand-off views in `build/views/`, each read back by the tool that takes it (`doc/integration.rst`) |
-| `make signoff LAYOUT_RUN=R34` | the whole sign-off, then every own check below, each run even when another fails |
+| `make signoff LAYOUT_RUN=R57` | the whole sign-off, then every own check below, each run even when another fails |
 | `make em` | current density of the power grid against the technology LEF |
 | `make scan-shift`, `make xcheck` | patterns shifted through the four scan chains of the routed netlist, and the four-state check that no output is unknown after reset |
-| `make bus-report LAYOUT_RUN=R34` | routed long buses against the bus plan, naming the run and commit |
+| `make bus-report LAYOUT_RUN=R57` | routed long buses against the bus plan, naming the run and commit |
 | `make clock-trees` | insertion and skew at every register, latch and SRAM clock pin, in func and shift at the slow and fast corners, against `doc/clock_plan.csv` |
-| `make pad-list LAYOUT_RUN=R34` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
+| `make pad-list LAYOUT_RUN=R57` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads, macros, clock gates and scan chains of the placed design; with `ROUTE_CHECK=1 ROUTED_DEF=build/pnr/6_final.def`, as `make signoff` runs it, also the notch wires, signal layers and global-route overflow of the routed layout |
 | `make bench`, `make bench-misses` | every bench run in the simulator, and the runs that hold a listed miss (none is listed now, and it says so) |
 | `make collide-probes` | the collide run with probes inside the core that confirm each collision fell in one cycle |
