@@ -289,7 +289,7 @@ ring, pixel and pipeline resets keep every register.
      - ``EJECT_DELAY``
      - RW
      - 300
-     - [10:0] lines from object to window (use 256 to 770)
+     - [10:0] lines from object to window (use 256 + lead to 770 - lag)
    * - 0x05
      - ``AREA_MIN``
      - RW
@@ -310,6 +310,11 @@ ring, pixel and pipeline resets keep every register.
      - RW
      - 0
      - [1:0] ``SHARE_CLASS`` (0 disables), [15:8] ``SHARE_MIN`` in 1/256
+   * - 0x0A
+     - ``VALVE_TIMING`` (release 1.5)
+     - RW
+     - 0
+     - [2:0] lead, [10:8] lag, in lines
    * - 0x10
      - ``LINE_COUNT``
      - RO
@@ -386,6 +391,9 @@ ring, pixel and pipeline resets keep every register.
      - 0
      - [3:0] cycles
 
+Release 1.4 has no ``VALVE_TIMING``. It reads 0 at 0x0A and ignores writes
+there, as at any unlisted address.
+
 Counters 0x11 to 0x19 are 16 bits and stop at 65,535. A write of any data to
 0x20 clears all five worst figures. ``fault`` is the OR of
 ``STATUS[13:8] & FAULT_MASK[13:8]``, registered, so it follows a status
@@ -455,12 +463,33 @@ An ejected object gives one window per valve *v* from ``x_min``>>3 to
 (``x_min`` + ``x_span``)>>3, in increasing *v*:
 
 * start = ``y_first`` + ((``first8``\ (*v*) - ``y_first8``) mod 256) +
-  ``EJECT_DELAY``
+  ``EJECT_DELAY`` - lead
 * end = ``y_first`` + ((``last8``\ (*v*) - ``y_first8``) mod 256) +
-  ``EJECT_DELAY``
+  ``EJECT_DELAY`` + lag
 
-Line arithmetic is modulo 2,048. At most 256 windows are accepted between two
-line strobes. An object whose windows would pass that number is dropped whole.
+Lead and lag are the fields of ``VALVE_TIMING``. They are 0 at its reset
+value and in release 1.4, which has no such register. Line arithmetic is
+modulo 2,048, and each bound wraps on its own. At most 256 windows are
+accepted between two line strobes. An object whose windows would pass that
+number is dropped whole.
+
+An object takes ``EJECT_DELAY`` and ``VALVE_TIMING`` once, in the cycle in
+which the decision loads its close record, and every window of the object
+uses those values. The queue receives the widened window, so the late test,
+the merge and the scan below all act on it. A write to ``VALVE_TIMING``
+changes no window that is already queued.
+
+Across the resets, ``VALVE_TIMING`` and the windows behave as follows:
+
+* ``rst_n`` sets ``VALVE_TIMING`` to 0 and clears every queue. Windows are
+  not widened until you write the register again.
+* ``CONTROL.pipe_reset`` keeps ``VALVE_TIMING`` and discards every queued
+  window, widened or not, together with the object being decided.
+* ``CONTROL.pix_reset`` and ``ring_rst_n`` keep ``VALVE_TIMING`` and the
+  queued windows. While ``CONTROL.pix_reset`` is 1 the scan still reads and
+  pops the queued windows on their lines, but every frame is all-off.
+* An object that closes after any of these resets takes ``VALVE_TIMING`` as
+  it stands in the cycle of its own record load.
 
 Valve queues
 ------------
@@ -469,10 +498,11 @@ Each valve holds up to eight windows, in order of start relative to
 ``line_now``. Relative position is rel(*x*) = (*x* - ``line_now``) as a
 signed 11-bit number.
 
-* Insert of *W*: if rel(*W*.end) < 0, *W* is late and dropped. Otherwise
-  every queued *X* with rel(*X*.start) <= rel(*W*.end) + 1 and
-  rel(*W*.start) <= rel(*X*.end) + 1 merges into *W* (earliest start, latest
-  end). If nine windows remain, the one with the latest start is dropped.
+* Insert of *W*, the widened window: if rel(*W*.end) < 0, *W* is late and
+  dropped. Otherwise every queued *X* with rel(*X*.start) <= rel(*W*.end) + 1
+  and rel(*W*.start) <= rel(*X*.end) + 1 merges into *W* (earliest start,
+  latest end). If nine windows remain, the one with the latest start is
+  dropped.
 * Scan of line ``line_now``: the valve is on when the head is valid,
   rel(head.start) <= 0 and rel(head.end) >= 0. A valid head with
   rel(head.end) <= 0 is then popped.
@@ -535,6 +565,15 @@ the table gives in the cycle after.
        which can be up to 2 cycles per window of that object ahead of its
        own decision, so an object can combine the old ``EJECT_DELAY`` with
        new limits. Queued windows keep their lines.
+     - ``collide``, cycle
+   * - Write to ``VALVE_TIMING`` while the objects of a line are decided
+       (release 1.5)
+     - Each object takes ``VALVE_TIMING`` with ``EJECT_DELAY``, in the
+       cycle in which the decision loads its close record. An object whose
+       record is loaded in the access cycle of the write takes the old value,
+       and every object loaded from the next cycle on takes the new one.
+       Every window of an object follows the one value, and queued windows
+       keep their lines.
      - ``collide``, cycle
    * - Write to ``CONTROL.valve_enable`` or ``FAULT_MASK``
      - ``valve_enable`` = 0 clears the valve state at once, so the next frame

@@ -1375,7 +1375,9 @@ and the object closes at most 255 lines after it. With ``EJECT_DELAY`` of at
 least 256, every window therefore ends after the line in which it is
 inserted. With ``EJECT_DELAY`` above 770, a window can lie more than 1,023
 lines ahead, beyond the reach of the signed 11-bit line comparison. Keep
-``EJECT_DELAY`` from 256 to 770 (reset value 300).
+``EJECT_DELAY`` from 256 to 770 (reset value 300). From release 1.5 the valve
+lead and lag narrow this range, as section Valve lead and lag (release 1.5)
+gives.
 
 Queues and the valve scan
 -------------------------
@@ -1387,6 +1389,191 @@ of time order (an object that closes late adding an earlier window) still
 reach the head in time. The scan reads every valve once per line. The head is
 on when the line lies within it, and it is popped once its end line has been
 reached.
+
+Valve lead and lag (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 serves valves that open and close more slowly than those of
+release 1.4. Each fire window of an ejected object opens a few lines earlier
+and closes a few lines later, by the lead and the lag held in
+``VALVE_TIMING`` (0x0A, Interface, section Registers). Release 1.5 is a
+functional ECO on the routed layout of release 1.4. The RTL of release 1.4
+stays as it is, and the change is carried as a patch on it.
+
+An object takes the lead *a* (bits [2:0]) and the lag *b* (bits [10:8]) once,
+in the cycle in which ``u_obj_decide`` loads its close record. This is the
+cycle in which it also takes ``EJECT_DELAY``, cycle 3 of section Close to
+window schedule for an object that does not wait. Each window (*s*, *e*) that
+release 1.4 forms for the object is queued as
+
+    (*s* - *a*) mod 2,048 and (*e* + *b*) mod 2,048
+
+where each bound is formed in 11 bits by itself. The units change as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Change
+   * - ``u_reg_file``
+     - ``VALVE_TIMING`` is two 3-bit fields in the ungated bank that holds
+       ``CONTROL``, ``FAULT_MASK`` and ``ASPECT_MAX``, reset to 0 by ``rst_n``
+       (``core_rst_n``). A write to 0x0A loads bits [2:0] and [10:8] and
+       ignores the others, and a read returns the two fields with the other
+       bits at 0. The fields go to ``u_obj_decide`` beside ``EJECT_DELAY``. A
+       write takes effect on the clock edge that ends its access cycle, the
+       edge on which the holding registers load an object whose record
+       arrives in that cycle, so that object keeps the old value.
+   * - ``u_obj_decide``
+     - The holding registers take the lead and the lag with ``held_base``,
+       on the clock edge that ends the cycle of the load. The generator takes
+       them from the holding registers with the rest of the object, and the
+       window output registers send them with each window as ``win_lead``
+       and ``win_lag``. ``win_start`` and ``win_end`` keep the bounds of
+       release 1.4. The three copies are reset by ``pipe_rst_n`` with their
+       banks.
+   * - ``u_win_queue``
+     - Stage R loads ``win_start`` - ``win_lead`` into ``r_start`` and
+       ``win_end`` + ``win_lag`` into ``r_end``, in the cycle in which it
+       takes the window. The later stages work on these bounds. The late
+       test reads the widened end, the coalesce step compares and merges
+       with both bounds, and the queue word stores them.
+
+Because the queue takes the widened bounds, the late test drops a window
+only when its end plus the lag lies before ``line_now``. An inserted window
+merges with each queued window that it overlaps or touches once both are
+widened, each with the lead and lag of the object it came from. After
+merging, the ninth window is the one with the latest widened start. The scan
+fires the valve from line *s* - *a* to line *e* + *b*. The number of windows
+of an object, their valve order and the window budget do not change.
+
+The end of a widened window lies at most 254 + 7 + 7 = 268 lines after its
+start, so the window covers at most 269 lines. It cannot reach 2,048 lines,
+and it stays within the reach of the signed 11-bit comparison. A bound that
+passes line 2,047 or falls below line 0 wraps (line 3 with a lead of 7
+becomes line 2,044), and the queue, which compares lines relative to
+``line_now``, handles it as any window across the wrap. Keep
+``EJECT_DELAY`` - *a* at 256 or more, so that a widened window starts
+after the line in which it is inserted and the valve fires on all of its
+lines. Keep ``EJECT_DELAY`` + *b* at 770 or less, so that the widened end
+stays within 1,023 lines of that line. ``EJECT_DELAY`` from 263 to 763 suits
+any value of ``VALVE_TIMING``.
+
+With ``VALVE_TIMING`` at 0 the new registers hold 0 and the adders pass the
+bounds through unchanged, so the outputs in func mode are bit for bit those
+of release 1.4. In shift mode the scan chains also pass through the new
+registers. The interface description gives the register's behaviour across
+the resets and the outcome of a write in the cycle of a record load
+(sections Decision and windows and Simultaneous requests).
+
+The change adds no cycle. The windows leave ``u_obj_decide`` in the same
+cycles as before, and stage R takes the widened bounds in the cycle in which
+the window is taken and its read is requested (cycle *r* of section Queue
+read to write-back). The labeler, the accumulator, the issue of closes and
+the number of windows of an object do not change. The figures of section
+Verification figures therefore keep the values of release 1.4 for any
+value of ``VALVE_TIMING``: 518 cycles against 519, 41 against 43 and 5
+against 5. A copy of the RTL outside the repository with this change gave
+these three figures with ``VALVE_TIMING`` at 0x305 as well as at 0.
+
+The adders stand on the window stream, between the window output registers
+of ``u_obj_decide`` and stage R of ``u_win_queue``. In release 1.4 the bounds
+cross that stage as plain wire, since the stream has no station. The bus
+report of R33, the layout of release 1.3 (Long buses of the release layout),
+gives the window stream a worst stage slack of 1.961 ns at the slow corner.
+The stats word, whose last stage runs from ``close_stats`` into the holding
+registers, has 0.798 ns on the same layout, and the decision forms the window
+bounds behind the outline column selection and two adders. The load and the
+window output are therefore left as they are. An adder of a 3-bit lead or lag
+into an 11-bit bound, synthesized alone for speed, took about 0.71 ns from
+the register's output to the next register at the slow corner, without
+wires, which leaves more than 1 ns of the stage's slack on R33. Release 1.4
+gave setup slack beyond the flow's margin back as smaller cells, and no
+record gives this stage's slack on its layout (R54). The timing of the patch
+on that layout must therefore show the stage within the setup margin of
+0.25 ns (section Timing margins).
+
+These tests verify the change. The bench's model must form each window with
+the same rule, so that the frames of these runs are also judged against it.
+In each case an object of one pixel closes on the blank line that follows
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Test
+     - Case
+     - Expected outcome
+   * - Lead and lag at 0, 1 and 7
+     - ``EJECT_DELAY`` 16. One object of one pixel on line *y*, under a
+       separate valve, for each ``VALVE_TIMING`` value of 0x000, 0x101,
+       0x707, 0x007 and 0x700. Then a write of 0xFFFFFFFF to 0x0A.
+     - The valve fires on line *y* + 16 alone, on *y* + 15 to *y* + 17, on
+       *y* + 9 to *y* + 23, on *y* + 9 to *y* + 16 and on *y* + 16 to
+       *y* + 23. Each object adds 1 to ``WINDOWS_WRITTEN`` and none to
+       ``LATE_WINDOWS``. ``VALVE_TIMING`` reads 0 after ``rst_n`` and
+       0x00000707 after the write.
+   * - Window widened past the late test
+     - ``EJECT_DELAY`` 0. One object of one pixel on line *y*, inserted
+       after the scan of line *y* + 1, for ``VALVE_TIMING`` of 0x000, 0x100,
+       0x200, 0x700 and 0x007.
+     - At 0x000 and 0x007 the window is late. ``LATE_WINDOWS`` rises by 1,
+       ``STATUS.late_window`` is set and the valve does not fire. At 0x100
+       the window ends on its insert line, so it is written (1 more in
+       ``WINDOWS_WRITTEN``, none in ``LATE_WINDOWS``) and popped without
+       firing at the scan of line *y* + 2. At 0x200 the valve fires on line
+       *y* + 2 alone, and at 0x700 on *y* + 2 to *y* + 7.
+   * - Two windows merged only because of the lag
+     - ``EJECT_DELAY`` 40. Nine objects of one pixel under one valve, on
+       lines *y*, *y* + 2, and so on to *y* + 16, with ``VALVE_TIMING`` at 0
+       and then, on fresh lines, at 0x100.
+     - At 0 the one-line windows keep one-line gaps and none merges. The
+       valve fires on *y* + 40, *y* + 42, and so on to *y* + 54, and the
+       ninth window, the latest, is dropped (``WINDOWS_DROPPED`` + 1,
+       ``WINDOWS_WRITTEN`` + 8, ``STATUS.window_overflow``). At 0x100 each
+       window touches the one before only through the lag, so all nine merge
+       into (*y* + 40, *y* + 57). The valve fires on those 18 lines, with
+       ``WINDOWS_WRITTEN`` + 9 and no drop.
+   * - Widened window that wraps at 2,048
+     - As the wrap run, with strobes close together up to line 1,990.
+       ``EJECT_DELAY`` 40 and ``VALVE_TIMING`` 0x707. Objects of one pixel
+       under three valves on lines 2,001, 2,007 and 2,011, whose windows of
+       release 1.4 are (2,041, 2,041), (2,047, 2,047) and (3, 3).
+     - The first valve fires on lines 2,034 to 2,047 and 0, the second on
+       2,040 to 2,047 and 0 to 6, and the third on 2,044 to 2,047 and 0 to
+       10. The first two wrap at their end and the third at its start. No
+       window is late.
+   * - Write in the first cycle after the register file's reset
+     - In the unit bench of the ring interface and register file, a write of
+       0xFFFFF305 to 0x0A in the first cycle in which ``rst_n`` of the
+       register file is high.
+     - The read of 0x0A returns 0 in that cycle and 0x00000305 from the next
+       cycle, and the lead and lag outputs are 5 and 3 from the next cycle.
+       No write is lost. A ring frame cannot reach the core that early, so
+       the resets run also writes ``VALVE_TIMING`` as its first ring access
+       after a release of ``rst_n`` and expects the next object widened.
+   * - Write in the same cycle as a close
+     - As the ``EJECT_DELAY`` case of the collide run. ``EJECT_DELAY`` 4 and
+       ``VALVE_TIMING`` 0, 16 objects of 16 columns on lines *y* and
+       *y* + 1 close on one line, and a write of 0x200 to ``VALVE_TIMING``
+       meets the record load of one of them.
+     - Each object fires whole with one value, on lines *y* + 4 and *y* + 5
+       with the old value and on *y* + 4 to *y* + 7 with the new. The objects
+       with the old value are the first decided, the one loaded in the
+       write's cycle among them. ``make collide-probes`` confirms that the
+       write and the load met in one cycle and that the object took a lag of
+       0. In a copy of the RTL outside the repository the write met the load
+       of the fifth object, which fired with the four before it on lines
+       *y* + 4 and *y* + 5.
+   * - Existing bench with ``VALVE_TIMING`` at 0
+     - The runs of the bench as they stand, and ``make trace``.
+     - All runs pass with the figures 518, 41 and 5, and each output
+       trace is identical, byte for byte, to that of release 1.4. A copy of
+       the RTL outside the repository with this change gave all 12 traces
+       identical.
 
 Floorplan
 ---------
@@ -1614,7 +1801,7 @@ Every overflow drops work in a defined way, counts it, and sets a sticky
      - After merging, the window with the latest start is dropped, whether
        new or queued.
      - ``WINDOWS_DROPPED``, ``window_overflow``
-   * - late window (end before ``line_now``)
+   * - late window (end, with the lag, before ``line_now``)
      - The window is dropped at insert.
      - ``LATE_WINDOWS``, ``late_window``
    * - window line budget (256 per line period)
