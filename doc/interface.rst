@@ -443,8 +443,7 @@ reset, therefore reads more than one line period. ``LINE_BUSY``,
 Decision and windows
 --------------------
 
-When an object closes, the chip computes, with the register values of that
-moment:
+For each closed object the decision computes:
 
 * area = ``count1`` + ``count2`` + ``count3``
 * width = ``x_span`` + 1
@@ -458,6 +457,11 @@ It ejects the object when every test passes:
 * ``ASPECT_MAX`` = 0, or width <= ``ASPECT_MAX`` x height and
   height <= ``ASPECT_MAX`` x width,
 * ``SHARE_CLASS`` = 0, or count[``SHARE_CLASS``] x 256 >= ``SHARE_MIN`` x area.
+
+The tests use ``AREA_MIN``, ``AREA_MAX``, ``ASPECT_MAX`` and ``SHARE`` as
+they stand in the cycle of the decision. ``EJECT_DELAY`` and
+``VALVE_TIMING`` are taken earlier, in the cycle in which the decision loads
+the object's close record (section Simultaneous requests).
 
 An ejected object gives one window per valve *v* from ``x_min``>>3 to
 (``x_min`` + ``x_span``)>>3, in increasing *v*:
@@ -501,11 +505,23 @@ signed 11-bit number.
 * Insert of *W*, the widened window: if rel(*W*.end) < 0, *W* is late and
   dropped. Otherwise every queued *X* with rel(*X*.start) <= rel(*W*.end) + 1
   and rel(*W*.start) <= rel(*X*.end) + 1 merges into *W* (earliest start,
-  latest end). If nine windows remain, the one with the latest start is
-  dropped.
+  latest end). If *W* has a lead or a lag other than 0 and the start of the
+  result lies before ``line_now``, the start becomes ``line_now`` (release
+  1.5). If nine windows remain, the one with the latest start is dropped.
 * Scan of line ``line_now``: the valve is on when the head is valid,
   rel(head.start) <= 0 and rel(head.end) >= 0. A valid head with
   rel(head.end) <= 0 is then popped.
+
+A valve whose windows keep merging can hold one window whose start falls
+further behind ``line_now`` with every line. Once it lies more than 1,024
+lines behind, rel(start) wraps to a line ahead. The valve then stops firing
+until newer windows reach the head, and no counter or ``STATUS`` bit records
+it.
+This is a limit of release 1.4 and of release 1.5 with lead and lag at 0,
+reached when unconnected objects follow each other under one valve with no
+free line between them for more than 1,024 lines. With a lead or a lag the
+start is held at ``line_now`` as above, which changes no frame, because the
+lines before ``line_now`` have been scanned already.
 
 Simultaneous requests
 ---------------------
@@ -572,9 +588,11 @@ the table gives in the cycle after.
        cycle in which the decision loads its close record. An object whose
        record is loaded in the access cycle of the write takes the old value,
        and every object loaded from the next cycle on takes the new one.
-       Every window of an object follows the one value, and queued windows
-       keep their lines.
-     - ``collide``, cycle
+       A write in the cycle in which the walk finds a close, or in which the
+       labeler issues it, always reaches that object, because its record is
+       loaded 3 or more cycles after the issue. Every window of an object
+       follows the one value, and queued windows keep their lines.
+     - ``valve_collide`` (release 1.5), cycle, with the probes of that run
    * - Write to ``CONTROL.valve_enable`` or ``FAULT_MASK``
      - ``valve_enable`` = 0 clears the valve state at once, so the next frame
        is all-off. ``FAULT_MASK`` reaches ``fault`` one cycle after the

@@ -1367,8 +1367,9 @@ oversize object is not ejected. It counts in ``OVERSIZE_COUNT`` and sets
 
 The decision tests area, aspect and class share with the register values at
 the moment of the decision, and derives one window per covered valve, in
-increasing valve order, with start and end offset by ``EJECT_DELAY``. The
-formulas are in the interface description.
+increasing valve order, with start and end offset by ``EJECT_DELAY`` as it
+stood when the close record was loaded. The formulas are in the interface
+description.
 
 The window of a valve ends at most 254 lines after the object's first line,
 and the object closes at most 255 lines after it. With ``EJECT_DELAY`` of at
@@ -1437,9 +1438,12 @@ follows.
    * - ``u_win_queue``
      - Stage R loads ``win_start`` - ``win_lead`` into ``r_start`` and
        ``win_end`` + ``win_lag`` into ``r_end``, in the cycle in which it
-       takes the window. The later stages work on these bounds. The late
-       test reads the widened end, the coalesce step compares and merges
-       with both bounds, and the queue word stores them.
+       takes the window, and notes whether the window has a lead or a lag
+       other than 0. The later stages work on these bounds. The late test
+       reads the widened end, the coalesce step compares and merges with
+       both bounds, and the queue word stores them. For a window with a
+       lead or a lag, the coalesce step also holds a merged start that lies
+       before ``line_now`` at ``line_now``, as described below.
 
 Because the queue takes the widened bounds, the late test drops a window
 only when its end plus the lag lies before ``line_now``. An inserted window
@@ -1449,24 +1453,79 @@ merging, the ninth window is the one with the latest widened start. The scan
 fires the valve from line *s* - *a* to line *e* + *b*. The number of windows
 of an object, their valve order and the window budget do not change.
 
-The end of a widened window lies at most 254 + 7 + 7 = 268 lines after its
-start, so the window covers at most 269 lines. It cannot reach 2,048 lines,
-and it stays within the reach of the signed 11-bit comparison. A bound that
-passes line 2,047 or falls below line 0 wraps (line 3 with a lead of 7
-becomes line 2,044), and the queue, which compares lines relative to
-``line_now``, handles it as any window across the wrap. Keep
-``EJECT_DELAY`` - *a* at 256 or more, so that a widened window starts
+The lead and the lag travel with each window, so the window stream from
+``u_obj_decide`` to ``u_win_queue`` carries 6 bits more than in release
+1.4. The adders stay in stage R of the queue and are not moved to the window
+output of ``u_obj_decide``, because that output already forms the bounds
+behind the outline column selection and two adders, while the stream's own
+stage has slack to spare (see below). The width of the window stream in
+section Floorplan and in the long-bus plan is still that of release 1.4. It
+is brought up to date with the layout of the ECO, whose bus report measures
+the new bits.
+
+The widened window of one object ends at most 254 + 7 + 7 = 268 lines after
+its start, so it covers at most 269 lines. A bound that passes line 2,047 or
+falls below line 0 wraps (line 3 with a lead of 7 becomes line 2,044), and
+the queue, which compares lines relative to ``line_now``, handles it as any
+window across the wrap.
+
+Merged windows can grow far longer. The lag lets windows of one valve touch
+across gaps of up to *a* + *b* lines, so under ordinary dense product a
+valve can keep one window whose end runs ahead of ``line_now`` while its
+start falls further behind with every line. Once the start lies more than
+1,024 lines behind, the signed 11-bit comparison takes it for a line ahead.
+The valve then stops firing until newer windows reach the head, about
+``EJECT_DELAY`` lines later, and nothing counts the objects that do not
+fire.
+
+The coalesce step therefore clamps the start. When the inserted window has a
+lead or a lag other than 0 and the start of the window that the insert
+writes, merged or not, lies before ``line_now``, the step writes
+``line_now`` as its start. This changes no valve frame:
+
+* The lines before ``line_now`` have been scanned already, and the scan
+  fires a head whose start lies at or before the line, which holds for the
+  clamped start as for the true one.
+* A later insert merges a queued window whose start lies at or before its
+  own end plus 1. That end lies at or after ``line_now`` for any window that
+  is not late, so the clamped start merges exactly when the true one would.
+* No queued window can start between the true and the clamped start, since
+  it would overlap the merged window, so the order in the queue and the
+  choice of the ninth window stay the same.
+
+After the clamp the start lies behind ``line_now`` by at most the lines to
+the window's end, which is at most ``EJECT_DELAY`` + *b* - 1 = 769 lines
+within the range below. A window that stops merging is therefore popped
+before its start can leave the comparison's reach.
+
+With ``VALVE_TIMING`` at 0 the clamp is off, and the insert keeps release
+1.4's behaviour whole, including its limit. A valve whose windows keep
+merging for more than 1,024 lines stops firing, in both releases
+(Interface, section Valve queues). At lead and lag 0 windows touch only when
+unconnected objects follow each other under one valve with no free line
+between them. An insert with lead and lag 0 is not clamped even when the
+window it merges with came from objects with a lead or a lag.
+
+Keep ``EJECT_DELAY`` - *a* at 256 or more, so that a widened window starts
 after the line in which it is inserted and the valve fires on all of its
 lines. Keep ``EJECT_DELAY`` + *b* at 770 or less, so that the widened end
 stays within 1,023 lines of that line. ``EJECT_DELAY`` from 263 to 763 suits
 any value of ``VALVE_TIMING``.
 
-With ``VALVE_TIMING`` at 0 the new registers hold 0 and the adders pass the
-bounds through unchanged, so the outputs in func mode are bit for bit those
-of release 1.4. In shift mode the scan chains also pass through the new
-registers. The interface description gives the register's behaviour across
-the resets and the outcome of a write in the cycle of a record load
-(sections Decision and windows and Simultaneous requests).
+With ``VALVE_TIMING`` at 0 the new registers hold 0, the adders pass the
+bounds through unchanged and the clamp is off, so at the ports in func mode
+the chip behaves bit for bit as release 1.4. In shift mode it does not. The
+scan chains run through every flop, and the change adds 40 in the RTL: 6 in
+``u_reg_file``, three copies of 6 in ``u_obj_decide``, and in
+``u_win_queue`` the flag of a lead or lag in stages R, S and C and the
+13-bit bound of the clamp in stage C. The chains therefore grow, a release
+1.4 pattern reaches ``valve_data[3:0]`` later by the flops added to its
+chain, and the scan patterns must be generated again. The new chain lengths
+depend on where the layout stitches the new flops, and the layout record of
+the ECO gives them. The interface description gives the register's
+behaviour across the resets and the outcome of a write in the cycle of a
+record load or of a close (sections Decision and windows and Simultaneous
+requests).
 
 The change adds no cycle. The windows leave ``u_obj_decide`` in the same
 cycles as before, and stage R takes the widened bounds in the cycle in which
@@ -1496,9 +1555,12 @@ on that layout must therefore show the stage within the setup margin of
 0.25 ns (section Timing margins).
 
 These tests verify the change. The bench's model must form each window with
-the same rule, so that the frames of these runs are also judged against it.
-In each case an object of one pixel closes on the blank line that follows
-it.
+the same rule and clamp with the same rule, so that the frames of these runs
+are also judged against it. In each case an object of one pixel closes on
+the blank line that follows it, unless the case says otherwise. The runs
+``valve_timing``, ``valve_merge``, ``valve_resets`` and ``valve_collide`` of
+the patched bench hold the tests, with the unit bench of the ring interface
+and register file for the first-cycle write.
 
 .. list-table::
    :header-rows: 1
@@ -1550,24 +1612,53 @@ it.
      - In the unit bench of the ring interface and register file, a write of
        0xFFFFF305 to 0x0A in the first cycle in which ``rst_n`` of the
        register file is high.
-     - The read of 0x0A returns 0 in that cycle and 0x00000305 from the next
-       cycle, and the lead and lag outputs are 5 and 3 from the next cycle.
-       No write is lost. A ring frame cannot reach the core that early, so
-       the resets run also writes ``VALVE_TIMING`` as its first ring access
-       after a release of ``rst_n`` and expects the next object widened.
-   * - Write in the same cycle as a close
+     - The lead and lag outputs are 0 in the write's cycle and 5 and 3 from
+       the next cycle, and a read of 0x0A in the next cycle returns
+       0x00000305. No write is lost. A ring frame cannot reach the core that
+       early, so the ``valve_resets`` run also writes ``VALVE_TIMING`` as its
+       first ring access after a release of ``rst_n`` and expects the next
+       object widened.
+   * - Write in the cycle of a record load
      - As the ``EJECT_DELAY`` case of the collide run. ``EJECT_DELAY`` 4 and
        ``VALVE_TIMING`` 0, 16 objects of 16 columns on lines *y* and
        *y* + 1 close on one line, and a write of 0x200 to ``VALVE_TIMING``
-       meets the record load of one of them.
+       meets the record load of one of them. A second pass places the write
+       in the cycle before a record load.
      - Each object fires whole with one value, on lines *y* + 4 and *y* + 5
        with the old value and on *y* + 4 to *y* + 7 with the new. The objects
-       with the old value are the first decided, the one loaded in the
-       write's cycle among them. ``make collide-probes`` confirms that the
-       write and the load met in one cycle and that the object took a lag of
-       0. In a copy of the RTL outside the repository the write met the load
-       of the fifth object, which fired with the four before it on lines
-       *y* + 4 and *y* + 5.
+       with the old value are the first decided. The object loaded in the
+       write's cycle is among them, and the object loaded in the cycle after
+       the write takes the new value. Probes bound into the core confirm the
+       cycles and the lag that each object took.
+   * - Write in the cycle of a close
+     - As above, with the write of 0x200 in the cycle in which the labeler
+       issues the close of one of the 16 objects.
+     - That object and every object after it fire on *y* + 4 to *y* + 7, and
+       the objects before it on *y* + 4 and *y* + 5, since its record load
+       comes 3 or more cycles after the issue. The probes confirm the cycle
+       and the lag that the object took.
+   * - Resets with a widened window queued
+     - ``EJECT_DELAY`` 16 and ``VALVE_TIMING`` 0x707. An object closes and
+       its widened window is queued, then ``CONTROL.pipe_reset`` is set and
+       released before the window starts. The same follows with
+       ``CONTROL.pix_reset``, held from before the window's start to a line
+       within it, and with ``ring_rst_n``, each reset alone.
+     - ``VALVE_TIMING`` reads 0x00000707 after each reset. After the
+       pipeline reset the window never fires and the next object is
+       widened. While ``CONTROL.pix_reset`` is 1 the frames are all-off, the
+       scan still passes the window's lines, and after the release the valve
+       fires on the rest of the window and the window is popped on its end
+       line. After the ring reset the window fires whole and the next object
+       is widened.
+   * - Merge chain past 1,024 lines
+     - ``EJECT_DELAY`` 16 and ``VALVE_TIMING`` 0x100, line periods of 6 us.
+       Objects of one pixel at pixel 0 on every other line for 1,060 lines,
+       531 in all.
+     - Each window touches the one before through the lag, so all merge
+       into one window of 1,062 lines. Valve 0 fires on every line of it,
+       also after its first line lies more than 1,024 lines behind
+       ``line_now``, and every insert counts in ``WINDOWS_WRITTEN`` with no
+       drop and no late window.
    * - Existing bench with ``VALVE_TIMING`` at 0
      - The runs of the bench as they stand, and ``make trace``.
      - All runs pass with the figures 518, 41 and 5, and each output
