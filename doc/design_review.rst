@@ -387,3 +387,91 @@ Its findings on the units other than the labeler are below.
        tree.
      - ``make bench``, the sign-off bench, ``tests/units/run.sh``, sign-off
        ``structure`` and ``equiv``, floorplan check ``scan_enable_fanout``.
+
+Review of the valve lead and lag
+--------------------------------
+
+The specification of ``VALVE_TIMING`` for release 1.5 was reviewed as a
+change, by a reviewer who was given only the requirements, the specification
+and the change itself, and who worked cases through them by reading. The
+specification and the interface were changed as the fix says, and the patch
+of the ECO and its tests follow the corrected text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A merged window outgrows the signed line comparison. With
+       ``EJECT_DELAY`` 300, a lag of 1 and one-pixel objects under one valve
+       on every other line, the lag makes every window touch the one before,
+       so one window stays queued with its end ahead of ``line_now``. About
+       1,325 lines after the first object its start lies 1,025 lines
+       behind, wraps to a line ahead, and the valve stays off for about 300
+       lines. Some 149 ejected objects never fire, and nothing counts them.
+     - high
+     - For an inserted window with a lead or a lag, the coalesce step writes
+       ``line_now`` as a merged start that lies before it. Those lines are
+       scanned already, so no frame changes. At ``VALVE_TIMING`` 0 nothing
+       changes, and the interface states release 1.4's own limit as a limit
+       of both releases.
+     - Bench ``valve_merge`` run of the patched RTL: 531 objects merged into
+       one window of 1,062 lines with a lag of 1, every line fired.
+   * - 2
+     - The moment of sampling was given two ways. The interface took the
+       register values at the close, and the change at the record load. A
+       write after the 16th of 16 objects closes but before its record load
+       gives it a lag of 0 by one rule and 2 by the other. A write in the
+       cycle of a close, which the requirements ask about, had no stated
+       outcome.
+     - medium
+     - The interface takes the limits in the decision cycle and
+       ``EJECT_DELAY`` and ``VALVE_TIMING`` at the record load. A write in
+       the cycle in which a close is found or issued reaches that object,
+       whose record is loaded 3 or more cycles later. The test of a write
+       with a record load is named for it.
+     - Bench ``valve_collide`` run of the patched RTL, with probes in the
+       core: a write in the cycle of a record load, in the cycle before one,
+       and in the cycle of a close issue.
+   * - 3
+     - The change claimed the behaviour of release 1.4 at ``VALVE_TIMING``
+       0 without naming the mode. In shift mode the scan chains pass through
+       the new flops, so a release 1.4 pattern leaves ``valve_data[3:0]``
+       later, and no chain lengths were given.
+     - medium
+     - The equality is stated at the ports in func mode. The chains gain the
+       40 new flops, the patterns must be generated again, and the layout
+       record of the ECO gives the new chain lengths.
+     - Not run yet. The scan shift of the ECO's routed netlist and the new
+       patterns come with its layout.
+   * - 4
+     - The register's behaviour across the pipeline, pixel and ring resets
+       was stated but not tested. RTL that resets the fields on
+       ``pipe_rst_n`` passes every listed test.
+     - medium
+     - A test of each of the three resets alone, with ``VALVE_TIMING``
+       0x707 and a widened window queued.
+     - Bench ``valve_resets`` run of the patched RTL.
+   * - 5
+     - ``win_lead`` and ``win_lag`` add 6 bits to the window stream across
+       the spine, the tightest place on the congestion map, and the bus plan
+       was not updated.
+     - low
+     - None to the RTL. The adders stay in stage R of the queue, because
+       the window output of ``u_obj_decide`` already forms the bounds behind
+       the column selection and two adders. The specification says so, and
+       the bus plan's width follows the ECO's layout.
+     - Not run yet. The bus report of the ECO's routed layout.
+   * - 6
+     - The first-cycle test expected a read of 0x0A in the cycle of the
+       write, which one access per cycle rules out.
+     - low
+     - The test expects the lead and lag outputs at 0 in the write's cycle
+       and at 5 and 3 from the next, and 0x00000305 from a read in the next
+       cycle.
+     - Unit bench of the ring interface and register file, patched.
