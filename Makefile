@@ -319,6 +319,65 @@ bench-misses:
 	done; \
 	exit $$status
 
+# Functional ECO of release 1.5
+# The RTL of release 1.4 in rtl/ is locked, so the ECO stands as patches in
+# eco/. ECO_SRC is a copy of rtl/, tb/ and tests/ with the patches applied,
+# beside the tool and design files that the bench targets read, so that those
+# targets run on it as they are. Its design.json adds the new runs to the bench.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_BUILD := $(abspath $(ECO_DIR))/build
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RUNS :=
+ECO_MUTANTS := eco/mutants.tsv
+ECO_MAKE = $(MAKE) --no-print-directory -f $(abspath Makefile)
+
+.PHONY: eco-src eco-bench eco-trace eco-mutants
+
+# Patched copy, which fails on any patch that does not apply exactly
+eco-src:
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb tests tools design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO_DIR)/patch.log 2>&1 \
+	        || { cat $(ECO_DIR)/patch.log; echo "eco: $$patch does not apply" >&2; exit 1; }; \
+	    echo "eco: $$patch applied to $$(grep -c '^patching file' $(ECO_DIR)/patch.log) files"; \
+	done
+	@python3 -c "import json, sys; d = json.load(open('design.json')); d['bench']['plusargs'] += sys.argv[2:]; \
+	    json.dump(d, open(sys.argv[1], 'w'), indent=2)" $(ECO_SRC)/design.json $(ECO_RUNS)
+
+# Every bench run and the collide probes on the patched copy, and the unit benches
+eco-bench: eco-src
+	$(ECO_MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) bench collide-probes
+	sh $(ECO_SRC)/tests/units/run.sh $(ECO_BUILD)/units
+
+# Output traces of release 1.4 and of the patched copy, run by run
+eco-trace: eco-src
+	$(MAKE) --no-print-directory trace
+	$(ECO_MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) trace
+	diff -r -x '*.log' -x 'test=valve_*' $(TRACE_DIR) $(ECO_BUILD)/trace
+	@echo "eco trace: every output trace of release 1.4 is identical on the patched copy"
+
+# Mutants of the changed RTL lines, each against the new runs and the unit
+# bench of the register file
+eco-mutants: eco-src
+	@test -s $(ECO_MUTANTS) || { echo "eco mutants: no mutants in $(ECO_MUTANTS)" >&2; exit 1; }
+	@caught=0; total=0; \
+	for id in $$(python3 scripts/eco_mutant.py $(ECO_MUTANTS)); do \
+	    dir=$(abspath $(ECO_DIR))/mutants/$$id; \
+	    python3 scripts/eco_mutant.py $(ECO_MUTANTS) $$id $(ECO_SRC) $$dir $(ECO_RUNS) || exit 1; \
+	    total=$$((total + 1)); \
+	    if $(ECO_MAKE) -C $$dir BUILD=$$dir/build bench > $$dir/runs.log 2>&1 \
+	        && sh $$dir/tests/units/run.sh $$dir/build/units ring_if >> $$dir/runs.log 2>&1; then \
+	        echo "eco mutant $$id: SURVIVED"; \
+	    else \
+	        caught=$$((caught + 1)); echo "eco mutant $$id: caught, $$(grep -m1 -E ': FAILED|: FAIL' $$dir/runs.log)"; \
+	    fi; \
+	done; \
+	echo "eco mutants: $$caught of $$total caught"; \
+	test $$caught -eq $$total
+
 # Sign-off from a clean build
 # The sign-off command judges the layout; the project's own checks then cover
 # what it does not: scan shift, unknowns after reset, the long buses, current
