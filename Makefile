@@ -323,16 +323,19 @@ bench-misses:
 # The RTL of release 1.4 in rtl/ is locked, so the ECO stands as patches in
 # eco/. ECO_SRC is a copy of rtl/, tb/ and tests/ with the patches applied,
 # beside the tool and design files that the bench targets read, so that those
-# targets run on it as they are. Its design.json adds the new runs to the bench.
+# targets run on it as they are. Its design.json adds the new runs to the bench,
+# and two runs of the figures with VALVE_TIMING at 0x305.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_BUILD := $(abspath $(ECO_DIR))/build
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_RUNS :=
+ECO_RUNS := +test=valve_timing +test=valve_merge +test=valve_resets +test=valve_collide
+ECO_WIDENED_RUNS := '+test=workload +seed=1 +valve_timing=305' '+test=latency +valve_timing=305'
+ECO_PROBES := tests/probes/valve_timing_probes.sv
 ECO_MUTANTS := eco/mutants.tsv
 ECO_MAKE = $(MAKE) --no-print-directory -f $(abspath Makefile)
 
-.PHONY: eco-src eco-bench eco-trace eco-mutants
+.PHONY: eco-src eco-bench eco-probes eco-trace eco-mutants
 
 # Patched copy, which fails on any patch that does not apply exactly
 eco-src:
@@ -345,22 +348,35 @@ eco-src:
 	    echo "eco: $$patch applied to $$(grep -c '^patching file' $(ECO_DIR)/patch.log) files"; \
 	done
 	@python3 -c "import json, sys; d = json.load(open('design.json')); d['bench']['plusargs'] += sys.argv[2:]; \
-	    json.dump(d, open(sys.argv[1], 'w'), indent=2)" $(ECO_SRC)/design.json $(ECO_RUNS)
+	    json.dump(d, open(sys.argv[1], 'w'), indent=2)" $(ECO_SRC)/design.json $(ECO_RUNS) $(ECO_WIDENED_RUNS)
 
-# Every bench run and the collide probes on the patched copy, and the unit benches
+# Every bench run and the collide probes on the patched copy, the probes of the
+# valve_collide run, and the unit benches
 eco-bench: eco-src
-	$(ECO_MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) bench collide-probes
+	$(ECO_MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) bench collide-probes eco-probes
 	sh $(ECO_SRC)/tests/units/run.sh $(ECO_BUILD)/units
+
+# Probes of the valve_collide run, made inside the patched copy
+eco-probes:
+	@mkdir -p $(BUILD)/bench
+	@if $(call simulate,$(SIM_MODELS) $(BENCH_FILES) $(ECO_PROBES),$(BENCH_TOP),$(BENCH_SEED),+test=valve_collide) \
+	    > $(BUILD)/bench/valve_probes.log 2>&1 && grep -qx 'BENCH PASS' $(BUILD)/bench/valve_probes.log \
+	    && grep -qx 'VALVE PROBES PASS' $(BUILD)/bench/valve_probes.log; then \
+	    grep '^valve probes:' $(BUILD)/bench/valve_probes.log; echo "valve probes: passed"; \
+	else \
+	    grep -E 'MISMATCH|^valve probes:|VALVE PROBES' $(BUILD)/bench/valve_probes.log; \
+	    echo "valve probes: FAILED, see $(BUILD)/bench/valve_probes.log"; exit 1; \
+	fi
 
 # Output traces of release 1.4 and of the patched copy, run by run
 eco-trace: eco-src
 	$(MAKE) --no-print-directory trace
 	$(ECO_MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) trace
-	diff -r -x '*.log' -x 'test=valve_*' $(TRACE_DIR) $(ECO_BUILD)/trace
+	diff -r -x '*.log' -x '*valve_*' $(TRACE_DIR) $(ECO_BUILD)/trace
 	@echo "eco trace: every output trace of release 1.4 is identical on the patched copy"
 
-# Mutants of the changed RTL lines, each against the new runs and the unit
-# bench of the register file
+# Mutants of the changed RTL lines, each against the new runs, the probes and
+# the unit bench of the register file
 eco-mutants: eco-src
 	@test -s $(ECO_MUTANTS) || { echo "eco mutants: no mutants in $(ECO_MUTANTS)" >&2; exit 1; }
 	@caught=0; total=0; \
@@ -368,7 +384,7 @@ eco-mutants: eco-src
 	    dir=$(abspath $(ECO_DIR))/mutants/$$id; \
 	    python3 scripts/eco_mutant.py $(ECO_MUTANTS) $$id $(ECO_SRC) $$dir $(ECO_RUNS) || exit 1; \
 	    total=$$((total + 1)); \
-	    if $(ECO_MAKE) -C $$dir BUILD=$$dir/build bench > $$dir/runs.log 2>&1 \
+	    if $(ECO_MAKE) -C $$dir BUILD=$$dir/build bench eco-probes > $$dir/runs.log 2>&1 \
 	        && sh $$dir/tests/units/run.sh $$dir/build/units ring_if >> $$dir/runs.log 2>&1; then \
 	        echo "eco mutant $$id: SURVIVED"; \
 	    else \

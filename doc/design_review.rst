@@ -420,8 +420,10 @@ of the ECO and its tests follow the corrected text.
        scanned already, so no frame changes. At ``VALVE_TIMING`` 0 nothing
        changes, and the interface states release 1.4's own limit as a limit
        of both releases.
-     - Bench ``valve_merge`` run of the patched RTL: 531 objects merged into
-       one window of 1,062 lines with a lag of 1, every line fired.
+     - Bench ``valve_merge`` run of the patched RTL. With a lag of 1, 531
+       objects merge into one window of 1,062 lines that fires on every
+       line. At lead and lag 0 a chain of 1,061 objects stops firing on its
+       1,026th line, as in release 1.4.
    * - 2
      - The moment of sampling was given two ways. The interface took the
        register values at the close, and the change at the record load. A

@@ -1534,8 +1534,9 @@ read to write-back). The labeler, the accumulator, the issue of closes and
 the number of windows of an object do not change. The figures of section
 Verification figures therefore keep the values of release 1.4 for any
 value of ``VALVE_TIMING``: 518 cycles against 519, 41 against 43 and 5
-against 5. A copy of the RTL outside the repository with this change gave
-these three figures with ``VALVE_TIMING`` at 0x305 as well as at 0.
+against 5. The patched RTL gave these three figures with ``VALVE_TIMING`` at
+0x305 as well as at 0, in the workload and latency runs of ``make eco-bench``
+with the register written first.
 
 The adders stand on the window stream, between the window output registers
 of ``u_obj_decide`` and stage R of ``u_win_queue``. In release 1.4 the bounds
@@ -1560,7 +1561,8 @@ are also judged against it. In each case an object of one pixel closes on
 the blank line that follows it, unless the case says otherwise. The runs
 ``valve_timing``, ``valve_merge``, ``valve_resets`` and ``valve_collide`` of
 the patched bench hold the tests, with the unit bench of the ring interface
-and register file for the first-cycle write.
+and register file for the first-cycle write. ``make eco-bench`` runs them
+and binds probes into the core for the ``valve_collide`` run.
 
 .. list-table::
    :header-rows: 1
@@ -1629,14 +1631,21 @@ and register file for the first-cycle write.
        with the old value are the first decided. The object loaded in the
        write's cycle is among them, and the object loaded in the cycle after
        the write takes the new value. Probes bound into the core confirm the
-       cycles and the lag that each object took.
+       cycles and the lag that each object took. On the patched RTL the
+       write met the record load of the sixth object, which fired with the
+       five before it on *y* + 4 and *y* + 5, and in the second pass the
+       cycle before the load of the fifth object, which fired with the
+       eleven after it on *y* + 4 to *y* + 7.
    * - Write in the cycle of a close
      - As above, with the write of 0x200 in the cycle in which the labeler
        issues the close of one of the 16 objects.
      - That object and every object after it fire on *y* + 4 to *y* + 7, and
        the objects before it on *y* + 4 and *y* + 5, since its record load
        comes 3 or more cycles after the issue. The probes confirm the cycle
-       and the lag that the object took.
+       and the lag that the object took. On the patched RTL the write met
+       the issue of the ninth object's close. The sixth object's record was
+       loaded 2 cycles after the write, so the first five objects fired with
+       lag 0 and the other eleven with lag 2.
    * - Resets with a widened window queued
      - ``EJECT_DELAY`` 16 and ``VALVE_TIMING`` 0x707. An object closes and
        its widened window is queued, then ``CONTROL.pipe_reset`` is set and
@@ -1659,12 +1668,27 @@ and register file for the first-cycle write.
        also after its first line lies more than 1,024 lines behind
        ``line_now``, and every insert counts in ``WINDOWS_WRITTEN`` with no
        drop and no late window.
+   * - Merge chain at lead and lag 0
+     - ``EJECT_DELAY`` 16 and ``VALVE_TIMING`` 0, line periods of 6 us.
+       Objects of one pixel at pixels 8 and 10 in turn, unconnected, on
+       every line for 1,061 lines.
+     - Each window touches the one before, so one window grows from line
+       *y* + 16, and valve 1 fires on *y* + 16 to *y* + 1,040. On line
+       *y* + 1,041 its start lies 1,025 lines behind ``line_now``, and the
+       valve stays off to *y* + 1,055. The window of the object of line
+       *y* + 1,040 no longer merges, reaches the head on *y* + 1,056 and
+       fires with those after it to *y* + 1,076. Nothing is counted as
+       dropped or late. This is release 1.4's limit, kept at 0.
+   * - Widened window that starts two lines after its insert line
+     - ``EJECT_DELAY`` 3 and ``VALVE_TIMING`` 0x100.
+     - The valve fires on *y* + 3 and *y* + 4 alone, since the clamp acts
+       only on a start before ``line_now``.
    * - Existing bench with ``VALVE_TIMING`` at 0
      - The runs of the bench as they stand, and ``make trace``.
      - All runs pass with the figures 518, 41 and 5, and each output
-       trace is identical, byte for byte, to that of release 1.4. A copy of
-       the RTL outside the repository with this change gave all 12 traces
-       identical.
+       trace is identical, byte for byte, to that of release 1.4. On the
+       patched RTL all 12 runs passed with these figures and all 12 traces
+       were identical (``make eco-bench`` and ``make eco-trace``).
 
 Floorplan
 ---------

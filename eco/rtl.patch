@@ -328,14 +328,13 @@
      end
    end
  
-@@ -419,6 +442,20 @@
+@@ -419,6 +442,19 @@
      merged_end = (|extends_end) ? end_pick : c_end;
    end
  
 +  // Clamp a widened merged start that lies before the line to the line
-+  // A chain of windows merged through their lead and lag can outgrow the reach of the signed
-+  // line comparison, so its start is held at the line, whose earlier lines are already scanned.
-+  // An insert with lead and lag 0 keeps the start as it is.
++  // Windows merged through their lag can outgrow the signed line comparison, and the lines before
++  // this one are scanned already. An insert with lead and lag 0 keeps its start, as in release 1.4.
 +  logic [10:0] c_line;
 +  logic        new_start_past;
 +  logic        merged_past;
@@ -349,7 +348,7 @@
    // Classify the op
    logic       c_head_pop;
    logic       c_full;
-@@ -478,7 +515,7 @@
+@@ -478,7 +514,7 @@
        k_merge <= c_insert & ~c_late;
        k_pop <= ~c_insert & c_head_pop;
        k_put <= c_put;
