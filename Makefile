@@ -388,7 +388,7 @@ eco-mutants: eco-src
 	        && sh $$dir/tests/units/run.sh $$dir/build/units ring_if >> $$dir/runs.log 2>&1; then \
 	        echo "eco mutant $$id: SURVIVED"; \
 	    else \
-	        caught=$$((caught + 1)); echo "eco mutant $$id: caught, $$(grep -m1 -E ': FAILED|: FAIL' $$dir/runs.log)"; \
+	        caught=$$((caught + 1)); echo "eco mutant $$id: caught, $$(grep -m1 -E '^(bench|valve probes|units): .*FAIL' $$dir/runs.log)"; \
 	    fi; \
 	done; \
 	echo "eco mutants: $$caught of $$total caught"; \

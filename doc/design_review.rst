@@ -439,7 +439,8 @@ of the ECO and its tests follow the corrected text.
        with a record load is named for it.
      - Bench ``valve_collide`` run of the patched RTL, with probes in the
        core: a write in the cycle of a record load, in the cycle before one,
-       and in the cycle of a close issue.
+       in the cycle of a close issue, and during an object's windows while
+       objects without windows are taken past it.
    * - 3
      - The change claimed the behaviour of release 1.4 at ``VALVE_TIMING``
        0 without naming the mode. In shift mode the scan chains pass through

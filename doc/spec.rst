@@ -1623,11 +1623,11 @@ and binds probes into the core for the ``valve_collide`` run.
    * - Write in the cycle of a record load
      - As the ``EJECT_DELAY`` case of the collide run. ``EJECT_DELAY`` 4 and
        ``VALVE_TIMING`` 0, 16 objects of 16 columns on lines *y* and
-       *y* + 1 close on one line, and a write of 0x200 to ``VALVE_TIMING``
+       *y* + 1 close on one line, and a write of 0x201 to ``VALVE_TIMING``
        meets the record load of one of them. A second pass places the write
        in the cycle before a record load.
      - Each object fires whole with one value, on lines *y* + 4 and *y* + 5
-       with the old value and on *y* + 4 to *y* + 7 with the new. The objects
+       with the old value and on *y* + 3 to *y* + 7 with the new. The objects
        with the old value are the first decided. The object loaded in the
        write's cycle is among them, and the object loaded in the cycle after
        the write takes the new value. Probes bound into the core confirm the
@@ -1635,17 +1635,28 @@ and binds probes into the core for the ``valve_collide`` run.
        write met the record load of the sixth object, which fired with the
        five before it on *y* + 4 and *y* + 5, and in the second pass the
        cycle before the load of the fifth object, which fired with the
-       eleven after it on *y* + 4 to *y* + 7.
+       eleven after it on *y* + 3 to *y* + 7.
    * - Write in the cycle of a close
-     - As above, with the write of 0x200 in the cycle in which the labeler
+     - As above, with the write of 0x201 in the cycle in which the labeler
        issues the close of one of the 16 objects.
-     - That object and every object after it fire on *y* + 4 to *y* + 7, and
+     - That object and every object after it fire on *y* + 3 to *y* + 7, and
        the objects before it on *y* + 4 and *y* + 5, since its record load
        comes 3 or more cycles after the issue. The probes confirm the cycle
        and the lag that the object took. On the patched RTL the write met
        the issue of the ninth object's close. The sixth object's record was
        loaded 2 cycles after the write, so the first five objects fired with
-       lag 0 and the other eleven with lag 2.
+       the old value and the other eleven with the new.
+   * - Write during the windows of an object, with objects taken past it
+     - As above, with three specks right of the 16 objects on line *y* + 1.
+       They close after the 16 objects, past the line's window budget, so
+       they send no window and are taken while the 16th object still sends
+       its windows. The write falls between the 16th object's record load
+       and theirs.
+     - All 16 objects fire whole with the old value, although the holding
+       registers take the new value with the specks, and the specks' valve
+       stays off with ``WINDOWS_DROPPED`` + 3. The probes confirm that a
+       record load followed the write while the windows were sent. On the
+       patched RTL the write came 1 cycle after the first speck's load.
    * - Resets with a widened window queued
      - ``EJECT_DELAY`` 16 and ``VALVE_TIMING`` 0x707. An object closes and
        its widened window is queued, then ``CONTROL.pipe_reset`` is set and

@@ -42,7 +42,7 @@
    endtask
  
    // Every close of a line is issued and queued within its line period, since beats start 250 ns after the strobe.
-@@ -3120,6 +3134,388 @@
+@@ -3120,6 +3134,399 @@
      check_status("collide");
    endtask
  
@@ -349,11 +349,14 @@
 +    check_status("valve resets");
 +  endtask
 +
-+  // Write VALVE_TIMING while the closes of 16 objects of 16 columns are decided
-+  // Every object fires whole with lag 0 or lag 2, those with lag 0 first. The beat and write offsets
-+  // place the write in the cycle of a record load, in the cycle before one, and in the cycle of a
-+  // close issue, as the valve timing probes confirm.
-+  task automatic valve_write_once(string what, realtime beat_offset, realtime offset);
++  // Write VALVE_TIMING 0x201 while the closes of 16 objects of 16 columns are decided
++  // Every object fires whole, on y + 4 and y + 5 with the old value 0 or on y + 3 to y + 7 with the
++  // new, those with the old value first. The beat and write offsets place the write in the cycle of
++  // a record load, in the cycle before one, and in the cycle of a close issue, as the valve timing
++  // probes confirm. With specks set, three specks at the right end of the second line close after
++  // the 16 objects, past the line's window budget. They are taken while the last object still sends
++  // its windows, and the write falls between that object's record load and theirs.
++  task automatic valve_write_once(string what, realtime beat_offset, realtime offset, bit specks = 0);
 +    ejs_line lines[$];
 +    realtime beat_offset_default = beat_offset_ns;
 +    int first_tick;
@@ -361,15 +364,16 @@
 +    int late = 0;
 +    bit ordered = 1;
 +    bit whole = 1;
-+    bit [VALVES-1:0] frames[4:7];
++    bit [VALVES-1:0] frames[3:7];
 +    bit [31:0] ejected_before;
 +    bit [31:0] value;
 +
-+    progress($sformatf("VALVE_TIMING written while the closes of 16 objects are decided, aimed at %s", what));
++    progress($sformatf("VALVE_TIMING written while the closes of a line are decided, aimed at %s", what));
 +    write_between_lines(REG_VALVE_TIMING, 0);
 +    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, ejected_before);
 +    beat_offset_ns = beat_offset;
 +    sixteen_objects(lines, 0);
++    if (specks) for (int x = 2043; x <= 2047; x += 2) lines[1].fill(x, x, 1);
 +    foreach (lines[i]) lines[i].seen = 0;
 +    queue_lines(lines);
 +    queue_blank(5);
@@ -377,8 +381,8 @@
 +    first_tick = tick_id;
 +    while (tick_id < first_tick + 2) @(tick_event);
 +    wait_offset(offset);
-+    reg_write(REG_VALVE_TIMING, 32'h200);
-+    for (int i = 4; i <= 7; i++) begin
++    reg_write(REG_VALVE_TIMING, 32'h201);
++    for (int i = 3; i <= 7; i++) begin
 +      while (tick_id < first_tick + i) @(tick_event);
 +      set_mode(first_tick + i, first_tick + i, FRAME_ANY);
 +    end
@@ -388,16 +392,16 @@
 +
 +    // Sort each object of 16 valves by the lines on which it fires
 +    checks++;
-+    for (int i = 4; i <= 7; i++) begin
++    for (int i = 3; i <= 7; i++) begin
 +      frames[i] = 0;
-+      if (!frame_seen.exists(first_tick + i)) fail($sformatf("no valve frame for window line %0d", i - 3));
++      if (!frame_seen.exists(first_tick + i)) fail($sformatf("no valve frame for window line %0d", i - 2));
 +      else frames[i] = frame_bits[first_tick + i];
 +    end
 +    for (int j = 0; j < 16; j++) begin
-+      bit old_value = frames[4][16 * j +: 16] == 16'hFFFF && frames[5][16 * j +: 16] == 16'hFFFF &&
-+                      frames[6][16 * j +: 16] == 16'h0 && frames[7][16 * j +: 16] == 16'h0;
-+      bit new_value = frames[4][16 * j +: 16] == 16'hFFFF && frames[5][16 * j +: 16] == 16'hFFFF &&
-+                      frames[6][16 * j +: 16] == 16'hFFFF && frames[7][16 * j +: 16] == 16'hFFFF;
++      bit old_value = frames[3][16 * j +: 16] == 16'h0 && frames[4][16 * j +: 16] == 16'hFFFF &&
++                      frames[5][16 * j +: 16] == 16'hFFFF && frames[6][16 * j +: 16] == 16'h0 && frames[7][16 * j +: 16] == 16'h0;
++      bit new_value = frames[3][16 * j +: 16] == 16'hFFFF && frames[4][16 * j +: 16] == 16'hFFFF &&
++                      frames[5][16 * j +: 16] == 16'hFFFF && frames[6][16 * j +: 16] == 16'hFFFF && frames[7][16 * j +: 16] == 16'hFFFF;
 +      if (!old_value && !new_value) whole = 0;
 +      if (old_value) begin
 +        early++;
@@ -405,33 +409,40 @@
 +      end
 +      else late++;
 +    end
-+    progress($sformatf("VALVE_TIMING write aimed at %s: %0d objects with lag 0, %0d with lag 2", what, early, late));
++    progress($sformatf("VALVE_TIMING write aimed at %s: %0d objects with the old value, %0d with the new", what, early, late));
 +    expect_true("every object fires whole with one value", whole);
-+    expect_true("the write lands among the objects of the line", early > 0 && late > 0);
 +    expect_true("the objects with the old value are the first ones decided", ordered);
++    if (specks) expect_equal("objects with the old value, all loaded before the write", early, 16);
++    else expect_true("the write lands among the objects of the line", early > 0 && late > 0);
 +    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, value);
 +    expect_equal("OBJECTS_EJECTED with either value", value - ejected_before, 16);
-+    model.count(CNT_OBJECTS_CLOSED, 16);
++    model.count(CNT_OBJECTS_CLOSED, specks ? 19 : 16);
 +    model.count(CNT_OBJECTS_EJECTED, 16);
 +    model.count(CNT_WINDOWS_WRITTEN, 256);
++    if (specks) begin
++      model.count(CNT_WINDOWS_DROPPED, 3);
++      model.flag(ST_WINDOW_OVERFLOW);
++    end
 +    check_counters($sformatf("write aimed at %s", what));
 +  endtask
 +
-+  // Aim a write at a record load, at the cycle before one and at a close issue
++  // Aim a write at a record load, at the cycle before one and at a close issue, then at objects
++  // without windows taken while the object before them sends its windows
 +  task automatic test_valve_collide();
-+    realtime beat[3] = '{215.0, 245.0, 265.0};
-+    realtime write[3] = '{4480.0, 4280.0, 4520.0};
-+    string aims[3] = '{"a record load", "the cycle before a record load", "a close issue"};
++    realtime beat[4] = '{215.0, 245.0, 265.0, 250.0};
++    realtime write[4] = '{4480.0, 4280.0, 4520.0, 6800.0};
++    string aims[4] = '{"a record load", "the cycle before a record load", "a close issue",
++                       "specks past the window budget, taken during the windows of the object before"};
 +    power_up();
 +    write_between_lines(REG_EJECT_DELAY, 4);
-+    for (int i = 0; i < 3; i++) valve_write_once(aims[i], beat[i], write[i]);
++    for (int i = 0; i < 4; i++) valve_write_once(aims[i], beat[i], write[i], i == 3);
 +    check_status("valve collide");
 +  endtask
 +
    // Run selection and watchdog
  
    initial begin
-@@ -3146,6 +3542,10 @@
+@@ -3146,6 +3553,10 @@
        "decide": limit_ns = 2.5e6;
        "shift": limit_ns = 2.0e6;
        "collide": limit_ns = 4.5e6;
@@ -442,7 +453,7 @@
        default: limit_ns = 1.0e6;
      endcase
      fork
-@@ -3175,6 +3575,10 @@
+@@ -3175,6 +3586,10 @@
        "decide": test_decide();
        "shift": test_shift();
        "collide": test_collide();
@@ -528,7 +539,7 @@
            valve_window_t maybe;
 --- a/tests/probes/valve_timing_probes.sv
 +++ b/tests/probes/valve_timing_probes.sv
-@@ -0,0 +1,130 @@
+@@ -0,0 +1,143 @@
 +// Valve timing probes of the valve_collide run
 +
 +module valve_timing_probes (
@@ -541,6 +552,7 @@
 +  input logic [2:0]  valve_lag,
 +  input logic        close_issue,
 +  input logic        load,
++  input logic        generating,
 +  input logic [2:0]  held_lead,
 +  input logic [2:0]  held_lag
 +);
@@ -548,10 +560,12 @@
 +  localparam int WITH_LOAD = 0;
 +  localparam int BEFORE_LOAD = 1;
 +  localparam int WITH_CLOSE = 2;
-+  localparam int KINDS = 3;
++  localparam int DURING_WINDOWS = 3;
++  localparam int KINDS = 4;
 +
 +  string names[KINDS] = '{"VALVE_TIMING write with a record load", "VALVE_TIMING write in the cycle before a record load",
-+                          "VALVE_TIMING write with a close issue"};
++                          "VALVE_TIMING write with a close issue",
++                          "VALVE_TIMING write during an object's windows, before a record load in them"};
 +  int seen[KINDS];
 +  int wrong = 0;
 +  int cycle = 0;
@@ -564,6 +578,7 @@
 +  bit [5:0] expected[int];
 +  string expected_kind[int];
 +  bit write_waiting = 0;
++  bit window_write = 0;
 +  bit [5:0] write_value;
 +
 +  function automatic void miss(string what);
@@ -599,6 +614,13 @@
 +    end
 +    write_waiting = 0;
 +
++    // Meet a load while the object before still sends its windows, after a write in them
++    if (generating !== 1'b1) window_write = 0;
++    else if (window_write && loaded) begin
++      seen[DURING_WINDOWS]++;
++      window_write = 0;
++    end
++
 +    // Note a write and what it meets
 +    if (access) begin
 +      $display("valve probes: VALVE_TIMING write of 0x%03h, %0d cycles after record load %0d, %0d cycles after close issue %0d",
@@ -612,6 +634,7 @@
 +        write_waiting = 1;
 +        write_value = {wdata[10:8], wdata[2:0]};
 +      end
++      if (generating === 1'b1) window_write = 1;
 +      if (close_issue === 1'b1) begin
 +        seen[WITH_CLOSE]++;
 +        expected[issues] = {wdata[10:8], wdata[2:0]};
@@ -656,6 +679,7 @@
 +  .valve_lag(u_reg_file.valve_lag),
 +  .close_issue(u_run_labeler.close_issue | (u_run_labeler.step & u_run_labeler.close_direct)),
 +  .load(u_obj_decide.load),
++  .generating(u_obj_decide.generating),
 +  .held_lead(u_obj_decide.held_lead),
 +  .held_lag(u_obj_decide.held_lag)
 +);
