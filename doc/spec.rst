@@ -1555,6 +1555,13 @@ record gives this stage's slack on its layout (R54). The timing of the patch
 on that layout must therefore show the stage within the setup margin of
 0.25 ns (section Timing margins).
 
+The clamp adds logic to the coalesce step of ``u_win_queue``. Synthesized
+alone with ideal clocks, the unit's worst path now runs through it, from
+``c_wrap_line`` to ``k_window``, with 0.126 ns of slack at the slow corner
+against 0.288 ns for its worst path before. The timing of the patch on the
+layout must show that step within the margin too (Valve lead and lag ECO,
+section Patches).
+
 These tests verify the change. The bench's model must form each window with
 the same rule and clamp with the same rule, so that the frames of these runs
 are also judged against it. In each case an object of one pixel closes on

@@ -23,7 +23,9 @@ plan, since release 1.3 brought the pixel data word within it. The figures
 below come from R33, the layout of commit 354668d in the working checkout
 whose sign-off with `--record` wrote `runs/signoff.csv`, and from the checks
 of R34 on the same layout. Later commits change
-documents only, besides adding the locked limits of a later functional ECO.
+documents only, besides adding the locked limits of a later functional ECO
+and that ECO itself, the valve lead and lag of release 1.5, as patches in
+`eco/` that leave `rtl/` as it is.
 The check lines are in `runs/reports/` (`r33_signoff.txt`, `r34_signoff.txt`,
 `r34_release.txt`), and `runs/releases.rst` records every release so far.
 
@@ -130,6 +132,7 @@ install (676 s in the sign-off's checks, on cores shared with R34).
 | `make collide-probes` | the collide run with probes inside the core that confirm each collision fell in one cycle |
 | `make trace` | every output change of each bench run, to compare two trees with `diff -r` |
 | `bash tests/units/run.sh` | unit testbenches |
+| `make eco-src`, `make eco-bench`, `make eco-trace`, `make eco-mutants` | the valve lead and lag ECO of release 1.5 applied from `eco/` to a copy, its bench and probes, its output traces against release 1.4, and its mutants |
 
 ## Documents
 
@@ -144,3 +147,4 @@ install (676 s in the sign-off's checks, on cores shared with R34).
 | `runs/README.rst` | table of runs and a record of each run that decided something |
 | `runs/releases.rst` | the releases, their release runs and what each closed |
 | `tools/README.rst` | tool versions and which tool runs each step |
+| `eco/README.rst` | the valve lead and lag ECO of release 1.5: its patches, targets and results |
