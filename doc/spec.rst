@@ -1375,15 +1375,18 @@ oversize object is not ejected. It counts in ``OVERSIZE_COUNT`` and sets
 
 The decision tests area, aspect and class share with the register values at
 the moment of the decision, and derives one window per covered valve, in
-increasing valve order, with start and end offset by ``EJECT_DELAY``. The
-formulas are in the interface description.
+increasing valve order, with start and end offset by ``EJECT_DELAY`` as it
+stood when the close record was loaded. The formulas are in the interface
+description.
 
 The window of a valve ends at most 254 lines after the object's first line,
 and the object closes at most 255 lines after it. With ``EJECT_DELAY`` of at
 least 256, every window therefore ends after the line in which it is
 inserted. With ``EJECT_DELAY`` above 770, a window can lie more than 1,023
 lines ahead, beyond the reach of the signed 11-bit line comparison. Keep
-``EJECT_DELAY`` from 256 to 770 (reset value 300).
+``EJECT_DELAY`` from 256 to 770 (reset value 300). From release 1.5 the valve
+lead and lag narrow this range, as section Valve lead and lag (release 1.5)
+gives.
 
 Queues and the valve scan
 -------------------------
@@ -1395,6 +1398,323 @@ of time order (an object that closes late adding an earlier window) still
 reach the head in time. The scan reads every valve once per line. The head is
 on when the line lies within it, and it is popped once its end line has been
 reached.
+
+Valve lead and lag (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 serves valves that open and close more slowly than those of
+release 1.4. Each fire window of an ejected object opens a few lines earlier
+and closes a few lines later, by the lead and the lag held in
+``VALVE_TIMING`` (0x0A, Interface, section Registers). Release 1.5 is a
+functional ECO on the routed layout of release 1.4. The RTL of release 1.4
+stays as it is, and the change is carried as a patch on it.
+
+An object takes the lead *a* (bits [2:0]) and the lag *b* (bits [10:8]) once,
+in the cycle in which ``u_obj_decide`` loads its close record. This is the
+cycle in which it also takes ``EJECT_DELAY``, cycle 3 of section Close to
+window schedule for an object that does not wait. Each window (*s*, *e*) that
+release 1.4 forms for the object is queued as
+
+    (*s* - *a*) mod 2,048 and (*e* + *b*) mod 2,048
+
+where each bound is formed in 11 bits by itself. The units change as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Change
+   * - ``u_reg_file``
+     - ``VALVE_TIMING`` is two 3-bit fields in the ungated bank that holds
+       ``CONTROL``, ``FAULT_MASK`` and ``ASPECT_MAX``, reset to 0 by ``rst_n``
+       (``core_rst_n``). A write to 0x0A loads bits [2:0] and [10:8] and
+       ignores the others, and a read returns the two fields with the other
+       bits at 0. The fields go to ``u_obj_decide`` beside ``EJECT_DELAY``. A
+       write takes effect on the clock edge that ends its access cycle, the
+       edge on which the holding registers load an object whose record
+       arrives in that cycle, so that object keeps the old value.
+   * - ``u_obj_decide``
+     - The holding registers take the lead and the lag with ``held_base``,
+       on the clock edge that ends the cycle of the load. The generator takes
+       them from the holding registers with the rest of the object, and the
+       window output registers send them with each window as ``win_lead``
+       and ``win_lag``. ``win_start`` and ``win_end`` keep the bounds of
+       release 1.4. The three copies are reset by ``pipe_rst_n`` with their
+       banks.
+   * - ``u_win_queue``
+     - Stage R loads ``win_start`` - ``win_lead`` into ``r_start`` and
+       ``win_end`` + ``win_lag`` into ``r_end``, in the cycle in which it
+       takes the window, and notes whether the window has a lead or a lag
+       other than 0. The later stages work on these bounds. The late test
+       reads the widened end, the coalesce step compares and merges with
+       both bounds, and the queue word stores them. For a window with a
+       lead or a lag, the coalesce step also holds a merged start that lies
+       before ``line_now`` at ``line_now``, as described below.
+
+Because the queue takes the widened bounds, the late test drops a window
+only when its end plus the lag lies before ``line_now``. An inserted window
+merges with each queued window that it overlaps or touches once both are
+widened, each with the lead and lag of the object it came from. After
+merging, the ninth window is the one with the latest widened start. The scan
+fires the valve from line *s* - *a* to line *e* + *b*. The number of windows
+of an object, their valve order and the window budget do not change.
+
+The lead and the lag travel with each window, so the window stream from
+``u_obj_decide`` to ``u_win_queue`` carries 6 bits more than in release
+1.4. The adders stay in stage R of the queue and are not moved to the window
+output of ``u_obj_decide``, because that output already forms the bounds
+behind the outline column selection and two adders, while the stream's own
+stage has slack to spare (see below). The width of the window stream in
+section Floorplan and in the long-bus plan is still that of release 1.4. It
+is brought up to date with the layout of the ECO, whose bus report measures
+the new bits.
+
+The widened window of one object ends at most 254 + 7 + 7 = 268 lines after
+its start, so it covers at most 269 lines. A bound that passes line 2,047 or
+falls below line 0 wraps (line 3 with a lead of 7 becomes line 2,044), and
+the queue, which compares lines relative to ``line_now``, handles it as any
+window across the wrap.
+
+Merged windows can grow far longer. The lag lets windows of one valve touch
+across gaps of up to *a* + *b* lines, so under ordinary dense product a
+valve can keep one window whose end runs ahead of ``line_now`` while its
+start falls further behind with every line. Once the start lies more than
+1,024 lines behind, the signed 11-bit comparison takes it for a line ahead.
+The valve then stops firing until newer windows reach the head, about
+``EJECT_DELAY`` lines later, and nothing counts the objects that do not
+fire.
+
+The coalesce step therefore clamps the start. When the inserted window has a
+lead or a lag other than 0 and the start of the window that the insert
+writes, merged or not, lies before ``line_now``, the step writes
+``line_now`` as its start. This changes no valve frame:
+
+* The lines before ``line_now`` have been scanned already, and the scan
+  fires a head whose start lies at or before the line, which holds for the
+  clamped start as for the true one.
+* A later insert merges a queued window whose start lies at or before its
+  own end plus 1. That end lies at or after ``line_now`` for any window that
+  is not late, so the clamped start merges exactly when the true one would.
+* No queued window can start between the true and the clamped start, since
+  it would overlap the merged window, so the order in the queue and the
+  choice of the ninth window stay the same.
+
+After the clamp the start lies behind ``line_now`` by at most the lines to
+the window's end, which is at most ``EJECT_DELAY`` + *b* - 1 = 769 lines
+within the range below. A window that stops merging is therefore popped
+before its start can leave the comparison's reach.
+
+With ``VALVE_TIMING`` at 0 the clamp is off, and the insert keeps release
+1.4's behaviour whole, including its limit. A valve whose windows keep
+merging for more than 1,024 lines stops firing, in both releases
+(Interface, section Valve queues). At lead and lag 0 windows touch only when
+unconnected objects follow each other under one valve with no free line
+between them. An insert with lead and lag 0 is not clamped even when the
+window it merges with came from objects with a lead or a lag.
+
+Keep ``EJECT_DELAY`` - *a* at 256 or more, so that a widened window starts
+after the line in which it is inserted and the valve fires on all of its
+lines. Keep ``EJECT_DELAY`` + *b* at 770 or less, so that the widened end
+stays within 1,023 lines of that line. ``EJECT_DELAY`` from 263 to 763 suits
+any value of ``VALVE_TIMING``.
+
+With ``VALVE_TIMING`` at 0 the new registers hold 0, the adders pass the
+bounds through unchanged and the clamp is off, so at the ports in func mode
+the chip behaves bit for bit as release 1.4. In shift mode it does not. The
+scan chains run through every flop, and the change adds 40 in the RTL: 6 in
+``u_reg_file``, three copies of 6 in ``u_obj_decide``, and in
+``u_win_queue`` the flag of a lead or lag in stages R, S and C and the
+13-bit bound of the clamp in stage C. The chains therefore grow, a release
+1.4 pattern reaches ``valve_data[3:0]`` later by the flops added to its
+chain, and the scan patterns must be generated again. The new chain lengths
+depend on where the layout stitches the new flops, and the layout record of
+the ECO gives them. The interface description gives the register's
+behaviour across the resets and the outcome of a write in the cycle of a
+record load or of a close (sections Decision and windows and Simultaneous
+requests).
+
+The change adds no cycle. The windows leave ``u_obj_decide`` in the same
+cycles as before, and stage R takes the widened bounds in the cycle in which
+the window is taken and its read is requested (cycle *r* of section Queue
+read to write-back). The labeler, the accumulator, the issue of closes and
+the number of windows of an object do not change. The figures of section
+Verification figures therefore keep the values of release 1.4 for any
+value of ``VALVE_TIMING``: 518 cycles against 519, 41 against 43 and 5
+against 5. The patched RTL gave these three figures with ``VALVE_TIMING`` at
+0x305 as well as at 0, in the workload and latency runs of ``make eco-bench``
+with the register written first.
+
+The adders stand on the window stream, between the window output registers
+of ``u_obj_decide`` and stage R of ``u_win_queue``. In release 1.4 the bounds
+cross that stage as plain wire, since the stream has no station. The bus
+report of R33, the layout of release 1.3 (Long buses of the release layout),
+gives the window stream a worst stage slack of 1.961 ns at the slow corner.
+The stats word, whose last stage runs from ``close_stats`` into the holding
+registers, has 0.798 ns on the same layout, and the decision forms the window
+bounds behind the outline column selection and two adders. The load and the
+window output are therefore left as they are. An adder of a 3-bit lead or lag
+into an 11-bit bound, synthesized alone for speed, took about 0.71 ns from
+the register's output to the next register at the slow corner, without
+wires, which leaves more than 1 ns of the stage's slack on R33. Release 1.4
+gave setup slack beyond the flow's margin back as smaller cells, and no
+record gives this stage's slack on its layout (R54). The timing of the patch
+on that layout must therefore show the stage within the setup margin of
+0.25 ns (section Timing margins).
+
+The clamp adds logic to the coalesce step of ``u_win_queue``. Synthesized
+alone with ideal clocks, the unit's worst path now runs through it, from
+``c_wrap_line`` to ``k_window``, with 0.126 ns of slack at the slow corner
+against 0.288 ns for its worst path before. The timing of the patch on the
+layout must show that step within the margin too (Valve lead and lag ECO,
+section Patches).
+
+These tests verify the change. The bench's model must form each window with
+the same rule and clamp with the same rule, so that the frames of these runs
+are also judged against it. In each case an object of one pixel closes on
+the blank line that follows it, unless the case says otherwise. The runs
+``valve_timing``, ``valve_merge``, ``valve_resets`` and ``valve_collide`` of
+the patched bench hold the tests, with the unit bench of the ring interface
+and register file for the first-cycle write. ``make eco-bench`` runs them
+and binds probes into the core for the ``valve_collide`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Test
+     - Case
+     - Expected outcome
+   * - Lead and lag at 0, 1 and 7
+     - ``EJECT_DELAY`` 16. One object of one pixel on line *y*, under a
+       separate valve, for each ``VALVE_TIMING`` value of 0x000, 0x101,
+       0x707, 0x007 and 0x700. Then a write of 0xFFFFFFFF to 0x0A.
+     - The valve fires on line *y* + 16 alone, on *y* + 15 to *y* + 17, on
+       *y* + 9 to *y* + 23, on *y* + 9 to *y* + 16 and on *y* + 16 to
+       *y* + 23. Each object adds 1 to ``WINDOWS_WRITTEN`` and none to
+       ``LATE_WINDOWS``. ``VALVE_TIMING`` reads 0 after ``rst_n`` and
+       0x00000707 after the write.
+   * - Window widened past the late test
+     - ``EJECT_DELAY`` 0. One object of one pixel on line *y*, inserted
+       after the scan of line *y* + 1, for ``VALVE_TIMING`` of 0x000, 0x100,
+       0x200, 0x700 and 0x007.
+     - At 0x000 and 0x007 the window is late. ``LATE_WINDOWS`` rises by 1,
+       ``STATUS.late_window`` is set and the valve does not fire. At 0x100
+       the window ends on its insert line, so it is written (1 more in
+       ``WINDOWS_WRITTEN``, none in ``LATE_WINDOWS``) and popped without
+       firing at the scan of line *y* + 2. At 0x200 the valve fires on line
+       *y* + 2 alone, and at 0x700 on *y* + 2 to *y* + 7.
+   * - Two windows merged only because of the lag
+     - ``EJECT_DELAY`` 40. Nine objects of one pixel under one valve, on
+       lines *y*, *y* + 2, and so on to *y* + 16, with ``VALVE_TIMING`` at 0
+       and then, on fresh lines, at 0x100.
+     - At 0 the one-line windows keep one-line gaps and none merges. The
+       valve fires on *y* + 40, *y* + 42, and so on to *y* + 54, and the
+       ninth window, the latest, is dropped (``WINDOWS_DROPPED`` + 1,
+       ``WINDOWS_WRITTEN`` + 8, ``STATUS.window_overflow``). At 0x100 each
+       window touches the one before only through the lag, so all nine merge
+       into (*y* + 40, *y* + 57). The valve fires on those 18 lines, with
+       ``WINDOWS_WRITTEN`` + 9 and no drop.
+   * - Widened window that wraps at 2,048
+     - As the wrap run, with strobes close together up to line 1,990.
+       ``EJECT_DELAY`` 40 and ``VALVE_TIMING`` 0x707. Objects of one pixel
+       under three valves on lines 2,001, 2,007 and 2,011, whose windows of
+       release 1.4 are (2,041, 2,041), (2,047, 2,047) and (3, 3).
+     - The first valve fires on lines 2,034 to 2,047 and 0, the second on
+       2,040 to 2,047 and 0 to 6, and the third on 2,044 to 2,047 and 0 to
+       10. The first two wrap at their end and the third at its start. No
+       window is late.
+   * - Write in the first cycle after the register file's reset
+     - In the unit bench of the ring interface and register file, a write of
+       0xFFFFF305 to 0x0A in the first cycle in which ``rst_n`` of the
+       register file is high.
+     - The lead and lag outputs are 0 in the write's cycle and 5 and 3 from
+       the next cycle, and a read of 0x0A in the next cycle returns
+       0x00000305. No write is lost. A ring frame cannot reach the core that
+       early, so the ``valve_resets`` run also writes ``VALVE_TIMING`` as its
+       first ring access after a release of ``rst_n`` and expects the next
+       object widened.
+   * - Write in the cycle of a record load
+     - As the ``EJECT_DELAY`` case of the collide run. ``EJECT_DELAY`` 4 and
+       ``VALVE_TIMING`` 0, 16 objects of 16 columns on lines *y* and
+       *y* + 1 close on one line, and a write of 0x201 to ``VALVE_TIMING``
+       meets the record load of one of them. A second pass places the write
+       in the cycle before a record load.
+     - Each object fires whole with one value, on lines *y* + 4 and *y* + 5
+       with the old value and on *y* + 3 to *y* + 7 with the new. The objects
+       with the old value are the first decided. The object loaded in the
+       write's cycle is among them, and the object loaded in the cycle after
+       the write takes the new value. Probes bound into the core confirm the
+       cycles and the lag that each object took. On the patched RTL the
+       write met the record load of the sixth object, which fired with the
+       five before it on *y* + 4 and *y* + 5, and in the second pass the
+       cycle before the load of the fifth object, which fired with the
+       eleven after it on *y* + 3 to *y* + 7.
+   * - Write in the cycle of a close
+     - As above, with the write of 0x201 in the cycle in which the labeler
+       issues the close of one of the 16 objects.
+     - That object and every object after it fire on *y* + 3 to *y* + 7, and
+       the objects before it on *y* + 4 and *y* + 5, since its record load
+       comes 3 or more cycles after the issue. The probes confirm the cycle
+       and the lag that the object took. On the patched RTL the write met
+       the issue of the ninth object's close. The sixth object's record was
+       loaded 2 cycles after the write, so the first five objects fired with
+       the old value and the other eleven with the new.
+   * - Write during the windows of an object, with objects taken past it
+     - As above, with three specks right of the 16 objects on line *y* + 1.
+       They close after the 16 objects, past the line's window budget, so
+       they send no window and are taken while the 16th object still sends
+       its windows. The write falls between the 16th object's record load
+       and theirs.
+     - All 16 objects fire whole with the old value, although the holding
+       registers take the new value with the specks, and the specks' valve
+       stays off with ``WINDOWS_DROPPED`` + 3. The probes confirm that a
+       record load followed the write while the windows were sent. On the
+       patched RTL the write came 1 cycle after the first speck's load.
+   * - Resets with a widened window queued
+     - ``EJECT_DELAY`` 16 and ``VALVE_TIMING`` 0x707. An object closes and
+       its widened window is queued, then ``CONTROL.pipe_reset`` is set and
+       released before the window starts. The same follows with
+       ``CONTROL.pix_reset``, held from before the window's start to a line
+       within it, and with ``ring_rst_n``, each reset alone.
+     - ``VALVE_TIMING`` reads 0x00000707 after each reset. After the
+       pipeline reset the window never fires and the next object is
+       widened. While ``CONTROL.pix_reset`` is 1 the frames are all-off, the
+       scan still passes the window's lines, and after the release the valve
+       fires on the rest of the window and the window is popped on its end
+       line. After the ring reset the window fires whole and the next object
+       is widened.
+   * - Merge chain past 1,024 lines
+     - ``EJECT_DELAY`` 16 and ``VALVE_TIMING`` 0x100, line periods of 6 us.
+       Objects of one pixel at pixel 0 on every other line for 1,060 lines,
+       531 in all.
+     - Each window touches the one before through the lag, so all merge
+       into one window of 1,062 lines. Valve 0 fires on every line of it,
+       also after its first line lies more than 1,024 lines behind
+       ``line_now``, and every insert counts in ``WINDOWS_WRITTEN`` with no
+       drop and no late window.
+   * - Merge chain at lead and lag 0
+     - ``EJECT_DELAY`` 16 and ``VALVE_TIMING`` 0, line periods of 6 us.
+       Objects of one pixel at pixels 8 and 10 in turn, unconnected, on
+       every line for 1,061 lines.
+     - Each window touches the one before, so one window grows from line
+       *y* + 16, and valve 1 fires on *y* + 16 to *y* + 1,040. On line
+       *y* + 1,041 its start lies 1,025 lines behind ``line_now``, and the
+       valve stays off to *y* + 1,055. The window of the object of line
+       *y* + 1,040 no longer merges, reaches the head on *y* + 1,056 and
+       fires with those after it to *y* + 1,076. Nothing is counted as
+       dropped or late. This is release 1.4's limit, kept at 0.
+   * - Widened window that starts two lines after its insert line
+     - ``EJECT_DELAY`` 3 and ``VALVE_TIMING`` 0x100.
+     - The valve fires on *y* + 3 and *y* + 4 alone, since the clamp acts
+       only on a start before ``line_now``.
+   * - Existing bench with ``VALVE_TIMING`` at 0
+     - The runs of the bench as they stand, and ``make trace``.
+     - All runs pass with the figures 518, 41 and 5, and each output
+       trace is identical, byte for byte, to that of release 1.4. On the
+       patched RTL all 12 runs passed with these figures and all 12 traces
+       were identical (``make eco-bench`` and ``make eco-trace``).
 
 Floorplan
 ---------
@@ -1622,7 +1942,7 @@ Every overflow drops work in a defined way, counts it, and sets a sticky
      - After merging, the window with the latest start is dropped, whether
        new or queued.
      - ``WINDOWS_DROPPED``, ``window_overflow``
-   * - late window (end before ``line_now``)
+   * - late window (end, with the lag, before ``line_now``)
      - The window is dropped at insert.
      - ``LATE_WINDOWS``, ``late_window``
    * - window line budget (256 per line period)

@@ -28,7 +28,9 @@ b21f6d5 in the working checkout, whose sign-off with `--record` wrote
 `runs/signoff.csv`, and from the checks of R57 on the same layout. The check
 lines are in `runs/reports/` (`r56_signoff.txt`, `r56_clock_trees.txt`,
 `r57_signoff.txt`, `r57_release.txt`), and `runs/releases.rst` records every
-release so far.
+release so far. Later commits add the valve lead and lag of release 1.5, a
+functional ECO, as patches in `eco/` that leave `rtl/` and the flow as they
+are; its physical ECO and sign-off are not built yet (`eco/README.rst`).
 
 ## Targets and results
 
@@ -132,6 +134,7 @@ empty `HOME`, passed 6 of 6 steps in 588 s, on cores shared with R57.
 | `make collide-probes` | the collide run with probes inside the core that confirm each collision fell in one cycle |
 | `make trace` | every output change of each bench run, to compare two trees with `diff -r` |
 | `bash tests/units/run.sh` | unit testbenches |
+| `make eco-src`, `make eco-bench`, `make eco-trace`, `make eco-mutants` | the valve lead and lag ECO of release 1.5 applied from `eco/` to a copy, its bench and probes, its output traces against release 1.4, and its mutants |
 
 ## Documents
 
@@ -146,3 +149,4 @@ empty `HOME`, passed 6 of 6 steps in 588 s, on cores shared with R57.
 | `runs/README.rst` | table of runs and a record of each run that decided something |
 | `runs/releases.rst` | the releases, their release runs and what each closed |
 | `tools/README.rst` | tool versions and which tool runs each step |
+| `eco/README.rst` | the valve lead and lag ECO of release 1.5: its patches, targets and results |
