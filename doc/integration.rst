@@ -515,8 +515,14 @@ Known limits
 
    * - Limit
      - Described in
-   * - A line of 256 separate objects needs one label more than the pool of
-       255 holds. Its last new object takes label 255 and is never ejected.
+   * - A run that needs a new label finds none while all 255 labels are
+       held by the objects of the line before that still have a run at or
+       right of it, by the labels given out on its own line, and by the
+       labels absorbed on the line before whose last run lies at or right of
+       it. A line of *n* new objects left of *m* open objects of the line
+       before therefore gives about *n* + *m* - 255 of them label 255, and
+       those objects are not ejected. Two lines of 200 one-pixel objects, the
+       first at *x* = 1,024 + 5 *k* and the second at *x* = 5 *k*, give 145.
      - specification, section Labels (Exhaustion)
    * - A line whose runs are packed into its start beyond the run-density
        envelope loses beats in the pixel FIFO, counted in ``BEATS_LOST``.
@@ -524,8 +530,9 @@ Known limits
    * - While the pixel FIFO holds 64 beats or more (``PIX_BACKLOG_LIMIT``),
        a run that needs a new label and finds no spare one takes label 255
        at once instead of waiting for a label to return. The line keeps its
-       beats and those objects are not ejected. A line of 256 runs, one a
-       beat, after a full line of one-pixel runs gives 151 runs label 255
+       beats and those objects are not ejected. A line of 256 one-pixel runs
+       at *x* = 4 *k* + 2 after 256 one-pixel runs at *x* = 4 *k* gives 151 runs
+       label 255
        in the simulator's labels run.
      - specification, sections Pixel FIFO depth and the run-density
        envelope, and Labels (Exhaustion)

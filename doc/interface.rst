@@ -168,6 +168,10 @@ because the pipeline is still clearing. To avoid that extra line, keep
 ``sect_sync`` low while you release ``rst_n``. A pixel line is numbered with
 ``line_now`` at the moment its first beat is accepted.
 
+The shortest line period is 10 us, the 1,428 core cycles on which the
+specification's budgets rest. With it every period has its frame and every
+budget holds. Shorter periods are not supported.
+
 Valve link
 ----------
 
@@ -196,6 +200,15 @@ while the core is in reset. In func mode, when ``rst_n`` rises a setup time
 or more ahead of a rising ``clk_core`` edge, ``valve_clk`` first rises at the
 fourth rising edge after the release and then at every fourth edge
 (specification, section Resets and modes).
+
+While ``valve_enable`` is 0 the scan still reads and pops the queues. A
+valve's bit in a frame carries its scanned state only if ``valve_enable``
+stayed 1, ``pix_reset`` 0 and the pipeline out of reset and clearing from the
+scan's read of that valve until the bit was sent. Otherwise the bit is 0. A
+frame scanned or sent across such a change therefore carries 0 for every
+valve scanned or sent while frames were disabled, and for every valve scanned
+before the change and sent after it. A pipeline reset during the scan still
+cuts the frame, as stated above.
 
 Register ring
 -------------
@@ -228,12 +241,13 @@ forwarded.
 Between frames, ``ring_out_frame`` and ``ring_out_data`` are 0.
 
 When hop is 0 and served is 0, the chip does the access and sets served. A
-write loads the register from the data field. A read replaces the data field
-by the register's value. Otherwise the chip decrements hop if it is not 0, and
-forwards the frame unchanged in all other fields. A frame leaves on
+write loads the register from the data field. A served write leaves with its
+data field unchanged. A read replaces the data field by the register's value.
+Otherwise the chip decrements hop if it is not 0, and forwards the frame
+unchanged in all other fields. The first bit of the frame leaves on
 ``ring_out_frame`` and ``ring_out_data`` within 12 ``ring_clk`` cycles of its
-last bit. Between the last bit of a frame and the first bit of the next, leave
-at least 16 idle ``ring_clk`` cycles.
+last bit in. Between the last bit of a frame and the first bit of the next,
+leave at least 16 idle ``ring_clk`` cycles.
 
 Inside the chip the access crosses to the core clock by a four-phase request
 and acknowledge handshake with two-stage synchronizers each way. Address,
@@ -344,7 +358,7 @@ ring, pixel and pipeline resets keep every register.
      - ``RUNS_DROPPED``
      - RO
      - 0
-     - [15:0] runs past 256 in a line
+     - [15:0] runs past the 256th of a line, in the beats taken
    * - 0x16
      - ``LABEL_EXHAUST``
      - RO
@@ -359,7 +373,8 @@ ring, pixel and pipeline resets keep every register.
      - ``OVERSIZE_COUNT``
      - RO
      - 0
-     - [15:0] oversize objects
+     - [15:0] oversize objects, label 255 excluded (its record is not
+       tested)
    * - 0x19
      - ``LATE_WINDOWS``
      - RO
@@ -438,7 +453,9 @@ reset, therefore reads more than one line period. ``LINE_BUSY``,
        for closes that wait in a close map from the first close the map
        took for that walk
    * - ``QUEUE_RMW``
-     - From a queue operation's read to its write-back
+     - From a queue operation's read to its write-back, sampled only by an
+       operation that writes back: an insert that is not late, or a scan
+       that pops
 
 Decision and windows
 --------------------
@@ -681,7 +698,9 @@ The specification's reset section gives the internal state. At the pins:
        through the release counts as that first edge (section Line strobe).
    * - ``ring_rst_n``
      - A frame whose first bit comes in the first ``ring_clk`` cycle after
-       release is served. Frames already under way are ignored to their end.
+       the ring domain leaves reset, two to three ``ring_clk`` cycles after
+       ``ring_rst_n`` rises, is served. A frame that starts earlier is
+       ignored to its end.
    * - ``CONTROL.pix_reset``
      - A beat in the first ``pix_clk`` cycle after release is kept only
        with ``pix_sol``. Frames carry the valve state again from the next

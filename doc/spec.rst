@@ -576,8 +576,10 @@ The first cycle after each reset behaves as follows.
        its first rising edge, with the same all-off frame if the clearing
        has not yet ended.
    * - ``ring_rst_n``
-     - A frame whose first bit arrives in the first ``ring_clk`` cycle after
-       release is received and served normally.
+     - A frame whose first bit comes in the first ``ring_clk`` cycle after
+       the ring domain leaves reset, two to three ``ring_clk`` cycles after
+       ``ring_rst_n`` rises, is served. A frame that starts earlier is
+       ignored to its end.
    * - ``CONTROL.pix_reset``
      - A beat in the first ``pix_clk`` cycle after release is kept only if
        it carries ``pix_sol``. The line that was cut by the reset ends when
@@ -852,7 +854,8 @@ margin and *B* must stay at or below 123. This gives the envelope:
     work on it must satisfy *W* <= 1.429 *n* + 171 cycles.
 
 Counting 2 cycles per continuing run, 1 per new run and 1 per run-free beat
-that waits behind runs, the service model gives these peaks:
+that waits behind runs, with a run past the 256th of its line counted as a new
+run, the service model gives these peaks:
 
 .. list-table::
    :header-rows: 1
@@ -906,13 +909,15 @@ order, and one that reaches it trades labels for beats.
    :header-rows: 1
    :widths: 56 14 30
 
-   * - Line after a full line of 1-pixel runs
+   * - Lines of one-pixel runs
      - Peak beats
      - Outcome with the bound
-   * - 256 runs at *x* = 8 *k* + 4, every run waits (3 cycles a pair)
+   * - 256 runs at *x* = 8 *k*, then 256 runs at *x* = 8 *k* + 4, every run
+       of the second line waits (3 cycles a pair)
      - about 25
      - no loss, no bound, every object ejected
-   * - 256 runs at *x* = 4 *j* + 2, one per beat, every run waits
+   * - 256 runs at *x* = 4 *k*, then 256 runs at *x* = 4 *k* + 2, one per
+       beat, every run of the second line waits
      - near 64
      - no loss, 151 runs take label 255
 
@@ -984,8 +989,9 @@ counted apart, in ``CLOSE_WAIT``.
 Queue read to write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every queue operation, insert or scan, is a read, a modification and a
-write-back of one valve's 192-bit word, 5 cycles from read to write.
+An insert or a scan reads one valve's 192-bit word and modifies it. An insert
+that is not late writes the word back, and a scan writes it back only when it
+pops the head. The write-back comes 5 cycles after the read.
 
 .. list-table::
    :header-rows: 1
@@ -1206,7 +1212,8 @@ register is empty, no close waits in either map and the walk-end detection is
 not due. Otherwise it waits for the next return, unless the pixel FIFO
 backlog is high, when it takes label 255 at once. ``LABEL_EXHAUST`` counts the
 run and ``STATUS.label_exhausted`` sets. An object that includes a run of
-label 255 is never ejected. Its close is issued and its record discarded.
+label 255 is never ejected. Its close is issued and its record discarded
+untested, so it counts in neither ``OBJECTS_CLOSED`` nor ``OVERSIZE_COUNT``.
 
 Because of the step split, the outcome depends on walk order alone. At a
 run *r* of line *N* that needs a new label, a label is free unless all 255
@@ -1930,8 +1937,10 @@ Every overflow drops work in a defined way, counts it, and sets a sticky
      - Count and flag
    * - run past 256 in a line
      - The run and every later run of the line are dropped. Their pixels act
-       as background for the next line.
-     - ``RUNS_DROPPED``, ``run_overflow``
+       as background for the next line. The extractor still spends a cycle
+       on each dropped run, so such a line can lose beats after its 256th
+       run. Those beats hold only dropped runs and count as lost beats.
+     - ``RUNS_DROPPED`` (dropped runs of the beats taken), ``run_overflow``
    * - lost beats (FIFO full, index gap, line cut short by the next line)
      - The lost beats read as background. Later beats keep their position.
      - ``BEATS_LOST`` (by the number of beats), ``beat_lost``
@@ -1988,18 +1997,18 @@ three figures below. It also prints the worst ``LINE_ELAPSED`` and
      - 5
      - 5
 
-The slivers run measures its line time (``LINE_ELAPSED`` 1,420 cycles
-against the 1,428-cycle line, section Worst line). The labels run prints the
-busy and elapsed cycles of the second of two interleaved disjoint 256-run
-lines, 513 and 818. That line is bound by the link, since its 512 steps take
-less than its 732 cycles of beats, and the label waits of its runs are close
-cycles, which its busy count leaves out. It also prints those of a line of
-256 runs one per beat after a full line, 587 busy and 1,017 elapsed cycles,
-where 151 runs take label 255 under the FIFO bound. The labels run starts with 250
-two-window objects rejected by area, whose closes take 4 cycles each and
-run on into the next line. It prints their ``LINE_ELAPSED`` of 1,779 cycles
-apart and then clears the maxima. The other figures of this
-document are derived estimates unless a run is named.
+The slivers run measures its line time (``LINE_ELAPSED`` 1,420 cycles against
+the 1,428-cycle line, section Worst line). The labels run prints the busy and
+elapsed cycles of the second of two interleaved disjoint 256-run lines, 513
+and 818. That line is bound by the link, since its 512 steps take less than
+its 732 cycles of beats, and the label waits of its runs are close cycles,
+which its busy count leaves out. It also prints those of a line of 256 runs
+one per beat at *x* = 4 *k* + 2 after 256 runs at *x* = 4 *k*, 587 busy and
+1,017 elapsed cycles, where 151 runs take label 255 under the FIFO bound. The
+labels run starts with 250 two-window objects rejected by area, whose closes
+take 4 cycles each and run on into the next line. It prints their
+``LINE_ELAPSED`` of 1,779 cycles apart and then clears the maxima. The other
+figures of this document are derived estimates unless a run is named.
 
 The runs of the sign-off testbench reach the design only through its pins.
 The collide run times its accesses from the strobes, beats and ring frames
