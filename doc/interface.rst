@@ -170,7 +170,9 @@ because the pipeline is still clearing. To avoid that extra line, keep
 
 The shortest line period is 10 us, the 1,428 core cycles on which the
 specification's budgets rest. With it every period has its frame and every
-budget holds. Shorter periods are not supported.
+budget holds. Shorter periods are not supported. Strobes closer together still
+advance ``line_now`` by one each, but a period can then have no frame of its
+own, and the budgets do not hold.
 
 Valve link
 ----------
