@@ -53,6 +53,7 @@ module ejs_core (
   logic [8:0] beat_index;
   logic [7:0] beat_data;
   logic       backlog_high;
+  logic       backlog_near;
 
   // Token stream
   logic        tok_valid;
@@ -83,8 +84,8 @@ module ejs_core (
   logic [11:0] op_count1;
   logic [11:0] op_count2;
   logic [11:0] op_count3;
-  logic [15:0] op_time;
   logic        close_taken;
+  logic        close_read;
   logic        release_valid;
   logic [7:0]  release_label;
 
@@ -186,7 +187,8 @@ module ejs_core (
     .beat_ready(beat_ready),
     .beat_index(beat_index),
     .beat_data(beat_data),
-    .backlog_high(backlog_high)
+    .backlog_high(backlog_high),
+    .backlog_near(backlog_near)
   );
 
   run_extract u_run_extract (
@@ -239,6 +241,8 @@ module ejs_core (
     .extract_waiting(extract_waiting),
     .extract_held(extract_held),
     .backlog_high(backlog_high),
+    .backlog_near(backlog_near),
+    .budget_spent(decide_budget == 9'd0),
     .label_pool_ready(label_pool_ready),
     .op_valid(op_valid),
     .op_ready(op_ready),
@@ -252,10 +256,10 @@ module ejs_core (
     .op_count1(op_count1),
     .op_count2(op_count2),
     .op_count3(op_count3),
-    .op_time(op_time),
     .accum_active(accum_active),
     .accum_line(accum_line),
     .close_taken(close_taken),
+    .close_read(close_read),
     .release_valid(release_valid),
     .release_label(release_label),
     .ev_label_exhausted(ev_label_exhausted),
@@ -282,8 +286,8 @@ module ejs_core (
     .op_count1(op_count1),
     .op_count2(op_count2),
     .op_count3(op_count3),
-    .op_time(op_time),
     .close_taken(close_taken),
+    .close_read(close_read),
     .release_valid(release_valid),
     .release_label(release_label),
     .close_valid(close_valid),

@@ -32,6 +32,7 @@ package ejs_pkg;
   localparam int PIX_FIFO_ADDR_BITS = 7;
   localparam int PIX_FIFO_WIDTH = 17;
   localparam int PIX_BACKLOG_LIMIT = 64;
+  localparam int PIX_BACKLOG_NEAR = 48;
 
   // Ring frame
   localparam int RING_FRAME_BITS = 48;

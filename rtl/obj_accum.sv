@@ -21,8 +21,8 @@ module obj_accum
   input  logic [11:0]              op_count1,
   input  logic [11:0]              op_count2,
   input  logic [11:0]              op_count3,
-  input  logic [15:0]              op_time,
   output logic                     close_taken,
+  output logic                     close_read,
   output logic                     release_valid,
   output logic [7:0]               release_label,
   output logic                     close_valid,
@@ -413,6 +413,8 @@ module obj_accum
     end
   end
 
+  // Report each read of a close that may send windows, which lets the labeler issue another
+  // The mark of a close comes with its operation, in the new-object flag.
   // Split the head operation into steps of at most one RAM read each. A step reads at issue and
   // combines three cycles later, taking the record of the step just before from cur. cur is written
   // back only when a step moves it to another label, in the combine cycle of that step, so no read
@@ -480,8 +482,9 @@ module obj_accum
   //
   // Closes that send no window stream at one a cycle. obj_decide stays ready while it holds nothing
   // or an object without windows, so a close may follow others at once while obj_decide is ready and
-  // every close ahead is known to send none. A close read while the budget is spent sends none, which
-  // is known before its record arrives, so it need not wait for the window output either.
+  // every close ahead is known to send none. A close read while the budget is spent, or one that the
+  // labeler marked because the budget was spent at its issue, sends none, which is known before its
+  // record arrives, so it need not wait for the window output either.
   assign budget_spent = decide_budget == 9'd0;
   assign closes_pass = close_ready && (!(stage1.valid && stage1.step == STEP_CLOSE) || stage1.no_window)
                        && (!(stage2.valid && stage2.step == STEP_CLOSE) || close_no_window_next)
@@ -514,10 +517,10 @@ module obj_accum
     issue_stage.other_cur = issue_other_cur;
     issue_stage.evict = issue_evict;
     issue_stage.evict_label = cur_label_next;
-    issue_stage.no_window = budget_spent;
+    issue_stage.no_window = budget_spent || ((head.kind == OP_CLOSE) && head.fresh);
     issue_stage.line = head.line;
     issue_stage.line_next = head.line[7:0] + 8'd1;
-    issue_stage.time_stamp = op_time;
+    issue_stage.time_stamp = {head.count2[3:0], head.count1};
     issue_stage.run = '0;
     issue_stage.run.start = head.start;
     issue_stage.run.stop = head.stop;
@@ -580,6 +583,7 @@ module obj_accum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_last <= 1'b0;
+      close_read <= 1'b0;
       cur_dirty_next <= 1'b0;
       stage1 <= '0;
       stage2 <= '0;
@@ -589,6 +593,7 @@ module obj_accum
       ram_slots <= '0;
     end else begin
       read_last <= issue && issue_read && issue_step != STEP_CLOSE;
+      close_read <= issue && issue_step == STEP_CLOSE && !head.fresh;
       stage1 <= issue ? issue_stage : '0;
       stage2 <= stage1;
       stage2.run <= make_run(stage1.run.start, stage1.run.stop, stage1.run.count1, stage1.run.count2,

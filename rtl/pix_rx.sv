@@ -13,13 +13,15 @@ module pix_rx (
   input  logic       beat_ready,
   output logic [8:0] beat_index,
   output logic [7:0] beat_data,
-  output logic       backlog_high
+  output logic       backlog_high,
+  output logic       backlog_near
 );
 
   import ejs_pkg::PIX_FIFO_ADDR_BITS;
   import ejs_pkg::PIX_FIFO_DEPTH;
   import ejs_pkg::PIX_FIFO_WIDTH;
   import ejs_pkg::PIX_BACKLOG_LIMIT;
+  import ejs_pkg::PIX_BACKLOG_NEAR;
 
   localparam int PTR_BITS = PIX_FIFO_ADDR_BITS + 1;
 
@@ -210,7 +212,7 @@ module pix_rx (
     end
   end
 
-  // Flag the backlog for the labeler from the synchronized write pointer
+  // Flag the backlog for the labeler from the synchronized write pointer, at two levels
   always_comb begin
     write_bin_sync[PTR_BITS-1] = write_gray_sync[PTR_BITS-1];
     for (int bit_index = PTR_BITS - 2; bit_index >= 0; bit_index--) begin
@@ -222,8 +224,10 @@ module pix_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       backlog_high <= 1'b0;
+      backlog_near <= 1'b0;
     end else begin
       backlog_high <= fill >= PTR_BITS'(PIX_BACKLOG_LIMIT);
+      backlog_near <= fill >= PTR_BITS'(PIX_BACKLOG_NEAR);
     end
   end
 

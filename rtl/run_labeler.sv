@@ -24,6 +24,8 @@ module run_labeler
   input  logic        extract_waiting,
   input  logic        extract_held,
   input  logic        backlog_high,
+  input  logic        backlog_near,
+  input  logic        budget_spent,
   output logic        label_pool_ready,
   output logic        op_valid,
   input  logic        op_ready,
@@ -37,10 +39,10 @@ module run_labeler
   output logic [11:0] op_count1,
   output logic [11:0] op_count2,
   output logic [11:0] op_count3,
-  output logic [15:0] op_time,
   input  logic        accum_active,
   input  logic [10:0] accum_line,
   input  logic        close_taken,
+  input  logic        close_read,
   input  logic        release_valid,
   input  logic [7:0]  release_label,
   output logic        ev_label_exhausted,
@@ -208,8 +210,10 @@ module run_labeler
   logic        close_recent;
   logic        close_allowed_q;
   logic        close_issue;
-  logic        close_hold;
-  logic        pool_out;
+  logic        close_room;
+  logic        close_mark;
+  logic        room_wait;
+  logic [1:0]  window_flight;
   logic        close_detect;
   logic        release_expected;
   logic [10:0] close_line;
@@ -442,7 +446,7 @@ module run_labeler
   assign release_absorbed = pass_last && p_absorbed[0];
   assign close_early = pass_last && !p_absorbed[0] && (p_root[0] == p_stored[0]) && !p_live[0] && !step_overlap;
   assign close_direct = close_early && !walk_op && op_slot_free && close_allowed_q && (close_count != 3'd6)
-                        && !old_waiting && !close_hold;
+                        && !old_waiting && close_room;
   assign close_record = close_early && !close_direct;
   assign reserved_new = !(live_cur[RESERVED_LABEL] | live_prev[RESERVED_LABEL] | close_pending[RESERVED_LABEL]
                           | close_queued[RESERVED_LABEL]);
@@ -539,18 +543,28 @@ module run_labeler
   // closes between the issue and the take. While a token waits, closes leave every other cycle to
   // the walk.
   assign close_issue = label_pool_ready && close_next_valid && (close_count != 3'd6) && !(close_recent && c_valid)
-                       && op_slot_free && close_allowed_q && !close_hold
+                       && op_slot_free && close_allowed_q && close_room
                        && ((close_next_label != RESERVED_LABEL) || close_pending[RESERVED_LABEL]);
+
+  // Limit the closes that can hold the runs behind them
+  // Every run behind a close in the operation path waits until obj_accum reads it, which takes the
+  // decision time of each object ahead, up to 32 cycles. So at most two closes that may send windows
+  // are in flight before their read, one once the pixel FIFO holds 48 beats, and none at all from the
+  // backlog limit, so that the wait never fills the FIFO. A close issued while the window budget is
+  // spent is marked and sends no window, so it costs the runs one cycle and is not counted. The walk
+  // waits for map room only while both maps hold earlier walks, and the closes then go whatever the
+  // backlog, because nothing else can drain the FIFO.
+  assign room_wait = (label_pool_ready && c_valid && !(line_open && c_is_end && p_here) && !(p_here && prev_count == 2'd0)
+                      && !(walk_op && !op_slot_free) && close_early && !record_room)
+                     || (line_open && (prev_left == 9'd0) && !detected && detect_found && !record_room);
+  assign close_room = (!backlog_high || room_wait)
+                      && (close_mark || (window_flight == 2'd0) || ((window_flight == 2'd1) && !backlog_near));
 
   // Collect the closes of the walk into the pending map, or behind it into the queued map. A map takes
   // closes of the current walk only while it is empty or already holds that walk, so closes of an
   // earlier walk always go out first.
   assign close_promote = pending_empty && !queued_empty;
 
-  // Hold the closes of the current walk while the pixel FIFO backlog is high and the free map is
-  // empty, because a close holds the runs behind it for its decision time. Closes of an earlier walk
-  // still go, so that the maps always make room.
-  assign close_hold = backlog_high && pool_out && !old_waiting;
   assign old_waiting = (!pending_empty && !pending_current) || (!queued_empty && !queued_current);
   assign take_pending = close_promote ? queued_current : (pending_empty || pending_current);
   assign take_queued = !take_pending && (close_promote || queued_empty || queued_current);
@@ -602,11 +616,13 @@ module run_labeler
       next_op_valid = 1'b1;
       next_op_kind = OP_CLOSE;
       next_op_label = close_next_label;
+      next_op_new = close_mark;
       next_op_line = close_line;
     end else if (step && close_direct) begin
       next_op_valid = 1'b1;
       next_op_kind = OP_CLOSE;
       next_op_label = p_root[0];
+      next_op_new = close_mark;
       next_op_line = prev_line;
     end else if (step && walk_op) begin
       next_op_valid = 1'b1;
@@ -619,10 +635,9 @@ module run_labeler
     end
   end
 
-  // Register the operation, which crosses the floorplan to the accumulator, and pass the time of the
-  // current cycle for close stamps
+  // Register the operation, which crosses the floorplan to the accumulator
+  // A close carries its issue time in the class count fields, which it does not use otherwise.
   assign op_slot_free = !op_valid || op_ready;
-  assign op_time = cycle_now;
 
   clk_gate u_op_gate (
     .clk         (clk),
@@ -653,8 +668,8 @@ module run_labeler
       op_line <= next_op_line;
       op_start <= c_start;
       op_end <= c_end;
-      op_count1 <= token_count1[0];
-      op_count2 <= token_count2[0];
+      op_count1 <= (next_op_kind == OP_CLOSE) ? cycle_now[11:0] : token_count1[0];
+      op_count2 <= (next_op_kind == OP_CLOSE) ? {8'd0, cycle_now[15:12]} : token_count2[0];
       op_count3 <= token_count3[0];
     end
   end
@@ -1067,10 +1082,8 @@ module run_labeler
       pin_valid <= 1'b0;
       pin_label <= 8'd0;
       line_end_q <= 1'b0;
-      pool_out <= 1'b0;
     end else begin
       line_end_q <= step && step_line_end;
-      pool_out <= label_pool_ready && !free_found;
 
       // Keep the run's own label when label 255 absorbs it
       if (step && step_final_c) begin
@@ -1216,6 +1229,8 @@ module run_labeler
       close_count <= 3'd0;
       close_recent <= 1'b0;
       close_allowed_q <= 1'b0;
+      close_mark <= 1'b0;
+      window_flight <= 2'd0;
       close_line <= 11'd0;
       close_found_time <= 16'd0;
       queued_line <= 11'd0;
@@ -1238,6 +1253,9 @@ module run_labeler
       // in issue order, and every close of an earlier walk is issued before any of the current walk.
       close_recent <= close_issue;
       close_allowed_q <= close_allowed;
+      close_mark <= budget_spent;
+      window_flight <= window_flight + {1'b0, (close_issue || (step && close_direct)) && !close_mark}
+                       - {1'b0, close_read};
       close_count <= close_count + {2'd0, close_issue || (step && close_direct)} - {2'd0, close_taken};
       if (step && step_line_end) begin
         old_flight <= close_count - {2'd0, close_taken};

@@ -54,12 +54,14 @@ module labeler_tb;
   logic [11:0] op_count1;
   logic [11:0] op_count2;
   logic [11:0] op_count3;
-  logic [15:0] op_time;
   logic        accum_active;
   logic [10:0] accum_line;
   logic        close_taken;
+  logic        close_read;
   logic        release_valid;
   logic [7:0]  release_label;
+  logic        backlog_high = 1'b0;
+  logic        backlog_near = 1'b0;
 
   // Close side and figures
   logic        close_valid;
@@ -118,7 +120,9 @@ module labeler_tb;
     .extract_active       (extract_active),
     .extract_waiting      (!line_beats || link_wait),
     .extract_held         (tok_valid && !tok_ready && token_follows),
-    .backlog_high         (1'b0),
+    .backlog_high         (backlog_high),
+    .backlog_near         (backlog_near),
+    .budget_spent         (decide_budget == 9'd0),
     .label_pool_ready     (label_pool_ready),
     .op_valid             (op_valid),
     .op_ready             (op_ready),
@@ -132,10 +136,10 @@ module labeler_tb;
     .op_count1            (op_count1),
     .op_count2            (op_count2),
     .op_count3            (op_count3),
-    .op_time              (op_time),
     .accum_active         (accum_active),
     .accum_line           (accum_line),
     .close_taken          (close_taken),
+    .close_read           (close_read),
     .release_valid        (release_valid),
     .release_label        (release_label),
     .ev_label_exhausted   (ev_label_exhausted),
@@ -162,8 +166,8 @@ module labeler_tb;
     .op_count1       (op_count1),
     .op_count2       (op_count2),
     .op_count3       (op_count3),
-    .op_time         (op_time),
     .close_taken     (close_taken),
+    .close_read      (close_read),
     .release_valid   (release_valid),
     .release_label   (release_label),
     .close_valid     (close_valid),
@@ -441,13 +445,65 @@ module labeler_tb;
     end
   end
 
-  // Check that a close comes out three cycles after its issue
+  // Check that a close carries the cycle in which it left the labeler, and comes out no sooner than
+  // the operation register, the queue and the three read cycles allow
   logic close_valid_before = 1'b0;
+  logic op_taken_before = 1'b1;
   always @(posedge clk) begin
     close_valid_before <= close_valid && !(close_valid && close_ready);
-    if (rst_n && checking && close_valid && !close_valid_before && 16'(cycle_now - close_issue_time) > 16'd3) begin
+    op_taken_before <= !op_valid || op_ready;
+    if (rst_n && checking && op_valid && op_taken_before && op_kind == 2'd2
+        && {op_count2[3:0], op_count1} != 16'(cycle_now - 16'd1)) begin
+      errors++;
+      $display("ERROR close of label %0d left the labeler at %0d and carries %0d", op_label, cycle_now - 16'd1,
+               {op_count2[3:0], op_count1});
+    end
+    if (rst_n && checking && close_valid && !close_valid_before && 16'(cycle_now - close_issue_time) < 16'd5) begin
       errors++;
       $display("ERROR close issued at %0d appears at %0d", close_issue_time, cycle_now);
+    end
+  end
+
+  // Count the closes that may send windows between their issue and their read, and check the limit
+  // that the pixel FIFO fill sets on them: two, one from the near level, none from the high level
+  // unless both close maps hold earlier walks and the walk waits for room
+  int windows_in_flight = 0;
+  int flight_worst = 0;
+  int backlog_issues = 0;
+  always @(posedge clk) begin
+    automatic int next = windows_in_flight;
+    automatic bit issued = u_run_labeler.next_op_valid && u_run_labeler.next_op_kind == 2'd2
+                           && u_run_labeler.op_slot_free;
+    if (rst_n && issued && !u_run_labeler.next_op_new) next++;
+    if (rst_n && u_obj_accum.issue && u_obj_accum.issue_step == 2'd2 && !u_obj_accum.head.fresh) next--;
+    if (rst_n && checking && issued && !u_run_labeler.next_op_new
+        && (windows_in_flight >= 2 || (windows_in_flight >= 1 && backlog_near))) begin
+      errors++;
+      $display("ERROR close of label %0d issued with %0d closes in flight before their read, near level %b",
+               u_run_labeler.next_op_label, windows_in_flight, backlog_near);
+    end
+    if (rst_n && checking && issued && backlog_high) begin
+      backlog_issues++;
+      if (u_run_labeler.close_pending == '0 || u_run_labeler.close_queued == '0) begin
+        errors++;
+        $display("ERROR close of label %0d issued while the backlog is high and a close map is free",
+                 u_run_labeler.next_op_label);
+      end
+    end
+    windows_in_flight <= rst_n ? next : 0;
+    if (next > flight_worst) flight_worst = next;
+  end
+
+  // Move the FIFO levels now and then while a case asks for it
+  bit backlog_drive = 1'b0;
+  always @(posedge clk) begin
+    if (!backlog_drive) begin
+      backlog_high <= #1ps 1'b0;
+      backlog_near <= #1ps 1'b0;
+    end else if ($urandom_range(39) == 0) begin
+      automatic int level = $urandom_range(2);
+      backlog_near <= #1ps level >= 1;
+      backlog_high <= #1ps level == 2;
     end
   end
 
@@ -1083,6 +1139,18 @@ module labeler_tb;
     // Pool still good after exhaustion
     random_image(500, 20, 15, 20);
     run_case("after_exhaustion");
+
+    // Slow decisions under a moving FIFO level, so that closes wait for the limit and the backlog
+    decide_hold = 12;
+    backlog_drive = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      random_image(1200, 24, 40, 15);
+      run_case($sformatf("backlog_%0d", n));
+    end
+    backlog_drive = 1'b0;
+    decide_hold = 0;
+    $display("[%0t] closes that may send windows in flight before their read: at most %0d; %0d issued while the backlog was high",
+             $time, flight_worst, backlog_issues);
 
     // Reset in the middle of traffic
     random_image(300, 10, 8, 20);

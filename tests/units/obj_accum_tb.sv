@@ -31,6 +31,7 @@ module obj_accum_tb;
   logic [11:0] op_count2 = 12'd0;
   logic [11:0] op_count3 = 12'd0;
   logic        close_taken;
+  logic        close_read;
   logic        release_valid;
   logic [7:0]  release_label;
   logic        close_valid;
@@ -62,8 +63,8 @@ module obj_accum_tb;
     .op_count1       (op_count1),
     .op_count2       (op_count2),
     .op_count3       (op_count3),
-    .op_time         (cycle_now),
     .close_taken     (close_taken),
+    .close_read      (close_read),
     .release_valid   (release_valid),
     .release_label   (release_label),
     .close_valid     (close_valid),
@@ -99,6 +100,8 @@ module obj_accum_tb;
     logic [63:0]  stats;
     logic [OUTLINE_WIDTH-1:0] outline;
     logic [OC-1:0] slot_valid;
+    logic [15:0]  stamp;
+    bit           marked;
   } expect_t;
   expect_t expected [$];
 
@@ -113,6 +116,7 @@ module obj_accum_tb;
   int closes_in_flight = 0;
   int close_limit = 1;
   int close_percent = 12;
+  int mark_percent = 10;
   int new_width = 20;
   bit closing [LABELS];
 
@@ -213,18 +217,43 @@ module obj_accum_tb;
     op_valid <= #1ps 1'b0;
   endtask
 
+  // Note the cycle of each close's read, and check the read report that the labeler counts, which
+  // follows the read of every close that was not marked at its issue
+  int read_times [$];
+  logic read_before = 1'b0;
+  logic read_marked = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n && close_read != (read_before && !read_marked)) begin
+      errors++;
+      $display("ERROR read report %b at %0d after a read %b of a close marked %b", close_read, cycle_now, read_before,
+               read_marked);
+    end
+    read_before <= u_obj_accum.issue && u_obj_accum.issue_step == 2'd2;
+    read_marked <= u_obj_accum.head.fresh;
+    if (rst_n && u_obj_accum.issue && u_obj_accum.issue_step == 2'd2) read_times.push_back(int'(cycle_now));
+  end
+
   // Check each close as it is taken, and its release
   logic close_valid_before = 1'b0;
+  int read_time = 0;
   always @(posedge clk) begin
     close_valid_before <= close_valid && !close_ready;
-    if (rst_n && close_valid && !close_valid_before && 16'(cycle_now - close_issue_time) != 16'd3) begin
-      errors++;
-      $display("ERROR close issued at %0d appears at %0d", close_issue_time, cycle_now);
-    end
-    if (rst_n && close_valid && !close_valid_before && close_no_window != no_window_expected()) begin
-      errors++;
-      $display("ERROR close issued at %0d: no-window mark %b, expected %b", close_issue_time, close_no_window,
-               no_window_expected());
+    if (rst_n && close_valid && !close_valid_before) begin
+      read_time = (read_times.size() > 0) ? read_times.pop_front() : -1;
+      if (16'(int'(cycle_now) - read_time) != 16'd3) begin
+        errors++;
+        $display("ERROR close read at %0d appears at %0d", read_time, cycle_now);
+      end
+      if (expected.size() > 0 && close_issue_time != expected[0].stamp) begin
+        errors++;
+        $display("ERROR close of label %0d carries the time %0d, issued at %0d", label_of(expected[0].label),
+                 close_issue_time, expected[0].stamp);
+      end
+      if (close_no_window != no_window_expected()) begin
+        errors++;
+        $display("ERROR close read at %0d: no-window mark %b, expected %b", read_time, close_no_window,
+                 no_window_expected());
+      end
     end
     if (rst_n && release_valid) releases++;
     if (rst_n && close_valid && close_ready) begin
@@ -256,8 +285,9 @@ module obj_accum_tb;
     end
   end
 
-  // Keep the budget of recent cycles, and mark a close as obj_accum must: reserved, oversize, read
-  // while the budget was spent, or with more windows than the budget left two cycles after the read
+  // Keep the budget of recent cycles, and mark a close as obj_accum must: marked at issue, reserved,
+  // oversize, read while the budget was spent, or with more windows than the budget left two cycles
+  // after the read
   logic [8:0] budget_at [64];
   always @(posedge clk) budget_at[cycle_now[5:0]] <= decide_budget;
 
@@ -266,9 +296,10 @@ module obj_accum_tb;
     logic [8:0] at_read;
     logic [8:0] at_record;
     windows = ((int'(close_stats[2:0]) + int'(close_stats[17:11])) >> 3) + 1;
-    at_read = budget_at[close_issue_time[5:0]];
-    at_record = budget_at[6'(close_issue_time[5:0] + 6'd2)];
-    return (close_reserved || close_stats[26] || at_read == 9'd0 || windows > int'(at_record));
+    at_read = budget_at[6'(read_time)];
+    at_record = budget_at[6'(read_time + 2)];
+    return ((expected.size() > 0 && expected[0].marked) || close_reserved || close_stats[26] || at_read == 9'd0
+            || windows > int'(at_record));
   endfunction
 
   // Count closes taken in consecutive cycles
@@ -316,10 +347,15 @@ module obj_accum_tb;
       // Close an object that grew old or at random
       if (objects[index].live && closes_in_flight < close_limit
           && (choice < close_percent || line - objects[index].y_first > 200)) begin
-        expected.push_back(expect_close(index));
-        closes_in_flight++;
-        closing[index] = 1'b1;
-        send(2'd2, index, 0, 1'b0, objects[index].y_last, 0, 0, '{0, 0, 0});
+        begin
+          expect_t e = expect_close(index);
+          e.stamp = 16'($urandom);
+          e.marked = $urandom_range(99) < mark_percent;
+          expected.push_back(e);
+          closes_in_flight++;
+          closing[index] = 1'b1;
+          send(2'd2, index, 0, e.marked, objects[index].y_last, 0, 0, '{int'(e.stamp[11:0]), int'(e.stamp[15:12]), 0});
+        end
         objects[index].live = 1'b0;
         continue;
       end

@@ -28,6 +28,7 @@ module pix_rx_tb;
 
   logic test_enable = 1'b0;
   logic backlog_high;
+  logic backlog_near;
 
   pix_rx dut (.*);
 
