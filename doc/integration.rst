@@ -525,7 +525,7 @@ Known limits
        a run that needs a new label and finds no spare one takes label 255
        at once instead of waiting for a label to return. The line keeps its
        beats and those objects are not ejected. A line of 256 runs, one a
-       beat, after a full line of one-pixel runs gives 151 runs label 255
+       beat, after a full line of one-pixel runs gives 183 runs label 255
        in the simulator's labels run.
      - specification, sections Pixel FIFO depth and the run-density
        envelope, and Labels (Exhaustion)
@@ -534,6 +534,11 @@ Known limits
        over several lines, or a link that stops in mid-line, gives such a
        line.
      - specification, section Worst line
+   * - A close waits for the windows of up to two closes ahead of it, so a
+       16-column object closing behind others writes its last window up to
+       102 cycles after its issue (latency run) against the 43 cycles of the
+       requirements. A close that finds none ahead meets the 43 cycles.
+     - specification, section Close to window schedule
    * - A line that starts late leaves its closes less of the period. Those
        that do not fit are issued in the next period and count against its
        window budget.

@@ -431,8 +431,8 @@ reset, therefore reads more than one line period. ``LINE_BUSY``,
        the decision, and the decision and insert path is idle or already
        works on closes of the next line's walk
    * - ``CLOSE_LATENCY``
-     - From the read of a closing object's record until the write-back of
-       its last window
+     - From the labeler's issue of a close until the write-back of its
+       object's last window, the wait behind earlier closes included
    * - ``CLOSE_WAIT``
      - From the walk finding a close until the labeler issues it, counted
        for closes that wait in a close map from the first close the map

@@ -691,8 +691,8 @@ cycle each.
 
 The 519-cycle limit covers lines whose runs never wait for a label. A run
 that waits for a label waits for the close that returns it, and that close
-waits in ``u_obj_accum`` until ``u_obj_decide`` can take it. A label wait
-therefore costs the closing object's decision time, about 2 cycles per
+goes out only as the closes with windows ahead of it are read. A label wait
+therefore costs the decision time of the closing objects, about 2 cycles per
 window (section Close issue and rate), and a pair of a close and a new run
 of 1-window objects was measured at 3 cycles. Those cycles are spent on the
 close side, so they lengthen ``LINE_ELAPSED`` and not ``LINE_BUSY``. A line of
@@ -723,13 +723,37 @@ feeds the issue. The label being issued is masked at the encoder input, so
 closes can go out in consecutive cycles. While a token waits for the walk, a
 close from the map leaves the next cycle to the walk. A close goes straight
 to the operation register only while no close of an earlier walk waits in a
-map, so closes reach ``u_obj_decide`` in walk order. While the pixel FIFO
-backlog is high and the free map is empty, the closes of the current walk
-wait in the maps (section Pixel FIFO depth and the run-density envelope).
+map, so closes reach ``u_obj_decide`` in walk order.
+
+A close in the operation path holds every run behind it until
+``u_obj_accum`` reads its record, which takes the decision time of each
+object ahead of it. The labeler therefore limits the closes that may send
+windows and have not yet been read (``u_obj_accum`` reports each read on
+``close_read``), by the pixel FIFO fill *F* that the core sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - FIFO fill *F*
+     - Closes that may send windows, issued and not yet read
+   * - below 48 beats (``PIX_BACKLOG_NEAR``)
+     - at most 2
+   * - 48 to 63 beats
+     - at most 1
+   * - from 64 beats (``PIX_BACKLOG_LIMIT``)
+     - none, and no close of any kind is issued
+
+The rule holds for the closes of every walk, whether they are sent straight
+from the walk or from a map. A close issued while the window budget of the
+line period is spent is marked at its issue (``op_new``), sends no window and
+is not counted. A walk waits for map room only while both maps hold earlier
+walks, and the closes of the older map then go whatever the fill, because
+nothing else lets the walk and the FIFO move on.
 
 Between its issue and ``u_obj_decide``, a close passes the operation
 register, the accumulator's two-entry queue, two read stages and the close
-register, so at most six closes are in flight. ``u_obj_decide`` reports in
+register, and at most six closes of any kind are in flight. ``u_obj_decide`` reports in
 ``decide_wait`` the number of cycles until its window output is free for the
 next object, counting a held object as if it ejects. The labeler issues a
 close while ``decide_wait`` is at most 7, and ``u_obj_accum`` reads a close's
@@ -741,8 +765,8 @@ An object that will send no window is marked (``close_no_window``) by
 ``u_obj_accum`` when its record arrives: the record of label 255, an
 oversize object, or an object with more windows than the budget has left.
 ``u_obj_decide`` exports the budget left in the line period
-(``decide_budget``). A close that is read while the budget is spent is
-marked at the read, before its record arrives. ``u_obj_decide`` decides a
+(``decide_budget``). A close that is issued or read while the budget is
+spent is marked before its record arrives. ``u_obj_decide`` decides a
 marked object in the cycle after it takes it and stays ready meanwhile, so
 ``u_obj_accum`` reads the next close at once when every close ahead of it is
 marked. A marked object is dropped even when a ``line_tick`` renews the
@@ -761,7 +785,8 @@ tick, and it keeps the close behind it from waiting on the window output.
      - 4
    * - ejected, 16 windows
      - 32
-   * - dropped whole by the window budget, read while the budget is spent
+   * - dropped whole by the window budget, issued or read while the budget
+       is spent
      - 1
    * - dropped whole by the window budget, other, label 255 or oversize
      - 2
@@ -838,7 +863,8 @@ continues an object and one for a run that opens one. A beat holds at most two
 runs (pixels 0 and 2, or 1 and 3), and a line holds at most 256 runs.
 
 Let the run pipeline start from idle at beat *i*. If it has work *W* cycles on
-the *n* beats from *i*, it takes beat *i* + *n* at about 3 + *W* cycles after
+the *n* beats from *i*, counting the cycles in which its runs wait behind a
+close in the operation path, it takes beat *i* + *n* at about 3 + *W* cycles after
 beat *i* arrives (the read side sees a write about 3 core cycles late). By then
 (3 + *W*)/1.429 + 1 beats have arrived, so the FIFO holds
 
@@ -889,18 +915,31 @@ positions, and only objects in the lost pixels are affected.
 The envelope run sends lines at the edge (no loss) and beyond it (loss
 counted and flagged, objects left and right of the lost pixels intact).
 
-Label waits add the decision time of a close to *W* (section Throughput).
-To keep the envelope, ``u_pix_rx`` flags the labeler when the FIFO fill seen
-on the core side reaches ``PIX_BACKLOG_LIMIT`` = 64 beats. The flag is
-registered from the synchronized write pointer, so it is up to 4 core cycles
-late, and up to 3 beats arrive in that time. From 64 beats a line thus has
-123 - 64 - 3 = 56 beats of room, which is 80 cycles of beats. While the flag
-is set, a run that needs a label and finds no spare takes label 255 at once,
-and the closes of the current walk are held while the free map is empty,
-because a close holds the runs behind it. Closes of an earlier walk still go, so the
-close maps always make room. Below 64 beats the run waits as before. A
-line whose waits stay under the limit therefore keeps its outcome by walk
-order, and one that reaches it trades labels for beats.
+Closes and label waits add to *W*. A close in the operation path holds the
+runs behind it until its record is read, and a run that waits for a label
+waits for the close that returns it (section Throughput). ``u_pix_rx``
+therefore tells the labeler when the FIFO fill seen on the core side reaches
+``PIX_BACKLOG_NEAR`` = 48 and ``PIX_BACKLOG_LIMIT`` = 64 beats. Both flags are
+registered from the synchronized write pointer, so they are up to 4 core
+cycles late, and up to 3 beats arrive in that time. The labeler issues closes
+by the rule of section Close issue and rate, which bounds what they add to
+*W*. When a close that may send windows is issued, the object in
+``u_obj_decide`` and a close already read need at most about 40 more cycles
+(the labeler issues while ``decide_wait`` is at most 7, and ``u_obj_accum``
+reads a close only when ``u_obj_decide`` can commit it on arrival). Each
+other such close ahead adds at most 32 cycles (16 windows), and the marked
+closes at most 6. Two closes issued below 48 beats hold the runs for at most
+about 78 cycles, which leaves at most 47 + 3 + 78/1.429 = 105 beats, and one
+issued below 64 beats for at most about 46 cycles, which leaves at most
+63 + 3 + 46/1.429 = 98 beats. The closes alone thus never fill the FIFO past
+its 123 beats, and from 64 beats they add nothing more.
+
+From 64 beats a line has 123 - 64 - 3 = 56 beats of room, which is 80 cycles
+of beats. While the fill is at or above that limit, a run that needs a label
+and finds no spare takes label 255 at once, because no close goes out to
+return one. Below 64 beats the run waits as before. A line whose waits stay
+under the limit therefore keeps its outcome by walk order, and one that
+reaches it trades labels for beats.
 
 .. list-table::
    :header-rows: 1
@@ -914,37 +953,30 @@ order, and one that reaches it trades labels for beats.
      - no loss, no bound, every object ejected
    * - 256 runs at *x* = 4 *j* + 2, one per beat, every run waits
      - near 64
-     - no loss, 151 runs take label 255
+     - no loss, 183 runs take label 255
 
 The peaks of the first row are from the service model, and the outcome of the
 second from the labels run, where the count moves by about ten with the
-phase of the line. The second line counts 587 busy cycles and 1,017 elapsed
-cycles, and is reported apart from the 519-cycle figure. With the labeler
-probed on a copy of the RTL, its walk, which passes the 256 previous runs as
-well as its own, holds the extractor's beat for 128 steps. Of those cycles,
-55 make up for close cycles counted during beats and the other 73 count, so
-the figure lies above the line's 511 beat cycles.
+phase of the line. The second line counts 642 busy cycles and 935 elapsed
+cycles, and is reported apart from the 519-cycle figure. Its walk passes the
+256 previous runs as well as its own, so the figure lies above the line's 511
+beat cycles.
 
-Closes share the operation path with the runs. A close waits in
-``u_obj_accum`` until ``u_obj_decide`` can take it, and the runs behind it
-wait too, so a close found while runs still arrive adds its decision time to
-*W*, 32 cycles for an object of 16 columns. Eight such objects on one line,
-followed by a line of 100 new runs right of them, lose about 31 beats: the
-walk passes the eight objects at the first run and closes them there. The RTL
-before the release during the walk lost 35 beats on the same lines, because
-its walk-end detection then came at the same point. These figures come from
-runs of that case that the bench does not keep.
+Eight objects of 16 columns on one line, followed by a line of 100 new runs
+right of them, lose no beat: the walk passes the eight objects at the first
+run, and their closes go out two at a time as the fill allows. Closes that
+spill from a late line into the next line's runs are bounded in the same
+way. These outcomes come from runs of those cases that the bench does not
+keep.
 
 Close to window schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the read of its record to the write of its last window, a 16-column
-object takes at most 43 cycles. Cycle 0 is the cycle in which
-``u_obj_accum`` requests the label's read at the stats and outline RAMs
-(``close_issue_time``). The close leaves the labeler a few cycles earlier and
-is held in ``u_obj_accum`` until ``u_obj_decide`` can take it. That hold is
-counted in neither ``CLOSE_LATENCY`` nor ``CLOSE_WAIT``, only in
-``LINE_ELAPSED``.
+Cycle 0 is the cycle in which the labeler issues the close, directly from
+the walk or from a close map. The close carries that cycle as its time stamp
+through the operation path to ``close_issue_time``, and ``CLOSE_LATENCY``
+counts from it. A close that ``u_obj_accum`` reads at once writes the last
+window of a 16-column object at cycle 43:
 
 .. list-table::
    :header-rows: 1
@@ -953,33 +985,44 @@ counted in neither ``CLOSE_LATENCY`` nor ``CLOSE_WAIT``, only in
    * - Cycle
      - Station
    * - 0
-     - Close issued, read request at ``u_stats_ram`` and
-       ``u_outline_ram0..3``
+     - Close issued by the labeler, operation register loads
    * - 1
-     - SRAM access, wrapper output register loads
+     - Operation register, the accumulator's queue takes the close
    * - 2
+     - Read request at ``u_stats_ram`` and ``u_outline_ram0..3``
+   * - 3
+     - SRAM access, wrapper output register loads
+   * - 4
      - Bus station (stats word through the west column, outline word along
        channel CO)
-   * - 3
-     - Close record register, ``close_valid`` to ``u_obj_decide``
-   * - 4
-     - Decision stage 1 (area, width, height, products)
    * - 5
+     - Close record register, ``close_valid`` to ``u_obj_decide``
+   * - 6
+     - Decision stage 1 (area, width, height, products)
+   * - 7
      - Decision stage 2 (tests, first window)
-   * - 6 + 2 *k*
+   * - 8 + 2 *k*
      - Window *k* (0 to 15) transferred to ``u_win_queue``, its read requested
-   * - 36
+   * - 38
      - Last window transferred, read requested
-   * - 37 to 40
+   * - 39 to 42
      - RAM output register, read station, coalesce, write station
-   * - 41
+   * - 43
      - Write-back of the last window's valve
-   * - 42, 43
-     - Spare
 
-The latency run prints the worst figure as
-``FIGURE close_to_window_cycles N``. The time from the walk finding a close to its issue by the labeler is
-counted apart, in ``CLOSE_WAIT``.
+A close that finds closes with windows ahead of it waits in ``u_obj_accum``
+until ``u_obj_decide`` can commit it, up to 32 cycles for each 16-column
+object ahead. The issue rule of section Close issue and rate lets up to two
+closes that may send windows wait for their read, so the 43 cycles hold only
+for a close that finds none ahead. When 16 objects of 16 columns close
+together at the end of a run-free line, every close after the first waits
+for one or two objects ahead, and the latency run measures 102 cycles. Closes
+leave the labeler before the decision side is free because the labeler
+cannot tell a close's window count at issue, and a line of 1-window objects
+needs two closes in flight to close at 2 cycles each. The latency run prints
+the worst figure as ``FIGURE close_to_window_cycles N``. The time from the
+walk finding a close to its issue by the labeler is counted apart, in
+``CLOSE_WAIT``.
 
 Queue read to write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1036,10 +1079,10 @@ the first case and the slivers run the second.
      - 255 two-pixel slivers across valve borders close on a run-free line
    * - Link 732, labeler tail 7: first close at *S* + 739
      - Link 732, labeler tail 7: first close at *S* + 739
-   * - 15 objects at 32 cycles each: last issue at *S* + 1,219
+   * - 15 objects at 32 cycles each: last read at *S* + 1,219
      - 128 objects at 4 cycles each use the 256-window budget: last
        accepted issue at *S* + 1,247
-   * - Last object's 41 cycles: *S* + 1,260
+   * - Last object's 41 cycles from its read: *S* + 1,260
      - 127 objects dropped whole by the budget, one per cycle: *S* + 1,384
 
 The scan in both cases ends before the first close, about 515 cycles after
@@ -1074,12 +1117,12 @@ at the next line's first beat, and a line cut by a pixel reset at the first
 beat 0 after the release (section Resets and modes), so either reads more
 than one line period.
 
-The slivers run measures a ``LINE_ELAPSED`` of 1,420 cycles with *S* of about
-38 cycles, which leaves 8 cycles of margin. The walk passes the first sliver
+The slivers run measures a ``LINE_ELAPSED`` of 1,421 cycles with *S* of about
+38 cycles, which leaves 7 cycles of margin. The walk passes the first sliver
 in the line's first step and closes it at once, 773 cycles after
-``line_tick``. The other 254 are found at the walk end and issued from 777
-on, the last of them at 1,413, with the dropped objects at one a cycle. The
-issue cycles come from a run of the same case with the issues printed.
+``line_tick``. The other 254 are found at the walk end, and the last of them
+is issued at 1,414, with the dropped objects at one a cycle. The issue cycles
+come from a run of the same case with the issues printed.
 
 Labels
 ------
@@ -1978,26 +2021,26 @@ three figures below. It also prints the worst ``LINE_ELAPSED`` and
      - 519
      - 518
    * - ``FIGURE close_to_window_cycles N``
-     - worst 16-column object, from the read of its record
+     - worst 16-column object, from the issue of its close
      - latency
      - 43
-     - 41
+     - 102 (miss)
    * - ``FIGURE queue_rmw_cycles N``
      - back-to-back inserts on one valve
      - latency
      - 5
      - 5
 
-The slivers run measures its line time (``LINE_ELAPSED`` 1,420 cycles
+The slivers run measures its line time (``LINE_ELAPSED`` 1,421 cycles
 against the 1,428-cycle line, section Worst line). The labels run prints the
 busy and elapsed cycles of the second of two interleaved disjoint 256-run
 lines, 513 and 818. That line is bound by the link, since its 512 steps take
 less than its 732 cycles of beats, and the label waits of its runs are close
 cycles, which its busy count leaves out. It also prints those of a line of
-256 runs one per beat after a full line, 587 busy and 1,017 elapsed cycles,
-where 151 runs take label 255 under the FIFO bound. The labels run starts with 250
+256 runs one per beat after a full line, 642 busy and 935 elapsed cycles,
+where 183 runs take label 255 under the FIFO bound. The labels run starts with 250
 two-window objects rejected by area, whose closes take 4 cycles each and
-run on into the next line. It prints their ``LINE_ELAPSED`` of 1,779 cycles
+run on into the next line. It prints their ``LINE_ELAPSED`` of 1,781 cycles
 apart and then clears the maxima. The other figures of this
 document are derived estimates unless a run is named.
 

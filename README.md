@@ -46,7 +46,7 @@ are; its physical ECO and sign-off are not built yet (`eco/README.rst`).
 | Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given, `sdc` passes |
 | Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met (`clocks` passes) |
 | Line throughput, worst 256-run line | 519 busy cycles | 518, bench run workload |
-| Close to last window written, 16-column object | 43 cycles | 41, bench run latency |
+| Close to last window written, 16-column object, from the close's issue | 43 cycles | **miss**: 102, bench run latency (43 for a close with no close ahead) |
 | Queue read to write-back, back-to-back inserts | 5 cycles | 5, bench run latency |
 | Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 53,337 at synthesis; `size` passes against the locked 62,000 |
 | SRAMs | 11 | 11 |
@@ -67,7 +67,7 @@ are; its physical ECO and sign-off are not built yet (`eco/README.rst`).
 
 ## Open items
 
-`signoff/pending` holds three rows:
+`signoff/pending` holds four rows:
 
 - `apurimac:routing:top_layer`, a `tool:` row. The sign-off's routing check
   counts the 33 bond pads on TopMetal2 as wires above Metal5, and no setting
@@ -81,6 +81,11 @@ are; its physical ECO and sign-off are not built yet (`eco/README.rst`).
 - `clock_trees`: the `clk_core` skew at the slow corner, 0.488 ns against
   0.35. The branch of the gate `g_tick[1]` goes round row T3, which the tree
   builder's estimate does not see.
+- `close_latency`: 102 cycles from a close's issue to its last window in the
+  latency run against 43. The labeler issues up to two closes that may send
+  windows before their read, because it cannot tell their window count and
+  1-window objects must close at 2 cycles each, so a 16-column object waits
+  for the windows of those ahead.
 
 ## Weaknesses left as they are
 
