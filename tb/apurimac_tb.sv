@@ -237,6 +237,7 @@ module apurimac_tb;
       this_period = period_ns;
       if (line != null && line.period_ns > 0.0) this_period = line.period_ns;
       if (line != null) begin
+        line.tick = tick_id;
         if (line.seen && lines_to_model && !chip_in_reset) begin
           int first_close = model.closes.size();
           model.process_line(line);
@@ -2417,6 +2418,209 @@ module apurimac_tb;
     expect_true("a frame for every scan between close strobes", fast_frames - frames_before >= due);
   endtask
 
+  // Backlog: closes in the operation path and label waits against the pixel FIFO
+
+  // The documents leave open which runs that need a label take label 255 while the FIFO backlog is
+  // high, and which objects the window budget drops when closes spill into the next period. The
+  // lines concerned carry labels_open or budget_open, the model then gives ranges, and each case
+  // checks what is fixed: no beat lost, the counters consistent with the frames, and every object
+  // that is not concerned ejected with its own windows.
+
+  int counts_before[COUNTERS];
+  string backlog_cases = "abcde";
+
+  task automatic note_counters();
+    bit [31:0] value;
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_read(REG_COUNTER_BASE + i, value);
+      counts_before[i] = value;
+    end
+  endtask
+
+  task automatic counter_rise(int index, output int rise);
+    bit [31:0] value;
+    reg_read(REG_COUNTER_BASE + index, value);
+    rise = value - counts_before[index];
+  endtask
+
+  // Valves on in the frame of a line period, or -1 when it has none
+  function automatic int valves_on(int tick);
+    if (!frame_seen.exists(tick)) return -1;
+    return $countones(frame_bits[tick]);
+  endfunction
+
+  function automatic ejs_line starting(ejs_line line, realtime offset);
+    line.offset_ns = offset;
+    return line;
+  endfunction
+
+  function automatic ejs_line slivers_line();
+    ejs_line line = new;
+    for (int k = 0; k < 255; k++) line.fill(8 * k + 7, 8 * k + 8, 1);
+    return starting(line, 120.0);
+  endfunction
+
+  function automatic bit case_chosen(string name);
+    for (int i = 0; i < backlog_cases.len(); i++) if (backlog_cases.substr(i, i) == name) return 1;
+    return 0;
+  endfunction
+
+  // Send a case after a period that moves the strobes by up to 9.9 ns against the core and pixel
+  // clocks, then judge its beats and clear the worst figures, which spilled closes may push past
+  // the line
+  task automatic backlog_case(string what, ejs_line lines[$], int tail);
+    ejs_line phase = new;
+    int lost;
+    bit [31:0] elapsed;
+    progress(what);
+    note_counters();
+    phase.period_ns = 10000.0 + 0.1 * stimulus.range(0, 99);
+    line_queue.push_back(phase);
+    queue_lines(lines);
+    queue_blank(tail);
+    drain_lines();
+    counter_rise(CNT_BEATS_LOST, lost);
+    expect_equal({what, ": BEATS_LOST"}, lost, 0);
+    check_counters(what);
+    check_status(what);
+    reg_read(REG_LINE_ELAPSED_MAX, elapsed);
+    progress($sformatf("worst LINE_ELAPSED %0d cycles, reported apart", elapsed));
+    clear_status();
+    reg_write(REG_LINE_BUSY_MAX, 0);
+  endtask
+
+  // a: after a period without a line every object of the line before closes at the first step,
+  // while every run of the line waits for a label
+  task automatic backlog_after_gap();
+    ejs_line lines[$];
+    ejs_line gap = new;
+    int ejected;
+    int exhausted;
+    int second;
+    write_between_lines(REG_EJECT_DELAY, 24);
+    gap.beats = 0;
+    gap.seen = 0;
+    lines = '{starting(specks(0, 8, 256, 1), 120.0), gap, starting(specks(0, 8, 256, 1), 120.0)};
+    lines[2].labels_open = 1;
+    backlog_case("a: 256 one-pixel runs, a period without a line, the same 256 runs", lines, 30);
+    counter_rise(CNT_OBJECTS_EJECTED, ejected);
+    counter_rise(CNT_LABEL_EXHAUST, exhausted);
+    second = valves_on(lines[2].tick + 24);
+    progress($sformatf("a: %0d objects ejected, %0d runs of label 255, %0d valves on for the second line", ejected, exhausted, second));
+    expect_equal("a: objects ejected and runs of label 255 of both lines", ejected + exhausted, 512);
+    expect_equal("a: valves on for the second line's objects", second, ejected - 255);
+  endtask
+
+  // b: 255 two-window slivers close as the walk passes them, and every run of the next line waits
+  // for the label of the sliver just passed
+  task automatic backlog_label_waits();
+    ejs_line lines[$];
+    ejs_line after = new;
+    int ejected;
+    int exhausted;
+    int written;
+    int dropped;
+    int closed;
+    int runs_on;
+    int slivers_on;
+    int slivers;
+    write_between_lines(REG_EJECT_DELAY, 16);
+    lines = '{slivers_line(), starting(specks(3, 8, 255, 2), 120.0), after};
+    lines[1].labels_open = 1;
+    lines[1].budget_open = 1;
+    lines[2].budget_open = 1;
+    backlog_case("b: 255 slivers, then 255 one-pixel runs between them", lines, 20);
+    counter_rise(CNT_OBJECTS_EJECTED, ejected);
+    counter_rise(CNT_LABEL_EXHAUST, exhausted);
+    counter_rise(CNT_WINDOWS_WRITTEN, written);
+    counter_rise(CNT_WINDOWS_DROPPED, dropped);
+    counter_rise(CNT_OBJECTS_CLOSED, closed);
+    runs_on = valves_on(lines[1].tick + 16);
+    slivers_on = valves_on(lines[0].tick + 16);
+    slivers = ejected - runs_on;
+    progress($sformatf("b: %0d slivers and %0d runs ejected, %0d runs of label 255, %0d windows dropped",
+                       slivers, runs_on, exhausted, dropped));
+    expect_true($sformatf("b: %0d valves on for the runs, at most 255", runs_on), runs_on >= 0 && runs_on <= 255);
+    expect_equal("b: WINDOWS_WRITTEN by the ejected slivers and runs", written, 2 * slivers + runs_on);
+    expect_equal("b: WINDOWS_DROPPED by the slivers and runs not ejected", dropped, 2 * (255 - slivers) + (255 - runs_on - exhausted));
+    expect_equal("b: OBJECTS_CLOSED, label 255 excluded", closed, 510 - exhausted);
+    expect_true($sformatf("b: %0d valves on for %0d slivers", slivers_on, slivers),
+                slivers == 0 ? slivers_on == 0 : slivers_on >= slivers + 1 && slivers_on <= 2 * slivers);
+  endtask
+
+  // c: the slivers close after a late run-free line, and their closes spill into the period of
+  // 256 new runs that wait for their labels
+  task automatic backlog_spilled_waits();
+    ejs_line lines[$];
+    ejs_line late = new;
+    int ejected;
+    int exhausted;
+    int written;
+    int dropped;
+    int closed;
+    int runs_on;
+    int slivers;
+    late.offset_ns = 2000.0;
+    late.budget_open = 1;
+    lines = '{slivers_line(), late, starting(specks(4, 8, 256, 1), 120.0)};
+    lines[2].labels_open = 1;
+    backlog_case("c: 255 slivers, a run-free line from 2 us, then 256 one-pixel runs", lines, 20);
+    counter_rise(CNT_OBJECTS_EJECTED, ejected);
+    counter_rise(CNT_LABEL_EXHAUST, exhausted);
+    counter_rise(CNT_WINDOWS_WRITTEN, written);
+    counter_rise(CNT_WINDOWS_DROPPED, dropped);
+    counter_rise(CNT_OBJECTS_CLOSED, closed);
+    runs_on = valves_on(lines[2].tick + 16);
+    slivers = ejected - runs_on;
+    progress($sformatf("c: %0d slivers and %0d runs ejected, %0d runs of label 255", slivers, runs_on, exhausted));
+    expect_equal("c: runs ejected or of label 255", runs_on + exhausted, 256);
+    expect_equal("c: WINDOWS_WRITTEN by the ejected slivers and runs", written, 2 * slivers + runs_on);
+    expect_equal("c: WINDOWS_DROPPED by the slivers not ejected", dropped, 2 * (255 - slivers));
+    expect_equal("c: OBJECTS_CLOSED, label 255 excluded", closed, 255 + 256 - exhausted);
+  endtask
+
+  // d: 127 rejected slivers close after a line that starts at 4.5 us, and their closes spill into
+  // a line whose runs find labels without waiting
+  task automatic backlog_spilled_closes();
+    ejs_line lines[$];
+    ejs_line third = new;
+    int ejected;
+    write_between_lines(REG_EJECT_DELAY, 20);
+    write_between_lines(REG_AREA_MIN, 3);
+    for (int k = 0; k < 100; k++) third.fill(8 * k + 3, 8 * k + 4 + k % 2, 3);
+    lines = '{starting(runs_line(1031, 8, 127, 2, 1), 120.0), starting(specks(0, 8, 100, 2), 4500.0), starting(third, 120.0)};
+    backlog_case("d: 127 slivers, 100 runs from 4.5 us, then 100 runs of 2 and 3 pixels", lines, 24);
+    counter_rise(CNT_OBJECTS_EJECTED, ejected);
+    expect_equal("d: OBJECTS_EJECTED by the 50 three-pixel objects", ejected, 50);
+    expect_equal("d: valves on for the three-pixel objects", valves_on(lines[2].tick + 20), 50);
+    write_between_lines(REG_AREA_MIN, 1);
+  endtask
+
+  // e: eight objects of 16 columns close at the first of 100 new runs right of them
+  task automatic backlog_wide_closes();
+    ejs_line lines[$];
+    ejs_line wide = new;
+    int ejected;
+    write_between_lines(REG_EJECT_DELAY, 16);
+    for (int j = 0; j < 8; j++) wide.fill(128 * j + 1, 128 * j + 121, 1 + j % 3);
+    lines = '{starting(wide, 120.0), starting(specks(1024, 8, 100, 2), 120.0)};
+    backlog_case("e: eight objects of 16 columns, then 100 new runs right of them", lines, 20);
+    counter_rise(CNT_OBJECTS_EJECTED, ejected);
+    expect_equal("e: OBJECTS_EJECTED", ejected, 108);
+  endtask
+
+  task automatic test_backlog();
+    void'($value$plusargs("cases=%s", backlog_cases));
+    power_up();
+    if (case_chosen("a")) backlog_after_gap();
+    if (case_chosen("b")) backlog_label_waits();
+    if (case_chosen("c")) backlog_spilled_waits();
+    if (case_chosen("d")) backlog_spilled_closes();
+    if (case_chosen("e")) backlog_wide_closes();
+    check_counters("backlog");
+    check_status("backlog");
+  endtask
+
   // Register ring: reset values, fields, W1C, fault mask, unlisted addresses, bad frames, hops
 
   task automatic test_ring();
@@ -3135,6 +3339,7 @@ module apurimac_tb;
     case (test_name)
       "workload": limit_ns = 1.5e6;
       "latency": limit_ns = 0.9e6;
+      "backlog": limit_ns = 3.0e6;
       "slivers": limit_ns = 2.3e6;
       "overtaken": limit_ns = 1.5e6;
       "resets": limit_ns = 1.2e6;
@@ -3159,6 +3364,7 @@ module apurimac_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
+      "backlog": test_backlog();
       "slivers": begin
         test_slivers();
         settle_frames();

@@ -126,6 +126,13 @@ package ejs_model_pkg;
     int dropped_max = -1;
     realtime offset_ns = 0.0;
     realtime period_ns = 0.0;
+    int tick = -1;
+
+    // Outcomes that the documents leave open on this line: which runs that need a new label take
+    // label 255 under the FIFO bound, and which objects whose closes the walk finds the window
+    // budget drops, when those closes may spill into the next period
+    bit labels_open = 0;
+    bit budget_open = 0;
 
     function void fill(int first, int last, int class_code);
       for (int x = first; x <= last; x++)
@@ -288,6 +295,9 @@ package ejs_model_pkg;
     int counter_max[COUNTERS];
     bit [31:0] sticky;
     bit [31:0] sticky_maybe;
+
+    // closes of the current line that the window budget may drop
+    bit budget_open;
 
     // notes for the bench
     close_t closes[$];
@@ -496,7 +506,14 @@ package ejs_model_pkg;
       end
       windows = (record.x_max >> 3) - (record.x_min >> 3) + 1;
       result.windows = windows;
-      if (period_windows + windows > WINDOW_LIMIT) begin
+
+      // where the budget is open the object may be dropped whole, so its windows are possible
+      if (budget_open) begin
+        count(CNT_WINDOWS_DROPPED, 0, windows);
+        flag(ST_WINDOW_OVERFLOW, 0);
+        sure = 0;
+      end
+      else if (period_windows + windows > WINDOW_LIMIT) begin
         count(CNT_WINDOWS_DROPPED, windows);
         flag(ST_WINDOW_OVERFLOW);
         note_ambiguity($sformatf("window budget passed in line %0d", line_now));
@@ -681,8 +698,9 @@ package ejs_model_pkg;
           int held = line_end_held + new_labels;
           run_work[r] = 1;
 
-          // with every label of the line before still held the run waits for a return
-          if (line_end_held + new_labels + held_roots.size() + walk_absorbed.size() + gap_held >= POOL_LABELS) begin
+          // with every label of the line before still held the run waits for a return, and on a
+          // line whose labels are open any run that needs one may wait
+          if (line.labels_open || line_end_held + new_labels + held_roots.size() + walk_absorbed.size() + gap_held >= POOL_LABELS) begin
             run_waits[r] = 1;
             run_work[r] = 1 + 2 * close_windows;
             waiting++;
@@ -749,7 +767,7 @@ package ejs_model_pkg;
 
       // A run that waits takes label 255 at once while the backlog is high, so the count is a range
       // where the estimate comes near that level
-      if (waiting > 0 && backlog_peak >= BACKLOG_LIMIT - BACKLOG_MARGIN) begin
+      if (waiting > 0 && (backlog_peak >= BACKLOG_LIMIT - BACKLOG_MARGIN || line.labels_open)) begin
         count(CNT_LABEL_EXHAUST, exhausted, waiting);
         if (exhausted > 0) flag(ST_LABEL_EXHAUSTED);
         else flag(ST_LABEL_EXHAUSTED, 0);
@@ -763,7 +781,9 @@ package ejs_model_pkg;
       end
 
       // closes, in walk order
+      budget_open = line.budget_open;
       foreach (closing[i]) close_object(closing[i]);
+      budget_open = 0;
 
       // labels held into the next line: absorbed ones with a stored run on this line until the
       // walk passes it
