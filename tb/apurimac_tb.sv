@@ -2621,6 +2621,80 @@ module apurimac_tb;
     check_status("backlog");
   endtask
 
+  // Stale objects: a pause of the pixel link past half the line numbers
+
+  // Strobe every 400 ns without pixel lines up to line index, counted from rst_n, give that line a
+  // full period and send line next in the period after it. Frames are judged again from the
+  // period after next.
+  task automatic strobe_fast_until(int index, ejs_line next);
+    int frames_before = fast_frames;
+    realtime start = $realtime;
+    int due;
+    forget_frames();
+    fast_strobes = 1;
+    blank_on = 0;
+    period_ns = 400.0;
+    while (model.line_index < index) @(tick_event);
+    period_ns = 10000.0;
+    due = int'(($realtime - start) / 4000.0);
+    wait_offset(1000.0);
+    if (next != null) line_queue.push_back(next);
+    wait_ticks(1);
+    wait_offset(6000.0);
+    fast_strobes = 0;
+    forget_frames();
+    blank_on = 1;
+    wait_ticks(1);
+    progress($sformatf("%0d all-off frames between close strobes up to line %0d, at least %0d due", fast_frames - frames_before,
+                       wrap_line(index), due));
+    expect_true("a frame for every scan between close strobes", fast_frames - frames_before >= due);
+  endtask
+
+  task automatic test_stale();
+    ejs_line line;
+    int last;
+    power_up();
+
+    progress("an object of 6 x 3 pixels on valve 150 with EJECT_DELAY 300, then 1,330 periods without a line");
+    for (int i = 0; i < 3; i++) begin
+      line = new;
+      line.fill(1200, 1205, 1);
+      line_queue.push_back(line);
+    end
+    wait (line_queue.size() == 0);
+    last = model.line_index;
+    strobe_fast_until(last + 1330, new);
+
+    // Its window ended 1,031 lines before its insert, and read as 1,017 lines ahead it would fire
+    // 2,048 lines after its own lines
+    progress("frames judged around the lines 2,048 after the object's window");
+    strobe_fast_until(last + 2336, null);
+    while (model.line_index < last + 2356) @(tick_event);
+    check_counters("stale object");
+    check_status("stale object");
+
+    // The number of the line after the pause is the previous one's + 1 modulo 2,048, but 2,049
+    // periods have passed, so the line starts with no previous runs. The object above closes with
+    // a late window, and the run is a new object.
+    progress("an object on valve 150 whose next run comes 2,048 periods later, at the same line number + 1");
+    for (int i = 0; i < 2; i++) begin
+      line = new;
+      line.fill(1200, 1205, 1);
+      line_queue.push_back(line);
+    end
+    wait (line_queue.size() == 0);
+    last = model.line_index;
+    line = new;
+    line.fill(1200, 1205, 2);
+    strobe_fast_until(last + 2048, line);
+    queue_blank(1);
+    wait (line_queue.size() == 0);
+    strobe_fast_until(last + 2338, null);
+    while (model.line_index < last + 2356) @(tick_event);
+    check_counters("line number back after 2,048 periods");
+    check_status("line number back after 2,048 periods");
+  endtask
+
   // Register ring: reset values, fields, W1C, fault mask, unlisted addresses, bad frames, hops
 
   task automatic test_ring();
@@ -3340,6 +3414,7 @@ module apurimac_tb;
       "workload": limit_ns = 1.5e6;
       "latency": limit_ns = 0.9e6;
       "backlog": limit_ns = 3.0e6;
+      "stale": limit_ns = 4.0e6;
       "slivers": limit_ns = 2.3e6;
       "overtaken": limit_ns = 1.5e6;
       "resets": limit_ns = 1.2e6;
@@ -3365,6 +3440,7 @@ module apurimac_tb;
       "workload": test_workload();
       "latency": test_latency();
       "backlog": test_backlog();
+      "stale": test_stale();
       "slivers": begin
         test_slivers();
         settle_frames();

@@ -296,8 +296,9 @@ package ejs_model_pkg;
     bit [31:0] sticky;
     bit [31:0] sticky_maybe;
 
-    // closes of the current line that the window budget may drop
+    // closes of the current line that the window budget may drop, and the object being decided
     bit budget_open;
+    ejs_object deciding;
 
     // notes for the bench
     close_t closes[$];
@@ -413,6 +414,13 @@ package ejs_model_pkg;
       period_inserts.delete();
     endfunction
 
+    // A window that ends more than 1,024 lines before line_now reads as a line ahead in the signed
+    // 11-bit compare, so lateness is judged on the object's full line numbers as well
+    function bit stale(int valve);
+      if (deciding == null || !deciding.valve_last.exists(valve)) return 0;
+      return deciding.valve_last[valve] + eject_delay + LINE_MODULO / 2 < line_index;
+    endfunction
+
     // Insert into one valve queue; the scan of this line already ran, so a window that covers
     // line_now may or may not show in this line's frame.
     function void insert(int valve, int start, int stop);
@@ -420,7 +428,7 @@ package ejs_model_pkg;
       window_t kept[$];
       int position;
       int now = line_now;
-      if (rel_line(stop, now) < 0) begin
+      if (rel_line(stop, now) < 0 || stale(valve)) begin
         count(CNT_LATE_WINDOWS, 1);
         flag(ST_LATE_WINDOW);
         return;
@@ -506,6 +514,7 @@ package ejs_model_pkg;
       end
       windows = (record.x_max >> 3) - (record.x_min >> 3) + 1;
       result.windows = windows;
+      deciding = record;
 
       // where the budget is open the object may be dropped whole, so its windows are possible
       if (budget_open) begin
@@ -534,7 +543,7 @@ package ejs_model_pkg;
           maybe.valve = v;
           maybe.start = start;
           maybe.stop = stop;
-          if (rel_line(stop, line_now) < 0) begin
+          if (rel_line(stop, line_now) < 0 || stale(v)) begin
             count(CNT_LATE_WINDOWS, 0, 1);
             flag(ST_LATE_WINDOW, 0);
             continue;
@@ -784,6 +793,7 @@ package ejs_model_pkg;
       budget_open = line.budget_open;
       foreach (closing[i]) close_object(closing[i]);
       budget_open = 0;
+      deciding = null;
 
       // labels held into the next line: absorbed ones with a stored run on this line until the
       // walk passes it
