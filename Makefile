@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench bench-misses collide-probes equiv early check-floorplan scan-shift xcheck em clean FORCE
+.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench bench-misses collide-probes close-probes equiv early check-floorplan scan-shift xcheck em clean FORCE
 
 # Stamp an input by its content
 # A stamp is rewritten only when the hash of its file changes, so a stage that
@@ -296,6 +296,22 @@ collide-probes:
 	else \
 	    grep -E 'MISMATCH|^collide probes:|COLLIDE PROBES' $(BUILD)/bench/collide_probes.log; \
 	    echo "collide probes: FAILED, see $(BUILD)/bench/collide_probes.log"; exit 1; \
+	fi
+
+# Close to window latency of the latency case, measured inside the core
+# The run binds tests/probes/close_probes.sv into the core and sends the 16
+# objects of 16 columns that close on a run-free line. It passes when
+# CLOSE_LATENCY_MAX reads the worst time from a close leaving the labeler to the
+# write-back of its last window, and prints that figure.
+close-probes:
+	@mkdir -p $(BUILD)/bench
+	@if $(call simulate,$(SIM_MODELS) $(BENCH_FILES) tests/probes/close_probes.sv,$(BENCH_TOP),$(BENCH_SEED),+test=close_latency +period_ns=6.998) \
+	    > $(BUILD)/bench/close_probes.log 2>&1 && grep -qx 'BENCH PASS' $(BUILD)/bench/close_probes.log \
+	    && grep -qx 'CLOSE PROBES PASS' $(BUILD)/bench/close_probes.log; then \
+	    grep '^close probes: [0-9C]' $(BUILD)/bench/close_probes.log; echo "close probes: passed"; \
+	else \
+	    grep -E 'MISMATCH|^close probes: [0-9C]|CLOSE PROBES' $(BUILD)/bench/close_probes.log; \
+	    echo "close probes: FAILED, see $(BUILD)/bench/close_probes.log"; exit 1; \
 	fi
 
 # Listed misses of the bench

@@ -2695,6 +2695,25 @@ module apurimac_tb;
     check_status("line number back after 2,048 periods");
   endtask
 
+  // Close to window: the 16-object case alone, for the probes of make close-probes
+  int close_latency_read = -1;
+
+  task automatic test_close_latency();
+    ejs_line lines[$];
+    bit [31:0] value;
+    power_up();
+    reg_write(REG_EJECT_DELAY, 4);
+    progress("16 objects of 16 columns close at the end of a run-free line");
+    sixteen_objects(lines, 0);
+    queue_lines(lines);
+    queue_blank(6);
+    drain_lines();
+    reg_read(REG_CLOSE_LATENCY_MAX, value);
+    close_latency_read = value;
+    progress($sformatf("CLOSE_LATENCY_MAX %0d cycles", value));
+    check_counters("close latency");
+  endtask
+
   // Register ring: reset values, fields, W1C, fault mask, unlisted addresses, bad frames, hops
 
   task automatic test_ring();
@@ -3415,6 +3434,7 @@ module apurimac_tb;
       "latency": limit_ns = 0.9e6;
       "backlog": limit_ns = 3.0e6;
       "stale": limit_ns = 4.0e6;
+      "close_latency": limit_ns = 0.5e6;
       "slivers": limit_ns = 2.3e6;
       "overtaken": limit_ns = 1.5e6;
       "resets": limit_ns = 1.2e6;
@@ -3441,6 +3461,7 @@ module apurimac_tb;
       "latency": test_latency();
       "backlog": test_backlog();
       "stale": test_stale();
+      "close_latency": test_close_latency();
       "slivers": begin
         test_slivers();
         settle_frames();
