@@ -66,17 +66,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency",
+      "+test=latency,envelope",
       "+test=resets +seed=3",
-      "+test=envelope",
       "+test=labels",
-      "+test=queue",
-      "+test=wrap",
+      "+test=queue,wrap",
       "+test=ring +seed=2",
       "+test=decide",
       "+test=shift",
       "+test=slivers",
-      "+test=collide"
+      "+test=collide",
+      "+test=backlog +seed=4",
+      "+test=stale"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2010,6 +2010,23 @@ then queue behind each other, so the run expects at least one all-off frame
 for every 4 us and ties none of them to a strobe. The lines around the wrap,
 which carry windows, keep 5 us periods with every frame judged.
 
+The sign-off holds at most twelve runs, so one entry runs the latency and
+envelope runs in turn and another the queue and wrap runs, each after its
+own power-up. The backlog run sends lines on which closes in the operation
+path meet runs that need the FIFO's room, and checks that no beat is lost.
+Where the documents leave open which runs take label 255 under the FIFO
+bound, or which objects the window budget drops when closes spill into the
+next period, the model gives ranges, and the run checks the ejected
+objects, the runs of label 255 and the windows written and dropped against
+each other and against the valves on in the frames. The stale run leaves an
+object open while 1,330 strobes pass, and its second case 2,049 strobes,
+so that the line number comes back to the previous line's + 1. It strobes
+the pauses 400 ns apart, as the wrap run does. ``make close-probes`` binds
+probes on the labeler's operation port and the queue RAMs into the core for
+the 16-object case of the latency run, prints the time from each close
+leaving the labeler to the write-back of its last window, and checks
+``CLOSE_LATENCY_MAX`` against the worst of them.
+
 Every run judges the worst ``LINE_ELAPSED`` at its end against the
 1,428-cycle line. A line whose figure exceeds that by its definition, such as
 a line shorter than 512 beats or one cut by a pixel reset (section Worst

@@ -3432,6 +3432,8 @@ module apurimac_tb;
     case (test_name)
       "workload": limit_ns = 1.5e6;
       "latency": limit_ns = 0.9e6;
+      "latency,envelope": limit_ns = 1.7e6;
+      "queue,wrap": limit_ns = 5.0e6;
       "backlog": limit_ns = 3.0e6;
       "stale": limit_ns = 4.0e6;
       "close_latency": limit_ns = 0.5e6;
@@ -3459,6 +3461,20 @@ module apurimac_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
+      "latency,envelope": begin
+        test_name = "latency";
+        test_latency();
+        settle_frames();
+        test_name = "envelope";
+        test_envelope();
+      end
+      "queue,wrap": begin
+        test_name = "queue";
+        test_queue();
+        settle_frames();
+        test_name = "wrap";
+        test_wrap();
+      end
       "backlog": test_backlog();
       "stale": test_stale();
       "close_latency": test_close_latency();

@@ -113,7 +113,7 @@ The test command, which CI runs on every landing, is:
     bash .ci/run
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the
-collide probes, the flow through global placement, the equivalence of the
+collide and close probes, the flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off and the floorplan check. A
 clean clone of commit c67375c inside the project's parent folder, with an
 empty `HOME`, passed 6 of 6 steps in 588 s, on cores shared with R57.
@@ -132,6 +132,7 @@ empty `HOME`, passed 6 of 6 steps in 588 s, on cores shared with R57.
 | `make check-floorplan` | utilization, notch and its supplies, pads, macros, clock gates and scan chains of the placed design; with `ROUTE_CHECK=1 ROUTED_DEF=build/pnr/6_final.def`, as `make signoff` runs it, also the notch wires, signal layers and global-route overflow of the routed layout |
 | `make bench`, `make bench-misses` | every bench run in the simulator, and the runs that hold a listed miss (none is listed now, and it says so) |
 | `make collide-probes` | the collide run with probes inside the core that confirm each collision fell in one cycle |
+| `make close-probes` | the latency run's 16-object case with probes inside the core that time each close from the labeler to its last window's write-back and check `CLOSE_LATENCY_MAX` against them |
 | `make trace` | every output change of each bench run, to compare two trees with `diff -r` |
 | `bash tests/units/run.sh` | unit testbenches |
 | `make eco-src`, `make eco-bench`, `make eco-trace`, `make eco-mutants` | the valve lead and lag ECO of release 1.5 applied from `eco/` to a copy, its bench and probes, its output traces against release 1.4, and its mutants |
