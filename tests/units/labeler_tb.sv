@@ -546,7 +546,8 @@ module labeler_tb;
   end
 
   // Time each line on its own, from its first token until the operation register and the accumulator
-  // hold no run or merge of its line, less the link waits and the close cycles of its own tokens
+  // hold no run or merge of its line, less the link waits and the close cycles of its own tokens or of
+  // the tokens of earlier lines that its tokens wait behind
   function automatic bit own_work(input int line);
     bit found = (op_valid && op_kind != 2'd2 && int'(op_line) == line);
     for (int k = 0; k < int'(u_obj_accum.queue_count); k++) begin
@@ -563,7 +564,8 @@ module labeler_tb;
     for (int line = 0; line < 2048; line++) begin
       if (own_open[line]) begin
         if (link_wait && int'(tok_line) == line) own_wait[line]++;
-        if (u_run_labeler.step_close_held && u_run_labeler.c_valid && int'(u_run_labeler.c_line) == line) begin
+        if (u_run_labeler.step_close_held && u_run_labeler.c_valid
+            && ((line - int'(u_run_labeler.c_line) + 2048) % 2048) < 1024) begin
           own_close[line]++;
         end
         if (own_work(line)) own_last[line] = cycle_count;
@@ -769,14 +771,16 @@ module labeler_tb;
     end
   endtask
 
-  // Check the busy figure of every row but the blank one against the row's own count
-  // The blank row's line-end token waits in the labeler for the walk end of the row before, which
-  // its own count takes in and its figure leaves out. The closing row added by run_case is reported
-  // only at a later line end, so the case ends without its figure.
+  // Check that every row gives one busy figure, and compare all but two with the row's own count
+  // The closing row added by run_case has no line after it, so it is reported once its closes have been
+  // taken, before the case settles. Its figure is not compared. Its only token is its line end, which
+  // the labeler takes while the row before still counts, so its own count starts when that token
+  // arrives and its figure when the row before is done. The blank row's line-end token waits in the
+  // labeler for the walk end of the row before, which its own count takes in and its figure leaves out.
   task automatic check_own(input string name, input int first_report, input int first_own, input int blank_row);
     int lines = own_history.size() - first_own;
     int reports = busy_history.size() - first_report;
-    if (reports != lines - 1) begin
+    if (reports != lines) begin
       errors++;
       $display("ERROR %s: %0d busy figures for %0d lines", name, reports, lines);
       return;
@@ -784,7 +788,7 @@ module labeler_tb;
     for (int row = 0; row < reports; row++) begin
       int busy = busy_history[first_report + row];
       int own = own_history[first_own + row];
-      if (row == blank_row) continue;
+      if (row == blank_row || row == lines - 1) continue;
       $display("FIGURE %s_row%0d_busy_cycles %0d (own count %0d)", name, row, busy, own);
       if (busy > own + 2 || busy < own - 2) begin
         errors++;
@@ -992,6 +996,8 @@ module labeler_tb;
     end
 
     // The same with 16 runs a line
+    // The spare register always holds a label here, so each run takes it in the step that passes the
+    // previous run on its left, and the walk takes 16 steps.
     reset_pair();
     specks(1, 0, 16);
     specks(1, 4, 16);
@@ -999,7 +1005,7 @@ module labeler_tb;
       automatic int first_report = busy_history.size();
       automatic int first_measured = measured_history.size();
       run_case("disjoint_16");
-      check_busy_closes("disjoint_16", first_report, first_measured, 1, 32);
+      check_busy_closes("disjoint_16", first_report, first_measured, 1, 16);
     end
 
     // A 256-object line followed by one new run
