@@ -529,6 +529,11 @@ Known limits
        in the simulator's labels run.
      - specification, sections Pixel FIFO depth and the run-density
        envelope, and Labels (Exhaustion)
+   * - If the closes of a line still wait when the line after next finds
+       a close, and the pixel FIFO then holds 64 beats or more, the walk
+       stands until the older closes have gone out one at a time. Beats can
+       be lost, and no bound is given for this case.
+     - specification, sections Close issue and rate, and Worst line
    * - A line whose own strobe lies four or more strobes back when its
        labeling starts reads ``LINE_ELAPSED`` 4,095. Only a pixel reset held
        over several lines, or a link that stops in mid-line, gives such a

@@ -404,9 +404,10 @@ The worst figures hold the largest value seen since they were cleared.
 Every line is reported once, in line order, and each report updates the
 worst figures as it goes out. A line whose closes are still being issued
 when the next line ends is reported at that line end, with ``LINE_BUSY`` as
-it stands. Only a next line cut short by an early ``pix_sol`` ends that
-soon. The cut line and the lines after it are then reported at their own
-ends (specification, section Worst line). Every line counts ``LINE_ELAPSED``
+it stands. The next line ends that soon when an early ``pix_sol`` cuts it
+short, or when its runs hold the pixel FIFO at 48 beats or more long enough
+to stall the closes. The next line and the lines after it are then reported
+by the same rule (specification, section Worst line). Every line counts ``LINE_ELAPSED``
 from the strobe of the period whose ``line_now`` it was numbered with, also
 when its first run reaches the labeler after later strobes. A line that ends only at a later
 line's first beat, because it has fewer than 512 beats or was cut by a pixel

@@ -751,6 +751,14 @@ is not counted. A walk waits for map room only while both maps hold earlier
 walks, and the closes of the older map then go whatever the fill, because
 nothing else lets the walk and the FIFO move on.
 
+This case is not bounded, and it can lose beats. Both maps hold earlier
+walks only when a walk's closes still wait as the walk two lines later
+finds a close, that is when the close stream of a line runs past the end of
+the next line (section Worst line). If the fill is then 64 beats or more, the
+walk stands until the older map is empty, with one close that may send
+windows unread at a time. A map of many closes takes longer than the 80
+cycles of room above 64 beats, and the FIFO overflows.
+
 Between its issue and ``u_obj_decide``, a close passes the operation
 register, the accumulator's two-entry queue, two read stages and the close
 register, and at most six closes of any kind are in flight. ``u_obj_decide`` reports in
@@ -932,7 +940,8 @@ closes at most 6. Two closes issued below 48 beats hold the runs for at most
 about 78 cycles, which leaves at most 47 + 3 + 78/1.429 = 105 beats, and one
 issued below 64 beats for at most about 46 cycles, which leaves at most
 63 + 3 + 46/1.429 = 98 beats. The closes alone thus never fill the FIFO past
-its 123 beats, and from 64 beats they add nothing more.
+its 123 beats, and from 64 beats they add nothing more, except while a walk
+waits for map room (section Close issue and rate).
 
 From 64 beats a line has 123 - 64 - 3 = 56 beats of room, which is 80 cycles
 of beats. While the fill is at or above that limit, a run that needs a label
@@ -1095,17 +1104,19 @@ A line whose closes are still being issued when the labeler takes the next
 line's line-end token is reported at that line end. Its ``LINE_ELAPSED`` then
 runs to that line end, and its ``LINE_BUSY`` is its busy count, as it stands
 if the accumulator has not yet finished the line's runs. A full next line ends
-at least 732 cycles after the line's last beat, later than the 645-cycle close
-stream above, so only a next line cut short by an early ``pix_sol`` ends
-first. The cut line ends when the first beat of the line after it reaches
+at least 732 cycles after the line's last beat. The close streams above end
+by 652 cycles after that beat, at the pace of the decision side. The closes
+stop while the FIFO holds 64 beats or more and slow down while it holds 48 or
+more, so the next line ends first when its runs keep the FIFO that full for
+long enough, or when an early ``pix_sol`` cuts it short. A cut line ends when the first beat of the line after it reaches
 ``u_run_extract``, and its missing beats count as lost (section Overflow
 outcomes).
 
-Every line is still reported exactly once, in line order. The cut line keeps
-its own busy count and is reported on its own once the closes found by its
-walk have been taken, with ``LINE_BUSY`` from its own first beat and
-``LINE_ELAPSED`` from its own ``line_tick``. The lines after it are reported
-at their own ends again, with no reset needed.
+Every line is still reported exactly once, in line order. The next line
+keeps its own busy count and is reported by the same rule, with
+``LINE_BUSY`` from its own first beat and ``LINE_ELAPSED`` from its own
+``line_tick``. The lines after it are reported at their own ends again, with
+no reset needed.
 
 The labeler keeps the ``line_tick`` times of the last four line periods by
 line number. When a line's first token arrives, the line takes the time of
