@@ -312,7 +312,6 @@ module obj_accum
     logic        no_window;
     logic [10:0] line;
     logic [7:0]  line_next;
-    logic [15:0] time_stamp;
     run_t        run;
   } stage_t;
   stage_t      stage1;
@@ -328,7 +327,7 @@ module obj_accum
   held_t       ram_held;
   logic [11:0] ram_right;
   logic [OC-1:0] ram_slots;
-  logic [26:0] stage3_unused;
+  logic [10:0] stage3_unused;
   held_t       merged;
   held_t       folded_cur;
   held_t       folded_ram;
@@ -413,8 +412,6 @@ module obj_accum
     end
   end
 
-  // Report each read of a close that may send windows, which lets the labeler issue another
-  // The mark of a close comes with its operation, in the new-object flag.
   // Split the head operation into steps of at most one RAM read each. A step reads at issue and
   // combines three cycles later, taking the record of the step just before from cur. cur is written
   // back only when a step moves it to another label, in the combine cycle of that step, so no read
@@ -520,7 +517,6 @@ module obj_accum
     issue_stage.no_window = budget_spent || ((head.kind == OP_CLOSE) && head.fresh);
     issue_stage.line = head.line;
     issue_stage.line_next = head.line[7:0] + 8'd1;
-    issue_stage.time_stamp = {head.count2[3:0], head.count1};
     issue_stage.run = '0;
     issue_stage.run.start = head.start;
     issue_stage.run.stop = head.stop;
@@ -558,7 +554,7 @@ module obj_accum
     ram_record.outline = outline_rdata[OUTLINE_WIDTH-1:0];
   end
   assign stats_spare_unused = stats_rdata[63];
-  assign stage3_unused = {stage3.base_cur, stage3.other_cur, stage3.evict_label, stage3.time_stamp, stage3.no_window};
+  assign stage3_unused = {stage3.base_cur, stage3.other_cur, stage3.evict_label, stage3.no_window};
 
   // Step registers
   logic next_clk;
@@ -593,7 +589,10 @@ module obj_accum
       ram_slots <= '0;
     end else begin
       read_last <= issue && issue_read && issue_step != STEP_CLOSE;
+
+      // Report the read of each close that may send windows, so that the labeler can issue another
       close_read <= issue && issue_step == STEP_CLOSE && !head.fresh;
+
       stage1 <= issue ? issue_stage : '0;
       stage2 <= stage1;
       stage2.run <= make_run(stage1.run.start, stage1.run.stop, stage1.run.count1, stage1.run.count2,
@@ -728,7 +727,7 @@ module obj_accum
       close_outline <= close_record.outline;
       close_y_last <= stage2.line;
       close_reserved <= stage2.label == RESERVED_LABEL;
-      close_issue_time <= stage2.time_stamp;
+      close_issue_time <= {stage2.run.count2[3:0], stage2.run.count1};  // issue time in the count fields
       close_light <= close_light_next;
       close_no_window <= close_no_window_next;
     end
