@@ -531,16 +531,26 @@ Known limits
        a run that needs a new label and finds no spare one takes label 255
        at once instead of waiting for a label to return. The line keeps its
        beats and those objects are not ejected. A line of 256 one-pixel runs
-       at *x* = 4 *k* + 2 after 256 one-pixel runs at *x* = 4 *k* gives 151 runs
+       at *x* = 4 *k* + 2 after 256 one-pixel runs at *x* = 4 *k* gives 183 runs
        label 255
        in the simulator's labels run.
      - specification, sections Pixel FIFO depth and the run-density
        envelope, and Labels (Exhaustion)
+   * - If the closes of a line still wait when the line after next finds
+       a close, and the pixel FIFO then holds 64 beats or more, the walk
+       stands until the older closes have gone out one at a time. Beats can
+       be lost, and no bound is given for this case.
+     - specification, sections Close issue and rate, and Worst line
    * - A line whose own strobe lies four or more strobes back when its
        labeling starts reads ``LINE_ELAPSED`` 4,095. Only a pixel reset held
        over several lines, or a link that stops in mid-line, gives such a
        line.
      - specification, section Worst line
+   * - A close waits for the windows of up to two closes ahead of it, so a
+       16-column object closing behind others writes its last window up to
+       102 cycles after its issue (latency run) against the 43 cycles of the
+       requirements. A close that finds none ahead meets the 43 cycles.
+     - specification, section Close to window schedule
    * - A line that starts late leaves its closes less of the period. Those
        that do not fit are issued in the next period and count against its
        window budget.

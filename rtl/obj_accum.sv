@@ -21,8 +21,8 @@ module obj_accum
   input  logic [11:0]              op_count1,
   input  logic [11:0]              op_count2,
   input  logic [11:0]              op_count3,
-  input  logic [15:0]              op_time,
   output logic                     close_taken,
+  output logic                     close_read,
   output logic                     release_valid,
   output logic [7:0]               release_label,
   output logic                     close_valid,
@@ -312,7 +312,6 @@ module obj_accum
     logic        no_window;
     logic [10:0] line;
     logic [7:0]  line_next;
-    logic [15:0] time_stamp;
     run_t        run;
   } stage_t;
   stage_t      stage1;
@@ -328,7 +327,7 @@ module obj_accum
   held_t       ram_held;
   logic [11:0] ram_right;
   logic [OC-1:0] ram_slots;
-  logic [26:0] stage3_unused;
+  logic [10:0] stage3_unused;
   held_t       merged;
   held_t       folded_cur;
   held_t       folded_ram;
@@ -480,8 +479,9 @@ module obj_accum
   //
   // Closes that send no window stream at one a cycle. obj_decide stays ready while it holds nothing
   // or an object without windows, so a close may follow others at once while obj_decide is ready and
-  // every close ahead is known to send none. A close read while the budget is spent sends none, which
-  // is known before its record arrives, so it need not wait for the window output either.
+  // every close ahead is known to send none. A close read while the budget is spent, or one that the
+  // labeler marked because the budget was spent at its issue, sends none, which is known before its
+  // record arrives, so it need not wait for the window output either.
   assign budget_spent = decide_budget == 9'd0;
   assign closes_pass = close_ready && (!(stage1.valid && stage1.step == STEP_CLOSE) || stage1.no_window)
                        && (!(stage2.valid && stage2.step == STEP_CLOSE) || close_no_window_next)
@@ -514,10 +514,9 @@ module obj_accum
     issue_stage.other_cur = issue_other_cur;
     issue_stage.evict = issue_evict;
     issue_stage.evict_label = cur_label_next;
-    issue_stage.no_window = budget_spent;
+    issue_stage.no_window = budget_spent || ((head.kind == OP_CLOSE) && head.fresh);
     issue_stage.line = head.line;
     issue_stage.line_next = head.line[7:0] + 8'd1;
-    issue_stage.time_stamp = op_time;
     issue_stage.run = '0;
     issue_stage.run.start = head.start;
     issue_stage.run.stop = head.stop;
@@ -555,7 +554,7 @@ module obj_accum
     ram_record.outline = outline_rdata[OUTLINE_WIDTH-1:0];
   end
   assign stats_spare_unused = stats_rdata[63];
-  assign stage3_unused = {stage3.base_cur, stage3.other_cur, stage3.evict_label, stage3.time_stamp, stage3.no_window};
+  assign stage3_unused = {stage3.base_cur, stage3.other_cur, stage3.evict_label, stage3.no_window};
 
   // Step registers
   logic next_clk;
@@ -580,6 +579,7 @@ module obj_accum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_last <= 1'b0;
+      close_read <= 1'b0;
       cur_dirty_next <= 1'b0;
       stage1 <= '0;
       stage2 <= '0;
@@ -589,6 +589,10 @@ module obj_accum
       ram_slots <= '0;
     end else begin
       read_last <= issue && issue_read && issue_step != STEP_CLOSE;
+
+      // Report the read of each close that may send windows, so that the labeler can issue another
+      close_read <= issue && issue_step == STEP_CLOSE && !head.fresh;
+
       stage1 <= issue ? issue_stage : '0;
       stage2 <= stage1;
       stage2.run <= make_run(stage1.run.start, stage1.run.stop, stage1.run.count1, stage1.run.count2,
@@ -723,7 +727,7 @@ module obj_accum
       close_outline <= close_record.outline;
       close_y_last <= stage2.line;
       close_reserved <= stage2.label == RESERVED_LABEL;
-      close_issue_time <= stage2.time_stamp;
+      close_issue_time <= {stage2.run.count2[3:0], stage2.run.count1};  // issue time in the count fields
       close_light <= close_light_next;
       close_no_window <= close_no_window_next;
     end
