@@ -2549,10 +2549,12 @@ module apurimac_tb;
   endtask
 
   // c: the slivers close after a late run-free line, and their closes spill into the period of
-  // 256 new runs that wait for their labels
+  // 256 new runs that wait for their labels. Closes held while the backlog is high may spill on
+  // into the period in which the runs' objects close, so the budget is open there too.
   task automatic backlog_spilled_waits();
     ejs_line lines[$];
     ejs_line late = new;
+    ejs_line after = new;
     int ejected;
     int exhausted;
     int written;
@@ -2560,9 +2562,11 @@ module apurimac_tb;
     int closed;
     int runs_on;
     int slivers;
+    write_between_lines(REG_EJECT_DELAY, 16);
     late.offset_ns = 2000.0;
     late.budget_open = 1;
-    lines = '{slivers_line(), late, starting(specks(4, 8, 256, 1), 120.0)};
+    after.budget_open = 1;
+    lines = '{slivers_line(), late, starting(specks(4, 8, 256, 1), 120.0), after};
     lines[2].labels_open = 1;
     backlog_case("c: 255 slivers, a run-free line from 2 us, then 256 one-pixel runs", lines, 20);
     counter_rise(CNT_OBJECTS_EJECTED, ejected);
@@ -2573,9 +2577,10 @@ module apurimac_tb;
     runs_on = valves_on(lines[2].tick + 16);
     slivers = ejected - runs_on;
     progress($sformatf("c: %0d slivers and %0d runs ejected, %0d runs of label 255", slivers, runs_on, exhausted));
-    expect_equal("c: runs ejected or of label 255", runs_on + exhausted, 256);
+    expect_true($sformatf("c: %0d runs ejected and %0d of label 255, at most 256", runs_on, exhausted),
+                runs_on >= 0 && runs_on + exhausted <= 256);
     expect_equal("c: WINDOWS_WRITTEN by the ejected slivers and runs", written, 2 * slivers + runs_on);
-    expect_equal("c: WINDOWS_DROPPED by the slivers not ejected", dropped, 2 * (255 - slivers));
+    expect_equal("c: WINDOWS_DROPPED by the slivers and runs not ejected", dropped, 2 * (255 - slivers) + (256 - runs_on - exhausted));
     expect_equal("c: OBJECTS_CLOSED, label 255 excluded", closed, 255 + 256 - exhausted);
   endtask
 
@@ -2663,7 +2668,8 @@ module apurimac_tb;
     end
     wait (line_queue.size() == 0);
     last = model.line_index;
-    strobe_fast_until(last + 1330, new);
+    line = new;
+    strobe_fast_until(last + 1330, line);
 
     // Its window ended 1,031 lines before its insert, and read as 1,017 lines ahead it would fire
     // 2,048 lines after its own lines
