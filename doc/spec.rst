@@ -2101,8 +2101,20 @@ between that speck and the one before. At most one of them goes straight to
 the operation register, so at least 15 are set in the pending map together,
 with the map's time taken at the first. Each close of two windows is issued
 4 cycles after the one before it, so the last of the 15 waits at least
-1 + 14 x 4 = 57 cycles. The run measures 62. A map time that followed every
-set close, tried on a copy of the RTL, gave 48 and failed the check.
+1 + 14 x 4 = 57 cycles. The run measures 963, because the issue rule keeps
+line *A*'s closes in the map until those ahead are read, so the last of the
+236 waits for nearly all the others. A map time that followed every set
+close, tried on a copy of the RTL, gave 48 and failed the check. Since that
+wait starts no earlier than line *A*'s first beat, line *A*'s
+``LINE_ELAPSED`` must be at least the 629 cycles to that beat plus the worst
+``CLOSE_WAIT``.
+
+The run reads ``CLOSE_LATENCY`` 20 against 15 to 36 cycles. An ejected sliver
+read at once writes its second window back at cycle 15 (section Close to
+window schedule). A close that waits finds at most the object in
+``u_obj_decide`` (7 cycles by ``decide_wait``), one close read and one not
+yet read (4 cycles each) and the marked closes (6 cycles) ahead of it, which
+gives the 36.
 
 In this first part of the run line *B* is a full line that ends after line
 *A*'s closes, so line *A* is reported on its own. The run then sends the

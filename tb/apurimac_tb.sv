@@ -1464,6 +1464,7 @@ module apurimac_tb;
     int wait_cycles;
     int rmw;
     int last_beat;
+    int first_beat;
     progress("236 slivers close on a late line and are still being issued when the next line ends");
     write_between_lines(REG_SHARE, 32'h0000_8001);
     write_between_lines(REG_EJECT_DELAY, 8);
@@ -1516,15 +1517,21 @@ module apurimac_tb;
     last_beat = int'(9510.0 / core_period_ns);
     expect_true($sformatf("LINE_ELAPSED_MAX %0d with the late line's report, at least %0d", elapsed, last_beat + 470), elapsed >= last_beat + 470);
 
-    // The worst close wait belongs to line A's closes, so line A ends no earlier than its last beat
-    // plus that wait.
+    // The worst close wait belongs to line A's closes, which wait in the map while the issue rule
+    // lets them out. Their wait counts from the first close that the map takes for line A's walk,
+    // no earlier than its first beat, and they are issued before line A ends. No figure is given
+    // for line A's LINE_ELAPSED, so it is judged against its first beat plus that wait.
+    first_beat = int'(a.offset_ns / core_period_ns);
     if (strict)
-      expect_true($sformatf("LINE_ELAPSED_MAX %0d for the late line, at least its last beat and the worst close wait (%0d)",
-                            elapsed, last_beat + wait_cycles), elapsed >= last_beat + wait_cycles);
+      expect_true($sformatf("LINE_ELAPSED_MAX %0d for the late line, at least its first beat and the worst close wait (%0d)",
+                            elapsed, first_beat + wait_cycles), elapsed >= first_beat + wait_cycles);
 
-    // By the close to window schedule an object of one or two windows has its last window written
-    // back 11 or 13 cycles after the read of its record, with 2 spare cycles.
-    expect_true($sformatf("CLOSE_LATENCY_MAX %0d for objects of at most two windows, 11 to 15", latency), latency >= 11 && latency <= 15);
+    // By the close to window schedule an ejected sliver read at once has its second window written
+    // back 15 cycles after its issue. No figure is given for a close that waits, so the bound adds
+    // the window output of what the issue rule lets stand ahead of it: the object in obj_decide
+    // (decide_wait at most 7), one close read and one not yet read (4 cycles each for two
+    // windows), and the marked closes (at most 6).
+    expect_true($sformatf("CLOSE_LATENCY_MAX %0d for objects of at most two windows, 15 to 36", latency), latency >= 15 && latency <= 36);
     expect_equal("QUEUE_RMW_MAX", rmw, 5);
 
     drain_lines();
