@@ -316,9 +316,10 @@ close-probes:
 
 # Listed misses of the bench
 # Each run here holds a check that the RTL does not yet meet, so the target
-# fails until the RTL changes. No miss is listed at present, and the target
-# then says so and passes.
-MISS_RUNS :=
+# fails until the RTL changes. Each entry is quoted, since a run may take
+# several plusargs. The latency run with +latency_target=43 judges the close
+# to window time of its 16-column objects, which the sign-off run only prints.
+MISS_RUNS := '+test=latency +latency_target=43'
 
 bench-misses:
 	@mkdir -p $(BUILD)/bench

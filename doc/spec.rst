@@ -2031,6 +2031,11 @@ three figures below. It also prints the worst ``LINE_ELAPSED`` and
      - 5
      - 5
 
+The RTL misses the close to window limit, so the latency run judges it only
+when it is given ``+latency_target=43``, as ``make bench-misses`` runs it. In
+the sign-off bench the run prints the figure for the sign-off to judge and
+checks only that it is at least the 43 cycles of a close read at once.
+
 The slivers run measures its line time (``LINE_ELAPSED`` 1,421 cycles
 against the 1,428-cycle line, section Worst line). The labels run prints the
 busy and elapsed cycles of the second of two interleaved disjoint 256-run

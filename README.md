@@ -46,7 +46,7 @@ are; its physical ECO and sign-off are not built yet (`eco/README.rst`).
 | Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given, `sdc` passes |
 | Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met (`clocks` passes) |
 | Line throughput, worst 256-run line | 519 busy cycles | 518, bench run workload |
-| Close to last window written, 16-column object, from the close's issue | 43 cycles | **miss**: 102, bench run latency (43 for a close with no close ahead) |
+| Close to last window written, 16-column object, from the close's issue | 43 cycles | **miss**: 102, bench run latency, judged by `make bench-misses` (43 for a close with no close ahead) |
 | Queue read to write-back, back-to-back inserts | 5 cycles | 5, bench run latency |
 | Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 53,337 at synthesis; `size` passes against the locked 62,000 |
 | SRAMs | 11 | 11 |
@@ -135,7 +135,7 @@ empty `HOME`, passed 6 of 6 steps in 588 s, on cores shared with R57.
 | `make clock-trees` | insertion and skew at every register, latch and SRAM clock pin, in func and shift at the slow and fast corners, against `doc/clock_plan.csv` |
 | `make pad-list LAYOUT_RUN=R57` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads, macros, clock gates and scan chains of the placed design; with `ROUTE_CHECK=1 ROUTED_DEF=build/pnr/6_final.def`, as `make signoff` runs it, also the notch wires, signal layers and global-route overflow of the routed layout |
-| `make bench`, `make bench-misses` | every bench run in the simulator, and the runs that hold a listed miss (none is listed now, and it says so) |
+| `make bench`, `make bench-misses` | every bench run in the simulator, and the runs that hold a listed miss (the latency run against the 43-cycle close to window limit) |
 | `make collide-probes` | the collide run with probes inside the core that confirm each collision fell in one cycle |
 | `make close-probes` | the latency run's 16-object case with probes inside the core that time each close from the labeler to its last window's write-back and check `CLOSE_LATENCY_MAX` against them |
 | `make trace` | every output change of each bench run, to compare two trees with `diff -r` |
