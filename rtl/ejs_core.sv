@@ -59,6 +59,7 @@ module ejs_core (
   logic        tok_ready;
   logic        tok_kind;
   logic [10:0] tok_line;
+  logic        tok_stale;
   logic [10:0] tok_start;
   logic [10:0] tok_end;
   logic [11:0] tok_count1;
@@ -97,6 +98,7 @@ module ejs_core (
   logic                         close_reserved;
   logic [15:0]                  close_issue_time;
   logic                         close_no_window;
+  logic                         close_stale;
 
   // Window stream
   logic        win_valid;
@@ -106,6 +108,7 @@ module ejs_core (
   logic [10:0] win_end;
   logic        win_last;
   logic [15:0] win_issue_time;
+  logic        win_stale;
 
   // Valve scan
   logic       scan_start;
@@ -203,6 +206,7 @@ module ejs_core (
     .tok_ready(tok_ready),
     .tok_kind(tok_kind),
     .tok_line(tok_line),
+    .tok_stale(tok_stale),
     .tok_start(tok_start),
     .tok_end(tok_end),
     .tok_count1(tok_count1),
@@ -225,6 +229,7 @@ module ejs_core (
     .tok_ready(tok_ready),
     .tok_kind(tok_kind),
     .tok_line(tok_line),
+    .tok_stale(tok_stale),
     .tok_start(tok_start),
     .tok_end(tok_end),
     .tok_count1(tok_count1),
@@ -296,6 +301,7 @@ module ejs_core (
     .close_reserved(close_reserved),
     .close_issue_time(close_issue_time),
     .close_no_window(close_no_window),
+    .close_stale(close_stale),
     .accum_active(accum_active),
     .accum_line(accum_line)
   );
@@ -313,6 +319,7 @@ module ejs_core (
     .close_reserved(close_reserved),
     .close_issue_time(close_issue_time),
     .close_no_window(close_no_window),
+    .close_stale(close_stale),
     .line_tick(line_tick),
     .eject_delay(eject_delay),
     .area_min(area_min),
@@ -327,6 +334,7 @@ module ejs_core (
     .win_end(win_end),
     .win_last(win_last),
     .win_issue_time(win_issue_time),
+    .win_stale(win_stale),
     .decide_idle_part(decide_idle_part),
     .decide_wait(decide_wait),
     .decide_budget(decide_budget),
@@ -348,6 +356,7 @@ module ejs_core (
     .win_end(win_end),
     .win_last(win_last),
     .win_issue_time(win_issue_time),
+    .win_stale(win_stale),
     .line_now(line_now),
     .cycle_now(cycle_now),
     .scan_start(scan_start),

@@ -35,6 +35,7 @@ module obj_accum
   output logic                     close_reserved,
   output logic [15:0]              close_issue_time,
   output logic                     close_no_window,
+  output logic                     close_stale,
   output logic                     accum_active,
   output logic [10:0]              accum_line
 );
@@ -310,6 +311,7 @@ module obj_accum
     logic        evict;
     logic [7:0]  evict_label;
     logic        no_window;
+    logic        stale;
     logic [10:0] line;
     logic [7:0]  line_next;
     logic [15:0] time_stamp;
@@ -328,7 +330,7 @@ module obj_accum
   held_t       ram_held;
   logic [11:0] ram_right;
   logic [OC-1:0] ram_slots;
-  logic [26:0] stage3_unused;
+  logic [27:0] stage3_unused;
   held_t       merged;
   held_t       folded_cur;
   held_t       folded_ram;
@@ -515,6 +517,7 @@ module obj_accum
     issue_stage.evict = issue_evict;
     issue_stage.evict_label = cur_label_next;
     issue_stage.no_window = budget_spent;
+    issue_stage.stale = (head.kind == OP_CLOSE) && head.fresh;
     issue_stage.line = head.line;
     issue_stage.line_next = head.line[7:0] + 8'd1;
     issue_stage.time_stamp = op_time;
@@ -555,7 +558,8 @@ module obj_accum
     ram_record.outline = outline_rdata[OUTLINE_WIDTH-1:0];
   end
   assign stats_spare_unused = stats_rdata[63];
-  assign stage3_unused = {stage3.base_cur, stage3.other_cur, stage3.evict_label, stage3.time_stamp, stage3.no_window};
+  assign stage3_unused = {stage3.base_cur, stage3.other_cur, stage3.evict_label, stage3.time_stamp, stage3.no_window,
+                         stage3.stale};
 
   // Step registers
   logic next_clk;
@@ -726,6 +730,15 @@ module obj_accum
       close_issue_time <= stage2.time_stamp;
       close_light <= close_light_next;
       close_no_window <= close_no_window_next;
+    end
+  end
+
+  // Pass the labeler's stale mark with the close record
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_stale <= 1'b0;
+    end else begin
+      close_stale <= stage2.stale;
     end
   end
 

@@ -14,6 +14,7 @@ module obj_decide
   input  logic                        close_reserved,
   input  logic [15:0]                 close_issue_time,
   input  logic                        close_no_window,
+  input  logic                        close_stale,
   input  logic                        line_tick,
   input  logic [10:0]                 eject_delay,
   input  logic [15:0]                 area_min,
@@ -28,6 +29,7 @@ module obj_decide
   output logic [10:0]                 win_end,
   output logic                        win_last,
   output logic [15:0]                 win_issue_time,
+  output logic                        win_stale,
   output logic                        decide_idle_part,
   output logic [5:0]                  decide_wait,
   output logic [8:0]                  decide_budget,
@@ -96,6 +98,7 @@ module obj_decide
   logic [16*OUTLINE_COLUMNS-1:0] held_outline;
   logic [15:0]                   held_issue;
   logic                          held_no_window;
+  logic                          held_stale;
   logic                          load;
 
   // Take the next close while a held object that sends no window is decided
@@ -131,6 +134,7 @@ module obj_decide
       held_outline <= '0;
       held_issue <= 16'd0;
       held_no_window <= 1'b0;
+      held_stale <= 1'b0;
     end else begin
       held_reserved <= close_reserved;
       held_oversize <= oversize;
@@ -147,6 +151,7 @@ module obj_decide
       held_outline <= close_outline;
       held_issue <= close_issue_time;
       held_no_window <= close_no_window;
+      held_stale <= close_stale;
     end
   end
 
@@ -190,6 +195,7 @@ module obj_decide
   logic [7:0]                    generator_valve;
   logic [SLOT_BITS-1:0]          generator_slot;
   logic [7:0]                    generator_last_valve;
+  logic                          generator_stale;
 
   // Pick one outline column
   function automatic logic [15:0] column(input logic [16*OUTLINE_COLUMNS-1:0] outline,
@@ -262,12 +268,14 @@ module obj_decide
       generator_y_first8 <= 8'd0;
       generator_issue <= 16'd0;
       generator_last_valve <= 8'd0;
+      generator_stale <= 1'b0;
     end else begin
       generator_outline <= held_outline;
       generator_base <= held_base;
       generator_y_first8 <= held_y_first8;
       generator_issue <= held_issue;
       generator_last_valve <= held_last_valve;
+      generator_stale <= held_stale;
     end
   end
 
@@ -329,18 +337,21 @@ module obj_decide
       win_end <= 11'd0;
       win_last <= 1'b0;
       win_issue_time <= 16'd0;
+      win_stale <= 1'b0;
     end else if (generating) begin
       win_valve <= generator_valve;
       win_start <= next_start;
       win_end <= next_end;
       win_last <= next_final;
       win_issue_time <= generator_issue;
+      win_stale <= generator_stale;
     end else begin
       win_valve <= held_first_valve;
       win_start <= first_start;
       win_end <= first_end;
       win_last <= single;
       win_issue_time <= held_issue;
+      win_stale <= held_stale;
     end
   end
 

@@ -14,6 +14,7 @@ module run_extract (
   input  logic        tok_ready,
   output logic        tok_kind,
   output logic [10:0] tok_line,
+  output logic        tok_stale,
   output logic [10:0] tok_start,
   output logic [10:0] tok_end,
   output logic [11:0] tok_count1,
@@ -78,6 +79,8 @@ module run_extract (
   logic        line_open;
   logic [8:0]  last_index;
   logic [10:0] line_number;
+  logic        line_stale;
+  logic        line_aged;
   logic [8:0]  run_total;
   logic        run_open;
   logic [10:0] run_start;
@@ -336,6 +339,7 @@ module run_extract (
     if (!rst_n) begin
       tok_kind <= TOKEN_RUN;
       tok_line <= 11'd0;
+      tok_stale <= 1'b0;
       tok_start <= 11'd0;
       tok_end <= 11'd0;
       tok_count1 <= 12'd0;
@@ -344,6 +348,7 @@ module run_extract (
     end else begin
       tok_kind <= emit_line_end ? TOKEN_LINE_END : TOKEN_RUN;
       tok_line <= step_line;
+      tok_stale <= line_open & line_stale;
       tok_start <= next_start;
       tok_end <= next_end;
       tok_count1 <= next_count1;
@@ -422,6 +427,22 @@ module run_extract (
       line_number <= 11'd0;
     end else begin
       line_number <= line_now;
+    end
+  end
+
+  // Mark the open line once 1,024 strobes have passed since it took its number
+  // A line cut by a held pixel reset, or one that stops short, stays open for as long as the link
+  // pauses, and its number modulo 2,048 no longer gives its age. The labeler reads the mark with the
+  // line's first token.
+  assign line_aged = line_now == (line_number ^ 11'h400);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_stale <= 1'b0;
+    end else if (line_step & line_opens) begin
+      line_stale <= 1'b0;
+    end else if (line_open & line_aged) begin
+      line_stale <= 1'b1;
     end
   end
 

@@ -10,6 +10,7 @@ module run_labeler
   output logic        tok_ready,
   input  logic        tok_kind,
   input  logic [10:0] tok_line,
+  input  logic        tok_stale,
   input  logic [10:0] tok_start,
   input  logic [10:0] tok_end,
   input  logic [11:0] tok_count1,
@@ -68,6 +69,7 @@ module run_labeler
   logic        token_write;
   logic        token_kind   [2];
   logic [10:0] token_line   [2];
+  logic        token_stale  [2];
   logic [10:0] token_start  [2];
   logic [10:0] token_end    [2];
   logic [11:0] token_count1 [2];
@@ -78,6 +80,7 @@ module run_labeler
   logic        c_valid;
   logic        c_is_end;
   logic [10:0] c_line;
+  logic        c_stale;
   logic [10:0] c_start;
   logic [10:0] c_end;
   logic        c_has_label;
@@ -96,6 +99,10 @@ module run_labeler
   logic        detected;
   logic        line_start;
   logic        line_gap;
+  logic        cur_stale;
+  logic        cur_aged;
+  logic        prev_stale;
+  logic        prev_aged;
   logic [8:0]  prev_left_now;
   logic        prev_done_now;
 
@@ -216,6 +223,8 @@ module run_labeler
   logic [15:0] close_found_time;
   logic [10:0] queued_line;
   logic [15:0] queued_found_time;
+  logic        close_stale;
+  logic        queued_stale;
   logic        pending_empty;
   logic        queued_empty;
   logic        close_promote;
@@ -364,13 +373,15 @@ module run_labeler
   assign c_valid = token_count != 2'd0;
   assign c_is_end = token_kind[0];
   assign c_line = token_line[0];
+  assign c_stale = token_stale[0];
   assign c_start = token_start[0];
   assign c_end = token_end[0];
   assign tok_ready = label_pool_ready && (token_count != 2'd2);
   assign token_write = tok_valid & tok_ready;
 
   // Check line numbering at the first token of a line
-  assign line_gap = !prev_valid || (c_line != expected_line);
+  // A stale previous line is never continued, however its number compares.
+  assign line_gap = !prev_valid || (c_line != expected_line) || prev_stale;
   assign prev_left_now = line_open ? prev_left : (line_gap ? 9'd0 : prev_total);
   assign prev_done_now = prev_left_now == 9'd0;
   assign line_start = !line_open && c_valid && label_pool_ready;
@@ -603,11 +614,13 @@ module run_labeler
       next_op_kind = OP_CLOSE;
       next_op_label = close_next_label;
       next_op_line = close_line;
+      next_op_new = close_stale;
     end else if (step && close_direct) begin
       next_op_valid = 1'b1;
       next_op_kind = OP_CLOSE;
       next_op_label = p_root[0];
       next_op_line = prev_line;
+      next_op_new = prev_stale;
     end else if (step && walk_op) begin
       next_op_valid = 1'b1;
       if (step_merge) begin
@@ -847,6 +860,7 @@ module run_labeler
       if (!rst_n) begin
         token_kind[i] <= 1'b0;
         token_line[i] <= 11'd0;
+        token_stale[i] <= 1'b0;
         token_start[i] <= 11'd0;
         token_end[i] <= 11'd0;
         token_count1[i] <= 12'd0;
@@ -855,6 +869,7 @@ module run_labeler
       end else begin
         token_kind[i] <= from_input ? tok_kind : token_kind[1];
         token_line[i] <= from_input ? tok_line : token_line[1];
+        token_stale[i] <= from_input ? tok_stale : token_stale[1];
         token_start[i] <= from_input ? tok_start : token_start[1];
         token_end[i] <= from_input ? tok_end : token_end[1];
         token_count1[i] <= from_input ? tok_count1 : token_count1[1];
@@ -1118,6 +1133,50 @@ module run_labeler
     end
   end
 
+  // Age the current and previous line numbers
+  // A line number read modulo 2,048 says nothing once 1,024 strobes have passed since it was taken,
+  // so each number held for the walk is marked stale when line_now reaches it plus 1,024. A line
+  // starts stale when the extractor marked it or its age already reads 1,024 or more.
+  assign cur_aged = line_now == (cur_line ^ 11'h400);
+  assign prev_aged = line_now == (prev_line ^ 11'h400);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_stale <= 1'b0;
+      prev_stale <= 1'b0;
+    end else begin
+      if (line_start) begin
+        cur_stale <= c_stale || line_age[10];
+      end else if (cur_aged) begin
+        cur_stale <= 1'b1;
+      end
+      if (step && step_line_end) begin
+        prev_stale <= cur_stale || cur_aged;
+      end else if (prev_aged) begin
+        prev_stale <= 1'b1;
+      end
+    end
+  end
+
+  // Mark the closes of each map that were found on a stale previous line
+  // A map holds the closes of one walk, whose previous line only grows older, so the mark of its
+  // latest close holds for all of them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_stale <= 1'b0;
+      queued_stale <= 1'b0;
+    end else begin
+      if (close_promote) begin
+        close_stale <= queued_stale;
+      end
+      if (record_any && take_pending) begin
+        close_stale <= prev_stale;
+      end else if (record_any) begin
+        queued_stale <= prev_stale;
+      end
+    end
+  end
+
   // Label map registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1341,8 +1400,9 @@ module run_labeler
       // Time the line from the strobe of its own period
       // A line whose period lies four or more strobes back has lost its stamp, and at the 10 us
       // line period it is already older than the figure's 4,095 cycles, so it starts that far back.
+      // A line that the extractor marked stale may read a small age modulo 2,048 and is taken as old.
       if (line_start) begin
-        line_tick_time <= (line_age < 11'(TICK_DEPTH)) ? tick_time[c_line[1:0]] : cycle_time - 16'd4095;
+        line_tick_time <= (line_age < 11'(TICK_DEPTH) && !c_stale) ? tick_time[c_line[1:0]] : cycle_time - 16'd4095;
       end
 
       // Count busy cycles from the first beat until the pair has finished the line. Closes wait on

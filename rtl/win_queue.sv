@@ -11,6 +11,7 @@ module win_queue (
   input  logic [10:0] win_end,
   input  logic        win_last,
   input  logic [15:0] win_issue_time,
+  input  logic        win_stale,
   input  logic [10:0] line_now,
   input  logic [15:0] cycle_now,
   input  logic        scan_start,
@@ -150,6 +151,7 @@ module win_queue (
   logic [10:0] r_line, s_line;
   logic [3:0]  r_read_time, s_read_time, c_read_time, k_read_time, w_read_time;
   logic signed [10:0] r_rel_start, r_rel_end;
+  logic        r_stale;
   logic        w_write;
   logic        s_late, c_late, k_late, w_late;
   logic        s_forward, s_take_result;
@@ -231,6 +233,7 @@ module win_queue (
       r_scan_last <= 1'b0;
       r_line <= 11'd0;
       r_read_time <= 4'd0;
+      r_stale <= 1'b0;
     end else begin
       r_valid <= take_insert | take_scan;
       r_insert <= take_insert;
@@ -242,6 +245,7 @@ module win_queue (
       r_scan_last <= take_scan & (scan_next == 8'd255);
       r_line <= line_now;
       r_read_time <= cycle_now[3:0];
+      r_stale <= win_stale;
     end
   end
 
@@ -309,7 +313,7 @@ module win_queue (
       s_offset_start_lo <= r_offset_start_lo;
       s_offset_end_lo <= r_offset_end_lo;
       s_offset_end_hi <= r_offset_end_hi;
-      s_late <= r_insert & r_rel_end[10];
+      s_late <= r_insert & (r_rel_end[10] | r_stale);
       s_forward <= wb_next_valid & (wb_next_valve == r_valve);
       s_take_result <= c_valid & (c_valve == r_valve);
     end

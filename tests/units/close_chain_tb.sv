@@ -15,6 +15,7 @@ module close_chain_tb;
   logic [10:0]           close_y_last = '0;
   logic                  close_reserved = 1'b0;
   logic [15:0]           close_issue_time = '0;
+  logic                  close_stale = 1'b0;
   logic                  line_tick = 1'b0;
   logic [10:0]           line_now = 11'd500;
   logic [15:0]           cycle_now;
@@ -26,6 +27,7 @@ module close_chain_tb;
   logic [10:0]           win_end;
   logic                  win_last;
   logic [15:0]           win_issue_time;
+  logic                  win_stale;
   logic                  decide_idle_part;
   logic                  ev_object_closed;
   logic                  ev_object_ejected;
@@ -50,14 +52,15 @@ module close_chain_tb;
 
   obj_decide u_obj_decide (
     .clk, .rst_n, .test_enable(1'b0), .close_valid, .close_ready, .close_stats, .close_outline, .close_y_last, .close_reserved,
-    .close_issue_time, .close_no_window(1'b0), .line_tick, .eject_delay(11'd300), .area_min(16'd1), .area_max(16'hFFFF),
+    .close_issue_time, .close_no_window(1'b0), .close_stale, .line_tick, .eject_delay(11'd300), .area_min(16'd1), .area_max(16'hFFFF),
     .aspect_max(4'd0), .share_class(2'd0), .share_min(8'd0), .win_valid, .win_ready, .win_valve, .win_start,
-    .win_end, .win_last, .win_issue_time, .decide_idle_part, .ev_object_closed, .ev_object_ejected, .ev_oversize,
+    .win_end, .win_last, .win_issue_time, .win_stale, .decide_idle_part, .ev_object_closed, .ev_object_ejected, .ev_oversize,
     .ev_window_dropped(ev_decide_dropped), .windows_dropped_add
   );
 
   win_queue u_win_queue (
     .clk, .rst_n, .test_enable(1'b0), .win_valid, .win_ready, .win_valve, .win_start, .win_end, .win_last, .win_issue_time,
+    .win_stale,
     .line_now, .cycle_now, .scan_start, .scan_valid, .scan_valve, .scan_on, .scan_done, .queue_ready,
     .insert_idle, .ev_window_written, .ev_late_window, .ev_window_dropped(ev_queue_dropped), .perf_rmw_valid,
     .perf_rmw_cycles, .perf_close_valid, .perf_close_cycles
@@ -73,11 +76,14 @@ module close_chain_tb;
   int close_max = 0;
   int close_min = 1000;
   int rmw_max = 0;
+  int late = 0;
+  bit late_expected = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
       written += ev_window_written;
-      if (ev_late_window || ev_queue_dropped || ev_decide_dropped) begin
+      late += ev_late_window;
+      if ((ev_late_window && !late_expected) || ev_queue_dropped || ev_decide_dropped) begin
         errors++;
         $display("ERROR cycle %0d: window lost", cycle);
       end
@@ -155,6 +161,34 @@ module close_chain_tb;
     if (close_max > 43 || rmw_max > 5) begin
       errors++;
       $display("ERROR over budget");
+    end
+
+    // A stale object of 6 x 3 pixels under valve 150, whose last line lies 1,331 lines back, so that
+    // its window ended 1,031 lines ago and reads 1,017 lines ahead: late, and nothing written
+    begin
+      int written_before = written;
+      late_expected = 1'b1;
+      @(posedge line_tick);
+      repeat (20) @(negedge clk);
+      close_valid = 1;
+      close_stats = {1'b0, 12'd0, 12'd0, 12'd18, 1'b0, 8'((line_now - 11'd1333) & 255), 7'd5, 11'd1200};
+      close_outline = '0;
+      close_outline[16 * (150 % COLUMNS) +: 16] = {8'((line_now - 11'd1333) & 255), 8'((line_now - 11'd1331) & 255)};
+      close_y_last = line_now - 11'd1331;
+      close_issue_time = cycle_now;
+      close_stale = 1;
+      do @(posedge clk); while (!close_ready);
+      @(negedge clk);
+      close_valid = 0;
+      close_stale = 0;
+      while (!(decide_idle_part && insert_idle)) @(negedge clk);
+      repeat (4) @(negedge clk);
+      $display("cycle %0d: stale object, %0d late windows, %0d written", cycle, late, written - written_before);
+      if (late != 1 || written != written_before) begin
+        errors++;
+        $display("ERROR stale object: %0d late windows and %0d written, expected 1 and 0", late,
+                 written - written_before);
+      end
     end
     if (errors == 0) $display("PASS");
     else $display("FAIL (%0d errors)", errors);

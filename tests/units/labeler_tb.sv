@@ -27,6 +27,7 @@ module labeler_tb;
   logic        tok_ready;
   logic        tok_kind = 1'b0;
   logic [10:0] tok_line = '0;
+  logic        tok_stale = 1'b0;
   logic [10:0] tok_start = '0;
   logic [10:0] tok_end = '0;
   logic [11:0] tok_count1 = '0;
@@ -70,6 +71,7 @@ module labeler_tb;
   logic        close_reserved;
   logic [15:0] close_issue_time;
   logic        close_no_window;
+  logic        close_stale;
   logic [8:0]  decide_budget = 9'd256;
   logic        ev_label_exhausted;
   logic        perf_line_valid;
@@ -105,6 +107,7 @@ module labeler_tb;
     .tok_ready            (tok_ready),
     .tok_kind             (tok_kind),
     .tok_line             (tok_line),
+    .tok_stale            (tok_stale),
     .tok_start            (tok_start),
     .tok_end              (tok_end),
     .tok_count1           (tok_count1),
@@ -176,14 +179,17 @@ module labeler_tb;
     .close_reserved  (close_reserved),
     .close_issue_time(close_issue_time),
     .close_no_window (close_no_window),
+    .close_stale     (close_stale),
     .accum_active    (accum_active),
     .accum_line      (accum_line)
   );
 
-  // Test image: rows of class codes, each with its line number
+  // Test image: rows of class codes, each with its line number counted from reset, and the strobes
+  // that pass after that number before its first token
   typedef byte unsigned row_t [WIDTH];
   row_t rows [$];
   int   row_line [$];
+  int   row_late [$];
 
   // Expected close records
   typedef struct {
@@ -192,6 +198,7 @@ module labeler_tb;
     logic [OUTLINE_WIDTH-1:0] outline;
     logic [OC-1:0] slot_valid;
     bit           loose;
+    bit           stale;
   } expect_t;
   expect_t expected [$];
 
@@ -206,6 +213,7 @@ module labeler_tb;
     int c3;
     bit first;
     int row;
+    int late;
   } token_t;
   token_t tokens [$];
 
@@ -238,17 +246,27 @@ module labeler_tb;
   bit  checking = 1'b1;
   int  next_line_number = 0;
   int  line_period = 0;
+  bit  step_lines = 1'b0;
+  int  line_count = 0;
+  int  elapsed_history [$];
   longint next_tick_cycle = 0;
   longint tick_cycle = 0;
   localparam int LINK_CYCLES = 739;
 
-  // Add one row of pixels on the next line number
-  task automatic add_row(input row_t r, input int gap = 0);
-    next_line_number = (next_line_number + gap) % 2048;
+  // Add one row of pixels on the next line number, its first token late by the given strobes
+  task automatic add_row(input row_t r, input int gap = 0, input int late = 0);
+    next_line_number = next_line_number + gap;
     rows.push_back(r);
     row_line.push_back(next_line_number);
-    next_line_number = (next_line_number + 1) % 2048;
+    row_late.push_back(late);
+    next_line_number = next_line_number + 1 + late;
   endtask
+
+  // Tell whether row b continues row a: consecutive numbers, with b reaching the labeler fewer than
+  // 1,024 strobes after a took its number
+  function automatic bit rows_join(input int a, input int b);
+    return row_line[b] == row_line[a] + 1 && row_line[b] + row_late[b] - row_line[a] < 1024;
+  endfunction
 
   // Clear a row
   function automatic void clear_row(ref row_t r);
@@ -294,6 +312,7 @@ module labeler_tb;
           t.stop = x - 1;
           t.first = first;
           t.row = y;
+          t.late = row_late[y];
           first = 1'b0;
           tokens.push_back(t);
         end else begin
@@ -309,6 +328,7 @@ module labeler_tb;
       t.c3 = 0;
       t.first = first;
       t.row = y;
+      t.late = row_late[y];
       tokens.push_back(t);
     end
   endtask
@@ -359,8 +379,8 @@ module labeler_tb;
                 int ny = y + dy;
                 int nx = x + dx;
                 if (ny < 0 || ny >= rows.size() || nx < 0 || nx >= WIDTH) continue;
-                if (dy == 1 && row_line[ny] != (row_line[y] + 1) % 2048) continue;
-                if (dy == -1 && row_line[y] != (row_line[ny] + 1) % 2048) continue;
+                if (dy == 1 && !rows_join(y, ny)) continue;
+                if (dy == -1 && !rows_join(ny, y)) continue;
                 if (rows[ny][nx] != 0 && comp[ny][nx] < 0) begin
                   comp[ny][nx] = 1;
                   queue_y.push_back(ny);
@@ -378,6 +398,8 @@ module labeler_tb;
           e.outline = '0;
           e.slot_valid = '0;
           e.loose = height >= 256;
+          e.stale = (y_max + 1 < rows.size())
+                    && (row_line[y_max + 1] + row_late[y_max + 1] - row_line[y_max] >= 1024);
           if (!oversize) begin
             for (int v = x_min / 8; v <= x_max / 8; v++) begin
               e.outline[16 * (v % OC) +: 16] = {8'(row_line[first_row[v]]), 8'(row_line[last_row[v]])};
@@ -395,6 +417,7 @@ module labeler_tb;
     logic [63:0] mask;
     mask = e.loose ? 64'h7FFF_FFFF_FC03_FFFF : 64'hFFFF_FFFF_FFFF_FFFF;
     if (close_y_last != 11'(e.y_last)) return 1'b0;
+    if (close_stale != e.stale) return 1'b0;
     if ((close_stats & mask) != (e.stats & mask)) return 1'b0;
     for (int s = 0; s < OC; s++) begin
       if (e.slot_valid[s] && close_outline[16*s +: 16] != e.outline[16*s +: 16]) return 1'b0;
@@ -419,9 +442,9 @@ module labeler_tb;
         end
         if (hit < 0) begin
           errors++;
-          $display("ERROR unexpected close: y_last %0d x_min %0d span %0d y_first %0d oversize %0d counts %0d %0d %0d",
+          $display("ERROR unexpected close: y_last %0d x_min %0d span %0d y_first %0d oversize %0d counts %0d %0d %0d stale %0d",
                    close_y_last, close_stats[10:0], close_stats[17:11], close_stats[25:18], close_stats[26],
-                   close_stats[38:27], close_stats[50:39], close_stats[62:51]);
+                   close_stats[38:27], close_stats[50:39], close_stats[62:51], close_stale);
           for (int i = 0; i < expected.size(); i++) begin
             if (expected[i].stats[10:0] == close_stats[10:0] && expected[i].y_last == int'(close_y_last)) begin
               $display("      nearest expected: span %0d y_first %0d oversize %0d counts %0d %0d %0d",
@@ -467,6 +490,7 @@ module labeler_tb;
       if (perf_line_valid) begin
         busy_last = int'(perf_line_busy);
         busy_history.push_back(int'(perf_line_busy));
+        elapsed_history.push_back(int'(perf_line_elapsed));
         if (perf_line_elapsed < perf_line_busy) begin
           errors++;
           $display("ERROR line figures: elapsed %0d below busy %0d", perf_line_elapsed, perf_line_busy);
@@ -555,8 +579,21 @@ module labeler_tb;
         end else begin
           repeat (line_pause) @(posedge clk);
         end
+
+        // Strobe every line number on the way, up to the one at which the row's first token arrives
+        if (step_lines) begin
+          while (line_count + 1 < t.line + t.late) begin
+            line_count++;
+            line_tick <= #1ps 1'b1;
+            line_now <= #1ps 11'(line_count);
+            @(posedge clk);
+            line_tick <= #1ps 1'b0;
+            @(posedge clk);
+          end
+        end
+        line_count = t.line + t.late;
         line_tick <= #1ps 1'b1;
-        line_now <= #1ps 11'(t.line);
+        line_now <= #1ps 11'(line_count);
         @(posedge clk);
         line_tick <= #1ps 1'b0;
         repeat (2) @(posedge clk);
@@ -590,6 +627,7 @@ module labeler_tb;
       end
       tok_kind <= #1ps t.kind;
       tok_line <= #1ps 11'(t.line);
+      tok_stale <= #1ps t.late >= 1024;
       tok_start <= #1ps 11'(t.start);
       tok_end <= #1ps 11'(t.stop);
       tok_count1 <= #1ps 12'(t.c1);
@@ -655,6 +693,7 @@ module labeler_tb;
     expected.delete();
     rows.delete();
     row_line.delete();
+    row_late.delete();
   endtask
 
   // Random image with blobs and noise
@@ -869,6 +908,56 @@ module labeler_tb;
     next_line_number = 2040;
     random_image(400, 20, 10, 20);
     run_case("line_wrap");
+
+    // Objects left open while the link pauses, with every strobe of the pause. An object whose next
+    // line reaches the labeler 1,024 or more strobes after its own closes stale, and a line 2,048
+    // strobes on does not continue it, although its number reads as the next one.
+    step_lines = 1'b1;
+    clear_row(r);
+    paint(r, 1200, 1205);
+    add_row(r);
+    add_row(r);
+    add_row(r);
+    clear_row(r);
+    add_row(r, 1330);
+    run_case("pause_1330");
+
+    clear_row(r);
+    paint(r, 40, 50);
+    add_row(r);
+    clear_row(r);
+    paint(r, 400, 410);
+    add_row(r, 1022);
+    clear_row(r);
+    add_row(r, 1023);
+    run_case("pause_1023_and_1024");
+
+    clear_row(r);
+    paint(r, 100, 110);
+    add_row(r);
+    add_row(r, 2048);
+    run_case("pause_2048");
+
+    // A line whose first token comes 2,049 strobes after it took its number, so that its number reads
+    // one strobe old. The extractor marks its tokens stale, and its elapsed figure, the last one of the
+    // case, must read 4,095. The line before it is reported only after the pause and reads 4,095 too.
+    begin
+      automatic int first_report = elapsed_history.size();
+      automatic int late_figure = -1;
+      clear_row(r);
+      paint(r, 700, 720);
+      add_row(r);
+      add_row(r, 0, 2049);
+      run_case("late_line");
+      if (elapsed_history.size() > first_report) late_figure = elapsed_history[elapsed_history.size() - 1];
+      $display("[%0t] late_line: %0d elapsed figures, the late line's %0d cycles", $time,
+               elapsed_history.size() - first_report, late_figure);
+      if (late_figure != 4095) begin
+        errors++;
+        $display("ERROR late_line: elapsed figure %0d cycles, expected 4,095", late_figure);
+      end
+    end
+    step_lines = 1'b0;
 
     // Wide and tall objects that set oversize
     for (int y = 0; y < 300; y++) begin
@@ -1099,6 +1188,7 @@ module labeler_tb;
     tokens.delete();
     rows.delete();
     row_line.delete();
+    row_late.delete();
     tok_valid <= #1ps 1'b0;
     extract_active <= #1ps 1'b0;
     link_wait <= #1ps 1'b0;

@@ -43,6 +43,7 @@ module obj_accum_tb;
   logic        close_reserved;
   logic [15:0] close_issue_time;
   logic        close_no_window;
+  logic        close_stale;
   logic [8:0]  decide_budget = 9'd256;
   logic        accum_active;
 
@@ -76,6 +77,7 @@ module obj_accum_tb;
     .close_reserved  (close_reserved),
     .close_issue_time(close_issue_time),
     .close_no_window (close_no_window),
+    .close_stale     (close_stale),
     .accum_active    (accum_active)
   );
 
@@ -99,6 +101,7 @@ module obj_accum_tb;
     logic [63:0]  stats;
     logic [OUTLINE_WIDTH-1:0] outline;
     logic [OC-1:0] slot_valid;
+    bit           stale;
   } expect_t;
   expect_t expected [$];
 
@@ -238,14 +241,14 @@ module obj_accum_tb;
         e = expected.pop_front();
         closing[e.label] = 1'b0;
         good = (close_stats == e.stats) && (close_y_last == 11'(e.y_last))
-               && (close_reserved == (label_of(e.label) == 8'd255));
+               && (close_reserved == (label_of(e.label) == 8'd255)) && (close_stale == e.stale);
         for (int s = 0; s < OC; s++) begin
           if (e.slot_valid[s] && close_outline[16*s +: 16] != e.outline[16*s +: 16]) good = 1'b0;
         end
         if (!good) begin
           errors++;
-          $display("ERROR close of label %0d: stats %016h expected %016h, y_last %0d expected %0d", label_of(e.label),
-                   close_stats, e.stats, close_y_last, e.y_last);
+          $display("ERROR close of label %0d: stats %016h expected %016h, y_last %0d expected %0d, stale %0d expected %0d",
+                   label_of(e.label), close_stats, e.stats, close_y_last, e.y_last, close_stale, e.stale);
           for (int s = 0; s < OC; s++) begin
             if (e.slot_valid[s] && close_outline[16*s +: 16] != e.outline[16*s +: 16])
               $display("      slot %0d: %04h expected %04h", s, close_outline[16*s +: 16], e.outline[16*s +: 16]);
@@ -316,10 +319,14 @@ module obj_accum_tb;
       // Close an object that grew old or at random
       if (objects[index].live && closes_in_flight < close_limit
           && (choice < close_percent || line - objects[index].y_first > 200)) begin
-        expected.push_back(expect_close(index));
-        closes_in_flight++;
-        closing[index] = 1'b1;
-        send(2'd2, index, 0, 1'b0, objects[index].y_last, 0, 0, '{0, 0, 0});
+        begin
+          expect_t e = expect_close(index);
+          e.stale = ($urandom_range(3) == 0);
+          expected.push_back(e);
+          closes_in_flight++;
+          closing[index] = 1'b1;
+          send(2'd2, index, 0, e.stale, objects[index].y_last, 0, 0, '{0, 0, 0});
+        end
         objects[index].live = 1'b0;
         continue;
       end

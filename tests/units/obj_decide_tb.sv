@@ -15,6 +15,7 @@ module obj_decide_tb;
   logic [10:0]             close_y_last = '0;
   logic                    close_reserved = 1'b0;
   logic [15:0]             close_issue_time = '0;
+  logic                    close_stale = 1'b0;
   logic                    close_no_window = 1'b0;
   logic                    line_tick = 1'b0;
   logic [10:0]             eject_delay = 11'd300;
@@ -38,6 +39,7 @@ module obj_decide_tb;
   logic                    ev_oversize;
   logic                    ev_window_dropped;
   logic [4:0]              windows_dropped_add;
+  logic                    win_stale;
 
   always #3.499 clk = ~clk;
 
@@ -79,6 +81,7 @@ module obj_decide_tb;
     bit [10:0] finish;
     bit        last;
     bit [15:0] issue;
+    bit        stale;
   } window_t;
 
   window_t expected_windows [$];
@@ -115,7 +118,8 @@ module obj_decide_tb;
   endfunction
 
   // Build the close record and the expected outcome
-  task automatic close(input object_t o, input bit [15:0] issue, input bit force_no_window = 1'b0);
+  task automatic close(input object_t o, input bit [15:0] issue, input bit force_no_window = 1'b0,
+                       input bit stale = 1'b0);
     bit [7:0]  y_first8;
     int        y_first;
     int        first_valve;
@@ -152,6 +156,7 @@ module obj_decide_tb;
           w.finish = 11'((y_first + ((int'(o.last8[s]) - int'(y_first8)) & 255) + int'(eject_delay)) & 2047);
           w.last = (v == last_valve);
           w.issue = issue;
+          w.stale = stale;
           expected_windows.push_back(w);
         end
       end
@@ -167,12 +172,14 @@ module obj_decide_tb;
     close_reserved = o.reserved;
     close_issue_time = issue;
     close_no_window = no_window;
+    close_stale = stale;
     do @(posedge clk); while (!close_ready);
     transfer_cycle = cycle;
     @(negedge clk);
     close_valid = 0;
     close_stats = {$urandom, $urandom};
     close_y_last = 11'($urandom);
+    close_stale = 1'($urandom);
   endtask
 
   // A connected object with a plausible outline
@@ -215,10 +222,10 @@ module obj_decide_tb;
         end else begin
           w = expected_windows.pop_front();
           if (int'(win_valve) != w.valve || win_start != w.start || win_end != w.finish || win_last != w.last ||
-              win_issue_time != w.issue)
-            fail($sformatf("window valve %0d %0d..%0d last %b issue %0d, expected valve %0d %0d..%0d last %b issue %0d",
-                           win_valve, win_start, win_end, win_last, win_issue_time,
-                           w.valve, w.start, w.finish, w.last, w.issue));
+              win_issue_time != w.issue || win_stale != w.stale)
+            fail($sformatf("window valve %0d %0d..%0d last %b issue %0d stale %b, expected valve %0d %0d..%0d last %b issue %0d stale %b",
+                           win_valve, win_start, win_end, win_last, win_issue_time, win_stale,
+                           w.valve, w.start, w.finish, w.last, w.issue, w.stale));
         end
         windows_seen++;
       end
@@ -393,6 +400,19 @@ module obj_decide_tb;
       if (took > 32) fail("window generation over 32 cycles");
     end
 
+    // A stale object between two current ones: every window of it, and none of theirs, is marked
+    tick();
+    o = make_object(0, 60, 12);
+    close(o, 16'(cycle));
+    o = make_object(200, 127, 30);
+    o.oversize = 0;
+    o.x_min = 200;
+    o.x_span = 127;
+    close(o, 16'(cycle), 1'b0, 1'b1);
+    o = make_object(600, 40, 5);
+    close(o, 16'(cycle));
+    settle("stale object");
+
     // Random objects, configuration and backpressure, with line ticks
     random_ready = 1;
     for (int block = 0; block < 40; block++) begin
@@ -408,7 +428,7 @@ module obj_decide_tb;
         width = $urandom_range(1, 140);
         o = make_object($urandom_range(0, 2047 - width), width - 1, $urandom_range(1, 256));
         o.reserved = ($urandom_range(0, 30) == 0);
-        close(o, 16'($urandom));
+        close(o, 16'($urandom), 1'b0, $urandom_range(0, 3) == 0);
         if ($urandom_range(0, 3) == 0) repeat ($urandom_range(1, 40)) @(negedge clk);
       end
       settle($sformatf("random block %0d", block));

@@ -16,6 +16,7 @@ module run_extract_tb;
   logic        tok_ready = 1'b0;
   logic        tok_kind;
   logic [10:0] tok_line;
+  logic        tok_stale;
   logic [10:0] tok_start;
   logic [10:0] tok_end;
   logic [11:0] tok_count1;
@@ -42,6 +43,7 @@ module run_extract_tb;
     logic [11:0] count1;
     logic [11:0] count2;
     logic [11:0] count3;
+    logic        stale;
   } token_t;
 
   int errors = 0;
@@ -64,6 +66,9 @@ module run_extract_tb;
   int          model_dropped = 0;
   int          seen_lost = 0;
   int          seen_dropped = 0;
+  int          line_total = 0;
+  int          model_line_total = 0;
+  int          stale_seen = 0;
 
   // Beats waiting for the DUT: {new_line, index, data}
   logic [17:0] beat_queue [$];
@@ -80,6 +85,7 @@ module run_extract_tb;
         item.count1 = 12'(model_count[1]);
         item.count2 = 12'(model_count[2]);
         item.count3 = 12'(model_count[3]);
+        item.stale = line_total - model_line_total >= 1024;
         expected.push_back(item);
         model_runs++;
       end else begin
@@ -93,6 +99,7 @@ module run_extract_tb;
     item = '0;
     item.kind = 1'b1;
     item.line = 11'(model_line);
+    item.stale = line_total - model_line_total >= 1024;
     expected.push_back(item);
     model_line_open = 1'b0;
   endtask
@@ -118,6 +125,7 @@ module run_extract_tb;
     if (!model_line_open) begin
       model_line_open = 1'b1;
       model_line = int'(line_now);
+      model_line_total = line_total;
       model_runs = 0;
       model_lost += index;
     end
@@ -153,6 +161,7 @@ module run_extract_tb;
         item = beat_queue.pop_front();
         if (item[17]) begin
           line_now = line_now + 11'd1;
+          line_total++;
         end
         beat_valid <= 1'b1;
         beat_index <= item[16:8];
@@ -173,8 +182,9 @@ module run_extract_tb;
         errors++;
       end else begin
         want = expected.pop_front();
-        if (tok_kind !== want.kind || tok_line !== want.line) begin
-          $display("ERROR: token kind %0d line %0d, expected kind %0d line %0d", tok_kind, tok_line, want.kind, want.line);
+        if (tok_kind !== want.kind || tok_line !== want.line || tok_stale !== want.stale) begin
+          $display("ERROR: token kind %0d line %0d stale %0d, expected kind %0d line %0d stale %0d", tok_kind, tok_line,
+                   tok_stale, want.kind, want.line, want.stale);
           errors++;
         end else if (want.kind == 1'b0 && {tok_start, tok_end, tok_count1, tok_count2, tok_count3} !==
                      {want.start, want.finish, want.count1, want.count2, want.count3}) begin
@@ -184,6 +194,9 @@ module run_extract_tb;
           errors++;
         end
       end
+    end
+    if (tok_valid && tok_ready && tok_stale) begin
+      stale_seen++;
     end
     if (ev_beat_lost) begin
       seen_lost += int'(beats_lost_add);
@@ -267,6 +280,25 @@ module run_extract_tb;
     $display("run_extract: %s done, %0d tokens, %0d beats lost, %0d runs dropped", name, tokens_checked, seen_lost, seen_dropped);
   endtask
 
+  // Strobe the line count while the link sends nothing
+  task automatic pause_strobes(input int count);
+    settle();
+    repeat (count) begin
+      @(negedge clk);
+      line_now = line_now + 11'd1;
+      line_total++;
+    end
+  endtask
+
+  // Send a line that stops at beat 200 with a run open, pause, then a full line, whose beat 0 ends it
+  task automatic held_line(input int strobes);
+    for (int index = 0; index <= 200; index++) begin
+      queue_beat(index == 0, index, (index >= 198) ? 8'hFF : random_beat(30));
+    end
+    pause_strobes(strobes);
+    queue_line(0, 511, 30, 0, 1'b0);
+  endtask
+
   int cycles;
 
   initial begin
@@ -317,6 +349,17 @@ module run_extract_tb;
       queue_beat(index == 0, index, (index == 200) ? 8'd0 : 8'hFF);
     end
     check_section("long runs");
+
+    $display("run_extract: lines held open over a pause of the link");
+    idle_percent = 0;
+    held_line(1000);
+    held_line(2049);
+    check_section("pause");
+    if (stale_seen == 0) begin
+      $display("ERROR: no stale token seen");
+      errors++;
+    end
+    $display("run_extract: %0d stale tokens", stale_seen);
 
     $display("run_extract: pipe_ready low in mid-line");
     idle_percent = 0;

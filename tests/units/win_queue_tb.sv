@@ -15,6 +15,7 @@ module win_queue_tb;
   logic [15:0] win_issue_time = '0;
   logic [10:0] line_now = '0;
   logic [15:0] cycle_now;
+  logic        win_stale = 1'b0;
   logic        scan_start = 1'b0;
   logic        scan_valid;
   logic [7:0]  scan_valve;
@@ -180,6 +181,7 @@ module win_queue_tb;
     bit [10:0] line;
     bit        last;
     bit [15:0] issue;
+    bit        stale;
   } insert_t;
   insert_t pending [$];
 
@@ -196,6 +198,7 @@ module win_queue_tb;
 
   int inserts_applied = 0;
   int late_count = 0;
+  int stale_count = 0;
   int dropped_count = 0;
   int written_count = 0;
   int scan_results = 0;
@@ -217,7 +220,14 @@ module win_queue_tb;
       bit dropped;
       bit written;
       op = pending.pop_front();
-      model_insert(op.valve, op.start, op.finish, op.line, late, dropped, written);
+      if (op.stale) begin
+        late = 1;
+        dropped = 0;
+        written = 0;
+        stale_count++;
+      end else begin
+        model_insert(op.valve, op.start, op.finish, op.line, late, dropped, written);
+      end
       ex = '{written: written, late: late, dropped: dropped, rmw: written, close: op.last, issue: op.issue};
       expected[op.read_cycle + 5] = ex;
       expected_perf[op.read_cycle + 6] = ex;
@@ -241,7 +251,7 @@ module win_queue_tb;
       t = cycle;
       if (win_valid && win_ready) begin
         pending.push_back('{read_cycle: t, valve: win_valve, start: win_start, finish: win_end,
-                            line: line_now, last: win_last, issue: win_issue_time});
+                            line: line_now, last: win_last, issue: win_issue_time, stale: win_stale});
       end
       if (scan_valid) begin
         bit on;
@@ -308,7 +318,8 @@ module win_queue_tb;
   end
 
   // Window driver
-  task automatic send(input int v, input int s, input int e, input bit last = 1, input bit [15:0] issue = 16'd0);
+  task automatic send(input int v, input int s, input int e, input bit last = 1, input bit [15:0] issue = 16'd0,
+                      input bit stale = 0);
     @(negedge clk);
     win_valid = 1;
     win_valve = v[7:0];
@@ -316,9 +327,11 @@ module win_queue_tb;
     win_end = e[10:0];
     win_last = last;
     win_issue_time = issue;
+    win_stale = stale;
     do @(posedge clk); while (!win_ready);
     @(negedge clk);
     win_valid = 0;
+    win_stale = 0;
   endtask
 
   // Send back to back: the next window is offered as soon as one is taken
@@ -428,6 +441,19 @@ module win_queue_tb;
     send(7, 1500, 1600);
     wait_idle();
     compare_memory("late windows");
+
+    // Stale windows are late wherever their lines lie, and leave the queue as it was: one that would
+    // merge, one 1,017 lines ahead, one on the line, and a current one behind them
+    $display("cycle %0d: stale windows", cycle);
+    send(8, 110, 120);
+    send(8, 115, 125, 1, 16'd0, 1);
+    send(8, 1117, 1117, 1, 16'd0, 1);
+    send(8, 100, 100, 1, 16'd0, 1);
+    send(8, 130, 131);
+    wait_idle();
+    compare_memory("stale windows");
+    checks++;
+    if (stale_count != 3) fail($sformatf("%0d stale windows applied, expected 3", stale_count));
 
     // Back-to-back inserts on one valve
     $display("cycle %0d: back-to-back inserts", cycle);
