@@ -155,6 +155,16 @@ specification (section Pixel FIFO depth and the run-density envelope). A line
 with many runs packed into its start can overflow the FIFO, with the lost
 beats counted.
 
+The link may send no line for any number of line periods. An object is
+stale when the next line after its last one reaches the chip 1,024 or more
+line strobes after the first beat of its last line, which also holds for a
+last line that stays open over the pause because it stopped short or was cut
+by ``CONTROL.pix_reset``. A stale object is closed and decided as usual, and
+every window it sends is late (section Valve queues). A line after such a
+pause never continues an object, even when its number reads as the next one
+modulo 2,048. With a shorter pause the chip works as for any gap in the line
+numbers.
+
 Line strobe
 -----------
 
@@ -364,7 +374,8 @@ ring, pixel and pipeline resets keep every register.
      - ``LATE_WINDOWS``
      - RO
      - 0
-     - [15:0] windows ending before ``line_now`` at insert
+     - [15:0] windows ending before ``line_now`` at insert, and windows of
+       stale objects
    * - 0x20
      - ``LINE_BUSY_MAX``
      - RO, write clears 0x20 to 0x24
@@ -502,12 +513,13 @@ Each valve holds up to eight windows, in order of start relative to
 ``line_now``. Relative position is rel(*x*) = (*x* - ``line_now``) as a
 signed 11-bit number.
 
-* Insert of *W*, the widened window: if rel(*W*.end) < 0, *W* is late and
-  dropped. Otherwise every queued *X* with rel(*X*.start) <= rel(*W*.end) + 1
-  and rel(*W*.start) <= rel(*X*.end) + 1 merges into *W* (earliest start,
-  latest end). If *W* has a lead or a lag other than 0 and the start of the
-  result lies before ``line_now``, the start becomes ``line_now`` (release
-  1.5). If nine windows remain, the one with the latest start is dropped.
+* Insert of *W*, the widened window: if rel(*W*.end) < 0, or *W* comes from a
+  stale object (section Pixel link), *W* is late and dropped. Otherwise every
+  queued *X* with rel(*X*.start) <= rel(*W*.end) + 1 and rel(*W*.start) <=
+  rel(*X*.end) + 1 merges into *W* (earliest start, latest end). If *W* has a
+  lead or a lag other than 0 and the start of the result lies before
+  ``line_now``, the start becomes ``line_now`` (release 1.5). If nine windows
+  remain, the one with the latest start is dropped.
 * Scan of line ``line_now``: the valve is on when the head is valid,
   rel(head.start) <= 0 and rel(head.end) >= 0. A valid head with
   rel(head.end) <= 0 is then popped.

@@ -631,10 +631,62 @@ Normal operation of one line runs as follows.
 6. The scan of the next line uses the updated queues.
 
 A run joins a run of the previous line when
-``prev.start <= cur.end + 1`` and ``cur.start <= prev.end + 1`` (8-connected)
-and the two line numbers are consecutive. A line whose number is not the
-previous line's + 1 starts with no previous runs, so every open object
-closes on it.
+``prev.start <= cur.end + 1`` and ``cur.start <= prev.end + 1`` (8-connected),
+the two line numbers are consecutive and the previous line is not stale. A
+line whose number is not the previous line's + 1, or whose previous line is
+stale, starts with no previous runs, so every open object closes on it.
+
+Line number age
+~~~~~~~~~~~~~~~
+
+Line numbers are 11 bits, and every comparison of two of them is made
+modulo 2,048. It gives the true distance only while the two lie fewer than
+1,024 lines apart. The pixel link may pause for any number of line periods,
+and the objects of the last line before the pause then wait in the labeler
+with their line numbers until the next line comes. A line number is
+therefore marked stale once 1,024 strobes have passed since a line took it.
+
+The mark is kept by comparing ``line_now`` with the held number plus 1,024
+(the number with bit 10 inverted) in every cycle, which finds the one line
+period in which the age is exactly 1,024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Held number
+     - Stale mark
+   * - ``u_run_extract``, the open line
+     - ``line_stale``, cleared when a line opens and sent with every token as
+       ``tok_stale``. A line that stops short or is cut by a held
+       ``CONTROL.pix_reset`` stays open here until the next beat 0.
+   * - ``u_run_labeler``, the current line
+     - ``cur_stale``, set at the line's first token from ``tok_stale`` or
+       from an age of 1,024 or more read modulo 2,048
+   * - ``u_run_labeler``, the previous line
+     - ``prev_stale``, taken from ``cur_stale`` at the line end
+   * - ``u_run_labeler``, the close maps
+     - ``close_stale`` and ``queued_stale``, taken from ``prev_stale`` with
+       each close that a map takes
+
+A close found while ``prev_stale`` is set is stale. The labeler sends the
+mark on the close operation in ``op_new``, which a close does not otherwise
+use, and the mark passes with the close record (``close_stale``) and every
+window of the object (``win_stale``) to ``u_win_queue``, whose late test
+takes such a window as late whatever its lines. The object is decided and
+counted as any other, so its windows take their part of the window budget
+and their two cycles each on the window stream.
+
+An object whose next line comes 1,024 or more strobes after its own last
+line took its number thus sends no window, and a line after such a pause
+never continues an object, even when its number reads as the next one. A
+window ends at most ``EJECT_DELAY`` lines after its object's last line, so
+with ``EJECT_DELAY`` at most 770 every window of such an object would end
+before ``line_now`` anyway, and the mark changes no outcome that the 11-bit
+comparison gets right. A close found before the mark is set is judged by the
+11-bit late test at its insert, which is right while the object's last line
+lies at most ``EJECT_DELAY`` + 770 lines back. The labeler also reads
+``tok_stale`` for the elapsed figure (section Worst line).
 
 Throughput
 ~~~~~~~~~~
@@ -1069,7 +1121,9 @@ line number. When a line's first token arrives, the line takes the time of
 the period whose number it carries, however many strobes have passed since.
 A line whose period lies four or more strobes back reads 4,095, the
 figure's ceiling, because at the 10 us line period more than 4,095 cycles
-have then passed since its strobe. A line shorter than 512 beats ends only
+have then passed since its strobe. A line that arrives stale (section Line
+number age) reads 4,095 too, although its number modulo 2,048 may read as
+recent. A line shorter than 512 beats ends only
 at the next line's first beat, and a line cut by a pixel reset at the first
 beat 0 after the release (section Resets and modes), so either reads more
 than one line period.
@@ -1398,6 +1452,12 @@ of time order (an object that closes late adding an earlier window) still
 reach the head in time. The scan reads every valve once per line. The head is
 on when the line lies within it, and it is popped once its end line has been
 reached.
+
+The scan runs on every line strobe once the queues are cleared, also while
+``CONTROL.valve_enable`` is 0 or ``CONTROL.pix_reset`` is 1, and a pipeline
+reset empties the queues. A queued window's end therefore never falls behind
+``line_now`` unseen, however long the pixel link pauses. A window of a stale
+object (section Line number age) is late at its insert.
 
 Valve lead and lag (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1942,7 +2002,8 @@ Every overflow drops work in a defined way, counts it, and sets a sticky
      - After merging, the window with the latest start is dropped, whether
        new or queued.
      - ``WINDOWS_DROPPED``, ``window_overflow``
-   * - late window (end, with the lag, before ``line_now``)
+   * - late window (end, with the lag, before ``line_now``, or of a stale
+       object)
      - The window is dropped at insert.
      - ``LATE_WINDOWS``, ``late_window``
    * - window line budget (256 per line period)
