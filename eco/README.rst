@@ -49,7 +49,7 @@ mutants of the changed RTL lines.
      - 40
    * - ``tb/`` and ``tests/``
      - 690
-     - 10
+     - 11
      -
 
 ``u_reg_file`` holds the two 3-bit fields, ``u_obj_decide`` three copies of

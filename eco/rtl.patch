@@ -1,6 +1,6 @@
 --- a/rtl/ejs_core.sv
 +++ b/rtl/ejs_core.sv
-@@ -104,6 +104,8 @@
+@@ -106,6 +106,8 @@
    logic [7:0]  win_valve;
    logic [10:0] win_start;
    logic [10:0] win_end;
@@ -8,8 +8,8 @@
 +  logic [2:0]  win_lag;
    logic        win_last;
    logic [15:0] win_issue_time;
- 
-@@ -128,6 +130,8 @@
+   logic        win_stale;
+@@ -131,6 +133,8 @@
    logic [3:0]  aspect_max;
    logic [1:0]  share_class;
    logic [7:0]  share_min;
@@ -18,8 +18,8 @@
    logic        valve_enable;
  
    // Events and figures
-@@ -315,6 +319,8 @@
-     .close_no_window(close_no_window),
+@@ -322,6 +326,8 @@
+     .close_stale(close_stale),
      .line_tick(line_tick),
      .eject_delay(eject_delay),
 +    .valve_lead(valve_lead),
@@ -27,7 +27,7 @@
      .area_min(area_min),
      .area_max(area_max),
      .aspect_max(aspect_max),
-@@ -325,6 +331,8 @@
+@@ -332,6 +338,8 @@
      .win_valve(win_valve),
      .win_start(win_start),
      .win_end(win_end),
@@ -35,8 +35,8 @@
 +    .win_lag(win_lag),
      .win_last(win_last),
      .win_issue_time(win_issue_time),
-     .decide_idle_part(decide_idle_part),
-@@ -346,6 +354,8 @@
+     .win_stale(win_stale),
+@@ -354,6 +362,8 @@
      .win_valve(win_valve),
      .win_start(win_start),
      .win_end(win_end),
@@ -44,8 +44,8 @@
 +    .win_lag(win_lag),
      .win_last(win_last),
      .win_issue_time(win_issue_time),
-     .line_now(line_now),
-@@ -421,6 +431,8 @@
+     .win_stale(win_stale),
+@@ -430,6 +440,8 @@
      .aspect_max(aspect_max),
      .share_class(share_class),
      .share_min(share_min),
@@ -66,8 +66,8 @@
    localparam logic [7:0] ADDR_OBJECTS_EJECTED = 8'h12;
 --- a/rtl/obj_decide.sv
 +++ b/rtl/obj_decide.sv
-@@ -16,6 +16,8 @@
-   input  logic                        close_no_window,
+@@ -17,6 +17,8 @@
+   input  logic                        close_stale,
    input  logic                        line_tick,
    input  logic [10:0]                 eject_delay,
 +  input  logic [2:0]                  valve_lead,
@@ -75,7 +75,7 @@
    input  logic [15:0]                 area_min,
    input  logic [15:0]                 area_max,
    input  logic [3:0]                  aspect_max,
-@@ -26,6 +28,8 @@
+@@ -27,6 +29,8 @@
    output logic [7:0]                  win_valve,
    output logic [10:0]                 win_start,
    output logic [10:0]                 win_end,
@@ -83,8 +83,8 @@
 +  output logic [2:0]                  win_lag,
    output logic                        win_last,
    output logic [15:0]                 win_issue_time,
-   output logic                        decide_idle_part,
-@@ -92,6 +96,8 @@
+   output logic                        win_stale,
+@@ -94,6 +98,8 @@
    logic [4:0]                    held_windows;
    logic [SLOT_BITS-1:0]          held_first_slot;
    logic [10:0]                   held_base;
@@ -93,7 +93,7 @@
    logic [7:0]                    held_y_first8;
    logic [16*OUTLINE_COLUMNS-1:0] held_outline;
    logic [15:0]                   held_issue;
-@@ -127,6 +133,8 @@
+@@ -130,6 +136,8 @@
        held_windows <= 5'd0;
        held_first_slot <= '0;
        held_base <= 11'd0;
@@ -102,7 +102,7 @@
        held_y_first8 <= 8'd0;
        held_outline <= '0;
        held_issue <= 16'd0;
-@@ -143,6 +151,8 @@
+@@ -147,6 +155,8 @@
        held_windows <= 5'(last_valve - first_valve) + 5'd1;
        held_first_slot <= SLOT_BITS'(first_valve % 8'(COLUMNS));
        held_base <= close_y_last + eject_delay - {3'd0, height_less_one};
@@ -111,7 +111,7 @@
        held_y_first8 <= y_first8;
        held_outline <= close_outline;
        held_issue <= close_issue_time;
-@@ -185,6 +195,8 @@
+@@ -190,6 +200,8 @@
    logic                          generating;
    logic [16*OUTLINE_COLUMNS-1:0] generator_outline;
    logic [10:0]                   generator_base;
@@ -120,7 +120,7 @@
    logic [7:0]                    generator_y_first8;
    logic [15:0]                   generator_issue;
    logic [7:0]                    generator_valve;
-@@ -259,12 +271,16 @@
+@@ -265,6 +277,8 @@
      if (!rst_n) begin
        generator_outline <= '0;
        generator_base <= 11'd0;
@@ -129,6 +129,7 @@
        generator_y_first8 <= 8'd0;
        generator_issue <= 16'd0;
        generator_last_valve <= 8'd0;
+@@ -272,6 +286,8 @@
      end else begin
        generator_outline <= held_outline;
        generator_base <= held_base;
@@ -137,7 +138,7 @@
        generator_y_first8 <= held_y_first8;
        generator_issue <= held_issue;
        generator_last_valve <= held_last_valve;
-@@ -327,18 +343,24 @@
+@@ -335,6 +351,8 @@
        win_valve <= 8'd0;
        win_start <= 11'd0;
        win_end <= 11'd0;
@@ -145,7 +146,8 @@
 +      win_lag <= 3'd0;
        win_last <= 1'b0;
        win_issue_time <= 16'd0;
-     end else if (generating) begin
+       win_stale <= 1'b0;
+@@ -342,6 +360,8 @@
        win_valve <= generator_valve;
        win_start <= next_start;
        win_end <= next_end;
@@ -153,7 +155,8 @@
 +      win_lag <= generator_lag;
        win_last <= next_final;
        win_issue_time <= generator_issue;
-     end else begin
+       win_stale <= generator_stale;
+@@ -349,6 +369,8 @@
        win_valve <= held_first_valve;
        win_start <= first_start;
        win_end <= first_end;
@@ -161,7 +164,7 @@
 +      win_lag <= held_lag;
        win_last <= single;
        win_issue_time <= held_issue;
-     end
+       win_stale <= held_stale;
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
 @@ -15,6 +15,8 @@
@@ -211,8 +214,8 @@
 +  input  logic [2:0]  win_lag,
    input  logic        win_last,
    input  logic [15:0] win_issue_time,
-   input  logic [10:0] line_now,
-@@ -153,6 +155,7 @@
+   input  logic        win_stale,
+@@ -155,6 +157,7 @@
    logic        w_write;
    logic        s_late, c_late, k_late, w_late;
    logic        s_forward, s_take_result;
@@ -220,7 +223,7 @@
  
    // Write-back register and its valve
    logic                 wb_valid;
-@@ -218,6 +221,15 @@
+@@ -220,6 +223,15 @@
      .rdata(ram_rdata[191:128])
    );
  
@@ -236,7 +239,7 @@
    // Stage R: RAM output register, capture the op
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -226,6 +238,7 @@
+@@ -228,6 +240,7 @@
        r_valve <= 8'd0;
        r_start <= 11'd0;
        r_end <= 11'd0;
@@ -244,7 +247,7 @@
        r_last <= 1'b0;
        r_issue <= 16'd0;
        r_scan_last <= 1'b0;
-@@ -235,8 +248,9 @@
+@@ -238,8 +251,9 @@
        r_valid <= take_insert | take_scan;
        r_insert <= take_insert;
        r_valve <= port_address;
@@ -256,7 +259,7 @@
        r_last <= win_last;
        r_issue <= win_issue_time;
        r_scan_last <= take_scan & (scan_next == 8'd255);
-@@ -282,6 +296,7 @@
+@@ -286,6 +300,7 @@
        s_valve <= 8'd0;
        s_start <= 11'd0;
        s_end <= 11'd0;
@@ -264,7 +267,7 @@
        s_last <= 1'b0;
        s_issue <= 16'd0;
        s_scan_last <= 1'b0;
-@@ -300,6 +315,7 @@
+@@ -304,6 +319,7 @@
        s_valve <= r_valve;
        s_start <= r_start;
        s_end <= r_end;
@@ -272,7 +275,7 @@
        s_last <= r_last;
        s_issue <= r_issue;
        s_scan_last <= r_scan_last;
-@@ -325,6 +341,7 @@
+@@ -329,6 +345,7 @@
    logic signed [12:0]   c_bound_start_lo;
    logic signed [12:0]   c_bound_end_lo;
    logic signed [12:0]   c_bound_end_hi;
@@ -280,7 +283,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -334,6 +351,7 @@
+@@ -338,6 +355,7 @@
        c_valve <= 8'd0;
        c_start <= 11'd0;
        c_end <= 11'd0;
@@ -288,7 +291,7 @@
        c_last <= 1'b0;
        c_issue <= 16'd0;
        c_scan_last <= 1'b0;
-@@ -344,6 +362,7 @@
+@@ -348,6 +366,7 @@
        c_bound_start_lo <= 13'sd0;
        c_bound_end_lo <= 13'sd0;
        c_bound_end_hi <= 13'sd0;
@@ -296,7 +299,7 @@
      end else begin
        if (s_take_result) begin
          c_word <= k_result;
-@@ -357,6 +376,7 @@
+@@ -361,6 +380,7 @@
        c_valve <= s_valve;
        c_start <= s_start;
        c_end <= s_end;
@@ -304,7 +307,7 @@
        c_last <= s_last;
        c_issue <= s_issue;
        c_scan_last <= s_scan_last;
-@@ -367,6 +387,7 @@
+@@ -371,6 +391,7 @@
        c_bound_start_lo <= rel_bound(s_line, s_offset_start_lo);
        c_bound_end_lo <= rel_bound(s_line, s_offset_end_lo);
        c_bound_end_hi <= rel_bound(s_line, s_offset_end_hi);
@@ -312,7 +315,7 @@
      end
    end
  
-@@ -376,6 +397,7 @@
+@@ -380,6 +401,7 @@
    logic [SLOTS-1:0]     earlier;
    logic [SLOTS-1:0]     extends_start;
    logic [SLOTS-1:0]     extends_end;
@@ -320,7 +323,7 @@
    logic [10:0]          merged_start;
    logic [10:0]          merged_end;
  
-@@ -402,6 +424,7 @@
+@@ -406,6 +428,7 @@
        earlier[i] = slot_valid[i] & end_le_lo;
        extends_start[i] = overlap[i] & start_le_lo;
        extends_end[i] = overlap[i] & ~end_le_hi;
@@ -328,7 +331,7 @@
      end
    end
  
-@@ -419,6 +442,19 @@
+@@ -423,6 +446,19 @@
      merged_end = (|extends_end) ? end_pick : c_end;
    end
  
@@ -348,7 +351,7 @@
    // Classify the op
    logic       c_head_pop;
    logic       c_full;
-@@ -478,7 +514,7 @@
+@@ -482,7 +518,7 @@
        k_merge <= c_insert & ~c_late;
        k_pop <= ~c_insert & c_head_pop;
        k_put <= c_put;

@@ -1,6 +1,6 @@
 --- a/tb/apurimac_tb.sv
 +++ b/tb/apurimac_tb.sv
-@@ -508,6 +508,8 @@
+@@ -509,6 +509,8 @@
    localparam int ACTION_REGISTER = 1;
    localparam int ACTION_PIPE_RESET = 2;
    localparam int ACTION_PIPE_RELEASE = 3;
@@ -9,7 +9,7 @@
    int write_action = ACTION_NONE;
    bit [7:0] write_address;
    bit [31:0] write_data;
-@@ -519,6 +521,10 @@
+@@ -520,6 +522,10 @@
        lines_to_model = 0;
      end
      if (write_action == ACTION_PIPE_RELEASE) lines_to_model = 1;
@@ -20,7 +20,7 @@
      write_action = ACTION_NONE;
    endfunction
  
-@@ -777,6 +783,8 @@
+@@ -778,6 +784,8 @@
      rst_n = 1;
    endtask
  
@@ -29,7 +29,7 @@
    task automatic power_up();
      rst_n = 0;
      ring_rst_n = 0;
-@@ -794,6 +802,12 @@
+@@ -795,6 +803,12 @@
      #(430.0 * core_period_ns);
      engine_on = 1;
      @(tick_event);
@@ -42,7 +42,7 @@
    endtask
  
    // Every close of a line is issued and queued within its line period, since beats start 250 ns after the strobe.
-@@ -3120,6 +3134,399 @@
+@@ -3423,6 +3437,399 @@
      check_status("collide");
    endtask
  
@@ -442,7 +442,7 @@
    // Run selection and watchdog
  
    initial begin
-@@ -3146,6 +3553,10 @@
+@@ -3454,6 +3861,10 @@
        "decide": limit_ns = 2.5e6;
        "shift": limit_ns = 2.0e6;
        "collide": limit_ns = 4.5e6;
@@ -453,7 +453,7 @@
        default: limit_ns = 1.0e6;
      endcase
      fork
-@@ -3175,6 +3586,10 @@
+@@ -3500,6 +3911,10 @@
        "decide": test_decide();
        "shift": test_shift();
        "collide": test_collide();
@@ -474,7 +474,7 @@
    localparam bit [7:0] REG_LINE_COUNT = 8'h10;
    localparam bit [7:0] REG_COUNTER_BASE = 8'h11;
    localparam bit [7:0] REG_LINE_BUSY_MAX = 8'h20;
-@@ -259,6 +260,8 @@
+@@ -266,6 +267,8 @@
      int aspect_max;
      int share_class;
      int share_min;
@@ -483,7 +483,7 @@
      bit [31:0] fault_mask;
  
      // line numbering; line_index counts ticks since rst_n, line_now is its value modulo 2,048
-@@ -306,6 +309,8 @@
+@@ -317,6 +320,8 @@
        aspect_max = 0;
        share_class = 0;
        share_min = 0;
@@ -492,7 +492,7 @@
        fault_mask = 32'h3F00;
        line_index = 0;
        line_now = 0;
-@@ -346,6 +351,10 @@
+@@ -357,6 +362,10 @@
            share_class = data[1:0];
            share_min = data[15:8];
          end
@@ -503,7 +503,7 @@
          REG_STATUS: begin
            sticky &= ~(data & 32'h3F00);
            sticky_maybe &= ~(data & 32'h3F00);
-@@ -404,8 +413,9 @@
+@@ -422,8 +431,9 @@
      endfunction
  
      // Insert into one valve queue; the scan of this line already ran, so a window that covers
@@ -515,7 +515,7 @@
        window_t merged;
        window_t kept[$];
        int position;
-@@ -427,6 +437,7 @@
+@@ -445,6 +455,7 @@
            kept.push_back(other);
          end
        end
@@ -523,7 +523,7 @@
        position = kept.size();
        foreach (kept[i])
          if (rel_line(kept[i].start, now) > rel_line(merged.start, now)) begin
-@@ -507,10 +518,10 @@
+@@ -533,10 +544,10 @@
        result.ejected = sure;
        count(CNT_OBJECTS_EJECTED, sure, 1);
        for (int v = record.x_min >> 3; v <= record.x_max >> 3; v++) begin
@@ -697,7 +697,7 @@
  Labeler bench
 --- a/tests/units/close_chain_tb.sv
 +++ b/tests/units/close_chain_tb.sv
-@@ -24,6 +24,8 @@
+@@ -25,6 +25,8 @@
    logic [7:0]            win_valve;
    logic [10:0]           win_start;
    logic [10:0]           win_end;
@@ -705,30 +705,31 @@
 +  logic [2:0]            win_lag;
    logic                  win_last;
    logic [15:0]           win_issue_time;
-   logic                  decide_idle_part;
-@@ -50,14 +52,16 @@
+   logic                  win_stale;
+@@ -52,15 +54,16 @@
  
    obj_decide u_obj_decide (
      .clk, .rst_n, .test_enable(1'b0), .close_valid, .close_ready, .close_stats, .close_outline, .close_y_last, .close_reserved,
--    .close_issue_time, .close_no_window(1'b0), .line_tick, .eject_delay(11'd300), .area_min(16'd1), .area_max(16'hFFFF),
-+    .close_issue_time, .close_no_window(1'b0), .line_tick, .eject_delay(11'd300), .valve_lead(3'd0), .valve_lag(3'd0),
-+    .area_min(16'd1), .area_max(16'hFFFF),
+-    .close_issue_time, .close_no_window(1'b0), .close_stale, .line_tick, .eject_delay(11'd300), .area_min(16'd1), .area_max(16'hFFFF),
++    .close_issue_time, .close_no_window(1'b0), .close_stale, .line_tick, .eject_delay(11'd300), .valve_lead(3'd0),
++    .valve_lag(3'd0), .area_min(16'd1), .area_max(16'hFFFF),
      .aspect_max(4'd0), .share_class(2'd0), .share_min(8'd0), .win_valid, .win_ready, .win_valve, .win_start,
--    .win_end, .win_last, .win_issue_time, .decide_idle_part, .ev_object_closed, .ev_object_ejected, .ev_oversize,
-+    .win_end, .win_lead, .win_lag, .win_last, .win_issue_time, .decide_idle_part, .ev_object_closed, .ev_object_ejected, .ev_oversize,
+-    .win_end, .win_last, .win_issue_time, .win_stale, .decide_idle_part, .ev_object_closed, .ev_object_ejected, .ev_oversize,
++    .win_end, .win_lead, .win_lag, .win_last, .win_issue_time, .win_stale, .decide_idle_part, .ev_object_closed, .ev_object_ejected, .ev_oversize,
      .ev_window_dropped(ev_decide_dropped), .windows_dropped_add
    );
  
    win_queue u_win_queue (
 -    .clk, .rst_n, .test_enable(1'b0), .win_valid, .win_ready, .win_valve, .win_start, .win_end, .win_last, .win_issue_time,
+-    .win_stale,
 +    .clk, .rst_n, .test_enable(1'b0), .win_valid, .win_ready, .win_valve, .win_start, .win_end, .win_lead, .win_lag,
-+    .win_last, .win_issue_time,
++    .win_last, .win_issue_time, .win_stale,
      .line_now, .cycle_now, .scan_start, .scan_valid, .scan_valve, .scan_on, .scan_done, .queue_ready,
      .insert_idle, .ev_window_written, .ev_late_window, .ev_window_dropped(ev_queue_dropped), .perf_rmw_valid,
      .perf_rmw_cycles, .perf_close_valid, .perf_close_cycles
 --- a/tests/units/obj_decide_tb.sv
 +++ b/tests/units/obj_decide_tb.sv
-@@ -18,6 +18,8 @@
+@@ -19,6 +19,8 @@
    logic                    close_no_window = 1'b0;
    logic                    line_tick = 1'b0;
    logic [10:0]             eject_delay = 11'd300;
@@ -737,7 +738,7 @@
    logic [15:0]             area_min = 16'd1;
    logic [15:0]             area_max = 16'hFFFF;
    logic [3:0]              aspect_max = 4'd0;
-@@ -28,6 +30,8 @@
+@@ -29,6 +31,8 @@
    logic [7:0]              win_valve;
    logic [10:0]             win_start;
    logic [10:0]             win_end;
