@@ -155,15 +155,16 @@ specification (section Pixel FIFO depth and the run-density envelope). A line
 with many runs packed into its start can overflow the FIFO, with the lost
 beats counted.
 
-The link may send no line for any number of line periods. An object is
-stale when the next line after its last one reaches the chip 1,024 or more
-line strobes after the first beat of its last line, which also holds for a
-last line that stays open over the pause because it stopped short or was cut
-by ``CONTROL.pix_reset``. A stale object is closed and decided as usual, and
-every window it sends is late (section Valve queues). A line after such a
-pause never continues an object, even when its number reads as the next one
-modulo 2,048. With a shorter pause the chip works as for any gap in the line
-numbers.
+The link may send no line for any number of line periods. An object closes
+when a later line shows that it has ended, at the latest at the end of the
+line after its last one. An object that closes 1,024 or more line strobes
+after the first beat of its own last line is stale. It is decided as usual,
+and every window it sends is late (section Valve queues). A line that reaches
+the chip 1,024 or more strobes after the first beat of the line before it
+does not continue that line's objects, even when its number reads as the
+next one modulo 2,048. A line that stopped short or was cut by
+``CONTROL.pix_reset`` stays open over a pause until the next beat 0, and the
+strobes of the pause count for it and for the objects that wait for its end.
 
 Line strobe
 -----------

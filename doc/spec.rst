@@ -677,9 +677,9 @@ takes such a window as late whatever its lines. The object is decided and
 counted as any other, so its windows take their part of the window budget
 and their two cycles each on the window stream.
 
-An object whose next line comes 1,024 or more strobes after its own last
-line took its number thus sends no window, and a line after such a pause
-never continues an object, even when its number reads as the next one. A
+An object whose close is found 1,024 or more strobes after its last line
+took its number thus sends no window, and a line after such a pause never
+continues an object, even when its number reads as the next one. A
 window ends at most ``EJECT_DELAY`` lines after its object's last line, so
 with ``EJECT_DELAY`` at most 770 every window of such an object would end
 before ``line_now`` anyway, and the mark changes no outcome that the 11-bit
