@@ -679,10 +679,10 @@ and their two cycles each on the window stream.
 
 An object whose close is found 1,024 or more strobes after its last line
 took its number thus sends no window, and a line after such a pause never
-continues an object, even when its number reads as the next one. A
-window ends at most ``EJECT_DELAY`` lines after its object's last line, so
+continues an object, even when its number reads as the next one. A window
+ends at most ``EJECT_DELAY`` lines after its object's last line, so
 with ``EJECT_DELAY`` at most 770 every window of such an object would end
-before ``line_now`` anyway, and the mark changes no outcome that the 11-bit
+before ``line_now`` anyway, and the mark changes no window that the 11-bit
 comparison gets right. A close found before the mark is set is judged by the
 11-bit late test at its insert, which is right while the object's last line
 lies at most ``EJECT_DELAY`` + 770 lines back. The labeler also reads
