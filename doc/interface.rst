@@ -155,6 +155,17 @@ specification (section Pixel FIFO depth and the run-density envelope). A line
 with many runs packed into its start can overflow the FIFO, with the lost
 beats counted.
 
+The link may send no line for any number of line periods. An object closes
+when a later line shows that it has ended, at the latest at the end of the
+line after its last one. An object that closes 1,024 or more line strobes
+after the first beat of its own last line is stale. It is decided as usual,
+and every window it sends is late (section Valve queues). A line that reaches
+the chip 1,024 or more strobes after the first beat of the line before it
+does not continue that line's objects, even when its number reads as the
+next one modulo 2,048. A line that stopped short or was cut by
+``CONTROL.pix_reset`` stays open over a pause until the next beat 0, and the
+strobes of the pause count for it and for the objects that wait for its end.
+
 Line strobe
 -----------
 
@@ -381,7 +392,8 @@ ring, pixel and pipeline resets keep every register.
      - ``LATE_WINDOWS``
      - RO
      - 0
-     - [15:0] windows ending before ``line_now`` at insert
+     - [15:0] windows ending before ``line_now`` at insert, and windows of
+       stale objects
    * - 0x20
      - ``LINE_BUSY_MAX``
      - RO, write clears 0x20 to 0x24
@@ -522,12 +534,13 @@ Each valve holds up to eight windows, in order of start relative to
 ``line_now``. Relative position is rel(*x*) = (*x* - ``line_now``) as a
 signed 11-bit number.
 
-* Insert of *W*, the widened window: if rel(*W*.end) < 0, *W* is late and
-  dropped. Otherwise every queued *X* with rel(*X*.start) <= rel(*W*.end) + 1
-  and rel(*W*.start) <= rel(*X*.end) + 1 merges into *W* (earliest start,
-  latest end). If *W* has a lead or a lag other than 0 and the start of the
-  result lies before ``line_now``, the start becomes ``line_now`` (release
-  1.5). If nine windows remain, the one with the latest start is dropped.
+* Insert of *W*, the widened window: if rel(*W*.end) < 0, or *W* comes from a
+  stale object (section Pixel link), *W* is late and dropped. Otherwise every
+  queued *X* with rel(*X*.start) <= rel(*W*.end) + 1 and rel(*W*.start) <=
+  rel(*X*.end) + 1 merges into *W* (earliest start, latest end). If *W* has a
+  lead or a lag other than 0 and the start of the result lies before
+  ``line_now``, the start becomes ``line_now`` (release 1.5). If nine windows
+  remain, the one with the latest start is dropped.
 * Scan of line ``line_now``: the valve is on when the head is valid,
   rel(head.start) <= 0 and rel(head.end) >= 0. A valid head with
   rel(head.end) <= 0 is then popped.

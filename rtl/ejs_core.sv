@@ -60,6 +60,7 @@ module ejs_core (
   logic        tok_ready;
   logic        tok_kind;
   logic [10:0] tok_line;
+  logic        tok_stale;
   logic [10:0] tok_start;
   logic [10:0] tok_end;
   logic [11:0] tok_count1;
@@ -98,6 +99,7 @@ module ejs_core (
   logic                         close_reserved;
   logic [15:0]                  close_issue_time;
   logic                         close_no_window;
+  logic                         close_stale;
 
   // Window stream
   logic        win_valid;
@@ -107,6 +109,7 @@ module ejs_core (
   logic [10:0] win_end;
   logic        win_last;
   logic [15:0] win_issue_time;
+  logic        win_stale;
 
   // Valve scan
   logic       scan_start;
@@ -205,6 +208,7 @@ module ejs_core (
     .tok_ready(tok_ready),
     .tok_kind(tok_kind),
     .tok_line(tok_line),
+    .tok_stale(tok_stale),
     .tok_start(tok_start),
     .tok_end(tok_end),
     .tok_count1(tok_count1),
@@ -227,6 +231,7 @@ module ejs_core (
     .tok_ready(tok_ready),
     .tok_kind(tok_kind),
     .tok_line(tok_line),
+    .tok_stale(tok_stale),
     .tok_start(tok_start),
     .tok_end(tok_end),
     .tok_count1(tok_count1),
@@ -300,6 +305,7 @@ module ejs_core (
     .close_reserved(close_reserved),
     .close_issue_time(close_issue_time),
     .close_no_window(close_no_window),
+    .close_stale(close_stale),
     .accum_active(accum_active),
     .accum_line(accum_line)
   );
@@ -317,6 +323,7 @@ module ejs_core (
     .close_reserved(close_reserved),
     .close_issue_time(close_issue_time),
     .close_no_window(close_no_window),
+    .close_stale(close_stale),
     .line_tick(line_tick),
     .eject_delay(eject_delay),
     .area_min(area_min),
@@ -331,6 +338,7 @@ module ejs_core (
     .win_end(win_end),
     .win_last(win_last),
     .win_issue_time(win_issue_time),
+    .win_stale(win_stale),
     .decide_idle_part(decide_idle_part),
     .decide_wait(decide_wait),
     .decide_budget(decide_budget),
@@ -352,6 +360,7 @@ module ejs_core (
     .win_end(win_end),
     .win_last(win_last),
     .win_issue_time(win_issue_time),
+    .win_stale(win_stale),
     .line_now(line_now),
     .cycle_now(cycle_now),
     .scan_start(scan_start),

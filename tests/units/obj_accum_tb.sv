@@ -44,6 +44,7 @@ module obj_accum_tb;
   logic        close_reserved;
   logic [15:0] close_issue_time;
   logic        close_no_window;
+  logic        close_stale;
   logic [8:0]  decide_budget = 9'd256;
   logic        accum_active;
 
@@ -77,6 +78,7 @@ module obj_accum_tb;
     .close_reserved  (close_reserved),
     .close_issue_time(close_issue_time),
     .close_no_window (close_no_window),
+    .close_stale     (close_stale),
     .accum_active    (accum_active)
   );
 
@@ -102,6 +104,7 @@ module obj_accum_tb;
     logic [OC-1:0] slot_valid;
     logic [15:0]  stamp;
     bit           marked;
+    bit           stale;
   } expect_t;
   expect_t expected [$];
 
@@ -267,14 +270,14 @@ module obj_accum_tb;
         e = expected.pop_front();
         closing[e.label] = 1'b0;
         good = (close_stats == e.stats) && (close_y_last == 11'(e.y_last))
-               && (close_reserved == (label_of(e.label) == 8'd255));
+               && (close_reserved == (label_of(e.label) == 8'd255)) && (close_stale == e.stale);
         for (int s = 0; s < OC; s++) begin
           if (e.slot_valid[s] && close_outline[16*s +: 16] != e.outline[16*s +: 16]) good = 1'b0;
         end
         if (!good) begin
           errors++;
-          $display("ERROR close of label %0d: stats %016h expected %016h, y_last %0d expected %0d", label_of(e.label),
-                   close_stats, e.stats, close_y_last, e.y_last);
+          $display("ERROR close of label %0d: stats %016h expected %016h, y_last %0d expected %0d, stale %0d expected %0d",
+                   label_of(e.label), close_stats, e.stats, close_y_last, e.y_last, close_stale, e.stale);
           for (int s = 0; s < OC; s++) begin
             if (e.slot_valid[s] && close_outline[16*s +: 16] != e.outline[16*s +: 16])
               $display("      slot %0d: %04h expected %04h", s, close_outline[16*s +: 16], e.outline[16*s +: 16]);
@@ -351,10 +354,11 @@ module obj_accum_tb;
           expect_t e = expect_close(index);
           e.stamp = 16'($urandom);
           e.marked = $urandom_range(99) < mark_percent;
+          e.stale = ($urandom_range(3) == 0);
           expected.push_back(e);
           closes_in_flight++;
           closing[index] = 1'b1;
-          send(2'd2, index, 0, e.marked, objects[index].y_last, 0, 0, '{int'(e.stamp[11:0]), int'(e.stamp[15:12]), 0});
+          send(2'd2, index, 0, e.marked, objects[index].y_last, 0, 0, '{int'(e.stamp[11:0]), int'(e.stamp[15:12]), int'(e.stale)});
         end
         objects[index].live = 1'b0;
         continue;
