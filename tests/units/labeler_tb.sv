@@ -999,8 +999,8 @@ module labeler_tb;
     run_case("pause_2048");
 
     // A line whose first token comes 2,049 strobes after it took its number, so that its number reads
-    // one strobe old. The extractor marks its tokens stale, and its elapsed figure, the last one of the
-    // case, must read 4,095. The line before it is reported only after the pause and reads 4,095 too.
+    // one strobe old. The extractor marks its tokens stale. Each of the case's three lines is reported
+    // once, in line order, so the late line's elapsed figure is the second of the case and must read 4,095.
     begin
       automatic int first_report = elapsed_history.size();
       automatic int late_figure = -1;
@@ -1009,7 +1009,9 @@ module labeler_tb;
       add_row(r);
       add_row(r, 0, 2049);
       run_case("late_line");
-      if (elapsed_history.size() > first_report) late_figure = elapsed_history[elapsed_history.size() - 1];
+      for (int i = first_report; i < elapsed_history.size(); i++)
+        $display("[%0t] late_line: elapsed figure %0d of the case: %0d cycles", $time, i - first_report, elapsed_history[i]);
+      if (elapsed_history.size() > first_report + 1) late_figure = elapsed_history[first_report + 1];
       $display("[%0t] late_line: %0d elapsed figures, the late line's %0d cycles", $time,
                elapsed_history.size() - first_report, late_figure);
       if (late_figure != 4095) begin
