@@ -3227,9 +3227,8 @@ module apurimac_tb;
   endtask
 
   // Two drops on WINDOWS_DROPPED in one cycle: every queue is filled with eight windows, then 255
-  // slivers close on one line. The window budget drops 127 of them, and each of the other 128
-  // sends two ninth windows, so budget drops and ninth windows meet while the last kept ones are
-  // being inserted.
+  // objects close on one line. The window budget keeps the first 128 and their 256 windows, which
+  // are all ninth windows, and drops the 127 two-pixel slivers after them.
   task automatic collide_double();
     ejs_line line;
     bit [31:0] dropped_before;
@@ -3238,7 +3237,7 @@ module apurimac_tb;
     bit [31:0] value;
     int prefill_tick;
 
-    progress("eight windows on every valve, then 255 slivers over full queues");
+    progress("eight windows on every valve, then 255 objects over full queues");
     write_between_lines(REG_AREA_MIN, 1);
     write_between_lines(REG_EJECT_DELAY, 20);
     for (int i = 0; i < 8; i++) begin
@@ -3251,7 +3250,16 @@ module apurimac_tb;
     // one more blank line, so that the last closes are done before the counts are read
     queue_blank(1);
     line = new;
-    for (int k = 0; k < 255; k++) line.fill(8 * k + 7, 8 * k + 8, 1 + k % 3);
+
+    // Place a speck in valve 0, then slivers across the valve borders, the 128th over three valves
+    // The last object within the budget spans three valves, so that its ninth windows, 6, 8 and 10
+    // cycles after its decision, overlap the drops of the closes behind it, which go one a cycle by
+    // cycle 9. The last ninth window of a two-window object would fall between two drops.
+    line.fill(2, 3, 1);
+    for (int k = 0; k < 255; k++) begin
+      if (k == 127) continue;
+      line.fill(8 * k + 7, (k == 126) ? 8 * k + 16 : 8 * k + 8, 1 + k % 3);
+    end
     line.seen = 0;
     line_queue.push_back(line);
     queue_blank(1);

@@ -59,6 +59,7 @@ module collide_probes (
   int last_count_read = -1000;
   int last_figure = -1000;
   int last_clear = -1000;
+  int last_budget_drop = -1000;
   bit area_write_waiting = 0;
   bit delay_write_waiting = 0;
 
@@ -126,6 +127,9 @@ module collide_probes (
       if (cycle - last_clear < 16) $display("collide probes: queue figure %0d cycles after a write to 0x20", cycle - last_clear);
       last_figure = cycle;
     end
+    if (window_dropped === 1'b1) last_budget_drop = cycle;
+    if (queue_window_dropped === 1'b1 && cycle - last_budget_drop < 16)
+      $display("collide probes: ninth window %0d cycles after a budget drop", cycle - last_budget_drop);
     if (decided === 1'b1) last_decided = cycle;
     if (load === 1'b1) last_load = cycle;
     if (access && write && addr == 8'h05 && wdata[15:0] == 16'hFFFF) begin
