@@ -2177,9 +2177,12 @@ the last period read 1,475 and failed the check.
 The slivers run goes on, after a power-up reset, with the overtaken case
 (``+test=overtaken`` runs it alone). It sends 236 two-pixel slivers of two windows each that close
 on a late line *A* of 15 specks, 128 pixels apart, whose beats start 4.4 us
-after its strobe. Line *A* reads ``LINE_BUSY`` 516 against 512 to 519,
+after its strobe. Line *A* reads ``LINE_BUSY`` 517 against 512 to 519,
 because the close issues and the runs' waits behind closes in the operation
-register are left out. ``LINE_ELAPSED`` of the slivers' line reads 2,066.
+register are left out. ``LINE_ELAPSED`` of the slivers' line reads 2,066. The
+run sends these lines a second time with full lines after line *B*, and then
+reads 518 and 2,067. The figures of the case are those that the slivers run
+prints, and the case run alone reads some of them one cycle apart.
 
 Its ``CLOSE_WAIT`` bound follows from section Close issue and rate. When a
 speck's run reaches the labeler, the walk passes the 16 slivers that lie
@@ -2208,8 +2211,8 @@ slivers and line *A* once more, followed by a line *B* with one run in 32
 beats and a strobe for line *C* 1.1 us after line *B*'s. The first beat of
 line *C* cuts line *B* short, about 200 ns before line *A*'s report would go
 out on its own, so line *A* is reported at line *B*'s line end (section Worst
-line). Line *A* reads ``LINE_BUSY`` 514 against 512 to 519. Its
-``LINE_ELAPSED`` reads 1,630 against 1,622 to 1,638, which are the cycles from
+line). Line *A* reads ``LINE_BUSY`` 513 against 512 to 519. Its
+``LINE_ELAPSED`` reads 1,631 against 1,622 to 1,638, which are the cycles from
 line *A*'s strobe to line *C*'s first beat and up to 16 more for the FIFO
 crossing, the extractor and the labeler step, less the strobe synchronizer.
 ``BEATS_LOST`` rises by 480, and the two frames of the strobes of lines *B*
@@ -2236,7 +2239,7 @@ these passes.
      - ``LINE_ELAPSED``
      - Bounds
    * - *B*, cut after 32 beats
-     - 36
+     - 37
      - 270
      - busy 32 to 39, elapsed 193 to 1,013
    * - *C*, full and run-free
@@ -2244,8 +2247,8 @@ these passes.
      - 787
      - busy 512 to 519, elapsed 766 to 793
    * - Full run-free lines after *C*
-     - 516
-     - 777
+     - 517
+     - 778
      - busy 512 to 519, elapsed 766 to 782
 
 The busy bounds are the line's beats plus the pipeline fill of up to 7
