@@ -107,6 +107,13 @@ detailed_placement
 # Route the repaired placement globally again, in full: an incremental route
 # of the repaired nets left 2 tracks over capacity in the centre of CL (run
 # P10), and a full route of the same placement left none.
+# Drop the markers of the first global route
+# The router leaves them in place when the new route stores none, and the
+# report of the new route then lists overflow that it no longer has.
+set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$old_markers ne "NULL" && $old_markers ne ""} {
+    odb::dbMarkerCategory_destroy $old_markers
+}
 global_route -congestion_report_file $reports_dir/5_1_congestion_repaired.rpt -congestion_iterations $global_route_rounds -allow_congestion -verbose
 repair_antennas
 
