@@ -112,3 +112,64 @@ register still holding the close before it. This was seen in a trace of the
 labeler and has no check of its own.
 
 Coverage and the gate-level runs were not repeated with the new tests.
+
+Survivors of run R58
+--------------------
+
+The whole sign-off run R58 on commit a78c247 passed the mutants check with 27
+of 30 mutants caught over all modules and 18 of 20 in control logic. It
+listed five survivors::
+
+    note: survivor 9 (all): rtl/sram_256x64.sv:37: u_core.u_obj_accum.g_outline[0].u_outline_ram.read_pending stuck at 1
+    note: survivor 23 (all): rtl/reg_file.sv:435: bit 3 of 'perf_rmw_valid ? perf_rmw_cycles : 4'd0' stuck at 0, ...
+    note: survivor 25 (all): rtl/win_queue.sv:134: u_core.u_win_queue.scan_next[4] inverted (Yosys's $aldff, pin Q, bit 4 of 8)
+    note: survivor 95 (control): rtl/run_labeler.sv:1284: u_core.u_run_labeler.init_index[7] inverted (Yosys's $aldff, pin Q, bit 7 of 8)
+    note: survivor 104 (control): rtl/sram_256x64.sv:38: '~we' stuck at 1 in 'en & ~we', in the logic of ...g_outline[2].u_outline_ram.read_pending
+
+None of them changes anything that the documents define at the pins or in
+the registers, so no run was changed for them:
+
+* 9 and 104, the read register of outline RAM 0 loading in every cycle (9),
+  and that of outline RAM 2 loading in write cycles too (104). This is the
+  case of 10 and 107 above. The macro's output changes only on a read, so
+  every extra load takes the value that the register already holds. The
+  ``~we`` of 104 is a term of its own and does not reach ``A_REN``.
+* 23, bit 3 of ``QUEUE_RMW_MAX`` stuck at 0 when a clear of the worst figures
+  meets a new sample, which is then loaded as the maximum. Every sample is 5
+  (0101), as for 26 above: the queue pipeline never stalls, and ``rst_n``
+  clears the cycle counter only together with the pipeline. The latency run
+  asserts exactly 5.
+* 25, bit 4 of the scan's valve counter inverted. At step *k* the scan then
+  reads valve *k* XOR 16 for even *k* and valve *k* for odd *k*, which is
+  still every valve once in 256 read slots, ending with valve 255. The frame
+  is sent at the same time and each bit stands at its own valve. Only the
+  time at which each valve is read changes, and the documents leave that
+  open: when an insert and the scan meet on one valve, either may come first
+  (Interface, section Simultaneous requests), and when ``valve_enable`` or
+  ``pix_reset`` changes during a scan, the bit of each valve follows the
+  time of its read, which no document gives. A check of the read order
+  would first need the specification to fix it.
+* 95, bit 7 of the labeler's rebuild counter inverted, the same change as 96
+  above. At step *k* the rebuild writes parent entry *k* XOR 128 for even
+  *k* and *k* for odd *k*, each with its own label. It still ends after 256
+  cycles with the counter at 0, and nothing reads the parent table while it
+  runs.
+
+The bench was not changed, so its figures stand as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Result
+     - Run time
+   * - ``signoff run signoff/apurimac.toml -j 4 --only bench``
+     - 17 of 17 items
+     - 80 s for the 12 runs, 201 s with the build
+   * - ``make bench`` on the simulator
+     - 12 of 12 runs
+     - 182 s
+
+The arguments above were reasoned from the RTL and the macro model. The
+mutants check was not run again, and no trace of mutant 25 in a case where an
+insert meets the scan was taken.
