@@ -11,11 +11,10 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of run R56 (commit
-b21f6d5, the layout of release 1.4 on the outline derived from the second
-freeze's cells, with the power and area of release 1.3's layout recovered),
-and each names the command that prints it. The release run R57 of
-release 1.4 (commit c67375c) built the same DEF.
+Figures taken from the layout come from the layout of run R58 (commit
+3935524, the RTL of release 1.4 with the mended close issue rule, line age
+and close stamp, laid out with the flow of release 1.4), and each names the
+command that prints it.
 
 Supplies
 --------
@@ -50,8 +49,8 @@ the pad list, section Pins. Connect every supply pin.
 
 The sign-off (``make signoff``) computes the static drop of the core
 supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
-its pads. On the layout of R56 it finds 0.68% on VDD
-(8.13 mV) and 0.66% on VSS (7.92 mV), against a limit of 3%. The current of the pad cells is left
+its pads. On the layout of R58 it finds 0.56% on VDD
+(6.72 mV) and 0.55% on VSS (6.56 mV), against a limit of 3%. The current of the pad cells is left
 out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
 SRAM. Every pad was connected in this analysis, so it does not show what a
 missing pad would cost.
@@ -63,7 +62,7 @@ Power
 -----
 
 On the workload run of the sign-off testbench (825 us of traffic, every clock
-at its functional period) the layout of R56 takes 53.6 mW at
+at its functional period) the layout of R58 takes 54.0 mW at
 the typical corner (1.2 V, 25 C). The layout of run R7, before the register
 banks were given clock gates, took 87.7 mW on the workload run.
 
@@ -74,17 +73,17 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - Group
      - Power (mW)
    * - clock trees and gates
-     - 14.2
+     - 14.5
    * - registers and latches
-     - 30.9
+     - 30.8
    * - combinational logic
-     - 1.1
+     - 1.2
    * - SRAMs
      - 3.0
    * - pad cells
      - 4.5
    * - total
-     - 53.6
+     - 54.0
 
 Leakage is 0.02 mW of the total. The switching activity comes from a
 simulator run without cell delays, so glitch power is left out. No figure
@@ -211,7 +210,7 @@ synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 
 The placement step prints the chains as it stitches them (the lines that
 begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
-checks them on the placed layout. In R56 they read:
+checks them on the placed layout. In R58 they read:
 
 .. list-table::
    :header-rows: 1
@@ -226,30 +225,30 @@ checks them on the placed layout. In R56 they read:
      - ``pix_data[0]`` (pin 11)
      - ``u_pix_rx.data_q[0]``
      - ``valve_data[0]`` (pin 37)
-     - 3,149
+     - 3,146
      - 1
    * - 1
      - ``pix_data[1]`` (pin 10)
      - ``u_pix_rx.data_q[1]``
      - ``valve_data[1]`` (pin 38)
-     - 3,150
+     - 3,147
      - 1
    * - 2
      - ``pix_data[2]`` (pin 9)
      - ``u_pix_rx.data_q[2]``
      - ``valve_data[2]`` (pin 39)
-     - 3,150
+     - 3,146
      - 2
    * - 3
      - ``pix_data[3]`` (pin 8)
      - ``u_pix_rx.data_q[3]``
      - ``valve_data[3]`` (pin 40)
-     - 3,150
+     - 3,147
      - 3
 
-All 12,599 scan flops are on the chains. A latch passes its data on without
+All 12,586 scan flops are on the chains. A latch passes its data on without
 a shift cycle of its own, so a chain of *N* flops needs *N* shift cycles, and
-3,150 cycles at 40 ns take 126.0 us to load or unload. ``make scan-shift``
+3,147 cycles at 40 ns take 125.9 us to load or unload. ``make scan-shift``
 shifts four patterns through every chain of the routed netlist in the
 simulator and checks that each comes out whole.
 
@@ -292,7 +291,7 @@ Timing at sign-off
 ------------------
 
 The sign-off times both modes at the three corners on the extracted layout,
-with the margins of the constraints. On the layout of R56 the
+with the margins of the constraints. On the layout of R58 the
 worst slacks over register and output paths are:
 
 .. list-table::
@@ -304,28 +303,28 @@ worst slacks over register and output paths are:
      - Worst hold (ns)
    * - func
      - slow (1.08 V, 125 C)
-     - 0.282
-     - 0.213
+     - 0.255
+     - 0.192
    * - func
      - typical (1.2 V, 25 C)
-     - 1.913
-     - 0.140
+     - 1.790
+     - 0.120
    * - func
      - fast (1.32 V, -40 C)
-     - 2.214
-     - 0.072
+     - 2.145
+     - 0.058
    * - shift
      - slow
-     - 2.000
-     - 0.213
+     - 1.872
+     - 0.192
    * - shift
      - typical
-     - 5.139
-     - 0.140
+     - 5.084
+     - 0.120
    * - shift
      - fast
-     - 6.692
-     - 0.070
+     - 6.673
+     - 0.058
 
 The sign-off also gives the mean arrival of each clock at its registers,
 counted from its pin. For ``clk_core`` the sign-off's mean equals the mean
@@ -333,6 +332,8 @@ that ``make clock-trees`` measures over the registers at the slow and the
 fast corner, which leaves out the SRAMs and the valve divider, clocked early
 on purpose. The port registers of each clock must take the clock near this
 mean. The specification's section Clock trees gives the plan of the trees.
+On R58 the mean of ``clk_core`` comes from ``make clock-trees``, which times
+the slow and fast corners only, so its typical figure was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -344,37 +345,37 @@ mean. The specification's section Clock trees gives the plan of the trees.
      - Fast (ns)
    * - ``pix_clk``
      - func
-     - 1.904
-     - 1.192
-     - 0.782
+     - 1.966
+     - 1.237
+     - 0.817
    * - ``ring_clk``
      - func
-     - 1.587
-     - 0.994
-     - 0.648
+     - 1.781
+     - 1.112
+     - 0.722
    * - ``clk_core``
      - func
-     - 2.663
-     - 1.693
-     - 1.134
+     - 2.814
+     - not measured
+     - 1.184
    * - ``valve_div``
      - func
-     - 2.630
-     - 1.682
-     - 1.141
+     - 2.884
+     - 1.806
+     - 1.192
    * - ``scan_clk``
      - shift
-     - 2.639
-     - 1.674
-     - 1.120
+     - 2.799
+     - 1.766
+     - 1.173
 
 The sign-off limits how far the port registers of one clock take their
 clock from that mean: 0.5 ns for ``pix_clk``, 1.2 ns for
 ``ring_clk`` and ``scan_clk`` and 0.84 ns for ``valve_div``. On the layout of
-R56 the ten pixel port registers lie up to 0.080 ns from the mean at the slow
-corner (0.043 typical, 0.017 fast), with no clock buffer added ahead of them,
-and the ring port registers 0.077 ns. In shift mode the port registers lie up
-to 0.225 ns from the mean of ``scan_clk``.
+R58 the ten pixel port registers lie up to 0.093 ns from the mean at the slow
+corner (0.056 typical, 0.029 fast), with no clock buffer added ahead of them,
+and the ring port registers 0.112 ns. In shift mode the port registers lie up
+to 0.172 ns from the mean of ``scan_clk``.
 
 Reserved notch for the valve-current monitor
 --------------------------------------------
@@ -384,7 +385,7 @@ the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
 blockage of the DEF keeps it and how the supplies reach it. The outline is
 derived from the second freeze's cells (specification, section Floorplan).
-In the final DEF of R56 the notch reads:
+In the final DEF of R58 the notch reads:
 
 .. list-table::
    :header-rows: 1
@@ -561,11 +562,6 @@ Known limits
      - specification, section Object record and decision
    * - ``EJECT_DELAY`` must stay from 256 to 770 lines.
      - specification, section Object record and decision
-   * - At the slow corner the ``clk_core`` tree of R56 has 0.488 ns of skew
-       against the plan's 0.35 ns, and ``scan_clk`` 0.529 ns over all its
-       sinks but the SRAMs and the divider against 0.50 ns, which
-       ``make clock-trees`` reports and release 1.4 leaves open.
-     - specification, section Clock trees (Bounds)
    * - Each valve queues eight windows.
      - specification, section Queues and the valve scan
 

@@ -483,6 +483,16 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 47.1%
      - 1,318,100
+   * - R58
+     - working checkout of commit 3935524 (mended close issue, line age and close stamp), sign-off with ``--record``
+     - whole sign-off, FAIL on the close to window and area goals (both listed), routing ``tool:`` row open; three buses over their limit
+     - +0.255
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 47.2%
+     - 1,321,536
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -518,6 +528,9 @@ The records below describe the runs that decided something:
 - ``recovery.rst``: where the power and the cells of release 1.3 went, the
   hold margin, clock tree, scan order, ties and recovery of release 1.4, the
   runs R35 to R57 and trials T20 to T25, and release 1.4 against release 1.3.
+- ``mends_close_age.rst``: the mends of the close issue rule, the line-number
+  age and the close time stamp, their tests before and after, and run R58
+  against R56.
 - ``releases.rst``: releases 1.0 to 1.3, their commits and release runs, what each
   closed, and the standard cells by class of each release.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, with the clock-tree check's lines of R19, R27 and R56.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, of R58, with the clock-tree check's lines of R19, R27 and R56, and the own checks' lines of R58.

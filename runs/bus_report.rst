@@ -1,9 +1,9 @@
-Long buses of the release layout
-================================
+Long buses of the layout
+========================
 
-``scripts/bus_report.tcl`` ran on the routed layout of run R56 (commit
-b21f6d5 in the working checkout; the release run R57 of commit c67375c
-builds the same layout), with the slow corner's parasitics and
+``scripts/bus_report.tcl`` ran on the routed layout of run R58 (commit
+3935524 in the working checkout, the RTL with the mended close issue rule,
+line age and close stamp), with the slow corner's parasitics and
 ``constraints/func.sdc``, as ``make signoff`` runs it. The plan is
 ``doc/bus_plan.csv`` with the bounds derived from the real ends of the
 channel buses (Apurimac-EJS bus plan, section Ends of the channel buses)
@@ -13,30 +13,45 @@ the longest net of each stage added, against its planned length plus 25%
 Lengths are routed lengths along the DEF wires, from the driver to each
 bit's farthest sink through repeaters, and scan hops are left out. "run" is
 the longest wire between two repeaters, and slack is the worst stage slack
-at the slow corner. The report is excerpted below: its miss, the bus table
+at the slow corner. The report is excerpted below: its misses, the bus table
 and its last line. It exits with 1.
 
 ::
 
-    bus: MISS stats word: longest bit 3082.7 um (_000750_ + u_core.u_obj_accum.u_stats_ram.rdata[22] + u_core.u_obj_accum.close_stats[9]) exceeds the planned 1767 um by more than 25%
+    bus: MISS stats word: longest bit 3915.4 um (_000689_ + u_core.u_obj_accum.u_stats_ram.rdata[25] + u_core.u_obj_accum.close_stats[26]) exceeds the planned 1767 um by more than 25%
+    bus: MISS queue word read: longest bit 1490.7 um (_000816_ + u_core.u_win_queue.u_queue_ram1.rdata[0] + u_core.u_win_queue.c_word[45]) exceeds the planned 1093 um by more than 25%
+    bus: MISS index value: longest bit 1670.6 um (u_core.u_run_labeler.index_value[3]) exceeds the planned 1298 um by more than 25%
 
-    Long buses of the layout of commit b21f6d5 (run R56), build/pnr/6_final.def
+    Long buses of the layout of commit 3935524 (run R58), /var/cache/apurimac/main/pnr/6_final.def
     The longest bit adds the longest net of each stage and must lie within the bound, the planned length, plus 25% (limit_um); the mean is for information. slack_ns is the worst stage slack.
     bus                     bits width stations found  mean_um longest_um bound_um limit_um  run_um spacing_um repeaters slack_ns source       sink         verdict
     ---------------------------------------------------------------------------------------------------------------------------------------------------------------
-    outline word             256   256        1     1    441.5     1062.4     1516     1895     649        800       365    1.023 (1735, 1481) (1792, 1496) ok
-    stats word                63    64        1     1   1394.9     3082.7     1767     2209     647        800       252    0.336 (1274, 979)  (1430, 1567) too long
-    queue word read          192   192        1     1    559.2     1324.5     1093     1366     633        800       311     1.14 (1886, 2313) (1837, 2283) ok
-    queue word write-back    192   192        1     1    340.7      893.8     1094     1368     623        800       226     4.53 (1893, 2312) (1885, 2312) ok
-    run and label stream      89    89        1     1     61.4      526.9     2231     2789     337        800         3    0.375 (1231, 1450) (1279, 1456) ok
-    window stream             48    48        0     0     38.9      600.1     1136     1420     600        800         0    2.086 (1676, 2014) (1672, 2020) ok
-    valve scan stream         12    12        0     0    304.7      472.8     1097     1371     424        800        11    2.306 (1840, 2071) (1946, 2079) ok
-    run token stream          71    71        1     1    385.4     2356.9     2282     2852     628        800       203    0.315 (1111, 1614) (1142, 1239) ok
-    pixel data word            8     8        0     0    725.3      775.2      796      995     324        800       388    4.282 (363, 1790)  (592, 1790)  ok
-    line number               11    11        0     0    975.8     1145.6     3412     4265     628        800        41    0.664 (1402, 1726) (1408, 1774) ok
-    index value                8     8        0     0    937.4     1048.9     1298     1622     415        800       483    2.585 (747, 808)   (550, 934)   ok
+    outline word             256   256        1     1    442.3     1032.5     1516     1895     649        800       295    1.117 (1735, 1481) (1789, 1513) ok
+    stats word                63    64        1     1   1367.5     3915.4     1767     2209     650        800       248    0.375 (1274, 979)  (1439, 1514) too long
+    queue word read          192   192        1     1    596.1     1490.7     1093     1366     649        800       339    0.916 (1886, 2313) (1876, 2237) too long
+    queue word write-back    192   192        1     1    378.5     1031.7     1094     1368     588        800       247    4.807 (1941, 2302) (1912, 2311) ok
+    run and label stream      89    89        1     1     54.6      619.0     2231     2789     619        800        11    0.438 (1146, 1430) (1175, 1442) ok
+    window stream             48    48        0     0    134.0      974.9     1136     1420     436        800        25    2.498 (1591, 1799) (1603, 1844) ok
+    valve scan stream         12    12        0     0    540.0      817.1     1097     1371     642        800        15    2.299 (1767, 1945) (1924, 1786) ok
+    run token stream          71    71        1     1    385.1     2636.5     2282     2852     662        800       233    0.263 (1014, 1556) (1100, 1214) ok
+    pixel data word            8     8        0     0    718.9      780.8      796      995     452        800       383     4.23 (363, 1792)  (588, 1791)  ok
+    line number               11    11        0     0   1495.8     1614.3     3412     4265     636        800        55    0.911 (1156, 1679) (1174, 1730) ok
+    index value                8     8        0     0   1273.3     1670.6     1298     1622     426        800       471    1.609 (1177, 695)  (1549, 764)  too long
 
-    bus: FAIL, 1 misses, layout of commit b21f6d5 (run R56)
+    bus: FAIL, 3 misses, layout of commit 3935524 (run R58)
+
+R58
+---
+
+Three buses miss, all listed as ``bus_report`` in ``signoff/pending``. The
+stats word runs 3,915.4 um against 2,209, 65.1 um from the SRAM pins to the
+read register, 2,912.3 um on to the close-record logic (``rdata[25]``) and
+938.0 um from ``close_stats`` on. The queue word read runs 1,490.7 um
+against 1,366 (959.7 um from ``u_queue_ram1``'s output register to the
+coalesce station, 464.0 um from there), and the index value 1,670.6 um
+against 1,622. Both passed in R56 (1,324.5 and 1,048.9 um) with the same
+flow, so their misses come with the placement of the mended RTL; no fix was
+tried. The run token stream runs 2,636.5 um against 2,852.
 
 Release 1.4 (R56)
 -----------------

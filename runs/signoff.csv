@@ -1,18 +1,18 @@
 name,figure,value
-apurimac,bench_close_to_window_cycles,41
+apurimac,bench_close_to_window_cycles,102
 apurimac,bench_line_cycles,518
 apurimac,bench_queue_rmw_cycles,5
-apurimac,cell_area_um2,1.31811e+06
+apurimac,cell_area_um2,1.32154e+06
 apurimac,core_area_um2,5.14709e+06
 apurimac,die_area_um2,8.60554e+06
-apurimac,excepted_endpoints,20032
+apurimac,excepted_endpoints,20006
 apurimac,exceptions,20
-apurimac,hold_slack_ns,0.070313
+apurimac,hold_slack_ns,0.058307
 apurimac,max_delays_ns,46.998
 apurimac,multicycles,-1
 apurimac,period_ns,6.998
-apurimac,power_mw,53.6475
-apurimac,setup_slack_ns,0.281803
-apurimac,synth_cells,53337
-apurimac,timed_endpoints,72380
-apurimac,wire_length_um,4.80469e+06
+apurimac,power_mw,54.005
+apurimac,setup_slack_ns,0.255419
+apurimac,synth_cells,54047
+apurimac,timed_endpoints,72302
+apurimac,wire_length_um,4.83377e+06

@@ -8,61 +8,62 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 `apurimac`, in IHP SG13G2, with a core clock of 142.9 MHz at the slow corner,
 11 SRAMs and a QFN-64 pad ring.
 
-![Layout of run R57](doc/layout.png)
+![Layout of run R58](doc/layout.png)
 
 ## State of the design
 
-Release 1.4 is commit c67375c, and it is **not signed off**. It recovers the
-power and area that release 1.3 spent on hold delay cells, clock buffers,
-repeaters and ties (`runs/recovery.rst`). Its release run R57 ran
-`make signoff LAYOUT_RUN=R57` in a fresh clone with an empty `build/` and
-`HOME` and built the same DEF as R56 byte for byte. The sign-off ended
-SIGNOFF OPEN with 29 checks passing, the lock and the record (19 of 19
-figures within 2% of R56's) among them, and only the routing top layer
-open, a `tool:` row; `signoff run --release` on the same build fails on that
-row alone (SIGNOFF FAIL, the same 29 passing). Two of the project's
-own checks fail and stand in `signoff/pending` with their figures and three
-attempts each: the bus report on the stats word, and the clock plan's skew
-at the slow corner. The figures below come from R56, the layout of commit
-b21f6d5 in the working checkout, whose sign-off with `--record` wrote
-`runs/signoff.csv`, and from the checks of R57 on the same layout. The check
-lines are in `runs/reports/` (`r56_signoff.txt`, `r56_clock_trees.txt`,
-`r57_signoff.txt`, `r57_release.txt`), and `runs/releases.rst` records every
-release so far. Later commits add the valve lead and lag of release 1.5, a
-functional ECO, as patches in `eco/` that leave `rtl/` and the flow as they
-are; its physical ECO and sign-off are not built yet (`eco/README.rst`).
+The layout of run R58 is **not signed off**. It carries the RTL of release
+1.4 with three mends: closes no longer hold the runs behind them past what
+the pixel FIFO can absorb, an object left open over a pause of 1,024 or
+more line periods has its windows counted late instead of firing 2,048 lines
+on, and `CLOSE_LATENCY` counts from the close's issue
+(`runs/mends_close_age.rst`). R58 is the working checkout of commit 3935524,
+laid out with the flow of release 1.4 and signed off with `--record`, which
+wrote `runs/signoff.csv`. Commit a78c247 then cleared a stale congestion
+marker that the floorplan check had read as overflow; it rebuilds the same
+DEF byte for byte. The sign-off passes 27 checks and fails two goals, both
+in `signoff/pending`: the close to window time, 102 cycles against 43 (a
+miss that the mended issue rule cannot avoid, see below), and the standard
+cells, 1,536 um2 over the area goal. The routing top layer stays open as a
+`tool:` row. Of the project's own checks, the bus report fails on three of
+eleven buses and the rest pass, the clock plan among them. The figures below
+come from R58, and the check lines are in `runs/reports/` (`r58_signoff.txt`,
+`r58_own_checks.txt`). Release 1.4 (commit c67375c, runs R56 and R57) is the
+last release; `runs/releases.rst` records every release. The valve lead and
+lag of release 1.5 stand as patches in `eco/`, which apply to the mended
+RTL; their physical ECO and sign-off are not built yet (`eco/README.rst`).
 
 ## Targets and results
 
-| Target (specification) | Limit | Release 1.4 (R56 and R57) |
+| Target (specification) | Limit | R58 |
 |---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.282 ns, hold slack +0.070 ns over both modes and all three corners |
-| Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift, shift setup slack +2.000 ns |
-| Workload power at typical (goal) | at most 54.5 mW | 53.65 mW, 14.21 mW of it in the clock (release 1.3: 57.39 and 17.49) |
-| Standard-cell area (goal) | at most 1,320,000 um2 | 1,318,100 um2 in 69,708 cells (release 1.3: 1,391,204 in 75,314) |
-| Hold delay cells (`scripts/cell_classes.py`) | at most 1,500 | 526 (release 1.3: 3,808) |
-| Clock trees against `doc/clock_plan.csv` (`make clock-trees`) | plan | **miss**: `clk_core` registers within 0.488 ns at the slow corner against 0.35, and `scan_clk` over all sinks 0.529 ns against 0.50; every insertion bound, the fast corner, the SRAMs 0.86 ns ahead and `valve_div` within 0.04 ns of `clk_core` pass |
+| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.255 ns, hold slack +0.058 ns over both modes and all three corners |
+| Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift, shift setup slack +1.872 ns |
+| Workload power at typical (goal) | at most 54.5 mW | 54.01 mW, 14.52 mW of it in the clock (release 1.4: 53.65 and 14.21) |
+| Standard-cell area (goal) | at most 1,320,000 um2 | **miss**: 1,321,536 um2 in 70,518 cells (release 1.4: 1,318,100 in 69,708) |
+| Hold delay cells (`scripts/cell_classes.py`) | at most 1,500 | 447 (release 1.4: 526) |
+| Clock trees against `doc/clock_plan.csv` (`make clock-trees`) | plan | every group passes: `clk_core` registers 2.682 to 2.947 ns (skew 0.265) at the slow corner, `scan_clk` over all sinks within 0.320 ns |
 | Pixel inputs at the pins | valid 0.5 to 4.5 ns after `pix_clk` | constrained as given, `sdc` passes |
 | Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given, `sdc` passes |
 | Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met (`clocks` passes) |
 | Line throughput, worst 256-run line | 519 busy cycles | 518, bench run workload |
-| Close to last window written, 16-column object, from the close's issue | 43 cycles | **miss**: 102, bench run latency, judged by `make bench-misses` (43 for a close with no close ahead) |
+| Close to last window written, 16-column object, from the close's issue | 43 cycles | **miss**: 102, bench run latency (goal of the sign-off) and `make bench-misses`; 43 for a close with no close ahead |
 | Queue read to write-back, back-to-back inserts | 5 cycles | 5, bench run latency |
-| Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 53,337 at synthesis; `size` passes against the locked 62,000 |
+| Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 54,047 at synthesis; `size` passes against the locked 62,000 |
 | SRAMs | 11 | 11 |
-| Utilization on the L at RTL freeze | 47% | 47.1% at global placement (floorplan check, 47% +-0.5) |
+| Utilization on the L at RTL freeze | 47% | 47.2% at global placement (floorplan check, 47% +-0.5) |
 | Die area | at most 8,650,000 um2 (locked goal) | 2,933.76 x 2,933.28 um, 8,605,540 um2 |
 | Global-route overflow before detailed routing | none | 0 tracks (floorplan check, `route_overflow`) |
 | Lower-right third of the core empty, supplies to its edge | no cell, wire or grid | empty, floorplan check passes on the routed DEF |
 | Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5 (floorplan check on the routed DEF); the sign-off's `routing` counts the 33 bond pads on TopMetal2, a `tool:` row |
-| Static IR drop per rail, fed at the pads | 3% | 0.68% |
+| Static IR drop per rail, fed at the pads | 3% | 0.56% |
 | DC electromigration of the grid | technology LEF | all 20 layer and via items pass (`make em`); rails inside pad cells and SRAMs not judged |
 | DRC with density, and LVS | clean, no waiver | DRC clean, LVS clean |
-| Scan, four chains through every flop | pass | four chains of 3,149 to 3,150 flops (12,599 in all, 7 lockup latches) ordered by the clock tree, four patterns with 0 mismatches (`make scan-shift`) |
+| Scan, four chains through every flop | pass | four chains of 3,146 to 3,147 flops (12,586 in all, 7 lockup latches) ordered by the clock tree, four patterns with 0 mismatches (`make scan-shift`) |
 | No unknown output after reset (four-state) | none | none on the RTL and the routed netlist (`make xcheck`) |
-| Long buses against the bus plan, longest bit | plan plus 25% | **miss**: the stats word runs 3,082.7 um against 2,209; the other ten pass (`runs/bus_report.rst`) |
+| Long buses against the bus plan, longest bit | plan plus 25% | **miss**: the stats word runs 3,915.4 um against 2,209, the queue word read 1,490.7 against 1,366 and the index value 1,670.6 against 1,622; the other eight pass (`runs/bus_report.rst`) |
 | Coverage | 90% of lines and branches | `coverage` passes |
-| Mutants | 85% of 30, 70% of 20 | `mutants` passes |
+| Mutants | 85% of 30, 70% of 20 | `mutants` passes; R58's five survivors are argued in `runs/mutants_overlap.rst` |
 | Gate-level bench, equivalence, RTL match, crossings | pass | all pass |
 
 ## Open items
@@ -71,31 +72,38 @@ are; its physical ECO and sign-off are not built yet (`eco/README.rst`).
 
 - `apurimac:routing:top_layer`, a `tool:` row. The sign-off's routing check
   counts the 33 bond pads on TopMetal2 as wires above Metal5, and no setting
-  of signoff 1.6d exempts a pad ring's terminals (tried again on R55 and
-  R56). The floorplan check's item `routing_layers` on the routed DEF stands
+  of signoff 1.6d exempts a pad ring's terminals (tried again on R55, R56 and
+  R58). The floorplan check's item `routing_layers` on the routed DEF stands
   in for the signal-layer limit.
-- `bus_report`: the stats word's longest bit, 3,082.7 um against 2,209. Its
-  read registers stand below rows T5 and T4 and its users in CO above them,
-  and the placer puts the close-record logic west of the spine. Repeaters
-  through the spine and regions in CO each missed (`runs/recovery.rst`).
-- `clock_trees`: the `clk_core` skew at the slow corner, 0.488 ns against
-  0.35. The branch of the gate `g_tick[1]` goes round row T3, which the tree
-  builder's estimate does not see.
-- `close_latency`: 102 cycles from a close's issue to its last window in the
-  latency run against 43. The labeler issues up to two closes that may send
-  windows before their read, because it cannot tell their window count and
-  1-window objects must close at 2 cycles each, so a 16-column object waits
-  for the windows of those ahead.
+- `apurimac:goals:bench_close_to_window_cycles`: 102 cycles from a close's
+  issue to its last window in the latency run against 43. The labeler cannot
+  tell a close's window count at issue and keeps up to two closes that may
+  send windows in flight before their read, so that 1-window objects close at
+  2 cycles each, and a 16-column object then waits for the windows of those
+  ahead. One close in flight until it is taken would meet 43 at about 6
+  cycles per 1-window object, more than the worst line allows (derived, not
+  run).
+- `apurimac:goals:cell_area_um2`: 1,321,536 um2 against 1,320,000. The
+  mended RTL's layout has 1,463 more logic cells than R56 with the same
+  flow; no recovery was tried.
+- `bus_report`: the stats word (3,915.4 um against 2,209, three attempts on
+  release 1.4 in `runs/recovery.rst`), the queue word read (1,490.7 against
+  1,366) and the index value (1,670.6 against 1,622). The last two passed in
+  R56 and miss on the mended RTL's placement with the same flow; no fix was
+  tried.
 
 ## Weaknesses left as they are
 
-- The run token stream passes in R56 (2,356.9 um against 2,852), but
-  trials of the same flow with other placements gave it 3,275 to 3,510 um.
+- A walk that waits for room in the close maps lets the older map's closes
+  go whatever the pixel FIFO fill. Both maps hold earlier walks only when a
+  line's closes run past the end of the next line, and beats can then be
+  lost (specification, Close issue and rate). No bench run reaches it.
+- The run token stream passes in R56 and R58 (2,356.9 and 2,636.5 um against
+  2,852), but trials of the same flow with other placements gave it 3,275 to
+  3,510 um.
 - The router estimates the centre of CL at 106% of what detailed routing can
   fill, over 0.2% of the die. Detailed routing clears it, but that crowding
   limited the choice of the global-route reserve and of regions in CO.
-- The index value has the pixel data word's shape (8 bits to 255 entries)
-  but keeps the repair's trees, at 1,048.9 um against its loose 1,298 um.
 - The 0.70 mW that R27's clock used less than R33's was not traced cell by
   cell, since R27's instance power was not kept.
 - `duplicates` reports two walks up the clock tree in `flow/clock_balance.tcl`
@@ -128,12 +136,12 @@ empty `HOME`, passed 6 of 6 steps in 588 s, on cores shared with R57.
 | `make synth`, `make synth-units` | synthesized netlist in `build/synth/`, and each unit synthesized alone with cells, flops, gates and area by unit |
 | `make finish` | routed layout after both ECO stages, with DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
 | `make views` | hand-off views in `build/views/`, each read back by the tool that takes it (`doc/integration.rst`) |
-| `make signoff LAYOUT_RUN=R57` | the whole sign-off, then every own check below, each run even when another fails |
+| `make signoff LAYOUT_RUN=R58` | the whole sign-off, then every own check below, each run even when another fails |
 | `make em` | current density of the power grid against the technology LEF |
 | `make scan-shift`, `make xcheck` | patterns shifted through the four scan chains of the routed netlist, and the four-state check that no output is unknown after reset |
-| `make bus-report LAYOUT_RUN=R57` | routed long buses against the bus plan, naming the run and commit |
+| `make bus-report LAYOUT_RUN=R58` | routed long buses against the bus plan, naming the run and commit |
 | `make clock-trees` | insertion and skew at every register, latch and SRAM clock pin, in func and shift at the slow and fast corners, against `doc/clock_plan.csv` |
-| `make pad-list LAYOUT_RUN=R57` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
+| `make pad-list LAYOUT_RUN=R58` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads, macros, clock gates and scan chains of the placed design; with `ROUTE_CHECK=1 ROUTED_DEF=build/pnr/6_final.def`, as `make signoff` runs it, also the notch wires, signal layers and global-route overflow of the routed layout |
 | `make bench`, `make bench-misses` | every bench run in the simulator, and the runs that hold a listed miss (the latency run against the 43-cycle close to window limit) |
 | `make collide-probes` | the collide run with probes inside the core that confirm each collision fell in one cycle |
