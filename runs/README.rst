@@ -493,6 +493,16 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 47.2%
      - 1,321,536
+   * - R59
+     - fresh clone of commit 4c56a51, ``make signoff``
+     - signed off (OPEN): the two goals and the routing ``tool:`` row listed, record 19 of 19; the same DEF as R58
+     - +0.255
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 47.2%
+     - 1,321,536
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -533,4 +543,4 @@ The records below describe the runs that decided something:
   against R56.
 - ``releases.rst``: releases 1.0 to 1.3, their commits and release runs, what each
   closed, and the standard cells by class of each release.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, of R58, with the clock-tree check's lines of R19, R27 and R56, and the own checks' lines of R58.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, of R58 and R59, with the clock-tree check's lines of R19, R27 and R56, and the own checks' lines of R58.

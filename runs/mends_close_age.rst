@@ -104,7 +104,10 @@ route that detailed routing starts from had no overflow, but the floorplan
 check read 1 track: the router keeps an earlier route's congestion markers
 when the new route stores none. The flow now clears them before the full
 route (commit a78c247), which rebuilt the same DEF byte for byte and
-reads 0 tracks.
+reads 0 tracks. Run R59, ``make signoff`` in a fresh clone of commit 4c56a51
+with an empty ``build/`` and ``HOME``, built the same DEF again and ended
+SIGNOFF OPEN with the two goals and the routing row listed and the record
+19 of 19 (``reports/r59_signoff.txt``).
 
 .. list-table::
    :header-rows: 1

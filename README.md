@@ -28,7 +28,12 @@ cells, 1,536 um2 over the area goal. The routing top layer stays open as a
 `tool:` row. Of the project's own checks, the bus report fails on three of
 eleven buses and the rest pass, the clock plan among them. The figures below
 come from R58, and the check lines are in `runs/reports/` (`r58_signoff.txt`,
-`r58_own_checks.txt`). Release 1.4 (commit c67375c, runs R56 and R57) is the
+`r58_own_checks.txt`). Run R59 then ran `make signoff LAYOUT_RUN=R59` in a
+fresh clone of commit 4c56a51 with an empty `build/` and `HOME`: it built the
+same DEF as R58 byte for byte, and the sign-off ended SIGNOFF OPEN with 28
+checks passing, the record (19 of 19 figures within 2% of R58's) among them,
+and only the listed rows open; its own checks gave the same verdicts as R58's
+(`r59_signoff.txt`). Release 1.4 (commit c67375c, runs R56 and R57) is the
 last release; `runs/releases.rst` records every release. The valve lead and
 lag of release 1.5 stand as patches in `eco/`, which apply to the mended
 RTL; their physical ECO and sign-off are not built yet (`eco/README.rst`).
