@@ -42,7 +42,7 @@
    endtask
  
    // Every close of a line is issued and queued within its line period, since beats start 250 ns after the strobe.
-@@ -3423,6 +3437,399 @@
+@@ -3448,6 +3462,404 @@
      check_status("collide");
    endtask
  
@@ -354,8 +354,10 @@
 +  // new, those with the old value first. The beat and write offsets place the write in the cycle of
 +  // a record load, in the cycle before one, and in the cycle of a close issue, as the valve timing
 +  // probes confirm. With specks set, three specks at the right end of the second line close after
-+  // the 16 objects, past the line's window budget. They are taken while the last object still sends
-+  // its windows, and the write falls between that object's record load and theirs.
++  // the 16 objects, past the line's window budget. The two whose closes are in flight when the budget
++  // runs out are loaded 5 and 6 cycles after the last object, while it still sends its windows, and
++  // the write falls between that object's record load and theirs. The third is issued only as those
++  // windows end.
 +  task automatic valve_write_once(string what, realtime beat_offset, realtime offset, bit specks = 0);
 +    ejs_line lines[$];
 +    realtime beat_offset_default = beat_offset_ns;
@@ -428,8 +430,11 @@
 +
 +  // Aim a write at a record load, at the cycle before one and at a close issue, then at objects
 +  // without windows taken while the object before them sends its windows
++  // The last of those writes must land 2 to 5 cycles after the 16th object's record load. The ring
++  // delivers a write only on a 40 ns grid, and the window output moves that load in steps of 2 cycles,
++  // so the fourth beat offset sets it 4 cycles before the write.
 +  task automatic test_valve_collide();
-+    realtime beat[4] = '{215.0, 245.0, 265.0, 250.0};
++    realtime beat[4] = '{215.0, 245.0, 265.0, 260.0};
 +    realtime write[4] = '{4480.0, 4280.0, 4520.0, 6800.0};
 +    string aims[4] = '{"a record load", "the cycle before a record load", "a close issue",
 +                       "specks past the window budget, taken during the windows of the object before"};
@@ -442,7 +447,7 @@
    // Run selection and watchdog
  
    initial begin
-@@ -3454,6 +3861,10 @@
+@@ -3479,6 +3891,10 @@
        "decide": limit_ns = 2.5e6;
        "shift": limit_ns = 2.0e6;
        "collide": limit_ns = 4.5e6;
@@ -453,7 +458,7 @@
        default: limit_ns = 1.0e6;
      endcase
      fork
-@@ -3500,6 +3911,10 @@
+@@ -3525,6 +3941,10 @@
        "decide": test_decide();
        "shift": test_shift();
        "collide": test_collide();
