@@ -1,6 +1,6 @@
 --- a/rtl/ejs_core.sv
 +++ b/rtl/ejs_core.sv
-@@ -106,6 +106,8 @@
+@@ -107,6 +107,8 @@
    logic [7:0]  win_valve;
    logic [10:0] win_start;
    logic [10:0] win_end;
@@ -9,7 +9,7 @@
    logic        win_last;
    logic [15:0] win_issue_time;
    logic        win_stale;
-@@ -131,6 +133,8 @@
+@@ -132,6 +134,8 @@
    logic [3:0]  aspect_max;
    logic [1:0]  share_class;
    logic [7:0]  share_min;
@@ -18,7 +18,7 @@
    logic        valve_enable;
  
    // Events and figures
-@@ -322,6 +326,8 @@
+@@ -326,6 +330,8 @@
      .close_stale(close_stale),
      .line_tick(line_tick),
      .eject_delay(eject_delay),
@@ -27,7 +27,7 @@
      .area_min(area_min),
      .area_max(area_max),
      .aspect_max(aspect_max),
-@@ -332,6 +338,8 @@
+@@ -336,6 +342,8 @@
      .win_valve(win_valve),
      .win_start(win_start),
      .win_end(win_end),
@@ -36,7 +36,7 @@
      .win_last(win_last),
      .win_issue_time(win_issue_time),
      .win_stale(win_stale),
-@@ -354,6 +362,8 @@
+@@ -358,6 +366,8 @@
      .win_valve(win_valve),
      .win_start(win_start),
      .win_end(win_end),
@@ -45,7 +45,7 @@
      .win_last(win_last),
      .win_issue_time(win_issue_time),
      .win_stale(win_stale),
-@@ -430,6 +440,8 @@
+@@ -434,6 +444,8 @@
      .aspect_max(aspect_max),
      .share_class(share_class),
      .share_min(share_min),
@@ -56,7 +56,7 @@
      .pipe_reset_bit(pipe_reset_bit),
 --- a/rtl/ejs_pkg.sv
 +++ b/rtl/ejs_pkg.sv
-@@ -46,6 +46,7 @@
+@@ -47,6 +47,7 @@
    localparam logic [7:0] ADDR_AREA_MAX = 8'h06;
    localparam logic [7:0] ADDR_ASPECT_MAX = 8'h07;
    localparam logic [7:0] ADDR_SHARE = 8'h08;
