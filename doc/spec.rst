@@ -1527,7 +1527,7 @@ Release 1.5 serves valves that open and close more slowly than those of
 release 1.4. Each fire window of an ejected object opens a few lines earlier
 and closes a few lines later, by the lead and the lag held in
 ``VALVE_TIMING`` (0x0A, Interface, section Registers). Release 1.5 is a
-functional ECO on the routed layout of release 1.4. The RTL of release 1.4
+functional ECO on the routed layout of release 1.4. The RTL in the tree
 stays as it is, and the change is carried as a patch on it.
 
 An object takes the lead *a* (bits [2:0]) and the lag *b* (bits [10:8]) once,
@@ -1661,11 +1661,10 @@ cycles as before, and stage R takes the widened bounds in the cycle in which
 the window is taken and its read is requested (cycle *r* of section Queue
 read to write-back). The labeler, the accumulator, the issue of closes and
 the number of windows of an object do not change. The figures of section
-Verification figures therefore keep the values of release 1.4 for any
-value of ``VALVE_TIMING``: 518 cycles against 519, 41 against 43 and 5
-against 5. The patched RTL gave these three figures with ``VALVE_TIMING`` at
-0x305 as well as at 0, in the workload and latency runs of ``make eco-bench``
-with the register written first.
+Verification figures therefore keep the values of the unpatched RTL for
+any value of ``VALVE_TIMING``. The patched RTL gave these three figures
+with ``VALVE_TIMING`` at 0x305 as well as at 0, in the workload and latency
+runs of ``make eco-bench`` with the register written first.
 
 The adders stand on the window stream, between the window output registers
 of ``u_obj_decide`` and stage R of ``u_win_queue``. In release 1.4 the bounds
@@ -1778,21 +1777,27 @@ and binds probes into the core for the ``valve_collide`` run.
      - That object and every object after it fire on *y* + 3 to *y* + 7, and
        the objects before it on *y* + 4 and *y* + 5, since its record load
        comes 3 or more cycles after the issue. The probes confirm the cycle
-       and the lag that the object took. On the patched RTL the write met
-       the issue of the ninth object's close. The sixth object's record was
-       loaded 2 cycles after the write, so the first five objects fired with
-       the old value and the other eleven with the new.
+       and the lag that the object took. On the patched RTL each close was
+       issued in the cycle before the record load of the object two ahead
+       of it, so this collision came with the write of the second pass,
+       which met the issue of the seventh object's close. The third pass's
+       write came 1 cycle before the issue of the eighth object's close and
+       2 cycles before the sixth object's record load, so the first five
+       objects fired with the old value and the other eleven with the new.
    * - Write during the windows of an object, with objects taken past it
      - As above, with three specks right of the 16 objects on line *y* + 1.
        They close after the 16 objects, past the line's window budget, so
-       they send no window and are taken while the 16th object still sends
-       its windows. The write falls between the 16th object's record load
-       and theirs.
+       they send no window. The two whose closes were issued before the
+       budget ran out are taken while the 16th object still sends its
+       windows, 5 and 6 cycles after its record load, and the third only
+       after its last window. The write falls 2 to 5 cycles after the 16th
+       object's record load.
      - All 16 objects fire whole with the old value, although the holding
        registers take the new value with the specks, and the specks' valve
        stays off with ``WINDOWS_DROPPED`` + 3. The probes confirm that a
        record load followed the write while the windows were sent. On the
-       patched RTL the write came 1 cycle after the first speck's load.
+       patched RTL the write came 4 cycles after the 16th object's record
+       load, in the cycle before the first speck's load.
    * - Resets with a widened window queued
      - ``EJECT_DELAY`` 16 and ``VALVE_TIMING`` 0x707. An object closes and
        its widened window is queued, then ``CONTROL.pipe_reset`` is set and
@@ -1832,10 +1837,11 @@ and binds probes into the core for the ``valve_collide`` run.
        only on a start before ``line_now``.
    * - Existing bench with ``VALVE_TIMING`` at 0
      - The runs of the bench as they stand, and ``make trace``.
-     - All runs pass with the figures 518, 41 and 5, and each output
-       trace is identical, byte for byte, to that of release 1.4. On the
-       patched RTL all 12 runs passed with these figures and all 12 traces
-       were identical (``make eco-bench`` and ``make eco-trace``).
+     - All runs pass with the figures of the unpatched RTL (section
+       Verification figures), and each output trace is identical, byte for
+       byte, to that of the unpatched RTL. On the patched RTL all 12 runs
+       passed with these figures and all 12 traces were identical
+       (``make eco-bench`` and ``make eco-trace``).
 
 Floorplan
 ---------
