@@ -337,11 +337,11 @@ bench-misses:
 	exit $$status
 
 # Functional ECO of release 1.5
-# The RTL of release 1.4 in rtl/ is locked, so the ECO stands as patches in
-# eco/. ECO_SRC is a copy of rtl/, tb/ and tests/ with the patches applied,
-# beside the tool and design files that the bench targets read, so that those
-# targets run on it as they are. Its design.json adds the new runs to the bench,
-# and two runs of the figures with VALVE_TIMING at 0x305.
+# The ECO of the routed database stands as patches on rtl/ in eco/. ECO_SRC
+# is a copy of rtl/, tb/ and tests/ with the patches applied, beside the tool
+# and design files that the bench targets read, so that those targets run on
+# it as they are. Its design.json adds the new runs to the bench, and two runs
+# of the figures with VALVE_TIMING at 0x305.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_BUILD := $(abspath $(ECO_DIR))/build
@@ -385,12 +385,12 @@ eco-probes:
 	    echo "valve probes: FAILED, see $(BUILD)/bench/valve_probes.log"; exit 1; \
 	fi
 
-# Output traces of release 1.4 and of the patched copy, run by run
+# Output traces of rtl/ and of the patched copy, run by run
 eco-trace: eco-src
 	$(MAKE) --no-print-directory trace
 	$(ECO_MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) trace
 	diff -r -x '*.log' -x '*valve_*' $(TRACE_DIR) $(ECO_BUILD)/trace
-	@echo "eco trace: every output trace of release 1.4 is identical on the patched copy"
+	@echo "eco trace: every output trace of rtl/ is identical on the patched copy"
 
 # Mutants of the changed RTL lines, each against the new runs, the probes and
 # the unit bench of the register file

@@ -140,7 +140,7 @@ empty `HOME`, passed 6 of 6 steps in 588 s, on cores shared with R57.
 | `make close-probes` | the latency run's 16-object case with probes inside the core that time each close from the labeler to its last window's write-back and check `CLOSE_LATENCY_MAX` against them |
 | `make trace` | every output change of each bench run, to compare two trees with `diff -r` |
 | `bash tests/units/run.sh` | unit testbenches |
-| `make eco-src`, `make eco-bench`, `make eco-trace`, `make eco-mutants` | the valve lead and lag ECO of release 1.5 applied from `eco/` to a copy, its bench and probes, its output traces against release 1.4, and its mutants |
+| `make eco-src`, `make eco-bench`, `make eco-trace`, `make eco-mutants` | the valve lead and lag ECO of release 1.5 applied from `eco/` to a copy, its bench and probes, its output traces against the unpatched RTL, and its mutants |
 
 ## Documents
 
