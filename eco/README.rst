@@ -1,10 +1,10 @@
 Valve lead and lag ECO
 ======================
 
-Release 1.5 adds ``VALVE_TIMING`` (0x0A), the valve lead and lag, as a
-functional ECO on release 1.4. The RTL of release 1.4 in ``rtl/`` is locked,
-so the change stands here as patches, and targets of the top ``Makefile``
-apply them to a copy and test it. The specification gives the change in
+Release 1.5 adds ``VALVE_TIMING`` (0x0A), the valve lead and lag. The
+change is made as a functional ECO of the routed database, so it stands here
+as patches on the RTL in ``rtl/``, and targets of the top ``Makefile`` apply
+them to a copy and test it. The specification gives the change in
 section Valve lead and lag (release 1.5), and the interface description the
 register and its outcomes.
 
@@ -12,9 +12,9 @@ Patches
 -------
 
 ``rtl.patch`` changes the RTL. ``tb.patch`` changes the testbench, the
-model, the probes and the unit benches. Both apply with ``patch -p1`` or
-``git apply`` at the top of a copy of the tree. ``mutants.tsv`` lists the
-mutants of the changed RTL lines.
+model, the probes and the unit benches. Both apply with no fuzz and no
+offset, with ``patch -p1`` or ``git apply`` at the top of a copy of the
+tree. ``mutants.tsv`` lists the mutants of the changed RTL lines.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ mutants of the changed RTL lines.
      - 3
      - 40
    * - ``tb/`` and ``tests/``
-     - 690
+     - 695
      - 11
      -
 
@@ -56,7 +56,8 @@ mutants of the changed RTL lines.
 them (holding registers, generator and window output), and ``u_win_queue``
 the flag of a lead or lag in stages R, S and C and the 13-bit bound of the
 clamp. Synthesis of the three units alone, with the project's unit target on
-the patched copy and the constraints beside it, gives the same 40 registers:
+the RTL of release 1.4 and on its patched copy and the constraints beside it,
+gives the same 40 registers:
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +114,9 @@ Targets
 Results
 -------
 
-The runs below were made with the patches of commit 28732dd, the simulator
-on four threads. ``make eco-bench`` and ``make eco-trace`` passed.
+The runs below were made on the mended RTL with the patches of commit
+ff62029, the simulator on four threads. ``make eco-bench`` passed in 567 s
+and ``make eco-trace`` in 551 s.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +127,8 @@ on four threads. ``make eco-bench`` and ``make eco-trace`` passed.
      - Result
    * - the 12 existing runs, ``VALVE_TIMING`` 0
      - all pass
-     - figures 518, 41 and 5, as release 1.4; all 12 output traces
-       identical to release 1.4's (``make eco-trace``)
+     - figures 518, 102 and 5, as without the patches; all 12 output
+       traces identical to those of ``rtl/`` (``make eco-trace``)
    * - ``valve_timing``
      - 768
      - lead and lag at 0, 1 and 7, the late test, a start two lines after
@@ -144,14 +146,18 @@ on four threads. ``make eco-bench`` and ``make eco-trace`` passed.
      - every object whole with one value, the old values first
    * - probes of ``valve_collide``
      - 4 kinds
-     - The write met the sixth object's record load, the cycle before the
-       fifth object's and the issue of the ninth object's close. In the
-       fourth line it fell in the 16th object's windows, 1 cycle after the
-       record load of a speck past the budget. Each object took the value
+     - The first write met the sixth object's record load. The second met
+       the cycle before the fifth object's load and the issue of the
+       seventh object's close, since each close was issued in the cycle
+       before the record load of the object two ahead of it. The third,
+       aimed at a close issue, came 1 cycle before the eighth object's
+       issue and met none. The fourth came 4 cycles after the 16th object's
+       record load, during its windows, and in the cycle before the load of
+       the first speck past the budget. Each object took the value
        specified.
    * - ``workload`` and ``latency`` with ``VALVE_TIMING`` 0x305
      - all pass
-     - figures 518, 41 and 5
+     - figures 518, 102 and 5
    * - collide probes and the ten unit benches
      - all pass
      - the unit bench of the register file writes 0xFFFFF305 to 0x0A in its
@@ -160,8 +166,8 @@ on four threads. ``make eco-bench`` and ``make eco-trace`` passed.
 Tests that fail
 ~~~~~~~~~~~~~~~
 
-Each new test was run once on a copy of the patched RTL broken on purpose,
-and failed. The copies were not kept.
+Each new test was run once on a copy of the patched RTL of release 1.4
+broken on purpose, and failed. The copies were not kept.
 
 .. list-table::
    :header-rows: 1
@@ -219,12 +225,16 @@ object fires whole. Only the probes tell which object took which value.
 Mutants
 ~~~~~~~
 
-``make eco-mutants`` caught all 26 mutants of ``mutants.tsv``. A first run,
-before the collide run wrote a lead and before its line with specks past the
-budget, caught 23. The three that survived then (``generator_lead``,
-``next_lead``, ``next_lag``) are caught by those two additions. A mutant
-counts as caught when a run fails. The four runs are made on every mutant,
-and the probes and the unit bench only when they pass.
+``make eco-mutants`` caught all 26 mutants of ``mutants.tsv`` in 3,918 s.
+A first run, before the collide run wrote a lead and before its line with
+specks past the budget, caught 23. The three that survived then
+(``generator_lead``, ``next_lead``, ``next_lag``) are caught by those two
+additions. ``next_lead`` and ``next_lag`` fail only in the specks' line,
+and only while its write falls during the 16th object's windows. With the
+write 6 cycles after that object's record load, the run passes on both and
+only the probes fail. A mutant counts as caught when a run fails. The four
+runs are made on every mutant, and the probes and the unit bench only when
+they pass.
 
 .. list-table::
    :header-rows: 1
@@ -375,6 +385,6 @@ margin, and the clamp in the coalesce step), its sign-off, its bus report
 for the 6 new bits of the window stream, nor the new scan chain lengths. The
 netlist tests were not run: the gate-level bench, the equivalence of a
 netlist with the patched RTL, the scan shift with new patterns and the
-four-state reset check. The patched RTL was synthesized only by unit, as
-above. The wiring lines of ``ejs_core`` were left out of the mutants, since
+four-state reset check. The patched RTL was synthesized only by unit, on
+release 1.4 as above, and not again on the mended RTL. The wiring lines of ``ejs_core`` were left out of the mutants, since
 a swapped or missing connection there acts as a mutant of the line it feeds.
