@@ -1527,8 +1527,9 @@ Release 1.5 serves valves that open and close more slowly than those of
 release 1.4. Each fire window of an ejected object opens a few lines earlier
 and closes a few lines later, by the lead and the lag held in
 ``VALVE_TIMING`` (0x0A, Interface, section Registers). Release 1.5 is a
-functional ECO on the routed layout of release 1.4. The RTL in the tree
-stays as it is, and the change is carried as a patch on it.
+functional ECO on the routed layout of the RTL in the tree, that of run R58
+with the mended close issue rule, line age and close stamp. The RTL in the
+tree stays as it is, and the change is carried as a patch on it.
 
 An object takes the lead *a* (bits [2:0]) and the lag *b* (bits [10:8]) once,
 in the cycle in which ``u_obj_decide`` loads its close record. This is the

@@ -379,7 +379,8 @@ they pass.
 Not done
 --------
 
-The physical ECO on the routed layout of release 1.4 was not made, and so
+The physical ECO on the routed layout of the RTL in the tree (run R58) was
+not made, and so
 neither its timing (the window stream's stage within the 0.25 ns setup
 margin, and the clamp in the coalesce step), its sign-off, its bus report
 for the 6 new bits of the window stream, nor the new scan chain lengths. The
