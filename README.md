@@ -36,7 +36,8 @@ and only the listed rows open; its own checks gave the same verdicts as R58's
 (`r59_signoff.txt`). Release 1.4 (commit c67375c, runs R56 and R57) is the
 last release; `runs/releases.rst` records every release. The valve lead and
 lag of release 1.5 stand as patches in `eco/`, which apply to the mended
-RTL; their physical ECO and sign-off are not built yet (`eco/README.rst`).
+RTL and pass `make eco-bench` and `make eco-trace`, with 26 of 26 mutants
+caught; their physical ECO and sign-off are not built yet (`eco/README.rst`).
 
 ## Targets and results
 
@@ -115,7 +116,8 @@ RTL; their physical ECO and sign-off are not built yet (`eco/README.rst`).
   (13 lines alike), the search for each pad's port registers in
   `flow/place.tcl` and `flow/eco.tcl` (8 lines), and the walk below a net
   through its buffers in `flow/cts.tcl` and `flow/place.tcl` (8 lines by
-  shape), left as the release layout was built with them.
+  shape), left as the release layout was built with them. In the testbench
+  the stale run's fast strobes repeat 11 lines of the wrap run's.
 
 ## Building and testing
 
