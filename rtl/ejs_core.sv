@@ -69,6 +69,10 @@ module ejs_core (
   logic        extract_active;
   logic        extract_waiting;
   logic        extract_held;
+  logic        front_open;
+  logic [10:0] front_line;
+  logic        front_stale;
+  logic [11:0] front_start;
   logic        accum_active;
   logic [10:0] accum_line;
 
@@ -217,6 +221,10 @@ module ejs_core (
     .extract_active(extract_active),
     .extract_waiting(extract_waiting),
     .extract_held(extract_held),
+    .front_open(front_open),
+    .front_line(front_line),
+    .front_stale(front_stale),
+    .front_start(front_start),
     .ev_beat_lost(ev_beat_lost),
     .beats_lost_add(beats_lost_add),
     .ev_run_dropped(ev_run_dropped)
@@ -245,6 +253,10 @@ module ejs_core (
     .extract_active(extract_active),
     .extract_waiting(extract_waiting),
     .extract_held(extract_held),
+    .front_open(front_open),
+    .front_line(front_line),
+    .front_stale(front_stale),
+    .front_start(front_start),
     .backlog_high(backlog_high),
     .backlog_near(backlog_near),
     .budget_spent(decide_budget == 9'd0),

@@ -23,6 +23,10 @@ module run_extract (
   output logic        extract_active,
   output logic        extract_waiting,
   output logic        extract_held,
+  output logic        front_open,
+  output logic [10:0] front_line,
+  output logic        front_stale,
+  output logic [11:0] front_start,
   output logic        ev_beat_lost,
   output logic [9:0]  beats_lost_add,
   output logic        ev_run_dropped
@@ -538,6 +542,28 @@ module run_extract (
       beats_lost_add <= lost_head ? lost_before : lost_after;
     end
   end
+
+  // Frontier of the open line
+  // Every token of the open line still to come starts at or right of front_start, so the labeler can
+  // pass the previous line's runs left of it before the tokens arrive. The frontier is registered,
+  // and a frontier one cycle old is still safe because it only grows within a line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_open <= 1'b0;
+      front_start <= 12'd0;
+    end else begin
+      front_open <= line_open & pipe_ready;
+      if (run_open) begin
+        front_start <= {1'b0, run_start};
+      end else if (held_valid) begin
+        front_start <= {1'b0, held_index, 2'd0};
+      end else begin
+        front_start <= {{1'b0, last_index} + 10'd1, 2'd0};
+      end
+    end
+  end
+  assign front_line = line_number;
+  assign front_stale = line_stale;
 
   assign extract_active = tok_valid | (held_valid & ~dropping);
   assign extract_waiting = beat_ready & ~beat_valid;

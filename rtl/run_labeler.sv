@@ -24,6 +24,10 @@ module run_labeler
   input  logic        extract_active,
   input  logic        extract_waiting,
   input  logic        extract_held,
+  input  logic        front_open,
+  input  logic [10:0] front_line,
+  input  logic        front_stale,
+  input  logic [11:0] front_start,
   input  logic        backlog_high,
   input  logic        backlog_near,
   input  logic        budget_spent,
@@ -87,6 +91,10 @@ module run_labeler
   logic [10:0] c_end;
   logic        c_has_label;
   logic [7:0]  c_label;
+  logic        front_idle;
+  logic        ahead_pass;
+  logic [10:0] start_line;
+  logic        start_stale;
 
   // Line state
   logic        line_open;
@@ -224,9 +232,11 @@ module run_labeler
   logic        close_detect;
   logic        release_expected;
   logic [10:0] close_line;
-  logic [15:0] close_found_time;
+  logic [11:0] close_found_time;
+  logic        close_found_old;
   logic [10:0] queued_line;
-  logic [15:0] queued_found_time;
+  logic [11:0] queued_found_time;
+  logic        queued_found_old;
   logic        close_stale;
   logic        queued_stale;
   logic        pending_empty;
@@ -241,6 +251,10 @@ module run_labeler
   logic        record_room;
   logic        record_any;
   logic        detect_found;
+  logic        room_need;
+  logic        map_shed;
+  logic        pending_drop;
+  logic        issue_mark;
 
   // Walk step
   logic        p_here;
@@ -306,14 +320,22 @@ module run_labeler
   logic        busy_done;
   logic [11:0] busy_result;
   logic        report_pending;
-  logic [15:0] cycle_time;
-  logic [15:0] tick_time [TICK_DEPTH];
+  logic [11:0] cycle_time;
+  logic [11:0] tick_time [TICK_DEPTH];
+  logic [TICK_DEPTH-1:0] tick_old;
+  logic [TICK_DEPTH-1:0] tick_old_now;
   logic [TICK_DEPTH-1:0] tick_clk;
   logic [10:0] line_age;
-  logic [15:0] line_tick_time;
-  logic [15:0] report_tick_time;
-  logic [15:0] elapsed_raw;
-  logic [15:0] close_wait_raw;
+  logic [11:0] line_tick_time;
+  logic        line_tick_old;
+  logic        line_tick_old_now;
+  logic [11:0] report_tick_time;
+  logic        report_tick_old;
+  logic        report_tick_old_now;
+  logic        close_found_old_now;
+  logic        queued_found_old_now;
+  logic [11:0] elapsed_raw;
+  logic [11:0] close_wait_raw;
   logic        close_wait_pending;
   logic        report_now;
   logic [11:0] report_busy;
@@ -376,7 +398,7 @@ module run_labeler
 
   // Select the current run
   assign c_valid = token_count != 2'd0;
-  assign c_is_end = token_kind[0];
+  assign c_is_end = c_valid && token_kind[0];
   assign c_line = token_line[0];
   assign c_stale = token_stale[0];
   assign c_start = token_start[0];
@@ -384,12 +406,23 @@ module run_labeler
   assign tok_ready = label_pool_ready && (token_count != 2'd2);
   assign token_write = tok_valid & tok_ready;
 
-  // Check line numbering at the first token of a line
+  // Open a line at its first token, or earlier once the extractor has opened it
+  // With no token at hand or on its way, the extractor's open line is the next one the labeler takes,
+  // and its frontier tells which previous runs no token still to come can touch.
+  assign front_idle = front_open && !c_valid && !tok_valid;
+  assign start_line = c_valid ? c_line : front_line;
+  assign start_stale = c_valid ? c_stale : front_stale;
+
+  // Check line numbering at the start of a line
   // A stale previous line is never continued, however its number compares.
-  assign line_gap = !prev_valid || (c_line != expected_line) || prev_stale;
+  assign line_gap = !prev_valid || (start_line != expected_line) || prev_stale;
   assign prev_left_now = line_open ? prev_left : (line_gap ? 9'd0 : prev_total);
   assign prev_done_now = prev_left_now == 9'd0;
-  assign line_start = !line_open && c_valid && label_pool_ready;
+  assign line_start = !line_open && (c_valid || front_idle) && label_pool_ready;
+
+  // Pass a previous run that lies left of the frontier while no token waits
+  assign ahead_pass = front_idle && line_open && p_here && (prev_count != 2'd0)
+                      && (({1'b0, p_end[0]} + 12'd1) < front_start);
   assign flush = (line_start && line_gap) || tail_skip;
 
   // Compare the current run with the head previous run
@@ -416,7 +449,9 @@ module run_labeler
     step_final_c = 1'b0;
     step_overlap = 1'b0;
     step_line_end = 1'b0;
-    if (c_is_end) begin
+    if (!c_valid) begin
+      step_adv_p = 1'b1;
+    end else if (c_is_end) begin
       if (p_here) begin
         step_adv_p = 1'b1;
       end else begin
@@ -486,7 +521,7 @@ module run_labeler
   always_comb begin
     step_stall = 1'b0;
     step_close_held = 1'b0;
-    if (!label_pool_ready || !c_valid) begin
+    if (!label_pool_ready || !(c_valid || ahead_pass)) begin
       step_stall = 1'b1;
     end else if (close_issue) begin
       step_stall = 1'b1;
@@ -498,7 +533,7 @@ module run_labeler
     end else if (walk_op && !op_slot_free) begin
       step_stall = 1'b1;
       step_close_held = op_kind == OP_CLOSE;
-    end else if (close_early && !record_room) begin
+    end else if (close_early && !record_room && !map_shed) begin
       // The maps have no room only while both hold an earlier walk, and then the close cannot go
       // straight out either, so the stall does not wait for that choice
       step_stall = 1'b1;
@@ -507,7 +542,7 @@ module run_labeler
       step_stall = 1'b1;
     end else if (step_line_end && (!line_open || !detected)) begin
       step_stall = 1'b1;
-      step_close_held = line_open && (prev_left == 9'd0) && !detected && detect_found && !record_room;
+      step_close_held = line_open && (prev_left == 9'd0) && !detected && detect_found && !record_room && !map_shed;
     end
   end
   assign step = !step_stall;
@@ -554,7 +589,8 @@ module run_labeler
   // obj_accum holds each close until obj_decide can take it, and the operation path holds at most six
   // closes between the issue and the take. While a token waits, closes leave every other cycle to
   // the walk.
-  assign close_issue = label_pool_ready && close_next_valid && (close_count != 3'd6) && !(close_recent && c_valid)
+  assign close_issue = label_pool_ready && close_next_valid && (close_count != 3'd6)
+                       && !(close_recent && (c_valid || ahead_pass))
                        && op_slot_free && close_allowed_q && close_room
                        && ((close_next_label != RESERVED_LABEL) || close_pending[RESERVED_LABEL]);
 
@@ -563,14 +599,21 @@ module run_labeler
   // decision time of each object ahead, up to 32 cycles. So at most two closes that may send windows
   // are in flight before their read, one once the pixel FIFO holds 48 beats, and none at all from the
   // backlog limit, so that the wait never fills the FIFO. A close issued while the window budget is
-  // spent is marked and sends no window, so it costs the runs one cycle and is not counted. The walk
-  // waits for map room only while both maps hold earlier walks, and the closes then go whatever the
-  // backlog, because nothing else can drain the FIFO.
-  assign room_wait = (label_pool_ready && c_valid && !(line_open && c_is_end && p_here) && !(p_here && prev_count == 2'd0)
-                      && !(walk_op && !op_slot_free) && close_early && !record_room)
+  // spent, or from a map given up below, is marked and sends no window, so it costs the runs one cycle
+  // and is not counted.
+  assign issue_mark = close_mark || pending_drop;
+  assign close_room = !backlog_high
+                      && (issue_mark || (window_flight == 2'd0) || ((window_flight == 2'd1) && !backlog_near));
+
+  // Give up the older walks' closes when the walk needs map room at the backlog limit
+  // The walk waits for map room only while both maps hold earlier walks. Below the limit their closes
+  // go as above and the wait ends when the older map is empty. At the limit no close goes, so the
+  // queued map is folded into the pending map, whose closes then all go out marked, as the window
+  // budget drops objects, and the current walk takes the queued map at once.
+  assign room_need = (label_pool_ready && (c_valid || ahead_pass) && !(line_open && c_is_end && p_here)
+                      && !(p_here && prev_count == 2'd0) && !(walk_op && !op_slot_free) && close_early && !record_room)
                      || (line_open && (prev_left == 9'd0) && !detected && detect_found && !record_room);
-  assign close_room = (!backlog_high || room_wait)
-                      && (close_mark || (window_flight == 2'd0) || ((window_flight == 2'd1) && !backlog_near));
+  assign map_shed = room_need && backlog_high;
 
   // Collect the closes of the walk into the pending map, or behind it into the queued map. A map takes
   // closes of the current walk only while it is empty or already holds that walk, so closes of an
@@ -585,7 +628,7 @@ module run_labeler
   // Find the closes that the walk has not yet found once every previous run has been passed
   assign detect_set = live_prev & ~live_cur;
   assign detect_found = detect_set != 256'd0;
-  assign close_detect = line_open && (prev_left == 9'd0) && !detected && (record_room || !detect_found)
+  assign close_detect = line_open && (prev_left == 9'd0) && !detected && (record_room || map_shed || !detect_found)
                         && !(step && step_exhaust);
 
   always_comb begin
@@ -596,7 +639,10 @@ module run_labeler
     record_any = (close_detect && detect_found) || (step && close_record);
     pending_next = close_promote ? close_queued : close_pending;
     queued_next = close_promote ? 256'd0 : close_queued;
-    if (take_pending) begin
+    if (map_shed) begin
+      pending_next = close_pending | close_queued;
+      queued_next = record_set;
+    end else if (take_pending) begin
       pending_next = pending_next | record_set;
     end else begin
       queued_next = queued_next | record_set;
@@ -629,7 +675,7 @@ module run_labeler
       next_op_valid = 1'b1;
       next_op_kind = OP_CLOSE;
       next_op_label = close_next_label;
-      next_op_new = close_mark;
+      next_op_new = issue_mark;
       next_op_stale = close_stale;
       next_op_line = close_line;
     end else if (step && close_direct) begin
@@ -1113,7 +1159,7 @@ module run_labeler
 
       if (line_start) begin
         line_open <= 1'b1;
-        cur_line <= c_line;
+        cur_line <= start_line;
       end
       if (step || line_start) begin
         prev_left <= prev_left_now - {8'd0, step && step_adv_p};
@@ -1162,7 +1208,7 @@ module run_labeler
       prev_stale <= 1'b0;
     end else begin
       if (line_start) begin
-        cur_stale <= c_stale || line_age[10];
+        cur_stale <= start_stale || line_age[10];
       end else if (cur_aged) begin
         cur_stale <= 1'b1;
       end
@@ -1294,10 +1340,13 @@ module run_labeler
       close_mark <= 1'b0;
       window_flight <= 2'd0;
       close_line <= 11'd0;
-      close_found_time <= 16'd0;
+      close_found_time <= 12'd0;
+      close_found_old <= 1'b0;
       queued_line <= 11'd0;
-      queued_found_time <= 16'd0;
+      queued_found_time <= 12'd0;
+      queued_found_old <= 1'b0;
       pending_current <= 1'b0;
+      pending_drop <= 1'b0;
       queued_current <= 1'b0;
       old_flight <= 3'd0;
     end else begin
@@ -1316,7 +1365,7 @@ module run_labeler
       close_recent <= close_issue;
       close_allowed_q <= close_allowed;
       close_mark <= budget_spent;
-      window_flight <= window_flight + {1'b0, (close_issue || (step && close_direct)) && !close_mark}
+      window_flight <= window_flight + {1'b0, (close_issue && !issue_mark) || (step && close_direct && !close_mark)}
                        - {1'b0, close_read};
       close_count <= close_count + {2'd0, close_issue || (step && close_direct)} - {2'd0, close_taken};
       if (step && step_line_end) begin
@@ -1327,24 +1376,41 @@ module run_labeler
       end
 
       // Follow which walk each map holds, with its close line and the time of its first close
+      close_found_old <= close_found_old_now;
+      queued_found_old <= queued_found_old_now;
       if (close_promote) begin
         close_line <= queued_line;
         close_found_time <= queued_found_time;
+        close_found_old <= queued_found_old_now;
         pending_current <= queued_current;
         queued_current <= 1'b0;
       end
-      if (record_any && take_pending) begin
+      if (map_shed) begin
+        queued_current <= record_any;
+        queued_line <= prev_line;
+        queued_found_time <= cycle_time;
+        queued_found_old <= 1'b0;
+      end else if (record_any && take_pending) begin
         pending_current <= 1'b1;
         if (!close_promote && pending_empty) begin
           close_line <= prev_line;
           close_found_time <= cycle_time;
+          close_found_old <= 1'b0;
         end
       end else if (record_any) begin
         queued_current <= 1'b1;
         if (close_promote || queued_empty) begin
           queued_line <= prev_line;
           queued_found_time <= cycle_time;
+          queued_found_old <= 1'b0;
         end
+      end
+
+      // Keep the pending map given up until it is empty
+      if (map_shed) begin
+        pending_drop <= 1'b1;
+      end else if (pending_empty) begin
+        pending_drop <= 1'b0;
       end
       if (step && step_line_end) begin
         pending_current <= 1'b0;
@@ -1364,29 +1430,50 @@ module run_labeler
 
     always_ff @(posedge tick_clk[i] or negedge rst_n) begin
       if (!rst_n) begin
-        tick_time[i] <= 16'd0;
+        tick_time[i] <= 12'd0;
       end else begin
         tick_time[i] <= cycle_time;
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tick_old[i] <= 1'b0;
+      end else if (line_tick && line_now[1:0] == 2'(i)) begin
+        tick_old[i] <= 1'b0;
+      end else begin
+        tick_old[i] <= tick_old_now[i];
+      end
+    end
   end
 
-  assign line_age = line_now - c_line;
+  assign line_age = line_now - start_line;
+
+  // Age every held time stamp
+  // The stamps keep 12 bits, and the figures stop at 4,095 cycles. A stamp is marked old in the cycle
+  // in which its age reaches 4,095, which cycle_now shows one cycle ahead of cycle_time, so a line or
+  // a close held for any length of time reads 4,095 and never a wrapped difference.
+  for (genvar i = 0; i < TICK_DEPTH; i++) begin : g_tick_age
+    assign tick_old_now[i] = tick_old[i] || (cycle_now[11:0] == tick_time[i]);
+  end
+  assign line_tick_old_now = line_tick_old || (cycle_now[11:0] == line_tick_time);
+  assign report_tick_old_now = report_tick_old || (cycle_now[11:0] == report_tick_time);
+  assign close_found_old_now = close_found_old || (cycle_now[11:0] == close_found_time);
+  assign queued_found_old_now = queued_found_old || (cycle_now[11:0] == queued_found_time);
 
   // Events and performance figures. Every time stamp of the figures is taken from cycle_now one
   // cycle late, which leaves the differences as they are and keeps the port off the subtractors.
-  // The differences are saturated one cycle after they are formed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_label_exhausted <= 1'b0;
-      cycle_time <= 16'd0;
+      cycle_time <= 12'd0;
       close_wait_pending <= 1'b0;
-      close_wait_raw <= 16'd0;
+      close_wait_raw <= 12'd0;
       perf_close_wait_valid <= 1'b0;
       perf_close_wait <= 12'd0;
       report_now <= 1'b0;
       report_busy <= 12'd0;
-      elapsed_raw <= 16'd0;
+      elapsed_raw <= 12'd0;
       perf_line_valid <= 1'b0;
       perf_line_busy <= 12'd0;
       perf_line_elapsed <= 12'd0;
@@ -1402,28 +1489,33 @@ module run_labeler
       busy_reported <= 1'b0;
       busy_result <= 12'd0;
       report_pending <= 1'b0;
-      line_tick_time <= 16'd0;
-      report_tick_time <= 16'd0;
+      line_tick_time <= 12'd0;
+      line_tick_old <= 1'b0;
+      report_tick_time <= 12'd0;
+      report_tick_old <= 1'b0;
     end else begin
       ev_label_exhausted <= step && step_exhaust;
-      cycle_time <= cycle_now;
+      cycle_time <= cycle_now[11:0];
+      line_tick_old <= line_tick_old_now;
+      report_tick_old <= report_tick_old_now;
 
       // Time each close from its detection
       close_wait_pending <= close_issue;
       if (close_issue) begin
-        close_wait_raw <= cycle_time - close_found_time;
+        close_wait_raw <= close_found_old_now ? 12'hFFF : cycle_time - close_found_time;
       end
       perf_close_wait_valid <= close_wait_pending;
       if (close_wait_pending) begin
-        perf_close_wait <= (close_wait_raw > 16'd4095) ? 12'hFFF : close_wait_raw[11:0];
+        perf_close_wait <= close_wait_raw;
       end
 
       // Time the line from the strobe of its own period
       // A line whose period lies four or more strobes back has lost its stamp, and at the 10 us
-      // line period it is already older than the figure's 4,095 cycles, so it starts that far back.
+      // line period it is already older than the figure's 4,095 cycles, so it starts as old.
       // A line that the extractor marked stale may read a small age modulo 2,048 and is taken as old.
       if (line_start) begin
-        line_tick_time <= (line_age < 11'(TICK_DEPTH) && !c_stale) ? tick_time[c_line[1:0]] : cycle_time - 16'd4095;
+        line_tick_time <= tick_time[start_line[1:0]];
+        line_tick_old <= (line_age >= 11'(TICK_DEPTH)) || start_stale || tick_old_now[start_line[1:0]];
       end
 
       // Count busy cycles from the first beat until the pair has finished the line. Closes wait on
@@ -1483,6 +1575,7 @@ module run_labeler
       if (step && step_line_end) begin
         report_pending <= 1'b1;
         report_tick_time <= line_tick_time;
+        report_tick_old <= line_tick_old_now;
         if (report_pending) begin
           busy_result_valid <= 1'b0;
           report_now <= 1'b1;
@@ -1490,7 +1583,7 @@ module run_labeler
           if (!busy_result_valid && busy_counting && !busy_done) begin
             busy_reported <= 1'b1;
           end
-          elapsed_raw <= cycle_time - report_tick_time;
+          elapsed_raw <= report_tick_old_now ? 12'hFFF : cycle_time - report_tick_time;
         end
       end else if (report_pending && busy_result_valid && !old_waiting && (old_flight == 3'd0)
                    && (decide_idle || (close_count != 3'd0))) begin
@@ -1498,12 +1591,12 @@ module run_labeler
         busy_result_valid <= 1'b0;
         report_now <= 1'b1;
         report_busy <= busy_result;
-        elapsed_raw <= cycle_time - report_tick_time;
+        elapsed_raw <= report_tick_old_now ? 12'hFFF : cycle_time - report_tick_time;
       end
       perf_line_valid <= report_now;
       if (report_now) begin
         perf_line_busy <= report_busy;
-        perf_line_elapsed <= (elapsed_raw > 16'd4095) ? 12'hFFF : elapsed_raw[11:0];
+        perf_line_elapsed <= elapsed_raw;
       end
     end
   end
