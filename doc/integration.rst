@@ -538,9 +538,10 @@ Known limits
      - specification, sections Pixel FIFO depth and the run-density
        envelope, and Labels (Exhaustion)
    * - If the closes of a line still wait when the line after next finds
-       a close, and the pixel FIFO then holds 64 beats or more, the walk
-       stands until the older closes have gone out one at a time. Beats can
-       be lost, and no bound is given for this case.
+       a close, and the pixel FIFO then holds 64 beats or more, the closes
+       of the earlier lines that still wait are dropped whole. They count as
+       closed, their windows count in ``WINDOWS_DROPPED`` and set
+       ``STATUS.window_overflow``, and the line keeps its beats.
      - specification, sections Close issue and rate, and Worst line
    * - A line whose own strobe lies four or more strobes back when its
        labeling starts reads ``LINE_ELAPSED`` 4,095. Only a pixel reset held

@@ -381,7 +381,8 @@ ring, pixel and pipeline resets keep every register.
      - ``WINDOWS_DROPPED``
      - RO
      - 0
-     - [15:0] ninth windows and windows of budget-dropped objects
+     - [15:0] ninth windows, and windows of objects dropped by the window
+       budget or given up at the backlog limit
    * - 0x18
      - ``OVERSIZE_COUNT``
      - RO
@@ -442,7 +443,8 @@ when its first run reaches the labeler after later strobes. A line that ends onl
 line's first beat, because it has fewer than 512 beats or was cut by a pixel
 reset, therefore reads more than one line period. ``LINE_BUSY``,
 ``LINE_ELAPSED`` and ``CLOSE_WAIT`` stop at 4,095 and ``CLOSE_LATENCY`` at
-255.
+255, and a line or close held for any length of time, over any pause of the
+link, reads 4,095.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +468,8 @@ reset, therefore reads more than one line period. ``LINE_BUSY``,
    * - ``CLOSE_WAIT``
      - From the walk finding a close until the labeler issues it, counted
        for closes that wait in a close map from the first close the map
-       took for that walk
+       took for that walk, or for the older walk when the closes of two
+       walks were given up together
    * - ``QUEUE_RMW``
      - From a queue operation's read to its write-back, sampled only by an
        operation that writes back: an insert that is not late, or a scan

@@ -624,7 +624,9 @@ Normal operation of one line runs as follows.
    one per cycle. A run carries its line, start, end and class counts.
 4. ``u_run_labeler`` walks the previous line's runs (read from one run RAM)
    beside the incoming runs, stores the incoming runs in the other, and
-   labels each run. ``u_obj_accum`` updates the label's record.
+   labels each run. While it has no run at hand, it passes the previous runs
+   that the extraction has moved beyond. ``u_obj_accum`` updates the label's
+   record.
 5. A label of the previous line that no run of the line continues closes as
    the walk passes its last previous-line run. The closes are issued one by one,
    ``u_obj_accum`` reads each record when ``u_obj_decide`` can take it, and
@@ -706,9 +708,28 @@ cycle, and a label that continues costs one read and one write, so the
 accumulator absorbs one run per two cycles at worst. A run that opens a new
 object costs one write. ``u_run_labeler`` holds one waiting token, so
 ``u_run_extract`` takes run-free beats while earlier runs are still worked on.
-When the line-end token reaches the labeler, the previous-line runs that the
-walk has not yet passed can touch no run of the line, so the labeler drops
-them in one cycle instead of stepping through them.
+A line opens in the labeler when ``u_run_extract`` opens it at its first beat,
+not at its first token. ``u_run_extract`` reports the open line with
+``front_open`` and ``front_line``, and with ``front_start`` the lowest pixel at
+which any of its runs still to come can start (the start of the run being
+built, or else the first pixel of the beat it holds or of the beat after its
+last one). While the labeler has no token, and none is on its way, it passes
+each previous-line run that ends more than one pixel left of ``front_start``,
+one a cycle, since no run still to come can touch it. The walk over the
+previous runs thus keeps pace with the beats, and a run late in a line finds
+every previous run left of it already passed. Such a pass closes and releases
+labels exactly as a pass at a run does. The frontier is registered, one cycle
+old, which is safe because it only grows within a line. When the line-end
+token reaches the labeler, the previous-line runs that the walk has not yet
+passed can touch no run of the line, so the labeler drops them in one cycle
+instead of stepping through them.
+
+After a line's last beat, the labeler therefore has left only the runs and
+beats that the FIFO and the extractor still hold, the previous runs that
+touch them, and the previous runs that lie within four pixels of the
+frontier of that moment. The work of a line that does not reach the FIFO
+bound ends well before the next line can begin, 50 ns after the next strobe,
+and a late line's walk no longer runs into the next line.
 
 ``LINE_BUSY`` counts the cycles from a line's first beat until the labeler
 and the accumulator have finished its runs and merges. Until the line-end
@@ -770,8 +791,15 @@ detection). They are the roots whose last run the tail skip dropped, label
 There are two maps, pending and queued, each with the line number of its
 closes and the time its first close was set. A close of the current walk
 goes into pending when pending is empty or already holds the current walk,
-else into queued under the same rule. If neither can take it, the step
-waits. The walk-end detection needs no room when it finds nothing. When
+else into queued under the same rule. If neither can take it, both maps
+hold earlier walks, and the step waits while the FIFO fill is below
+``PIX_BACKLOG_LIMIT``. Once the fill reaches that limit, the labeler gives
+up the older walks' closes: the queued map is folded into the pending map,
+every close of the pending map then goes out marked at its issue, as a close
+issued while the window budget is spent, and the current walk takes the
+queued map in the same cycle. Those objects are counted as closed and
+dropped whole, and their windows count in ``WINDOWS_DROPPED``. The walk-end
+detection needs no room when it finds nothing. When
 pending is empty, queued moves into it. A priority encoder over pending
 feeds the issue. The label being issued is masked at the encoder input, so
 closes can go out in consecutive cycles. While a token waits for the walk, a
@@ -801,17 +829,12 @@ windows and have not yet been read (``u_obj_accum`` reports each read on
 The rule holds for the closes of every walk, whether they are sent straight
 from the walk or from a map. A close issued while the window budget of the
 line period is spent is marked at its issue (``op_new``), sends no window and
-is not counted. A walk waits for map room only while both maps hold earlier
-walks, and the closes of the older map then go whatever the fill, because
-nothing else lets the walk and the FIFO move on.
-
-This case is not bounded, and it can lose beats. Both maps hold earlier
-walks only when a walk's closes still wait as the walk two lines later
-finds a close, that is when the close stream of a line runs past the end of
-the next line (section Worst line). If the fill is then 64 beats or more, the
-walk stands until the older map is empty, with one close that may send
-windows unread at a time. A map of many closes takes longer than the 80
-cycles of room above 64 beats, and the FIFO overflows.
+is not counted. A walk that waits for map room waits only below 64 beats,
+while the closes of the older map go by the rule above, so the wait never
+holds the runs past what the FIFO can absorb. Both maps hold earlier walks
+only when a walk's closes still wait as the walk two lines later finds a
+close, that is when the close stream of a line runs past the end of the next
+line (section Worst line).
 
 Between its issue and ``u_obj_decide``, a close passes the operation
 register, the accumulator's two-entry queue, two read stages and the close
@@ -995,8 +1018,9 @@ closes at most 6. Two closes issued below 48 beats hold the runs for at most
 about 78 cycles, which leaves at most 47 + 3 + 78/1.429 = 105 beats, and one
 issued below 64 beats for at most about 46 cycles, which leaves at most
 63 + 3 + 46/1.429 = 98 beats. The closes alone thus never fill the FIFO past
-its 123 beats, and from 64 beats they add nothing more, except while a walk
-waits for map room (section Close issue and rate).
+its 123 beats, and from 64 beats they add nothing more. A walk that waits
+for map room gives up the older walks' closes at 64 beats (section Close
+issue and rate), so that wait adds nothing beyond it either.
 
 From 64 beats a line has 123 - 64 - 3 = 56 beats of room, which is 80 cycles
 of beats. While the fill is at or above that limit, a run that needs a label
@@ -2078,6 +2102,11 @@ Every overflow drops work in a defined way, counts it, and sets a sticky
      - ``LATE_WINDOWS``, ``late_window``
    * - window line budget (256 per line period)
      - An object whose windows would pass the budget is dropped whole.
+     - ``WINDOWS_DROPPED`` (by its windows), ``window_overflow``
+   * - close map room at the backlog limit (a walk needs room while both
+       maps hold earlier walks and the FIFO holds 64 beats or more)
+     - Every close of the earlier walks that still waits goes out marked,
+       and its object is dropped whole as by the window budget.
      - ``WINDOWS_DROPPED`` (by its windows), ``window_overflow``
    * - oversize by width or height
      - The object is not ejected.

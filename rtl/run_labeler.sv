@@ -637,12 +637,9 @@ module run_labeler
       record_set[p_root[0]] = 1'b1;
     end
     record_any = (close_detect && detect_found) || (step && close_record);
-    pending_next = close_promote ? close_queued : close_pending;
-    queued_next = close_promote ? 256'd0 : close_queued;
-    if (map_shed) begin
-      pending_next = close_pending | close_queued;
-      queued_next = record_set;
-    end else if (take_pending) begin
+    pending_next = (close_promote ? 256'd0 : close_pending) | ((close_promote || map_shed) ? close_queued : 256'd0);
+    queued_next = (close_promote || map_shed) ? 256'd0 : close_queued;
+    if (take_pending) begin
       pending_next = pending_next | record_set;
     end else begin
       queued_next = queued_next | record_set;
