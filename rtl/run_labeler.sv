@@ -601,7 +601,9 @@ module run_labeler
   // backlog limit, so that the wait never fills the FIFO. A close issued while the window budget is
   // spent, or from a map given up below, is marked and sends no window, so it costs the runs one cycle
   // and is not counted.
-  assign issue_mark = close_mark || pending_drop;
+  // The given-up flag clears a cycle after the pending map empties, and a close can go straight from
+  // the walk in that cycle unmarked, so the flag counts only while the map holds closes.
+  assign issue_mark = close_mark || (pending_drop && !pending_empty);
   assign close_room = !backlog_high
                       && (issue_mark || (window_flight == 2'd0) || ((window_flight == 2'd1) && !backlog_near));
 
