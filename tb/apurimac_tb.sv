@@ -991,6 +991,14 @@ module apurimac_tb;
       bottom.fill(128 * j + 3, 128 * j + 120, 2);
       if (early_closes) after.fill(128 * j + 124, 128 * j + 124, 3);
     end
+
+    // send no line after the objects unless they close early
+    // A run-free line would pass the objects one every 32 beats, and none would wait on another. After
+    // the period without a line, the walk end of the next line finds all 16 at once.
+    if (!early_closes) begin
+      after.beats = 0;
+      after.seen = 0;
+    end
     lines.push_back(top);
     lines.push_back(bottom);
     lines.push_back(after);
@@ -1075,12 +1083,12 @@ module apurimac_tb;
     reg_write(REG_EJECT_DELAY, 4);
     reg_write(REG_LINE_BUSY_MAX, 0);
 
-    progress("16 objects of 16 columns close at the end of a run-free line");
+    progress("16 objects of 16 columns close together after a period without a line");
     sixteen_objects(lines, 0);
     queue_lines(lines);
     queue_blank(6);
     drain_lines();
-    phase_figures("closes at line end", latency, rmw, elapsed, wait_cycles);
+    phase_figures("closes together", latency, rmw, elapsed, wait_cycles);
 
     progress("16 objects of 16 columns close early in the line, beside the scan");
     lines.delete();
@@ -1122,7 +1130,9 @@ module apurimac_tb;
   // The insert path counts in LINE_ELAPSED. By the close to window schedule an ejected speck's window
   // is written back 11 cycles after the read of its record, while a rejected speck is decided at
   // cycle 5, so the line on which the speck closes reports 6 cycles more when the speck ejects. The
-  // two lines meet the core clock at different phases, which may take up to 2 of these cycles.
+  // two lines meet the core clock at different phases, which may take up to 2 of these cycles. The
+  // speck lies on the last pixel, which no frontier of the run-free line lies right of, so the walk
+  // finds its close only at the line end and its decision falls inside the figure.
   task automatic insert_path_elapsed();
     int ejected;
     int rejected;
@@ -1139,8 +1149,11 @@ module apurimac_tb;
   task automatic speck_close_elapsed(output int elapsed);
     bit [31:0] value;
     write_between_lines(REG_LINE_BUSY_MAX, 0);
-    closing_speck(1000, 1);
+    closing_speck(2047, 1);
     queue_blank(2);
+
+    // clear the figures again after the speck's own line, which its run on the last pixel lengthens
+    write_between_lines(REG_LINE_BUSY_MAX, 0);
     drain_lines();
     reg_read(REG_LINE_ELAPSED_MAX, value);
     elapsed = value;
@@ -1166,15 +1179,16 @@ module apurimac_tb;
     check_status("slivers");
   endtask
 
-  // Line Z's 236 slivers close on the late line A as in close_overlap, and line B, with one run in
-  // its 32 beats, is cut short by the pix_sol of line C, whose strobe follows B's by 1.1 us. With
-  // the labeler probed on a scratch copy, B's line end came 250 ns after A's walk end and 200 ns
-  // before A's report goes out when B is a full line, so A is reported at B's line end. B is
-  // reported once its walk's closes are taken, about 470 ns after A, and C at its own line end.
-  // Lines B and C strobe closer than a scan, so their two frames are judged as all-off frames tied
-  // to no strobe.
+  // Line Z's 236 slivers close on the late line A as in close_overlap, but start 128 pixels further
+  // right. The walk passes a previous run as soon as the line's beats have passed it, so the shift
+  // holds A's first close back by 32 beats, and A's closes are still being issued when B ends. Line
+  // B, with one run in its 32 beats, is cut short by the pix_sol of line C, whose strobe follows B's
+  // by 1.1 us. With the labeler probed on a scratch copy, B's line end came 200 ns before A's report
+  // goes out when B is a full line, so A is reported at B's line end. B is reported once its walk's
+  // closes are taken, about 410 ns after A, and C at its own line end. Lines B and C strobe closer
+  // than a scan, so their two frames are judged as all-off frames tied to no strobe.
   //
-  // B's report comes 470 ns after A's and 4.7 us before C's, so a part reads either A's figures
+  // B's report comes 410 ns after A's and 4.7 us before C's, so a part reads either A's figures
   // or, after a clear between the two reports, one of B's:
   //   CUT_LATE     line A's report
   //   CUT_LINE     line B's LINE_BUSY, line C's report and the full lines after it
@@ -1200,7 +1214,7 @@ module apurimac_tb;
     progress("a line cut short by the next line's pix_sol ends while the late line's closes are issued");
     write_between_lines(REG_SHARE, 32'h0000_8001);
     write_between_lines(REG_EJECT_DELAY, 8);
-    for (int k = 1; k <= 236; k++) z.fill(8 * k - 1, 8 * k, (k % 3 == 0) ? 1 : 2);
+    for (int k = 1; k <= 236; k++) z.fill(8 * k + 127, 8 * k + 128, (k % 3 == 0) ? 1 : 2);
     for (int j = 0; j < 15; j++) a.fill(128 * j + 3, 128 * j + 3, 1);
     a.offset_ns = 4400.0;
     b.fill(60, 63, 1);
@@ -1229,7 +1243,7 @@ module apurimac_tb;
     frames_before = fast_frames;
     fast_strobes = 1;
 
-    // Clear the worst figures between A's and B's reports, which go out 320 and 790 ns after C's
+    // Clear the worst figures between A's and B's reports, which go out 330 and 740 ns after C's
     // strobe, and read B's figure 2.6 us later, well before C's report at 5.5 us. The clear's last
     // bit goes in 49 ring cycles after its frame starts, about 500 ns after C's strobe.
     if (part != CUT_LATE) begin
@@ -1337,11 +1351,12 @@ module apurimac_tb;
   endtask
 
   // Line Z's 236 slivers close on the run-free line X, cut after 32 beats by the pix_sol of line Y,
-  // whose strobe comes a full period after X's. X's walk finds all 236 closes at its line end. Y is
-  // cut after 32 beats in turn by the first beat of the full line W, strobed 5 us after Y, so Y's
-  // line end comes while X's closes are still issued and X is reported there. The report before X's
-  // is Z's, of a full line, so a report that carried the figure already in place instead of X's own
-  // busy count reads at least 512 where X's reads 32 to 39.
+  // whose strobe comes a full period after X's. The slivers lie right of X's 32 beats, as in
+  // cut_overtake, so X's walk finds all 236 closes at its line end. Y is cut after 32 beats in turn
+  // by the first beat of the full line W, strobed 5 us after Y, so Y's line end comes while X's
+  // closes are still issued and X is reported there. The report before X's is Z's, of a full line,
+  // so a report that carried the figure already in place instead of X's own busy count reads at
+  // least 512 where X's reads 32 to 39.
   task automatic overtaken_cut_line();
     ejs_line z = new;
     ejs_line x = new;
@@ -1351,7 +1366,7 @@ module apurimac_tb;
     progress("a cut line whose walk closes 236 slivers is overtaken by the end of the next cut line");
     write_between_lines(REG_SHARE, 32'h0000_8001);
     write_between_lines(REG_EJECT_DELAY, 8);
-    for (int k = 1; k <= 236; k++) z.fill(8 * k - 1, 8 * k, (k % 3 == 0) ? 1 : 2);
+    for (int k = 1; k <= 236; k++) z.fill(8 * k + 127, 8 * k + 128, (k % 3 == 0) ? 1 : 2);
     x.beats = 32;
     x.lost_min = 480;
     x.lost_max = 480;
@@ -2726,7 +2741,7 @@ module apurimac_tb;
     bit [31:0] value;
     power_up();
     reg_write(REG_EJECT_DELAY, 4);
-    progress("16 objects of 16 columns close at the end of a run-free line");
+    progress("16 objects of 16 columns close together after a period without a line");
     sixteen_objects(lines, 0);
     queue_lines(lines);
     queue_blank(6);
@@ -3130,9 +3145,15 @@ module apurimac_tb;
   // Configuration written while the closes of 16 objects of 16 columns are being decided. Every
   // object decided up to the write's cycle is judged with the old AREA_MIN and ejected whole, and
   // every later one with the new value and rejected. EJECT_DELAY is taken when the decision loads
-  // the close record, and each object sends all its windows with the value of that cycle. The write
-  // offset and the first beat are set so that the write meets the sixth object's decision, or falls
-  // in the cycle before the sixth record load.
+  // the close record, and each object sends all its windows with the value of that cycle.
+  //
+  // The period without a line after the objects is a line of 32 beats here, which ends at the next
+  // line's first beat. After a period without a line all 16 would close in label order, and the
+  // first object's label, taken from the spare register, may come after the others. The walk of the
+  // short line closes the first object within its beats, and the walk end finds the other 15 at
+  // once, so their decisions follow each other in the order of the line. The write offset and the
+  // first beat are set so that the write meets the sixth object's record load, or falls in the cycle
+  // before it.
   localparam int FIELD_AREA_MIN = 0;
   localparam int FIELD_EJECT_DELAY = 1;
 
@@ -3140,8 +3161,8 @@ module apurimac_tb;
     realtime beat_offset_default = beat_offset_ns;
     string name = (field == FIELD_AREA_MIN) ? "AREA_MIN" : "EJECT_DELAY";
     progress($sformatf("%s written while the closes of 16 objects are decided", name));
-    beat_offset_ns = 250.0;
-    config_write_once(field, 4280.0);
+    beat_offset_ns = 270.0;
+    config_write_once(field, 9200.0);
     beat_offset_ns = beat_offset_default;
   endtask
 
@@ -3159,10 +3180,13 @@ module apurimac_tb;
     bit [31:0] value;
     string name = (field == FIELD_AREA_MIN) ? "AREA_MIN" : "EJECT_DELAY";
 
+    // judge the lines so far, since the short line's own figure runs past its period
+    check_line_elapsed();
     write_between_lines(REG_AREA_MIN, 1);
     write_between_lines(REG_EJECT_DELAY, 4);
     reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, ejected_before);
     sixteen_objects(lines, 0);
+    lines[2].beats = 32;
     foreach (lines[i]) lines[i].seen = 0;
     queue_lines(lines);
     queue_blank(5);
@@ -3223,7 +3247,12 @@ module apurimac_tb;
       model.count(CNT_WINDOWS_WRITTEN, 256);
     end
     model.count(CNT_OBJECTS_CLOSED, 16);
+
+    // count the short line's 480 missing beats, and clear its figure
+    model.count(CNT_BEATS_LOST, 480);
+    model.flag(ST_BEAT_LOST);
     check_counters("config write");
+    reg_write(REG_LINE_BUSY_MAX, 0);
   endtask
 
   // Two drops on WINDOWS_DROPPED in one cycle: every queue is filled with eight windows, then 255
