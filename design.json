@@ -75,8 +75,8 @@
       "+test=shift",
       "+test=slivers",
       "+test=collide",
-      "+test=backlog +seed=4",
-      "+test=stale"
+      "+test=backlog,map_room,late_line +seed=4",
+      "+test=stale,elapsed_wrap"
     ]
   },
   "spec": "doc/spec.rst",

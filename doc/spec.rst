@@ -2175,22 +2175,39 @@ then queue behind each other, so the run expects at least one all-off frame
 for every 4 us and ties none of them to a strobe. The lines around the wrap,
 which carry windows, keep 5 us periods with every frame judged.
 
-The sign-off holds at most twelve runs, so one entry runs the latency and
-envelope runs in turn and another the queue and wrap runs, each after its
-own power-up. The backlog run sends lines on which closes in the operation
-path meet runs that need the FIFO's room, and checks that no beat is lost.
-Where the documents leave open which runs take label 255 under the FIFO
-bound, or which objects the window budget drops when closes spill into the
-next period, the model gives ranges, and the run checks the ejected
-objects, the runs of label 255 and the windows written and dropped against
-each other and against the valves on in the frames. The stale run leaves an
-object open while 1,330 strobes pass, and its second case 2,049 strobes,
-so that the line number comes back to the previous line's + 1. It strobes
-the pauses 400 ns apart, as the wrap run does. ``make close-probes`` binds
-probes on the labeler's operation port and the queue RAMs into the core for
-the 16-object case of the latency run, prints the time from each close
-leaving the labeler to the write-back of its last window, and checks
-``CLOSE_LATENCY_MAX`` against the worst of them.
+The sign-off holds at most twelve runs, so some entries run several cases
+in turn, each after its own power-up: the latency and envelope runs, the
+queue and wrap runs, the backlog run with the map room and late line cases,
+and the stale run with the elapsed wrap case. The backlog run sends lines on
+which closes in the operation path meet runs that need the FIFO's room, and
+checks that no beat is lost. Where the documents leave open which runs take
+label 255 under the FIFO bound, or which objects the window budget drops
+when closes spill into the next period, the model gives ranges, and the run
+checks the ejected objects, the runs of label 255 and the windows written and
+dropped against each other and against the valves on in the frames.
+
+The map room case (``+test=map_room``) ends 113 objects of 15 lines on a
+line of one run. They are rejected by area but paced as objects of 15 or 16
+windows, so their closes are still issued when the walks of the next two
+lines, each of 255 one-pixel runs, find theirs and both close maps hold
+earlier walks. The late line case (``+test=late_line``) closes 254 rejected
+slivers at the last run of a line whose beats start 4.65 us after its
+strobe, so their closes spill into a line of 255 runs that all need labels.
+Both cases check that no beat is lost, and the map room case then checks
+that a speck is still ejected.
+
+The stale run leaves an object open while 1,330 strobes pass, and its second
+case 2,049 strobes, so that the line number comes back to the previous
+line's + 1. It strobes the pauses 400 ns apart, as the wrap run does. The
+elapsed wrap case (``+test=elapsed_wrap``) sends a line of 100 beats and then
+no line for 47 periods of 10 us, so the short line ends more than 65,536
+cycles after its strobe, and checks that its ``LINE_ELAPSED`` reads the
+ceiling of 4,095.
+
+``make close-probes`` binds probes on the labeler's operation port and the
+queue RAMs into the core for the 16-object case of the latency run, prints
+the time from each close leaving the labeler to the write-back of its last
+window, and checks ``CLOSE_LATENCY_MAX`` against the worst of them.
 
 Every run judges the worst ``LINE_ELAPSED`` at its end against the
 1,428-cycle line. A line whose figure exceeds that by its definition, such as

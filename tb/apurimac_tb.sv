@@ -2643,6 +2643,65 @@ module apurimac_tb;
     check_status("backlog");
   endtask
 
+  // Map room: line B's walk-end closes of 113 staircases, paced as objects of 15 or 16 windows,
+  // still wait when the walks of lines C and D find theirs, so that both close maps hold earlier
+  // walks while line D's beats arrive. Which runs of C and D take label 255 is left open.
+  task automatic test_map_room();
+    ejs_line lines[$];
+    ejs_line line;
+    ejs_line quiet = new;
+    int ejected;
+    power_up();
+    progress("configure: AREA_MIN 200, so that every object is rejected and paced as if it ejects");
+    reg_write(REG_AREA_MIN, 200);
+
+    // 113 staircase objects over 15 lines, one run of 8 pixels per line each
+    for (int j = 0; j < 15; j++) begin
+      line = new;
+      for (int k = 0; k < 113; k++) line.fill(17 * k + 8 * j, 17 * k + 8 * j + 7, 1 + k % 3);
+      lines.push_back(starting(line, 120.0));
+    end
+    line = new;
+    line.fill(0, 1, 1);
+    lines.push_back(starting(line, 120.0));
+    lines.push_back(starting(specks(4, 8, 255, 2), 120.0));
+    lines.push_back(starting(specks(8, 8, 255, 3), 120.0));
+    lines.push_back(starting(quiet, 120.0));
+    lines[16].labels_open = 1;
+    lines[17].labels_open = 1;
+    backlog_case("map room: 113 staircases over 15 lines, one run at x 0, then two lines of 255 one-pixel runs", lines, 6);
+    check_line_count("after the map room lines");
+
+    // a speck after the case is still ejected on its own line + 4
+    write_between_lines(REG_AREA_MIN, 1);
+    write_between_lines(REG_EJECT_DELAY, 4);
+    note_counters();
+    closing_speck(1000, 2);
+    queue_blank(6);
+    drain_lines();
+    counter_rise(CNT_OBJECTS_EJECTED, ejected);
+    expect_equal("OBJECTS_EJECTED by a speck after the map room lines", ejected, 1);
+    check_counters("map room");
+  endtask
+
+  // Late line: line B starts 4.65 us after its strobe, and its walk passes line A's 254 rejected
+  // slivers at its one run in beat 510. Their closes, paced as two windows each, spill into line
+  // C, every run of which needs a label.
+  task automatic test_late_line();
+    ejs_line lines[$];
+    ejs_line late = new;
+    ejs_line quiet = new;
+    power_up();
+    progress("configure: AREA_MIN 3, so that every object is rejected");
+    reg_write(REG_AREA_MIN, 3);
+    late.fill(2040, 2041, 1);
+    lines = '{starting(runs_line(7, 8, 254, 2, 1), 120.0), starting(late, 4650.0), starting(specks(0, 8, 255, 2), 120.0),
+              starting(quiet, 120.0)};
+    lines[2].labels_open = 1;
+    backlog_case("late line: 254 slivers, one run at x 2,040 from 4.65 us, then 255 one-pixel runs", lines, 4);
+    check_line_count("after the late line");
+  endtask
+
   // Stale objects: a pause of the pixel link past half the line numbers
 
   // Strobe every 400 ns without pixel lines up to line index, counted from rst_n, give that line a
@@ -2716,6 +2775,48 @@ module apurimac_tb;
     while (model.line_index < last + 2356) @(tick_event);
     check_counters("line number back after 2,048 periods");
     check_status("line number back after 2,048 periods");
+  endtask
+
+  // Elapsed time past 16 bits: a short line ends only at the first beat of the next line, 48
+  // periods on, which is more than 65,536 core cycles after its strobe
+  task automatic test_elapsed_wrap();
+    ejs_line line = new;
+    ejs_line quiet = new;
+    bit [31:0] value;
+    int first_tick;
+    int end_cycles;
+    power_up();
+    reg_write(REG_AREA_MIN, 2);
+    progress("a line of 100 beats with a one-pixel run, then no line until the strobe 48 periods on");
+    line.fill(100, 100, 1);
+    line.beats = 100;
+    line.lost_min = 412;
+    line.lost_max = 412;
+    line_queue.push_back(starting(line, 120.0));
+    repeat (47) begin
+      ejs_line gap = new;
+      gap.beats = 0;
+      gap.seen = 0;
+      line_queue.push_back(gap);
+    end
+    line_queue.push_back(starting(quiet, 120.0));
+    wait (line_queue.size() == 48);
+    first_tick = tick_id;
+
+    // clear the worst figures two periods on, long before the short line is reported
+    while (tick_id < first_tick + 2) @(tick_event);
+    wait_offset(1000.0);
+    reg_write(REG_LINE_BUSY_MAX, 0);
+    drain_lines();
+    reg_read(REG_LINE_ELAPSED_MAX, value);
+    end_cycles = int'((tick_time[first_tick + 48] + 120.0 - tick_time[first_tick]) / core_period_ns);
+    progress($sformatf("LINE_ELAPSED_MAX %0d, the next line's first beat %0d cycles after the short line's strobe", value, end_cycles));
+    expect_equal("LINE_ELAPSED_MAX of a line that ends 48 periods after its strobe", value, 4095);
+    check_counters("elapsed wrap");
+    check_status("elapsed wrap");
+
+    // Clear the worst figures, so that the run's closing check judges the lines after the case
+    reg_write(REG_LINE_BUSY_MAX, 0);
   endtask
 
   // Close to window: the 16-object case alone, for the probes of make close-probes
@@ -3450,62 +3551,36 @@ module apurimac_tb;
 
   // Run selection and watchdog
 
-  initial begin
-    realtime limit_ns;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    verbose = $test$plusargs("verbose");
-    model = new();
-    stimulus = new(seed);
-    scene = new(stimulus);
-    blank_line = new();
-    $display("apurimac_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
-    case (test_name)
-      "workload": limit_ns = 1.5e6;
-      "latency": limit_ns = 0.9e6;
-      "latency,envelope": limit_ns = 1.7e6;
-      "queue,wrap": limit_ns = 5.0e6;
-      "backlog": limit_ns = 3.0e6;
-      "stale": limit_ns = 4.0e6;
-      "close_latency": limit_ns = 0.5e6;
-      "slivers": limit_ns = 2.3e6;
-      "overtaken": limit_ns = 1.5e6;
-      "resets": limit_ns = 1.2e6;
-      "envelope": limit_ns = 0.8e6;
-      "labels": limit_ns = 3.0e6;
-      "queue": limit_ns = 2.5e6;
-      "wrap": limit_ns = 2.5e6;
-      "ring": limit_ns = 1.0e6;
-      "decide": limit_ns = 2.5e6;
-      "shift": limit_ns = 2.0e6;
-      "collide": limit_ns = 4.5e6;
-      default: limit_ns = 1.0e6;
+  function automatic realtime test_limit(string name);
+    case (name)
+      "workload": return 1.5e6;
+      "latency": return 0.9e6;
+      "backlog": return 3.0e6;
+      "stale": return 4.0e6;
+      "close_latency": return 0.5e6;
+      "slivers": return 2.3e6;
+      "overtaken": return 1.5e6;
+      "resets": return 1.2e6;
+      "envelope": return 0.8e6;
+      "labels": return 3.0e6;
+      "queue": return 2.5e6;
+      "wrap": return 2.5e6;
+      "ring": return 1.0e6;
+      "decide": return 2.5e6;
+      "shift": return 2.0e6;
+      "collide": return 4.5e6;
+      "map_room": return 1.0e6;
+      "late_line": return 0.5e6;
+      "elapsed_wrap": return 1.0e6;
+      default: return 1.0e6;
     endcase
-    fork
-      begin
-        #(limit_ns);
-        $display("watchdog: %s still running at %0.1f us", test_name, $realtime / 1000.0);
-        $display("BENCH FAIL");
-        $finish;
-      end
-    join_none
-    case (test_name)
+  endfunction
+
+  task automatic run_test(string name);
+    test_name = name;
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
-      "latency,envelope": begin
-        test_name = "latency";
-        test_latency();
-        settle_frames();
-        test_name = "envelope";
-        test_envelope();
-      end
-      "queue,wrap": begin
-        test_name = "queue";
-        test_queue();
-        settle_frames();
-        test_name = "wrap";
-        test_wrap();
-      end
       "backlog": test_backlog();
       "stale": test_stale();
       "close_latency": test_close_latency();
@@ -3525,12 +3600,54 @@ module apurimac_tb;
       "decide": test_decide();
       "shift": test_shift();
       "collide": test_collide();
+      "map_room": test_map_room();
+      "late_line": test_late_line();
+      "elapsed_wrap": test_elapsed_wrap();
       default: begin
-        $display("unknown test %s", test_name);
+        $display("unknown test %s", name);
         $display("BENCH FAIL");
         $finish;
       end
     endcase
+  endtask
+
+  // A run takes a comma-separated list of tests, each from its own power-up after the frames of
+  // the one before are judged, under the sum of their watchdog limits
+  initial begin
+    string names[$];
+    string list;
+    int first;
+    realtime limit_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    model = new();
+    stimulus = new(seed);
+    scene = new(stimulus);
+    blank_line = new();
+    $display("apurimac_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+    list = test_name;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    limit_ns = 0.0;
+    foreach (names[i]) limit_ns += test_limit(names[i]);
+    fork
+      begin
+        #(limit_ns);
+        $display("watchdog: %s still running at %0.1f us", test_name, $realtime / 1000.0);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    foreach (names[i]) begin
+      if (i > 0) settle_frames();
+      run_test(names[i]);
+    end
     finish_run();
   end
 
