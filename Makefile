@@ -317,9 +317,10 @@ close-probes:
 # Listed misses of the bench
 # Each run here holds a check that the RTL does not yet meet, so the target
 # fails until the RTL changes. Each entry is quoted, since a run may take
-# several plusargs. The latency run with +latency_target=43 judges the close
-# to window time of its 16-column objects, which the sign-off run only prints.
-MISS_RUNS := '+test=latency +latency_target=43'
+# several plusargs. The close_worst run with +close_target=43 judges the close
+# to window time of 16-column objects whose closes the walk finds together,
+# which the sign-off run judges only against the derived 105 cycles.
+MISS_RUNS := '+test=close_worst +close_target=43'
 
 bench-misses:
 	@mkdir -p $(BUILD)/bench

@@ -66,7 +66,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency,envelope",
+      "+test=latency,envelope,close_worst",
       "+test=resets +seed=3",
       "+test=labels",
       "+test=queue,wrap",

@@ -1107,9 +1107,9 @@ module apurimac_tb;
     $display("line elapsed cycles %0d", elapsed);
 
     // Judge the close to window limit only when +latency_target gives it
-    // The RTL misses the 43 cycles in the first case, so the limit is judged in make bench-misses
-    // and the sign-off judges the printed figure. No 16-column object takes less than the 43 cycles
-    // of a close read at once.
+    // The closes of a run-free line are found spread over the line, so this run meets the 43 cycles.
+    // Closes found together wait behind others, and the close_worst run judges them. No 16-column
+    // object takes less than the 43 cycles of a close read at once.
     expect_true($sformatf("close to window %0d cycles, at least the 43 of a close read at once", latency), latency >= 43);
     if ($value$plusargs("latency_target=%d", latency_target))
       expect_true($sformatf("close to window %0d cycles, limit %0d", latency, latency_target), latency <= latency_target);
@@ -2737,6 +2737,71 @@ module apurimac_tb;
     check_counters("close latency");
   endtask
 
+  // Close to window, worst case
+  localparam int CLOSE_WORST_BOUND = 105;
+
+  // Send three rounds of four lines of 16 objects of 16 columns, each followed by a line from 4.5 us
+  // that continues two of the objects, then clear the worst figures. With gap set a period without a
+  // line comes before the late line, so that its walk finds all 16 closes at once.
+  task automatic close_worst_case(string what, bit gap, output int latency);
+    ejs_line wide = new;
+    ejs_line late = new;
+    ejs_line after;
+    ejs_line missing;
+    bit [31:0] value;
+    bit [31:0] elapsed;
+    for (int j = 0; j < 16; j++) wide.fill(128 * j + 1, 128 * j + 126, 1 + j % 3);
+    late.fill(40, 44, 2);
+    late.fill(600, 602, 1);
+    progress(what);
+    repeat (3) begin
+      repeat (4) line_queue.push_back(starting(wide, 120.0));
+      if (gap) begin
+        missing = new;
+        missing.beats = 0;
+        missing.seen = 0;
+        line_queue.push_back(missing);
+      end
+      line_queue.push_back(starting(late, 4500.0));
+      after = new;
+      line_queue.push_back(starting(after, 120.0));
+      queue_blank(2);
+    end
+    drain_lines();
+    reg_read(REG_CLOSE_LATENCY_MAX, value);
+    latency = value;
+    progress($sformatf("CLOSE_LATENCY_MAX %0d cycles", latency));
+    check_counters(what);
+
+    // The late line's closes may end past its period, so its elapsed figure is reported apart
+    reg_read(REG_LINE_ELAPSED_MAX, elapsed);
+    progress($sformatf("worst LINE_ELAPSED %0d cycles, reported apart", elapsed));
+    reg_write(REG_LINE_BUSY_MAX, 0);
+  endtask
+
+  task automatic test_close_worst();
+    int spread;
+    int together;
+    int worst;
+    int close_target;
+    power_up();
+    reg_write(REG_EJECT_DELAY, 20);
+    reg_write(REG_LINE_BUSY_MAX, 0);
+    close_worst_case("16 objects of 16 columns on four lines, 14 close on a line from 4.5 us", 0, spread);
+    close_worst_case("the same after a period without a line, all 16 close at the walk end", 1, together);
+    worst = spread > together ? spread : together;
+    $display("FIGURE close_worst_cycles %0d", worst);
+
+    // Every close of the late lines is of a 16-column object, so none takes less than 43 cycles
+    expect_true($sformatf("close to window %0d cycles with closes spread, at least 43", spread), spread >= 43);
+    expect_true($sformatf("close to window %0d cycles with closes together, some wait behind others", together), together > 43);
+    expect_true($sformatf("close to window %0d cycles, at most the derived %0d", worst, CLOSE_WORST_BOUND), worst <= CLOSE_WORST_BOUND);
+    if ($value$plusargs("close_target=%d", close_target))
+      expect_true($sformatf("close to window %0d cycles, limit %0d", worst, close_target), worst <= close_target);
+    else
+      progress("close to window limit not judged, no +close_target");
+  endtask
+
   // Register ring: reset values, fields, W1C, fault mask, unlisted addresses, bad frames, hops
 
   task automatic test_ring();
@@ -3464,10 +3529,12 @@ module apurimac_tb;
       "workload": limit_ns = 1.5e6;
       "latency": limit_ns = 0.9e6;
       "latency,envelope": limit_ns = 1.7e6;
+      "latency,envelope,close_worst": limit_ns = 2.7e6;
       "queue,wrap": limit_ns = 5.0e6;
       "backlog": limit_ns = 3.0e6;
       "stale": limit_ns = 4.0e6;
       "close_latency": limit_ns = 0.5e6;
+      "close_worst": limit_ns = 0.9e6;
       "slivers": limit_ns = 2.3e6;
       "overtaken": limit_ns = 1.5e6;
       "resets": limit_ns = 1.2e6;
@@ -3499,6 +3566,16 @@ module apurimac_tb;
         test_name = "envelope";
         test_envelope();
       end
+      "latency,envelope,close_worst": begin
+        test_name = "latency";
+        test_latency();
+        settle_frames();
+        test_name = "envelope";
+        test_envelope();
+        settle_frames();
+        test_name = "close_worst";
+        test_close_worst();
+      end
       "queue,wrap": begin
         test_name = "queue";
         test_queue();
@@ -3509,6 +3586,7 @@ module apurimac_tb;
       "backlog": test_backlog();
       "stale": test_stale();
       "close_latency": test_close_latency();
+      "close_worst": test_close_worst();
       "slivers": begin
         test_slivers();
         settle_frames();

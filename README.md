@@ -150,7 +150,7 @@ empty `HOME`, passed 7 of 7 steps in 742 s.
 | `make clock-trees` | insertion and skew at every register, latch and SRAM clock pin, in func and shift at the slow and fast corners, against `doc/clock_plan.csv` |
 | `make pad-list LAYOUT_RUN=R58` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads, macros, clock gates and scan chains of the placed design; with `ROUTE_CHECK=1 ROUTED_DEF=build/pnr/6_final.def`, as `make signoff` runs it, also the notch wires, signal layers and global-route overflow of the routed layout |
-| `make bench`, `make bench-misses` | every bench run in the simulator, and the runs that hold a listed miss (the latency run against the 43-cycle close to window limit) |
+| `make bench`, `make bench-misses` | every bench run in the simulator, and the runs that hold a listed miss (the close_worst run against the 43-cycle close to window limit) |
 | `make collide-probes` | the collide run with probes inside the core that confirm each collision fell in one cycle |
 | `make close-probes` | the latency run's 16-object case with probes inside the core that time each close from the labeler to its last window's write-back and check `CLOSE_LATENCY_MAX` against them |
 | `make trace` | every output change of each bench run, to compare two trees with `diff -r` |
