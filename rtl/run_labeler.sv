@@ -253,6 +253,7 @@ module run_labeler
   logic        detect_found;
   logic        room_need;
   logic        map_shed;
+  logic        shed_due;
   logic        pending_drop;
   logic        issue_mark;
 
@@ -590,7 +591,7 @@ module run_labeler
   // closes between the issue and the take. While a token waits, closes leave every other cycle to
   // the walk.
   assign close_issue = label_pool_ready && close_next_valid && (close_count != 3'd6)
-                       && !(close_recent && (c_valid || ahead_pass))
+                       && !(close_recent && (c_valid || front_idle))
                        && op_slot_free && close_allowed_q && close_room
                        && ((close_next_label != RESERVED_LABEL) || close_pending[RESERVED_LABEL]);
 
@@ -611,11 +612,13 @@ module run_labeler
   // The walk waits for map room only while both maps hold earlier walks. Below the limit their closes
   // go as above and the wait ends when the older map is empty. At the limit no close goes, so the
   // queued map is folded into the pending map, whose closes then all go out marked, as the window
-  // budget drops objects, and the current walk takes the queued map at once.
+  // budget drops objects, and the current walk takes the queued map in the next cycle. The need is
+  // registered to keep the walk's step logic off the maps, and the fold checks again that both maps
+  // still hold earlier walks.
   assign room_need = (label_pool_ready && (c_valid || ahead_pass) && !(line_open && c_is_end && p_here)
                       && !(p_here && prev_count == 2'd0) && !(walk_op && !op_slot_free) && close_early && !record_room)
                      || (line_open && (prev_left == 9'd0) && !detected && detect_found && !record_room);
-  assign map_shed = room_need && backlog_high;
+  assign map_shed = shed_due && backlog_high && !record_room;
 
   // Collect the closes of the walk into the pending map, or behind it into the queued map. A map takes
   // closes of the current walk only while it is empty or already holds that walk, so closes of an
@@ -1336,6 +1339,7 @@ module run_labeler
       close_count <= 3'd0;
       close_recent <= 1'b0;
       close_allowed_q <= 1'b0;
+      shed_due <= 1'b0;
       close_mark <= 1'b0;
       window_flight <= 2'd0;
       close_line <= 11'd0;
@@ -1363,6 +1367,7 @@ module run_labeler
       // in issue order, and every close of an earlier walk is issued before any of the current walk.
       close_recent <= close_issue;
       close_allowed_q <= close_allowed;
+      shed_due <= room_need && backlog_high && !map_shed;
       close_mark <= budget_spent;
       window_flight <= window_flight + {1'b0, (close_issue && !issue_mark) || (step && close_direct && !close_mark)}
                        - {1'b0, close_read};
