@@ -267,6 +267,51 @@ foreach macro [$block getInsts] {
 }
 puts "placement: $moved_read_registers SRAM read registers moved beside their data-out pins"
 
+# Stand each listed station register among the cells that read it
+# A register at the centre of its readers' box is at most half that box's
+# perimeter from any of them. Scan inputs are left out, since the chains are
+# ordered again after the clock tree.
+set moved_stations 0
+foreach net [$block getNets] {
+    regsub -all {\\} [$net getName] "" plain_name
+    set listed 0
+    foreach pattern $reader_centred_registers {
+        if {[regexp -- $pattern $plain_name]} {
+            set listed 1
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {!$listed || $driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+        continue
+    }
+    set box {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+            continue
+        }
+        set reader [[$iterm getInst] getBBox]
+        set x [expr {([$reader xMin] + [$reader xMax]) / 2}]
+        set y [expr {([$reader yMin] + [$reader yMax]) / 2}]
+        if {$box eq ""} {
+            set box [list $x $y $x $y]
+        }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+    if {$box eq ""} {
+        continue
+    }
+    lassign $box x0 y0 x1 y1
+    set register [$driver getInst]
+    set master [$register getMaster]
+    $register setLocation [expr {($x0 + $x1) / 2 - [$master getWidth] / 2}] [expr {($y0 + $y1) / 2 - [$master getHeight] / 2}]
+    incr moved_stations
+}
+if {$moved_stations == 0} {
+    error "placement: no station register matches reader_centred_registers"
+}
+puts "placement: $moved_stations station registers moved to the centre of their readers"
+
 # Stand each clock gate at the centre of its bank
 # The placer pulls a gate towards the clock root and the enable logic, which
 # left gates up to 600 um from their registers. The tree below a gate starts
@@ -302,7 +347,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "placement: $moved_gates clock gates moved to the centre of their registers"
 
-# Build the fanout trees of the pixel data word
+# Build the fanout trees of the pixel data word and the index value
 # Each bit of data_q drives all 128 FIFO entries, and the bus plan bounds its
 # path to the farthest one. The repair's buffer trees, and a tree of eight-way
 # groups with a buffer at each group's centre, ran 1.7 to 2.5 times the
@@ -345,6 +390,30 @@ proc halve_tree_nodes {nodes limit} {
     set half [expr {max(1, $groups / 2) * $limit}]
     return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
+# Split a group's sinks into the groups that its buffer drives
+# A full split halves until no group holds more sinks than a tree one level
+# lower can serve, so that each buffer drives up to the fanout limit.
+proc split_tree_nodes {nodes limit split} {
+    if {$split eq "halves"} {
+        return [halve_tree_nodes $nodes $limit]
+    }
+    set capacity $limit
+    while {$capacity * $limit < [llength $nodes]} {
+        set capacity [expr {$capacity * $limit}]
+    }
+    set groups {}
+    set pending [list $nodes]
+    while {[llength $pending] > 0} {
+        set group [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[llength $group] <= $capacity} {
+            lappend groups $group
+        } else {
+            lappend pending {*}[halve_tree_nodes $group $capacity]
+        }
+    }
+    return $groups
+}
 proc tree_box {nodes} {
     set x0 {}
     foreach node $nodes {
@@ -361,7 +430,7 @@ proc tree_box {nodes} {
 }
 # Returns the node that the parent connects: a sink alone, or the input of
 # the group's new buffer
-proc build_tree_group {net nodes parent_x parent_y} {
+proc build_tree_group {net nodes parent_x parent_y split} {
     if {[llength $nodes] == 1} {
         return [lindex $nodes 0]
     }
@@ -384,8 +453,8 @@ proc build_tree_group {net nodes parent_x parent_y} {
         set children $nodes
     } else {
         set children {}
-        foreach half [halve_tree_nodes $nodes $::max_fanout] {
-            lappend children [build_tree_group $net $half $x $y]
+        foreach group [split_tree_nodes $nodes $::max_fanout $split] {
+            lappend children [build_tree_group $net $group $x $y $split]
         }
     }
     foreach child $children {
@@ -394,7 +463,7 @@ proc build_tree_group {net nodes parent_x parent_y} {
     }
     return [list $buffer A]
 }
-proc build_fanout_tree {net} {
+proc build_fanout_tree {net split} {
     set block [ord::get_db_block]
     # Take the old buffers out and collect the final sinks
     set sinks {}
@@ -443,7 +512,7 @@ proc build_fanout_tree {net} {
     }
     lassign [tree_node_centre [list $driver]] x y
     set before $::tree_buffer_count
-    lassign [build_tree_group $net $sinks $x $y] inst pin
+    lassign [build_tree_group $net $sinks $x $y $split] inst pin
     [$inst findITerm $pin] connect $net
     # Keep the tree once it is wired
     $net setDoNotTouch 1
@@ -455,17 +524,19 @@ proc build_fanout_tree {net} {
 }
 set tree_buffer_count 0
 set tree_kept {}
-set tree_nets 0
-foreach net [[ord::get_db_block] getNets] {
-    regsub -all {\\} [$net getName] "" plain_name
-    if {[regexp -- $fanout_tree_nets $plain_name]} {
-        lassign [build_fanout_tree $net] sinks removed added
-        puts "placement: [$net getName]: $sinks sinks, $removed buffers removed, $added placed"
-        incr tree_nets
+foreach {pattern split} $fanout_tree_nets {
+    set matched 0
+    foreach net [[ord::get_db_block] getNets] {
+        regsub -all {\\} [$net getName] "" plain_name
+        if {[regexp -- $pattern $plain_name]} {
+            lassign [build_fanout_tree $net $split] sinks removed added
+            puts "placement: [$net getName]: $sinks sinks, $removed buffers removed, $added placed"
+            incr matched
+        }
     }
-}
-if {$tree_nets == 0} {
-    error "placement: no net matches fanout_tree_nets"
+    if {$matched == 0} {
+        error "placement: no net matches the fanout tree pattern $pattern"
+    }
 }
 
 # Repair slew, capacitance and fanout

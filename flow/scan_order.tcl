@@ -155,10 +155,11 @@ proc scan_order_with_followers {flop followers} {
     return $flops
 }
 
-# Take out the clock buffers left without a sink
+# Take out the buffers left without a sink
 # The tree gave each lockup latch a leaf of its own, which drives nothing once
-# the latch joins its new launching flop's leaf.
-proc scan_order_prune_clock {net} {
+# the latch joins its new launching flop's leaf, and a repair buffer that
+# served only a scan hop drives nothing once the hop moves up its tree.
+proc scan_order_prune {net} {
     set removed 0
     while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         set driver [lindex [$net getITerms] 0]
@@ -177,6 +178,61 @@ proc scan_order_prune_clock {net} {
 
 proc scan_order_fixed_output {inst} {
     return [[[$inst findITerm Q] getNet] isDoNotTouch]
+}
+
+proc scan_order_clock_net {net} {
+    if {[$net getSigType] eq "CLOCK"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp -- $::clock_mux_cells [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Find the net that a flop's scan hop should end on
+# Design repair buffers a flop's output with its scan hop among the loads, so
+# the hop can end deep in a buffer tree that carries the flop's word away, and
+# the tree's wire then runs back to the successor. Of the flop's output net
+# and the nets of the repair buffers below it, the hop takes the one whose
+# driver stands nearest the successor and that has room under the fanout
+# limit. In run R58 the stats RAM's read register rdata[25] drove its
+# neighbour's scan input from a buffer in CO, and its word detoured round
+# rows T4 and T5 twice. Kept nets and clock nets, the valve divider's output
+# among them (a data net into its clock mux), keep the hop they had.
+proc scan_order_hop_net {flop successor hop} {
+    set output [[$flop findITerm Q] getNet]
+    if {[$output isDoNotTouch] || [scan_order_clock_net $output]} {
+        return $hop
+    }
+    set point [scan_order_centre $successor]
+    set best $hop
+    set best_distance [scan_order_distance [scan_order_centre [[$hop getFirstOutput] getInst]] $point]
+    set pending [list $output]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set loads [expr {[$net getITermCount] - 1}]
+        set distance [scan_order_distance [scan_order_centre [[$net getFirstOutput] getInst]] $point]
+        if {$loads < $::max_fanout && $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"
+                    || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set next [[$inst findITerm X] getNet]
+            if {$next ne "NULL" && ![$next isDoNotTouch] && ![scan_order_clock_net $next]} {
+                lappend pending $next
+            }
+        }
+    }
+    return $best
 }
 
 # Order the flops of one segment from an entry point
@@ -307,23 +363,36 @@ proc order_scan_chains_by_tree {} {
 
         # Link the flops, the lockup latches and the scan-out mux
         # Each element keeps the net that its scan hop ended on, and its new
-        # successor takes the old one's place there. Buffers on a hop stay and
-        # no output net gains a load, which matters for the valve divider,
-        # whose output is the valve clock.
+        # successor takes the old one's place there, unless a net of the
+        # element's own output tree stands nearer the successor.
         set index 0
         set moved 0
+        set rehung 0
         set emptied 0
+        set vacated {}
         foreach order $ordered {
             set previous {}
             if {$index > 0} {
                 set previous [lindex $lockups [expr {$index - 1}]]
             }
             foreach inst $order {
-                if {$previous ne "" && [dict get $previous_element $inst] ne $previous} {
+                if {$previous ne ""} {
+                    set hop [dict get $hops $previous]
+                    set reordered [expr {[dict get $previous_element $inst] ne $previous}]
+                    if {![string match scan_lockup_* [$previous getName]]} {
+                        set hop [scan_order_hop_net $previous $inst $hop]
+                    }
                     set scd [$inst findITerm SCD]
-                    $scd disconnect
-                    $scd connect [dict get $hops $previous]
-                    incr moved
+                    if {[[$scd getNet] getName] ne [$hop getName]} {
+                        lappend vacated [$scd getNet]
+                        $scd disconnect
+                        $scd connect $hop
+                        if {$reordered && $hop eq [dict get $hops $previous]} {
+                            incr moved
+                        } else {
+                            incr rehung
+                        }
+                    }
                 }
                 set previous $inst
             }
@@ -347,7 +416,7 @@ proc order_scan_chains_by_tree {} {
                         $iterm disconnect
                         $iterm connect $net
                     }
-                    incr emptied [scan_order_prune_clock $old_clock]
+                    incr emptied [scan_order_prune $old_clock]
                     lassign [$previous getLocation] x y
                     $latch setLocation $x $y
                     set tie [$block findInst [string map {scan_lockup_ scan_tie_} [$latch getName]]]
@@ -361,6 +430,12 @@ proc order_scan_chains_by_tree {} {
                 $iterm connect [dict get $hops $previous]
             }
             incr index
+        }
+
+        # Take out the repair buffers that served only a moved hop
+        set hop_buffers 0
+        foreach net [lsort -unique $vacated] {
+            incr hop_buffers [scan_order_prune $net]
         }
 
         # Read the chain back
@@ -378,6 +453,8 @@ proc order_scan_chains_by_tree {} {
         puts [format "scan order: chain %d: %d flops, %d lockup latches, %d scan inputs moved, %d clock buffers left empty taken out, leaf changes %d to %d, scan wire %.0f to %.0f um" \
             $chain $flops [llength $lockups] $moved $emptied $changes_before $changes_after \
             [expr {double($wire_before) / $dbu}] [expr {double($wire_after) / $dbu}]]
+        puts [format "scan order: chain %d: %d scan inputs hung nearer up their launching flop's output tree, %d repair buffers left empty taken out" \
+            $chain $rehung $hop_buffers]
         set totals [lmap total $totals value [list $flops $changes_before $changes_after $wire_before $wire_after] {
             expr {$total + $value}
         }]

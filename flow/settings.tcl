@@ -186,8 +186,23 @@ set placement_regions {
     pixel_front_end {{^u_core\.u_pix_rx\.}} {332.16 1510.05 867.84 2069.75}
 }
 # Nets whose fanout tree the placement builds again by halving, by name with
-# backslashes taken out: the bits of the pixel data word.
-set fanout_tree_nets {^u_core\.u_pix_rx\.data_q\[\d+\]$}
+# backslashes taken out, and how each buffer above the leaves splits its
+# sinks: in two halves for the pixel data word, and into as many groups as
+# the fanout limit allows (full) for the index value. The index value's 255
+# last-run registers fill CL's east half, and the trees of the design repair
+# and the setup repair wandered across it: in R58 the longest bit ran
+# 1,670.6 um through 59 repeaters to a register 1,240 um from its driver.
+set fanout_tree_nets {
+    {^u_core\.u_pix_rx\.data_q\[\d+\]$}          halves
+    {^u_core\.u_run_labeler\.index_value\[\d+\]$} full
+}
+# Station registers that stand at the centre of the box of the cells that
+# read them, by output net with backslashes taken out: the queue word's
+# c_word, which the bus plan puts at the coalesce step by the spine. The
+# placer drew the registers of u_queue_ram0's half towards that RAM's
+# write-back pins, up to 250 um east of the logic that reads them, and the
+# word ran 1,490.7 um against 1,366 in R58.
+set reader_centred_registers {{^u_core\.u_win_queue\.c_word\[\d+\]$}}
 # Boxes whose placement density is capped, in percent: the west column beside
 # rows T5 and T4, where every route between CL and the column's north half
 # passes the SRAMs' west edge (runs P6, P8).
