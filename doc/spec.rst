@@ -1047,7 +1047,7 @@ reaches it trades labels for beats.
 
 The peaks of the first row are from the service model, and the outcome of the
 second from the labels run, where the count moves by about ten with the
-phase of the line. The second line counts 642 busy cycles and 935 elapsed
+phase of the line. The second line counts 642 busy cycles and 906 elapsed
 cycles, and is reported apart from the 519-cycle figure. Its walk passes the
 256 previous runs as well as its own, so the figure lies above the line's 511
 beat cycles.
@@ -1102,17 +1102,43 @@ window of a 16-column object at cycle 43:
 
 A close that finds closes with windows ahead of it waits in ``u_obj_accum``
 until ``u_obj_decide`` can commit it, up to 32 cycles for each 16-column
-object ahead. The issue rule of section Close issue and rate lets up to two
-closes that may send windows wait for their read, so the 43 cycles hold only
-for a close that finds none ahead. When 16 objects of 16 columns close
-together at the end of a run-free line, every close after the first waits
-for one or two objects ahead, and the latency run measures 102 cycles. Closes
-leave the labeler before the decision side is free because the labeler
-cannot tell a close's window count at issue, and a line of 1-window objects
-needs two closes in flight to close at 2 cycles each. The latency run prints
-the worst figure as ``FIGURE close_to_window_cycles N``. The time from the
-walk finding a close to its issue by the labeler is counted apart, in
-``CLOSE_WAIT``.
+object ahead, so the 43 cycles hold only for a close that finds none ahead.
+Closes leave the labeler before the decision side is free because the
+labeler cannot tell a close's window count at issue, and a line of 1-window
+objects needs two closes in flight to close at 2 cycles each. The worst time
+of a 16-column close follows from the issue rule of section Close issue and
+rate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - Cycles
+   * - The close is issued 2 to 4 cycles after the read of the close ahead
+       of it (``close_read`` is registered, and ``decide_wait`` stops the
+       issue once that close is loaded), whose first window can follow its
+       read by up to 6 cycles when the window output waits for its slot
+     - 4
+   * - Two objects of 16 columns ahead, the one read and the one issued and
+       not read that the rule allows
+     - 64
+   * - One marked close between them in the operation path, which holds two
+       operations: its read cycle and a window slot
+     - 2
+   * - The close's own 15 more windows and the write-back of the last one
+     - 35
+   * - Worst time from the issue
+     - 105
+
+When 16 objects of 16 columns close together after a period without a line,
+every close after the first waits for one or two objects ahead, and the
+latency run measures 102 cycles. The close_worst run measures 103, with
+closes in a row behind one committed on the wrong slot parity. No input of
+the bench reaches 104 or 105, which need a marked close between two reads.
+The runs print the figures as ``FIGURE close_to_window_cycles N`` and
+``FIGURE close_worst_cycles N``. The time from the walk finding a close to
+its issue by the labeler is counted apart, in ``CLOSE_WAIT``.
 
 Queue read to write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1156,29 +1182,36 @@ line. ``LINE_ELAPSED`` counts from the line's ``line_tick`` until the labeler
 has finished the line, the closes that its walk found have been issued and
 taken, and the decision and insert path is idle (section Release hazards for
 the case where the next walk's closes are already on their way). On a
-run-free line the walk finds its closes at the walk end, apart from the first
-previous run, which the line's first step passes. Let *S* be the cycles from
-``line_tick`` to the line's first beat. The two worst cases give these
-derived estimates. The latency run measures
-the first case and the slivers run the second.
+run-free line the walk passes each previous run as the extraction moves
+beyond it (section Throughput), so the closes of the line before are found
+over the line's 732 cycles of beats and decided as the line goes on. Closes
+are found together only by the walk-end detection: at the start of a line
+after a line gap or a stale previous line, and at the line end for the
+previous runs within four pixels of the line's last pixel. Let *S* be the
+cycles from ``line_tick`` to the line's first beat. The two worst cases of
+the 1.4 release give these derived estimates. The latency run measures the
+first case and the slivers run the second.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - 16 objects of 16 columns close on a run-free line, behind a full scan
+   * - 16 objects of 16 columns close on a run-free line after a period
+       without a line
      - 255 two-pixel slivers across valve borders close on a run-free line
-   * - Link 732, labeler tail 7: first close at *S* + 739
-     - Link 732, labeler tail 7: first close at *S* + 739
-   * - 15 objects at 32 cycles each: last read at *S* + 1,219
-     - 128 objects at 4 cycles each use the 256-window budget: last
-       accepted issue at *S* + 1,247
-   * - Last object's 41 cycles from its read: *S* + 1,260
-     - 127 objects dropped whole by the budget, one per cycle: *S* + 1,384
+   * - Line start and detection: first close at about *S* + 5
+     - One sliver passed every two beats: first close at about *S* + 10
+   * - 15 objects at 32 cycles each: last read at about *S* + 485
+     - 128 objects at 4 cycles each use the 256-window budget by about
+       *S* + 525, and the other 127 are dropped at one a cycle as found
+   * - Last object's 41 cycles from its read: about *S* + 526, before the
+       line's own last beat at *S* + 732
+     - Last sliver found with the last beats: about *S* + 740
 
-The scan in both cases ends before the first close, about 515 cycles after
-``line_tick``. The sliver case leaves 44 - *S* cycles against the 1,428-cycle
-line. If the board starts a line's beats late, the closes of a worst line
+The latency run measures a ``LINE_ELAPSED`` of 778 cycles for the line after
+the gap and the slivers run 778 for the sliver line, both with *S* of about
+38 cycles, so both lines end about 10 cycles after their last beat, as a
+run-free line does. If the board starts a line's beats late, its closes
 spill into the next line period. They are still issued, and their windows
 count against the next period's budget.
 
@@ -1187,10 +1220,11 @@ line's line-end token is reported at that line end. Its ``LINE_ELAPSED`` then
 runs to that line end, and its ``LINE_BUSY`` is its busy count, as it stands
 if the accumulator has not yet finished the line's runs. A full next line ends
 at least 732 cycles after the line's last beat. The close streams above end
-by 652 cycles after that beat, at the pace of the decision side. The closes
-stop while the FIFO holds 64 beats or more and slow down while it holds 48 or
-more, so the next line ends first when its runs keep the FIFO that full for
-long enough, or when an early ``pix_sol`` cuts it short. A cut line ends when the first beat of the line after it reaches
+with their line, but objects rejected by area, aspect or class share are
+paced as objects that eject and take none of the window budget, so a line of
+many large rejected objects, a late line, or closes stopped while the FIFO
+holds 64 beats or more can keep closes waiting past that time. The next line
+also ends early when an early ``pix_sol`` cuts it short. A cut line ends when the first beat of the line after it reaches
 ``u_run_extract``, and its missing beats count as lost (section Overflow
 outcomes).
 
@@ -1201,7 +1235,7 @@ keeps its own busy count and is reported by the same rule, with
 no reset needed.
 
 The labeler keeps the ``line_tick`` times of the last four line periods by
-line number. When a line's first token arrives, the line takes the time of
+line number. When a line opens in the labeler, the line takes the time of
 the period whose number it carries, however many strobes have passed since.
 A line whose period lies four or more strobes back reads 4,095, the
 figure's ceiling, because at the 10 us line period more than 4,095 cycles
@@ -1212,12 +1246,15 @@ at the next line's first beat, and a line cut by a pixel reset at the first
 beat 0 after the release (section Resets and modes), so either reads more
 than one line period.
 
-The slivers run measures a ``LINE_ELAPSED`` of 1,421 cycles with *S* of about
-38 cycles, which leaves 7 cycles of margin. The walk passes the first sliver
-in the line's first step and closes it at once, 773 cycles after
-``line_tick``. The other 254 are found at the walk end, and the last of them
-is issued at 1,414, with the dropped objects at one a cycle. The issue cycles
-come from a run of the same case with the issues printed.
+Every time stamp of the figures (the four strobe times, the line's and the
+reported line's, and each close map's first close) keeps 12 bits and a flag
+that marks it old once its age reaches 4,095 cycles. The flag is set in the
+cycle in which ``cycle_now``, one cycle ahead of the stamps' time, equals the
+stamp, and a copy takes the flag with the stamp. A figure taken from an old
+stamp reads 4,095, so a line or a close held over any pause of the link reads
+the ceiling and never a wrapped difference. ``CLOSE_LATENCY`` keeps its
+16-bit stamp, since a close reaches its last window within 105 cycles of its
+issue (section Close to window schedule).
 
 Labels
 ------
@@ -2149,18 +2186,20 @@ three figures below. It also prints the worst ``LINE_ELAPSED`` and
      - 5
 
 The RTL misses the close to window limit, so the latency run judges it only
-when it is given ``+latency_target=43``, as ``make bench-misses`` runs it. In
-the sign-off bench the run prints the figure for the sign-off to judge and
-checks only that it is at least the 43 cycles of a close read at once.
+when it is given ``+latency_target=43``, and the close_worst run only with
+``+close_target=43``, as ``make bench-misses`` runs them. The close_worst run
+judges its figure against the derived 105 cycles in the sign-off bench, and
+the latency run there prints its figure for the sign-off to judge and checks
+only that it is at least the 43 cycles of a close read at once.
 
-The slivers run measures its line time (``LINE_ELAPSED`` 1,421 cycles against
+The slivers run measures its line time (``LINE_ELAPSED`` 778 cycles against
 the 1,428-cycle line, section Worst line). The labels run prints the busy and
 elapsed cycles of the second of two interleaved disjoint 256-run lines, 513
 and 818. That line is bound by the link, since its 512 steps take less than
 its 732 cycles of beats, and the label waits of its runs are close cycles,
 which its busy count leaves out. It also prints those of a line of 256 runs
 one per beat at *x* = 4 *k* + 2 after 256 runs at *x* = 4 *k*, 642 busy and
-935 elapsed cycles, where 183 runs take label 255 under the FIFO bound. The
+906 elapsed cycles, where 183 runs take label 255 under the FIFO bound. The
 labels run starts with 250 two-window objects rejected by area, whose closes
 take 4 cycles each and run on into the next line. It prints their
 ``LINE_ELAPSED`` of 1,781 cycles apart and then clears the maxima. The other
