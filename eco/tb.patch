@@ -42,7 +42,7 @@
    endtask
  
    // Every close of a line is issued and queued within its line period, since beats start 250 ns after the strobe.
-@@ -3448,6 +3462,404 @@
+@@ -3643,6 +3657,404 @@
      check_status("collide");
    endtask
  
@@ -446,19 +446,19 @@
 +
    // Run selection and watchdog
  
-   initial begin
-@@ -3479,6 +3891,10 @@
-       "decide": limit_ns = 2.5e6;
-       "shift": limit_ns = 2.0e6;
-       "collide": limit_ns = 4.5e6;
-+      "valve_timing": limit_ns = 4.0e6;
-+      "valve_merge": limit_ns = 15.0e6;
-+      "valve_resets": limit_ns = 2.0e6;
-+      "valve_collide": limit_ns = 2.0e6;
-       default: limit_ns = 1.0e6;
+   function automatic realtime test_limit(string name);
+@@ -3667,6 +4079,10 @@
+       "map_room": return 1.0e6;
+       "late_line": return 0.5e6;
+       "elapsed_wrap": return 1.0e6;
++      "valve_timing": return 4.0e6;
++      "valve_merge": return 15.0e6;
++      "valve_resets": return 2.0e6;
++      "valve_collide": return 2.0e6;
+       default: return 1.0e6;
      endcase
-     fork
-@@ -3525,6 +3941,10 @@
+   endfunction
+@@ -3696,6 +4112,10 @@
        "decide": test_decide();
        "shift": test_shift();
        "collide": test_collide();
@@ -466,9 +466,9 @@
 +      "valve_merge": test_valve_merge();
 +      "valve_resets": test_valve_resets();
 +      "valve_collide": test_valve_collide();
-       default: begin
-         $display("unknown test %s", test_name);
-         $display("BENCH FAIL");
+       "map_room": test_map_room();
+       "late_line": test_late_line();
+       "elapsed_wrap": test_elapsed_wrap();
 --- a/tb/ejs_model.sv
 +++ b/tb/ejs_model.sv
 @@ -30,6 +30,7 @@
