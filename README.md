@@ -12,32 +12,34 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 
 ## State of the design
 
-The layout of run R58 is **not signed off**. It carries the RTL of release
-1.4 with three mends: closes no longer hold the runs behind them past what
-the pixel FIFO can absorb, an object left open over a pause of 1,024 or
-more line periods has its windows counted late instead of firing 2,048 lines
-on, and `CLOSE_LATENCY` counts from the close's issue
-(`runs/mends_close_age.rst`). R58 is the working checkout of commit 3935524,
-laid out with the flow of release 1.4 and signed off with `--record`, which
-wrote `runs/signoff.csv`. Commit a78c247 then cleared a stale congestion
-marker that the floorplan check had read as overflow; it rebuilds the same
-DEF byte for byte. The sign-off passes 27 checks and fails two goals, both
-in `signoff/pending`: the close to window time, 102 cycles against 43 (a
-miss that the mended issue rule cannot avoid, see below), and the standard
-cells, 1,536 um2 over the area goal. The routing top layer stays open as a
-`tool:` row. Of the project's own checks, the bus report fails on three of
-eleven buses and the rest pass, the clock plan among them. The figures below
-come from R58, and the check lines are in `runs/reports/` (`r58_signoff.txt`,
-`r58_own_checks.txt`). Run R59 then ran `make signoff LAYOUT_RUN=R59` in a
-fresh clone of commit 4c56a51 with an empty `build/` and `HOME`: it built the
-same DEF as R58 byte for byte, and the sign-off ended SIGNOFF OPEN with 28
-checks passing, the record (19 of 19 figures within 2% of R58's) among them,
-and only the listed rows open; its own checks gave the same verdicts as R58's
-(`r59_signoff.txt`). Release 1.4 (commit c67375c, runs R56 and R57) is the
-last release; `runs/releases.rst` records every release. The valve lead and
-lag of release 1.5 stand as patches in `eco/`, which apply to the mended
-RTL and pass `make eco-bench` and `make eco-trace`, with 26 of 26 mutants
-caught; their physical ECO and sign-off are not built yet (`eco/README.rst`).
+The design is **not signed off**. Commit ec18687 mends three more faults of
+the labeler on top of R58's RTL: the walk passes the previous line's runs as
+the extraction moves beyond them, so that a run late in a line no longer
+finds all of them still to pass; a walk that needs close-map room while both
+maps hold earlier walks gives up those walks' closes once the pixel FIFO
+holds 64 beats, instead of standing while the FIFO overflows; and the time
+stamps of `LINE_ELAPSED` and `CLOSE_WAIT` are marked old at 4,095 cycles, so
+that no figure wraps. The bench runs map_room, late_line and elapsed_wrap,
+which fail on the RTL of 96dde7a (474 and 41 beats lost, `LINE_ELAPSED_MAX`
+3,080), pass on it, as do all 12 bench entries, the collide and close probes
+and the unit benches (`runs/mends_walk_ahead.rst`). The layout of that commit
+(flow run L3, commit ec18687 with the flow's scan hops placed near their
+successors and the index value's tree rebuilt) meets timing by the flow's own
+extraction (setup +0.40 ns, hold +0.08 ns), and by `make bus-report` passes
+ten of eleven buses, with the stats word at 2,443.7 um against 2,209. It
+misses the area goal with 1,330,900 um2, the best of three layouts of the
+mended RTL. Its sign-off, run R60, was started on commit ec18687 and had not
+ended when this README was written; the table below still gives R58's
+sign-off figures, with the rows that the new layout changes marked. R58 is
+the working checkout of commit 3935524, signed off with `--record`, which
+wrote `runs/signoff.csv`; its check lines are in `runs/reports/`
+(`r58_signoff.txt`, `r58_own_checks.txt`, `r59_signoff.txt`). Release 1.4
+(commit c67375c, runs R56 and R57) is the last release; `runs/releases.rst`
+records every release. The valve lead and lag of release 1.5 stand as
+patches in `eco/`, which apply to the mended RTL without fuzz (the testbench
+patch regenerated at commit 3af2598); `make eco-bench` on them was running
+when this README was written, and their physical ECO and sign-off are not
+built (`eco/README.rst`).
 
 ## Targets and results
 
@@ -46,14 +48,14 @@ caught; their physical ECO and sign-off are not built yet (`eco/README.rst`).
 | Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.255 ns, hold slack +0.058 ns over both modes and all three corners |
 | Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift, shift setup slack +1.872 ns |
 | Workload power at typical (goal) | at most 54.5 mW | 54.01 mW, 14.52 mW of it in the clock (release 1.4: 53.65 and 14.21) |
-| Standard-cell area (goal) | at most 1,320,000 um2 | **miss**: 1,321,536 um2 in 70,518 cells (release 1.4: 1,318,100 in 69,708) |
+| Standard-cell area (goal) | at most 1,320,000 um2 | **miss**: R58 1,321,536 um2; layout of ec18687 (flow run L3) 1,330,900 um2 in 71,391 cells, the best of three layouts of the mended RTL |
 | Hold delay cells (`scripts/cell_classes.py`) | at most 1,500 | 447 (release 1.4: 526) |
 | Clock trees against `doc/clock_plan.csv` (`make clock-trees`) | plan | every group passes: `clk_core` registers 2.682 to 2.947 ns (skew 0.265) at the slow corner, `scan_clk` over all sinks within 0.320 ns |
 | Pixel inputs at the pins | valid 0.5 to 4.5 ns after `pix_clk` | constrained as given, `sdc` passes |
 | Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given, `sdc` passes |
 | Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met (`clocks` passes) |
 | Line throughput, worst 256-run line | 519 busy cycles | 518, bench run workload |
-| Close to last window written, 16-column object, from the close's issue | 43 cycles | **miss**: 102, bench run latency (goal of the sign-off) and `make bench-misses`; 43 for a close with no close ahead |
+| Close to last window written, 16-column object, from the close's issue | 43 cycles | **miss**: at most 105 by derivation, 102 in the latency run and 103 in the close_worst run on the RTL of ec18687, also in `make bench-misses`; 43 for a close with no close ahead |
 | Queue read to write-back, back-to-back inserts | 5 cycles | 5, bench run latency |
 | Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 54,047 at synthesis; `size` passes against the locked 62,000 |
 | SRAMs | 11 | 11 |
@@ -67,7 +69,7 @@ caught; their physical ECO and sign-off are not built yet (`eco/README.rst`).
 | DRC with density, and LVS | clean, no waiver | DRC clean, LVS clean |
 | Scan, four chains through every flop | pass | four chains of 3,146 to 3,147 flops (12,586 in all, 7 lockup latches) ordered by the clock tree, four patterns with 0 mismatches (`make scan-shift`) |
 | No unknown output after reset (four-state) | none | none on the RTL and the routed netlist (`make xcheck`) |
-| Long buses against the bus plan, longest bit | plan plus 25% | **miss**: the stats word runs 3,915.4 um against 2,209, the queue word read 1,490.7 against 1,366 and the index value 1,670.6 against 1,622; the other eight pass (`runs/bus_report.rst`) |
+| Long buses against the bus plan, longest bit | plan plus 25% | **miss**: in the layout of ec18687 (flow run L3) the stats word runs 2,443.7 um against 2,209 (R58 3,915.4); the other ten pass, the queue word read and the index value among them (`make bus-report`) |
 | Coverage | 90% of lines and branches | `coverage` passes |
 | Mutants | 85% of 30, 70% of 20 | `mutants` passes; R58's five survivors are argued in `runs/mutants_overlap.rst` |
 | Gate-level bench, equivalence, RTL match, crossings | pass | all pass |
@@ -78,32 +80,27 @@ caught; their physical ECO and sign-off are not built yet (`eco/README.rst`).
 
 - `apurimac:routing:top_layer`, a `tool:` row. The sign-off's routing check
   counts the 33 bond pads on TopMetal2 as wires above Metal5, and no setting
-  of signoff 1.6d exempts a pad ring's terminals (tried again on R55, R56 and
-  R58). The floorplan check's item `routing_layers` on the routed DEF stands
-  in for the signal-layer limit.
-- `apurimac:goals:bench_close_to_window_cycles`: 102 cycles from a close's
-  issue to its last window in the latency run against 43. The labeler cannot
-  tell a close's window count at issue and keeps up to two closes that may
-  send windows in flight before their read, so that 1-window objects close at
-  2 cycles each, and a 16-column object then waits for the windows of those
-  ahead. One close in flight until it is taken would meet 43 at about 6
-  cycles per 1-window object, more than the worst line allows (derived, not
-  run).
-- `apurimac:goals:cell_area_um2`: 1,321,536 um2 against 1,320,000. The
-  mended RTL's layout has 1,463 more logic cells than R56 with the same
-  flow; no recovery was tried.
-- `bus_report`: the stats word (3,915.4 um against 2,209, three attempts on
-  release 1.4 in `runs/recovery.rst`), the queue word read (1,490.7 against
-  1,366) and the index value (1,670.6 against 1,622). The last two passed in
-  R56 and miss on the mended RTL's placement with the same flow; no fix was
-  tried.
+  of signoff 1.6d exempts a pad ring's terminals. The floorplan check's item
+  `routing_layers` on the routed DEF stands in for the signal-layer limit.
+- `apurimac:goals:bench_close_to_window_cycles`: at most 105 cycles from a
+  close's issue to its last window by derivation from the issue rule, 103
+  measured (close_worst run), against 43. The labeler cannot tell a close's
+  window count at issue and keeps up to two closes that may send windows in
+  flight before their read, so that 1-window objects close at 2 cycles each.
+- `apurimac:goals:cell_area_um2`: best 1,330,900 um2 against 1,320,000 in
+  three layouts of the mended RTL. The setup repair after the clock tree,
+  which starts 3.4 ns short on the labeler's paths, and its run-to-run
+  variance of several thousand um2 limit it.
+- `bus_report`: the stats word, 2,443.7 um against 2,209 (three attempts on
+  release 1.4 in `runs/recovery.rst`).
 
 ## Weaknesses left as they are
 
-- A walk that waits for room in the close maps lets the older map's closes
-  go whatever the pixel FIFO fill. Both maps hold earlier walks only when a
-  line's closes run past the end of the next line, and beats can then be
-  lost (specification, Close issue and rate). No bench run reaches it.
+- Closes of earlier walks given up at the backlog limit drop their objects
+  whole, as the window budget does. The map_room run reaches it; no run
+  judges which objects it drops beyond the counters.
+- The labeler's unit bench leaves the extractor's frontier inputs
+  unconnected, so only the chip bench runs the pass ahead of the tokens.
 - The run token stream passes in R56 and R58 (2,356.9 and 2,636.5 um against
   2,852), but trials of the same flow with other placements gave it 3,275 to
   3,510 um.
