@@ -132,8 +132,9 @@ The test command, which CI runs on every landing, is:
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the
 collide and close probes, the flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off and the floorplan check. A
-clean clone of commit ae0e301 inside the project's parent folder, with an
-empty `HOME`, passed 7 of 7 steps in 742 s.
+clean clone of commit 961b126 inside the project's parent folder, with an
+empty `HOME`, passed 7 of 7 steps in about 2,000 s while the sign-off of R60
+ran beside it.
 
 | Command | Result |
 |---|---|
