@@ -42,7 +42,7 @@
    endtask
  
    // Every close of a line is issued and queued within its line period, since beats start 250 ns after the strobe.
-@@ -3643,6 +3657,404 @@
+@@ -3643,6 +3657,423 @@
      check_status("collide");
    endtask
  
@@ -351,13 +351,16 @@
 +
 +  // Write VALVE_TIMING 0x201 while the closes of 16 objects of 16 columns are decided
 +  // Every object fires whole, on y + 4 and y + 5 with the old value 0 or on y + 3 to y + 7 with the
-+  // new, those with the old value first. The beat and write offsets place the write in the cycle of
-+  // a record load, in the cycle before one, and in the cycle of a close issue, as the valve timing
-+  // probes confirm. With specks set, three specks at the right end of the second line close after
-+  // the 16 objects, past the line's window budget. The two whose closes are in flight when the budget
-+  // runs out are loaded 5 and 6 cycles after the last object, while it still sends its windows, and
-+  // the write falls between that object's record load and theirs. The third is issued only as those
-+  // windows end.
++  // new, those with the old value first. As in the collide run, the line after the objects is cut to
++  // 32 beats, so the first object closes within them and the walk end at the next line's first beat
++  // finds the other 15 at once in line order. Those are decided during line y + 3, so the second
++  // object must load before the write, or its window on y + 3 comes after the scan has passed part of
++  // it. The beat and write offsets place the write in the cycle of a record load, in the cycle before
++  // one, and in the cycle of a close issue, as the valve timing probes confirm. With specks set, three
++  // specks at the right end of the second line close after the 16 objects, past the line's window
++  // budget. The two whose closes are in flight when the budget runs out are loaded 5 and 6 cycles after
++  // the last object, while it still sends its windows, and the write falls between that object's
++  // record load and theirs. The third is issued only as those windows end.
 +  task automatic valve_write_once(string what, realtime beat_offset, realtime offset, bit specks = 0);
 +    ejs_line lines[$];
 +    realtime beat_offset_default = beat_offset_ns;
@@ -371,10 +374,19 @@
 +    bit [31:0] value;
 +
 +    progress($sformatf("VALVE_TIMING written while the closes of a line are decided, aimed at %s", what));
++
++    // judge the lines so far, since the short line's own figure runs past its period
++    check_line_elapsed();
 +    write_between_lines(REG_VALVE_TIMING, 0);
 +    reg_read(REG_COUNTER_BASE + CNT_OBJECTS_EJECTED, ejected_before);
 +    beat_offset_ns = beat_offset;
 +    sixteen_objects(lines, 0);
++    lines[2].beats = 32;
++
++    // start the short line late when specks follow
++    // The first object closes with the short line's beats, which otherwise fall a period ahead of the
++    // other closes, so its windows would not count against the same window budget as theirs.
++    if (specks) lines[2].offset_ns = 9640.0;
 +    if (specks) for (int x = 2043; x <= 2047; x += 2) lines[1].fill(x, x, 1);
 +    foreach (lines[i]) lines[i].seen = 0;
 +    queue_lines(lines);
@@ -425,17 +437,24 @@
 +      model.count(CNT_WINDOWS_DROPPED, 3);
 +      model.flag(ST_WINDOW_OVERFLOW);
 +    end
++
++    // count the short line's 480 missing beats, and clear its figure
++    model.count(CNT_BEATS_LOST, 480);
++    model.flag(ST_BEAT_LOST);
 +    check_counters($sformatf("write aimed at %s", what));
++    reg_write(REG_LINE_BUSY_MAX, 0);
 +  endtask
 +
 +  // Aim a write at a record load, at the cycle before one and at a close issue, then at objects
 +  // without windows taken while the object before them sends its windows
-+  // The last of those writes must land 2 to 5 cycles after the 16th object's record load. The ring
-+  // delivers a write only on a 40 ns grid, and the window output moves that load in steps of 2 cycles,
-+  // so the fourth beat offset sets it 4 cycles before the write.
++  // The ring delivers a write only on a 40 ns grid, and the window output moves a record load in steps
++  // of 2 cycles, so each pair of offsets is set by its landing cycle. The first write meets the sixth
++  // object's record load, the second the cycle before the 15th object's, when no close is issued, and
++  // the third the issue of the eighth object's close, in the cycle before the sixth object's load. The
++  // fourth lands 4 cycles after the 16th object's record load.
 +  task automatic test_valve_collide();
-+    realtime beat[4] = '{215.0, 245.0, 265.0, 260.0};
-+    realtime write[4] = '{4480.0, 4280.0, 4520.0, 6800.0};
++    realtime beat[4] = '{170.0, 200.0, 176.0, 260.0};
++    realtime write[4] = '{9120.0, 11160.0, 9090.0, 11468.0};
 +    string aims[4] = '{"a record load", "the cycle before a record load", "a close issue",
 +                       "specks past the window budget, taken during the windows of the object before"};
 +    power_up();
@@ -447,7 +466,7 @@
    // Run selection and watchdog
  
    function automatic realtime test_limit(string name);
-@@ -3667,6 +4079,10 @@
+@@ -3667,6 +4098,10 @@
        "map_room": return 1.0e6;
        "late_line": return 0.5e6;
        "elapsed_wrap": return 1.0e6;
@@ -458,7 +477,7 @@
        default: return 1.0e6;
      endcase
    endfunction
-@@ -3696,6 +4112,10 @@
+@@ -3696,6 +4131,10 @@
        "decide": test_decide();
        "shift": test_shift();
        "collide": test_collide();
