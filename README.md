@@ -28,18 +28,27 @@ successors and the index value's tree rebuilt) meets timing by the flow's own
 extraction (setup +0.40 ns, hold +0.08 ns), and by `make bus-report` passes
 ten of eleven buses, with the stats word at 2,443.7 um against 2,209. It
 misses the area goal with 1,330,900 um2, the best of three layouts of the
-mended RTL. Its sign-off, run R60, was started on commit ec18687 and had not
-ended when this README was written; the table below still gives R58's
-sign-off figures, with the rows that the new layout changes marked. R58 is
+mended RTL. Its sign-off, run R60 (`make signoff LAYOUT_RUN=R60` on commit
+ec18687's layout), had passed lock, design, size, placement, structure, grid,
+antenna, crossings, equiv, electrical, parasitics, corners, slack (39 of 39),
+exceptions, clocks, constrained, sdc, bench (17 of 17), coverage, macros,
+drc, rtl, power, gatesim, ir and mutants (survivors 9, 23 and 25, as argued
+in `runs/mutants_overlap.rst`) when this README was written; routing is open
+only on the `tool:` row, and LVS, the goals, the record and the project's own
+checks after it had not ended, so no verdict of R60 is given. The table below
+still gives R58's sign-off figures, with the rows that the new layout
+changes marked. R58 is
 the working checkout of commit 3935524, signed off with `--record`, which
 wrote `runs/signoff.csv`; its check lines are in `runs/reports/`
 (`r58_signoff.txt`, `r58_own_checks.txt`, `r59_signoff.txt`). Release 1.4
 (commit c67375c, runs R56 and R57) is the last release; `runs/releases.rst`
 records every release. The valve lead and lag of release 1.5 stand as
-patches in `eco/`, which apply to the mended RTL without fuzz (the testbench
-patch regenerated at commit 3af2598); `make eco-bench` on them was running
-when this README was written, and their physical ECO and sign-off are not
-built (`eco/README.rst`).
+patches in `eco/`, which apply to the mended RTL without fuzz; at commit
+328b2a5, whose testbench patch retimes the valve_collide run to the new walk,
+`make eco-bench` passes (every bench run, the collide and valve probes and
+the unit benches). `make eco-trace` and `make eco-mutants` were not run on
+the mended RTL, and the physical ECO and its sign-off are not built
+(`eco/README.rst`).
 
 ## Targets and results
 
