@@ -29,13 +29,17 @@ extraction (setup +0.40 ns, hold +0.08 ns), and by `make bus-report` passes
 ten of eleven buses, with the stats word at 2,443.7 um against 2,209. It
 misses the area goal with 1,330,900 um2, the best of three layouts of the
 mended RTL. Its sign-off, run R60 (`make signoff LAYOUT_RUN=R60` on commit
-ec18687's layout), had passed lock, design, size, placement, structure, grid,
-antenna, crossings, equiv, electrical, parasitics, corners, slack (39 of 39),
-exceptions, clocks, constrained, sdc, bench (17 of 17), coverage, macros,
-drc, rtl, power, gatesim, ir and mutants (survivors 9, 23 and 25, as argued
-in `runs/mutants_overlap.rst`) when this README was written; routing is open
-only on the `tool:` row, and LVS, the goals, the record and the project's own
-checks after it had not ended, so no verdict of R60 is given. The table below
+ec18687's layout), ended SIGNOFF FAIL with 27 checks passing, slack (39 of
+39), DRC, LVS, power, IR drop, gatesim, bench, coverage and mutants among
+them (survivors 9, 23 and 25, argued in `runs/mutants_overlap.rst`).
+Routing is open on the `tool:` row, goals on the close to window time (102)
+and the cell area (1,330,900 um2), and record fails because
+`runs/signoff.csv` still holds R58's figures: it lacks the new close_worst
+figure and R60's excepted endpoints differ by 0.2%. Writing the record again
+needs a sign-off run with `--record`, which was not made. The sign-off
+stopped `make signoff` before the project's own checks (em, scan shift,
+xcheck, clock trees, floorplan check), so those were not run on R60; the
+check lines are in `runs/reports/r60_signoff.txt`. The table below
 still gives R58's sign-off figures, with the rows that the new layout
 changes marked. R58 is
 the working checkout of commit 3935524, signed off with `--record`, which
