@@ -550,8 +550,9 @@ Known limits
      - specification, section Worst line
    * - A close waits for the windows of up to two closes ahead of it, so a
        16-column object closing behind others writes its last window up to
-       102 cycles after its issue (latency run) against the 43 cycles of the
-       requirements. A close that finds none ahead meets the 43 cycles.
+       105 cycles after its issue, against the 43 cycles of the
+       requirements (derived from the issue rule; 103 measured in the
+       close_worst run). A close that finds none ahead meets the 43 cycles.
      - specification, section Close to window schedule
    * - A line that starts late leaves its closes less of the period. Those
        that do not fit are issued in the next period and count against its

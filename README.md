@@ -32,7 +32,8 @@ mended RTL. Its sign-off, run R60 (`make signoff LAYOUT_RUN=R60` on commit
 ec18687's layout), ended SIGNOFF FAIL with 27 checks passing, slack (39 of
 39), DRC, LVS, power, IR drop, gatesim, bench, coverage and mutants among
 them (survivors 9, 23 and 25, argued in `runs/mutants_overlap.rst`).
-Routing is open on the `tool:` row, goals on the close to window time (102)
+Routing is open on the `tool:` row, goals on the close to window time (at most 105
+cycles derived, 103 measured)
 and the cell area (1,330,900 um2), and record fails because
 `runs/signoff.csv` still holds R58's figures: it lacks the new close_worst
 figure and R60's excepted endpoints differ by 0.2%. Writing the record again
