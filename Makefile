@@ -320,8 +320,10 @@ close-probes:
 # several plusargs. The latency run with +latency_target=43 and the close_worst
 # run with +close_target=43 judge the close to window time of 16-column objects
 # whose closes the walk finds together, which the sign-off runs only print or
-# judge against the derived 105 cycles.
-MISS_RUNS := '+test=latency +latency_target=43' '+test=close_worst +close_target=43'
+# judge against the derived 105 cycles. The late_zigzag run sends a line whose
+# runs each touch two previous runs, at the edge of the envelope, 50 ns after
+# the strobe that a late line's work runs past, and loses beats.
+MISS_RUNS := '+test=latency +latency_target=43' '+test=close_worst +close_target=43' '+test=late_zigzag'
 
 bench-misses:
 	@mkdir -p $(BUILD)/bench

@@ -1,6 +1,6 @@
 --- a/tb/apurimac_tb.sv
 +++ b/tb/apurimac_tb.sv
-@@ -509,6 +509,8 @@
+@@ -521,6 +521,8 @@
    localparam int ACTION_REGISTER = 1;
    localparam int ACTION_PIPE_RESET = 2;
    localparam int ACTION_PIPE_RELEASE = 3;
@@ -9,7 +9,7 @@
    int write_action = ACTION_NONE;
    bit [7:0] write_address;
    bit [31:0] write_data;
-@@ -520,6 +522,10 @@
+@@ -532,6 +534,10 @@
        lines_to_model = 0;
      end
      if (write_action == ACTION_PIPE_RELEASE) lines_to_model = 1;
@@ -20,7 +20,7 @@
      write_action = ACTION_NONE;
    endfunction
  
-@@ -778,6 +784,8 @@
+@@ -790,6 +796,8 @@
      rst_n = 1;
    endtask
  
@@ -29,7 +29,7 @@
    task automatic power_up();
      rst_n = 0;
      ring_rst_n = 0;
-@@ -795,6 +803,12 @@
+@@ -807,6 +815,12 @@
      #(430.0 * core_period_ns);
      engine_on = 1;
      @(tick_event);
@@ -42,7 +42,7 @@
    endtask
  
    // Every close of a line is issued and queued within its line period, since beats start 250 ns after the strobe.
-@@ -3643,6 +3657,423 @@
+@@ -3701,6 +3715,423 @@
      check_status("collide");
    endtask
  
@@ -466,9 +466,9 @@
    // Run selection and watchdog
  
    function automatic realtime test_limit(string name);
-@@ -3667,6 +4098,10 @@
-       "map_room": return 1.0e6;
-       "late_line": return 0.5e6;
+@@ -3727,6 +4158,10 @@
+       "late_tail": return 0.8e6;
+       "late_zigzag": return 0.4e6;
        "elapsed_wrap": return 1.0e6;
 +      "valve_timing": return 4.0e6;
 +      "valve_merge": return 15.0e6;
@@ -477,7 +477,7 @@
        default: return 1.0e6;
      endcase
    endfunction
-@@ -3696,6 +4131,10 @@
+@@ -3756,6 +4191,10 @@
        "decide": test_decide();
        "shift": test_shift();
        "collide": test_collide();
@@ -487,7 +487,7 @@
 +      "valve_collide": test_valve_collide();
        "map_room": test_map_room();
        "late_line": test_late_line();
-       "elapsed_wrap": test_elapsed_wrap();
+       "late_tail": test_late_tail();
 --- a/tb/ejs_model.sv
 +++ b/tb/ejs_model.sv
 @@ -30,6 +30,7 @@
@@ -498,7 +498,7 @@
    localparam bit [7:0] REG_LINE_COUNT = 8'h10;
    localparam bit [7:0] REG_COUNTER_BASE = 8'h11;
    localparam bit [7:0] REG_LINE_BUSY_MAX = 8'h20;
-@@ -266,6 +267,8 @@
+@@ -270,6 +271,8 @@
      int aspect_max;
      int share_class;
      int share_min;
@@ -507,7 +507,7 @@
      bit [31:0] fault_mask;
  
      // line numbering; line_index counts ticks since rst_n, line_now is its value modulo 2,048
-@@ -317,6 +320,8 @@
+@@ -321,6 +324,8 @@
        aspect_max = 0;
        share_class = 0;
        share_min = 0;
@@ -516,7 +516,7 @@
        fault_mask = 32'h3F00;
        line_index = 0;
        line_now = 0;
-@@ -357,6 +362,10 @@
+@@ -361,6 +366,10 @@
            share_class = data[1:0];
            share_min = data[15:8];
          end
@@ -527,7 +527,7 @@
          REG_STATUS: begin
            sticky &= ~(data & 32'h3F00);
            sticky_maybe &= ~(data & 32'h3F00);
-@@ -422,8 +431,9 @@
+@@ -426,8 +435,9 @@
      endfunction
  
      // Insert into one valve queue; the scan of this line already ran, so a window that covers
@@ -539,7 +539,7 @@
        window_t merged;
        window_t kept[$];
        int position;
-@@ -445,6 +455,7 @@
+@@ -449,6 +459,7 @@
            kept.push_back(other);
          end
        end
@@ -547,7 +547,7 @@
        position = kept.size();
        foreach (kept[i])
          if (rel_line(kept[i].start, now) > rel_line(merged.start, now)) begin
-@@ -533,10 +544,10 @@
+@@ -537,10 +548,10 @@
        result.ejected = sure;
        count(CNT_OBJECTS_EJECTED, sure, 1);
        for (int v = record.x_min >> 3; v <= record.x_max >> 3; v++) begin

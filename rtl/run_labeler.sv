@@ -91,6 +91,8 @@ module run_labeler
   logic [10:0] c_end;
   logic        c_has_label;
   logic [7:0]  c_label;
+  logic        c_kept;
+  logic [7:0]  c_kept_label;
   logic        front_idle;
   logic        ahead_pass;
   logic [10:0] start_line;
@@ -287,6 +289,10 @@ module run_labeler
   logic [7:0]  absorbed;
   logic [7:0]  final_label;
   logic        walk_op;
+  logic        walk_op_sent;
+  logic        op_dropped;
+  logic [1:0]  carry_ends;
+  logic        shed;
   logic        op_slot_free;
   logic        op_clk;
   logic        next_op_valid;
@@ -400,6 +406,13 @@ module run_labeler
   // Select the current run
   assign c_valid = token_count != 2'd0;
   assign c_is_end = c_valid && token_kind[0];
+
+  // Shed labels while a late line's work meets the next line at the backlog limit
+  // Such a run takes label 255 at once, and its merges into label 255 send nothing to the
+  // accumulator, whose record of label 255 is discarded at its close. The run then costs a labeler
+  // step for each previous run it touches instead of two accumulator cycles.
+  assign c_has_label = c_kept || shed;
+  assign c_label = c_kept_label | {8{!c_kept}};
   assign c_line = token_line[0];
   assign c_stale = token_stale[0];
   assign c_start = token_start[0];
@@ -493,7 +506,7 @@ module run_labeler
   assign pass_last = step_adv_p && p_last[0];
   assign release_absorbed = pass_last && p_absorbed[0];
   assign close_early = pass_last && !p_absorbed[0] && (p_root[0] == p_stored[0]) && !p_live[0] && !step_overlap;
-  assign close_direct = close_early && !walk_op && op_slot_free && close_allowed_q && (close_count != 3'd6)
+  assign close_direct = close_early && !walk_op_sent && op_slot_free && close_allowed_q && (close_count != 3'd6)
                         && !old_waiting && close_room;
   assign close_record = close_early && !close_direct;
   assign reserved_new = !(live_cur[RESERVED_LABEL] | live_prev[RESERVED_LABEL] | close_pending[RESERVED_LABEL]
@@ -518,6 +531,8 @@ module run_labeler
 
   // Decide whether the step can run this cycle
   assign walk_op = step_first_label || step_merge || step_alloc;
+  assign op_dropped = shed && step_merge && (survivor == RESERVED_LABEL);
+  assign walk_op_sent = walk_op && !op_dropped;
   // Mark the stalls in which only the close side holds the token
   always_comb begin
     step_stall = 1'b0;
@@ -531,7 +546,7 @@ module run_labeler
       step_stall = 1'b1;
     end else if (p_here && prev_count == 2'd0) begin
       step_stall = 1'b1;
-    end else if (walk_op && !op_slot_free) begin
+    end else if (walk_op_sent && !op_slot_free) begin
       step_stall = 1'b1;
       step_close_held = op_kind == OP_CLOSE;
     end else if (close_early && !record_room && !map_shed) begin
@@ -616,7 +631,7 @@ module run_labeler
   // registered to keep the walk's step logic off the maps, and the fold checks again that both maps
   // still hold earlier walks.
   assign room_need = (label_pool_ready && (c_valid || ahead_pass) && !(line_open && c_is_end && p_here)
-                      && !(p_here && prev_count == 2'd0) && !(walk_op && !op_slot_free) && close_early && !record_room)
+                      && !(p_here && prev_count == 2'd0) && !(walk_op_sent && !op_slot_free) && close_early && !record_room)
                      || (line_open && (prev_left == 9'd0) && !detected && detect_found && !record_room);
   assign map_shed = shed_due && backlog_high && !record_room;
 
@@ -687,7 +702,7 @@ module run_labeler
       next_op_new = close_mark;
       next_op_stale = prev_stale;
       next_op_line = prev_line;
-    end else if (step && walk_op) begin
+    end else if (step && walk_op_sent) begin
       next_op_valid = 1'b1;
       if (step_merge) begin
         next_op_kind = OP_MERGE;
@@ -1143,8 +1158,8 @@ module run_labeler
       prev_left <= 9'd0;
       prev_bank <= 1'b0;
       detected <= 1'b0;
-      c_has_label <= 1'b0;
-      c_label <= 8'd0;
+      c_kept <= 1'b0;
+      c_kept_label <= 8'd0;
       pin_valid <= 1'b0;
       pin_label <= 8'd0;
       line_end_q <= 1'b0;
@@ -1175,11 +1190,11 @@ module run_labeler
 
       // Track the label of the current run
       if (step && step_final_c) begin
-        c_has_label <= 1'b0;
+        c_kept <= 1'b0;
         cur_count <= cur_count + 9'd1;
       end else if (step && step_overlap) begin
-        c_has_label <= 1'b1;
-        c_label <= final_label;
+        c_kept <= 1'b1;
+        c_kept_label <= final_label;
       end
 
       // Swap banks at the line end
@@ -1194,6 +1209,23 @@ module run_labeler
         cur_count <= 9'd0;
         prev_bank <= ~prev_bank;
       end
+    end
+  end
+
+  // Count down a late line and the line after it
+  // A line still open at the next strobe leaves work that shares the FIFO with the next line, which
+  // may begin 50 ns after the strobe. Until both have ended, runs shed labels at the backlog limit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_ends <= 2'd0;
+      shed <= 1'b0;
+    end else begin
+      if (line_tick && line_open) begin
+        carry_ends <= (step && step_line_end) ? 2'd1 : 2'd2;
+      end else if (step && step_line_end && carry_ends != 2'd0) begin
+        carry_ends <= carry_ends - 2'd1;
+      end
+      shed <= (carry_ends != 2'd0) && backlog_high;
     end
   end
 

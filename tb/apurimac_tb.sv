@@ -205,6 +205,7 @@ module apurimac_tb;
     forever begin
       realtime start;
       realtime this_period;
+      realtime first_offset;
       ejs_line line;
       wait (engine_on);
       start = $realtime;
@@ -225,12 +226,23 @@ module apurimac_tb;
       unchecked_ticks.push_back(tick_id);
       ->tick_event;
       check_due_frames(0);
-      #(SYNC_PULSE_NS);
-      sect_sync = 0;
 
-      // A queued line may set its own first-beat offset
-      if (line_queue.size() > 0 && line_queue[0].offset_ns > 0.0) #(line_queue[0].offset_ns - SYNC_PULSE_NS);
-      else #(beat_offset_ns - SYNC_PULSE_NS);
+      // A queued line may set its own first-beat offset, which may fall inside the strobe pulse
+      first_offset = (line_queue.size() > 0 && line_queue[0].offset_ns > 0.0) ? line_queue[0].offset_ns : beat_offset_ns;
+      if (first_offset < SYNC_PULSE_NS) begin
+        #(first_offset);
+        fork
+          begin
+            #(SYNC_PULSE_NS - first_offset);
+            sect_sync = 0;
+          end
+        join_none
+      end
+      else begin
+        #(SYNC_PULSE_NS);
+        sect_sync = 0;
+        #(first_offset - SYNC_PULSE_NS);
+      end
       line = choose_line();
 
       // A queued line may also set the length of its period
@@ -2717,6 +2729,52 @@ module apurimac_tb;
     check_line_count("after the late line");
   endtask
 
+  // Late tail: line B starts 4.65 us after its strobe and ends with 132 runs that continue line A's,
+  // two in each of its last 66 beats, so its work runs past the next strobe. Line C then opens with
+  // 120 runs that continue line B's first 120, two in each of its first 60 beats. Each line lies
+  // inside the envelope. Which runs of B and C take label 255, and so which objects they merge into
+  // it, is left open.
+  function automatic ejs_line pairs_line(int first_beat, int last_beat, int code, int shift = 0);
+    ejs_line line = new;
+    for (int b = first_beat; b <= last_beat; b++) begin
+      line.fill(4 * b + shift, 4 * b + shift, code);
+      line.fill(4 * b + 2 + shift, 4 * b + 2 + shift, code);
+    end
+    return line;
+  endfunction
+
+  task automatic late_tail_case(realtime next_offset, int head_last = 59, int shift = 0);
+    ejs_line lines[$];
+    ejs_line late = pairs_line(0, head_last, 1, shift);
+    ejs_line quiet = new;
+    for (int b = 446; b < 512; b++) begin
+      late.fill(4 * b, 4 * b, 3);
+      late.fill(4 * b + 2, 4 * b + 2, 3);
+    end
+    lines = '{starting(pairs_line(446, 511, 3), 120.0), starting(late, 4650.0),
+              starting(pairs_line(0, head_last, 2), next_offset), starting(quiet, 120.0)};
+    lines[1].shed_open = 1;
+    lines[2].shed_open = 1;
+    backlog_case($sformatf("late tail: 132 runs in the last 66 beats of a line from 4.65 us, then %0d %s runs from %0.0f ns",
+                           2 * head_last + 2, shift ? "zigzag" : "continuing", next_offset), lines, 4);
+  endtask
+
+  task automatic test_late_tail();
+    power_up();
+    late_tail_case(120.0);
+    late_tail_case(300.0);
+    late_tail_case(50.0, 65);
+    check_line_count("after the late tails");
+  endtask
+
+  // Late zigzag: as the late tail, but line C's 132 runs lie between line B's, each touching two, so
+  // the labeler passes two previous runs for each of them
+  task automatic test_late_zigzag();
+    power_up();
+    late_tail_case(50.0, 65, 1);
+    check_line_count("after the late zigzag");
+  endtask
+
   // Stale objects: a pause of the pixel link past half the line numbers
 
   // Strobe every 400 ns without pixel lines up to line index, counted from rst_n, give that line a
@@ -3666,6 +3724,8 @@ module apurimac_tb;
       "collide": return 4.5e6;
       "map_room": return 1.0e6;
       "late_line": return 0.5e6;
+      "late_tail": return 0.8e6;
+      "late_zigzag": return 0.4e6;
       "elapsed_wrap": return 1.0e6;
       default: return 1.0e6;
     endcase
@@ -3698,6 +3758,8 @@ module apurimac_tb;
       "collide": test_collide();
       "map_room": test_map_room();
       "late_line": test_late_line();
+      "late_tail": test_late_tail();
+      "late_zigzag": test_late_zigzag();
       "elapsed_wrap": test_elapsed_wrap();
       default: begin
         $display("unknown test %s", name);

@@ -134,6 +134,10 @@ package ejs_model_pkg;
     bit labels_open = 0;
     bit budget_open = 0;
 
+    // A line whose work may meet the next line at the backlog limit: any of its runs may take label
+    // 255, a continuing run then merging the object that it continues into label 255
+    bit shed_open = 0;
+
     function void fill(int first, int last, int class_code);
       for (int x = first; x <= last; x++)
         if (x >= 0 && x < LINE_PIXELS) pixel[x] = class_code[1:0];
@@ -748,6 +752,7 @@ package ejs_model_pkg;
         foreach (previous_runs[p])
           if (run_held_root[p] >= 0 && previous_runs[p].start <= runs[r].stop + 1 && runs[r].start <= previous_runs[p].stop + 1)
             held_root_continued[run_held_root[p]] = 1;
+        if (line.shed_open) target.uncertain = 1;
         target.add_run(runs[r], line_index);
         if (!target.reserved) begin
           target.stored_line = line_index;
@@ -776,7 +781,12 @@ package ejs_model_pkg;
 
       // A run that waits takes label 255 at once while the backlog is high, so the count is a range
       // where the estimate comes near that level
-      if (waiting > 0 && (backlog_peak >= BACKLOG_LIMIT - BACKLOG_MARGIN || line.labels_open)) begin
+      if (line.shed_open && (waiting > 0 || exhausted > 0)) begin
+        count(CNT_LABEL_EXHAUST, 0, (waiting > exhausted) ? waiting : exhausted);
+        flag(ST_LABEL_EXHAUSTED, 0);
+        foreach (waiting_objects[i]) waiting_objects[i].uncertain = 1;
+      end
+      else if (waiting > 0 && (backlog_peak >= BACKLOG_LIMIT - BACKLOG_MARGIN || line.labels_open)) begin
         count(CNT_LABEL_EXHAUST, exhausted, waiting);
         if (exhausted > 0) flag(ST_LABEL_EXHAUSTED);
         else flag(ST_LABEL_EXHAUSTED, 0);
