@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench bench-misses collide-probes close-probes equiv early check-floorplan scan-shift xcheck em clean FORCE
+.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench bench-misses collide-probes close-probes backlog-probes equiv early check-floorplan scan-shift xcheck em clean FORCE
 
 # Stamp an input by its content
 # A stamp is rewritten only when the hash of its file changes, so a stage that
@@ -312,6 +312,22 @@ close-probes:
 	else \
 	    grep -E 'MISMATCH|^close probes: [0-9C]|CLOSE PROBES' $(BUILD)/bench/close_probes.log; \
 	    echo "close probes: FAILED, see $(BUILD)/bench/close_probes.log"; exit 1; \
+	fi
+
+# Pixel FIFO backlog of the late tail cases
+# The run binds tests/probes/backlog_probes.sv into the core and prints the
+# peak fill of each stretch in which the FIFO holds 20 beats or more, with the
+# cycles in which the labeler sheds labels. It passes when the bench run passes
+# and at least one such stretch was seen.
+backlog-probes:
+	@mkdir -p $(BUILD)/bench
+	@if $(call simulate,$(SIM_MODELS) $(BENCH_FILES) tests/probes/backlog_probes.sv,$(BENCH_TOP),$(BENCH_SEED),+test=late_tail +seed=4) \
+	    > $(BUILD)/bench/backlog_probes.log 2>&1 && grep -qx 'BENCH PASS' $(BUILD)/bench/backlog_probes.log \
+	    && grep -qx 'BACKLOG PROBES PASS' $(BUILD)/bench/backlog_probes.log; then \
+	    grep -E '^backlog probes:|late tail:' $(BUILD)/bench/backlog_probes.log; echo "backlog probes: passed"; \
+	else \
+	    grep -E 'MISMATCH|^backlog probes:|BACKLOG PROBES' $(BUILD)/bench/backlog_probes.log; \
+	    echo "backlog probes: FAILED, see $(BUILD)/bench/backlog_probes.log"; exit 1; \
 	fi
 
 # Listed misses of the bench

@@ -727,9 +727,11 @@ instead of stepping through them.
 After a line's last beat, the labeler therefore has left only the runs and
 beats that the FIFO and the extractor still hold, the previous runs that
 touch them, and the previous runs that lie within four pixels of the
-frontier of that moment. The work of a line that does not reach the FIFO
-bound ends well before the next line can begin, 50 ns after the next strobe,
-and a late line's walk no longer runs into the next line.
+frontier of that moment. That work is bounded by the envelope's margin of
+about 170 cycles, and a line that ends shortly before the next strobe leaves
+it to the period of the next line, which may begin 50 ns after the strobe.
+Section Pixel FIFO depth and the run-density envelope (Lines behind a late
+line) gives how the two lines share the FIFO.
 
 ``LINE_BUSY`` counts the cycles from a line's first beat until the labeler
 and the accumulator have finished its runs and merges. Until the line-end
@@ -1058,6 +1060,61 @@ run, and their closes go out two at a time as the fill allows. Closes that
 spill from a late line into the next line's runs are bounded in the same
 way. These outcomes come from runs of those cases that the bench does not
 keep.
+
+Lines behind a late line
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The envelope counts a line's work from an idle run pipeline. A line whose
+last beats carry work up to the envelope's margin and that ends shortly
+before the next strobe still has up to about 170 cycles of work after its
+last beat, and the next line may begin 50 ns after that strobe. The labeler
+therefore notes a line that is still open at a strobe, and from that strobe
+until the line after it has ended, a run that has no label yet takes label
+255 at once while the FIFO holds 64 beats or more. Its merges into label 255
+send no operation to the accumulator, whose record of label 255 is discarded
+at its close. A run that touches one previous run then costs one labeler
+step instead of two accumulator cycles. The objects that such runs touch are
+merged into label 255 and are not ejected, so the two lines trade those
+objects for their beats.
+
+The late_tail run sends a line from 4.65 us whose last 66 beats carry 132
+one-pixel runs, each continuing a run of the line before, so that its last
+beat comes about 230 ns before the next strobe. Each following line carries
+two one-pixel runs in each of its first beats, continuing the late line's.
+``make backlog-probes`` prints the FIFO peaks as the core sees them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Next line
+     - Beats lost without shedding
+     - Beats lost
+     - FIFO peak
+   * - 120 runs in beats 0 to 59, from 120 ns
+     - 64
+     - 0
+     - 97
+   * - 120 runs in beats 0 to 59, from 300 ns
+     - 46
+     - 0
+     - 92
+   * - 132 runs in beats 0 to 65, from 50 ns (the envelope's edge)
+     - 74
+     - 0
+     - 102
+
+The labeler passes one previous run a cycle, so a run that touches two
+previous runs costs two steps whether it sheds or not, and shedding saves
+nothing on a line whose runs each lie between two runs of the line before.
+At the envelope's edge such a line needs the whole FIFO from an idle
+pipeline, and behind a late line it loses beats. The late_zigzag run sends
+the same late line and then such runs, two in each beat from 50 ns. With
+them in the first 20 or 26 beats the FIFO peaks at 107 or 118 beats, in the
+first 30 beats 1 beat is lost, and in the first 66 beats, the envelope's
+edge, 66 are lost. This is a listed miss of the bench (``make
+bench-misses``). Meeting it would need a labeler that passes two previous
+runs in a cycle or about 70 more FIFO entries (derived, not run).
 
 Close to window schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2216,8 +2273,8 @@ which carry windows, keep 5 us periods with every frame judged.
 
 The sign-off holds at most twelve runs, so some entries run several cases
 in turn, each after its own power-up: the latency and envelope runs, the
-queue and wrap runs, the backlog run with the map room and late line cases,
-and the stale run with the elapsed wrap case. The backlog run sends lines on
+queue and wrap runs, the backlog run with the map room, late line and late
+tail cases, and the stale run with the elapsed wrap case. The backlog run sends lines on
 which closes in the operation path meet runs that need the FIFO's room, and
 checks that no beat is lost. Where the documents leave open which runs take
 label 255 under the FIFO bound, or which objects the window budget drops
@@ -2233,7 +2290,12 @@ earlier walks. The late line case (``+test=late_line``) closes 254 rejected
 slivers at the last run of a line whose beats start 4.65 us after its
 strobe, so their closes spill into a line of 255 runs that all need labels.
 Both cases check that no beat is lost, and the map room case then checks
-that a speck is still ejected.
+that a speck is still ejected. The late tail case (``+test=late_tail``) sends
+the three pairs of lines of section Pixel FIFO depth and the run-density
+envelope (Lines behind a late line) and checks that no beat is lost; which
+of their runs take label 255 is left open. The late zigzag run
+(``+test=late_zigzag``, with ``+zigzag_beats`` for the length of its zigzag)
+is a listed miss and stays out of the sign-off's bench.
 
 The stale run leaves an object open while 1,330 strobes pass, and its second
 case 2,049 strobes, so that the line number comes back to the previous

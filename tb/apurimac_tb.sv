@@ -2767,11 +2767,13 @@ module apurimac_tb;
     check_line_count("after the late tails");
   endtask
 
-  // Late zigzag: as the late tail, but line C's 132 runs lie between line B's, each touching two, so
-  // the labeler passes two previous runs for each of them
+  // Late zigzag: as the late tail, but line C's runs lie between line B's, each touching two, so the
+  // labeler passes two previous runs for each of them. +zigzag_beats sets their beats, 66 by default.
   task automatic test_late_zigzag();
+    int beats = 66;
+    void'($value$plusargs("zigzag_beats=%d", beats));
     power_up();
-    late_tail_case(50.0, 65, 1);
+    late_tail_case(50.0, beats - 1, 1);
     check_line_count("after the late zigzag");
   endtask
 
