@@ -435,12 +435,19 @@ eco-mutants: eco-src
 # The sign-off command judges the layout; the project's own checks then cover
 # what it does not: scan shift, unknowns after reset, the long buses, current
 # density of the grid and the floorplan targets of the placed design.
+# The own checks run whatever the sign-off's verdict, and the target fails if
+# either does. SIGNOFF_ARGS passes more options, such as --record, which
+# writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/apurimac
+SIGNOFF_CORES ?= 12
+SIGNOFF_ARGS ?=
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 signoff: finish
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) -k em scan-shift xcheck bus-report clock-trees check-floorplan ROUTE_CHECK=1 ROUTED_DEF=$(FINAL_DEF)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k em scan-shift xcheck bus-report clock-trees check-floorplan ROUTE_CHECK=1 ROUTED_DEF=$(FINAL_DEF) || status=1; \
+	exit $$status
 
 # Clock trees of the routed layout against their plan
 # Each mode and corner is timed in a session of its own, on the routed netlist
