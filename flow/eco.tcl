@@ -173,9 +173,11 @@ puts "eco: $balance_buffers clock buffers ahead of port registers"
 # whose routed path from its driver to a sink runs over long_wire_limit gets
 # repeaters at even steps along the path to its farthest sink, each driving
 # the sinks beyond its step. Nets kept as built (dont_touch), such as the
-# reset chains of flow/reset_repeaters.tcl, are left as they are.
+# reset chains of flow/reset_repeaters.tcl, are left as they are. The limit
+# is the plan's spacing itself: at 650 um, run L3 put 478 of its 576 repeaters
+# on nets of 650 to 800 um, and setup then had to be repaired from -0.08 ns.
 source [file join $flow_dir wire_paths.tcl]
-set long_wire_limit 650.0
+set long_wire_limit $repeater_spacing
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc long_wire_candidate {net} {
@@ -305,7 +307,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$setup_short} {
         repair_timing -setup -setup_margin $setup_margin
     }
-    repair_timing -hold -hold_margin $hold_margin
+    # Repair hold only where it is short, since the repair also pads the
+    # endpoints that meet it narrowly
+    if {[sta::worst_slack -min] < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
 
     # Legalize and route the cells that the repair added or resized
     set changed [changed_cells $cells_before]
@@ -333,46 +339,71 @@ puts "eco: [long_wires 0] routed nets over $long_wire_limit um remain"
 # out repeaters as well: in run R54 it left 822 um of the line number's wire
 # between two of them, against the bus plan's 800 um, so the long wires are
 # broken again after it. A recovery that leaves setup or hold short is
-# repaired in one more round.
-set cells_before [cell_masters]
-remove_fillers
-global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $setup_margin
-set changed [changed_cells $cells_before]
-puts "eco recovery: [llength $changed] cells made smaller or taken out"
-legalize_changed $changed
-route_changed $changed 5_3_eco eco
-extract_corners 5_3_eco recovered
-lassign [eco_figures recovered] setup_after hold_after drv_after
-
-# Break the wires that the recovery left too long
-set cells_before [cell_masters]
-if {[long_wires 1] > 0} {
-    remove_fillers
-    global_route -start_incremental
-    set changed [changed_cells $cells_before]
-    legalize_changed $changed
-    route_changed $changed 5_3_eco eco
-    extract_corners 5_3_eco long_wires
-    lassign [eco_figures long_wires] setup_after hold_after drv_after
-}
-
-# Repair what the recovery and the repeaters left short
-if {$setup_after < $setup_margin || $hold_after < $hold_margin || $drv_after > 0} {
+# repaired, in up to three rounds.
+# A recovery that ends under its margin is taken back whole: in run A2 it
+# sized 2,170 cells down, reached 0.248 ns and kept none of them. It is tried
+# again aiming 0.02 ns and then 0.05 ns higher while it changes no cell.
+# Each pass starts from the routed and extracted result of the one before:
+# in run B6 the second and third passes made 1,814 and 284 more cells smaller.
+set recovery_passes 3
+for {set pass 1} {$pass <= $recovery_passes} {incr pass} {
+    set label [expr {$pass == 1 ? "" : $pass}]
     set cells_before [cell_masters]
     remove_fillers
     global_route -start_incremental
-    if {$drv_after > 0} {
-        repair_design -max_wire_length $repeater_spacing
+    foreach recovery_extra {0.0 0.02 0.05} {
+        repair_timing -recover_power 100 -setup_margin [expr {$setup_margin + $recovery_extra}]
+        if {[llength [changed_cells $cells_before]] > 0} {
+            break
+        }
     }
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
     set changed [changed_cells $cells_before]
-    puts "eco recovery: [llength $changed] cells added or resized after it"
+    puts "eco recovery: [llength $changed] cells made smaller or taken out"
+    # A recovery taken back keeps no cell but can leave nets without their
+    # wires (12 nets in a first layout of this flow), so the router still runs
+    if {![llength $changed]} {
+        route_changed {} 5_3_eco eco
+        break
+    }
     legalize_changed $changed
     route_changed $changed 5_3_eco eco
-    extract_corners 5_3_eco recovered_repaired
-    eco_figures recovered_repaired
+    extract_corners 5_3_eco recovered$label
+    lassign [eco_figures recovered$label] setup_after hold_after drv_after
+
+    # Break the wires that the recovery left too long
+    set cells_before [cell_masters]
+    if {[long_wires 1] > 0} {
+        remove_fillers
+        global_route -start_incremental
+        set changed [changed_cells $cells_before]
+        legalize_changed $changed
+        route_changed $changed 5_3_eco eco
+        extract_corners 5_3_eco long_wires$label
+        lassign [eco_figures long_wires$label] setup_after hold_after drv_after
+    }
+
+    # Repair what the recovery and the repeaters left short
+    set attempt 0
+    while {($setup_after < $setup_margin || $hold_after < $hold_margin || $drv_after > 0)
+            && [incr attempt] <= 3} {
+        set cells_before [cell_masters]
+        remove_fillers
+        global_route -start_incremental
+        if {$drv_after > 0} {
+            repair_design -max_wire_length $repeater_spacing
+        }
+        repair_timing -setup -setup_margin $setup_margin
+        if {[sta::worst_slack -min] < $hold_margin} {
+            repair_timing -hold -hold_margin $hold_margin
+        }
+        set changed [changed_cells $cells_before]
+        puts "eco recovery: [llength $changed] cells added or resized after it"
+        legalize_changed $changed
+        route_changed $changed 5_3_eco eco
+        set repaired_label recovered_repaired$label[expr {$attempt == 1 ? "" : "_$attempt"}]
+        extract_corners 5_3_eco $repaired_label
+        lassign [eco_figures $repaired_label] setup_after hold_after drv_after
+    }
 }
 
 write_stage 5_3_eco

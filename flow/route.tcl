@@ -43,20 +43,23 @@ global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -congestion
 write_guides $results_dir/5_1_grt.guide
 write_stage 5_1_grt
 
-# Repair timing on the global routes
+# Repair setup on the global routes
+# Hold and the design rules are left to the repairs on the extracted wires.
+# Here the hold repair put in 557 buffers for 14 short endpoints (run L3),
+# and the design repair 783 buffers for 4 nets over the slew limit and 126
+# over the repeater spacing (run B1), which the ECO breaks once routed.
 estimate_parasitics -global_routing
 set_max_transition $repair_max_slew [current_design]
-repair_design -max_wire_length $repeater_spacing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # Share the ties of the SRAMs' constant inputs
 # Repair gives every tied SRAM input a tie cell of its own, about 1,950 of
 # them, most on the BIST and mask pins. Neighbouring pins of one SRAM that
 # are tied to the same value share one tie, up to the fanout limit and
 # within sram_tie_span_um of the first; no repair of the design follows that
-# would split them again.
-set sram_tie_span_um 30.0
+# would split them again. A span of 60 um takes out 149 ties more than one
+# of 30 um.
+set sram_tie_span_um 60.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tied_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

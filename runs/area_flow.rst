@@ -1,0 +1,141 @@
+Cells added after the clock tree
+================================
+
+The layout of commit ec18687 (flow run L3) missed the standard-cell area
+goal with 1,330,900 um2. Its final report read setup +0.40 ns, but that
+reading takes the nominal capacitance; the timing ECO, which reads the
+extraction scaled by 1.12 as the sign-off does, read +0.252 ns, and the
+sign-off of that layout (R60) +0.252 ns. So the layout was already at the
+0.25 ns margin, and the area had to come from cells that the steps after
+the clock tree added without need.
+
+Causes
+------
+
+* The hold repair on the global routes put in 557 buffers for 14 short
+  endpoints, and the extraction then read hold 0.063 ns over the margin.
+* The design repair on the global routes put in 783 buffers for 4 nets over
+  the slew limit and 126 over the repeater spacing, which the timing ECO
+  breaks again once they are routed.
+* The timing ECO broke routed wires from 650 um, below the bus plan's 800 um
+  spacing: 478 of its 576 repeaters went on nets of 650 to 800 um, and setup
+  then had to be repaired from -0.08 ns.
+* The area recovery after the ECO is taken back whole when it ends under the
+  margin (2,170 cells sized down, 0.248 ns reached, none kept, in run A2),
+  and it ran once.
+* Repair gives every tied SRAM input its own tie cell until ties are
+  shared, and the sharing span of 30 um left 149 ties that a span of 60 um
+  takes out.
+
+Runs
+----
+
+All runs below take the RTL and netlist of ec18687 with the placement and
+clock tree of L3. Area is by ``scripts/cell_classes.py`` on ``6_final.def``,
+setup as the ECO reads it (capacitance scaled by 1.12) and as the final
+report reads it (nominal), DRC from the router.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 16 10 14 10
+
+   * - Run
+     - Change
+     - Standard cells (um2)
+     - Cells
+     - Setup (ns)
+     - DRC
+   * - L3
+     - flow of ec18687
+     - 1,330,900
+     - 71,391
+     - 0.252 / 0.40
+     - 0
+   * - A1
+     - ECO breaks wires from 800 um
+     - 1,324,862
+     - 70,917
+     - 0.253 / 0.42
+     - 0
+   * - B1
+     - A1, no hold repair on the global routes
+     - 1,322,367
+     - 70,524
+     - 0.251 / 0.44
+     - 0
+   * - A2
+     - A1, balanced trees for the resets and scan enable
+     - 1,340,751
+     - 71,951
+     - 0.295 / 0.35
+     - 0
+   * - A3
+     - B1, recovery tried again above the margin (ECO and clock tree)
+     - 1,322,159
+     - 70,479
+     - 0.287 / 0.40
+     - 0
+   * - B2
+     - A3, no design repair on the global routes
+     - 1,319,243
+     - 69,932
+     - 0.278 / 0.46
+     - 0
+   * - A4
+     - B2, setup repair on the global routes only where short
+     - 1,322,101
+     - 70,045
+     - 0.320 / 0.40
+     - 0
+   * - B3
+     - A4, placement density 0.65
+     - 1,320,651
+     - 70,121
+     - 0.295 / 0.20
+     - not checked
+   * - A5
+     - B2 without the second try at the clock tree
+     - 1,320,081
+     - 69,973
+     - 0.258 / 0.45
+     - 0
+   * - B5
+     - A5, tie span 60 um, two recovery passes
+     - 1,315,438
+     - 69,946
+     - 0.259 / 0.41
+     - 0
+   * - B6
+     - B5, hold repair in the ECO rounds only where short, three passes
+     - 1,315,168
+     - 69,936
+     - 0.251 / 0.40
+     - 0
+   * - A7
+     - B6, balanced tree for the scan enable
+     - 1,317,075
+     - 69,979
+     - 0.242 / 0.42
+     - 0
+   * - B7
+     - B6, clock clusters of 100 um
+     - 1,315,344
+     - 70,068
+     - 0.258 / 0.34
+     - 0
+   * - F1
+     - B6 as committed
+     - 1,315,168
+     - 69,936
+     - 0.251 / 0.40
+     - 0
+
+B4 (trees on every net of more than 64 sinks) was stopped after the clock
+tree, which it had grown by 9,700 um2. Changes ahead of the setup repair
+after the clock tree (A2, A7, B3, B4, and that repair without pin swaps)
+moved the area by several thousand um2 either way and were left out. F1
+keeps the buses within their limits: queue word read 1,081.8 um, index value
+1,142.9 um, stats word 2,576.3 um (``make bus-report``). Every run keeps hold
+at +0.06 to +0.08 ns and the 84 pad and port items of the final design-rule
+report that L3 has. The GDS, the sign-off and the own checks were not run on
+these trials; the layout of the mended RTL with this flow is R61.
