@@ -114,9 +114,11 @@ Targets
 Results
 -------
 
-The runs below were made on the mended RTL with the patches of commit
-ff62029, the simulator on four threads. ``make eco-bench`` passed in 567 s
-and ``make eco-trace`` in 551 s.
+The runs below were made on the RTL of commit 9d6f707, which sheds labels
+behind a late line, with the patches as regenerated in commit 89c1c91, the
+simulator on four threads. ``make eco-bench`` passed in 581 s, ``make
+eco-trace`` in 694 s and ``make eco-mutants`` in 3,854 s, beside a layout
+run.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +129,9 @@ and ``make eco-trace`` in 551 s.
      - Result
    * - the 12 existing runs, ``VALVE_TIMING`` 0
      - all pass
-     - figures 518, 102 and 5, as without the patches; all 12 output
-       traces identical to those of ``rtl/`` (``make eco-trace``)
+     - figures 518, 102 and 5 and close_worst 103, as without the
+       patches; all 12 output traces identical to those of ``rtl/``
+       (``make eco-trace``)
    * - ``valve_timing``
      - 768
      - lead and lag at 0, 1 and 7, the late test, a start two lines after
@@ -157,7 +160,8 @@ and ``make eco-trace`` in 551 s.
        specified.
    * - ``workload`` and ``latency`` with ``VALVE_TIMING`` 0x305
      - all pass
-     - figures 518, 102 and 5
+     - figures 518, 103 and 5; the close to window time, 102 at
+       ``VALVE_TIMING`` 0, stays within the derived 105 cycles
    * - collide probes and the ten unit benches
      - all pass
      - the unit bench of the register file writes 0xFFFFF305 to 0x0A in its
@@ -225,7 +229,7 @@ object fires whole. Only the probes tell which object took which value.
 Mutants
 ~~~~~~~
 
-``make eco-mutants`` caught all 26 mutants of ``mutants.tsv`` in 3,918 s.
+``make eco-mutants`` caught all 26 mutants of ``mutants.tsv``.
 A first run, before the collide run wrote a lead and before its line with
 specks past the budget, caught 23. The three that survived then
 (``generator_lead``, ``next_lead``, ``next_lag``) are caught by those two
