@@ -206,6 +206,7 @@ module apurimac_tb;
       realtime start;
       realtime this_period;
       realtime first_offset;
+      realtime pulse_ns;
       ejs_line line;
       wait (engine_on);
       start = $realtime;
@@ -227,22 +228,14 @@ module apurimac_tb;
       ->tick_event;
       check_due_frames(0);
 
-      // A queued line may set its own first-beat offset, which may fall inside the strobe pulse
+
+      // A queued line may set its own first-beat offset. One that comes before the end of the usual
+      // pulse ends the pulse at its first beat.
       first_offset = (line_queue.size() > 0 && line_queue[0].offset_ns > 0.0) ? line_queue[0].offset_ns : beat_offset_ns;
-      if (first_offset < SYNC_PULSE_NS) begin
-        #(first_offset);
-        fork
-          begin
-            #(SYNC_PULSE_NS - first_offset);
-            sect_sync = 0;
-          end
-        join_none
-      end
-      else begin
-        #(SYNC_PULSE_NS);
-        sect_sync = 0;
-        #(first_offset - SYNC_PULSE_NS);
-      end
+      pulse_ns = (first_offset < SYNC_PULSE_NS) ? first_offset : SYNC_PULSE_NS;
+      #(pulse_ns);
+      sect_sync = 0;
+      #(first_offset - pulse_ns);
       line = choose_line();
 
       // A queued line may also set the length of its period
