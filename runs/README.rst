@@ -503,6 +503,26 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 47.2%
      - 1,321,536
+   * - R60
+     - layout of commit ec18687 (flow run L3), ``make signoff``
+     - whole sign-off, FAIL on the record (R58's figures); routing ``tool:`` row and two goals open; own checks not run
+     - +0.252
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 47.2%
+     - 1,330,900
+   * - R61
+     - RTL of 9d6f707, flow of 475489b, ``make signoff LAYOUT_RUN=R61 SIGNOFF_ARGS=--record`` at commit 4034ab0
+     - whole sign-off with ``--record``, OPEN on the close to window and area goals (listed) and the routing ``tool:`` row; own checks miss on two buses, the ``clk_core`` tree (3.012 ns against 3.000) and one global-route track
+     - +0.264
+     - 0
+     - +0.042
+     - 1 track
+     - 0
+     - 47.1%
+     - 1,325,269
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -541,6 +561,13 @@ The records below describe the runs that decided something:
 - ``mends_close_age.rst``: the mends of the close issue rule, the line-number
   age and the close time stamp, their tests before and after, and run R58
   against R56.
+- ``mends_walk_ahead.rst``: the walk ahead of the tokens, the closes given up
+  at the backlog limit and the aged stamps, and the layouts L1 to L3 of that
+  RTL.
+- ``mends_late_tail.rst``: labels shed behind a late line, the late_tail
+  figures before and after, and the late_zigzag case left open.
+- ``area_flow.rst``: the cells added after the clock tree, the flow trials
+  A1 to B7 and F1 on the netlist of ec18687, and the flow of R61.
 - ``releases.rst``: releases 1.0 to 1.3, their commits and release runs, what each
   closed, and the standard cells by class of each release.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, of R58 and R59, with the clock-tree check's lines of R19, R27 and R56, and the own checks' lines of R58.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, of R58 and R59, of R60 and R61, with the clock-tree check's lines of R19, R27 and R56, and the own checks' lines of R58 and R61.

@@ -139,3 +139,17 @@ keeps the buses within their limits: queue word read 1,081.8 um, index value
 at +0.06 to +0.08 ns and the 84 pad and port items of the final design-rule
 report that L3 has. The GDS, the sign-off and the own checks were not run on
 these trials; the layout of the mended RTL with this flow is R61.
+
+R61
+---
+
+The mended RTL of commit 9d6f707 with this flow (commit 475489b) gave
+1,325,269 um2 in 70,534 cells. Its setup repair after the clock tree
+started at -3.74 ns on the labeler's close map and operation paths and
+added about 19,000 um2 besides the tree, against about 8,000 um2 on the
+netlist of ec18687, and the recoveries after the ECO gave back 9,400 um2
+against 15,300 um2. Its sign-off read setup +0.264 ns and hold +0.042 ns.
+The own checks found three misses that the trials on ec18687 did not show or
+did not run: the index value's 868 um between repeaters, the ``clk_core``
+tree's latest register at 3.012 ns against the plan's 3.000 ns, and one
+global-route track over capacity (``reports/r61_own_checks.txt``).

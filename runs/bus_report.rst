@@ -1,6 +1,63 @@
 Long buses of the layout
 ========================
 
+``scripts/bus_report.tcl`` ran on the routed layout of run R61 (the RTL of
+commit 9d6f707 by the flow of commit 475489b), with the slow corner's
+parasitics and ``constraints/func.sdc``, as ``make signoff`` runs it. The
+report names the commit as 588d71e-dirty because the run record and
+``runs/signoff.csv`` were uncommitted when the own checks started; the
+layout is that of commit 4034ab0. The plan is ``doc/bus_plan.csv`` with the
+bounds derived from the real ends of the channel buses (Apurimac-EJS bus
+plan, section Ends of the channel buses) before the layout was judged. The
+report judges each bus by its longest bit, the longest net of each stage
+added, against its planned length plus 25% (bus plan, section Routed
+report); the mean is printed for information. Lengths are routed lengths
+along the DEF wires, from the driver to each bit's farthest sink through
+repeaters, and scan hops are left out. "run" is the longest wire between two
+repeaters, and slack is the worst stage slack at the slow corner. The report
+is excerpted below: its misses and the bus table. It exits with 1.
+
+::
+
+    bus: MISS stats word: longest bit 2334.1 um (_000689_ + u_core.u_obj_accum.u_stats_ram.rdata[3] + u_core.u_obj_accum.close_stats[12]) exceeds the planned 1767 um by more than 25%
+    bus: MISS index value: 868 um of wire between repeaters, the plan allows 800 um
+
+    Long buses of the layout of commit 588d71e-dirty (run R61), /var/cache/apurimac/main/pnr/6_final.def
+    The longest bit adds the longest net of each stage and must lie within the bound, the planned length, plus 25% (limit_um); the mean is for information. slack_ns is the worst stage slack.
+    bus                     bits width stations found  mean_um longest_um bound_um limit_um  run_um spacing_um repeaters slack_ns source       sink         verdict
+    ---------------------------------------------------------------------------------------------------------------------------------------------------------------
+    outline word             256   256        1     1    458.0     1245.3     1516     1895     789        800       287    1.086 (1735, 1481) (1812, 1511) ok
+    stats word                63    64        1     1   1413.0     2334.1     1767     2209     796        800       230     0.47 (1274, 979)  (1514, 1712) too long
+    queue word read          192   192        1     1    413.1     1038.4     1093     1366     695        800       304    0.814 (1886, 2313) (1830, 2280) ok
+    queue word write-back    192   192        1     1    352.4      871.1     1094     1368     798        800       363     4.37 (1891, 2312) (1886, 2311) ok
+    run and label stream      89    89        1     1     40.3       88.8     2231     2789      89        800         0     0.76 (1269, 1447) (1289, 1457) ok
+    window stream             48    48        0     0     30.5      146.3     1136     1420     140        800        27    1.817 (1603, 1875) (1620, 1904) ok
+    valve scan stream         12    12        0     0    281.4      417.9     1097     1371     411        800        11    1.456 (1816, 2070) (1932, 2066) ok
+    run token stream          71    71        1     1    364.0     2518.3     2282     2852     798        800       187    0.277 (1030, 1537) (1091, 1199) ok
+    pixel data word            8     8        0     0    728.6      800.2      796      995     358        800       363     4.16 (361, 1788)  (597, 1795)  ok
+    line number               11    11        0     0   1448.1     1693.6     3412     4265     734        800        48    2.411 (1214, 1620) (1207, 1676) ok
+    index value                8     8        0     0   1285.8     1553.1     1298     1622     868        800       549    4.578 (782, 613)   (573, 990)   spacing
+    
+    bus: FAIL, 2 misses, layout of commit 588d71e-dirty (run R61)
+
+Two buses miss, both listed as ``bus_report`` in ``signoff/pending``. The
+stats word runs 2,334.1 um against 2,209 um, within the 3,082.7 um listed
+for it (R58 3,915.4 um). The index value keeps its length (1,553.1 um
+against 1,622 um), but one of its nets has 868 um of wire between two
+repeaters against the plan's 800 um: the timing ECO of commit 475489b breaks
+a routed net only where its path to the farthest sink exceeds 800 um
+(``area_flow.rst``), so this is read as a net whose wire, 868 um in all,
+reaches no sink farther than 800 um; the net was not traced further. The queue
+word read passes with 1,038.4 um against 1,366 um (R58 1,490.7 um).
+
+Earlier layouts
+---------------
+
+The sections below give the report on earlier layouts.
+
+R58
+~~~
+
 ``scripts/bus_report.tcl`` ran on the routed layout of run R58 (commit
 3935524 in the working checkout, the RTL with the mended close issue rule,
 line age and close stamp), with the slow corner's parasitics and
