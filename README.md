@@ -127,7 +127,11 @@ Pixel FIFO depth and the run-density envelope).
   whole, as the window budget does. The map_room run reaches it; no run
   judges which objects it drops beyond the counters.
 - The labeler's unit bench leaves the extractor's frontier inputs
-  unconnected, so only the chip bench runs the pass ahead of the tokens.
+  unconnected, so only the chip bench runs the pass ahead of the tokens. The
+  same holds for the label shedding behind a late line, which only the
+  late_tail and late_zigzag runs reach; no bound is derived for the FIFO
+  peak behind a late line, and the figures of the specification are
+  measured on those runs alone.
 - The run token stream passes in R56 and R58 (2,356.9 and 2,636.5 um against
   2,852), but trials of the same flow with other placements gave it 3,275 to
   3,510 um.
