@@ -321,7 +321,7 @@ close-probes:
 # and at least one such stretch was seen.
 backlog-probes:
 	@mkdir -p $(BUILD)/bench
-	@if $(call simulate,$(SIM_MODELS) $(BENCH_FILES) tests/probes/backlog_probes.sv,$(BENCH_TOP),$(BENCH_SEED),+test=late_tail +seed=4) \
+	@if $(call simulate,$(SIM_MODELS) $(BENCH_FILES) tests/probes/backlog_probes.sv,$(BENCH_TOP),$(BENCH_SEED),+test=late_tail,late_zigzag +seed=4) \
 	    > $(BUILD)/bench/backlog_probes.log 2>&1 && grep -qx 'BENCH PASS' $(BUILD)/bench/backlog_probes.log \
 	    && grep -qx 'BACKLOG PROBES PASS' $(BUILD)/bench/backlog_probes.log; then \
 	    grep -E '^backlog probes:|late tail:' $(BUILD)/bench/backlog_probes.log; echo "backlog probes: passed"; \
@@ -336,10 +336,8 @@ backlog-probes:
 # several plusargs. The latency run with +latency_target=43 and the close_worst
 # run with +close_target=43 judge the close to window time of 16-column objects
 # whose closes the walk finds together, which the sign-off runs only print or
-# judge against the derived 105 cycles. The late_zigzag run sends a line whose
-# runs each touch two previous runs, at the edge of the envelope, 50 ns after
-# the strobe that a late line's work runs past, and loses beats.
-MISS_RUNS := '+test=latency +latency_target=43' '+test=close_worst +close_target=43' '+test=late_zigzag'
+# judge against the derived 105 cycles.
+MISS_RUNS := '+test=latency +latency_target=43' '+test=close_worst +close_target=43'
 
 bench-misses:
 	@mkdir -p $(BUILD)/bench

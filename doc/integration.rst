@@ -531,11 +531,7 @@ Known limits
    * - A line that is still open at the next strobe and the line after it
        shed labels while the pixel FIFO holds 64 beats or more: a run that
        has no label takes label 255, and the objects that it touches are
-       not ejected. A line whose runs each lie between two runs of the line
-       before gains nothing from that. Behind such a late line, 50 ns after
-       the strobe, it loses 1 beat with 60 runs in its first 30 beats and 66
-       beats with 132 runs in its first 66 beats, the envelope's edge
-       (late_zigzag run, a listed miss).
+       not ejected.
      - specification, section Pixel FIFO depth and the run-density
        envelope (Lines behind a late line)
    * - While the pixel FIFO holds 64 beats or more (``PIX_BACKLOG_LIMIT``),

@@ -1104,17 +1104,39 @@ two one-pixel runs in each of its first beats, continuing the late line's.
      - 0
      - 102
 
-The labeler passes one previous run a cycle, so a run that touches two
-previous runs costs two steps whether it sheds or not, and shedding saves
-nothing on a line whose runs each lie between two runs of the line before.
+A run that touches two previous runs costs two labeler steps, one for each.
+While the labeler sheds, a run with label 255 that also touches the next
+previous run and ends within it finishes in the step that passes the
+previous run before it. That next previous run is then marked, and the step
+that meets it first merges its root into label 255: the overlap of the next
+run, which then takes label 255 whether it sheds or not, or the pass of the
+marked run, which finishes no run in that step. A line whose runs each lie
+between two runs of the line before (a zigzag) then costs one step a run.
 At the envelope's edge such a line needs the whole FIFO from an idle
-pipeline, and behind a late line it loses beats. The late_zigzag run sends
-the same late line and then such runs, two in each beat from 50 ns. With
-them in the first 20 or 26 beats the FIFO peaks at 107 or 118 beats, in the
-first 30 beats 1 beat is lost, and in the first 66 beats, the envelope's
-edge, 66 are lost. This is a listed miss of the bench (``make
-bench-misses``). Meeting it would need a labeler that passes two previous
-runs in a cycle or about 70 more FIFO entries (derived, not run).
+pipeline. The late_zigzag run sends the same late line and then such runs,
+two in each beat from 50 ns, and ``make backlog-probes`` prints its peak with
+the default of 66 beats:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Zigzag runs behind the late line, from 50 ns
+     - Beats lost with two steps a run
+     - Beats lost
+     - FIFO peak
+   * - 40 runs in beats 0 to 19
+     - 0
+     - 0
+     - 82
+   * - 60 runs in beats 0 to 29
+     - 1
+     - 0
+     - 86
+   * - 132 runs in beats 0 to 65 (the envelope's edge)
+     - 66
+     - 0
+     - 101
 
 Close to window schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2293,9 +2315,10 @@ Both cases check that no beat is lost, and the map room case then checks
 that a speck is still ejected. The late tail case (``+test=late_tail``) sends
 the three pairs of lines of section Pixel FIFO depth and the run-density
 envelope (Lines behind a late line) and checks that no beat is lost; which
-of their runs take label 255 is left open. The late zigzag run
-(``+test=late_zigzag``, with ``+zigzag_beats`` for the length of its zigzag)
-is a listed miss and stays out of the sign-off's bench.
+of their runs take label 255 is left open. The late zigzag case
+(``+test=late_zigzag``, with ``+zigzag_beats`` for the length of its zigzag,
+66 beats by default) sends the zigzag line of that section behind the same
+late line and checks the same.
 
 The stale run leaves an object open while 1,330 strobes pass, and its second
 case 2,049 strobes, so that the line number comes back to the previous

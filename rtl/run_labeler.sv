@@ -293,6 +293,10 @@ module run_labeler
   logic        op_dropped;
   logic [1:0]  carry_ends;
   logic        shed;
+  logic        head_touched;
+  logic        touch_next;
+  logic        touch_merge;
+  logic        step_merge_any;
   logic        op_slot_free;
   logic        op_clk;
   logic        next_op_valid;
@@ -473,13 +477,14 @@ module run_labeler
       end
     end else if (p_here && p_left_of_c) begin
       step_adv_p = 1'b1;
-      step_final_c = c_clear_of_next;
+      step_final_c = c_clear_of_next && !head_touched;
     end else if (!p_here || c_left_of_p) begin
       step_final_c = 1'b1;
     end else begin
       step_overlap = 1'b1;
       if (p_ends_first) begin
         step_adv_p = 1'b1;
+        step_final_c = touch_next;
       end else if (p_ends_same) begin
         step_adv_p = 1'b1;
         step_final_c = 1'b1;
@@ -489,10 +494,20 @@ module run_labeler
     end
   end
 
+  // Finish a shedding run that also touches the next previous run in the step that passes the one before
+  // A line whose runs each lie between two runs of the line before then costs one step a run. The next
+  // previous run is marked as touched by label 255, and whatever step meets it first merges its root
+  // into label 255: the overlap of the next run, which takes label 255, or its pass.
+  assign touch_next = (shed || head_touched) && (!c_kept || c_kept_label == RESERVED_LABEL)
+                      && (prev_count >= 2'd2) && !(({1'b0, c_end} + 12'd1) < {1'b0, p_start[1]})
+                      && (c_end <= p_end[1]);
+
   // Resolve labels for the step
-  assign step_first_label = step_overlap && !c_has_label;
-  assign step_merge = step_overlap && c_has_label && (c_label != p_root[0]);
-  assign survivor = (p_root[0] == RESERVED_LABEL) ? p_root[0] : c_label;
+  assign step_first_label = step_overlap && !c_has_label && !head_touched;
+  assign step_merge = step_overlap && (c_has_label || head_touched) && (c_label != p_root[0]);
+  assign touch_merge = head_touched && step_adv_p && !step_overlap && (p_root[0] != RESERVED_LABEL);
+  assign step_merge_any = step_merge || touch_merge;
+  assign survivor = ((p_root[0] == RESERVED_LABEL) || head_touched) ? RESERVED_LABEL : c_label;
   assign absorbed = (p_root[0] == RESERVED_LABEL) ? c_label : p_root[0];
   assign step_alloc = step_final_c && !step_overlap && !c_has_label;
   assign pending_empty = close_pending == 256'd0;
@@ -505,7 +520,8 @@ module run_labeler
   // operation of its own and no close of an earlier walk waits, else through a close map.
   assign pass_last = step_adv_p && p_last[0];
   assign release_absorbed = pass_last && p_absorbed[0];
-  assign close_early = pass_last && !p_absorbed[0] && (p_root[0] == p_stored[0]) && !p_live[0] && !step_overlap;
+  assign close_early = pass_last && !p_absorbed[0] && (p_root[0] == p_stored[0]) && !p_live[0] && !step_overlap
+                       && !head_touched;
   assign close_direct = close_early && !walk_op_sent && op_slot_free && close_allowed_q && (close_count != 3'd6)
                         && !old_waiting && close_room;
   assign close_record = close_early && !close_direct;
@@ -527,11 +543,11 @@ module run_labeler
   // Pass every previous run left at the line end in one cycle
   // No run of the line can touch them any more, so the walk drops the prefetch instead of stepping
   // through them, and the closes of the line are found at once.
-  assign tail_skip = label_pool_ready && line_open && c_valid && c_is_end && p_here && !close_issue;
+  assign tail_skip = label_pool_ready && line_open && c_valid && c_is_end && p_here && !close_issue && !head_touched;
 
   // Decide whether the step can run this cycle
   assign walk_op = step_first_label || step_merge || step_alloc;
-  assign op_dropped = shed && step_merge && (survivor == RESERVED_LABEL);
+  assign op_dropped = (shed || head_touched) && step_merge && (survivor == RESERVED_LABEL);
   assign walk_op_sent = walk_op && !op_dropped;
   // Mark the stalls in which only the close side holds the token
   always_comb begin
@@ -542,7 +558,7 @@ module run_labeler
     end else if (close_issue) begin
       step_stall = 1'b1;
       step_close_held = 1'b1;
-    end else if (line_open && c_is_end && p_here) begin
+    end else if (line_open && c_is_end && p_here && !head_touched) begin
       step_stall = 1'b1;
     end else if (p_here && prev_count == 2'd0) begin
       step_stall = 1'b1;
@@ -562,7 +578,7 @@ module run_labeler
     end
   end
   assign step = !step_stall;
-  assign merge_now = step && step_merge;
+  assign merge_now = step && step_merge_any;
   assign live_set = step && (step_first_label || step_final_c);
   assign p_pop = step && step_adv_p;
   assign token_read = step && (step_final_c || step_line_end);
@@ -792,8 +808,8 @@ module run_labeler
 
   // Resolve the head raw run to its root. A label that the walk may absorb in this cycle waits one
   // cycle, so the resolver never depends on whether the step stalls.
-  assign raw_hold = step_merge && (raw_label[0] == absorbed);
-  assign find_hold = step_merge && (find_label == absorbed);
+  assign raw_hold = step_merge_any && (raw_label[0] == absorbed);
+  assign find_hold = step_merge_any && (find_label == absorbed);
   assign queue_room = prev_count != 2'(PREV_DEPTH);
 
   always_comb begin
@@ -1226,6 +1242,19 @@ module run_labeler
         carry_ends <= carry_ends - 2'd1;
       end
       shed <= (carry_ends != 2'd0) && backlog_high;
+    end
+  end
+
+  // Mark the head previous run as touched by a finished shedding run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_touched <= 1'b0;
+    end else if (flush || (step && step_line_end)) begin
+      head_touched <= 1'b0;
+    end else if (step && step_adv_p) begin
+      head_touched <= step_overlap && step_final_c && touch_next && p_ends_first;
+    end else if (step && step_overlap) begin
+      head_touched <= 1'b0;
     end
   end
 

@@ -257,6 +257,12 @@ module labeler_tb;
   longint tick_cycle = 0;
   localparam int LINK_CYCLES = 739;
 
+  // Row whose runs shed labels, -1 for none, the first start that does not shed, and the objects that
+  // touch a shedding run
+  int  shed_row = -1;
+  int  shed_cut = 0;
+  int  shed_objects = 0;
+
   // Add one row of pixels on the next line number, its first token late by the given strobes
   task automatic add_row(input row_t r, input int gap = 0, input int late = 0);
     next_line_number = next_line_number + gap;
@@ -360,6 +366,7 @@ module labeler_tb;
           expect_t e;
           int height;
           bit oversize;
+          bit shed_touched = 1'b0;
           for (int v = 0; v < 256; v++) begin
             first_row[v] = -1;
             last_row[v] = -1;
@@ -371,6 +378,11 @@ module labeler_tb;
             int y = queue_y.pop_front();
             int x = queue_x.pop_front();
             int v = x / 8;
+            if (y == shed_row) begin
+              automatic int start = x;
+              while (start > 0 && rows[y][start - 1] != 0) start--;
+              if (start < shed_cut) shed_touched = 1'b1;
+            end
             c[rows[y][x]]++;
             if (x < x_min) x_min = x;
             if (x > x_max) x_max = x;
@@ -410,7 +422,8 @@ module labeler_tb;
               e.slot_valid[v % OC] = 1'b1;
             end
           end
-          expected.push_back(e);
+          if (shed_touched) shed_objects++;
+          else expected.push_back(e);
         end
       end
     end
@@ -437,7 +450,7 @@ module labeler_tb;
       if (close_reserved) begin
         reserved_seen++;
       end else begin
-        int hit = -1;
+        automatic int hit = -1;
         for (int i = 0; i < expected.size(); i++) begin
           if (record_matches(expected[i])) begin
             hit = i;
@@ -527,6 +540,40 @@ module labeler_tb;
       automatic int level = $urandom_range(2);
       backlog_near <= #1ps level >= 1;
       backlog_high <= #1ps level == 2;
+    end
+  end
+
+  // Shed labels on the shedding row left of the cut, as the labeler does behind a late line at the
+  // backlog limit
+  always @(negedge clk) begin
+    if (shed_row >= 0 && ((u_run_labeler.c_valid && int'(u_run_labeler.c_line) == row_line[shed_row])
+                          || (u_run_labeler.line_open && int'(u_run_labeler.cur_line) == row_line[shed_row]))) begin
+      force u_run_labeler.shed = u_run_labeler.c_valid && !u_run_labeler.c_is_end
+                                 && int'(u_run_labeler.c_start) < shed_cut;
+    end else begin
+      release u_run_labeler.shed;
+    end
+  end
+
+  // Count the steps that finish a shedding run with the next previous run marked, and the merges of
+  // marked runs at their pass
+  int shed_cycles = 0;
+  int touch_steps = 0;
+  int touch_merges = 0;
+  int touch_steps_total = 0;
+  int touch_merges_total = 0;
+  always @(posedge clk) begin
+    if (rst_n && shed_row >= 0) begin
+      if (u_run_labeler.shed) shed_cycles++;
+      if (u_run_labeler.step && u_run_labeler.step_overlap && u_run_labeler.step_adv_p && u_run_labeler.step_final_c
+          && u_run_labeler.touch_next && u_run_labeler.p_ends_first) begin
+        touch_steps++;
+        touch_steps_total++;
+      end
+      if (u_run_labeler.merge_now && u_run_labeler.touch_merge) begin
+        touch_merges++;
+        touch_merges_total++;
+      end
     end
   end
 
@@ -742,16 +789,71 @@ module labeler_tb;
                  expected[i].stats[50:39], expected[i].stats[62:51]);
       end
     end
-    if ((reserved_seen != 0) != (exhausted != 0)) begin
+    if (shed_row >= 0) begin
+      if (exhausted != 0 || (reserved_seen != 0) != (shed_objects != 0)) begin
+        errors++;
+        $display("ERROR case %s: %0d reserved closes for %0d objects on the shedding row, %0d reserved runs",
+                 name, reserved_seen, shed_objects, exhausted);
+      end
+      $display("[%0t] case %s: %0d objects on the shedding row, %0d shedding cycles, %0d runs finished with the next previous run marked, %0d marked runs merged at their pass",
+               $time, name, shed_objects, shed_cycles, touch_steps, touch_merges);
+    end else if ((reserved_seen != 0) != (exhausted != 0)) begin
       errors++;
       $display("ERROR case %s: %0d reserved closes after %0d reserved runs", name, reserved_seen, exhausted);
     end
     $display("[%0t] case %s: %0d closes, %0d reserved, %0d runs took the reserved label, %s", $time, name,
              closes_seen, reserved_seen, exhausted, (errors == errors_before) ? "ok" : "FAILED");
     expected.delete();
+    shed_row = -1;
+    shed_objects = 0;
+    shed_cycles = 0;
+    touch_steps = 0;
+    touch_merges = 0;
     rows.delete();
     row_line.delete();
     row_late.delete();
+  endtask
+
+  // Bars of one-pixel runs under random joins, then a shedding row whose runs mostly lie between two
+  // bars and touch both, a blank row and a few runs
+  task automatic shed_image(input int bars);
+    row_t r;
+    clear_row(r);
+    for (int b = 0; b < bars; b += 2) begin
+      if ($urandom_range(99) < 30) paint(r, 4 * b, 4 * b + 2 + 4 * $urandom_range(1, 0));
+    end
+    add_row(r);
+    clear_row(r);
+    for (int b = 0; b < bars; b++) begin
+      if ($urandom_range(99) < 90) paint(r, 4 * b, 4 * b);
+      if ($urandom_range(99) < 90) paint(r, 4 * b + 2, 4 * b + 2);
+    end
+    add_row(r);
+    add_row(r);
+    clear_row(r);
+    for (int b = 0; b < bars; b++) begin
+      automatic int pick = $urandom_range(99);
+      if (pick < 40) begin
+        paint(r, 4 * b + 1, 4 * b + 1);
+        paint(r, 4 * b + 3, 4 * b + 3);
+      end else if (pick < 60) begin
+        paint(r, 4 * b + 1, 4 * b + 1);
+      end else if (pick < 75) begin
+        paint(r, 4 * b + 3, 4 * b + 3);
+      end else if (pick < 85) begin
+        paint(r, 4 * b + 1, 4 * b + 3);
+      end
+    end
+    shed_row = rows.size();
+    shed_cut = ($urandom_range(1) == 0) ? WIDTH : $urandom_range(4 * bars, 0);
+    add_row(r);
+    clear_row(r);
+    add_row(r);
+    clear_row(r);
+    paint(r, 2, 9);
+    paint(r, 4 * bars - 6, 4 * bars + 3);
+    add_row(r);
+    add_row(r);
   endtask
 
   // Random image with blobs and noise
@@ -954,6 +1056,21 @@ module labeler_tb;
         add_row(r);
       end
       run_case($sformatf("random_%0d", n));
+    end
+    idle_percent = 0;
+    ready_percent = 100;
+
+    // Rows whose runs shed labels, each touching up to two runs of the row before
+    for (int n = 0; n < 30; n++) begin
+      idle_percent = (n % 3 == 0) ? 30 : 0;
+      ready_percent = (n % 4 == 0) ? 20 : 100;
+      shed_image($urandom_range(60, 3));
+      run_case($sformatf("shed_%0d", n));
+    end
+    if (touch_steps_total == 0 || touch_merges_total == 0) begin
+      errors++;
+      $display("ERROR shedding rows: %0d runs finished with the next previous run marked, %0d marked runs merged",
+               touch_steps_total, touch_merges_total);
     end
     idle_percent = 0;
     ready_percent = 100;
