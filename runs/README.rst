@@ -565,7 +565,8 @@ The records below describe the runs that decided something:
   at the backlog limit and the aged stamps, and the layouts L1 to L3 of that
   RTL.
 - ``mends_late_tail.rst``: labels shed behind a late line, the late_tail
-  figures before and after, and the late_zigzag case left open.
+  figures before and after, and the one-step pass of zigzag runs while
+  shedding, with the late_zigzag figures before and after.
 - ``area_flow.rst``: the cells added after the clock tree, the flow trials
   A1 to B7 and F1 on the netlist of ec18687, and the flow of R61.
 - ``releases.rst``: releases 1.0 to 1.3, their commits and release runs, what each
