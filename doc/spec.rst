@@ -431,9 +431,19 @@ The layout flow repairs setup and hold with margins over what the sign-off
 asks, because it times the layout with its own estimates or extraction and
 not with the sign-off's.
 
-Setup is repaired to 0.25 ns. On an earlier layout the flow's extraction read
-+0.17 ns where the sign-off read -0.05 ns on two labeler paths, and the margin
-covers that difference with some room.
+Setup is repaired to 0.25 ns on the estimates before detailed routing and to
+0.05 ns on the extracted wires. The estimates read setup about 0.6 ns worse
+at global routing than after the clock tree and better again once the wires
+are extracted, so the first margin leaves the routed layout room. The second
+comes from timing one layout both ways. On the routed layout of R61,
+``scripts/setup_correlation.tcl`` timed every endpoint as the timing ECO does
+(the open extractor, its capacitance scaled by 1.12 for the slow corner), and
+``scripts/setup_correlation.py`` compared the result with the sign-off's setup
+slack of R61 at the slow corner in func mode. Over the 1,318 endpoints within
+0.6 ns at sign-off, the flow read at most 0.0013 ns more and 0.0022 ns less
+than the sign-off, and the worst endpoint 0.2646 ns against 0.2641 ns. An
+earlier flow, which read the extraction at nominal, had read +0.17 ns where
+the sign-off read -0.05 ns.
 
 Hold is repaired to 0.01 ns. The figure comes from timing one layout both
 ways. On the routed layout of R33, the flow's timing (the open extractor at
@@ -1822,7 +1832,7 @@ wires, which leaves more than 1 ns of the stage's slack on R33. Release 1.4
 gave setup slack beyond the flow's margin back as smaller cells, and no
 record gives this stage's slack on its layout (R54). The timing of the patch
 on that layout must therefore show the stage within the setup margin of
-0.25 ns (section Timing margins).
+the extracted wires, 0.05 ns (section Timing margins).
 
 The clamp adds logic to the coalesce step of ``u_win_queue``. Synthesized
 alone with ideal clocks, the unit's worst path now runs through it, from

@@ -253,15 +253,42 @@ proc long_wires {insert} {
             continue
         }
         set step_length [expr {$longest / ($steps + 1)}]
+
+        # Hang each sink on the last repeater that its own path passes
+        # A sink on another branch stays with the driver or an earlier repeater,
+        # since a repeater on the farthest sink's path would route it back: on the
+        # RTL of 6166561 an outline word bit ran 1,723 um through a repeater put
+        # on the way to its scan sink.
+        set farthest_path [path_nodes $graph $distances $farthest]
+        set step_nodes {}
+        for {set step 1} {$step <= $steps} {incr step} {
+            set reach [expr {$step * $step_length}]
+            set node $farthest
+            foreach candidate $farthest_path {
+                if {[dict get $distances $candidate] > $reach} {
+                    set node $candidate
+                }
+            }
+            lappend step_nodes $node
+        }
+        set step_sinks [dict create]
+        foreach sink $sinks {
+            lassign $sink iterm sink_reach
+            set sink_path [path_nodes $graph $distances [nearest_node $graph [$iterm getBBox]]]
+            set last 0
+            for {set step 1} {$step <= $steps} {incr step} {
+                if {[lindex $step_nodes [expr {$step - 1}]] in $sink_path} {
+                    set last $step
+                }
+            }
+            dict lappend step_sinks $last $iterm
+        }
         set onward {}
         for {set step $steps} {$step >= 1} {incr step -1} {
             set reach [expr {$step * $step_length}]
             set loads $onward
-            foreach sink $sinks {
-                lassign $sink iterm sink_reach
-                if {$sink_reach > $reach && ($step == $steps || $sink_reach <= ($step + 1) * $step_length)} {
-                    lappend loads $iterm
-                }
+            if {[dict exists $step_sinks $step]} {
+                lappend loads {*}[dict get $step_sinks $step]
             }
             set load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
             lassign [point_along $graph $distances $farthest $reach] x y
@@ -278,9 +305,9 @@ proc long_wires {insert} {
 }
 
 # Repair what is short, in up to three rounds
-# The margins are the flow's own, so that the sign-off extraction, which is
-# not this one, still finds the paths met. Each round routes its changes and
-# extracts again, since the new wires move the slack that the next round sees.
+# The margins are those of the extracted wires. Each round routes its changes
+# and extracts again, since the new wires move the slack that the next round
+# sees.
 set eco_rounds 4
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Note the cells before the repair, the port balance's buffers counting into the first round
@@ -289,7 +316,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     set long_wire_buffers [long_wires 1]
 
-    set setup_short [expr {$setup_before < $setup_margin}]
+    set setup_short [expr {$setup_before < $extracted_setup_margin}]
     set hold_short [expr {$hold_before < $hold_margin}]
     if {!$setup_short && !$hold_short && $drv_before == 0 && $long_wire_buffers == 0
             && ($round > 1 || $balance_buffers == 0)} {
@@ -305,7 +332,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         repair_design -max_wire_length $repeater_spacing
     }
     if {$setup_short} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $extracted_setup_margin
     }
     # Repair hold only where it is short, since the repair also pads the
     # endpoints that meet it narrowly
@@ -352,7 +379,7 @@ for {set pass 1} {$pass <= $recovery_passes} {incr pass} {
     remove_fillers
     global_route -start_incremental
     foreach recovery_extra {0.0 0.02 0.05} {
-        repair_timing -recover_power 100 -setup_margin [expr {$setup_margin + $recovery_extra}]
+        repair_timing -recover_power 100 -setup_margin [expr {$extracted_setup_margin + $recovery_extra}]
         if {[llength [changed_cells $cells_before]] > 0} {
             break
         }
@@ -384,7 +411,7 @@ for {set pass 1} {$pass <= $recovery_passes} {incr pass} {
 
     # Repair what the recovery and the repeaters left short
     set attempt 0
-    while {($setup_after < $setup_margin || $hold_after < $hold_margin || $drv_after > 0)
+    while {($setup_after < $extracted_setup_margin || $hold_after < $hold_margin || $drv_after > 0)
             && [incr attempt] <= 3} {
         set cells_before [cell_masters]
         remove_fillers
@@ -392,7 +419,7 @@ for {set pass 1} {$pass <= $recovery_passes} {incr pass} {
         if {$drv_after > 0} {
             repair_design -max_wire_length $repeater_spacing
         }
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $extracted_setup_margin
         if {[sta::worst_slack -min] < $hold_margin} {
             repair_timing -hold -hold_margin $hold_margin
         }

@@ -165,7 +165,7 @@ source [file join $flow_dir eco_common.tcl]
 extract_corners 5_route unrepaired
 report_worst_slack -max
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $extracted_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -233,9 +233,12 @@ set pad_tree_sinks 2
 # from the routed layout of R33: the flow's extraction read hold at most
 # 0.005 ns better than the sign-off's at the fast corner in both modes.
 set hold_margin 0.01
-# Repair setup 0.25 ns short of the period: the flow's extraction read +0.17 ns
-# on a layout where sign-off's read -0.05 ns on two labeler paths.
+# Repair setup 0.25 ns short of the period on estimates, and 0.05 ns short on
+# the extracted wires, derived in the specification (Timing margins): on the
+# routed layout of R61 the flow's extraction read every endpoint within 0.6 ns
+# of the sign-off's setup slack within 0.006 ns of it.
 set setup_margin 0.25
+set extracted_setup_margin 0.05
 # Keep every signal net's slew under 1 ns while repairing: the paths that
 # sign-off found short ran through weak gates at 0.8 to 1.35 ns of slew, which
 # the flow's repair left in place.

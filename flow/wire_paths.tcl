@@ -131,3 +131,22 @@ proc point_along {graph distances node reach} {
     }
     return $here
 }
+
+# Nodes of the shortest path along the wire from the start to a node
+proc path_nodes {graph distances node} {
+    set nodes [list $node]
+    set here $node
+    while {[dict get $distances $here] > 0} {
+        set here_distance [dict get $distances $here]
+        foreach edge [dict get $graph $here] {
+            lassign $edge previous length
+            if {[dict exists $distances $previous]
+                    && [dict get $distances $previous] + $length == $here_distance} {
+                break
+            }
+        }
+        set here $previous
+        lappend nodes $here
+    }
+    return $nodes
+}
