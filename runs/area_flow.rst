@@ -153,3 +153,72 @@ The own checks found three misses that the trials on ec18687 did not show or
 did not run: the index value's 868 um between repeaters, the ``clk_core``
 tree's latest register at 3.012 ns against the plan's 3.000 ns, and one
 global-route track over capacity (``reports/r61_own_checks.txt``).
+
+R62
+---
+
+The RTL of commit 6166561 (the one-step pass of zigzag runs while shedding)
+and two changes of the flow, each judged on a full layout of that RTL. R62
+itself is the layout of commit ee153c3 built by ``make finish``, whose DEF is
+identical to the trial's.
+Trials ran in worktrees outside the repository; area by
+``scripts/cell_classes.py`` on ``6_final.def``, setup as the ECO last read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 18 12 10
+
+   * - Layout
+     - Change
+     - Standard cells (um2)
+     - Setup (ns)
+     - Buses missed
+   * - M1
+     - RTL of 6166561, flow of 475489b
+     - 1,322,968
+     - 0.253
+     - not run
+   * - G1
+     - M1 with the close maps' empty flags registered by group of 16 labels
+     - 1,324,822
+     - 0.262
+     - not run
+   * - G2
+     - G1, setup repaired to 0.05 ns on extracted wires
+     - 1,322,761
+     - 0.052
+     - not run
+   * - M2
+     - M1, setup repaired to 0.05 ns on extracted wires
+     - 1,321,360
+     - 0.054
+     - outline word 1,945.8 um, stats word 2,468.3 um
+   * - R62
+     - M2, long-wire sinks on the repeaters of their own branch (ee153c3)
+     - 1,321,339
+     - 0.064
+     - stats word 2,473.5 um
+
+The margin of the extracted wires comes from R61, timed both ways
+(specification, Timing margins). With it the recovery after the ECO made
+2,874 cells smaller in one pass, and the routed database needed no setup
+repair. The group flags took the 256-bit reductions of the close maps off the
+head of the labeler's step paths, which cut the placement's total negative
+slack from -7,109 ns to -2,020 ns and the logic by about 5,100 um2, but the
+setup repair after the clock tree then added more repeaters and hold cells,
+and the layout came out larger; they are not kept.
+
+M2 missed the outline word, which R61 met: the long-wire ECO had put a
+repeater on the path to a bit's scan input, the farthest sink behind a
+detour, and hung the bit's functional sinks on it too, so that the bit ran
+1,722.6 um from the RAM's output register. The ECO now gives each sink the last
+repeater that its own path passes. R62 keeps every bus of R61 but the stats
+word within its limit, and brings the index value's spacing to 743 um.
+
+R62 misses the area goal by 1,339 um2. The standard cells are 798,592 um2 of
+registers (12,576 scan flops), 380,462 um2 of logic, 76,335 um2 of
+repeaters, 43,012 um2 of clock buffers and 13,973 um2 of clock gates; the
+recovery after the ECO ends with no cell it can make smaller at the margin,
+and the repeaters come from the placement's repairs for the libraries'
+fanout limit of 8 on the labeler's 256-bit label maps.
+
