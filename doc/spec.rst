@@ -705,9 +705,11 @@ lies at most ``EJECT_DELAY`` + 770 lines back. The labeler also reads
 Throughput
 ~~~~~~~~~~
 
-A labeler step takes one cycle and advances either over an incoming run or
-over a previous-line run, so a 256-run line after a 256-run line takes at most
-512 steps. A run that needs a new label while the spare register is empty
+A labeler step takes one cycle and advances over an incoming run, over a
+previous-line run, or over both when the run ends left of the next previous
+run or, while the labeler sheds labels, ends within it (section Pixel FIFO
+depth and the run-density envelope, Lines behind a late line). A 256-run
+line after a 256-run line therefore takes at most 512 steps. A run that needs a new label while the spare register is empty
 and a previous run lies left of it takes two steps, one that passes the
 previous run alone and one that gives the label (section Labels). The 512
 steps are reached exactly on the interleaved disjoint lines of the labels
