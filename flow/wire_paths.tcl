@@ -111,15 +111,11 @@ proc wire_distances {graph start} {
 # segment that holds the distance.
 proc point_along {graph distances node reach} {
     set here $node
-    while {[dict get $distances $here] > $reach} {
+    if {[dict get $distances $here] <= $reach} {
+        return $here
+    }
+    foreach previous [lrange [path_nodes $graph $distances $node] 1 end] {
         set here_distance [dict get $distances $here]
-        foreach edge [dict get $graph $here] {
-            lassign $edge previous length
-            if {[dict exists $distances $previous]
-                    && [dict get $distances $previous] + $length == $here_distance} {
-                break
-            }
-        }
         set previous_distance [dict get $distances $previous]
         if {$previous_distance <= $reach} {
             lassign $previous px py
