@@ -1,6 +1,75 @@
 Long buses of the layout
 ========================
 
+``scripts/bus_report.tcl`` ran on the routed layout of run R62 (the RTL of
+commit 6166561 by the flow of commit ee153c3), with the slow corner's
+parasitics and ``constraints/func.sdc``, as ``make bus-report
+LAYOUT_RUN=R62 LAYOUT_COMMIT=ee153c3`` after the sign-off. The plan is
+``doc/bus_plan.csv`` with the bounds derived from the real ends of the
+channel buses (Apurimac-EJS bus plan, section Ends of the channel buses)
+before the layout was judged. The report judges each bus by its longest bit,
+the longest net of each stage added, against its planned length plus 25%
+(bus plan, section Routed report); the mean is printed for information.
+Lengths are routed lengths along the DEF wires, from the driver to each
+bit's farthest sink through repeaters, and scan hops are left out. "run" is
+the longest wire between two repeaters, and slack is the worst stage slack
+at the slow corner. The report is excerpted below: its misses and the bus
+table. It exits with 1.
+
+::
+
+    bus: MISS stats word: longest bit 2473.5 um (_000701_ + u_core.u_obj_accum.u_stats_ram.rdata[21] + u_core.u_obj_accum.close_stats[4]) exceeds the planned 1767 um by more than 25%
+
+    Long buses of the layout of commit ee153c3 (run R62), /var/cache/apurimac/main/pnr/6_final.def
+    The longest bit adds the longest net of each stage and must lie within the bound, the planned length, plus 25% (limit_um); the mean is for information. slack_ns is the worst stage slack.
+    bus                     bits width stations found  mean_um longest_um bound_um limit_um  run_um spacing_um repeaters slack_ns source       sink         verdict
+    ---------------------------------------------------------------------------------------------------------------------------------------------------------------
+    outline word             256   256        1     1    437.3     1131.9     1516     1895     796        800       248    1.047 (1735, 1481) (1825, 1508) ok
+    stats word                63    64        1     1   1406.3     2473.5     1767     2209     796        800       210    0.473 (1274, 979)  (1487, 1624) too long
+    queue word read          192   192        1     1    414.2     1062.1     1093     1366     705        800       313    1.097 (1886, 2313) (1825, 2277) ok
+    queue word write-back    192   192        1     1    349.8      842.2     1094     1368     537        800       250    4.363 (1890, 2306) (1886, 2310) ok
+    run and label stream      89    89        1     1     58.3      243.2     2231     2789     243        800         2    0.629 (1268, 1436) (1298, 1439) ok
+    window stream             48    48        0     0     61.4      880.2     1136     1420     776        800        12    1.244 (1597, 1865) (1609, 1897) ok
+    valve scan stream         12    12        0     0    292.2      460.9     1097     1371     430        800         9    1.705 (1799, 2075) (1917, 2079) ok
+    run token stream          71    71        1     1    373.9     2386.3     2282     2852     780        800       234    0.201 (1004, 1551) (1053, 1158) ok
+    pixel data word            8     8        0     0    701.1      820.5      796      995     312        800       375    4.315 (362, 1802)  (596, 1795)  ok
+    line number               11    11        0     0   1440.5     1803.5     3412     4265     798        800        54    2.366 (1195, 1588) (1191, 1623) ok
+    index value                8     8        0     0   1221.2     1347.6     1298     1622     743        800       545    4.528 (759, 755)   (565, 1066)  ok
+
+    bus                    planned_layers   found_layers                       unplanned              unused         over_sram_um           wire_by_layer
+    -----------------------------------------------------------------------------------------------------------------------------------------------------
+    outline word           Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 7%, Metal4 19%, Metal5 66%
+    stats word             Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              Metal5 49              Metal2 15%, Metal3 21%, Metal4 28%, Metal5 36%
+    queue word read        Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 6%, Metal4 25%, Metal5 60%
+    queue word write-back  Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 14%, Metal4 20%, Metal5 58%
+    run and label stream   Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 24%, Metal3 66%, Metal4 8%, Metal5 3%
+    window stream          Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 33%, Metal3 41%, Metal4 17%, Metal5 9%
+    valve scan stream      Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 10%, Metal3 42%, Metal4 6%, Metal5 42%
+    run token stream       Metal3,Metal4    Metal2,Metal3,Metal4,Metal5        Metal2,Metal5          -              none                   Metal2 14%, Metal3 23%, Metal4 33%, Metal5 31%
+    pixel data word        Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 22%, Metal3 41%, Metal4 28%, Metal5 10%
+    line number            Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 10%, Metal3 13%, Metal4 26%, Metal5 52%
+    index value            Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 25%, Metal3 40%, Metal4 28%, Metal5 7%
+
+    bus: FAIL, 1 misses, layout of commit ee153c3 (run R62)
+
+One bus misses, listed as ``bus_report`` in ``signoff/pending``: the stats
+word runs 2,473.5 um against 2,209 um, within the 3,082.7 um listed for it
+(R61 2,334.1 um, R58 3,915.4 um). The index value, which missed its spacing
+in R61 with 868 um, has 743 um between repeaters and 1,347.6 um in all. The
+outline word, which a trial layout of the same RTL missed with 1,945.8 um
+through a repeater on the way to a bit's scan input, reads 1,131.9 um since
+the long-wire ECO hangs each sink on the repeaters of its own branch
+(``area_flow.rst``, R62). The queue word read passes with 1,062.1 um against
+1,366 um.
+
+Earlier layouts
+---------------
+
+The sections below give the report on earlier layouts.
+
+R61
+~~~
+
 ``scripts/bus_report.tcl`` ran on the routed layout of run R61 (the RTL of
 commit 9d6f707 by the flow of commit 475489b), with the slow corner's
 parasitics and ``constraints/func.sdc``, as ``make signoff`` runs it. The
@@ -40,7 +109,7 @@ is excerpted below: its misses and the bus table. It exits with 1.
     
     bus: FAIL, 2 misses, layout of commit 588d71e-dirty (run R61)
 
-Two buses miss, both listed as ``bus_report`` in ``signoff/pending``. The
+Two buses missed, both then listed as ``bus_report`` in ``signoff/pending``. The
 stats word runs 2,334.1 um against 2,209 um, within the 3,082.7 um listed
 for it (R58 3,915.4 um). The index value keeps its length (1,553.1 um
 against 1,622 um), but one of its nets has 868 um of wire between two
@@ -49,11 +118,6 @@ a routed net only where its path to the farthest sink exceeds 800 um
 (``area_flow.rst``), so this is read as a net whose wire, 868 um in all,
 reaches no sink farther than 800 um; the net was not traced further. The queue
 word read passes with 1,038.4 um against 1,366 um (R58 1,490.7 um).
-
-Earlier layouts
----------------
-
-The sections below give the report on earlier layouts.
 
 R58
 ~~~
