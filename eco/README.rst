@@ -114,11 +114,12 @@ Targets
 Results
 -------
 
-The runs below were made on the RTL of commit 9d6f707, which sheds labels
-behind a late line, with the patches as regenerated in commit 89c1c91, the
-simulator on four threads. ``make eco-bench`` passed in 581 s, ``make
-eco-trace`` in 694 s and ``make eco-mutants`` in 3,854 s, beside a layout
-run.
+The runs below were made on the RTL of commit 6166561, which sheds labels
+behind a late line and passes zigzag runs in one step while it sheds, with
+the patches as regenerated in commit 89c1c91, which apply without fuzz, the
+simulator on four threads. ``make eco-bench`` passed in about 9 minutes,
+``make eco-trace`` in about 11 and ``make eco-mutants`` (26 of 26 caught) in
+about 71, beside the layout and sign-off of R62.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +132,7 @@ run.
      - all pass
      - figures 518, 102 and 5 and close_worst 103, as without the
        patches; all 12 output traces identical to those of ``rtl/``
-       (``make eco-trace``)
+       (``make eco-trace``), the late_zigzag case in the seed 4 entry
    * - ``valve_timing``
      - 768
      - lead and lag at 0, 1 and 7, the late test, a start two lines after
@@ -145,7 +146,7 @@ run.
      - ``VALVE_TIMING`` 0x707 kept and the windows as specified across the
        pipeline, pixel and ring resets
    * - ``valve_collide``
-     - 195
+     - 222
      - every object whole with one value, the old values first
    * - probes of ``valve_collide``
      - 4 kinds

@@ -8,118 +8,108 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 `apurimac`, in IHP SG13G2, with a core clock of 142.9 MHz at the slow corner,
 11 SRAMs and a QFN-64 pad ring.
 
-![Layout of run R61](doc/layout.png)
+![Layout of run R62](doc/layout.png)
 
 ## State of the design
 
-The design is **not signed off**. The figures below come from run R61, the
-layout of the RTL of commit 9d6f707 by the flow of commit 475489b, signed off
-with `make signoff LAYOUT_RUN=R61 SIGNOFF_ARGS=--record` at commit 4034ab0
-(with the cell-area row of `signoff/pending` that commit 588d71e holds),
-which wrote `runs/signoff.csv`. The sign-off ended **SIGNOFF OPEN** with 27
-checks passing, slack (39 of 39), DRC, LVS, power, IR drop, gatesim, bench,
-coverage and mutants among them (survivors 9, 23 and 25, argued in
-`runs/mutants_overlap.rst`). Routing is open on the `tool:` row and the goals
-on the close to window time (at most 105 cycles derived, 103 measured) and
-the cell area (1,325,269 um2 against 1,320,000). The own checks that
-`make signoff` runs after it pass for electromigration, scan shift and the
-four-state reset check, and miss in three places: the index value's wire
-between repeaters (868 um against 800) and the stats word (2,334.1 um, within
-its listed 3,082.7 um) in `make bus-report`, the `clk_core` tree's latest
-register at 3.012 ns against the plan's 3.000 in `make clock-trees`, and one
-global-route track over capacity in the floorplan check. The check lines are in
-`runs/reports/r61_signoff.txt` and `runs/reports/r61_own_checks.txt`.
+The design is **not signed off**. The figures below come from run R62, the
+layout of the RTL of commit 6166561 by the flow of commit ee153c3 (`make
+finish`), signed off with `make signoff LAYOUT_RUN=R62 SIGNOFF_ARGS=--record`
+started at commit 7f67e21, which wrote `runs/signoff.csv`. The sign-off
+ended **SIGNOFF OPEN** with 27 checks passing, slack (39 of 39), DRC, LVS,
+power, IR drop, gatesim, bench, coverage and mutants among them (survivors 9,
+23 and 25, argued in `runs/mutants_overlap.rst`). Routing is open on the
+`tool:` row and the goals on the close to window time (at most 105 cycles
+derived, 103 measured) and the cell area (1,321,350 um2 against 1,320,000).
+The own checks pass for electromigration, scan shift, the four-state reset
+check and the clock trees, and miss, as listed, on the stats word in `make
+bus-report` and on two global-route tracks in the floorplan check. A flow
+file (commit cf5bd19) changed while the sign-off ran, so `make signoff`
+rebuilt the last layout stages before its own checks. The rebuilt
+`6_final.def` is identical to R62's, and the bus report and clock trees were
+run again on it, the clock trees on a fresh sign-off extraction that equals
+R62's. The check lines are in `runs/reports/r62_signoff.txt` and
+`runs/reports/r62_own_checks.txt`.
 
-The RTL of 9d6f707 sheds labels behind a late line: from a strobe at which a
-line is still open until the line after it has ended, a run with no label
-takes label 255 while the pixel FIFO holds 64 beats or more, and its merges
-into label 255 send nothing to the accumulator. The late_tail bench run,
-which loses 64, 46 and 74 beats on the RTL of b65a15b, loses none
-(`runs/mends_late_tail.rst`). A line whose runs each lie between two runs of
-the line before still loses beats behind such a late line at the envelope's
-edge (late_zigzag, 66 beats, a listed miss of `make bench-misses`). The flow
-of 475489b leaves hold and design repair to the routed wires and recovers
-area in passes (`runs/area_flow.rst`); it gave 1,315,168 um2 on the netlist of
-ec18687 but 1,325,269 um2 on the mended RTL. The testbench of commit 4034ab0,
-which ends a strobe pulse at an early line's first beat instead of forking
-its end, is what R61's sign-off ran; the bench and CI pass on it. A clean
-clone of commit 588d71e with an empty `HOME` passed 7 of 7 CI steps in about
-1,940 s beside R61's sign-off.
+The RTL sheds labels behind a late line: from a strobe at which a line is
+still open until the line after it has ended, a run with no label takes label
+255 while the pixel FIFO holds 64 beats or more, and its merges into label 255
+send nothing to the accumulator. While it sheds, a run with label 255 that
+also touches the next previous run finishes in the step that passes the
+previous run before it, and the next step that meets the marked run merges
+its root into label 255 (commit 6166561). The late_tail and late_zigzag
+bench runs, which lose up to 74 and 66 beats on earlier RTL, lose none
+(`runs/mends_late_tail.rst`). The flow of ee153c3 repairs setup to 0.05 ns on
+extracted wires, a margin taken from R61 timed both ways, and gives each
+long-wire sink the repeater of its own branch (`runs/area_flow.rst`).
 
 Release 1.4 (commit c67375c, runs R56 and R57) is the last release;
 `runs/releases.rst` records every release. The valve lead and lag of release
 1.5 stand as patches in `eco/`, which apply to the RTL without fuzz; on the
-RTL of 9d6f707 `make eco-bench`, `make eco-trace` and `make eco-mutants` (26
-of 26 caught) pass (`eco/README.rst`). The physical ECO and its sign-off are
+RTL of 6166561 `make eco-bench`, `make eco-trace` and `make eco-mutants`
+(26 of 26 mutants caught) pass (`eco/README.rst`). The physical ECO and its sign-off are
 not built.
 
 ## Targets and results
 
-| Target (specification) | Limit | R61 |
+| Target (specification) | Limit | R62 |
 |---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.264 ns, hold slack +0.042 ns over both modes and all three corners |
+| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.064 ns, hold slack +0.068 ns over both modes and all three corners (R61 +0.264 and +0.042; the flow now repairs setup to 0.05 ns on extracted wires) |
 | Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift (`slack` 39 of 39) |
-| Workload power at typical (goal) | at most 54.5 mW | 54.05 mW (R58 54.01, release 1.4 53.65) |
-| Standard-cell area (goal) | at most 1,320,000 um2 | **miss**: 1,325,269 um2 in 70,534 cells; the fourth layout of the mended RTL to miss it (R58 1,321,536, L3 1,330,900; the same flow gave 1,315,168 on the netlist of ec18687) |
-| Hold delay cells (`scripts/cell_classes.py`) | at most 1,500 | 394 (R58 447) |
-| Clock trees against `doc/clock_plan.csv` (`make clock-trees`) | plan | **miss**: `clk_core` registers 2.694 to 3.012 ns (skew 0.318) at the slow corner against 3.000, in func and shift; every other group and the fast corner pass |
+| Workload power at typical (goal) | at most 54.5 mW | 53.72 mW (R61 54.05, release 1.4 53.65) |
+| Standard-cell area (goal) | at most 1,320,000 um2 | **miss**: 1,321,350 um2 (sign-off's figure; 1,321,339 in 70,292 cells by `scripts/cell_classes.py`); the sixth layout of the mended RTL to miss it (R61 1,325,269, R58 1,321,536, L3 1,330,900) |
+| Hold delay cells (`scripts/cell_classes.py`) | at most 1,500 | 336 (R61 394) |
+| Clock trees against `doc/clock_plan.csv` (`make clock-trees`) | plan | pass: `clk_core` registers 2.407 to 2.753 ns (skew 0.346, plan 0.35) at the slow corner against 3.000, in func and shift, and every other group and corner (R61 missed with 3.012 ns) |
 | Pixel inputs at the pins | valid 0.5 to 4.5 ns after `pix_clk` | constrained as given, `sdc` passes |
 | Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given, `sdc` passes |
 | Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met (`clocks` passes) |
 | Line throughput, worst 256-run line | 519 busy cycles | 518, bench run workload |
 | Close to last window written, 16-column object, from the close's issue | 43 cycles | **miss**: at most 105 by derivation, 102 in the latency run and 103 in the close_worst run, also in `make bench-misses`; 43 for a close with no close ahead |
 | Queue read to write-back, back-to-back inserts | 5 cycles | 5, bench run latency |
-| Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 53,229 at synthesis; `size` passes against the locked 62,000 |
+| Cells | about 31,000 (requirement's estimate before synthesis) | plan corrected to 52,000 by unit (`doc/spec.rst`, Planned size); 53,479 at synthesis; `size` passes against the locked 62,000 |
 | SRAMs | 11 | 11 |
 | Utilization on the L at RTL freeze | 47% | 47.1% at global placement (floorplan check, 47% +-0.5) |
 | Die area | at most 8,650,000 um2 (locked goal) | 2,933.76 x 2,933.28 um, 8,605,540 um2 |
-| Global-route overflow before detailed routing | none | **miss**: 1 track over capacity on 1 gcell edge (floorplan check, `route_overflow`); detailed routing clean |
+| Global-route overflow before detailed routing | none | **miss**: 2 tracks over capacity on 2 gcell edges at the stats RAM's south-east corner (floorplan check, `route_overflow`; R61 1 track); detailed routing clean |
 | Lower-right third of the core empty, supplies to its edge | no cell, wire or grid | empty, floorplan check passes on the routed DEF |
 | Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5 (floorplan check on the routed DEF); the sign-off's `routing` counts the 33 bond pads on TopMetal2, a `tool:` row |
-| Static IR drop per rail, fed at the pads | 3% | 0.70% (VDD), 0.67% (VSS) |
-| DC electromigration of the grid | technology LEF | all 21 layer and via items pass (`make em`); rails inside pad cells and SRAMs not judged |
+| Static IR drop per rail, fed at the pads | 3% | 0.68% (VDD), 0.67% (VSS) |
+| DC electromigration of the grid | technology LEF | all 20 layer and via items pass (`make em`); rails inside pad cells and SRAMs not judged |
 | DRC with density, and LVS | clean, no waiver | DRC clean, LVS clean |
-| Scan, four chains through every flop | pass | four chains of 3,142 flops (12,568 in all) ordered by the clock tree, four patterns with 0 mismatches (`make scan-shift`) |
+| Scan, four chains through every flop | pass | four chains of 3,142 and 3,143 flops (12,569 in all) ordered by the clock tree, four patterns with 0 mismatches (`make scan-shift`) |
 | No unknown output after reset (four-state) | none | none on the RTL and the routed netlist (`make xcheck`) |
-| Long buses against the bus plan, longest bit | plan plus 25% | **miss**: the stats word runs 2,334.1 um against 2,209, within its listed 3,082.7 (R58 3,915.4); the index value keeps its length (1,553.1 um against 1,622) but has 868 um between repeaters against 800; the queue word read passes (1,038.4 um against 1,366) and the other eight (`make bus-report`) |
+| Long buses against the bus plan, longest bit | plan plus 25% | **miss**: the stats word runs 2,473.5 um against 2,209, within its listed 3,082.7 (R61 2,334.1); the other ten pass, the queue word read with 1,062.1 um against 1,366 and the index value with 1,347.6 um against 1,622 and 743 um between repeaters (`make bus-report`, `runs/bus_report.rst`) |
 | Coverage | 90% of lines and branches | `coverage` passes |
 | Mutants | 85% of 30, 70% of 20 | `mutants` passes; survivors 9, 23 and 25 (and three of the control set) are argued in `runs/mutants_overlap.rst` |
 | Gate-level bench, equivalence, RTL match, crossings | pass | all pass |
 
 ## Open items
 
-`signoff/pending` holds six rows:
+`signoff/pending` holds five rows:
 
 - `apurimac:routing:top_layer`, a `tool:` row. The sign-off's routing check
   counts the 33 bond pads on TopMetal2 as wires above Metal5, and no setting
-  of signoff 1.6d exempts a pad ring's terminals; tried again on R61. The
-  floorplan check's item `routing_layers` on the routed DEF stands in for
-  the signal-layer limit.
+  of signoff 1.6d exempts a pad ring's terminals; tried again on R61 alone
+  and on R62. The floorplan check's item `routing_layers` on the routed DEF
+  stands in for the signal-layer limit.
 - `apurimac:goals:bench_close_to_window_cycles`: at most 105 cycles from a
   close's issue to its last window by derivation from the issue rule, 103
   measured (close_worst run), against 43. The labeler cannot tell a close's
   window count at issue and keeps up to two closes that may send windows in
   flight before their read, so that 1-window objects close at 2 cycles each.
-- `apurimac:goals:cell_area_um2`: 1,325,269 um2 in R61 against 1,320,000,
-  the fourth layout of the mended RTL to miss it. The setup repair after the
-  clock tree, which starts 3.7 ns short on the labeler's close-map and
-  operation paths, adds about 19,000 um2 on this netlist against 8,000 on
-  that of ec18687, where the same flow reached 1,315,168 um2.
-- `bus_report`: the stats word, 2,334.1 um against 2,209 (within its listed
-  3,082.7 um), and the index value's 868 um between repeaters against 800.
-- `clock_trees`: the `clk_core` tree's latest register at 3.012 ns against
-  the plan's 3.000 at the slow corner.
-- `floorplan_route_overflow`: one global-route track over capacity before
-  detailed routing.
-
-The last three were found by the own checks after R61's sign-off and were
-not mended in a further layout.
+- `apurimac:goals:cell_area_um2`: 1,321,339 um2 in R62 against 1,320,000,
+  the sixth layout of the mended RTL to miss it. The setup repair after the
+  clock tree adds repeaters for the labeler's 256-bit label maps under the
+  libraries' fanout limit of 8, and the recovery after the ECO ends with no
+  cell that it can make smaller at the margin.
+- `bus_report`: the stats word, 2,473.5 um against 2,209 (within its listed
+  3,082.7 um).
+- `floorplan_route_overflow`: two global-route tracks over capacity at the
+  stats RAM's south-east corner before detailed routing, which then finishes
+  clean.
 
 Functional misses of `make bench-misses`: the latency and close_worst runs
-against 43 cycles, and the late_zigzag run, in which a line whose runs each
-lie between two runs of the line before, at the envelope's edge, loses 66
-beats behind a late line (`runs/mends_late_tail.rst`; specification,
-Pixel FIFO depth and the run-density envelope).
+against 43 cycles.
 
 ## Weaknesses left as they are
 
@@ -128,10 +118,16 @@ Pixel FIFO depth and the run-density envelope).
   judges which objects it drops beyond the counters.
 - The labeler's unit bench leaves the extractor's frontier inputs
   unconnected, so only the chip bench runs the pass ahead of the tokens. The
-  same holds for the label shedding behind a late line, which only the
-  late_tail and late_zigzag runs reach; no bound is derived for the FIFO
+  label shedding behind a late line reaches the chip bench only in the
+  late_tail and late_zigzag runs; the unit bench forces the shedding flag on
+  one row of each of its 30 shedding cases. No bound is derived for the FIFO
   peak behind a late line, and the figures of the specification are
   measured on those runs alone.
+- Of four copies of the labeler with one part of the one-step pass taken
+  out, the unit bench's shedding cases fail three. The fourth, without the
+  hold of the tail skip while a previous run is marked, passes, since the
+  step and the skip then share the cycle and the merge still happens; the
+  hold stays, as it keeps the two apart.
 - The run token stream passes in R56 and R58 (2,356.9 and 2,636.5 um against
   2,852), but trials of the same flow with other placements gave it 3,275 to
   3,510 um.
@@ -172,15 +168,15 @@ ran beside it.
 | `make synth`, `make synth-units` | synthesized netlist in `build/synth/`, and each unit synthesized alone with cells, flops, gates and area by unit |
 | `make finish` | routed layout after both ECO stages, with DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
 | `make views` | hand-off views in `build/views/`, each read back by the tool that takes it (`doc/integration.rst`) |
-| `make signoff LAYOUT_RUN=R61` | the whole sign-off, then every own check below, each run even when another fails; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff LAYOUT_RUN=R62` | the whole sign-off, then every own check below, each run even when another fails; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make em` | current density of the power grid against the technology LEF |
 | `make scan-shift`, `make xcheck` | patterns shifted through the four scan chains of the routed netlist, and the four-state check that no output is unknown after reset |
-| `make bus-report LAYOUT_RUN=R61` | routed long buses against the bus plan, naming the run and commit |
+| `make bus-report LAYOUT_RUN=R62` | routed long buses against the bus plan, naming the run and commit |
 | `make clock-trees` | insertion and skew at every register, latch and SRAM clock pin, in func and shift at the slow and fast corners, against `doc/clock_plan.csv` |
-| `make pad-list LAYOUT_RUN=R61` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
+| `make pad-list LAYOUT_RUN=R62` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads, macros, clock gates and scan chains of the placed design; with `ROUTE_CHECK=1 ROUTED_DEF=build/pnr/6_final.def`, as `make signoff` runs it, also the notch wires, signal layers and global-route overflow of the routed layout |
-| `make bench`, `make bench-misses` | every bench run in the simulator, and the runs that hold a listed miss (the latency and close_worst runs against the 43-cycle close to window limit, and the late_zigzag run) |
-| `make backlog-probes` | the late_tail run with a probe of the pixel FIFO's fill inside the core, printing each stretch's peak |
+| `make bench`, `make bench-misses` | every bench run in the simulator, and the runs that hold a listed miss (the latency and close_worst runs against the 43-cycle close to window limit) |
+| `make backlog-probes` | the late_tail and late_zigzag runs with a probe of the pixel FIFO's fill inside the core, printing each stretch's peak |
 | `make collide-probes` | the collide run with probes inside the core that confirm each collision fell in one cycle |
 | `make close-probes` | the latency run's 16-object case with probes inside the core that time each close from the labeler to its last window's write-back and check `CLOSE_LATENCY_MAX` against them |
 | `make trace` | every output change of each bench run, to compare two trees with `diff -r` |
