@@ -155,11 +155,8 @@ specification (section Pixel FIFO depth and the run-density envelope). A line
 with many runs packed into its start can overflow the FIFO, with the lost
 beats counted. Behind a line whose work runs past the next strobe, the chip
 trades labels for beats at the FIFO's backlog limit: the runs then take label
-255 and the objects they touch are not ejected. A line whose runs each lie
-between two runs of the line before gains nothing from that, and at the
-envelope's edge it still loses beats behind such a late line (specification,
-section Pixel FIFO depth and the run-density envelope, Lines behind a late
-line).
+255 and the objects they touch are not ejected (specification, section
+Pixel FIFO depth and the run-density envelope, Lines behind a late line).
 
 The link may send no line for any number of line periods. An object closes
 when a later line shows that it has ended, at the latest at the end of the
