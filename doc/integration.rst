@@ -11,9 +11,8 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of run R58 (commit
-3935524, the RTL of release 1.4 with the mended close issue rule, line age
-and close stamp, laid out with the flow of release 1.4), and each names the
+Figures taken from the layout come from the layout of run R62 (the RTL of
+commit 6166561 laid out by the flow of commit ee153c3), and each names the
 command that prints it.
 
 Supplies
@@ -49,8 +48,8 @@ the pad list, section Pins. Connect every supply pin.
 
 The sign-off (``make signoff``) computes the static drop of the core
 supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
-its pads. On the layout of R58 it finds 0.56% on VDD
-(6.72 mV) and 0.55% on VSS (6.56 mV), against a limit of 3%. The current of the pad cells is left
+its pads. On the layout of R62 it finds 0.68% on VDD
+(8.12 mV) and 0.67% on VSS (8.00 mV), against a limit of 3%. The current of the pad cells is left
 out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
 SRAM. Every pad was connected in this analysis, so it does not show what a
 missing pad would cost.
@@ -62,8 +61,9 @@ Power
 -----
 
 On the workload run of the sign-off testbench (825 us of traffic, every clock
-at its functional period) the layout of R58 takes 54.0 mW at
-the typical corner (1.2 V, 25 C). The layout of run R7, before the register
+at its functional period) the layout of R62 takes 53.7 mW at
+the typical corner (1.2 V, 25 C). The groups below sum the sign-off's
+instance power by kind of cell. The layout of run R7, before the register
 banks were given clock gates, took 87.7 mW on the workload run.
 
 .. list-table::
@@ -73,17 +73,17 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - Group
      - Power (mW)
    * - clock trees and gates
-     - 14.5
+     - 14.1
    * - registers and latches
-     - 30.8
+     - 30.9
    * - combinational logic
-     - 1.2
+     - 1.3
    * - SRAMs
      - 3.0
    * - pad cells
      - 4.5
    * - total
-     - 54.0
+     - 53.7
 
 Leakage is 0.02 mW of the total. The switching activity comes from a
 simulator run without cell delays, so glitch power is left out. No figure
@@ -210,7 +210,7 @@ synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 
 The placement step prints the chains as it stitches them (the lines that
 begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
-checks them on the placed layout. In R58 they read:
+checks them on the placed layout. In R62 they read:
 
 .. list-table::
    :header-rows: 1
@@ -225,30 +225,30 @@ checks them on the placed layout. In R58 they read:
      - ``pix_data[0]`` (pin 11)
      - ``u_pix_rx.data_q[0]``
      - ``valve_data[0]`` (pin 37)
-     - 3,146
+     - 3,142
      - 1
    * - 1
      - ``pix_data[1]`` (pin 10)
      - ``u_pix_rx.data_q[1]``
      - ``valve_data[1]`` (pin 38)
-     - 3,147
+     - 3,142
      - 1
    * - 2
      - ``pix_data[2]`` (pin 9)
      - ``u_pix_rx.data_q[2]``
      - ``valve_data[2]`` (pin 39)
-     - 3,146
+     - 3,142
      - 2
    * - 3
      - ``pix_data[3]`` (pin 8)
      - ``u_pix_rx.data_q[3]``
      - ``valve_data[3]`` (pin 40)
-     - 3,147
+     - 3,143
      - 3
 
-All 12,586 scan flops are on the chains. A latch passes its data on without
+All 12,569 scan flops are on the chains. A latch passes its data on without
 a shift cycle of its own, so a chain of *N* flops needs *N* shift cycles, and
-3,147 cycles at 40 ns take 125.9 us to load or unload. ``make scan-shift``
+3,143 cycles at 40 ns take 125.7 us to load or unload. ``make scan-shift``
 shifts four patterns through every chain of the routed netlist in the
 simulator and checks that each comes out whole.
 
@@ -291,7 +291,7 @@ Timing at sign-off
 ------------------
 
 The sign-off times both modes at the three corners on the extracted layout,
-with the margins of the constraints. On the layout of R58 the
+with the margins of the constraints. On the layout of R62 the
 worst slacks over register and output paths are:
 
 .. list-table::
@@ -303,28 +303,28 @@ worst slacks over register and output paths are:
      - Worst hold (ns)
    * - func
      - slow (1.08 V, 125 C)
-     - 0.255
-     - 0.192
+     - 0.064
+     - 0.233
    * - func
      - typical (1.2 V, 25 C)
-     - 1.790
-     - 0.120
+     - 1.916
+     - 0.130
    * - func
      - fast (1.32 V, -40 C)
-     - 2.145
-     - 0.058
+     - 2.217
+     - 0.068
    * - shift
      - slow
-     - 1.872
-     - 0.192
+     - 2.206
+     - 0.233
    * - shift
      - typical
-     - 5.084
-     - 0.120
+     - 5.275
+     - 0.130
    * - shift
      - fast
-     - 6.673
-     - 0.058
+     - 6.787
+     - 0.068
 
 The sign-off also gives the mean arrival of each clock at its registers,
 counted from its pin. For ``clk_core`` the sign-off's mean equals the mean
@@ -332,8 +332,9 @@ that ``make clock-trees`` measures over the registers at the slow and the
 fast corner, which leaves out the SRAMs and the valve divider, clocked early
 on purpose. The port registers of each clock must take the clock near this
 mean. The specification's section Clock trees gives the plan of the trees.
-On R58 the mean of ``clk_core`` comes from ``make clock-trees``, which times
-the slow and fast corners only, so its typical figure was not measured.
+On R62 the mean of ``clk_core`` comes from ``make clock-trees``, which times
+the slow and fast corners only, so its typical figure was not measured. The
+other means are those of the sign-off's port skew items (``clocks``).
 
 .. list-table::
    :header-rows: 1
@@ -345,37 +346,37 @@ the slow and fast corners only, so its typical figure was not measured.
      - Fast (ns)
    * - ``pix_clk``
      - func
-     - 1.966
-     - 1.237
-     - 0.817
+     - 1.981
+     - 1.250
+     - 0.826
    * - ``ring_clk``
      - func
-     - 1.781
-     - 1.112
-     - 0.722
+     - 1.593
+     - 1.001
+     - 0.656
    * - ``clk_core``
      - func
-     - 2.814
+     - 2.564
      - not measured
-     - 1.184
+     - 1.090
    * - ``valve_div``
      - func
-     - 2.884
-     - 1.806
-     - 1.192
+     - 2.677
+     - 1.706
+     - 1.151
    * - ``scan_clk``
      - shift
-     - 2.799
-     - 1.766
-     - 1.173
+     - 2.562
+     - 1.625
+     - 1.090
 
 The sign-off limits how far the port registers of one clock take their
 clock from that mean: 0.5 ns for ``pix_clk``, 1.2 ns for
 ``ring_clk`` and ``scan_clk`` and 0.84 ns for ``valve_div``. On the layout of
-R58 the ten pixel port registers lie up to 0.093 ns from the mean at the slow
-corner (0.056 typical, 0.029 fast), with no clock buffer added ahead of them,
-and the ring port registers 0.112 ns. In shift mode the port registers lie up
-to 0.172 ns from the mean of ``scan_clk``.
+R62 the ten pixel port registers lie up to 0.120 ns from the mean at the slow
+corner (0.073 typical, 0.044 fast), with no clock buffer added ahead of them,
+and the ring port registers 0.032 ns. In shift mode the port registers lie up
+to 0.181 ns from the mean of ``scan_clk``.
 
 Reserved notch for the valve-current monitor
 --------------------------------------------
@@ -385,7 +386,7 @@ the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
 blockage of the DEF keeps it and how the supplies reach it. The outline is
 derived from the second freeze's cells (specification, section Floorplan).
-In the final DEF of R58 the notch reads:
+In the final DEF of R62 the notch reads:
 
 .. list-table::
    :header-rows: 1
