@@ -43,14 +43,19 @@ global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -congestion
 write_guides $results_dir/5_1_grt.guide
 write_stage 5_1_grt
 
-# Repair setup on the global routes
+# Repair setup on the global routes, where short of the margin
 # Hold and the design rules are left to the repairs on the extracted wires.
 # Here the hold repair put in 557 buffers for 14 short endpoints (run L3),
 # and the design repair 783 buffers for 4 nets over the slew limit and 126
-# over the repeater spacing (run B1), which the ECO breaks once routed.
+# over the repeater spacing (run B1), which the ECO breaks once routed. The
+# setup repair judges by wires taken a little worse than the estimate, and in
+# R62 it sized 1,707 cells, 1,260 of them up, with the estimate already at
+# +0.349 ns; it runs only while the estimate is short.
 estimate_parasitics -global_routing
 set_max_transition $repair_max_slew [current_design]
-repair_timing -setup -setup_margin $setup_margin
+if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 
 # Share the ties of the SRAMs' constant inputs
 # Repair gives every tied SRAM input a tie cell of its own, about 1,950 of
