@@ -533,6 +533,16 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 47.1%
      - 1,321,350
+   * - R63
+     - RTL of 6166561, flow of 30cd6b2 (``make finish``), ``make signoff LAYOUT_RUN=R63 LAYOUT_COMMIT=247a55f SIGNOFF_ARGS=--record`` at commit 247a55f
+     - whole sign-off with ``--record``, OPEN on the close to window goal (listed) and the routing ``tool:`` row; area goal met; own checks miss on the stats word (listed), two global-route tracks (listed) and the ``clk_core`` skew (0.364 ns against 0.350)
+     - +0.053
+     - 0
+     - +0.061
+     - 2 tracks
+     - 0
+     - 47.1%
+     - 1,318,606
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -579,7 +589,7 @@ The records below describe the runs that decided something:
   shedding, with the late_zigzag figures before and after.
 - ``area_flow.rst``: the cells added after the clock tree, the flow trials
   A1 to B7 and F1 on the netlist of ec18687, the flow of R61, and the
-  trials M1, G1, G2 and M2 and the flow of R62.
+  trials M1, G1, G2 and M2 and the flows of R62 and R63.
 - ``releases.rst``: releases 1.0 to 1.3, their commits and release runs, what each
   closed, and the standard cells by class of each release.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, of R58 and R59, of R60, R61 and R62, with the clock-tree check's lines of R19, R27 and R56, and the own checks' lines of R58, R61 and R62.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, of R58 and R59, of R60 to R63, with the clock-tree check's lines of R19, R27 and R56, and the own checks' lines of R58 and R61 to R63.

@@ -222,3 +222,61 @@ recovery after the ECO ends with no cell it can make smaller at the margin,
 and the repeaters come from the placement's repairs for the libraries'
 fanout limit of 8 on the labeler's 256-bit label maps.
 
+R63
+---
+
+R62's setup repair on the global routes sized 1,707 cells, 1,260 of them
+up, and added 0.1% of the area, although the estimate's worst slack of
++0.349 ns already met the 0.25 ns margin: the repair judges its rows by wires
+taken a little worse than the estimate (``5_route.log``). Commit 30cd6b2 runs
+that repair only while the estimate is short of the margin. The same RTL
+then routes with +0.061 ns as the ECO first reads it, against +0.296 ns in
+R62, and the recovery after the ECO makes 2,419, 1,203 and 218 cells smaller
+in its three passes instead of 2,790 in one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Standard cells (um2)
+     - R62
+     - R63
+     - Change
+   * - logic
+     - 380,462
+     - 378,257
+     - -2,205
+   * - registers
+     - 798,592
+     - 798,429
+     - -163
+   * - repeaters
+     - 76,335
+     - 75,949
+     - -386
+   * - hold delay cells
+     - 4,248
+     - 4,253
+     - +5
+   * - clock buffers, clock gates, ties
+     - 61,702
+     - 61,702
+     - 0
+   * - all standard cells
+     - 1,321,339
+     - 1,318,590
+     - -2,749
+
+R63 meets the area goal of 1,320,000 um2 (1,318,606 um2 in the sign-off).
+Its clock tree is R62's, but the spread of ``clk_core`` at its registers
+grew from 0.346 ns to 0.364 ns at the slow corner, against the plan's
+0.350 ns (``make clock-trees``): the routed timing and the recovery's cells
+around the leaves differ, and the change was not traced to single cells. It
+is listed as ``clock_trees`` in ``signoff/pending``. The stats word runs 2,875.3 um,
+against 2,473.5 um in R62, within the 3,082.7 um listed for it; every other
+bus keeps its limit (``make bus-report``). The earlier trial A4, which also
+repaired on the global routes only where short, but with the flow's margin
+of 0.25 ns on the extracted wires, came out 2,858 um2 larger than B2; with
+the margin of 0.05 ns the routed database needs no repair and the recovery
+takes the slack back.
+
