@@ -11,8 +11,8 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of run R62 (the RTL of
-commit 6166561 laid out by the flow of commit ee153c3), and each names the
+Figures taken from the layout come from the layout of run R63 (the RTL of
+commit 6166561 laid out by the flow of commit 30cd6b2), and each names the
 command that prints it.
 
 Supplies
@@ -48,8 +48,8 @@ the pad list, section Pins. Connect every supply pin.
 
 The sign-off (``make signoff``) computes the static drop of the core
 supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
-its pads. On the layout of R62 it finds 0.68% on VDD
-(8.12 mV) and 0.67% on VSS (8.00 mV), against a limit of 3%. The current of the pad cells is left
+its pads. On the layout of R63 it finds 0.68% on VDD
+(8.11 mV) and 0.67% on VSS (8.00 mV), against a limit of 3%. The current of the pad cells is left
 out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
 SRAM. Every pad was connected in this analysis, so it does not show what a
 missing pad would cost.
@@ -61,7 +61,7 @@ Power
 -----
 
 On the workload run of the sign-off testbench (825 us of traffic, every clock
-at its functional period) the layout of R62 takes 53.7 mW at
+at its functional period) the layout of R63 takes 53.7 mW at
 the typical corner (1.2 V, 25 C). The groups below sum the sign-off's
 instance power by kind of cell. The layout of run R7, before the register
 banks were given clock gates, took 87.7 mW on the workload run.
@@ -210,7 +210,7 @@ synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 
 The placement step prints the chains as it stitches them (the lines that
 begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
-checks them on the placed layout. In R62 they read:
+checks them on the placed layout. In R63 they read:
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ Timing at sign-off
 ------------------
 
 The sign-off times both modes at the three corners on the extracted layout,
-with the margins of the constraints. On the layout of R62 the
+with the margins of the constraints. On the layout of R63 the
 worst slacks over register and output paths are:
 
 .. list-table::
@@ -303,28 +303,28 @@ worst slacks over register and output paths are:
      - Worst hold (ns)
    * - func
      - slow (1.08 V, 125 C)
-     - 0.064
-     - 0.233
+     - 0.053
+     - 0.213
    * - func
      - typical (1.2 V, 25 C)
-     - 1.916
-     - 0.130
+     - 1.963
+     - 0.119
    * - func
      - fast (1.32 V, -40 C)
-     - 2.217
-     - 0.068
+     - 2.247
+     - 0.061
    * - shift
      - slow
-     - 2.206
-     - 0.233
+     - 2.198
+     - 0.213
    * - shift
      - typical
-     - 5.275
-     - 0.130
+     - 5.270
+     - 0.119
    * - shift
      - fast
-     - 6.787
-     - 0.068
+     - 6.783
+     - 0.061
 
 The sign-off also gives the mean arrival of each clock at its registers,
 counted from its pin. For ``clk_core`` the sign-off's mean equals the mean
@@ -332,7 +332,7 @@ that ``make clock-trees`` measures over the registers at the slow and the
 fast corner, which leaves out the SRAMs and the valve divider, clocked early
 on purpose. The port registers of each clock must take the clock near this
 mean. The specification's section Clock trees gives the plan of the trees.
-On R62 the mean of ``clk_core`` comes from ``make clock-trees``, which times
+On R63 the mean of ``clk_core`` comes from ``make clock-trees``, which times
 the slow and fast corners only, so its typical figure was not measured. The
 other means are those of the sign-off's port skew items (``clocks``).
 
@@ -346,37 +346,37 @@ other means are those of the sign-off's port skew items (``clocks``).
      - Fast (ns)
    * - ``pix_clk``
      - func
-     - 1.981
+     - 1.980
      - 1.250
-     - 0.826
+     - 0.827
    * - ``ring_clk``
      - func
-     - 1.593
-     - 1.001
+     - 1.594
+     - 1.002
      - 0.656
    * - ``clk_core``
      - func
-     - 2.564
+     - 2.570
      - not measured
-     - 1.090
+     - 1.094
    * - ``valve_div``
      - func
-     - 2.677
-     - 1.706
-     - 1.151
+     - 2.685
+     - 1.711
+     - 1.155
    * - ``scan_clk``
      - shift
-     - 2.562
-     - 1.625
-     - 1.090
+     - 2.568
+     - 1.630
+     - 1.093
 
 The sign-off limits how far the port registers of one clock take their
 clock from that mean: 0.5 ns for ``pix_clk``, 1.2 ns for
 ``ring_clk`` and ``scan_clk`` and 0.84 ns for ``valve_div``. On the layout of
-R62 the ten pixel port registers lie up to 0.120 ns from the mean at the slow
-corner (0.073 typical, 0.044 fast), with no clock buffer added ahead of them,
-and the ring port registers 0.032 ns. In shift mode the port registers lie up
-to 0.181 ns from the mean of ``scan_clk``.
+R63 the ten pixel port registers lie up to 0.126 ns from the mean at the slow
+corner (0.076 typical, 0.045 fast), with no clock buffer added ahead of them,
+and the ring port registers 0.033 ns. In shift mode the port registers lie up
+to 0.186 ns from the mean of ``scan_clk``.
 
 Reserved notch for the valve-current monitor
 --------------------------------------------
@@ -386,7 +386,7 @@ the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
 blockage of the DEF keeps it and how the supplies reach it. The outline is
 derived from the second freeze's cells (specification, section Floorplan).
-In the final DEF of R62 the notch reads:
+In the final DEF of R63 the notch reads:
 
 .. list-table::
    :header-rows: 1

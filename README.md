@@ -8,28 +8,27 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 `apurimac`, in IHP SG13G2, with a core clock of 142.9 MHz at the slow corner,
 11 SRAMs and a QFN-64 pad ring.
 
-![Layout of run R62](doc/layout.png)
+![Layout of run R63](doc/layout.png)
 
 ## State of the design
 
-The design is **not signed off**. The figures below come from run R62, the
-layout of the RTL of commit 6166561 by the flow of commit ee153c3 (`make
-finish`), signed off with `make signoff LAYOUT_RUN=R62 SIGNOFF_ARGS=--record`
-started at commit 7f67e21, which wrote `runs/signoff.csv`. The sign-off
-ended **SIGNOFF OPEN** with 27 checks passing, slack (39 of 39), DRC, LVS,
-power, IR drop, gatesim, bench, coverage and mutants among them (survivors 9,
-23 and 25, argued in `runs/mutants_overlap.rst`). Routing is open on the
-`tool:` row and the goals on the close to window time (at most 105 cycles
-derived, 103 measured) and the cell area (1,321,350 um2 against 1,320,000).
-The own checks pass for electromigration, scan shift, the four-state reset
-check and the clock trees, and miss, as listed, on the stats word in `make
-bus-report` and on two global-route tracks in the floorplan check. A flow
-file (commit cf5bd19) changed while the sign-off ran, so `make signoff`
-rebuilt the last layout stages before its own checks. The rebuilt
-`6_final.def` is identical to R62's, and the bus report and clock trees were
-run again on it, the clock trees on a fresh sign-off extraction that equals
-R62's. The check lines are in `runs/reports/r62_signoff.txt` and
-`runs/reports/r62_own_checks.txt`.
+The design is **not signed off**. The figures below come from run R63, the
+layout of the RTL of commit 6166561 by the flow of commit 30cd6b2 (`make
+finish`), signed off with `make signoff LAYOUT_RUN=R63 LAYOUT_COMMIT=247a55f
+SIGNOFF_ARGS=--record` at commit 247a55f, which wrote `runs/signoff.csv`.
+The sign-off ended **SIGNOFF OPEN** with 27 checks passing, slack (39 of 39),
+DRC, LVS, power, IR drop, gatesim, bench, coverage and mutants among them
+(survivors 9, 23 and 25, argued in `runs/mutants_overlap.rst`). Routing is
+open on the `tool:` row and the goals on the close to window time (at most
+105 cycles derived, 103 measured); the cell-area goal passes with 1,318,606
+um2 against 1,320,000. The own checks pass for electromigration, scan shift
+and the four-state reset check, and miss on the stats word in `make
+bus-report` and on two global-route tracks in the floorplan check, both
+listed, and on the `clk_core` tree's skew at the slow corner (0.364 ns
+against the plan's 0.350), listed after the run. The check lines are in
+`runs/reports/r63_signoff.txt` and `runs/reports/r63_own_checks.txt`. R62,
+the same RTL by the flow of ee153c3, passed the clock trees but missed the
+area goal with 1,321,350 um2 (`runs/reports/r62_signoff.txt`).
 
 The RTL sheds labels behind a late line: from a strobe at which a line is
 still open until the line after it has ended, a run with no label takes label
@@ -39,9 +38,10 @@ also touches the next previous run finishes in the step that passes the
 previous run before it, and the next step that meets the marked run merges
 its root into label 255 (commit 6166561). The late_tail and late_zigzag
 bench runs, which lose up to 74 and 66 beats on earlier RTL, lose none
-(`runs/mends_late_tail.rst`). The flow of ee153c3 repairs setup to 0.05 ns on
-extracted wires, a margin taken from R61 timed both ways, and gives each
-long-wire sink the repeater of its own branch (`runs/area_flow.rst`).
+(`runs/mends_late_tail.rst`). The flow of 30cd6b2 repairs setup to 0.05 ns on
+extracted wires, a margin taken from R61 timed both ways, repairs setup on
+the global routes only while the estimate is short, and gives each long-wire
+sink the repeater of its own branch (`runs/area_flow.rst`).
 
 Release 1.4 (commit c67375c, runs R56 and R57) is the last release;
 `runs/releases.rst` records every release. The valve lead and lag of release
@@ -52,14 +52,14 @@ not built.
 
 ## Targets and results
 
-| Target (specification) | Limit | R62 |
+| Target (specification) | Limit | R63 |
 |---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.064 ns, hold slack +0.068 ns over both modes and all three corners (R61 +0.264 and +0.042; the flow now repairs setup to 0.05 ns on extracted wires) |
+| Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.053 ns, hold slack +0.061 ns over both modes and all three corners (R61 +0.264 and +0.042; the flow now repairs setup to 0.05 ns on extracted wires) |
 | Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift (`slack` 39 of 39) |
-| Workload power at typical (goal) | at most 54.5 mW | 53.72 mW (R61 54.05, release 1.4 53.65) |
-| Standard-cell area (goal) | at most 1,320,000 um2 | **miss**: 1,321,350 um2 (sign-off's figure; 1,321,339 in 70,292 cells by `scripts/cell_classes.py`); the sixth layout of the mended RTL to miss it (R61 1,325,269, R58 1,321,536, L3 1,330,900) |
-| Hold delay cells (`scripts/cell_classes.py`) | at most 1,500 | 336 (R61 394) |
-| Clock trees against `doc/clock_plan.csv` (`make clock-trees`) | plan | pass: `clk_core` registers 2.407 to 2.753 ns (skew 0.346, plan 0.35) at the slow corner against 3.000, in func and shift, and every other group and corner (R61 missed with 3.012 ns) |
+| Workload power at typical (goal) | at most 54.5 mW | 53.73 mW (R61 54.05, release 1.4 53.65) |
+| Standard-cell area (goal) | at most 1,320,000 um2 | met: 1,318,606 um2 (sign-off's figure; 1,318,590 in 70,316 cells by `scripts/cell_classes.py`), after six layouts of the mended RTL missed it (R62 1,321,350, R61 1,325,269) |
+| Hold delay cells (`scripts/cell_classes.py`) | at most 1,500 | 340 (R61 394) |
+| Clock trees against `doc/clock_plan.csv` (`make clock-trees`) | plan | **miss**: `clk_core` registers 2.402 to 2.766 ns at the slow corner, insertion within 3.000 but skew 0.364 against 0.350, in func and shift; every other group and the fast corner pass (R62 passed with 0.346, R61 missed the insertion with 3.012 ns) |
 | Pixel inputs at the pins | valid 0.5 to 4.5 ns after `pix_clk` | constrained as given, `sdc` passes |
 | Ring inputs and outputs | 2 to 16 ns, 12 ns | constrained as given, `sdc` passes |
 | Valve lanes against `valve_clk` at the pins, 10 pF | within 3 ns | met (`clocks` passes) |
@@ -70,7 +70,7 @@ not built.
 | SRAMs | 11 | 11 |
 | Utilization on the L at RTL freeze | 47% | 47.1% at global placement (floorplan check, 47% +-0.5) |
 | Die area | at most 8,650,000 um2 (locked goal) | 2,933.76 x 2,933.28 um, 8,605,540 um2 |
-| Global-route overflow before detailed routing | none | **miss**: 2 tracks over capacity on 2 gcell edges at the stats RAM's south-east corner (floorplan check, `route_overflow`; R61 1 track); detailed routing clean |
+| Global-route overflow before detailed routing | none | **miss**: 2 tracks over capacity on 1 gcell edge at the stats RAM's south-east corner (floorplan check, `route_overflow`; R62 2 tracks, R61 1); detailed routing clean |
 | Lower-right third of the core empty, supplies to its edge | no cell, wire or grid | empty, floorplan check passes on the routed DEF |
 | Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5 (floorplan check on the routed DEF); the sign-off's `routing` counts the 33 bond pads on TopMetal2, a `tool:` row |
 | Static IR drop per rail, fed at the pads | 3% | 0.68% (VDD), 0.67% (VSS) |
@@ -78,7 +78,7 @@ not built.
 | DRC with density, and LVS | clean, no waiver | DRC clean, LVS clean |
 | Scan, four chains through every flop | pass | four chains of 3,142 and 3,143 flops (12,569 in all) ordered by the clock tree, four patterns with 0 mismatches (`make scan-shift`) |
 | No unknown output after reset (four-state) | none | none on the RTL and the routed netlist (`make xcheck`) |
-| Long buses against the bus plan, longest bit | plan plus 25% | **miss**: the stats word runs 2,473.5 um against 2,209, within its listed 3,082.7 (R61 2,334.1); the other ten pass, the queue word read with 1,062.1 um against 1,366 and the index value with 1,347.6 um against 1,622 and 743 um between repeaters (`make bus-report`, `runs/bus_report.rst`) |
+| Long buses against the bus plan, longest bit | plan plus 25% | **miss**: the stats word runs 2,875.3 um against 2,209, within its listed 3,082.7 (R62 2,473.5, R61 2,334.1); the other ten pass, the queue word read with 1,046.2 um against 1,366 and the index value with 1,355.2 um against 1,622 and 748 um between repeaters (`make bus-report`, `runs/bus_report.rst`) |
 | Coverage | 90% of lines and branches | `coverage` passes |
 | Mutants | 85% of 30, 70% of 20 | `mutants` passes; survivors 9, 23 and 25 (and three of the control set) are argued in `runs/mutants_overlap.rst` |
 | Gate-level bench, equivalence, RTL match, crossings | pass | all pass |
@@ -90,20 +90,19 @@ not built.
 - `apurimac:routing:top_layer`, a `tool:` row. The sign-off's routing check
   counts the 33 bond pads on TopMetal2 as wires above Metal5, and no setting
   of signoff 1.6d exempts a pad ring's terminals; tried again on R61 alone
-  and on R62. The floorplan check's item `routing_layers` on the routed DEF
-  stands in for the signal-layer limit.
+  and on R62 and R63. The floorplan check's item `routing_layers` on the
+  routed DEF stands in for the signal-layer limit.
 - `apurimac:goals:bench_close_to_window_cycles`: at most 105 cycles from a
   close's issue to its last window by derivation from the issue rule, 103
   measured (close_worst run), against 43. The labeler cannot tell a close's
   window count at issue and keeps up to two closes that may send windows in
   flight before their read, so that 1-window objects close at 2 cycles each.
-- `apurimac:goals:cell_area_um2`: 1,321,339 um2 in R62 against 1,320,000,
-  the sixth layout of the mended RTL to miss it. The setup repair after the
-  clock tree adds repeaters for the labeler's 256-bit label maps under the
-  libraries' fanout limit of 8, and the recovery after the ECO ends with no
-  cell that it can make smaller at the margin.
-- `bus_report`: the stats word, 2,473.5 um against 2,209 (within its listed
+- `bus_report`: the stats word, 2,875.3 um against 2,209 (within its listed
   3,082.7 um).
+- `clock_trees`: the `clk_core` registers spread 0.364 ns at the slow corner
+  against the plan's 0.350. The tree is R62's, which read 0.346 ns; the
+  routing and the recovery after the ECO changed the leaves' loads and
+  wires, not traced to single cells.
 - `floorplan_route_overflow`: two global-route tracks over capacity at the
   stats RAM's south-east corner before detailed routing, which then finishes
   clean.
@@ -168,12 +167,12 @@ ran beside it.
 | `make synth`, `make synth-units` | synthesized netlist in `build/synth/`, and each unit synthesized alone with cells, flops, gates and area by unit |
 | `make finish` | routed layout after both ECO stages, with DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
 | `make views` | hand-off views in `build/views/`, each read back by the tool that takes it (`doc/integration.rst`) |
-| `make signoff LAYOUT_RUN=R62` | the whole sign-off, then every own check below, each run even when another fails; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff LAYOUT_RUN=R63` | the whole sign-off, then every own check below, each run even when another fails; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make em` | current density of the power grid against the technology LEF |
 | `make scan-shift`, `make xcheck` | patterns shifted through the four scan chains of the routed netlist, and the four-state check that no output is unknown after reset |
-| `make bus-report LAYOUT_RUN=R62` | routed long buses against the bus plan, naming the run and commit |
+| `make bus-report LAYOUT_RUN=R63` | routed long buses against the bus plan, naming the run and commit |
 | `make clock-trees` | insertion and skew at every register, latch and SRAM clock pin, in func and shift at the slow and fast corners, against `doc/clock_plan.csv` |
-| `make pad-list LAYOUT_RUN=R62` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
+| `make pad-list LAYOUT_RUN=R63` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads, macros, clock gates and scan chains of the placed design; with `ROUTE_CHECK=1 ROUTED_DEF=build/pnr/6_final.def`, as `make signoff` runs it, also the notch wires, signal layers and global-route overflow of the routed layout |
 | `make bench`, `make bench-misses` | every bench run in the simulator, and the runs that hold a listed miss (the latency and close_worst runs against the 43-cycle close to window limit) |
 | `make backlog-probes` | the late_tail and late_zigzag runs with a probe of the pixel FIFO's fill inside the core, printing each stretch's peak |
