@@ -140,7 +140,9 @@ against 43 cycles.
   `flow/place.tcl` and `flow/eco.tcl` (8 lines), and the walk below a net
   through its buffers in `flow/cts.tcl` and `flow/place.tcl` (8 lines by
   shape), left as the release layout was built with them. In the testbench
-  the stale run's fast strobes repeat 11 lines of the wrap run's.
+  the stale run's fast strobes repeat 11 lines of the wrap run's, and
+  `scripts/setup_correlation.py` reads its report with the same shape of
+  loop (7 lines) as `scripts/cell_classes.py` reads a netlist.
 
 ## Building and testing
 
@@ -158,9 +160,8 @@ The test command, which CI runs on every landing, is:
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the
 collide and close probes, the flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off and the floorplan check. A
-clean clone of commit 588d71e inside the project's parent folder, with an
-empty `HOME`, passed 7 of 7 steps in about 1,940 s while the sign-off of R61
-ran beside it.
+clean clone of commit a755e24 inside the project's parent folder, with an
+empty `HOME`, passed 7 of 7 steps in 1,595 s with nothing else running.
 
 | Command | Result |
 |---|---|
