@@ -24,10 +24,10 @@ PIN_DATATYPE = 2
 # Activ and GatPoly fill must keep from wells, diffusion, poly and contacts
 # inside the cells. Metal fill keeps 0.6 um off wires (MFil.c asks 0.42) and
 # top metal fill 4 um (TM1Fil.c and TM2Fil.c ask 3). Metal2 fill keeps only
-# 0.45 um off wires, and takes a smaller last tile, because Metal2 has the
-# least drawn metal (12% of the die): with 0.6 um, the 800 um window over the
-# labeler in CL and the SRAMs beside it held 24.4% against the 25% of
-# M2Fil.h, and with both changes it holds 25.8%.
+# 0.45 um off wires, because Metal2 has the least drawn metal (12% of the die)
+# and the 800 um windows over the labeler in CL and the SRAMs beside it are
+# its thinnest: on the layout of run R63 the thinnest held 26.5% of Metal2
+# with fill, against the 25% of M2Fil.h.
 SEAL_MARGIN = 6.0
 DIE_MARGIN = 42.0
 CELL_MARGIN = 1.5
@@ -58,6 +58,9 @@ FRONT_END_TILES = [
     ({ACTIV: (0.0, 0.0, 2.0, 2.0)}, 2.6, 2.6),
 ]
 
+# Least width of a fill shape (um): AFil.a1, GFil.b, MnFil.a1 and TMnFil.a
+MIN_WIDTH = {"Activ": 1.0, "GatPoly": 0.7, "Metal": 1.0, "TopMetal": 5.0}
+
 # Square sizes and pitches (um) by layer
 # A full field of the first tile holds 71%, under the 75% that any 800 um
 # window may hold. Lighter tiles on Metal3 to Metal5 left the windows over the
@@ -68,13 +71,25 @@ LOWER_METAL_TILES = [(4.2, 5.0), (2.0, 2.6), (1.0, 1.6)]
 TOP_METAL_TILES = [(8.0, 11.0), (5.0, 8.0)]
 METAL_TILES = {
     "Metal1": LOWER_METAL_TILES,
-    "Metal2": LOWER_METAL_TILES + [(0.6, 1.2)],
+    "Metal2": LOWER_METAL_TILES,
     "Metal3": LOWER_METAL_TILES,
     "Metal4": LOWER_METAL_TILES,
     "Metal5": LOWER_METAL_TILES,
     "TopMetal1": TOP_METAL_TILES,
     "TopMetal2": TOP_METAL_TILES,
 }
+
+
+def check_tiles():
+    """Stop when a fill pattern draws a shape narrower than its layer's rule allows."""
+    names = {ACTIV: "Activ", GATPOLY: "GatPoly"}
+    shapes = [(names[layer], min(box[2] - box[0], box[3] - box[1]))
+              for boxes, _, _ in FRONT_END_TILES for layer, box in boxes.items()]
+    shapes += [(name, size) for name, tiles in METAL_TILES.items() for size, _ in tiles]
+    for name, width in shapes:
+        least = MIN_WIDTH[name.rstrip("12345")]
+        if width < least:
+            raise SystemExit(f"fill: FAILED, a {name} fill tile is {width} um wide, under the {least} um that its rule asks")
 
 
 def notch_box(def_file):
@@ -188,6 +203,7 @@ def main():
                         help="leave the notch without fill on every layer")
     arguments = parser.parse_args()
     start = time.time()
+    check_tiles()
 
     layout = db.Layout()
     layout.read(arguments.gds)
