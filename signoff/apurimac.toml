@@ -79,12 +79,6 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 load_ff = 10000
 
-# Layout decks
-# The extra rules are left out as a release of this size leaves them out; the
-# main rules and the density rules run in full.
-[decks]
-extra_rules = false
-
 # Output pads into the board's load
 [[timing.macro_pin]]
 name = ["u_pad_valve_*/pad", "u_pad_ring_out_*/pad", "u_pad_fault/pad"]
