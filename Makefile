@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench bench-misses collide-probes close-probes backlog-probes equiv early check-floorplan scan-shift xcheck em clean FORCE
+.PHONY: trace synth floorplan global-place place cts route finish eco signoff ci views bench bench-misses collide-probes close-probes backlog-probes equiv early check-floorplan scan-shift xcheck em drc-clips clean FORCE
 
 # Stamp an input by its content
 # A stamp is rewritten only when the hash of its file changes, so a stage that
@@ -444,7 +444,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 signoff: finish
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k em scan-shift xcheck bus-report clock-trees check-floorplan ROUTE_CHECK=1 ROUTED_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) -k em scan-shift xcheck bus-report clock-trees check-floorplan drc-clips ROUTE_CHECK=1 ROUTED_DEF=$(FINAL_DEF) || status=1; \
 	exit $$status
 
 # Clock trees of the routed layout against their plan
@@ -487,6 +487,14 @@ clock-trees:
 # Current density of the power grid, from the sign-off run's drop analysis
 em:
 	python3 scripts/check_em.py $(TECH_LEF) $(FINAL_DEF) $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+
+# The kit's main and full DRC decks on clips of the final GDS
+# tests/cases/drc_clips.csv lists the clips: the die corners, a bond pad, the
+# core ring, an SRAM corner, the notch and core areas. The sign-off's drc
+# judges the whole die.
+DRC_CLIPS_DIR := $(BUILD)/drc_clips
+drc-clips: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/drc_clips.py $(FINAL_GDS) tests/cases/drc_clips.csv $(DRC_CLIPS_DIR) --jobs 8
 
 FORCE:
 
