@@ -13,7 +13,10 @@ here in the specification (Apurimac-EJS specification).
 
 Figures taken from the layout come from the layout of run R63 (the RTL of
 commit 6166561 laid out by the flow of commit 30cd6b2), and each names the
-command that prints it.
+command that prints it. Run R64 is the same routed layout with the GDS fill
+of commit c8e2290, whose Metal2 fill shapes are all 1.0 um wide or more; its
+sign-off gave the same figures and ran the kit's main, full and density
+DRC decks on the whole die without a marker.
 
 Supplies
 --------

@@ -543,6 +543,16 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 47.1%
      - 1,318,606
+   * - R64
+     - R63's routed layout with the GDS fill of c8e2290 (Metal2 fill tiles of 1.0 um or more), ``make signoff LAYOUT_RUN=R64 LAYOUT_COMMIT=80c1d3f SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`` at commit 80c1d3f
+     - whole sign-off with ``--record`` and the kit's extra rules (863 rules, drc 6,034 s, no marker), OPEN as R63; own checks as R63, and ``make drc-clips`` misses on Pad.d1R at the bond pad (listed); on R63's GDS it finds 2,356 M2Fil.a1 markers in all nine clips
+     - +0.053
+     - 0
+     - +0.061
+     - 2 tracks
+     - 0
+     - 47.1%
+     - 1,318,606
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -592,4 +602,4 @@ The records below describe the runs that decided something:
   trials M1, G1, G2 and M2 and the flows of R62 and R63.
 - ``releases.rst``: releases 1.0 to 1.3, their commits and release runs, what each
   closed, and the standard cells by class of each release.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, of R58 and R59, of R60 to R63, with the clock-tree check's lines of R19, R27 and R56, and the own checks' lines of R58 and R61 to R63.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, of R58 and R59, of R60 to R64, with the clock-tree check's lines of R19, R27 and R56, the own checks' lines of R58 and R61 to R64, and ``make drc-clips`` on R63's GDS.

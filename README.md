@@ -8,27 +8,35 @@ the 256-bit valve state out on eight lanes once per line. It is one flat level,
 `apurimac`, in IHP SG13G2, with a core clock of 142.9 MHz at the slow corner,
 11 SRAMs and a QFN-64 pad ring.
 
-![Layout of run R63](doc/layout.png)
+![Layout of run R63, the routed layout of R64](doc/layout.png)
 
 ## State of the design
 
-The design is **not signed off**. The figures below come from run R63, the
-layout of the RTL of commit 6166561 by the flow of commit 30cd6b2 (`make
-finish`), signed off with `make signoff LAYOUT_RUN=R63 LAYOUT_COMMIT=247a55f
-SIGNOFF_ARGS=--record` at commit 247a55f, which wrote `runs/signoff.csv`.
-The sign-off ended **SIGNOFF OPEN** with 27 checks passing, slack (39 of 39),
-DRC, LVS, power, IR drop, gatesim, bench, coverage and mutants among them
-(survivors 9, 23 and 25, argued in `runs/mutants_overlap.rst`). Routing is
-open on the `tool:` row and the goals on the close to window time (at most
-105 cycles derived, 103 measured); the cell-area goal passes with 1,318,606
-um2 against 1,320,000. The own checks pass for electromigration, scan shift
-and the four-state reset check, and miss on the stats word in `make
-bus-report` and on two global-route tracks in the floorplan check, both
-listed, and on the `clk_core` tree's skew at the slow corner (0.364 ns
-against the plan's 0.350), listed after the run. The check lines are in
-`runs/reports/r63_signoff.txt` and `runs/reports/r63_own_checks.txt`. R62,
-the same RTL by the flow of ee153c3, passed the clock trees but missed the
-area goal with 1,321,350 um2 (`runs/reports/r62_signoff.txt`).
+The design is **not signed off**. The figures below come from run R64: the
+routed layout of R63 (the RTL of commit 6166561 by the flow of commit
+30cd6b2, `make finish`) with the GDS fill of commit c8e2290, whose Metal2
+tiles are all 1.0 um wide or more as the kit's rule M2Fil.a1 asks. It was
+signed off with `make signoff LAYOUT_RUN=R64 LAYOUT_COMMIT=80c1d3f
+SIGNOFF_CORES=14 SIGNOFF_ARGS=--record` at commit 80c1d3f, which wrote
+`runs/signoff.csv`, the same figures as R63's. The sign-off's drc runs the
+kit's main deck, its full deck (`sg13g2_maximal.drc`, the extra rules, with
+the fill rules) and its density deck on the whole die: 863 rules, no
+marker. The sign-off ended **SIGNOFF OPEN** with 27 checks passing, slack
+(39 of 39), DRC, LVS, power, IR drop, gatesim, bench, coverage and mutants
+among them (survivors 9, 23 and 25, argued in `runs/mutants_overlap.rst`).
+Routing is open on the `tool:` row and the goals on the close to window
+time (at most 105 cycles derived, 103 measured); the cell-area goal passes
+with 1,318,606 um2 against 1,320,000. The own checks pass for
+electromigration, scan shift and the four-state reset check, and miss on
+the stats word in `make bus-report`, on two global-route tracks in the
+floorplan check, on the `clk_core` tree's skew at the slow corner (0.364 ns
+against the plan's 0.350) and on one recommended pad rule in `make
+drc-clips`, all listed. The check lines are in
+`runs/reports/r64_signoff.txt` and `runs/reports/r64_own_checks.txt`; R63,
+with the earlier fill and without the extra rules, is in
+`runs/reports/r63_*.txt`. R62, the same RTL by the flow of ee153c3, passed
+the clock trees but missed the area goal with 1,321,350 um2
+(`runs/reports/r62_signoff.txt`).
 
 The RTL sheds labels behind a late line: from a strobe at which a line is
 still open until the line after it has ended, a run with no label takes label
@@ -52,7 +60,7 @@ not built.
 
 ## Targets and results
 
-| Target (specification) | Limit | R63 |
+| Target (specification) | Limit | R64 (R63's routed layout) |
 |---|---|---|
 | Core clock at the slow corner (1.08 V, 125 C), extracted, 5% OCV | 6.998 ns | setup slack +0.053 ns, hold slack +0.061 ns over both modes and all three corners (R61 +0.264 and +0.042; the flow now repairs setup to 0.05 ns on extracted wires) |
 | Pixel link, ring, valve divider and scan clocks | 10, 40, 27.992 and 40 ns | met in func and shift (`slack` 39 of 39) |
@@ -75,7 +83,7 @@ not built.
 | Signals on Metal1 to Metal5 | top layer Metal5 | no signal wire above Metal5 (floorplan check on the routed DEF); the sign-off's `routing` counts the 33 bond pads on TopMetal2, a `tool:` row |
 | Static IR drop per rail, fed at the pads | 3% | 0.68% (VDD), 0.67% (VSS) |
 | DC electromigration of the grid | technology LEF | all 20 layer and via items pass (`make em`); rails inside pad cells and SRAMs not judged |
-| DRC with density, and LVS | clean, no waiver | DRC clean, LVS clean |
+| DRC with density, and LVS | clean, no waiver | DRC clean with the kit's main, full and density decks on the whole die (863 rules), LVS clean; `make drc-clips` runs the main and full decks on nine clips and finds one recommended pad rule, Pad.d1R, at the bond pad (listed below) |
 | Scan, four chains through every flop | pass | four chains of 3,142 and 3,143 flops (12,569 in all) ordered by the clock tree, four patterns with 0 mismatches (`make scan-shift`) |
 | No unknown output after reset (four-state) | none | none on the RTL and the routed netlist (`make xcheck`) |
 | Long buses against the bus plan, longest bit | plan plus 25% | **miss**: the stats word runs 2,875.3 um against 2,209, within its listed 3,082.7 (R62 2,473.5, R61 2,334.1); the other ten pass, the queue word read with 1,046.2 um against 1,366 and the index value with 1,355.2 um against 1,622 and 748 um between repeaters (`make bus-report`, `runs/bus_report.rst`) |
@@ -85,12 +93,12 @@ not built.
 
 ## Open items
 
-`signoff/pending` holds five rows:
+`signoff/pending` holds six rows:
 
 - `apurimac:routing:top_layer`, a `tool:` row. The sign-off's routing check
   counts the 33 bond pads on TopMetal2 as wires above Metal5, and no setting
   of signoff 1.6d exempts a pad ring's terminals; tried again on R61 alone
-  and on R62 and R63. The floorplan check's item `routing_layers` on the
+  and on R62, R63 and R64. The floorplan check's item `routing_layers` on the
   routed DEF stands in for the signal-layer limit.
 - `apurimac:goals:bench_close_to_window_cycles`: at most 105 cycles from a
   close's issue to its last window by derivation from the issue rule, 103
@@ -106,6 +114,12 @@ not built.
 - `floorplan_route_overflow`: two global-route tracks over capacity at the
   stats RAM's south-east corner before detailed routing, which then finishes
   clean.
+- `drc_clips`: the kit's full deck finds Pad.d1R, a recommended rule, at
+  the bond pad in its clip: the opening of the kit's bond pad lies 8.14 um
+  from the Activ of its I/O cell, against 11.2 um. Every bond pad abuts its
+  I/O cell the same way. The sign-off takes both cells as black boxes and
+  does not see it. Moving the pads out would break the 25 um to the seal
+  ring of Pad.dR; meeting both needs a deeper pad ring and a new layout.
 
 Functional misses of `make bench-misses`: the latency and close_worst runs
 against 43 cycles.
@@ -168,12 +182,13 @@ empty `HOME`, passed 7 of 7 steps in 1,595 s with nothing else running.
 | `make synth`, `make synth-units` | synthesized netlist in `build/synth/`, and each unit synthesized alone with cells, flops, gates and area by unit |
 | `make finish` | routed layout after both ECO stages, with DEF, netlist, SPEF and GDS with seal ring and fill in `build/pnr/` |
 | `make views` | hand-off views in `build/views/`, each read back by the tool that takes it (`doc/integration.rst`) |
-| `make signoff LAYOUT_RUN=R63` | the whole sign-off, then every own check below, each run even when another fails; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff LAYOUT_RUN=R64` | the whole sign-off, then every own check below, each run even when another fails; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make em` | current density of the power grid against the technology LEF |
+| `make drc-clips` | the kit's main and full DRC decks on the clips of `tests/cases/drc_clips.csv` (die corners, a bond pad, the core ring, an SRAM corner, the notch, core areas), under two minutes; markers on a clip's cut line or wholly inside the kit's black-box cells on rules other than fill are printed and not counted |
 | `make scan-shift`, `make xcheck` | patterns shifted through the four scan chains of the routed netlist, and the four-state check that no output is unknown after reset |
-| `make bus-report LAYOUT_RUN=R63` | routed long buses against the bus plan, naming the run and commit |
+| `make bus-report LAYOUT_RUN=R64` | routed long buses against the bus plan, naming the run and commit |
 | `make clock-trees` | insertion and skew at every register, latch and SRAM clock pin, in func and shift at the slow and fast corners, against `doc/clock_plan.csv` |
-| `make pad-list LAYOUT_RUN=R63` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
+| `make pad-list LAYOUT_RUN=R64` | `doc/pad_list.rst` and `doc/pad_list.csv` from the routed DEF and the sign-off timing |
 | `make check-floorplan` | utilization, notch and its supplies, pads, macros, clock gates and scan chains of the placed design; with `ROUTE_CHECK=1 ROUTED_DEF=build/pnr/6_final.def`, as `make signoff` runs it, also the notch wires, signal layers and global-route overflow of the routed layout |
 | `make bench`, `make bench-misses` | every bench run in the simulator, and the runs that hold a listed miss (the latency and close_worst runs against the 43-cycle close to window limit) |
 | `make backlog-probes` | the late_tail and late_zigzag runs with a probe of the pixel FIFO's fill inside the core, printing each stretch's peak |
