@@ -75,7 +75,7 @@
       "+test=shift",
       "+test=slivers",
       "+test=collide",
-      "+test=backlog,map_room,late_line,late_tail,late_zigzag +seed=4",
+      "+test=backlog,map_room,late_line,late_tail,late_zigzag,late_exhaust +seed=4",
       "+test=stale,elapsed_wrap"
     ]
   },

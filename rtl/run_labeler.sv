@@ -277,6 +277,7 @@ module run_labeler
   logic        step_merge;
   logic        step_alloc;
   logic        step_exhaust;
+  logic        given_reserved;
   logic        label_bound;
   logic        line_end_q;
   logic        pass_last;
@@ -514,6 +515,11 @@ module run_labeler
   assign queued_empty = close_queued == 256'd0;
   assign release_expected = free_found || !pending_empty || !queued_empty || (!detected && prev_done_now);
   assign step_exhaust = step_alloc && !spare_valid;
+  // Count a run given label 255: one that finds no label to allocate, or one that sheds, at its first
+  // step. A run that takes label 255 from a previous run, by its first overlap or on a run that a
+  // shedding run marked, continues an object that already counts. Whether a shedding run marks the next
+  // previous run depends on the prefetch, so the run on the marked one must not count either.
+  assign given_reserved = step_exhaust || (shed && !c_kept && (step_overlap || step_final_c));
 
   // Release at the pass of the last run of a label. An absorbed label comes back at once. A root that
   // no run of this line continues closes, straight to the operation register when the step has no
@@ -1559,7 +1565,7 @@ module run_labeler
       report_tick_time <= 12'd0;
       report_tick_old <= 1'b0;
     end else begin
-      ev_label_exhausted <= step && step_exhaust;
+      ev_label_exhausted <= step && given_reserved;
       cycle_time <= cycle_now[11:0];
       line_tick_old <= line_tick_old_now;
       report_tick_old <= report_tick_old_now;

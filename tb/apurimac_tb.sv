@@ -2770,6 +2770,81 @@ module apurimac_tb;
     check_line_count("after the late zigzag");
   endtask
 
+  // Late exhaust: line A carries two one-pixel runs of class 3 in each beat from tail_first on, line B
+  // two new runs of class 1 in each beat up to head_last and a run on each of A's, line C a run of
+  // class 2 on each new run of B, and line D none. The strobes keep the 10 us period with no phase
+  // shift. Behind a late line B, the shedding runs of B and C take label 255 and each counts once in
+  // LABEL_EXHAUST, so each object is either closed or counted. Where A holds 124 labels, the 132nd new
+  // run of B finds no label and counts, and the run of C on it counts again if it sheds.
+  task automatic late_exhaust_case(string what, int tail_first, int head_last, realtime late_offset,
+                                   realtime next_offset, bit late, int excess = 0);
+    ejs_line lines[$];
+    ejs_line quiet = new;
+    ejs_line middle = pairs_line(0, head_last, 1);
+    int objects = 2 * (512 - tail_first) + 2 * (head_last + 1);
+    int lost;
+    int closed;
+    int ejected;
+    int exhausted;
+    bit [31:0] status;
+    bit [31:0] elapsed;
+    for (int b = tail_first; b < 512; b++) begin
+      middle.fill(4 * b, 4 * b, 3);
+      middle.fill(4 * b + 2, 4 * b + 2, 3);
+    end
+    lines = '{starting(pairs_line(tail_first, 511, 3), 120.0), starting(middle, late_offset),
+              starting(pairs_line(0, head_last, 2), next_offset), starting(quiet, 120.0)};
+    lines[1].shed_open = late;
+    lines[2].shed_open = late;
+    progress(what);
+    reg_write(REG_STATUS, 32'h400);
+    note_counters();
+    queue_lines(lines);
+    queue_blank(4);
+    drain_lines();
+
+    // Read the counters, the sticky bit and the fault pin
+    counter_rise(CNT_BEATS_LOST, lost);
+    counter_rise(CNT_OBJECTS_CLOSED, closed);
+    counter_rise(CNT_OBJECTS_EJECTED, ejected);
+    counter_rise(CNT_LABEL_EXHAUST, exhausted);
+    reg_read(REG_STATUS, status);
+    @(posedge clk_core);
+    @(posedge clk_core);
+    progress($sformatf("%0d of %0d objects closed, %0d ejected, LABEL_EXHAUST +%0d, BEATS_LOST +%0d, label_exhausted %0d, fault %b",
+                       closed, objects, ejected, exhausted, lost, status[ST_LABEL_EXHAUSTED], fault));
+    expect_equal({what, ": BEATS_LOST"}, lost, 0);
+    expect_equal({what, ": OBJECTS_EJECTED, every closed object"}, ejected, closed);
+    if (late) begin
+      expect_true($sformatf("%s: %0d of %0d objects closed, some lost to label 255", what, closed, objects), closed < objects);
+      expect_true($sformatf("%s: LABEL_EXHAUST +%0d, expected %0d to %0d for the objects lost", what, exhausted,
+                            objects - closed, objects - closed + excess),
+                  exhausted >= objects - closed && exhausted <= objects - closed + excess);
+      expect_equal({what, ": STATUS.label_exhausted"}, status[ST_LABEL_EXHAUSTED], 1);
+      expect_equal({what, ": fault pin"}, fault, 1);
+    end
+    else begin
+      expect_equal({what, ": OBJECTS_CLOSED"}, closed, objects);
+      expect_equal({what, ": LABEL_EXHAUST"}, exhausted, 0);
+      expect_equal({what, ": STATUS.label_exhausted"}, status[ST_LABEL_EXHAUSTED], 0);
+      expect_equal({what, ": fault pin"}, fault, 0);
+    end
+    check_counters(what);
+    check_status(what);
+    reg_read(REG_LINE_ELAPSED_MAX, elapsed);
+    progress($sformatf("worst LINE_ELAPSED %0d cycles, reported apart", elapsed));
+    clear_status();
+    reg_write(REG_LINE_BUSY_MAX, 0);
+  endtask
+
+  task automatic test_late_exhaust();
+    power_up();
+    late_exhaust_case("control: 132 runs, 252 runs from 120 ns, 120 continuing runs from 120 ns", 446, 59, 120.0, 120.0, 0);
+    late_exhaust_case("late: 132 runs, 252 runs from 4.65 us, 120 continuing runs from 120 ns", 446, 59, 4650.0, 120.0, 1);
+    late_exhaust_case("late exhausted: 124 runs, 256 runs from 4.715 us, 132 continuing runs from 50 ns", 450, 65, 4715.0, 50.0, 1, 1);
+    check_line_count("after the late exhaust cases");
+  endtask
+
   // Stale objects: a pause of the pixel link past half the line numbers
 
   // Strobe every 400 ns without pixel lines up to line index, counted from rst_n, give that line a
@@ -3719,6 +3794,7 @@ module apurimac_tb;
       "collide": return 4.5e6;
       "map_room": return 1.0e6;
       "late_line": return 0.5e6;
+      "late_exhaust": return 1.0e6;
       "late_tail": return 0.8e6;
       "late_zigzag": return 0.4e6;
       "elapsed_wrap": return 1.0e6;
@@ -3755,6 +3831,7 @@ module apurimac_tb;
       "late_line": test_late_line();
       "late_tail": test_late_tail();
       "late_zigzag": test_late_zigzag();
+      "late_exhaust": test_late_exhaust();
       "elapsed_wrap": test_elapsed_wrap();
       default: begin
         $display("unknown test %s", name);

@@ -780,9 +780,10 @@ package ejs_model_pkg;
       end
 
       // A run that waits takes label 255 at once while the backlog is high, so the count is a range
-      // where the estimate comes near that level
-      if (line.shed_open && (waiting > 0 || exhausted > 0)) begin
-        count(CNT_LABEL_EXHAUST, 0, (waiting > exhausted) ? waiting : exhausted);
+      // where the estimate comes near that level. On a line that may shed, every run that has no label
+      // yet may take label 255 at once, and each counts once.
+      if (line.shed_open && runs.size() > 0) begin
+        count(CNT_LABEL_EXHAUST, 0, runs.size());
         flag(ST_LABEL_EXHAUSTED, 0);
         foreach (waiting_objects[i]) waiting_objects[i].uncertain = 1;
       end

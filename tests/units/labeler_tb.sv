@@ -257,11 +257,12 @@ module labeler_tb;
   longint tick_cycle = 0;
   localparam int LINK_CYCLES = 739;
 
-  // Row whose runs shed labels, -1 for none, the first start that does not shed, and the objects that
-  // touch a shedding run
+  // Row whose runs shed labels, -1 for none, the first start that does not shed, the objects that
+  // touch a shedding run, and the shedding runs
   int  shed_row = -1;
   int  shed_cut = 0;
   int  shed_objects = 0;
+  int  shed_runs = 0;
 
   // Add one row of pixels on the next line number, its first token late by the given strobes
   task automatic add_row(input row_t r, input int gap = 0, input int late = 0);
@@ -426,6 +427,12 @@ module labeler_tb;
           else expected.push_back(e);
         end
       end
+    end
+
+    // Count the runs of the shedding row left of the cut, each of which takes label 255 at its first step
+    if (shed_row >= 0) begin
+      for (int x = 0; x < shed_cut && x < WIDTH; x++)
+        if (rows[shed_row][x] != 0 && (x == 0 || rows[shed_row][x-1] == 0)) shed_runs++;
     end
   endtask
 
@@ -758,8 +765,10 @@ module labeler_tb;
     end
   endtask
 
-  // Run the rows through the pair and check every close. Each run that took the reserved label
-  // leaves exactly one object unmatched, since none of the cases joins such a run to another object.
+  // Run the rows through the pair and check every close. Every run of the shedding row left of the cut
+  // counts once as given label 255, and a run on a previous run that a shedding run marked does not.
+  // Each other run that took the reserved label leaves exactly one object unmatched, since none of the
+  // cases joins such a run to another object.
   task automatic run_case(input string name);
     int errors_before = errors;
     int exhaust_before = exhaust_count;
@@ -779,10 +788,10 @@ module labeler_tb;
     drive_tokens();
     settle();
     exhausted = exhaust_count - exhaust_before;
-    if (expected.size() != exhausted) begin
+    if (expected.size() + shed_runs != exhausted) begin
       errors++;
-      $display("ERROR case %s: %0d expected closes never seen, %0d runs took the reserved label", name,
-               expected.size(), exhausted);
+      $display("ERROR case %s: %0d expected closes never seen and %0d shedding runs, %0d runs took the reserved label",
+               name, expected.size(), shed_runs, exhausted);
       for (int i = 0; i < expected.size() && i < 5; i++) begin
         $display("      missing: y_last %0d x_min %0d span %0d counts %0d %0d %0d", expected[i].y_last,
                  expected[i].stats[10:0], expected[i].stats[17:11], expected[i].stats[38:27],
@@ -790,13 +799,13 @@ module labeler_tb;
       end
     end
     if (shed_row >= 0) begin
-      if (exhausted != 0 || (reserved_seen != 0) != (shed_objects != 0)) begin
+      if ((reserved_seen != 0) != (shed_objects != 0)) begin
         errors++;
         $display("ERROR case %s: %0d reserved closes for %0d objects on the shedding row, %0d reserved runs",
                  name, reserved_seen, shed_objects, exhausted);
       end
-      $display("[%0t] case %s: %0d objects on the shedding row, %0d shedding cycles, %0d runs finished with the next previous run marked, %0d marked runs merged at their pass",
-               $time, name, shed_objects, shed_cycles, touch_steps, touch_merges);
+      $display("[%0t] case %s: %0d objects and %0d shedding runs on the shedding row, %0d shedding cycles, %0d runs finished with the next previous run marked, %0d marked runs merged at their pass",
+               $time, name, shed_objects, shed_runs, shed_cycles, touch_steps, touch_merges);
     end else if ((reserved_seen != 0) != (exhausted != 0)) begin
       errors++;
       $display("ERROR case %s: %0d reserved closes after %0d reserved runs", name, reserved_seen, exhausted);
@@ -806,6 +815,7 @@ module labeler_tb;
     expected.delete();
     shed_row = -1;
     shed_objects = 0;
+    shed_runs = 0;
     shed_cycles = 0;
     touch_steps = 0;
     touch_merges = 0;
