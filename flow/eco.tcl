@@ -173,16 +173,33 @@ puts "eco: $balance_buffers clock buffers ahead of port registers"
 # whose routed path from its driver to a sink runs over long_wire_limit gets
 # repeaters at even steps along the path to its farthest sink, each driving
 # the sinks beyond its step. Nets kept as built (dont_touch), such as the
-# reset chains of flow/reset_repeaters.tcl, are left as they are. The limit
+# reset chains of flow/reset_repeaters.tcl, are left as they are, but for the
+# nets of the fanout trees that the placement builds: those are kept from the
+# timing repairs, and their routes round the SRAMs can run past the spacing
+# as well. Their repeaters are kept too. The limit
 # is the plan's spacing itself: at 650 um, run L3 put 478 of its 576 repeaters
 # on nets of 650 to 800 um, and setup then had to be repaired from -0.08 ns.
 source [file join $flow_dir wire_paths.tcl]
 set long_wire_limit $repeater_spacing
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Tell a net of a placement's fanout tree: the tree's root net, by the
+# pattern of fanout_tree_nets, or a net driven by one of its buffers
+proc fanout_tree_net {net} {
+    regsub -all {\\} [$net getName] "" plain_name
+    foreach {pattern split} $::fanout_tree_nets {
+        if {[regexp -- $pattern $plain_name]} {
+            return 1
+        }
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [[$driver getInst] isDoNotTouch]
+                  && [regexp {_tree_\d+$} [[$driver getInst] getName]]}]
+}
+
 proc long_wire_candidate {net} {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getITermCount] < 2
-            || [string match clknet* [$net getName]] || [$net isDoNotTouch]} {
+            || [string match clknet* [$net getName]] || ([$net isDoNotTouch] && ![fanout_tree_net $net])} {
         return 0
     }
     set driver {}
@@ -253,6 +270,16 @@ proc long_wires {insert} {
             continue
         }
         set step_length [expr {$longest / ($steps + 1)}]
+        # Free a kept tree net and its kept loads for the insertion
+        set kept [$net isDoNotTouch]
+        set kept_loads {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] isDoNotTouch]} {
+                lappend kept_loads [$iterm getInst]
+                [$iterm getInst] setDoNotTouch 0
+            }
+        }
+        $net setDoNotTouch 0
 
         # Hang each sink on the last repeater that its own path passes
         # A sink on another branch stays with the driver or an earlier repeater,
@@ -296,8 +323,16 @@ proc long_wires {insert} {
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                 -buffer_name long_wire_buffer -net_name long_wire_net
             set onward [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+            if {$kept} {
+                $onward setDoNotTouch 1
+                [[lindex $loads 0] getNet] setDoNotTouch 1
+            }
             set onward [list [$onward findITerm A]]
             incr buffers
+        }
+        $net setDoNotTouch $kept
+        foreach inst $kept_loads {
+            $inst setDoNotTouch 1
         }
     }
     puts "eco: $nets routed nets over $::long_wire_limit um, $buffers repeaters added"
