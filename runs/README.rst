@@ -553,6 +553,16 @@ utilization is cells and macros over the L-shaped core after placement.
      - 0
      - 47.1%
      - 1,318,606
+   * - R65
+     - RTL of e68a2dd, flow of 1d78a9a (``make finish``, GDS fill of c8e2290), ``make signoff LAYOUT_RUN=R65 LAYOUT_COMMIT=1d78a9a SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` at commit 1d78a9a
+     - whole sign-off with ``--record`` and the kit's extra rules (863 rules, drc 6,508 s, no marker counted outside the kit's pad and I/O cells), OPEN on the close to window goal (listed) and the routing ``tool:`` row; area goal met; clock trees pass (``clk_core`` 0.318 ns); own checks miss on the stats word (listed) and Pad.d1R in ``make drc-clips`` (listed); no global-route overflow
+     - +0.050
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 47.1%
+     - 1,317,566
 
 R1 was the first pass of the layout scripts, taken from a netlist of the RTL
 as it stood before its first commit. Its figures are the flow's own, and no
@@ -600,6 +610,10 @@ The records below describe the runs that decided something:
 - ``area_flow.rst``: the cells added after the clock tree, the flow trials
   A1 to B7 and F1 on the netlist of ec18687, the flow of R61, and the
   trials M1, G1, G2 and M2 and the flows of R62 and R63.
+- ``exhaust_count.rst``: the count of the runs given label 255 behind a late
+  line, its late_exhaust figures before and after, the layouts K1 to K3 of
+  that RTL, the global-route overflow at the stats RAM's corners and the
+  sign-off of R65.
 - ``releases.rst``: releases 1.0 to 1.3, their commits and release runs, what each
   closed, and the standard cells by class of each release.
-- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, of R58 and R59, of R60 to R64, with the clock-tree check's lines of R19, R27 and R56, the own checks' lines of R58 and R61 to R64, and ``make drc-clips`` on R63's GDS.
+- ``reports/``: the sign-off command's console output of R4 to R7, of the release run R10, of the closing runs R14, R16 and R18 and of the release run R20 with and without the release bars, of R27 and of the release run R28, of R33 and of the release run R34, of R56 and of the release run R57, of R58 and R59, of R60 to R65, with the clock-tree check's lines of R19, R27 and R56, the own checks' lines of R58 and R61 to R65, and ``make drc-clips`` on R63's GDS.

@@ -1,8 +1,8 @@
 Long buses of the layout
 ========================
 
-``scripts/bus_report.tcl`` ran on the routed layout of run R63 (the RTL of
-commit 6166561 by the flow of commit 30cd6b2), with the slow corner's
+``scripts/bus_report.tcl`` ran on the routed layout of run R65 (the RTL of
+commit e68a2dd by the flow of commit 1d78a9a), with the slow corner's
 parasitics and ``constraints/func.sdc``, as ``make signoff`` runs it. The
 plan is ``doc/bus_plan.csv`` with the bounds derived from the real ends of
 the channel buses (Apurimac-EJS bus plan, section Ends of the channel buses)
@@ -17,50 +17,58 @@ table. It exits with 1.
 
 ::
 
-    bus: MISS stats word: longest bit 2875.3 um (_000701_ + u_core.u_obj_accum.u_stats_ram.rdata[10] + u_core.u_obj_accum.close_stats[4]) exceeds the planned 1767 um by more than 25%
+    bus: MISS stats word: longest bit 2825.3 um (_000693_ + u_core.u_obj_accum.u_stats_ram.rdata[19] + u_core.u_obj_accum.close_stats[22]) exceeds the planned 1767 um by more than 25%
 
-    Long buses of the layout of commit 247a55f (run R63), /var/cache/apurimac/main/pnr/6_final.def
+    Long buses of the layout of commit 1d78a9a (run R65), /var/cache/apurimac/main/pnr/6_final.def
     The longest bit adds the longest net of each stage and must lie within the bound, the planned length, plus 25% (limit_um); the mean is for information. slack_ns is the worst stage slack.
     bus                     bits width stations found  mean_um longest_um bound_um limit_um  run_um spacing_um repeaters slack_ns source       sink         verdict
     ---------------------------------------------------------------------------------------------------------------------------------------------------------------
-    outline word             256   256        1     1    436.8     1123.6     1516     1895     793        800       247    0.952 (1735, 1481) (1825, 1508) ok
-    stats word                63    64        1     1   1405.1     2875.3     1767     2209     790        800       209    0.276 (1274, 979)  (1487, 1624) too long
-    queue word read          192   192        1     1    413.7     1046.2     1093     1366     707        800       313    1.198 (1886, 2313) (1825, 2277) ok
-    queue word write-back    192   192        1     1    349.9      841.4     1094     1368     556        800       250    4.385 (1890, 2306) (1886, 2310) ok
-    run and label stream      89    89        1     1     58.3      243.2     2231     2789     243        800         2    0.681 (1268, 1436) (1298, 1439) ok
-    window stream             48    48        0     0     62.2      922.7     1136     1420     416        800        13    1.198 (1597, 1865) (1609, 1897) ok
-    valve scan stream         12    12        0     0    292.4      461.7     1097     1371     434        800         9    1.696 (1799, 2075) (1917, 2079) ok
-    run token stream          71    71        1     1    373.3     2372.1     2282     2852     778        800       238    0.128 (1004, 1551) (1053, 1158) ok
-    pixel data word            8     8        0     0    701.2      821.7      796      995     313        800       375    4.315 (362, 1802)  (596, 1795)  ok
-    line number               11    11        0     0   1449.5     1816.6     3412     4265     762        800        54     2.39 (1195, 1588) (1191, 1623) ok
-    index value                8     8        0     0   1224.0     1355.2     1298     1622     748        800       545     4.52 (759, 755)   (565, 1066)  ok
+    outline word             256   256        1     1    392.0     1045.6     1516     1895     614        800       247    1.216 (1735, 1481) (1779, 1531) ok
+    stats word                63    64        1     1   1465.4     2825.3     1767     2209     793        800       218    0.168 (1274, 979)  (1465, 1656) too long
+    queue word read          192   192        1     1    385.9     1119.0     1093     1366     731        800       304    0.721 (1886, 2313) (1890, 2264) ok
+    queue word write-back    192   192        1     1    329.7      892.5     1094     1368     607        800       256    4.326 (1930, 2308) (1905, 2311) ok
+    run and label stream      89    89        1     1     54.7      153.7     2231     2789     154        800         0    0.225 (1235, 1445) (1267, 1455) ok
+    window stream             48    48        0     0     58.4      925.6     1136     1420     412        800         8    2.633 (1584, 1895) (1587, 1918) ok
+    valve scan stream         12    12        0     0    778.7     1019.8     1097     1371     798        800        15    1.907 (1909, 2021) (1996, 1842) ok
+    run token stream          71    71        1     1    363.2     2258.3     2282     2852     753        800       180    0.173 (1017, 1563) (1067, 1174) ok
+    pixel data word            8     8        0     0    738.6      817.3      796      995     329        800       364    4.223 (367, 1797)  (598, 1790)  ok
+    line number               11    11        0     0   1476.2     2118.3     3412     4265     792        800        51     1.61 (1225, 1654) (1217, 1690) ok
+    index value                8     8        0     0   1282.6     1413.2     1298     1622     790        800       554    4.489 (775, 749)   (554, 1125)  ok
 
     bus                    planned_layers   found_layers                       unplanned              unused         over_sram_um           wire_by_layer
     -----------------------------------------------------------------------------------------------------------------------------------------------------
-    outline word           Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 7%, Metal4 19%, Metal5 66%
-    stats word             Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              Metal5 120             Metal2 16%, Metal3 22%, Metal4 27%, Metal5 35%
-    queue word read        Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 6%, Metal4 25%, Metal5 60%
-    queue word write-back  Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 14%, Metal4 20%, Metal5 58%
-    run and label stream   Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 24%, Metal3 67%, Metal4 8%, Metal5 2%
-    window stream          Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 32%, Metal3 40%, Metal4 18%, Metal5 11%
-    valve scan stream      Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 10%, Metal3 43%, Metal4 6%, Metal5 41%
-    run token stream       Metal3,Metal4    Metal2,Metal3,Metal4,Metal5        Metal2,Metal5          -              none                   Metal2 13%, Metal3 23%, Metal4 34%, Metal5 30%
-    pixel data word        Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 22%, Metal3 41%, Metal4 28%, Metal5 9%
-    line number            Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              none                   Metal2 8%, Metal3 15%, Metal4 27%, Metal5 50%
-    index value            Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 25%, Metal3 40%, Metal4 28%, Metal5 7%
+    outline word           Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 8%, Metal3 7%, Metal4 18%, Metal5 68%
+    stats word             Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              Metal5 34              Metal2 17%, Metal3 19%, Metal4 27%, Metal5 37%
+    queue word read        Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 9%, Metal3 7%, Metal4 27%, Metal5 57%
+    queue word write-back  Metal4,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal3          -              none                   Metal2 9%, Metal3 18%, Metal4 20%, Metal5 53%
+    run and label stream   Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 28%, Metal3 63%, Metal4 7%, Metal5 2%
+    window stream          Metal4           Metal2,Metal3,Metal4,Metal5        Metal2,Metal3,Metal5   -              none                   Metal2 22%, Metal3 56%, Metal4 13%, Metal5 9%
+    valve scan stream      Metal3,Metal5    Metal2,Metal3,Metal4,Metal5        Metal2,Metal4          -              none                   Metal2 5%, Metal3 15%, Metal4 36%, Metal5 43%
+    run token stream       Metal3,Metal4    Metal2,Metal3,Metal4,Metal5        Metal2,Metal5          -              none                   Metal2 10%, Metal3 20%, Metal4 37%, Metal5 33%
+    pixel data word        Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 22%, Metal3 43%, Metal4 29%, Metal5 6%
+    line number            Metal3,Metal4,Metal5 Metal2,Metal3,Metal4,Metal5        Metal2                 -              Metal5 179             Metal2 9%, Metal3 22%, Metal4 20%, Metal5 49%
+    index value            Metal2,Metal3,Metal4 Metal2,Metal3,Metal4,Metal5        Metal5                 -              none                   Metal2 24%, Metal3 41%, Metal4 28%, Metal5 7%
 
-    bus: FAIL, 1 misses, layout of commit 247a55f (run R63)
+    bus: FAIL, 1 misses, layout of commit 1d78a9a (run R65)
 
 One bus misses, listed as ``bus_report`` in ``signoff/pending``: the stats
-word runs 2,875.3 um against 2,209 um, within the 3,082.7 um listed for it
-(R62 2,473.5 um, R61 2,334.1 um). The index value has 748 um between
-repeaters and 1,355.2 um in all, the outline word 1,123.6 um and the queue
-word read 1,046.2 um against 1,366 um.
+word runs 2,825.3 um against 2,209 um, within the 3,082.7 um listed for it
+(R63 2,875.3 um, R62 2,473.5 um, R61 2,334.1 um). The index value has 790 um
+between repeaters and 1,413.2 um in all, the outline word 1,045.6 um and the
+queue word read 1,119.0 um against 1,366 um.
 
 Earlier layouts
 ---------------
 
 The sections below give the report on earlier layouts.
+
+R63
+~~~
+
+On the routed layout of run R63 (the RTL of commit 6166561 by the flow of
+commit 30cd6b2) the stats word missed with 2,875.3 um; the index value had
+748 um between repeaters and 1,355.2 um in all, and the queue word read
+1,046.2 um. The report's lines are in ``runs/reports/r63_own_checks.txt``.
 
 R62
 ~~~
