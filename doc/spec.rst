@@ -1087,7 +1087,9 @@ send no operation to the accumulator, whose record of label 255 is discarded
 at its close. A run that touches one previous run then costs one labeler
 step instead of two accumulator cycles. The objects that such runs touch are
 merged into label 255 and are not ejected, so the two lines trade those
-objects for their beats.
+objects for their beats. Each run that takes label 255 so counts once in
+``LABEL_EXHAUST`` and sets ``STATUS.label_exhausted``, so every object lost
+behind a late line counts at least once.
 
 The late_tail run sends a line from 4.65 us whose last 66 beats carry 132
 one-pixel runs, each continuing a run of the line before, so that its last
@@ -1471,7 +1473,9 @@ A run that needs a new label gets label 255 when no label is free, the spare
 register is empty, no close waits in either map and the walk-end detection is
 not due. Otherwise it waits for the next return, unless the pixel FIFO
 backlog is high, when it takes label 255 at once. ``LABEL_EXHAUST`` counts the
-run and ``STATUS.label_exhausted`` sets. An object that includes a run of
+run and ``STATUS.label_exhausted`` sets. Behind a late line a run that has no
+label yet takes label 255 at once and counts the same way (Lines behind a
+late line). An object that includes a run of
 label 255 is never ejected. Its close is issued and its record discarded
 untested, so it counts in neither ``OBJECTS_CLOSED`` nor ``OVERSIZE_COUNT``.
 
@@ -1493,7 +1497,8 @@ It estimates the backlog with the service model, counting 1 + 2 *w* cycles
 for a waiting run, where *w* is the window count of the widest object that
 closes on the line. On other lines it gives the number of label-255 runs as
 a range, from the count by walk order up to the number of runs that may
-wait, and their objects as possibly ejected.
+wait, and their objects as possibly ejected. On a line that may shed labels
+the range runs from 0 to the number of runs on the line.
 A line of 256 separate objects exhausts the pool by one, and its last new
 object gets label 255. These cases of the labels run show the outcome:
 
@@ -2217,7 +2222,7 @@ Every overflow drops work in a defined way, counts it, and sets a sticky
    * - lost beats (FIFO full, index gap, line cut short by the next line)
      - The lost beats read as background. Later beats keep their position.
      - ``BEATS_LOST`` (by the number of beats), ``beat_lost``
-   * - no free label
+   * - no free label, or a run that sheds its label behind a late line
      - The run takes label 255. Its object is never ejected.
      - ``LABEL_EXHAUST``, ``label_exhausted``
    * - ninth window of a valve
@@ -2307,8 +2312,8 @@ which carry windows, keep 5 us periods with every frame judged.
 
 The sign-off holds at most twelve runs, so some entries run several cases
 in turn, each after its own power-up: the latency and envelope runs, the
-queue and wrap runs, the backlog run with the map room, late line and late
-tail cases, and the stale run with the elapsed wrap case. The backlog run sends lines on
+queue and wrap runs, the backlog run with the map room, late line, late
+tail, late zigzag and late exhaust cases, and the stale run with the elapsed wrap case. The backlog run sends lines on
 which closes in the operation path meet runs that need the FIFO's room, and
 checks that no beat is lost. Where the documents leave open which runs take
 label 255 under the FIFO bound, or which objects the window budget drops
@@ -2330,7 +2335,14 @@ envelope (Lines behind a late line) and checks that no beat is lost; which
 of their runs take label 255 is left open. The late zigzag case
 (``+test=late_zigzag``, with ``+zigzag_beats`` for the length of its zigzag,
 66 beats by default) sends the zigzag line of that section behind the same
-late line and checks the same.
+late line and checks the same. The late exhaust case
+(``+test=late_exhaust``) sends line A, a late line B from 4.65 us with 120
+new runs and 132 runs on line A's, and line C on B's new runs, and a second
+such set with line B from 4.715 us and line C from 50 ns. It checks that
+``LABEL_EXHAUST`` rises by the objects lost (by up to one more in the second
+set, where a run finds no label and the run on it sheds), that
+``STATUS.label_exhausted`` and ``fault`` rise, and that the same lines with
+line B at 120 ns close all 252 objects with no count.
 
 The stale run leaves an object open while 1,330 strobes pass, and its second
 case 2,049 strobes, so that the line number comes back to the previous
