@@ -11,12 +11,14 @@ interface), the package pins with their pads, bond-pad centres and board
 timing in the pad list (Apurimac-EJS pad list), and every limit that is cited
 here in the specification (Apurimac-EJS specification).
 
-Figures taken from the layout come from the layout of run R63 (the RTL of
-commit 6166561 laid out by the flow of commit 30cd6b2), and each names the
-command that prints it. Run R64 is the same routed layout with the GDS fill
-of commit c8e2290, whose Metal2 fill shapes are all 1.0 um wide or more; its
-sign-off gave the same figures and ran the kit's main, full and density
-DRC decks on the whole die without a marker.
+Figures taken from the layout come from the layout of run R65 (the RTL of
+commit e68a2dd laid out by the flow of commit 1d78a9a, with the GDS fill of
+commit c8e2290), and each names the command that prints it. The sign-off of
+R65 ran the kit's main, full and density DRC decks on the whole die with no
+marker counted outside the kit's pad and I/O cells, which it takes as black
+boxes; there each bond-pad opening lies 8.14 um from the Activ of its I/O
+cell, against the 11.2 um of the kit's recommended rule Pad.d1R
+(``make drc-clips``).
 
 Supplies
 --------
@@ -51,8 +53,8 @@ the pad list, section Pins. Connect every supply pin.
 
 The sign-off (``make signoff``) computes the static drop of the core
 supplies with ideal sources on the six TopMetal2 pin shapes of each rail, at
-its pads. On the layout of R63 it finds 0.68% on VDD
-(8.11 mV) and 0.67% on VSS (8.00 mV), against a limit of 3%. The current of the pad cells is left
+its pads. On the layout of R65 it finds 0.67% on VDD
+(8.06 mV) and 0.67% on VSS (8.02 mV), against a limit of 3%. The current of the pad cells is left
 out. IOVDD and IOVSS are not analysed, because they feed no logic cell or
 SRAM. Every pad was connected in this analysis, so it does not show what a
 missing pad would cost.
@@ -64,7 +66,7 @@ Power
 -----
 
 On the workload run of the sign-off testbench (825 us of traffic, every clock
-at its functional period) the layout of R63 takes 53.7 mW at
+at its functional period) the layout of R65 takes 53.7 mW at
 the typical corner (1.2 V, 25 C). The groups below sum the sign-off's
 instance power by kind of cell. The layout of run R7, before the register
 banks were given clock gates, took 87.7 mW on the workload run.
@@ -78,9 +80,9 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - clock trees and gates
      - 14.1
    * - registers and latches
-     - 30.9
+     - 30.8
    * - combinational logic
-     - 1.3
+     - 1.2
    * - SRAMs
      - 3.0
    * - pad cells
@@ -88,7 +90,8 @@ banks were given clock gates, took 87.7 mW on the workload run.
    * - total
      - 53.7
 
-Leakage is 0.02 mW of the total. The switching activity comes from a
+Each group is rounded on its own, so the rows add to 53.6 mW. Leakage is
+0.02 mW of the total. The switching activity comes from a
 simulator run without cell delays, so glitch power is left out. No figure
 exists for the shift mode, in which every clock gate is open and every
 register is clocked at 25 MHz.
@@ -213,7 +216,7 @@ synchronizer. A scan-out multiplexer (``scan_out_mux_C``, selected by
 
 The placement step prints the chains as it stitches them (the lines that
 begin with ``scan: chain`` in ``build/pnr/3_place.log``), and ``make check-floorplan``
-checks them on the placed layout. In R63 they read:
+checks them on the placed layout. In R65 they read:
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +297,7 @@ Timing at sign-off
 ------------------
 
 The sign-off times both modes at the three corners on the extracted layout,
-with the margins of the constraints. On the layout of R63 the
+with the margins of the constraints. On the layout of R65 the
 worst slacks over register and output paths are:
 
 .. list-table::
@@ -306,28 +309,28 @@ worst slacks over register and output paths are:
      - Worst hold (ns)
    * - func
      - slow (1.08 V, 125 C)
-     - 0.053
-     - 0.213
+     - 0.050
+     - 0.228
    * - func
      - typical (1.2 V, 25 C)
-     - 1.963
-     - 0.119
+     - 1.767
+     - 0.133
    * - func
      - fast (1.32 V, -40 C)
-     - 2.247
-     - 0.061
+     - 2.142
+     - 0.067
    * - shift
      - slow
-     - 2.198
-     - 0.213
+     - 2.268
+     - 0.228
    * - shift
      - typical
-     - 5.270
-     - 0.119
+     - 5.314
+     - 0.133
    * - shift
      - fast
-     - 6.783
-     - 0.061
+     - 6.815
+     - 0.067
 
 The sign-off also gives the mean arrival of each clock at its registers,
 counted from its pin. For ``clk_core`` the sign-off's mean equals the mean
@@ -335,8 +338,9 @@ that ``make clock-trees`` measures over the registers at the slow and the
 fast corner, which leaves out the SRAMs and the valve divider, clocked early
 on purpose. The port registers of each clock must take the clock near this
 mean. The specification's section Clock trees gives the plan of the trees.
-On R63 the mean of ``clk_core`` comes from ``make clock-trees``, which times
-the slow and fast corners only, so its typical figure was not measured. The
+On R65 the means of ``clk_core`` are the sign-off's clock arrival figures
+(``build/signoff/apurimac/report.json``), which ``make clock-trees`` reads
+again at the slow and fast corners within a picosecond. The
 other means are those of the sign-off's port skew items (``clocks``).
 
 .. list-table::
@@ -349,37 +353,37 @@ other means are those of the sign-off's port skew items (``clocks``).
      - Fast (ns)
    * - ``pix_clk``
      - func
-     - 1.980
-     - 1.250
-     - 0.827
+     - 1.865
+     - 1.170
+     - 0.769
    * - ``ring_clk``
      - func
-     - 1.594
-     - 1.002
-     - 0.656
+     - 1.652
+     - 1.031
+     - 0.670
    * - ``clk_core``
      - func
-     - 2.570
-     - not measured
-     - 1.094
+     - 2.379
+     - 1.519
+     - 1.023
    * - ``valve_div``
      - func
-     - 2.685
-     - 1.711
-     - 1.155
+     - 2.385
+     - 1.529
+     - 1.036
    * - ``scan_clk``
      - shift
-     - 2.568
-     - 1.630
-     - 1.093
+     - 2.372
+     - 1.511
+     - 1.017
 
 The sign-off limits how far the port registers of one clock take their
 clock from that mean: 0.5 ns for ``pix_clk``, 1.2 ns for
 ``ring_clk`` and ``scan_clk`` and 0.84 ns for ``valve_div``. On the layout of
-R63 the ten pixel port registers lie up to 0.126 ns from the mean at the slow
-corner (0.076 typical, 0.045 fast), with no clock buffer added ahead of them,
-and the ring port registers 0.033 ns. In shift mode the port registers lie up
-to 0.186 ns from the mean of ``scan_clk``.
+R65 the ten pixel port registers lie up to 0.098 ns from the mean at the slow
+corner (0.055 typical, 0.025 fast), with no clock buffer added ahead of them,
+and the ring port registers 0.049 ns. In shift mode the port registers lie up
+to 0.171 ns from the mean of ``scan_clk``.
 
 Reserved notch for the valve-current monitor
 --------------------------------------------
@@ -389,7 +393,7 @@ the next revision's valve-current monitor (specification, section
 Floorplan). ``make check-floorplan`` prints the notch as the placement
 blockage of the DEF keeps it and how the supplies reach it. The outline is
 derived from the second freeze's cells (specification, section Floorplan).
-In the final DEF of R63 the notch reads:
+In the final DEF of R65 the notch reads:
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +598,7 @@ enables (all by default).
    * - lost beats
      - the beats read as background, later beats keep their place
      - ``BEATS_LOST``, ``beat_lost``
-   * - no free label, or no spare one while the pixel FIFO holds 64 beats
+   * - no free label, or no spare one while the pixel FIFO holds 64 beats, or a run that sheds its label behind a late line
      - the run takes label 255, its object is never ejected
      - ``LABEL_EXHAUST``, ``label_exhausted``
    * - ninth window of a valve

@@ -114,12 +114,12 @@ Targets
 Results
 -------
 
-The runs below were made on the RTL of commit 6166561, which sheds labels
-behind a late line and passes zigzag runs in one step while it sheds, with
-the patches as regenerated in commit 89c1c91, which apply without fuzz, the
-simulator on four threads. ``make eco-bench`` passed in about 9 minutes,
-``make eco-trace`` in about 11 and ``make eco-mutants`` (26 of 26 caught) in
-about 71, beside the layout and sign-off of R62.
+The runs below were made on the RTL and testbench of commit e68a2dd, which
+counts every run given label 255 behind a late line, with the patches as
+regenerated in commit 89c1c91, which apply without fuzz (at new line
+offsets), the simulator on four threads. ``make eco-bench``, ``make
+eco-trace`` and ``make eco-mutants`` (26 of 26 caught) passed, the last in
+about 74 minutes beside the layout and sign-off of R65.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,8 @@ about 71, beside the layout and sign-off of R62.
      - all pass
      - figures 518, 102 and 5 and close_worst 103, as without the
        patches; all 12 output traces identical to those of ``rtl/``
-       (``make eco-trace``), the late_zigzag case in the seed 4 entry
+       (``make eco-trace``), the late_zigzag and late_exhaust cases in the
+       seed 4 entry
    * - ``valve_timing``
      - 768
      - lead and lag at 0, 1 and 7, the late test, a start two lines after
