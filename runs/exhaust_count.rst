@@ -100,15 +100,16 @@ margin of 0.25 ns, the power recovery after it gave back nothing, and the
 layout missed the area goal. The count of e68a2dd is taken from the step's
 conditions.
 
-The global-route overflow of R61 to R64 and of K1 lies on one gcell edge at a
-bottom corner of the stack of the stats RAM and outline RAM 2: the south-east
-corner in R63, where the stats word turns north into the spine, and the
-south-west corner in K1, where nets from below the stack turn north into the
+The global-route overflow of R62 to R64 and of K1 lies at a bottom corner of
+the stack of the stats RAM and outline RAM 2 (R61's one track was not
+located in its records): the south-east corner in R62 and R63, where the
+stats word turns north into the spine, and the south-west corner in K1, where nets from below the stack turn north into the
 west channel (``5_1_congestion_repaired.rpt``: capacity 7, usage 8 at x 885.6
 to 892.8 um, y 972.0 to 979.2 um, on Metal4; six nets, each from cells below
 the stack to cells above it, one of them a clock net). The first global route
-of R63 and of K1 had none; it appeared in the second, after the setup repair
-and the tie sharing. Routed again in a session of its own, K1's placement
+of R63 and of K1 had none; it appeared in the second, after the tie sharing
+and the detailed placement that follows it (the setup repair on the global
+routes did not run, the estimate being over its margin). Routed again in a session of its own, K1's placement
 before that second route read none, and so did K1 run with the second route
 in the flow's session but without the tie sharing, or without timing weights
 (``-critical_nets_percentage 0``). K2 read none with the flow unchanged, and

@@ -141,7 +141,7 @@ against 43 cycles.
   late_zigzag peaks that the specification gives are not printed by it.
 - The mouths of the west channel and the spine at the bottom corners of the
   stack of the stats RAM and outline RAM 2 run at their global-route
-  capacity on Metal2 and Metal4. R65 reads no overflow, but R61 to R64 and
+  capacity on Metal2 and Metal4. R65 reads no overflow, but R62 to R64 and
   the trial K1 overflowed there by one or two tracks, so another placement
   can again (`runs/exhaust_count.rst`).
 - The run token stream passes in R56 and R58 (2,356.9 and 2,636.5 um against
