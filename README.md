@@ -179,8 +179,8 @@ The test command, which CI runs on every landing, is:
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the
 collide and close probes, the flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off and the floorplan check. A
-clean clone of commit f0ea182 inside the project's parent folder, with an
-empty `HOME`, passed 7 of 7 steps in 1,825 s (the steps' own times) with
+clean clone of commit ac2d347 inside the project's parent folder, with an
+empty `HOME`, passed 7 of 7 steps in 1,656 s (the steps' own times) with
 nothing else running.
 
 | Command | Result |
